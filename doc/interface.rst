@@ -1,0 +1,408 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and sample formats of Mersing-EXC
+.. ============================================================================
+
+=====================================
+Mersing-EXC ports and host interface
+=====================================
+
+1. Overview
+===========
+
+Mersing-EXC has two clocks, ``clk`` (115 MHz) and ``clk_axi`` (57.5 MHz), and
+two active-low resets, ``rst_n`` and ``rst_axi_n``. Every rising edge of
+``clk_axi`` coincides with a rising edge of ``clk`` at the block's pins. All
+symbol, DAC, feedback and BIST ports are sampled and launched on ``clk``. The
+AXI4-Lite port is sampled and launched on ``clk_axi``. Cycle numbers in this
+document count ``clk`` cycles unless stated otherwise.
+
+A transfer on a valid/ready port takes place in a cycle in which both valid
+and ready are high at the rising edge that ends it. This is called the
+handshake cycle.
+
+2. Ports
+========
+
+The ports are listed below by interface. Widths are bits.
+
+.. table:: Port list
+
+   ==================== ===== ===== ========= ==========================================
+   Port                 Dir   Width Clock     Function
+   ==================== ===== ===== ========= ==========================================
+   ``clk``              in    1               core clock, 115 MHz
+   ``clk_axi``          in    1               host clock, ``clk`` divided by two
+   ``rst_n``            in    1               core reset, active low, asynchronous
+   ``rst_axi_n``        in    1               host reset, active low, asynchronous
+   ``sym_valid``        in    1     ``clk``   symbol valid
+   ``sym_data``         in    4     ``clk``   ``[2:0]`` level code, ``[3]`` segment start
+   ``sym_ready``        out   1     ``clk``   symbol register empty
+   ``dac_valid``        out   1     ``clk``   DAC sample valid
+   ``dac_i``            out   16    ``clk``   in-phase sample, two's complement
+   ``dac_q``            out   16    ``clk``   quadrature sample, two's complement
+   ``dac_ready``        in    1     ``clk``   DAC takes the sample
+   ``fb_valid``         in    1     ``clk``   feedback sample valid
+   ``fb_i``             in    14    ``clk``   feedback in-phase, two's complement
+   ``fb_q``             in    14    ``clk``   feedback quadrature, two's complement
+   ``s_axi_awaddr``     in    16    ``clk_axi`` write address (bytes)
+   ``s_axi_awvalid``    in    1     ``clk_axi`` write address valid
+   ``s_axi_awready``    out   1     ``clk_axi`` write address ready
+   ``s_axi_wdata``      in    32    ``clk_axi`` write data
+   ``s_axi_wstrb``      in    4     ``clk_axi`` write byte strobes
+   ``s_axi_wvalid``     in    1     ``clk_axi`` write data valid
+   ``s_axi_wready``     out   1     ``clk_axi`` write data ready
+   ``s_axi_bresp``      out   2     ``clk_axi`` write response
+   ``s_axi_bvalid``     out   1     ``clk_axi`` write response valid
+   ``s_axi_bready``     in    1     ``clk_axi`` write response ready
+   ``s_axi_araddr``     in    16    ``clk_axi`` read address (bytes)
+   ``s_axi_arvalid``    in    1     ``clk_axi`` read address valid
+   ``s_axi_arready``    out   1     ``clk_axi`` read address ready
+   ``s_axi_rdata``      out   32    ``clk_axi`` read data
+   ``s_axi_rresp``      out   2     ``clk_axi`` read response
+   ``s_axi_rvalid``     out   1     ``clk_axi`` read data valid
+   ``s_axi_rready``     in    1     ``clk_axi`` read data ready
+   ``scan_en``          in    1     ``clk``   scan shift enable, clock-gate test enable
+   ``test_mode``        in    1               test mode, bypasses the reset synchronizers
+   ``scan_in``          in    8     ``clk``   scan chain inputs
+   ``scan_out``         out   8     ``clk``   scan chain outputs
+   ``bist_en``          in    1     ``clk``   memory BIST enable
+   ``bist_select``      in    4     ``clk``   ``[2:0]`` macro, ``[3]`` gain-table port B
+   ``bist_men``         in    1     ``clk``   BIST memory enable
+   ``bist_wen``         in    1     ``clk``   BIST write enable
+   ``bist_ren``         in    1     ``clk``   BIST read enable
+   ``bist_addr``        in    9     ``clk``   BIST word address
+   ``bist_din``         in    32    ``clk``   BIST write data
+   ``bist_bm``          in    32    ``clk``   BIST bit mask
+   ``bist_dout``        out   32    ``clk``   BIST read data
+   ==================== ===== ===== ========= ==========================================
+
+3. Sample formats
+=================
+
+3.1 Symbols
+-----------
+
+``sym_data[2:0]`` is the 8-VSB level code c and ``sym_data[3]`` flags the
+first symbol of a data segment. The level is 2c − 7. The pilot adds 1.25 to
+every level. The mapper output is held with two fractional bits, so the value
+that enters the VSB filter is s = 8c − 23.
+
+The level map is given in the following table.
+
+.. table:: Level map
+
+   ==== ===== ============= ====
+   c    Level Level + pilot s
+   ==== ===== ============= ====
+   0    −7    −5.75         −23
+   1    −5    −3.75         −15
+   2    −3    −1.75         −7
+   3    −1    0.25          1
+   4    +1    2.25          9
+   5    +3    4.25          17
+   6    +5    6.25          25
+   7    +7    8.25          33
+   ==== ===== ============= ====
+
+3.2 Complex samples
+-------------------
+
+Inside the datapath and at the DAC port, a sample is a pair of 16-bit two's
+complement words (I, Q). One level step of the mapper (level 1.0) at the VSB
+filter output is 1,024 LSB. Feedback samples are 14-bit two's complement and
+are scaled by 4 (shifted left by two bits) wherever they meet a 16-bit sample.
+
+3.3 Words in memory
+-------------------
+
+Every 32-bit word that holds a complex value carries I in bits ``[15:0]`` and
+Q in bits ``[31:16]``. Feedback capture words carry the 14-bit values sign
+extended to 16 bits. Gain entries and pre-equalizer taps are in a format with
+14 fractional bits, so 1.0 is 16,384 (0x4000) and the range is −2.0 to
++1.99994.
+
+4. Symbol input
+===============
+
+``sym_ready`` is high while the symbol register is empty. A symbol is stored
+in the handshake cycle. The symbol register and ``sym_ready`` are clocked by
+the ungated part of ``clk``, so every symbol that completes a handshake is
+kept and produces exactly three output samples. ``sym_ready`` is low while
+``rst_n`` is asserted and until the reset has been released internally.
+
+The input accepts one symbol every 9 cycles at most (12.78 Msym/s), against
+the 10.762 Msym/s line rate. ``sym_valid`` may be held high, and the symbol is
+then taken as soon as the register is free.
+
+5. DAC output
+=============
+
+Each symbol gives three output samples. An output sample leaves in the
+handshake cycle of ``dac_valid`` and ``dac_ready``. ``dac_i``, ``dac_q`` are
+stable while ``dac_valid`` is high and ``dac_ready`` is low. ``dac_valid``
+never falls without a handshake.
+
+5.1 Latency
+-----------
+
+The latency of a symbol is the number of cycles from its handshake cycle to
+the first cycle in which ``dac_valid`` is high with the first sample that the
+symbol produces (latency 0 would be the same cycle). With ``dac_ready`` held
+high:
+
+- The first symbol of a stream has a latency of exactly 24 cycles. A stream
+  starts with a symbol accepted while no sample is in the datapath or in the
+  output buffer.
+- Every later symbol of the stream has a latency of 21 to 23 cycles. The value
+  depends only on the slot phase at the handshake.
+
+The hold on a stream's first sample gives the output buffer one sample of
+reserve, so a DAC that takes one sample every 3.56 cycles never finds the
+buffer empty while symbols arrive at the line rate.
+
+5.2 Throughput and backpressure
+-------------------------------
+
+The datapath produces at most one sample every three cycles (one sample per
+slot, 38.33 MS/s). With ``dac_ready`` held high and symbols offered without
+gaps, the steady-state output is one sample every three cycles. While
+``dac_ready`` is low the output buffer fills and the datapath then stops. No
+sample is lost or repeated under any ``dac_ready`` pattern.
+
+6. Feedback input
+=================
+
+``fb_valid`` has no ready. A sample is taken in every cycle in which
+``fb_valid`` is high. Two ``fb_valid`` cycles must lie at least three cycles
+apart (the highest feedback rate is 38.33 MS/s). Feedback samples are stored
+only during a capture (section 8.3).
+
+7. Host interface
+=================
+
+7.1 AXI4-Lite
+-------------
+
+The host port is an AXI4-Lite slave with a 16-bit byte address and 32-bit
+data. Address bits ``[1:0]`` are ignored. One transfer is served at a time. A
+write needs both its address and its data, which may arrive in either order or
+together. When a write and a read are both presented to an idle port, the
+write is served first. ``s_axi_awready`` and ``s_axi_wready`` are high for one
+cycle with the handshake of each. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay
+high until their handshake. Byte strobes apply to every writable location.
+
+The responses are listed in the following table.
+
+.. table:: AXI responses
+
+   ========== ===== ===============================================================
+   Response   Code  Given for
+   ========== ===== ===============================================================
+   OKAY       0b00  every access that takes effect
+   SLVERR     0b10  an unmapped address, a write to a read-only location, a gain
+                    table write while adaptation is active, and an accepted
+                    transfer that meets a core reset
+   ========== ===== ===============================================================
+
+An access answered with SLVERR has no effect, and a read answered with SLVERR
+returns zero.
+
+7.2 Address map
+---------------
+
+The address map is given below. Offsets are byte addresses.
+
+.. table:: Address map
+
+   =============== ======= =========== ==========================================
+   Range           Words   Access      Content
+   =============== ======= =========== ==========================================
+   0x0000–0x001F   8       see 7.3     register page
+   0x0100–0x012F   12      read/write  shadow pre-equalizer taps 0 to 11
+   0x0200–0x022F   12      read only   active pre-equalizer taps 0 to 11
+   0x1000–0x13FF   256     read/write  gain table 0 (memory tap m = 0)
+   0x1400–0x17FF   256     read/write  gain table 1
+   0x1800–0x1BFF   256     read/write  gain table 2
+   0x1C00–0x1FFF   256     read/write  gain table 3
+   0x2000–0x2FFF   1,024   read only   reference capture, sample n at 0x2000 + 4n
+   0x3000–0x3FFF   1,024   read only   feedback capture, sample n at 0x3000 + 4n
+   =============== ======= =========== ==========================================
+
+Tap t exists for t < ``EQ_TAPS``. An access to a tap address at or above
+``EQ_TAPS``, or to any address not in the table, is unmapped. A gain table
+word at offset 4b holds the entry for magnitude bin b.
+
+7.3 Registers
+-------------
+
+The register page holds the following registers.
+
+.. table:: Register page
+
+   ====== ============ ====== ============================================================
+   Offset Name         Access Reset
+   ====== ============ ====== ============================================================
+   0x00   ID           RO     0x4D58_01nn, nn = ``EQ_TAPS``
+   0x04   CTRL         RW     0x0000_0000
+   0x08   CMD          WO     reads as zero
+   0x0C   STATUS       RO     0x0000_0000
+   0x10   MU           RW     0x0000_0008
+   0x14   NORM_GAIN    RW     0x0000_4000
+   0x18   LOOP_DELAY   RW     0x0000_0000
+   0x1C   SYM_COUNT    RO     0x0000_0000
+   ====== ============ ====== ============================================================
+
+The fields are listed below. Bits not listed read as zero and ignore writes.
+
+.. table:: Register fields
+
+   ============ ======== ============= =====================================================
+   Register     Bits     Name          Function
+   ============ ======== ============= =====================================================
+   CTRL         0        DPD_EN        1: predistorter active; 0: bypass, output equals input
+   CTRL         1        ADAPT_EN      1: continuous adaptation; 0: halt after the current block
+   CTRL         2        TRIG_SEG      capture trigger: 0 the command, 1 the next segment start
+   CMD          0        COMMIT        copy the shadow taps to the active taps
+   CMD          1        CAPTURE       arm one capture, with no update
+   CMD          2        ADAPT         run one adaptation block (capture and update)
+   STATUS       0        CAPTURE_BUSY  a capture is armed or storing
+   STATUS       1        LMS_BUSY      the update engine walks a capture
+   STATUS       2        ADAPT_ACTIVE  ADAPT_EN is set or a block is in progress
+   STATUS       3        CAPTURE_DONE  a complete capture is in the capture memories
+   STATUS       4        DP_BUSY       a sample is in the datapath or the output buffer
+   STATUS       31:16    BLOCKS        adaptation blocks completed, modulo 65,536
+   MU           3:0      MU_SHIFT      step size μ = 2^−MU_SHIFT
+   NORM_GAIN    15:0     G_I           normalization gain g, real part (14 fractional bits)
+   NORM_GAIN    31:16    G_Q           normalization gain g, imaginary part
+   LOOP_DELAY   11:0     DELAY         feedback loop delay T in ``clk`` cycles
+   SYM_COUNT    31:0     COUNT         symbols accepted, modulo 2^32
+   ============ ======== ============= =====================================================
+
+CAPTURE_DONE is cleared when a capture is armed and set when both captures of
+it are complete.
+
+7.4 Pre-equalizer taps
+----------------------
+
+A tap word holds w_t with I in bits ``[15:0]`` and Q in bits ``[31:16]``. The
+shadow and active taps reset to w_0 = 1.0 (0x0000_4000) and w_t = 0 for t > 0,
+so the pre-equalizer passes samples unchanged after reset. CMD.COMMIT copies
+all shadow taps to the active set at the next slot boundary, between two
+samples. The write response to the command is returned after the copy, so a
+tap write issued after that response always goes to the next commit.
+
+8. Adaptation
+=============
+
+8.1 Capture trigger and alignment
+---------------------------------
+
+CMD.CAPTURE or CMD.ADAPT arms a capture. With TRIG_SEG = 0 the first sample
+that reaches the predistorter input after the command is marked. With
+TRIG_SEG = 1 the marked sample is the first sample of the next symbol that
+has the segment-start flag. The reference capture stores the marked sample
+and the next 1,023 samples at the predistorter input (reference sample
+n = 0 to 1,023).
+
+The mark travels with the sample to its DAC handshake. The feedback capture
+then stores the first feedback sample that arrives at least T cycles after
+that handshake cycle (T = LOOP_DELAY.DELAY) and the next 1,023 feedback
+samples. A feedback sample that arrives in cycle h + T, where h is the
+handshake cycle, is stored. Program T between the arrival of the marked
+sample's feedback and that of the sample before it, so the alignment does not
+depend on the output-buffer occupancy or on the DAC phase.
+
+8.2 Update
+----------
+
+After both captures of an adaptation block are complete, the update engine
+walks them, one sample per slot, and updates the four gain tables (section
+4.5 of the specification gives the arithmetic). A block ends when the walk
+ends. With ADAPT_EN set, blocks repeat, each with a capture armed as by
+CMD.ADAPT. Clearing ADAPT_EN stops after the current block.
+
+8.3 Access during adaptation
+----------------------------
+
+The outcome when requests meet on one address or resource is given below.
+
+.. table:: Colliding requests
+
+   ======================================= ==================================================
+   Case                                    Outcome
+   ======================================= ==================================================
+   Host gain-table write while             SLVERR, no effect
+   ADAPT_ACTIVE is set
+   Host gain-table read of an entry that   returns the entry either before or after that
+   an update is changing                   update, never a mix; the order is free
+   Host capture read during a capture      returns the word stored at that index at the time
+                                           of the read, from the current capture if it has
+                                           reached the index, else from the previous one;
+                                           the order is free
+   Host tap write during a commit          cannot occur: the commit's response follows the copy
+   CMD.CAPTURE or CMD.ADAPT while a        ignored (OKAY); the running capture or block
+   capture or block is in progress         continues
+   Predistorter table read and update      the read at a sample sees every update written
+   write on the same entry                 before it; an update's read sees the previous
+                                           update, even for consecutive samples in one bin
+   ======================================= ==================================================
+
+9. Resets
+=========
+
+Each reset is asserted and released asynchronously at its port and acts
+synchronously inside the block, after two cycles of its own clock. In mode
+``shift``, and whenever ``test_mode`` is high, the port drives the internal
+reset directly.
+
+The effect of each reset is listed below.
+
+.. table:: Reset effects
+
+   ============ =========================================================================
+   Reset        Effect
+   ============ =========================================================================
+   ``rst_n``    clears the datapath, the output buffer, the register page, the taps, the
+                capture and update engines and the core side of the host bridge; memory
+                contents are kept. ``sym_ready`` and ``dac_valid`` are low. The host port
+                accepts no new transfer, and one already accepted completes with SLVERR.
+   ``rst_axi_n`` clears the AXI front end only: every AXI output is low. An access
+                that the core side has already started is completed there, and its
+                response is discarded.
+   both         as both above
+   ============ =========================================================================
+
+The minimum length of each reset is given below. A shorter pulse may leave the
+block in an undefined state.
+
+.. table:: Minimum reset length
+
+   ============= ============================
+   Reset         Minimum low time
+   ============= ============================
+   ``rst_n``     8 cycles of ``clk``
+   ``rst_axi_n`` 6 cycles of ``clk_axi``
+   ============= ============================
+
+The first access after a reset ends may be presented in the first cycle after
+the port rises. It is then held off by the ready signals until the block is
+ready to take it.
+
+10. Memory BIST port
+====================
+
+The chip's BIST controller drives the ``bist_`` bus on ``clk``. ``bist_en``
+selects the macros' own BIST inputs in every macro. ``bist_select[2:0]``
+selects the macro for ``bist_men``: 0 to 3 are gain tables 0 to 3, 4 and 5 are
+reference memories 0 and 1, 6 and 7 are feedback memories 0 and 1.
+``bist_select[3]`` selects port B of a gain table. Every bus input is
+registered once before it reaches a macro, and the read data of the selected
+macro and port is registered once before ``bist_dout``. A read presented in
+cycle c returns its data on ``bist_dout`` in cycle c + 3.
+
+``bist_en`` must stay high for the whole test and must not change within four
+cycles of a BIST access. The block holds every functional memory enable low
+while BIST is enabled and for two cycles after either edge of ``bist_en``.
+``bist_if`` is outside the core reset, so BIST runs while ``rst_n`` is held
+low.

@@ -1,0 +1,360 @@
+.. ============================================================================
+.. spec.rst
+.. Mersing-EXC specification
+.. ============================================================================
+
+=========================
+Mersing-EXC specification
+=========================
+
+1. Design
+=========
+
+Mersing-EXC is the ATSC 8-VSB exciter of a broadcast transmitter modulator. It
+takes trellis-coded symbols at 10.762 Msym/s, maps them to levels, adds the
+pilot, shapes and interpolates them by three with a fixed complex VSB filter,
+corrects the linear channel with a programmable complex pre-equalizer, and
+corrects the power amplifier with an adaptive memory-polynomial predistorter.
+Complex baseband samples leave over a valid/ready port to the DAC at up to
+38.33 MS/s, against the 32.29 MS/s line rate. An LMS engine updates the
+predistorter's four gain tables from time-aligned captures of the reference
+and of the feedback receiver's samples. A host configures the block over
+AXI4-Lite.
+
+The block is one flat level, ``mersing_exc``, built in IHP SG13G2 for 115 MHz
+at the slow corner (1.08 V, 125 C). Ports, registers and formats are given in
+the Mersing-EXC ports and host interface document. This document gives the
+function, the arithmetic, the timing and the physical plan.
+
+2. Clocks and slots
+===================
+
+``clk`` runs at 115 MHz (8.695 ns). ``clk_axi`` is ``clk`` divided by two in the
+chip, so its rising edges coincide with rising edges of ``clk`` at the block's
+pins. Every path between the two clocks is timed, and no data synchronizer
+lies between them.
+
+Samples move in slots of three ``clk`` cycles, counted by the slot phase 0, 1
+and 2. The slot phase counter is free running from the release of the core
+reset. One output sample per slot gives 38.33 MS/s. A symbol gives three
+samples and so takes three slots.
+
+3. Datapath
+===========
+
+3.1 Units
+---------
+
+The datapath units are listed below in data-flow order with their latencies.
+
+.. table:: Datapath units
+
+   ============== ======================================================= =========
+   Unit           Function                                                Cycles
+   ============== ======================================================= =========
+   ``sym_in``     symbol register, valid/ready, level map and pilot       1
+   ``vsb_filter`` complex RRC filter at +fs/4, polyphase by three         5
+   ``pre_eq``     complex FIR, ``EQ_TAPS`` taps                           6
+   ``dpd``        magnitude bin, four table reads, four products, sum     8
+   ``dac_out``    four-entry output buffer, valid/ready to the DAC        1
+   ============== ======================================================= =========
+
+The latency from a symbol's handshake to ``dac_valid`` with its first sample
+is 21 to 23 cycles, set by the slot phase at the handshake. The first symbol
+of a stream is held to exactly 24 cycles (the Mersing-EXC ports and host
+interface, section 5.1).
+
+3.2 Valid samples and stalls
+----------------------------
+
+Every sample carries a valid bit. A slot with no symbol passes through as an
+empty slot. The symbol delay line, the ``pre_eq`` delay line and the ``dpd``
+memory taps and bins shift only on valid samples, so gaps in the symbol stream
+do not change the output values.
+
+The datapath advances every slot unless the output buffer is full. The slot
+sequencer decides one slot ahead, from the registered occupancy of the output
+buffer and the valid samples in flight, whether the next slot advances. That
+registered decision drives the unit clock gates and register enables. The
+output buffer holds four samples, which covers every sample that can complete
+while a stall decision is in flight. The buffer's read side and occupancy
+count are clocked by the ungated ``clk`` whenever the buffer is not empty, so
+the DAC drains it during a stall.
+
+4. Arithmetic
+=============
+
+4.1 Conventions
+---------------
+
+All arithmetic is on two's complement integers. The operations below are used
+in every unit. For a shift s > 0:
+
+- round(v, s) = floor((v + 2^(s−1)) / 2^s), rounding halves up.
+- sat16(v) limits v to −32,768 and 32,767.
+- A complex product (a + jb)(c + jd) is exactly (ac − bd) + j(ad + bc),
+  however it is computed. Three real products a slot (c(a + b), a(d − c) and
+  b(c + d)) give the same result.
+
+4.2 VSB filter
+--------------
+
+The filter has 48 complex coefficients h[k], k = 0 to 47, at the output rate of
+three samples a symbol. With t = (k − 24)/3 in symbol periods and roll-off
+β = 0.115,
+
+    r(t) = [sin(πt(1−β)) + 4βt·cos(πt(1+β))] / [πt(1 − (4βt)²)],
+    r(0) = 1 − β + 4β/π,
+
+    h[k] = r(t) / r(0) · exp(jπt/2),
+
+which places the pass band from 0 to half the symbol rate, with the pilot at
+its lower edge. The coefficients are held as hq[k], the integer nearest to 2048·h[k] in each
+of I and Q (halves away from zero).
+
+Output sample 3k + p (phase p = 0, 1, 2 of symbol k) is
+
+    acc = Σ_{i=0}^{15} hq[3i + p] · s[k − i],
+    y = sat16(round(acc, 3))
+
+in I and Q, where s[k] is the mapped symbol of the Mersing-EXC ports and host
+interface, section 3.1, and s[k − i] = 0 for a symbol before the first one
+after reset.
+
+4.3 Pre-equalizer
+-----------------
+
+With active taps w_t (14 fractional bits) and the filter output y,
+
+    z[n] = sat16(round(Σ_{t=0}^{EQ_TAPS−1} w_t · y[n − t], 14))
+
+in I and Q, with y[n − t] = 0 before the first sample after reset.
+
+4.4 Predistorter
+----------------
+
+The magnitude bin of a sample x is
+
+    a = max(|x_I|, |x_Q|) + floor(min(|x_I|, |x_Q|) / 2),
+    bin(x) = min(255, floor(a / 64)).
+
+With DPD_EN set, the output is
+
+    v[n] = sat16(round(Σ_{m=0}^{3} x[n − m] · G_m[bin(x[n − m])], 14))
+
+in I and Q, where G_m is gain table m and x[n − m] = 0, with bin 0, before the
+first sample after reset. With DPD_EN clear, v[n] = x[n]. The delay line and
+the bins shift with every valid sample in both cases. DPD_EN is changed only
+while the datapath is idle (STATUS.DP_BUSY clear); a change while samples
+flow takes effect at a sample boundary that is not specified.
+
+4.5 Update
+----------
+
+An adaptation block walks the reference capture x[n] and the feedback capture
+y[n], n = 0 to 1,023, in order. For each n:
+
+    u = (y_I·4, y_Q·4),
+    q = round(g · u, 14),                      g = (G_I, G_Q) of NORM_GAIN
+    e = sat16(x[n] − q)                        in I and Q
+
+and for each m = 0 to 3, with x[n − m] = 0 for n − m < 0 and b = bin(x[n − m]):
+
+    p = e · conj(x[n − m]),
+    s = 16 + MU_SHIFT,
+    d = (r_I · 2^(s−16), r_Q · 2^(s−16)),
+    G_m[b] = sat16(G_m[b] + floor((p + d) / 2^s))      in I and Q
+
+where r_I and r_Q are the dither words of section 4.6. Each update reads the
+entry as left by every update before it, including the update of the previous
+n in the same bin. The dither makes the expected update p / 2^s, so updates
+below one LSB of the gain build up on average. With the dither, the gain
+converges to within about ±1 LSB (6·10^−5) of its optimum, where rounding
+without dither would stop once |p| fell below 2^(s−1).
+
+4.6 Dither
+----------
+
+The dither comes from a 32-bit Galois LFSR R, set to 0xACE1_2468 by the core
+reset. For every n of a walk, r_I = R[15:0] and r_Q = R[31:16] are taken, and R
+then steps once:
+
+    R = (R >> 1) XOR (0x8020_0003 if R[0] = 1, else 0).
+
+The same r_I and r_Q serve all four tables at one n. R keeps its state from
+one block to the next.
+
+5. Memories and access slots
+============================
+
+5.1 Macros
+----------
+
+The block holds eight SRAM macros, listed below. Each sits behind a wrapper
+that ties ``A_DLY`` and ``B_DLY`` high and carries the BIST pins.
+
+.. table:: Memories
+
+   ================= ================================= ===== =======================================
+   Instance          Macro                             Count Use
+   ================= ================================= ===== =======================================
+   ``gain_ram0..3``  RM_IHPSG13_2P_256x32_c2_bm_bist   4     gain table m, port A ``dpd``, port B
+                                                             update and host
+   ``ref_ram0..1``   RM_IHPSG13_1P_512x32_c2_bm_bist   2     reference capture, even and odd n
+   ``fb_ram0..1``    RM_IHPSG13_1P_512x32_c2_bm_bist   2     feedback capture, even and odd n
+   ================= ================================= ===== =======================================
+
+Sample n of a capture is at word n/2 (rounded down) of memory n mod 2.
+
+5.2 Slot schedule
+-----------------
+
+Each memory port has fixed uses in each slot phase, so no two requests meet on
+one port in one cycle. The phase given is the cycle whose ending clock edge
+the macro samples the request at.
+
+.. table:: Port schedule
+
+   =============== ======================= ======================================= =================
+   Port            Phase 0                 Phase 1                                 Phase 2
+   =============== ======================= ======================================= =================
+   gain port A     ``dpd`` read            idle                                    idle
+   gain port B     update read             host read, or host write while          update write
+                                           adaptation is not active
+   capture RAM     capture write           update read                             host read
+   =============== ======================= ======================================= =================
+
+An update reads its entry in phase 0, registers the data in phase 1, and
+writes the old value plus the update in phase 2, with the adder driving the
+macro's write data directly. Address, MEN and WEN come from flip-flops. The
+next update's read in the following phase 0 therefore sees the new value,
+even when consecutive samples fall in one bin. Port A never reads in the
+cycle of a port B write.
+
+The feedback capture places each write in a free phase 0 of its bank through
+a two-entry holding register per bank. Because even and odd samples go to
+different memories, each capture memory sees at most one write every two
+samples.
+
+6. Adaptation control
+=====================
+
+A capture is armed by CMD.CAPTURE or CMD.ADAPT, or by continuous adaptation.
+The mark is set on the trigger sample at the ``dpd`` input and travels with
+that sample through the ``dpd`` pipeline and the output buffer. At that
+sample's DAC handshake, the feedback capture starts a cycle count and stores
+from the first feedback sample at count T or later (the Mersing-EXC ports and
+host interface, section 8.1). The reference capture stores from the marked
+sample on. Because the loop delay is counted in cycles from the handshake,
+the alignment does not depend on the buffer occupancy, the DAC phase or the
+phase of the feedback samples.
+
+7. Clock gating and standby
+===========================
+
+The ``clk`` tree has one clock gate per unit, directly below the root buffers.
+Every gate is an ``sg13g2_slgcp_1`` in a ``clock_gate`` wrapper, with its test
+enable on ``scan_en``. Gate enables come from flip-flops one cycle ahead.
+
+The gated groups and their enables are listed below.
+
+.. table:: Clock gates
+
+   =================== ======================================================================
+   Gate                Enabled while
+   =================== ======================================================================
+   ``vsb_filter``      a valid sample is in the level map or the filter, and the slot advances
+   ``pre_eq``          a valid sample is in the pre-equalizer, and the slot advances
+   ``dpd``             a valid sample is in the predistorter, and the slot advances
+   ``dac_out``         the output buffer is not empty or a sample is about to enter it
+   ``lms``             a walk runs, or a host gain-table access is pending
+   ``capture``         a capture is armed or storing, a walk runs, or a host capture read is
+                       pending
+   register bank       a host register write is pending, or a command or commit is being carried out
+   ``bist_if``         ``bist_en`` or either of its registered copies is high
+   =================== ======================================================================
+
+Every gate except that of ``bist_if`` is held open while the core reset is
+asserted, so the synchronous reset reaches every flip-flop. The always-on part
+of ``clk`` holds the slot sequencer, the symbol register and ``sym_ready``, the
+gate-enable flip-flops and the core side of the host bridge.
+
+Standby is the state with no symbols, adaptation halted and the host polling
+STATUS. The standard-cell power in standby must be at most 15% of that at full
+load with adaptation running.
+
+8. Resets
+=========
+
+Each reset passes through two flip-flops of its own clock, without
+asynchronous reset, for both its assertion and its release. Every functional
+flip-flop of that domain is reset synchronously from the output. An
+asynchronous reset edge therefore never reaches a memory pin or the other
+domain between clock edges. In mode ``shift``, and with ``test_mode`` high,
+the port drives the internal reset directly.
+
+Every signal that crosses between the two domains comes from a flip-flop.
+Each domain ignores the crossing while a synchronized copy of the other
+domain's reset is asserted. The synchronized copy of each reset in the other
+domain passes through two more flip-flops of that domain.
+
+The core reset alone clears the datapath, the registers and the update state
+and leaves memory contents as they were. While the core domain is in reset,
+the host front end accepts no new transfer, and one already accepted is
+completed with SLVERR. The host reset alone clears the AXI front end. The
+bist_if unit and its clock gate are in neither reset.
+
+9. Test
+=======
+
+9.1 Scan
+--------
+
+Scan is inserted after synthesis with eight chains, shifted at 25 MHz in mode
+``shift``. In test mode the chip drives its test clock on both clock ports.
+The ``clk_axi`` flip-flops form a chain of their own, under half the length of
+the seven ``clk`` chains, so it still shifts every bit if the chip leaves its
+divider running. No chain ends on a synchronizer's first stage.
+
+9.2 Memory BIST
+---------------
+
+The memories are tested by the chip's BIST controller over the ``bist_`` bus
+on the south edge, which drives the macros' own BIST inputs. ``bist_if``
+registers ``bist_en`` twice and holds every functional MEN low while the port
+or either copy is high, because the macro forbids any access in the cycle
+before and after its BIST enable changes. ``bist_if``, its clock gate and the
+BIST clocks of the macros are outside the core reset, so the chip can hold
+``rst_n`` low during BIST.
+
+10. Unit interfaces
+===================
+
+The signals between units are listed below. All are registered at their
+source unless marked as combinational, and all are on ``clk``.
+
+.. table:: Inter-unit signals
+
+   ======================= ============== ============== ==================================================
+   Signal                  From           To             Meaning
+   ======================= ============== ============== ==================================================
+   ``slot_phase[1:0]``     ``slot_seq``   all            slot phase 0, 1, 2
+   ``ref_valid``           ``dpd``        ``capture``    a new sample enters the predistorter (one pulse)
+   ``ref_data[31:0]``      ``dpd``        ``capture``    that sample, Q in ``[31:16]``, I in ``[15:0]``
+   ``ref_seg``             ``dpd``        ``capture``    that sample is the first of a segment-start symbol
+   ``ref_mark``            ``capture``    ``dpd``        combinational: mark that sample
+   ``dac_mark_hs``         ``dac_out``    ``capture``    the DAC handshake of a marked sample (one pulse)
+   ``dp_busy``             ``slot_seq``   ``host_if``    a sample is in the datapath or the output buffer
+   ``sym_accept``          ``sym_in``     ``host_if``    a symbol handshake (one pulse)
+   ``dpd_en``              ``host_if``    ``dpd``        CTRL.DPD_EN
+   ``taps[32*EQ_TAPS-1:0]`` ``host_if``   ``pre_eq``     active taps, tap t in bits ``[32t+31:32t]``
+   ``gain_a_*``            ``dpd``        ``gain_ram``   port A read, phase 0
+   ``gain_b_*``            ``lms``        ``gain_ram``   port B, update and host, phases 0 to 2
+   ``cap_*``               ``capture``    ``capture_ram`` capture memory ports
+   ``bist_block``          ``bist_if``    wrappers       hold every functional MEN low
+   ``*_clk_en``            units          ``clk_rst``    registered gate enables
+   ``rst_core``            ``clk_rst``    ``clk`` units  synchronous core reset, active high
+   ``rst_host``            ``clk_rst``    ``clk_axi`` units synchronous host reset, active high
+   ``rst_host_core``       ``clk_rst``    ``host_if``    host reset seen on ``clk``
+   ``rst_core_host``       ``clk_rst``    ``host_if``    core reset seen on ``clk_axi``
+   ======================= ============== ============== ==================================================
