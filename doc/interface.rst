@@ -28,23 +28,23 @@ The ports are listed below by interface. Widths are bits.
 
 .. table:: Port list
 
-   ==================== ===== ===== ========= ==========================================
-   Port                 Dir   Width Clock     Function
-   ==================== ===== ===== ========= ==========================================
-   ``clk``              in    1               core clock, 115 MHz
-   ``clk_axi``          in    1               host clock, ``clk`` divided by two
-   ``rst_n``            in    1               core reset, active low, asynchronous
-   ``rst_axi_n``        in    1               host reset, active low, asynchronous
-   ``sym_valid``        in    1     ``clk``   symbol valid
-   ``sym_data``         in    4     ``clk``   ``[2:0]`` level code, ``[3]`` segment start
-   ``sym_ready``        out   1     ``clk``   symbol register empty
-   ``dac_valid``        out   1     ``clk``   DAC sample valid
-   ``dac_i``            out   16    ``clk``   in-phase sample, two's complement
-   ``dac_q``            out   16    ``clk``   quadrature sample, two's complement
-   ``dac_ready``        in    1     ``clk``   DAC takes the sample
-   ``fb_valid``         in    1     ``clk``   feedback sample valid
-   ``fb_i``             in    14    ``clk``   feedback in-phase, two's complement
-   ``fb_q``             in    14    ``clk``   feedback quadrature, two's complement
+   ==================== ===== ===== =========== ===========================================
+   Port                 Dir   Width Clock       Function
+   ==================== ===== ===== =========== ===========================================
+   ``clk``              in    1                 core clock, 115 MHz
+   ``clk_axi``          in    1                 host clock, ``clk`` divided by two
+   ``rst_n``            in    1                 core reset, active low, asynchronous
+   ``rst_axi_n``        in    1                 host reset, active low, asynchronous
+   ``sym_valid``        in    1     ``clk``     symbol valid
+   ``sym_data``         in    4     ``clk``     ``[2:0]`` level code, ``[3]`` segment start
+   ``sym_ready``        out   1     ``clk``     symbol register empty
+   ``dac_valid``        out   1     ``clk``     DAC sample valid
+   ``dac_i``            out   16    ``clk``     in-phase sample, two's complement
+   ``dac_q``            out   16    ``clk``     quadrature sample, two's complement
+   ``dac_ready``        in    1     ``clk``     DAC takes the sample
+   ``fb_valid``         in    1     ``clk``     feedback sample valid
+   ``fb_i``             in    14    ``clk``     feedback in-phase, two's complement
+   ``fb_q``             in    14    ``clk``     feedback quadrature, two's complement
    ``s_axi_awaddr``     in    16    ``clk_axi`` write address (bytes)
    ``s_axi_awvalid``    in    1     ``clk_axi`` write address valid
    ``s_axi_awready``    out   1     ``clk_axi`` write address ready
@@ -62,20 +62,20 @@ The ports are listed below by interface. Widths are bits.
    ``s_axi_rresp``      out   2     ``clk_axi`` read response
    ``s_axi_rvalid``     out   1     ``clk_axi`` read data valid
    ``s_axi_rready``     in    1     ``clk_axi`` read data ready
-   ``scan_en``          in    1     ``clk``   scan shift enable, clock-gate test enable
-   ``test_mode``        in    1               test mode, bypasses the reset synchronizers
-   ``scan_in``          in    8     ``clk``   scan chain inputs
-   ``scan_out``         out   8     ``clk``   scan chain outputs
-   ``bist_en``          in    1     ``clk``   memory BIST enable
-   ``bist_select``      in    4     ``clk``   ``[2:0]`` macro, ``[3]`` gain-table port B
-   ``bist_men``         in    1     ``clk``   BIST memory enable
-   ``bist_wen``         in    1     ``clk``   BIST write enable
-   ``bist_ren``         in    1     ``clk``   BIST read enable
-   ``bist_addr``        in    9     ``clk``   BIST word address
-   ``bist_din``         in    32    ``clk``   BIST write data
-   ``bist_bm``          in    32    ``clk``   BIST bit mask
-   ``bist_dout``        out   32    ``clk``   BIST read data
-   ==================== ===== ===== ========= ==========================================
+   ``scan_en``          in    1     ``clk``     scan shift enable, clock-gate test enable
+   ``test_mode``        in    1                 test mode, bypasses the reset synchronizers
+   ``scan_in``          in    8     ``clk``     scan chain inputs
+   ``scan_out``         out   8     ``clk``     scan chain outputs
+   ``bist_en``          in    1     ``clk``     memory BIST enable
+   ``bist_select``      in    4     ``clk``     ``[2:0]`` macro, ``[3]`` gain-table port B
+   ``bist_men``         in    1     ``clk``     BIST memory enable
+   ``bist_wen``         in    1     ``clk``     BIST write enable
+   ``bist_ren``         in    1     ``clk``     BIST read enable
+   ``bist_addr``        in    9     ``clk``     BIST word address
+   ``bist_din``         in    32    ``clk``     BIST write data
+   ``bist_bm``          in    32    ``clk``     BIST bit mask
+   ``bist_dout``        out   32    ``clk``     BIST read data
+   ==================== ===== ===== =========== ===========================================
 
 3. Sample formats
 =================
@@ -257,9 +257,9 @@ The fields are listed below. Bits not listed read as zero and ignore writes.
 
 .. table:: Register fields
 
-   ============ ======== ============= =====================================================
+   ============ ======== ============= =========================================================
    Register     Bits     Name          Function
-   ============ ======== ============= =====================================================
+   ============ ======== ============= =========================================================
    CTRL         0        DPD_EN        1: predistorter active; 0: bypass, output equals input
    CTRL         1        ADAPT_EN      1: continuous adaptation; 0: halt after the current block
    CTRL         2        TRIG_SEG      capture trigger: 0 the command, 1 the next segment start
@@ -277,7 +277,7 @@ The fields are listed below. Bits not listed read as zero and ignore writes.
    NORM_GAIN    31:16    G_Q           normalization gain g, imaginary part
    LOOP_DELAY   11:0     DELAY         feedback loop delay T in ``clk`` cycles
    SYM_COUNT    31:0     COUNT         symbols accepted, modulo 2^32
-   ============ ======== ============= =====================================================
+   ============ ======== ============= =========================================================
 
 CAPTURE_DONE is cleared when a capture is armed and set when both captures of
 it are complete.
@@ -329,9 +329,9 @@ The outcome when requests meet on one address or resource is given below.
 
 .. table:: Colliding requests
 
-   ======================================= ==================================================
+   ======================================= ====================================================
    Case                                    Outcome
-   ======================================= ==================================================
+   ======================================= ====================================================
    Host gain-table write while             SLVERR, no effect
    ADAPT_ACTIVE is set
    Host gain-table read of an entry that   returns the entry either before or after that
@@ -346,7 +346,7 @@ The outcome when requests meet on one address or resource is given below.
    Predistorter table read and update      the read at a sample sees every update written
    write on the same entry                 before it; an update's read sees the previous
                                            update, even for consecutive samples in one bin
-   ======================================= ==================================================
+   ======================================= ====================================================
 
 9. Resets
 =========
@@ -360,18 +360,18 @@ The effect of each reset is listed below.
 
 .. table:: Reset effects
 
-   ============ =========================================================================
-   Reset        Effect
-   ============ =========================================================================
-   ``rst_n``    clears the datapath, the output buffer, the register page, the taps, the
-                capture and update engines and the core side of the host bridge; memory
-                contents are kept. ``sym_ready`` and ``dac_valid`` are low. The host port
-                accepts no new transfer, and one already accepted completes with SLVERR.
+   ============= =========================================================================
+   Reset         Effect
+   ============= =========================================================================
+   ``rst_n``     clears the datapath, the output buffer, the register page, the taps, the
+                 capture and update engines and the core side of the host bridge; memory
+                 contents are kept. ``sym_ready`` and ``dac_valid`` are low. The host port
+                 accepts no new transfer, and one already accepted completes with SLVERR.
    ``rst_axi_n`` clears the AXI front end only: every AXI output is low. An access
-                that the core side has already started is completed there, and its
-                response is discarded.
-   both         as both above
-   ============ =========================================================================
+                 that the core side has already started is completed there, and its
+                 response is discarded.
+   both          as both above
+   ============= =========================================================================
 
 The minimum length of each reset is given below. A shorter pulse may leave the
 block in an undefined state.

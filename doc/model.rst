@@ -61,7 +61,7 @@ main one by a quarter and never saturates. The shaped tables hold a
 bin-dependent compression in G_0 and small complex terms in G_1 to G_3, each
 entry with a small random offset so that a wrong bin address changes the
 output. ``dpd`` and ``lms`` contain runs of one repeated level code, so
-consecutive samples share a bin in 45% of cases, and one peak burst that
+consecutive samples share a bin in 23% of cases, and one peak burst that
 reaches bin 255.
 
 In ``lms`` the first segment start is at symbol 10, so n0 is 30. The testbench

@@ -100,19 +100,29 @@ in every unit. For a shift s > 0:
 --------------
 
 The filter has 48 complex coefficients h[k], k = 0 to 47, at the output rate of
-three samples a symbol. With t = (k − 24)/3 in symbol periods and roll-off
-β = 0.115,
+three samples a symbol. The root-raised-cosine response with roll-off
+β = 0.115 is
 
-    r(t) = [sin(πt(1−β)) + 4βt·cos(πt(1+β))] / [πt(1 − (4βt)²)],
-    r(0) = 1 − β + 4β/π,
+::
 
-    h[k] = r(t) / r(0) · exp(jπt/2),
+    r(u) = [sin(πu(1−β)) + 4βu·cos(πu(1+β))] / [πu(1 − (4βu)²)],
+    r(0) = 1 − β + 4β/π.
 
-which places the pass band from 0 to half the symbol rate, with the pilot at
-its lower edge. The coefficients are held as hq[k], the integer nearest to 2048·h[k] in each
+With t = (k − 24)/3 in symbol periods,
+
+::
+
+    h[k] = r(t/2) / r(0) · exp(jπt/2).
+
+The response r(t/2) has a Nyquist bandwidth of a quarter of the symbol rate,
+and the factor exp(jπt/2) moves it up by a quarter of the symbol rate, which
+places the pass band from 0 to half the symbol rate with the pilot at its
+lower edge. The coefficients are held as hq[k], the integer nearest to 2048·h[k] in each
 of I and Q (halves away from zero).
 
 Output sample 3k + p (phase p = 0, 1, 2 of symbol k) is
+
+::
 
     acc = Σ_{i=0}^{15} hq[3i + p] · s[k − i],
     y = sat16(round(acc, 3))
@@ -126,6 +136,8 @@ after reset.
 
 With active taps w_t (14 fractional bits) and the filter output y,
 
+::
+
     z[n] = sat16(round(Σ_{t=0}^{EQ_TAPS−1} w_t · y[n − t], 14))
 
 in I and Q, with y[n − t] = 0 before the first sample after reset.
@@ -135,10 +147,14 @@ in I and Q, with y[n − t] = 0 before the first sample after reset.
 
 The magnitude bin of a sample x is
 
+::
+
     a = max(|x_I|, |x_Q|) + floor(min(|x_I|, |x_Q|) / 2),
     bin(x) = min(255, floor(a / 64)).
 
 With DPD_EN set, the output is
+
+::
 
     v[n] = sat16(round(Σ_{m=0}^{3} x[n − m] · G_m[bin(x[n − m])], 14))
 
@@ -154,23 +170,29 @@ flow takes effect at a sample boundary that is not specified.
 An adaptation block walks the reference capture x[n] and the feedback capture
 y[n], n = 0 to 1,023, in order. For each n:
 
+::
+
     u = (y_I·4, y_Q·4),
     q = round(g · u, 14),                      g = (G_I, G_Q) of NORM_GAIN
     e = sat16(x[n] − q)                        in I and Q
 
 and for each m = 0 to 3, with x[n − m] = 0 for n − m < 0 and b = bin(x[n − m]):
 
+::
+
     p = e · conj(x[n − m]),
     s = 16 + MU_SHIFT,
     d = (r_I · 2^(s−16), r_Q · 2^(s−16)),
     G_m[b] = sat16(G_m[b] + floor((p + d) / 2^s))      in I and Q
 
-where r_I and r_Q are the dither words of section 4.6. Each update reads the
+where r_I and r_Q are the dither words of section 4.6, taken as unsigned
+numbers. The product p and the sum p + d fit in 33 bits. Each update reads the
 entry as left by every update before it, including the update of the previous
 n in the same bin. The dither makes the expected update p / 2^s, so updates
-below one LSB of the gain build up on average. With the dither, the gain
-converges to within about ±1 LSB (6·10^−5) of its optimum, where rounding
-without dither would stop once |p| fell below 2^(s−1).
+below one LSB of the gain build up on average. With the dither, the mean of
+each gain converges to within a few LSB of its optimum, while each entry
+wanders about it by roughly 2^(MU_SHIFT/2) LSB rms. Rounding without dither
+would stop once the magnitude of p fell below 2^(s−1).
 
 4.6 Dither
 ----------
@@ -178,6 +200,8 @@ without dither would stop once |p| fell below 2^(s−1).
 The dither comes from a 32-bit Galois LFSR R, set to 0xACE1_2468 by the core
 reset. For every n of a walk, r_I = R[15:0] and r_Q = R[31:16] are taken, and R
 then steps once:
+
+::
 
     R = (R >> 1) XOR (0x8020_0003 if R[0] = 1, else 0).
 
@@ -215,14 +239,14 @@ the macro samples the request at.
 
 .. table:: Port schedule
 
-   =============== ======================= ======================================= =================
+   =============== ======================= ======================================= ========================
    Port            Phase 0                 Phase 1                                 Phase 2
-   =============== ======================= ======================================= =================
+   =============== ======================= ======================================= ========================
    gain port A     ``dpd`` read            idle                                    idle
    gain port B     update read             host read, or host write while          update write
-                                           adaptation is not active
+                                                                                   adaptation is not active
    capture RAM     capture write           update read                             host read
-   =============== ======================= ======================================= =================
+   =============== ======================= ======================================= ========================
 
 An update reads its entry in phase 0, registers the data in phase 1, and
 writes the old value plus the update in phase 2, with the adder driving the
@@ -260,9 +284,9 @@ The gated groups and their enables are listed below.
 
 .. table:: Clock gates
 
-   =================== ======================================================================
+   =================== =============================================================================
    Gate                Enabled while
-   =================== ======================================================================
+   =================== =============================================================================
    ``vsb_filter``      a valid sample is in the level map or the filter, and the slot advances
    ``pre_eq``          a valid sample is in the pre-equalizer, and the slot advances
    ``dpd``             a valid sample is in the predistorter, and the slot advances
@@ -272,7 +296,7 @@ The gated groups and their enables are listed below.
                        pending
    register bank       a host register write is pending, or a command or commit is being carried out
    ``bist_if``         ``bist_en`` or either of its registered copies is high
-   =================== ======================================================================
+   =================== =============================================================================
 
 Every gate except that of ``bist_if`` is held open while the core reset is
 asserted, so the synchronous reset reaches every flip-flop. The always-on part
@@ -335,26 +359,26 @@ source unless marked as combinational, and all are on ``clk``.
 
 .. table:: Inter-unit signals
 
-   ======================= ============== ============== ==================================================
-   Signal                  From           To             Meaning
-   ======================= ============== ============== ==================================================
-   ``slot_phase[1:0]``     ``slot_seq``   all            slot phase 0, 1, 2
-   ``ref_valid``           ``dpd``        ``capture``    a new sample enters the predistorter (one pulse)
-   ``ref_data[31:0]``      ``dpd``        ``capture``    that sample, Q in ``[31:16]``, I in ``[15:0]``
-   ``ref_seg``             ``dpd``        ``capture``    that sample is the first of a segment-start symbol
-   ``ref_mark``            ``capture``    ``dpd``        combinational: mark that sample
-   ``dac_mark_hs``         ``dac_out``    ``capture``    the DAC handshake of a marked sample (one pulse)
-   ``dp_busy``             ``slot_seq``   ``host_if``    a sample is in the datapath or the output buffer
-   ``sym_accept``          ``sym_in``     ``host_if``    a symbol handshake (one pulse)
-   ``dpd_en``              ``host_if``    ``dpd``        CTRL.DPD_EN
-   ``taps[32*EQ_TAPS-1:0]`` ``host_if``   ``pre_eq``     active taps, tap t in bits ``[32t+31:32t]``
-   ``gain_a_*``            ``dpd``        ``gain_ram``   port A read, phase 0
-   ``gain_b_*``            ``lms``        ``gain_ram``   port B, update and host, phases 0 to 2
-   ``cap_*``               ``capture``    ``capture_ram`` capture memory ports
-   ``bist_block``          ``bist_if``    wrappers       hold every functional MEN low
-   ``*_clk_en``            units          ``clk_rst``    registered gate enables
-   ``rst_core``            ``clk_rst``    ``clk`` units  synchronous core reset, active high
-   ``rst_host``            ``clk_rst``    ``clk_axi`` units synchronous host reset, active high
-   ``rst_host_core``       ``clk_rst``    ``host_if``    host reset seen on ``clk``
-   ``rst_core_host``       ``clk_rst``    ``host_if``    core reset seen on ``clk_axi``
-   ======================= ============== ============== ==================================================
+   ======================== ============== =============== ==================================================
+   Signal                   From           To              Meaning
+   ======================== ============== =============== ==================================================
+   ``slot_phase[1:0]``      ``slot_seq``   all             slot phase 0, 1, 2
+   ``ref_valid``            ``dpd``        ``capture``     a new sample enters the predistorter (one pulse)
+   ``ref_data[31:0]``       ``dpd``        ``capture``     that sample, Q in ``[31:16]``, I in ``[15:0]``
+   ``ref_seg``              ``dpd``        ``capture``     that sample is the first of a segment-start symbol
+   ``ref_mark``             ``capture``    ``dpd``         combinational: mark that sample
+   ``dac_mark_hs``          ``dac_out``    ``capture``     the DAC handshake of a marked sample (one pulse)
+   ``dp_busy``              ``slot_seq``   ``host_if``     a sample is in the datapath or the output buffer
+   ``sym_accept``           ``sym_in``     ``host_if``     a symbol handshake (one pulse)
+   ``dpd_en``               ``host_if``    ``dpd``         CTRL.DPD_EN
+   ``taps[32*EQ_TAPS-1:0]`` ``host_if``    ``pre_eq``      active taps, tap t in bits ``[32t+31:32t]``
+   ``gain_a_*``             ``dpd``        ``gain_ram``    port A read, phase 0
+   ``gain_b_*``             ``lms``        ``gain_ram``    port B, update and host, phases 0 to 2
+   ``cap_*``                ``capture``    ``capture_ram`` capture memory ports
+   ``bist_block``           ``bist_if``    wrappers        hold every functional MEN low
+   ``*_clk_en``             units          ``clk_rst``     registered gate enables
+   ``rst_core``             ``clk_rst``    ``clk`` units   synchronous core reset, active high
+   ``rst_host``             ``clk_rst``    ``clk_axi`` uni ts synchronous host reset, active high
+   ``rst_host_core``        ``clk_rst``    ``host_if``     host reset seen on ``clk``
+   ``rst_core_host``        ``clk_rst``    ``host_if``     core reset seen on ``clk_axi``
+   ======================== ============== =============== ==================================================

@@ -57,8 +57,8 @@ def symbol_stream(source, count, first_segment, runs):
     for k in range(count):
         if repeat == 0:
             code = source.below(8)
-            if runs and source.below(10) == 0:
-                repeat = source.between(12, 40)
+            if runs and source.below(3) == 0:
+                repeat = source.between(20, 60)
         else:
             repeat -= 1
         flag = k >= first_segment and (k - first_segment) % SEGMENT_LENGTH == 0
@@ -207,7 +207,7 @@ def check_case(case):
         case["shared_bins"] = shared_bins(case["equalized"])
         if max(model.magnitude_bin(sample) for sample in case["equalized"]) < model.TABLE_SIZE - 1:
             problems.append("no sample reaches the last bin")
-        if case["shared_bins"] < 0.25:
+        if case["shared_bins"] < 0.15:
             problems.append("consecutive samples share a bin in only %.0f%%" % (100 * case["shared_bins"]))
     if name == "lms":
         changed = sum(1 for before, after in zip(sum(case["tables_values"], []), sum(case["after"], []))

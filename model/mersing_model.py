@@ -83,7 +83,7 @@ def vsb_response():
     response = []
     for k in range(VSB_LENGTH):
         t = (k - VSB_CENTRE) / SAMPLES_PER_SYMBOL
-        gain = root_raised_cosine(t) / root_raised_cosine(0)
+        gain = root_raised_cosine(t / 2) / root_raised_cosine(0)
         response.append(complex(gain * math.cos(math.pi * t / 2), gain * math.sin(math.pi * t / 2)))
     return response
 
