@@ -1,0 +1,77 @@
+# ============================================================================
+# config.mk
+# OpenROAD flow settings for mersing_exc
+# ============================================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# ============================================================================
+# Design
+# ============================================================================
+export DESIGN_NAME     = mersing_exc
+export DESIGN_NICKNAME = mersing_exc
+export PLATFORM        = ihp-sg13g2
+
+# Placement and repair depend on the thread count, so it is fixed for runs
+# that repeat exactly.
+export NUM_CORES       = 8
+export OR_SEED         = 17
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+export SDC_FILE        = $(FLOW_DIR)/mersing_exc_func.sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+export VERILOG_FILES          ?= $(RTL_FILES)
+export SYNTH_HDL_FRONTEND      = slang
+export LIB_FILES               = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS  = 8695
+
+# The area script gives faster logic on this kit than the speed script.
+export ABC_AREA                = 1
+export REMOVE_ABC_BUFFERS      = 1
+
+ifneq ($(EQ_TAPS),)
+export VERILOG_TOP_PARAMS      = EQ_TAPS $(EQ_TAPS)
+endif
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Revision B is revision A less the east strip of 200 um (10% of A's width).
+export REVISION              ?= A
+export DIE_AREA               = 0 0 $(if $(filter B,$(REVISION)),1800,2000) 1333.36
+export CORE_AREA              = 10.08 11.34 $(if $(filter B,$(REVISION)),1789.92,1989.92) 1323.00
+
+export MACRO_PLACE_HALO       = 10 10
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl

@@ -1,0 +1,105 @@
+# ============================================================================
+# mersing_exc.toml
+# Sign-off configuration of mersing_exc, revision A
+# ============================================================================
+
+include = "signoff/mersing_exc.limits.toml"
+design  = "design.json"
+
+# clk_axi is clk divided by two in the chip, with rising edges aligned.
+related_clocks = [["clk", "clk_axi"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mersing_exc/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["flow/mersing_exc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/mersing_exc_shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ============================================================================
+# Port budgets of the project's own ports
+# ============================================================================
+[[timing.port]]
+name      = ["bist_*", "scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["bist_dout*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 3.5]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+[[timing.port]]
+name   = ["clk", "clk_axi"]
+modes  = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name    = ["dac_*"]
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 60.0
+
+[[timing.port]]
+name    = ["s_axi_*"]
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 40.0
+
+[[timing.port]]
+name    = ["sym_*", "fb_*", "bist_*", "scan_*", "test_mode", "rst_n", "rst_axi_n"]
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 25.0
+
+# ============================================================================
+# Shift budgets
+# ============================================================================
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ============================================================================
+# Scan and clock-domain crossings
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each released through two flip-flops of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the port drives the internal reset during shift"
+
