@@ -1,0 +1,356 @@
+// ============================================================================
+// host_regs.sv
+// Register bank and host access bridge on clk
+// ============================================================================
+
+module host_regs #(
+  parameter int EQ_TAPS = 8
+) (
+  input  logic                  clk,
+  input  logic                  clk_reg,
+  input  logic                  rst_core,
+  input  logic                  rst_host_core,
+  output logic                  reg_clk_en,
+  input  logic                  request,
+  input  logic                  request_write,
+  input  logic [13:0]           request_address,
+  input  logic [31:0]           request_data,
+  input  logic [3:0]            request_strobe,
+  output logic                  response,
+  output logic                  response_error,
+  output logic [31:0]           response_data,
+  input  logic [1:0]            slot_phase,
+  input  logic                  sym_accept,
+  input  logic                  dp_busy,
+  output logic                  dpd_en,
+  output logic                  adapt_en,
+  output logic                  trig_seg,
+  output logic [3:0]            mu_shift,
+  output logic [31:0]           norm_gain,
+  output logic [11:0]           loop_delay,
+  output logic                  cmd_capture,
+  output logic                  cmd_adapt,
+  output logic [32*EQ_TAPS-1:0] taps,
+  input  logic                  capture_busy,
+  input  logic                  capture_done,
+  input  logic                  lms_busy,
+  input  logic                  adapt_active,
+  input  logic [15:0]           blocks,
+  output logic                  gain_req,
+  output logic                  gain_we,
+  output logic [9:0]            gain_addr,
+  output logic [31:0]           gain_wdata,
+  output logic [3:0]            gain_wstrb,
+  input  logic                  gain_ack,
+  input  logic [31:0]           gain_rdata,
+  output logic                  cap_req,
+  output logic [10:0]           cap_addr,
+  input  logic                  cap_ack,
+  input  logic [31:0]           cap_rdata
+);
+
+  localparam logic [31:0] IDENTITY   = {24'h4D5801, 8'(EQ_TAPS)};
+  localparam logic [31:0] UNITY_TAP  = 32'h0000_4000;
+
+  localparam logic [2:0] ID         = 3'd0;
+  localparam logic [2:0] CTRL       = 3'd1;
+  localparam logic [2:0] CMD        = 3'd2;
+  localparam logic [2:0] STATUS     = 3'd3;
+  localparam logic [2:0] MU         = 3'd4;
+  localparam logic [2:0] NORM_GAIN  = 3'd5;
+  localparam logic [2:0] LOOP_DELAY = 3'd6;
+  localparam logic [2:0] SYM_COUNT  = 3'd7;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    WRITE,
+    GAIN,
+    CAPTURE,
+    COMMIT,
+    REPLY
+  } state_t;
+
+  state_t state;
+
+  // ==========================================================================
+  // Access bridge
+  // ==========================================================================
+
+  logic        write;
+  logic [13:0] address;
+  logic [31:0] data;
+  logic [3:0]  strobe;
+  logic        armed;
+  logic        discard;
+
+  assign gain_we    = write;
+  assign gain_addr  = address[9:0];
+  assign gain_wdata = data;
+  assign gain_wstrb = strobe;
+  assign cap_addr   = address[10:0];
+
+  // decode
+  logic [2:0]  register;
+  logic [3:0]  tap;
+  logic        page;
+  logic        shadow_range;
+  logic        active_range;
+  logic        gain_range;
+  logic        capture_range;
+  logic        tap_exists;
+  logic        mapped;
+  logic        read_only;
+  logic        error;
+  logic        bank_target;
+  logic        command_write;
+
+  assign register      = address[2:0];
+  assign tap           = address[3:0];
+  assign page          = address[13:3] == 11'd0;
+  assign shadow_range  = address[13:4] == 10'h004;
+  assign active_range  = address[13:4] == 10'h008;
+  assign gain_range    = address[13:10] == 4'b0001;
+  assign capture_range = address[13:11] == 3'b001;
+  assign tap_exists    = 32'(tap) < EQ_TAPS;
+
+  assign mapped    = page || ((shadow_range || active_range) && tap_exists) || gain_range || capture_range;
+  assign read_only = (page && (register == ID || register == STATUS || register == SYM_COUNT))
+                  || active_range
+                  || capture_range;
+  assign error     = !mapped
+                  || (write && read_only)
+                  || (write && gain_range && adapt_active);
+
+  assign bank_target   = (page && (register == CTRL || register == MU
+                                || register == NORM_GAIN || register == LOOP_DELAY))
+                      || shadow_range;
+  assign command_write = write && page && register == CMD && strobe[0];
+
+  // read data
+  logic [EQ_TAPS-1:0][31:0] shadow_taps;
+  logic [EQ_TAPS-1:0][31:0] active_taps;
+  logic [2:0]               control;
+  logic [31:0]              symbol_count;
+  logic [31:0]              status;
+  logic [31:0]              register_data;
+  logic [31:0]              tap_data;
+
+  assign status = {blocks, 11'd0, dp_busy, capture_done, adapt_active, lms_busy, capture_busy};
+
+  always_comb begin
+    case (register)
+      ID:         register_data = IDENTITY;
+      CTRL:       register_data = {29'd0, control};
+      STATUS:     register_data = status;
+      MU:         register_data = {28'd0, mu_shift};
+      NORM_GAIN:  register_data = norm_gain;
+      LOOP_DELAY: register_data = {20'd0, loop_delay};
+      SYM_COUNT:  register_data = symbol_count;
+      default:    register_data = 32'd0;
+    endcase
+  end
+
+  always_comb begin
+    tap_data = 32'd0;
+    for (int t = 0; t < EQ_TAPS; t++) begin
+      if (32'(tap) == t) begin
+        tap_data = shadow_range ? shadow_taps[t] : active_taps[t];
+      end
+    end
+  end
+
+  // The request is taken only after it has been seen low, so a request left
+  // over from before a core reset is never served. A host reset clears the
+  // request on its own side, which rearms here.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      state          <= IDLE;
+      armed          <= 1'b0;
+      discard        <= 1'b0;
+      write          <= 1'b0;
+      address        <= 14'd0;
+      data           <= 32'd0;
+      strobe         <= 4'd0;
+      response       <= 1'b0;
+      response_error <= 1'b0;
+      response_data  <= 32'd0;
+      gain_req       <= 1'b0;
+      cap_req        <= 1'b0;
+      cmd_capture    <= 1'b0;
+      cmd_adapt      <= 1'b0;
+      reg_clk_en     <= 1'b0;
+    end else begin
+      cmd_capture <= 1'b0;
+      cmd_adapt   <= 1'b0;
+      reg_clk_en  <= 1'b0;
+
+      if (rst_host_core || (state == IDLE && !request)) begin
+        armed <= 1'b1;
+      end else if (state == IDLE && request) begin
+        armed <= 1'b0;
+      end
+
+      if (state != IDLE && rst_host_core) begin
+        discard <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (request && armed && !rst_host_core) begin
+            state   <= DECODE;
+            discard <= 1'b0;
+            write   <= request_write;
+            address <= request_address;
+            data    <= request_data;
+            strobe  <= request_strobe;
+          end
+        end
+
+        DECODE: begin
+          response_error <= error;
+          response_data  <= 32'd0;
+          if (error) begin
+            state <= REPLY;
+          end else if (gain_range) begin
+            state    <= GAIN;
+            gain_req <= 1'b1;
+          end else if (capture_range) begin
+            state   <= CAPTURE;
+            cap_req <= 1'b1;
+          end else if (write && bank_target) begin
+            state      <= WRITE;
+            reg_clk_en <= 1'b1;
+          end else if (command_write && data[0]) begin
+            state <= COMMIT;
+          end else begin
+            state <= REPLY;
+            if (!write) begin
+              response_data <= page ? register_data : tap_data;
+            end
+          end
+
+          // An adaptation block captures as well, so ADAPT wins over CAPTURE.
+          if (command_write && !capture_busy && !adapt_active) begin
+            cmd_adapt   <= data[2];
+            cmd_capture <= data[1] && !data[2];
+          end
+        end
+
+        WRITE: begin
+          state <= REPLY;
+        end
+
+        GAIN: begin
+          if (gain_ack) begin
+            state         <= REPLY;
+            gain_req      <= 1'b0;
+            response_data <= write ? 32'd0 : gain_rdata;
+          end
+        end
+
+        CAPTURE: begin
+          if (cap_ack) begin
+            state         <= REPLY;
+            cap_req       <= 1'b0;
+            response_data <= cap_rdata;
+          end
+        end
+
+        // The copy is made at the end of phase 2, so the response follows it.
+        COMMIT: begin
+          reg_clk_en <= slot_phase == 2'd1;
+          if (reg_clk_en) begin
+            state <= REPLY;
+          end
+        end
+
+        default: begin
+          if (discard || rst_host_core) begin
+            state    <= IDLE;
+            response <= 1'b0;
+          end else if (!response) begin
+            response <= 1'b1;
+          end else if (!request) begin
+            state    <= IDLE;
+            response <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Symbol counter
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      symbol_count <= 32'd0;
+    end else if (sym_accept) begin
+      symbol_count <= symbol_count + 32'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Register bank
+  // ==========================================================================
+
+  logic [31:0] mask;
+  logic [31:0] merged;
+  logic        bank_write;
+  logic        commit_copy;
+
+  assign mask        = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  assign bank_write  = state == WRITE;
+  assign commit_copy = state == COMMIT && reg_clk_en;
+
+  always_comb begin
+    case (register)
+      CTRL:       merged = ({29'd0, control} & ~mask) | (data & mask);
+      MU:         merged = ({28'd0, mu_shift} & ~mask) | (data & mask);
+      NORM_GAIN:  merged = (norm_gain & ~mask) | (data & mask);
+      default:    merged = ({20'd0, loop_delay} & ~mask) | (data & mask);
+    endcase
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (rst_core) begin
+      control    <= 3'd0;
+      mu_shift   <= 4'd8;
+      norm_gain  <= UNITY_TAP;
+      loop_delay <= 12'd0;
+    end else if (bank_write && page) begin
+      case (register)
+        CTRL:      control    <= merged[2:0];
+        MU:        mu_shift   <= merged[3:0];
+        NORM_GAIN: norm_gain  <= merged;
+        default:   loop_delay <= merged[11:0];
+      endcase
+    end
+  end
+
+  for (genvar t = 0; t < EQ_TAPS; t++) begin : tap_bank
+    localparam logic [31:0] RESET_TAP = t == 0 ? UNITY_TAP : 32'd0;
+
+    always_ff @(posedge clk_reg) begin
+      if (rst_core) begin
+        shadow_taps[t] <= RESET_TAP;
+        active_taps[t] <= RESET_TAP;
+      end else begin
+        if (bank_write && shadow_range && tap == t) begin
+          shadow_taps[t] <= (shadow_taps[t] & ~mask) | (data & mask);
+        end
+        if (commit_copy) begin
+          active_taps[t] <= shadow_taps[t];
+        end
+      end
+    end
+  end
+
+  assign taps     = active_taps;
+  assign dpd_en   = control[0];
+  assign adapt_en = control[1];
+  assign trig_seg = control[2];
+
+endmodule

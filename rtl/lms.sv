@@ -1,0 +1,500 @@
+// ============================================================================
+// lms.sv
+// Gain-table update engine
+// ============================================================================
+
+module lms (
+  input  logic              clk,
+  input  logic              clk_lms,
+  input  logic              rst_core,
+  output logic              lms_clk_en,
+  input  logic [1:0]        slot_phase,
+  input  logic              adapt_en,
+  input  logic              cmd_adapt,
+  input  logic [3:0]        mu_shift,
+  input  logic [31:0]       norm_gain,
+  output logic              cap_arm,
+  input  logic              cap_complete,
+  output logic              walk_rd,
+  output logic [9:0]        walk_n,
+  input  logic [31:0]       walk_ref,
+  input  logic [31:0]       walk_fb,
+  input  logic              gain_req,
+  input  logic              gain_we,
+  input  logic [9:0]        gain_addr,
+  input  logic [31:0]       gain_wdata,
+  input  logic [3:0]        gain_wstrb,
+  output logic              gain_ack,
+  output logic [31:0]       gain_rdata,
+  output logic              lms_busy,
+  output logic              adapt_active,
+  output logic [15:0]       blocks,
+  output logic [3:0]        gb_men,
+  output logic              gb_wen,
+  output logic              gb_ren,
+  output logic [4*8-1:0]    gb_addr,
+  output logic [4*32-1:0]   gb_din,
+  output logic [31:0]       gb_bm,
+  input  logic [4*32-1:0]   gb_dout
+);
+
+  localparam logic [1:0]  PHASE0        = 2'd0;
+  localparam logic [1:0]  PHASE1        = 2'd1;
+  localparam logic [31:0] DITHER_SEED   = 32'hACE1_2468;
+  localparam logic [31:0] DITHER_TAPS   = 32'h8020_0003;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    WALK
+  } state_t;
+
+  state_t state;
+
+  logic phase0;
+  logic phase1;
+  logic phase2;
+
+  assign phase0 = slot_phase == PHASE0;
+  assign phase1 = slot_phase == PHASE1;
+  assign phase2 = !phase0 && !phase1;
+
+  // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  function automatic logic [15:0] saturate(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -21'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [7:0] magnitude_bin(input logic [31:0] sample);
+    logic [16:0] magnitude_i;
+    logic [16:0] magnitude_q;
+    logic [16:0] larger;
+    logic [16:0] smaller;
+    logic [10:0] level;
+    magnitude_i = sample[15] ? -17'($signed(sample[15:0])) : {1'b0, sample[15:0]};
+    magnitude_q = sample[31] ? -17'($signed(sample[31:16])) : {1'b0, sample[31:16]};
+    larger      = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
+    smaller     = magnitude_i > magnitude_q ? magnitude_q : magnitude_i;
+    level       = 11'((larger + (smaller >> 1)) >> 6);
+    if (level[10:8] != 3'd0) begin
+      return 8'hFF;
+    end
+    return level[7:0];
+  endfunction
+
+  // ==========================================================================
+  // Wake-up and clock enable
+  // ==========================================================================
+
+  // Pulses from ungated units are held one cycle on clk, so the gate that
+  // they open has already passed a clk_lms edge when they are acted on.
+  logic adapt_request;
+  logic capture_ready;
+  logic host_pending;
+  logic clock_needed;
+
+  assign clock_needed = cmd_adapt
+                     || adapt_request
+                     || cap_complete
+                     || capture_ready
+                     || (adapt_en && state == IDLE)
+                     || cap_arm
+                     || state == WALK
+                     || gain_req
+                     || gain_ack
+                     || host_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      adapt_request <= 1'b0;
+      capture_ready <= 1'b0;
+      lms_clk_en    <= 1'b0;
+    end else begin
+      adapt_request <= cmd_adapt;
+      capture_ready <= cap_complete;
+      lms_clk_en    <= clock_needed;
+    end
+  end
+
+  // ==========================================================================
+  // Block sequencing
+  // ==========================================================================
+
+  logic [10:0] read_count;
+  logic [5:0]  stage_valid;
+  logic        walk_start;
+  logic        read_issue;
+  logic        block_end;
+
+  assign walk_start = state == WAIT && capture_ready;
+  assign read_issue = state == WALK && !read_count[10];
+  assign block_end  = phase2 && stage_valid[5] && stage_valid[4:0] == 5'd0 && read_count[10];
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      state        <= IDLE;
+      cap_arm      <= 1'b0;
+      adapt_active <= 1'b0;
+      lms_busy     <= 1'b0;
+      blocks       <= 16'd0;
+    end else begin
+      cap_arm <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (adapt_request || adapt_en) begin
+            state        <= WAIT;
+            cap_arm      <= 1'b1;
+            adapt_active <= 1'b1;
+          end
+        end
+        WAIT: begin
+          if (capture_ready) begin
+            state    <= WALK;
+            lms_busy <= 1'b1;
+          end
+        end
+        default: begin
+          if (block_end) begin
+            blocks   <= blocks + 16'd1;
+            lms_busy <= 1'b0;
+            if (adapt_en) begin
+              state   <= WAIT;
+              cap_arm <= 1'b1;
+            end else begin
+              state        <= IDLE;
+              adapt_active <= 1'b0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Walk reads
+  // ==========================================================================
+
+  // stage_valid[0] marks the slot of a walk read, stage_valid[k] the slot k
+  // slots later. Every stage below is tied to one of these slots.
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      read_count  <= 11'd0;
+      stage_valid <= 6'd0;
+      walk_rd     <= 1'b0;
+      walk_n      <= 10'd0;
+    end else begin
+      if (walk_start) begin
+        read_count <= 11'd0;
+      end else if (phase2 && read_issue) begin
+        read_count <= read_count + 11'd1;
+      end
+
+      if (phase2) begin
+        stage_valid <= {stage_valid[4:0], read_issue};
+        walk_rd     <= read_issue;
+        walk_n      <= read_count[9:0];
+      end else if (phase0) begin
+        walk_rd <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Normalized feedback, q = round(g·4y, 14)
+  // ==========================================================================
+
+  // Complex products use the three-multiplication form on one multiplier.
+  // The operands of k1 = (a+b)c, a·s1 and b·s2 are chosen in phases 0, 1
+  // and 2 of the operand slot and registered, each product is split into two
+  // registered partial products, and both results are formed as k1 minus a
+  // product, so they are ready together in phase 2 of the next slot.
+  logic signed [15:0] gain_i;
+  logic signed [15:0] gain_q;
+  logic signed [15:0] feedback_i;
+  logic signed [15:0] feedback_q;
+
+  assign gain_i     = norm_gain[15:0];
+  assign gain_q     = norm_gain[31:16];
+  assign feedback_i = walk_fb[15:0];
+  assign feedback_q = walk_fb[31:16];
+
+  logic signed [16:0] normal_multiplicand;
+  logic signed [16:0] normal_multiplier;
+  logic signed [25:0] normal_partial_high;
+  logic signed [25:0] normal_partial_low;
+  logic signed [33:0] normal_product;
+  logic signed [33:0] normal_first;
+  logic signed [33:0] normal_i;
+  logic signed [33:0] normal_q;
+
+  assign normal_product = (34'(normal_partial_high) <<< 8) + 34'(normal_partial_low);
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      normal_multiplicand <= 17'sd0;
+      normal_multiplier   <= 17'sd0;
+      normal_partial_high <= 26'sd0;
+      normal_partial_low  <= 26'sd0;
+      normal_first        <= 34'sd0;
+      normal_i            <= 34'sd0;
+      normal_q            <= 34'sd0;
+    end else begin
+      case (slot_phase)
+        PHASE0: begin
+          normal_multiplicand <= gain_i + gain_q;
+          normal_multiplier   <= 17'(feedback_i);
+          normal_q            <= normal_first - normal_product;
+        end
+        PHASE1: begin
+          normal_multiplicand <= 17'(gain_i);
+          normal_multiplier   <= feedback_i - feedback_q;
+          normal_i            <= normal_first - normal_product;
+        end
+        default: begin
+          normal_multiplicand <= 17'(gain_q);
+          normal_multiplier   <= feedback_i + feedback_q;
+          normal_first        <= normal_product;
+        end
+      endcase
+      normal_partial_high <= normal_multiplicand * $signed(normal_multiplier[16:8]);
+      normal_partial_low  <= normal_multiplicand * $signed({1'b0, normal_multiplier[7:0]});
+    end
+  end
+
+  // ==========================================================================
+  // Error, e = sat16(x - q)
+  // ==========================================================================
+
+  logic [31:0]        sample;
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic signed [20:0] rounded_i;
+  logic signed [20:0] rounded_q;
+  logic signed [15:0] error_i;
+  logic signed [15:0] error_q;
+
+  assign sample_i  = sample[15:0];
+  assign sample_q  = sample[31:16];
+  assign rounded_i = 21'((normal_i + 34'sd2048) >>> 12);
+  assign rounded_q = 21'((normal_q + 34'sd2048) >>> 12);
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      sample  <= 32'd0;
+      error_i <= 16'sd0;
+      error_q <= 16'sd0;
+    end else if (phase2) begin
+      sample  <= walk_ref;
+      error_i <= saturate(21'(sample_i) - rounded_i);
+      error_q <= saturate(21'(sample_q) - rounded_q);
+    end
+  end
+
+  // ==========================================================================
+  // Reference delay line, x[n-m] and its bin
+  // ==========================================================================
+
+  logic [3:0][31:0] tap_sample;
+  logic [3:0][7:0]  tap_bin;
+  logic [3:0][7:0]  queued_bin;
+  logic [3:0][7:0]  update_bin;
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core || walk_start) begin
+      tap_sample <= '0;
+      tap_bin    <= '0;
+    end else if (phase2 && stage_valid[2]) begin
+      tap_sample <= {tap_sample[2:0], sample};
+      tap_bin    <= {tap_bin[2:0], magnitude_bin(sample)};
+    end
+  end
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      queued_bin <= '0;
+      update_bin <= '0;
+    end else if (phase2) begin
+      queued_bin <= tap_bin;
+      update_bin <= queued_bin;
+    end
+  end
+
+  // ==========================================================================
+  // Dither LFSR
+  // ==========================================================================
+
+  logic [31:0] dither;
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      dither <= DITHER_SEED;
+    end else if (phase2 && stage_valid[4]) begin
+      dither <= (dither >> 1) ^ (dither[0] ? DITHER_TAPS : 32'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Update products p = e·conj(x[n-m]) and steps
+  // ==========================================================================
+
+  logic signed [16:0] update_multiplicand;
+  logic [3:0][17:0]   step_i;
+  logic [3:0][17:0]   step_q;
+  logic [3:0][15:0]   entry_i;
+  logic [3:0][15:0]   entry_q;
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      update_multiplicand <= 17'sd0;
+    end else begin
+      case (slot_phase)
+        PHASE0:  update_multiplicand <= error_i + error_q;
+        PHASE1:  update_multiplicand <= 17'(error_i);
+        default: update_multiplicand <= 17'(error_q);
+      endcase
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : table_update
+    logic signed [15:0] tap_i;
+    logic signed [15:0] tap_q;
+    logic signed [16:0] multiplier;
+    logic signed [25:0] partial_high;
+    logic signed [25:0] partial_low;
+    logic signed [33:0] product;
+    logic signed [33:0] first;
+    logic signed [33:0] update_i;
+    logic signed [33:0] update_q;
+    logic signed [18:0] written_i;
+    logic signed [18:0] written_q;
+
+    assign tap_i   = tap_sample[m][15:0];
+    assign tap_q   = tap_sample[m][31:16];
+    assign product = (34'(partial_high) <<< 8) + 34'(partial_low);
+
+    always_ff @(posedge clk_lms) begin
+      if (rst_core) begin
+        multiplier   <= 17'sd0;
+        partial_high <= 26'sd0;
+        partial_low  <= 26'sd0;
+        first        <= 34'sd0;
+        update_i     <= 34'sd0;
+        update_q     <= 34'sd0;
+      end else begin
+        case (slot_phase)
+          PHASE0: begin
+            multiplier <= 17'(tap_i);
+            update_q   <= first - product;
+          end
+          PHASE1: begin
+            multiplier <= tap_i + tap_q;
+            update_i   <= first - product;
+          end
+          default: begin
+            multiplier <= tap_i - tap_q;
+            first      <= product;
+          end
+        endcase
+        partial_high <= update_multiplicand * $signed(multiplier[16:8]);
+        partial_low  <= update_multiplicand * $signed({1'b0, multiplier[7:0]});
+      end
+    end
+
+    always_ff @(posedge clk_lms) begin
+      if (rst_core) begin
+        step_i[m]  <= 18'd0;
+        step_q[m]  <= 18'd0;
+        entry_i[m] <= 16'd0;
+        entry_q[m] <= 16'd0;
+      end else begin
+        // floor((p + r·2^mu) / 2^(16+mu)) equals floor((floor(p / 2^mu) + r) / 2^16)
+        if (phase2) begin
+          step_i[m] <= 18'(((update_i >>> mu_shift) + $signed({18'd0, dither[15:0]})) >>> 16);
+          step_q[m] <= 18'(((update_q >>> mu_shift) + $signed({18'd0, dither[31:16]})) >>> 16);
+        end
+        if (phase1) begin
+          entry_i[m] <= gb_dout[32*m +: 16];
+          entry_q[m] <= gb_dout[32*m+16 +: 16];
+        end
+      end
+    end
+
+    // The adder drives the macro input in phase 2 without a register, so
+    // the next phase-0 read of the same bin sees the new entry.
+    assign written_i = 19'($signed(entry_i[m])) + 19'($signed(step_i[m]));
+    assign written_q = 19'($signed(entry_q[m])) + 19'($signed(step_q[m]));
+
+    assign gb_din[32*m +: 32] = adapt_active ? {saturate(21'(written_q)), saturate(21'(written_i))}
+                                             : gain_wdata;
+  end
+
+  // ==========================================================================
+  // Port B schedule
+  // ==========================================================================
+
+  logic [1:0] host_table;
+  logic       host_start;
+
+  assign host_start = gain_req && !gain_ack && !host_pending;
+
+  always_ff @(posedge clk_lms) begin
+    if (rst_core) begin
+      gb_men       <= 4'd0;
+      gb_wen       <= 1'b0;
+      gb_ren       <= 1'b0;
+      gb_addr      <= '0;
+      gb_bm        <= 32'd0;
+      host_pending <= 1'b0;
+      host_table   <= 2'd0;
+      gain_ack     <= 1'b0;
+      gain_rdata   <= 32'd0;
+    end else begin
+      case (slot_phase)
+        // host access in phase 1
+        PHASE0: begin
+          gain_ack <= 1'b0;
+          gb_men   <= host_start ? 4'b0001 << gain_addr[9:8] : 4'd0;
+          gb_wen   <= host_start && gain_we;
+          gb_ren   <= host_start && !gain_we;
+          gb_addr  <= {4{gain_addr[7:0]}};
+          gb_bm    <= {{8{gain_wstrb[3]}}, {8{gain_wstrb[2]}}, {8{gain_wstrb[1]}}, {8{gain_wstrb[0]}}};
+          if (host_start) begin
+            host_pending <= 1'b1;
+            host_table   <= gain_addr[9:8];
+          end
+        end
+
+        // update write in phase 2
+        PHASE1: begin
+          gb_men  <= {4{stage_valid[5]}};
+          gb_wen  <= stage_valid[5];
+          gb_ren  <= 1'b0;
+          gb_addr <= update_bin;
+          gb_bm   <= 32'hFFFF_FFFF;
+        end
+
+        // update read in phase 0
+        default: begin
+          gb_men  <= {4{stage_valid[4]}};
+          gb_wen  <= 1'b0;
+          gb_ren  <= stage_valid[4];
+          gb_addr <= queued_bin;
+          if (host_pending) begin
+            host_pending <= 1'b0;
+            gain_ack     <= 1'b1;
+            gain_rdata   <= gb_dout[32*host_table +: 32];
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
