@@ -103,3 +103,72 @@ from   = ["rst_n", "rst_axi_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the port drives the internal reset during shift"
 
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+[[fault]]
+name    = "sdc_unmatched"
+patch   = "scripts/faults/sdc_unmatched.patch"
+command = "make check-placed"
+says    = "match nothing"
+
+[[fault]]
+name    = "sdc_unconstrained"
+patch   = "scripts/faults/sdc_unconstrained.patch"
+command = "make check-placed"
+says    = "unconstrained endpoints"
+
+[[fault]]
+name    = "macro_overlap"
+build   = "FAULT=macro_overlap openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-placed"
+says    = "overlaps"
+
+[[fault]]
+name    = "supply_open"
+build   = "FAULT=supply_open openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-placed"
+says    = "supply pins not on the grid"
+
+[[fault]]
+name    = "macro_flipped"
+build   = "FAULT=macro_flipped openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-floorplan"
+says    = "not R0"
+
+[[fault]]
+name    = "pin_in_strip"
+build   = "FAULT=pin_in_strip openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-floorplan"
+says    = "lies in the east strip"
+
+[[fault]]
+name    = "keepout"
+build   = "FAULT=keepout openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-floorplan"
+says    = "inside the keep-out"
+
+[[fault]]
+name    = "crowded"
+build   = "FAULT=crowded openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-floorplan"
+says    = "FAIL utilization"
+
+[[fault]]
+name    = "routing_layer"
+patch   = "scripts/faults/routing_layer.patch"
+command = "make check-floorplan"
+says    = "flow routes signals on Metal2 to TopMetal1"
+
+[[fault]]
+name    = "plain_flop"
+build   = "FAULT=plain_flop openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-floorplan"
+says    = "planted_flop"
+
+[[fault]]
+name    = "lost_gate"
+build   = "FAULT=lost_gate openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-floorplan"
+says    = "7 clock gates"

@@ -1,0 +1,112 @@
+# ============================================================================
+# Makefile
+# Flow stages, project checks and CI of mersing_exc
+# ============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+BUILD   := build/flow
+RESULTS := $(BUILD)/results/ihp-sg13g2/mersing_exc/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/mersing_exc/base
+
+RTL_FILES     := $(shell jq -r '.files | join(" ")' design.json)
+VERILOG_FILES ?= $(RTL_FILES)
+EQ_TAPS       ?=
+REVISION      ?= A
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+  VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
+
+FORCE:
+.PHONY: FORCE synth floorplan place checks check-placed check-floorplan \
+        signoff-ci early ci faults clean
+
+# build/ is a link to a cache on the team's machines and absent in a clone.
+build:
+	mkdir -p build
+
+$(BUILD): | build
+	mkdir -p $(BUILD)
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+# Each stage runs again when the content of its inputs changes, whatever the
+# files' dates. A stage's stamp holds the stamp of the stage before it.
+SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk\#Design flow/config.mk\#Synthesis \
+               =EQ_TAPS=$(EQ_TAPS)
+
+FLOORPLAN_INPUTS = $(BUILD)/synth.stamp flow/config.mk\#Floorplan flow/config.mk\#Routing \
+                   flow/mersing_exc_func.sdc flow/macros.tcl flow/pins.tcl flow/tapcell.tcl \
+                   flow/pdn.tcl flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl \
+                   =REVISION=$(REVISION)
+
+PLACE_INPUTS = $(BUILD)/floorplan.stamp flow/config.mk\#Placement flow/place.tcl
+
+$(BUILD)/synth.stamp: FORCE | $(BUILD)
+	@test -n "$(VERILOG_FILES)" || { echo "no RTL files in design.json"; exit 1; }
+	@scripts/stamp.sh $@ $(SYNTH_INPUTS)
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOORPLAN_INPUTS)
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.stamp FORCE
+	@scripts/stamp.sh $@ $(PLACE_INPUTS)
+
+$(RESULTS)/1_2_yosys.v: $(BUILD)/synth.stamp
+	$(ORFS) do-yosys-canonicalize do-yosys
+	scripts/count_cells.sh $(REPORTS)/synth_stat.txt | tee $(BUILD)/synth_cells.txt
+
+$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.stamp | $(RESULTS)/1_2_yosys.v
+	$(ORFS) do-1_synth do-floorplan
+
+$(RESULTS)/3_place.odb: $(BUILD)/place.stamp | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+synth:     $(RESULTS)/1_2_yosys.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_place.odb
+
+# ============================================================================
+# Project checks on the placed design
+# ============================================================================
+# These read what the flow left and rebuild nothing, so a fault planted in a
+# built file stays in place. A missing database fails them.
+CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
+        CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/flow/mersing_exc_$(2).sdc
+
+check-placed:
+	$(call CHECK,check_placed,func)
+	$(call CHECK,check_placed,shift)
+
+check-floorplan:
+	$(call CHECK,check_floorplan,func)
+
+checks: check-placed check-floorplan
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+signoff-ci: | build
+	signoff run signoff/mersing_exc.toml --only lock,design,bench --out build/signoff_ci
+
+early: | build
+	signoff run signoff/mersing_exc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+faults: | build
+	signoff run signoff/mersing_exc.toml --only faults --out build/signoff_faults
+
+# ============================================================================
+# CI
+# ============================================================================
+ci: | build
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD) build/signoff_ci build/signoff_early build/signoff_faults build/ci

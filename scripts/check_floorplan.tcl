@@ -1,0 +1,269 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ============================================================================
+
+set failures 0
+
+proc fail {what items} {
+  global failures
+  incr failures
+  puts "FAIL $what ([llength $items])"
+  foreach item [lrange $items 0 19] { puts "  $item" }
+  if {[llength $items] > 20} { puts "  ..." }
+}
+
+proc pass {what} { puts "PASS $what" }
+
+proc verdict {what items} {
+  if {[llength $items]} { fail $what $items } else { pass $what }
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+# ============================================================================
+# Targets
+# ============================================================================
+# Revision B is revision A less a strip of 10% of A's width on the east.
+set utilization_max 0.55
+set strip_share     0.10
+set gain_clearance  40.0
+lassign $::env(MACRO_PLACE_HALO) keepout_x keepout_y
+
+if {$::env(REVISION) eq "B"} {
+  set width_a [expr {[um [$die xMax]] / (1.0 - $strip_share)}]
+} else {
+  set width_a [um [$die xMax]]
+}
+set strip_x        [expr {(1.0 - $strip_share) * $width_a}]
+set core_east_b    [expr {$strip_x - ([um [$die xMax]] - [um [$core xMax]])}]
+
+# ============================================================================
+# Instances
+# ============================================================================
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+
+proc macro_named {macros wrapper} {
+  foreach inst $macros {
+    if {[regexp "^${wrapper}\[./\]" [$inst getName]]} { return $inst }
+  }
+  return ""
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+set cell_area  0.0
+set macro_area 0.0
+foreach inst $cells  { set cell_area  [expr {$cell_area  + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}] }
+foreach inst $macros { set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}] }
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+
+puts [format "placed cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" \
+  [llength $cells] $cell_area $macro_area $core_area]
+verdict [format "utilization %.1f%% within %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]] \
+  [expr {$utilization > $utilization_max ? [list [format "%.1f%%" [expr {100 * $utilization}]]] : {}}]
+
+# ============================================================================
+# Macro rows and orientation
+# ============================================================================
+set problems {}
+set rows {
+  gain_ram0 R0 north
+  gain_ram1 R0 north
+  gain_ram2 MX middle
+  gain_ram3 MX middle
+  ref_ram0  MX south
+  ref_ram1  MX south
+  fb_ram0   MX south
+  fb_ram1   MX south
+}
+foreach {wrapper orient row} $rows {
+  set inst [macro_named $macros $wrapper]
+  if {$inst eq ""} { lappend problems "$wrapper has no macro"; continue }
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne $orient} {
+    lappend problems "$wrapper is [$inst getOrient], not $orient"
+  }
+  if {$row eq "north" && [$box yMax] != [$core yMax]} {
+    lappend problems "$wrapper is not flush with the north core edge"
+  }
+  if {$row eq "south" && abs([um [expr {[$box yMin] - [$core yMin]}]] - 40.0) > 5.0} {
+    lappend problems "$wrapper is not about 40 um above the south core edge"
+  }
+  if {[string match gain* $wrapper] && [um [$box xMax]] > $core_east_b - $gain_clearance} {
+    lappend problems "$wrapper ends within $gain_clearance um of revision B's east core edge"
+  }
+  if {[um [$box xMax]] > $core_east_b} {
+    lappend problems "$wrapper lies in the east strip"
+  }
+}
+verdict "macro rows, orientation and east clearance" $problems
+
+# ============================================================================
+# Keep-outs and routing blockages
+# ============================================================================
+set problems {}
+set margin_x [expr {round($keepout_x * $dbu)}]
+set margin_y [expr {round($keepout_y * $dbu)}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x1 [expr {[$box xMin] - $margin_x}]
+  set y1 [expr {[$box yMin] - $margin_y}]
+  set x2 [expr {[$box xMax] + $margin_x}]
+  set y2 [expr {[$box yMax] + $margin_y}]
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x2 && [$cell xMax] > $x1 && [$cell yMin] < $y2 && [$cell yMax] > $y1} {
+      lappend problems "[$inst getName] inside the keep-out of [$macro getName]"
+    }
+  }
+
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    set covered 0.0
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[[$shape getTechLayer] getName] ne $layer} continue
+      set dx [expr {min([$shape xMax], [$box xMax]) - max([$shape xMin], [$box xMin])}]
+      set dy [expr {min([$shape yMax], [$box yMax]) - max([$shape yMin], [$box yMin])}]
+      if {$dx > 0 && $dy > 0} { set covered [expr {$covered + double($dx) * $dy}] }
+    }
+    if {$covered < 0.98 * [$box getDX] * [$box getDY]} {
+      lappend problems "$layer is open for signals over [$macro getName]"
+    }
+  }
+}
+verdict "macro keep-outs of $keepout_x um and Metal1 to Metal4 blocked over macros" $problems
+
+# ============================================================================
+# Pin sides
+# ============================================================================
+proc edge_of {box die} {
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  return inside
+}
+
+set sides {
+  sym_*      west
+  s_axi_*    west
+  dac_*      east
+  fb_*       east
+  clk        north
+  clk_axi    north
+  rst_n      north
+  rst_axi_n  north
+  scan_*     north
+  test_mode  north
+  bist_*     south
+}
+set gain_west [$die xMax]
+foreach inst $macros {
+  if {[string match gain* [$inst getName]]} {
+    set gain_west [expr {min($gain_west, [[$inst getBBox] xMin])}]
+  }
+}
+
+set problems {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set want ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} { set want $side; break }
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} { lappend problems "$name has no pin"; continue }
+  set box  [lindex [[lindex $pins 0] getBoxes] 0]
+  set side [edge_of $box $die]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  incr checked
+  if {$want eq ""} {
+    lappend problems "$name has no side in the plan"
+  } elseif {$side ne $want} {
+    lappend problems "$name is on the $side edge, not $want"
+  }
+  if {$side ne "east" && [um [$box xMax]] > $strip_x} {
+    lappend problems "$name lies in the east strip"
+  }
+  if {$side eq "north" && [$box xMax] > $gain_west} {
+    lappend problems "$name is not west of the gain tables"
+  }
+  if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+    lappend problems "$name is on $layer"
+  }
+}
+verdict "$checked pins on their planned edges, none in the east strip" $problems
+
+# ============================================================================
+# Routing and supply layers
+# ============================================================================
+set problems {}
+if {$::env(MIN_ROUTING_LAYER) ne "Metal2" || $::env(MAX_ROUTING_LAYER) ne "Metal5"} {
+  lappend problems "flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+foreach net {VDD VSS} {
+  set net [$block findNet $net]
+  if {$net eq "NULL"} { lappend problems "no supply net"; continue }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[[$wire getTechLayer] getName] eq "TopMetal2"} {
+        lappend problems "[$net getName] has wiring on TopMetal2"
+        break
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+          lappend problems "[$net getName] has a pin on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+verdict "signals on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2" $problems
+
+# ============================================================================
+# Scan and clock gates
+# ============================================================================
+# Chains are stitched after global placement in the next stage. Until then
+# every flip-flop must be a scan flip-flop and the unit clock gates of the
+# RTL must all be in place.
+set plain {}
+set scan  0
+set gates 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain [$inst getName]
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    incr gates
+  }
+}
+verdict "$scan scan flip-flops and no plain one" $plain
+verdict "$gates unit clock gates (sg13g2_slgcp_1), 8 planned" \
+  [expr {$gates == 8 ? {} : [list "$gates clock gates"]}]
+
+puts "$failures failed checks in check_floorplan"
+exit [expr {$failures > 0}]
