@@ -52,7 +52,7 @@ endif
 # Revision B is revision A less the east strip of 200 um (10% of A's width).
 export REVISION              ?= A
 export DIE_AREA               = 0 0 $(if $(filter B,$(REVISION)),1800,2000) 1333.36
-export CORE_AREA              = 10.08 11.34 $(if $(filter B,$(REVISION)),1789.92,1989.92) 1323.00
+export CORE_AREA              = 10.08 11.34 $(if $(filter B,$(REVISION)),1789.92,1989.60) 1323.00
 
 export MACRO_PLACE_HALO       = 10 10
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
