@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
 
 FORCE:
-.PHONY: FORCE synth floorplan place checks check-placed check-floorplan \
+.PHONY: FORCE synth floorplan place checks check-placed check-floorplan report-placed picture \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -89,6 +89,15 @@ check-floorplan:
 	$(call CHECK,check_floorplan,func)
 
 checks: check-placed check-floorplan
+
+# Cell counts and slow-corner timing for the run records.
+report-placed:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/flow/mersing_exc_func.sdc
+
+picture:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  CHECK_DB=$(RESULTS)/3_place.odb PICTURE=$(CURDIR)/$(BUILD)/placement.png
 
 # ============================================================================
 # Sign-off
