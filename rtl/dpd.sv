@@ -1,0 +1,360 @@
+// ============================================================================
+// dpd.sv
+// Memory-polynomial predistorter
+// ============================================================================
+
+module dpd (
+  input  logic               clk_dpd,
+  input  logic               rst_core,
+  input  logic [1:0]         slot_phase,
+  input  logic               dpd_en,
+  input  logic               x_valid,
+  input  logic               x_seg,
+  input  logic signed [15:0] x_i,
+  input  logic signed [15:0] x_q,
+  output logic               gain_a_men,
+  output logic [4*8-1:0]     gain_a_addr,
+  input  logic [4*32-1:0]    gain_a_dout,
+  output logic               ref_valid,
+  output logic [31:0]        ref_data,
+  output logic               ref_seg,
+  input  logic               ref_mark,
+  output logic               v_valid,
+  output logic               v_mark,
+  output logic signed [15:0] v_i,
+  output logic signed [15:0] v_q
+);
+
+  localparam logic [1:0] PHASE0 = 2'd0;
+  localparam logic [1:0] PHASE1 = 2'd1;
+  localparam logic [1:0] PHASE2 = 2'd2;
+
+  localparam int TERMS = 4;
+
+  // Radix-4 Booth digits of a 17-bit operand, each 0, +-1 or +-2
+  typedef struct packed {
+    logic [8:0] neg;
+    logic [8:0] two;
+    logic [8:0] one;
+  } booth_t;
+
+  function automatic booth_t booth(input logic signed [16:0] value);
+    booth_t      digits;
+    logic [18:0] extended;
+    extended = {value[16], value, 1'b0};
+    for (int j = 0; j < 9; j++) begin
+      logic [2:0] window;
+      window        = extended[2*j +: 3];
+      digits.one[j] = window[1] ^ window[0];
+      digits.two[j] = window == 3'b011 || window == 3'b100;
+      digits.neg[j] = window[2] && !(window[1] && window[0]);
+    end
+    return digits;
+  endfunction
+
+  typedef struct packed {
+    logic signed [15:0] i;
+    logic signed [15:0] q;
+    logic signed [16:0] diff;
+    logic signed [16:0] sum;
+  } sample_t;
+
+  // ==========================================================================
+  // Magnitude bins and table reads
+  // ==========================================================================
+
+  // The bins shift at the edge that ends phase 2, so the four addresses
+  // come straight from these registers in the phase-0 read.
+
+  logic [7:0] bin [TERMS];
+
+  function automatic logic [7:0] bin_of(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic [16:0] mag_a;
+    logic [16:0] mag_b;
+    logic [16:0] larger;
+    logic [16:0] smaller;
+    logic [16:0] level;
+    mag_a   = a < 0 ? -17'(a) : 17'(a);
+    mag_b   = b < 0 ? -17'(b) : 17'(b);
+    larger  = mag_a > mag_b ? mag_a : mag_b;
+    smaller = mag_a > mag_b ? mag_b : mag_a;
+    level   = larger + (smaller >> 1);
+    return level[16:14] != 3'd0 ? 8'd255 : level[13:6];
+  endfunction
+
+  always_ff @(posedge clk_dpd) begin
+    if (rst_core) begin
+      for (int m = 0; m < TERMS; m++) begin
+        bin[m] <= 8'd0;
+      end
+      gain_a_men <= 1'b0;
+    end else begin
+      if (slot_phase == PHASE2 && x_valid) begin
+        bin[0] <= bin_of(x_i, x_q);
+        for (int m = 1; m < TERMS; m++) begin
+          bin[m] <= bin[m-1];
+        end
+      end
+      gain_a_men <= slot_phase == PHASE2 && x_valid;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < TERMS; m++) begin
+      gain_a_addr[8*m +: 8] = bin[m];
+    end
+  end
+
+  // Read data is registered at the macro pins on every edge, with no logic
+  // ahead of the registers. The macro output holds between reads, so these
+  // registers keep one sample's entries until the next phase-1 edge.
+  logic [31:0] gain [TERMS];
+
+  always_ff @(posedge clk_dpd) begin
+    for (int m = 0; m < TERMS; m++) begin
+      gain[m] <= gain_a_dout[32*m +: 32];
+    end
+  end
+
+  // ==========================================================================
+  // Memory taps
+  // ==========================================================================
+
+  sample_t     line [TERMS];
+  logic        tag_valid;
+  logic        tag_seg;
+  logic        tag_mark;
+  logic        late_valid;
+  logic        late_mark;
+  logic [31:0] bypass;
+
+  always_ff @(posedge clk_dpd) begin
+    if (rst_core) begin
+      for (int m = 0; m < TERMS; m++) begin
+        line[m] <= '0;
+      end
+    end else if (slot_phase == PHASE1 && x_valid) begin
+      line[0].i    <= x_i;
+      line[0].q    <= x_q;
+      line[0].diff <= 17'(x_q) - 17'(x_i);
+      line[0].sum  <= 17'(x_i) + 17'(x_q);
+      for (int m = 1; m < TERMS; m++) begin
+        line[m] <= line[m-1];
+      end
+    end
+  end
+
+  // ref_valid is set by a phase-1 edge and cleared by the phase-2 edge of
+  // the same slot, so a stall never stretches it.
+  always_ff @(posedge clk_dpd) begin
+    if (rst_core) begin
+      ref_valid  <= 1'b0;
+      tag_valid  <= 1'b0;
+      tag_seg    <= 1'b0;
+      tag_mark   <= 1'b0;
+      late_valid <= 1'b0;
+      late_mark  <= 1'b0;
+    end else begin
+      ref_valid <= slot_phase == PHASE1 && x_valid;
+      if (slot_phase == PHASE1) begin
+        tag_valid <= x_valid;
+        tag_seg   <= x_seg;
+      end
+      if (slot_phase == PHASE2) begin
+        tag_mark <= ref_valid && ref_mark;
+      end
+      if (slot_phase == PHASE0) begin
+        late_valid <= tag_valid;
+        late_mark  <= tag_mark;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_dpd) begin
+    if (slot_phase == PHASE0) begin
+      bypass <= {line[0].q, line[0].i};
+    end
+  end
+
+  assign ref_data = {line[0].q, line[0].i};
+  assign ref_seg  = tag_seg;
+
+  // ==========================================================================
+  // Term products
+  // ==========================================================================
+
+  // x G_m takes three products, one a cycle:
+  //   phase 0  g_i (x_q - x_i)
+  //   phase 1  g_q (x_i + x_q)
+  //   phase 2  x_i (g_i + g_q)
+  // The operands are registered one cycle ahead, so each multiplier runs
+  // from flip-flop to flip-flop. The 17-bit operand is registered as its
+  // Booth digits.
+
+  logic signed [16:0] gain_sum [TERMS];
+  logic signed [15:0] narrow   [TERMS];
+  booth_t             wide     [TERMS];
+  logic signed [25:0] part_lo  [TERMS];
+  logic signed [23:0] part_hi  [TERMS];
+
+  always_ff @(posedge clk_dpd) begin
+    if (slot_phase == PHASE2) begin
+      for (int m = 0; m < TERMS; m++) begin
+        gain_sum[m] <= 17'(signed'(gain[m][15:0])) + 17'(signed'(gain[m][31:16]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_dpd) begin
+    for (int m = 0; m < TERMS; m++) begin
+      case (slot_phase)
+        PHASE2: begin
+          narrow[m] <= signed'(gain[m][15:0]);
+          wide[m]   <= booth(line[m].diff);
+        end
+        PHASE0: begin
+          narrow[m] <= signed'(gain[m][31:16]);
+          wide[m]   <= booth(line[m].sum);
+        end
+        default: begin
+          narrow[m] <= line[m].i;
+          wide[m]   <= booth(gain_sum[m]);
+        end
+      endcase
+    end
+  end
+
+  // A negative digit inverts its row, and the +1 of every inversion goes
+  // into the low part. Digits 0-4 and 5-8 are summed apart and both parts
+  // are registered.
+  always_ff @(posedge clk_dpd) begin
+    for (int m = 0; m < TERMS; m++) begin
+      logic signed [25:0] low;
+      logic signed [23:0] high;
+
+      low  = '0;
+      high = '0;
+      for (int j = 0; j < 9; j++) begin
+        logic signed [17:0] row;
+
+        row = (wide[m].one[j] ? 18'(narrow[m]) : 18'sd0)
+            | (wide[m].two[j] ? 18'(narrow[m]) <<< 1 : 18'sd0);
+        row = wide[m].neg[j] ? ~row : row;
+
+        if (j < 5) begin
+          low = low + (26'(row) <<< (2 * j));
+        end else begin
+          high = high + (24'(row) <<< (2 * j - 10));
+        end
+        low = low + (26'(wide[m].neg[j]) << (2 * j));
+      end
+
+      part_lo[m] <= low;
+      part_hi[m] <= high;
+    end
+  end
+
+  // ==========================================================================
+  // Adder tree
+  // ==========================================================================
+
+  logic signed [34:0] term_sum;
+  logic signed [34:0] sum_diff;
+  logic signed [34:0] sum_sum;
+
+  always_comb begin
+    term_sum = '0;
+    for (int m = 0; m < TERMS; m++) begin
+      term_sum = term_sum + 35'(part_lo[m]) + (35'(part_hi[m]) <<< 10);
+    end
+  end
+
+  always_ff @(posedge clk_dpd) begin
+    if (slot_phase == PHASE1) begin
+      sum_diff <= term_sum;
+    end
+    if (slot_phase == PHASE2) begin
+      sum_sum <= term_sum;
+    end
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  // real = P(phase 2) - P(phase 1), imaginary = P(phase 2) + P(phase 0).
+  // The eight phase-2 partial products are reduced once to two rows, which
+  // then enter both totals. The reduction is exact modulo 2^36, and every
+  // total fits in 36 bits. 8192 rounds at bit 14.
+
+  typedef struct packed {
+    logic [35:0] sum;
+    logic [35:0] carry;
+  } rows_t;
+
+  function automatic rows_t compress(input logic [35:0] a, input logic [35:0] b,
+                                     input logic [35:0] c);
+    rows_t result;
+    result.sum   = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  logic [35:0]        product [2*TERMS];
+  rows_t              level1  [2];
+  rows_t              level2  [2];
+  rows_t              level3;
+  rows_t              level4;
+  logic signed [35:0] real_part;
+  logic signed [35:0] imag_part;
+
+  always_comb begin
+    for (int m = 0; m < TERMS; m++) begin
+      product[2*m]   = 36'(part_lo[m]);
+      product[2*m+1] = 36'(part_hi[m]) <<< 10;
+    end
+  end
+
+  assign level1[0] = compress(product[0], product[1], product[2]);
+  assign level1[1] = compress(product[3], product[4], product[5]);
+  assign level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
+  assign level2[1] = compress(level1[1].carry, product[6], product[7]);
+  assign level3    = compress(level2[0].sum, level2[0].carry, level2[1].sum);
+  assign level4    = compress(level3.sum, level3.carry, level2[1].carry);
+
+  assign real_part = signed'(level4.sum) + signed'(level4.carry) + 36'sd8192 - 36'(sum_sum);
+  assign imag_part = signed'(level4.sum) + signed'(level4.carry) + 36'sd8192 + 36'(sum_diff);
+
+  function automatic logic signed [15:0] saturate(input logic signed [35:0] value);
+    logic signed [21:0] shifted;
+    shifted = 22'(value >>> 14);
+    if (shifted > 22'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (shifted < -22'sd32768) begin
+      return 16'sh8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  // The sum is formed in both modes, and DPD_EN only picks the output.
+  always_ff @(posedge clk_dpd) begin
+    if (rst_core) begin
+      v_valid <= 1'b0;
+      v_mark  <= 1'b0;
+      v_i     <= '0;
+      v_q     <= '0;
+    end else if (slot_phase == PHASE0) begin
+      v_valid <= late_valid;
+      v_mark  <= late_mark;
+      if (dpd_en) begin
+        v_i <= saturate(real_part);
+        v_q <= saturate(imag_part);
+      end else begin
+        v_i <= signed'(bypass[15:0]);
+        v_q <= signed'(bypass[31:16]);
+      end
+    end
+  end
+
+endmodule
