@@ -1,0 +1,286 @@
+// ============================================================================
+// pre_eq.sv
+// Complex FIR pre-equalizer
+// ============================================================================
+
+module pre_eq #(
+  parameter int EQ_TAPS = 8
+) (
+  input  logic                    clk_eq,
+  input  logic                    rst_core,
+  input  logic [1:0]              slot_phase,
+  input  logic                    y_valid,
+  input  logic                    y_seg,
+  input  logic signed [15:0]      y_i,
+  input  logic signed [15:0]      y_q,
+  input  logic [32*EQ_TAPS-1:0]   taps,
+  output logic                    z_valid,
+  output logic                    z_seg,
+  output logic signed [15:0]      z_i,
+  output logic signed [15:0]      z_q
+);
+
+  localparam logic [1:0] PHASE0 = 2'd0;
+  localparam logic [1:0] PHASE1 = 2'd1;
+  localparam logic [1:0] PHASE2 = 2'd2;
+
+  localparam int GROUP_TAPS = 4;
+  localparam int GROUPS     = (EQ_TAPS + GROUP_TAPS - 1) / GROUP_TAPS;
+
+  typedef struct packed {
+    logic signed [15:0] i;
+    logic signed [15:0] q;
+    logic signed [16:0] diff;
+    logic signed [16:0] sum;
+  } sample_t;
+
+  // Radix-4 Booth digits of a 17-bit operand, each 0, +-1 or +-2
+  typedef struct packed {
+    logic [8:0] neg;
+    logic [8:0] two;
+    logic [8:0] one;
+  } booth_t;
+
+  function automatic booth_t booth(input logic signed [16:0] value);
+    booth_t      digits;
+    logic [18:0] extended;
+    extended = {value[16], value, 1'b0};
+    for (int j = 0; j < 9; j++) begin
+      logic [2:0] window;
+      window        = extended[2*j +: 3];
+      digits.one[j] = window[1] ^ window[0];
+      digits.two[j] = window == 3'b011 || window == 3'b100;
+      digits.neg[j] = window[2] && !(window[1] && window[0]);
+    end
+    return digits;
+  endfunction
+
+  // ==========================================================================
+  // Delay line
+  // ==========================================================================
+
+  // Each tap keeps its own sample with Q - I and I + Q, so a line register
+  // feeds only its own tap and the next one.
+
+  sample_t            line [EQ_TAPS];
+  logic signed [16:0] entry_diff;
+  logic               entry_valid;
+  logic               entry_seg;
+  logic               older_valid;
+  logic               older_seg;
+
+  assign entry_diff = 17'(y_q) - 17'(y_i);
+
+  always_ff @(posedge clk_eq) begin
+    if (rst_core) begin
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        line[t] <= '0;
+      end
+    end else if (slot_phase == PHASE2 && y_valid) begin
+      line[0].i    <= y_i;
+      line[0].q    <= y_q;
+      line[0].diff <= entry_diff;
+      line[0].sum  <= 17'(y_i) + 17'(y_q);
+      for (int t = 1; t < EQ_TAPS; t++) begin
+        line[t] <= line[t-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_eq) begin
+    if (rst_core) begin
+      entry_valid <= 1'b0;
+      entry_seg   <= 1'b0;
+      older_valid <= 1'b0;
+      older_seg   <= 1'b0;
+    end else if (slot_phase == PHASE2) begin
+      entry_valid <= y_valid;
+      entry_seg   <= y_seg;
+      older_valid <= entry_valid;
+      older_seg   <= entry_seg;
+    end
+  end
+
+  // ==========================================================================
+  // Tap products
+  // ==========================================================================
+
+  // (w_i + j w_q)(y_i + j y_q) takes three products, one a cycle:
+  //   phase 0  w_i (y_q - y_i)
+  //   phase 1  w_q (y_i + y_q)
+  //   phase 2  y_i (w_i + w_q)
+  // The operands are registered one cycle ahead, so each multiplier runs
+  // from flip-flop to flip-flop.
+
+  typedef struct packed {
+    logic signed [15:0] i;
+    logic signed [15:0] q;
+    logic signed [16:0] sum;
+  } tap_t;
+
+  tap_t               tap      [EQ_TAPS];
+  logic signed [15:0] narrow   [EQ_TAPS];
+  booth_t             wide     [EQ_TAPS];
+  logic signed [25:0] part_lo  [EQ_TAPS];
+  logic signed [23:0] part_hi  [EQ_TAPS];
+
+  // The active taps change at the edge that ends phase 2. The copy taken at
+  // the phase-1 edge serves the three operand loads that follow it, so all
+  // products of one sample use one tap set.
+  always_ff @(posedge clk_eq) begin
+    if (slot_phase == PHASE1) begin
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        tap[t].i   <= signed'(taps[32*t +: 16]);
+        tap[t].q   <= signed'(taps[32*t+16 +: 16]);
+        tap[t].sum <= 17'(signed'(taps[32*t +: 16])) + 17'(signed'(taps[32*t+16 +: 16]));
+      end
+    end
+  end
+
+  // The 17-bit operand is registered as its Booth digits. The phase-0
+  // operand follows the delay line through the shift at the same edge.
+  logic signed [16:0] shifted_diff [EQ_TAPS];
+
+  always_comb begin
+    shifted_diff[0] = entry_diff;
+    for (int t = 1; t < EQ_TAPS; t++) begin
+      shifted_diff[t] = line[t-1].diff;
+    end
+  end
+
+  always_ff @(posedge clk_eq) begin
+    for (int t = 0; t < EQ_TAPS; t++) begin
+      case (slot_phase)
+        PHASE2: begin
+          narrow[t] <= tap[t].i;
+          wide[t]   <= booth(y_valid ? shifted_diff[t] : line[t].diff);
+        end
+        PHASE0: begin
+          narrow[t] <= tap[t].q;
+          wide[t]   <= booth(line[t].sum);
+        end
+        default: begin
+          narrow[t] <= line[t].i;
+          wide[t]   <= booth(tap[t].sum);
+        end
+      endcase
+    end
+  end
+
+  // A negative digit inverts its row, and the +1 of every inversion goes
+  // into the low part. Digits 0-4 and 5-8 are summed apart and both parts
+  // are registered.
+  always_ff @(posedge clk_eq) begin
+    for (int t = 0; t < EQ_TAPS; t++) begin
+      logic signed [25:0] low;
+      logic signed [23:0] high;
+
+      low  = '0;
+      high = '0;
+      for (int j = 0; j < 9; j++) begin
+        logic signed [17:0] row;
+
+        row = (wide[t].one[j] ? 18'(narrow[t]) : 18'sd0)
+            | (wide[t].two[j] ? 18'(narrow[t]) <<< 1 : 18'sd0);
+        row = wide[t].neg[j] ? ~row : row;
+
+        if (j < 5) begin
+          low = low + (26'(row) <<< (2 * j));
+        end else begin
+          high = high + (24'(row) <<< (2 * j - 10));
+        end
+        low = low + (26'(wide[t].neg[j]) << (2 * j));
+      end
+
+      part_lo[t] <= low;
+      part_hi[t] <= high;
+    end
+  end
+
+  // ==========================================================================
+  // Sums over the taps
+  // ==========================================================================
+
+  // Products of one kind are summed in groups of four taps, the groups are
+  // summed in the next cycle, and the last sum (phase 2 products) goes
+  // straight into the output stage.
+
+  logic signed [34:0] group_sum [GROUPS];
+  logic signed [35:0] all_groups;
+  logic signed [35:0] sum_diff;
+  logic signed [35:0] sum_sum;
+
+  always_ff @(posedge clk_eq) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic signed [34:0] value;
+      value = '0;
+      for (int t = g * GROUP_TAPS; t < (g + 1) * GROUP_TAPS && t < EQ_TAPS; t++) begin
+        value = value + 35'(part_lo[t]) + (35'(part_hi[t]) <<< 10);
+      end
+      group_sum[g] <= value;
+    end
+  end
+
+  always_comb begin
+    all_groups = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      all_groups = all_groups + 36'(group_sum[g]);
+    end
+  end
+
+  always_ff @(posedge clk_eq) begin
+    if (slot_phase == PHASE2) begin
+      sum_diff <= all_groups;
+    end
+    if (slot_phase == PHASE0) begin
+      sum_sum <= all_groups;
+    end
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  // real = P(phase 2) - P(phase 1), imaginary = P(phase 2) + P(phase 0). The
+  // group sums enter both totals directly, so each is one carry-save tree
+  // with one carry-propagate adder. 8192 rounds at bit 14.
+
+  logic signed [36:0] real_part;
+  logic signed [36:0] imag_part;
+
+  always_comb begin
+    real_part = 37'sd8192 - 37'(sum_sum);
+    imag_part = 37'sd8192 + 37'(sum_diff);
+    for (int g = 0; g < GROUPS; g++) begin
+      real_part = real_part + 37'(group_sum[g]);
+      imag_part = imag_part + 37'(group_sum[g]);
+    end
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [36:0] value);
+    logic signed [22:0] shifted;
+    shifted = 23'(value >>> 14);
+    if (shifted > 23'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (shifted < -23'sd32768) begin
+      return 16'sh8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  always_ff @(posedge clk_eq) begin
+    if (rst_core) begin
+      z_valid <= 1'b0;
+      z_seg   <= 1'b0;
+      z_i     <= '0;
+      z_q     <= '0;
+    end else if (slot_phase == PHASE1) begin
+      z_valid <= older_valid;
+      z_seg   <= older_seg;
+      z_i     <= saturate(real_part);
+      z_q     <= saturate(imag_part);
+    end
+  end
+
+endmodule
