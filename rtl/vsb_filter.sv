@@ -1,0 +1,320 @@
+// ============================================================================
+// vsb_filter.sv
+// Polyphase complex VSB filter, interpolation by three
+// ============================================================================
+
+module vsb_filter (
+  input  logic               clk_vsb,
+  input  logic               rst_core,
+  input  logic [1:0]         slot_phase,
+  input  logic               sym_take,
+  input  logic               sample_valid,
+  input  logic [1:0]         sample_index,
+  input  logic [2:0]         sym_code,
+  input  logic signed [6:0]  map_s,
+  input  logic               map_seg,
+  output logic               y_valid,
+  output logic               y_seg,
+  output logic signed [15:0] y_i,
+  output logic signed [15:0] y_q
+);
+
+  localparam logic [1:0] PHASE0 = 2'd0;
+  localparam logic [1:0] PHASE1 = 2'd1;
+  localparam logic [1:0] PHASE2 = 2'd2;
+
+  localparam int TAPS  = 16;
+  localparam int SLOTS = 6;
+
+  // hq[k], 2048 = 1.0
+  localparam logic signed [12:0] COEF_I [48] = '{
+       50,   -14,   -43,     0,    79,   111,    55,   -40,
+      -75,     0,   120,   159,    59,   -95,  -140,     0,
+      213,   274,    62,  -278,  -391,     0,   835,  1688,
+     2048,  1688,   835,     0,  -391,  -278,    62,   274,
+      213,     0,  -140,   -95,    59,   159,   120,     0,
+      -75,   -40,    55,   111,    79,     0,   -43,   -14
+  };
+
+  localparam logic signed [12:0] COEF_Q [48] = '{
+        0,    -8,   -75,  -140,  -136,   -64,     0,   -23,
+     -129,  -223,  -207,   -92,     0,   -55,  -243,  -403,
+     -370,  -158,     0,  -160,  -678, -1258, -1446,  -975,
+        0,   975,  1446,  1258,   678,   160,     0,   158,
+      370,   403,   243,    55,     0,    92,   207,   223,
+      129,    23,     0,    64,   136,   140,    75,     8
+  };
+
+  // Sum of the -23 hq rows over the first n taps, at 17 p + n
+  typedef logic signed [18:0] offset_table_t [51];
+
+  function automatic offset_table_t offsets(input logic signed [12:0] coef [48]);
+    offset_table_t      table_out;
+    logic signed [18:0] total;
+    for (int p = 0; p < 3; p++) begin
+      total = '0;
+      for (int n = 0; n <= 16; n++) begin
+        table_out[17 * p + n] = total;
+        if (n < 16) begin
+          total = total - 19'sd23 * 19'(coef[3 * n + p]);
+        end
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam offset_table_t OFFSET_I = offsets(COEF_I);
+  localparam offset_table_t OFFSET_Q = offsets(COEF_Q);
+
+  // ==========================================================================
+  // Symbol delay line
+  // ==========================================================================
+
+  logic signed [6:0] line [1:TAPS-1];
+
+  always_ff @(posedge clk_vsb) begin
+    if (rst_core) begin
+      for (int i = 1; i < TAPS; i++) begin
+        line[i] <= '0;
+      end
+    end else if (sym_take && slot_phase == PHASE0) begin
+      line[1] <= map_s;
+      for (int i = 2; i < TAPS; i++) begin
+        line[i] <= line[i-1];
+      end
+    end
+  end
+
+  function automatic logic signed [6:0] symbol_at(input int tap);
+    if (tap == 0) begin
+      return map_s;
+    end
+    return line[tap];
+  endfunction
+
+  // ==========================================================================
+  // Sample tags
+  // ==========================================================================
+
+  logic       cur_valid;
+  logic [1:0] cur_index;
+  logic       cur_seg;
+  logic       done_valid;
+  logic       done_seg;
+  logic [4:0] live_count;
+
+  always_ff @(posedge clk_vsb) begin
+    if (rst_core) begin
+      cur_valid  <= 1'b0;
+      cur_index  <= 2'd0;
+      cur_seg    <= 1'b0;
+      done_valid <= 1'b0;
+      done_seg   <= 1'b0;
+      live_count <= 5'd0;
+    end else begin
+      if (slot_phase == PHASE0) begin
+        cur_valid  <= sample_valid;
+        cur_index  <= sample_index;
+        done_valid <= cur_valid;
+        done_seg   <= cur_seg;
+      end
+      if (slot_phase == PHASE1) begin
+        cur_seg <= map_seg && cur_index == 2'd0;
+      end
+      if (sym_take && slot_phase == PHASE0 && live_count != 5'd16) begin
+        live_count <= live_count + 5'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Operand selection
+  // ==========================================================================
+
+  // Group A (taps 0-5) is summed in phase 1, B (6-10) in phase 2 and C
+  // (11-15) in phase 0. The level codes of the next group and the
+  // coefficient choice are registered one cycle ahead, so a product is a
+  // constant AND-OR gated by register bits.
+
+  logic [8:0] combo_sel;
+  logic [1:0] next_group;
+  logic [1:0] next_index;
+  logic [2:0] code       [SLOTS];
+  logic [2:0] code_next  [SLOTS];
+  logic [2:0] code_taken [SLOTS];
+
+  // A live symbol is 8c - 23. Its code c is zero for a tap with no symbol.
+  function automatic logic [2:0] code_of(input logic signed [6:0] s);
+    return s[0] ? s[5:3] + 3'd3 : 3'd0;
+  endfunction
+
+  always_comb begin
+    case (slot_phase)
+      PHASE0:  next_group = 2'd0;
+      PHASE1:  next_group = 2'd1;
+      default: next_group = 2'd2;
+    endcase
+    next_index = slot_phase == PHASE0 ? sample_index : cur_index;
+  end
+
+  // Group A follows the delay line through a shift at the phase-0 edge.
+  always_comb begin
+    code_taken[0] = sym_code;
+    for (int u = 1; u < SLOTS; u++) begin
+      code_taken[u] = code_of(symbol_at(u - 1));
+    end
+
+    for (int u = 0; u < SLOTS; u++) begin
+      code_next[u] = 3'd0;
+    end
+
+    case (slot_phase)
+      PHASE0: begin
+        for (int u = 0; u < SLOTS; u++) begin
+          code_next[u] = sym_take ? code_taken[u] : code_of(symbol_at(u));
+        end
+      end
+      PHASE1: begin
+        for (int u = 0; u < SLOTS - 1; u++) begin
+          code_next[u] = code_of(symbol_at(6 + u));
+        end
+      end
+      default: begin
+        for (int u = 0; u < SLOTS - 1; u++) begin
+          code_next[u] = code_of(symbol_at(11 + u));
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_vsb) begin
+    if (rst_core) begin
+      combo_sel <= '0;
+      for (int u = 0; u < SLOTS; u++) begin
+        code[u] <= 3'd0;
+      end
+    end else begin
+      combo_sel <= 9'b1 << (3 * next_group + next_index);
+      for (int u = 0; u < SLOTS; u++) begin
+        code[u] <= code_next[u];
+      end
+    end
+  end
+
+  function automatic int tap_of(input int group, input int u);
+    return group == 0 ? u : group == 1 ? 6 + u : 11 + u;
+  endfunction
+
+  function automatic logic tap_used(input int group, input int u);
+    return group == 0 || u < SLOTS - 1;
+  endfunction
+
+  function automatic logic signed [12:0] coef_of(input logic signed [12:0] coef [48],
+                                                 input int u);
+    logic signed [12:0] value;
+    value = '0;
+    for (int j = 0; j < 9; j++) begin
+      if (tap_used(j / 3, u) && combo_sel[j]) begin
+        value = value | coef[3 * tap_of(j / 3, u) + j % 3];
+      end
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Tap products
+  // ==========================================================================
+
+  // The product of a live symbol is three shifted copies of the coefficient
+  // gated by the bits of c. The -23 rows of all live taps are added once per
+  // sample from the offset table.
+
+  logic signed [18:0] term_i [SLOTS];
+  logic signed [18:0] term_q [SLOTS];
+
+  always_comb begin
+    for (int u = 0; u < SLOTS; u++) begin
+      logic signed [18:0] h_i;
+      logic signed [18:0] h_q;
+
+      h_i = 19'(coef_of(COEF_I, u));
+      h_q = 19'(coef_of(COEF_Q, u));
+
+      term_i[u] = (code[u][0] ? h_i <<< 3 : 19'sd0)
+                + (code[u][1] ? h_i <<< 4 : 19'sd0)
+                + (code[u][2] ? h_i <<< 5 : 19'sd0);
+      term_q[u] = (code[u][0] ? h_q <<< 3 : 19'sd0)
+                + (code[u][1] ? h_q <<< 4 : 19'sd0)
+                + (code[u][2] ? h_q <<< 5 : 19'sd0);
+    end
+  end
+
+  // ==========================================================================
+  // Accumulation
+  // ==========================================================================
+
+  logic signed [18:0] half_i [2];
+  logic signed [18:0] half_q [2];
+  logic signed [18:0] offset_i;
+  logic signed [18:0] offset_q;
+  logic signed [18:0] acc_i;
+  logic signed [18:0] acc_q;
+  logic signed [18:0] total_i;
+  logic signed [18:0] total_q;
+
+  always_ff @(posedge clk_vsb) begin
+    half_i[0] <= term_i[0] + term_i[1] + term_i[2];
+    half_i[1] <= term_i[3] + term_i[4] + term_i[5];
+    half_q[0] <= term_q[0] + term_q[1] + term_q[2];
+    half_q[1] <= term_q[3] + term_q[4] + term_q[5];
+  end
+
+  always_ff @(posedge clk_vsb) begin
+    if (slot_phase == PHASE1) begin
+      offset_i <= OFFSET_I[17 * int'(cur_index) + int'(live_count)];
+      offset_q <= OFFSET_Q[17 * int'(cur_index) + int'(live_count)];
+    end
+  end
+
+  // The rounding constant of round(acc, 3) enters with the first group.
+  always_ff @(posedge clk_vsb) begin
+    case (slot_phase)
+      PHASE2: begin
+        acc_i <= half_i[0] + half_i[1] + offset_i + 19'sd4;
+        acc_q <= half_q[0] + half_q[1] + offset_q + 19'sd4;
+      end
+      PHASE0: begin
+        acc_i <= acc_i + half_i[0] + half_i[1];
+        acc_q <= acc_q + half_q[0] + half_q[1];
+      end
+      default: begin
+        acc_i <= acc_i;
+        acc_q <= acc_q;
+      end
+    endcase
+  end
+
+  assign total_i = acc_i + half_i[0] + half_i[1];
+  assign total_q = acc_q + half_q[0] + half_q[1];
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  // The largest sum is 159,031 (33 times the absolute coefficients of one
+  // phase, plus rounding), so sat16 never acts after the shift and is left out.
+  always_ff @(posedge clk_vsb) begin
+    if (rst_core) begin
+      y_valid <= 1'b0;
+      y_seg   <= 1'b0;
+      y_i     <= '0;
+      y_q     <= '0;
+    end else if (slot_phase == PHASE1) begin
+      y_valid <= done_valid;
+      y_seg   <= done_seg;
+      y_i     <= 16'(total_i >>> 3);
+      y_q     <= 16'(total_q >>> 3);
+    end
+  end
+
+endmodule
