@@ -1,0 +1,163 @@
+// ============================================================================
+// slot_seq.sv
+// Slot phase, advance decision and datapath gate enables
+// ============================================================================
+
+module slot_seq (
+  input  logic       clk,
+  input  logic       rst_core,
+  output logic [1:0] slot_phase,
+  output logic       advance,
+  input  logic       sym_avail,
+  input  logic       sym_handshake,
+  output logic       sym_take,
+  output logic       sym_release,
+  output logic       sample_valid,
+  output logic [1:0] sample_index,
+  input  logic [2:0] buffer_count,
+  output logic [1:0] first_hold,
+  output logic       vsb_clk_en,
+  output logic       eq_clk_en,
+  output logic       dpd_clk_en,
+  output logic       dac_clk_en,
+  output logic       dp_busy
+);
+
+  localparam logic [1:0] PHASE0 = 2'd0;
+  localparam logic [1:0] PHASE1 = 2'd1;
+  localparam logic [1:0] PHASE2 = 2'd2;
+
+  // A sample starts at age 0 and is written to the output buffer in phase 1
+  // of its age-6 slot. The predistorter output register clears at age 7.
+  localparam int AGES      = 8;
+  localparam int WRITE_AGE = 6;
+  localparam int DEPTH     = 4;
+
+  logic [AGES-1:0] age;
+  logic [1:0]      index;
+  logic            take;
+  logic [AGES-1:0] next_age;
+  logic [1:0]      next_index;
+  logic            next_take;
+  logic            next_advance;
+  logic            writing;
+  logic            writing_soon;
+  logic            busy_now;
+
+  // ==========================================================================
+  // Slot phase
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      slot_phase <= PHASE0;
+    end else if (slot_phase == PHASE2) begin
+      slot_phase <= PHASE0;
+    end else begin
+      slot_phase <= slot_phase + 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Samples in flight
+  // ==========================================================================
+
+  // Samples move one age per advancing slot and hold in a stalled one. Age 0
+  // of the next slot is the next sample of the current symbol, else the held
+  // symbol if there is one.
+  always_comb begin
+    next_age   = advance ? age << 1 : age;
+    next_index = index;
+    next_take  = take;
+
+    if (advance || !age[0]) begin
+      if (advance && age[0] && index != 2'd2) begin
+        next_age[0] = 1'b1;
+        next_index  = index + 2'd1;
+        next_take   = 1'b0;
+      end else begin
+        next_age[0] = sym_avail;
+        next_index  = 2'd0;
+        next_take   = sym_avail;
+      end
+    end
+  end
+
+  // The next slot stalls only if it would write a full buffer. The count
+  // read here already holds every write before the next slot.
+  assign next_advance = !(next_age[WRITE_AGE] && buffer_count == 3'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      age          <= '0;
+      index        <= 2'd0;
+      take         <= 1'b0;
+      advance      <= 1'b0;
+      sym_take     <= 1'b0;
+      sample_valid <= 1'b0;
+      sample_index <= 2'd0;
+    end else if (slot_phase == PHASE2) begin
+      age          <= next_age;
+      index        <= next_index;
+      take         <= next_take;
+      advance      <= next_advance;
+      sym_take     <= next_take && next_advance;
+      sample_valid <= next_age[0] && next_advance;
+      sample_index <= next_index;
+    end
+  end
+
+  // The symbol register is freed when the second sample of its symbol ends,
+  // so the next symbol can be taken in the third sample's slot and start
+  // right after it.
+  assign sym_release = slot_phase == PHASE2 && advance && age[0] && index == 2'd1;
+
+  // ==========================================================================
+  // Gate enables
+  // ==========================================================================
+
+  assign writing      = slot_phase == PHASE1 && advance && age[WRITE_AGE];
+  assign writing_soon = slot_phase == PHASE0 && advance && age[WRITE_AGE];
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      vsb_clk_en <= 1'b0;
+      eq_clk_en  <= 1'b0;
+      dpd_clk_en <= 1'b0;
+    end else if (slot_phase == PHASE2) begin
+      vsb_clk_en <= next_advance && |next_age[2:0];
+      eq_clk_en  <= next_advance && |next_age[4:1];
+      dpd_clk_en <= next_advance && |next_age[7:3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      dac_clk_en <= 1'b0;
+      dp_busy    <= 1'b0;
+    end else begin
+      dac_clk_en <= buffer_count != 3'd0 || writing || writing_soon;
+      dp_busy    <= |age || buffer_count != 3'd0 || sym_avail;
+    end
+  end
+
+  // ==========================================================================
+  // Stream-start hold
+  // ==========================================================================
+
+  // A symbol taken while nothing is in flight or buffered starts a stream.
+  // Its first sample would reach the DAC port 21 to 23 cycles after the
+  // handshake, so the buffer holds it for the rest of 24 cycles.
+  assign busy_now = |age[WRITE_AGE:0] || buffer_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      first_hold <= 2'd0;
+    end else if (sym_handshake && !busy_now) begin
+      first_hold <= slot_phase + 2'd1;
+    end else if (writing) begin
+      first_hold <= 2'd0;
+    end
+  end
+
+endmodule
