@@ -36,12 +36,13 @@ dict for {name value} $counts { puts [format "  %-12s %8d" $name $value] }
 # ============================================================================
 # Timing
 # ============================================================================
-puts "Setup at slow, hold at fast, ideal clocks, placement parasitics"
-puts [format "  setup WNS %8.3f ns" [sta::worst_slack_cmd max]]
-puts [format "  setup TNS %8.1f ns" [sta::total_negative_slack_cmd max]]
-puts [format "  hold WNS  %8.3f ns" [sta::worst_slack_cmd min]]
+puts "Slack with ideal clocks and placement parasitics, over both corners"
+puts [format "  setup WNS %8.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "  setup TNS %8.1f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "  hold WNS  %8.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end

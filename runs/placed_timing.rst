@@ -1,0 +1,68 @@
+.. ============================================================================
+.. placed_timing.rst
+.. Placed timing of the first RTL at the slow corner
+.. ============================================================================
+
+=======================================
+r02, r03: placed timing at slow corner
+=======================================
+
+Timing was read on the placed design of r01 (RTL 6dc3482, 8 taps) with the
+``func`` constraints, scan flip-flops, unit clock gates, 5% derates and
+0.26 ns setup uncertainty, ideal clocks and placement parasitics
+(``make report-placed``).
+
+After the stock placement, which repairs only slew, capacitance and fanout,
+the worst path ran from ``u_slot_seq.slot_phase[0]`` to the ``u_dpd`` delay
+line. Its logic is a few gates deep, but each fanout stage was an
+``sg13g2_buf_1`` of about 1 ns::
+
+     4    0.267    1.368    1.161    4.034 v fanout11657/X (sg13g2_buf_1)
+     4    0.239    1.222    1.338    5.372 v fanout11656/X (sg13g2_buf_1)
+     2    0.045    0.774    1.002    6.374 ^ _180229_/Y (sg13g2_nor2_1)
+    ...
+                                   -17.607   slack (VIOLATED)
+
+That figure says more about the buffering than about the RTL, so
+``flow/place.tcl`` now runs one setup repair over the worst 5% of violating
+endpoints after detailed placement (r02). The repair strung 39 single-load
+``rebuffer`` cells in series on the worst path, which added 4.4 ns. The hook
+then removes every rebuffer that another rebuffer drives and that drives one
+cell (41 in this run), which gives r03.
+
+The figures before and after are listed below.
+
+.. table:: Placed timing
+
+   ===== ============================== ========== =========== ==========
+   Run   Placement                      Setup WNS  Setup TNS   Hold WNS
+   ===== ============================== ========== =========== ==========
+   r01   stock repair_design only       −17.61 ns  −22,381 ns
+   r02   plus setup repair at 5% TNS    −2.59 ns   −1,403 ns   −0.48 ns
+   r03   plus rebuffer chains removed   −2.17 ns   −1,402 ns   −0.48 ns
+   ===== ============================== ========== =========== ==========
+
+The worst slack of r03 is 25% of the period, against the aim of about 5%
+(−0.43 ns). The worst endpoints are in the update engine and in the
+pre-equalizer::
+
+    u_lms.step_i[35]$_SDFFE_PP0P_/D                         -2.17 (VIOLATED)
+    u_lms.table_update[2].partial_high[24]$_SDFF_PP0_/D     -2.15 (VIOLATED)
+    u_lms.table_update[0].multiplier[16]$_SDFF_PP0_/D       -2.11 (VIOLATED)
+    u_lms.gb_addr[7]$_SDFF_PP0_/D                           -2.07 (VIOLATED)
+    u_pre_eq.line[1][119]$_SDFFCE_PN0P_/D                   -2.05 (VIOLATED)
+
+The path to ``u_lms.step_i`` starts at ``mu_shift`` in the register bank,
+passes the step shifter (5.3 ns at its end) and then a rippled carry chain
+of eleven ``nor2`` and ``inv`` pairs (4.3 ns) in the same cycle. The kit has no
+adder cells, so the shift and the addition need a register between them.
+The ``u_pre_eq`` delay line has the same high-fanout enable from the slot
+phase as the ``u_dpd`` line of r01, and needs its enable registered per tap
+group. The AXI side meets timing with 3.86 ns to spare.
+
+Hold fails by 0.48 ns at the slow corner on the gain tables' port B address
+pins, where the macro asks for 0.73 ns of hold. That is left to hold repair
+after the clock tree.
+
+Not checked: the clock tree (ideal clocks), extracted parasitics, routing,
+and scan paths, which are not stitched yet.
