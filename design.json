@@ -32,8 +32,19 @@
     "files": ["tb/mersing_exc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=linerate +seed=1",
+      "+test=randready +seed=2",
+      "+test=lms",
+      "+test=cases +seed=3",
+      "+test=fbrate +seed=4",
+      "+test=standby",
+      "+test=resets +seed=5",
+      "+test=collisions +seed=6",
+      "+test=bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mersing_model.py",

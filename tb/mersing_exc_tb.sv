@@ -1,0 +1,2949 @@
+// ============================================================================
+// mersing_exc_tb.sv
+// Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module mersing_exc_tb;
+
+// ============================================================================
+// Sizes, addresses and fields
+// ============================================================================
+
+localparam int MAX_SYMBOLS   = 4096;
+localparam int MAX_SAMPLES   = 3 * MAX_SYMBOLS;
+localparam int MAX_TAPS      = 12;
+localparam int CAPTURE_WORDS = 1024;
+localparam int GAIN_WORDS    = 1024;
+
+localparam logic [15:0] REG_ID         = 16'h0000;
+localparam logic [15:0] REG_CTRL       = 16'h0004;
+localparam logic [15:0] REG_CMD        = 16'h0008;
+localparam logic [15:0] REG_STATUS     = 16'h000C;
+localparam logic [15:0] REG_MU         = 16'h0010;
+localparam logic [15:0] REG_NORM_GAIN  = 16'h0014;
+localparam logic [15:0] REG_LOOP_DELAY = 16'h0018;
+localparam logic [15:0] REG_SYM_COUNT  = 16'h001C;
+localparam logic [15:0] SHADOW_TAPS    = 16'h0100;
+localparam logic [15:0] ACTIVE_TAPS    = 16'h0200;
+localparam logic [15:0] GAIN_TABLES    = 16'h1000;
+localparam logic [15:0] REF_CAPTURE    = 16'h2000;
+localparam logic [15:0] FB_CAPTURE     = 16'h3000;
+
+localparam logic [31:0] CTRL_DPD_EN     = 32'h0000_0001;
+localparam logic [31:0] CTRL_ADAPT_EN   = 32'h0000_0002;
+localparam logic [31:0] CTRL_TRIG_SEG   = 32'h0000_0004;
+localparam logic [31:0] CMD_COMMIT      = 32'h0000_0001;
+localparam logic [31:0] CMD_CAPTURE     = 32'h0000_0002;
+localparam logic [31:0] CMD_ADAPT       = 32'h0000_0004;
+localparam logic [31:0] ST_CAPTURE_BUSY = 32'h0000_0001;
+localparam logic [31:0] ST_LMS_BUSY     = 32'h0000_0002;
+localparam logic [31:0] ST_ADAPT_ACTIVE = 32'h0000_0004;
+localparam logic [31:0] ST_CAPTURE_DONE = 32'h0000_0008;
+localparam logic [31:0] ST_DP_BUSY      = 32'h0000_0010;
+localparam logic [31:0] ST_BLOCKS       = 32'hFFFF_0000;
+
+localparam logic [31:0] ID_PREFIX       = 32'h4D58_0100;
+localparam logic [31:0] RESET_MU        = 32'h0000_0008;
+localparam logic [31:0] RESET_NORM_GAIN = 32'h0000_4000;
+localparam logic [31:0] UNITY_TAP       = 32'h0000_4000;
+
+localparam logic [1:0] OKAY   = 2'b00;
+localparam logic [1:0] SLVERR = 2'b10;
+
+localparam int FIRST_LATENCY = 24;
+localparam int MIN_LATENCY   = 21;
+localparam int MAX_LATENCY   = 23;
+
+localparam int CORE_RESET_CYCLES = 8;
+localparam int HOST_RESET_CYCLES = 6;
+
+// Outputs are judged from the fourth edge after a reset port falls: two
+// synchronizer stages, then the synchronous clear.
+localparam int RESET_SETTLE_EDGES = 3;
+
+// The host side sees the core reset two clk stages and two clk_axi stages
+// after the port falls, so transfers are refused from the fifth clk_axi edge.
+localparam int CORE_BLOCK_AXI_EDGES = 5;
+
+localparam int PROGRESS_LIMIT = 40;
+localparam int AXI_TIMEOUT    = 2000;
+
+localparam logic [31:0] LFSR_SEED = 32'hACE1_2468;
+localparam logic [31:0] LFSR_TAPS = 32'h8020_0003;
+
+// ============================================================================
+// Clocks
+// ============================================================================
+
+real    period_ns = 8.695;
+longint period_ps = 8695;
+logic   clk       = 1'b0;
+logic   clk_axi   = 1'b0;
+
+function automatic void read_period();
+  if (!$value$plusargs("period_ns=%f", period_ns))
+    period_ns = 8.695;
+  period_ps = longint'(period_ns * 1000.0 + 0.5);
+endfunction
+
+// clk_axi is clk divided by two, toggled in the same step as the rising
+// edge of clk so that both clocks' flip-flops sample before either updates.
+initial begin : clocks
+  longint high_ps;
+  read_period();
+  high_ps = period_ps / 2;
+  forever begin
+    #((period_ps - high_ps) / 1000.0);
+    clk = 1'b1;
+    clk_axi = ~clk_axi;
+    #(high_ps / 1000.0);
+    clk = 1'b0;
+  end
+end
+
+longint cycle = 0;
+
+always @(posedge clk)
+  cycle <= cycle + 1;
+
+// ============================================================================
+// Design under test
+// ============================================================================
+
+logic        rst_n         = 1'b0;
+logic        rst_axi_n     = 1'b0;
+logic        sym_valid     = 1'b0;
+logic [3:0]  sym_data      = 4'h0;
+wire         sym_ready;
+wire         dac_valid;
+wire  [15:0] dac_i;
+wire  [15:0] dac_q;
+logic        dac_ready     = 1'b0;
+logic        fb_valid      = 1'b0;
+logic [13:0] fb_i          = 14'h0;
+logic [13:0] fb_q          = 14'h0;
+logic [15:0] s_axi_awaddr  = 16'h0;
+logic        s_axi_awvalid = 1'b0;
+wire         s_axi_awready;
+logic [31:0] s_axi_wdata   = 32'h0;
+logic [3:0]  s_axi_wstrb   = 4'h0;
+logic        s_axi_wvalid  = 1'b0;
+wire         s_axi_wready;
+wire  [1:0]  s_axi_bresp;
+wire         s_axi_bvalid;
+logic        s_axi_bready  = 1'b0;
+logic [15:0] s_axi_araddr  = 16'h0;
+logic        s_axi_arvalid = 1'b0;
+wire         s_axi_arready;
+wire  [31:0] s_axi_rdata;
+wire  [1:0]  s_axi_rresp;
+wire         s_axi_rvalid;
+logic        s_axi_rready  = 1'b0;
+logic        scan_en       = 1'b0;
+logic        test_mode     = 1'b0;
+logic [7:0]  scan_in       = 8'h0;
+wire  [7:0]  scan_out;
+logic        bist_en       = 1'b0;
+logic [3:0]  bist_select   = 4'h0;
+logic        bist_men      = 1'b0;
+logic        bist_wen      = 1'b0;
+logic        bist_ren      = 1'b0;
+logic [8:0]  bist_addr     = 9'h0;
+logic [31:0] bist_din      = 32'h0;
+logic [31:0] bist_bm       = 32'h0;
+wire  [31:0] bist_dout;
+
+mersing_exc dut (
+  .clk           (clk),
+  .clk_axi       (clk_axi),
+  .rst_n         (rst_n),
+  .rst_axi_n     (rst_axi_n),
+  .sym_valid     (sym_valid),
+  .sym_data      (sym_data),
+  .sym_ready     (sym_ready),
+  .dac_valid     (dac_valid),
+  .dac_i         (dac_i),
+  .dac_q         (dac_q),
+  .dac_ready     (dac_ready),
+  .fb_valid      (fb_valid),
+  .fb_i          (fb_i),
+  .fb_q          (fb_q),
+  .s_axi_awaddr  (s_axi_awaddr),
+  .s_axi_awvalid (s_axi_awvalid),
+  .s_axi_awready (s_axi_awready),
+  .s_axi_wdata   (s_axi_wdata),
+  .s_axi_wstrb   (s_axi_wstrb),
+  .s_axi_wvalid  (s_axi_wvalid),
+  .s_axi_wready  (s_axi_wready),
+  .s_axi_bresp   (s_axi_bresp),
+  .s_axi_bvalid  (s_axi_bvalid),
+  .s_axi_bready  (s_axi_bready),
+  .s_axi_araddr  (s_axi_araddr),
+  .s_axi_arvalid (s_axi_arvalid),
+  .s_axi_arready (s_axi_arready),
+  .s_axi_rdata   (s_axi_rdata),
+  .s_axi_rresp   (s_axi_rresp),
+  .s_axi_rvalid  (s_axi_rvalid),
+  .s_axi_rready  (s_axi_rready),
+  .scan_en       (scan_en),
+  .test_mode     (test_mode),
+  .scan_in       (scan_in),
+  .scan_out      (scan_out),
+  .bist_en       (bist_en),
+  .bist_select   (bist_select),
+  .bist_men      (bist_men),
+  .bist_wen      (bist_wen),
+  .bist_ren      (bist_ren),
+  .bist_addr     (bist_addr),
+  .bist_din      (bist_din),
+  .bist_bm       (bist_bm),
+  .bist_dout     (bist_dout)
+);
+
+// ============================================================================
+// Verdict
+// ============================================================================
+
+string       test_name       = "";
+int unsigned seed            = 1;
+int          errors          = 0;
+longint      watchdog_cycles = 0;
+bit          aborted         = 1'b0;
+bit          run_ended       = 1'b0;
+
+// Failures are queued and printed by one reporter process, which keeps
+// the code behind every call small once Verilator inlines the tasks.
+string       failure_text  [$];
+string       failure_kind  [$];
+longint      failure_cycle [$];
+realtime     failure_time  [$];
+int          kind_count    [string];
+int          reported      = 0;
+
+function automatic void fail(string text, string kind = "");
+  failure_text.push_back(text);
+  failure_kind.push_back(kind);
+  failure_cycle.push_back(cycle);
+  failure_time.push_back($realtime);
+  errors++;
+endfunction
+
+function automatic void note(string text);
+  $display("note: %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+endfunction
+
+function automatic void print_failures();
+  string kind;
+  while (reported < errors) begin
+    kind = failure_kind[reported];
+    if (kind != "") begin
+      if (!kind_count.exists(kind))
+        kind_count[kind] = 0;
+      kind_count[kind]++;
+    end
+    if (kind != "" && kind_count[kind] == 4)
+      $display("BENCH FAIL: further failures of kind '%s' are counted only", kind);
+    else if (((kind == "" || kind_count[kind] < 4) && reported < 200) || kind == "abort")
+      $display("BENCH FAIL: %0.1f ns, cycle %0d: %s", failure_time[reported], failure_cycle[reported],
+               failure_text[reported]);
+    reported++;
+  end
+endfunction
+
+function automatic void finish_run();
+  print_failures();
+  $display("run %s: %0d cycles, %0d failures", test_name, cycle, errors);
+  if (errors == 0) begin
+    $display("BENCH PASS");
+    $finish;
+  end else begin
+    $display("BENCH FAIL");
+    $error("%0d failures in run %s", errors, test_name);
+    $finish;
+  end
+endfunction
+
+// The calling process stops here for good and the reporter ends the run.
+task automatic abort_run(input string text);
+  fail({text, "; the run cannot go on"}, "abort");
+  aborted = 1'b1;
+  wait (1'b0);
+endtask
+
+initial begin : reporter
+  forever begin
+    wait (reported != errors || aborted || run_ended);
+    print_failures();
+    if (aborted || run_ended) begin
+      finish_run();
+      break;
+    end
+  end
+end
+
+always @(posedge clk)
+  if (watchdog_cycles != 0 && cycle >= watchdog_cycles && !aborted) begin
+    fail($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
+    aborted = 1'b1;
+  end
+
+// ============================================================================
+// Case data
+// ============================================================================
+
+string       case_name = "";
+logic [32:0] config_mem     [8];
+logic [4:0]  symbol_mem     [MAX_SYMBOLS];
+logic [32:0] tap_mem        [MAX_TAPS];
+logic [32:0] gain_mem       [GAIN_WORDS];
+logic [32:0] dac_mem        [MAX_SAMPLES];
+logic [32:0] ref_mem        [CAPTURE_WORDS];
+logic [32:0] fb_mem         [CAPTURE_WORDS];
+logic [32:0] gain_after_mem [GAIN_WORDS];
+
+logic [31:0] cfg_ctrl      = 0;
+logic [31:0] cfg_mu        = 0;
+logic [31:0] cfg_norm      = 0;
+logic [31:0] cfg_delay     = 0;
+int          cfg_symbols   = 0;
+int          cfg_mark      = 0;
+int          cfg_taps      = 0;
+int          cfg_fixed     = 0;
+int          design_taps   = 0;
+
+function automatic bit file_exists(string path);
+  int fd;
+  fd = $fopen(path, "r");
+  if (fd == 0)
+    return 1'b0;
+  $fclose(fd);
+  return 1'b1;
+endfunction
+
+// Every entry starts with its top bit set, so that a short file leaves
+// marked entries behind and a long one fills the entry past the count.
+`define LOAD_HEX(memory, file, count) \
+  begin \
+    string path_``memory; \
+    path_``memory = {folder, file}; \
+    foreach (memory[i]) memory[i] = '1; \
+    if (!file_exists(path_``memory)) \
+      abort_run({"missing case file ", path_``memory}); \
+    $readmemh(path_``memory, memory); \
+    for (int i = 0; i < (count); i++) \
+      if (memory[i][$bits(memory[0]) - 1]) \
+        abort_run($sformatf("%s holds fewer than %0d entries", path_``memory, count)); \
+    if ((count) < $size(memory) && !memory[count][$bits(memory[0]) - 1]) \
+      abort_run($sformatf("%s holds more than %0d entries", path_``memory, count)); \
+  end
+
+task automatic read_case(input string name, input bit with_update);
+  string folder;
+  folder = {"tests/cases/", name, "/"};
+  case_name = name;
+
+  `LOAD_HEX(config_mem, "config.hex", 8)
+  cfg_ctrl    = config_mem[0][31:0];
+  cfg_mu      = config_mem[1][31:0];
+  cfg_norm    = config_mem[2][31:0];
+  cfg_delay   = config_mem[3][31:0];
+  cfg_symbols = int'(config_mem[4][31:0]);
+  cfg_mark    = int'(config_mem[5][31:0]);
+  cfg_taps    = int'(config_mem[6][31:0]);
+  cfg_fixed   = int'(config_mem[7][31:0]);
+  if (cfg_symbols < 1 || cfg_symbols > MAX_SYMBOLS)
+    abort_run($sformatf("case %s has %0d symbols, the bench holds 1 to %0d", name, cfg_symbols, MAX_SYMBOLS));
+  if (cfg_taps < 4 || cfg_taps > MAX_TAPS)
+    abort_run($sformatf("case %s gives EQ_TAPS = %0d", name, cfg_taps));
+
+  `LOAD_HEX(symbol_mem, "symbols.hex", cfg_symbols)
+  `LOAD_HEX(tap_mem, "taps.hex", cfg_taps)
+  `LOAD_HEX(gain_mem, "gain.hex", GAIN_WORDS)
+  `LOAD_HEX(dac_mem, "dac.hex", 3 * cfg_symbols)
+  if (with_update) begin
+    `LOAD_HEX(ref_mem, "ref.hex", CAPTURE_WORDS)
+    `LOAD_HEX(fb_mem, "fb.hex", CAPTURE_WORDS)
+    `LOAD_HEX(gain_after_mem, "gain_after.hex", GAIN_WORDS)
+  end
+
+  fixed_samples = (cfg_fixed == 0) ? 3 * cfg_symbols : cfg_fixed;
+  $display("case %s: %0d symbols, CTRL %h, MU %0d, NORM_GAIN %h, LOOP_DELAY %0d, EQ_TAPS %0d, %0d fixed samples",
+           name, cfg_symbols, cfg_ctrl, cfg_mu, cfg_norm, cfg_delay, cfg_taps, fixed_samples);
+endtask
+
+string load_name     = "";
+bit    load_update   = 1'b0;
+int    loads_posted  = 0;
+int    loads_served  = 0;
+
+initial begin : case_loader
+  forever begin
+    wait (loads_served != loads_posted);
+    read_case(load_name, load_update);
+    loads_served = loads_posted;
+  end
+end
+
+task automatic load_case(input string name, input bit with_update);
+  load_name   = name;
+  load_update = with_update;
+  loads_posted++;
+  wait (loads_served == loads_posted);
+endtask
+
+function automatic bit case_taps_are_reset_values();
+  for (int t = 0; t < cfg_taps; t++)
+    if (tap_mem[t][31:0] != ((t == 0) ? UNITY_TAP : 32'h0))
+      return 1'b0;
+  return 1'b1;
+endfunction
+
+function automatic int next_segment_start(int from);
+  for (int k = from; k < cfg_symbols; k++)
+    if (symbol_mem[k][3])
+      return k;
+  return -1;
+endfunction
+
+// ============================================================================
+// Symbol source, DAC model and output monitor
+// ============================================================================
+
+localparam int SYM_OFF    = 0;
+localparam int SYM_FULL   = 1;
+localparam int SYM_RATE   = 2;
+localparam int SYM_RANDOM = 3;
+
+localparam int DAC_HIGH   = 0;
+localparam int DAC_LOW    = 1;
+localparam int DAC_PACED  = 2;
+localparam int DAC_RANDOM = 3;
+localparam int DAC_GAPPED = 4;
+localparam int DAC_THIRD  = 5;
+
+// source
+int sym_mode        = SYM_OFF;
+int sym_next        = 0;
+int sym_stop        = 0;
+int sym_rate_acc    = 0;
+int sym_credit      = 0;
+int sym_gap         = 0;
+int sym_gap_percent = 0;
+int sym_gap_max     = 0;
+bit sym_resume      = 1'b0;
+
+// DAC
+int dac_mode = DAC_HIGH;
+int dac_acc  = 0;
+int dac_run  = 0;
+int dac_hold = 0;
+
+// bookkeeping since the last core reset
+int          accepted  = 0;
+int          delivered = 0;
+longint      symbol_cycle [MAX_SYMBOLS];
+bit          symbol_first [MAX_SYMBOLS];
+longint      sample_cycle [MAX_SAMPLES];
+logic [31:0] sample_word  [MAX_SAMPLES];
+int          streams   = 0;
+
+// latency
+bit check_latency   = 1'b0;
+bit stream_clean    = 1'b0;
+int latency_seen    = -1;
+int latency_worst   = 0;
+int latency_checked = 0;
+int latency_phase [3];
+
+// values
+bit     check_values  = 1'b0;
+int     fixed_samples = 0;
+longint tolerate_from = -1;
+longint tolerate_to   = -1;
+int     tolerated     = 0;
+
+// handshake rules
+bit          held_valid     = 1'b0;
+logic [31:0] held_word      = 32'h0;
+int          ready_idle     = 0;
+int          core_low_edges = 0;
+
+function automatic void restart_stream();
+  accepted     = 0;
+  delivered    = 0;
+  latency_seen = -1;
+  held_valid   = 1'b0;
+  ready_idle   = 0;
+  sym_next     = 0;
+  sym_credit   = 0;
+  sym_gap      = 0;
+  stream_clean = 1'b0;
+  for (int p = 0; p < 3; p++)
+    latency_phase[p] = -1;
+  if (!sym_resume)
+    sym_mode = SYM_OFF;
+endfunction
+
+function automatic void accept_symbol();
+  if (accepted >= MAX_SYMBOLS) begin
+    fail("more symbols accepted than the bench can follow");
+    return;
+  end
+  if (accepted != sym_next)
+    fail($sformatf("symbol %0d accepted while the source offered symbol %0d", accepted, sym_next), "source");
+  symbol_cycle[accepted] = cycle;
+  symbol_first[accepted] = (delivered == 3 * accepted);
+  if (symbol_first[accepted]) begin
+    stream_clean = (dac_mode == DAC_HIGH);
+    streams++;
+  end
+  accepted++;
+  sym_next++;
+  if (sym_mode == SYM_RATE) begin
+    if (sym_credit > 0)
+      sym_credit--;
+    if ($urandom_range(99) < sym_gap_percent)
+      sym_gap = $urandom_range(sym_gap_max, 1);
+  end
+endfunction
+
+function automatic void judge_latency(int symbol);
+  int latency;
+  int phase;
+  latency = int'(cycle - symbol_cycle[symbol]);
+  if (!check_latency || !stream_clean)
+    return;
+  latency_checked++;
+  if (latency > latency_worst)
+    latency_worst = latency;
+  if (symbol_first[symbol]) begin
+    if (latency != FIRST_LATENCY)
+      fail($sformatf("symbol %0d starts a stream and has latency %0d, expected %0d", symbol, latency, FIRST_LATENCY), "latency");
+    return;
+  end
+  if (latency < MIN_LATENCY || latency > MAX_LATENCY)
+    fail($sformatf("symbol %0d has latency %0d, expected %0d to %0d", symbol, latency, MIN_LATENCY, MAX_LATENCY), "latency");
+  phase = int'(symbol_cycle[symbol] % 3);
+  if (latency_phase[phase] < 0)
+    latency_phase[phase] = latency;
+  else if (latency_phase[phase] != latency)
+    fail($sformatf("symbol %0d has latency %0d, an earlier symbol accepted in the same slot phase had %0d",
+                   symbol, latency, latency_phase[phase]), "latency phase");
+endfunction
+
+function automatic logic [27:0] loop_sample(logic [31:0] word);
+  int in_phase;
+  int quadrature;
+  in_phase   = (3 * int'($signed(word[15:0]))) >>> 4;
+  quadrature = (3 * int'($signed(word[31:16]))) >>> 4;
+  return {quadrature[13:0], in_phase[13:0]};
+endfunction
+
+function automatic logic [31:0] capture_word(logic [27:0] pair);
+  return {{2{pair[27]}}, pair[27:14], {2{pair[13]}}, pair[13:0]};
+endfunction
+
+function automatic string show(logic [31:0] word);
+  return $sformatf("(%0d, %0d)", $signed(word[15:0]), $signed(word[31:16]));
+endfunction
+
+// feedback
+localparam int FB_OFF     = 0;
+localparam int FB_LOOP    = 1;
+localparam int FB_PATTERN = 2;
+
+int          fb_mode         = FB_OFF;
+int          loop_delay      = 9;
+int          fb_phase        = 0;
+int          fb_pattern_next = 0;
+longint      fb_last_arrival = -100;
+int          fb_late         = 0;
+longint      fb_due       [$];
+logic [27:0] fb_pending   [$];
+int          fb_source    [$];
+longint      fb_arrival   [$];
+logic [31:0] fb_word_log  [$];
+int          fb_sample    [$];
+bit          fb_late_log  [$];
+
+function automatic void record_sample(logic [31:0] word);
+  int index;
+  index = delivered;
+  sample_cycle[index] = cycle;
+  sample_word[index]  = word;
+  if (check_values && index < fixed_samples && index < 3 * cfg_symbols && word != dac_mem[index][31:0]) begin
+    if (cycle >= tolerate_from && cycle <= tolerate_to)
+      tolerated++;
+    else
+      fail($sformatf("DAC sample %0d of case %s: expected %s, seen %s",
+                     index, case_name, show(dac_mem[index][31:0]), show(word)), "dac value");
+  end
+  if (fb_mode == FB_LOOP) begin
+    fb_due.push_back(cycle + loop_delay);
+    fb_pending.push_back(loop_sample(word));
+    fb_source.push_back(index);
+  end
+  delivered++;
+endfunction
+
+function automatic void judge_output(bit handshake, logic [31:0] word);
+  if (held_valid && (!dac_valid || word != held_word))
+    fail($sformatf("DAC sample %0d withdrawn or changed before its handshake", delivered), "dac hold");
+  if (dac_valid && delivered >= 3 * accepted)
+    fail($sformatf("dac_valid high with no sample in flight (%0d symbols accepted, %0d samples delivered)",
+                   accepted, delivered), "dac extra");
+  if (dac_valid && delivered % 3 == 0 && delivered != latency_seen && delivered < 3 * accepted) begin
+    latency_seen = delivered;
+    judge_latency(delivered / 3);
+  end
+  if (!dac_ready && delivered < 3 * accepted)
+    stream_clean = 1'b0;
+  if (handshake && delivered < 3 * accepted)
+    record_sample(word);
+  if (dac_ready && !dac_valid && delivered < 3 * accepted)
+    ready_idle++;
+  else
+    ready_idle = 0;
+  if (ready_idle == PROGRESS_LIMIT)
+    fail($sformatf("no DAC sample for %0d cycles with dac_ready high and %0d samples in flight",
+                   PROGRESS_LIMIT, 3 * accepted - delivered), "progress");
+  held_valid = dac_valid && !dac_ready;
+  held_word  = word;
+endfunction
+
+function automatic void drive_source(bit taken);
+  bit offer;
+  offer = 1'b0;
+  case (sym_mode)
+    SYM_FULL:
+      offer = 1'b1;
+    SYM_RATE: begin
+      if (sym_gap > 0) begin
+        sym_gap--;
+        sym_rate_acc = 0;
+        sym_credit   = 0;
+      end else begin
+        sym_rate_acc += 10762;
+        if (sym_rate_acc >= 115000) begin
+          sym_rate_acc -= 115000;
+          if (sym_credit < 2)
+            sym_credit++;
+        end
+      end
+      offer = (sym_credit > 0);
+    end
+    SYM_RANDOM:
+      offer = ($urandom_range(3) != 0);
+    default:
+      offer = 1'b0;
+  endcase
+
+  // an offered symbol stays until it is taken
+  if (sym_valid && !taken && rst_n)
+    offer = 1'b1;
+  if (sym_next >= sym_stop || sym_next >= MAX_SYMBOLS)
+    offer = 1'b0;
+
+  sym_valid <= offer;
+  sym_data  <= offer ? symbol_mem[sym_next][3:0] : 4'($urandom);
+endfunction
+
+function automatic void drive_dac(bit handshake);
+  bit ready;
+  int draw;
+  ready = dac_ready;
+  case (dac_mode)
+    DAC_HIGH:
+      ready = 1'b1;
+    DAC_LOW:
+      ready = 1'b0;
+    DAC_PACED: begin
+      // 32.29 MS/s against 115 MHz
+      dac_acc += 3229;
+      ready = 1'b0;
+      if (dac_acc >= 11500) begin
+        dac_acc -= 11500;
+        ready = 1'b1;
+      end
+    end
+    DAC_THIRD: begin
+      dac_acc = (dac_acc + 1) % 3;
+      ready = (dac_acc == 0);
+    end
+    DAC_RANDOM: begin
+      if (dac_run > 0) begin
+        dac_run--;
+      end else if (dac_ready) begin
+        draw = $urandom_range(99);
+        if (draw < 60)
+          dac_run = $urandom_range(3, 1);
+        else if (draw < 92)
+          dac_run = $urandom_range(30, 4);
+        else
+          dac_run = $urandom_range(150, 31);
+        ready = 1'b0;
+      end else begin
+        dac_run = $urandom_range(12, 1);
+        ready = 1'b1;
+      end
+    end
+    DAC_GAPPED: begin
+      if (handshake) begin
+        draw = $urandom_range(99);
+        if (draw < 80)
+          dac_hold = 2 + $urandom_range(2);
+        else if (draw < 95)
+          dac_hold = 2 + $urandom_range(20, 3);
+        else
+          dac_hold = 2 + $urandom_range(100, 21);
+      end
+      ready = (dac_hold == 0);
+      if (dac_hold > 0)
+        dac_hold--;
+    end
+    default:
+      ready = 1'b1;
+  endcase
+  dac_ready <= ready;
+endfunction
+
+function automatic logic [27:0] fb_pattern(int k);
+  logic [13:0] in_phase;
+  logic [13:0] quadrature;
+  in_phase   = 14'(k) ^ 14'h2A5A;
+  quadrature = 14'(k * 5 + 3) ^ 14'h15A5;
+  return {quadrature, in_phase};
+endfunction
+
+// A sample driven at this edge arrives in the next cycle. Arrivals keep at
+// least three cycles apart, so a feedback sample due too early is delayed.
+function automatic void drive_feedback();
+  longint      arrival;
+  logic [27:0] pair;
+  bit          drive;
+  bit          late;
+  int          source;
+  arrival = cycle + 1;
+  drive   = 1'b0;
+  late    = 1'b0;
+  source  = -1;
+  pair    = 28'h0;
+  if (fb_mode == FB_LOOP && fb_due.size() > 0 && fb_due[0] <= arrival && arrival >= fb_last_arrival + 3) begin
+    drive  = 1'b1;
+    late   = (fb_due[0] < arrival);
+    pair   = fb_pending[0];
+    source = fb_source[0];
+    void'(fb_due.pop_front());
+    void'(fb_pending.pop_front());
+    void'(fb_source.pop_front());
+  end else if (fb_mode == FB_PATTERN && arrival % 3 == fb_phase && arrival >= fb_last_arrival + 3) begin
+    drive = 1'b1;
+    pair  = fb_pattern(fb_pattern_next);
+    fb_pattern_next++;
+  end
+
+  if (drive) begin
+    fb_last_arrival = arrival;
+    fb_arrival.push_back(arrival);
+    fb_word_log.push_back(capture_word(pair));
+    fb_sample.push_back(source);
+    fb_late_log.push_back(late);
+    if (late)
+      fb_late++;
+  end
+  fb_valid <= drive;
+  fb_i     <= drive ? pair[13:0] : 14'($urandom);
+  fb_q     <= drive ? pair[27:14] : 14'($urandom);
+endfunction
+
+always @(posedge clk) begin : datapath
+  bit          symbol_handshake;
+  bit          sample_handshake;
+  logic [31:0] word;
+  symbol_handshake = sym_valid && sym_ready;
+  sample_handshake = dac_valid && dac_ready;
+  word = {dac_q, dac_i};
+
+  if (!rst_n) begin
+    if (core_low_edges >= RESET_SETTLE_EDGES) begin
+      if (sym_ready)
+        fail("sym_ready high while rst_n is asserted", "reset sym_ready");
+      if (dac_valid)
+        fail("dac_valid high while rst_n is asserted", "reset dac_valid");
+    end
+    core_low_edges++;
+    restart_stream();
+  end else begin
+    core_low_edges = 0;
+    if (symbol_handshake)
+      accept_symbol();
+    judge_output(sample_handshake, word);
+  end
+
+  drive_source(symbol_handshake);
+  drive_dac(sample_handshake);
+  drive_feedback();
+end
+
+// ============================================================================
+// AXI master and protocol monitor
+// ============================================================================
+
+localparam int AXI_TOGETHER = 0;
+localparam int AXI_AW_FIRST = 1;
+localparam int AXI_W_FIRST  = 2;
+
+localparam int AXI_DONE = 0;
+localparam int AXI_LOST = 1;
+
+realtime axi_drive_time  = -1.0;
+longint  axi_presented   = 0;
+longint  axi_w_cycle     = 0;
+longint  axi_b_cycle     = 0;
+longint  axi_ar_cycle    = 0;
+longint  axi_r_cycle     = 0;
+int      axi_bready_wait = 0;
+int      axi_rready_wait = 0;
+bit      write_open      = 1'b0;
+bit      read_open       = 1'b0;
+int      axi_transfers   = 0;
+
+// Requests are driven at the falling clk edge inside the high half of
+// clk_axi and sampled at the next rising edge of clk_axi.
+task automatic axi_sync();
+  if ($realtime != axi_drive_time) begin
+    @(posedge clk_axi);
+    @(negedge clk);
+  end
+endtask
+
+task automatic axi_drop();
+  s_axi_awvalid = 1'b0;
+  s_axi_wvalid  = 1'b0;
+  s_axi_arvalid = 1'b0;
+  s_axi_bready  = 1'b0;
+  s_axi_rready  = 1'b0;
+  write_open    = 1'b0;
+  read_open     = 1'b0;
+  axi_drive_time = $realtime;
+endtask
+
+task automatic serve_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           input int order, input int lag, output logic [1:0] resp, output int status);
+  bit aw_done;
+  bit w_done;
+  bit b_done;
+  int waited;
+  int bready_lag;
+  aw_done = 1'b0;
+  w_done  = 1'b0;
+  b_done  = 1'b0;
+  waited  = 0;
+  resp    = 2'b11;
+  status  = AXI_DONE;
+  bready_lag = (axi_bready_wait == 0) ? 0 : $urandom_range(axi_bready_wait);
+
+  axi_sync();
+  s_axi_awaddr  = addr;
+  s_axi_wdata   = data;
+  s_axi_wstrb   = strb;
+  s_axi_awvalid = (order != AXI_W_FIRST);
+  s_axi_wvalid  = (order != AXI_AW_FIRST);
+  s_axi_bready  = (bready_lag == 0);
+  write_open    = 1'b1;
+  axi_presented = cycle;
+  axi_transfers++;
+
+  forever begin
+    @(posedge clk_axi);
+    if (!rst_axi_n) begin
+      status = AXI_LOST;
+      @(negedge clk);
+      break;
+    end
+    if (s_axi_awvalid && s_axi_awready)
+      aw_done = 1'b1;
+    if (s_axi_wvalid && s_axi_wready) begin
+      w_done = 1'b1;
+      axi_w_cycle = cycle;
+    end
+    if (s_axi_bvalid && s_axi_bready) begin
+      if (!aw_done || !w_done)
+        fail($sformatf("write response to %h before its address and data were taken", addr), "axi order");
+      b_done = 1'b1;
+      resp = s_axi_bresp;
+      axi_b_cycle = cycle;
+    end
+    waited++;
+
+    @(negedge clk);
+    if (aw_done)
+      s_axi_awvalid = 1'b0;
+    else if (waited >= lag)
+      s_axi_awvalid = 1'b1;
+    if (w_done)
+      s_axi_wvalid = 1'b0;
+    else if (waited >= lag)
+      s_axi_wvalid = 1'b1;
+    if (b_done)
+      break;
+    if (waited >= bready_lag)
+      s_axi_bready = 1'b1;
+    if (waited > AXI_TIMEOUT)
+      abort_run($sformatf("write to %h got no response in %0d clk_axi cycles", addr, AXI_TIMEOUT));
+  end
+  axi_drop();
+endtask
+
+task automatic serve_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output int status);
+  bit ar_done;
+  int waited;
+  int rready_lag;
+  ar_done = 1'b0;
+  waited  = 0;
+  resp    = 2'b11;
+  data    = 32'h0;
+  status  = AXI_DONE;
+  rready_lag = (axi_rready_wait == 0) ? 0 : $urandom_range(axi_rready_wait);
+
+  axi_sync();
+  s_axi_araddr  = addr;
+  s_axi_arvalid = 1'b1;
+  s_axi_rready  = (rready_lag == 0);
+  read_open     = 1'b1;
+  axi_presented = cycle;
+  axi_transfers++;
+
+  forever begin
+    @(posedge clk_axi);
+    if (!rst_axi_n) begin
+      status = AXI_LOST;
+      @(negedge clk);
+      break;
+    end
+    if (s_axi_arvalid && s_axi_arready) begin
+      ar_done = 1'b1;
+      axi_ar_cycle = cycle;
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      if (!ar_done)
+        fail($sformatf("read data for %h before its address was taken", addr), "axi order");
+      data = s_axi_rdata;
+      resp = s_axi_rresp;
+      axi_r_cycle = cycle;
+      @(negedge clk);
+      break;
+    end
+    waited++;
+
+    @(negedge clk);
+    if (ar_done)
+      s_axi_arvalid = 1'b0;
+    if (waited >= rready_lag)
+      s_axi_rready = 1'b1;
+    if (waited > AXI_TIMEOUT)
+      abort_run($sformatf("read of %h got no response in %0d clk_axi cycles", addr, AXI_TIMEOUT));
+  end
+  axi_drop();
+endtask
+
+// A write and a read presented together to an idle port
+task automatic serve_write_and_read(input logic [15:0] waddr, input logic [31:0] wdata, input logic [15:0] raddr,
+                                    output logic [1:0] bresp, output logic [1:0] rresp, output logic [31:0] rdata);
+  bit aw_done;
+  bit w_done;
+  bit ar_done;
+  bit b_done;
+  bit r_done;
+  int waited;
+  aw_done = 1'b0;
+  w_done  = 1'b0;
+  ar_done = 1'b0;
+  b_done  = 1'b0;
+  r_done  = 1'b0;
+  waited  = 0;
+  bresp   = 2'b11;
+  rresp   = 2'b11;
+  rdata   = 32'h0;
+
+  axi_sync();
+  s_axi_awaddr  = waddr;
+  s_axi_wdata   = wdata;
+  s_axi_wstrb   = 4'hF;
+  s_axi_araddr  = raddr;
+  s_axi_awvalid = 1'b1;
+  s_axi_wvalid  = 1'b1;
+  s_axi_arvalid = 1'b1;
+  s_axi_bready  = 1'b1;
+  s_axi_rready  = 1'b1;
+  write_open    = 1'b1;
+  read_open     = 1'b1;
+  axi_transfers += 2;
+
+  while (!(b_done && r_done)) begin
+    @(posedge clk_axi);
+    if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
+    if (s_axi_wvalid && s_axi_wready)   w_done  = 1'b1;
+    if (s_axi_arvalid && s_axi_arready) ar_done = 1'b1;
+    if (s_axi_bvalid && s_axi_bready) begin
+      b_done = 1'b1;
+      bresp  = s_axi_bresp;
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      r_done = 1'b1;
+      rresp  = s_axi_rresp;
+      rdata  = s_axi_rdata;
+    end
+    waited++;
+    @(negedge clk);
+    if (aw_done) s_axi_awvalid = 1'b0;
+    if (w_done)  s_axi_wvalid  = 1'b0;
+    if (ar_done) s_axi_arvalid = 1'b0;
+    if (b_done)  s_axi_bready  = 1'b0;
+    if (r_done)  s_axi_rready  = 1'b0;
+    if (b_done)  write_open    = 1'b0;
+    if (r_done)  read_open     = 1'b0;
+    if (waited > AXI_TIMEOUT)
+      abort_run("write and read presented together got no responses");
+  end
+  axi_drop();
+endtask
+
+// One server process drives the port, and the tasks below only post a
+// request to it, so that each transfer's code exists once.
+localparam int REQUEST_WRITE     = 1;
+localparam int REQUEST_READ      = 2;
+localparam int REQUEST_WRITEREAD = 3;
+
+int          request_kind    = 0;
+logic [15:0] request_addr    = 16'h0;
+logic [15:0] request_raddr   = 16'h0;
+logic [31:0] request_data    = 32'h0;
+logic [3:0]  request_strb    = 4'h0;
+int          request_order   = 0;
+int          request_lag     = 0;
+int          requests_posted = 0;
+int          requests_served = 0;
+logic [1:0]  result_resp     = 2'b00;
+logic [1:0]  result_rresp    = 2'b00;
+logic [31:0] result_data     = 32'h0;
+int          result_status   = 0;
+
+initial begin : axi_server
+  forever begin
+    wait (requests_served != requests_posted);
+    case (request_kind)
+      REQUEST_WRITE:
+        serve_write(request_addr, request_data, request_strb, request_order, request_lag, result_resp, result_status);
+      REQUEST_READ:
+        serve_read(request_addr, result_data, result_resp, result_status);
+      default: begin
+        serve_write_and_read(request_addr, request_data, request_raddr, result_resp, result_rresp, result_data);
+        result_status = AXI_DONE;
+      end
+    endcase
+    judge_request();
+    requests_served = requests_posted;
+  end
+end
+
+task automatic axi_write_ordered(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                 input int order, input int lag, output logic [1:0] resp, output int status);
+  request_kind  = REQUEST_WRITE;
+  request_addr  = addr;
+  request_data  = data;
+  request_strb  = strb;
+  request_order = order;
+  request_lag   = lag;
+  request_check = CHECK_NONE;
+  requests_posted++;
+  wait (requests_served == requests_posted);
+  resp   = result_resp;
+  status = result_status;
+endtask
+
+task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output int status);
+  request_kind  = REQUEST_READ;
+  request_addr  = addr;
+  request_check = CHECK_NONE;
+  requests_posted++;
+  wait (requests_served == requests_posted);
+  data   = result_data;
+  resp   = result_resp;
+  status = result_status;
+endtask
+
+task automatic axi_write_and_read(input logic [15:0] waddr, input logic [31:0] wdata, input logic [15:0] raddr,
+                                  output logic [1:0] bresp, output logic [1:0] rresp, output logic [31:0] rdata);
+  request_kind  = REQUEST_WRITEREAD;
+  request_addr  = waddr;
+  request_data  = wdata;
+  request_raddr = raddr;
+  request_check = CHECK_NONE;
+  requests_posted++;
+  wait (requests_served == requests_posted);
+  bresp = result_resp;
+  rresp = result_rresp;
+  rdata = result_data;
+endtask
+
+int          host_low_edges     = 0;
+int          core_low_axi_edges = 0;
+bit          b_held             = 1'b0;
+logic [1:0]  b_held_resp        = 2'b00;
+bit          r_held             = 1'b0;
+logic [33:0] r_held_beat        = 34'h0;
+
+always @(posedge clk_axi) begin : host_monitor
+  if (!rst_axi_n) begin
+    if (host_low_edges >= RESET_SETTLE_EDGES &&
+        (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_bresp != 2'b00 ||
+         s_axi_arready || s_axi_rvalid || s_axi_rresp != 2'b00 || s_axi_rdata != 32'h0))
+      fail("an AXI output is high while rst_axi_n is asserted", "reset axi");
+    host_low_edges++;
+    b_held = 1'b0;
+    r_held = 1'b0;
+  end else begin
+    host_low_edges = 0;
+    if (s_axi_awready && !s_axi_awvalid)
+      fail("s_axi_awready high without s_axi_awvalid", "awready");
+    if (s_axi_wready && !s_axi_wvalid)
+      fail("s_axi_wready high without s_axi_wvalid", "wready");
+    if (s_axi_bvalid && !write_open)
+      fail("s_axi_bvalid high with no write outstanding", "bvalid");
+    if (s_axi_rvalid && !read_open)
+      fail("s_axi_rvalid high with no read outstanding", "rvalid");
+    if (b_held && !(s_axi_bvalid && s_axi_bresp == b_held_resp))
+      fail("write response withdrawn or changed before its handshake", "b hold");
+    if (r_held && !(s_axi_rvalid && {s_axi_rresp, s_axi_rdata} == r_held_beat))
+      fail("read data withdrawn or changed before its handshake", "r hold");
+    if (core_low_axi_edges >= CORE_BLOCK_AXI_EDGES &&
+        ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
+      fail("the host port took a transfer while the core was in reset", "core reset accept");
+    b_held      = s_axi_bvalid && !s_axi_bready;
+    b_held_resp = s_axi_bresp;
+    r_held      = s_axi_rvalid && !s_axi_rready;
+    r_held_beat = {s_axi_rresp, s_axi_rdata};
+  end
+  core_low_axi_edges = rst_n ? 0 : core_low_axi_edges + 1;
+end
+
+// ============================================================================
+// Host access
+// ============================================================================
+
+// Checks made by the server on the response of a posted request
+localparam int CHECK_NONE   = 0;
+localparam int CHECK_DONE   = 1;
+localparam int CHECK_OKAY   = 2;
+localparam int CHECK_VALUE  = 3;
+localparam int CHECK_SLVERR = 4;
+
+int          request_check    = CHECK_NONE;
+logic [31:0] request_expected = 32'h0;
+string       request_what     = "";
+
+function automatic void judge_request();
+  string access;
+  access = (request_kind == REQUEST_READ) ? $sformatf("read of %h", request_addr)
+                                          : $sformatf("write of %h to %h", request_data, request_addr);
+  if (request_check == CHECK_NONE)
+    return;
+  if (result_status != AXI_DONE) begin
+    fail({access, " lost to a host reset"});
+    return;
+  end
+  case (request_check)
+    CHECK_OKAY, CHECK_VALUE:
+      if (result_resp != OKAY)
+        fail($sformatf("%s answered %b, expected OKAY", access, result_resp), "okay");
+      else if (request_check == CHECK_VALUE && result_data != request_expected)
+        fail($sformatf("%s at %h reads %h, expected %h", request_what, request_addr, result_data, request_expected),
+             request_what);
+    CHECK_SLVERR:
+      if (result_resp != SLVERR || (request_kind == REQUEST_READ && result_data != 32'h0))
+        fail($sformatf("%s (%s) answered %b with %h, expected SLVERR%s", access, request_what, result_resp,
+                       result_data, (request_kind == REQUEST_READ) ? " with zero" : ""), {"slverr ", request_what});
+    default:
+      ;
+  endcase
+endfunction
+
+task automatic post_request(input int kind, input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            input int check, input logic [31:0] expected, input string what);
+  request_kind     = kind;
+  request_addr     = addr;
+  request_data     = data;
+  request_strb     = strb;
+  request_order    = AXI_TOGETHER;
+  request_lag      = 0;
+  request_check    = check;
+  request_expected = expected;
+  request_what     = what;
+  requests_posted++;
+  wait (requests_served == requests_posted);
+endtask
+
+task automatic write_word(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb, output logic [1:0] resp);
+  post_request(REQUEST_WRITE, addr, data, strb, CHECK_DONE, 32'h0, "");
+  resp = result_resp;
+endtask
+
+task automatic write_reg(input logic [15:0] addr, input logic [31:0] data);
+  post_request(REQUEST_WRITE, addr, data, 4'hF, CHECK_OKAY, 32'h0, "");
+endtask
+
+task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
+  post_request(REQUEST_READ, addr, 32'h0, 4'h0, CHECK_OKAY, 32'h0, "");
+  data = result_data;
+endtask
+
+task automatic expect_reg(input logic [15:0] addr, input logic [31:0] expected, input string what);
+  post_request(REQUEST_READ, addr, 32'h0, 4'h0, CHECK_VALUE, expected, what);
+endtask
+
+task automatic expect_write_error(input logic [15:0] addr, input logic [31:0] data, input string what);
+  post_request(REQUEST_WRITE, addr, data, 4'hF, CHECK_SLVERR, 32'h0, what);
+endtask
+
+task automatic expect_read_error(input logic [15:0] addr, input string what);
+  post_request(REQUEST_READ, addr, 32'h0, 4'h0, CHECK_SLVERR, 32'h0, what);
+endtask
+
+task automatic read_status(output logic [31:0] status);
+  read_reg(REG_STATUS, status);
+endtask
+
+task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input longint limit,
+                           input string what, output logic [31:0] status);
+  longint start;
+  start = cycle;
+  forever begin
+    read_status(status);
+    if ((status & mask) == value)
+      break;
+    if (cycle - start > limit)
+      abort_run($sformatf("STATUS %h after %0d cycles waiting for %s", status, limit, what));
+  end
+endtask
+
+task automatic wait_blocks(input int blocks, input longint limit);
+  logic [31:0] status;
+  longint start;
+  start = cycle;
+  forever begin
+    read_status(status);
+    if (int'(status[31:16]) >= blocks && (status & (ST_LMS_BUSY | ST_ADAPT_ACTIVE)) == 0)
+      break;
+    if (cycle - start > limit)
+      abort_run($sformatf("STATUS %h after %0d cycles waiting for %0d adaptation blocks", status, limit, blocks));
+  end
+  if (int'(status[31:16]) != blocks)
+    fail($sformatf("STATUS.BLOCKS is %0d, expected %0d", status[31:16], blocks));
+endtask
+
+task automatic check_identity();
+  logic [31:0] id;
+  read_reg(REG_ID, id);
+  design_taps = int'(id[7:0]);
+  if ((id & 32'hFFFF_FF00) != ID_PREFIX || design_taps < 4 || design_taps > MAX_TAPS)
+    fail($sformatf("ID reads %h, expected 4D5801nn with nn = EQ_TAPS from 4 to 12", id));
+  else if (case_name != "" && design_taps != cfg_taps)
+    abort_run($sformatf("the design has EQ_TAPS = %0d, case %s was made for %0d", design_taps, case_name, cfg_taps));
+endtask
+
+task automatic check_reset_values(input bit traffic);
+  logic [31:0] status;
+  expect_reg(REG_CTRL, 32'h0, "CTRL");
+  expect_reg(REG_CMD, 32'h0, "CMD");
+  expect_reg(REG_MU, RESET_MU, "MU");
+  expect_reg(REG_NORM_GAIN, RESET_NORM_GAIN, "NORM_GAIN");
+  expect_reg(REG_LOOP_DELAY, 32'h0, "LOOP_DELAY");
+  read_status(status);
+  if ((status & ~(traffic ? ST_DP_BUSY : 32'h0)) != 32'h0)
+    fail($sformatf("STATUS reads %h after a core reset", status), "STATUS");
+  if (!traffic)
+    expect_reg(REG_SYM_COUNT, 32'h0, "SYM_COUNT");
+  for (int t = 0; t < design_taps; t++) begin
+    expect_reg(SHADOW_TAPS + 16'(4 * t), (t == 0) ? UNITY_TAP : 32'h0, "shadow tap");
+    expect_reg(ACTIVE_TAPS + 16'(4 * t), (t == 0) ? UNITY_TAP : 32'h0, "active tap");
+  end
+endtask
+
+task automatic commit_taps();
+  logic [31:0] active;
+  write_reg(REG_CMD, CMD_COMMIT);
+  for (int t = 0; t < cfg_taps; t++) begin
+    read_reg(ACTIVE_TAPS + 16'(4 * t), active);
+    if (active != tap_mem[t][31:0])
+      fail($sformatf("active tap %0d reads %h after CMD.COMMIT, expected %h", t, active, tap_mem[t][31:0]), "commit");
+  end
+endtask
+
+task automatic load_gain_tables();
+  for (int k = 0; k < GAIN_WORDS; k++)
+    write_reg(GAIN_TABLES + 16'(4 * k), gain_mem[k][31:0]);
+endtask
+
+logic [31:0] gain_seen [GAIN_WORDS];
+
+task automatic read_gain_tables();
+  for (int k = 0; k < GAIN_WORDS; k++)
+    read_reg(GAIN_TABLES + 16'(4 * k), gain_seen[k]);
+endtask
+
+task automatic prepare_case(input logic [31:0] ctrl, input bit load_gains);
+  write_reg(REG_CTRL, 32'h0);
+  write_reg(REG_MU, cfg_mu);
+  write_reg(REG_NORM_GAIN, cfg_norm);
+  write_reg(REG_LOOP_DELAY, cfg_delay);
+  for (int t = 0; t < cfg_taps; t++)
+    write_reg(SHADOW_TAPS + 16'(4 * t), tap_mem[t][31:0]);
+  commit_taps();
+  if (load_gains)
+    load_gain_tables();
+  write_reg(REG_CTRL, ctrl);
+endtask
+
+// ============================================================================
+// Stream control
+// ============================================================================
+
+task automatic set_source(input int mode, input int stop);
+  @(negedge clk);
+  sym_mode = mode;
+  sym_stop = stop;
+endtask
+
+task automatic pause_source();
+  @(negedge clk);
+  sym_stop = sym_next + int'(sym_valid);
+endtask
+
+task automatic set_dac(input int mode);
+  @(negedge clk);
+  dac_mode = mode;
+  dac_run  = 0;
+  dac_hold = 0;
+  dac_acc  = 0;
+endtask
+
+task automatic set_feedback(input int mode, input int delay, input int phase);
+  @(negedge clk);
+  fb_mode    = mode;
+  loop_delay = delay;
+  fb_phase   = phase;
+  fb_due.delete();
+  fb_pending.delete();
+  fb_source.delete();
+endtask
+
+task automatic wait_delivered(input int count, input longint limit);
+  longint start;
+  start = cycle;
+  while (delivered < count) begin
+    @(negedge clk);
+    if (cycle - start > limit)
+      abort_run($sformatf("%0d of %0d samples delivered after %0d cycles", delivered, count, limit));
+  end
+endtask
+
+task automatic wait_drained(input longint limit);
+  longint start;
+  start = cycle;
+  @(negedge clk);
+  while (sym_valid || sym_next < sym_stop || delivered < 3 * accepted) begin
+    @(negedge clk);
+    if (cycle - start > limit)
+      abort_run($sformatf("%0d of %0d samples delivered, %0d symbols to go, after %0d cycles",
+                          delivered, 3 * accepted, sym_stop - sym_next, limit));
+  end
+endtask
+
+task automatic wait_cycles(input int count);
+  repeat (count) @(negedge clk);
+endtask
+
+task automatic start_checks(input bit latency);
+  @(negedge clk);
+  check_values  = 1'b1;
+  check_latency = latency;
+endtask
+
+// ============================================================================
+// Resets
+// ============================================================================
+
+longint core_fall_cycle = 0;
+
+// Both ports are low from time zero, so the first reset starts from the
+// power-up state.
+task automatic initial_reset();
+  fork
+    begin
+      #(CORE_RESET_CYCLES * period_ps / 1000.0);
+      rst_n = 1'b1;
+    end
+    begin
+      #(2 * HOST_RESET_CYCLES * period_ps / 1000.0);
+      rst_axi_n = 1'b1;
+    end
+  join
+  first_access(REG_ID, 32'h0, 1'b0, "ID after the power-up reset");
+endtask
+
+// Assert a quarter period after a rising edge of clk, for exactly the
+// given number of clk periods.
+task automatic core_reset(input int cycles);
+  @(posedge clk);
+  #(period_ps / 4000.0);
+  rst_n = 1'b0;
+  core_fall_cycle = cycle;
+  #(cycles * period_ps / 1000.0);
+  rst_n = 1'b1;
+endtask
+
+task automatic host_reset(input int axi_cycles);
+  @(posedge clk);
+  #(period_ps / 4000.0);
+  rst_axi_n = 1'b0;
+  #(2 * axi_cycles * period_ps / 1000.0);
+  rst_axi_n = 1'b1;
+endtask
+
+task automatic both_reset();
+  @(posedge clk);
+  #(period_ps / 4000.0);
+  rst_n = 1'b0;
+  rst_axi_n = 1'b0;
+  core_fall_cycle = cycle;
+  fork
+    #(CORE_RESET_CYCLES * period_ps / 1000.0) rst_n = 1'b1;
+    #(2 * HOST_RESET_CYCLES * period_ps / 1000.0) rst_axi_n = 1'b1;
+  join
+endtask
+
+// Present a read in the first clk_axi cycle after the port rose and
+// expect it to complete normally. The ID is compared by pattern only.
+task automatic first_access(input logic [15:0] addr, input logic [31:0] expected, input bit compare, input string what);
+  logic [31:0] data;
+  logic [1:0]  resp;
+  int          status;
+  @(posedge clk_axi);
+  @(negedge clk);
+  axi_drive_time = $realtime;
+  axi_read(addr, data, resp, status);
+  if (status != AXI_DONE || resp != OKAY)
+    fail($sformatf("first access after reset (%s) answered %b", what, resp), "first access");
+  else if (compare && data != expected)
+    fail($sformatf("first access after reset (%s) reads %h, expected %h", what, data, expected), "first access");
+  else if (!compare && addr == REG_ID && (data & 32'hFFFF_FF00) != ID_PREFIX)
+    fail($sformatf("first access after reset (%s) reads %h", what, data), "first access");
+endtask
+
+// ============================================================================
+// Update arithmetic
+// ============================================================================
+
+logic [31:0] model_gain    [GAIN_WORDS];
+logic [31:0] model_ref     [CAPTURE_WORDS];
+logic [31:0] model_fb      [CAPTURE_WORDS];
+logic [31:0] gain_history  [GAIN_WORDS][$];
+int          history_mark  [GAIN_WORDS];
+bit          model_trusted = 1'b0;
+
+function automatic longint sat16(longint value);
+  if (value > 32767)
+    return 32767;
+  if (value < -32768)
+    return -32768;
+  return value;
+endfunction
+
+function automatic int bin_of(logic [31:0] word);
+  int in_phase;
+  int quadrature;
+  int larger;
+  int smaller;
+  in_phase   = int'($signed(word[15:0]));
+  quadrature = int'($signed(word[31:16]));
+  in_phase   = (in_phase < 0) ? -in_phase : in_phase;
+  quadrature = (quadrature < 0) ? -quadrature : quadrature;
+  larger     = (in_phase > quadrature) ? in_phase : quadrature;
+  smaller    = (in_phase > quadrature) ? quadrature : in_phase;
+  larger     = (larger + smaller / 2) / 64;
+  return (larger > 255) ? 255 : larger;
+endfunction
+
+// One adaptation block over model_ref and model_fb, from model_gain and
+// the reset state of the dither register. The dither words are taken as
+// unsigned, which makes the expected update p / 2^s.
+function automatic void run_update_model(int mu_shift, logic [31:0] norm);
+  logic [31:0] lfsr;
+  longint      g_i;
+  longint      g_q;
+  lfsr = LFSR_SEED;
+  g_i  = longint'($signed(norm[15:0]));
+  g_q  = longint'($signed(norm[31:16]));
+  for (int k = 0; k < GAIN_WORDS; k++) begin
+    gain_history[k].delete();
+    gain_history[k].push_back(model_gain[k]);
+    history_mark[k] = 0;
+  end
+
+  for (int n = 0; n < CAPTURE_WORDS; n++) begin
+    longint x_i;
+    longint x_q;
+    longint u_i;
+    longint u_q;
+    longint e_i;
+    longint e_q;
+    longint r_i;
+    longint r_q;
+    x_i = longint'($signed(model_ref[n][15:0]));
+    x_q = longint'($signed(model_ref[n][31:16]));
+    u_i = 4 * longint'($signed(model_fb[n][15:0]));
+    u_q = 4 * longint'($signed(model_fb[n][31:16]));
+    e_i = sat16(x_i - ((g_i * u_i - g_q * u_q + 8192) >>> 14));
+    e_q = sat16(x_q - ((g_i * u_q + g_q * u_i + 8192) >>> 14));
+    r_i = longint'(lfsr[15:0]) <<< mu_shift;
+    r_q = longint'(lfsr[31:16]) <<< mu_shift;
+
+    for (int m = 0; m < 4; m++) begin
+      logic [31:0] past;
+      longint      p_i;
+      longint      p_q;
+      longint      v_i;
+      longint      v_q;
+      int          entry;
+      past  = (n >= m) ? model_ref[n - m] : 32'h0;
+      p_i   = e_i * longint'($signed(past[15:0])) + e_q * longint'($signed(past[31:16]));
+      p_q   = e_q * longint'($signed(past[15:0])) - e_i * longint'($signed(past[31:16]));
+      entry = 256 * m + bin_of(past);
+      v_i   = sat16(longint'($signed(model_gain[entry][15:0])) + ((p_i + r_i) >>> (16 + mu_shift)));
+      v_q   = sat16(longint'($signed(model_gain[entry][31:16])) + ((p_q + r_q) >>> (16 + mu_shift)));
+      model_gain[entry] = {v_q[15:0], v_i[15:0]};
+      gain_history[entry].push_back(model_gain[entry]);
+    end
+
+    lfsr = (lfsr >> 1) ^ (lfsr[0] ? LFSR_TAPS : 32'h0);
+  end
+endfunction
+
+// A read during a walk must give a value that the entry held, and never
+// one older than an earlier read gave.
+function automatic bit history_accepts(int entry, logic [31:0] value);
+  for (int k = history_mark[entry]; k < gain_history[entry].size(); k++)
+    if (gain_history[entry][k] == value) begin
+      history_mark[entry] = k;
+      return 1'b1;
+    end
+  return 1'b0;
+endfunction
+
+// The bench's own arithmetic must reproduce the case before it is used to
+// judge reads and resets in the middle of a walk.
+task automatic check_update_model();
+  int differing;
+  for (int k = 0; k < GAIN_WORDS; k++)
+    model_gain[k] = gain_mem[k][31:0];
+  for (int n = 0; n < CAPTURE_WORDS; n++) begin
+    model_ref[n] = ref_mem[n][31:0];
+    model_fb[n]  = fb_mem[n][31:0];
+  end
+  run_update_model(int'(cfg_mu[3:0]), cfg_norm);
+  differing = 0;
+  for (int k = 0; k < GAIN_WORDS; k++)
+    if (model_gain[k] != gain_after_mem[k][31:0])
+      differing++;
+  model_trusted = (differing == 0);
+  if (!model_trusted)
+    fail($sformatf("the bench's update arithmetic gives %0d entries that differ from gain_after.hex", differing));
+endtask
+
+// ============================================================================
+// Captures
+// ============================================================================
+
+logic [31:0] ref_seen [CAPTURE_WORDS];
+logic [31:0] fb_seen  [CAPTURE_WORDS];
+int          loop_excluded = 0;
+
+task automatic read_captures();
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    read_reg(REF_CAPTURE + 16'(4 * n), ref_seen[n]);
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    read_reg(FB_CAPTURE + 16'(4 * n), fb_seen[n]);
+endtask
+
+function automatic bit reference_matches(int mark);
+  if (mark < 0 || mark + CAPTURE_WORDS > delivered)
+    return 1'b0;
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    if (ref_seen[n] != sample_word[mark + n])
+      return 1'b0;
+  return 1'b1;
+endfunction
+
+// Find the marked sample of a capture with the predistorter in bypass,
+// where the reference equals the DAC stream. The command can mark no sample
+// that left the DAC before its write was taken, and none after the first
+// sample of a symbol accepted once the command was answered.
+function automatic int find_mark(string label, bit segment, longint command_cycle, longint response_cycle);
+  int low;
+  int high;
+  int first_segment;
+  int second_segment;
+  low = -1;
+  for (int j = 0; j < delivered; j++)
+    if (sample_cycle[j] > command_cycle) begin
+      low = j;
+      break;
+    end
+  high = delivered;
+  for (int k = 0; k < accepted; k++)
+    if (symbol_cycle[k] > response_cycle) begin
+      high = 3 * k;
+      break;
+    end
+  if (low < 0) begin
+    fail($sformatf("capture %s: no sample left the DAC after the command", label));
+    return -1;
+  end
+
+  if (!segment) begin
+    for (int m = low; m <= high; m++)
+      if (reference_matches(m))
+        return m;
+    fail($sformatf("capture %s: the reference capture matches no DAC sample %0d to %0d that the command could mark",
+                   label, low, high));
+    return -1;
+  end
+
+  first_segment = next_segment_start((low + 2) / 3);
+  if (first_segment < 0) begin
+    fail($sformatf("capture %s: no segment start after the command", label));
+    return -1;
+  end
+  if (reference_matches(3 * first_segment))
+    return 3 * first_segment;
+  second_segment = next_segment_start(first_segment + 1);
+  if (second_segment >= 0 && symbol_cycle[first_segment] <= response_cycle && reference_matches(3 * second_segment))
+    return 3 * second_segment;
+  fail($sformatf("capture %s: the reference capture does not start at the first sample of segment-start symbol %0d",
+                 label, first_segment));
+  return -1;
+endfunction
+
+// The feedback capture holds the first feedback sample that arrived at
+// least T cycles after the marked sample's handshake, and the next 1,023.
+function automatic void check_feedback_capture(string label, int mark, int delay);
+  longint handshake;
+  int     first;
+  int     wrong;
+  int     late;
+  handshake = sample_cycle[mark];
+  first = -1;
+  foreach (fb_arrival[i])
+    if (fb_arrival[i] >= handshake + delay) begin
+      first = i;
+      break;
+    end
+  if (first < 0 || first + CAPTURE_WORDS > fb_arrival.size()) begin
+    fail($sformatf("capture %s: the bench drove too few feedback samples after the mark", label));
+    return;
+  end
+
+  wrong = 0;
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    if (fb_seen[n] != fb_word_log[first + n]) begin
+      if (wrong < 3)
+        fail($sformatf("capture %s: feedback word %0d is %s, expected %s (arrived in cycle %0d)",
+                       label, n, show(fb_seen[n]), show(fb_word_log[first + n]), fb_arrival[first + n]), "fb capture");
+      wrong++;
+    end
+  if (wrong > 0)
+    fail($sformatf("capture %s: %0d of %0d feedback words wrong", label, wrong, CAPTURE_WORDS));
+
+  // programmed alignment against the loop model
+  if (fb_sample[first] < 0)
+    return;
+  late = 0;
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    late += int'(fb_late_log[first + n]);
+  if (fb_sample[first] != mark) begin
+    loop_excluded++;
+    note($sformatf("capture %s: the loop model delayed feedback near the mark, alignment of this capture not judged", label));
+    return;
+  end
+  wrong = 0;
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    if (!fb_late_log[first + n] && fb_seen[n] != capture_word(loop_sample(sample_word[mark + n])))
+      wrong++;
+  if (wrong > 0)
+    fail($sformatf("capture %s: %0d feedback words are not the loop image of DAC sample mark + n", label, wrong));
+  $display("capture %s: mark at sample %0d, handshake cycle %0d, T = %0d, %0d of 1024 pairs excluded for delayed feedback",
+           label, mark, handshake, delay, late);
+endfunction
+
+task automatic check_reference_against_case(input string label, input int mark);
+  int wrong;
+  wrong = 0;
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    if (mark + n < 3 * cfg_symbols && ref_seen[n] != dac_mem[mark + n][31:0])
+      wrong++;
+  if (wrong > 0)
+    fail($sformatf("capture %s: %0d reference words differ from the expected DAC stream", label, wrong));
+endtask
+
+// Arm one capture, wait for it, pause the stream and read both captures
+// back. The predistorter must be in bypass.
+task automatic run_capture(input string label, input logic [31:0] ctrl, input bit segment, input int delay,
+                           input int dac_during, input int dac_after, output int mark);
+  logic [31:0] status;
+  logic [1:0]  resp;
+  longint      command_cycle;
+  longint      response_cycle;
+  int          resume;
+
+  write_reg(REG_LOOP_DELAY, 32'(delay));
+  write_reg(REG_CTRL, ctrl | (segment ? CTRL_TRIG_SEG : 32'h0));
+  set_dac(dac_during);
+  write_word(REG_CMD, CMD_CAPTURE, 4'hF, resp);
+  command_cycle  = axi_w_cycle;
+  response_cycle = axi_b_cycle;
+  if (resp != OKAY)
+    fail($sformatf("CMD.CAPTURE answered %b", resp));
+  read_status(status);
+  if ((status & (ST_CAPTURE_BUSY | ST_CAPTURE_DONE)) != ST_CAPTURE_BUSY)
+    fail($sformatf("capture %s: STATUS %h after CMD.CAPTURE, expected CAPTURE_BUSY set and CAPTURE_DONE clear", label, status));
+
+  wait_status(ST_CAPTURE_DONE | ST_CAPTURE_BUSY, ST_CAPTURE_DONE, 200000, {"capture ", label}, status);
+  resume = sym_stop;
+  pause_source();
+  set_dac(dac_after);
+  wait_drained(20000);
+  read_captures();
+
+  mark = find_mark(label, segment, command_cycle, response_cycle);
+  if (mark >= 0) begin
+    check_feedback_capture(label, mark, delay);
+    check_reference_against_case(label, mark);
+  end
+  set_source(sym_mode, resume);
+endtask
+
+// ============================================================================
+// Run 1: sustained workload
+// ============================================================================
+
+task automatic test_workload();
+  logic [31:0] status;
+  int          steady;
+  int          last;
+  longint      span;
+  load_case("workload", 1'b0);
+  watchdog_cycles = 150000;
+  initial_reset();
+  check_identity();
+  check_reset_values(1'b0);
+  if ((cfg_ctrl & CTRL_DPD_EN) != 0)
+    note("case workload enables the predistorter; samples after the first update are not compared");
+
+  prepare_case(cfg_ctrl | CTRL_ADAPT_EN, 1'b1);
+  set_feedback(FB_LOOP, (cfg_delay < 2) ? 2 : int'(cfg_delay), 0);
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+  $display("FIGURE workload_start_ns %0.1f", $realtime);
+  set_source(SYM_FULL, cfg_symbols);
+
+  // host polls STATUS while the stream runs
+  while (delivered < 3 * cfg_symbols) begin
+    read_status(status);
+    wait_cycles(60);
+    if (cycle > 120000)
+      abort_run($sformatf("%0d of %0d samples delivered", delivered, 3 * cfg_symbols));
+  end
+  wait_drained(1000);
+  $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+  // steady-state throughput from the tenth symbol on
+  steady = 30;
+  last   = delivered - 1;
+  span   = sample_cycle[last] - sample_cycle[steady];
+  $display("FIGURE cycles_per_sample %0.3f", real'(span) / real'(last - steady));
+  if (span != 3 * (last - steady))
+    fail($sformatf("samples %0d to %0d took %0d cycles, expected 3 a sample", steady, last, span));
+  $display("FIGURE latency_cycles %0d", latency_worst);
+  if (latency_checked != cfg_symbols)
+    fail($sformatf("latency judged for %0d of %0d symbols", latency_checked, cfg_symbols));
+
+  read_status(status);
+  $display("workload: %0d adaptation blocks completed, %0d feedback samples delayed by the loop model",
+           status[31:16], fb_late);
+  if (status[31:16] == 0)
+    fail("no adaptation block completed during the workload");
+  if ((status & ST_ADAPT_ACTIVE) == 0)
+    fail($sformatf("STATUS %h with ADAPT_EN set, expected ADAPT_ACTIVE", status));
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+  write_reg(REG_CTRL, cfg_ctrl & ~CTRL_ADAPT_EN);
+endtask
+
+// ============================================================================
+// Run 2: line rate with symbol gaps
+// ============================================================================
+
+task automatic test_linerate();
+  logic [31:0] status;
+  int          count;
+  load_case("workload", 1'b0);
+  count = (cfg_symbols < 900) ? cfg_symbols : 900;
+  watchdog_cycles = 60000;
+  initial_reset();
+  check_identity();
+  prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, (cfg_ctrl & CTRL_DPD_EN) != 0);
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+
+  @(negedge clk);
+  sym_gap_percent = 4;
+  sym_gap_max     = 80;
+  set_source(SYM_RATE, count);
+  wait_drained(50000);
+  if (accepted != count || delivered != 3 * count)
+    fail($sformatf("%0d symbols accepted and %0d samples delivered, expected %0d and %0d",
+                   accepted, delivered, count, 3 * count));
+
+  // nothing more may leave
+  wait_cycles(300);
+  if (delivered != 3 * count)
+    fail($sformatf("%0d samples delivered after the stream ended, expected %0d", delivered, 3 * count));
+  read_status(status);
+  if ((status & ST_DP_BUSY) != 0)
+    fail($sformatf("STATUS %h after the last sample left, expected DP_BUSY clear", status));
+  expect_reg(REG_SYM_COUNT, 32'(count), "SYM_COUNT");
+  if (latency_checked != count)
+    fail($sformatf("latency judged for %0d of %0d symbols", latency_checked, count));
+  $display("linerate: %0d symbols in %0d streams, worst latency %0d, latency by slot phase %0d %0d %0d",
+           count, streams, latency_worst, latency_phase[0], latency_phase[1], latency_phase[2]);
+endtask
+
+// ============================================================================
+// Run 3: random dac_ready with captures and the loop model
+// ============================================================================
+
+task automatic test_randready();
+  int physical;
+  int mark;
+  load_case("workload", 1'b0);
+  if ((cfg_ctrl & CTRL_DPD_EN) != 0)
+    abort_run("case workload must leave the predistorter in bypass for the capture checks");
+  watchdog_cycles = 400000;
+  initial_reset();
+  check_identity();
+  prepare_case(32'h0, 1'b0);
+  physical = 24 + int'(seed % 40);
+  set_feedback(FB_LOOP, physical, 0);
+  set_dac(DAC_RANDOM);
+  start_checks(1'b0);
+  set_source(SYM_FULL, cfg_symbols);
+  wait_delivered(300, 20000);
+
+  run_capture("1", 32'h0, 1'b0, physical,     DAC_GAPPED, DAC_RANDOM, mark);
+  run_capture("2", 32'h0, 1'b1, physical - 1, DAC_RANDOM, DAC_RANDOM, mark);
+  run_capture("3", 32'h0, 1'b0, physical - 2, DAC_GAPPED, DAC_RANDOM, mark);
+
+  set_dac(DAC_RANDOM);
+  wait_drained(100000);
+  if (delivered != 3 * cfg_symbols)
+    fail($sformatf("%0d samples delivered, expected %0d", delivered, 3 * cfg_symbols));
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+  $display("randready: loop delay %0d, %0d feedback samples delayed by the loop model, %0d captures not aligned for that reason",
+           physical, fb_late, loop_excluded);
+endtask
+
+// ============================================================================
+// Run 4: one adaptation block against the model
+// ============================================================================
+
+// A gain write that the host made after the block ended
+int          late_entry = -1;
+logic [31:0] late_value = 32'h0;
+
+task automatic compare_update_results(input string label);
+  int wrong;
+  read_captures();
+  wrong = 0;
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    if (ref_seen[n] != ref_mem[n][31:0]) begin
+      if (wrong < 3)
+        fail($sformatf("%s: reference word %0d is %s, ref.hex has %s", label, n, show(ref_seen[n]), show(ref_mem[n][31:0])), "ref.hex");
+      wrong++;
+    end
+  if (wrong > 0)
+    fail($sformatf("%s: %0d reference words differ from ref.hex", label, wrong));
+  wrong = 0;
+  for (int n = 0; n < CAPTURE_WORDS; n++)
+    if (fb_seen[n] != fb_mem[n][31:0]) begin
+      if (wrong < 3)
+        fail($sformatf("%s: feedback word %0d is %s, fb.hex has %s", label, n, show(fb_seen[n]), show(fb_mem[n][31:0])), "fb.hex");
+      wrong++;
+    end
+  if (wrong > 0)
+    fail($sformatf("%s: %0d feedback words differ from fb.hex", label, wrong));
+  check_feedback_capture(label, cfg_mark, int'(cfg_delay));
+
+  read_gain_tables();
+  if (late_entry >= 0) begin
+    if (gain_seen[late_entry] != late_value)
+      fail($sformatf("%s: gain write answered OKAY after the block, entry %0d reads %s", label, late_entry,
+                     show(gain_seen[late_entry])));
+    gain_seen[late_entry] = gain_after_mem[late_entry][31:0];
+  end
+  wrong = 0;
+  for (int k = 0; k < GAIN_WORDS; k++)
+    if (gain_seen[k] != gain_after_mem[k][31:0]) begin
+      if (wrong < 3)
+        fail($sformatf("%s: table %0d entry %0d is %s, gain_after.hex has %s", label, k / 256, k % 256,
+                       show(gain_seen[k]), show(gain_after_mem[k][31:0])), "gain_after.hex");
+      wrong++;
+    end
+  if (wrong > 0)
+    fail($sformatf("%s: %0d gain entries differ from gain_after.hex", label, wrong));
+endtask
+
+task automatic start_lms_block(input bit load_gains, input bit compare);
+  logic [31:0] status;
+  prepare_case((cfg_ctrl & ~CTRL_ADAPT_EN) | CTRL_TRIG_SEG, load_gains);
+  write_reg(REG_CMD, CMD_ADAPT);
+  read_status(status);
+  if ((status & (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY)) != (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY))
+    fail($sformatf("STATUS %h after CMD.ADAPT, expected ADAPT_ACTIVE and CAPTURE_BUSY", status));
+  set_feedback(FB_LOOP, int'(cfg_delay), 0);
+  set_dac(DAC_PACED);
+  start_checks(1'b0);
+  check_values = compare;
+  set_source(SYM_FULL, cfg_symbols);
+endtask
+
+task automatic test_lms();
+  load_case("lms", 1'b1);
+  watchdog_cycles = 120000;
+  initial_reset();
+  check_identity();
+  if (next_segment_start(0) < 0 || 3 * next_segment_start(0) != cfg_mark)
+    fail($sformatf("case lms marks sample %0d, its first segment start is symbol %0d", cfg_mark, next_segment_start(0)));
+  start_lms_block(1'b1, 1'b1);
+  wait_blocks(1, 60000);
+  wait_drained(20000);
+  compare_update_results("lms");
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+endtask
+
+// ============================================================================
+// Run 5: bit-exact datapath cases
+// ============================================================================
+
+task automatic run_case(input string name, input int source, input int dac, input bit latency, input bit first);
+  logic [31:0] status;
+  load_case(name, 1'b0);
+  if (first) begin
+    initial_reset();
+  end else begin
+    core_reset(CORE_RESET_CYCLES);
+    first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+  end
+  check_identity();
+  prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, (cfg_ctrl & CTRL_DPD_EN) != 0);
+  set_dac(dac);
+  start_checks(latency);
+  set_source(source, cfg_symbols);
+  wait_drained(40000);
+  if (delivered != 3 * cfg_symbols)
+    fail($sformatf("case %s: %0d samples delivered, expected %0d", name, delivered, 3 * cfg_symbols));
+  read_status(status);
+  if ((status & ST_DP_BUSY) != 0)
+    fail($sformatf("case %s: STATUS %h after the last sample left", name, status));
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+  $display("case %s: %0d samples compared", name, delivered);
+endtask
+
+task automatic test_cases();
+  watchdog_cycles = 150000;
+  run_case("basic", SYM_FULL,   DAC_HIGH,   1'b1, 1'b1);
+  run_case("eq",    SYM_RANDOM, DAC_RANDOM, 1'b0, 1'b0);
+  run_case("dpd",   SYM_RATE,   DAC_PACED,  1'b0, 1'b0);
+endtask
+
+// ============================================================================
+// Run 6: feedback at the highest rate during captures
+// ============================================================================
+
+task automatic test_fbrate();
+  int mark;
+  load_case("workload", 1'b0);
+  if ((cfg_ctrl & CTRL_DPD_EN) != 0)
+    abort_run("case workload must leave the predistorter in bypass for the capture checks");
+  watchdog_cycles = 300000;
+  initial_reset();
+  check_identity();
+  prepare_case(32'h0, 1'b0);
+  start_checks(1'b0);
+
+  // loop image of a DAC taking a sample every third cycle
+  set_feedback(FB_LOOP, int'(cfg_delay), 0);
+  set_dac(DAC_THIRD);
+  set_source(SYM_FULL, cfg_symbols);
+  run_capture("loop at 38.33 MS/s", 32'h0, 1'b0, int'(cfg_delay), DAC_THIRD, DAC_THIRD, mark);
+
+  // feedback every third cycle while the DAC stalls the datapath
+  set_feedback(FB_PATTERN, 0, 1);
+  run_capture("pattern, phase 1", 32'h0, 1'b1, 50, DAC_RANDOM, DAC_RANDOM, mark);
+  set_feedback(FB_PATTERN, 0, 2);
+  run_capture("pattern, phase 2, T = 4095", 32'h0, 1'b0, 4095, DAC_GAPPED, DAC_RANDOM, mark);
+
+  set_feedback(FB_OFF, 0, 0);
+  wait_drained(100000);
+  if (delivered != 3 * cfg_symbols)
+    fail($sformatf("%0d samples delivered, expected %0d", delivered, 3 * cfg_symbols));
+endtask
+
+// ============================================================================
+// Run 7: standby
+// ============================================================================
+
+task automatic test_standby();
+  logic [31:0] status;
+  int          half;
+  longint      standby_end;
+  load_case("basic", 1'b0);
+  watchdog_cycles = 40000;
+  initial_reset();
+  check_identity();
+  prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, (cfg_ctrl & CTRL_DPD_EN) != 0);
+  half = cfg_symbols / 2;
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+  set_source(SYM_FULL, half);
+  wait_drained(20000);
+
+  // no symbols, adaptation halted, the host polling
+  wait_cycles(20);
+  $display("FIGURE standby_start_ns %0.1f", $realtime);
+  standby_end = cycle + 4000;
+  while (cycle < standby_end) begin
+    read_status(status);
+    if (status != 32'h0)
+      fail($sformatf("STATUS reads %h in standby, expected zero", status), "standby status");
+  end
+  $display("FIGURE standby_end_ns %0.1f", $realtime);
+
+  // the stream resumes where it stopped
+  set_source(SYM_FULL, cfg_symbols);
+  wait_drained(20000);
+  if (delivered != 3 * cfg_symbols || streams != 2)
+    fail($sformatf("%0d samples in %0d streams, expected %0d in 2", delivered, streams, 3 * cfg_symbols));
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+endtask
+
+// ============================================================================
+// Run 8: resets
+// ============================================================================
+
+localparam int TRANSFER_REG_WRITE  = 0;
+localparam int TRANSFER_REG_READ   = 1;
+localparam int TRANSFER_GAIN_WRITE = 2;
+
+localparam int RESET_CORE = 0;
+localparam int RESET_HOST = 1;
+localparam int RESET_BOTH = 2;
+
+string reset_label [3] = '{"rst_n", "rst_axi_n", "both resets"};
+string transfer_label [3] = '{"register write", "register read", "gain-table write"};
+
+task automatic pulse_reset(input int kind);
+  case (kind)
+    RESET_CORE: core_reset(CORE_RESET_CYCLES);
+    RESET_HOST: host_reset(HOST_RESET_CYCLES);
+    default:    both_reset();
+  endcase
+endtask
+
+task automatic transfer_under_test(input int transfer, input logic [15:0] addr, input logic [31:0] data,
+                                   output logic [1:0] resp, output logic [31:0] rdata, output int status);
+  rdata = 32'h0;
+  if (transfer == TRANSFER_REG_READ)
+    axi_read(addr, rdata, resp, status);
+  else
+    axi_write_ordered(addr, data, 4'hF, AXI_TOGETHER, 0, resp, status);
+endtask
+
+// Assert a reset in a chosen clk cycle of one host transfer and judge the
+// outcome that the reset table allows. The access after the reset is
+// presented in the first clk_axi cycle after the port rises.
+task automatic reset_during_transfer(input int transfer, input int kind, input int offset);
+  logic [15:0] addr;
+  logic [31:0] old_value;
+  logic [31:0] after;
+  logic [31:0] data;
+  logic [31:0] rdata;
+  logic [31:0] seen;
+  logic [1:0]  resp;
+  int          status;
+  int          presented;
+  string       what;
+
+  what = $sformatf("%s during a %s, cycle %0d", reset_label[kind], transfer_label[transfer], offset);
+  case (transfer)
+    TRANSFER_REG_WRITE:  addr = REG_LOOP_DELAY;
+    TRANSFER_REG_READ:   addr = REG_NORM_GAIN;
+    default:             addr = GAIN_TABLES + 16'(4 * $urandom_range(GAIN_WORDS - 1));
+  endcase
+  old_value = (transfer == TRANSFER_REG_WRITE) ? 32'($urandom_range(4095)) : $urandom;
+  write_reg(addr, old_value);
+  data = (transfer == TRANSFER_REG_WRITE) ? (old_value ^ 32'h0000_0A5A) : ~old_value;
+
+  presented = axi_transfers;
+  fork
+    transfer_under_test(transfer, addr, data, resp, rdata, status);
+    begin
+      wait (axi_transfers > presented);
+      repeat (offset) @(posedge clk);
+      pulse_reset(kind);
+    end
+  join
+
+  // first access, then the outcome
+  @(posedge clk_axi);
+  @(negedge clk);
+  axi_drive_time = $realtime;
+  read_reg(addr, after);
+
+  if (status == AXI_DONE && resp != OKAY && resp != SLVERR)
+    fail($sformatf("%s: response %b", what, resp));
+  if (status == AXI_DONE && resp == SLVERR && rdata != 32'h0)
+    fail($sformatf("%s: read answered SLVERR with %h", what, rdata));
+
+  case (transfer)
+    TRANSFER_REG_WRITE: begin
+      if (kind == RESET_HOST) begin
+        if (after != old_value && after != data)
+          fail($sformatf("%s: LOOP_DELAY reads %h, expected %h or %h", what, after, old_value, data));
+      end else if (!(after == 32'h0 || (resp == OKAY && status == AXI_DONE && after == data)))
+        fail($sformatf("%s: LOOP_DELAY reads %h after the core reset, response %b", what, after, resp));
+    end
+    TRANSFER_REG_READ: begin
+      seen = rdata;
+      if (kind == RESET_HOST) begin
+        if (after != old_value)
+          fail($sformatf("%s: NORM_GAIN reads %h after a host reset, expected %h", what, after, old_value));
+      end else begin
+        if (status == AXI_DONE && resp == OKAY && seen != old_value && seen != RESET_NORM_GAIN)
+          fail($sformatf("%s: read gave %h, expected %h or the reset value", what, seen, old_value));
+        if (after != RESET_NORM_GAIN)
+          fail($sformatf("%s: NORM_GAIN reads %h after the core reset", what, after));
+      end
+    end
+    default: begin
+      if (status == AXI_DONE && resp == OKAY && after != data)
+        fail($sformatf("%s: write answered OKAY, entry reads %h, expected %h", what, after, data));
+      else if (status == AXI_DONE && resp == SLVERR && after != old_value)
+        fail($sformatf("%s: write answered SLVERR, entry reads %h, expected the old %h", what, after, old_value));
+      else if (status != AXI_DONE && after != old_value && after != data)
+        fail($sformatf("%s: entry reads %h, expected %h or %h", what, after, old_value, data));
+    end
+  endcase
+endtask
+
+task automatic sweep_transfer(input int transfer, input int kind);
+  logic [1:0]  resp;
+  logic [31:0] rdata;
+  int          status;
+  int          span;
+  logic [15:0] addr;
+  addr = (transfer == TRANSFER_REG_READ) ? REG_NORM_GAIN : (transfer == TRANSFER_REG_WRITE) ? REG_LOOP_DELAY : GAIN_TABLES;
+
+  // length of an undisturbed transfer in clk cycles
+  transfer_under_test(transfer, addr, 32'h0000_0123, resp, rdata, status);
+  span = int'((transfer == TRANSFER_REG_READ ? axi_r_cycle : axi_b_cycle) - axi_presented) + 1;
+  for (int offset = 0; offset <= span + 1; offset++)
+    reset_during_transfer(transfer, kind, offset);
+  $display("resets: %s swept over the %0d cycles of a %s", reset_label[kind], span, transfer_label[transfer]);
+endtask
+
+// Gain entries and capture words written before a core reset are read back
+// after it.
+logic [31:0] kept_gain [16];
+logic [31:0] kept_ref  [16];
+logic [31:0] kept_fb   [16];
+
+task automatic remember_memories();
+  for (int k = 0; k < 16; k++) begin
+    kept_gain[k] = $urandom;
+    write_reg(GAIN_TABLES + 16'(4 * (64 * k + 7)), kept_gain[k]);
+    read_reg(REF_CAPTURE + 16'(4 * (64 * k + 3)), kept_ref[k]);
+    read_reg(FB_CAPTURE + 16'(4 * (64 * k + 3)), kept_fb[k]);
+  end
+endtask
+
+task automatic check_memories_kept(input string what);
+  for (int k = 0; k < 16; k++) begin
+    expect_reg(GAIN_TABLES + 16'(4 * (64 * k + 7)), kept_gain[k], {"gain entry after ", what});
+    expect_reg(REF_CAPTURE + 16'(4 * (64 * k + 3)), kept_ref[k], {"reference word after ", what});
+    expect_reg(FB_CAPTURE + 16'(4 * (64 * k + 3)), kept_fb[k], {"feedback word after ", what});
+  end
+endtask
+
+// Host polls STATUS until told to stop, and tolerates the reset outcomes.
+bit polling = 1'b0;
+
+task automatic poll_through_reset();
+  logic [31:0] data;
+  logic [1:0]  resp;
+  int          status;
+  while (polling) begin
+    if (!rst_axi_n) begin
+      @(negedge clk);
+      continue;
+    end
+    axi_read(REG_STATUS, data, resp, status);
+    if (status == AXI_DONE && resp == SLVERR && data != 32'h0)
+      fail($sformatf("STATUS read answered SLVERR with %h", data));
+    if (status == AXI_DONE && resp != OKAY && resp != SLVERR)
+      fail($sformatf("STATUS read answered %b", resp));
+  end
+endtask
+
+// Host reset and both resets in traffic, on the workload case. A capture
+// first fills the capture memories with known words.
+task automatic host_and_both_resets_in_traffic();
+  logic [31:0] status;
+  logic [31:0] values [4];
+  load_case("workload", 1'b0);
+  core_reset(CORE_RESET_CYCLES);
+  first_access(REG_CTRL, 32'h0, 1'b1, "CTRL after a core reset");
+  prepare_case(32'h0, 1'b0);
+  set_feedback(FB_LOOP, 9, 0);
+  set_dac(DAC_PACED);
+  start_checks(1'b0);
+  set_source(SYM_FULL, cfg_symbols);
+  write_reg(REG_LOOP_DELAY, 32'd9);
+  write_reg(REG_CMD, CMD_CAPTURE);
+  wait_status(ST_CAPTURE_DONE, ST_CAPTURE_DONE, 20000, "the capture before the resets", status);
+  remember_memories();
+
+  values = '{CTRL_TRIG_SEG, 32'h5, 32'hBEEF_0123, 32'd300};
+  write_reg(REG_CTRL, values[0]);
+  write_reg(REG_MU, values[1]);
+  write_reg(REG_NORM_GAIN, values[2]);
+  write_reg(REG_LOOP_DELAY, values[3]);
+
+  // the datapath must not notice a host reset
+  polling = 1'b1;
+  fork
+    poll_through_reset();
+    begin
+      wait_cycles($urandom_range(40));
+      host_reset(HOST_RESET_CYCLES);
+      polling = 1'b0;
+    end
+  join
+  first_access(REG_NORM_GAIN, values[2], 1'b1, "NORM_GAIN after a host reset in traffic");
+  expect_reg(REG_CTRL, values[0], "CTRL after a host reset");
+  expect_reg(REG_MU, values[1], "MU after a host reset");
+  expect_reg(REG_LOOP_DELAY, values[3], "LOOP_DELAY after a host reset");
+  for (int t = 0; t < cfg_taps; t++)
+    expect_reg(ACTIVE_TAPS + 16'(4 * t), tap_mem[t][31:0], "active tap after a host reset");
+  read_status(status);
+  if ((status & ST_CAPTURE_DONE) == 0)
+    fail($sformatf("STATUS %h after a host reset, CAPTURE_DONE was lost", status));
+  wait_delivered(delivered + 300, 10000);
+
+  // both together; the stream is held off until the taps are set again
+  @(negedge clk);
+  sym_resume = 1'b0;
+  polling = 1'b1;
+  fork
+    poll_through_reset();
+    begin
+      wait_cycles($urandom_range(40));
+      both_reset();
+      polling = 1'b0;
+    end
+  join
+  first_access(REG_MU, RESET_MU, 1'b1, "MU after both resets in traffic");
+  check_reset_values(1'b0);
+  check_memories_kept("both resets");
+  prepare_case(32'h0, 1'b0);
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+  set_source(SYM_FULL, 200);
+  wait_drained(10000);
+  if (delivered != 600)
+    fail($sformatf("%0d samples after both resets, expected 600", delivered));
+  $display("resets: host reset and both resets in traffic");
+endtask
+
+// Core reset in traffic on the basic case, whose taps are the reset values,
+// so that the symbol held through the reset restarts a stream that can be
+// compared.
+task automatic core_reset_in_traffic();
+  load_case("basic", 1'b0);
+  core_reset(CORE_RESET_CYCLES);
+  first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+  if (!case_taps_are_reset_values() || (cfg_ctrl & CTRL_DPD_EN) != 0)
+    abort_run("case basic must use the reset taps and bypass for the restart check");
+  prepare_case(32'h0, 1'b0);
+  write_reg(REG_MU, 32'h3);
+  write_reg(REG_NORM_GAIN, 32'h1234_5678);
+  write_reg(REG_LOOP_DELAY, 32'd77);
+  write_reg(REG_CTRL, CTRL_TRIG_SEG);
+  write_reg(SHADOW_TAPS + 16'h4, 32'h0001_0002);
+  set_feedback(FB_OFF, 0, 0);
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+  set_source(SYM_FULL, cfg_symbols);
+  wait_delivered(300, 10000);
+
+  // reset with a symbol offered and the host polling; the source offers
+  // symbol 0 again from the first cycle after the reset
+  @(negedge clk);
+  sym_resume = 1'b1;
+  polling = 1'b1;
+  fork
+    poll_through_reset();
+    begin
+      wait_cycles($urandom_range(40));
+      core_reset(CORE_RESET_CYCLES);
+      polling = 1'b0;
+    end
+  join
+  first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset in traffic");
+  sym_resume = 1'b0;
+  check_reset_values(1'b1);
+  check_memories_kept("a core reset");
+
+  wait_drained(20000);
+  if (delivered != 3 * cfg_symbols)
+    fail($sformatf("%0d samples after the restart, expected %0d", delivered, 3 * cfg_symbols));
+  if (!symbol_first[0])
+    fail("the first symbol after a core reset did not start a stream");
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+  $display("resets: core reset in traffic, stream restarted and compared");
+endtask
+
+// While the core is held in reset the host port must refuse a transfer,
+// which then completes once the reset is over.
+task automatic long_core_reset();
+  logic [31:0] data;
+  logic [1:0]  resp;
+  int          status;
+  write_reg(REG_LOOP_DELAY, 32'd5);
+  fork
+    core_reset(40);
+    begin
+      wait_cycles(14);
+      axi_read(REG_LOOP_DELAY, data, resp, status);
+      if (resp != OKAY || data != 32'h0)
+        fail($sformatf("read presented during a core reset answered %b with %h, expected OKAY with zero", resp, data));
+      if (axi_ar_cycle <= core_fall_cycle + 40)
+        fail("read address taken while the core was held in reset");
+    end
+  join
+endtask
+
+// The walk is reset in three consecutive cycles, which covers every slot
+// phase of a read-modify-write. Every entry must then hold a value that the
+// walk gave it.
+task automatic reset_during_update();
+  logic [31:0] status;
+  longint      start;
+  longint      walk;
+  longint      mark_cycle;
+  int          wrong;
+  int          first;
+  load_case("lms", 1'b1);
+  check_update_model();
+  if (!model_trusted)
+    return;
+
+  // calibration block, undisturbed
+  core_reset(CORE_RESET_CYCLES);
+  first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+  start_lms_block(1'b1, 1'b1);
+  start = cycle;
+  wait_status(ST_LMS_BUSY, ST_LMS_BUSY, 40000, "the walk", status);
+  walk = cycle - start;
+  wait_blocks(1, 40000);
+  wait_drained(20000);
+  read_gain_tables();
+  wrong = 0;
+  for (int k = 0; k < GAIN_WORDS; k++)
+    wrong += int'(gain_seen[k] != gain_after_mem[k][31:0]);
+  if (wrong > 0)
+    fail($sformatf("%0d gain entries differ from gain_after.hex after an undisturbed block", wrong));
+  core_reset(CORE_RESET_CYCLES);
+  first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+
+  for (int attempt = 0; attempt < 4; attempt++) begin
+    for (int k = 0; k < GAIN_WORDS; k++)
+      model_gain[k] = gain_seen[k];
+    // the tables are no longer those of the case, so the DAC is not compared
+    start_lms_block(1'b0, 1'b0);
+    start = cycle;
+    wait ((cycle - start) >= walk + 400 + (attempt % 3));
+    mark_cycle = sample_cycle[cfg_mark];
+    if (attempt < 3)
+      core_reset(CORE_RESET_CYCLES);
+    else
+      both_reset();
+    first_access(REG_MU, RESET_MU, 1'b1, "MU after a reset in a walk");
+    set_feedback(FB_OFF, 0, 0);
+
+    // the walk's inputs: the reference of the case and the feedback driven
+    first = -1;
+    foreach (fb_arrival[i])
+      if (fb_arrival[i] >= mark_cycle + longint'(cfg_delay)) begin
+        first = i;
+        break;
+      end
+    if (first < 0 || first + CAPTURE_WORDS > fb_arrival.size())
+      abort_run("the bench drove too few feedback samples for the walk");
+    for (int n = 0; n < CAPTURE_WORDS; n++) begin
+      model_ref[n] = ref_mem[n][31:0];
+      model_fb[n]  = fb_word_log[first + n];
+    end
+    run_update_model(int'(cfg_mu[3:0]), cfg_norm);
+
+    read_gain_tables();
+    wrong = 0;
+    for (int k = 0; k < GAIN_WORDS; k++)
+      if (!history_accepts(k, gain_seen[k])) begin
+        if (wrong < 3)
+          fail($sformatf("reset in a walk: table %0d entry %0d holds %s, a value the walk never gave it",
+                         k / 256, k % 256, show(gain_seen[k])), "walk reset");
+        wrong++;
+      end
+    $display("resets: %s during the walk, %0d cycles after the stream start, %0d entries out of their history",
+             reset_label[(attempt < 3) ? RESET_CORE : RESET_BOTH], walk + 400 + (attempt % 3), wrong);
+  end
+endtask
+
+task automatic test_resets();
+  watchdog_cycles = 400000;
+  load_case("basic", 1'b0);
+  initial_reset();
+  check_identity();
+  check_reset_values(1'b0);
+
+  host_and_both_resets_in_traffic();
+  core_reset_in_traffic();
+
+  // quiet port, every cycle of a transfer
+  set_source(SYM_OFF, 0);
+  set_feedback(FB_OFF, 0, 0);
+  for (int transfer = 0; transfer < 3; transfer++)
+    for (int kind = 0; kind < 3; kind++)
+      sweep_transfer(transfer, kind);
+  long_core_reset();
+
+  reset_during_update();
+endtask
+
+// ============================================================================
+// Run 9: host access collisions
+// ============================================================================
+
+task automatic check_address_map();
+  logic [31:0] data;
+  logic [1:0]  resp;
+  logic [1:0]  bresp;
+  logic [1:0]  rresp;
+  logic [31:0] rdata;
+  int          status;
+
+  // unmapped
+  expect_read_error(16'h0020, "the first word after the register page");
+  expect_read_error(16'h00FC, "the end of the unmapped range below the taps");
+  expect_read_error(16'h0130, "the word after the shadow taps");
+  expect_read_error(16'h0230, "the word after the active taps");
+  expect_read_error(16'h0FFC, "the word below the gain tables");
+  expect_read_error(16'h4000, "the word after the feedback capture");
+  expect_read_error(16'hFFFC, "the top of the address space");
+  expect_write_error(16'h0020, 32'hFFFF_FFFF, "the first word after the register page");
+  expect_write_error(16'h4000, 32'hFFFF_FFFF, "the word after the feedback capture");
+  for (int t = design_taps; t < MAX_TAPS; t++) begin
+    expect_read_error(SHADOW_TAPS + 16'(4 * t), "a shadow tap at or above EQ_TAPS");
+    expect_read_error(ACTIVE_TAPS + 16'(4 * t), "an active tap at or above EQ_TAPS");
+    expect_write_error(SHADOW_TAPS + 16'(4 * t), 32'h1234_5678, "a shadow tap at or above EQ_TAPS");
+  end
+
+  // read-only
+  expect_write_error(REG_ID, 32'h0, "ID");
+  expect_write_error(REG_STATUS, 32'hFFFF_FFFF, "STATUS");
+  expect_write_error(REG_SYM_COUNT, 32'h1234_5678, "SYM_COUNT");
+  expect_write_error(ACTIVE_TAPS, 32'h0, "active tap 0");
+  expect_write_error(REF_CAPTURE + 16'h0010, 32'h0, "the reference capture");
+  expect_write_error(FB_CAPTURE + 16'h0FFC, 32'h0, "the feedback capture");
+  check_reset_values(1'b0);
+  expect_reg(REG_ID, ID_PREFIX | 32'(design_taps), "ID");
+
+  // fields that are not listed read as zero
+  write_reg(REG_CTRL, 32'hFFFF_FFF8);
+  expect_reg(REG_CTRL, 32'h0, "CTRL unused bits");
+  write_reg(REG_MU, 32'hFFFF_FFF3);
+  expect_reg(REG_MU, 32'h3, "MU field");
+  write_reg(REG_LOOP_DELAY, 32'hFFFF_FFFF);
+  expect_reg(REG_LOOP_DELAY, 32'h0000_0FFF, "LOOP_DELAY field");
+  write_reg(REG_CMD, 32'hFFFF_FFF8);
+  expect_reg(REG_CMD, 32'h0, "CMD");
+
+  // address bits 1:0 are ignored
+  write_reg(REG_MU + 16'h3, 32'h6);
+  expect_reg(REG_MU + 16'h1, 32'h6, "MU through an unaligned address");
+
+  // byte strobes
+  write_reg(REG_NORM_GAIN, 32'h1122_3344);
+  write_word(REG_NORM_GAIN, 32'hAABB_CCDD, 4'b0101, resp);
+  expect_reg(REG_NORM_GAIN, 32'h11BB_33DD, "NORM_GAIN after a strobed write");
+  write_word(REG_LOOP_DELAY, 32'h0000_0A00, 4'b0010, resp);
+  expect_reg(REG_LOOP_DELAY, 32'h0000_0AFF, "LOOP_DELAY after a strobed write");
+  write_reg(SHADOW_TAPS + 16'h4, 32'h0102_0304);
+  write_word(SHADOW_TAPS + 16'h4, 32'hF0E0_D0C0, 4'b1000, resp);
+  expect_reg(SHADOW_TAPS + 16'h4, 32'hF002_0304, "shadow tap 1 after a strobed write");
+  write_reg(GAIN_TABLES + 16'h0404, 32'h5566_7788);
+  write_word(GAIN_TABLES + 16'h0404, 32'h99AA_BBCC, 4'b0110, resp);
+  expect_reg(GAIN_TABLES + 16'h0404, 32'h55AA_BB88, "gain entry after a strobed write");
+  write_word(SHADOW_TAPS + 16'h4, 32'hFFFF_FFFF, 4'b0000, resp);
+  expect_reg(SHADOW_TAPS + 16'h4, 32'hF002_0304, "shadow tap 1 after a write with no strobe");
+
+  // address and data in either order
+  axi_write_ordered(REG_NORM_GAIN, 32'h0101_0202, 4'hF, AXI_AW_FIRST, 4, resp, status);
+  if (resp != OKAY)
+    fail($sformatf("write with the address first answered %b", resp));
+  expect_reg(REG_NORM_GAIN, 32'h0101_0202, "NORM_GAIN written address first");
+  axi_write_ordered(REG_NORM_GAIN, 32'h0303_0404, 4'hF, AXI_W_FIRST, 4, resp, status);
+  if (resp != OKAY)
+    fail($sformatf("write with the data first answered %b", resp));
+  expect_reg(REG_NORM_GAIN, 32'h0303_0404, "NORM_GAIN written data first");
+  axi_write_ordered(GAIN_TABLES + 16'h0C08, 32'h7777_1111, 4'hF, AXI_W_FIRST, 7, resp, status);
+  expect_reg(GAIN_TABLES + 16'h0C08, 32'h7777_1111, "gain entry written data first");
+  axi_write_ordered(GAIN_TABLES + 16'h0C08, 32'h2222_8888, 4'hF, AXI_AW_FIRST, 1, resp, status);
+  expect_reg(GAIN_TABLES + 16'h0C08, 32'h2222_8888, "gain entry written address first");
+
+  // write and read presented together: the write is served first
+  axi_write_and_read(REG_NORM_GAIN, 32'h0A0B_0C0D, REG_NORM_GAIN, bresp, rresp, rdata);
+  if (bresp != OKAY || rresp != OKAY || rdata != 32'h0A0B_0C0D)
+    fail($sformatf("write and read together answered %b and %b with %h, expected the new value", bresp, rresp, rdata));
+  axi_write_and_read(GAIN_TABLES + 16'h0010, 32'h6543_2101, GAIN_TABLES + 16'h0010, bresp, rresp, rdata);
+  if (bresp != OKAY || rresp != OKAY || rdata != 32'h6543_2101)
+    fail($sformatf("gain write and read together answered %b and %b with %h", bresp, rresp, rdata));
+
+  // slow response handshakes
+  axi_bready_wait = 6;
+  axi_rready_wait = 6;
+  for (int k = 0; k < 20; k++) begin
+    data = $urandom;
+    write_reg(GAIN_TABLES + 16'(4 * k), data);
+    expect_reg(GAIN_TABLES + 16'(4 * k), data, "gain entry with slow handshakes");
+  end
+  axi_bready_wait = 0;
+  axi_rready_wait = 0;
+
+  // shadow taps reach the datapath only through CMD.COMMIT
+  for (int t = 0; t < design_taps; t++)
+    write_reg(SHADOW_TAPS + 16'(4 * t), 32'h0100_0000 + 32'(t));
+  for (int t = 0; t < design_taps; t++)
+    expect_reg(ACTIVE_TAPS + 16'(4 * t), (t == 0) ? UNITY_TAP : 32'h0, "active tap before CMD.COMMIT");
+  write_reg(REG_CMD, CMD_COMMIT);
+  for (int t = 0; t < design_taps; t++)
+    expect_reg(ACTIVE_TAPS + 16'(4 * t), 32'h0100_0000 + 32'(t), "active tap after CMD.COMMIT");
+  write_reg(SHADOW_TAPS, 32'h0000_2000);
+  write_word(REG_CMD, CMD_COMMIT, 4'b1110, resp);
+  expect_reg(ACTIVE_TAPS, 32'h0100_0000, "active tap 0 after CMD.COMMIT without its byte strobe");
+  $display("collisions: address map, fields, strobes and ordering done");
+endtask
+
+logic [31:0] ref_previous [CAPTURE_WORDS];
+logic [31:0] fb_previous  [CAPTURE_WORDS];
+
+typedef struct packed {
+  logic        feedback;
+  logic [9:0]  index;
+  logic [31:0] value;
+} capture_read_t;
+
+capture_read_t capture_reads [$];
+
+task automatic read_during_capture(input longint limit);
+  logic [31:0] status;
+  logic [31:0] data;
+  int          index;
+  bit          feedback;
+  longint      start;
+  start = cycle;
+  capture_reads.delete();
+  forever begin
+    index    = $urandom_range(CAPTURE_WORDS - 1);
+    feedback = $urandom_range(1);
+    read_reg((feedback ? FB_CAPTURE : REF_CAPTURE) + 16'(4 * index), data);
+    capture_reads.push_back('{feedback, 10'(index), data});
+    if (capture_reads.size() % 16 == 0) begin
+      read_status(status);
+      if ((status & ST_CAPTURE_DONE) != 0)
+        break;
+    end
+    if (cycle - start > limit)
+      abort_run("capture did not complete while the host read it");
+  end
+endtask
+
+function automatic void judge_capture_reads(string label, bit known);
+  int wrong;
+  logic [31:0] current;
+  wrong = 0;
+  foreach (capture_reads[i]) begin
+    if (known)
+      current = capture_reads[i].feedback ? fb_mem[capture_reads[i].index][31:0] : ref_mem[capture_reads[i].index][31:0];
+    else
+      current = capture_reads[i].feedback ? fb_seen[capture_reads[i].index] : ref_seen[capture_reads[i].index];
+    if (capture_reads[i].value != current &&
+        capture_reads[i].value != (capture_reads[i].feedback ? fb_previous[capture_reads[i].index] : ref_previous[capture_reads[i].index])) begin
+      if (wrong < 3)
+        fail($sformatf("%s: %s word %0d read %h during the capture, neither the previous nor the new word",
+                       label, capture_reads[i].feedback ? "feedback" : "reference", capture_reads[i].index, capture_reads[i].value), "capture read");
+      wrong++;
+    end
+  end
+  $display("%s: %0d capture reads during the capture, %0d wrong", label, capture_reads.size(), wrong);
+endfunction
+
+task automatic collisions_in_capture();
+  int          mark;
+  logic [31:0] status;
+  logic [1:0]  resp;
+  longint      command_cycle;
+  longint      response_cycle;
+  load_case("workload", 1'b0);
+  core_reset(CORE_RESET_CYCLES);
+  first_access(REG_CTRL, 32'h0, 1'b1, "CTRL after a core reset");
+  prepare_case(32'h0, 1'b0);
+  set_feedback(FB_LOOP, 9, 0);
+  set_dac(DAC_PACED);
+  start_checks(1'b0);
+  set_source(SYM_FULL, cfg_symbols);
+  run_capture("previous", 32'h0, 1'b0, 9, DAC_PACED, DAC_PACED, mark);
+  ref_previous = ref_seen;
+  fb_previous  = fb_seen;
+
+  // a second capture, read while it runs, and armed again while it runs
+  write_word(REG_CMD, CMD_CAPTURE, 4'hF, resp);
+  command_cycle  = axi_w_cycle;
+  response_cycle = axi_b_cycle;
+  wait_cycles(300);
+  write_word(REG_CMD, CMD_CAPTURE, 4'hF, resp);
+  if (resp != OKAY)
+    fail($sformatf("CMD.CAPTURE during a capture answered %b, expected OKAY", resp));
+  read_during_capture(100000);
+  pause_source();
+  wait_drained(20000);
+  read_captures();
+  mark = find_mark("current", 1'b0, command_cycle, response_cycle);
+  if (mark >= 0)
+    check_feedback_capture("current", mark, 9);
+  judge_capture_reads("collisions, reads during a capture", 1'b0);
+  ref_previous = ref_seen;
+  fb_previous  = fb_seen;
+endtask
+
+task automatic collisions_in_update();
+  logic [31:0] status;
+  logic [31:0] data;
+  logic [1:0]  resp;
+  int          entry;
+  int          wrong;
+  int          refused;
+  int          reads;
+  late_entry = -1;
+  load_case("lms", 1'b1);
+  check_update_model();
+  core_reset(CORE_RESET_CYCLES);
+  first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+
+  // previous capture kept through the reset
+  for (int n = 0; n < CAPTURE_WORDS; n += 97) begin
+    expect_reg(REF_CAPTURE + 16'(4 * n), ref_previous[n], "reference word kept through a core reset");
+    expect_reg(FB_CAPTURE + 16'(4 * n), fb_previous[n], "feedback word kept through a core reset");
+  end
+
+  prepare_case((cfg_ctrl & ~CTRL_ADAPT_EN) | CTRL_TRIG_SEG, 1'b1);
+  write_reg(REG_CMD, CMD_ADAPT);
+  read_status(status);
+  if ((status & ST_ADAPT_ACTIVE) == 0)
+    fail($sformatf("STATUS %h after CMD.ADAPT, expected ADAPT_ACTIVE", status));
+  expect_write_error(GAIN_TABLES + 16'h0100, 32'h0, "a gain table while adaptation is active");
+  write_word(REG_CMD, CMD_ADAPT, 4'hF, resp);
+  if (resp != OKAY)
+    fail($sformatf("CMD.ADAPT during a block answered %b, expected OKAY", resp));
+
+  set_feedback(FB_LOOP, int'(cfg_delay), 0);
+  set_dac(DAC_PACED);
+  start_checks(1'b0);
+  set_source(SYM_FULL, cfg_symbols);
+
+  // capture reads while the block captures
+  read_during_capture(60000);
+  judge_capture_reads("collisions, reads during an adaptation capture", 1'b1);
+
+  // gain reads and refused writes while the walk runs
+  wrong   = 0;
+  refused = 0;
+  reads   = 0;
+  forever begin
+    read_status(status);
+    if ((status & ST_LMS_BUSY) == 0 && status[31:16] != 0)
+      break;
+    for (int k = 0; k < 8; k++) begin
+      entry = $urandom_range(GAIN_WORDS - 1);
+      read_reg(GAIN_TABLES + 16'(4 * entry), data);
+      reads++;
+      if (model_trusted && !history_accepts(entry, data)) begin
+        if (wrong < 3)
+          fail($sformatf("table %0d entry %0d read %s during the walk, a value it never held",
+                         entry / 256, entry % 256, show(data)), "walk read");
+        wrong++;
+      end
+    end
+    // The block may end between the STATUS read and the write, and a write
+    // answered OKAY is then legal if STATUS shows adaptation over.
+    entry = $urandom_range(GAIN_WORDS - 1);
+    data  = $urandom;
+    write_word(GAIN_TABLES + 16'(4 * entry), data, 4'hF, resp);
+    refused += int'(resp == SLVERR);
+    if (resp != SLVERR) begin
+      read_status(status);
+      if ((status & ST_ADAPT_ACTIVE) != 0 || resp != OKAY)
+        fail($sformatf("gain write during adaptation answered %b, expected SLVERR", resp), "walk write");
+      late_entry = entry;
+      late_value = data;
+    end
+  end
+  $display("collisions: %0d gain reads during the walk, %0d out of history, %0d writes refused", reads, wrong, refused);
+
+  wait_blocks(1, 20000);
+  wait_drained(20000);
+  compare_update_results("collisions, lms block");
+
+  // a second CMD.ADAPT was ignored, and writes are served again
+  wait_cycles(200);
+  expect_reg(REG_STATUS, 32'h0001_0008, "STATUS after one block");
+  write_reg(GAIN_TABLES + 16'h0200, 32'h0BAD_F00D);
+  expect_reg(GAIN_TABLES + 16'h0200, 32'h0BAD_F00D, "gain entry written after the block");
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+endtask
+
+task automatic test_collisions();
+  watchdog_cycles = 500000;
+  initial_reset();
+  check_identity();
+  check_address_map();
+  collisions_in_capture();
+  collisions_in_update();
+endtask
+
+// ============================================================================
+// Run 10: memory BIST port
+// ============================================================================
+
+typedef struct packed {
+  logic [3:0]  select;
+  logic [8:0]  addr;
+  logic [31:0] value;
+} bist_word_t;
+
+bist_word_t bist_written [$];
+
+task automatic bist_access(input logic [3:0] select, input bit write, input logic [8:0] addr,
+                           input logic [31:0] data, input logic [31:0] mask);
+  @(negedge clk);
+  bist_select = select;
+  bist_men    = 1'b1;
+  bist_wen    = write;
+  bist_ren    = !write;
+  bist_addr   = addr;
+  bist_din    = data;
+  bist_bm     = mask;
+  @(negedge clk);
+  bist_men = 1'b0;
+  bist_wen = 1'b0;
+  bist_ren = 1'b0;
+endtask
+
+// A read presented in cycle c returns on bist_dout in cycle c + 3.
+task automatic bist_expect(input logic [3:0] select, input logic [8:0] addr, input logic [31:0] expected);
+  longint asked;
+  @(negedge clk);
+  bist_select = select;
+  bist_men    = 1'b1;
+  bist_ren    = 1'b1;
+  bist_wen    = 1'b0;
+  bist_addr   = addr;
+  asked = cycle;
+  @(negedge clk);
+  bist_men = 1'b0;
+  bist_ren = 1'b0;
+  do
+    @(posedge clk);
+  while (cycle < asked + 3);
+  if (bist_dout != expected)
+    fail($sformatf("BIST read of macro %0d port %s word %0d gave %h in cycle c + 3, expected %h",
+                   select[2:0], select[3] ? "B" : "A", addr, bist_dout, expected), "bist read");
+endtask
+
+function automatic logic [15:0] bist_host_address(bist_word_t word);
+  if (word.select[2:0] < 4)
+    return GAIN_TABLES + 16'(1024 * word.select[2:0] + 4 * word.addr[7:0]);
+  if (word.select[2:0] < 6)
+    return REF_CAPTURE + 16'(4 * (2 * word.addr + (word.select[2:0] - 4)));
+  return FB_CAPTURE + 16'(4 * (2 * word.addr + (word.select[2:0] - 6)));
+endfunction
+
+task automatic bist_write(input logic [3:0] select, input logic [8:0] addr, input logic [31:0] value);
+  bist_access(select, 1'b1, addr, value, 32'hFFFF_FFFF);
+  bist_written.push_back('{select, addr, value});
+endtask
+
+task automatic test_bist();
+  logic [8:0] top;
+  longint     rise;
+  longint     fall;
+  watchdog_cycles = 80000;
+
+  // the host reset ends, the core stays in reset through the test
+  #(2 * HOST_RESET_CYCLES * period_ps / 1000.0);
+  rst_axi_n = 1'b1;
+  wait_cycles(4);
+  bist_en = 1'b1;
+  wait_cycles(6);
+
+  // distinct words in every macro, and through port B of the gain tables
+  for (int macro = 0; macro < 8; macro++) begin
+    top = (macro < 4) ? 9'd255 : 9'd511;
+    bist_write({1'b0, 3'(macro)}, 9'd0,   {4'(macro), 12'h0A0, 16'($urandom)});
+    bist_write({1'b0, 3'(macro)}, top,    {4'(macro), 12'h0A1, 16'($urandom)});
+    bist_write({1'b0, 3'(macro)}, 9'd165, {4'(macro), 12'h0A2, 16'($urandom)});
+    if (macro < 4) begin
+      bist_write({1'b1, 3'(macro)}, 9'd90,    {4'(macro), 12'h0B0, 16'($urandom)});
+      bist_write({1'b1, 3'(macro)}, top - 1,  {4'(macro), 12'h0B1, 16'($urandom)});
+    end
+  end
+
+  // a masked write keeps the bits outside the mask
+  bist_access(4'h5, 1'b1, 9'd165, 32'h0000_0000, 32'h0000_FFFF);
+  foreach (bist_written[i])
+    if (bist_written[i].select == 4'h5 && bist_written[i].addr == 9'd165)
+      bist_written[i].value[15:0] = 16'h0;
+
+  // read back through port A, and through port B for the gain tables
+  foreach (bist_written[i]) begin
+    bist_expect({1'b0, bist_written[i].select[2:0]}, bist_written[i].addr, bist_written[i].value);
+    if (bist_written[i].select[2:0] < 4)
+      bist_expect({1'b1, bist_written[i].select[2:0]}, bist_written[i].addr, bist_written[i].value);
+  end
+  wait_cycles(6);
+  bist_en = 1'b0;
+  wait_cycles(6);
+
+  // the words are seen by the host
+  @(posedge clk);
+  #(period_ps / 4000.0);
+  rst_n = 1'b1;
+  first_access(REG_ID, 32'h0, 1'b0, "ID after BIST");
+  load_case("dpd", 1'b0);
+  check_identity();
+  foreach (bist_written[i])
+    expect_reg(bist_host_address(bist_written[i]), bist_written[i].value, "word written over the BIST port");
+
+  // bist_en toggled while symbols flow through the predistorter
+  prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, 1'b1);
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+  set_source(SYM_FULL, cfg_symbols);
+  wait_delivered(600, 10000);
+  @(negedge clk);
+  bist_en = 1'b1;
+  rise = cycle;
+  tolerate_from = rise;
+  tolerate_to = rise + 1000000;
+  wait_cycles(40);
+  bist_en = 1'b0;
+  fall = cycle;
+  tolerate_to = fall + 40;
+  wait_drained(20000);
+  if (delivered != 3 * cfg_symbols)
+    fail($sformatf("%0d samples delivered across a BIST enable, expected %0d", delivered, 3 * cfg_symbols));
+  $display("bist: bist_en high from cycle %0d to %0d, %0d samples differed up to 40 cycles after it fell",
+           rise, fall, tolerated);
+
+  // the tables are untouched and the host is served
+  for (int k = 0; k < GAIN_WORDS; k += 13)
+    expect_reg(GAIN_TABLES + 16'(4 * k), gain_mem[k][31:0], "gain entry after a BIST enable in traffic");
+  write_reg(GAIN_TABLES + 16'h0ABC, 32'h1357_9BDF);
+  expect_reg(GAIN_TABLES + 16'h0ABC, 32'h1357_9BDF, "gain entry written after a BIST enable");
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+endtask
+
+// ============================================================================
+// Main
+// ============================================================================
+
+bit started = 1'b0;
+
+initial begin : main
+  read_period();
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "workload";
+  if (!$value$plusargs("seed=%d", seed))
+    seed = 1;
+  void'($urandom(seed));
+  for (int p = 0; p < 3; p++)
+    latency_phase[p] = -1;
+  $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+  started = 1'b1;
+end
+
+// Each run is a process of its own, so that no generated coroutine
+// grows too large for the C++ compiler.
+
+`define RUN(name, body) \
+  initial begin \
+    wait (started); \
+    if (test_name == name) begin \
+      body; \
+      wait_cycles(20); \
+      run_ended = 1'b1; \
+    end \
+  end
+
+`RUN("workload",   test_workload())
+`RUN("linerate",   test_linerate())
+`RUN("randready",  test_randready())
+`RUN("lms",        test_lms())
+`RUN("cases",      test_cases())
+`RUN("fbrate",     test_fbrate())
+`RUN("standby",    test_standby())
+`RUN("resets",     test_resets())
+`RUN("collisions", test_collisions())
+`RUN("bist",       test_bist())
+
+initial begin
+  wait (started);
+  if (!(test_name inside {"workload", "linerate", "randready", "lms", "cases", "fbrate", "standby", "resets",
+                          "collisions", "bist"}))
+    abort_run({"unknown test ", test_name});
+end
+
+endmodule
