@@ -31,33 +31,23 @@ module dpd (
 
   localparam int TERMS = 4;
 
-  // Radix-4 Booth digits of a 17-bit operand, each 0, +-1 or +-2
-  typedef struct packed {
-    logic [8:0] neg;
-    logic [8:0] two;
-    logic [8:0] one;
-  } booth_t;
-
-  function automatic booth_t booth(input logic signed [16:0] value);
-    booth_t      digits;
+  // Radix-4 Booth digits of a 17-bit operand, each 0, +-1 or +-2, as
+  // {negative, times two, times one}
+  function automatic logic [26:0] booth(input logic signed [16:0] value);
     logic [18:0] extended;
+    logic [8:0]  one;
+    logic [8:0]  two;
+    logic [8:0]  neg;
     extended = {value[16], value, 1'b0};
     for (int j = 0; j < 9; j++) begin
       logic [2:0] window;
-      window        = extended[2*j +: 3];
-      digits.one[j] = window[1] ^ window[0];
-      digits.two[j] = window == 3'b011 || window == 3'b100;
-      digits.neg[j] = window[2] && !(window[1] && window[0]);
+      window = extended[2*j +: 3];
+      one[j] = window[1] ^ window[0];
+      two[j] = window == 3'b011 || window == 3'b100;
+      neg[j] = window[2] && !(window[1] && window[0]);
     end
-    return digits;
+    return {neg, two, one};
   endfunction
-
-  typedef struct packed {
-    logic signed [15:0] i;
-    logic signed [15:0] q;
-    logic signed [16:0] diff;
-    logic signed [16:0] sum;
-  } sample_t;
 
   // ==========================================================================
   // Magnitude bins and table reads
@@ -120,26 +110,35 @@ module dpd (
   // Memory taps
   // ==========================================================================
 
-  sample_t     line [TERMS];
-  logic        tag_valid;
-  logic        tag_seg;
-  logic        tag_mark;
-  logic        late_valid;
-  logic        late_mark;
-  logic [31:0] bypass;
+  logic signed [15:0] line_i    [TERMS];
+  logic signed [15:0] line_q    [TERMS];
+  logic signed [16:0] line_diff [TERMS];
+  logic signed [16:0] line_sum  [TERMS];
+  logic               tag_valid;
+  logic               tag_seg;
+  logic               tag_mark;
+  logic               late_valid;
+  logic               late_mark;
+  logic [31:0]        bypass;
 
   always_ff @(posedge clk_dpd) begin
     if (rst_core) begin
       for (int m = 0; m < TERMS; m++) begin
-        line[m] <= '0;
+        line_i[m]    <= '0;
+        line_q[m]    <= '0;
+        line_diff[m] <= '0;
+        line_sum[m]  <= '0;
       end
     end else if (slot_phase == PHASE1 && x_valid) begin
-      line[0].i    <= x_i;
-      line[0].q    <= x_q;
-      line[0].diff <= 17'(x_q) - 17'(x_i);
-      line[0].sum  <= 17'(x_i) + 17'(x_q);
+      line_i[0]    <= x_i;
+      line_q[0]    <= x_q;
+      line_diff[0] <= 17'(x_q) - 17'(x_i);
+      line_sum[0]  <= 17'(x_i) + 17'(x_q);
       for (int m = 1; m < TERMS; m++) begin
-        line[m] <= line[m-1];
+        line_i[m]    <= line_i[m-1];
+        line_q[m]    <= line_q[m-1];
+        line_diff[m] <= line_diff[m-1];
+        line_sum[m]  <= line_sum[m-1];
       end
     end
   end
@@ -172,11 +171,11 @@ module dpd (
 
   always_ff @(posedge clk_dpd) begin
     if (slot_phase == PHASE0) begin
-      bypass <= {line[0].q, line[0].i};
+      bypass <= {line_q[0], line_i[0]};
     end
   end
 
-  assign ref_data = {line[0].q, line[0].i};
+  assign ref_data = {line_q[0], line_i[0]};
   assign ref_seg  = tag_seg;
 
   // ==========================================================================
@@ -193,7 +192,7 @@ module dpd (
 
   logic signed [16:0] gain_sum [TERMS];
   logic signed [15:0] narrow   [TERMS];
-  booth_t             wide     [TERMS];
+  logic [26:0]        wide     [TERMS];
   logic signed [25:0] part_lo  [TERMS];
   logic signed [23:0] part_hi  [TERMS];
 
@@ -210,14 +209,14 @@ module dpd (
       case (slot_phase)
         PHASE2: begin
           narrow[m] <= signed'(gain[m][15:0]);
-          wide[m]   <= booth(line[m].diff);
+          wide[m]   <= booth(line_diff[m]);
         end
         PHASE0: begin
           narrow[m] <= signed'(gain[m][31:16]);
-          wide[m]   <= booth(line[m].sum);
+          wide[m]   <= booth(line_sum[m]);
         end
         default: begin
-          narrow[m] <= line[m].i;
+          narrow[m] <= line_i[m];
           wide[m]   <= booth(gain_sum[m]);
         end
       endcase
@@ -229,24 +228,28 @@ module dpd (
   // are registered.
   always_ff @(posedge clk_dpd) begin
     for (int m = 0; m < TERMS; m++) begin
+      logic [8:0]         one;
+      logic [8:0]         two;
+      logic [8:0]         neg;
       logic signed [25:0] low;
       logic signed [23:0] high;
 
-      low  = '0;
-      high = '0;
+      {neg, two, one} = wide[m];
+      low             = '0;
+      high            = '0;
       for (int j = 0; j < 9; j++) begin
         logic signed [17:0] row;
 
-        row = (wide[m].one[j] ? 18'(narrow[m]) : 18'sd0)
-            | (wide[m].two[j] ? 18'(narrow[m]) <<< 1 : 18'sd0);
-        row = wide[m].neg[j] ? ~row : row;
+        row = (one[j] ? 18'(narrow[m]) : 18'sd0)
+            | (two[j] ? 18'(narrow[m]) <<< 1 : 18'sd0);
+        row = neg[j] ? ~row : row;
 
         if (j < 5) begin
           low = low + (26'(row) <<< (2 * j));
         end else begin
           high = high + (24'(row) <<< (2 * j - 10));
         end
-        low = low + (26'(wide[m].neg[j]) << (2 * j));
+        low = low + (26'(neg[j]) << (2 * j));
       end
 
       part_lo[m] <= low;
@@ -287,24 +290,29 @@ module dpd (
   // then enter both totals. The reduction is exact modulo 2^36, and every
   // total fits in 36 bits. 8192 rounds at bit 14.
 
-  typedef struct packed {
+  // One 3:2 compressor row, {carry, sum}
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
+                                           input logic [35:0] c);
     logic [35:0] sum;
     logic [35:0] carry;
-  } rows_t;
-
-  function automatic rows_t compress(input logic [35:0] a, input logic [35:0] b,
-                                     input logic [35:0] c);
-    rows_t result;
-    result.sum   = a ^ b ^ c;
-    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return result;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
   endfunction
 
   logic [35:0]        product [2*TERMS];
-  rows_t              level1  [2];
-  rows_t              level2  [2];
-  rows_t              level3;
-  rows_t              level4;
+  logic [35:0]        sum1a;
+  logic [35:0]        carry1a;
+  logic [35:0]        sum1b;
+  logic [35:0]        carry1b;
+  logic [35:0]        sum2a;
+  logic [35:0]        carry2a;
+  logic [35:0]        sum2b;
+  logic [35:0]        carry2b;
+  logic [35:0]        sum3;
+  logic [35:0]        carry3;
+  logic [35:0]        sum4;
+  logic [35:0]        carry4;
   logic signed [35:0] real_part;
   logic signed [35:0] imag_part;
 
@@ -315,15 +323,15 @@ module dpd (
     end
   end
 
-  assign level1[0] = compress(product[0], product[1], product[2]);
-  assign level1[1] = compress(product[3], product[4], product[5]);
-  assign level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
-  assign level2[1] = compress(level1[1].carry, product[6], product[7]);
-  assign level3    = compress(level2[0].sum, level2[0].carry, level2[1].sum);
-  assign level4    = compress(level3.sum, level3.carry, level2[1].carry);
+  assign {carry1a, sum1a} = compress(product[0], product[1], product[2]);
+  assign {carry1b, sum1b} = compress(product[3], product[4], product[5]);
+  assign {carry2a, sum2a} = compress(sum1a, carry1a, sum1b);
+  assign {carry2b, sum2b} = compress(carry1b, product[6], product[7]);
+  assign {carry3, sum3}   = compress(sum2a, carry2a, sum2b);
+  assign {carry4, sum4}   = compress(sum3, carry3, carry2b);
 
-  assign real_part = signed'(level4.sum) + signed'(level4.carry) + 36'sd8192 - 36'(sum_sum);
-  assign imag_part = signed'(level4.sum) + signed'(level4.carry) + 36'sd8192 + 36'(sum_diff);
+  assign real_part = signed'(sum4) + signed'(carry4) + 36'sd8192 - 36'(sum_sum);
+  assign imag_part = signed'(sum4) + signed'(carry4) + 36'sd8192 + 36'(sum_diff);
 
   function automatic logic signed [15:0] saturate(input logic signed [35:0] value);
     logic signed [21:0] shifted;

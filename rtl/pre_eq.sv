@@ -27,32 +27,22 @@ module pre_eq #(
   localparam int GROUP_TAPS = 4;
   localparam int GROUPS     = (EQ_TAPS + GROUP_TAPS - 1) / GROUP_TAPS;
 
-  typedef struct packed {
-    logic signed [15:0] i;
-    logic signed [15:0] q;
-    logic signed [16:0] diff;
-    logic signed [16:0] sum;
-  } sample_t;
-
-  // Radix-4 Booth digits of a 17-bit operand, each 0, +-1 or +-2
-  typedef struct packed {
-    logic [8:0] neg;
-    logic [8:0] two;
-    logic [8:0] one;
-  } booth_t;
-
-  function automatic booth_t booth(input logic signed [16:0] value);
-    booth_t      digits;
+  // Radix-4 Booth digits of a 17-bit operand, each 0, +-1 or +-2, as
+  // {negative, times two, times one}
+  function automatic logic [26:0] booth(input logic signed [16:0] value);
     logic [18:0] extended;
+    logic [8:0]  one;
+    logic [8:0]  two;
+    logic [8:0]  neg;
     extended = {value[16], value, 1'b0};
     for (int j = 0; j < 9; j++) begin
       logic [2:0] window;
-      window        = extended[2*j +: 3];
-      digits.one[j] = window[1] ^ window[0];
-      digits.two[j] = window == 3'b011 || window == 3'b100;
-      digits.neg[j] = window[2] && !(window[1] && window[0]);
+      window = extended[2*j +: 3];
+      one[j] = window[1] ^ window[0];
+      two[j] = window == 3'b011 || window == 3'b100;
+      neg[j] = window[2] && !(window[1] && window[0]);
     end
-    return digits;
+    return {neg, two, one};
   endfunction
 
   // ==========================================================================
@@ -62,7 +52,10 @@ module pre_eq #(
   // Each tap keeps its own sample with Q - I and I + Q, so a line register
   // feeds only its own tap and the next one.
 
-  sample_t            line [EQ_TAPS];
+  logic signed [15:0] line_i    [EQ_TAPS];
+  logic signed [15:0] line_q    [EQ_TAPS];
+  logic signed [16:0] line_diff [EQ_TAPS];
+  logic signed [16:0] line_sum  [EQ_TAPS];
   logic signed [16:0] entry_diff;
   logic               entry_valid;
   logic               entry_seg;
@@ -74,15 +67,21 @@ module pre_eq #(
   always_ff @(posedge clk_eq) begin
     if (rst_core) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
-        line[t] <= '0;
+        line_i[t]    <= '0;
+        line_q[t]    <= '0;
+        line_diff[t] <= '0;
+        line_sum[t]  <= '0;
       end
     end else if (slot_phase == PHASE2 && y_valid) begin
-      line[0].i    <= y_i;
-      line[0].q    <= y_q;
-      line[0].diff <= entry_diff;
-      line[0].sum  <= 17'(y_i) + 17'(y_q);
+      line_i[0]    <= y_i;
+      line_q[0]    <= y_q;
+      line_diff[0] <= entry_diff;
+      line_sum[0]  <= 17'(y_i) + 17'(y_q);
       for (int t = 1; t < EQ_TAPS; t++) begin
-        line[t] <= line[t-1];
+        line_i[t]    <= line_i[t-1];
+        line_q[t]    <= line_q[t-1];
+        line_diff[t] <= line_diff[t-1];
+        line_sum[t]  <= line_sum[t-1];
       end
     end
   end
@@ -112,15 +111,11 @@ module pre_eq #(
   // The operands are registered one cycle ahead, so each multiplier runs
   // from flip-flop to flip-flop.
 
-  typedef struct packed {
-    logic signed [15:0] i;
-    logic signed [15:0] q;
-    logic signed [16:0] sum;
-  } tap_t;
-
-  tap_t               tap      [EQ_TAPS];
+  logic signed [15:0] tap_i    [EQ_TAPS];
+  logic signed [15:0] tap_q    [EQ_TAPS];
+  logic signed [16:0] tap_sum  [EQ_TAPS];
   logic signed [15:0] narrow   [EQ_TAPS];
-  booth_t             wide     [EQ_TAPS];
+  logic [26:0]        wide     [EQ_TAPS];
   logic signed [25:0] part_lo  [EQ_TAPS];
   logic signed [23:0] part_hi  [EQ_TAPS];
 
@@ -130,9 +125,9 @@ module pre_eq #(
   always_ff @(posedge clk_eq) begin
     if (slot_phase == PHASE1) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
-        tap[t].i   <= signed'(taps[32*t +: 16]);
-        tap[t].q   <= signed'(taps[32*t+16 +: 16]);
-        tap[t].sum <= 17'(signed'(taps[32*t +: 16])) + 17'(signed'(taps[32*t+16 +: 16]));
+        tap_i[t]   <= signed'(taps[32*t +: 16]);
+        tap_q[t]   <= signed'(taps[32*t+16 +: 16]);
+        tap_sum[t] <= 17'(signed'(taps[32*t +: 16])) + 17'(signed'(taps[32*t+16 +: 16]));
       end
     end
   end
@@ -144,7 +139,7 @@ module pre_eq #(
   always_comb begin
     shifted_diff[0] = entry_diff;
     for (int t = 1; t < EQ_TAPS; t++) begin
-      shifted_diff[t] = line[t-1].diff;
+      shifted_diff[t] = line_diff[t-1];
     end
   end
 
@@ -152,16 +147,16 @@ module pre_eq #(
     for (int t = 0; t < EQ_TAPS; t++) begin
       case (slot_phase)
         PHASE2: begin
-          narrow[t] <= tap[t].i;
-          wide[t]   <= booth(y_valid ? shifted_diff[t] : line[t].diff);
+          narrow[t] <= tap_i[t];
+          wide[t]   <= booth(y_valid ? shifted_diff[t] : line_diff[t]);
         end
         PHASE0: begin
-          narrow[t] <= tap[t].q;
-          wide[t]   <= booth(line[t].sum);
+          narrow[t] <= tap_q[t];
+          wide[t]   <= booth(line_sum[t]);
         end
         default: begin
-          narrow[t] <= line[t].i;
-          wide[t]   <= booth(tap[t].sum);
+          narrow[t] <= line_i[t];
+          wide[t]   <= booth(tap_sum[t]);
         end
       endcase
     end
@@ -172,24 +167,28 @@ module pre_eq #(
   // are registered.
   always_ff @(posedge clk_eq) begin
     for (int t = 0; t < EQ_TAPS; t++) begin
+      logic [8:0]         one;
+      logic [8:0]         two;
+      logic [8:0]         neg;
       logic signed [25:0] low;
       logic signed [23:0] high;
 
-      low  = '0;
-      high = '0;
+      {neg, two, one} = wide[t];
+      low             = '0;
+      high            = '0;
       for (int j = 0; j < 9; j++) begin
         logic signed [17:0] row;
 
-        row = (wide[t].one[j] ? 18'(narrow[t]) : 18'sd0)
-            | (wide[t].two[j] ? 18'(narrow[t]) <<< 1 : 18'sd0);
-        row = wide[t].neg[j] ? ~row : row;
+        row = (one[j] ? 18'(narrow[t]) : 18'sd0)
+            | (two[j] ? 18'(narrow[t]) <<< 1 : 18'sd0);
+        row = neg[j] ? ~row : row;
 
         if (j < 5) begin
           low = low + (26'(row) <<< (2 * j));
         end else begin
           high = high + (24'(row) <<< (2 * j - 10));
         end
-        low = low + (26'(wide[t].neg[j]) << (2 * j));
+        low = low + (26'(neg[j]) << (2 * j));
       end
 
       part_lo[t] <= low;
@@ -214,8 +213,10 @@ module pre_eq #(
     for (int g = 0; g < GROUPS; g++) begin
       logic signed [34:0] value;
       value = '0;
-      for (int t = g * GROUP_TAPS; t < (g + 1) * GROUP_TAPS && t < EQ_TAPS; t++) begin
-        value = value + 35'(part_lo[t]) + (35'(part_hi[t]) <<< 10);
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        if (t / GROUP_TAPS == g) begin
+          value = value + 35'(part_lo[t]) + (35'(part_hi[t]) <<< 10);
+        end
       end
       group_sum[g] <= value;
     end

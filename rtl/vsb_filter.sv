@@ -26,45 +26,44 @@ module vsb_filter (
   localparam int TAPS  = 16;
   localparam int SLOTS = 6;
 
-  // hq[k], 2048 = 1.0
-  localparam logic signed [12:0] COEF_I [48] = '{
-       50,   -14,   -43,     0,    79,   111,    55,   -40,
-      -75,     0,   120,   159,    59,   -95,  -140,     0,
-      213,   274,    62,  -278,  -391,     0,   835,  1688,
-     2048,  1688,   835,     0,  -391,  -278,    62,   274,
-      213,     0,  -140,   -95,    59,   159,   120,     0,
-      -75,   -40,    55,   111,    79,     0,   -43,   -14
+  // hq[k] in bits [13k+12:13k], 2048 = 1.0
+  localparam logic [48*13-1:0] COEF_I = {
+      -13'sd14,   -13'sd43,     13'sd0,    13'sd79,   13'sd111,    13'sd55,   -13'sd40,   -13'sd75,  // k = 47 to 40
+        13'sd0,   13'sd120,   13'sd159,    13'sd59,   -13'sd95,  -13'sd140,     13'sd0,   13'sd213,  // k = 39 to 32
+      13'sd274,    13'sd62,  -13'sd278,  -13'sd391,     13'sd0,   13'sd835,  13'sd1688,  13'sd2048,  // k = 31 to 24
+     13'sd1688,   13'sd835,     13'sd0,  -13'sd391,  -13'sd278,    13'sd62,   13'sd274,   13'sd213,  // k = 23 to 16
+        13'sd0,  -13'sd140,   -13'sd95,    13'sd59,   13'sd159,   13'sd120,     13'sd0,   -13'sd75,  // k = 15 to 8
+      -13'sd40,    13'sd55,   13'sd111,    13'sd79,     13'sd0,   -13'sd43,   -13'sd14,    13'sd50   // k = 7 to 0
   };
 
-  localparam logic signed [12:0] COEF_Q [48] = '{
-        0,    -8,   -75,  -140,  -136,   -64,     0,   -23,
-     -129,  -223,  -207,   -92,     0,   -55,  -243,  -403,
-     -370,  -158,     0,  -160,  -678, -1258, -1446,  -975,
-        0,   975,  1446,  1258,   678,   160,     0,   158,
-      370,   403,   243,    55,     0,    92,   207,   223,
-      129,    23,     0,    64,   136,   140,    75,     8
+  localparam logic [48*13-1:0] COEF_Q = {
+        13'sd8,    13'sd75,   13'sd140,   13'sd136,    13'sd64,     13'sd0,    13'sd23,   13'sd129,  // k = 47 to 40
+      13'sd223,   13'sd207,    13'sd92,     13'sd0,    13'sd55,   13'sd243,   13'sd403,   13'sd370,  // k = 39 to 32
+      13'sd158,     13'sd0,   13'sd160,   13'sd678,  13'sd1258,  13'sd1446,   13'sd975,     13'sd0,  // k = 31 to 24
+     -13'sd975, -13'sd1446, -13'sd1258,  -13'sd678,  -13'sd160,     13'sd0,  -13'sd158,  -13'sd370,  // k = 23 to 16
+     -13'sd403,  -13'sd243,   -13'sd55,     13'sd0,   -13'sd92,  -13'sd207,  -13'sd223,  -13'sd129,  // k = 15 to 8
+      -13'sd23,     13'sd0,   -13'sd64,  -13'sd136,  -13'sd140,   -13'sd75,    -13'sd8,     13'sd0   // k = 7 to 0
   };
 
-  // Sum of the -23 hq rows over the first n taps, at 17 p + n
-  typedef logic signed [18:0] offset_table_t [51];
-
-  function automatic offset_table_t offsets(input logic signed [12:0] coef [48]);
-    offset_table_t      table_out;
+  // Sum of the -23 hq rows over the first n taps, in entry 17 p + n
+  function automatic logic [51*19-1:0] offsets(input logic [48*13-1:0] coef);
+    logic [51*19-1:0]   table_out;
     logic signed [18:0] total;
+    table_out = '0;
     for (int p = 0; p < 3; p++) begin
       total = '0;
       for (int n = 0; n <= 16; n++) begin
-        table_out[17 * p + n] = total;
+        table_out[19 * (17 * p + n) +: 19] = total;
         if (n < 16) begin
-          total = total - 19'sd23 * 19'(coef[3 * n + p]);
+          total = total - 19'sd23 * 19'(signed'(coef[13 * (3 * n + p) +: 13]));
         end
       end
     end
     return table_out;
   endfunction
 
-  localparam offset_table_t OFFSET_I = offsets(COEF_I);
-  localparam offset_table_t OFFSET_Q = offsets(COEF_Q);
+  localparam logic [51*19-1:0] OFFSET_I = offsets(COEF_I);
+  localparam logic [51*19-1:0] OFFSET_Q = offsets(COEF_Q);
 
   // ==========================================================================
   // Symbol delay line
@@ -209,13 +208,12 @@ module vsb_filter (
     return group == 0 || u < SLOTS - 1;
   endfunction
 
-  function automatic logic signed [12:0] coef_of(input logic signed [12:0] coef [48],
-                                                 input int u);
+  function automatic logic signed [12:0] coef_of(input logic [48*13-1:0] coef, input int u);
     logic signed [12:0] value;
     value = '0;
     for (int j = 0; j < 9; j++) begin
       if (tap_used(j / 3, u) && combo_sel[j]) begin
-        value = value | coef[3 * tap_of(j / 3, u) + j % 3];
+        value = value | coef[13 * (3 * tap_of(j / 3, u) + j % 3) +: 13];
       end
     end
     return value;
@@ -271,8 +269,8 @@ module vsb_filter (
 
   always_ff @(posedge clk_vsb) begin
     if (slot_phase == PHASE1) begin
-      offset_i <= OFFSET_I[17 * int'(cur_index) + int'(live_count)];
-      offset_q <= OFFSET_Q[17 * int'(cur_index) + int'(live_count)];
+      offset_i <= OFFSET_I[19 * (17 * int'(cur_index) + int'(live_count)) +: 19];
+      offset_q <= OFFSET_Q[19 * (17 * int'(cur_index) + int'(live_count)) +: 19];
     end
   end
 
