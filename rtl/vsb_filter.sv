@@ -65,6 +65,19 @@ module vsb_filter (
   localparam logic [51*19-1:0] OFFSET_I = offsets(COEF_I);
   localparam logic [51*19-1:0] OFFSET_Q = offsets(COEF_Q);
 
+  // Table read as a multiplexer of constants, not as a shifter
+  function automatic logic signed [18:0] offset_at(input logic [51*19-1:0] table_in,
+                                                   input int entry);
+    logic signed [18:0] value;
+    value = '0;
+    for (int n = 0; n < 51; n++) begin
+      if (entry == n) begin
+        value = table_in[19 * n +: 19];
+      end
+    end
+    return value;
+  endfunction
+
   // ==========================================================================
   // Symbol delay line
   // ==========================================================================
@@ -269,8 +282,8 @@ module vsb_filter (
 
   always_ff @(posedge clk_vsb) begin
     if (slot_phase == PHASE1) begin
-      offset_i <= OFFSET_I[19 * (17 * int'(cur_index) + int'(live_count)) +: 19];
-      offset_q <= OFFSET_Q[19 * (17 * int'(cur_index) + int'(live_count)) +: 19];
+      offset_i <= offset_at(OFFSET_I, 17 * int'(cur_index) + int'(live_count));
+      offset_q <= offset_at(OFFSET_Q, 17 * int'(cur_index) + int'(live_count));
     end
   end
 
