@@ -111,7 +111,6 @@ module pre_eq #(
   // The operands are registered one cycle ahead, so each multiplier runs
   // from flip-flop to flip-flop.
 
-  logic signed [15:0] tap_i    [EQ_TAPS];
   logic signed [15:0] tap_q    [EQ_TAPS];
   logic signed [16:0] tap_sum  [EQ_TAPS];
   logic signed [15:0] narrow   [EQ_TAPS];
@@ -119,13 +118,13 @@ module pre_eq #(
   logic signed [25:0] part_lo  [EQ_TAPS];
   logic signed [23:0] part_hi  [EQ_TAPS];
 
-  // The active taps change at the edge that ends phase 2. The copy taken at
-  // the phase-1 edge serves the three operand loads that follow it, so all
-  // products of one sample use one tap set.
+  // The active taps change at the edge that ends phase 2. w_i is loaded
+  // from them at that edge, and w_q and w_i + w_q are kept from the same
+  // tap set for the two loads that follow, so all products of one sample
+  // use one tap set.
   always_ff @(posedge clk_eq) begin
-    if (slot_phase == PHASE1) begin
+    if (slot_phase == PHASE2) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
-        tap_i[t]   <= signed'(taps[32*t +: 16]);
         tap_q[t]   <= signed'(taps[32*t+16 +: 16]);
         tap_sum[t] <= 17'(signed'(taps[32*t +: 16])) + 17'(signed'(taps[32*t+16 +: 16]));
       end
@@ -147,7 +146,7 @@ module pre_eq #(
     for (int t = 0; t < EQ_TAPS; t++) begin
       case (slot_phase)
         PHASE2: begin
-          narrow[t] <= tap_i[t];
+          narrow[t] <= signed'(taps[32*t +: 16]);
           wide[t]   <= booth(y_valid ? shifted_diff[t] : line_diff[t]);
         end
         PHASE0: begin
