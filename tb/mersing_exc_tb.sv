@@ -1828,6 +1828,21 @@ task automatic test_linerate();
     fail($sformatf("latency judged for %0d of %0d symbols", latency_checked, count));
   $display("linerate: %0d symbols in %0d streams, worst latency %0d, latency by slot phase %0d %0d %0d",
            count, streams, latency_worst, latency_phase[0], latency_phase[1], latency_phase[2]);
+
+  // samples held in the output buffer by a stalled DAC keep DP_BUSY set
+  if (count < cfg_symbols) begin
+    set_dac(DAC_LOW);
+    set_source(SYM_FULL, count + 1);
+    wait_cycles(80);
+    read_status(status);
+    if ((status & ST_DP_BUSY) == 0 || delivered != 3 * count)
+      fail($sformatf("STATUS %h with %0d samples waiting for the DAC, expected DP_BUSY set", status, 3 * count + 3 - delivered));
+    set_dac(DAC_HIGH);
+    wait_drained(1000);
+    read_status(status);
+    if ((status & ST_DP_BUSY) != 0)
+      fail($sformatf("STATUS %h after the waiting samples left, expected DP_BUSY clear", status));
+  end
 endtask
 
 // ============================================================================
@@ -2105,12 +2120,18 @@ task automatic reset_during_transfer(input int transfer, input int kind, input i
   write_reg(addr, old_value);
   data = (transfer == TRANSFER_REG_WRITE) ? (old_value ^ 32'h0000_0A5A) : ~old_value;
 
+  // A negative offset asserts the reset before the transfer is presented.
   presented = axi_transfers;
   fork
-    transfer_under_test(transfer, addr, data, resp, rdata, status);
     begin
-      wait (axi_transfers > presented);
-      repeat (offset) @(posedge clk);
+      repeat ((offset < 0) ? -offset : 0) @(posedge clk);
+      transfer_under_test(transfer, addr, data, resp, rdata, status);
+    end
+    begin
+      if (offset >= 0) begin
+        wait (axi_transfers > presented);
+        repeat (offset) @(posedge clk);
+      end
       pulse_reset(kind);
     end
   join
@@ -2168,7 +2189,9 @@ task automatic sweep_transfer(input int transfer, input int kind);
   // length of an undisturbed transfer in clk cycles
   transfer_under_test(transfer, addr, 32'h0000_0123, resp, rdata, status);
   span = int'((transfer == TRANSFER_REG_READ ? axi_r_cycle : axi_b_cycle) - axi_presented) + 1;
-  for (int offset = 0; offset <= span + 1; offset++)
+  // The host side learns of a core reset some cycles after its port falls,
+  // so a core reset is also started up to ten cycles ahead of the request.
+  for (int offset = (kind == RESET_CORE) ? -10 : 0; offset <= span + 1; offset++)
     reset_during_transfer(transfer, kind, offset);
   $display("resets: %s swept over the %0d cycles of a %s", reset_label[kind], span, transfer_label[transfer]);
 endtask
@@ -2846,12 +2869,13 @@ task automatic test_bist();
     if (bist_written[i].select == 4'h5 && bist_written[i].addr == 9'd165)
       bist_written[i].value[15:0] = 16'h0;
 
-  // read back through port A, and through port B for the gain tables
-  foreach (bist_written[i]) begin
+  // Read back through port A, then through port B of the gain tables in the
+  // other order, so that no port B read repeats the word just read on A.
+  foreach (bist_written[i])
     bist_expect({1'b0, bist_written[i].select[2:0]}, bist_written[i].addr, bist_written[i].value);
+  for (int i = bist_written.size() - 1; i >= 0; i--)
     if (bist_written[i].select[2:0] < 4)
       bist_expect({1'b1, bist_written[i].select[2:0]}, bist_written[i].addr, bist_written[i].value);
-  end
   wait_cycles(6);
   bist_en = 1'b0;
   wait_cycles(6);
