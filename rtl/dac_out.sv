@@ -27,40 +27,61 @@ module dac_out (
   // Entry 0 is the head and drives the port.
   logic [31:0] entry      [DEPTH];
   logic        mark       [DEPTH];
+  logic [31:0] entry_stay [DEPTH];
+  logic        mark_stay  [DEPTH];
+  logic [31:0] entry_pop  [DEPTH];
+  logic        mark_pop   [DEPTH];
   logic [31:0] entry_next [DEPTH];
   logic        mark_next  [DEPTH];
   logic [1:0]  hold;
   logic [1:0]  hold_next;
+  logic [2:0]  count_stay;
+  logic [2:0]  count_pop;
   logic [2:0]  count_next;
-  logic [2:0]  tail;
   logic        write;
   logic        read;
 
   assign write = v_valid && advance && slot_phase == PHASE1;
   assign read  = dac_valid && dac_ready;
 
-  assign tail       = read ? buffer_count - 3'd1 : buffer_count;
-  assign count_next = tail + 3'(write);
-
   // ==========================================================================
   // Entries
   // ==========================================================================
 
-  always_comb begin
-    for (int k = 0; k < DEPTH - 1; k++) begin
-      entry_next[k] = read ? entry[k+1] : entry[k];
-      mark_next[k]  = read ? mark[k+1] : mark[k];
-    end
-    entry_next[DEPTH-1] = entry[DEPTH-1];
-    mark_next[DEPTH-1]  = mark[DEPTH-1];
+  // The next state is formed for both outcomes of the handshake, and
+  // dac_ready only picks one. It arrives late across the die and would
+  // otherwise fan out through the write position logic.
 
+  always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (write && tail == 3'(k)) begin
-        entry_next[k] = {v_q, v_i};
-        mark_next[k]  = v_mark;
+      entry_stay[k] = entry[k];
+      mark_stay[k]  = mark[k];
+      if (write && buffer_count == 3'(k)) begin
+        entry_stay[k] = {v_q, v_i};
+        mark_stay[k]  = v_mark;
       end
     end
+
+    for (int k = 0; k < DEPTH - 1; k++) begin
+      entry_pop[k] = entry[k+1];
+      mark_pop[k]  = mark[k+1];
+      if (write && buffer_count == 3'(k + 1)) begin
+        entry_pop[k] = {v_q, v_i};
+        mark_pop[k]  = v_mark;
+      end
+    end
+    entry_pop[DEPTH-1] = entry[DEPTH-1];
+    mark_pop[DEPTH-1]  = mark[DEPTH-1];
+
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_next[k] = read ? entry_pop[k] : entry_stay[k];
+      mark_next[k]  = read ? mark_pop[k] : mark_stay[k];
+    end
   end
+
+  assign count_stay = buffer_count + 3'(write);
+  assign count_pop  = buffer_count + 3'(write) - 3'd1;
+  assign count_next = read ? count_pop : count_stay;
 
   always_ff @(posedge clk_dac) begin
     if (rst_core) begin
@@ -105,7 +126,7 @@ module dac_out (
     end else begin
       buffer_count <= count_next;
       hold         <= hold_next;
-      dac_valid    <= count_next != 3'd0 && hold_next == 2'd0;
+      dac_valid    <= (read ? count_pop != 3'd0 : count_stay != 3'd0) && hold_next == 2'd0;
       dac_mark_hs  <= read && mark[0];
     end
   end
