@@ -128,8 +128,8 @@ extended to 16 bits. Gain entries and pre-equalizer taps are in a format with
 ``sym_ready`` is high while the symbol register is empty. A symbol is stored
 in the handshake cycle. The symbol register and ``sym_ready`` are clocked by
 the ungated part of ``clk``, so every symbol that completes a handshake is
-kept and produces exactly three output samples. ``sym_ready`` is low while
-``rst_n`` is asserted and until the reset has been released internally.
+kept and produces exactly three output samples. ``sym_ready`` is low from the third rising edge of
+``clk`` after ``rst_n`` falls until the reset has been released internally.
 
 The input accepts one symbol every 9 cycles at most (12.78 Msym/s), against
 the 10.762 Msym/s line rate. ``sym_valid`` may be held high, and the symbol is
@@ -206,7 +206,9 @@ The responses are listed in the following table.
    ========== ===== ===============================================================
 
 An access answered with SLVERR has no effect, and a read answered with SLVERR
-returns zero.
+returns zero. The one exception is a write that a core reset meets after it
+has reached its target (section 9): it is answered with SLVERR and may or may
+not have taken effect, so the host must repeat it.
 
 7.2 Address map
 ---------------
@@ -243,7 +245,7 @@ The register page holds the following registers.
    ====== ============ ====== ============================================================
    Offset Name         Access Reset
    ====== ============ ====== ============================================================
-   0x00   ID           RO     0x4D58_01nn, nn = ``EQ_TAPS``
+   0x00   ID           RO     0x4D58_01nn, nn = ``EQ_TAPS`` in hexadecimal
    0x04   CTRL         RW     0x0000_0000
    0x08   CMD          WO     reads as zero
    0x0C   STATUS       RO     0x0000_0000
@@ -298,8 +300,9 @@ tap write issued after that response always goes to the next commit.
 8.1 Capture trigger and alignment
 ---------------------------------
 
-CMD.CAPTURE or CMD.ADAPT arms a capture. With TRIG_SEG = 0 the first sample
-that reaches the predistorter input after the command is marked. With
+CMD.CAPTURE or CMD.ADAPT arms a capture before the command's write response
+is returned. With TRIG_SEG = 0 the first sample that reaches the predistorter
+input after the capture is armed is marked. With
 TRIG_SEG = 1 the marked sample is the first sample of the next symbol that
 has the segment-start flag. The reference capture stores the marked sample
 and the next 1,023 samples at the predistorter input (reference sample
@@ -352,7 +355,8 @@ The outcome when requests meet on one address or resource is given below.
 =========
 
 Each reset is asserted and released asynchronously at its port and acts
-synchronously inside the block, after two cycles of its own clock. In mode
+synchronously inside the block. Outputs show the reset from the third rising
+edge of its own clock after the port falls. In mode
 ``shift``, and whenever ``test_mode`` is high, the port drives the internal
 reset directly.
 

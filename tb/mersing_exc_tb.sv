@@ -2170,8 +2170,11 @@ task automatic reset_during_transfer(input int transfer, input int kind, input i
     default: begin
       if (status == AXI_DONE && resp == OKAY && after != data)
         fail($sformatf("%s: write answered OKAY, entry reads %h, expected %h", what, after, data));
-      else if (status == AXI_DONE && resp == SLVERR && after != old_value)
+      else if (status == AXI_DONE && resp == SLVERR && kind == RESET_HOST && after != old_value)
         fail($sformatf("%s: write answered SLVERR, entry reads %h, expected the old %h", what, after, old_value));
+      // A write that a core reset meets may already have reached the table.
+      else if (status == AXI_DONE && resp == SLVERR && after != old_value && after != data)
+        fail($sformatf("%s: write answered SLVERR, entry reads %h, expected %h or %h", what, after, old_value, data));
       else if (status != AXI_DONE && after != old_value && after != data)
         fail($sformatf("%s: entry reads %h, expected %h or %h", what, after, old_value, data));
     end
