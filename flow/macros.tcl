@@ -15,8 +15,8 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 # ============================================================================
 # Find the macros
 # ============================================================================
-# Each wrapper (gain_ram0, ref_ram1, ...) holds exactly one macro, found by
-# its master and by the wrapper's name at the head of its own.
+# Each wrapper (gain_ram0, ref_ram1, ...) holds one macro, which is found by
+# its master and by the wrapper name that its instance name starts with.
 proc find_macro {master wrapper} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
