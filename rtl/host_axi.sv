@@ -24,6 +24,7 @@ module host_axi (
   output logic [1:0]  s_axi_rresp,
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
+  output logic        host_toggle,
   output logic        request,
   output logic        request_write,
   output logic [13:0] request_address,
@@ -48,6 +49,15 @@ module host_axi (
   state_t state;
   logic   have_address;
   logic   have_data;
+
+  // host_toggle tells the core side which clk edges are clk_axi edges.
+  always_ff @(posedge clk_axi) begin
+    if (rst_host) begin
+      host_toggle <= 1'b0;
+    end else begin
+      host_toggle <= !host_toggle;
+    end
+  end
 
   // The request and its fields cross to clk as flip-flop outputs and hold
   // until the core side answers. The core reset seen here answers every

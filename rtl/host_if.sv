@@ -65,6 +65,7 @@ module host_if #(
   // Crossing between clk_axi and clk
   // ==========================================================================
 
+  logic        host_toggle;
   logic        request;
   logic        request_write;
   logic [13:0] request_address;
@@ -99,6 +100,7 @@ module host_if #(
     .s_axi_rresp     (s_axi_rresp),
     .s_axi_rvalid    (s_axi_rvalid),
     .s_axi_rready    (s_axi_rready),
+    .host_toggle     (host_toggle),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -117,6 +119,7 @@ module host_if #(
     .rst_core        (rst_core),
     .rst_host_core   (rst_host_core),
     .reg_clk_en      (reg_clk_en),
+    .host_toggle     (host_toggle),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

@@ -11,6 +11,7 @@ module host_regs #(
   input  logic                  rst_core,
   input  logic                  rst_host_core,
   output logic                  reg_clk_en,
+  input  logic                  host_toggle,
   input  logic                  request,
   input  logic                  request_write,
   input  logic [13:0]           request_address,
@@ -160,6 +161,24 @@ module host_regs #(
     end
   end
 
+  // host_toggle changes on every clk_axi edge, so two samples of it that
+  // differ mean that the next clk edge is a clk_axi edge.
+  logic toggle_seen;
+  logic toggle_last;
+  logic host_edge_next;
+
+  assign host_edge_next = toggle_seen != toggle_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      toggle_seen <= 1'b0;
+      toggle_last <= 1'b0;
+    end else begin
+      toggle_seen <= host_toggle;
+      toggle_last <= toggle_seen;
+    end
+  end
+
   // The request is taken only after it has been seen low, so a request left
   // over from before a core reset is never served. A host reset clears the
   // request on its own side, which rearms here.
@@ -214,7 +233,7 @@ module host_regs #(
             state <= REPLY;
           end else if (gain_range) begin
             state    <= GAIN;
-            gain_req <= 1'b1;
+            gain_req <= !write;
           end else if (capture_range) begin
             state   <= CAPTURE;
             cap_req <= 1'b1;
@@ -241,7 +260,20 @@ module host_regs #(
           state <= REPLY;
         end
 
+        // A table write and its response must both happen or both be lost to
+        // a core reset. The write controls and the response are therefore
+        // set at one clk edge, the one just before a clk_axi edge, and the
+        // macro writes on the clk_axi edge that takes the response. A core
+        // reset seen at the first edge stops both, and one seen later reaches
+        // the AXI side only after the response. gain_req is raised two cycles
+        // earlier, in phase 1, so the clock gate of lms is open in phase 0.
         GAIN: begin
+          if (write && !gain_req && slot_phase == 2'd1 && (!host_edge_next || rst_host_core)) begin
+            gain_req <= 1'b1;
+          end
+          if (write && gain_req && slot_phase == 2'd0 && !gain_ack && !discard && !rst_host_core) begin
+            response <= 1'b1;
+          end
           if (gain_ack) begin
             state         <= REPLY;
             gain_req      <= 1'b0;
