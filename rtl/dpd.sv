@@ -184,11 +184,20 @@ module dpd (
 
   // x G_m takes three products, one a cycle:
   //   phase 0  g_i (x_q - x_i)
-  //   phase 1  g_q (x_i + x_q)
+  //   phase 1  -g_q (x_i + x_q)
   //   phase 2  x_i (g_i + g_q)
   // The operands are registered one cycle ahead, so each multiplier runs
   // from flip-flop to flip-flop. The 17-bit operand is registered as its
-  // Booth digits.
+  // Booth digits, and the phase-1 product is negated by flipping the sign
+  // of every non-zero digit, which no 17-bit operand can overflow.
+
+  function automatic logic [26:0] negated(input logic [26:0] digits);
+    logic [8:0] one;
+    logic [8:0] two;
+    logic [8:0] neg;
+    {neg, two, one} = digits;
+    return {(one | two) & ~neg, two, one};
+  endfunction
 
   logic signed [16:0] gain_sum [TERMS];
   logic signed [15:0] narrow   [TERMS];
@@ -213,7 +222,7 @@ module dpd (
         end
         PHASE0: begin
           narrow[m] <= signed'(gain[m][31:16]);
-          wide[m]   <= booth(line_sum[m]);
+          wide[m]   <= negated(booth(line_sum[m]));
         end
         default: begin
           narrow[m] <= line_i[m];
@@ -261,12 +270,13 @@ module dpd (
   // Adder tree
   // ==========================================================================
 
+  // Each total carries the rounding constant 8192 for bit 14.
   logic signed [34:0] term_sum;
-  logic signed [34:0] sum_diff;
-  logic signed [34:0] sum_sum;
+  logic signed [34:0] imag_rest;
+  logic signed [34:0] real_rest;
 
   always_comb begin
-    term_sum = '0;
+    term_sum = 35'sd8192;
     for (int m = 0; m < TERMS; m++) begin
       term_sum = term_sum + 35'(part_lo[m]) + (35'(part_hi[m]) <<< 10);
     end
@@ -274,10 +284,10 @@ module dpd (
 
   always_ff @(posedge clk_dpd) begin
     if (slot_phase == PHASE1) begin
-      sum_diff <= term_sum;
+      imag_rest <= term_sum;
     end
     if (slot_phase == PHASE2) begin
-      sum_sum <= term_sum;
+      real_rest <= term_sum;
     end
   end
 
@@ -285,10 +295,10 @@ module dpd (
   // Output
   // ==========================================================================
 
-  // real = P(phase 2) - P(phase 1), imaginary = P(phase 2) + P(phase 0).
+  // real = P(phase 2) + P(phase 1), imaginary = P(phase 2) + P(phase 0).
   // The eight phase-2 partial products are reduced once to two rows, which
   // then enter both totals. The reduction is exact modulo 2^36, and every
-  // total fits in 36 bits. 8192 rounds at bit 14.
+  // total fits in 36 bits.
 
   // One 3:2 compressor row, {carry, sum}
   function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
@@ -330,8 +340,8 @@ module dpd (
   assign {carry3, sum3}   = compress(sum2a, carry2a, sum2b);
   assign {carry4, sum4}   = compress(sum3, carry3, carry2b);
 
-  assign real_part = signed'(sum4) + signed'(carry4) + 36'sd8192 - 36'(sum_sum);
-  assign imag_part = signed'(sum4) + signed'(carry4) + 36'sd8192 + 36'(sum_diff);
+  assign real_part = signed'(sum4) + signed'(carry4) + 36'(real_rest);
+  assign imag_part = signed'(sum4) + signed'(carry4) + 36'(imag_rest);
 
   function automatic logic signed [15:0] saturate(input logic signed [35:0] value);
     logic signed [21:0] shifted;
