@@ -84,6 +84,7 @@ module host_regs #(
   logic [3:0]  strobe;
   logic        armed;
   logic        discard;
+  logic        arming;
 
   assign gain_we    = write;
   assign gain_addr  = address[9:0];
@@ -187,6 +188,7 @@ module host_regs #(
       state          <= IDLE;
       armed          <= 1'b0;
       discard        <= 1'b0;
+      arming         <= 1'b0;
       write          <= 1'b0;
       address        <= 14'd0;
       data           <= 32'd0;
@@ -219,6 +221,7 @@ module host_regs #(
           if (request && armed && !rst_host_core) begin
             state   <= DECODE;
             discard <= 1'b0;
+            arming  <= 1'b0;
             write   <= request_write;
             address <= request_address;
             data    <= request_data;
@@ -253,6 +256,7 @@ module host_regs #(
           if (command_write && !capture_busy && !adapt_active) begin
             cmd_adapt   <= data[2];
             cmd_capture <= data[1] && !data[2];
+            arming      <= data[2] || data[1];
           end
         end
 
@@ -302,7 +306,8 @@ module host_regs #(
             state    <= IDLE;
             response <= 1'b0;
           end else if (!response) begin
-            response <= 1'b1;
+            // an arming command answers once its capture is armed
+            response <= !arming || capture_busy;
           end else if (!request) begin
             state    <= IDLE;
             response <= 1'b0;
