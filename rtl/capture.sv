@@ -107,7 +107,6 @@ module capture (
   logic        complete;
   logic [10:0] reference_count;
   logic [10:0] feedback_count;
-  logic        reference_pending;
   logic        feedback_pending;
 
   assign arm_free    = !capture_busy && !walk_open;
@@ -116,7 +115,7 @@ module capture (
 
   // A capture is complete once its last write has left the write phase.
   assign complete = capture_busy
-                 && reference_count[10] && !reference_pending && cr_wen[1:0] == 2'd0
+                 && reference_count[10] && cr_wen[1:0] == 2'd0
                  && feedback_count[10] && !feedback_pending && cr_wen[3:2] == 2'd0;
 
   assign ref_mark = armed && ref_valid && (!trigger_segment || ref_seg);
@@ -162,7 +161,6 @@ module capture (
   // ==========================================================================
 
   logic        reference_store;
-  logic [9:0]  reference_index;
   logic [31:0] reference_word;
 
   assign reference_store = ref_mark
@@ -170,28 +168,25 @@ module capture (
 
   always_ff @(posedge clk_cap) begin
     if (rst_core) begin
-      reference_count   <= 11'd0;
-      reference_index   <= 10'd0;
-      reference_word    <= 32'd0;
-      reference_pending <= 1'b0;
+      reference_count <= 11'd0;
+      reference_word  <= 32'd0;
     end else begin
       if (start_adapt || start_plain) begin
         reference_count <= 11'd0;
       end else if (reference_store) begin
         reference_count <= reference_count + 11'd1;
       end
-
       if (reference_store) begin
-        reference_index <= reference_count[9:0];
-        reference_word  <= ref_data;
+        reference_word <= ref_data;
       end
+    end
+  end
 
-      // A sample taken in phase 2 is written in the next phase 0 directly.
-      if (reference_store && !phase2) begin
-        reference_pending <= 1'b1;
-      end else if (phase2) begin
-        reference_pending <= 1'b0;
-      end
+  // dpd raises ref_valid in phase 2 only, so every reference sample is
+  // written in the phase 0 that follows it and needs no holding register.
+  always_ff @(posedge clk_cap) begin
+    if (!rst_core) begin
+      assert (!ref_valid || phase2);
     end
   end
 
@@ -285,19 +280,15 @@ module capture (
 
   logic [8:0]  reference_address;
   logic [8:0]  feedback_address;
-  logic [9:0]  reference_write;
   logic [9:0]  feedback_write;
-  logic        reference_write_now;
   logic        feedback_write_now;
   logic        walk_bank;
   logic [1:0]  host_memory;
   logic        host_start;
 
-  assign reference_write     = reference_store ? reference_count[9:0] : reference_index;
-  assign feedback_write      = feedback_store ? feedback_count[9:0] : feedback_index;
-  assign reference_write_now = reference_pending || reference_store;
-  assign feedback_write_now  = feedback_pending || feedback_store;
-  assign host_start          = cap_req && !cap_ack && !host_pending;
+  assign feedback_write     = feedback_store ? feedback_count[9:0] : feedback_index;
+  assign feedback_write_now = feedback_pending || feedback_store;
+  assign host_start         = cap_req && !cap_ack && !host_pending;
 
   assign cr_addr = {feedback_address, feedback_address, reference_address, reference_address};
   assign cr_din  = {feedback_word, feedback_word, reference_word, reference_word};
@@ -365,11 +356,11 @@ module capture (
         default: begin
           cr_ren <= 4'd0;
           cr_men <= {feedback_write_now && feedback_write[0], feedback_write_now && !feedback_write[0],
-                     reference_write_now && reference_write[0], reference_write_now && !reference_write[0]};
+                     reference_store && reference_count[0], reference_store && !reference_count[0]};
           cr_wen <= {feedback_write_now && feedback_write[0], feedback_write_now && !feedback_write[0],
-                     reference_write_now && reference_write[0], reference_write_now && !reference_write[0]};
-          if (reference_write_now) begin
-            reference_address <= reference_write[9:1];
+                     reference_store && reference_count[0], reference_store && !reference_count[0]};
+          if (reference_store) begin
+            reference_address <= reference_count[9:1];
           end
           if (feedback_write_now) begin
             feedback_address <= feedback_write[9:1];
