@@ -85,6 +85,7 @@ module host_regs #(
   logic        armed;
   logic        discard;
   logic        arming;
+  logic        copy_now;
 
   assign gain_we    = write;
   assign gain_addr  = address[9:0];
@@ -189,6 +190,7 @@ module host_regs #(
       armed          <= 1'b0;
       discard        <= 1'b0;
       arming         <= 1'b0;
+      copy_now       <= 1'b0;
       write          <= 1'b0;
       address        <= 14'd0;
       data           <= 32'd0;
@@ -205,6 +207,7 @@ module host_regs #(
       cmd_capture <= 1'b0;
       cmd_adapt   <= 1'b0;
       reg_clk_en  <= 1'b0;
+      copy_now    <= 1'b0;
 
       if (rst_host_core || (state == IDLE && !request)) begin
         armed <= 1'b1;
@@ -296,7 +299,8 @@ module host_regs #(
         // The copy is made at the end of phase 2, so the response follows it.
         COMMIT: begin
           reg_clk_en <= slot_phase == 2'd1;
-          if (reg_clk_en) begin
+          copy_now   <= slot_phase == 2'd1;
+          if (copy_now) begin
             state <= REPLY;
           end
         end
@@ -314,6 +318,11 @@ module host_regs #(
           end
         end
       endcase
+
+      // SYM_COUNT sits in the bank, so every symbol opens the gate once.
+      if (sym_accept) begin
+        reg_clk_en <= 1'b1;
+      end
     end
   end
 
@@ -321,10 +330,22 @@ module host_regs #(
   // Symbol counter
   // ==========================================================================
 
+  // The count runs on the register-bank clock, whose gate sym_accept opens,
+  // so it acts on the accept one cycle late.
+  logic symbol_seen;
+
   always_ff @(posedge clk) begin
     if (rst_core) begin
+      symbol_seen <= 1'b0;
+    end else begin
+      symbol_seen <= sym_accept;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (rst_core) begin
       symbol_count <= 32'd0;
-    end else if (sym_accept) begin
+    end else if (symbol_seen) begin
       symbol_count <= symbol_count + 32'd1;
     end
   end
@@ -340,7 +361,7 @@ module host_regs #(
 
   assign mask        = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
   assign bank_write  = state == WRITE;
-  assign commit_copy = state == COMMIT && reg_clk_en;
+  assign commit_copy = state == COMMIT && copy_now;
 
   always_comb begin
     case (register)

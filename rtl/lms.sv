@@ -94,8 +94,8 @@ module lms (
   // Wake-up and clock enable
   // ==========================================================================
 
-  // Pulses from ungated units are held one cycle on clk, so the gate that
-  // they open has already passed a clk_lms edge when they are acted on.
+  // Incoming pulses are delayed one cycle on clk, so the clk_lms edge that
+  // acts on them has been enabled by the pulse itself.
   logic adapt_request;
   logic capture_ready;
   logic host_pending;
