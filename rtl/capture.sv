@@ -184,7 +184,7 @@ module capture (
 
   // dpd raises ref_valid in phase 2 only, so every reference sample is
   // written in the phase 0 that follows it and needs no holding register.
-  always_ff @(posedge clk_cap) begin
+  always @(posedge clk_cap) begin
     if (!rst_core) begin
       assert (!ref_valid || phase2);
     end
@@ -236,8 +236,10 @@ module capture (
           end
         end
         FEEDBACK_MARK: begin
-          if (dac_mark_hs) begin
-            feedback_state <= loop_delay == 12'd0 ? FEEDBACK_STORE : FEEDBACK_DELAY;
+          if (dac_mark_hs && loop_delay == 12'd0) begin
+            feedback_state <= FEEDBACK_STORE;
+          end else if (dac_mark_hs) begin
+            feedback_state <= FEEDBACK_DELAY;
             delay_count    <= loop_delay - 12'd1;
           end
         end
