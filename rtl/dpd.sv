@@ -343,36 +343,44 @@ module dpd (
   assign real_part = signed'(sum4) + signed'(carry4) + 36'(real_rest);
   assign imag_part = signed'(sum4) + signed'(carry4) + 36'(imag_rest);
 
-  function automatic logic signed [15:0] saturate(input logic signed [35:0] value);
-    logic signed [21:0] shifted;
-    shifted = 22'(value >>> 14);
-    if (shifted > 22'sd32767) begin
+  // The output register holds the rounded sum before saturation, and sat16
+  // is applied at its output in the cycle before the buffer write. This
+  // keeps the saturation out of the adder stage. A bypassed sample is
+  // sign-extended and passes sat16 unchanged.
+  logic signed [21:0] rounded_i;
+  logic signed [21:0] rounded_q;
+
+  function automatic logic signed [15:0] saturate(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
       return 16'sh7fff;
     end
-    if (shifted < -22'sd32768) begin
+    if (value < -22'sd32768) begin
       return 16'sh8000;
     end
-    return shifted[15:0];
+    return value[15:0];
   endfunction
 
   // The sum is formed in both modes, and DPD_EN only picks the output.
   always_ff @(posedge clk_dpd) begin
     if (rst_core) begin
-      v_valid <= 1'b0;
-      v_mark  <= 1'b0;
-      v_i     <= '0;
-      v_q     <= '0;
+      v_valid   <= 1'b0;
+      v_mark    <= 1'b0;
+      rounded_i <= '0;
+      rounded_q <= '0;
     end else if (slot_phase == PHASE0) begin
       v_valid <= late_valid;
       v_mark  <= late_mark;
       if (dpd_en) begin
-        v_i <= saturate(real_part);
-        v_q <= saturate(imag_part);
+        rounded_i <= 22'(real_part >>> 14);
+        rounded_q <= 22'(imag_part >>> 14);
       end else begin
-        v_i <= signed'(bypass[15:0]);
-        v_q <= signed'(bypass[31:16]);
+        rounded_i <= 22'(signed'(bypass[15:0]));
+        rounded_q <= 22'(signed'(bypass[31:16]));
       end
     end
   end
+
+  assign v_i = saturate(rounded_i);
+  assign v_q = saturate(rounded_q);
 
 endmodule

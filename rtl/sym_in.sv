@@ -53,7 +53,7 @@ module sym_in (
   always_ff @(posedge clk) begin
     if (sym_handshake) begin
       sym_code <= sym_data[2:0];
-      held_seg  <= sym_data[3];
+      held_seg <= sym_data[3];
     end
   end
 
