@@ -255,8 +255,12 @@ next update's read in the following phase 0 therefore sees the new value,
 even when consecutive samples fall in one bin. Port A never reads in the
 cycle of a port B write.
 
-The feedback capture places each write in a free phase 0 of its bank through
-a two-entry holding register per bank. Because even and odd samples go to
+The feedback capture places each write in the next phase 0 through one
+holding register and a pending flag for the pair of feedback memories. A bank
+takes at most one sample every two slots and every phase 0 is free for
+capture writes, so one entry is enough. Reference samples need no holding
+register, because ``dpd`` presents each one in phase 2 and it is written in
+the phase 0 that follows. Because even and odd samples go to
 different memories, each capture memory sees at most one write every two
 samples.
 
@@ -284,9 +288,9 @@ The gated groups and their enables are listed below.
 
 .. table:: Clock gates
 
-   =================== =============================================================================
+   =================== ===============================================================================================================
    Gate                Enabled while
-   =================== =============================================================================
+   =================== ===============================================================================================================
    ``vsb_filter``      a valid sample is in the level map or the filter, and the slot advances
    ``pre_eq``          a valid sample is in the pre-equalizer, and the slot advances
    ``dpd``             a valid sample is in the predistorter, and the slot advances
@@ -294,9 +298,9 @@ The gated groups and their enables are listed below.
    ``lms``             a walk runs, or a host gain-table access is pending
    ``capture``         a capture is armed or storing, a walk runs, or a host capture read is
                        pending
-   register bank       a host register write is pending, or a command or commit is being carried out
+   register bank       a host register write is pending, a command or commit is being carried out, or a symbol is accepted (SYM_COUNT)
    ``bist_if``         ``bist_en`` or either of its registered copies is high
-   =================== =============================================================================
+   =================== ===============================================================================================================
 
 Every gate except that of ``bist_if`` is held open while the core reset is
 asserted, so the synchronous reset reaches every flip-flop. The always-on part
@@ -359,11 +363,11 @@ source unless marked as combinational, and all are on ``clk``.
 
 .. table:: Inter-unit signals
 
-   ======================== ============== =============== ==================================================
+   ======================== ============== =============== ============================================================
    Signal                   From           To              Meaning
-   ======================== ============== =============== ==================================================
+   ======================== ============== =============== ============================================================
    ``slot_phase[1:0]``      ``slot_seq``   all             slot phase 0, 1, 2
-   ``ref_valid``            ``dpd``        ``capture``     a new sample enters the predistorter (one pulse)
+   ``ref_valid``            ``dpd``        ``capture``     a new sample enters the predistorter (one pulse, in phase 2)
    ``ref_data[31:0]``       ``dpd``        ``capture``     that sample, Q in ``[31:16]``, I in ``[15:0]``
    ``ref_seg``              ``dpd``        ``capture``     that sample is the first of a segment-start symbol
    ``ref_mark``             ``capture``    ``dpd``         combinational: mark that sample
@@ -381,4 +385,4 @@ source unless marked as combinational, and all are on ``clk``.
    ``rst_host``             ``clk_rst``    ``clk_axi`` uni ts synchronous host reset, active high
    ``rst_host_core``        ``clk_rst``    ``host_if``     host reset seen on ``clk``
    ``rst_core_host``        ``clk_rst``    ``host_if``     core reset seen on ``clk_axi``
-   ======================== ============== =============== ==================================================
+   ======================== ============== =============== ============================================================
