@@ -6,7 +6,6 @@
 module dpd (
   input  logic               clk_dpd,
   input  logic               rst_core,
-  input  logic [1:0]         slot_phase,
   input  logic               dpd_en,
   input  logic               x_valid,
   input  logic               x_seg,
@@ -28,6 +27,25 @@ module dpd (
   localparam logic [1:0] PHASE0 = 2'd0;
   localparam logic [1:0] PHASE1 = 2'd1;
   localparam logic [1:0] PHASE2 = 2'd2;
+
+  // ==========================================================================
+  // Local slot phase
+  // ==========================================================================
+
+  // The unit's gate opens and closes only at slot boundaries, so a phase
+  // counter on the gated clock stays in step with the slot sequencer's. The
+  // local copy keeps the die-wide phase net out of the datapath.
+  logic [1:0] phase;
+
+  always_ff @(posedge clk_dpd) begin
+    if (rst_core) begin
+      phase <= PHASE0;
+    end else if (phase == PHASE2) begin
+      phase <= PHASE0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
 
   localparam int TERMS = 4;
 
@@ -79,13 +97,13 @@ module dpd (
       end
       gain_a_men <= 1'b0;
     end else begin
-      if (slot_phase == PHASE2 && x_valid) begin
+      if (phase == PHASE2 && x_valid) begin
         bin[0] <= bin_of(x_i, x_q);
         for (int m = 1; m < TERMS; m++) begin
           bin[m] <= bin[m-1];
         end
       end
-      gain_a_men <= slot_phase == PHASE2 && x_valid;
+      gain_a_men <= phase == PHASE2 && x_valid;
     end
   end
 
@@ -129,7 +147,7 @@ module dpd (
         line_diff[m] <= '0;
         line_sum[m]  <= '0;
       end
-    end else if (slot_phase == PHASE1 && x_valid) begin
+    end else if (phase == PHASE1 && x_valid) begin
       line_i[0]    <= x_i;
       line_q[0]    <= x_q;
       line_diff[0] <= 17'(x_q) - 17'(x_i);
@@ -154,15 +172,15 @@ module dpd (
       late_valid <= 1'b0;
       late_mark  <= 1'b0;
     end else begin
-      ref_valid <= slot_phase == PHASE1 && x_valid;
-      if (slot_phase == PHASE1) begin
+      ref_valid <= phase == PHASE1 && x_valid;
+      if (phase == PHASE1) begin
         tag_valid <= x_valid;
         tag_seg   <= x_seg;
       end
-      if (slot_phase == PHASE2) begin
+      if (phase == PHASE2) begin
         tag_mark <= ref_valid && ref_mark;
       end
-      if (slot_phase == PHASE0) begin
+      if (phase == PHASE0) begin
         late_valid <= tag_valid;
         late_mark  <= tag_mark;
       end
@@ -170,7 +188,7 @@ module dpd (
   end
 
   always_ff @(posedge clk_dpd) begin
-    if (slot_phase == PHASE0) begin
+    if (phase == PHASE0) begin
       bypass <= {line_q[0], line_i[0]};
     end
   end
@@ -206,7 +224,7 @@ module dpd (
   logic signed [23:0] part_hi  [TERMS];
 
   always_ff @(posedge clk_dpd) begin
-    if (slot_phase == PHASE2) begin
+    if (phase == PHASE2) begin
       for (int m = 0; m < TERMS; m++) begin
         gain_sum[m] <= 17'(signed'(gain[m][15:0])) + 17'(signed'(gain[m][31:16]));
       end
@@ -215,7 +233,7 @@ module dpd (
 
   always_ff @(posedge clk_dpd) begin
     for (int m = 0; m < TERMS; m++) begin
-      case (slot_phase)
+      case (phase)
         PHASE2: begin
           narrow[m] <= signed'(gain[m][15:0]);
           wide[m]   <= booth(line_diff[m]);
@@ -283,10 +301,10 @@ module dpd (
   end
 
   always_ff @(posedge clk_dpd) begin
-    if (slot_phase == PHASE1) begin
+    if (phase == PHASE1) begin
       imag_rest <= term_sum;
     end
-    if (slot_phase == PHASE2) begin
+    if (phase == PHASE2) begin
       real_rest <= term_sum;
     end
   end
@@ -367,7 +385,7 @@ module dpd (
       v_mark    <= 1'b0;
       rounded_i <= '0;
       rounded_q <= '0;
-    end else if (slot_phase == PHASE0) begin
+    end else if (phase == PHASE0) begin
       v_valid <= late_valid;
       v_mark  <= late_mark;
       if (dpd_en) begin

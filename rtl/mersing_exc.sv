@@ -197,7 +197,6 @@ module mersing_exc #(
   vsb_filter u_vsb_filter (
     .clk_vsb      (clk_vsb),
     .rst_core     (rst_core),
-    .slot_phase   (slot_phase),
     .sym_take     (sym_take),
     .sample_valid (sample_valid),
     .sample_index (sample_index),
@@ -215,7 +214,6 @@ module mersing_exc #(
   ) u_pre_eq (
     .clk_eq     (clk_eq),
     .rst_core   (rst_core),
-    .slot_phase (slot_phase),
     .y_valid    (y_valid),
     .y_seg      (y_seg),
     .y_i        (y_i),
@@ -230,7 +228,6 @@ module mersing_exc #(
   dpd u_dpd (
     .clk_dpd     (clk_dpd),
     .rst_core    (rst_core),
-    .slot_phase  (slot_phase),
     .dpd_en      (dpd_en),
     .x_valid     (z_valid),
     .x_seg       (z_seg),

@@ -8,7 +8,6 @@ module pre_eq #(
 ) (
   input  logic                    clk_eq,
   input  logic                    rst_core,
-  input  logic [1:0]              slot_phase,
   input  logic                    y_valid,
   input  logic                    y_seg,
   input  logic signed [15:0]      y_i,
@@ -23,6 +22,25 @@ module pre_eq #(
   localparam logic [1:0] PHASE0 = 2'd0;
   localparam logic [1:0] PHASE1 = 2'd1;
   localparam logic [1:0] PHASE2 = 2'd2;
+
+  // ==========================================================================
+  // Local slot phase
+  // ==========================================================================
+
+  // The unit's gate opens and closes only at slot boundaries, so a phase
+  // counter on the gated clock stays in step with the slot sequencer's. The
+  // local copy keeps the die-wide phase net out of the datapath.
+  logic [1:0] phase;
+
+  always_ff @(posedge clk_eq) begin
+    if (rst_core) begin
+      phase <= PHASE0;
+    end else if (phase == PHASE2) begin
+      phase <= PHASE0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
 
   localparam int GROUP_TAPS = 4;
   localparam int GROUPS     = (EQ_TAPS + GROUP_TAPS - 1) / GROUP_TAPS;
@@ -72,7 +90,7 @@ module pre_eq #(
         line_diff[t] <= '0;
         line_sum[t]  <= '0;
       end
-    end else if (slot_phase == PHASE2 && y_valid) begin
+    end else if (phase == PHASE2 && y_valid) begin
       line_i[0]    <= y_i;
       line_q[0]    <= y_q;
       line_diff[0] <= entry_diff;
@@ -92,7 +110,7 @@ module pre_eq #(
       entry_seg   <= 1'b0;
       older_valid <= 1'b0;
       older_seg   <= 1'b0;
-    end else if (slot_phase == PHASE2) begin
+    end else if (phase == PHASE2) begin
       entry_valid <= y_valid;
       entry_seg   <= y_seg;
       older_valid <= entry_valid;
@@ -123,7 +141,7 @@ module pre_eq #(
   // tap set for the two loads that follow, so all products of one sample
   // use one tap set.
   always_ff @(posedge clk_eq) begin
-    if (slot_phase == PHASE2) begin
+    if (phase == PHASE2) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
         tap_q[t]   <= signed'(taps[32*t+16 +: 16]);
         tap_sum[t] <= 17'(signed'(taps[32*t +: 16])) + 17'(signed'(taps[32*t+16 +: 16]));
@@ -144,7 +162,7 @@ module pre_eq #(
 
   always_ff @(posedge clk_eq) begin
     for (int t = 0; t < EQ_TAPS; t++) begin
-      case (slot_phase)
+      case (phase)
         PHASE2: begin
           narrow[t] <= signed'(taps[32*t +: 16]);
           wide[t]   <= booth(y_valid ? shifted_diff[t] : line_diff[t]);
@@ -229,10 +247,10 @@ module pre_eq #(
   end
 
   always_ff @(posedge clk_eq) begin
-    if (slot_phase == PHASE2) begin
+    if (phase == PHASE2) begin
       sum_diff <= all_groups;
     end
-    if (slot_phase == PHASE0) begin
+    if (phase == PHASE0) begin
       sum_sum <= all_groups;
     end
   end
@@ -275,7 +293,7 @@ module pre_eq #(
       z_seg   <= 1'b0;
       z_i     <= '0;
       z_q     <= '0;
-    end else if (slot_phase == PHASE1) begin
+    end else if (phase == PHASE1) begin
       z_valid <= older_valid;
       z_seg   <= older_seg;
       z_i     <= saturate(real_part);

@@ -6,7 +6,6 @@
 module vsb_filter (
   input  logic               clk_vsb,
   input  logic               rst_core,
-  input  logic [1:0]         slot_phase,
   input  logic               sym_take,
   input  logic               sample_valid,
   input  logic [1:0]         sample_index,
@@ -22,6 +21,25 @@ module vsb_filter (
   localparam logic [1:0] PHASE0 = 2'd0;
   localparam logic [1:0] PHASE1 = 2'd1;
   localparam logic [1:0] PHASE2 = 2'd2;
+
+  // ==========================================================================
+  // Local slot phase
+  // ==========================================================================
+
+  // The unit's gate opens and closes only at slot boundaries, so a phase
+  // counter on the gated clock stays in step with the slot sequencer's. The
+  // local copy keeps the die-wide phase net out of the datapath.
+  logic [1:0] phase;
+
+  always_ff @(posedge clk_vsb) begin
+    if (rst_core) begin
+      phase <= PHASE0;
+    end else if (phase == PHASE2) begin
+      phase <= PHASE0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
 
   localparam int TAPS  = 16;
   localparam int SLOTS = 6;
@@ -89,7 +107,7 @@ module vsb_filter (
       for (int i = 1; i < TAPS; i++) begin
         line[i] <= '0;
       end
-    end else if (sym_take && slot_phase == PHASE0) begin
+    end else if (sym_take && phase == PHASE0) begin
       line[1] <= map_s;
       for (int i = 2; i < TAPS; i++) begin
         line[i] <= line[i-1];
@@ -124,16 +142,16 @@ module vsb_filter (
       done_seg   <= 1'b0;
       live_count <= 5'd0;
     end else begin
-      if (slot_phase == PHASE0) begin
+      if (phase == PHASE0) begin
         cur_valid  <= sample_valid;
         cur_index  <= sample_index;
         done_valid <= cur_valid;
         done_seg   <= cur_seg;
       end
-      if (slot_phase == PHASE1) begin
+      if (phase == PHASE1) begin
         cur_seg <= map_seg && cur_index == 2'd0;
       end
-      if (sym_take && slot_phase == PHASE0 && live_count != 5'd16) begin
+      if (sym_take && phase == PHASE0 && live_count != 5'd16) begin
         live_count <= live_count + 5'd1;
       end
     end
@@ -161,12 +179,12 @@ module vsb_filter (
   endfunction
 
   always_comb begin
-    case (slot_phase)
+    case (phase)
       PHASE0:  next_group = 2'd0;
       PHASE1:  next_group = 2'd1;
       default: next_group = 2'd2;
     endcase
-    next_index = slot_phase == PHASE0 ? sample_index : cur_index;
+    next_index = phase == PHASE0 ? sample_index : cur_index;
   end
 
   // Group A follows the delay line through a shift at the phase-0 edge.
@@ -180,7 +198,7 @@ module vsb_filter (
       code_next[u] = 3'd0;
     end
 
-    case (slot_phase)
+    case (phase)
       PHASE0: begin
         for (int u = 0; u < SLOTS; u++) begin
           code_next[u] = sym_take ? code_taken[u] : code_of(symbol_at(u));
@@ -281,7 +299,7 @@ module vsb_filter (
   end
 
   always_ff @(posedge clk_vsb) begin
-    if (slot_phase == PHASE1) begin
+    if (phase == PHASE1) begin
       offset_i <= offset_at(OFFSET_I, 17 * int'(cur_index) + int'(live_count));
       offset_q <= offset_at(OFFSET_Q, 17 * int'(cur_index) + int'(live_count));
     end
@@ -289,7 +307,7 @@ module vsb_filter (
 
   // The rounding constant of round(acc, 3) enters with the first group.
   always_ff @(posedge clk_vsb) begin
-    case (slot_phase)
+    case (phase)
       PHASE2: begin
         acc_i <= half_i[0] + half_i[1] + offset_i + 19'sd4;
         acc_q <= half_q[0] + half_q[1] + offset_q + 19'sd4;
@@ -320,7 +338,7 @@ module vsb_filter (
       y_seg   <= 1'b0;
       y_i     <= '0;
       y_q     <= '0;
-    end else if (slot_phase == PHASE1) begin
+    end else if (phase == PHASE1) begin
       y_valid <= done_valid;
       y_seg   <= done_seg;
       y_i     <= 16'(total_i >>> 3);
