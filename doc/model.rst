@@ -61,7 +61,7 @@ main one by a quarter and never saturates. The shaped tables hold a
 bin-dependent compression in G_0 and small complex terms in G_1 to G_3, each
 entry with a small random offset so that a wrong bin address changes the
 output. ``dpd`` and ``lms`` contain runs of one repeated level code, so
-consecutive samples share a bin in 23% of cases, and one peak burst that
+consecutive samples share a bin in 29% of cases, and one peak burst that
 reaches bin 255.
 
 In ``lms`` the first segment start is at symbol 10, so n0 is 30. The testbench
@@ -115,7 +115,7 @@ The lines of ``config.hex`` are given below.
 
 The cases depend on ``EQ_TAPS``. After a change of the parameter they are
 written again with ``python3 model/gen_cases.py --eq-taps N`` (N from 4 to 12,
-default 8). The generator uses fixed seeds and its own random sequence, so two
+default 4, the RTL default). The generator uses fixed seeds and its own random sequence, so two
 runs give identical files. It exits with an error if a case loses the property
 that it is meant to test, for example the saturation in ``eq``.
 

@@ -253,7 +253,7 @@ def write_case(case, root):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
-    parser.add_argument("--eq-taps", type=int, default=8, help="pre-equalizer taps, 4 to 12 (default 8)")
+    parser.add_argument("--eq-taps", type=int, default=4, help="pre-equalizer taps, 4 to 12 (default 4, the RTL default)")
     parser.add_argument("--output", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
     arguments = parser.parse_args()

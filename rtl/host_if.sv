@@ -4,7 +4,7 @@
 // ============================================================================
 
 module host_if #(
-  parameter int EQ_TAPS = 8
+  parameter int EQ_TAPS = 4
 ) (
   input  logic                  clk,
   input  logic                  clk_reg,

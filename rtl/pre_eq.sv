@@ -4,7 +4,7 @@
 // ============================================================================
 
 module pre_eq #(
-  parameter int EQ_TAPS = 8
+  parameter int EQ_TAPS = 4
 ) (
   input  logic                    clk_eq,
   input  logic                    rst_core,
