@@ -125,8 +125,10 @@ extended to 16 bits. Gain entries and pre-equalizer taps are in a format with
 4. Symbol input
 ===============
 
-``sym_ready`` is high while the symbol register is empty. A symbol is stored
-in the handshake cycle. The symbol register and ``sym_ready`` are clocked by
+``sym_ready`` is high while the symbol register is free. A symbol is stored
+in the handshake cycle, and the register is freed when the symbol's third
+slot starts, so a source that holds ``sym_valid`` high sees the same latency
+as one that offers each symbol just in time. The symbol register and ``sym_ready`` are clocked by
 the ungated part of ``clk``, so every symbol that completes a handshake is
 kept and produces exactly three output samples. ``sym_ready`` is low from the third rising edge of
 ``clk`` after ``rst_n`` falls until the reset has been released internally.

@@ -386,3 +386,79 @@ source unless marked as combinational, and all are on ``clk``.
    ``rst_host_core``        ``clk_rst``    ``host_if``     host reset seen on ``clk``
    ``rst_core_host``        ``clk_rst``    ``host_if``     core reset seen on ``clk_axi``
    ======================== ============== =============== ============================================================
+
+11. Sizes and margins
+=====================
+
+11.1 Latency
+------------
+
+A symbol accepted in a given cycle starts its first slot at the next slot
+boundary, which is 1, 2 or 3 cycles later. From that slot the pipeline
+(level map, filter, pre-equalizer, predistorter and output register) takes 20
+cycles to ``dac_valid``. The latency is therefore 21 to 23 cycles, within one
+slot, and the datapath holds no queue that can fill without backpressure.
+The first symbol of a stream is held to 24 cycles, so that a DAC at the line
+rate finds one sample of reserve in the buffer: with symbols every 10.69
+cycles and strobes every 3.56 cycles, each later sample is ready at least one
+cycle before its strobe.
+
+11.2 Memory read budgets
+------------------------
+
+Read data is registered at the macro pins with no logic in between. The
+budget of that register at the slow corner is given below (clock to output
+at the macro's smallest load and fastest clock slew, 0.26 ns uncertainty, 5%
+late derate on the macro's delay and 0.2 ns for the register's setup).
+
+.. table:: Read budgets at the slow corner
+
+   ==================================== ============ =========== ============
+   Macro                                Access (ns)  Derate (ns) Left (ns)
+   ==================================== ============ =========== ============
+   RM_IHPSG13_2P_256x32_c2_bm_bist      5.25 to 5.39 0.27        2.58
+   RM_IHPSG13_1P_512x32_c2_bm_bist      6.38 to 6.52 0.33        1.38
+   ==================================== ============ =========== ============
+
+What is left covers the wire from the macro's pin to the register and the
+skew between the macro's clock pin and the register's. The read register
+must sit next to the macro's pin edge. The macros ask for up to 0.85 ns of
+hold on their inputs at the slow corner, so hold repair after the clock tree
+adds delay on the address, enable and data nets.
+
+11.3 Reset length
+-----------------
+
+A reset acts inside the block after two edges of its own clock and is seen
+by the other domain after two more edges of that domain. The core reset must
+stay low long enough for the host side to see it, since an accepted host
+transfer is answered with SLVERR only from that copy, and for every unit
+gate to open (one registered cycle). The host reset must be seen by the core
+side before its release, so that a crossing is ignored for its whole length.
+
+.. table:: Minimum reset length
+
+   ============= ================================================= ===========================================
+   Reset         Edges needed                                      Minimum
+   ============= ================================================= ===========================================
+   ``rst_n``     2 ``clk`` (synchronizer), 1 (gate enable), up to  8 ``clk``
+                                                                   4 (two ``clk_axi`` edges for the host copy)
+   ``rst_axi_n`` 2 ``clk_axi`` (synchronizer), 1 ``clk_axi``       6 ``clk_axi``
+                                                                   (two ``clk`` edges for the core copy)
+   ============= ================================================= ===========================================
+
+Each minimum holds one or more spare cycles beyond the edges listed.
+
+11.4 Trial outline and size
+---------------------------
+
+The trial outline is the plan's estimate: revision A is 2,000 by 1,333.36 um
+(1.5:1) with a core of 1,979.5 by 1,311.7 um, and revision B is 1,800 um wide.
+The eight macros take 703,946 um2. The first synthesis at ``EQ_TAPS`` = 8 gave
+63,806 logic cells and 75,686 placed cells, and a tap costs about 2,600 cells
+against the 1,300 planned, because the kit has no adder cells and every
+multiplier is a Booth array of about 1,000 to 1,700 cells. The update engine
+alone holds five complex products. ``EQ_TAPS`` is therefore set to 4, the
+value nearest 31,000 placed cells in the accepted range, and the design is
+still about twice its planned size there. The frozen outline is derived from
+the placed cell area at RTL freeze (54% for revision B).
