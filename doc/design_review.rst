@@ -14,7 +14,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan found six more cases
 (R10 to R15). Each finding below gives the failing case, its severity, the fix
 now in the specification, and the test or run of this project that covers it.
-Test names are testbench runs (``+test=NAME``) or make targets.
+Test names are testbench runs (``+test=NAME``), checks of the sign-off command, or make targets.
 
 The findings and their cover are given in the following table.
 
@@ -23,15 +23,15 @@ The findings and their cover are given in the following table.
    ===== ======== =========================================== ================================================ ===============================================
    ID    Severity Failing case                                Fix                                              Covered by
    ===== ======== =========================================== ================================================ ===============================================
-   R1    serious  Symbols at the line rate starved accept     The datapath advances every slot unless the      ``+test=gaps``,
+   R1    serious  Symbols at the line rate starved accept     The datapath advances every slot unless the      ``+test=linerate``,
                   slots and froze the whole pipeline, giving  output buffer is full; samples carry a valid     ``+test=workload``
                                                               25 to 29 cycles of latency                       bit and delay lines shift only on valid samples
-   R2    serious  Capture alignment moved with the output     The mark travels with the sample to its DAC      ``+test=capture``
+   R2    serious  Capture alignment moved with the output     The mark travels with the sample to its DAC      ``+test=randready``
                                                               buffer's occupancy                               handshake, where the feedback count starts
-   R3    serious  A stall closed the output buffer's own      Buffer read side, occupancy and feedback         ``+test=capture``,
+   R3    serious  A stall closed the output buffer's own      Buffer read side, occupancy and feedback         ``+test=randready``,
                   clock, so the sequencer never resumed       capture clocked apart from the slot decision     ``+test=fbrate``
    R4    serious  Asynchronous reset edges reached SRAM pins  Fully synchronous resets (R12), crossings from   ``+test=resets``,
-                  and the other clock domain                  flip-flops, each domain ignores the other's      ``make check-resets``
+                  and the other clock domain                  flip-flops, each domain ignores the other's      sign-off crossings
                                                                                                                crossing during its reset
    R5    serious  A chain mixing clk_axi and clk flip-flops   clk_axi flip-flops on a chain of their own,      scan shift simulation
                   drops every second bit when clk_axi is      under half the others' length                    (next stage)
@@ -47,16 +47,16 @@ The findings and their cover are given in the following table.
    R10   serious  The LMS read-modify-write took four cycles  The adder drives the macro's write data in       ``+test=lms``
                                                               when write data came from a register, so         phase 2; address, MEN and WEN from flip-flops
                                                                                                                an update in one bin was lost
-   R11   serious  Counting a skip in feedback samples slipped Loop delay programmed in clk cycles from the     ``+test=capture``
+   R11   serious  Counting a skip in feedback samples slipped Loop delay programmed in clk cycles from the     ``+test=randready``
                                                               by one sample when the feedback phase lay        marked handshake; the first sample at T or
                                                               between DAC strobes                              later is stored
-   R12   serious  A reset asserted asynchronously but         Both edges of each reset pass two flip-flops;    ``make check-resets``,
+   R12   serious  A reset asserted asynchronously but         Both edges of each reset pass two flip-flops;    sign-off crossings,
                   released synchronously changed WEN and      every flip-flop resets synchronously, gates      ``+test=resets``
                                                               address flip-flops inside their setup            held open during reset
                                                                                                                window
-   R13   serious  A symbol accepted while the shared gate of  Symbol register and sym_ready on the ungated     ``+test=gaps``,
+   R13   serious  A symbol accepted while the shared gate of  Symbol register and sym_ready on the ungated     ``+test=linerate``,
                   sym_in was closed was never stored          clock                                            ``+test=standby``
-   R14   serious  At the line rate the DAC found the buffer   One pipeline cycle removed (21 to 23 cycles);    ``+test=gaps``
+   R14   serious  At the line rate the DAC found the buffer   One pipeline cycle removed (21 to 23 cycles);    ``+test=linerate``
                                                               empty and the delay grew by one sample           a stream's first sample is held to 24 cycles
    R15   serious  bist_if was held in the core reset, so      bist_if, its gate and the BIST clocks are in     ``+test=bist``
                                                               BIST under rst_n never reached a macro           no reset
