@@ -208,6 +208,7 @@ mersing_exc dut (
 
 string       test_name       = "";
 int unsigned seed            = 1;
+int unsigned seed_state      = 1;
 int          errors          = 0;
 longint      watchdog_cycles = 0;
 bit          aborted         = 1'b0;
@@ -219,7 +220,8 @@ string       failure_text  [$];
 string       failure_kind  [$];
 longint      failure_cycle [$];
 realtime     failure_time  [$];
-int          kind_count    [string];
+string       kind_names    [$];
+int          kind_totals   [$];
 int          reported      = 0;
 
 function automatic void fail(string text, string kind = "");
@@ -234,25 +236,41 @@ function automatic void note(string text);
   $display("note: %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
 endfunction
 
+// Failures of one kind are printed up to three times.
+function automatic int count_kind(string kind);
+  foreach (kind_names[k])
+    if (kind_names[k] == kind) begin
+      kind_totals[k]++;
+      return kind_totals[k];
+    end
+  kind_names.push_back(kind);
+  kind_totals.push_back(1);
+  return 1;
+endfunction
+
 function automatic void print_failures();
   string kind;
+  int    seen;
   while (reported < errors) begin
     kind = failure_kind[reported];
-    if (kind != "") begin
-      if (!kind_count.exists(kind))
-        kind_count[kind] = 0;
-      kind_count[kind]++;
-    end
-    if (kind != "" && kind_count[kind] == 4)
+    seen = (kind == "") ? 0 : count_kind(kind);
+    if (seen == 4)
       $display("BENCH FAIL: further failures of kind '%s' are counted only", kind);
-    else if (((kind == "" || kind_count[kind] < 4) && reported < 200) || kind == "abort")
+    else if ((seen < 4 && reported < 200) || kind == "abort")
       $display("BENCH FAIL: %0.1f ns, cycle %0d: %s", failure_time[reported], failure_cycle[reported],
                failure_text[reported]);
     reported++;
   end
 endfunction
 
+// The verdict is given once. Its caller then blocks for good, so that no
+// simulator that acts on $finish only at a suspension point can loop here.
+bit verdict_given = 1'b0;
+
 function automatic void finish_run();
+  if (verdict_given)
+    return;
+  verdict_given = 1'b1;
   print_failures();
   $display("run %s: %0d cycles, %0d failures", test_name, cycle, errors);
   if (errors == 0) begin
@@ -278,7 +296,7 @@ initial begin : reporter
     print_failures();
     if (aborted || run_ended) begin
       finish_run();
-      break;
+      wait (1'b0);
     end
   end
 end
@@ -311,6 +329,7 @@ int          cfg_symbols   = 0;
 int          cfg_mark      = 0;
 int          cfg_taps      = 0;
 int          cfg_fixed     = 0;
+int          fixed_samples = 0;
 int          design_taps   = 0;
 
 function automatic bit file_exists(string path);
@@ -324,10 +343,10 @@ endfunction
 
 // Every entry starts with its top bit set, so that a short file leaves
 // marked entries behind and a long one fills the entry past the count.
-`define LOAD_HEX(memory, file, count) \
+`define LOAD_HEX(memory, name_in_folder, count) \
   begin \
     string path_``memory; \
-    path_``memory = {folder, file}; \
+    path_``memory = {folder, name_in_folder}; \
     foreach (memory[i]) memory[i] = '1; \
     if (!file_exists(path_``memory)) \
       abort_run({"missing case file ", path_``memory}); \
@@ -459,7 +478,6 @@ int latency_phase [3];
 
 // values
 bit     check_values  = 1'b0;
-int     fixed_samples = 0;
 longint tolerate_from = -1;
 longint tolerate_to   = -1;
 int     tolerated     = 0;
@@ -613,7 +631,7 @@ function automatic void judge_output(bit handshake, logic [31:0] word);
   held_word  = word;
 endfunction
 
-function automatic void drive_source(bit taken);
+task automatic drive_source(bit taken);
   bit offer;
   offer = 1'b0;
   case (sym_mode)
@@ -648,9 +666,9 @@ function automatic void drive_source(bit taken);
 
   sym_valid <= offer;
   sym_data  <= offer ? symbol_mem[sym_next][3:0] : 4'($urandom);
-endfunction
+endtask
 
-function automatic void drive_dac(bit handshake);
+task automatic drive_dac(bit handshake);
   bit ready;
   int draw;
   ready = dac_ready;
@@ -707,7 +725,7 @@ function automatic void drive_dac(bit handshake);
       ready = 1'b1;
   endcase
   dac_ready <= ready;
-endfunction
+endtask
 
 function automatic logic [27:0] fb_pattern(int k);
   logic [13:0] in_phase;
@@ -719,7 +737,7 @@ endfunction
 
 // A sample driven at this edge arrives in the next cycle. Arrivals keep at
 // least three cycles apart, so a feedback sample due too early is delayed.
-function automatic void drive_feedback();
+task automatic drive_feedback();
   longint      arrival;
   logic [27:0] pair;
   bit          drive;
@@ -756,7 +774,7 @@ function automatic void drive_feedback();
   fb_valid <= drive;
   fb_i     <= drive ? pair[13:0] : 14'($urandom);
   fb_q     <= drive ? pair[27:14] : 14'($urandom);
-endfunction
+endtask
 
 always @(posedge clk) begin : datapath
   bit          symbol_handshake;
@@ -790,6 +808,17 @@ end
 // ============================================================================
 // AXI master and protocol monitor
 // ============================================================================
+
+// Checks made by the server on the response of a posted request
+localparam int CHECK_NONE   = 0;
+localparam int CHECK_DONE   = 1;
+localparam int CHECK_OKAY   = 2;
+localparam int CHECK_VALUE  = 3;
+localparam int CHECK_SLVERR = 4;
+
+int          request_check    = CHECK_NONE;
+logic [31:0] request_expected = 32'h0;
+string       request_what     = "";
 
 localparam int AXI_TOGETHER = 0;
 localparam int AXI_AW_FIRST = 1;
@@ -1134,17 +1163,6 @@ end
 // Host access
 // ============================================================================
 
-// Checks made by the server on the response of a posted request
-localparam int CHECK_NONE   = 0;
-localparam int CHECK_DONE   = 1;
-localparam int CHECK_OKAY   = 2;
-localparam int CHECK_VALUE  = 3;
-localparam int CHECK_SLVERR = 4;
-
-int          request_check    = CHECK_NONE;
-logic [31:0] request_expected = 32'h0;
-string       request_what     = "";
-
 function automatic void judge_request();
   string access;
   access = (request_kind == REQUEST_READ) ? $sformatf("read of %h", request_addr)
@@ -1450,7 +1468,10 @@ endtask
 logic [31:0] model_gain    [GAIN_WORDS];
 logic [31:0] model_ref     [CAPTURE_WORDS];
 logic [31:0] model_fb      [CAPTURE_WORDS];
-logic [31:0] gain_history  [GAIN_WORDS][$];
+int          update_entry  [$];
+logic [31:0] update_value  [$];
+logic [31:0] history       [];
+int          history_start [GAIN_WORDS + 1];
 int          history_mark  [GAIN_WORDS];
 bit          model_trusted = 1'b0;
 
@@ -1487,10 +1508,11 @@ function automatic void run_update_model(int mu_shift, logic [31:0] norm);
   lfsr = LFSR_SEED;
   g_i  = longint'($signed(norm[15:0]));
   g_q  = longint'($signed(norm[31:16]));
+  update_entry.delete();
+  update_value.delete();
   for (int k = 0; k < GAIN_WORDS; k++) begin
-    gain_history[k].delete();
-    gain_history[k].push_back(model_gain[k]);
-    history_mark[k] = 0;
+    update_entry.push_back(k);
+    update_value.push_back(model_gain[k]);
   end
 
   for (int n = 0; n < CAPTURE_WORDS; n++) begin
@@ -1525,18 +1547,36 @@ function automatic void run_update_model(int mu_shift, logic [31:0] norm);
       v_i   = sat16(longint'($signed(model_gain[entry][15:0])) + ((p_i + r_i) >>> (16 + mu_shift)));
       v_q   = sat16(longint'($signed(model_gain[entry][31:16])) + ((p_q + r_q) >>> (16 + mu_shift)));
       model_gain[entry] = {v_q[15:0], v_i[15:0]};
-      gain_history[entry].push_back(model_gain[entry]);
+      update_entry.push_back(entry);
+      update_value.push_back(model_gain[entry]);
     end
 
     lfsr = (lfsr >> 1) ^ (lfsr[0] ? LFSR_TAPS : 32'h0);
   end
+
+  // values of each entry in order, entry after entry
+  for (int k = 0; k <= GAIN_WORDS; k++)
+    history_start[k] = 0;
+  foreach (update_entry[i])
+    history_start[update_entry[i] + 1]++;
+  for (int k = 0; k < GAIN_WORDS; k++) begin
+    history_start[k + 1] += history_start[k];
+    history_mark[k] = history_start[k];
+  end
+  history = new[update_entry.size()];
+  foreach (update_entry[i]) begin
+    history[history_mark[update_entry[i]]] = update_value[i];
+    history_mark[update_entry[i]]++;
+  end
+  for (int k = 0; k < GAIN_WORDS; k++)
+    history_mark[k] = history_start[k];
 endfunction
 
 // A read during a walk must give a value that the entry held, and never
 // one older than an earlier read gave.
 function automatic bit history_accepts(int entry, logic [31:0] value);
-  for (int k = history_mark[entry]; k < gain_history[entry].size(); k++)
-    if (gain_history[entry][k] == value) begin
+  for (int k = history_mark[entry]; k < history_start[entry + 1]; k++)
+    if (history[k] == value) begin
       history_mark[entry] = k;
       return 1'b1;
     end
@@ -2595,13 +2635,9 @@ endtask
 logic [31:0] ref_previous [CAPTURE_WORDS];
 logic [31:0] fb_previous  [CAPTURE_WORDS];
 
-typedef struct packed {
-  logic        feedback;
-  logic [9:0]  index;
-  logic [31:0] value;
-} capture_read_t;
-
-capture_read_t capture_reads [$];
+bit          read_feedback [$];
+int          read_index    [$];
+logic [31:0] read_value    [$];
 
 task automatic read_during_capture(input longint limit);
   logic [31:0] status;
@@ -2610,13 +2646,17 @@ task automatic read_during_capture(input longint limit);
   bit          feedback;
   longint      start;
   start = cycle;
-  capture_reads.delete();
+  read_feedback.delete();
+  read_index.delete();
+  read_value.delete();
   forever begin
     index    = $urandom_range(CAPTURE_WORDS - 1);
     feedback = $urandom_range(1);
     read_reg((feedback ? FB_CAPTURE : REF_CAPTURE) + 16'(4 * index), data);
-    capture_reads.push_back('{feedback, 10'(index), data});
-    if (capture_reads.size() % 16 == 0) begin
+    read_feedback.push_back(feedback);
+    read_index.push_back(index);
+    read_value.push_back(data);
+    if (read_value.size() % 16 == 0) begin
       read_status(status);
       if ((status & ST_CAPTURE_DONE) != 0)
         break;
@@ -2627,23 +2667,31 @@ task automatic read_during_capture(input longint limit);
 endtask
 
 function automatic void judge_capture_reads(string label, bit known);
-  int wrong;
+  int          wrong;
   logic [31:0] current;
+  logic [31:0] previous;
   wrong = 0;
-  foreach (capture_reads[i]) begin
+  foreach (read_value[i]) begin
     if (known)
-      current = capture_reads[i].feedback ? fb_mem[capture_reads[i].index][31:0] : ref_mem[capture_reads[i].index][31:0];
+      current = read_feedback[i] ? fb_mem[read_index[i]][31:0] : ref_mem[read_index[i]][31:0];
     else
-      current = capture_reads[i].feedback ? fb_seen[capture_reads[i].index] : ref_seen[capture_reads[i].index];
-    if (capture_reads[i].value != current &&
-        capture_reads[i].value != (capture_reads[i].feedback ? fb_previous[capture_reads[i].index] : ref_previous[capture_reads[i].index])) begin
+      current = read_feedback[i] ? fb_seen[read_index[i]] : ref_seen[read_index[i]];
+    previous = read_feedback[i] ? fb_previous[read_index[i]] : ref_previous[read_index[i]];
+    if (read_value[i] != current && read_value[i] != previous) begin
       if (wrong < 3)
         fail($sformatf("%s: %s word %0d read %h during the capture, neither the previous nor the new word",
-                       label, capture_reads[i].feedback ? "feedback" : "reference", capture_reads[i].index, capture_reads[i].value), "capture read");
+                       label, read_feedback[i] ? "feedback" : "reference", read_index[i], read_value[i]), "capture read");
       wrong++;
     end
   end
-  $display("%s: %0d capture reads during the capture, %0d wrong", label, capture_reads.size(), wrong);
+  $display("%s: %0d capture reads during the capture, %0d wrong", label, read_value.size(), wrong);
+endfunction
+
+function automatic void keep_previous_captures();
+  for (int n = 0; n < CAPTURE_WORDS; n++) begin
+    ref_previous[n] = ref_seen[n];
+    fb_previous[n]  = fb_seen[n];
+  end
 endfunction
 
 task automatic collisions_in_capture();
@@ -2661,8 +2709,7 @@ task automatic collisions_in_capture();
   start_checks(1'b0);
   set_source(SYM_FULL, cfg_symbols);
   run_capture("previous", 32'h0, 1'b0, 9, DAC_PACED, DAC_PACED, mark);
-  ref_previous = ref_seen;
-  fb_previous  = fb_seen;
+  keep_previous_captures();
 
   // a second capture, read while it runs, and armed again while it runs
   write_word(REG_CMD, CMD_CAPTURE, 4'hF, resp);
@@ -2680,8 +2727,7 @@ task automatic collisions_in_capture();
   if (mark >= 0)
     check_feedback_capture("current", mark, 9);
   judge_capture_reads("collisions, reads during a capture", 1'b0);
-  ref_previous = ref_seen;
-  fb_previous  = fb_seen;
+  keep_previous_captures();
 endtask
 
 task automatic collisions_in_update();
@@ -2783,13 +2829,9 @@ endtask
 // Run 10: memory BIST port
 // ============================================================================
 
-typedef struct packed {
-  logic [3:0]  select;
-  logic [8:0]  addr;
-  logic [31:0] value;
-} bist_word_t;
-
-bist_word_t bist_written [$];
+logic [3:0]  bist_written_select [$];
+logic [8:0]  bist_written_addr   [$];
+logic [31:0] bist_written_value  [$];
 
 task automatic bist_access(input logic [3:0] select, input bit write, input logic [8:0] addr,
                            input logic [31:0] data, input logic [31:0] mask);
@@ -2828,20 +2870,23 @@ task automatic bist_expect(input logic [3:0] select, input logic [8:0] addr, inp
                    select[2:0], select[3] ? "B" : "A", addr, bist_dout, expected), "bist read");
 endtask
 
-function automatic logic [15:0] bist_host_address(bist_word_t word);
-  if (word.select[2:0] < 4)
-    return GAIN_TABLES + 16'(1024 * word.select[2:0] + 4 * word.addr[7:0]);
-  if (word.select[2:0] < 6)
-    return REF_CAPTURE + 16'(4 * (2 * word.addr + (word.select[2:0] - 4)));
-  return FB_CAPTURE + 16'(4 * (2 * word.addr + (word.select[2:0] - 6)));
+function automatic logic [15:0] bist_host_address(logic [3:0] select, logic [8:0] addr);
+  if (select[2:0] < 4)
+    return GAIN_TABLES + 16'(1024 * select[2:0] + 4 * addr[7:0]);
+  if (select[2:0] < 6)
+    return REF_CAPTURE + 16'(4 * (2 * addr + (select[2:0] - 4)));
+  return FB_CAPTURE + 16'(4 * (2 * addr + (select[2:0] - 6)));
 endfunction
 
 task automatic bist_write(input logic [3:0] select, input logic [8:0] addr, input logic [31:0] value);
   bist_access(select, 1'b1, addr, value, 32'hFFFF_FFFF);
-  bist_written.push_back('{select, addr, value});
+  bist_written_select.push_back(select);
+  bist_written_addr.push_back(addr);
+  bist_written_value.push_back(value);
 endtask
 
 task automatic test_bist();
+  logic [3:0] chosen;
   logic [8:0] top;
   longint     rise;
   longint     fall;
@@ -2868,17 +2913,21 @@ task automatic test_bist();
 
   // a masked write keeps the bits outside the mask
   bist_access(4'h5, 1'b1, 9'd165, 32'h0000_0000, 32'h0000_FFFF);
-  foreach (bist_written[i])
-    if (bist_written[i].select == 4'h5 && bist_written[i].addr == 9'd165)
-      bist_written[i].value[15:0] = 16'h0;
+  foreach (bist_written_value[i])
+    if (bist_written_select[i] == 4'h5 && bist_written_addr[i] == 9'd165)
+      bist_written_value[i] = bist_written_value[i] & 32'hFFFF_0000;
 
   // Read back through port A, then through port B of the gain tables in the
   // other order, so that no port B read repeats the word just read on A.
-  foreach (bist_written[i])
-    bist_expect({1'b0, bist_written[i].select[2:0]}, bist_written[i].addr, bist_written[i].value);
-  for (int i = bist_written.size() - 1; i >= 0; i--)
-    if (bist_written[i].select[2:0] < 4)
-      bist_expect({1'b1, bist_written[i].select[2:0]}, bist_written[i].addr, bist_written[i].value);
+  foreach (bist_written_value[i]) begin
+    chosen = bist_written_select[i] & 4'h7;
+    bist_expect(chosen, bist_written_addr[i], bist_written_value[i]);
+  end
+  for (int i = bist_written_value.size() - 1; i >= 0; i--) begin
+    chosen = bist_written_select[i] & 4'h7;
+    if (chosen < 4)
+      bist_expect(chosen | 4'h8, bist_written_addr[i], bist_written_value[i]);
+  end
   wait_cycles(6);
   bist_en = 1'b0;
   wait_cycles(6);
@@ -2890,8 +2939,9 @@ task automatic test_bist();
   first_access(REG_ID, 32'h0, 1'b0, "ID after BIST");
   load_case("dpd", 1'b0);
   check_identity();
-  foreach (bist_written[i])
-    expect_reg(bist_host_address(bist_written[i]), bist_written[i].value, "word written over the BIST port");
+  foreach (bist_written_value[i])
+    expect_reg(bist_host_address(bist_written_select[i], bist_written_addr[i]), bist_written_value[i],
+               "word written over the BIST port");
 
   // bist_en toggled while symbols flow through the predistorter
   prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, 1'b1);
@@ -2934,7 +2984,8 @@ initial begin : main
     test_name = "workload";
   if (!$value$plusargs("seed=%d", seed))
     seed = 1;
-  void'($urandom(seed));
+  seed_state = seed;
+  void'($urandom(seed_state));
   for (int p = 0; p < 3; p++)
     latency_phase[p] = -1;
   $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -2968,8 +3019,9 @@ end
 
 initial begin
   wait (started);
-  if (!(test_name inside {"workload", "linerate", "randready", "lms", "cases", "fbrate", "standby", "resets",
-                          "collisions", "bist"}))
+  if (test_name != "workload" && test_name != "linerate" && test_name != "randready" && test_name != "lms" &&
+      test_name != "cases" && test_name != "fbrate" && test_name != "standby" && test_name != "resets" &&
+      test_name != "collisions" && test_name != "bist")
     abort_run({"unknown test ", test_name});
 end
 
