@@ -3,21 +3,7 @@
 # Placed design against the floorplan and scan targets
 # ============================================================================
 
-set failures 0
-
-proc fail {what items} {
-  global failures
-  incr failures
-  puts "FAIL $what ([llength $items])"
-  foreach item [lrange $items 0 19] { puts "  $item" }
-  if {[llength $items] > 20} { puts "  ..." }
-}
-
-proc pass {what} { puts "PASS $what" }
-
-proc verdict {what items} {
-  if {[llength $items]} { fail $what $items } else { pass $what }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -74,7 +60,7 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 
 puts [format "placed cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" \
   [llength $cells] $cell_area $macro_area $core_area]
-verdict [format "utilization %.1f%% within %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]] \
+verdict floorplan_utilization [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]] \
   [expr {$utilization > $utilization_max ? [list [format "%.1f%%" [expr {100 * $utilization}]]] : {}}]
 
 # ============================================================================
@@ -111,7 +97,7 @@ foreach {wrapper orient row} $rows {
     lappend problems "$wrapper lies in the east strip"
   }
 }
-verdict "macro rows, orientation and east clearance" $problems
+verdict floorplan_macros "macros off their rows, orientation or east clearance" $problems
 
 # ============================================================================
 # Keep-outs and routing blockages
@@ -146,7 +132,7 @@ foreach macro $macros {
     }
   }
 }
-verdict "macro keep-outs of $keepout_x um and Metal1 to Metal4 blocked over macros" $problems
+verdict floorplan_keepouts "cells in the $keepout_x um macro keep-outs, or Metal1 to Metal4 open over a macro" $problems
 
 # ============================================================================
 # Pin sides
@@ -209,7 +195,7 @@ foreach bterm [$block getBTerms] {
     lappend problems "$name is on $layer"
   }
 }
-verdict "$checked pins on their planned edges, none in the east strip" $problems
+verdict floorplan_pins "of $checked pins, off their planned edge or in the east strip" $problems
 
 # ============================================================================
 # Routing and supply layers
@@ -240,7 +226,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-verdict "signals on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2" $problems
+verdict floorplan_layers "signals outside Metal2 to Metal5, supply pins off TopMetal1, wiring on TopMetal2" $problems
 
 # ============================================================================
 # Scan and clock gates
@@ -261,9 +247,8 @@ foreach inst $cells {
     incr gates
   }
 }
-verdict "$scan scan flip-flops and no plain one" $plain
-verdict "$gates unit clock gates (sg13g2_slgcp_1), 8 planned" \
+verdict scan_flops "plain flip-flops beside $scan scan flip-flops" $plain
+verdict clock_gates "unit clock gates (sg13g2_slgcp_1) other than the 8 planned" \
   [expr {$gates == 8 ? {} : [list "$gates clock gates"]}]
 
-puts "$failures failed checks in check_floorplan"
-exit [expr {$failures > 0}]
+finish check_floorplan

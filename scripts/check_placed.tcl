@@ -3,17 +3,7 @@
 # Constraints, macros and supply pins of the placed design
 # ============================================================================
 
-set failures 0
-
-proc fail {what items} {
-  global failures
-  incr failures
-  puts "FAIL $what ([llength $items])"
-  foreach item [lrange $items 0 19] { puts "  $item" }
-  if {[llength $items] > 20} { puts "  ..." }
-}
-
-proc pass {what} { puts "PASS $what" }
+source [file join [file dirname [info script]] verdict.tcl]
 
 # ============================================================================
 # Design and constraints
@@ -35,11 +25,9 @@ set read_error [catch {read_sdc $::env(CHECK_SDC)} message]
 set read_log [sta::redirect_string_end]
 set warnings [lsearch -all -inline -regexp [split $read_log "\n"] {WARNING|Warning}]
 if {$read_error} {
-  fail "$sdc_name does not read" [list $message]
-} elseif {[llength $warnings]} {
-  fail "$sdc_name has constraints that match nothing" $warnings
+  verdict placed_sdc "$sdc_name does not read" [list $message]
 } else {
-  pass "$sdc_name matches every object it names"
+  verdict placed_sdc "constraints in $sdc_name that match nothing" $warnings
 }
 
 # ============================================================================
@@ -77,25 +65,9 @@ foreach name [findings {0 0 0 0 1 0 0}] {
   if {[bounded $name]} continue
   lappend endpoints $name
 }
-if {[llength $endpoints]} {
-  fail "unconstrained endpoints in $sdc_name" $endpoints
-} else {
-  pass "no unconstrained endpoint in $sdc_name ($loose scan pins not stitched yet)"
-}
-
-set unclocked [findings {0 0 0 1 0 0 0}]
-if {[llength $unclocked]} {
-  fail "registers without a clock in $sdc_name" $unclocked
-} else {
-  pass "every register has a clock in $sdc_name"
-}
-
-set loops [findings {0 0 0 0 0 1 0}]
-if {[llength $loops]} {
-  fail "combinational loops" $loops
-} else {
-  pass "no combinational loop"
-}
+verdict placed_endpoints "unconstrained endpoints in $sdc_name ($loose scan pins not stitched yet)" $endpoints
+verdict placed_clocks "registers without a clock in $sdc_name" [findings {0 0 0 1 0 0 0}]
+verdict placed_loops "combinational loops" [findings {0 0 0 0 0 1 0}]
 
 # ============================================================================
 # Macros
@@ -142,11 +114,7 @@ if {[catch {check_placement -verbose} message]} {
 if {[llength $macros] != 8} {
   lappend illegal "[llength $macros] macros in the design, not 8"
 }
-if {[llength $illegal]} {
-  fail "illegal placement" $illegal
-} else {
-  pass "[llength $macros] macros inside the core, on grid, without overlap; placement legal"
-}
+verdict placed_macros "illegal placement of [llength $macros] macros and the cells" $illegal
 
 # ============================================================================
 # Supply pins
@@ -167,11 +135,6 @@ foreach net {VDD VSS} {
     lappend unconnected "$net grid: $message"
   }
 }
-if {[llength $unconnected]} {
-  fail "supply pins not on the grid" $unconnected
-} else {
-  pass "every supply pin is on VDD or VSS and both grids are connected"
-}
+verdict placed_supply "supply pins not on the grid" $unconnected
 
-puts "$failures failed checks in check_placed with $sdc_name"
-exit [expr {$failures > 0}]
+finish "check_placed with $sdc_name"

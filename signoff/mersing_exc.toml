@@ -111,13 +111,13 @@ reason = "test_mode bypasses the reset synchronizers, so the port drives the int
 name    = "sdc_unmatched"
 patch   = "scripts/faults/sdc_unmatched.patch"
 command = "make check-placed"
-says    = "match nothing"
+says    = "FAIL placed_sdc"
 
 [[fault]]
 name    = "sdc_unconstrained"
 patch   = "scripts/faults/sdc_unconstrained.patch"
 command = "make check-placed"
-says    = "unconstrained endpoints"
+says    = "FAIL placed_endpoints"
 
 [[fault]]
 name    = "macro_overlap"
@@ -129,7 +129,7 @@ says    = "overlaps"
 name    = "supply_open"
 build   = "FAULT=supply_open openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-placed"
-says    = "supply pins not on the grid"
+says    = "FAIL placed_supply"
 
 [[fault]]
 name    = "macro_flipped"
@@ -153,7 +153,7 @@ says    = "inside the keep-out"
 name    = "crowded"
 build   = "FAULT=crowded openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
-says    = "FAIL utilization"
+says    = "FAIL floorplan_utilization"
 
 [[fault]]
 name    = "routing_layer"
