@@ -66,3 +66,26 @@ after the clock tree.
 
 Not checked: the clock tree (ideal clocks), extracted parasitics, routing,
 and scan paths, which are not stitched yet.
+
+r04 on RTL 2c9e8de
+==================
+
+The same flow on RTL 2c9e8de, in a clean clone as CI runs it, halved the
+negative slack (TNS −747 ns) and left the worst slack at −2.16 ns. The three
+worst paths each have their own cause, and each needs a register in the RTL:
+
+.. table:: Worst paths of r04
+
+   ============================================ ======== =========================================
+   Endpoint                                     Slack    Cause
+   ============================================ ======== =========================================
+   ``u_bist_if.bist_dout[23]``                  −2.16 ns the 1P macro's 6.68 ns read, then the
+                                                         BIST read multiplexer across the die
+   ``u_lms.step_q[53]``                         −2.16 ns ``mu_shift`` fans out through 4.5 ns of
+                                                         buffers ahead of the step shifter
+   ``u_host_if.u_host_regs.shadow_taps[174]``   −2.12 ns the host address decode fans out to every
+                                                         shadow tap's write enable in one cycle
+   ============================================ ======== =========================================
+
+Placed cells were 75,410 and utilization 66.0%, so the floorplan check
+still fails on utilization.
