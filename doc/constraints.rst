@@ -154,6 +154,9 @@ of 10% of A's width along the east edge. The outlines are listed below.
 
 The core margin leaves room for pin access only, since the block has no
 power ring. The outline is set again at RTL freeze from the placed cell area.
+Until then the placed cells and macros may fill at most 55% of revision A's
+core. The plan puts revision A at 48.6%, and the clock tree and timing repair
+add about 15% to the cell area before routing.
 
 6.2 Macros
 ----------
