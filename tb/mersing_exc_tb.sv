@@ -829,6 +829,7 @@ localparam int AXI_LOST = 1;
 
 realtime axi_drive_time  = -1.0;
 longint  axi_presented   = 0;
+longint  axi_aw_cycle    = 0;
 longint  axi_w_cycle     = 0;
 longint  axi_b_cycle     = 0;
 longint  axi_ar_cycle    = 0;
@@ -892,8 +893,10 @@ task automatic serve_write(input logic [15:0] addr, input logic [31:0] data, inp
       @(negedge clk);
       break;
     end
-    if (s_axi_awvalid && s_axi_awready)
+    if (s_axi_awvalid && s_axi_awready) begin
       aw_done = 1'b1;
+      axi_aw_cycle = cycle;
+    end
     if (s_axi_wvalid && s_axi_wready) begin
       w_done = 1'b1;
       axi_w_cycle = cycle;
@@ -1124,6 +1127,9 @@ bit          b_held             = 1'b0;
 logic [1:0]  b_held_resp        = 2'b00;
 bit          r_held             = 1'b0;
 logic [33:0] r_held_beat        = 34'h0;
+int          aw_taken           = 0;
+int          w_taken            = 0;
+int          ar_taken           = 0;
 
 always @(posedge clk_axi) begin : host_monitor
   if (!rst_axi_n) begin
@@ -1132,8 +1138,11 @@ always @(posedge clk_axi) begin : host_monitor
          s_axi_arready || s_axi_rvalid || s_axi_rresp != 2'b00 || s_axi_rdata != 32'h0))
       fail("an AXI output is high while rst_axi_n is asserted", "reset axi");
     host_low_edges++;
-    b_held = 1'b0;
-    r_held = 1'b0;
+    b_held   = 1'b0;
+    r_held   = 1'b0;
+    aw_taken = 0;
+    w_taken  = 0;
+    ar_taken = 0;
   end else begin
     host_low_edges = 0;
     if (s_axi_awready && !s_axi_awvalid)
@@ -1151,6 +1160,38 @@ always @(posedge clk_axi) begin : host_monitor
     if (core_low_axi_edges >= CORE_BLOCK_AXI_EDGES &&
         ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
       fail("the host port took a transfer while the core was in reset", "core reset accept");
+
+    // one transfer at a time, one handshake on each of its channels
+    if ((s_axi_bvalid || s_axi_rvalid) && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("ready high while a response is pending (awready %b, wready %b, arready %b)",
+                     s_axi_awready, s_axi_wready, s_axi_arready), "ready in response");
+    if (s_axi_awvalid && s_axi_awready) begin
+      if (aw_taken != 0 || ar_taken != 0)
+        fail("write address taken while another transfer is served", "one transfer");
+      aw_taken++;
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
+      if (w_taken != 0 || ar_taken != 0)
+        fail("write data taken while another transfer is served", "one transfer");
+      w_taken++;
+    end
+    if (s_axi_arvalid && s_axi_arready) begin
+      if (ar_taken != 0 || aw_taken != 0 || w_taken != 0)
+        fail("read address taken while another transfer is served", "one transfer");
+      ar_taken++;
+    end
+    if (s_axi_bvalid && s_axi_bready) begin
+      if (aw_taken != 1 || w_taken != 1)
+        fail($sformatf("write response after %0d address and %0d data handshakes", aw_taken, w_taken), "one transfer");
+      aw_taken = 0;
+      w_taken  = 0;
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      if (ar_taken != 1)
+        fail($sformatf("read data after %0d address handshakes", ar_taken), "one transfer");
+      ar_taken = 0;
+    end
+
     b_held      = s_axi_bvalid && !s_axi_bready;
     b_held_resp = s_axi_bresp;
     r_held      = s_axi_rvalid && !s_axi_rready;
@@ -2400,6 +2441,39 @@ task automatic core_reset_in_traffic();
   $display("resets: core reset in traffic, stream restarted and compared");
 endtask
 
+// The dpd case is cut by a core reset three times in mid-stream, each time
+// in another slot phase, and started again from its first symbol. Its first
+// samples need the predistorter's delay line and bins cleared by the reset.
+// The last pass runs to the end with gaps in the stream and a random DAC.
+task automatic predistorter_reset_in_traffic();
+  logic [31:0] status;
+  load_case("dpd", 1'b0);
+  for (int pass = 0; pass < 4; pass++) begin
+    core_reset(CORE_RESET_CYCLES);
+    first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+    prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, pass == 0);
+    set_feedback(FB_OFF, 0, 0);
+    set_dac((pass == 3) ? DAC_RANDOM : DAC_HIGH);
+    start_checks(pass < 3);
+    @(negedge clk);
+    sym_gap_percent = 6;
+    sym_gap_max     = 60;
+    set_source((pass == 3) ? SYM_RATE : SYM_FULL, cfg_symbols);
+    if (pass < 3) begin
+      wait_delivered(150 + 30 * pass, 20000);
+      wait_cycles(pass);
+    end
+  end
+  wait_drained(60000);
+  sym_gap_percent = 0;
+  if (delivered != 3 * cfg_symbols)
+    fail($sformatf("%0d samples of case dpd after the last core reset, expected %0d", delivered, 3 * cfg_symbols));
+  read_status(status);
+  if ((status & ST_DP_BUSY) != 0)
+    fail($sformatf("STATUS %h after the dpd case drained", status));
+  $display("resets: case dpd restarted after three core resets in traffic and compared");
+endtask
+
 // While the core is held in reset the host port must refuse a transfer,
 // which then completes once the reset is over.
 task automatic long_core_reset();
@@ -2418,6 +2492,26 @@ task automatic long_core_reset();
         fail("read address taken while the core was held in reset");
     end
   join
+
+  // The same for a write in each order: neither channel may be taken
+  // before the port rises, and the write then takes effect.
+  for (int order = AXI_TOGETHER; order <= AXI_W_FIRST; order++) begin
+    data = 32'h0000_0300 + 32'(order);
+    write_reg(REG_LOOP_DELAY, 32'd5);
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(14);
+        axi_write_ordered(REG_LOOP_DELAY, data, 4'hF, order, 6, resp, status);
+        if (resp != OKAY)
+          fail($sformatf("write presented during a core reset (order %0d) answered %b, expected OKAY", order, resp));
+        if (axi_aw_cycle <= core_fall_cycle + 40 || axi_w_cycle <= core_fall_cycle + 40)
+          fail($sformatf("write (order %0d) taken while the core was held in reset: address in cycle %0d, data in %0d, reset from %0d to %0d",
+                         order, axi_aw_cycle, axi_w_cycle, core_fall_cycle, core_fall_cycle + 40));
+      end
+    join
+    expect_reg(REG_LOOP_DELAY, data, "LOOP_DELAY written across a core reset");
+  end
 endtask
 
 // The walk is reset in three consecutive cycles, which covers every slot
@@ -2506,6 +2600,7 @@ task automatic test_resets();
 
   host_and_both_resets_in_traffic();
   core_reset_in_traffic();
+  predistorter_reset_in_traffic();
 
   // quiet port, every cycle of a transfer
   set_source(SYM_OFF, 0);
@@ -2629,7 +2724,168 @@ task automatic check_address_map();
   write_reg(SHADOW_TAPS, 32'h0000_2000);
   write_word(REG_CMD, CMD_COMMIT, 4'b1110, resp);
   expect_reg(ACTIVE_TAPS, 32'h0100_0000, "active tap 0 after CMD.COMMIT without its byte strobe");
+  walk_tap_bits();
+  transfers_behind_response(1'b0);
+  transfers_behind_response(1'b1);
   $display("collisions: address map, fields, strobes and ordering done");
+endtask
+
+// Tap t carries a one (or a zero) at bit (b + 7t) mod 32, so every tap
+// holds a different word in every step.
+function automatic logic [31:0] walk_word(int step, int tap);
+  logic [31:0] one;
+  one = 32'h1 << ((step + 7 * tap) % 32);
+  return (step < 32) ? one : ~one;
+endfunction
+
+// Every bit of every shadow and active tap is read back high and low.
+task automatic walk_tap_bits();
+  for (int step = 0; step < 64; step++) begin
+    for (int t = 0; t < design_taps; t++)
+      write_reg(SHADOW_TAPS + 16'(4 * t), walk_word(step, t));
+    for (int t = 0; t < design_taps; t++)
+      expect_reg(SHADOW_TAPS + 16'(4 * t), walk_word(step, t), "shadow tap in the bit walk");
+    if (step > 0)
+      for (int t = 0; t < design_taps; t++)
+        expect_reg(ACTIVE_TAPS + 16'(4 * t), walk_word(step - 1, t), "active tap before CMD.COMMIT in the bit walk");
+    write_reg(REG_CMD, CMD_COMMIT);
+    for (int t = 0; t < design_taps; t++)
+      expect_reg(ACTIVE_TAPS + 16'(4 * t), walk_word(step, t), "active tap in the bit walk");
+  end
+  $display("collisions: walking ones and zeros through %0d shadow and active taps", design_taps);
+endtask
+
+// A write and a read presented while the response of an earlier transfer
+// waits for its ready must not be taken before that response's handshake.
+// The monitor fails any ready seen while a response is pending.
+task automatic transfers_behind_response(input bit read_first);
+  bit          first_done;
+  bit          aw_done;
+  bit          w_done;
+  bit          ar_done;
+  bit          b_done;
+  bit          r_done;
+  int          waited;
+  logic [1:0]  first_resp;
+  logic [31:0] first_data;
+  logic [1:0]  bresp;
+  logic [1:0]  rresp;
+  logic [31:0] rdata;
+  string       what;
+  what = read_first ? "behind a read response" : "behind a write response";
+  write_reg(REG_MU, 32'h2);
+  write_reg(REG_NORM_GAIN, 32'h1111_2222);
+  write_reg(REG_LOOP_DELAY, 32'h0);
+
+  // first transfer, its response held
+  axi_sync();
+  aw_done = 1'b0;
+  w_done  = 1'b0;
+  ar_done = 1'b0;
+  s_axi_bready = 1'b0;
+  s_axi_rready = 1'b0;
+  if (read_first) begin
+    s_axi_araddr  = REG_NORM_GAIN;
+    s_axi_arvalid = 1'b1;
+    read_open     = 1'b1;
+  end else begin
+    s_axi_awaddr  = REG_NORM_GAIN;
+    s_axi_wdata   = 32'h3333_4444;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    write_open    = 1'b1;
+  end
+  waited = 0;
+  forever begin
+    @(posedge clk_axi);
+    if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
+    if (s_axi_wvalid && s_axi_wready)   w_done  = 1'b1;
+    if (s_axi_arvalid && s_axi_arready) ar_done = 1'b1;
+    if (read_first ? s_axi_rvalid : s_axi_bvalid)
+      break;
+    @(negedge clk);
+    if (aw_done) s_axi_awvalid = 1'b0;
+    if (w_done)  s_axi_wvalid  = 1'b0;
+    if (ar_done) s_axi_arvalid = 1'b0;
+    if (++waited > AXI_TIMEOUT)
+      abort_run({"no response to the first transfer ", what});
+  end
+
+  // second write and read, presented while the response waits
+  @(negedge clk);
+  s_axi_awvalid = 1'b0;
+  s_axi_wvalid  = 1'b0;
+  s_axi_arvalid = 1'b0;
+  @(posedge clk_axi);
+  @(negedge clk);
+  s_axi_awaddr  = REG_LOOP_DELAY;
+  s_axi_wdata   = 32'h0000_0777;
+  s_axi_wstrb   = 4'hF;
+  s_axi_araddr  = REG_MU;
+  s_axi_awvalid = 1'b1;
+  s_axi_wvalid  = 1'b1;
+  s_axi_arvalid = 1'b1;
+  write_open    = 1'b1;
+  read_open     = 1'b1;
+  aw_done = 1'b0;
+  w_done  = 1'b0;
+  ar_done = 1'b0;
+  b_done  = 1'b0;
+  r_done  = 1'b0;
+  repeat (8) begin
+    @(posedge clk_axi);
+    if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
+      fail({"a transfer was taken ", what}, "transfer behind response");
+    @(negedge clk);
+  end
+
+  // release the first response, then serve the rest
+  if (read_first)
+    s_axi_rready = 1'b1;
+  else
+    s_axi_bready = 1'b1;
+  first_done = 1'b0;
+  waited = 0;
+  while (!(first_done && b_done && r_done)) begin
+    @(posedge clk_axi);
+    if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
+    if (s_axi_wvalid && s_axi_wready)   w_done  = 1'b1;
+    if (s_axi_arvalid && s_axi_arready) ar_done = 1'b1;
+    if (!first_done && (read_first ? (s_axi_rvalid && s_axi_rready) : (s_axi_bvalid && s_axi_bready))) begin
+      first_done = 1'b1;
+      first_resp = read_first ? s_axi_rresp : s_axi_bresp;
+      first_data = s_axi_rdata;
+    end else begin
+      if (s_axi_bvalid && s_axi_bready) begin
+        b_done = 1'b1;
+        bresp  = s_axi_bresp;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        r_done = 1'b1;
+        rresp  = s_axi_rresp;
+        rdata  = s_axi_rdata;
+      end
+    end
+    @(negedge clk);
+    if (aw_done) s_axi_awvalid = 1'b0;
+    if (w_done)  s_axi_wvalid  = 1'b0;
+    if (ar_done) s_axi_arvalid = 1'b0;
+    if (first_done) begin
+      s_axi_bready = !b_done;
+      s_axi_rready = !r_done;
+    end
+    if (++waited > AXI_TIMEOUT)
+      abort_run({"transfers presented ", what, " got no responses"});
+  end
+  axi_drop();
+
+  if (first_resp != OKAY || (read_first && first_data != 32'h1111_2222))
+    fail($sformatf("first transfer (%s) answered %b with %h", what, first_resp, first_data));
+  if (bresp != OKAY || rresp != OKAY || rdata != 32'h2)
+    fail($sformatf("write and read %s answered %b and %b with %h, expected OKAY, OKAY and MU = 2", what, bresp, rresp, rdata));
+  expect_reg(REG_NORM_GAIN, read_first ? 32'h1111_2222 : 32'h3333_4444, {"NORM_GAIN after transfers ", what});
+  expect_reg(REG_LOOP_DELAY, 32'h0000_0777, {"LOOP_DELAY written ", what});
 endtask
 
 logic [31:0] ref_previous [CAPTURE_WORDS];
@@ -2970,6 +3226,81 @@ task automatic test_bist();
   write_reg(GAIN_TABLES + 16'h0ABC, 32'h1357_9BDF);
   expect_reg(GAIN_TABLES + 16'h0ABC, 32'h1357_9BDF, "gain entry written after a BIST enable");
   expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+  write_reg(GAIN_TABLES + 16'h0ABC, gain_mem[687][31:0]);
+
+  bist_reads_in_traffic();
+endtask
+
+// BIST reads of every gain table through port A while the predistorter
+// reads the same tables. The functional enables stay low in the cycle in
+// which bist_en falls and the next, so the macro output, and bist_dout one
+// register later, hold the BIST word until the fourth cycle after the fall.
+// The fall is placed in each of the three slot phases for every table.
+task automatic bist_reads_in_traffic();
+  logic [3:0]  table_port;
+  logic [7:0]  address;
+  logic [31:0] expected;
+  longint      asked;
+  longint      fall;
+  int          wrong;
+  load_case("dpd", 1'b0);
+
+  // The case starts again after a core reset, with the tables as loaded,
+  // so its first samples also show the predistorter's cleared delay line.
+  core_reset(CORE_RESET_CYCLES);
+  first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+  prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, 1'b0);
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+  set_source(SYM_FULL, cfg_symbols);
+  wait_delivered(300, 10000);
+
+  wrong = 0;
+  for (int k = 0; k < 12; k++) begin
+    table_port = 4'(k % 4);
+    address    = 8'($urandom);
+    expected   = gain_mem[256 * (k % 4) + int'(address)][31:0];
+    @(negedge clk);
+    bist_en = 1'b1;
+    tolerate_from = cycle;
+    tolerate_to   = cycle + 1000000;
+    wait_cycles(6);
+
+    bist_select = table_port;
+    bist_men    = 1'b1;
+    bist_ren    = 1'b1;
+    bist_wen    = 1'b0;
+    bist_addr   = {1'b0, address};
+    asked = cycle;
+    fall  = asked + 5;
+    while (fall % 3 != k / 4)
+      fall++;
+    @(negedge clk);
+    bist_men = 1'b0;
+    bist_ren = 1'b0;
+    while (cycle < fall + 3) begin
+      @(negedge clk);
+      if (cycle == fall) begin
+        bist_en = 1'b0;
+        tolerate_to = fall + 40;
+      end
+      if (cycle >= asked + 3 && bist_dout != expected) begin
+        if (wrong < 3)
+          fail($sformatf("bist_dout %h in cycle %0d, expected %h from the BIST read of table %0d word %0d in cycle %0d, bist_en low from cycle %0d",
+                         bist_dout, cycle, expected, k % 4, address, asked, fall), "bist read in traffic");
+        wrong++;
+      end
+    end
+    wait_cycles(60);
+  end
+
+  wait_drained(20000);
+  if (delivered != 3 * cfg_symbols)
+    fail($sformatf("%0d samples delivered across BIST reads, expected %0d", delivered, 3 * cfg_symbols));
+  for (int k = 5; k < GAIN_WORDS; k += 11)
+    expect_reg(GAIN_TABLES + 16'(4 * k), gain_mem[k][31:0], "gain entry after BIST reads in traffic");
+  $display("bist: 12 port A reads in traffic, bist_dout held through the third cycle after bist_en fell, %0d cycles wrong, %0d samples differed near the enables",
+           wrong, tolerated);
 endtask
 
 // ============================================================================
