@@ -14,12 +14,11 @@ and DRC count come from routing, which no run has reached yet.
 
 .. table:: Runs
 
-   ===== ======== ======= ======= ======== ======== ========== ======= ======== ========== ======== ========== ===== =======================
-   Run   RTL      EQ_TAPS Stage   Logic    Placed   Cell area  Util.   Setup    Setup TNS  Hold WNS Overflow   DRC   Record
-                                  cells    cells    (um2)              WNS (ns) (ns)       (ns)
-   ===== ======== ======= ======= ======== ======== ========== ======= ======== ========== ======== ========== ===== =======================
-   r01   6dc3482  8       place   63,806   75,686   1,015,237  66.2%   −17.61   −22,381                            first_synthesis.rst
-   r02   6dc3482  8       place   63,806   75,753                      −2.59    −1,403     −0.48                    placed_timing.rst
-   r03   6dc3482  8       place   63,806   75,712   1,017,055  66.3%   −2.17    −1,402     −0.48                    placed_timing.rst
-   r04   2c9e8de  8       place   63,622   75,410   1,008,828  66.0%   −2.16    −747       −0.47                    placed_timing.rst
-   ===== ======== ======= ======= ======== ======== ========== ======= ======== ========== ======== ========== ===== =======================
+   === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================
+   Run RTL     EQ_TAPS Stage Logic cells Placed cells Cell area (um2) Util. Setup WNS (ns) Setup TNS (ns) Hold WNS (ns) Overflow DRC Record
+   === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================
+   r01 6dc3482 8       place 63,806      75,686       1,015,237       66.2% −17.61         −22,381                                   first_synthesis.rst
+   r02 6dc3482 8       place 63,806      75,753                             −2.59          −1,403         −0.48                      placed_timing.rst
+   r03 6dc3482 8       place 63,806      75,712       1,017,055       66.3% −2.17          −1,402         −0.48                      placed_timing.rst
+   r04 2c9e8de 8       place 63,622      75,410       1,008,828       66.0% −2.16          −747           −0.47                      placed_timing.rst
+   === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================
