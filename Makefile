@@ -102,8 +102,9 @@ picture:
 # ============================================================================
 # Sign-off
 # ============================================================================
+# Mutants run since the bench first passed. Coverage joins at RTL freeze.
 signoff-ci: | build
-	signoff run signoff/mersing_exc.toml --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/mersing_exc.toml --only lock,design,bench,mutants --out build/signoff_ci
 
 early: | build
 	signoff run signoff/mersing_exc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
