@@ -28,10 +28,11 @@ step() {
   report "$name" "$status" $((SECONDS - start))
 }
 
-# The bench needs only the sources, so it runs beside the flow.
-bench_start=$SECONDS
-make --no-print-directory signoff-ci >build/ci/bench.log 2>&1 &
-bench=$!
+# Lock, design, bench and mutants need only the sources, so they run beside
+# the flow.
+signoff_start=$SECONDS
+make --no-print-directory signoff-ci >build/ci/signoff_ci.log 2>&1 &
+signoff=$!
 
 step synth           make --no-print-directory synth
 step floorplan       make --no-print-directory floorplan
@@ -40,9 +41,9 @@ step check_placed    make --no-print-directory check-placed
 step check_floorplan make --no-print-directory check-floorplan
 step early           make --no-print-directory early
 
-bench_status=0
-wait "$bench" || bench_status=$?
-report bench "$bench_status" $((SECONDS - bench_start))
+signoff_status=0
+wait "$signoff" || signoff_status=$?
+report signoff_ci "$signoff_status" $((SECONDS - signoff_start))
 
 echo "CI took $SECONDS s"
 echo "$passed passed, $failed failed"
