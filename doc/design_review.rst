@@ -30,9 +30,9 @@ The findings and their cover are given in the following table.
                                                               buffer's occupancy                               handshake, where the feedback count starts
    R3    serious  A stall closed the output buffer's own      Buffer read side, occupancy and feedback         ``+test=randready``,
                   clock, so the sequencer never resumed       capture clocked apart from the slot decision     ``+test=fbrate``
-   R4    serious  Asynchronous reset edges reached SRAM pins  Fully synchronous resets (R12), crossings from   ``+test=resets``,
-                  and the other clock domain                  flip-flops, each domain ignores the other's      sign-off crossings
-                                                                                                               crossing during its reset
+   R4    serious  Asynchronous reset edges reached SRAM pins  Resets synchronized on both edges (R12),         ``+test=resets``,
+                  and the other clock domain                  crossings from flip-flops, each domain ignores   sign-off crossings
+                                                              the other's crossing during its reset
    R5    serious  A chain mixing clk_axi and clk flip-flops   clk_axi flip-flops on a chain of their own,      scan shift simulation
                   drops every second bit when clk_axi is      under half the others' length                    (next stage)
                                                                                                                divided in test mode
@@ -51,9 +51,9 @@ The findings and their cover are given in the following table.
                                                               by one sample when the feedback phase lay        marked handshake; the first sample at T or
                                                               between DAC strobes                              later is stored
    R12   serious  A reset asserted asynchronously but         Both edges of each reset pass two flip-flops;    sign-off crossings,
-                  released synchronously changed WEN and      every flip-flop resets synchronously, gates      ``+test=resets``
-                                                              address flip-flops inside their setup            held open during reset
-                                                                                                               window
+                  released synchronously changed WEN and      the synchronizer output drives the reset pins    ``+test=resets``,
+                  address flip-flops inside their setup       of its domain, so every reset edge follows a     sign-off slack (recovery, removal)
+                  window                                      clock edge and is timed by recovery and removal
    R13   serious  A symbol accepted while the shared gate of  Symbol register and sym_ready on the ungated     ``+test=linerate``,
                   sym_in was closed was never stored          clock                                            ``+test=standby``
    R14   serious  At the line rate the DAC found the buffer   One pipeline cycle removed (21 to 23 cycles);    ``+test=linerate``

@@ -302,10 +302,13 @@ The gated groups and their enables are listed below.
    ``bist_if``         ``bist_en`` or either of its registered copies is high
    =================== ===============================================================================================================
 
-Every gate except that of ``bist_if`` is held open while the core reset is
-asserted, so the synchronous reset reaches every flip-flop. The always-on part
-of ``clk`` holds the slot sequencer, the symbol register and ``sym_ready``, the
-gate-enable flip-flops and the core side of the host bridge.
+The unit gates are not opened for the core reset. Every flip-flop behind them
+is cleared through its reset pin without a clock edge, and their enables are
+cleared with it, so the unit clocks stay stopped while the core reset is
+asserted and no gated clock edge falls near its release. The gate of
+``bist_if`` is in no reset. The always-on part of ``clk`` holds the slot
+sequencer, the symbol register and ``sym_ready``, the gate-enable flip-flops
+and the core side of the host bridge.
 
 Standby is the state with no symbols, adaptation halted and the host polling
 STATUS. The standard-cell power in standby must be at most 15% of that at full
@@ -314,23 +317,49 @@ load with adaptation running.
 8. Resets
 =========
 
-Each reset passes through two flip-flops of its own clock, without
-asynchronous reset, for both its assertion and its release. Every functional
-flip-flop of that domain is reset synchronously from the output. An
-asynchronous reset edge therefore never reaches a memory pin or the other
-domain between clock edges. In mode ``shift``, and with ``test_mode`` high,
-the port drives the internal reset directly.
+Each reset passes through two flip-flops of its own clock, which have no reset
+themselves, for both its assertion and its release. The synchronizer output
+drives the reset pin of every functional flip-flop of that domain through a
+buffered tree, and no other signal is combined with it. Every reset edge
+inside the block therefore follows a clock edge of its own domain, and its
+arrival at each flip-flop is checked by the recovery and removal arcs. It
+never reaches a memory pin or the other domain between clock edges. Paths from
+a reset pin through its flip-flop to a memory pin or into the other domain
+must be timed with the preset and clear arcs of the flip-flops enabled,
+because the timer leaves those arcs out by default. In mode ``shift``, and
+with ``test_mode`` high, the port drives the internal reset directly.
+
+A flip-flop is cleared just after the clock edge at which the synchronizer
+output rises, and its first active edge is the one after the output falls.
+Pipeline, operand and buffer registers, whose reset value does not
+matter, are cleared to zero as well, so that no reset pin is tied off. Each
+is loaded before its value reaches an output. A clear that belongs to the function,
+such as the restart of the reference taps at a new block, stays in the logic
+ahead of the flip-flop.
 
 Every signal that crosses between the two domains comes from a flip-flop.
 Each domain ignores the crossing while a synchronized copy of the other
 domain's reset is asserted. The synchronized copy of each reset in the other
-domain passes through two more flip-flops of that domain.
+domain passes through two more flip-flops of that domain and is used as a
+logic condition only.
 
 The core reset alone clears the datapath, the registers and the update state
 and leaves memory contents as they were. While the core domain is in reset,
 the host front end accepts no new transfer, and one already accepted is
-completed with SLVERR. The host reset alone clears the AXI front end. The
-bist_if unit and its clock gate are in neither reset.
+completed with SLVERR. The host reset alone clears the AXI front end.
+
+The flip-flops that are in neither reset are listed below.
+
+.. table:: Flip-flops without reset
+
+   ==================================== ===========================================================
+   Flip-flops                           Reason
+   ==================================== ===========================================================
+   reset synchronizer stages            they produce the reset
+   copies of the other domain's reset   a reset from their own domain would hide the other domain's
+                                        reset for two cycles after its own
+   ``bist_if``                          BIST runs while ``rst_n`` is held low
+   ==================================== ===========================================================
 
 9. Test
 =======
@@ -381,8 +410,8 @@ source unless marked as combinational, and all are on ``clk``.
    ``cap_*``                ``capture``    ``capture_ram`` capture memory ports
    ``bist_block``           ``bist_if``    wrappers        hold every functional MEN low
    ``*_clk_en``             units          ``clk_rst``     registered gate enables
-   ``rst_core``             ``clk_rst``    ``clk`` units   synchronous core reset, active high
-   ``rst_host``             ``clk_rst``    ``clk_axi`` uni ts synchronous host reset, active high
+   ``rst_core``             ``clk_rst``    ``clk`` units   synchronized core reset to the reset pins, active high
+   ``rst_host``             ``clk_rst``    ``host_axi``    synchronized host reset to the reset pins, active high
    ``rst_host_core``        ``clk_rst``    ``host_if``     host reset seen on ``clk``
    ``rst_core_host``        ``clk_rst``    ``host_if``     core reset seen on ``clk_axi``
    ======================== ============== =============== ============================================================
@@ -432,20 +461,21 @@ adds delay on the address, enable and data nets.
 A reset acts inside the block after two edges of its own clock and is seen
 by the other domain after two more edges of that domain. The core reset must
 stay low long enough for the host side to see it, since an accepted host
-transfer is answered with SLVERR only from that copy, and for every unit
-gate to open (one registered cycle). The host reset must be seen by the core
-side before its release, so that a crossing is ignored for its whole length.
+transfer is answered with SLVERR only from that copy. No clock edge is
+needed to clear a flip-flop, so no unit gate has to open. The host reset must
+be seen by the core side before its release, so that a crossing is ignored
+for its whole length.
 
 .. table:: Minimum reset length
 
-   ============= ================================================= ===========================================
-   Reset         Edges needed                                      Minimum
-   ============= ================================================= ===========================================
-   ``rst_n``     2 ``clk`` (synchronizer), 1 (gate enable), up to  8 ``clk``
-                                                                   4 (two ``clk_axi`` edges for the host copy)
-   ``rst_axi_n`` 2 ``clk_axi`` (synchronizer), 1 ``clk_axi``       6 ``clk_axi``
-                                                                   (two ``clk`` edges for the core copy)
-   ============= ================================================= ===========================================
+   ============= ============================================================ =============
+   Reset         Edges needed                                                 Minimum
+   ============= ============================================================ =============
+   ``rst_n``     2 ``clk`` (synchronizer), up to 4 ``clk`` (two ``clk_axi``   8 ``clk``
+                 edges for the host copy)
+   ``rst_axi_n`` 2 ``clk_axi`` (synchronizer), 1 ``clk_axi`` (two ``clk``     6 ``clk_axi``
+                 edges for the core copy)
+   ============= ============================================================ =============
 
 Each minimum holds one or more spare cycles beyond the edges listed.
 

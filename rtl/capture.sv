@@ -82,7 +82,7 @@ module capture (
                      || host_pending
                      || cr_men != 4'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       capture_command <= 1'b0;
       arm_command     <= 1'b0;
@@ -120,7 +120,7 @@ module capture (
 
   assign ref_mark = armed && ref_valid && (!trigger_segment || ref_seg);
 
-  always_ff @(posedge clk_cap) begin
+  always_ff @(posedge clk_cap or posedge rst_core) begin
     if (rst_core) begin
       capture_busy    <= 1'b0;
       capture_done    <= 1'b0;
@@ -166,7 +166,7 @@ module capture (
   assign reference_store = ref_mark
                         || (ref_valid && capture_busy && !armed && !reference_count[10]);
 
-  always_ff @(posedge clk_cap) begin
+  always_ff @(posedge clk_cap or posedge rst_core) begin
     if (rst_core) begin
       reference_count <= 11'd0;
       reference_word  <= 32'd0;
@@ -210,7 +210,7 @@ module capture (
 
   assign feedback_store = feedback_valid && feedback_open && !feedback_count[10];
 
-  always_ff @(posedge clk_cap) begin
+  always_ff @(posedge clk_cap or posedge rst_core) begin
     if (rst_core) begin
       feedback_valid  <= 1'b0;
       feedback_sample <= 32'd0;
@@ -220,7 +220,7 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk_cap) begin
+  always_ff @(posedge clk_cap or posedge rst_core) begin
     if (rst_core) begin
       feedback_state   <= FEEDBACK_IDLE;
       delay_count      <= 12'd0;
@@ -295,7 +295,7 @@ module capture (
   assign cr_addr = {feedback_address, feedback_address, reference_address, reference_address};
   assign cr_din  = {feedback_word, feedback_word, reference_word, reference_word};
 
-  always_ff @(posedge clk_cap) begin
+  always_ff @(posedge clk_cap or posedge rst_core) begin
     if (rst_core) begin
       cr_men            <= 4'd0;
       cr_wen            <= 4'd0;

@@ -50,7 +50,9 @@ module clk_rst (
     .rst       (rst_host)
   );
 
-  // Copies of each synchronized reset in the other domain
+  // Copies of each synchronized reset in the other domain. They have no
+  // reset, because clearing them from their own domain's reset would hide
+  // the other domain's reset for two cycles after it.
   logic [1:0] host_seen;
   logic [1:0] core_seen;
 
@@ -71,54 +73,55 @@ module clk_rst (
   // Unit clock gates
   // ==========================================================================
 
-  // Every gate but the BIST one is held open during the core reset, so the
-  // synchronous reset reaches every flip-flop.
+  // The gates stay closed during the core reset. Every flip-flop behind them
+  // is cleared through its reset pin without a clock edge, and no gated
+  // clock edge then falls near the release.
 
   clock_gate u_gate_vsb (
     .clk     (clk),
-    .enable  (vsb_clk_en || rst_core),
+    .enable  (vsb_clk_en),
     .scan_en (scan_en),
     .gclk    (clk_vsb)
   );
 
   clock_gate u_gate_eq (
     .clk     (clk),
-    .enable  (eq_clk_en || rst_core),
+    .enable  (eq_clk_en),
     .scan_en (scan_en),
     .gclk    (clk_eq)
   );
 
   clock_gate u_gate_dpd (
     .clk     (clk),
-    .enable  (dpd_clk_en || rst_core),
+    .enable  (dpd_clk_en),
     .scan_en (scan_en),
     .gclk    (clk_dpd)
   );
 
   clock_gate u_gate_dac (
     .clk     (clk),
-    .enable  (dac_clk_en || rst_core),
+    .enable  (dac_clk_en),
     .scan_en (scan_en),
     .gclk    (clk_dac)
   );
 
   clock_gate u_gate_lms (
     .clk     (clk),
-    .enable  (lms_clk_en || rst_core),
+    .enable  (lms_clk_en),
     .scan_en (scan_en),
     .gclk    (clk_lms)
   );
 
   clock_gate u_gate_cap (
     .clk     (clk),
-    .enable  (cap_clk_en || rst_core),
+    .enable  (cap_clk_en),
     .scan_en (scan_en),
     .gclk    (clk_cap)
   );
 
   clock_gate u_gate_reg (
     .clk     (clk),
-    .enable  (reg_clk_en || rst_core),
+    .enable  (reg_clk_en),
     .scan_en (scan_en),
     .gclk    (clk_reg)
   );

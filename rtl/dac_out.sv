@@ -83,18 +83,17 @@ module dac_out (
   assign count_pop  = buffer_count + 3'(write) - 3'd1;
   assign count_next = read ? count_pop : count_stay;
 
-  always_ff @(posedge clk_dac) begin
+  always_ff @(posedge clk_dac or posedge rst_core) begin
     if (rst_core) begin
-      entry[0] <= '0;
-      mark[0]  <= 1'b0;
+      for (int k = 0; k < DEPTH; k++) begin
+        entry[k] <= '0;
+        mark[k]  <= 1'b0;
+      end
     end else begin
-      entry[0] <= entry_next[0];
-      mark[0]  <= mark_next[0];
-    end
-
-    for (int k = 1; k < DEPTH; k++) begin
-      entry[k] <= entry_next[k];
-      mark[k]  <= mark_next[k];
+      for (int k = 0; k < DEPTH; k++) begin
+        entry[k] <= entry_next[k];
+        mark[k]  <= mark_next[k];
+      end
     end
   end
 
@@ -117,7 +116,7 @@ module dac_out (
     end
   end
 
-  always_ff @(posedge clk_dac) begin
+  always_ff @(posedge clk_dac or posedge rst_core) begin
     if (rst_core) begin
       buffer_count <= 3'd0;
       hold         <= 2'd0;

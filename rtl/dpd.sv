@@ -37,7 +37,7 @@ module dpd (
   // local copy keeps the die-wide phase net out of the datapath.
   logic [1:0] phase;
 
-  always_ff @(posedge clk_dpd) begin
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       phase <= PHASE0;
     end else if (phase == PHASE2) begin
@@ -90,7 +90,7 @@ module dpd (
     return level[16:14] != 3'd0 ? 8'd255 : level[13:6];
   endfunction
 
-  always_ff @(posedge clk_dpd) begin
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       for (int m = 0; m < TERMS; m++) begin
         bin[m] <= 8'd0;
@@ -118,9 +118,15 @@ module dpd (
   // registers keep one sample's entries until the next phase-1 edge.
   logic [31:0] gain [TERMS];
 
-  always_ff @(posedge clk_dpd) begin
-    for (int m = 0; m < TERMS; m++) begin
-      gain[m] <= gain_a_dout[32*m +: 32];
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
+    if (rst_core) begin
+      for (int m = 0; m < TERMS; m++) begin
+        gain[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < TERMS; m++) begin
+        gain[m] <= gain_a_dout[32*m +: 32];
+      end
     end
   end
 
@@ -139,7 +145,7 @@ module dpd (
   logic               late_mark;
   logic [31:0]        bypass;
 
-  always_ff @(posedge clk_dpd) begin
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       for (int m = 0; m < TERMS; m++) begin
         line_i[m]    <= '0;
@@ -163,7 +169,7 @@ module dpd (
 
   // ref_valid is set by a phase-1 edge and cleared by the phase-2 edge of
   // the same slot, so a stall never stretches it.
-  always_ff @(posedge clk_dpd) begin
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       ref_valid  <= 1'b0;
       tag_valid  <= 1'b0;
@@ -187,8 +193,10 @@ module dpd (
     end
   end
 
-  always_ff @(posedge clk_dpd) begin
-    if (phase == PHASE0) begin
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
+    if (rst_core) begin
+      bypass <= '0;
+    end else if (phase == PHASE0) begin
       bypass <= {line_q[0], line_i[0]};
     end
   end
@@ -223,64 +231,82 @@ module dpd (
   logic signed [25:0] part_lo  [TERMS];
   logic signed [23:0] part_hi  [TERMS];
 
-  always_ff @(posedge clk_dpd) begin
-    if (phase == PHASE2) begin
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
+    if (rst_core) begin
+      for (int m = 0; m < TERMS; m++) begin
+        gain_sum[m] <= '0;
+      end
+    end else if (phase == PHASE2) begin
       for (int m = 0; m < TERMS; m++) begin
         gain_sum[m] <= 17'(signed'(gain[m][15:0])) + 17'(signed'(gain[m][31:16]));
       end
     end
   end
 
-  always_ff @(posedge clk_dpd) begin
-    for (int m = 0; m < TERMS; m++) begin
-      case (phase)
-        PHASE2: begin
-          narrow[m] <= signed'(gain[m][15:0]);
-          wide[m]   <= booth(line_diff[m]);
-        end
-        PHASE0: begin
-          narrow[m] <= signed'(gain[m][31:16]);
-          wide[m]   <= negated(booth(line_sum[m]));
-        end
-        default: begin
-          narrow[m] <= line_i[m];
-          wide[m]   <= booth(gain_sum[m]);
-        end
-      endcase
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
+    if (rst_core) begin
+      for (int m = 0; m < TERMS; m++) begin
+        narrow[m] <= '0;
+        wide[m]   <= '0;
+      end
+    end else begin
+      for (int m = 0; m < TERMS; m++) begin
+        case (phase)
+          PHASE2: begin
+            narrow[m] <= signed'(gain[m][15:0]);
+            wide[m]   <= booth(line_diff[m]);
+          end
+          PHASE0: begin
+            narrow[m] <= signed'(gain[m][31:16]);
+            wide[m]   <= negated(booth(line_sum[m]));
+          end
+          default: begin
+            narrow[m] <= line_i[m];
+            wide[m]   <= booth(gain_sum[m]);
+          end
+        endcase
+      end
     end
   end
 
   // A negative digit inverts its row, and the +1 of every inversion goes
   // into the low part. Digits 0-4 and 5-8 are summed apart and both parts
   // are registered.
-  always_ff @(posedge clk_dpd) begin
-    for (int m = 0; m < TERMS; m++) begin
-      logic [8:0]         one;
-      logic [8:0]         two;
-      logic [8:0]         neg;
-      logic signed [25:0] low;
-      logic signed [23:0] high;
-
-      {neg, two, one} = wide[m];
-      low             = '0;
-      high            = '0;
-      for (int j = 0; j < 9; j++) begin
-        logic signed [17:0] row;
-
-        row = (one[j] ? 18'(narrow[m]) : 18'sd0)
-            | (two[j] ? 18'(narrow[m]) <<< 1 : 18'sd0);
-        row = neg[j] ? ~row : row;
-
-        if (j < 5) begin
-          low = low + (26'(row) <<< (2 * j));
-        end else begin
-          high = high + (24'(row) <<< (2 * j - 10));
-        end
-        low = low + (26'(neg[j]) << (2 * j));
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
+    if (rst_core) begin
+      for (int m = 0; m < TERMS; m++) begin
+        part_lo[m] <= '0;
+        part_hi[m] <= '0;
       end
+    end else begin
+      for (int m = 0; m < TERMS; m++) begin
+        logic [8:0]         one;
+        logic [8:0]         two;
+        logic [8:0]         neg;
+        logic signed [25:0] low;
+        logic signed [23:0] high;
 
-      part_lo[m] <= low;
-      part_hi[m] <= high;
+        {neg, two, one} = wide[m];
+        low             = '0;
+        high            = '0;
+        for (int j = 0; j < 9; j++) begin
+          logic signed [17:0] row;
+
+          row = (one[j] ? 18'(narrow[m]) : 18'sd0)
+              | (two[j] ? 18'(narrow[m]) <<< 1 : 18'sd0);
+          row = neg[j] ? ~row : row;
+
+          if (j < 5) begin
+            low = low + (26'(row) <<< (2 * j));
+          end else begin
+            high = high + (24'(row) <<< (2 * j - 10));
+          end
+          low = low + (26'(neg[j]) << (2 * j));
+        end
+
+        part_lo[m] <= low;
+        part_hi[m] <= high;
+      end
     end
   end
 
@@ -300,12 +326,17 @@ module dpd (
     end
   end
 
-  always_ff @(posedge clk_dpd) begin
-    if (phase == PHASE1) begin
-      imag_rest <= term_sum;
-    end
-    if (phase == PHASE2) begin
-      real_rest <= term_sum;
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
+    if (rst_core) begin
+      imag_rest <= '0;
+      real_rest <= '0;
+    end else begin
+      if (phase == PHASE1) begin
+        imag_rest <= term_sum;
+      end
+      if (phase == PHASE2) begin
+        real_rest <= term_sum;
+      end
     end
   end
 
@@ -379,7 +410,7 @@ module dpd (
   endfunction
 
   // The sum is formed in both modes, and DPD_EN only picks the output.
-  always_ff @(posedge clk_dpd) begin
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       v_valid   <= 1'b0;
       v_mark    <= 1'b0;

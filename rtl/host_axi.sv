@@ -51,7 +51,7 @@ module host_axi (
   logic   have_data;
 
   // host_toggle tells the core side which clk edges are clk_axi edges.
-  always_ff @(posedge clk_axi) begin
+  always_ff @(posedge clk_axi or posedge rst_host) begin
     if (rst_host) begin
       host_toggle <= 1'b0;
     end else begin
@@ -62,7 +62,7 @@ module host_axi (
   // The request and its fields cross to clk as flip-flop outputs and hold
   // until the core side answers. The core reset seen here answers every
   // accepted transfer with SLVERR and starts no new one.
-  always_ff @(posedge clk_axi) begin
+  always_ff @(posedge clk_axi or posedge rst_host) begin
     if (rst_host) begin
       state           <= IDLE;
       have_address    <= 1'b0;

@@ -171,7 +171,7 @@ module host_regs #(
 
   assign host_edge_next = toggle_seen != toggle_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       toggle_seen <= 1'b0;
       toggle_last <= 1'b0;
@@ -184,7 +184,7 @@ module host_regs #(
   // The request is taken only after it has been seen low, so a request left
   // over from before a core reset is never served. A host reset clears the
   // request on its own side, which rearms here.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       state          <= IDLE;
       armed          <= 1'b0;
@@ -334,7 +334,7 @@ module host_regs #(
   // so it acts on the accept one cycle late.
   logic symbol_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       symbol_seen <= 1'b0;
     end else begin
@@ -342,7 +342,7 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge clk_reg) begin
+  always_ff @(posedge clk_reg or posedge rst_core) begin
     if (rst_core) begin
       symbol_count <= 32'd0;
     end else if (symbol_seen) begin
@@ -372,7 +372,7 @@ module host_regs #(
     endcase
   end
 
-  always_ff @(posedge clk_reg) begin
+  always_ff @(posedge clk_reg or posedge rst_core) begin
     if (rst_core) begin
       control    <= 3'd0;
       mu_shift   <= 4'd8;
@@ -391,7 +391,7 @@ module host_regs #(
   for (genvar t = 0; t < EQ_TAPS; t++) begin : tap_bank
     localparam logic [31:0] RESET_TAP = t == 0 ? UNITY_TAP : 32'd0;
 
-    always_ff @(posedge clk_reg) begin
+    always_ff @(posedge clk_reg or posedge rst_core) begin
       if (rst_core) begin
         shadow_taps[t] <= RESET_TAP;
         active_taps[t] <= RESET_TAP;

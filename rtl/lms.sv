@@ -112,7 +112,7 @@ module lms (
                      || gain_ack
                      || host_pending;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       adapt_request <= 1'b0;
       capture_ready <= 1'b0;
@@ -138,7 +138,7 @@ module lms (
   assign read_issue = state == WALK && !read_count[10];
   assign block_end  = phase2 && stage_valid[5] && stage_valid[4:0] == 5'd0 && read_count[10];
 
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       state        <= IDLE;
       cap_arm      <= 1'b0;
@@ -184,7 +184,7 @@ module lms (
 
   // stage_valid[0] marks the slot of a walk read, stage_valid[k] the slot k
   // slots later. Every stage below is tied to one of these slots.
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       read_count  <= 11'd0;
       stage_valid <= 6'd0;
@@ -237,7 +237,7 @@ module lms (
 
   assign normal_product = (34'(normal_partial_high) <<< 8) + 34'(normal_partial_low);
 
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       normal_multiplicand <= 17'sd0;
       normal_multiplier   <= 17'sd0;
@@ -286,7 +286,7 @@ module lms (
   assign rounded_i = 21'((normal_i + 34'sd2048) >>> 12);
   assign rounded_q = 21'((normal_q + 34'sd2048) >>> 12);
 
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       sample  <= 32'd0;
       error_i <= 16'sd0;
@@ -307,8 +307,11 @@ module lms (
   logic [3:0][7:0]  queued_bin;
   logic [3:0][7:0]  update_bin;
 
-  always_ff @(posedge clk_lms) begin
-    if (rst_core || walk_start) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
+    if (rst_core) begin
+      tap_sample <= '0;
+      tap_bin    <= '0;
+    end else if (walk_start) begin
       tap_sample <= '0;
       tap_bin    <= '0;
     end else if (phase2 && stage_valid[2]) begin
@@ -317,7 +320,7 @@ module lms (
     end
   end
 
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       queued_bin <= '0;
       update_bin <= '0;
@@ -333,7 +336,7 @@ module lms (
 
   logic [31:0] dither;
 
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       dither <= DITHER_SEED;
     end else if (phase2 && stage_valid[4]) begin
@@ -351,7 +354,7 @@ module lms (
   logic [3:0][15:0]   entry_i;
   logic [3:0][15:0]   entry_q;
 
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       update_multiplicand <= 17'sd0;
     end else begin
@@ -380,7 +383,7 @@ module lms (
     assign tap_q   = tap_sample[m][31:16];
     assign product = (34'(partial_high) <<< 8) + 34'(partial_low);
 
-    always_ff @(posedge clk_lms) begin
+    always_ff @(posedge clk_lms or posedge rst_core) begin
       if (rst_core) begin
         multiplier   <= 17'sd0;
         partial_high <= 26'sd0;
@@ -408,7 +411,7 @@ module lms (
       end
     end
 
-    always_ff @(posedge clk_lms) begin
+    always_ff @(posedge clk_lms or posedge rst_core) begin
       if (rst_core) begin
         step_i[m]  <= 18'd0;
         step_q[m]  <= 18'd0;
@@ -445,7 +448,7 @@ module lms (
 
   assign host_start = gain_req && !gain_ack && !host_pending;
 
-  always_ff @(posedge clk_lms) begin
+  always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       gb_men       <= 4'd0;
       gb_wen       <= 1'b0;

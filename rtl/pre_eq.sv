@@ -32,7 +32,7 @@ module pre_eq #(
   // local copy keeps the die-wide phase net out of the datapath.
   logic [1:0] phase;
 
-  always_ff @(posedge clk_eq) begin
+  always_ff @(posedge clk_eq or posedge rst_core) begin
     if (rst_core) begin
       phase <= PHASE0;
     end else if (phase == PHASE2) begin
@@ -82,7 +82,7 @@ module pre_eq #(
 
   assign entry_diff = 17'(y_q) - 17'(y_i);
 
-  always_ff @(posedge clk_eq) begin
+  always_ff @(posedge clk_eq or posedge rst_core) begin
     if (rst_core) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
         line_i[t]    <= '0;
@@ -104,7 +104,7 @@ module pre_eq #(
     end
   end
 
-  always_ff @(posedge clk_eq) begin
+  always_ff @(posedge clk_eq or posedge rst_core) begin
     if (rst_core) begin
       entry_valid <= 1'b0;
       entry_seg   <= 1'b0;
@@ -140,8 +140,13 @@ module pre_eq #(
   // from them at that edge, and w_q and w_i + w_q are kept from the same
   // tap set for the two loads that follow, so all products of one sample
   // use one tap set.
-  always_ff @(posedge clk_eq) begin
-    if (phase == PHASE2) begin
+  always_ff @(posedge clk_eq or posedge rst_core) begin
+    if (rst_core) begin
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        tap_q[t]   <= '0;
+        tap_sum[t] <= '0;
+      end
+    end else if (phase == PHASE2) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
         tap_q[t]   <= signed'(taps[32*t+16 +: 16]);
         tap_sum[t] <= 17'(signed'(taps[32*t +: 16])) + 17'(signed'(taps[32*t+16 +: 16]));
@@ -160,56 +165,70 @@ module pre_eq #(
     end
   end
 
-  always_ff @(posedge clk_eq) begin
-    for (int t = 0; t < EQ_TAPS; t++) begin
-      case (phase)
-        PHASE2: begin
-          narrow[t] <= signed'(taps[32*t +: 16]);
-          wide[t]   <= booth(y_valid ? shifted_diff[t] : line_diff[t]);
-        end
-        PHASE0: begin
-          narrow[t] <= tap_q[t];
-          wide[t]   <= booth(line_sum[t]);
-        end
-        default: begin
-          narrow[t] <= line_i[t];
-          wide[t]   <= booth(tap_sum[t]);
-        end
-      endcase
+  always_ff @(posedge clk_eq or posedge rst_core) begin
+    if (rst_core) begin
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        narrow[t] <= '0;
+        wide[t]   <= '0;
+      end
+    end else begin
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        case (phase)
+          PHASE2: begin
+            narrow[t] <= signed'(taps[32*t +: 16]);
+            wide[t]   <= booth(y_valid ? shifted_diff[t] : line_diff[t]);
+          end
+          PHASE0: begin
+            narrow[t] <= tap_q[t];
+            wide[t]   <= booth(line_sum[t]);
+          end
+          default: begin
+            narrow[t] <= line_i[t];
+            wide[t]   <= booth(tap_sum[t]);
+          end
+        endcase
+      end
     end
   end
 
   // A negative digit inverts its row, and the +1 of every inversion goes
   // into the low part. Digits 0-4 and 5-8 are summed apart and both parts
   // are registered.
-  always_ff @(posedge clk_eq) begin
-    for (int t = 0; t < EQ_TAPS; t++) begin
-      logic [8:0]         one;
-      logic [8:0]         two;
-      logic [8:0]         neg;
-      logic signed [25:0] low;
-      logic signed [23:0] high;
-
-      {neg, two, one} = wide[t];
-      low             = '0;
-      high            = '0;
-      for (int j = 0; j < 9; j++) begin
-        logic signed [17:0] row;
-
-        row = (one[j] ? 18'(narrow[t]) : 18'sd0)
-            | (two[j] ? 18'(narrow[t]) <<< 1 : 18'sd0);
-        row = neg[j] ? ~row : row;
-
-        if (j < 5) begin
-          low = low + (26'(row) <<< (2 * j));
-        end else begin
-          high = high + (24'(row) <<< (2 * j - 10));
-        end
-        low = low + (26'(neg[j]) << (2 * j));
+  always_ff @(posedge clk_eq or posedge rst_core) begin
+    if (rst_core) begin
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        part_lo[t] <= '0;
+        part_hi[t] <= '0;
       end
+    end else begin
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        logic [8:0]         one;
+        logic [8:0]         two;
+        logic [8:0]         neg;
+        logic signed [25:0] low;
+        logic signed [23:0] high;
 
-      part_lo[t] <= low;
-      part_hi[t] <= high;
+        {neg, two, one} = wide[t];
+        low             = '0;
+        high            = '0;
+        for (int j = 0; j < 9; j++) begin
+          logic signed [17:0] row;
+
+          row = (one[j] ? 18'(narrow[t]) : 18'sd0)
+              | (two[j] ? 18'(narrow[t]) <<< 1 : 18'sd0);
+          row = neg[j] ? ~row : row;
+
+          if (j < 5) begin
+            low = low + (26'(row) <<< (2 * j));
+          end else begin
+            high = high + (24'(row) <<< (2 * j - 10));
+          end
+          low = low + (26'(neg[j]) << (2 * j));
+        end
+
+        part_lo[t] <= low;
+        part_hi[t] <= high;
+      end
     end
   end
 
@@ -226,16 +245,22 @@ module pre_eq #(
   logic signed [35:0] sum_diff;
   logic signed [35:0] sum_sum;
 
-  always_ff @(posedge clk_eq) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic signed [34:0] value;
-      value = '0;
-      for (int t = 0; t < EQ_TAPS; t++) begin
-        if (t / GROUP_TAPS == g) begin
-          value = value + 35'(part_lo[t]) + (35'(part_hi[t]) <<< 10);
-        end
+  always_ff @(posedge clk_eq or posedge rst_core) begin
+    if (rst_core) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_sum[g] <= '0;
       end
-      group_sum[g] <= value;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        logic signed [34:0] value;
+        value = '0;
+        for (int t = 0; t < EQ_TAPS; t++) begin
+          if (t / GROUP_TAPS == g) begin
+            value = value + 35'(part_lo[t]) + (35'(part_hi[t]) <<< 10);
+          end
+        end
+        group_sum[g] <= value;
+      end
     end
   end
 
@@ -246,12 +271,17 @@ module pre_eq #(
     end
   end
 
-  always_ff @(posedge clk_eq) begin
-    if (phase == PHASE2) begin
-      sum_diff <= all_groups;
-    end
-    if (phase == PHASE0) begin
-      sum_sum <= all_groups;
+  always_ff @(posedge clk_eq or posedge rst_core) begin
+    if (rst_core) begin
+      sum_diff <= '0;
+      sum_sum  <= '0;
+    end else begin
+      if (phase == PHASE2) begin
+        sum_diff <= all_groups;
+      end
+      if (phase == PHASE0) begin
+        sum_sum <= all_groups;
+      end
     end
   end
 
@@ -287,7 +317,7 @@ module pre_eq #(
     return shifted[15:0];
   endfunction
 
-  always_ff @(posedge clk_eq) begin
+  always_ff @(posedge clk_eq or posedge rst_core) begin
     if (rst_core) begin
       z_valid <= 1'b0;
       z_seg   <= 1'b0;

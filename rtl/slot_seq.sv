@@ -48,7 +48,7 @@ module slot_seq (
   // Slot phase
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       slot_phase <= PHASE0;
     end else if (slot_phase == PHASE2) begin
@@ -87,7 +87,7 @@ module slot_seq (
   // read here already holds every write before the next slot.
   assign next_advance = !(next_age[WRITE_AGE] && buffer_count == 3'(DEPTH));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       age          <= '0;
       index        <= 2'd0;
@@ -119,7 +119,7 @@ module slot_seq (
   assign writing      = slot_phase == PHASE1 && advance && age[WRITE_AGE];
   assign writing_soon = slot_phase == PHASE0 && advance && age[WRITE_AGE];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       vsb_clk_en <= 1'b0;
       eq_clk_en  <= 1'b0;
@@ -131,7 +131,7 @@ module slot_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       dac_clk_en <= 1'b0;
       dp_busy    <= 1'b0;
@@ -150,7 +150,7 @@ module slot_seq (
   // handshake, so the buffer holds it for the rest of 24 cycles.
   assign busy_now = |age[WRITE_AGE:0] || buffer_count != 3'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       first_hold <= 2'd0;
     end else if (sym_handshake && !busy_now) begin

@@ -38,7 +38,7 @@ module sym_in (
   assign sym_avail     = held || sym_handshake;
   assign held_next     = sym_handshake || (held && !sym_release);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       held       <= 1'b0;
       sym_ready  <= 1'b0;
@@ -50,8 +50,11 @@ module sym_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sym_handshake) begin
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      sym_code <= 3'd0;
+      held_seg <= 1'b0;
+    end else if (sym_handshake) begin
       sym_code <= sym_data[2:0];
       held_seg <= sym_data[3];
     end
@@ -62,7 +65,7 @@ module sym_in (
   // ==========================================================================
 
   // Level 2c - 7 plus the pilot 1.25, with two fractional bits
-  always_ff @(posedge clk_vsb) begin
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
     if (rst_core) begin
       map_s   <= '0;
       map_seg <= 1'b0;

@@ -31,7 +31,7 @@ module vsb_filter (
   // local copy keeps the die-wide phase net out of the datapath.
   logic [1:0] phase;
 
-  always_ff @(posedge clk_vsb) begin
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
     if (rst_core) begin
       phase <= PHASE0;
     end else if (phase == PHASE2) begin
@@ -102,7 +102,7 @@ module vsb_filter (
 
   logic signed [6:0] line [1:TAPS-1];
 
-  always_ff @(posedge clk_vsb) begin
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
     if (rst_core) begin
       for (int i = 1; i < TAPS; i++) begin
         line[i] <= '0;
@@ -133,7 +133,7 @@ module vsb_filter (
   logic       done_seg;
   logic [4:0] live_count;
 
-  always_ff @(posedge clk_vsb) begin
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
     if (rst_core) begin
       cur_valid  <= 1'b0;
       cur_index  <= 2'd0;
@@ -217,7 +217,7 @@ module vsb_filter (
     endcase
   end
 
-  always_ff @(posedge clk_vsb) begin
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
     if (rst_core) begin
       combo_sel <= '0;
       for (int u = 0; u < SLOTS; u++) begin
@@ -291,36 +291,51 @@ module vsb_filter (
   logic signed [18:0] total_i;
   logic signed [18:0] total_q;
 
-  always_ff @(posedge clk_vsb) begin
-    half_i[0] <= term_i[0] + term_i[1] + term_i[2];
-    half_i[1] <= term_i[3] + term_i[4] + term_i[5];
-    half_q[0] <= term_q[0] + term_q[1] + term_q[2];
-    half_q[1] <= term_q[3] + term_q[4] + term_q[5];
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
+    if (rst_core) begin
+      half_i[0] <= '0;
+      half_i[1] <= '0;
+      half_q[0] <= '0;
+      half_q[1] <= '0;
+    end else begin
+      half_i[0] <= term_i[0] + term_i[1] + term_i[2];
+      half_i[1] <= term_i[3] + term_i[4] + term_i[5];
+      half_q[0] <= term_q[0] + term_q[1] + term_q[2];
+      half_q[1] <= term_q[3] + term_q[4] + term_q[5];
+    end
   end
 
-  always_ff @(posedge clk_vsb) begin
-    if (phase == PHASE1) begin
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
+    if (rst_core) begin
+      offset_i <= '0;
+      offset_q <= '0;
+    end else if (phase == PHASE1) begin
       offset_i <= offset_at(OFFSET_I, 17 * int'(cur_index) + int'(live_count));
       offset_q <= offset_at(OFFSET_Q, 17 * int'(cur_index) + int'(live_count));
     end
   end
 
   // The rounding constant of round(acc, 3) enters with the first group.
-  always_ff @(posedge clk_vsb) begin
-    case (phase)
-      PHASE2: begin
-        acc_i <= half_i[0] + half_i[1] + offset_i + 19'sd4;
-        acc_q <= half_q[0] + half_q[1] + offset_q + 19'sd4;
-      end
-      PHASE0: begin
-        acc_i <= acc_i + half_i[0] + half_i[1];
-        acc_q <= acc_q + half_q[0] + half_q[1];
-      end
-      default: begin
-        acc_i <= acc_i;
-        acc_q <= acc_q;
-      end
-    endcase
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
+    if (rst_core) begin
+      acc_i <= '0;
+      acc_q <= '0;
+    end else begin
+      case (phase)
+        PHASE2: begin
+          acc_i <= half_i[0] + half_i[1] + offset_i + 19'sd4;
+          acc_q <= half_q[0] + half_q[1] + offset_q + 19'sd4;
+        end
+        PHASE0: begin
+          acc_i <= acc_i + half_i[0] + half_i[1];
+          acc_q <= acc_q + half_q[0] + half_q[1];
+        end
+        default: begin
+          acc_i <= acc_i;
+          acc_q <= acc_q;
+        end
+      endcase
+    end
   end
 
   assign total_i = acc_i + half_i[0] + half_i[1];
@@ -332,7 +347,7 @@ module vsb_filter (
 
   // The largest sum is 159,031 (33 times the absolute coefficients of one
   // phase, plus rounding), so sat16 never acts after the shift and is left out.
-  always_ff @(posedge clk_vsb) begin
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
     if (rst_core) begin
       y_valid <= 1'b0;
       y_seg   <= 1'b0;
