@@ -18,46 +18,87 @@ Test names are testbench runs (``+test=NAME``), checks of the sign-off command, 
 
 The findings and their cover are given in the following table.
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
 
-   ===== ======== =========================================== ================================================ ===============================================
-   ID    Severity Failing case                                Fix                                              Covered by
-   ===== ======== =========================================== ================================================ ===============================================
-   R1    serious  Symbols at the line rate starved accept     The datapath advances every slot unless the      ``+test=linerate``,
-                  slots and froze the whole pipeline, giving  output buffer is full; samples carry a valid     ``+test=workload``
-                                                              25 to 29 cycles of latency                       bit and delay lines shift only on valid samples
-   R2    serious  Capture alignment moved with the output     The mark travels with the sample to its DAC      ``+test=randready``
-                                                              buffer's occupancy                               handshake, where the feedback count starts
-   R3    serious  A stall closed the output buffer's own      Buffer read side, occupancy and feedback         ``+test=randready``,
-                  clock, so the sequencer never resumed       capture clocked apart from the slot decision     ``+test=fbrate``
-   R4    serious  Asynchronous reset edges reached SRAM pins  Resets synchronized on both edges (R12),         ``+test=resets``,
-                  and the other clock domain                  crossings from flip-flops, each domain ignores   sign-off crossings
-                                                              the other's crossing during its reset
-   R5    serious  A chain mixing clk_axi and clk flip-flops   clk_axi flip-flops on a chain of their own,      scan shift simulation
-                  drops every second bit when clk_axi is      under half the others' length                    (next stage)
-                                                                                                               divided in test mode
-   R6    minor    bist_en rising next to a functional access  bist_en registered twice, functional MEN held    ``+test=bist``
-                                                                                                               low while any copy is high
-   R7    minor    16-bit gains lose LMS updates below half    Dithered rounding from a 32-bit LFSR             ``model --selftest``,
-                                                              an LSB                                           ``+test=lms``
-   R8    minor    Cell estimates assumed adder cells that     Estimates raised; EQ_TAPS set from the first     runs/ synthesis record
-                                                              the kit lacks                                    synthesis
-   R9    minor    The stated outline did not give revision    Outline derived from 54% for revision B          floorplan check in CI
-                                                                                                               B 54% utilization
-   R10   serious  The LMS read-modify-write took four cycles  The adder drives the macro's write data in       ``+test=lms``
-                                                              when write data came from a register, so         phase 2; address, MEN and WEN from flip-flops
-                                                                                                               an update in one bin was lost
-   R11   serious  Counting a skip in feedback samples slipped Loop delay programmed in clk cycles from the     ``+test=randready``
-                                                              by one sample when the feedback phase lay        marked handshake; the first sample at T or
-                                                              between DAC strobes                              later is stored
-   R12   serious  A reset asserted asynchronously but         Both edges of each reset pass two flip-flops;    sign-off crossings,
-                  released synchronously changed WEN and      the synchronizer output drives the reset pins    ``+test=resets``,
-                  address flip-flops inside their setup       of its domain, so every reset edge follows a     sign-off slack (recovery, removal)
-                  window                                      clock edge and is timed by recovery and removal
-   R13   serious  A symbol accepted while the shared gate of  Symbol register and sym_ready on the ungated     ``+test=linerate``,
-                  sym_in was closed was never stored          clock                                            ``+test=standby``
-   R14   serious  At the line rate the DAC found the buffer   One pipeline cycle removed (21 to 23 cycles);    ``+test=linerate``
-                                                              empty and the delay grew by one sample           a stream's first sample is held to 24 cycles
-   R15   serious  bist_if was held in the core reset, so      bist_if, its gate and the BIST clocks are in     ``+test=bist``
-                                                              BIST under rst_n never reached a macro           no reset
-   ===== ======== =========================================== ================================================ ===============================================
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Symbols at the line rate starved accept slots and froze the whole pipeline, giving 25 to 29 cycles of latency
+     - The datapath advances every slot unless the output buffer is full; samples carry a valid bit and delay lines shift only on valid samples
+     - ``+test=linerate``, ``+test=workload``
+   * - R2
+     - serious
+     - Capture alignment moved with the output buffer's occupancy
+     - The mark travels with the sample to its DAC handshake, where the feedback count starts
+     - ``+test=randready``
+   * - R3
+     - serious
+     - A stall closed the output buffer's own clock, so the sequencer never resumed
+     - Buffer read side, occupancy and feedback capture clocked apart from the slot decision
+     - ``+test=randready``, ``+test=fbrate``
+   * - R4
+     - serious
+     - Asynchronous reset edges reached SRAM pins and the other clock domain
+     - Resets synchronized on both edges (R12), crossings from flip-flops, each domain ignores the other's crossing during its reset
+     - ``+test=resets``, sign-off crossings
+   * - R5
+     - serious
+     - A chain mixing clk_axi and clk flip-flops drops every second bit when clk_axi is divided in test mode
+     - clk_axi flip-flops on a chain of their own, under half the others' length
+     - scan shift simulation (next stage)
+   * - R6
+     - minor
+     - bist_en rising next to a functional access
+     - bist_en registered twice, functional MEN held low while any copy is high
+     - ``+test=bist``
+   * - R7
+     - minor
+     - 16-bit gains lose LMS updates below half an LSB
+     - Dithered rounding from a 32-bit LFSR
+     - ``model --selftest``, ``+test=lms``
+   * - R8
+     - minor
+     - Cell estimates assumed adder cells that the kit lacks
+     - Estimates raised; EQ_TAPS set from the first synthesis
+     - runs/ synthesis record
+   * - R9
+     - minor
+     - The stated outline did not give revision B 54% utilization
+     - Outline derived from 54% for revision B
+     - floorplan check in CI
+   * - R10
+     - serious
+     - The LMS read-modify-write took four cycles when write data came from a register, so an update in one bin was lost
+     - The adder drives the macro's write data in phase 2; address, MEN and WEN from flip-flops
+     - ``+test=lms``
+   * - R11
+     - serious
+     - Counting a skip in feedback samples slipped by one sample when the feedback phase lay between DAC strobes
+     - Loop delay programmed in clk cycles from the marked handshake; the first sample at T or later is stored
+     - ``+test=randready``
+   * - R12
+     - serious
+     - A reset asserted asynchronously but released synchronously changed WEN and address flip-flops inside their setup window
+     - Both edges of each reset pass two flip-flops; the synchronizer output drives the reset pins of its domain, so every reset edge follows a clock edge and is timed
+     - ``+test=resets``, sign-off crossings, sign-off slack (recovery, removal)
+   * - R13
+     - serious
+     - A symbol accepted while the shared gate of sym_in was closed was never stored
+     - Symbol register and sym_ready on the ungated clock
+     - ``+test=linerate``, ``+test=standby``
+   * - R14
+     - serious
+     - At the line rate the DAC found the buffer empty and the delay grew by one sample
+     - One pipeline cycle removed (21 to 23 cycles); a stream's first sample is held to 24 cycles
+     - ``+test=linerate``
+   * - R15
+     - serious
+     - bist_if was held in the core reset, so BIST under rst_n never reached a macro
+     - bist_if, its gate and the BIST clocks are in no reset
+     - ``+test=bist``

@@ -41,8 +41,8 @@ In test mode the chip drives its test clock on both clock ports at 25 MHz.
 3. Resets
 =========
 
-Both resets are asynchronous at the pins and act synchronously inside the
-block, so both clocks must run while a reset is asserted. The minimum low
+Both resets are asynchronous at the pins and pass two flip-flops of their own
+clock inside the block, so both clocks must run while a reset is asserted. The minimum low
 time is 8 cycles of ``clk`` for ``rst_n`` and 6 cycles of ``clk_axi`` for
 ``rst_axi_n``. Either reset can be asserted alone. A core reset keeps the
 contents of the gain tables and captures.

@@ -356,8 +356,9 @@ The outcome when requests meet on one address or resource is given below.
 9. Resets
 =========
 
-Each reset is asserted and released asynchronously at its port and acts
-synchronously inside the block. Outputs show the reset from the third rising
+Each reset is asserted and released asynchronously at its port and reaches
+the logic through two flip-flops of its own clock, so it acts just after a
+clock edge. Outputs show the reset from the third rising
 edge of its own clock after the port falls. In mode
 ``shift``, and whenever ``test_mode`` is high, the port drives the internal
 reset directly.
