@@ -43,7 +43,8 @@
       "+test=standby",
       "+test=resets +seed=5",
       "+test=collisions +seed=6",
-      "+test=bist"
+      "+test=bist",
+      "+test=gates +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -486,6 +486,8 @@ int     tolerated     = 0;
 bit          held_valid     = 1'b0;
 logic [31:0] held_word      = 32'h0;
 int          ready_idle     = 0;
+int          ready_low_run  = 0;
+int          accepted_in_stall = 0;
 int          core_low_edges = 0;
 
 function automatic void restart_stream();
@@ -513,6 +515,8 @@ function automatic void accept_symbol();
     fail($sformatf("symbol %0d accepted while the source offered symbol %0d", accepted, sym_next), "source");
   symbol_cycle[accepted] = cycle;
   symbol_first[accepted] = (delivered == 3 * accepted);
+  if (ready_low_run >= 16 && delivered < 3 * accepted)
+    accepted_in_stall++;
   if (symbol_first[accepted]) begin
     stream_clean = (dac_mode == DAC_HIGH);
     streams++;
@@ -629,6 +633,7 @@ function automatic void judge_output(bit handshake, logic [31:0] word);
                    PROGRESS_LIMIT, 3 * accepted - delivered), "progress");
   held_valid = dac_valid && !dac_ready;
   held_word  = word;
+  ready_low_run = dac_ready ? 0 : ready_low_run + 1;
 endfunction
 
 task automatic drive_source(bit taken);
@@ -776,6 +781,91 @@ task automatic drive_feedback();
   fb_q     <= drive ? pair[27:14] : 14'($urandom);
 endtask
 
+// ============================================================================
+// Line-rate streams into a paced DAC
+// ============================================================================
+
+// Every strobe of the paced DAC (a cycle with dac_ready high) from the
+// handshake of a stream's first sample to that of its last must find
+// dac_valid high, so the strobe that takes a sample, less the sample's
+// index, stays the same through the stream. The delay of each symbol is
+// also counted in strobes and in cycles from its handshake to the strobe
+// that takes its first sample, and the wait of each sample at the head of
+// the buffer before its strobe is kept as the margin.
+bit     pace_check     = 1'b0;
+int     pace_first     = 0;
+int     pace_end       = 0;
+longint strobes        = 0;
+longint symbol_strobes [MAX_SYMBOLS];
+int     underflows     = 0;
+int     head_index     = -1;
+longint head_since     = 0;
+longint stream_offset;
+int     stream_delay_min;
+int     stream_delay_max;
+int     stream_cycles_min;
+int     stream_cycles_max;
+int     stream_wait_min;
+int     pace_lead      = -1;
+int     pace_remainder = 0;
+int     first_wait;
+
+function automatic void start_pace_stream(int first, int stop);
+  pace_first        = first;
+  pace_end          = stop;
+  stream_offset     = 0;
+  stream_delay_min  = 1000;
+  stream_delay_max  = -1;
+  stream_cycles_min = 1000;
+  stream_cycles_max = -1;
+  stream_wait_min   = 1000;
+endfunction
+
+function automatic void judge_pace(bit symbol_handshake, bit sample_handshake);
+  int delay;
+  int cycles;
+  if (dac_ready)
+    strobes++;
+  if (dac_valid && head_index != delivered) begin
+    head_index = delivered;
+    head_since = cycle;
+  end
+  if (dac_ready && !dac_valid && delivered > pace_first && delivered < pace_end) begin
+    underflows++;
+    fail($sformatf("DAC strobe found dac_valid low with sample %0d of the stream's %0d to %0d due",
+                   delivered, pace_first, pace_end - 1), "underflow");
+  end
+  if (symbol_handshake)
+    symbol_strobes[accepted] = strobes;
+
+  // Place the DAC's strobe pace_lead cycles after the stream's first sample
+  // appears, with a random remainder in the accumulator: the additions of
+  // this and the next pace_lead + 23 edges then carry it over.
+  if (symbol_handshake && delivered == 3 * accepted && pace_lead >= 0)
+    dac_acc = (11500 * 40 - (FIRST_LATENCY + pace_lead) * 3229 + pace_remainder) % 11500;
+  if (!sample_handshake || delivered < pace_first || delivered >= pace_end)
+    return;
+
+  if (delivered == pace_first) begin
+    stream_offset = strobes - delivered;
+    first_wait    = int'(cycle - head_since);
+  end else if (strobes - delivered != stream_offset) begin
+    fail($sformatf("sample %0d left %0d strobes later in the stream than sample %0d", delivered,
+                   strobes - delivered - stream_offset, pace_first), "paced delay");
+    stream_offset = strobes - delivered;
+  end
+  if (delivered > pace_first && cycle - head_since < stream_wait_min)
+    stream_wait_min = int'(cycle - head_since);
+  if (delivered % 3 == 0) begin
+    delay  = int'(strobes - symbol_strobes[delivered / 3]);
+    cycles = int'(cycle - symbol_cycle[delivered / 3]);
+    if (delay < stream_delay_min)   stream_delay_min  = delay;
+    if (delay > stream_delay_max)   stream_delay_max  = delay;
+    if (cycles < stream_cycles_min) stream_cycles_min = cycles;
+    if (cycles > stream_cycles_max) stream_cycles_max = cycles;
+  end
+endfunction
+
 always @(posedge clk) begin : datapath
   bit          symbol_handshake;
   bit          sample_handshake;
@@ -795,6 +885,8 @@ always @(posedge clk) begin : datapath
     restart_stream();
   end else begin
     core_low_edges = 0;
+    if (pace_check)
+      judge_pace(symbol_handshake, sample_handshake);
     if (symbol_handshake)
       accept_symbol();
     judge_output(sample_handshake, word);
@@ -1924,6 +2016,78 @@ task automatic test_linerate();
     if ((status & ST_DP_BUSY) != 0)
       fail($sformatf("STATUS %h after the waiting samples left, expected DP_BUSY clear", status));
   end
+
+  paced_streams();
+endtask
+
+// The rest of the case in streams at the line rate, separated by gaps, into
+// a DAC that takes a sample every 3.5615 cycles on average. Each stream
+// starts from a random phase of the symbol accumulator, and the DAC's first
+// strobe falls 0 to 3 cycles after the stream's first sample appears. The
+// first stream is fixed at the earliest DAC phase and at a symbol phase
+// that leaves little reserve.
+task automatic paced_streams();
+  int     length;
+  int     stream;
+  int     paced;
+  int     delay_min;
+  int     delay_max;
+  int     wait_min;
+  longint first_strobes;
+  longint first_cycle;
+  set_dac(DAC_PACED);
+  start_pace_stream(0, 0);
+  pace_check = 1'b1;
+  stream    = 0;
+  paced     = 0;
+  delay_min = 1000;
+  delay_max = -1;
+  wait_min  = 1000;
+  first_strobes = strobes;
+  first_cycle   = cycle;
+  while (sym_next < cfg_symbols) begin
+    length = (stream == 0) ? 300 : $urandom_range(320, 120);
+    if (length > cfg_symbols - sym_next)
+      length = cfg_symbols - sym_next;
+    wait_cycles($urandom_range(200, 20));
+
+    @(negedge clk);
+    start_pace_stream(3 * sym_next, 3 * (sym_next + length));
+    pace_lead      = stream % 4;
+    pace_remainder = (stream == 0) ? 3228 : $urandom_range(3228);
+    sym_rate_acc    = (stream == 0) ? 18258 : $urandom_range(114999);
+    sym_credit      = 0;
+    sym_gap         = 0;
+    sym_gap_percent = 0;
+    sym_mode        = SYM_RATE;
+    sym_stop        = sym_next + length;
+    wait_drained(3 * 12 * length + 1000);
+    if (delivered != pace_end)
+      fail($sformatf("paced stream %0d: %0d samples delivered, expected %0d", stream, delivered, pace_end));
+
+    // Both rates are quantized to whole cycles, so a symbol's delay counted
+    // in strobes may differ by one between symbols. An empty strobe would
+    // add a whole sample for every later symbol of the stream.
+    if (stream_delay_max - stream_delay_min > 1)
+      fail($sformatf("paced stream %0d: symbol delays of %0d to %0d strobes", stream, stream_delay_min, stream_delay_max));
+    $display("linerate: paced stream %0d, symbols %0d to %0d, first sample taken %0d cycles after it appeared, delay %0d to %0d strobes (%0d to %0d cycles), later samples waited %0d cycles or more",
+             stream, pace_first / 3, pace_end / 3 - 1, first_wait, stream_delay_min, stream_delay_max, stream_cycles_min,
+             stream_cycles_max, stream_wait_min);
+    if (stream_delay_min < delay_min) delay_min = stream_delay_min;
+    if (stream_delay_max > delay_max) delay_max = stream_delay_max;
+    if (stream_wait_min < wait_min)   wait_min  = stream_wait_min;
+    paced += length;
+    stream++;
+  end
+  pace_check = 1'b0;
+  expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
+  $display("FIGURE paced_streams %0d", stream);
+  $display("FIGURE paced_symbols %0d", paced);
+  $display("FIGURE paced_cycles_per_strobe %0.4f", real'(cycle - first_cycle) / real'(strobes - first_strobes));
+  $display("FIGURE paced_underflows %0d", underflows);
+  $display("FIGURE paced_delay_strobes_min %0d", delay_min);
+  $display("FIGURE paced_delay_strobes_max %0d", delay_max);
+  $display("FIGURE paced_wait_cycles_min %0d", wait_min);
 endtask
 
 // ============================================================================
@@ -3304,6 +3468,93 @@ task automatic bist_reads_in_traffic();
 endtask
 
 // ============================================================================
+// Run 11: symbols offered as the datapath gates close
+// ============================================================================
+
+// Extend the offer by count symbols at the negedge of the given cycle, or
+// at once if it has passed, so that the first is valid in the next cycle.
+task automatic offer_at(input longint at, input int count);
+  @(negedge clk);
+  while (cycle < at)
+    @(negedge clk);
+  sym_mode = SYM_FULL;
+  sym_stop = sym_next + int'(sym_valid) + count;
+endtask
+
+task automatic test_gates();
+  logic [31:0] status;
+  int          burst;
+  int          start;
+  longint      stall;
+  int          after_standby;
+  int          after_stall;
+  int          closest;
+  load_case("workload", 1'b0);
+  watchdog_cycles = 150000;
+  initial_reset();
+  check_identity();
+  prepare_case(cfg_ctrl & ~CTRL_ADAPT_EN, (cfg_ctrl & CTRL_DPD_EN) != 0);
+  set_dac(DAC_HIGH);
+  start_checks(1'b1);
+
+  // One symbol 9 to 56 cycles after the one before, as the filter, the
+  // pre-equalizer, the predistorter and the output buffer close their
+  // gates behind it, then after longer standby with the host polling.
+  offer_at(cycle, 1);
+  for (int spacing = 9; spacing <= 56; spacing++) begin
+    wait (accepted == sym_stop);
+    offer_at(symbol_cycle[accepted - 1] + spacing - 1, 1 + spacing % 2);
+  end
+  for (int pause = 0; pause < 6; pause++) begin
+    wait_drained(2000);
+    for (int k = $urandom_range(600, 60); k > 0; k -= 40)
+      read_status(status);
+    offer_at(cycle + pause, 1 + pause % 3);
+  end
+  wait_drained(2000);
+  after_standby = accepted;
+
+  // The DAC stops behind a burst and the datapath stalls with its gates
+  // closed. One more symbol is offered 0 to 41 cycles after the DAC stopped,
+  // and the DAC resumes after a long stretch. A short burst leaves the symbol
+  // register free during the stall, a long one keeps a symbol waiting in it.
+  for (int step = 0; step < 84; step++) begin
+    burst = (step < 42) ? 2 + step % 2 : 5 + step % 4;
+    start = 3 * sym_next;
+    set_dac(DAC_HIGH);
+    offer_at(cycle, burst);
+    wait_delivered(start + step % 4, 2000);
+    set_dac(DAC_LOW);
+    stall = cycle;
+    offer_at(stall + step % 42, 1);
+    wait_cycles($urandom_range(160, 40));
+    set_dac((step % 3 == 0) ? DAC_RANDOM : DAC_HIGH);
+    wait_drained(5000);
+  end
+  after_stall = accepted - after_standby;
+
+  // random offers against long random stalls for the rest
+  set_dac(DAC_RANDOM);
+  set_source(SYM_RANDOM, (sym_next + 300 < cfg_symbols) ? sym_next + 300 : cfg_symbols);
+  wait_drained(100000);
+
+  if (delivered != 3 * accepted || accepted != sym_stop)
+    fail($sformatf("%0d symbols offered, %0d accepted, %0d samples delivered", sym_stop, accepted, delivered));
+  expect_reg(REG_SYM_COUNT, 32'(accepted), "SYM_COUNT");
+  read_status(status);
+  if ((status & ST_DP_BUSY) != 0)
+    fail($sformatf("STATUS %h after the last sample left", status));
+  closest = 1000;
+  for (int k = 1; k < accepted; k++)
+    if (symbol_cycle[k] - symbol_cycle[k - 1] < closest)
+      closest = int'(symbol_cycle[k] - symbol_cycle[k - 1]);
+  $display("gates: %0d symbols after gaps and standby, %0d around stalls (%0d taken with dac_ready low for 16 cycles or more), %0d in all, each with three samples compared",
+           after_standby, after_stall, accepted_in_stall, accepted);
+  $display("gates: %0d streams, %0d latencies judged, worst %0d, closest handshakes %0d cycles apart",
+           streams, latency_checked, latency_worst, closest);
+endtask
+
+// ============================================================================
 // Main
 // ============================================================================
 
@@ -3347,12 +3598,13 @@ end
 `RUN("resets",     test_resets())
 `RUN("collisions", test_collisions())
 `RUN("bist",       test_bist())
+`RUN("gates",      test_gates())
 
 initial begin
   wait (started);
   if (test_name != "workload" && test_name != "linerate" && test_name != "randready" && test_name != "lms" &&
       test_name != "cases" && test_name != "fbrate" && test_name != "standby" && test_name != "resets" &&
-      test_name != "collisions" && test_name != "bist")
+      test_name != "collisions" && test_name != "bist" && test_name != "gates")
     abort_run({"unknown test ", test_name});
 end
 
