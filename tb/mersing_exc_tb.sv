@@ -2605,6 +2605,16 @@ task automatic core_reset_in_traffic();
   $display("resets: core reset in traffic, stream restarted and compared");
 endtask
 
+// Wait for the given number of samples, then until the given number of
+// cycles after a DAC handshake. With dac_ready high a handshake keeps one
+// slot phase, so each offset starts a reset in a slot phase of its own.
+task automatic wait_slot_phase(input int samples, input int offset);
+  wait_delivered(samples, 20000);
+  while (sample_cycle[delivered - 1] != cycle - 1)
+    @(negedge clk);
+  wait_cycles((offset < 0) ? offset + 3 : offset);
+endtask
+
 // The dpd case is cut by a core reset three times in mid-stream, each time
 // in another slot phase, and started again from its first symbol. Its first
 // samples need the predistorter's delay line and bins cleared by the reset.
@@ -2623,10 +2633,8 @@ task automatic predistorter_reset_in_traffic();
     sym_gap_percent = 6;
     sym_gap_max     = 60;
     set_source((pass == 3) ? SYM_RATE : SYM_FULL, cfg_symbols);
-    if (pass < 3) begin
-      wait_delivered(150 + 30 * pass, 20000);
-      wait_cycles(pass);
-    end
+    if (pass < 3)
+      wait_slot_phase(150 + 30 * pass, pass);
   end
   wait_drained(60000);
   sym_gap_percent = 0;
@@ -2636,6 +2644,51 @@ task automatic predistorter_reset_in_traffic();
   if ((status & ST_DP_BUSY) != 0)
     fail($sformatf("STATUS %h after the dpd case drained", status));
   $display("resets: case dpd restarted after three core resets in traffic and compared");
+endtask
+
+// A core reset cuts the workload case in each slot phase. A capture armed
+// right after it, before any symbol, must store the first sample of the new
+// stream as reference sample 0: nothing left over from before the reset may
+// count as a sample entering the predistorter.
+task automatic capture_after_reset_in_traffic();
+  logic [31:0] status;
+  int          wrong;
+  load_case("workload", 1'b0);
+  if ((cfg_ctrl & CTRL_DPD_EN) != 0)
+    abort_run("case workload must leave the predistorter in bypass for the capture checks");
+  for (int pass = 0; pass < 4; pass++) begin
+    core_reset(CORE_RESET_CYCLES);
+    first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+    prepare_case(32'h0, 1'b0);
+    set_feedback(FB_LOOP, int'(cfg_delay), 0);
+    set_dac(DAC_HIGH);
+    start_checks(1'b1);
+    if (pass > 0) begin
+      write_reg(REG_CMD, CMD_CAPTURE);
+      read_status(status);
+      if ((status & (ST_CAPTURE_BUSY | ST_DP_BUSY)) != ST_CAPTURE_BUSY)
+        fail($sformatf("STATUS %h after CMD.CAPTURE with no symbol, expected CAPTURE_BUSY alone", status));
+    end
+    set_source(SYM_FULL, (pass < 3) ? cfg_symbols : 360);
+    if (pass > 0) begin
+      wait_status(ST_CAPTURE_DONE, ST_CAPTURE_DONE, 20000, "the capture after a core reset", status);
+      wrong = 0;
+      for (int n = 0; n < CAPTURE_WORDS; n++) begin
+        read_reg(REF_CAPTURE + 16'(4 * n), ref_seen[n]);
+        if (ref_seen[n] != dac_mem[n][31:0]) begin
+          if (wrong < 3)
+            fail($sformatf("reference word %0d after a core reset in slot phase %0d is %s, expected %s",
+                           n, pass - 1, show(ref_seen[n]), show(dac_mem[n][31:0])), "capture after reset");
+          wrong++;
+        end
+      end
+      $display("resets: capture armed after a core reset in traffic (pass %0d), %0d reference words wrong", pass, wrong);
+    end
+    set_feedback(FB_OFF, 0, 0);
+    if (pass < 3)
+      wait_slot_phase(120, pass - 1);
+  end
+  wait_drained(20000);
 endtask
 
 // While the core is held in reset the host port must refuse a transfer,
@@ -2765,6 +2818,7 @@ task automatic test_resets();
   host_and_both_resets_in_traffic();
   core_reset_in_traffic();
   predistorter_reset_in_traffic();
+  capture_after_reset_in_traffic();
 
   // quiet port, every cycle of a transfer
   set_source(SYM_OFF, 0);
