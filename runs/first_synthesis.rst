@@ -54,10 +54,10 @@ congestion 1.20), so the design would not route on this outline.
 Of the allowed range, 4 taps comes nearest 31,000 placed cells. At 4 taps
 the placed count is estimated at about 64,000, from the synthesized counts
 above and the same share of ties, buffers and inverters (not run). Even
-there the design is twice the planned size. The RTL default stays at 8 until
-the RTL is changed, and the cell count and outline have to be settled before
-RTL freeze, either by reducing the logic per tap and in ``lms`` and ``dpd``
-or by deriving a larger outline.
+there the design is twice the planned size. The RTL default was then set to
+4 (r05). The cell count and outline still have to be settled before RTL
+freeze, either by reducing the logic per tap and in ``lms`` and ``dpd`` or by
+deriving a larger outline.
 
 Not checked in this run: scan chains (not stitched yet), the clock tree and
 routing. Timing is in the record of r02 and r03.

@@ -89,3 +89,21 @@ worst paths each have their own cause, and each needs a register in the RTL:
 
 Placed cells were 75,410 and utilization 66.0%, so the floorplan check
 still fails on utilization.
+
+r05 at 4 taps
+=============
+
+RTL 59a893c sets ``EQ_TAPS`` to 4 from the counts of r01. Synthesis gives
+53,236 logic cells and placement 63,339 cells (4,766 flip-flops, 5,180 ties),
+close to the 64,000 estimated in r01. Utilization falls to 59.6%, still over
+the bound of 55%. Worst slack is −2.12 ns and TNS −533 ns.
+
+The worst endpoints are listed below::
+
+    u_pre_eq.line_sum[0][12]$_SDFFCE_PN0P_/D                  -2.12 (VIOLATED)
+    u_dpd.line_i[2][3]$_SDFFCE_PN0P_/D                        -2.09 (VIOLATED)
+    u_bist_if.bist_dout[20]$_DFF_P_/D                         -2.08 (VIOLATED)
+    u_lms.table_update[3].partial_high[25]$_SDFF_PP0_/D       -2.06 (VIOLATED)
+
+The BIST read path and the update engine are as in r04. The pre-equalizer
+and predistorter delay lines now lead the list.
