@@ -107,3 +107,17 @@ The worst endpoints are listed below::
 
 The BIST read path and the update engine are as in r04. The pre-equalizer
 and predistorter delay lines now lead the list.
+
+The placer's own estimate overflowed 23% of its tiles, but a trial global
+route of this placement with the flow's layer adjustments ended with no
+overflow, in 2 min 42 s::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          166941         81863           49.04%             0 /  0 /  0
+    Metal3          302496        159245           52.64%             0 /  0 /  0
+    Metal4          412446        104361           25.30%             0 /  0 /  0
+    Metal5          524120        187419           35.76%             0 /  0 /  0
+
+So 59.6% routes globally on the trial outline before the clock tree and
+hold repair, which the bound of 55% does not yet allow for. Detailed routing
+was not run.
