@@ -95,7 +95,7 @@ The findings and their cover are given in the following table.
    * - R14
      - serious
      - At the line rate the DAC found the buffer empty and the delay grew by one sample
-     - One pipeline cycle removed (21 to 23 cycles); a stream's first sample is held to 24 cycles
+     - Two pipeline cycles removed (20 to 22 cycles), which leaves every later sample at least two cycles ahead of its strobe; a stream's first sample is held to 24 cycles
      - ``+test=linerate``
    * - R15
      - serious

@@ -156,7 +156,7 @@ high:
 - The first symbol of a stream has a latency of exactly 24 cycles. A stream
   starts with a symbol accepted while no sample is in the datapath or in the
   output buffer.
-- Every later symbol of the stream has a latency of 21 to 23 cycles. The value
+- Every later symbol of the stream has a latency of 20 to 22 cycles. The value
   depends only on the slot phase at the handshake.
 
 The hold on a stream's first sample gives the output buffer one sample of
@@ -404,9 +404,10 @@ selects the macros' own BIST inputs in every macro. ``bist_select[2:0]``
 selects the macro for ``bist_men``: 0 to 3 are gain tables 0 to 3, 4 and 5 are
 reference memories 0 and 1, 6 and 7 are feedback memories 0 and 1.
 ``bist_select[3]`` selects port B of a gain table. Every bus input is
-registered once before it reaches a macro, and the read data of the selected
-macro and port is registered once before ``bist_dout``. A read presented in
-cycle c returns its data on ``bist_dout`` in cycle c + 3.
+registered once before it reaches a macro. The read data of every macro is
+registered next to it, and the word of the selected macro and port is
+registered again before ``bist_dout``. A read presented in cycle c returns
+its data on ``bist_dout`` in cycle c + 4.
 
 ``bist_en`` must stay high for the whole test and must not change within four
 cycles of a BIST access. The block holds every functional memory enable low
