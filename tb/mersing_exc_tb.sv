@@ -2652,6 +2652,7 @@ endtask
 // count as a sample entering the predistorter.
 task automatic capture_after_reset_in_traffic();
   logic [31:0] status;
+  logic [31:0] word;
   int          wrong;
   load_case("workload", 1'b0);
   if ((cfg_ctrl & CTRL_DPD_EN) != 0)
@@ -2674,11 +2675,11 @@ task automatic capture_after_reset_in_traffic();
       wait_status(ST_CAPTURE_DONE, ST_CAPTURE_DONE, 20000, "the capture after a core reset", status);
       wrong = 0;
       for (int n = 0; n < CAPTURE_WORDS; n++) begin
-        read_reg(REF_CAPTURE + 16'(4 * n), ref_seen[n]);
-        if (ref_seen[n] != dac_mem[n][31:0]) begin
+        read_reg(REF_CAPTURE + 16'(4 * n), word);
+        if (word != dac_mem[n][31:0]) begin
           if (wrong < 3)
             fail($sformatf("reference word %0d after a core reset in slot phase %0d is %s, expected %s",
-                           n, pass - 1, show(ref_seen[n]), show(dac_mem[n][31:0])), "capture after reset");
+                           n, pass - 1, show(word), show(dac_mem[n][31:0])), "capture after reset");
           wrong++;
         end
       end
