@@ -3453,7 +3453,7 @@ endtask
 // BIST reads of every gain table through port A while the predistorter
 // reads the same tables. The functional enables stay low in the cycle in
 // which bist_en falls and the next, so the macro output, and bist_dout one
-// register later, hold the BIST word until the fourth cycle after the fall.
+// register later, hold the BIST word through the third cycle after the fall.
 // The fall is placed in each of the three slot phases for every table.
 task automatic bist_reads_in_traffic();
   logic [3:0]  table_port;
