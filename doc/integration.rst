@@ -54,7 +54,7 @@ The chip's BIST controller connects to the ``bist_`` bus on the south edge and
 runs on ``clk`` in mode ``func``. The chip should hold ``rst_n`` low during
 BIST, so the functional logic issues no access. ``bist_en`` must stay high
 for the whole test and must not change within four cycles of a BIST access.
-Read data appears on ``bist_dout`` three cycles after the request.
+Read data appears on ``bist_dout`` four cycles after the request.
 
 5. Interfaces
 =============

@@ -41,15 +41,20 @@ module bist_if (
   // enable changes. mem_bist_en is the first copy, so holding the functional
   // enables low while the port or either copy is high covers both cycles.
 
+  // copy_seen is high exactly when either copy is, so the port reaches the
+  // functional enables through one gate. It arrives late from the south
+  // edge and runs to every macro.
   logic [1:0] enable_seen;
+  logic       copy_seen;
 
   always_ff @(posedge clk) begin
     enable_seen[0] <= bist_en;
     enable_seen[1] <= enable_seen[0];
+    copy_seen      <= bist_en || enable_seen[0];
     bist_clk_en    <= bist_en || enable_seen[0] || enable_seen[1];
   end
 
-  assign bist_block  = bist_en || enable_seen[0] || enable_seen[1];
+  assign bist_block  = bist_en || copy_seen;
   assign mem_bist_en = enable_seen[0];
 
   // ==========================================================================
@@ -91,19 +96,23 @@ module bist_if (
   // Read-back
   // ==========================================================================
 
-  // A read on the bus in cycle c reaches the macro in c + 1, its data is
-  // registered here in c + 2 and appears on bist_dout in c + 3.
+  // A read on the bus in cycle c reaches the macro in c + 1. Its data is
+  // registered next to each macro in c + 2, so the macro's read time and the
+  // wire across the die fall in different cycles, and the selected word
+  // appears on bist_dout in c + 4.
+  logic [2:0]  select_out;
+  logic [31:0] read_word [8];
+
   always_ff @(posedge clk_bist) begin
-    case (select_read[2:0])
-      3'd0:    bist_dout <= select_read[3] ? gain_dout_b[0*32 +: 32] : gain_dout_a[0*32 +: 32];
-      3'd1:    bist_dout <= select_read[3] ? gain_dout_b[1*32 +: 32] : gain_dout_a[1*32 +: 32];
-      3'd2:    bist_dout <= select_read[3] ? gain_dout_b[2*32 +: 32] : gain_dout_a[2*32 +: 32];
-      3'd3:    bist_dout <= select_read[3] ? gain_dout_b[3*32 +: 32] : gain_dout_a[3*32 +: 32];
-      3'd4:    bist_dout <= cap_dout[0*32 +: 32];
-      3'd5:    bist_dout <= cap_dout[1*32 +: 32];
-      3'd6:    bist_dout <= cap_dout[2*32 +: 32];
-      default: bist_dout <= cap_dout[3*32 +: 32];
-    endcase
+    for (int m = 0; m < 4; m++) begin
+      read_word[m]     <= select_read[3] ? gain_dout_b[m*32 +: 32] : gain_dout_a[m*32 +: 32];
+      read_word[4 + m] <= cap_dout[m*32 +: 32];
+    end
+    select_out <= select_read[2:0];
+  end
+
+  always_ff @(posedge clk_bist) begin
+    bist_dout <= read_word[select_out];
   end
 
 endmodule
