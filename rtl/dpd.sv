@@ -24,26 +24,40 @@ module dpd (
   output logic signed [15:0] v_q
 );
 
-  localparam logic [1:0] PHASE0 = 2'd0;
-  localparam logic [1:0] PHASE1 = 2'd1;
-  localparam logic [1:0] PHASE2 = 2'd2;
-
   // ==========================================================================
   // Local slot phase
   // ==========================================================================
 
   // The unit's gate opens and closes only at slot boundaries, so a phase
   // counter on the gated clock stays in step with the slot sequencer's. The
-  // local copy keeps the die-wide phase net out of the datapath.
-  logic [1:0] phase;
+  // local copy keeps the die-wide phase net out of the datapath, and it is
+  // one-hot so that no phase decode lies ahead of the wide enables.
+  logic phase0;
+  logic phase1;
+  logic phase2;
 
   always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
-      phase <= PHASE0;
-    end else if (phase == PHASE2) begin
-      phase <= PHASE0;
+      phase0 <= 1'b1;
+      phase1 <= 1'b0;
+      phase2 <= 1'b0;
     end else begin
-      phase <= phase + 2'd1;
+      phase0 <= phase2;
+      phase1 <= phase0;
+      phase2 <= phase1;
+    end
+  end
+
+  // x_valid changes only at the end of phase 1, so the phase-1 shift of the
+  // delay line is decided a cycle early and drives its enables from one
+  // flip-flop.
+  logic line_take;
+
+  always_ff @(posedge clk_dpd or posedge rst_core) begin
+    if (rst_core) begin
+      line_take <= 1'b0;
+    end else begin
+      line_take <= phase0 && x_valid;
     end
   end
 
@@ -97,13 +111,13 @@ module dpd (
       end
       gain_a_men <= 1'b0;
     end else begin
-      if (phase == PHASE2 && x_valid) begin
+      if (phase2 && x_valid) begin
         bin[0] <= bin_of(x_i, x_q);
         for (int m = 1; m < TERMS; m++) begin
           bin[m] <= bin[m-1];
         end
       end
-      gain_a_men <= phase == PHASE2 && x_valid;
+      gain_a_men <= phase2 && x_valid;
     end
   end
 
@@ -153,7 +167,7 @@ module dpd (
         line_diff[m] <= '0;
         line_sum[m]  <= '0;
       end
-    end else if (phase == PHASE1 && x_valid) begin
+    end else if (line_take) begin
       line_i[0]    <= x_i;
       line_q[0]    <= x_q;
       line_diff[0] <= 17'(x_q) - 17'(x_i);
@@ -178,15 +192,15 @@ module dpd (
       late_valid <= 1'b0;
       late_mark  <= 1'b0;
     end else begin
-      ref_valid <= phase == PHASE1 && x_valid;
-      if (phase == PHASE1) begin
+      ref_valid <= line_take;
+      if (phase1) begin
         tag_valid <= x_valid;
         tag_seg   <= x_seg;
       end
-      if (phase == PHASE2) begin
+      if (phase2) begin
         tag_mark <= ref_valid && ref_mark;
       end
-      if (phase == PHASE0) begin
+      if (phase0) begin
         late_valid <= tag_valid;
         late_mark  <= tag_mark;
       end
@@ -196,7 +210,7 @@ module dpd (
   always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       bypass <= '0;
-    end else if (phase == PHASE0) begin
+    end else if (phase0) begin
       bypass <= {line_q[0], line_i[0]};
     end
   end
@@ -236,7 +250,7 @@ module dpd (
       for (int m = 0; m < TERMS; m++) begin
         gain_sum[m] <= '0;
       end
-    end else if (phase == PHASE2) begin
+    end else if (phase2) begin
       for (int m = 0; m < TERMS; m++) begin
         gain_sum[m] <= 17'(signed'(gain[m][15:0])) + 17'(signed'(gain[m][31:16]));
       end
@@ -251,20 +265,16 @@ module dpd (
       end
     end else begin
       for (int m = 0; m < TERMS; m++) begin
-        case (phase)
-          PHASE2: begin
-            narrow[m] <= signed'(gain[m][15:0]);
-            wide[m]   <= booth(line_diff[m]);
-          end
-          PHASE0: begin
-            narrow[m] <= signed'(gain[m][31:16]);
-            wide[m]   <= negated(booth(line_sum[m]));
-          end
-          default: begin
-            narrow[m] <= line_i[m];
-            wide[m]   <= booth(gain_sum[m]);
-          end
-        endcase
+        if (phase2) begin
+          narrow[m] <= signed'(gain[m][15:0]);
+          wide[m]   <= booth(line_diff[m]);
+        end else if (phase0) begin
+          narrow[m] <= signed'(gain[m][31:16]);
+          wide[m]   <= negated(booth(line_sum[m]));
+        end else begin
+          narrow[m] <= line_i[m];
+          wide[m]   <= booth(gain_sum[m]);
+        end
       end
     end
   end
@@ -331,10 +341,10 @@ module dpd (
       imag_rest <= '0;
       real_rest <= '0;
     end else begin
-      if (phase == PHASE1) begin
+      if (phase1) begin
         imag_rest <= term_sum;
       end
-      if (phase == PHASE2) begin
+      if (phase2) begin
         real_rest <= term_sum;
       end
     end
@@ -416,7 +426,7 @@ module dpd (
       v_mark    <= 1'b0;
       rounded_i <= '0;
       rounded_q <= '0;
-    end else if (phase == PHASE0) begin
+    end else if (phase0) begin
       v_valid <= late_valid;
       v_mark  <= late_mark;
       if (dpd_en) begin
