@@ -19,26 +19,27 @@ module pre_eq #(
   output logic signed [15:0]      z_q
 );
 
-  localparam logic [1:0] PHASE0 = 2'd0;
-  localparam logic [1:0] PHASE1 = 2'd1;
-  localparam logic [1:0] PHASE2 = 2'd2;
-
   // ==========================================================================
   // Local slot phase
   // ==========================================================================
 
   // The unit's gate opens and closes only at slot boundaries, so a phase
   // counter on the gated clock stays in step with the slot sequencer's. The
-  // local copy keeps the die-wide phase net out of the datapath.
-  logic [1:0] phase;
+  // local copy keeps the die-wide phase net out of the datapath, and it is
+  // one-hot so that no phase decode lies ahead of the wide enables.
+  logic phase0;
+  logic phase1;
+  logic phase2;
 
   always_ff @(posedge clk_eq or posedge rst_core) begin
     if (rst_core) begin
-      phase <= PHASE0;
-    end else if (phase == PHASE2) begin
-      phase <= PHASE0;
+      phase0 <= 1'b1;
+      phase1 <= 1'b0;
+      phase2 <= 1'b0;
     end else begin
-      phase <= phase + 2'd1;
+      phase0 <= phase2;
+      phase1 <= phase0;
+      phase2 <= phase1;
     end
   end
 
@@ -90,7 +91,7 @@ module pre_eq #(
         line_diff[t] <= '0;
         line_sum[t]  <= '0;
       end
-    end else if (phase == PHASE2 && y_valid) begin
+    end else if (phase2 && y_valid) begin
       line_i[0]    <= y_i;
       line_q[0]    <= y_q;
       line_diff[0] <= entry_diff;
@@ -110,7 +111,7 @@ module pre_eq #(
       entry_seg   <= 1'b0;
       older_valid <= 1'b0;
       older_seg   <= 1'b0;
-    end else if (phase == PHASE2) begin
+    end else if (phase2) begin
       entry_valid <= y_valid;
       entry_seg   <= y_seg;
       older_valid <= entry_valid;
@@ -146,7 +147,7 @@ module pre_eq #(
         tap_q[t]   <= '0;
         tap_sum[t] <= '0;
       end
-    end else if (phase == PHASE2) begin
+    end else if (phase2) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
         tap_q[t]   <= signed'(taps[32*t+16 +: 16]);
         tap_sum[t] <= 17'(signed'(taps[32*t +: 16])) + 17'(signed'(taps[32*t+16 +: 16]));
@@ -173,20 +174,16 @@ module pre_eq #(
       end
     end else begin
       for (int t = 0; t < EQ_TAPS; t++) begin
-        case (phase)
-          PHASE2: begin
-            narrow[t] <= signed'(taps[32*t +: 16]);
-            wide[t]   <= booth(y_valid ? shifted_diff[t] : line_diff[t]);
-          end
-          PHASE0: begin
-            narrow[t] <= tap_q[t];
-            wide[t]   <= booth(line_sum[t]);
-          end
-          default: begin
-            narrow[t] <= line_i[t];
-            wide[t]   <= booth(tap_sum[t]);
-          end
-        endcase
+        if (phase2) begin
+          narrow[t] <= signed'(taps[32*t +: 16]);
+          wide[t]   <= booth(y_valid ? shifted_diff[t] : line_diff[t]);
+        end else if (phase0) begin
+          narrow[t] <= tap_q[t];
+          wide[t]   <= booth(line_sum[t]);
+        end else begin
+          narrow[t] <= line_i[t];
+          wide[t]   <= booth(tap_sum[t]);
+        end
       end
     end
   end
@@ -276,10 +273,10 @@ module pre_eq #(
       sum_diff <= '0;
       sum_sum  <= '0;
     end else begin
-      if (phase == PHASE2) begin
+      if (phase2) begin
         sum_diff <= all_groups;
       end
-      if (phase == PHASE0) begin
+      if (phase0) begin
         sum_sum <= all_groups;
       end
     end
@@ -323,7 +320,7 @@ module pre_eq #(
       z_seg   <= 1'b0;
       z_i     <= '0;
       z_q     <= '0;
-    end else if (phase == PHASE1) begin
+    end else if (phase1) begin
       z_valid <= older_valid;
       z_seg   <= older_seg;
       z_i     <= saturate(real_part);
