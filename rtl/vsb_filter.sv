@@ -162,16 +162,18 @@ module vsb_filter (
   // ==========================================================================
 
   // Group A (taps 0-5) is summed in phase 1, B (6-10) in phase 2 and C
-  // (11-15) in phase 0. The level codes of the next group and the
-  // coefficient choice are registered one cycle ahead, so a product is a
-  // constant AND-OR gated by register bits.
+  // (11-15) in phase 0. The level codes of the next group and its
+  // coefficients are registered one cycle ahead, so a product is a
+  // registered coefficient gated by register bits.
 
-  logic [8:0] combo_sel;
-  logic [1:0] next_group;
-  logic [1:0] next_index;
-  logic [2:0] code       [SLOTS];
-  logic [2:0] code_next  [SLOTS];
-  logic [2:0] code_taken [SLOTS];
+  logic [8:0]         next_combo;
+  logic [1:0]         next_group;
+  logic [1:0]         next_index;
+  logic [2:0]         code       [SLOTS];
+  logic [2:0]         code_next  [SLOTS];
+  logic [2:0]         code_taken [SLOTS];
+  logic signed [12:0] coef_i     [SLOTS];
+  logic signed [12:0] coef_q     [SLOTS];
 
   // A live symbol is 8c - 23. Its code c is zero for a tap with no symbol.
   function automatic logic [2:0] code_of(input logic signed [6:0] s);
@@ -185,6 +187,7 @@ module vsb_filter (
       default: next_group = 2'd2;
     endcase
     next_index = phase == PHASE0 ? sample_index : cur_index;
+    next_combo = 9'b1 << (3 * next_group + next_index);
   end
 
   // Group A follows the delay line through a shift at the phase-0 edge.
@@ -217,20 +220,6 @@ module vsb_filter (
     endcase
   end
 
-  always_ff @(posedge clk_vsb or posedge rst_core) begin
-    if (rst_core) begin
-      combo_sel <= '0;
-      for (int u = 0; u < SLOTS; u++) begin
-        code[u] <= 3'd0;
-      end
-    end else begin
-      combo_sel <= 9'b1 << (3 * next_group + next_index);
-      for (int u = 0; u < SLOTS; u++) begin
-        code[u] <= code_next[u];
-      end
-    end
-  end
-
   function automatic int tap_of(input int group, input int u);
     return group == 0 ? u : group == 1 ? 6 + u : 11 + u;
   endfunction
@@ -239,16 +228,33 @@ module vsb_filter (
     return group == 0 || u < SLOTS - 1;
   endfunction
 
-  function automatic logic signed [12:0] coef_of(input logic [48*13-1:0] coef, input int u);
+  function automatic logic signed [12:0] coef_of(input logic [48*13-1:0] coef, input int u,
+                                                 input logic [8:0] combo);
     logic signed [12:0] value;
     value = '0;
     for (int j = 0; j < 9; j++) begin
-      if (tap_used(j / 3, u) && combo_sel[j]) begin
+      if (tap_used(j / 3, u) && combo[j]) begin
         value = value | coef[13 * (3 * tap_of(j / 3, u) + j % 3) +: 13];
       end
     end
     return value;
   endfunction
+
+  always_ff @(posedge clk_vsb or posedge rst_core) begin
+    if (rst_core) begin
+      for (int u = 0; u < SLOTS; u++) begin
+        code[u]   <= 3'd0;
+        coef_i[u] <= '0;
+        coef_q[u] <= '0;
+      end
+    end else begin
+      for (int u = 0; u < SLOTS; u++) begin
+        code[u]   <= code_next[u];
+        coef_i[u] <= coef_of(COEF_I, u, next_combo);
+        coef_q[u] <= coef_of(COEF_Q, u, next_combo);
+      end
+    end
+  end
 
   // ==========================================================================
   // Tap products
@@ -266,8 +272,8 @@ module vsb_filter (
       logic signed [18:0] h_i;
       logic signed [18:0] h_q;
 
-      h_i = 19'(coef_of(COEF_I, u));
-      h_q = 19'(coef_of(COEF_Q, u));
+      h_i = 19'(coef_i[u]);
+      h_q = 19'(coef_q[u]);
 
       term_i[u] = (code[u][0] ? h_i <<< 3 : 19'sd0)
                 + (code[u][1] ? h_i <<< 4 : 19'sd0)
