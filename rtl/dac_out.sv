@@ -23,16 +23,21 @@ module dac_out (
 
   localparam logic [1:0] PHASE1 = 2'd1;
   localparam int         DEPTH  = 4;
+  localparam int         RING   = DEPTH - 1;
 
-  // Entry 0 is the head and drives the port.
-  logic [31:0] entry      [DEPTH];
-  logic        mark       [DEPTH];
-  logic [31:0] entry_stay [DEPTH];
-  logic        mark_stay  [DEPTH];
-  logic [31:0] entry_pop  [DEPTH];
-  logic        mark_pop   [DEPTH];
-  logic [31:0] entry_next [DEPTH];
-  logic        mark_next  [DEPTH];
+  // The head drives the port. The samples behind it wait in a ring and
+  // never move, so dac_ready, which arrives late across the die, selects
+  // only the head's next value, the read position and the count.
+  logic [31:0] head;
+  logic        head_mark;
+  logic [31:0] ring      [RING];
+  logic        ring_mark [RING];
+  logic [1:0]  ring_read;
+  logic [1:0]  ring_write;
+  logic [31:0] head_pop;
+  logic        mark_pop;
+  logic [31:0] head_stay;
+  logic        mark_stay;
   logic [1:0]  hold;
   logic [1:0]  hold_next;
   logic [2:0]  count_stay;
@@ -48,34 +53,29 @@ module dac_out (
   // Entries
   // ==========================================================================
 
-  // The next state is formed for both outcomes of the handshake, and
-  // dac_ready only picks one. It arrives late across the die and would
-  // otherwise fan out through the write position logic.
+  // With n samples held, the ring holds n - 1 of them from ring_read on, and
+  // a write goes to the head if n is 0 and to the ring after them otherwise.
+  // A write that meets the read of the only sample goes to the head, and its
+  // copy in the ring is never read.
+  function automatic logic [1:0] ring_at(input logic [1:0] start, input logic [2:0] offset);
+    return 2'((int'(start) + int'(offset)) % RING);
+  endfunction
+
+  assign ring_write = ring_at(ring_read, buffer_count + 3'(RING - 1));
 
   always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      entry_stay[k] = entry[k];
-      mark_stay[k]  = mark[k];
-      if (write && buffer_count == 3'(k)) begin
-        entry_stay[k] = {v_q, v_i};
-        mark_stay[k]  = v_mark;
-      end
+    head_stay = head;
+    mark_stay = head_mark;
+    if (write && buffer_count == 3'd0) begin
+      head_stay = {v_q, v_i};
+      mark_stay = v_mark;
     end
 
-    for (int k = 0; k < DEPTH - 1; k++) begin
-      entry_pop[k] = entry[k+1];
-      mark_pop[k]  = mark[k+1];
-      if (write && buffer_count == 3'(k + 1)) begin
-        entry_pop[k] = {v_q, v_i};
-        mark_pop[k]  = v_mark;
-      end
-    end
-    entry_pop[DEPTH-1] = entry[DEPTH-1];
-    mark_pop[DEPTH-1]  = mark[DEPTH-1];
-
-    for (int k = 0; k < DEPTH; k++) begin
-      entry_next[k] = read ? entry_pop[k] : entry_stay[k];
-      mark_next[k]  = read ? mark_pop[k] : mark_stay[k];
+    head_pop = {v_q, v_i};
+    mark_pop = v_mark;
+    if (buffer_count >= 3'd2) begin
+      head_pop = ring[ring_read];
+      mark_pop = ring_mark[ring_read];
     end
   end
 
@@ -85,20 +85,30 @@ module dac_out (
 
   always_ff @(posedge clk_dac or posedge rst_core) begin
     if (rst_core) begin
-      for (int k = 0; k < DEPTH; k++) begin
-        entry[k] <= '0;
-        mark[k]  <= 1'b0;
+      head      <= '0;
+      head_mark <= 1'b0;
+      ring_read <= 2'd0;
+      for (int k = 0; k < RING; k++) begin
+        ring[k]      <= '0;
+        ring_mark[k] <= 1'b0;
       end
     end else begin
-      for (int k = 0; k < DEPTH; k++) begin
-        entry[k] <= entry_next[k];
-        mark[k]  <= mark_next[k];
+      head      <= read ? head_pop : head_stay;
+      head_mark <= read ? mark_pop : mark_stay;
+      if (read && buffer_count >= 3'd2) begin
+        ring_read <= ring_at(ring_read, 3'd1);
+      end
+      for (int k = 0; k < RING; k++) begin
+        if (write && buffer_count != 3'd0 && ring_write == 2'(k)) begin
+          ring[k]      <= {v_q, v_i};
+          ring_mark[k] <= v_mark;
+        end
       end
     end
   end
 
-  assign dac_i = entry[0][15:0];
-  assign dac_q = entry[0][31:16];
+  assign dac_i = head[15:0];
+  assign dac_q = head[31:16];
 
   // ==========================================================================
   // Occupancy, hold and handshake
@@ -126,7 +136,7 @@ module dac_out (
       buffer_count <= count_next;
       hold         <= hold_next;
       dac_valid    <= (read ? count_pop != 3'd0 : count_stay != 3'd0) && hold_next == 2'd0;
-      dac_mark_hs  <= read && mark[0];
+      dac_mark_hs  <= read && head_mark;
     end
   end
 
