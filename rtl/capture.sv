@@ -42,6 +42,7 @@ module capture (
 
   localparam logic [1:0] PHASE0 = 2'd0;
   localparam logic [1:0] PHASE1 = 2'd1;
+  localparam logic [1:0] PHASE2 = 2'd2;
 
   typedef enum logic [1:0] {
     FEEDBACK_IDLE,
@@ -52,9 +53,24 @@ module capture (
 
   feedback_state_t feedback_state;
 
+  // The phase is kept here one-hot, registered from slot_phase of the cycle
+  // before, so no decode of the die-wide phase net lies ahead of the
+  // memory schedule.
+  logic phase0;
+  logic phase1;
   logic phase2;
 
-  assign phase2 = slot_phase != PHASE0 && slot_phase != PHASE1;
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      phase0 <= 1'b1;
+      phase1 <= 1'b0;
+      phase2 <= 1'b0;
+    end else begin
+      phase0 <= slot_phase == PHASE2;
+      phase1 <= slot_phase == PHASE0;
+      phase2 <= slot_phase == PHASE1;
+    end
+  end
 
   // ==========================================================================
   // Wake-up and clock enable
@@ -66,6 +82,7 @@ module capture (
   logic walk_open;
   logic walk_pending;
   logic host_pending;
+  logic host_read;
   logic clock_needed;
 
   assign clock_needed = cmd_capture
@@ -80,6 +97,7 @@ module capture (
                      || cap_req
                      || cap_ack
                      || host_pending
+                     || host_read
                      || cr_men != 4'd0;
 
   always_ff @(posedge clk or posedge rst_core) begin
@@ -287,10 +305,12 @@ module capture (
   logic        walk_bank;
   logic [1:0]  host_memory;
   logic        host_start;
+  logic [31:0] host_reference;
+  logic [31:0] host_feedback;
 
   assign feedback_write     = feedback_store ? feedback_count[9:0] : feedback_index;
   assign feedback_write_now = feedback_pending || feedback_store;
-  assign host_start         = cap_req && !cap_ack && !host_pending;
+  assign host_start         = cap_req && !cap_ack && !host_pending && !host_read;
 
   assign cr_addr = {feedback_address, feedback_address, reference_address, reference_address};
   assign cr_din  = {feedback_word, feedback_word, reference_word, reference_word};
@@ -308,72 +328,81 @@ module capture (
       walk_ref          <= 32'd0;
       walk_fb           <= 32'd0;
       host_pending      <= 1'b0;
+      host_read         <= 1'b0;
       host_memory       <= 2'd0;
+      host_reference    <= 32'd0;
+      host_feedback     <= 32'd0;
       cap_ack           <= 1'b0;
       cap_rdata         <= 32'd0;
     end else begin
       if (complete && adapt_capture) begin
         walk_open <= 1'b1;
-      end else if (slot_phase == PHASE0 && walk_rd && walk_n == 10'd1023) begin
+      end else if (phase0 && walk_rd && walk_n == 10'd1023) begin
         walk_open <= 1'b0;
       end
 
-      case (slot_phase)
-        // walk read in phase 1
-        PHASE0: begin
-          cr_wen <= 4'd0;
-          cr_men <= walk_rd ? {walk_n[0], !walk_n[0], walk_n[0], !walk_n[0]} : 4'd0;
-          cr_ren <= walk_rd ? {walk_n[0], !walk_n[0], walk_n[0], !walk_n[0]} : 4'd0;
-          if (walk_rd) begin
-            reference_address <= walk_n[9:1];
-            feedback_address  <= walk_n[9:1];
-            walk_bank         <= walk_n[0];
-            walk_pending      <= 1'b1;
-          end
-          if (host_pending) begin
-            host_pending <= 1'b0;
-            cap_ack      <= 1'b1;
-            cap_rdata    <= cr_dout[32*host_memory +: 32];
+      // A host read is registered at each memory pair in phase 0 and the
+      // pair is chosen in phase 1, so no 1P read crosses the capture row in
+      // the cycle of its access.
+
+      // walk read in phase 1
+      if (phase0) begin
+        cr_wen <= 4'd0;
+        cr_men <= walk_rd ? {walk_n[0], !walk_n[0], walk_n[0], !walk_n[0]} : 4'd0;
+        cr_ren <= walk_rd ? {walk_n[0], !walk_n[0], walk_n[0], !walk_n[0]} : 4'd0;
+        if (walk_rd) begin
+          reference_address <= walk_n[9:1];
+          feedback_address  <= walk_n[9:1];
+          walk_bank         <= walk_n[0];
+          walk_pending      <= 1'b1;
+        end
+        if (host_pending) begin
+          host_pending   <= 1'b0;
+          host_read      <= 1'b1;
+          host_reference <= cr_dout[32*host_memory[0] +: 32];
+          host_feedback  <= cr_dout[64 + 32*host_memory[0] +: 32];
+        end
+
+      // host read in phase 2
+      end else if (phase1) begin
+        host_read <= 1'b0;
+        cap_ack   <= host_read;
+        if (host_read) begin
+          cap_rdata <= host_memory[1] ? host_feedback : host_reference;
+        end
+        cr_wen <= 4'd0;
+        cr_men <= host_start ? 4'b0001 << {cap_addr[10], cap_addr[0]} : 4'd0;
+        cr_ren <= host_start ? 4'b0001 << {cap_addr[10], cap_addr[0]} : 4'd0;
+        if (host_start) begin
+          host_pending <= 1'b1;
+          host_memory  <= {cap_addr[10], cap_addr[0]};
+          if (cap_addr[10]) begin
+            feedback_address <= cap_addr[9:1];
+          end else begin
+            reference_address <= cap_addr[9:1];
           end
         end
 
-        // host read in phase 2
-        PHASE1: begin
-          cap_ack <= 1'b0;
-          cr_wen  <= 4'd0;
-          cr_men  <= host_start ? 4'b0001 << {cap_addr[10], cap_addr[0]} : 4'd0;
-          cr_ren  <= host_start ? 4'b0001 << {cap_addr[10], cap_addr[0]} : 4'd0;
-          if (host_start) begin
-            host_pending <= 1'b1;
-            host_memory  <= {cap_addr[10], cap_addr[0]};
-            if (cap_addr[10]) begin
-              feedback_address <= cap_addr[9:1];
-            end else begin
-              reference_address <= cap_addr[9:1];
-            end
-          end
+      // capture writes in phase 0
+      end else begin
+        cap_ack <= 1'b0;
+        cr_ren  <= 4'd0;
+        cr_men  <= {feedback_write_now && feedback_write[0], feedback_write_now && !feedback_write[0],
+                    reference_store && reference_count[0], reference_store && !reference_count[0]};
+        cr_wen  <= {feedback_write_now && feedback_write[0], feedback_write_now && !feedback_write[0],
+                    reference_store && reference_count[0], reference_store && !reference_count[0]};
+        if (reference_store) begin
+          reference_address <= reference_count[9:1];
         end
-
-        // capture writes in phase 0
-        default: begin
-          cr_ren <= 4'd0;
-          cr_men <= {feedback_write_now && feedback_write[0], feedback_write_now && !feedback_write[0],
-                     reference_store && reference_count[0], reference_store && !reference_count[0]};
-          cr_wen <= {feedback_write_now && feedback_write[0], feedback_write_now && !feedback_write[0],
-                     reference_store && reference_count[0], reference_store && !reference_count[0]};
-          if (reference_store) begin
-            reference_address <= reference_count[9:1];
-          end
-          if (feedback_write_now) begin
-            feedback_address <= feedback_write[9:1];
-          end
-          if (walk_pending) begin
-            walk_pending <= 1'b0;
-            walk_ref     <= cr_dout[32*walk_bank +: 32];
-            walk_fb      <= cr_dout[64 + 32*walk_bank +: 32];
-          end
+        if (feedback_write_now) begin
+          feedback_address <= feedback_write[9:1];
         end
-      endcase
+        if (walk_pending) begin
+          walk_pending <= 1'b0;
+          walk_ref     <= cr_dout[32*walk_bank +: 32];
+          walk_fb      <= cr_dout[64 + 32*walk_bank +: 32];
+        end
+      end
     end
   end
 
