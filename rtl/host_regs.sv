@@ -26,7 +26,8 @@ module host_regs #(
   output logic                  dpd_en,
   output logic                  adapt_en,
   output logic                  trig_seg,
-  output logic [3:0]            mu_shift,
+  output logic                  mu_load,
+  output logic [3:0]            mu_value,
   output logic [31:0]           norm_gain,
   output logic [11:0]           loop_delay,
   output logic                  cmd_capture,
@@ -93,47 +94,65 @@ module host_regs #(
   assign gain_wstrb = strobe;
   assign cap_addr   = address[10:0];
 
-  // decode
-  logic [2:0]  register;
-  logic [3:0]  tap;
-  logic        page;
-  logic        shadow_range;
-  logic        active_range;
-  logic        gain_range;
-  logic        capture_range;
-  logic        tap_exists;
-  logic        mapped;
-  logic        read_only;
-  logic        error;
-  logic        bank_target;
-  logic        command_write;
+  // Address decode. The ranges and one-hot selects are registered with the
+  // address, so the decode reaches no wide multiplexer or write enable in
+  // the cycle that uses it.
+  logic [7:0]         register_select;
+  logic [EQ_TAPS-1:0] tap_select;
+  logic               page;
+  logic               shadow_range;
+  logic               active_range;
+  logic               gain_range;
+  logic               capture_range;
+  logic               tap_exists;
+  logic               mapped;
+  logic               read_only;
+  logic               error;
+  logic               bank_target;
+  logic               command_write;
 
-  assign register      = address[2:0];
-  assign tap           = address[3:0];
-  assign page          = address[13:3] == 11'd0;
-  assign shadow_range  = address[13:4] == 10'h004;
-  assign active_range  = address[13:4] == 10'h008;
-  assign gain_range    = address[13:10] == 4'b0001;
-  assign capture_range = address[13:11] == 3'b001;
-  assign tap_exists    = 32'(tap) < EQ_TAPS;
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      register_select <= 8'b0000_0001;
+      tap_select      <= {{(EQ_TAPS - 1){1'b0}}, 1'b1};
+      page            <= 1'b1;
+      shadow_range    <= 1'b0;
+      active_range    <= 1'b0;
+      gain_range      <= 1'b0;
+      capture_range   <= 1'b0;
+    end else if (state == IDLE && request && armed && !rst_host_core) begin
+      register_select <= 8'b0000_0001 << request_address[2:0];
+      for (int t = 0; t < EQ_TAPS; t++) begin
+        tap_select[t] <= request_address[3:0] == 4'(t);
+      end
+      page          <= request_address[13:3] == 11'd0;
+      shadow_range  <= request_address[13:4] == 10'h004;
+      active_range  <= request_address[13:4] == 10'h008;
+      gain_range    <= request_address[13:10] == 4'b0001;
+      capture_range <= request_address[13:11] == 3'b001;
+    end
+  end
+
+  assign tap_exists = |tap_select;
 
   assign mapped    = page || ((shadow_range || active_range) && tap_exists) || gain_range || capture_range;
-  assign read_only = (page && (register == ID || register == STATUS || register == SYM_COUNT))
+  assign read_only = (page && (register_select[ID] || register_select[STATUS] || register_select[SYM_COUNT]))
                   || active_range
                   || capture_range;
   assign error     = !mapped
                   || (write && read_only)
                   || (write && gain_range && adapt_active);
 
-  assign bank_target   = (page && (register == CTRL || register == MU
-                                || register == NORM_GAIN || register == LOOP_DELAY))
+  assign bank_target   = (page && (register_select[CTRL] || register_select[MU]
+                                || register_select[NORM_GAIN] || register_select[LOOP_DELAY]))
                       || shadow_range;
-  assign command_write = write && page && register == CMD && strobe[0];
+  assign command_write = write && page && register_select[CMD] && strobe[0];
 
   // read data
   logic [EQ_TAPS-1:0][31:0] shadow_taps;
   logic [EQ_TAPS-1:0][31:0] active_taps;
   logic [2:0]               control;
+  logic [3:0]               mu_shift;
   logic [31:0]              symbol_count;
   logic [31:0]              status;
   logic [31:0]              register_data;
@@ -142,23 +161,35 @@ module host_regs #(
   assign status = {blocks, 11'd0, dp_busy, capture_done, adapt_active, lms_busy, capture_busy};
 
   always_comb begin
-    case (register)
-      ID:         register_data = IDENTITY;
-      CTRL:       register_data = {29'd0, control};
-      STATUS:     register_data = status;
-      MU:         register_data = {28'd0, mu_shift};
-      NORM_GAIN:  register_data = norm_gain;
-      LOOP_DELAY: register_data = {20'd0, loop_delay};
-      SYM_COUNT:  register_data = symbol_count;
-      default:    register_data = 32'd0;
-    endcase
+    register_data = 32'd0;
+    if (register_select[ID]) begin
+      register_data = register_data | IDENTITY;
+    end
+    if (register_select[CTRL]) begin
+      register_data = register_data | {29'd0, control};
+    end
+    if (register_select[STATUS]) begin
+      register_data = register_data | status;
+    end
+    if (register_select[MU]) begin
+      register_data = register_data | {28'd0, mu_shift};
+    end
+    if (register_select[NORM_GAIN]) begin
+      register_data = register_data | norm_gain;
+    end
+    if (register_select[LOOP_DELAY]) begin
+      register_data = register_data | {20'd0, loop_delay};
+    end
+    if (register_select[SYM_COUNT]) begin
+      register_data = register_data | symbol_count;
+    end
   end
 
   always_comb begin
     tap_data = 32'd0;
     for (int t = 0; t < EQ_TAPS; t++) begin
-      if (32'(tap) == t) begin
-        tap_data = shadow_range ? shadow_taps[t] : active_taps[t];
+      if (tap_select[t]) begin
+        tap_data = tap_data | (shadow_range ? shadow_taps[t] : active_taps[t]);
       end
     end
   end
@@ -354,23 +385,39 @@ module host_regs #(
   // Register bank
   // ==========================================================================
 
-  logic [31:0] mask;
-  logic [31:0] merged;
-  logic        bank_write;
-  logic        commit_copy;
+  // The write strobes are decoded in DECODE and registered, so each one
+  // drives its own register's enables in the WRITE cycle that follows.
+  logic [31:0]        mask;
+  logic               control_write;
+  logic               mu_write;
+  logic               gain_write;
+  logic               delay_write;
+  logic [EQ_TAPS-1:0] shadow_write;
+  logic               commit_copy;
 
   assign mask        = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
-  assign bank_write  = state == WRITE;
   assign commit_copy = state == COMMIT && copy_now;
 
-  always_comb begin
-    case (register)
-      CTRL:       merged = ({29'd0, control} & ~mask) | (data & mask);
-      MU:         merged = ({28'd0, mu_shift} & ~mask) | (data & mask);
-      NORM_GAIN:  merged = (norm_gain & ~mask) | (data & mask);
-      default:    merged = ({20'd0, loop_delay} & ~mask) | (data & mask);
-    endcase
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      control_write <= 1'b0;
+      mu_write      <= 1'b0;
+      gain_write    <= 1'b0;
+      delay_write   <= 1'b0;
+      shadow_write  <= '0;
+    end else begin
+      control_write <= state == DECODE && write && page && register_select[CTRL];
+      mu_write      <= state == DECODE && write && page && register_select[MU];
+      gain_write    <= state == DECODE && write && page && register_select[NORM_GAIN];
+      delay_write   <= state == DECODE && write && page && register_select[LOOP_DELAY];
+      shadow_write  <= state == DECODE && write && shadow_range ? tap_select : '0;
+    end
   end
+
+  // The update engine keeps its own copy of MU_SHIFT and loads it at the
+  // same edge.
+  assign mu_load  = mu_write;
+  assign mu_value = strobe[0] ? data[3:0] : mu_shift;
 
   always_ff @(posedge clk_reg or posedge rst_core) begin
     if (rst_core) begin
@@ -378,13 +425,19 @@ module host_regs #(
       mu_shift   <= 4'd8;
       norm_gain  <= UNITY_TAP;
       loop_delay <= 12'd0;
-    end else if (bank_write && page) begin
-      case (register)
-        CTRL:      control    <= merged[2:0];
-        MU:        mu_shift   <= merged[3:0];
-        NORM_GAIN: norm_gain  <= merged;
-        default:   loop_delay <= merged[11:0];
-      endcase
+    end else begin
+      if (control_write) begin
+        control <= (control & ~mask[2:0]) | (data[2:0] & mask[2:0]);
+      end
+      if (mu_write) begin
+        mu_shift <= mu_value;
+      end
+      if (gain_write) begin
+        norm_gain <= (norm_gain & ~mask) | (data & mask);
+      end
+      if (delay_write) begin
+        loop_delay <= (loop_delay & ~mask[11:0]) | (data[11:0] & mask[11:0]);
+      end
     end
   end
 
@@ -396,7 +449,7 @@ module host_regs #(
         shadow_taps[t] <= RESET_TAP;
         active_taps[t] <= RESET_TAP;
       end else begin
-        if (bank_write && shadow_range && tap == t) begin
+        if (shadow_write[t]) begin
           shadow_taps[t] <= (shadow_taps[t] & ~mask) | (data & mask);
         end
         if (commit_copy) begin

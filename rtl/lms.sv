@@ -11,7 +11,8 @@ module lms (
   input  logic [1:0]        slot_phase,
   input  logic              adapt_en,
   input  logic              cmd_adapt,
-  input  logic [3:0]        mu_shift,
+  input  logic              mu_load,
+  input  logic [3:0]        mu_value,
   input  logic [31:0]       norm_gain,
   output logic              cap_arm,
   input  logic              cap_complete,
@@ -40,6 +41,7 @@ module lms (
 
   localparam logic [1:0]  PHASE0        = 2'd0;
   localparam logic [1:0]  PHASE1        = 2'd1;
+  localparam logic [1:0]  PHASE2        = 2'd2;
   localparam logic [31:0] DITHER_SEED   = 32'hACE1_2468;
   localparam logic [31:0] DITHER_TAPS   = 32'h8020_0003;
 
@@ -51,13 +53,40 @@ module lms (
 
   state_t state;
 
+  // ==========================================================================
+  // Slot phase and step size
+  // ==========================================================================
+
+  // The phase is kept here one-hot, registered from slot_phase of the cycle
+  // before, so each phase condition below is a flip-flop output rather than
+  // a decode of the die-wide phase net.
   logic phase0;
   logic phase1;
   logic phase2;
 
-  assign phase0 = slot_phase == PHASE0;
-  assign phase1 = slot_phase == PHASE1;
-  assign phase2 = !phase0 && !phase1;
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      phase0 <= 1'b1;
+      phase1 <= 1'b0;
+      phase2 <= 1'b0;
+    end else begin
+      phase0 <= slot_phase == PHASE2;
+      phase1 <= slot_phase == PHASE0;
+      phase2 <= slot_phase == PHASE1;
+    end
+  end
+
+  // MU_SHIFT is copied here at the same edge as the register bank writes
+  // it, so the copy always equals the register.
+  logic [3:0] mu_shift;
+
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      mu_shift <= 4'd8;
+    end else if (mu_load) begin
+      mu_shift <= mu_value;
+    end
+  end
 
   // ==========================================================================
   // Arithmetic helpers
@@ -247,23 +276,19 @@ module lms (
       normal_i            <= 34'sd0;
       normal_q            <= 34'sd0;
     end else begin
-      case (slot_phase)
-        PHASE0: begin
-          normal_multiplicand <= gain_i + gain_q;
-          normal_multiplier   <= 17'(feedback_i);
-          normal_q            <= normal_first - normal_product;
-        end
-        PHASE1: begin
-          normal_multiplicand <= 17'(gain_i);
-          normal_multiplier   <= feedback_i - feedback_q;
-          normal_i            <= normal_first - normal_product;
-        end
-        default: begin
-          normal_multiplicand <= 17'(gain_q);
-          normal_multiplier   <= feedback_i + feedback_q;
-          normal_first        <= normal_product;
-        end
-      endcase
+      if (phase0) begin
+        normal_multiplicand <= gain_i + gain_q;
+        normal_multiplier   <= 17'(feedback_i);
+        normal_q            <= normal_first - normal_product;
+      end else if (phase1) begin
+        normal_multiplicand <= 17'(gain_i);
+        normal_multiplier   <= feedback_i - feedback_q;
+        normal_i            <= normal_first - normal_product;
+      end else begin
+        normal_multiplicand <= 17'(gain_q);
+        normal_multiplier   <= feedback_i + feedback_q;
+        normal_first        <= normal_product;
+      end
       normal_partial_high <= normal_multiplicand * $signed(normal_multiplier[16:8]);
       normal_partial_low  <= normal_multiplicand * $signed({1'b0, normal_multiplier[7:0]});
     end
@@ -306,6 +331,18 @@ module lms (
   logic [3:0][7:0]  tap_bin;
   logic [3:0][7:0]  queued_bin;
   logic [3:0][7:0]  update_bin;
+  logic [7:0]       sample_bin;
+
+  // sample changes only at the end of phase 2 and the clock runs through a
+  // walk, so the bin is formed in the cycles between and is ready when the
+  // sample enters the delay line.
+  always_ff @(posedge clk_lms or posedge rst_core) begin
+    if (rst_core) begin
+      sample_bin <= 8'd0;
+    end else begin
+      sample_bin <= magnitude_bin(sample);
+    end
+  end
 
   always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
@@ -316,7 +353,7 @@ module lms (
       tap_bin    <= '0;
     end else if (phase2 && stage_valid[2]) begin
       tap_sample <= {tap_sample[2:0], sample};
-      tap_bin    <= {tap_bin[2:0], magnitude_bin(sample)};
+      tap_bin    <= {tap_bin[2:0], sample_bin};
     end
   end
 
@@ -339,7 +376,7 @@ module lms (
   always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       dither <= DITHER_SEED;
-    end else if (phase2 && stage_valid[4]) begin
+    end else if (phase0 && stage_valid[5]) begin
       dither <= (dither >> 1) ^ (dither[0] ? DITHER_TAPS : 32'd0);
     end
   end
@@ -358,11 +395,13 @@ module lms (
     if (rst_core) begin
       update_multiplicand <= 17'sd0;
     end else begin
-      case (slot_phase)
-        PHASE0:  update_multiplicand <= error_i + error_q;
-        PHASE1:  update_multiplicand <= 17'(error_i);
-        default: update_multiplicand <= 17'(error_q);
-      endcase
+      if (phase0) begin
+        update_multiplicand <= error_i + error_q;
+      end else if (phase1) begin
+        update_multiplicand <= 17'(error_i);
+      end else begin
+        update_multiplicand <= 17'(error_q);
+      end
     end
   end
 
@@ -376,6 +415,8 @@ module lms (
     logic signed [33:0] first;
     logic signed [33:0] update_i;
     logic signed [33:0] update_q;
+    logic signed [33:0] shifted_i;
+    logic signed [33:0] shifted_q;
     logic signed [18:0] written_i;
     logic signed [18:0] written_q;
 
@@ -392,36 +433,42 @@ module lms (
         update_i     <= 34'sd0;
         update_q     <= 34'sd0;
       end else begin
-        case (slot_phase)
-          PHASE0: begin
-            multiplier <= 17'(tap_i);
-            update_q   <= first - product;
-          end
-          PHASE1: begin
-            multiplier <= tap_i + tap_q;
-            update_i   <= first - product;
-          end
-          default: begin
-            multiplier <= tap_i - tap_q;
-            first      <= product;
-          end
-        endcase
+        if (phase0) begin
+          multiplier <= 17'(tap_i);
+          update_q   <= first - product;
+        end else if (phase1) begin
+          multiplier <= tap_i + tap_q;
+          update_i   <= first - product;
+        end else begin
+          multiplier <= tap_i - tap_q;
+          first      <= product;
+        end
         partial_high <= update_multiplicand * $signed(multiplier[16:8]);
         partial_low  <= update_multiplicand * $signed({1'b0, multiplier[7:0]});
       end
     end
 
+    // floor((p + r·2^mu) / 2^(16+mu)) equals floor((floor(p / 2^mu) + r) / 2^16).
+    // The shift is registered at the end of phase 2 and the dither added at
+    // the end of the next phase 0, which leaves a full cycle to each. The
+    // dither steps at that same edge, so each sample still takes the word
+    // that the sample before it left.
     always_ff @(posedge clk_lms or posedge rst_core) begin
       if (rst_core) begin
+        shifted_i  <= 34'sd0;
+        shifted_q  <= 34'sd0;
         step_i[m]  <= 18'd0;
         step_q[m]  <= 18'd0;
         entry_i[m] <= 16'd0;
         entry_q[m] <= 16'd0;
       end else begin
-        // floor((p + r·2^mu) / 2^(16+mu)) equals floor((floor(p / 2^mu) + r) / 2^16)
         if (phase2) begin
-          step_i[m] <= 18'(((update_i >>> mu_shift) + $signed({18'd0, dither[15:0]})) >>> 16);
-          step_q[m] <= 18'(((update_q >>> mu_shift) + $signed({18'd0, dither[31:16]})) >>> 16);
+          shifted_i <= update_i >>> mu_shift;
+          shifted_q <= update_q >>> mu_shift;
+        end
+        if (phase0) begin
+          step_i[m] <= 18'((shifted_i + $signed({18'd0, dither[15:0]})) >>> 16);
+          step_q[m] <= 18'((shifted_q + $signed({18'd0, dither[31:16]})) >>> 16);
         end
         if (phase1) begin
           entry_i[m] <= gb_dout[32*m +: 16];
@@ -460,43 +507,39 @@ module lms (
       gain_ack     <= 1'b0;
       gain_rdata   <= 32'd0;
     end else begin
-      case (slot_phase)
-        // host access in phase 1
-        PHASE0: begin
-          gain_ack <= 1'b0;
-          gb_men   <= host_start ? 4'b0001 << gain_addr[9:8] : 4'd0;
-          gb_wen   <= host_start && gain_we;
-          gb_ren   <= host_start && !gain_we;
-          gb_addr  <= {4{gain_addr[7:0]}};
-          gb_bm    <= {{8{gain_wstrb[3]}}, {8{gain_wstrb[2]}}, {8{gain_wstrb[1]}}, {8{gain_wstrb[0]}}};
-          if (host_start) begin
-            host_pending <= 1'b1;
-            host_table   <= gain_addr[9:8];
-          end
+      // host access in phase 1
+      if (phase0) begin
+        gain_ack <= 1'b0;
+        gb_men   <= host_start ? 4'b0001 << gain_addr[9:8] : 4'd0;
+        gb_wen   <= host_start && gain_we;
+        gb_ren   <= host_start && !gain_we;
+        gb_addr  <= {4{gain_addr[7:0]}};
+        gb_bm    <= {{8{gain_wstrb[3]}}, {8{gain_wstrb[2]}}, {8{gain_wstrb[1]}}, {8{gain_wstrb[0]}}};
+        if (host_start) begin
+          host_pending <= 1'b1;
+          host_table   <= gain_addr[9:8];
         end
 
-        // update write in phase 2
-        PHASE1: begin
-          gb_men  <= {4{stage_valid[5]}};
-          gb_wen  <= stage_valid[5];
-          gb_ren  <= 1'b0;
-          gb_addr <= update_bin;
-          gb_bm   <= 32'hFFFF_FFFF;
-        end
+      // update write in phase 2
+      end else if (phase1) begin
+        gb_men  <= {4{stage_valid[5]}};
+        gb_wen  <= stage_valid[5];
+        gb_ren  <= 1'b0;
+        gb_addr <= update_bin;
+        gb_bm   <= 32'hFFFF_FFFF;
 
-        // update read in phase 0
-        default: begin
-          gb_men  <= {4{stage_valid[4]}};
-          gb_wen  <= 1'b0;
-          gb_ren  <= stage_valid[4];
-          gb_addr <= queued_bin;
-          if (host_pending) begin
-            host_pending <= 1'b0;
-            gain_ack     <= 1'b1;
-            gain_rdata   <= gb_dout[32*host_table +: 32];
-          end
+      // update read in phase 0
+      end else begin
+        gb_men  <= {4{stage_valid[4]}};
+        gb_wen  <= 1'b0;
+        gb_ren  <= stage_valid[4];
+        gb_addr <= queued_bin;
+        if (host_pending) begin
+          host_pending <= 1'b0;
+          gain_ack     <= 1'b1;
+          gain_rdata   <= gb_dout[32*host_table +: 32];
         end
-      endcase
+      end
     end
   end
 

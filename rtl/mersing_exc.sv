@@ -270,7 +270,8 @@ module mersing_exc #(
 
   logic        adapt_en;
   logic        trig_seg;
-  logic [3:0]  mu_shift;
+  logic        mu_load;
+  logic [3:0]  mu_value;
   logic [31:0] norm_gain;
   logic [11:0] loop_delay;
   logic        cmd_capture;
@@ -326,7 +327,8 @@ module mersing_exc #(
     .dpd_en        (dpd_en),
     .adapt_en      (adapt_en),
     .trig_seg      (trig_seg),
-    .mu_shift      (mu_shift),
+    .mu_load       (mu_load),
+    .mu_value      (mu_value),
     .norm_gain     (norm_gain),
     .loop_delay    (loop_delay),
     .cmd_capture   (cmd_capture),
@@ -382,7 +384,8 @@ module mersing_exc #(
     .slot_phase   (slot_phase),
     .adapt_en     (adapt_en),
     .cmd_adapt    (cmd_adapt),
-    .mu_shift     (mu_shift),
+    .mu_load      (mu_load),
+    .mu_value     (mu_value),
     .norm_gain    (norm_gain),
     .cap_arm      (cap_arm),
     .cap_complete (cap_complete),
