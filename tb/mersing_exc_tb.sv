@@ -53,8 +53,10 @@ localparam logic [1:0] OKAY   = 2'b00;
 localparam logic [1:0] SLVERR = 2'b10;
 
 localparam int FIRST_LATENCY = 24;
-localparam int MIN_LATENCY   = 21;
-localparam int MAX_LATENCY   = 23;
+localparam int MIN_LATENCY   = 20;
+localparam int MAX_LATENCY   = 22;
+
+localparam int BIST_READ_CYCLES = 4;
 
 localparam int CORE_RESET_CYCLES = 8;
 localparam int HOST_RESET_CYCLES = 6;
@@ -3324,7 +3326,7 @@ task automatic bist_access(input logic [3:0] select, input bit write, input logi
   bist_ren = 1'b0;
 endtask
 
-// A read presented in cycle c returns on bist_dout in cycle c + 3.
+// A read presented in cycle c returns on bist_dout in cycle c + 4.
 task automatic bist_expect(input logic [3:0] select, input logic [8:0] addr, input logic [31:0] expected);
   longint asked;
   @(negedge clk);
@@ -3339,10 +3341,10 @@ task automatic bist_expect(input logic [3:0] select, input logic [8:0] addr, inp
   bist_ren = 1'b0;
   do
     @(posedge clk);
-  while (cycle < asked + 3);
+  while (cycle < asked + BIST_READ_CYCLES);
   if (bist_dout != expected)
-    fail($sformatf("BIST read of macro %0d port %s word %0d gave %h in cycle c + 3, expected %h",
-                   select[2:0], select[3] ? "B" : "A", addr, bist_dout, expected), "bist read");
+    fail($sformatf("BIST read of macro %0d port %s word %0d gave %h in cycle c + %0d, expected %h",
+                   select[2:0], select[3] ? "B" : "A", addr, bist_dout, BIST_READ_CYCLES, expected), "bist read");
 endtask
 
 function automatic logic [15:0] bist_host_address(logic [3:0] select, logic [8:0] addr);
@@ -3452,8 +3454,8 @@ endtask
 
 // BIST reads of every gain table through port A while the predistorter
 // reads the same tables. The functional enables stay low in the cycle in
-// which bist_en falls and the next, so the macro output, and bist_dout one
-// register later, hold the BIST word through the third cycle after the fall.
+// which bist_en falls and the next, so the macro output, and bist_dout two
+// registers later, hold the BIST word through the fourth cycle after the fall.
 // The fall is placed in each of the three slot phases for every table.
 task automatic bist_reads_in_traffic();
   logic [3:0]  table_port;
@@ -3497,13 +3499,13 @@ task automatic bist_reads_in_traffic();
     @(negedge clk);
     bist_men = 1'b0;
     bist_ren = 1'b0;
-    while (cycle < fall + 3) begin
+    while (cycle < fall + BIST_READ_CYCLES) begin
       @(negedge clk);
       if (cycle == fall) begin
         bist_en = 1'b0;
         tolerate_to = fall + 40;
       end
-      if (cycle >= asked + 3 && bist_dout != expected) begin
+      if (cycle >= asked + BIST_READ_CYCLES && bist_dout != expected) begin
         if (wrong < 3)
           fail($sformatf("bist_dout %h in cycle %0d, expected %h from the BIST read of table %0d word %0d in cycle %0d, bist_en low from cycle %0d",
                          bist_dout, cycle, expected, k % 4, address, asked, fall), "bist read in traffic");
@@ -3518,7 +3520,7 @@ task automatic bist_reads_in_traffic();
     fail($sformatf("%0d samples delivered across BIST reads, expected %0d", delivered, 3 * cfg_symbols));
   for (int k = 5; k < GAIN_WORDS; k += 11)
     expect_reg(GAIN_TABLES + 16'(4 * k), gain_mem[k][31:0], "gain entry after BIST reads in traffic");
-  $display("bist: 12 port A reads in traffic, bist_dout held through the third cycle after bist_en fell, %0d cycles wrong, %0d samples differed near the enables",
+  $display("bist: 12 port A reads in traffic, bist_dout held through the fourth cycle after bist_en fell, %0d cycles wrong, %0d samples differed near the enables",
            wrong, tolerated);
 endtask
 
