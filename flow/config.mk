@@ -65,7 +65,7 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ============================================================================
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # ============================================================================

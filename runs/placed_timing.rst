@@ -121,3 +121,36 @@ overflow, in 2 min 42 s::
 So 59.6% routes globally on the trial outline before the clock tree and
 hold repair, which the bound of 55% does not yet allow for. Detailed routing
 was not run.
+
+r06 with timing-driven placement
+================================
+
+Global placement had run without timing (``GPL_TIMING_DRIVEN = 0``), so the
+placer spread long register-to-register paths across the die and left the
+repair to one pass after placement. With timing-driven global placement on
+the same RTL (59a893c), the worst slack came within the aim, and the repair
+after placement took 40 s in place of 261 s.
+
+The figures before and after are listed below.
+
+.. table:: Timing-driven placement
+
+   ===== ================= ========== =========== ========== ============= ============
+   Run   Global placement  Setup WNS  Setup TNS   Hold WNS   Placed cells  Utilization
+   ===== ================= ========== =========== ========== ============= ============
+   r05   routability only  −2.12 ns   −533 ns     −0.48 ns   63,339        59.6%
+   r06   timing-driven     −0.28 ns   −5.7 ns     −0.53 ns   65,128        60.2%
+   ===== ================= ========== =========== ========== ============= ============
+
+Most of what r04 and r05 put down to the RTL was placement, then. The worst
+endpoints left are the reads of the capture memories, whose macro takes
+6.68 ns from its clock at the slow corner, and the step of the update
+engine::
+
+    u_bist_if.bist_dout[26]$_DFF_P_/D                         -0.28 (VIOLATED)
+    u_capture.cap_rdata[14]$_SDFFE_PP0P_/D                    -0.27 (VIOLATED)
+    u_lms.step_i[35]$_SDFFE_PP0P_/D                           -0.23 (VIOLATED)
+
+Timing-driven placement adds 1,789 buffers. It is now the flow's setting.
+The placer's routability estimate is 21% of tiles overflowed, against 23%
+in r05.

@@ -22,4 +22,5 @@ and DRC count come from routing, which no run has reached yet.
    r03 6dc3482 8       place 63,806      75,712       1,017,055       66.3% −2.17          −1,402         −0.48                      placed_timing.rst
    r04 2c9e8de 8       place 63,622      75,410       1,008,828       66.0% −2.16          −747           −0.47                      placed_timing.rst
    r05 59a893c 4       place 53,236      63,339       844,159         59.6% −2.12          −533           −0.48                      placed_timing.rst
+   r06 59a893c 4       place 53,236      65,128       857,905         60.2% −0.28          −5.7           −0.53                      placed_timing.rst
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================
