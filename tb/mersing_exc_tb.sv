@@ -57,6 +57,7 @@ localparam int MIN_LATENCY   = 20;
 localparam int MAX_LATENCY   = 22;
 
 localparam int BIST_READ_CYCLES = 4;
+localparam int PACED_MARGIN     = 1;
 
 localparam int CORE_RESET_CYCLES = 8;
 localparam int HOST_RESET_CYCLES = 6;
@@ -458,6 +459,8 @@ bit sym_resume      = 1'b0;
 // DAC
 int dac_mode = DAC_HIGH;
 int dac_acc  = 0;
+int dac_step   = 3229;
+int dac_period = 11500;
 int dac_run  = 0;
 int dac_hold = 0;
 
@@ -685,11 +688,11 @@ task automatic drive_dac(bit handshake);
     DAC_LOW:
       ready = 1'b0;
     DAC_PACED: begin
-      // 32.29 MS/s against 115 MHz
-      dac_acc += 3229;
+      // 32.29 MS/s against 115 MHz, or three times the symbol rate
+      dac_acc += dac_step;
       ready = 1'b0;
-      if (dac_acc >= 11500) begin
-        dac_acc -= 11500;
+      if (dac_acc >= dac_period) begin
+        dac_acc -= dac_period;
         ready = 1'b1;
       end
     end
@@ -808,8 +811,10 @@ int     stream_delay_max;
 int     stream_cycles_min;
 int     stream_cycles_max;
 int     stream_wait_min;
+int     stream_first_wait_min;
 int     pace_lead      = -1;
 int     pace_remainder = 0;
+bit     pace_locked    = 1'b0;
 int     first_wait;
 
 function automatic void start_pace_stream(int first, int stop);
@@ -821,6 +826,7 @@ function automatic void start_pace_stream(int first, int stop);
   stream_cycles_min = 1000;
   stream_cycles_max = -1;
   stream_wait_min   = 1000;
+  stream_first_wait_min = 1000;
 endfunction
 
 function automatic void judge_pace(bit symbol_handshake, bit sample_handshake);
@@ -844,7 +850,8 @@ function automatic void judge_pace(bit symbol_handshake, bit sample_handshake);
   // appears, with a random remainder in the accumulator: the additions of
   // this and the next pace_lead + 23 edges then carry it over.
   if (symbol_handshake && delivered == 3 * accepted && pace_lead >= 0)
-    dac_acc = (11500 * 40 - (FIRST_LATENCY + pace_lead) * 3229 + pace_remainder) % 11500;
+    dac_acc = int'((longint'(dac_period) * 40 - (FIRST_LATENCY + pace_lead) * dac_step
+                    + longint'(pace_remainder) * dac_period / 11500) % dac_period);
   if (!sample_handshake || delivered < pace_first || delivered >= pace_end)
     return;
 
@@ -856,7 +863,14 @@ function automatic void judge_pace(bit symbol_handshake, bit sample_handshake);
                    strobes - delivered - stream_offset, pace_first), "paced delay");
     stream_offset = strobes - delivered;
   end
-  if (delivered > pace_first && cycle - head_since < stream_wait_min)
+  // with the DAC at the line rate every sample after the first is ready at
+  // least one cycle before its strobe
+  if (pace_locked && delivered > pace_first && cycle - head_since < PACED_MARGIN)
+    fail($sformatf("sample %0d of the stream from %0d appeared at the head in the cycle of its strobe, %0d cycles after its symbol's handshake",
+                   delivered, pace_first, cycle - symbol_cycle[delivered / 3]), "paced margin");
+  if (delivered > pace_first && delivered < pace_first + 3 && cycle - head_since < stream_first_wait_min)
+    stream_first_wait_min = int'(cycle - head_since);
+  if (delivered >= pace_first + 3 && cycle - head_since < stream_wait_min)
     stream_wait_min = int'(cycle - head_since);
   if (delivered % 3 == 0) begin
     delay  = int'(strobes - symbol_strobes[delivered / 3]);
@@ -2023,11 +2037,12 @@ task automatic test_linerate();
 endtask
 
 // The rest of the case in streams at the line rate, separated by gaps, into
-// a DAC that takes a sample every 3.5615 cycles on average. Each stream
-// starts from a random phase of the symbol accumulator, and the DAC's first
-// strobe falls 0 to 3 cycles after the stream's first sample appears. The
-// first stream is fixed at the earliest DAC phase and at a symbol phase
-// that leaves little reserve.
+// a paced DAC. Streams alternate between a DAC at 32.29 MS/s (a sample every
+// 3.5615 cycles) and one at exactly three times the symbol rate, which is
+// 124 ppm slower. Each stream starts from a random phase of the symbol
+// accumulator, and the DAC's first strobe falls 0 to 3 cycles after the
+// stream's first sample appears. The first two streams are fixed at the
+// earliest DAC phase and at a symbol phase that leaves little reserve.
 task automatic paced_streams();
   int     length;
   int     stream;
@@ -2035,8 +2050,8 @@ task automatic paced_streams();
   int     delay_min;
   int     delay_max;
   int     wait_min;
-  longint first_strobes;
-  longint first_cycle;
+  int     locked_wait_min;
+  string  rate;
   set_dac(DAC_PACED);
   start_pace_stream(0, 0);
   pace_check = 1'b1;
@@ -2045,19 +2060,21 @@ task automatic paced_streams();
   delay_min = 1000;
   delay_max = -1;
   wait_min  = 1000;
-  first_strobes = strobes;
-  first_cycle   = cycle;
+  locked_wait_min = 1000;
   while (sym_next < cfg_symbols) begin
-    length = (stream == 0) ? 300 : $urandom_range(320, 120);
+    length = (stream < 2) ? 300 : $urandom_range(320, 120);
     if (length > cfg_symbols - sym_next)
       length = cfg_symbols - sym_next;
     wait_cycles($urandom_range(200, 20));
 
     @(negedge clk);
     start_pace_stream(3 * sym_next, 3 * (sym_next + length));
-    pace_lead      = stream % 4;
-    pace_remainder = (stream == 0) ? 3228 : $urandom_range(3228);
-    sym_rate_acc    = (stream == 0) ? 18258 : $urandom_range(114999);
+    pace_locked    = (stream % 2 == 1);
+    dac_step       = pace_locked ? 3 * 10762 : 3229;
+    dac_period     = pace_locked ? 115000 : 11500;
+    pace_lead      = (stream / 2) % 4;
+    pace_remainder = (stream < 2) ? 3228 : $urandom_range(3228);
+    sym_rate_acc    = (stream < 2) ? 18258 : $urandom_range(114999);
     sym_credit      = 0;
     sym_gap         = 0;
     sym_gap_percent = 0;
@@ -2072,24 +2089,34 @@ task automatic paced_streams();
     // add a whole sample for every later symbol of the stream.
     if (stream_delay_max - stream_delay_min > 1)
       fail($sformatf("paced stream %0d: symbol delays of %0d to %0d strobes", stream, stream_delay_min, stream_delay_max));
-    $display("linerate: paced stream %0d, symbols %0d to %0d, first sample taken %0d cycles after it appeared, delay %0d to %0d strobes (%0d to %0d cycles), later samples waited %0d cycles or more",
-             stream, pace_first / 3, pace_end / 3 - 1, first_wait, stream_delay_min, stream_delay_max, stream_cycles_min,
-             stream_cycles_max, stream_wait_min);
+    if (pace_locked)
+      rate = "3 x 10.762 MS/s";
+    else
+      rate = "32.29 MS/s";
+    $display("linerate: paced stream %0d at %s, symbols %0d to %0d, first sample taken %0d cycles after it appeared and the next two %0d or more, delay %0d to %0d strobes (%0d to %0d cycles), samples of later symbols waited %0d cycles or more",
+             stream, rate, pace_first / 3, pace_end / 3 - 1, first_wait, stream_first_wait_min, stream_delay_min,
+             stream_delay_max, stream_cycles_min, stream_cycles_max, stream_wait_min);
     if (stream_delay_min < delay_min) delay_min = stream_delay_min;
     if (stream_delay_max > delay_max) delay_max = stream_delay_max;
-    if (stream_wait_min < wait_min)   wait_min  = stream_wait_min;
+    if (!pace_locked && stream_wait_min < wait_min)
+      wait_min = stream_wait_min;
+    if (pace_locked && stream_wait_min < locked_wait_min)
+      locked_wait_min = stream_wait_min;
     paced += length;
     stream++;
   end
-  pace_check = 1'b0;
+  pace_check  = 1'b0;
+  pace_locked = 1'b0;
+  dac_step    = 3229;
+  dac_period  = 11500;
   expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
   $display("FIGURE paced_streams %0d", stream);
   $display("FIGURE paced_symbols %0d", paced);
-  $display("FIGURE paced_cycles_per_strobe %0.4f", real'(cycle - first_cycle) / real'(strobes - first_strobes));
   $display("FIGURE paced_underflows %0d", underflows);
   $display("FIGURE paced_delay_strobes_min %0d", delay_min);
   $display("FIGURE paced_delay_strobes_max %0d", delay_max);
   $display("FIGURE paced_wait_cycles_min %0d", wait_min);
+  $display("FIGURE paced_line_wait_cycles_min %0d", locked_wait_min);
 endtask
 
 // ============================================================================
