@@ -3581,13 +3581,14 @@ task automatic test_gates();
   set_dac(DAC_HIGH);
   start_checks(1'b1);
 
-  // One symbol 9 to 56 cycles after the one before, as the filter, the
-  // pre-equalizer, the predistorter and the output buffer close their
-  // gates behind it, then after longer standby with the host polling.
+  // One symbol, then a pair, 9 to 56 cycles after the symbol before, as
+  // the filter, the pre-equalizer, the predistorter and the output buffer
+  // close their gates behind it, then after longer standby with the host
+  // polling.
   offer_at(cycle, 1);
-  for (int spacing = 9; spacing <= 56; spacing++) begin
+  for (int step = 0; step < 96; step++) begin
     wait (accepted == sym_stop);
-    offer_at(symbol_cycle[accepted - 1] + spacing - 1, 1 + spacing % 2);
+    offer_at(symbol_cycle[accepted - 1] + 8 + step % 48, 1 + step / 48);
   end
   for (int pause = 0; pause < 6; pause++) begin
     wait_drained(2000);
