@@ -91,11 +91,11 @@ The findings and their cover are given in the following table.
      - serious
      - A symbol accepted while the shared gate of sym_in was closed was never stored
      - Symbol register and sym_ready on the ungated clock
-     - ``+test=linerate``, ``+test=standby``
+     - ``+test=gates``, ``+test=linerate``, ``+test=standby``
    * - R14
      - serious
      - At the line rate the DAC found the buffer empty and the delay grew by one sample
-     - Two pipeline cycles removed (20 to 22 cycles), which leaves every later sample at least two cycles ahead of its strobe; a stream's first sample is held to 24 cycles
+     - Two pipeline cycles removed (20 to 22 cycles), which leaves every later sample ahead of its strobe by at least one cycle after the rounding of both rates, with the DAC locked to three times the symbol rate; a stream's first sample is held to 24 cycles
      - ``+test=linerate``
    * - R15
      - serious

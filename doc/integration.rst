@@ -61,7 +61,8 @@ Read data appears on ``bist_dout`` four cycles after the request.
 
 The trellis coder sits next to the west edge and has 3.5 ns of each ``clk``
 cycle outside the block. The DAC interface runs across the die to the east
-edge with 4.7 ns outside. The feedback receiver is east of the block with
+edge with 4.7 ns outside. The DAC must be clocked at exactly three times the
+symbol rate, locked to the trellis coder's symbol clock. The feedback receiver is east of the block with
 3.9 ns outside and must present ``fb_valid`` at most once in any three
 cycles. The host port is an AXI4-Lite slave on ``clk_axi`` with 7.0 ns
 outside, in and out.

@@ -160,8 +160,12 @@ high:
   depends only on the slot phase at the handshake.
 
 The hold on a stream's first sample gives the output buffer one sample of
-reserve, so a DAC that takes one sample every 3.56 cycles never finds the
-buffer empty while symbols arrive at the line rate.
+reserve. The DAC must take samples at exactly three times the symbol rate,
+locked to the trellis coder's symbol clock (3 x 10.762 = 32.29 MS/s, one
+sample every 3.56 cycles on average, at any phase). It then never finds the
+buffer empty while symbols arrive at the line rate. A DAC clock that runs
+freely against the symbol clock drains any buffer in the end, because the
+two rates then differ.
 
 5.2 Throughput and backpressure
 -------------------------------
