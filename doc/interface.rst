@@ -133,9 +133,11 @@ the ungated part of ``clk``, so every symbol that completes a handshake is
 kept and produces exactly three output samples. ``sym_ready`` is low from the third rising edge of
 ``clk`` after ``rst_n`` falls until the reset has been released internally.
 
-The input accepts one symbol every 9 cycles at most (12.78 Msym/s), against
-the 10.762 Msym/s line rate. ``sym_valid`` may be held high, and the symbol is
-then taken as soon as the register is free.
+The input accepts at most one symbol per three slots on average (12.78
+Msym/s), against the 10.762 Msym/s line rate. Because the register is freed
+when the held symbol's third slot starts, two handshakes can lie as close as
+7 cycles. ``sym_valid`` may be held high, and the symbol is then taken as
+soon as the register is free.
 
 5. DAC output
 =============
