@@ -154,3 +154,20 @@ engine::
 Timing-driven placement adds 1,789 buffers. It is now the flow's setting.
 The placer's routability estimate is 21% of tiles overflowed, against 23%
 in r05.
+
+r07 on RTL 1941f31
+==================
+
+RTL 1941f31 registers the capture reads at each memory pair, the host
+address decode and the update engine's shift, among other changes. With the
+flow of r06 in a clean clone as CI runs it, setup is met at placement
+(worst slack +0.005 ns, no negative slack), on 59,441 placed cells at 59.8%
+utilization::
+
+    u_lms.table_update[1].update_q[33]$_DFFE_PP0P_/D     8.06    8.05    0.00 (MET)
+    u_lms.table_update[1].update_q[32]$_DFFE_PP0P_/D     8.07    8.04    0.03 (MET)
+
+The margin is nil, and the clock tree and extracted parasitics will move it.
+Hold still fails by 0.47 ns on the gain tables' port B address pins, and the
+floorplan check still fails on utilization. The placement picture
+(``placement.png``) is of this run.
