@@ -55,12 +55,12 @@ The datapath units are listed below in data-flow order with their latencies.
    ``sym_in``     symbol register, valid/ready, level map and pilot       1
    ``vsb_filter`` complex RRC filter at +fs/4, polyphase by three         5
    ``pre_eq``     complex FIR, ``EQ_TAPS`` taps                           6
-   ``dpd``        magnitude bin, four table reads, four products, sum     8
+   ``dpd``        magnitude bin, four table reads, four products, sum     7
    ``dac_out``    four-entry output buffer, valid/ready to the DAC        1
    ============== ======================================================= =========
 
 The latency from a symbol's handshake to ``dac_valid`` with its first sample
-is 21 to 23 cycles, set by the slot phase at the handshake. The first symbol
+is 20 to 22 cycles, set by the slot phase at the handshake. The first symbol
 of a stream is held to exactly 24 cycles (the Mersing-EXC ports and host
 interface, section 5.1).
 
@@ -424,13 +424,19 @@ source unless marked as combinational, and all are on ``clk``.
 
 A symbol accepted in a given cycle starts its first slot at the next slot
 boundary, which is 1, 2 or 3 cycles later. From that slot the pipeline
-(level map, filter, pre-equalizer, predistorter and output register) takes 20
-cycles to ``dac_valid``. The latency is therefore 21 to 23 cycles, within one
+(level map, filter, pre-equalizer, predistorter and output register) takes 19
+cycles to ``dac_valid``. The latency is therefore 20 to 22 cycles, within one
 slot, and the datapath holds no queue that can fill without backpressure.
-The first symbol of a stream is held to 24 cycles, so that a DAC at the line
-rate finds one sample of reserve in the buffer: with symbols every 10.69
-cycles and strobes every 3.56 cycles, each later sample is ready at least one
-cycle before its strobe.
+The predistorter reads its gain tables in phase 0 only, so a cycle saved
+ahead of the read would not shorten the latency.
+
+The first symbol of a stream is held to 24 cycles, and the stream's DAC
+strobes follow from its first sample. Every later sample then reaches the
+buffer at least two cycles before a delay of 24 cycles would bring it. A DAC
+at the line rate strobes every 3.56 cycles while symbols arrive every 10.69
+cycles, and rounding both to whole cycles moves a sample and its strobe by up
+to one cycle each. The two cycles of reserve cover both, so no strobe finds
+the buffer empty.
 
 11.2 Memory read budgets
 ------------------------

@@ -21,7 +21,7 @@ module dac_out (
   output logic [2:0]         buffer_count
 );
 
-  localparam logic [1:0] PHASE1 = 2'd1;
+  localparam logic [1:0] PHASE0 = 2'd0;
   localparam int         DEPTH  = 4;
   localparam int         RING   = DEPTH - 1;
 
@@ -38,15 +38,15 @@ module dac_out (
   logic        mark_pop;
   logic [31:0] head_stay;
   logic        mark_stay;
-  logic [1:0]  hold;
-  logic [1:0]  hold_next;
+  logic [2:0]  hold;
+  logic [2:0]  hold_next;
   logic [2:0]  count_stay;
   logic [2:0]  count_pop;
   logic [2:0]  count_next;
   logic        write;
   logic        read;
 
-  assign write = v_valid && advance && slot_phase == PHASE1;
+  assign write = v_valid && advance && slot_phase == PHASE0;
   assign read  = dac_valid && dac_ready;
 
   // ==========================================================================
@@ -115,27 +115,29 @@ module dac_out (
   // ==========================================================================
 
   // first_hold is non-zero only for the first sample of a stream, which
-  // always arrives at an empty buffer.
+  // always arrives at an empty buffer. It is one more than the slot phase
+  // of the symbol's handshake, and the sample waits one cycle longer than
+  // that, 2 to 4 cycles.
   always_comb begin
     if (write && first_hold != 2'd0) begin
-      hold_next = first_hold;
-    end else if (hold != 2'd0) begin
-      hold_next = hold - 2'd1;
+      hold_next = 3'(first_hold) + 3'd1;
+    end else if (hold != 3'd0) begin
+      hold_next = hold - 3'd1;
     end else begin
-      hold_next = 2'd0;
+      hold_next = 3'd0;
     end
   end
 
   always_ff @(posedge clk_dac or posedge rst_core) begin
     if (rst_core) begin
       buffer_count <= 3'd0;
-      hold         <= 2'd0;
+      hold         <= 3'd0;
       dac_valid    <= 1'b0;
       dac_mark_hs  <= 1'b0;
     end else begin
       buffer_count <= count_next;
       hold         <= hold_next;
-      dac_valid    <= (read ? count_pop != 3'd0 : count_stay != 3'd0) && hold_next == 2'd0;
+      dac_valid    <= (read ? count_pop != 3'd0 : count_stay != 3'd0) && hold_next == 3'd0;
       dac_mark_hs  <= read && head_mark;
     end
   end

@@ -223,13 +223,17 @@ module dpd (
   // ==========================================================================
 
   // x G_m takes three products, one a cycle:
-  //   phase 0  g_i (x_q - x_i)
-  //   phase 1  -g_q (x_i + x_q)
-  //   phase 2  x_i (g_i + g_q)
+  //   phase 2  g_i (x_q - x_i)
+  //   phase 0  -g_q (x_i + x_q)
+  //   phase 1  x_i (g_i + g_q)
   // The operands are registered one cycle ahead, so each multiplier runs
   // from flip-flop to flip-flop. The 17-bit operand is registered as its
-  // Booth digits, and the phase-1 product is negated by flipping the sign
+  // Booth digits, and the phase-0 product is negated by flipping the sign
   // of every non-zero digit, which no 17-bit operand can overflow.
+  //
+  // The phase-2 product takes g_i straight from the read register rather
+  // than from an operand register, which saves a cycle of latency. Its Booth
+  // digits follow the delay line through the shift at the phase-1 edge.
 
   function automatic logic [26:0] negated(input logic [26:0] digits);
     logic [8:0] one;
@@ -239,11 +243,12 @@ module dpd (
     return {(one | two) & ~neg, two, one};
   endfunction
 
-  logic signed [16:0] gain_sum [TERMS];
-  logic signed [15:0] narrow   [TERMS];
-  logic [26:0]        wide     [TERMS];
-  logic signed [25:0] part_lo  [TERMS];
-  logic signed [23:0] part_hi  [TERMS];
+  logic signed [16:0] gain_sum     [TERMS];
+  logic signed [16:0] shifted_diff [TERMS];
+  logic signed [15:0] narrow       [TERMS];
+  logic [26:0]        wide         [TERMS];
+  logic signed [25:0] part_lo      [TERMS];
+  logic signed [23:0] part_hi      [TERMS];
 
   always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
@@ -257,6 +262,13 @@ module dpd (
     end
   end
 
+  always_comb begin
+    shifted_diff[0] = 17'(x_q) - 17'(x_i);
+    for (int m = 1; m < TERMS; m++) begin
+      shifted_diff[m] = line_diff[m-1];
+    end
+  end
+
   always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       for (int m = 0; m < TERMS; m++) begin
@@ -265,15 +277,13 @@ module dpd (
       end
     end else begin
       for (int m = 0; m < TERMS; m++) begin
-        if (phase2) begin
-          narrow[m] <= signed'(gain[m][15:0]);
-          wide[m]   <= booth(line_diff[m]);
-        end else if (phase0) begin
-          narrow[m] <= signed'(gain[m][31:16]);
-          wide[m]   <= negated(booth(line_sum[m]));
+        narrow[m] <= phase2 ? signed'(gain[m][31:16]) : line_i[m];
+        if (phase1) begin
+          wide[m] <= booth(line_take ? shifted_diff[m] : line_diff[m]);
+        end else if (phase2) begin
+          wide[m] <= negated(booth(line_sum[m]));
         end else begin
-          narrow[m] <= line_i[m];
-          wide[m]   <= booth(gain_sum[m]);
+          wide[m] <= booth(gain_sum[m]);
         end
       end
     end
@@ -293,17 +303,19 @@ module dpd (
         logic [8:0]         one;
         logic [8:0]         two;
         logic [8:0]         neg;
+        logic signed [15:0] factor;
         logic signed [25:0] low;
         logic signed [23:0] high;
 
         {neg, two, one} = wide[m];
+        factor          = phase2 ? signed'(gain[m][15:0]) : narrow[m];
         low             = '0;
         high            = '0;
         for (int j = 0; j < 9; j++) begin
           logic signed [17:0] row;
 
-          row = (one[j] ? 18'(narrow[m]) : 18'sd0)
-              | (two[j] ? 18'(narrow[m]) <<< 1 : 18'sd0);
+          row = (one[j] ? 18'(factor) : 18'sd0)
+              | (two[j] ? 18'(factor) <<< 1 : 18'sd0);
           row = neg[j] ? ~row : row;
 
           if (j < 5) begin
@@ -341,10 +353,10 @@ module dpd (
       imag_rest <= '0;
       real_rest <= '0;
     end else begin
-      if (phase1) begin
+      if (phase0) begin
         imag_rest <= term_sum;
       end
-      if (phase2) begin
+      if (phase1) begin
         real_rest <= term_sum;
       end
     end
@@ -354,8 +366,8 @@ module dpd (
   // Output
   // ==========================================================================
 
-  // real = P(phase 2) + P(phase 1), imaginary = P(phase 2) + P(phase 0).
-  // The eight phase-2 partial products are reduced once to two rows, which
+  // real = P(phase 1) + P(phase 0), imaginary = P(phase 1) + P(phase 2).
+  // The eight phase-1 partial products are reduced once to two rows, which
   // then enter both totals. The reduction is exact modulo 2^36, and every
   // total fits in 36 bits.
 
@@ -426,7 +438,7 @@ module dpd (
       v_mark    <= 1'b0;
       rounded_i <= '0;
       rounded_q <= '0;
-    end else if (phase0) begin
+    end else if (phase2) begin
       v_valid <= late_valid;
       v_mark  <= late_mark;
       if (dpd_en) begin

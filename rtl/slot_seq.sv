@@ -24,12 +24,12 @@ module slot_seq (
 );
 
   localparam logic [1:0] PHASE0 = 2'd0;
-  localparam logic [1:0] PHASE1 = 2'd1;
   localparam logic [1:0] PHASE2 = 2'd2;
 
-  // A sample starts at age 0 and is written to the output buffer in phase 1
-  // of its age-6 slot. The predistorter output register clears at age 7.
-  localparam int AGES      = 8;
+  // A sample starts at age 0 and is written to the output buffer in phase 0
+  // of its age-6 slot. The predistorter output register clears at the end
+  // of that slot.
+  localparam int AGES      = 7;
   localparam int WRITE_AGE = 6;
   localparam int DEPTH     = 4;
 
@@ -116,8 +116,8 @@ module slot_seq (
   // Gate enables
   // ==========================================================================
 
-  assign writing      = slot_phase == PHASE1 && advance && age[WRITE_AGE];
-  assign writing_soon = slot_phase == PHASE0 && advance && age[WRITE_AGE];
+  assign writing      = slot_phase == PHASE0 && advance && age[WRITE_AGE];
+  assign writing_soon = slot_phase == PHASE2 && next_age[WRITE_AGE];
 
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
@@ -127,7 +127,7 @@ module slot_seq (
     end else if (slot_phase == PHASE2) begin
       vsb_clk_en <= next_advance && |next_age[2:0];
       eq_clk_en  <= next_advance && |next_age[4:1];
-      dpd_clk_en <= next_advance && |next_age[7:3];
+      dpd_clk_en <= next_advance && |next_age[AGES-1:3];
     end
   end
 
@@ -146,9 +146,14 @@ module slot_seq (
   // ==========================================================================
 
   // A symbol taken while nothing is in flight or buffered starts a stream.
-  // Its first sample would reach the DAC port 21 to 23 cycles after the
-  // handshake, so the buffer holds it for the rest of 24 cycles.
-  assign busy_now = |age[WRITE_AGE:0] || buffer_count != 3'd0;
+  // Its first sample would reach the DAC port 20 to 22 cycles after the
+  // handshake, so the buffer holds it for the rest of 24 cycles. A sample
+  // keeps its write age for two cycles after the phase-0 write, in which
+  // the DAC can already take it, so it counts only until the write. A
+  // stalled write finds the buffer full, and the count covers it.
+  assign busy_now = |age[WRITE_AGE-1:0]
+                 || (age[WRITE_AGE] && slot_phase == PHASE0)
+                 || buffer_count != 3'd0;
 
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
