@@ -102,14 +102,46 @@ module lms (
     return value[15:0];
   endfunction
 
-  function automatic logic [7:0] magnitude_bin(input logic [31:0] sample);
-    logic [16:0] magnitude_i;
-    logic [16:0] magnitude_q;
+  // entry + step as a carry-select sum, so the carry of the low byte picks
+  // one of two upper sums formed alongside it
+  function automatic logic signed [18:0] entry_sum(input logic [15:0] entry,
+                                                   input logic [17:0] step);
+    logic [8:0]  low;
+    logic [10:0] high;
+    logic [10:0] high_carry;
+    low        = 9'(entry[7:0]) + 9'(step[7:0]);
+    high       = 11'($signed(entry[15:8])) + 11'($signed(step[17:8]));
+    high_carry = 11'($signed(entry[15:8])) + 11'($signed(step[17:8])) + 11'd1;
+    return {low[8] ? high_carry : high, low[7:0]};
+  endfunction
+
+  // first - (high * 2^8 + low) through one 3:2 compressor row and one
+  // carry-propagate adder, as ~(~first + high * 2^8 + low)
+  function automatic logic signed [33:0] first_minus(input logic signed [33:0] first,
+                                                     input logic signed [25:0] high,
+                                                     input logic signed [25:0] low);
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] c;
+    logic [33:0] sum;
+    logic [33:0] carry;
+    a     = ~first;
+    b     = 34'(high) <<< 8;
+    c     = 34'(low);
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return ~(sum + carry);
+  endfunction
+
+  function automatic logic [16:0] magnitude(input logic [15:0] value);
+    return value[15] ? -17'($signed(value)) : {1'b0, value};
+  endfunction
+
+  function automatic logic [7:0] magnitude_bin(input logic [16:0] magnitude_i,
+                                               input logic [16:0] magnitude_q);
     logic [16:0] larger;
     logic [16:0] smaller;
     logic [10:0] level;
-    magnitude_i = sample[15] ? -17'($signed(sample[15:0])) : {1'b0, sample[15:0]};
-    magnitude_q = sample[31] ? -17'($signed(sample[31:16])) : {1'b0, sample[31:16]};
     larger      = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
     smaller     = magnitude_i > magnitude_q ? magnitude_q : magnitude_i;
     level       = 11'((larger + (smaller >> 1)) >> 6);
@@ -255,6 +287,9 @@ module lms (
   assign feedback_i = walk_fb[15:0];
   assign feedback_q = walk_fb[31:16];
 
+  logic               normal_phase0;
+  logic               normal_phase1;
+  logic               normal_phase2;
   logic signed [16:0] normal_multiplicand;
   logic signed [16:0] normal_multiplier;
   logic signed [25:0] normal_partial_high;
@@ -266,6 +301,19 @@ module lms (
 
   assign normal_product = (34'(normal_partial_high) <<< 8) + 34'(normal_partial_low);
 
+  // own phase count, as in each table below
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      normal_phase0 <= 1'b1;
+      normal_phase1 <= 1'b0;
+      normal_phase2 <= 1'b0;
+    end else begin
+      normal_phase0 <= normal_phase2;
+      normal_phase1 <= normal_phase0;
+      normal_phase2 <= normal_phase1;
+    end
+  end
+
   always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
       normal_multiplicand <= 17'sd0;
@@ -276,11 +324,11 @@ module lms (
       normal_i            <= 34'sd0;
       normal_q            <= 34'sd0;
     end else begin
-      if (phase0) begin
+      if (normal_phase0) begin
         normal_multiplicand <= gain_i + gain_q;
         normal_multiplier   <= 17'(feedback_i);
         normal_q            <= normal_first - normal_product;
-      end else if (phase1) begin
+      end else if (normal_phase1) begin
         normal_multiplicand <= 17'(gain_i);
         normal_multiplier   <= feedback_i - feedback_q;
         normal_i            <= normal_first - normal_product;
@@ -331,29 +379,32 @@ module lms (
   logic [3:0][7:0]  tap_bin;
   logic [3:0][7:0]  queued_bin;
   logic [3:0][7:0]  update_bin;
+  logic [16:0]      sample_magnitude_i;
+  logic [16:0]      sample_magnitude_q;
   logic [7:0]       sample_bin;
 
   // sample changes only at the end of phase 2 and the clock runs through a
-  // walk, so the bin is formed in the cycles between and is ready when the
-  // sample enters the delay line.
+  // walk, so the magnitudes and then the bin are formed in the two cycles
+  // between and are ready when the sample enters the delay line.
   always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
-      sample_bin <= 8'd0;
+      sample_magnitude_i <= 17'd0;
+      sample_magnitude_q <= 17'd0;
+      sample_bin         <= 8'd0;
     end else begin
-      sample_bin <= magnitude_bin(sample);
+      sample_magnitude_i <= magnitude(sample[15:0]);
+      sample_magnitude_q <= magnitude(sample[31:16]);
+      sample_bin         <= magnitude_bin(sample_magnitude_i, sample_magnitude_q);
     end
   end
 
   always_ff @(posedge clk_lms or posedge rst_core) begin
     if (rst_core) begin
-      tap_sample <= '0;
-      tap_bin    <= '0;
+      tap_bin <= '0;
     end else if (walk_start) begin
-      tap_sample <= '0;
-      tap_bin    <= '0;
+      tap_bin <= '0;
     end else if (phase2 && stage_valid[2]) begin
-      tap_sample <= {tap_sample[2:0], sample};
-      tap_bin    <= {tap_bin[2:0], sample_bin};
+      tap_bin <= {tap_bin[2:0], sample_bin};
     end
   end
 
@@ -385,44 +436,81 @@ module lms (
   // Update products p = e·conj(x[n-m]) and steps
   // ==========================================================================
 
-  logic signed [16:0] update_multiplicand;
   logic [3:0][17:0]   step_i;
   logic [3:0][17:0]   step_q;
   logic [3:0][15:0]   entry_i;
   logic [3:0][15:0]   entry_q;
 
-  always_ff @(posedge clk_lms or posedge rst_core) begin
-    if (rst_core) begin
-      update_multiplicand <= 17'sd0;
-    end else begin
-      if (phase0) begin
-        update_multiplicand <= error_i + error_q;
-      end else if (phase1) begin
-        update_multiplicand <= 17'(error_i);
-      end else begin
-        update_multiplicand <= 17'(error_q);
-      end
-    end
-  end
-
   for (genvar m = 0; m < 4; m++) begin : table_update
+    logic               table_phase0;
+    logic               table_phase1;
+    logic               table_phase2;
+    logic [31:0]        tap_source;
     logic signed [15:0] tap_i;
     logic signed [15:0] tap_q;
+    logic signed [16:0] multiplicand;
     logic signed [16:0] multiplier;
     logic signed [25:0] partial_high;
     logic signed [25:0] partial_low;
     logic signed [33:0] product;
+    logic signed [33:0] difference;
     logic signed [33:0] first;
     logic signed [33:0] update_i;
     logic signed [33:0] update_q;
     logic signed [33:0] shifted_i;
     logic signed [33:0] shifted_q;
+    logic [17:0]        high_i;
+    logic [17:0]        high_q;
+    logic               carry_i;
+    logic               carry_q;
     logic signed [18:0] written_i;
     logic signed [18:0] written_q;
 
+    // Each table counts its own slot phase from the core reset, as slot_phase
+    // does, and keeps its own copy of the error operand. The copies differ in
+    // structure, so synthesis keeps them apart, and each drives only the
+    // enables and partial products of its own table.
+    always_ff @(posedge clk or posedge rst_core) begin
+      if (rst_core) begin
+        table_phase0 <= 1'b1;
+        table_phase1 <= 1'b0;
+        table_phase2 <= 1'b0;
+      end else begin
+        table_phase0 <= table_phase2;
+        table_phase1 <= table_phase0;
+        table_phase2 <= table_phase1;
+      end
+    end
+
+    always_ff @(posedge clk_lms or posedge rst_core) begin
+      if (rst_core) begin
+        multiplicand <= 17'sd0;
+      end else if (table_phase0) begin
+        multiplicand <= error_i + error_q;
+      end else if (table_phase1) begin
+        multiplicand <= 17'(error_i);
+      end else begin
+        multiplicand <= 17'(error_q);
+      end
+    end
+
+    // x[n-m]
+    assign tap_source = m == 0 ? sample : tap_sample[(m + 3) % 4];
+
+    always_ff @(posedge clk_lms or posedge rst_core) begin
+      if (rst_core) begin
+        tap_sample[m] <= '0;
+      end else if (walk_start) begin
+        tap_sample[m] <= '0;
+      end else if (table_phase2 && stage_valid[2]) begin
+        tap_sample[m] <= tap_source;
+      end
+    end
+
     assign tap_i   = tap_sample[m][15:0];
     assign tap_q   = tap_sample[m][31:16];
-    assign product = (34'(partial_high) <<< 8) + 34'(partial_low);
+    assign product    = (34'(partial_high) <<< 8) + 34'(partial_low);
+    assign difference = first_minus(first, partial_high, partial_low);
 
     always_ff @(posedge clk_lms or posedge rst_core) begin
       if (rst_core) begin
@@ -433,44 +521,50 @@ module lms (
         update_i     <= 34'sd0;
         update_q     <= 34'sd0;
       end else begin
-        if (phase0) begin
+        if (table_phase0) begin
           multiplier <= 17'(tap_i);
-          update_q   <= first - product;
-        end else if (phase1) begin
+          update_q   <= difference;
+        end else if (table_phase1) begin
           multiplier <= tap_i + tap_q;
-          update_i   <= first - product;
+          update_i   <= difference;
         end else begin
           multiplier <= tap_i - tap_q;
           first      <= product;
         end
-        partial_high <= update_multiplicand * $signed(multiplier[16:8]);
-        partial_low  <= update_multiplicand * $signed({1'b0, multiplier[7:0]});
+        partial_high <= multiplicand * $signed(multiplier[16:8]);
+        partial_low  <= multiplicand * $signed({1'b0, multiplier[7:0]});
       end
     end
 
     // floor((p + r·2^mu) / 2^(16+mu)) equals floor((floor(p / 2^mu) + r) / 2^16).
-    // The shift is registered at the end of phase 2 and the dither added at
-    // the end of the next phase 0, which leaves a full cycle to each. The
-    // dither steps at that same edge, so each sample still takes the word
-    // that the sample before it left.
+    // The shifted product and the carry of its low half plus the dither are
+    // registered on every edge, and the step takes the ones from the end of
+    // phase 2 and adds them at the end of phase 0. The dither steps only at
+    // ends of phase 0, so it holds the sample's word in both cycles, and each
+    // sample still takes the word that the sample before it left.
+    assign shifted_i = update_i >>> mu_shift;
+    assign shifted_q = update_q >>> mu_shift;
+
     always_ff @(posedge clk_lms or posedge rst_core) begin
       if (rst_core) begin
-        shifted_i  <= 34'sd0;
-        shifted_q  <= 34'sd0;
+        high_i     <= 18'd0;
+        high_q     <= 18'd0;
+        carry_i    <= 1'b0;
+        carry_q    <= 1'b0;
         step_i[m]  <= 18'd0;
         step_q[m]  <= 18'd0;
         entry_i[m] <= 16'd0;
         entry_q[m] <= 16'd0;
       end else begin
-        if (phase2) begin
-          shifted_i <= update_i >>> mu_shift;
-          shifted_q <= update_q >>> mu_shift;
+        high_i  <= shifted_i[33:16];
+        high_q  <= shifted_q[33:16];
+        carry_i <= 17'(shifted_i[15:0]) + 17'(dither[15:0]) > 17'hFFFF;
+        carry_q <= 17'(shifted_q[15:0]) + 17'(dither[31:16]) > 17'hFFFF;
+        if (table_phase0) begin
+          step_i[m] <= high_i + 18'(carry_i);
+          step_q[m] <= high_q + 18'(carry_q);
         end
-        if (phase0) begin
-          step_i[m] <= 18'((shifted_i + $signed({18'd0, dither[15:0]})) >>> 16);
-          step_q[m] <= 18'((shifted_q + $signed({18'd0, dither[31:16]})) >>> 16);
-        end
-        if (phase1) begin
+        if (table_phase1) begin
           entry_i[m] <= gb_dout[32*m +: 16];
           entry_q[m] <= gb_dout[32*m+16 +: 16];
         end
@@ -479,8 +573,8 @@ module lms (
 
     // The adder drives the macro input in phase 2 without a register, so
     // the next phase-0 read of the same bin sees the new entry.
-    assign written_i = 19'($signed(entry_i[m])) + 19'($signed(step_i[m]));
-    assign written_q = 19'($signed(entry_q[m])) + 19'($signed(step_q[m]));
+    assign written_i = entry_sum(entry_i[m], step_i[m]);
+    assign written_q = entry_sum(entry_q[m], step_q[m]);
 
     assign gb_din[32*m +: 32] = adapt_active ? {saturate(21'(written_q)), saturate(21'(written_i))}
                                              : gain_wdata;
