@@ -290,8 +290,9 @@ module dpd (
   end
 
   // A negative digit inverts its row, and the +1 of every inversion goes
-  // into the low part. Digits 0-4 and 5-8 are summed apart and both parts
-  // are registered.
+  // into the low part. Digits 0-4 and 5-8 are summed apart, each through
+  // 3:2 compressors and one carry-propagate adder, and both parts are
+  // registered.
   always_ff @(posedge clk_dpd or posedge rst_core) begin
     if (rst_core) begin
       for (int m = 0; m < TERMS; m++) begin
@@ -304,30 +305,40 @@ module dpd (
         logic [8:0]         two;
         logic [8:0]         neg;
         logic signed [15:0] factor;
-        logic signed [25:0] low;
-        logic signed [23:0] high;
+        logic [8:0][35:0]   row;
+        logic [35:0]        inversions;
+        logic [35:0]        sum_a;
+        logic [35:0]        carry_a;
+        logic [35:0]        sum_b;
+        logic [35:0]        carry_b;
+        logic [35:0]        sum_c;
+        logic [35:0]        carry_c;
+        logic [35:0]        sum_d;
+        logic [35:0]        carry_d;
 
         {neg, two, one} = wide[m];
         factor          = phase2 ? signed'(gain[m][15:0]) : narrow[m];
-        low             = '0;
-        high            = '0;
+        inversions      = '0;
         for (int j = 0; j < 9; j++) begin
-          logic signed [17:0] row;
+          logic signed [17:0] value;
 
-          row = (one[j] ? 18'(factor) : 18'sd0)
-              | (two[j] ? 18'(factor) <<< 1 : 18'sd0);
-          row = neg[j] ? ~row : row;
+          value = (one[j] ? 18'(factor) : 18'sd0)
+                | (two[j] ? 18'(factor) <<< 1 : 18'sd0);
+          value = neg[j] ? ~value : value;
 
-          if (j < 5) begin
-            low = low + (26'(row) <<< (2 * j));
-          end else begin
-            high = high + (24'(row) <<< (2 * j - 10));
-          end
-          low = low + (26'(neg[j]) << (2 * j));
+          row[j]            = 36'(value) <<< (j < 5 ? 2 * j : 2 * j - 10);
+          inversions[2 * j] = neg[j];
         end
 
-        part_lo[m] <= low;
-        part_hi[m] <= high;
+        {carry_a, sum_a} = compress(row[0], row[1], row[2]);
+        {carry_b, sum_b} = compress(row[3], row[4], inversions);
+        {carry_c, sum_c} = compress(sum_a, carry_a, sum_b);
+        {carry_d, sum_d} = compress(sum_c, carry_c, carry_b);
+        part_lo[m]       <= 26'(sum_d) + 26'(carry_d);
+
+        {carry_a, sum_a} = compress(row[5], row[6], row[7]);
+        {carry_b, sum_b} = compress(sum_a, carry_a, row[8]);
+        part_hi[m]       <= 24'(sum_b) + 24'(carry_b);
       end
     end
   end
@@ -394,6 +405,10 @@ module dpd (
   logic [35:0]        carry3;
   logic [35:0]        sum4;
   logic [35:0]        carry4;
+  logic [35:0]        real_sum;
+  logic [35:0]        real_carry;
+  logic [35:0]        imag_sum;
+  logic [35:0]        imag_carry;
   logic signed [35:0] real_part;
   logic signed [35:0] imag_part;
 
@@ -411,8 +426,11 @@ module dpd (
   assign {carry3, sum3}   = compress(sum2a, carry2a, sum2b);
   assign {carry4, sum4}   = compress(sum3, carry3, carry2b);
 
-  assign real_part = signed'(sum4) + signed'(carry4) + 36'(real_rest);
-  assign imag_part = signed'(sum4) + signed'(carry4) + 36'(imag_rest);
+  assign {real_carry, real_sum} = compress(sum4, carry4, 36'(real_rest));
+  assign {imag_carry, imag_sum} = compress(sum4, carry4, 36'(imag_rest));
+
+  assign real_part = signed'(real_sum) + signed'(real_carry);
+  assign imag_part = signed'(imag_sum) + signed'(imag_carry);
 
   // The output register holds the rounded sum before saturation, and sat16
   // is applied at its output in the cycle before the buffer write. This

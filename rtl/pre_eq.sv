@@ -188,9 +188,20 @@ module pre_eq #(
     end
   end
 
+  // One 3:2 compressor row, {carry, sum}
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
+                                           input logic [35:0] c);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   // A negative digit inverts its row, and the +1 of every inversion goes
-  // into the low part. Digits 0-4 and 5-8 are summed apart and both parts
-  // are registered.
+  // into the low part. Digits 0-4 and 5-8 are summed apart, each through
+  // 3:2 compressors and one carry-propagate adder, and both parts are
+  // registered.
   always_ff @(posedge clk_eq or posedge rst_core) begin
     if (rst_core) begin
       for (int t = 0; t < EQ_TAPS; t++) begin
@@ -199,32 +210,42 @@ module pre_eq #(
       end
     end else begin
       for (int t = 0; t < EQ_TAPS; t++) begin
-        logic [8:0]         one;
-        logic [8:0]         two;
-        logic [8:0]         neg;
-        logic signed [25:0] low;
-        logic signed [23:0] high;
+        logic [8:0]        one;
+        logic [8:0]        two;
+        logic [8:0]        neg;
+        logic [8:0][35:0]  row;
+        logic [35:0]       inversions;
+        logic [35:0]       sum_a;
+        logic [35:0]       carry_a;
+        logic [35:0]       sum_b;
+        logic [35:0]       carry_b;
+        logic [35:0]       sum_c;
+        logic [35:0]       carry_c;
+        logic [35:0]       sum_d;
+        logic [35:0]       carry_d;
 
         {neg, two, one} = wide[t];
-        low             = '0;
-        high            = '0;
+        inversions      = '0;
         for (int j = 0; j < 9; j++) begin
-          logic signed [17:0] row;
+          logic signed [17:0] value;
 
-          row = (one[j] ? 18'(narrow[t]) : 18'sd0)
-              | (two[j] ? 18'(narrow[t]) <<< 1 : 18'sd0);
-          row = neg[j] ? ~row : row;
+          value = (one[j] ? 18'(narrow[t]) : 18'sd0)
+                | (two[j] ? 18'(narrow[t]) <<< 1 : 18'sd0);
+          value = neg[j] ? ~value : value;
 
-          if (j < 5) begin
-            low = low + (26'(row) <<< (2 * j));
-          end else begin
-            high = high + (24'(row) <<< (2 * j - 10));
-          end
-          low = low + (26'(neg[j]) << (2 * j));
+          row[j]            = 36'(value) <<< (j < 5 ? 2 * j : 2 * j - 10);
+          inversions[2 * j] = neg[j];
         end
 
-        part_lo[t] <= low;
-        part_hi[t] <= high;
+        {carry_a, sum_a} = compress(row[0], row[1], row[2]);
+        {carry_b, sum_b} = compress(row[3], row[4], inversions);
+        {carry_c, sum_c} = compress(sum_a, carry_a, sum_b);
+        {carry_d, sum_d} = compress(sum_c, carry_c, carry_b);
+        part_lo[t]       <= 26'(sum_d) + 26'(carry_d);
+
+        {carry_a, sum_a} = compress(row[5], row[6], row[7]);
+        {carry_b, sum_b} = compress(sum_a, carry_a, row[8]);
+        part_hi[t]       <= 24'(sum_b) + 24'(carry_b);
       end
     end
   end
