@@ -24,4 +24,5 @@ and DRC count come from routing, which no run has reached yet.
    r05 59a893c 4       place 53,236      63,339       844,159         59.6% −2.12          −533           −0.48                      placed_timing.rst
    r06 59a893c 4       place 53,236      65,128       857,905         60.2% −0.28          −5.7           −0.53                      placed_timing.rst
    r07 1941f31 4       place 53,062      59,441       848,767         59.8% +0.005         0              −0.47                      placed_timing.rst
+   r08 b4b40ae 4       place 54,543      60,936       861,898         60.3% +0.325         0              −0.475                     README.md (CI run)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

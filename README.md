@@ -27,12 +27,12 @@ Source column and from the flow runs listed in runs/runs.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.33 MS/s | `+test=workload`, SOURCE_BENCH |
-| Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 (stream start), 20 to 22 later | `+test=workload`, `+test=linerate`, SOURCE_BENCH |
-| Core clock at slow corner with OCV | 8.695 ns | placed WNS +0.005 ns, ideal clocks | r07, 1941f31 |
-| Hold at slow and fast | not negative | −0.47 ns at placement (SRAM port B hold, repaired after the clock tree) | r07, 1941f31 |
-| Cells | about 31,000 placed | 59,441 placed at `EQ_TAPS` = 4 | r07, 1941f31 |
-| Utilization, revision A | near 46% at start, 48.6% at freeze | 59.8% of the trial outline | r07, 1941f31 |
+| Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.33 MS/s | `+test=workload`, b4b40ae |
+| Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later; no empty strobe of a DAC at the line rate | `+test=workload`, `+test=linerate`, b4b40ae |
+| Core clock at slow corner with OCV | 8.695 ns | placed setup WNS +0.325 ns, TNS 0, ideal clocks | r08, b4b40ae |
+| Hold at slow and fast | not negative | −0.475 ns at placement (SRAM port B hold, left to repair after the clock tree) | r08, b4b40ae |
+| Cells | about 31,000 placed | 54,543 logic cells, 60,936 placed at `EQ_TAPS` = 4 | r08, b4b40ae |
+| Utilization, revision A | near 46% at start, 48.6% at freeze | 60.3% of the trial outline | r08, b4b40ae |
 | Scan | eight chains at 25 MHz | scan flip-flops swapped in; chains not stitched | next stage |
 | Clock tree, routing, GDS | built | not run | next stage |
 | Static IR drop | within 3% per rail | not run | next stage |
