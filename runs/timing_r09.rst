@@ -1,10 +1,10 @@
 .. ============================================================================
-.. timing_r08.rst
+.. timing_r09.rst
 .. Placed timing of RTL 9b23667 and 1941f31
 .. ============================================================================
 
 ==============================================
-r08, r09: long paths in the RTL at placement
+r09, r10: long paths in the RTL at placement
 ==============================================
 
 Both runs placed the 4-tap RTL with every functional flip-flop on the
@@ -14,7 +14,7 @@ read by ``make report-placed`` at the slow corner with ideal clocks,
 placement parasitics, scan flip-flops, unit clock gates, 5% derates and
 0.26 ns uncertainty.
 
-r08 on RTL 9b23667 ended at −1.44 ns with 469 endpoints below zero. Most
+r09 on RTL 9b23667 ended at −1.44 ns with 469 endpoints below zero. Most
 worst paths were not long logic but a decode behind a fanout tree of
 ``sg13g2_buf_1`` cells, followed by a second and a third tree::
 
@@ -34,7 +34,7 @@ worst paths were not long logic but a decode behind a fanout tree of
 The causes and the RTL changes are listed below, in the order of the
 commits.
 
-.. table:: Paths of r08 and their fixes
+.. table:: Paths of r09 and their fixes
 
    =============================== ======== ================================================ =======
    Endpoints                       Slack    Fix                                              Commit
@@ -62,7 +62,7 @@ a walk takes effect at exactly the same sample as before. The dither steps
 at the end of phase 0 instead of phase 2, which leaves every sample with
 the same word. All bench runs stayed bit-exact.
 
-r09 on RTL 1941f31 ended at −0.72 ns. Its worst paths were the update
+r10 on RTL 1941f31 ended at −0.72 ns. Its worst paths were the update
 products, fed by one error operand and one phase count shared by the four
 tables::
 
@@ -77,7 +77,7 @@ to −0.90 ns and the write data of port B from +1.31 to −0.46 ns. With only
 5% of the violating endpoints repaired, placement alone moved these paths
 by up to 1.8 ns between runs. Placement became timing-driven in the flow
 after this (r06), and the same RTL 1941f31 then met setup at +0.005 ns
-(r07). The work continues in r10.
+(r07). The work continues in r11.
 
 The figures of both runs are listed below.
 
@@ -86,8 +86,8 @@ The figures of both runs are listed below.
    ===== ======= =========== ============ =========== ===== ========== =========== ==========
    Run   RTL     Logic cells Placed cells Flip-flops  Util. Setup WNS  Setup TNS   Hold WNS
    ===== ======= =========== ============ =========== ===== ========== =========== ==========
-   r08   9b23667 51,516      57,337       4,766       57.8% −1.44 ns   −230.4 ns   −0.47 ns
-   r09   1941f31 53,062      59,364       5,477       59.8% −0.72 ns   −28.9 ns    −0.50 ns
+   r09   9b23667 51,516      57,337       4,766       57.8% −1.44 ns   −230.4 ns   −0.47 ns
+   r10   1941f31 53,062      59,364       5,477       59.8% −0.72 ns   −28.9 ns    −0.50 ns
    ===== ======= =========== ============ =========== ===== ========== =========== ==========
 
 The fixes cost 711 flip-flops, most of them the BIST read registers (256)
