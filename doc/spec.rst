@@ -392,29 +392,31 @@ source unless marked as combinational, and all are on ``clk``.
 
 .. table:: Inter-unit signals
 
-   ======================== ============== =============== ============================================================
-   Signal                   From           To              Meaning
-   ======================== ============== =============== ============================================================
-   ``slot_phase[1:0]``      ``slot_seq``   all             slot phase 0, 1, 2
-   ``ref_valid``            ``dpd``        ``capture``     a new sample enters the predistorter (one pulse, in phase 2)
-   ``ref_data[31:0]``       ``dpd``        ``capture``     that sample, Q in ``[31:16]``, I in ``[15:0]``
-   ``ref_seg``              ``dpd``        ``capture``     that sample is the first of a segment-start symbol
-   ``ref_mark``             ``capture``    ``dpd``         combinational: mark that sample
-   ``dac_mark_hs``          ``dac_out``    ``capture``     the DAC handshake of a marked sample (one pulse)
-   ``dp_busy``              ``slot_seq``   ``host_if``     a sample is in the datapath or the output buffer
-   ``sym_accept``           ``sym_in``     ``host_if``     a symbol handshake (one pulse)
-   ``dpd_en``               ``host_if``    ``dpd``         CTRL.DPD_EN
-   ``taps[32*EQ_TAPS-1:0]`` ``host_if``    ``pre_eq``      active taps, tap t in bits ``[32t+31:32t]``
-   ``gain_a_*``             ``dpd``        ``gain_ram``    port A read, phase 0
-   ``gain_b_*``             ``lms``        ``gain_ram``    port B, update and host, phases 0 to 2
-   ``cap_*``                ``capture``    ``capture_ram`` capture memory ports
-   ``bist_block``           ``bist_if``    wrappers        hold every functional MEN low
-   ``*_clk_en``             units          ``clk_rst``     registered gate enables
-   ``rst_core``             ``clk_rst``    ``clk`` units   synchronized core reset to the reset pins, active high
-   ``rst_host``             ``clk_rst``    ``host_axi``    synchronized host reset to the reset pins, active high
-   ``rst_host_core``        ``clk_rst``    ``host_if``     host reset seen on ``clk``
-   ``rst_core_host``        ``clk_rst``    ``host_if``     core reset seen on ``clk_axi``
-   ======================== ============== =============== ============================================================
+   ========================= ============== ================ ==========================================================================
+   Signal                    From           To               Meaning
+   ========================= ============== ================ ==========================================================================
+   ``slot_phase[1:0]``       ``slot_seq``   all              slot phase 0, 1, 2
+   ``ref_valid``             ``dpd``        ``capture``      a new sample enters the predistorter (one pulse, in phase 2)
+   ``ref_data[31:0]``        ``dpd``        ``capture``      that sample, Q in ``[31:16]``, I in ``[15:0]``
+   ``ref_seg``               ``dpd``        ``capture``      that sample is the first of a segment-start symbol
+   ``ref_mark``              ``capture``    ``dpd``          combinational: mark that sample
+   ``dac_mark_hs``           ``dac_out``    ``capture``      the DAC handshake of a marked sample (one pulse)
+   ``dp_busy``               ``slot_seq``   ``host_if``      a sample is in the datapath or the output buffer
+   ``sym_accept``            ``sym_in``     ``host_if``      a symbol handshake (one pulse)
+   ``dpd_en``                ``host_if``    ``dpd``          CTRL.DPD_EN
+   ``mu_load``               ``host_if``    ``lms``          MU written: the update engine's own copy of MU_SHIFT loads at the same edge
+   ``mu_value``              ``host_if``    ``lms``          the value written to MU_SHIFT
+   ``taps[32*EQ_TAPS-1:0]``  ``host_if``    ``pre_eq``       active taps, tap t in bits ``[32t+31:32t]``
+   ``gain_a_*``              ``dpd``        ``gain_ram``     port A read, phase 0
+   ``gain_b_*``              ``lms``        ``gain_ram``     port B, update and host, phases 0 to 2
+   ``cap_*``                 ``capture``    ``capture_ram``  capture memory ports
+   ``bist_block``            ``bist_if``    wrappers         hold every functional MEN low
+   ``*_clk_en``              units          ``clk_rst``      registered gate enables
+   ``rst_core``              ``clk_rst``    ``clk`` units    synchronized core reset to the reset pins, active high
+   ``rst_host``              ``clk_rst``    ``host_axi``     synchronized host reset to the reset pins, active high
+   ``rst_host_core``         ``clk_rst``    ``host_if``      host reset seen on ``clk``
+   ``rst_core_host``         ``clk_rst``    ``host_if``      core reset seen on ``clk_axi``
+   ========================= ============== ================ ==========================================================================
 
 11. Sizes and margins
 =====================
@@ -474,14 +476,14 @@ for its whole length.
 
 .. table:: Minimum reset length
 
-   ============= ============================================================ =============
+   ============= ============================================================ ========================
    Reset         Edges needed                                                 Minimum
-   ============= ============================================================ =============
+   ============= ============================================================ ========================
    ``rst_n``     2 ``clk`` (synchronizer), up to 4 ``clk`` (two ``clk_axi``   8 ``clk``
-                 edges for the host copy)
+                                                                              edges for the host copy)
    ``rst_axi_n`` 2 ``clk_axi`` (synchronizer), 1 ``clk_axi`` (two ``clk``     6 ``clk_axi``
-                 edges for the core copy)
-   ============= ============================================================ =============
+                                                                              edges for the core copy)
+   ============= ============================================================ ========================
 
 Each minimum holds one or more spare cycles beyond the edges listed.
 

@@ -25,4 +25,7 @@ and DRC count come from routing, which no run has reached yet.
    r06 59a893c 4       place 53,236      65,128       857,905         60.2% −0.28          −5.7           −0.53                      placed_timing.rst
    r07 1941f31 4       place 53,062      59,441       848,767         59.8% +0.005         0              −0.47                      placed_timing.rst
    r08 b4b40ae 4       place 54,543      60,936       861,898         60.3% +0.325         0              −0.475                     README.md (CI run)
+   r09 9b23667 4       place 51,516      57,337                               −1.44          −230.4         −0.47                      timing_r09.rst
+   r10 1941f31 4       place 53,062      59,364                               −0.72          −28.9          −0.50                      timing_r09.rst
+   r11 a2dd018 4       place 52,645      59,315                               +0.13          0              −0.52                      timing_r11.rst
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================
