@@ -54,7 +54,12 @@ placement on the trial floorplan in CI. What is closed and what is open:
   scan stitching, clock trees, routing, GDS and the full sign-off run are not
   done; hold at the SRAM inputs waits for the clock tree; the four-state
   Icarus run of the bench fails in three runs (lms, collisions, resets) and
-  is not traced yet.
+  is not traced yet; reset assertion through flip-flops to the memory pins
+  and into the other clock domain is not timed yet (spec section 8 requires
+  it; listed in signoff/pending); mutation testing passes its bars with six
+  survivors, four of them judged unreachable from the ports (a BIST-time
+  port A enable, a sign-extension bit, a clock enable that only saves power)
+  and two low bits of update products that the update cases round away.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
