@@ -23,6 +23,8 @@ CTRL_DPD_EN = 1
 CTRL_ADAPT_EN = 2
 CTRL_TRIG_SEG = 4
 NORM_GAIN = (21845, 0)
+UNITY_GAIN = (16384, 0)
+UPDATE_CASES = ("lms", "lms0")
 LOOP_DELAY = 9
 ONE = 16384
 
@@ -157,16 +159,19 @@ def build_case(name, eq_taps):
         "eq": dict(seed=2, symbols=600, taps="echo", tables="shaped", ctrl=0, mu=8),
         "dpd": dict(seed=3, symbols=600, taps="mild", tables="shaped", ctrl=CTRL_DPD_EN, mu=8),
         "lms": dict(seed=4, symbols=420, taps="mild", tables="shaped", ctrl=CTRL_DPD_EN | CTRL_TRIG_SEG, mu=6),
+        "lms0": dict(seed=6, symbols=360, taps="mild", tables="shaped", ctrl=CTRL_DPD_EN | CTRL_TRIG_SEG, mu=0,
+                     norm=UNITY_GAIN),
         "workload": dict(seed=5, symbols=2400, taps="mild", tables="shaped", ctrl=CTRL_ADAPT_EN, mu=8),
     }[name]
+    settings.setdefault("norm", NORM_GAIN)
     source = model.Random(0x4D58_0000 + settings["seed"])
 
-    first_segment = 10 if name == "lms" else 0
-    codes = symbol_stream(source, settings["symbols"], first_segment, name in ("dpd", "lms"))
+    first_segment = 10 if name in UPDATE_CASES else 0
+    codes = symbol_stream(source, settings["symbols"], first_segment, name in ("dpd",) + UPDATE_CASES)
     taps = {"identity": identity_taps(eq_taps),
             "echo": echo_taps(eq_taps, 1.0),
             "mild": echo_taps(eq_taps, 0.25)}[settings["taps"]]
-    bursts = {"eq": (120, 240, 360, 480), "dpd": (300,), "lms": (200,)}.get(name, ())
+    bursts = {"eq": (120, 240, 360, 480), "dpd": (300,), "lms": (200,), "lms0": (200,)}.get(name, ())
     for start in bursts:
         burst = peak_burst(taps)
         codes[start:start + len(burst)] = burst
@@ -179,11 +184,11 @@ def build_case(name, eq_taps):
     case["pre_eq_saturations"] = saturations(model.pre_equalizer_sums(filtered, taps))
     case["dpd_saturations"] = saturations(model.predistorter_sums(equalized, tables)) if dpd_enabled else 0
 
-    if name == "lms":
+    if name in UPDATE_CASES:
         mark = model.SAMPLES_PER_SYMBOL * first_segment
         reference, feedback = model.capture(equalized, dac, mark)
         after = [list(table) for table in tables]
-        model.lms_block(reference, feedback, after, settings["mu"], NORM_GAIN, model.Dither())
+        model.lms_block(reference, feedback, after, settings["mu"], settings["norm"], model.Dither())
         case.update(mark=mark, fixed=mark + model.CAPTURE_LENGTH, reference=reference, feedback=feedback,
                     after=after)
     return case
@@ -194,7 +199,7 @@ def check_case(case):
     name = case["name"]
     if name == "eq" and case["pre_eq_saturations"] < 3:
         problems.append("pre-equalizer saturates only %d times" % case["pre_eq_saturations"])
-    if name in ("basic", "dpd", "lms", "workload") and case["pre_eq_saturations"]:
+    if name in ("basic", "dpd", "workload") + UPDATE_CASES and case["pre_eq_saturations"]:
         problems.append("pre-equalizer saturates %d times" % case["pre_eq_saturations"])
     if name == "dpd":
         for m in range(1, model.TABLE_COUNT):
@@ -209,7 +214,7 @@ def check_case(case):
             problems.append("no sample reaches the last bin")
         if case["shared_bins"] < 0.15:
             problems.append("consecutive samples share a bin in only %.0f%%" % (100 * case["shared_bins"]))
-    if name == "lms":
+    if name in UPDATE_CASES:
         changed = sum(1 for before, after in zip(sum(case["tables_values"], []), sum(case["after"], []))
                       if before != after)
         case["entries_changed"] = changed
@@ -227,7 +232,7 @@ def write_case(case, root):
     config = [
         case["ctrl"],
         case["mu"],
-        model.pack_word(NORM_GAIN),
+        model.pack_word(case["norm"]),
         LOOP_DELAY,
         len(case["codes"]),
         case["mark"],
@@ -241,7 +246,7 @@ def write_case(case, root):
     size += write_hex(folder, "gain.hex", "Preloaded gain tables of case " + name,
                       words(sum(case["tables_values"], [])), 8)
     size += write_hex(folder, "dac.hex", "Expected DAC words of case " + name, words(case["dac"]), 8)
-    if name == "lms":
+    if name in UPDATE_CASES:
         size += write_hex(folder, "ref.hex", "Expected reference capture of case " + name,
                           words(case["reference"]), 8)
         size += write_hex(folder, "fb.hex", "Expected feedback capture of case " + name,
@@ -263,7 +268,7 @@ def main():
     failed = False
     total = 0
     print("%-9s %7s %7s %8s %9s %9s  %s" % ("case", "symbols", "samples", "bytes", "eq sat", "dpd sat", "notes"))
-    for name in ("basic", "eq", "dpd", "lms", "workload"):
+    for name in ("basic", "eq", "dpd", "lms", "lms0", "workload"):
         case = build_case(name, arguments.eq_taps)
         problems = check_case(case)
         size = write_case(case, arguments.output)
@@ -272,7 +277,7 @@ def main():
         if name == "dpd":
             notes.append("shared bins %.0f%%" % (100 * case["shared_bins"]))
             notes += ["G_%d moves %.0f%%" % (m, 100 * case["changed_by_table%d" % m]) for m in range(1, 4)]
-        if name == "lms":
+        if name in UPDATE_CASES:
             notes.append("n0 %d, fixed %d, %d entries updated" % (case["mark"], case["fixed"],
                                                                  case["entries_changed"]))
         print("%-9s %7d %7d %8d %9d %9d  %s" % (name, len(case["codes"]), len(case["dac"]), size,

@@ -3640,6 +3640,67 @@ task automatic test_gates();
 endtask
 
 // ============================================================================
+// Run 12: adaptation blocks at MU_SHIFT 0
+// ============================================================================
+
+// The first block is judged against the case files. Each later block starts
+// after a core reset, which restarts the stream and the dither but keeps the
+// tables, and is judged against the bench's own update of the tables left by
+// the block before, from the captures read back.
+localparam int UNSCALED_BLOCKS = 4;
+
+task automatic test_lms0();
+  int wrong;
+  load_case("lms0", 1'b1);
+  watchdog_cycles = 500000;
+  check_update_model();
+  initial_reset();
+  check_identity();
+  start_lms_block(1'b1, 1'b1);
+  wait_blocks(1, 60000);
+  wait_drained(20000);
+  compare_update_results("lms0 block 1");
+
+  for (int block = 2; block <= UNSCALED_BLOCKS; block++) begin
+    string label;
+    label = $sformatf("lms0 block %0d", block);
+    core_reset(CORE_RESET_CYCLES);
+    first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
+    start_lms_block(1'b0, 1'b0);
+    wait_blocks(1, 60000);
+    wait_drained(20000);
+    read_captures();
+
+    // reference is taken ahead of the predistorter, so it repeats
+    wrong = 0;
+    for (int n = 0; n < CAPTURE_WORDS; n++)
+      if (ref_seen[n] != ref_mem[n][31:0])
+        wrong++;
+    if (wrong > 0)
+      fail($sformatf("%s: %0d reference words differ from ref.hex", label, wrong));
+    check_feedback_capture(label, cfg_mark, int'(cfg_delay));
+
+    for (int n = 0; n < CAPTURE_WORDS; n++) begin
+      model_ref[n] = ref_seen[n];
+      model_fb[n]  = fb_seen[n];
+    end
+    run_update_model(int'(cfg_mu[3:0]), cfg_norm);
+    read_gain_tables();
+    wrong = 0;
+    for (int k = 0; k < GAIN_WORDS; k++)
+      if (gain_seen[k] != model_gain[k]) begin
+        if (wrong < 3)
+          fail($sformatf("%s: table %0d entry %0d is %s, expected %s", label, k / 256, k % 256,
+                         show(gain_seen[k]), show(model_gain[k])), "unscaled update");
+        wrong++;
+      end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d gain entries differ from the bench's update", label, wrong));
+    $display("%s: %0d entries compared", label, GAIN_WORDS);
+  end
+endtask
+
+// ============================================================================
 // Main
 // ============================================================================
 
@@ -3684,12 +3745,13 @@ end
 `RUN("collisions", test_collisions())
 `RUN("bist",       test_bist())
 `RUN("gates",      test_gates())
+`RUN("lms0",       test_lms0())
 
 initial begin
   wait (started);
   if (test_name != "workload" && test_name != "linerate" && test_name != "randready" && test_name != "lms" &&
       test_name != "cases" && test_name != "fbrate" && test_name != "standby" && test_name != "resets" &&
-      test_name != "collisions" && test_name != "bist" && test_name != "gates")
+      test_name != "collisions" && test_name != "bist" && test_name != "gates" && test_name != "lms0")
     abort_run({"unknown test ", test_name});
 end
 
