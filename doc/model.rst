@@ -35,10 +35,10 @@ of DAC sample n0 + n.
 -------------
 
 The cases are written by ``model/gen_cases.py`` into ``tests/cases/``, one
-folder each, and are listed below. Every case sets NORM_GAIN to 0x0000_5555
-(4/3) and LOOP_DELAY to 9, so that the loop model and the normalization cancel.
-Segment starts are flagged on symbol 0 and every 832nd symbol after it, except
-in ``lms``.
+folder each, and are listed below. Every case but ``lms0`` sets NORM_GAIN to
+0x0000_5555 (4/3), so that the loop model and the normalization cancel, and
+every case sets LOOP_DELAY to 9. Segment starts are flagged on symbol 0 and
+every 832nd symbol after it, except in ``lms`` and ``lms0``.
 
 .. table:: Cases
 
@@ -51,6 +51,9 @@ in ``lms``.
    ``lms``      420     0x5  6        echoes, mild   shaped   one adaptation block from a segment
                                                               start
    ``workload`` 2,400   0x2  8        echoes, mild   shaped   continuous adaptation in bypass
+   ``lms0``     360     0x5  0        echoes, mild   shaped   update at MU_SHIFT 0 with NORM_GAIN
+                                                              1.0, so low bits of the update reach
+                                                              the tables
    ============ ======= ==== ======== ============== ======== ====================================
 
 The main tap is near 1.0 at t = 2, or at t = 1 for ``EQ_TAPS`` below 6. The
@@ -64,7 +67,7 @@ output. ``dpd`` and ``lms`` contain runs of one repeated level code, so
 consecutive samples share a bin in 29% of cases, and one peak burst that
 reaches bin 255.
 
-In ``lms`` the first segment start is at symbol 10, so n0 is 30. The testbench
+In ``lms`` and ``lms0`` the first segment start is at symbol 10, so n0 is 30. The testbench
 issues CMD.ADAPT before the first symbol. Only the first n0 + 1,024 DAC
 samples are fixed, because the walk can change the tables after that. In
 ``workload`` the DAC words equal the predistorter input, so every reference

@@ -41,7 +41,7 @@ Source column and from the flow runs listed in runs/runs.rst.
 ## Status
 
 The design is not signed off. The RTL is complete at full size, the bench
-passes with its eleven runs, and the flow takes the design through global
+passes with its twelve runs, and the flow takes the design through global
 placement on the trial floorplan in CI. What is closed and what is open:
 
 - Closed: specification and interface (doc/), bit-exact reference model and
@@ -56,10 +56,10 @@ placement on the trial floorplan in CI. What is closed and what is open:
   Icarus run of the bench fails in three runs (lms, collisions, resets) and
   is not traced yet; reset assertion through flip-flops to the memory pins
   and into the other clock domain is not timed yet (spec section 8 requires
-  it; listed in signoff/pending); mutation testing passes its bars with six
-  survivors, four of them judged unreachable from the ports (a BIST-time
-  port A enable, a sign-extension bit, a clock enable that only saves power)
-  and two low bits of update products that the update cases round away.
+  it; listed in signoff/pending); mutation testing passes its bars (28 of 30,
+  18 of 20 in control logic) with four survivors judged unreachable from the
+  ports: two BIST-time port A enables, a sign-extension bit and a clock
+  enable that only saves power.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
