@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
 
 FORCE:
-.PHONY: FORCE synth floorplan place checks check-placed check-floorplan report-placed picture \
+.PHONY: FORCE synth floorplan place cts route gds scan-sim xcheck standby-power checks check-placed check-floorplan report-placed picture \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -47,7 +47,15 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.stamp flow/config.mk\#Floorplan flow/config.mk
                    flow/pdn.tcl flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl \
                    =REVISION=$(REVISION)
 
-PLACE_INPUTS = $(BUILD)/floorplan.stamp flow/config.mk\#Placement flow/place.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.stamp flow/config.mk\#Placement flow/place.tcl \
+               flow/scan_stitch.tcl
+
+CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/clock_tree.tcl \
+             flow/cts_repair.tcl
+
+ROUTE_INPUTS = $(BUILD)/cts.stamp
+
+FINISH_INPUTS = $(BUILD)/route.stamp flow/config.mk\#Finishing
 
 $(BUILD)/synth.stamp: FORCE | $(BUILD)
 	@test -n "$(VERILOG_FILES)" || { echo "no RTL files in design.json"; exit 1; }
@@ -59,6 +67,15 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp FORCE
 $(BUILD)/place.stamp: $(BUILD)/floorplan.stamp FORCE
 	@scripts/stamp.sh $@ $(PLACE_INPUTS)
 
+$(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
+	@scripts/stamp.sh $@ $(CTS_INPUTS)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
+	@scripts/stamp.sh $@ $(ROUTE_INPUTS)
+
+$(BUILD)/finish.stamp: $(BUILD)/route.stamp FORCE
+	@scripts/stamp.sh $@ $(FINISH_INPUTS)
+
 $(RESULTS)/1_2_yosys.v: $(BUILD)/synth.stamp
 	$(ORFS) do-yosys-canonicalize do-yosys
 	scripts/count_cells.sh $(REPORTS)/synth_stat.txt | tee $(BUILD)/synth_cells.txt
@@ -69,9 +86,21 @@ $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.stamp | $(RESULTS)/1_2_yosys.v
 $(RESULTS)/3_place.odb: $(BUILD)/place.stamp | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.stamp | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(BUILD)/route.stamp | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(BUILD)/finish.stamp | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
 synth:     $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+gds:       $(RESULTS)/6_final.gds
 
 # ============================================================================
 # Project checks on the placed design
@@ -98,6 +127,21 @@ report-placed:
 picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  CHECK_DB=$(RESULTS)/3_place.odb PICTURE=$(CURDIR)/$(BUILD)/placement.png
+
+# ============================================================================
+# Own sign-off scripts
+# ============================================================================
+# These cover what the sign-off command does not measure, on the final
+# netlist and parasitics.
+scan-sim: | build
+	scripts/scan_shift.sh $(RESULTS)/6_final.v
+
+xcheck: | build
+	scripts/xcheck.sh rtl
+	scripts/xcheck.sh $(RESULTS)/6_final.v
+
+standby-power: | build
+	scripts/standby_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 
 # ============================================================================
 # Sign-off

@@ -139,24 +139,25 @@ Every other port is held by the tester during shift and gets the same
 6.1 Outline
 -----------
 
-Revision A is a 1.5:1 rectangle from the plan's estimate of 590,000 um2 of
-cells and 704,000 um2 of macros. Revision B is the same outline less a strip
-of 10% of A's width along the east edge. The outlines are listed below.
+The outline is frozen and derived in the Mersing-EXC specification, section
+11.5, from the placed cell area at ``EQ_TAPS`` = 4. Revision B is revision A
+less a strip of 10% of A's width along the east edge. The outlines are listed
+below.
 
 .. table:: Outline
 
-   ========= ================ ==================================== ==========
-   Revision  Die (um)         Core (um)                            Aspect
-   ========= ================ ==================================== ==========
-   A         2000 x 1333.36   (10.08, 11.34) to (1989.60, 1323.00) 1.50
-   B         1800 x 1333.36   (10.08, 11.34) to (1789.92, 1323.00) 1.35
-   ========= ================ ==================================== ==========
+   ========= ==================== ====================================== ==========
+   Revision  Die (um)             Core (um)                              Aspect
+   ========= ==================== ====================================== ==========
+   A         2,228.30 x 1,485.54  (10.08, 11.34) to (2,218.08, 1,474.20)  1.50
+   B         2,005.47 x 1,485.54  (10.08, 11.34) to (1,995.36, 1,474.20)  1.35
+   ========= ==================== ====================================== ==========
 
 The core margin leaves room for pin access only, since the block has no
-power ring. The outline is set again at RTL freeze from the placed cell area.
-Until then the placed cells and macros may fill at most 55% of revision A's
-core. The plan puts revision A at 48.6%, and the clock tree and timing repair
-add about 15% to the cell area before routing.
+power ring. The placed cells and macros may fill at most 55% of the core of
+either revision before the clock tree. Revision A starts at 48.5% and
+revision B at 53.9%, and the clock tree and timing repair add about 15% to
+the cell area before routing.
 
 6.2 Macros
 ----------

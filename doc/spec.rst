@@ -487,16 +487,51 @@ for its whole length.
 
 Each minimum holds one or more spare cycles beyond the edges listed.
 
-11.4 Trial outline and size
----------------------------
+11.4 Size
+---------
 
-The trial outline is the plan's estimate: revision A is 2,000 by 1,333.36 um
-(1.5:1) with a core of 1,979.5 by 1,311.7 um, and revision B is 1,800 um wide.
-The eight macros take 703,946 um2. The first synthesis at ``EQ_TAPS`` = 8 gave
-63,806 logic cells and 75,686 placed cells, and a tap costs about 2,600 cells
-against the 1,300 planned, because the kit has no adder cells and every
-multiplier is a Booth array of about 1,000 to 1,700 cells. The update engine
-alone holds five complex products. ``EQ_TAPS`` is therefore set to 4, the
-value nearest 31,000 placed cells in the accepted range, and the design is
-still about twice its planned size there. The frozen outline is derived from
-the placed cell area at RTL freeze (54% for revision B).
+The first synthesis at ``EQ_TAPS`` = 8 gave 63,806 logic cells and 75,686
+placed cells. A tap costs about 2,600 cells against the 1,300 planned, because
+the kit has no adder cells and every multiplier is a Booth array of about
+1,000 to 1,700 cells. The update engine alone holds five complex products.
+``EQ_TAPS`` is therefore set to 4, the value nearest 31,000 placed cells in the
+accepted range, and the design is still about twice its planned size there
+(54,543 logic cells and 60,936 placed cells).
+
+11.5 Frozen outline
+-------------------
+
+The outline is derived from the placed design at ``EQ_TAPS`` = 4 (run r08 of the
+project's run table), so that revision B is at 54% utilization, counting
+standard cells and macros over the core. The areas are listed below.
+
+.. table:: Areas for the outline
+
+   ============================== ============
+   Item                           Area (um2)
+   ============================== ============
+   Placed standard cells           861,898
+   Macros (4 x 2P, 4 x 1P)         703,946
+   Sum                            1,565,844
+   Core of revision B at 54%      2,899,711
+   ============================== ============
+
+Revision B is 1.35:1 and revision A, the same height, 1.5:1. The core keeps
+margins of 10.08 um on the west and east and 11.34 um on the south and north,
+so that its edges fall on the site grid (0.48 by 3.78 um). The core height is
+rounded to 387 rows and the core width down to whole sites. The resulting
+outlines are listed below.
+
+.. table:: Frozen outline
+
+   ======== ==================== ====================================== ============= ============
+   Revision Die (um)             Core (um)                              Width:height  Utilization
+   ======== ==================== ====================================== ============= ============
+   A        2,228.30 x 1,485.54  (10.08, 11.34) to (2,218.08, 1,474.20)  1.50          48.5%
+   B        2,005.47 x 1,485.54  (10.08, 11.34) to (1,995.36, 1,474.20)  1.35          53.9%
+   ======== ==================== ====================================== ============= ============
+
+The die areas are 3.310 mm2 for revision A and 2.979 mm2 for revision B. The
+east strip is 222.83 um wide, 10% of revision A's width. Clock tree, repair
+and hold buffers add to the placed cell area after this point, so the
+utilization of the routed design is higher than these figures.

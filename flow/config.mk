@@ -49,10 +49,12 @@ endif
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Revision B is revision A less the east strip of 200 um (10% of A's width).
+# Frozen outline, derived in the specification: revision A is 1.5:1 and
+# revision B is revision A less the east strip of 222.83 um (10% of A's
+# width), 1.35:1. The core has 387 rows.
 export REVISION              ?= A
-export DIE_AREA               = 0 0 $(if $(filter B,$(REVISION)),1800,2000) 1333.36
-export CORE_AREA              = 10.08 11.34 $(if $(filter B,$(REVISION)),1789.92,1989.60) 1323.00
+export DIE_AREA               = 0 0 $(if $(filter B,$(REVISION)),2005.47,2228.30) 1485.54
+export CORE_AREA              = 10.08 11.34 $(if $(filter B,$(REVISION)),1995.36,2218.08) 1474.20
 
 export MACRO_PLACE_HALO       = 10 10
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
@@ -66,7 +68,25 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 # ============================================================================
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Liberty's fanout limit of 8 binds the tree too.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+
+# Timing is repaired in cts_repair.tcl, after the SDC is read again with
+# the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export MERSING_SDC            = $(FLOW_DIR)/mersing_exc_func.sdc
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ============================================================================
 # Routing
@@ -75,3 +95,9 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
+
+# ============================================================================
+# Finishing
+# ============================================================================
+# Plain fill cells only. Decap cells break M1.b on this kit.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

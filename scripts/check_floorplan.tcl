@@ -229,26 +229,147 @@ foreach net {VDD VSS} {
 verdict floorplan_layers "signals outside Metal2 to Metal5, supply pins off TopMetal1, wiring on TopMetal2" $problems
 
 # ============================================================================
-# Scan and clock gates
+# Scan flip-flops and clock gates
 # ============================================================================
-# Chains are stitched after global placement in the next stage. Until then
-# every flip-flop must be a scan flip-flop and the unit clock gates of the
-# RTL must all be in place.
 set plain {}
-set scan  0
+set scan  {}
 set gates 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
-    incr scan
+    lappend scan $inst
   } elseif {[string match sg13g2_df* $master]} {
     lappend plain [$inst getName]
   } elseif {$master eq "sg13g2_slgcp_1"} {
     incr gates
   }
 }
-verdict scan_flops "plain flip-flops beside $scan scan flip-flops" $plain
+verdict scan_flops "plain flip-flops beside [llength $scan] scan flip-flops" $plain
 verdict clock_gates "unit clock gates (sg13g2_slgcp_1) other than the 8 planned" \
   [expr {$gates == 8 ? {} : [list "$gates clock gates"]}]
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Each chain is followed from scan_in[k] through SCD and Q, across any
+# buffers that repair added, to scan_out[k]. Chains 0 to 6 must hold clk
+# flip-flops only, chain 7 clk_axi flip-flops only and under half the
+# shortest clk chain. No chain may end on a synchronizer's first stage, and
+# a first stage must feed only its second stage.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[is_buffer $driver] || [string match sg13g2_inv* $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The next scan flip-flop or the output port that a net reaches in the chain.
+proc next_in_chain {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Names from the database escape their brackets, which are dropped here.
+proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
+
+proc first_stage {inst} {
+  set name [plain_name $inst]
+  if {![string match u_clk_rst.* $name]} { return 0 }
+  return [expr {[string match {*.stage1$*} $name] || [string match {*_seen\[0\]$*} $name]}]
+}
+
+set problems {}
+set lengths  {}
+set on_chain 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} { lappend problems "no port scan_in\[$chain\]"; continue }
+  set want  [expr {$chain == 7 ? "clk_axi" : "clk"}]
+  set net   [$bterm getNet]
+  set count 0
+  set last  ""
+  while 1 {
+    set next [next_in_chain $net]
+    if {[llength $next] != 1} {
+      lappend problems "chain $chain breaks after [expr {$last eq {} ? {scan_in} : [$last getName]}] ([llength $next] successors)"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$chain\]"} { lappend problems "chain $chain ends at $item" }
+      if {$last ne "" && [first_stage $last]} {
+        lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+      }
+      break
+    }
+    if {$last ne "" && [first_stage $last]} {
+      set partner [string map {stage1$ stage2$ {_seen[0]$} {_seen[1]$}} [plain_name $last]]
+      if {[plain_name $item] ne $partner} {
+        lappend problems "[$last getName] feeds [$item getName], not its second stage"
+      }
+    }
+    set clock [clock_port $item]
+    if {$clock ne $want} {
+      lappend problems "chain $chain holds [$item getName] on '$clock'"
+    }
+    incr count
+    if {$count > [llength $scan]} { lappend problems "chain $chain loops"; break }
+    set last $item
+    set net  [[$item findITerm Q] getNet]
+  }
+  lappend lengths $count
+  incr on_chain $count
+}
+if {$on_chain != [llength $scan]} {
+  lappend problems "$on_chain of [llength $scan] scan flip-flops are on a chain"
+}
+set clk_lengths [lrange $lengths 0 6]
+if {[llength $lengths] == 8} {
+  set shortest [tcl::mathfunc::min {*}$clk_lengths]
+  set longest  [tcl::mathfunc::max {*}$clk_lengths]
+  if {$longest - $shortest > 8} { lappend problems "clk chains range from $shortest to $longest" }
+  if {2 * [lindex $lengths 7] >= $shortest} {
+    lappend problems "clk_axi chain of [lindex $lengths 7] is not under half of $shortest"
+  }
+}
+verdict scan_chains "chain faults, lengths [join $lengths { }]" $problems
 
 finish check_floorplan

@@ -168,6 +168,12 @@ command = "make check-floorplan"
 says    = "planted_flop"
 
 [[fault]]
+name    = "broken_chain"
+build   = "FAULT=broken_chain openroad -no_init -exit scripts/faults/edit_placed.tcl"
+command = "make check-floorplan"
+says    = "FAIL scan_chains"
+
+[[fault]]
 name    = "lost_gate"
 build   = "FAULT=lost_gate openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"

@@ -67,6 +67,9 @@ switch $::env(FAULT) {
     $inst setLocation 20000 20000
     $inst setPlacementStatus PLACED
   }
+  broken_chain {
+    [[first_cell sg13g2_sdfrbpq_1] findITerm SCD] disconnect
+  }
   lost_gate {
     odb::dbInst_destroy [first_cell sg13g2_slgcp_1]
   }
