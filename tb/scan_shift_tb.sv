@@ -163,6 +163,7 @@ module scan_shift_tb;
   int shifts  [CHAINS];
   int checked [CHAINS];
   int errors  [CHAINS];
+  int first   [CHAINS];
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : lane
     wire    shift_clock = (chain == AXI_CHAIN) ? clk_axi : clk;
@@ -196,6 +197,8 @@ module scan_shift_tb;
           checked[chain] = checked[chain] + 1;
           if (scan_out[chain] !== expected) begin
             errors[chain] = errors[chain] + 1;
+            if (errors[chain] == 1)
+              first[chain] = count - length[chain];
             if (errors[chain] <= SHOWN)
               $display("mismatch  chain %0d  bit %0d at shift %0d: scan_out %b, expected %b",
                        chain, count - length[chain], count, scan_out[chain], expected);
@@ -229,7 +232,12 @@ module scan_shift_tb;
         failed++;
       clock = chain == AXI_CHAIN ? "clk_axi" : "clk    ";
       inverting = invert[chain] ? "yes" : "no ";
-      verdict = length[chain] == 0 ? "not traced  FAIL" : pass ? "PASS" : "FAIL";
+      if (length[chain] == 0)
+        verdict = "not traced  FAIL";
+      else if (errors[chain] > 0)
+        verdict = $sformatf("FAIL from bit %0d", first[chain]);
+      else
+        verdict = pass ? "PASS" : "FAIL";
       $display("chain %0d  %s  %s  length %4d  inverting %s  shifts %4d  checked %4d of %4d  errors %0d  %s",
                chain, clock, mode, length[chain], inverting, shifts[chain], checked[chain], needed,
                errors[chain], verdict);
