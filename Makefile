@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts route gds scan-sim xcheck standby-power checks check-placed check-floorplan report-placed picture \
+.PHONY: FORCE synth floorplan place cts route gds scan-sim xcheck standby-power report-clocks signoff checks check-placed check-floorplan report-placed picture \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -50,8 +50,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.stamp flow/config.mk\#Floorplan flow/config.mk
 PLACE_INPUTS = $(BUILD)/floorplan.stamp flow/config.mk\#Placement flow/place.tcl \
                flow/scan_stitch.tcl
 
-CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/clock_tree.tcl \
-             flow/cts_repair.tcl
+CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/cts_repair.tcl
 
 ROUTE_INPUTS = $(BUILD)/cts.stamp
 
@@ -142,6 +141,23 @@ xcheck: | build
 
 standby-power: | build
 	scripts/standby_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+
+# Insertion delay, skew and utilization, one corner per session.
+CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$(1) \
+         CORNER=$(1) CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+         CHECK_SDC=$(CURDIR)/flow/mersing_exc_func.sdc
+
+report-clocks: | build
+	$(call CLOCKS,slow) | tee $(BUILD)/clocks_slow.txt
+	$(call CLOCKS,fast) | tee $(BUILD)/clocks_fast.txt
+
+# The whole sign-off: every stage to GDS, the sign-off command and the
+# project's own scripts. It takes hours and runs outside CI.
+signoff: gds | build
+	status=0; \
+	signoff run signoff/mersing_exc.toml || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim xcheck standby-power report-clocks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Sign-off

@@ -74,11 +74,12 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Liberty's fanout limit of 8 binds the tree too.
-export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+# Liberty's fanout limit of 8 binds the tree too. The unit clock gates are
+# sinks of the clk tree, so that the tree builder can balance each gated
+# branch against the always-on sinks.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 150
 
 # Timing is repaired in cts_repair.tcl, after the SDC is read again with
 # the tree built.

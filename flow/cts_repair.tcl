@@ -36,8 +36,35 @@ utl::info FLW 945 "delayed $delayed SRAM clock pins"
 # the SDC reads only once the tree is built.
 set ::clock_tree_built 1
 source $::env(MERSING_SDC)
-
 estimate_parasitics -placement
+
+# ============================================================================
+# clk_axi insertion delay
+# ============================================================================
+# The clk_axi tree holds about 100 flip-flops and comes out over 2 ns
+# shorter than the clk tree, so every path between the clocks would carry
+# that skew. Delay cells between the clk_axi port and its tree bring its
+# mean insertion delay at the slow corner to within about 0.2 ns of clk's.
+# The delays are nominal slow-corner figures of each cell.
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
+set added {}
+foreach {cell delay} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.35} {
+  while {$gap > 0.6 * $delay} {
+    insert_buffer -buffer_cell $cell -net clk_axi -buffer_name clk_axi_delay -net_name clk_axi_delayed
+    set gap [expr {$gap - $delay}]
+    lappend added $cell
+  }
+}
+utl::info FLW 946 "clk_axi delayed by [llength $added] cells ([join $added { }])"
+estimate_parasitics -placement
+source $::env(MERSING_SDC)
+estimate_parasitics -placement
+utl::info FLW 947 [format "mean insertion at slow: clk %.3f ns, clk_axi %.3f ns" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival clk_axi slow]]
+
+# ============================================================================
+# Repair
+# ============================================================================
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,94 @@
+# ============================================================================
+# report_clocks.tcl
+# Insertion delay, skew and utilization of the built design
+# ============================================================================
+
+# One corner is loaded per run (CORNER), so that no latency mixes corners.
+# Latencies are read at every register and macro clock pin with the clocks
+# propagated, on the parasitics in CHECK_SPEF, or estimated from placement
+# where none is given.
+set corner $::env(CORNER)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+set block [ord::get_db_block]
+proc um2 {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um2 $master]}]
+  } elseif {![string match sg13g2_fill* [$master getName]]} {
+    set cell_area [expr {$cell_area + [um2 $master]}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set dbu  [$block getDbUnitsPerMicron]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+puts [format "Corner %s, parasitics %s" $corner $parasitics]
+puts [format "Utilization %.1f%% (%d cells of %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cells $cell_area $macro_area $core_area]
+
+# ============================================================================
+# Insertion delay and skew
+# ============================================================================
+set failures 0
+foreach clock {clk clk_axi} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend sinks [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  if {![llength $sinks]} {
+    puts "FAIL no clock pins found on $clock"
+    incr failures
+    continue
+  }
+  # Insertion and skew are read on the late arrivals alone, so that the
+  # derates do not widen the skew.
+  set late  [lmap sink $sinks {lindex $sink 1}]
+  set mean  [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set order [lsort -real -index 1 $sinks]
+  set least [lindex $order 0 1]
+  set most  [lindex $order end 1]
+  puts [format "%-8s sinks %5d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" \
+    $clock [llength $sinks] $least $mean $most [expr {$most - $least}]]
+  puts [format "         earliest %s, latest %s" [lindex $order 0 0] [lindex $order end 0]]
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+set gates [get_pins u_clk_rst.u_gate_*.u_cell/CLK]
+if {[llength $gates] != 8} {
+  puts "FAIL [llength $gates] unit clock gates found"
+  incr failures
+}
+foreach pin $gates {
+  puts [format "gate     %-36s clock arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+if {$failures} { exit 1 }
