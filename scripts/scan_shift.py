@@ -335,6 +335,8 @@ def write_wrappers(path, flop_cells, kit_ports, kit_outputs):
 
 
 def write_netlist(source, target, flop_cells):
+    if not flop_cells:
+        raise NetlistError("no flip-flops in the netlist")
     pattern = re.compile(r"^(\s*)(" + "|".join(sorted(flop_cells)) + r")(\s)", re.M)
     with open(source) as text:
         renamed, count = pattern.subn(r"\1scan_shift_\2\3", text.read())
