@@ -234,12 +234,13 @@ wait $standby_job || power_status=1
 # ============================================================================
 # Results
 # ============================================================================
-value() {
-  local found
-  found=$(awk -v key="$2" '$1 == key {print $2}' "$out/$1.power")
-  [[ -n $found ]] || fail "no $2 in $out/$1.power"
-  echo "$found"
-}
+for test in workload standby; do
+  for key in total_mw sram_mw stdcell_mw annotated_pct; do
+    [[ -n $(field "$out/$test.power" $key) ]] || fail "no $key in $out/$test.power"
+  done
+done
+awk -v w="$(field "$out/workload.power" stdcell_mw)" 'BEGIN {exit !(w > 0)}' \
+  || fail "no standard-cell power in the workload window"
 
 echo
 echo "Windows (gate-level bench, $(basename "$sim_netlist")):"
@@ -253,14 +254,14 @@ echo
 echo "Power at typical, 1.20 V, 25 C, parasitics $parasitics (mW):"
 printf '  %-9s %10s %10s %10s %10s\n' run total sram stdcell annotated
 for test in workload standby; do
-  printf '  %-9s %10.4f %10.4f %10.4f %9.2f%%\n' $test "$(value $test total_mw)" "$(value $test sram_mw)" \
-    "$(value $test stdcell_mw)" "$(value $test annotated_pct)"
+  printf '  %-9s %10.4f %10.4f %10.4f %9.2f%%\n' $test "$(field "$out/$test.power" total_mw)" "$(field "$out/$test.power" sram_mw)" \
+    "$(field "$out/$test.power" stdcell_mw)" "$(field "$out/$test.power" annotated_pct)"
 done
 
 echo
 echo "Groups by standby power (mW):"
 printf '  %-36s %7s %10s %10s %8s\n' group cells workload standby share
-awk -F'\t' -v total="$(value standby stdcell_mw)" '
+awk -F'\t' -v total="$(field "$out/standby.power" stdcell_mw)" '
   FNR == NR && $1 == "group" { workload[$2] = $4; next }
   $1 == "group" { printf "%.9f\t  %-36s %7d %10.4f %10.4f %7.1f%%\n", $4, $2, $3, workload[$2], $4, 100 * $4 / total }
 ' "$out/workload.power" "$out/standby.power" | sort -g -r | cut -f2-
@@ -271,7 +272,7 @@ awk -F'\t' '$1 == "top" {printf "  %-60s %-24s %10.4f\n", $2, $3, $4}' "$out/sta
 
 unannotated=0
 for test in workload standby; do
-  share=$(value $test annotated_pct)
+  share=$(field "$out/$test.power" annotated_pct)
   if awk -v s="$share" 'BEGIN {exit !(s < 95)}'; then
     echo "standby_power: run $test has activity on only $share% of pins"
     unannotated=1
@@ -279,7 +280,7 @@ for test in workload standby; do
 done
 [[ $unannotated -eq 0 ]] || fail "unannotated activity above 5% of pins"
 
-ratio=$(awk -v s="$(value standby stdcell_mw)" -v w="$(value workload stdcell_mw)" 'BEGIN {printf "%.2f", 100 * s / w}')
+ratio=$(awk -v s="$(field "$out/standby.power" stdcell_mw)" -v w="$(field "$out/workload.power" stdcell_mw)" 'BEGIN {printf "%.2f", 100 * s / w}')
 echo
 if [[ -n $spef ]]; then
   echo "Standby ratio: $ratio% of full load (limit $limit%)"
