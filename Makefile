@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts route gds scan-sim xcheck standby-power report-clocks signoff checks check-placed check-floorplan report-placed picture \
+.PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power report-clocks signoff checks check-placed check-floorplan report-placed picture \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -54,7 +54,9 @@ CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/cts_repair.tc
 
 ROUTE_INPUTS = $(BUILD)/cts.stamp
 
-FINISH_INPUTS = $(BUILD)/route.stamp flow/config.mk\#Finishing
+ECO_INPUTS = $(BUILD)/route.stamp flow/eco.tcl
+
+FINISH_INPUTS = $(BUILD)/eco.stamp flow/config.mk\#Finishing
 
 $(BUILD)/synth.stamp: FORCE | $(BUILD)
 	@test -n "$(VERILOG_FILES)" || { echo "no RTL files in design.json"; exit 1; }
@@ -72,7 +74,10 @@ $(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
 $(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
 	@scripts/stamp.sh $@ $(ROUTE_INPUTS)
 
-$(BUILD)/finish.stamp: $(BUILD)/route.stamp FORCE
+$(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
+	@scripts/stamp.sh $@ $(ECO_INPUTS)
+
+$(BUILD)/finish.stamp: $(BUILD)/eco.stamp FORCE
 	@scripts/stamp.sh $@ $(FINISH_INPUTS)
 
 $(RESULTS)/1_2_yosys.v: $(BUILD)/synth.stamp
@@ -88,8 +93,13 @@ $(RESULTS)/3_place.odb: $(BUILD)/place.stamp | $(RESULTS)/2_floorplan.odb
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.stamp | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(BUILD)/route.stamp | $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(RESULTS)/5_3_fillcell.odb: $(BUILD)/route.stamp | $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# The routed design is repaired once more by flow/eco.tcl against its own
+# extracted parasitics, which writes 5_route.odb.
+$(RESULTS)/5_route.odb: $(BUILD)/eco.stamp | $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/6_final.gds: $(BUILD)/finish.stamp | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
@@ -98,7 +108,8 @@ synth:     $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
-route:     $(RESULTS)/5_route.odb
+route:     $(RESULTS)/5_3_fillcell.odb
+eco:       $(RESULTS)/5_route.odb
 gds:       $(RESULTS)/6_final.gds
 
 # ============================================================================

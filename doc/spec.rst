@@ -302,6 +302,18 @@ The gated groups and their enables are listed below.
    ``bist_if``         ``bist_en`` or either of its registered copies is high
    =================== ===============================================================================================================
 
+The tree builder runs with the unit gates as sinks of ``clk``. It gives the
+gates a trunk of their own from the root (five buffers from the port), grows
+the always-on registers' tree beside that trunk, and grows a tree below each
+gate. The branches are balanced by chains of delay buffers ahead of the
+shorter ones, up to about 20 buffers for the always-on branch, which holds
+few registers. Liberty's fanout limit of 8 binds every tree net. The macro
+clock pins are clocked late by a delay cell each (section 11.2). The
+``clk_axi`` tree holds about 100 flip-flops and gets delay cells between its
+port and its tree, so that its mean insertion delay matches that of ``clk``
+at the slow corner and paths between the clocks see little skew. The
+insertion delays are given in the integration notes.
+
 The unit gates are not opened for the core reset. Every flip-flop behind them
 is cleared through its reset pin without a clock edge, and their enables are
 cleared with it, so the unit clocks stay stopped while the core reset is
@@ -371,7 +383,30 @@ Scan is inserted after synthesis with eight chains, shifted at 25 MHz in mode
 ``shift``. In test mode the chip drives its test clock on both clock ports.
 The ``clk_axi`` flip-flops form a chain of their own, under half the length of
 the seven ``clk`` chains, so it still shifts every bit if the chip leaves its
-divider running. No chain ends on a synchronizer's first stage.
+divider running. No chain ends on a synchronizer's first stage, and each
+first stage of the reset synchronizers and of the cross-domain reset copies
+is followed on its chain by its own second stage.
+
+Every flip-flop is swapped for ``sg13g2_sdfrbpq_1`` before the power grid.
+After the first global placement the ``clk`` flip-flops are ordered along
+horizontal bands 40 um tall, west to east and east to west in turn, and the
+order is cut into seven chains of equal length, so that each chain covers a
+few adjacent bands. The chains are listed below.
+
+.. table:: Scan chains
+
+   ======= ==================== ============ ===========
+   Chain   Ports                Clock        Flip-flops
+   ======= ==================== ============ ===========
+   0 to 6  ``scan_in[k]``,      ``clk``      764 or 765
+           ``scan_out[k]``
+   7       ``scan_in[7]``,      ``clk_axi``  103
+           ``scan_out[7]``
+   ======= ==================== ============ ===========
+
+The chains are flushed in the project's scan shift simulation on the final
+netlist, once with both clocks at 25 MHz and once with ``clk_axi`` at half
+that rate.
 
 9.2 Memory BIST
 ---------------
@@ -459,9 +494,14 @@ late derate on the macro's delay and 0.2 ns for the register's setup).
 
 What is left covers the wire from the macro's pin to the register and the
 skew between the macro's clock pin and the register's. The read register
-must sit next to the macro's pin edge. The macros ask for up to 0.85 ns of
-hold on their inputs at the slow corner, so hold repair after the clock tree
-adds delay on the address, enable and data nets.
+must sit next to the macro's pin edge. The macros ask for up to 1.0 ns of
+hold on their inputs at the slow corner, against about 0.4 ns from a
+flip-flop's clock to its output. Each macro clock pin is therefore driven
+through a delay cell (sg13g2_dlygate4sd3_1) and a buffer after the tree,
+which clocks the macro about 0.9 ns late at the slow corner and covers most
+of that hold on every input at once. The read registers lose the same 0.9 ns
+of the budget above, which leaves about 1.7 ns for the 2P macro and 0.5 ns
+for the 1P macro, and setup into the macros gains it.
 
 11.3 Reset length
 -----------------

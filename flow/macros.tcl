@@ -55,8 +55,11 @@ proc place_sram {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-set gain_x0      300.0
-set gain_gap     24.0
+# The gap between the two tables of a row is the only passage across the
+# middle row below Metal5, so it is wide enough for the update buses that
+# run from the lms products south of the row to the adders in the channel.
+set gain_x0      250.0
+set gain_gap     160.0
 set gain_channel 400.0
 set gain_x1      [expr {$gain_x0 + $gain_width + $gain_gap}]
 set north_y      [expr {$core_uy - $gain_height}]

@@ -172,7 +172,9 @@ proc output_net {inst} {
   return $net
 }
 
-# The RTL ties scan_out low. The tie buffers left without a load are removed.
+# The RTL ties scan_out low. The tie cells and buffers left without a load
+# are removed with their nets, since a leftover net keeps the port's name and
+# would drive it a second time in the written netlist.
 proc drive_output {name net} {
   set bterm  [port_term $name]
   set target $bterm
@@ -182,8 +184,14 @@ proc drive_output {name net} {
   $target disconnect
   $target connect $net
   while {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-    set inst [[lindex [$old getITerms] 0] getInst]
-    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} break
+    set inst   [[lindex [$old getITerms] 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      break
+    }
+    if {![string match sg13g2_buf* $master]} break
     set next [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $old

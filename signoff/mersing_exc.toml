@@ -6,6 +6,10 @@
 include = "signoff/mersing_exc.limits.toml"
 design  = "design.json"
 
+# About 65,000 cells and eight macros on 3.3 mm2: every tool gets three
+# times its default time-out.
+patience = 3
+
 # clk_axi is clk divided by two in the chip, with rising edges aligned.
 related_clocks = [["clk", "clk_axi"]]
 
@@ -19,7 +23,7 @@ gds   = "build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.gds"
 # ============================================================================
 [[mode]]
 name = "func"
-sdc  = ["flow/mersing_exc_func.sdc"]
+sdc  = ["flow/mersing_exc_func.sdc", "flow/mersing_exc_func_static.sdc"]
 
 [[mode]]
 name = "shift"
@@ -105,6 +109,19 @@ reason = "test_mode bypasses the reset synchronizers, so the port drives the int
 
 
 # ============================================================================
+# Netlist structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low response bit is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and table word is 32 bits wide and word aligned, so the byte offset is not decoded"
+
+# ============================================================================
 # Faults of the project's own checks
 # ============================================================================
 [[fault]]
@@ -172,6 +189,12 @@ name    = "broken_chain"
 build   = "FAULT=broken_chain openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "FAIL scan_chains"
+
+[[fault]]
+name    = "xcheck_reset"
+build   = "sed -i '0,/s_axi_bvalid    <= 1.b0;/{/s_axi_bvalid    <= 1.b0;/d}' rtl/host_axi.sv"
+command = "scripts/xcheck.sh rtl"
+says    = "first unknown control output s_axi_bvalid"
 
 [[fault]]
 name    = "lost_gate"

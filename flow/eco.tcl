@@ -1,0 +1,116 @@
+# ============================================================================
+# eco.tcl
+# Repair on the routed database with extracted parasitics
+# ============================================================================
+
+# Global-route estimates miss the detours that long nets take around the
+# macro rows, so the routed design is repaired once more against its own
+# extracted parasitics. Only new and resized cells move, and only nets
+# whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(MERSING_SDC)
+
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+
+# ============================================================================
+# Parasitics of the routed design
+# ============================================================================
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_eco_input.spef
+read_spef $results/5_4_eco_input.spef
+source $::env(MERSING_SDC)
+
+puts "Before the repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ============================================================================
+# Repair
+# ============================================================================
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+
+# ============================================================================
+# Legalization of the changed cells
+# ============================================================================
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+utl::info FLW 950 "[llength $changed] new or resized cells"
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net on a changed cell are routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 951 "[dict size $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+
+# Rerouted long nets can break the antenna rules again.
+set antennas [check_antennas]
+if {![string is integer -strict $antennas] || $antennas > 0} {
+  repair_antennas
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+  check_antennas
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ============================================================================
+# Result
+# ============================================================================
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_eco_output.spef
+read_spef $results/5_4_eco_output.spef
+source $::env(MERSING_SDC)
+
+puts "After the repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $results/5_route.odb
+write_sdc $results/5_route.sdc
