@@ -77,14 +77,14 @@ mkdir -p "$out"
 out=$(realpath "$out")
 
 if [[ -n $spef ]]; then
-  parasitics="extracted ($spef)"
+  parasitics="extracted"
 elif [[ $netlist == *.odb ]]; then
   parasitics="estimate from placement"
 else
   parasitics="estimate, pin capacitance only"
 fi
 echo "standby_power: netlist $netlist"
-echo "standby_power: parasitics $parasitics"
+echo "standby_power: parasitics $parasitics${spef:+ from $spef}"
 
 # ============================================================================
 # Netlist
@@ -231,6 +231,17 @@ wait $workload_job || power_status=1
 wait $standby_job || power_status=1
 [[ $power_status -eq 0 ]] || fail "a power step failed"
 
+# The routed SPEF names the antenna diodes, which the final netlist leaves
+# out. Their pins (1.08 fF each) are the only parasitics let go unread.
+diodes=0
+if [[ -n $spef ]]; then
+  for test in workload standby; do
+    unread=$(grep -h '\.spef line' "$out/${test}_power.log" | grep -vc 'ANTENNA_' || true)
+    [[ $unread -eq 0 ]] || fail "$unread SPEF entries of run $test match nothing in the netlist, see $out/${test}_power.log"
+  done
+  diodes=$(grep -h '\.spef line' "$out/standby_power.log" | grep -o 'ANTENNA_[0-9]*' | sort -u | wc -l)
+fi
+
 # ============================================================================
 # Results
 # ============================================================================
@@ -257,6 +268,10 @@ for test in workload standby; do
   printf '  %-9s %10.4f %10.4f %10.4f %9.2f%%\n' $test "$(field "$out/$test.power" total_mw)" "$(field "$out/$test.power" sram_mw)" \
     "$(field "$out/$test.power" stdcell_mw)" "$(field "$out/$test.power" annotated_pct)"
 done
+
+if [[ $diodes -gt 0 ]]; then
+  echo "  note: $diodes antenna diodes of the SPEF are not in the netlist, so their pins are left out"
+fi
 
 echo
 echo "Groups by standby power (mW):"
