@@ -239,6 +239,12 @@ function automatic void note(string text);
   $display("note: %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
 endfunction
 
+// Icarus 13 finds any expression but a plain variable unknown in
+// $isunknown, so the bits are reduced with XOR and compared with X instead.
+function automatic bit unknown(logic [63:0] value);
+  return (^value) === 1'bx;
+endfunction
+
 // Failures of one kind are printed up to three times.
 function automatic int count_kind(string kind);
   foreach (kind_names[k])
@@ -600,7 +606,7 @@ function automatic void record_sample(logic [31:0] word);
   index = delivered;
   sample_cycle[index] = cycle;
   sample_word[index]  = word;
-  if (check_values && index < fixed_samples && index < 3 * cfg_symbols && word != dac_mem[index][31:0]) begin
+  if (check_values && index < fixed_samples && index < 3 * cfg_symbols && word !== dac_mem[index][31:0]) begin
     if (cycle >= tolerate_from && cycle <= tolerate_to)
       tolerated++;
     else
@@ -616,7 +622,7 @@ function automatic void record_sample(logic [31:0] word);
 endfunction
 
 function automatic void judge_output(bit handshake, logic [31:0] word);
-  if (held_valid && (!dac_valid || word != held_word))
+  if (held_valid && (dac_valid !== 1'b1 || word !== held_word))
     fail($sformatf("DAC sample %0d withdrawn or changed before its handshake", delivered), "dac hold");
   if (dac_valid && delivered >= 3 * accepted)
     fail($sformatf("dac_valid high with no sample in flight (%0d symbols accepted, %0d samples delivered)",
@@ -892,15 +898,19 @@ always @(posedge clk) begin : datapath
 
   if (!rst_n) begin
     if (core_low_edges >= RESET_SETTLE_EDGES) begin
-      if (sym_ready)
-        fail("sym_ready high while rst_n is asserted", "reset sym_ready");
-      if (dac_valid)
-        fail("dac_valid high while rst_n is asserted", "reset dac_valid");
+      if (sym_ready !== 1'b0)
+        fail($sformatf("sym_ready is %b while rst_n is asserted", sym_ready), "reset sym_ready");
+      if (dac_valid !== 1'b0)
+        fail($sformatf("dac_valid is %b while rst_n is asserted", dac_valid), "reset dac_valid");
     end
     core_low_edges++;
     restart_stream();
   end else begin
     core_low_edges = 0;
+    if (unknown({sym_ready, dac_valid}))
+      fail($sformatf("sym_ready is %b and dac_valid is %b", sym_ready, dac_valid), "unknown handshake");
+    if (dac_valid === 1'b1 && unknown(word))
+      fail($sformatf("DAC sample %0d is %h", delivered, word), "unknown dac value");
     if (pace_check)
       judge_pace(symbol_handshake, sample_handshake);
     if (symbol_handshake)
@@ -1242,9 +1252,9 @@ int          ar_taken           = 0;
 always @(posedge clk_axi) begin : host_monitor
   if (!rst_axi_n) begin
     if (host_low_edges >= RESET_SETTLE_EDGES &&
-        (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_bresp != 2'b00 ||
-         s_axi_arready || s_axi_rvalid || s_axi_rresp != 2'b00 || s_axi_rdata != 32'h0))
-      fail("an AXI output is high while rst_axi_n is asserted", "reset axi");
+        {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
+         s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata} !== '0)
+      fail("an AXI output is high or unknown while rst_axi_n is asserted", "reset axi");
     host_low_edges++;
     b_held   = 1'b0;
     r_held   = 1'b0;
@@ -1253,6 +1263,11 @@ always @(posedge clk_axi) begin : host_monitor
     ar_taken = 0;
   end else begin
     host_low_edges = 0;
+    if (unknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+      fail($sformatf("AXI handshake unknown (awready %b, wready %b, bvalid %b, arready %b, rvalid %b)",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid), "unknown axi");
+    if ((s_axi_bvalid === 1'b1 && unknown(s_axi_bresp)) || (s_axi_rvalid === 1'b1 && unknown(s_axi_rresp)))
+      fail($sformatf("AXI response unknown (bresp %b, rresp %b)", s_axi_bresp, s_axi_rresp), "unknown axi");
     if (s_axi_awready && !s_axi_awvalid)
       fail("s_axi_awready high without s_axi_awvalid", "awready");
     if (s_axi_wready && !s_axi_wvalid)
@@ -1261,9 +1276,9 @@ always @(posedge clk_axi) begin : host_monitor
       fail("s_axi_bvalid high with no write outstanding", "bvalid");
     if (s_axi_rvalid && !read_open)
       fail("s_axi_rvalid high with no read outstanding", "rvalid");
-    if (b_held && !(s_axi_bvalid && s_axi_bresp == b_held_resp))
+    if (b_held && !(s_axi_bvalid === 1'b1 && s_axi_bresp === b_held_resp))
       fail("write response withdrawn or changed before its handshake", "b hold");
-    if (r_held && !(s_axi_rvalid && {s_axi_rresp, s_axi_rdata} == r_held_beat))
+    if (r_held && !(s_axi_rvalid === 1'b1 && {s_axi_rresp, s_axi_rdata} === r_held_beat))
       fail("read data withdrawn or changed before its handshake", "r hold");
     if (core_low_axi_edges >= CORE_BLOCK_AXI_EDGES &&
         ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
@@ -1314,8 +1329,10 @@ end
 
 function automatic void judge_request();
   string access;
-  access = (request_kind == REQUEST_READ) ? $sformatf("read of %h", request_addr)
-                                          : $sformatf("write of %h to %h", request_data, request_addr);
+  if (request_kind == REQUEST_READ)
+    access = $sformatf("read of %h", request_addr);
+  else
+    access = $sformatf("write of %h to %h", request_data, request_addr);
   if (request_check == CHECK_NONE)
     return;
   if (result_status != AXI_DONE) begin
@@ -1324,13 +1341,15 @@ function automatic void judge_request();
   end
   case (request_check)
     CHECK_OKAY, CHECK_VALUE:
-      if (result_resp != OKAY)
+      if (result_resp !== OKAY)
         fail($sformatf("%s answered %b, expected OKAY", access, result_resp), "okay");
-      else if (request_check == CHECK_VALUE && result_data != request_expected)
+      else if (request_check == CHECK_VALUE && result_data !== request_expected)
         fail($sformatf("%s at %h reads %h, expected %h", request_what, request_addr, result_data, request_expected),
              request_what);
+      else if (request_kind == REQUEST_READ && unknown(result_data))
+        fail($sformatf("%s gave %h", access, result_data), "unknown read");
     CHECK_SLVERR:
-      if (result_resp != SLVERR || (request_kind == REQUEST_READ && result_data != 32'h0))
+      if (result_resp !== SLVERR || (request_kind == REQUEST_READ && result_data !== 32'h0))
         fail($sformatf("%s (%s) answered %b with %h, expected SLVERR%s", access, request_what, result_resp,
                        result_data, (request_kind == REQUEST_READ) ? " with zero" : ""), {"slverr ", request_what});
     default:
@@ -1362,6 +1381,8 @@ task automatic write_reg(input logic [15:0] addr, input logic [31:0] data);
   post_request(REQUEST_WRITE, addr, data, 4'hF, CHECK_OKAY, 32'h0, "");
 endtask
 
+// Bind no output of these tasks to an array element. Icarus 13 writes it
+// to another element when the index is an automatic variable.
 task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
   post_request(REQUEST_READ, addr, 32'h0, 4'h0, CHECK_OKAY, 32'h0, "");
   data = result_data;
@@ -1389,7 +1410,7 @@ task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, in
   start = cycle;
   forever begin
     read_status(status);
-    if ((status & mask) == value)
+    if ((status & mask) === value)
       break;
     if (cycle - start > limit)
       abort_run($sformatf("STATUS %h after %0d cycles waiting for %s", status, limit, what));
@@ -1402,12 +1423,12 @@ task automatic wait_blocks(input int blocks, input longint limit);
   start = cycle;
   forever begin
     read_status(status);
-    if (int'(status[31:16]) >= blocks && (status & (ST_LMS_BUSY | ST_ADAPT_ACTIVE)) == 0)
+    if (!unknown(status) && int'(status[31:16]) >= blocks && (status & (ST_LMS_BUSY | ST_ADAPT_ACTIVE)) == 0)
       break;
     if (cycle - start > limit)
       abort_run($sformatf("STATUS %h after %0d cycles waiting for %0d adaptation blocks", status, limit, blocks));
   end
-  if (int'(status[31:16]) != blocks)
+  if (status[31:16] !== 16'(blocks))
     fail($sformatf("STATUS.BLOCKS is %0d, expected %0d", status[31:16], blocks));
 endtask
 
@@ -1415,7 +1436,7 @@ task automatic check_identity();
   logic [31:0] id;
   read_reg(REG_ID, id);
   design_taps = int'(id[7:0]);
-  if ((id & 32'hFFFF_FF00) != ID_PREFIX || design_taps < 4 || design_taps > MAX_TAPS)
+  if ((id & 32'hFFFF_FF00) !== ID_PREFIX || design_taps < 4 || design_taps > MAX_TAPS)
     fail($sformatf("ID reads %h, expected 4D5801nn with nn = EQ_TAPS from 4 to 12", id));
   else if (case_name != "" && design_taps != cfg_taps)
     abort_run($sformatf("the design has EQ_TAPS = %0d, case %s was made for %0d", design_taps, case_name, cfg_taps));
@@ -1429,7 +1450,7 @@ task automatic check_reset_values(input bit traffic);
   expect_reg(REG_NORM_GAIN, RESET_NORM_GAIN, "NORM_GAIN");
   expect_reg(REG_LOOP_DELAY, 32'h0, "LOOP_DELAY");
   read_status(status);
-  if ((status & ~(traffic ? ST_DP_BUSY : 32'h0)) != 32'h0)
+  if ((status & ~(traffic ? ST_DP_BUSY : 32'h0)) !== 32'h0)
     fail($sformatf("STATUS reads %h after a core reset", status), "STATUS");
   if (!traffic)
     expect_reg(REG_SYM_COUNT, 32'h0, "SYM_COUNT");
@@ -1444,7 +1465,7 @@ task automatic commit_taps();
   write_reg(REG_CMD, CMD_COMMIT);
   for (int t = 0; t < cfg_taps; t++) begin
     read_reg(ACTIVE_TAPS + 16'(4 * t), active);
-    if (active != tap_mem[t][31:0])
+    if (active !== tap_mem[t][31:0])
       fail($sformatf("active tap %0d reads %h after CMD.COMMIT, expected %h", t, active, tap_mem[t][31:0]), "commit");
   end
 endtask
@@ -1457,8 +1478,11 @@ endtask
 logic [31:0] gain_seen [GAIN_WORDS];
 
 task automatic read_gain_tables();
-  for (int k = 0; k < GAIN_WORDS; k++)
-    read_reg(GAIN_TABLES + 16'(4 * k), gain_seen[k]);
+  logic [31:0] word;
+  for (int k = 0; k < GAIN_WORDS; k++) begin
+    read_reg(GAIN_TABLES + 16'(4 * k), word);
+    gain_seen[k] = word;
+  end
 endtask
 
 task automatic prepare_case(input logic [31:0] ctrl, input bit load_gains);
@@ -1602,11 +1626,11 @@ task automatic first_access(input logic [15:0] addr, input logic [31:0] expected
   @(negedge clk);
   axi_drive_time = $realtime;
   axi_read(addr, data, resp, status);
-  if (status != AXI_DONE || resp != OKAY)
+  if (status != AXI_DONE || resp !== OKAY)
     fail($sformatf("first access after reset (%s) answered %b", what, resp), "first access");
-  else if (compare && data != expected)
+  else if (compare && data !== expected)
     fail($sformatf("first access after reset (%s) reads %h, expected %h", what, data, expected), "first access");
-  else if (!compare && addr == REG_ID && (data & 32'hFFFF_FF00) != ID_PREFIX)
+  else if (!compare && addr == REG_ID && (data & 32'hFFFF_FF00) !== ID_PREFIX)
     fail($sformatf("first access after reset (%s) reads %h", what, data), "first access");
 endtask
 
@@ -1725,7 +1749,7 @@ endfunction
 // one older than an earlier read gave.
 function automatic bit history_accepts(int entry, logic [31:0] value);
   for (int k = history_mark[entry]; k < history_start[entry + 1]; k++)
-    if (history[k] == value) begin
+    if (history[k] === value) begin
       history_mark[entry] = k;
       return 1'b1;
     end
@@ -1761,17 +1785,22 @@ logic [31:0] fb_seen  [CAPTURE_WORDS];
 int          loop_excluded = 0;
 
 task automatic read_captures();
-  for (int n = 0; n < CAPTURE_WORDS; n++)
-    read_reg(REF_CAPTURE + 16'(4 * n), ref_seen[n]);
-  for (int n = 0; n < CAPTURE_WORDS; n++)
-    read_reg(FB_CAPTURE + 16'(4 * n), fb_seen[n]);
+  logic [31:0] word;
+  for (int n = 0; n < CAPTURE_WORDS; n++) begin
+    read_reg(REF_CAPTURE + 16'(4 * n), word);
+    ref_seen[n] = word;
+  end
+  for (int n = 0; n < CAPTURE_WORDS; n++) begin
+    read_reg(FB_CAPTURE + 16'(4 * n), word);
+    fb_seen[n] = word;
+  end
 endtask
 
 function automatic bit reference_matches(int mark);
   if (mark < 0 || mark + CAPTURE_WORDS > delivered)
     return 1'b0;
   for (int n = 0; n < CAPTURE_WORDS; n++)
-    if (ref_seen[n] != sample_word[mark + n])
+    if (ref_seen[n] !== sample_word[mark + n])
       return 1'b0;
   return 1'b1;
 endfunction
@@ -1847,7 +1876,7 @@ function automatic void check_feedback_capture(string label, int mark, int delay
 
   wrong = 0;
   for (int n = 0; n < CAPTURE_WORDS; n++)
-    if (fb_seen[n] != fb_word_log[first + n]) begin
+    if (fb_seen[n] !== fb_word_log[first + n]) begin
       if (wrong < 3)
         fail($sformatf("capture %s: feedback word %0d is %s, expected %s (arrived in cycle %0d)",
                        label, n, show(fb_seen[n]), show(fb_word_log[first + n]), fb_arrival[first + n]), "fb capture");
@@ -1869,7 +1898,7 @@ function automatic void check_feedback_capture(string label, int mark, int delay
   end
   wrong = 0;
   for (int n = 0; n < CAPTURE_WORDS; n++)
-    if (!fb_late_log[first + n] && fb_seen[n] != capture_word(loop_sample(sample_word[mark + n])))
+    if (!fb_late_log[first + n] && fb_seen[n] !== capture_word(loop_sample(sample_word[mark + n])))
       wrong++;
   if (wrong > 0)
     fail($sformatf("capture %s: %0d feedback words are not the loop image of DAC sample mark + n", label, wrong));
@@ -1881,7 +1910,7 @@ task automatic check_reference_against_case(input string label, input int mark);
   int wrong;
   wrong = 0;
   for (int n = 0; n < CAPTURE_WORDS; n++)
-    if (mark + n < 3 * cfg_symbols && ref_seen[n] != dac_mem[mark + n][31:0])
+    if (mark + n < 3 * cfg_symbols && ref_seen[n] !== dac_mem[mark + n][31:0])
       wrong++;
   if (wrong > 0)
     fail($sformatf("capture %s: %0d reference words differ from the expected DAC stream", label, wrong));
@@ -1903,10 +1932,10 @@ task automatic run_capture(input string label, input logic [31:0] ctrl, input bi
   write_word(REG_CMD, CMD_CAPTURE, 4'hF, resp);
   command_cycle  = axi_w_cycle;
   response_cycle = axi_b_cycle;
-  if (resp != OKAY)
+  if (resp !== OKAY)
     fail($sformatf("CMD.CAPTURE answered %b", resp));
   read_status(status);
-  if ((status & (ST_CAPTURE_BUSY | ST_CAPTURE_DONE)) != ST_CAPTURE_BUSY)
+  if ((status & (ST_CAPTURE_BUSY | ST_CAPTURE_DONE)) !== ST_CAPTURE_BUSY)
     fail($sformatf("capture %s: STATUS %h after CMD.CAPTURE, expected CAPTURE_BUSY set and CAPTURE_DONE clear", label, status));
 
   wait_status(ST_CAPTURE_DONE | ST_CAPTURE_BUSY, ST_CAPTURE_DONE, 200000, {"capture ", label}, status);
@@ -1972,9 +2001,9 @@ task automatic test_workload();
   read_status(status);
   $display("workload: %0d adaptation blocks completed, %0d feedback samples delayed by the loop model",
            status[31:16], fb_late);
-  if (status[31:16] == 0)
+  if (status[31:16] === 16'h0 || unknown(status[31:16]))
     fail("no adaptation block completed during the workload");
-  if ((status & ST_ADAPT_ACTIVE) == 0)
+  if ((status & ST_ADAPT_ACTIVE) !== ST_ADAPT_ACTIVE)
     fail($sformatf("STATUS %h with ADAPT_EN set, expected ADAPT_ACTIVE", status));
   expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
   write_reg(REG_CTRL, cfg_ctrl & ~CTRL_ADAPT_EN);
@@ -2010,7 +2039,7 @@ task automatic test_linerate();
   if (delivered != 3 * count)
     fail($sformatf("%0d samples delivered after the stream ended, expected %0d", delivered, 3 * count));
   read_status(status);
-  if ((status & ST_DP_BUSY) != 0)
+  if ((status & ST_DP_BUSY) !== 32'h0)
     fail($sformatf("STATUS %h after the last sample left, expected DP_BUSY clear", status));
   expect_reg(REG_SYM_COUNT, 32'(count), "SYM_COUNT");
   if (latency_checked != count)
@@ -2024,12 +2053,12 @@ task automatic test_linerate();
     set_source(SYM_FULL, count + 1);
     wait_cycles(80);
     read_status(status);
-    if ((status & ST_DP_BUSY) == 0 || delivered != 3 * count)
+    if ((status & ST_DP_BUSY) !== ST_DP_BUSY || delivered != 3 * count)
       fail($sformatf("STATUS %h with %0d samples waiting for the DAC, expected DP_BUSY set", status, 3 * count + 3 - delivered));
     set_dac(DAC_HIGH);
     wait_drained(1000);
     read_status(status);
-    if ((status & ST_DP_BUSY) != 0)
+    if ((status & ST_DP_BUSY) !== 32'h0)
       fail($sformatf("STATUS %h after the waiting samples left, expected DP_BUSY clear", status));
   end
 
@@ -2166,7 +2195,7 @@ task automatic compare_update_results(input string label);
   read_captures();
   wrong = 0;
   for (int n = 0; n < CAPTURE_WORDS; n++)
-    if (ref_seen[n] != ref_mem[n][31:0]) begin
+    if (ref_seen[n] !== ref_mem[n][31:0]) begin
       if (wrong < 3)
         fail($sformatf("%s: reference word %0d is %s, ref.hex has %s", label, n, show(ref_seen[n]), show(ref_mem[n][31:0])), "ref.hex");
       wrong++;
@@ -2175,7 +2204,7 @@ task automatic compare_update_results(input string label);
     fail($sformatf("%s: %0d reference words differ from ref.hex", label, wrong));
   wrong = 0;
   for (int n = 0; n < CAPTURE_WORDS; n++)
-    if (fb_seen[n] != fb_mem[n][31:0]) begin
+    if (fb_seen[n] !== fb_mem[n][31:0]) begin
       if (wrong < 3)
         fail($sformatf("%s: feedback word %0d is %s, fb.hex has %s", label, n, show(fb_seen[n]), show(fb_mem[n][31:0])), "fb.hex");
       wrong++;
@@ -2186,14 +2215,14 @@ task automatic compare_update_results(input string label);
 
   read_gain_tables();
   if (late_entry >= 0) begin
-    if (gain_seen[late_entry] != late_value)
+    if (gain_seen[late_entry] !== late_value)
       fail($sformatf("%s: gain write answered OKAY after the block, entry %0d reads %s", label, late_entry,
                      show(gain_seen[late_entry])));
     gain_seen[late_entry] = gain_after_mem[late_entry][31:0];
   end
   wrong = 0;
   for (int k = 0; k < GAIN_WORDS; k++)
-    if (gain_seen[k] != gain_after_mem[k][31:0]) begin
+    if (gain_seen[k] !== gain_after_mem[k][31:0]) begin
       if (wrong < 3)
         fail($sformatf("%s: table %0d entry %0d is %s, gain_after.hex has %s", label, k / 256, k % 256,
                        show(gain_seen[k]), show(gain_after_mem[k][31:0])), "gain_after.hex");
@@ -2208,7 +2237,7 @@ task automatic start_lms_block(input bit load_gains, input bit compare);
   prepare_case((cfg_ctrl & ~CTRL_ADAPT_EN) | CTRL_TRIG_SEG, load_gains);
   write_reg(REG_CMD, CMD_ADAPT);
   read_status(status);
-  if ((status & (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY)) != (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY))
+  if ((status & (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY)) !== (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY))
     fail($sformatf("STATUS %h after CMD.ADAPT, expected ADAPT_ACTIVE and CAPTURE_BUSY", status));
   set_feedback(FB_LOOP, int'(cfg_delay), 0);
   set_dac(DAC_PACED);
@@ -2253,7 +2282,7 @@ task automatic run_case(input string name, input int source, input int dac, inpu
   if (delivered != 3 * cfg_symbols)
     fail($sformatf("case %s: %0d samples delivered, expected %0d", name, delivered, 3 * cfg_symbols));
   read_status(status);
-  if ((status & ST_DP_BUSY) != 0)
+  if ((status & ST_DP_BUSY) !== 32'h0)
     fail($sformatf("case %s: STATUS %h after the last sample left", name, status));
   expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
   $display("case %s: %0d samples compared", name, delivered);
@@ -2324,7 +2353,7 @@ task automatic test_standby();
   standby_end = cycle + 4000;
   while (cycle < standby_end) begin
     read_status(status);
-    if (status != 32'h0)
+    if (status !== 32'h0)
       fail($sformatf("STATUS reads %h in standby, expected zero", status), "standby status");
   end
   $display("FIGURE standby_end_ns %0.1f", $realtime);
@@ -2416,40 +2445,40 @@ task automatic reset_during_transfer(input int transfer, input int kind, input i
   axi_drive_time = $realtime;
   read_reg(addr, after);
 
-  if (status == AXI_DONE && resp != OKAY && resp != SLVERR)
+  if (status == AXI_DONE && resp !== OKAY && resp !== SLVERR)
     fail($sformatf("%s: response %b", what, resp));
-  if (status == AXI_DONE && resp == SLVERR && rdata != 32'h0)
+  if (status == AXI_DONE && resp === SLVERR && rdata !== 32'h0)
     fail($sformatf("%s: read answered SLVERR with %h", what, rdata));
 
   case (transfer)
     TRANSFER_REG_WRITE: begin
       if (kind == RESET_HOST) begin
-        if (after != old_value && after != data)
+        if (after !== old_value && after !== data)
           fail($sformatf("%s: LOOP_DELAY reads %h, expected %h or %h", what, after, old_value, data));
-      end else if (!(after == 32'h0 || (resp == OKAY && status == AXI_DONE && after == data)))
+      end else if (!(after === 32'h0 || (resp === OKAY && status == AXI_DONE && after === data)))
         fail($sformatf("%s: LOOP_DELAY reads %h after the core reset, response %b", what, after, resp));
     end
     TRANSFER_REG_READ: begin
       seen = rdata;
       if (kind == RESET_HOST) begin
-        if (after != old_value)
+        if (after !== old_value)
           fail($sformatf("%s: NORM_GAIN reads %h after a host reset, expected %h", what, after, old_value));
       end else begin
-        if (status == AXI_DONE && resp == OKAY && seen != old_value && seen != RESET_NORM_GAIN)
+        if (status == AXI_DONE && resp === OKAY && seen !== old_value && seen !== RESET_NORM_GAIN)
           fail($sformatf("%s: read gave %h, expected %h or the reset value", what, seen, old_value));
-        if (after != RESET_NORM_GAIN)
+        if (after !== RESET_NORM_GAIN)
           fail($sformatf("%s: NORM_GAIN reads %h after the core reset", what, after));
       end
     end
     default: begin
-      if (status == AXI_DONE && resp == OKAY && after != data)
+      if (status == AXI_DONE && resp === OKAY && after !== data)
         fail($sformatf("%s: write answered OKAY, entry reads %h, expected %h", what, after, data));
-      else if (status == AXI_DONE && resp == SLVERR && kind == RESET_HOST && after != old_value)
+      else if (status == AXI_DONE && resp === SLVERR && kind == RESET_HOST && after !== old_value)
         fail($sformatf("%s: write answered SLVERR, entry reads %h, expected the old %h", what, after, old_value));
       // A write that a core reset meets may already have reached the table.
-      else if (status == AXI_DONE && resp == SLVERR && after != old_value && after != data)
+      else if (status == AXI_DONE && resp === SLVERR && after !== old_value && after !== data)
         fail($sformatf("%s: write answered SLVERR, entry reads %h, expected %h or %h", what, after, old_value, data));
-      else if (status != AXI_DONE && after != old_value && after != data)
+      else if (status != AXI_DONE && after !== old_value && after !== data)
         fail($sformatf("%s: entry reads %h, expected %h or %h", what, after, old_value, data));
     end
   endcase
@@ -2480,11 +2509,14 @@ logic [31:0] kept_ref  [16];
 logic [31:0] kept_fb   [16];
 
 task automatic remember_memories();
+  logic [31:0] word;
   for (int k = 0; k < 16; k++) begin
     kept_gain[k] = $urandom;
     write_reg(GAIN_TABLES + 16'(4 * (64 * k + 7)), kept_gain[k]);
-    read_reg(REF_CAPTURE + 16'(4 * (64 * k + 3)), kept_ref[k]);
-    read_reg(FB_CAPTURE + 16'(4 * (64 * k + 3)), kept_fb[k]);
+    read_reg(REF_CAPTURE + 16'(4 * (64 * k + 3)), word);
+    kept_ref[k] = word;
+    read_reg(FB_CAPTURE + 16'(4 * (64 * k + 3)), word);
+    kept_fb[k] = word;
   end
 endtask
 
@@ -2509,9 +2541,9 @@ task automatic poll_through_reset();
       continue;
     end
     axi_read(REG_STATUS, data, resp, status);
-    if (status == AXI_DONE && resp == SLVERR && data != 32'h0)
+    if (status == AXI_DONE && resp === SLVERR && data !== 32'h0)
       fail($sformatf("STATUS read answered SLVERR with %h", data));
-    if (status == AXI_DONE && resp != OKAY && resp != SLVERR)
+    if (status == AXI_DONE && resp !== OKAY && resp !== SLVERR)
       fail($sformatf("STATUS read answered %b", resp));
   end
 endtask
@@ -2557,7 +2589,7 @@ task automatic host_and_both_resets_in_traffic();
   for (int t = 0; t < cfg_taps; t++)
     expect_reg(ACTIVE_TAPS + 16'(4 * t), tap_mem[t][31:0], "active tap after a host reset");
   read_status(status);
-  if ((status & ST_CAPTURE_DONE) == 0)
+  if ((status & ST_CAPTURE_DONE) !== ST_CAPTURE_DONE)
     fail($sformatf("STATUS %h after a host reset, CAPTURE_DONE was lost", status));
   wait_delivered(delivered + 300, 10000);
 
@@ -2670,7 +2702,7 @@ task automatic predistorter_reset_in_traffic();
   if (delivered != 3 * cfg_symbols)
     fail($sformatf("%0d samples of case dpd after the last core reset, expected %0d", delivered, 3 * cfg_symbols));
   read_status(status);
-  if ((status & ST_DP_BUSY) != 0)
+  if ((status & ST_DP_BUSY) !== 32'h0)
     fail($sformatf("STATUS %h after the dpd case drained", status));
   $display("resets: case dpd restarted after three core resets in traffic and compared");
 endtask
@@ -2696,7 +2728,7 @@ task automatic capture_after_reset_in_traffic();
     if (pass > 0) begin
       write_reg(REG_CMD, CMD_CAPTURE);
       read_status(status);
-      if ((status & (ST_CAPTURE_BUSY | ST_DP_BUSY)) != ST_CAPTURE_BUSY)
+      if ((status & (ST_CAPTURE_BUSY | ST_DP_BUSY)) !== ST_CAPTURE_BUSY)
         fail($sformatf("STATUS %h after CMD.CAPTURE with no symbol, expected CAPTURE_BUSY alone", status));
     end
     set_source(SYM_FULL, (pass < 3) ? cfg_symbols : 360);
@@ -2705,7 +2737,7 @@ task automatic capture_after_reset_in_traffic();
       wrong = 0;
       for (int n = 0; n < CAPTURE_WORDS; n++) begin
         read_reg(REF_CAPTURE + 16'(4 * n), word);
-        if (word != dac_mem[n][31:0]) begin
+        if (word !== dac_mem[n][31:0]) begin
           if (wrong < 3)
             fail($sformatf("reference word %0d after a core reset in slot phase %0d is %s, expected %s",
                            n, pass - 1, show(word), show(dac_mem[n][31:0])), "capture after reset");
@@ -2733,7 +2765,7 @@ task automatic long_core_reset();
     begin
       wait_cycles(14);
       axi_read(REG_LOOP_DELAY, data, resp, status);
-      if (resp != OKAY || data != 32'h0)
+      if (resp !== OKAY || data !== 32'h0)
         fail($sformatf("read presented during a core reset answered %b with %h, expected OKAY with zero", resp, data));
       if (axi_ar_cycle <= core_fall_cycle + 40)
         fail("read address taken while the core was held in reset");
@@ -2750,7 +2782,7 @@ task automatic long_core_reset();
       begin
         wait_cycles(14);
         axi_write_ordered(REG_LOOP_DELAY, data, 4'hF, order, 6, resp, status);
-        if (resp != OKAY)
+        if (resp !== OKAY)
           fail($sformatf("write presented during a core reset (order %0d) answered %b, expected OKAY", order, resp));
         if (axi_aw_cycle <= core_fall_cycle + 40 || axi_w_cycle <= core_fall_cycle + 40)
           fail($sformatf("write (order %0d) taken while the core was held in reset: address in cycle %0d, data in %0d, reset from %0d to %0d",
@@ -2788,7 +2820,7 @@ task automatic reset_during_update();
   read_gain_tables();
   wrong = 0;
   for (int k = 0; k < GAIN_WORDS; k++)
-    wrong += int'(gain_seen[k] != gain_after_mem[k][31:0]);
+    wrong += int'(gain_seen[k] !== gain_after_mem[k][31:0]);
   if (wrong > 0)
     fail($sformatf("%0d gain entries differ from gain_after.hex after an undisturbed block", wrong));
   core_reset(CORE_RESET_CYCLES);
@@ -2930,11 +2962,11 @@ task automatic check_address_map();
 
   // address and data in either order
   axi_write_ordered(REG_NORM_GAIN, 32'h0101_0202, 4'hF, AXI_AW_FIRST, 4, resp, status);
-  if (resp != OKAY)
+  if (resp !== OKAY)
     fail($sformatf("write with the address first answered %b", resp));
   expect_reg(REG_NORM_GAIN, 32'h0101_0202, "NORM_GAIN written address first");
   axi_write_ordered(REG_NORM_GAIN, 32'h0303_0404, 4'hF, AXI_W_FIRST, 4, resp, status);
-  if (resp != OKAY)
+  if (resp !== OKAY)
     fail($sformatf("write with the data first answered %b", resp));
   expect_reg(REG_NORM_GAIN, 32'h0303_0404, "NORM_GAIN written data first");
   axi_write_ordered(GAIN_TABLES + 16'h0C08, 32'h7777_1111, 4'hF, AXI_W_FIRST, 7, resp, status);
@@ -2944,10 +2976,10 @@ task automatic check_address_map();
 
   // write and read presented together: the write is served first
   axi_write_and_read(REG_NORM_GAIN, 32'h0A0B_0C0D, REG_NORM_GAIN, bresp, rresp, rdata);
-  if (bresp != OKAY || rresp != OKAY || rdata != 32'h0A0B_0C0D)
+  if (bresp !== OKAY || rresp !== OKAY || rdata !== 32'h0A0B_0C0D)
     fail($sformatf("write and read together answered %b and %b with %h, expected the new value", bresp, rresp, rdata));
   axi_write_and_read(GAIN_TABLES + 16'h0010, 32'h6543_2101, GAIN_TABLES + 16'h0010, bresp, rresp, rdata);
-  if (bresp != OKAY || rresp != OKAY || rdata != 32'h6543_2101)
+  if (bresp !== OKAY || rresp !== OKAY || rdata !== 32'h6543_2101)
     fail($sformatf("gain write and read together answered %b and %b with %h", bresp, rresp, rdata));
 
   // slow response handshakes
@@ -3128,9 +3160,9 @@ task automatic transfers_behind_response(input bit read_first);
   end
   axi_drop();
 
-  if (first_resp != OKAY || (read_first && first_data != 32'h1111_2222))
+  if (first_resp !== OKAY || (read_first && first_data !== 32'h1111_2222))
     fail($sformatf("first transfer (%s) answered %b with %h", what, first_resp, first_data));
-  if (bresp != OKAY || rresp != OKAY || rdata != 32'h2)
+  if (bresp !== OKAY || rresp !== OKAY || rdata !== 32'h2)
     fail($sformatf("write and read %s answered %b and %b with %h, expected OKAY, OKAY and MU = 2", what, bresp, rresp, rdata));
   expect_reg(REG_NORM_GAIN, read_first ? 32'h1111_2222 : 32'h3333_4444, {"NORM_GAIN after transfers ", what});
   expect_reg(REG_LOOP_DELAY, 32'h0000_0777, {"LOOP_DELAY written ", what});
@@ -3162,7 +3194,7 @@ task automatic read_during_capture(input longint limit);
     read_value.push_back(data);
     if (read_value.size() % 16 == 0) begin
       read_status(status);
-      if ((status & ST_CAPTURE_DONE) != 0)
+      if ((status & ST_CAPTURE_DONE) === ST_CAPTURE_DONE)
         break;
     end
     if (cycle - start > limit)
@@ -3181,7 +3213,7 @@ function automatic void judge_capture_reads(string label, bit known);
     else
       current = read_feedback[i] ? fb_seen[read_index[i]] : ref_seen[read_index[i]];
     previous = read_feedback[i] ? fb_previous[read_index[i]] : ref_previous[read_index[i]];
-    if (read_value[i] != current && read_value[i] != previous) begin
+    if (read_value[i] !== current && read_value[i] !== previous) begin
       if (wrong < 3)
         fail($sformatf("%s: %s word %0d read %h during the capture, neither the previous nor the new word",
                        label, read_feedback[i] ? "feedback" : "reference", read_index[i], read_value[i]), "capture read");
@@ -3221,7 +3253,7 @@ task automatic collisions_in_capture();
   response_cycle = axi_b_cycle;
   wait_cycles(300);
   write_word(REG_CMD, CMD_CAPTURE, 4'hF, resp);
-  if (resp != OKAY)
+  if (resp !== OKAY)
     fail($sformatf("CMD.CAPTURE during a capture answered %b, expected OKAY", resp));
   read_during_capture(100000);
   pause_source();
@@ -3257,11 +3289,11 @@ task automatic collisions_in_update();
   prepare_case((cfg_ctrl & ~CTRL_ADAPT_EN) | CTRL_TRIG_SEG, 1'b1);
   write_reg(REG_CMD, CMD_ADAPT);
   read_status(status);
-  if ((status & ST_ADAPT_ACTIVE) == 0)
+  if ((status & ST_ADAPT_ACTIVE) !== ST_ADAPT_ACTIVE)
     fail($sformatf("STATUS %h after CMD.ADAPT, expected ADAPT_ACTIVE", status));
   expect_write_error(GAIN_TABLES + 16'h0100, 32'h0, "a gain table while adaptation is active");
   write_word(REG_CMD, CMD_ADAPT, 4'hF, resp);
-  if (resp != OKAY)
+  if (resp !== OKAY)
     fail($sformatf("CMD.ADAPT during a block answered %b, expected OKAY", resp));
 
   set_feedback(FB_LOOP, int'(cfg_delay), 0);
@@ -3279,7 +3311,7 @@ task automatic collisions_in_update();
   reads   = 0;
   forever begin
     read_status(status);
-    if ((status & ST_LMS_BUSY) == 0 && status[31:16] != 0)
+    if (!unknown(status) && (status & ST_LMS_BUSY) == 0 && status[31:16] != 0)
       break;
     for (int k = 0; k < 8; k++) begin
       entry = $urandom_range(GAIN_WORDS - 1);
@@ -3298,9 +3330,9 @@ task automatic collisions_in_update();
     data  = $urandom;
     write_word(GAIN_TABLES + 16'(4 * entry), data, 4'hF, resp);
     refused += int'(resp == SLVERR);
-    if (resp != SLVERR) begin
+    if (resp !== SLVERR) begin
       read_status(status);
-      if ((status & ST_ADAPT_ACTIVE) != 0 || resp != OKAY)
+      if ((status & ST_ADAPT_ACTIVE) !== 32'h0 || resp !== OKAY)
         fail($sformatf("gain write during adaptation answered %b, expected SLVERR", resp), "walk write");
       late_entry = entry;
       late_value = data;
@@ -3369,7 +3401,7 @@ task automatic bist_expect(input logic [3:0] select, input logic [8:0] addr, inp
   do
     @(posedge clk);
   while (cycle < asked + BIST_READ_CYCLES);
-  if (bist_dout != expected)
+  if (bist_dout !== expected)
     fail($sformatf("BIST read of macro %0d port %s word %0d gave %h in cycle c + %0d, expected %h",
                    select[2:0], select[3] ? "B" : "A", addr, bist_dout, BIST_READ_CYCLES, expected), "bist read");
 endtask
@@ -3532,7 +3564,7 @@ task automatic bist_reads_in_traffic();
         bist_en = 1'b0;
         tolerate_to = fall + 40;
       end
-      if (cycle >= asked + BIST_READ_CYCLES && bist_dout != expected) begin
+      if (cycle >= asked + BIST_READ_CYCLES && bist_dout !== expected) begin
         if (wrong < 3)
           fail($sformatf("bist_dout %h in cycle %0d, expected %h from the BIST read of table %0d word %0d in cycle %0d, bist_en low from cycle %0d",
                          bist_dout, cycle, expected, k % 4, address, asked, fall), "bist read in traffic");
@@ -3627,7 +3659,7 @@ task automatic test_gates();
     fail($sformatf("%0d symbols offered, %0d accepted, %0d samples delivered", sym_stop, accepted, delivered));
   expect_reg(REG_SYM_COUNT, 32'(accepted), "SYM_COUNT");
   read_status(status);
-  if ((status & ST_DP_BUSY) != 0)
+  if ((status & ST_DP_BUSY) !== 32'h0)
     fail($sformatf("STATUS %h after the last sample left", status));
   closest = 1000;
   for (int k = 1; k < accepted; k++)
@@ -3674,7 +3706,7 @@ task automatic test_lms0();
     // reference is taken ahead of the predistorter, so it repeats
     wrong = 0;
     for (int n = 0; n < CAPTURE_WORDS; n++)
-      if (ref_seen[n] != ref_mem[n][31:0])
+      if (ref_seen[n] !== ref_mem[n][31:0])
         wrong++;
     if (wrong > 0)
       fail($sformatf("%s: %0d reference words differ from ref.hex", label, wrong));
@@ -3688,7 +3720,7 @@ task automatic test_lms0();
     read_gain_tables();
     wrong = 0;
     for (int k = 0; k < GAIN_WORDS; k++)
-      if (gain_seen[k] != model_gain[k]) begin
+      if (gain_seen[k] !== model_gain[k]) begin
         if (wrong < 3)
           fail($sformatf("%s: table %0d entry %0d is %s, expected %s", label, k / 256, k % 256,
                          show(gain_seen[k]), show(model_gain[k])), "unscaled update");
