@@ -218,7 +218,9 @@ class Netlist:
         self.loads, self.drivers = loads, drivers
         self.input_of = {self.find(net): net for net in self.inputs}
         self.inputs = set(self.input_of)
-        self.output_of = {self.find(net): net for net in self.outputs}
+        self.output_of = defaultdict(list)
+        for net in sorted(self.outputs):
+            self.output_of[self.find(net)].append(net)
 
 
 # ============================================================================
@@ -236,8 +238,9 @@ def follow(netlist, net, parity):
         seen.add(net)
         if len(netlist.drivers.get(net, [])) > 1:
             reached.append(("short", net, parity))
-        if netlist.output_of.get(net, "").startswith("scan_out["):
-            reached.append(("port", netlist.output_of[net], parity))
+        for port in netlist.output_of.get(net, []):
+            if port.startswith("scan_out["):
+                reached.append(("port", port, parity))
         for name, pin in netlist.loads.get(net, []):
             cell = netlist.cells[name]
             if BUFFERS.match(cell) and pin == "A":
@@ -279,7 +282,7 @@ def trace(netlist, chain):
     while True:
         reached = follow(netlist, net, parity)
         for _kind, short, _parity in [item for item in reached if item[0] == "short"]:
-            shorts.append(f"{netlist.output_of.get(short, short)} has {len(netlist.drivers[short])} "
+            shorts.append(f"{' and '.join(netlist.output_of.get(short, [short]))} has {len(netlist.drivers[short])} "
                           f"drivers ({', '.join(netlist.drivers[short])})")
         reached = [item for item in reached if item[0] != "short"]
         flops_reached = [item for item in reached if item[0] == "flop"]
