@@ -116,6 +116,10 @@ proc clock_source {net} {
   return $found
 }
 
+foreach inst [get_cells -filter "ref_name =~ sg13g2_slgcp*" *] {
+  clock_source [[get_pins -of_objects $inst -filter "lib_pin_name == CLK"] net]
+}
+
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$pin instance]
   if {[string match {RM_*} [get_property $inst ref_name]]} {
@@ -135,6 +139,21 @@ foreach inst [get_cells *] {
     set group_of($name) "clock tree, $tree_cells($name)"
   } elseif {![info exists group_of($name)]} {
     set group_of($name) "other cells"
+  }
+}
+
+# Dummy loads of the clock tree hang on its nets with their outputs open,
+# so they join the tree above them.
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  if {$group_of($name) ne "other cells"} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set net [$pin net]
+    if {$net ne "NULL" && [info exists source_of([get_full_name $net])]} {
+      set group_of($name) "clock tree, $source_of([get_full_name $net])"
+    }
   }
 }
 
