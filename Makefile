@@ -54,7 +54,7 @@ CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/cts_repair.tc
 
 ROUTE_INPUTS = $(BUILD)/cts.stamp
 
-ECO_INPUTS = $(BUILD)/route.stamp flow/eco.tcl
+ECO_INPUTS = $(BUILD)/route.stamp flow/eco_extract.tcl flow/eco.tcl
 
 FINISH_INPUTS = $(BUILD)/eco.stamp flow/config.mk\#Finishing
 
@@ -99,6 +99,7 @@ $(RESULTS)/5_3_fillcell.odb: $(BUILD)/route.stamp | $(RESULTS)/4_cts.odb
 # The routed design is repaired once more by flow/eco.tcl against its own
 # extracted parasitics, which writes 5_route.odb.
 $(RESULTS)/5_route.odb: $(BUILD)/eco.stamp | $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/6_final.gds: $(BUILD)/finish.stamp | $(RESULTS)/5_route.odb

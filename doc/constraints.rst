@@ -174,18 +174,23 @@ The macro positions are listed below as placed on the routing tracks.
    =========== ================ ====== ===========================
    Instance    Lower left (um)  Orient Row
    =========== ================ ====== ===========================
-   gain_ram0   300.08, 1186.03  R0     north, flush with the core
-   gain_ram1   1027.28, 1186.03 R0     north, flush with the core
-   gain_ram2   300.08, 649.06   MX     400 um below the north row
-   gain_ram3   1027.28, 649.06  MX     400 um below the north row
+   gain_ram0   250.16, 1337.23  R0     north, flush with the core
+   gain_ram1   1113.20, 1337.23 R0     north, flush with the core
+   gain_ram2   250.16, 800.26   MX     400 um below the north row
+   gain_ram3   1113.20, 800.26  MX     400 um below the north row
    ref_ram0    20.10, 51.34     MX     capture row
    ref_ram1    446.82, 51.34    MX     capture row
    fb_ram0     903.78, 51.34    MX     capture row
    fb_ram1     1330.02, 51.34   MX     capture row
    =========== ================ ====== ===========================
 
-The gain rows end at x = 1730.11 um, 59.8 um from revision B's east core
-edge. The capture row ends at 1746.66 um. The capture row lies 40 um above
+The two tables of a gain row stand 160 um apart. That gap is the only
+passage across the middle row below Metal5, and it carries the update
+buses from the ``lms`` products south of the row to the read-modify-write
+adders in the channel. With a 24 um gap the router took detours of up to
+1 mm around the row, which cost 3.1 ns of setup in run r13. The gain rows
+end at x = 1816.03 um, 179.3 um from revision B's east core edge. The
+capture row ends at 1746.66 um. The capture row lies 40 um above
 the south core edge, with 10 um between the two macros of a pair and 40 um
 between the pairs, where the BIST bus climbs from the south pins.
 

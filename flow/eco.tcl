@@ -18,13 +18,11 @@ set results $::env(RESULTS_DIR)
 # ============================================================================
 # Parasitics of the routed design
 # ============================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_eco_input.spef
+# eco_extract.tcl wrote them in a session of its own.
 read_spef $results/5_4_eco_input.spef
 source $::env(MERSING_SDC)
 
-puts "Before the repair"
+utl::info FLW 952 "slack before the repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -39,6 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -82,19 +81,17 @@ dict for {name net} $nets {
 utl::info FLW 951 "[dict size $nets] nets routed again"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
 
-# Rerouted long nets can break the antenna rules again.
-set antennas [check_antennas]
-if {![string is integer -strict $antennas] || $antennas > 0} {
+# Rerouted long nets can break the antenna rules again, so diodes and
+# routing are repeated up to three times.
+for {set round 0} {$round < 3} {incr round} {
+  set antennas [check_antennas]
+  if {[string is integer -strict $antennas] && $antennas == 0} break
   repair_antennas
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/5_4_eco_drc.rpt -verbose 1
-  check_antennas
+  detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
 }
+check_antennas
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -102,15 +99,18 @@ global_connect
 # ============================================================================
 # Result
 # ============================================================================
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $results/5_route.odb
+write_sdc $results/5_route.sdc
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_4_eco_output.spef
 read_spef $results/5_4_eco_output.spef
 source $::env(MERSING_SDC)
 
-puts "After the repair"
+utl::info FLW 953 "slack after the repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-
-write_db $results/5_route.odb
-write_sdc $results/5_route.sdc
