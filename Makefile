@@ -96,11 +96,17 @@ $(RESULTS)/4_cts.odb: $(BUILD)/cts.stamp | $(RESULTS)/3_place.odb
 $(RESULTS)/5_3_fillcell.odb: $(BUILD)/route.stamp | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-# The routed design is repaired once more by flow/eco.tcl against its own
-# extracted parasitics, which writes 5_route.odb.
+# The routed design is repaired twice by flow/eco.tcl against its own
+# extracted parasitics, since rerouting the touched nets moves the slack
+# again. The second round writes 5_route.odb.
+ECO_ROUND = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(2) \
+              ECO_INPUT=$(1) && \
+            $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2) \
+              ECO_INPUT=$(1) ECO_OUTPUT=$(3)
+
 $(RESULTS)/5_route.odb: $(BUILD)/eco.stamp | $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call ECO_ROUND,5_3_fillcell,1,5_4_eco1)
+	$(call ECO_ROUND,5_4_eco1,2,5_route)
 
 $(RESULTS)/6_final.gds: $(BUILD)/finish.stamp | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds

@@ -4,11 +4,11 @@
 # ============================================================================
 
 # Global-route estimates miss the detours that long nets take around the
-# macro rows, so the routed design is repaired once more against its own
-# extracted parasitics. Only new and resized cells move, and only nets
-# whose pins changed are routed again.
+# macro rows, so the routed design is repaired against its own extracted
+# parasitics, from ECO_INPUT to ECO_OUTPUT. Only new and resized cells move,
+# and only nets whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(MERSING_SDC)
 
@@ -19,7 +19,7 @@ set results $::env(RESULTS_DIR)
 # Parasitics of the routed design
 # ============================================================================
 # eco_extract.tcl wrote them in a session of its own.
-read_spef $results/5_4_eco_input.spef
+read_spef $results/$::env(ECO_INPUT).spef
 source $::env(MERSING_SDC)
 
 utl::info FLW 952 "slack before the repair"
@@ -101,13 +101,13 @@ global_connect
 # ============================================================================
 # The database is written before extraction, which drops the router's
 # patches.
-write_db $results/5_route.odb
-write_sdc $results/5_route.sdc
+write_db $results/$::env(ECO_OUTPUT).odb
+write_sdc $results/$::env(ECO_OUTPUT).sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_eco_output.spef
-read_spef $results/5_4_eco_output.spef
+write_spef $results/$::env(ECO_OUTPUT).spef
+read_spef $results/$::env(ECO_OUTPUT).spef
 source $::env(MERSING_SDC)
 
 utl::info FLW 953 "slack after the repair"
