@@ -180,9 +180,9 @@ signoff: gds | build
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Mutants run since the bench first passed. Coverage joins at RTL freeze.
+# Mutants run since the bench first passed, coverage since RTL freeze.
 signoff-ci: | build
-	signoff run signoff/mersing_exc.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/mersing_exc.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 early: | build
 	signoff run signoff/mersing_exc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
