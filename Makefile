@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power report-clocks signoff checks check-placed check-floorplan report-placed picture \
+.PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power report-clocks signoff picture-routed checks check-placed check-floorplan report-placed picture \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -144,6 +144,10 @@ report-placed:
 picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  CHECK_DB=$(RESULTS)/3_place.odb PICTURE=$(CURDIR)/$(BUILD)/placement.png
+
+picture-routed:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  CHECK_DB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/$(BUILD)/layout.png
 
 # ============================================================================
 # Own sign-off scripts

@@ -46,12 +46,12 @@ The findings and their cover are given in the following table.
      - serious
      - Asynchronous reset edges reached SRAM pins and the other clock domain
      - Resets synchronized on both edges (R12), crossings from flip-flops, each domain ignores the other's crossing during its reset
-     - ``+test=resets``, sign-off crossings
+     - ``+test=resets``, sign-off crossings. Open: the timing of reset assertion through flip-flops to the memory pins and into the other domain
    * - R5
      - serious
      - A chain mixing clk_axi and clk flip-flops drops every second bit when clk_axi is divided in test mode
      - clk_axi flip-flops on a chain of their own, under half the others' length
-     - scan shift simulation (next stage)
+     - ``make scan-sim`` (every chain flushed at full and at half ``clk_axi`` rate), the scan chain check in CI
    * - R6
      - minor
      - bist_en rising next to a functional access

@@ -24,17 +24,24 @@ The chip must derive ``clk_axi`` from ``clk`` by a synchronous divide by two, so
 that every rising edge of ``clk_axi`` coincides with a rising edge of ``clk``
 at the block's pins. Every path between the two clocks is timed inside the
 block and no synchronizer lies between them. The chip must balance its two
-clock feeds to the insertion delays of the block's trees, which are given in
-the table below for each corner once the clock trees are built.
+clock feeds to the insertion delays of the block's trees. These are given
+below as the mean arrival at the registers' and macros' clock pins from the
+port, with the earliest and latest in parentheses, read on run r14 with
+extracted parasitics by ``make report-clocks``. The typical corner was not
+measured.
 
 .. table:: Clock tree insertion delay
 
-   =========== =============== =============== ===============
-   Clock       Slow (ns)       Typical (ns)    Fast (ns)
-   =========== =============== =============== ===============
-   ``clk``     not yet built   not yet built   not yet built
-   ``clk_axi`` not yet built   not yet built   not yet built
-   =========== =============== =============== ===============
+   =========== ========================= =========================
+   Clock       Slow (ns)                 Fast (ns)
+   =========== ========================= =========================
+   ``clk``     3.05 (2.39 to 4.36)       1.52 (1.16 to 2.43)
+   ``clk_axi`` 2.58 (2.55 to 2.61)       1.13 (1.10 to 1.16)
+   =========== ========================= =========================
+
+The ``clk_axi`` tree carries delay cells at its root, so that both means
+agree within 0.5 ns at the slow corner. The spread of ``clk`` is the skew
+between its gated branches, which the block's own timing covers.
 
 In test mode the chip drives its test clock on both clock ports at 25 MHz.
 

@@ -27,6 +27,13 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets inactive while it shifts. With test_mode
+# high they reach every reset pin directly, so a free reset port would
+# time the whole reset tree against the test clock. The bypass is used
+# only when a pattern applies a reset, which no mode here covers.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports rst_axi_n]
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================
@@ -50,11 +57,11 @@ set_output_delay {*}$core -max 16.0 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0.0  [get_ports scan_out[*]]
 
 # ============================================================================
-# clk: functional ports and resets
+# clk: functional ports
 # ============================================================================
 # These are held by the tester during shift. Their budget keeps every path
 # from them timed at the test clock.
-set held_in  [get_ports {rst_n sym_valid sym_data[*] dac_ready fb_valid fb_i[*] fb_q[*]}]
+set held_in  [get_ports {sym_valid sym_data[*] dac_ready fb_valid fb_i[*] fb_q[*]}]
 set held_in  [concat $held_in [get_ports -filter "direction == input" bist_*]]
 set held_out [get_ports {sym_ready dac_valid dac_i[*] dac_q[*] bist_dout[*]}]
 
@@ -64,11 +71,11 @@ set_output_delay {*}$core -max 16.0 $held_out
 set_output_delay {*}$core -min 0.0  $held_out
 
 # ============================================================================
-# clk_axi: AXI4-Lite and host reset
+# clk_axi: AXI4-Lite
 # ============================================================================
 set host [at_mean_arrival clk_axi]
 
-set host_in [concat [get_ports rst_axi_n] [get_ports -filter "direction == input" s_axi_*]]
+set host_in [get_ports -filter "direction == input" s_axi_*]
 
 set_input_delay  {*}$host -max 16.0 $host_in
 set_input_delay  {*}$host -min 0.0  $host_in

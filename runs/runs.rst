@@ -8,9 +8,13 @@ Runs
 =============
 
 Every run that decided something is listed below, with the RTL commit, the
-stage reached and its figures. Slack is read with ideal clocks and placement
-parasitics, setup at the slow corner and hold over both corners. Overflow
-and DRC count come from routing, which no run has reached yet.
+stage reached and its figures. Up to r11, slack is read with ideal clocks
+and placement parasitics. From r12 on, the slack of a routed run is the
+sign-off command's, with extracted parasitics at the slow corner for setup
+and over all corners and modes for hold. Overflow is that of global routing
+and the DRC count that of the router's checker. Runs r01 to r11 used the
+trial outline of 2,000 by 1,333.36 um, and r12 on the frozen outline of
+2,228.30 by 1,485.54 um.
 
 .. table:: Runs
 
@@ -28,4 +32,7 @@ and DRC count come from routing, which no run has reached yet.
    r09 9b23667 4       place 51,516      57,337                               −1.44          −230.4         −0.47                      timing_r09.rst
    r10 1941f31 4       place 53,062      59,364                               −0.72          −28.9          −0.50                      timing_r09.rst
    r11 a2dd018 4       place 52,645      59,315                               +0.13          0              −0.52                      timing_r11.rst
+   r12 0c66a75 4       cts   54,543      61,913       868,914         48.7% −0.099         −1.9                                      first_full_pass.rst
+   r13 0c66a75 4       GDS   54,543      64,906                             −4.19          −235.9         −0.34         0        0   first_full_pass.rst
+   r14 0c66a75 4       GDS   54,543      65,644       965,704         51.7% −0.555         −14.4          +0.030         0        0   first_full_pass.rst
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Placement picture for the run records
+# Layout picture for the run records
 # ============================================================================
 
 read_db $::env(CHECK_DB)

@@ -101,12 +101,6 @@ from   = ["rst_n", "rst_axi_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each released through two flip-flops of its own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "rst_axi_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the port drives the internal reset during shift"
-
 
 # ============================================================================
 # Layout decks
@@ -138,66 +132,77 @@ name    = "sdc_unmatched"
 patch   = "scripts/faults/sdc_unmatched.patch"
 command = "make check-placed"
 says    = "FAIL placed_sdc"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "sdc_unconstrained"
 patch   = "scripts/faults/sdc_unconstrained.patch"
 command = "make check-placed"
 says    = "FAIL placed_endpoints"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "macro_overlap"
 build   = "FAULT=macro_overlap openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-placed"
 says    = "overlaps"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "supply_open"
 build   = "FAULT=supply_open openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-placed"
 says    = "FAIL placed_supply"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "macro_flipped"
 build   = "FAULT=macro_flipped openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "not R0"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "pin_in_strip"
 build   = "FAULT=pin_in_strip openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "lies in the east strip"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "keepout"
 build   = "FAULT=keepout openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "inside the keep-out"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "crowded"
 build   = "FAULT=crowded openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "FAIL floorplan_utilization"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "routing_layer"
 patch   = "scripts/faults/routing_layer.patch"
 command = "make check-floorplan"
 says    = "flow routes signals on Metal2 to TopMetal1"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "plain_flop"
 build   = "FAULT=plain_flop openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "planted_flop"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "broken_chain"
 build   = "FAULT=broken_chain openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "FAIL scan_chains"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
 [[fault]]
 name    = "xcheck_reset"
@@ -217,3 +222,4 @@ name    = "lost_gate"
 build   = "FAULT=lost_gate openroad -no_init -exit scripts/faults/edit_placed.tcl"
 command = "make check-floorplan"
 says    = "7 clock gates"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
