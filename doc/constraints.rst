@@ -71,9 +71,11 @@ The budgets in ``func`` are listed below. Every minimum delay is 0 ns.
    ``scan_en``, ``scan_in``, ``scan_out``                clk       3.5 ns    3.5 ns
    ===================================================== ========= ========= ==========
 
-``scan_en`` is left free in ``func`` rather than held at 0. It also drives
-the test enable of every unit clock gate, and the flow then repairs hold on
-the shift paths with the ``func`` constraints alone.
+``scan_en`` is left free in the flow's ``func`` constraints rather than held
+at 0. It also drives the test enable of every unit clock gate, and the flow
+then repairs hold on the shift paths with the ``func`` constraints alone.
+Sign-off of ``func`` reads ``flow/mersing_exc_func_static.sdc`` after them,
+which holds ``scan_en`` at 0 as the chip does outside test.
 
 3.2 Static and asynchronous inputs
 ----------------------------------
@@ -122,7 +124,10 @@ edge, and every other neighbour abuts the block.
 
 In ``shift``, ``test_mode`` and ``scan_en`` are held at 1. ``test_mode``
 hands the internal resets to the reset ports, and ``scan_en`` selects the
-scan input of every flip-flop and opens every unit clock gate.
+scan input of every flip-flop and opens every unit clock gate. The tester
+holds ``rst_n`` and ``rst_axi_n`` high while it shifts, so both are held at
+1. A free reset port would reach every reset pin through the bypass and
+time the whole reset tree against the test clock.
 
 The chip's test controller drives the scan ports from flip-flops on the same
 25 MHz clock. It gets the same 40% of the period as the neighbours in
@@ -131,7 +136,7 @@ The chip's test controller drives the scan ports from flip-flops on the same
 
 Every other port is held by the tester during shift and gets the same
 16 ns, so that no path from it is left untimed. Ports on ``clk_axi`` in
-``func`` stay on ``clk_axi``, and ``rst_axi_n`` joins them.
+``func`` stay on ``clk_axi``.
 
 6. Floorplan
 ============
