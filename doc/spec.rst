@@ -303,11 +303,10 @@ The gated groups and their enables are listed below.
    =================== ===============================================================================================================
 
 The tree builder runs with the unit gates as sinks of ``clk``. It gives the
-gates a trunk of their own from the root (five buffers from the port), grows
-the always-on registers' tree beside that trunk, and grows a tree below each
-gate. The branches are balanced by chains of delay buffers ahead of the
-shorter ones, up to about 20 buffers for the always-on branch, which holds
-few registers. Liberty's fanout limit of 8 binds every tree net. The macro
+gates a trunk of their own from the root, grows the always-on registers'
+tree beside that trunk, and grows a tree below each gate. The branches are
+balanced by chains of delay buffers ahead of the shorter ones, and the
+always-on branch, which holds few registers, gets the longest chain. Liberty's fanout limit of 8 binds every tree net. The macro
 clock pins are clocked late by a delay cell each (section 11.2). The
 ``clk_axi`` tree holds about 100 flip-flops and gets delay cells between its
 port and its tree, so that its mean insertion delay matches that of ``clk``
