@@ -172,6 +172,11 @@ In standby, 48% of the standard-cell power is the always-on part of the
 ``clk`` tree, most of it the delay buffers that the tree builder put ahead of
 the gates and the always-on registers to balance them.
 
+A ``make gds`` from a clean clone of commit 296075e then rebuilt r14 in
+64.6 minutes at 8 threads. Every ECO figure matched the table above, and
+the final netlist is identical to r14's (same MD5), so the layout that was
+signed off is the one that make builds.
+
 5. A third ECO round (r15, discarded)
 =====================================
 
