@@ -43,12 +43,12 @@ SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk\#Design flow/config.mk\#Synthesis
                =EQ_TAPS=$(EQ_TAPS)
 
 FLOORPLAN_INPUTS = $(BUILD)/synth.stamp flow/config.mk\#Floorplan flow/config.mk\#Routing \
-                   flow/mersing_exc_func.sdc flow/macros.tcl flow/pins.tcl flow/tapcell.tcl \
+                   flow/mersing_exc_func.sdc flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/tapcell.tcl \
                    flow/pdn.tcl flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl \
                    =REVISION=$(REVISION)
 
 PLACE_INPUTS = $(BUILD)/floorplan.stamp flow/config.mk\#Placement flow/place.tcl \
-               flow/scan_stitch.tcl
+               flow/scan_stitch.tcl flow/release_regions.tcl
 
 CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/cts_repair.tcl
 

@@ -181,19 +181,21 @@ The macro positions are listed below as placed on the routing tracks.
    =========== ================ ====== ===========================
    gain_ram0   250.16, 1337.23  R0     north, flush with the core
    gain_ram1   1113.20, 1337.23 R0     north, flush with the core
-   gain_ram2   250.16, 800.26   MX     400 um below the north row
-   gain_ram3   1113.20, 800.26  MX     400 um below the north row
+   gain_ram2   250.16, 700.26   MX     500 um below the north row
+   gain_ram3   1113.20, 700.26  MX     500 um below the north row
    ref_ram0    20.10, 51.34     MX     capture row
    ref_ram1    446.82, 51.34    MX     capture row
    fb_ram0     903.78, 51.34    MX     capture row
    fb_ram1     1330.02, 51.34   MX     capture row
    =========== ================ ====== ===========================
 
-The two tables of a gain row stand 160 um apart. That gap is the only
-passage across the middle row below Metal5, and it carries the update
-buses from the ``lms`` products south of the row to the read-modify-write
-adders in the channel. With a 24 um gap the router took detours of up to
-1 mm around the row, which cost 3.1 ns of setup in run r13. The gain rows
+The two tables of a gain row stand 160 um apart. The predistorter, the
+update engine and the output buffer are held to a region over the channel
+between the rows, derived in the Mersing-EXC specification, section 12, so
+only register-to-register buses cross the middle row, through the gap
+between its tables or around its ends. In run r13, with a 24 um gap and the
+update engine spread on both sides of the row, the router took detours of up
+to 1 mm around the row, which cost 3.1 ns of setup. The gain rows
 end at x = 1816.03 um, 179.3 um from revision B's east core edge. The
 capture row ends at 1746.66 um. The capture row lies 40 um above
 the south core edge, with 10 um between the two macros of a pair and 40 um
@@ -219,7 +221,7 @@ The pin spans are listed below.
    Edge   Ports                                  Span
    ====== ====================================== =====================================
    West   ``sym_*``                              y = 0.46 to 0.49 of the die height
-   West   ``s_axi_*``                            y = 0.52 to 0.97 of the die height
+   West   ``s_axi_*``                            y = 0.20 to 0.44 of the die height
    East   ``dac_*``                              the gain-table channel, 40 um inside it
    East   ``fb_*``                               the middle band, 60 um inside it
    North  ``clk``, ``clk_axi``, resets, scan,    x = 40 um to 40 um short of the gain

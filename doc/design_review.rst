@@ -102,3 +102,73 @@ The findings and their cover are given in the following table.
      - bist_if was held in the core reset, so BIST under rst_n never reached a macro
      - bist_if, its gate and the BIST clocks are in no reset
      - ``+test=bist``
+   * - R16
+     - serious
+     - The host front end saw the core reset through two clk_axi flip-flops, so a read raised after clk edge 4 of an rst_n pulse was accepted at edge 8, six cycles after the core was cleared
+     - The host copy is one clk_axi flip-flop from the synchronizer's second stage, and the core reset pins are driven four clk flip-flops later; the ready outputs fall before the core is cleared and rise after it is released (specification, section 8)
+     - ``+test=resets`` (AXI requests in every cycle around both reset edges, no handshake while the core is in reset)
+   * - R17
+     - serious
+     - AW taken, W held back across an 8-cycle rst_n pulse, then W arrived: the write landed on the freshly reset register bank with OKAY
+     - A write that meets the core reset between its first handshake and its response is answered SLVERR and has no effect; neither half is taken while the core is in reset
+     - ``+test=resets`` (AW and W split around a core reset at each offset, outcome checked on a gain table word)
+   * - R18
+     - serious
+     - rst_core rising at the edge that sets the host response and gb_wen: the clear paths through the flip-flops' reset arcs to the macro pins, the crossing and the lms gate enable were not timed
+     - Reset assertion through the clear arcs is timed at the slow and fast corners with written exceptions only for flip-flops of the same reset and for macro pins behind a cleared MEN
+     - Open: the own timing check of the clear arcs is not yet run on a routed database of this RTL (pending ``reset_clear_arcs``)
+   * - R19
+     - minor
+     - The delay cell on each macro clock makes the macro's input hold harder, since data launched early must stay 0.9 ns longer
+     - Hold repair meets the macro input hold; the specification (section 11.2) gives the fast corner's figures
+     - Open: sign-off hold at the fast corner on a routed database of this RTL
+
+2. Floorplan review
+===================
+
+The floorplan of the specification, section 12, was reviewed by a reviewer
+who had only the requirements and the specification with its constraints
+document. The reviewer worked the read-modify-write loop, the adder tree,
+the crossing buses and their wire delay, the passages, pin access, the east
+strip of revision B, the south band's capacity, the power straps and the
+BIST path. The findings and their cover are given in the following table.
+
+.. list-table:: Floorplan review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The constraints document still placed the middle gain row 400 um below the north row while the specification gave a 500 um channel, so the region would have been 378 um tall at 65% (A) and 72% (B)
+     - The middle row is at y = 700.26 um in the flow and in both documents; the channel is 500 um
+     - ``make check-floorplan`` (macro positions), the region figures of run r16 (specification, section 12.1)
+   * - F2
+     - serious
+     - The constraints document said the update buses cross the middle row to the adders; such a bus would end in the adder that drives the macro's write data, not in a register
+     - Every register and fan-in cone of ``lms`` lies in the channel region, so no update bus crosses; the text is corrected
+     - region report of the flow (FLW-0952); no setup path crossed a macro row at placement in r16
+   * - F3
+     - minor
+     - The region's utilization was quoted as 51.4% where 539,892 / 1,059,840 um2 is 50.9%
+     - The figure is given against the region's free area, less the tap cells, as the placer reports it (51.4%)
+     - specification, section 12.1
+   * - F4
+     - minor
+     - The constraints document called the 160 um gap the only passage across the middle row, while both row ends are open
+     - Text corrected; the row ends carry no blockage
+     - ``make check-floorplan``
+   * - F5
+     - minor
+     - The ``s_axi_*`` pins spanned y = 772 to 1,441 um beside the channel and the north row, while the host interface sits in the south band, so about 75 AXI nets descended the west passage
+     - The ``s_axi_*`` pins span 0.20 to 0.44 of the die height, beside the south band, in both revisions
+     - ``make check-floorplan`` (pin sides)
+   * - F6
+     - minor
+     - Revision B before the clock tree reaches 54.9% with r16's cell area, 0.13 points under the floorplan check's 55%
+     - No change; revision B's placed utilization is measured by its own floorplan check
+     - revision B placement

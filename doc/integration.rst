@@ -48,8 +48,13 @@ In test mode the chip drives its test clock on both clock ports at 25 MHz.
 3. Resets
 =========
 
-Both resets are asynchronous at the pins and pass two flip-flops of their own
-clock inside the block, so both clocks must run while a reset is asserted. The minimum low
+Both resets are asynchronous at the pins and are synchronized inside the
+block, so both clocks must run while a reset is asserted. ``rst_axi_n``
+passes two ``clk_axi`` flip-flops. ``rst_n`` passes six ``clk`` flip-flops, so
+the core is cleared just after the sixth ``clk`` edge at which ``rst_n`` is
+sampled low and released just after the sixth at which it is sampled high.
+The host port stops taking transfers before the core is cleared and starts
+again only after the core is released. The minimum low
 time is 8 cycles of ``clk`` for ``rst_n`` and 6 cycles of ``clk_axi`` for
 ``rst_axi_n``. Either reset can be asserted alone. A core reset keeps the
 contents of the gain tables and captures.

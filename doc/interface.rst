@@ -130,8 +130,8 @@ in the handshake cycle, and the register is freed when the symbol's third
 slot starts, so a source that holds ``sym_valid`` high sees the same latency
 as one that offers each symbol just in time. The symbol register and ``sym_ready`` are clocked by
 the ungated part of ``clk``, so every symbol that completes a handshake is
-kept and produces exactly three output samples. ``sym_ready`` is low from the third rising edge of
-``clk`` after ``rst_n`` falls until the reset has been released internally.
+kept and produces exactly three output samples. ``sym_ready`` is low from just after
+assertion edge 6 of a core reset until the core is released (section 9).
 
 The input accepts at most one symbol per three slots on average (12.78
 Msym/s), against the 10.762 Msym/s line rate. Because the register is freed
@@ -209,14 +209,12 @@ The responses are listed in the following table.
    ========== ===== ===============================================================
    OKAY       0b00  every access that takes effect
    SLVERR     0b10  an unmapped address, a write to a read-only location, a gain
-                    table write while adaptation is active, and an accepted
-                    transfer that meets a core reset
+                    table write while adaptation is active, and a transfer that
+                    meets a core reset without taking effect (section 9.2)
    ========== ===== ===============================================================
 
-An access answered with SLVERR has no effect, and a read answered with SLVERR
-returns zero. The one exception is a write that a core reset meets after it
-has reached its target (section 9): it is answered with SLVERR and may or may
-not have taken effect, so the host must repeat it.
+A write answered with OKAY has taken effect, and one answered with SLVERR has
+had none. A read answered with SLVERR returns zero.
 
 7.2 Address map
 ---------------
@@ -362,12 +360,29 @@ The outcome when requests meet on one address or resource is given below.
 9. Resets
 =========
 
-Each reset is asserted and released asynchronously at its port and reaches
-the logic through two flip-flops of its own clock, so it acts just after a
-clock edge. Outputs show the reset from the third rising
-edge of its own clock after the port falls. In mode
-``shift``, and whenever ``test_mode`` is high, the port drives the internal
-reset directly.
+9.1 Reset timing
+----------------
+
+Each reset is asserted and released asynchronously at its port and acts just
+after an edge of its own clock. Edges of ``clk`` are counted from the first
+edge at which ``rst_n`` is sampled low (assertion edge 1) and from the first at
+which it is sampled high (release edge 1). In mode ``shift``, and whenever
+``test_mode`` is high, the port drives the internal reset directly.
+
+The timing of each reset is given below.
+
+.. table:: Reset timing
+
+   ============= ============================================= ===============================================
+   Reset         Logic cleared just after                      First active edge
+   ============= ============================================= ===============================================
+   ``rst_n``     assertion edge 6                              release edge 7
+   ``rst_axi_n`` the second ``clk_axi`` edge that samples it   the third ``clk_axi`` edge that samples it high
+                 low
+   ============= ============================================= ===============================================
+
+The core is in reset at every ``clk`` edge from assertion edge 7 up to and
+including release edge 6.
 
 The effect of each reset is listed below.
 
@@ -378,8 +393,8 @@ The effect of each reset is listed below.
    ============= =========================================================================
    ``rst_n``     clears the datapath, the output buffer, the register page, the taps, the
                  capture and update engines and the core side of the host bridge; memory
-                 contents are kept. ``sym_ready`` and ``dac_valid`` are low. The host port
-                 accepts no new transfer, and one already accepted completes with SLVERR.
+                 contents are kept. ``sym_ready`` and ``dac_valid`` are low. No AW, W or
+                 AR handshake completes at an edge at which the core is in reset.
    ``rst_axi_n`` clears the AXI front end only: every AXI output is low. An access
                  that the core side has already started is completed there, and its
                  response is discarded.
@@ -400,7 +415,37 @@ block in an undefined state.
 
 The first access after a reset ends may be presented in the first cycle after
 the port rises. It is then held off by the ready signals until the block is
-ready to take it.
+ready to take it. After a core reset the first AW, W or AR handshake is at
+release edge 7 at the earliest.
+
+9.2 Transfers that meet a core reset
+------------------------------------
+
+A transfer meets a core reset when its first handshake has completed and its
+response is not yet presented (``s_axi_bvalid`` or ``s_axi_rvalid`` low) at
+assertion edge 1, or when its first handshake is at one of assertion edges 1
+to 6. A response presented before assertion edge 1 stays until its
+handshake. A transfer presented while the core is in reset is held off and
+served after the release like any other. The outcomes are listed below.
+
+.. table:: Transfers that meet a core reset
+
+   ========================================== ===============================================================
+   Transfer                                   Outcome
+   ========================================== ===============================================================
+   write, both halves taken before assertion  OKAY if the write took effect before the reset, else SLVERR
+   edge 1                                     with no effect (either can occur)
+   write, a half taken at assertion edge 1    SLVERR with no effect. A half still missing when the core
+   or later                                   enters reset is taken only after the release.
+   read                                       OKAY with the data as before the reset, or SLVERR with zero
+                                              data (either can occur)
+   ========================================== ===============================================================
+
+A write is therefore never answered with OKAY without its effect, nor with
+SLVERR with it. The core reset clears the register page, the taps and the
+capture and update engines, so the effect of a register, tap or command write
+does not outlast it. Only a gain table word, which the reset keeps, shows
+after the reset whether a write took effect.
 
 10. Memory BIST port
 ====================

@@ -328,36 +328,110 @@ load with adaptation running.
 8. Resets
 =========
 
-Each reset passes through two flip-flops of its own clock, which have no reset
-themselves, for both its assertion and its release. The synchronizer output
-drives the reset pin of every functional flip-flop of that domain through a
-buffered tree, and no other signal is combined with it. Every reset edge
-inside the block therefore follows a clock edge of its own domain, and its
-arrival at each flip-flop is checked by the recovery and removal arcs. It
-never reaches a memory pin or the other domain between clock edges. Paths from
-a reset pin through its flip-flop to a memory pin or into the other domain
-must be timed with the preset and clear arcs of the flip-flops enabled,
-because the timer leaves those arcs out by default. In mode ``shift``, and
-with ``test_mode`` high, the port drives the internal reset directly.
+8.1 Synchronizers
+-----------------
 
-A flip-flop is cleared just after the clock edge at which the synchronizer
-output rises, and its first active edge is the one after the output falls.
+Each reset passes through two flip-flops of its own clock, which have no reset
+themselves, for both its assertion and its release. The second stage of the
+host synchronizer drives ``rst_host``. The core reset passes four more
+``clk`` flip-flops without reset, and the last of them drives ``rst_core``.
+The second stage of the core synchronizer is the early copy of the core
+reset, which only the host front end uses (section 8.2). ``rst_core`` and
+``rst_host`` each drive the reset pin of every functional flip-flop of their
+domain through a buffered tree, and no other signal is combined with them.
+Every reset edge inside the block therefore follows a clock edge of its own
+domain, and its arrival at each flip-flop is checked by the recovery and
+removal arcs. It never reaches a memory pin or the other domain between clock
+edges. Paths from a reset pin through its flip-flop to a memory pin or into
+the other domain must be timed with the preset and clear arcs of the
+flip-flops enabled, because the timer leaves those arcs out by default. In
+mode ``shift``, and with ``test_mode`` high, the ports drive ``rst_core`` and
+``rst_host`` directly.
+
+Edges of ``clk`` are counted from the first edge at which ``rst_n`` is
+sampled low (assertion edge 1) and from the first at which it is sampled high
+(release edge 1). ``rst_core`` rises just after assertion edge 6 and falls
+just after release edge 6, so release edge 7 is the first active edge of the
+core. ``rst_host`` rises just after the second ``clk_axi`` edge at which
+``rst_axi_n`` is sampled low and falls just after the second at which it is
+sampled high. A flip-flop is cleared as its reset rises.
+
 Pipeline, operand and buffer registers, whose reset value does not
 matter, are cleared to zero as well, so that no reset pin is tied off. Each
 is loaded before its value reaches an output. A clear that belongs to the function,
 such as the restart of the reference taps at a new block, stays in the logic
 ahead of the flip-flop.
 
-Every signal that crosses between the two domains comes from a flip-flop.
-Each domain ignores the crossing while a synchronized copy of the other
-domain's reset is asserted. The synchronized copy of each reset in the other
-domain passes through two more flip-flops of that domain and is used as a
-logic condition only.
-
 The core reset alone clears the datapath, the registers and the update state
-and leaves memory contents as they were. While the core domain is in reset,
-the host front end accepts no new transfer, and one already accepted is
-completed with SLVERR. The host reset alone clears the AXI front end.
+and leaves memory contents as they were. The host reset alone clears the AXI
+front end.
+
+8.2 Crossings
+-------------
+
+Every signal that crosses between the two domains comes from a flip-flop.
+Each domain ignores the crossing while its copy of the other domain's reset is
+asserted. The host reset reaches ``clk`` through two ``clk`` flip-flops
+(``rst_host_core``). The core reset reaches ``clk_axi`` through one
+``clk_axi`` flip-flop that samples the early copy (``rst_core_host``). Both
+copies are used as logic conditions only.
+
+Because the early copy leads ``rst_core`` by four ``clk`` cycles, the host
+front end sees the core reset before the core is cleared and stops seeing it
+before the core is released. It raises ``s_axi_awready``, ``s_axi_wready``
+or ``s_axi_arready`` only at a ``clk_axi`` edge at which ``rst_core_host`` is
+low, and the handshake then completes at the next ``clk_axi`` edge. In phase A
+a ``clk_axi`` edge coincides with edge 1, and in phase B with edge 2. The
+edges at the assertion are listed below for both phases.
+
+.. table:: Core reset assertion at the host front end
+
+   ================================================ ========== ==========
+   Event                                            Phase A    Phase B
+   ================================================ ========== ==========
+   early copy rises                                 after 2    after 2
+   ``rst_core_host`` rises                          after 3    after 4
+   last ready raised                                at 3       at 4
+   last address or data handshake                   at 5       at 6
+   ``rst_core`` rises                               after 6    after 6
+   request given up (``core_reset_applied``)        at 7       at 8
+   ================================================ ========== ==========
+
+The release can fall in either phase whatever the phase of the assertion. Its
+edges are listed below.
+
+.. table:: Core reset release at the host front end
+
+   ================================================ ========== ==========
+   Event                                            Phase A    Phase B
+   ================================================ ========== ==========
+   early copy falls                                 after 2    after 2
+   ``rst_core_host`` falls                          after 3    after 4
+   first ready raised                               at 5       at 6
+   first address or data handshake                  at 7       at 8
+   ``rst_core`` falls                               after 6    after 6
+   ================================================ ========== ==========
+
+No AW, W or AR handshake therefore completes at an edge at which the core is
+in reset, that is from assertion edge 7 up to and including release edge 6.
+Phase B leaves no spare edge at the assertion and phase A none at the release.
+
+A write that sees ``rst_core_host`` before its request has crossed to the
+core side is answered with SLVERR once both halves are in, and never reaches
+the core side. A half still missing is taken only after ``rst_core_host``
+has fallen. A request that has crossed to the core side is given up only on
+``core_reset_applied``, a second ``clk_axi`` copy inside ``host_axi``, which
+is first seen after ``rst_core`` has cleared the core side. A response that
+the core side holds at a ``clk_axi`` edge up to assertion edge 6 is taken
+there, and ``rst_core`` clears any other. A gain table write sets its write
+controls and its response at one ``clk`` edge just before a ``clk_axi``
+edge, and the macro writes on the ``clk_axi`` edge that takes the response.
+``rst_core`` therefore clears both or neither, and a table write is answered
+OKAY exactly when the macro has written it. The outcomes at the port are
+given in the Mersing-EXC ports and host interface document, section 9.
+
+8.3 Flip-flops without reset
+----------------------------
 
 The flip-flops that are in neither reset are listed below.
 
@@ -366,9 +440,9 @@ The flip-flops that are in neither reset are listed below.
    ==================================== ===========================================================
    Flip-flops                           Reason
    ==================================== ===========================================================
-   reset synchronizer stages            they produce the reset
+   reset synchronizer and delay stages  they produce the reset
    copies of the other domain's reset   a reset from their own domain would hide the other domain's
-                                        reset for two cycles after its own
+                                        reset for one or two cycles after its own
    ``bist_if``                          BIST runs while ``rst_n`` is held low
    ==================================== ===========================================================
 
@@ -383,7 +457,7 @@ Scan is inserted after synthesis with eight chains, shifted at 25 MHz in mode
 The ``clk_axi`` flip-flops form a chain of their own, under half the length of
 the seven ``clk`` chains, so it still shifts every bit if the chip leaves its
 divider running. No chain ends on a synchronizer's first stage, and each
-first stage of the reset synchronizers and of the cross-domain reset copies
+first stage of the reset synchronizers and of the host reset's copy on ``clk``
 is followed on its chain by its own second stage.
 
 Every flip-flop is swapped for ``sg13g2_sdfrbpq_1`` before the power grid.
@@ -397,9 +471,9 @@ few adjacent bands. The chains are listed below.
    ======= ==================== ============ ===========
    Chain   Ports                Clock        Flip-flops
    ======= ==================== ============ ===========
-   0 to 6  ``scan_in[k]``,      ``clk``      764 or 765
+   0 to 6  ``scan_in[k]``,      ``clk``      765 or 766
            ``scan_out[k]``
-   7       ``scan_in[7]``,      ``clk_axi``  103
+   7       ``scan_in[7]``,      ``clk_axi``  104
            ``scan_out[7]``
    ======= ==================== ============ ===========
 
@@ -449,7 +523,7 @@ source unless marked as combinational, and all are on ``clk``.
    ``rst_core``              ``clk_rst``    ``clk`` units    synchronized core reset to the reset pins, active high
    ``rst_host``              ``clk_rst``    ``host_axi``     synchronized host reset to the reset pins, active high
    ``rst_host_core``         ``clk_rst``    ``host_if``      host reset seen on ``clk``
-   ``rst_core_host``         ``clk_rst``    ``host_if``      core reset seen on ``clk_axi``
+   ``rst_core_host``         ``clk_rst``    ``host_if``      early copy of the core reset on ``clk_axi``
    ========================= ============== ================ ==========================================================================
 
 11. Sizes and margins
@@ -505,24 +579,25 @@ for the 1P macro, and setup into the macros gains it.
 11.3 Reset length
 -----------------
 
-A reset acts inside the block after two edges of its own clock and is seen
-by the other domain after two more edges of that domain. The core reset must
-stay low long enough for the host side to see it, since an accepted host
-transfer is answered with SLVERR only from that copy. No clock edge is
-needed to clear a flip-flop, so no unit gate has to open. The host reset must
-be seen by the core side before its release, so that a crossing is ignored
-for its whole length.
+Every synchronizer and delay stage passes a reset pulse on at its own length,
+so the minimum follows from what must see the pulse and not from the number
+of stages. The early copy of the core reset must be high at one ``clk_axi``
+edge, so that the host front end sees it, since a write that meets the core
+reset is answered with SLVERR only from that copy. No clock edge is needed to
+clear a flip-flop, so no unit gate has to open. The host reset must be seen
+by the core side before its release, so that a crossing is ignored for its
+whole length.
 
 .. table:: Minimum reset length
 
-   ============= ============================================================ ========================
-   Reset         Edges needed                                                 Minimum
-   ============= ============================================================ ========================
-   ``rst_n``     2 ``clk`` (synchronizer), up to 4 ``clk`` (two ``clk_axi``   8 ``clk``
-                                                                              edges for the host copy)
-   ``rst_axi_n`` 2 ``clk_axi`` (synchronizer), 1 ``clk_axi`` (two ``clk``     6 ``clk_axi``
-                                                                              edges for the core copy)
-   ============= ============================================================ ========================
+   ============= =============================================================== ==============
+   Reset         Edges needed                                                    Minimum
+   ============= =============================================================== ==============
+   ``rst_n``     1 ``clk`` (asynchronous edge), 2 ``clk`` (one ``clk_axi`` edge  8 ``clk``
+                 in the early copy)
+   ``rst_axi_n`` 2 ``clk_axi`` (synchronizer), 1 ``clk_axi`` (two ``clk`` edges  6 ``clk_axi``
+                 for the core copy)
+   ============= =============================================================== ==============
 
 Each minimum holds one or more spare cycles beyond the edges listed.
 
@@ -574,3 +649,122 @@ The die areas are 3.310 mm2 for revision A and 2.979 mm2 for revision B. The
 east strip is 222.83 um wide, 10% of revision A's width. Clock tree, repair
 and hold buffers add to the placed cell area after this point, so the
 utilization of the routed design is higher than these figures.
+
+12. Floorplan
+=============
+
+12.1 Macro rows and the channel
+-------------------------------
+
+The predistorter reads all four gain tables on port A in phase 0 and sums
+the four products in one adder tree. The update engine reads each table on
+port B in phase 0, registers the entry in phase 1 and writes entry plus step
+in phase 2, with the adder driving the macro's write data directly
+(section 5.2). Both loops touch every table in every slot, so the four
+tables face one channel and both units lie wholly inside it. The two gain
+rows stand 500 um apart, the north row flush with the core's north edge
+with its pins facing south and the middle row below it with its pins facing
+north. Each row holds two tables 160 um apart. The capture memories form a
+row 40 um above the south core edge with their pins facing north, and the
+band between the capture row and the middle gain row holds the rest of the
+datapath, the host interface, the capture control and the BIST interface.
+
+The flow places every register of ``dpd``, ``lms`` and ``dac_out`` in a
+region that covers the channel over the whole core width. A combinational
+cell joins the region when every register and macro pin in its fan-out
+belongs to these units, with port A counted to ``dpd`` and port B to
+``lms``. The region is inclusive, so repair and clock buffers may also be
+placed in it. No path of the read-modify-write loop or of the adder tree
+then leaves the channel, and the output buffer sits at the channel's east
+end beside the ``dac_*`` pins.
+
+The regions' content is listed below from the global placement of run r16.
+
+.. table:: Placement regions
+
+   ======================================= ================ ================
+   Item                                    Channel          Capture band
+   ======================================= ================ ================
+   Region (um)                             2,208.0 x 480.0  2,208.0 x 80.0
+   Region area (um2)                       1,059,840        176,640
+   Registers                               2,950            346
+   Combinational cells                     32,055           1,216
+   Cell area (um2)                         539,892          33,611
+   Utilization of the free area            51.4%            20.1%
+   ======================================= ================ ================
+
+The cells outside both regions take 315,942 um2. The capture band holds the
+capture unit's registers beside the capture row, because the capture read
+data has the macro's 6.6 ns access behind it (section 11.2). Run r16 showed
+the floorplan placed as planned but did not route (the project's run
+records), so this section is not yet closed.
+
+The region lies 10 um inside the rows' pin edges, which keeps the macro
+keep-outs free for pin access.
+
+12.2 Buses across the middle row
+--------------------------------
+
+Every signal between the channel and the south band crosses the middle gain
+row. Metal1 to Metal4 are blocked over the macros and Metal5 runs east to
+west, so a crossing net passes between the row's two tables or around one of
+its ends. Every bus that crosses is launched and captured by flip-flops, so
+its wire has nearly a whole cycle. The crossing buses are listed below.
+
+.. table:: Crossing buses
+
+   ============================================ ===== ======================= ======================
+   Bus                                          Width From                    To
+   ============================================ ===== ======================= ======================
+   Equalized sample (``x_*``)                   34    ``pre_eq`` register     ``dpd`` bin and taps
+   Reference sample (``ref_*``)                 34    ``dpd`` register        capture write register
+   Walk samples (``walk_ref``, ``walk_fb``)     64    capture read register   ``lms`` operand registers
+   Walk control (``walk_rd``, ``walk_n``, arm)  13    ``lms`` registers       capture registers
+   Host requests, step size, gain (to ``lms``)  87    register bank           ``lms`` registers
+   Host answers and status (from ``lms``)       51    ``lms`` registers       register bank
+   BIST bus to the gain tables                  76    ``bist_if`` registers   macro BIST pins
+   BIST read-back                               32    read registers by rows  ``bist_dout`` register
+   Slot and stall control                       10    ``slot_seq``, ``dac_out`` registers
+   ============================================ ===== ======================= ======================
+
+About 400 signals cross in all. The longest crossing runs from a register
+just above the capture row to a register near the north row, about 1.1 mm
+upward and up to 0.8 mm along the row, 1.9 mm of wire. With an
+``sg13g2_buf_4`` every 400 to 500 um, a buffered wire takes 0.65 to 0.7 ns a
+millimetre at the slow corner with capacitance 12% above nominal, and the
+wire resistance adds about 0.1 ns a millimetre. The longest crossing
+therefore takes about 1.5 ns of the 8.695 ns period, which leaves about
+6 ns for the flip-flops and the logic at either end.
+
+12.3 Passages
+-------------
+
+Metal2 and Metal4 run north to south on a 0.48 um pitch. The passages across
+the middle row are listed below with their Metal4 tracks. Metal2 adds the
+same number again, less what pin access in the cell rows takes.
+
+.. table:: Passages across the middle gain row
+
+   ================================ ================= ============ ============== =============
+   Passage                          x (um)            Width (um)   Metal4 tracks  Revision
+   ================================ ================= ============ ============== =============
+   West end                         10.1 to 250.2     240.1        500            A and B
+   Between the tables               953.0 to 1113.2   160.2        333            A and B
+   East end                         1816.0 to 2218.1  402.1        837            A
+   East end                         1816.0 to 1995.4  179.3        373            B
+   ================================ ================= ============ ============== =============
+
+Revision B has 1,206 Metal4 tracks across the row, three for each crossing
+signal. Repeaters of the crossing nets stand in the passages and in the
+rows next to them.
+
+12.4 Revision B
+---------------
+
+The macros lie at the same coordinates in both revisions. The gain rows end
+at x = 1,816.03 um, 179.3 um from revision B's east core edge, and the capture
+row ends at 1,746.66 um. The channel region ends at the core's east edge,
+so revision B's region is 1,985.3 um wide and its utilization rises to about
+57%. The ``dac_*`` pins take their heights from the channel and the ``fb_*``
+pins from the south band, so both keep their heights and order when the east
+edge moves.

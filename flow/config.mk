@@ -69,6 +69,7 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/release_regions.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # ============================================================================

@@ -18,8 +18,10 @@ set results $::env(RESULTS_DIR)
 # ============================================================================
 # Parasitics of the routed design
 # ============================================================================
-# eco_extract.tcl wrote them in a session of its own.
-read_spef $results/$::env(ECO_INPUT).spef
+# eco_extract.tcl wrote them in a session of its own, scaled for each
+# corner as sign-off reads them.
+read_spef -corner slow $results/$::env(ECO_INPUT)_slow.spef
+read_spef -corner fast $results/$::env(ECO_INPUT)_fast.spef
 source $::env(MERSING_SDC)
 
 utl::info FLW 952 "slack before the repair"
@@ -107,7 +109,12 @@ write_sdc $results/$::env(ECO_OUTPUT).sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/$::env(ECO_OUTPUT).spef
-read_spef $results/$::env(ECO_OUTPUT).spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $results/$::env(ECO_OUTPUT)_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $results/$::env(ECO_OUTPUT)_fast.spef
+read_spef -corner slow $results/$::env(ECO_OUTPUT)_slow.spef
+read_spef -corner fast $results/$::env(ECO_OUTPUT)_fast.spef
 source $::env(MERSING_SDC)
 
 utl::info FLW 953 "slack after the repair"

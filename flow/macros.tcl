@@ -55,12 +55,12 @@ proc place_sram {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# The gap between the two tables of a row is the only passage across the
-# middle row below Metal5, so it is wide enough for the update buses that
-# run from the lms products south of the row to the adders in the channel.
+# The channel between the rows holds the predistorter and the update engine
+# (regions.tcl). The gap between the two tables of the middle row is a
+# passage for the register-to-register buses to the south band.
 set gain_x0      250.0
 set gain_gap     160.0
-set gain_channel 400.0
+set gain_channel 500.0
 set gain_x1      [expr {$gain_x0 + $gain_width + $gain_gap}]
 set north_y      [expr {$core_uy - $gain_height}]
 set middle_y     [expr {$north_y - $gain_channel - $gain_height}]
@@ -114,3 +114,8 @@ foreach inst [concat [lmap m {0 1 2 3} {set gain($m)}] $capture] {
     $obstruction setExceptPGNetsObstruction
   }
 }
+
+# ============================================================================
+# Channel region
+# ============================================================================
+source [file join [file dirname [info script]] regions.tcl]

@@ -66,14 +66,16 @@ proc ports {args} {
 }
 
 # ============================================================================
-# West: symbol input at the centre, AXI4-Lite above it
+# West: symbol input at the centre, AXI4-Lite below it
 # ============================================================================
+# Both interfaces end in the band between the capture row and the middle
+# gain row, where the filter and the host interface are placed.
 set axi [ports s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*]
 
 place_edge west [ports sym_valid sym_data* sym_ready] \
   [expr {0.46 * $die_uy}] [expr {0.49 * $die_uy}]
 place_edge west $axi \
-  [expr {0.52 * $die_uy}] [expr {0.97 * $die_uy}]
+  [expr {0.20 * $die_uy}] [expr {0.44 * $die_uy}]
 
 # ============================================================================
 # East: DAC in the gain-table channel, feedback in the middle band

@@ -89,25 +89,32 @@ set chains($axi_chain) [serpentine $flops(clk_axi) $band_um]
 # ============================================================================
 # A first stage is moved to sit just ahead of its second stage, so its output
 # reaches nothing but the second stage, and no chain ends on it.
-# The synchronizers are the reset stages in u_clk_rst. Names from the
-# database escape their brackets.
-proc partner_of {name} {
+# The first stages are the reset synchronizers' first flip-flops and the
+# first copy of the host reset on clk, all in u_clk_rst. The second stage is
+# the flip-flop that the first stage's output drives.
+proc partner_of {inst} {
+  set name [$inst getName]
   if {![string match u_clk_rst.* $name]} { return "" }
-  foreach {first second} {.stage1$ .stage2$ {_seen\[0\]$} {_seen\[1\]$}} {
-    if {[string first $first $name] >= 0} { return [string map [list $first $second] $name] }
+  if {[string first .stage1 $name] < 0 && [string first {_seen\[0\]} $name] < 0} { return "" }
+  set net [[$inst findITerm Q] getNet]
+  set loads {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { lappend loads [$iterm getInst] }
+    }
   }
-  return ""
+  if {[llength $loads] != 1} {
+    utl::error FLW 931 "$name drives [llength $loads] flip-flop inputs, not one second stage"
+  }
+  return [lindex $loads 0]
 }
 
 foreach chain [array names chains] {
   set list $chains($chain)
   foreach inst $list {
-    set partner_name [partner_of [$inst getName]]
-    if {$partner_name eq ""} continue
-    set partner [$block findInst $partner_name]
-    if {$partner eq "NULL"} {
-      utl::error FLW 931 "no second stage $partner_name for [$inst getName]"
-    }
+    set partner [partner_of $inst]
+    if {$partner eq ""} continue
+    set partner_name [$partner getName]
     set found 0
     foreach other [array names chains] {
       set at [lsearch -exact $chains($other) $partner]
@@ -162,6 +169,41 @@ proc input_net {name} {
   return $net
 }
 
+# Location for a new port buffer: the pin's centre, moved into the core.
+proc port_location {bterm} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set box   [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Inputs that buffer_ports left alone (scan inputs, unread before stitching,
+# and test_mode, which the flow holds by case analysis) get a buffer here,
+# so no port meets a flip-flop or a gate directly.
+proc buffer_input {name} {
+  set block  [ord::get_db_block]
+  set bterm  [port_term $name]
+  set net    [$bterm getNet]
+  if {[buffer_on $net load] ne ""} return
+  set base   [string map {[ _ ] ""} $name]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffer [odb::dbInst_create $block $master ${base}_input_buffer]
+  set dbu    [$block getDbUnitsPerMicron]
+  lassign [port_location $bterm] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${base}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
@@ -172,18 +214,42 @@ proc output_net {inst} {
   return $net
 }
 
+# An output port that the RTL ties low has no buffer from buffer_ports. Its
+# tie cell is replaced by a buffer, whose input the chain then drives.
+proc output_buffer {bterm} {
+  set block [ord::get_db_block]
+  set net   [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      utl::error FLW 937 "[$bterm getName] is driven by [$inst getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $inst
+  }
+  set base   [string map {[ _ ] ""} [$bterm getName]]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffer [odb::dbInst_create $block $master ${base}_output_buffer]
+  set dbu    [$block getDbUnitsPerMicron]
+  lassign [port_location $bterm] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
 # The RTL ties scan_out low. The tie cells and buffers left without a load
 # are removed with their nets, since a leftover net keeps the port's name and
 # would drive it a second time in the written netlist.
 proc drive_output {name net} {
   set bterm  [port_term $name]
-  set target $bterm
   set buffer [buffer_on [$bterm getNet] driver]
-  if {$buffer ne ""} { set target [$buffer findITerm A] }
+  if {$buffer eq ""} { set buffer [output_buffer $bterm] }
+  set target [$buffer findITerm A]
   set old [$target getNet]
-  $target disconnect
+  if {$old ne "NULL"} { $target disconnect }
   $target connect $net
-  while {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
     set inst   [[lindex [$old getITerms] 0] getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_tie* $master]} {
@@ -211,10 +277,13 @@ foreach chain [lsort -integer [array names chains]] {
     set previous [output_net $inst]
   }
   drive_output "scan_out\[$chain\]" $previous
+  buffer_input "scan_in\[$chain\]"
 
   set first [lindex $list 0]
   set last  [lindex $list end]
   utl::info FLW 935 "chain $chain: [llength $list] flip-flops, [$first getName] to [$last getName]"
 }
+
+buffer_input test_mode
 
 utl::info FLW 936 "scan chains: [llength $flops(clk)] clk and $axi_length clk_axi flip-flops"

@@ -36,10 +36,19 @@ module clk_rst (
   // Resets
   // ==========================================================================
 
-  reset_sync u_sync_core (
+  // The host front end takes its copy of the core reset from the early
+  // output, which leads rst_core by four clk cycles. It then stops taking
+  // transfers before the core is cleared and starts again only once the
+  // core has been released.
+  logic core_early;
+
+  reset_sync #(
+    .DELAY (4)
+  ) u_sync_core (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .early     (core_early),
     .rst       (rst_core)
   );
 
@@ -47,14 +56,15 @@ module clk_rst (
     .clk       (clk_axi),
     .rst_n     (rst_axi_n),
     .test_mode (test_mode),
+    .early     (),
     .rst       (rst_host)
   );
 
   // Copies of each synchronized reset in the other domain. They have no
   // reset, because clearing them from their own domain's reset would hide
-  // the other domain's reset for two cycles after it.
+  // the other domain's reset for a cycle or two after it.
   logic [1:0] host_seen;
-  logic [1:0] core_seen;
+  logic       core_seen;
 
   always_ff @(posedge clk) begin
     host_seen[0] <= rst_host;
@@ -62,12 +72,11 @@ module clk_rst (
   end
 
   always_ff @(posedge clk_axi) begin
-    core_seen[0] <= rst_core;
-    core_seen[1] <= core_seen[0];
+    core_seen <= core_early;
   end
 
   assign rst_host_core = host_seen[1];
-  assign rst_core_host = core_seen[1];
+  assign rst_core_host = core_seen;
 
   // ==========================================================================
   // Unit clock gates

@@ -49,6 +49,8 @@ module host_axi (
   state_t state;
   logic   have_address;
   logic   have_data;
+  logic   reset_seen;
+  logic   core_reset_applied;
 
   // host_toggle tells the core side which clk edges are clk_axi edges.
   always_ff @(posedge clk_axi or posedge rst_host) begin
@@ -59,14 +61,28 @@ module host_axi (
     end
   end
 
+  // rst_core_host rises two or three clk cycles ahead of rst_core. A request
+  // in WAIT is given up only on this later copy, which is first seen after
+  // rst_core has cleared the core side, so no response held there at an
+  // earlier clk_axi edge is missed.
+  always_ff @(posedge clk_axi or posedge rst_host) begin
+    if (rst_host) begin
+      core_reset_applied <= 1'b0;
+    end else begin
+      core_reset_applied <= rst_core_host;
+    end
+  end
+
   // The request and its fields cross to clk as flip-flop outputs and hold
-  // until the core side answers. The core reset seen here answers every
-  // accepted transfer with SLVERR and starts no new one.
+  // until the core side answers. While the core reset is seen here no
+  // address or data is taken, and a write that sees it before its request
+  // is sent is answered with SLVERR and never reaches the core.
   always_ff @(posedge clk_axi or posedge rst_host) begin
     if (rst_host) begin
       state           <= IDLE;
       have_address    <= 1'b0;
       have_data       <= 1'b0;
+      reset_seen      <= 1'b0;
       s_axi_awready   <= 1'b0;
       s_axi_wready    <= 1'b0;
       s_axi_arready   <= 1'b0;
@@ -89,6 +105,7 @@ module host_axi (
               request_write <= 1'b1;
               have_address  <= 1'b0;
               have_data     <= 1'b0;
+              reset_seen    <= 1'b0;
               s_axi_awready <= s_axi_awvalid;
               s_axi_wready  <= s_axi_wvalid;
             end else if (s_axi_arvalid) begin
@@ -109,10 +126,13 @@ module host_axi (
             request_strobe <= s_axi_wstrb;
             have_data      <= 1'b1;
           end
-          s_axi_awready <= !have_address && !s_axi_awready && s_axi_awvalid;
-          s_axi_wready  <= !have_data && !s_axi_wready && s_axi_wvalid;
+          if (rst_core_host) begin
+            reset_seen <= 1'b1;
+          end
+          s_axi_awready <= !rst_core_host && !have_address && !s_axi_awready && s_axi_awvalid;
+          s_axi_wready  <= !rst_core_host && !have_data && !s_axi_wready && s_axi_wvalid;
           if (have_address && have_data) begin
-            if (rst_core_host) begin
+            if (rst_core_host || reset_seen) begin
               state        <= REPLY;
               s_axi_bvalid <= 1'b1;
               s_axi_bresp  <= SLVERR;
@@ -138,12 +158,12 @@ module host_axi (
         end
 
         WAIT: begin
-          if (rst_core_host || response) begin
+          if (response || core_reset_applied) begin
             state        <= REPLY;
             request      <= 1'b0;
             s_axi_bvalid <= request_write;
             s_axi_rvalid <= !request_write;
-            if (rst_core_host || response_error) begin
+            if (!response || response_error) begin
               s_axi_bresp <= SLVERR;
               s_axi_rresp <= SLVERR;
               s_axi_rdata <= 32'd0;

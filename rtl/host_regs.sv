@@ -302,9 +302,9 @@ module host_regs #(
         // a core reset. The write controls and the response are therefore
         // set at one clk edge, the one just before a clk_axi edge, and the
         // macro writes on the clk_axi edge that takes the response. A core
-        // reset seen at the first edge stops both, and one seen later reaches
-        // the AXI side only after the response. gain_req is raised two cycles
-        // earlier, in phase 1, so the clock gate of lms is open in phase 0.
+        // reset seen at the first edge stops both, and one that comes later
+        // finds the response taken. gain_req is raised two cycles earlier,
+        // in phase 1, so the clock gate of lms is open in phase 0.
         GAIN: begin
           if (write && !gain_req && slot_phase == 2'd1 && (!host_edge_next || rst_host_core)) begin
             gain_req <= 1'b1;

@@ -1,25 +1,46 @@
 // ============================================================================
 // reset_sync.sv
-// Two-stage reset synchronizer with test bypass
+// Reset synchronizer with delay stages and test bypass
 // ============================================================================
 
-module reset_sync (
+module reset_sync #(
+  parameter int DELAY = 0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic early,
   output logic rst
 );
 
   logic stage1;
   logic stage2;
+  logic delayed;
 
-  // Both edges of rst_n are synchronized. Neither stage has an asynchronous
-  // reset, so no reset edge reaches the domain between clock edges.
+  // Both edges of rst_n are synchronized. No stage has an asynchronous reset,
+  // so no reset edge reaches the domain between clock edges.
   always_ff @(posedge clk) begin
     stage1 <= !rst_n;
     stage2 <= stage1;
   end
 
-  assign rst = test_mode ? !rst_n : stage2;
+  // delay stages
+  if (DELAY > 0) begin : stages
+    logic [DELAY-1:0] delay;
+
+    always_ff @(posedge clk) begin
+      delay[0] <= stage2;
+      for (int k = 1; k < DELAY; k++) begin
+        delay[k] <= delay[k - 1];
+      end
+    end
+
+    assign delayed = delay[DELAY-1];
+  end else begin : direct
+    assign delayed = stage2;
+  end
+
+  assign early = stage2;
+  assign rst   = test_mode ? !rst_n : delayed;
 
 endmodule

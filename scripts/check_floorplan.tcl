@@ -316,6 +316,20 @@ proc first_stage {inst} {
   return [expr {[string match {*.stage1$*} $name] || [string match {*_seen\[0\]$*} $name]}]
 }
 
+# The instance that drives a flip-flop's D pin, through buffers.
+proc data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set problems {}
 set lengths  {}
 set on_chain 0
@@ -340,11 +354,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
       }
       break
     }
-    if {$last ne "" && [first_stage $last]} {
-      set partner [string map {stage1$ stage2$ {_seen[0]$} {_seen[1]$}} [plain_name $last]]
-      if {[plain_name $item] ne $partner} {
-        lappend problems "[$last getName] feeds [$item getName], not its second stage"
-      }
+    if {$last ne "" && [first_stage $last] && [data_source $item] ne $last} {
+      lappend problems "[$last getName] feeds [$item getName], not its second stage"
     }
     set clock [clock_port $item]
     if {$clock ne $want} {

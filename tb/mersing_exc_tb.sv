@@ -62,13 +62,14 @@ localparam int PACED_MARGIN     = 1;
 localparam int CORE_RESET_CYCLES = 8;
 localparam int HOST_RESET_CYCLES = 6;
 
-// Outputs are judged from the fourth edge after a reset port falls: two
-// synchronizer stages, then the synchronous clear.
+// AXI outputs are judged from the fourth clk_axi edge after rst_axi_n
+// falls: two synchronizer stages, then the clear.
 localparam int RESET_SETTLE_EDGES = 3;
 
-// The host side sees the core reset two clk stages and two clk_axi stages
-// after the port falls, so transfers are refused from the fifth clk_axi edge.
-localparam int CORE_BLOCK_AXI_EDGES = 5;
+// The core is cleared just after assertion edge 6 and released just after
+// release edge 6 (clk edges counted from the first that samples rst_n low,
+// or high, as edge 1).
+localparam int CORE_RESET_EDGES = 6;
 
 localparam int PROGRESS_LIMIT = 40;
 localparam int AXI_TIMEOUT    = 2000;
@@ -110,6 +111,62 @@ longint cycle = 0;
 
 always @(posedge clk)
   cycle <= cycle + 1;
+
+// ============================================================================
+// Core reset timing
+// ============================================================================
+
+// Edges are numbered by the cycle that they end. The core is in reset at
+// edge e exactly when rst_n was sampled low at edge e - 6, so one sample of
+// rst_n per edge gives the state at every later edge.
+localparam int EDGE_HISTORY = 1024;
+
+localparam int CORE_ACTIVE   = 0;
+localparam int CORE_IN_RESET = 1;
+localparam int CORE_UNKNOWN  = 2;
+
+bit     rst_low_at [EDGE_HISTORY];
+int     rst_run_at [EDGE_HISTORY];
+longint first_edge = -1;
+
+always @(posedge clk) begin : core_reset_edges
+  int here;
+  int previous;
+  here     = int'(cycle % EDGE_HISTORY);
+  previous = int'((cycle + EDGE_HISTORY - 1) % EDGE_HISTORY);
+  if (first_edge < 0)
+    first_edge = cycle;
+  rst_run_at[here] = (cycle > first_edge && rst_low_at[previous] == !rst_n) ? rst_run_at[previous] + 1 : 1;
+  rst_low_at[here] = !rst_n;
+end
+
+// Edges before the first six have no known state and are not judged.
+function automatic int core_state(longint at_edge);
+  if (first_edge < 0 || at_edge - CORE_RESET_EDGES < first_edge || at_edge > cycle)
+    return CORE_UNKNOWN;
+  return rst_low_at[(at_edge - CORE_RESET_EDGES) % EDGE_HISTORY] ? CORE_IN_RESET : CORE_ACTIVE;
+endfunction
+
+// The edge as counted from the last rst_n change before it. The current
+// edge's own sample may not be stored yet, so it is rebuilt from the port.
+function automatic string edge_name(longint at_edge);
+  bit low;
+  int run;
+  int previous;
+  if (first_edge < 0 || at_edge <= first_edge || at_edge > cycle || cycle - at_edge >= EDGE_HISTORY - 1)
+    return $sformatf("edge %0d", at_edge);
+  previous = int'((at_edge - 1) % EDGE_HISTORY);
+  if (at_edge == cycle) begin
+    low = !rst_n;
+    run = (rst_low_at[previous] == low) ? rst_run_at[previous] + 1 : 1;
+  end else begin
+    low = rst_low_at[at_edge % EDGE_HISTORY];
+    run = rst_run_at[at_edge % EDGE_HISTORY];
+  end
+  if (low)
+    return $sformatf("assertion edge %0d (cycle %0d)", run, at_edge);
+  return $sformatf("release edge %0d (cycle %0d)", run, at_edge);
+endfunction
 
 // ============================================================================
 // Design under test
@@ -245,7 +302,8 @@ function automatic bit unknown(logic [63:0] value);
   return (^value) === 1'bx;
 endfunction
 
-// Failures of one kind are printed up to three times.
+// Failures of one kind are printed up to three times, and those of no kind
+// up to the 200th failure.
 function automatic int count_kind(string kind);
   foreach (kind_names[k])
     if (kind_names[k] == kind) begin
@@ -265,7 +323,7 @@ function automatic void print_failures();
     seen = (kind == "") ? 0 : count_kind(kind);
     if (seen == 4)
       $display("BENCH FAIL: further failures of kind '%s' are counted only", kind);
-    else if ((seen < 4 && reported < 200) || kind == "abort")
+    else if ((seen < 4 && (kind != "" || reported < 200)) || kind == "abort")
       $display("BENCH FAIL: %0.1f ns, cycle %0d: %s", failure_time[reported], failure_cycle[reported],
                failure_text[reported]);
     reported++;
@@ -499,7 +557,6 @@ logic [31:0] held_word      = 32'h0;
 int          ready_idle     = 0;
 int          ready_low_run  = 0;
 int          accepted_in_stall = 0;
-int          core_low_edges = 0;
 
 function automatic void restart_stream();
   accepted     = 0;
@@ -896,17 +953,15 @@ always @(posedge clk) begin : datapath
   sample_handshake = dac_valid && dac_ready;
   word = {dac_q, dac_i};
 
-  if (!rst_n) begin
-    if (core_low_edges >= RESET_SETTLE_EDGES) begin
+  if (core_state(cycle) != CORE_ACTIVE) begin
+    if (core_state(cycle) == CORE_IN_RESET) begin
       if (sym_ready !== 1'b0)
-        fail($sformatf("sym_ready is %b while rst_n is asserted", sym_ready), "reset sym_ready");
+        fail($sformatf("sym_ready is %b at %s, with the core in reset", sym_ready, edge_name(cycle)), "reset sym_ready");
       if (dac_valid !== 1'b0)
-        fail($sformatf("dac_valid is %b while rst_n is asserted", dac_valid), "reset dac_valid");
+        fail($sformatf("dac_valid is %b at %s, with the core in reset", dac_valid, edge_name(cycle)), "reset dac_valid");
     end
-    core_low_edges++;
     restart_stream();
   end else begin
-    core_low_edges = 0;
     if (unknown({sym_ready, dac_valid}))
       fail($sformatf("sym_ready is %b and dac_valid is %b", sym_ready, dac_valid), "unknown handshake");
     if (dac_valid === 1'b1 && unknown(word))
@@ -1240,7 +1295,6 @@ task automatic axi_write_and_read(input logic [15:0] waddr, input logic [31:0] w
 endtask
 
 int          host_low_edges     = 0;
-int          core_low_axi_edges = 0;
 bit          b_held             = 1'b0;
 logic [1:0]  b_held_resp        = 2'b00;
 bit          r_held             = 1'b0;
@@ -1280,9 +1334,17 @@ always @(posedge clk_axi) begin : host_monitor
       fail("write response withdrawn or changed before its handshake", "b hold");
     if (r_held && !(s_axi_rvalid === 1'b1 && {s_axi_rresp, s_axi_rdata} === r_held_beat))
       fail("read data withdrawn or changed before its handshake", "r hold");
-    if (core_low_axi_edges >= CORE_BLOCK_AXI_EDGES &&
-        ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
-      fail("the host port took a transfer while the core was in reset", "core reset accept");
+    if (core_state(cycle) == CORE_IN_RESET) begin
+      if (s_axi_awvalid && s_axi_awready)
+        fail($sformatf("AW handshake (address %h) at %s, with the core in reset", s_axi_awaddr, edge_name(cycle)),
+             "core reset handshake");
+      if (s_axi_wvalid && s_axi_wready)
+        fail($sformatf("W handshake (data %h) at %s, with the core in reset", s_axi_wdata, edge_name(cycle)),
+             "core reset handshake");
+      if (s_axi_arvalid && s_axi_arready)
+        fail($sformatf("AR handshake (address %h) at %s, with the core in reset", s_axi_araddr, edge_name(cycle)),
+             "core reset handshake");
+    end
 
     // one transfer at a time, one handshake on each of its channels
     if ((s_axi_bvalid || s_axi_rvalid) && (s_axi_awready || s_axi_wready || s_axi_arready))
@@ -1320,7 +1382,6 @@ always @(posedge clk_axi) begin : host_monitor
     r_held      = s_axi_rvalid && !s_axi_rready;
     r_held_beat = {s_axi_rresp, s_axi_rdata};
   end
-  core_low_axi_edges = rst_n ? 0 : core_low_axi_edges + 1;
 end
 
 // ============================================================================
@@ -2753,6 +2814,435 @@ task automatic capture_after_reset_in_traffic();
   wait_drained(20000);
 endtask
 
+// transfers around a core reset pulse
+
+localparam int STREAM_READ  = 0;
+localparam int STREAM_WRITE = 1;
+
+localparam int OUTCOME_OKAY   = 0;
+localparam int OUTCOME_SLVERR = 1;
+localparam int OUTCOME_EITHER = 2;
+
+localparam logic [31:0] LOOP_DELAY_BEFORE = 32'h0000_05A5;
+
+string stream_label [2] = '{"read", "write"};
+
+// The outcome that a transfer must have around one core reset pulse, from
+// the edge of its first handshake, that of its last request half, and the
+// clk_axi edge after which its response was presented. A transfer meets the
+// reset if its response is not yet presented at assertion edge 1, or if its
+// first handshake is at assertion edge 1 or later but not after the release.
+function automatic int required_outcome(int kind, longint first, longint last_half, longint presented,
+                                        longint assertion, longint last_in_reset);
+  bit meets;
+  bit cleared_before_response;
+  meets = (first < assertion && presented >= assertion) || (first >= assertion && first <= last_in_reset);
+  cleared_before_response = presented >= assertion + CORE_RESET_EDGES && first <= last_in_reset;
+  if (!meets)
+    return OUTCOME_OKAY;
+  if (cleared_before_response)
+    return OUTCOME_SLVERR;
+  if (kind == STREAM_WRITE && last_half >= assertion)
+    return OUTCOME_SLVERR;
+  return OUTCOME_EITHER;
+endfunction
+
+function automatic string outcome_name(int outcome);
+  case (outcome)
+    OUTCOME_OKAY:   return "OKAY";
+    OUTCOME_SLVERR: return "SLVERR";
+    default:        return "OKAY or SLVERR";
+  endcase
+endfunction
+
+longint      stream_first     [$];
+longint      stream_last_half [$];
+longint      stream_presented [$];
+logic [1:0]  stream_resp      [$];
+logic [31:0] stream_word      [$];
+int          stream_transfers = 0;
+int          stream_required [3];
+
+// Requests are offered back to back until the given cycle: each read
+// address, or each write's address and data together, is presented in the
+// cycle after the one before was taken. The response readies stay high, so
+// a response is taken at the first clk_axi edge that sees it.
+task automatic offer_stream(input int kind, input logic [15:0] addr, input longint stop, output bit hung);
+  bit          aw_done;
+  bit          w_done;
+  bit          open;
+  bit          progress;
+  int          idle;
+  int          issued;
+  longint      aw_edge;
+  longint      w_edge;
+  longint      first_queue [$];
+  longint      half_queue  [$];
+  logic [31:0] word_queue  [$];
+  logic [31:0] written;
+
+  stream_first.delete();
+  stream_last_half.delete();
+  stream_presented.delete();
+  stream_resp.delete();
+  stream_word.delete();
+  hung    = 1'b0;
+  idle    = 0;
+  issued  = 0;
+  aw_done = 1'b0;
+  w_done  = 1'b0;
+  aw_edge = 0;
+  w_edge  = 0;
+
+  s_axi_bready = 1'b1;
+  s_axi_rready = 1'b1;
+  if (kind == STREAM_READ) begin
+    read_open     = 1'b1;
+    s_axi_araddr  = addr;
+    s_axi_arvalid = 1'b1;
+  end else begin
+    write_open    = 1'b1;
+    s_axi_awaddr  = addr;
+    s_axi_wdata   = 32'h0000_0100;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+  end
+  open = 1'b1;
+  axi_transfers++;
+
+  while (open || first_queue.size() > 0) begin
+    @(posedge clk_axi);
+    progress = 1'b0;
+
+    // responses first, so that a request taken at the same edge, which the
+    // monitor fails, is not paired with this response
+    if ((kind == STREAM_READ) ? (s_axi_rvalid && s_axi_rready) : (s_axi_bvalid && s_axi_bready)) begin
+      progress = 1'b1;
+      if (first_queue.size() == 0) begin
+        fail($sformatf("%s response with no %s request taken", stream_label[kind], stream_label[kind]), "stream order");
+      end else begin
+        stream_first.push_back(first_queue.pop_front());
+        stream_last_half.push_back(half_queue.pop_front());
+        stream_presented.push_back(cycle - 2);
+        stream_resp.push_back((kind == STREAM_READ) ? s_axi_rresp : s_axi_bresp);
+        written = word_queue.pop_front();
+        stream_word.push_back((kind == STREAM_READ) ? s_axi_rdata : written);
+      end
+    end
+
+    if (kind == STREAM_READ) begin
+      if (s_axi_arvalid && s_axi_arready && open) begin
+        first_queue.push_back(cycle);
+        half_queue.push_back(cycle);
+        word_queue.push_back(32'h0);
+        open     = 1'b0;
+        progress = 1'b1;
+      end
+    end else begin
+      if (s_axi_awvalid && s_axi_awready && !aw_done) begin
+        aw_done  = 1'b1;
+        aw_edge  = cycle;
+        progress = 1'b1;
+      end
+      if (s_axi_wvalid && s_axi_wready && !w_done) begin
+        w_done   = 1'b1;
+        w_edge   = cycle;
+        progress = 1'b1;
+      end
+      if (open && aw_done && w_done) begin
+        first_queue.push_back((aw_edge < w_edge) ? aw_edge : w_edge);
+        half_queue.push_back((aw_edge > w_edge) ? aw_edge : w_edge);
+        word_queue.push_back(s_axi_wdata);
+        open = 1'b0;
+      end
+    end
+
+    idle = progress ? 0 : idle + 1;
+    if (idle > AXI_TIMEOUT) begin
+      fail($sformatf("%s stream to %h: no handshake or response for %0d clk_axi cycles, %0d transfers awaiting a response",
+                     stream_label[kind], addr, AXI_TIMEOUT, first_queue.size()), "stream hang");
+      hung = 1'b1;
+      break;
+    end
+
+    // the next request
+    @(negedge clk);
+    if (kind == STREAM_READ) begin
+      if (!open && cycle < stop) begin
+        open = 1'b1;
+        axi_transfers++;
+      end
+      s_axi_arvalid = open;
+    end else begin
+      if (aw_done)
+        s_axi_awvalid = 1'b0;
+      if (w_done)
+        s_axi_wvalid = 1'b0;
+      if (!open && cycle < stop) begin
+        issued++;
+        s_axi_wdata   = 32'h0000_0100 + 32'(issued);
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid  = 1'b1;
+        aw_done       = 1'b0;
+        w_done        = 1'b0;
+        open          = 1'b1;
+        axi_transfers++;
+      end
+    end
+  end
+  axi_drop();
+  stream_transfers += stream_first.size();
+endtask
+
+// A hung port is cleared by a host reset, so that the run can go on.
+task automatic clear_hung_port();
+  axi_drop();
+  host_reset(HOST_RESET_CYCLES);
+  wait_cycles(8);
+  @(posedge clk_axi);
+  @(negedge clk);
+  axi_drive_time = $realtime;
+endtask
+
+// Judge each transfer of a stream against the pulse that started at
+// assertion edge 1 and was low for the given number of cycles. A register
+// read gives its value before the reset or its reset value, and the value
+// that the writes leave is returned.
+function automatic logic [31:0] judge_stream(int kind, longint assertion, int low_cycles, logic [31:0] value_before,
+                                             logic [31:0] reset_value, string label);
+  longint      last_in_reset;
+  int          required;
+  logic [31:0] left;
+  string       what;
+  last_in_reset = assertion + low_cycles + CORE_RESET_EDGES - 1;
+  left = reset_value;
+  foreach (stream_first[i]) begin
+    required = required_outcome(kind, stream_first[i], stream_last_half[i], stream_presented[i], assertion, last_in_reset);
+    stream_required[required]++;
+    what = $sformatf("%s: %s %0d of the stream, first handshake at %s, response presented after %s, answered %b",
+                     label, stream_label[kind], i, edge_name(stream_first[i]), edge_name(stream_presented[i]),
+                     stream_resp[i]);
+    if (stream_resp[i] !== OKAY && stream_resp[i] !== SLVERR)
+      fail({what, ", expected OKAY or SLVERR"}, "stream outcome");
+    else if (required == OUTCOME_OKAY && stream_resp[i] !== OKAY)
+      fail({what, ", expected OKAY, since it does not meet the core reset"}, "stream outcome");
+    else if (required == OUTCOME_SLVERR && stream_resp[i] !== SLVERR)
+      fail({what, ", expected SLVERR, since it meets the core reset"}, "stream outcome");
+    else if (kind == STREAM_READ && stream_resp[i] === SLVERR && stream_word[i] !== 32'h0)
+      fail($sformatf("%s with data %h, expected zero", what, stream_word[i]), "stream read data");
+    else if (kind == STREAM_READ && stream_resp[i] === OKAY
+             && stream_word[i] !== ((stream_first[i] > last_in_reset) ? reset_value : value_before))
+      fail($sformatf("%s with data %h, expected %h", what, stream_word[i],
+                     (stream_first[i] > last_in_reset) ? reset_value : value_before), "stream read data");
+    if (kind == STREAM_WRITE && stream_resp[i] === OKAY)
+      left = (stream_first[i] > last_in_reset) ? stream_word[i] : reset_value;
+  end
+  return left;
+endfunction
+
+// Reads, and writes with address and data together, are offered back to
+// back while a core reset pulse starts anywhere from 12 cycles before the
+// stream to 12 cycles after the release, in either phase of clk_axi. The
+// monitor fails any handshake at an edge at which the core is in reset.
+task automatic requests_around_core_reset();
+  int          lengths [2];
+  int          phase_count [2];
+  longint      start;
+  longint      stop;
+  longint      released;
+  int          axi_parity;
+  bit          hung;
+  logic [31:0] left;
+  logic [31:0] seen;
+  string       label;
+  lengths = '{CORE_RESET_CYCLES, 20};
+  phase_count = '{0, 0};
+  stream_transfers = 0;
+  stream_required = '{0, 0, 0};
+
+  for (int kind = STREAM_READ; kind <= STREAM_WRITE; kind++)
+    foreach (lengths[l])
+      for (int phase = 0; phase < 2; phase++)
+        for (int offset = -12; offset <= lengths[l] + 12; offset++) begin
+          write_reg(REG_LOOP_DELAY, LOOP_DELAY_BEFORE);
+          @(posedge clk_axi);
+          axi_parity = int'(cycle % 2);
+          @(negedge clk);
+          if (phase != 0)
+            @(negedge clk);
+          start = cycle;
+          stop  = start + ((offset < 0) ? -offset : 0) + lengths[l] + 14;
+          hung  = 1'b0;
+          fork
+            begin
+              if (offset > 0)
+                repeat (offset) @(negedge clk);
+              offer_stream(kind, REG_LOOP_DELAY, stop, hung);
+            end
+            begin
+              if (offset < 0)
+                repeat (-offset) @(negedge clk);
+              core_reset(lengths[l]);
+            end
+          join
+          if (hung)
+            clear_hung_port();
+          released = core_fall_cycle + lengths[l] + CORE_RESET_EDGES;
+          while (cycle <= released)
+            @(negedge clk);
+          if (offset < 0)
+            label = $sformatf("stream started %0d cycles before rst_n fell", -offset);
+          else
+            label = $sformatf("stream started %0d cycles after rst_n fell", offset);
+          label = $sformatf("%0d-cycle core reset in phase %s, %s", lengths[l],
+                            (int'(core_fall_cycle % 2) == axi_parity) ? "A" : "B", label);
+          phase_count[int'(core_fall_cycle % 2) != axi_parity]++;
+          left = judge_stream(kind, core_fall_cycle, lengths[l], LOOP_DELAY_BEFORE, 32'h0, label);
+          if (kind == STREAM_WRITE && !hung) begin
+            read_reg(REG_LOOP_DELAY, seen);
+            if (seen !== left)
+              fail($sformatf("%s: LOOP_DELAY reads %h after the writes, expected %h from their responses", label, seen, left),
+                   "stream effect");
+          end
+        end
+  $display("resets: %0d reads and writes offered back to back around %0d core resets (%0d in phase A, %0d in phase B), from 12 cycles before each edge of rst_n to 12 after",
+           stream_transfers, phase_count[0] + phase_count[1], phase_count[0], phase_count[1]);
+  $display("resets: of these, %0d to be OKAY, %0d SLVERR and %0d either", stream_required[0], stream_required[1],
+           stream_required[2]);
+endtask
+
+// A gain-table write has its address taken, then a core reset pulse of the
+// minimum length starts the given number of cycles later, and the data is
+// offered a fixed time after the address. The pulse thus comes before the
+// data, around it or after it. The word, which the reset keeps, is read back
+// once the core is released and shows whether the write took effect.
+int split_outcomes [3];
+
+task automatic split_write_around_reset(input int data_delay, input int offset);
+  logic [15:0] addr;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] seen;
+  logic [1:0]  resp;
+  longint      aw_edge;
+  longint      w_edge;
+  longint      presented;
+  longint      last_in_reset;
+  bit          hung;
+  bit          b_done;
+  bit          w_done;
+  int          waited;
+  int          required;
+  string       what;
+
+  addr      = GAIN_TABLES + 16'(4 * $urandom_range(GAIN_WORDS - 1));
+  old_value = $urandom;
+  new_value = ~old_value;
+  write_reg(addr, old_value);
+
+  // address alone
+  axi_sync();
+  s_axi_awaddr  = addr;
+  s_axi_wdata   = new_value;
+  s_axi_wstrb   = 4'hF;
+  s_axi_awvalid = 1'b1;
+  s_axi_wvalid  = 1'b0;
+  s_axi_bready  = 1'b1;
+  write_open    = 1'b1;
+  axi_transfers++;
+  waited = 0;
+  do begin
+    @(posedge clk_axi);
+    if (++waited > AXI_TIMEOUT)
+      abort_run($sformatf("address of a write to %h not taken in %0d clk_axi cycles", addr, AXI_TIMEOUT));
+  end while (!s_axi_awready);
+  aw_edge = cycle;
+  @(negedge clk);
+  s_axi_awvalid = 1'b0;
+
+  hung   = 1'b0;
+  b_done = 1'b0;
+  w_done = 1'b0;
+  w_edge = 0;
+  presented = 0;
+  resp   = 2'b11;
+  fork
+    begin
+      repeat (offset) @(negedge clk);
+      core_reset(CORE_RESET_CYCLES);
+    end
+    begin
+      repeat (data_delay - 1) @(negedge clk);
+      s_axi_wvalid = 1'b1;
+      waited = 0;
+      while (!b_done && !hung) begin
+        @(posedge clk_axi);
+        if (s_axi_wvalid && s_axi_wready) begin
+          w_done = 1'b1;
+          w_edge = cycle;
+        end
+        if (s_axi_bvalid && s_axi_bready) begin
+          b_done    = 1'b1;
+          presented = cycle - 2;
+          resp      = s_axi_bresp;
+        end
+        if (++waited > AXI_TIMEOUT) begin
+          if (w_done)
+            what = $sformatf("data taken at cycle %0d", w_edge);
+          else
+            what = "data not taken";
+          fail($sformatf("write to %h, address taken at cycle %0d, data offered %0d cycles later, %s: no response for %0d clk_axi cycles",
+                         addr, aw_edge, data_delay, what, AXI_TIMEOUT), "split hang");
+          hung = 1'b1;
+        end
+        @(negedge clk);
+        if (w_done)
+          s_axi_wvalid = 1'b0;
+      end
+    end
+  join
+  if (hung)
+    clear_hung_port();
+  axi_drop();
+
+  last_in_reset = core_fall_cycle + CORE_RESET_CYCLES + CORE_RESET_EDGES - 1;
+  while (cycle <= last_in_reset + 1)
+    @(negedge clk);
+  read_reg(addr, seen);
+  if (hung)
+    return;
+
+  what = $sformatf("write to %h with the address taken at %s, data offered %0d cycles later and taken at %s, rst_n low from cycle %0d for %0d cycles, response presented after %s",
+                   addr, edge_name(aw_edge), data_delay, edge_name(w_edge), core_fall_cycle, CORE_RESET_CYCLES,
+                   edge_name(presented));
+  if (core_state(w_edge) == CORE_IN_RESET)
+    fail({what, ": data taken while the core is in reset"}, "split data in reset");
+  required = required_outcome(STREAM_WRITE, aw_edge, w_edge, presented, core_fall_cycle, last_in_reset);
+  if (resp !== OKAY && resp !== SLVERR)
+    fail($sformatf("%s: answered %b", what, resp), "split outcome");
+  else if (resp === OKAY && seen !== new_value)
+    fail($sformatf("%s: answered OKAY, the entry reads %h, not the written %h", what, seen, new_value), "split okay");
+  else if (resp === SLVERR && seen !== old_value)
+    fail($sformatf("%s: answered SLVERR, the entry reads %h, not the old %h", what, seen, old_value), "split slverr");
+  else if (required != OUTCOME_EITHER && resp !== ((required == OUTCOME_OKAY) ? OKAY : SLVERR))
+    fail($sformatf("%s: answered %s, expected %s", what, outcome_name((resp === OKAY) ? OUTCOME_OKAY : OUTCOME_SLVERR),
+                   outcome_name(required)),
+         "split outcome");
+  split_outcomes[required]++;
+endtask
+
+task automatic split_writes_around_reset();
+  int delays [2];
+  delays = '{2, 24};
+  split_outcomes = '{0, 0, 0};
+  foreach (delays[d])
+    for (int offset = 0; offset <= delays[d] + 18; offset++)
+      split_write_around_reset(delays[d], offset);
+  $display("resets: %0d split gain-table writes around a core reset, %0d to be OKAY, %0d SLVERR, %0d either",
+           split_outcomes[0] + split_outcomes[1] + split_outcomes[2], split_outcomes[0], split_outcomes[1], split_outcomes[2]);
+endtask
+
 // While the core is held in reset the host port must refuse a transfer,
 // which then completes once the reset is over.
 task automatic long_core_reset();
@@ -2876,6 +3366,8 @@ task automatic test_resets();
   initial_reset();
   check_identity();
   check_reset_values(1'b0);
+  requests_around_core_reset();
+  split_writes_around_reset();
 
   host_and_both_resets_in_traffic();
   core_reset_in_traffic();
@@ -3681,6 +4173,8 @@ endtask
 // the block before, from the captures read back.
 localparam int UNSCALED_BLOCKS = 4;
 
+logic [31:0] complex_norm [UNSCALED_BLOCKS - 1] = '{32'h0C00_3A00, 32'hF300_4400, 32'h2000_2000};
+
 task automatic test_lms0();
   int wrong;
   load_case("lms0", 1'b1);
@@ -3693,9 +4187,12 @@ task automatic test_lms0();
   wait_drained(20000);
   compare_update_results("lms0 block 1");
 
+  // Later blocks use a complex normalization gain, since a real one leaves
+  // every product with G_Q at zero.
   for (int block = 2; block <= UNSCALED_BLOCKS; block++) begin
     string label;
-    label = $sformatf("lms0 block %0d", block);
+    cfg_norm = complex_norm[block - 2];
+    label = $sformatf("lms0 block %0d, NORM_GAIN %h", block, cfg_norm);
     core_reset(CORE_RESET_CYCLES);
     first_access(REG_MU, RESET_MU, 1'b1, "MU after a core reset");
     start_lms_block(1'b0, 1'b0);

@@ -23,20 +23,23 @@ the macros, and the standard cells between them.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0c66a75 with `EQ_TAPS` = 4. Synthesis gives
-54,543 logic cells, and the routed design of r14 holds 65,644 cells
-(965,704 um2) with the scan flip-flops, clock trees, repair and hold
-buffers. The design is about twice its planned 31,000 cells at the smallest
-accepted `EQ_TAPS`, which the specification (section 11.4) explains. Later
-RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 0c66a75 with `EQ_TAPS` = 4 (54,543 logic cells,
+65,644 routed cells in r14). The freeze moved with the commit that carries
+this section, for two findings of the reset review (design review R16 and
+R17): the host front end now takes its copy of the core reset four `clk`
+cycles ahead of the core's, and a write that meets a core reset is answered
+SLVERR with no effect. Synthesis of this RTL gives 54,601 logic cells and
+5,460 flip-flops (r16). The design is about twice its planned 31,000 cells
+at the smallest accepted `EQ_TAPS`, which the specification (section 11.4)
+explains.
 
 ## Targets and measured results
 
-The figures below come from the bench on the RTL and from the flow and
-sign-off runs listed in runs/runs.rst. The routed figures are those of run
-r14 (runs/first_full_pass.rst), whose layout was built with the flow of
-commit f0e4441 and signed off with the configuration of the commit that
-carries this README.
+The figures below come from the bench on the RTL of this commit and from the
+flow and sign-off runs listed in runs/runs.rst. The routed figures are those
+of run r14 (runs/first_full_pass.rst), built with the flow of commit f0e4441
+on the RTL of 0c66a75 and the previous floorplan. The current flow and RTL
+have no routed database yet (run r16, runs/channel_region.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -53,26 +56,36 @@ carries this README.
 
 ## Status
 
-The design is not signed off. Revision A has a routed database and a GDS
-built by `make gds` from a clean checkout, and `signoff run` has run in full
-on it (r14). The checks that fail are listed in signoff/pending with their
-figures.
+The design is not signed off. The last whole `signoff run` was on r14
+(SIGNOFF OPEN, 27 checks passed). Since then the RTL and the floorplan have
+changed, and the current flow has been run to global routing only (r16),
+where it did not converge. The checks that fail or could not be run are
+listed in signoff/pending with their figures.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
-  runs (also clean under four-state Icarus), coverage 99.7% of lines and
-  99.2% of branches, mutation bars, scan insertion and stitching, clock
-  trees, routing, antenna repair, fill, GDS, LVS, gate-level simulation of
-  both netlists, equivalence, crossings, netlist structure, the scan shift
-  simulation, the four-state check of control outputs and the standby ratio.
-- Open: setup at the slow corner on paths that cross the middle gain row
-  (−0.555 ns), slew and capacitance on the long nets of those paths, port
-  buffers on the scan inputs, the clock port skew of 6 registers (0.510 ns
-  against 0.5 ns) and the clock-pin slew of one leaf net. Reset assertion
-  through flip-flops to the memory pins and into the other domain is not
-  timed yet (design review R4, part of its cover). Revision B is not built.
-  Four mutants survive (two BIST-time port A enables, a sign-extension bit
-  and a clock enable that only saves power).
+  runs (bench and coverage pass on this RTL: 99.72% of lines, 99.22% of
+  branches; the mutation bars pass with three survivors), scan insertion and
+  stitching with buffered scan ports, and on r14: clock trees, routing,
+  antenna repair, fill, GDS, LVS, gate-level simulation, equivalence,
+  crossings, netlist structure, the scan shift simulation, the four-state
+  check and the standby ratio.
+- Changed and tested on the RTL only: the core reset and the host front end
+  (design review R16 and R17, covered by `+test=resets`).
+- Open: a routed database of the current RTL and floorplan. The channel
+  region floorplan of the specification (section 12) placed the update
+  engine and the predistorter inside the channel, but setup after the clock
+  tree read -1.44 ns and global routing did not converge (r16). Setup,
+  slew and capacitance, the clock port skew and clock-pin slew stand at
+  their r14 figures. Reset assertion through the clear arcs is not timed
+  (R18), and the hold figures of the fast corner for the macro clock delay
+  (R19) wait for a routed run. The ECO stage now repairs against per-corner
+  parasitics scaled as sign-off reads them, which no run has used yet.
+  Revision B and the hand-off views are not built. Three mutants survive
+  (the port A block enables of gain_ram1 and gain_ram3 at BIST time, and
+  the `dpd` clock enable, which only saves power); no port shows their
+  effect, so no bench check can catch them without reaching inside the
+  design.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
