@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power report-clocks signoff picture-routed checks check-placed check-floorplan report-placed picture \
+.PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power clear-arcs report-clocks signoff picture-routed checks check-placed check-floorplan report-placed picture \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -164,6 +164,12 @@ xcheck: | build
 standby-power: | build
 	scripts/standby_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 
+# Reset assertion through the flip-flops' clear arcs, one corner per session.
+clear-arcs: | build
+	mkdir -p build/clear_arcs
+	scripts/clear_arcs.sh --out build/clear_arcs/final $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
+	  | tee build/clear_arcs/final.txt
+
 # Insertion delay, skew and utilization, one corner per session.
 CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$(1) \
          CORNER=$(1) CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
@@ -178,7 +184,7 @@ report-clocks: | build
 signoff: gds | build
 	status=0; \
 	signoff run signoff/mersing_exc.toml || status=1; \
-	$(MAKE) --no-print-directory -k scan-sim xcheck standby-power report-clocks || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim xcheck standby-power clear-arcs report-clocks || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -242,3 +242,72 @@ supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4.
 Horizontal Metal5 straps of 2 um every 20 um cross each macro, so every
 supply pin meets at least one strap of its net, and the TopMetal1 straps
 join them. Nothing is drawn on TopMetal2.
+
+7. Reset assertion through clear arcs
+=====================================
+
+Each reset is asserted at a clock edge of its own domain, after its
+synchronizer (the Mersing-EXC specification, section 8). The synchronized
+reset clears every flip-flop of the domain through its ``RESET_B`` pin, and
+the cleared outputs then travel on like data launched at that edge: to the
+macro pins, into the other clock domain, to the clock gate enables and to
+the output ports. The timer leaves the preset and clear arcs of flip-flops
+out by default, and the sign-off times only the recovery and removal checks
+at the ``RESET_B`` pins. For example, the core reset clears the host
+bridge's response flip-flop, the flip-flops behind a gain table's ``MEN``
+and the enable of the ``lms`` clock gate from the same edge, and each of
+these clear paths must settle before the next edge.
+
+These paths are timed by ``make clear-arcs`` with the clear arcs enabled
+(``sta_preset_clear_arcs_enabled``), on the final database and its
+extracted parasitics, at the slow and fast corners, with the ``func``
+constraints and ``flow/mersing_exc_clear_arcs.sdc``. A reset tree is the
+set of ``RESET_B`` pins that one flip-flop drives through combinational
+cells, and the check finds every tree by query from its driving flip-flop.
+Every path from a tree through a ``RESET_B`` pin is kept, one per endpoint,
+and classed as listed below.
+
+.. table:: Endpoint classes of clear paths
+
+   ============== ==================================================================
+   Class          Endpoints
+   ============== ==================================================================
+   macro pins     inputs of the SRAM macros
+   other reset    flip-flops outside the tree, or clocked by the other clock
+   output ports   output ports
+   gate enables   enables of the unit clock gates
+   rest           every other endpoint, including flip-flops of the same tree
+   ============== ==================================================================
+
+Only the two exceptions below are made, each for one tree at a time.
+
+.. table:: Exceptions of the clear-arc check
+
+   ========= ================================== ======= ============================================
+   Exception Paths from a tree to               Checks  Reason
+   ========= ================================== ======= ============================================
+   1         ``D``, ``SCD`` and ``SCE`` of      setup,  the flip-flop is cleared from the same
+             flip-flops of the same tree        hold    edge and ignores ``D`` while it is held in
+                                                        reset, for at least the specification's
+                                                        minimum reset length
+   2         address, data, mask, ``WEN`` and   setup   ``MEN`` of the same port is driven by a
+             ``REN`` pins of a macro port               flip-flop of the same tree, so it is low
+                                                        from the next edge, and the macro ignores
+                                                        the other pins while ``MEN`` is low
+   ========= ================================== ======= ============================================
+
+Hold stays timed on the macro pins, because at the edge that starts the
+reset the macro may still be in an access. With ``bist_en`` high the macro
+takes every pin from its BIST side, so exception 2 holds in both states of the
+BIST enable.
+
+The check does not take the exceptions on trust. For every macro port it
+holds the outputs of each flip-flop in the fanin of ``MEN`` at their cleared
+values by case analysis, and exception 2 applies to a tree only where ``MEN``
+then simulates to 0 and the clear path to ``MEN`` is itself timed at setup
+and hold. The paths are also collected once before the exceptions are read,
+and a path that the exceptions remove or change without falling under an
+exception's rule fails the check. It also fails on negative slack, on a warning while
+the parasitics or constraints are read, on an unconstrained endpoint, on a
+``RESET_B`` pin reached from a port, and when no path through a ``RESET_B``
+pin is found.

@@ -116,7 +116,7 @@ The findings and their cover are given in the following table.
      - serious
      - rst_core rising at the edge that sets the host response and gb_wen: the clear paths through the flip-flops' reset arcs to the macro pins, the crossing and the lms gate enable were not timed
      - Reset assertion through the clear arcs is timed at the slow and fast corners with written exceptions only for flip-flops of the same reset and for macro pins behind a cleared MEN
-     - Open: the own timing check of the clear arcs is not yet run on a routed database of this RTL (pending ``reset_clear_arcs``)
+     - ``make clear-arcs``. Open: on the r16 clock-tree database it fails at the slow corner on output ports, four MEN pins and the lms gate enable, because the reset tree takes about 5.2 ns (pending ``reset_clear_arcs``)
    * - R19
      - minor
      - The delay cell on each macro clock makes the macro's input hold harder, since data launched early must stay 0.9 ns longer

@@ -77,8 +77,10 @@ listed in signoff/pending with their figures.
   engine and the predistorter inside the channel, but setup after the clock
   tree read -1.44 ns and global routing did not converge (r16). Setup,
   slew and capacitance, the clock port skew and clock-pin slew stand at
-  their r14 figures. Reset assertion through the clear arcs is not timed
-  (R18), and the hold figures of the fast corner for the macro clock delay
+  their r14 figures. Reset assertion through the clear arcs (R18) fails its
+  own check, `make clear-arcs`, on the r16 clock-tree database at the slow
+  corner (output ports -3.33 ns, macro MEN pins -0.45 ns, the `lms` gate
+  enable -0.58 ns), because the reset tree takes about 5.2 ns, and the hold figures of the fast corner for the macro clock delay
   (R19) wait for a routed run. The ECO stage now repairs against per-corner
   parasitics scaled as sign-off reads them, which no run has used yet.
   Revision B and the hand-off views are not built. Three mutants survive
