@@ -111,7 +111,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/$::env(ECO_OUTPUT).spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $results/$::env(ECO_OUTPUT)_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $results/$::env(ECO_OUTPUT)_fast.spef
 read_spef -corner slow $results/$::env(ECO_OUTPUT)_slow.spef
 read_spef -corner fast $results/$::env(ECO_OUTPUT)_fast.spef

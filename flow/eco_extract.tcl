@@ -18,5 +18,5 @@ write_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT)_slow.spef
 
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT)_fast.spef
