@@ -597,6 +597,22 @@ of that hold on every input at once. The read registers lose the same 0.9 ns
 of the budget above, which leaves about 1.7 ns for the 2P macro and 0.5 ns
 for the 1P macro, and setup into the macros gains it.
 
+A later macro clock makes the macro's input hold harder, so hold repair must
+cover what the delay cell leaves. Sign-off of run r19 at the fast corner
+gave the hold slack below on the macro inputs, worst pin of each group.
+
+.. table:: Macro input hold at the fast corner (r19 sign-off, mode func)
+
+   ====================================== ============ ==========================================
+   Input group                            Hold slack   Worst pin
+   ====================================== ============ ==========================================
+   Functional data, address and enables   +0.050 ns    ``fb_ram0.u_macro/A_DIN[19]``
+   BIST data, mask, address and enables   -0.039 ns    ``fb_ram0.u_macro/A_BIST_BM[1]``
+   ====================================== ============ ==========================================
+
+The BIST miss is one pin whose net the last ECO round routed again after
+its hold repair. It stays open until a routed database meets it.
+
 11.3 Reset length
 -----------------
 
@@ -697,7 +713,9 @@ belongs to these units, with port A counted to ``dpd`` and port B to
 ``lms``. The region is inclusive, so repair and clock buffers may also be
 placed in it. No path of the read-modify-write loop or of the adder tree
 then leaves the channel, and the output buffer sits at the channel's east
-end beside the ``dac_*`` pins.
+end beside the ``dac_*`` pins. The BIST read registers of the gain tables
+join the channel region and those of the capture memories the capture band,
+so that each macro's read data is registered beside its row.
 
 The regions' content is listed below from the global placement of run r16.
 
@@ -776,8 +794,11 @@ same number again, less what pin access in the cell rows takes.
    ================================ ================= ============ ============== =============
 
 Revision B has 1,206 Metal4 tracks across the row, three for each crossing
-signal. Repeaters of the crossing nets stand in the passages and in the
-rows next to them.
+signal. The passage between the tables carries a placement blockage, so
+its tracks serve only the crossing nets, and their repeaters stand at its
+mouths and in the rows next to it. Without the blockage the placer filled
+the passage with logic, and crossing nets whose ends lay on either side of
+it were routed around the row's east end (the project's run records).
 
 12.4 Revision B
 ---------------

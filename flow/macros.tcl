@@ -91,6 +91,18 @@ set passage_x2 [[[lindex $capture 2] getBBox] xMin]
 odb::dbBlockage_create $block $passage_x1 [$core yMin] $passage_x2 [[[lindex $capture 2] getBBox] yMax]
 
 # ============================================================================
+# Middle row passage
+# ============================================================================
+# The buses between the channel and the south band cross the middle row in
+# the gap between its two tables. In r19 the placer filled that gap with
+# about 3,000 cells, whose own wiring took its vertical tracks, so crossing
+# nets detoured around the row's ends (up to 2.6 mm for a 310 um net). A
+# placement blockage keeps the gap for routing. Repeaters sit at its mouths.
+set passage_x1 [[$gain(2) getBBox] xMax]
+set passage_x2 [[$gain(3) getBBox] xMin]
+odb::dbBlockage_create $block $passage_x1 [[$gain(2) getBBox] yMin] $passage_x2 [[$gain(2) getBBox] yMax]
+
+# ============================================================================
 # Routing blockages
 # ============================================================================
 # The macros' own obstructions leave gaps on Metal2 to Metal4. Block Metal1

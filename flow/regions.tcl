@@ -17,9 +17,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # units, so the read-modify-write loop and the adder tree stay whole in the
 # channel. Port A of each gain table counts to the predistorter and port B
 # to the update engine.
-set channel_units {u_lms u_dpd u_dac_out}
+set channel_units {u_lms u_dpd u_dac_out bist_gain_read}
 
+# The BIST read registers take the macro's read data with its full access
+# time behind them, so each belongs with the row that it reads, as the
+# interface's BIST port section states. In r19 the placer drew the gain
+# tables' registers to the south pins, 500 um from their tables.
 proc unit_of {name} {
+  if {[regexp {^u_bist_if\.read_word\\?\[(\d+)\\?\]} $name -> word]} {
+    return [expr {$word < 4 ? "bist_gain_read" : "bist_capture_read"}]
+  }
   return [lindex [split $name .] 0]
 }
 
@@ -158,5 +165,5 @@ unit_region channel $channel_units \
 # its registers must sit at the row, and the walk samples then cross to the
 # channel register to register.
 set capture_band [expr {round(80.0 * $dbu)}]
-unit_region capture {u_capture} \
+unit_region capture {u_capture bist_capture_read} \
   [$core xMin] [expr {$capture_top + $halo}] [$core xMax] [expr {$capture_top + $halo + $capture_band}]

@@ -12,7 +12,9 @@ stage reached and its figures. Up to r11, slack is read with ideal clocks
 and placement parasitics. From r12 on, the slack of a routed run is the
 sign-off command's, with extracted parasitics at the slow corner for setup
 and over all corners and modes for hold. Overflow is that of global routing
-and the DRC count that of the router's checker. Runs r01 to r11 used the
+and the DRC count that of the router's checker. Rows at stage grt from r18
+on give global-routing parasitics without repair, since repair at global
+routing is off. Runs r01 to r11 used the
 trial outline of 2,000 by 1,333.36 um, and r12 on the frozen outline of
 2,228.30 by 1,485.54 um.
 
@@ -38,5 +40,6 @@ trial outline of 2,000 by 1,333.36 um, and r12 on the frozen outline of
    r16 9239b38 4       grt   54,601      62,947       880,407         49.1% −1.44                         +0.046         stopped      channel_region.rst
    r17 9239b38 4       cts   54,601      62,580       877,576         49.0% −0.290                        +0.049         0 (placed)   placement_buffers.rst
    r18 35ad4b0 4       grt   54,593                                         −0.640                        +0.050         stopped      synchronous_clear.rst
-   r19 35ad4b0 4       eco   54,593                                         −1.421 (ECO 1)                +0.051                0   synchronous_clear.rst
+   r19 35ad4b0 4       GDS   54,593                   990,918         52.5% −1.420         −37.3          −0.039         0        0   middle_passage.rst
+   r20 35ad4b0 4       grt   54,593                                         −1.607         −88.1          −0.208         0            middle_passage.rst
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================
