@@ -50,6 +50,27 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 400 um of buffered Metal3 to Metal5 takes about 0.27 ns at the slow
 # corner (the specification, section 12.2).
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
+
+# The core reset reaches about 5,000 RESET_B pins through a tree that
+# placement buffered for fanout with sg13g2_buf_1 and buf_2, and the length
+# buffers above add more in series. Setup repair leaves recovery paths
+# alone, so every such stage on a recovery path within 0.1 ns is raised to
+# sg13g2_buf_4 (r19: -0.52 ns through twelve sg13g2_buf_1 stages).
+set reset_stages [dict create]
+foreach end [find_timing_paths -path_group asynchronous -path_delay max -slack_max 0.1 \
+               -group_path_count 5000 -endpoint_path_count 1] {
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [$pin instance]
+    if {[regexp {^sg13g2_buf_[12]$} [get_property $inst ref_name]]} {
+      dict set reset_stages [get_full_name $inst] 1
+    }
+  }
+}
+foreach name [dict keys $reset_stages] {
+  replace_cell $name sg13g2_buf_4
+}
+utl::info FLW 954 "[dict size $reset_stages] reset tree stages raised to sg13g2_buf_4"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 source [file join [file dirname [info script]] buffer_chains.tcl]
 if {[remove_buffer_chains $before]} {
