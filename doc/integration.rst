@@ -42,19 +42,25 @@ block and no synchronizer lies between them. The chip must balance its two
 clock feeds to the insertion delays of the block's trees, given as the mean
 arrival at the registers' clock pins from the port. They are read on each
 revision's final database with extracted parasitics by ``make
-report-clocks`` and ``make revb-report-clocks``. Neither revision of the
-current RTL has a final database yet, so only the figures of the clock-tree
-stage below are available, with placement parasitics at the slow corner.
-They are estimates, and the chip must not balance its feeds to them.
+report-clocks`` and ``make revb-report-clocks``. The figures of revision A
+below come from the final database of run r19. Revision B of the current
+RTL has no final database yet, so its figures are those of its clock-tree
+stage with placement parasitics. They are estimates, and the chip must not
+balance its feeds to them.
 
-.. table:: Mean clock insertion delay after the clock-tree stage, slow corner (ns)
+.. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
-   =========== ===================== =====================
-   Clock       Revision A (r19)      Revision B
-   =========== ===================== =====================
-   ``clk``     2.782                 2.871
-   ``clk_axi`` 2.958                 2.862
-   =========== ===================== =====================
+   =========== ======== ============================ ============================ ====================
+   Clock       Corner   Revision A (r19), mean       Revision A (r19), min to max Revision B, mean
+   =========== ======== ============================ ============================ ====================
+   ``clk``     slow     2.995                        2.607 to 3.320               2.871 (estimate)
+   ``clk``     fast     1.522                        1.213 to 1.768
+   ``clk_axi`` slow     2.931                        2.902 to 3.145               2.862 (estimate)
+   ``clk_axi`` fast     1.275                        1.260 to 1.395
+   =========== ======== ============================ ============================ ====================
+
+The latest ``clk`` sinks are the macro clock pins, which carry a delay cell
+(the specification, section 11.2).
 
 The ``clk_axi`` tree carries delay cells at its root, so that both means
 agree within 0.2 ns at the slow corner. The spread of ``clk`` is the skew
@@ -140,9 +146,9 @@ wide, one strap of each net every 75.6 um across the full height of the
 core. TopMetal2 is free for the chip over the whole block, and the block
 uses nothing above TopMetal1. The requirements allow 3% of static drop on
 each rail from the chip's supply to the cells. With ideal supplies on every
-TopMetal1 strap the block's own drop was 0.074% in run r14 (revision A,
-previous RTL and floorplan) and 0.065% on a trial layout of revision B, so
-the chip's grid can take nearly all of the 3%. The grid is unchanged since.
+TopMetal1 strap the block's own drop was 0.072% (0.86 mV) in the sign-off
+of run r19 (revision A) at 44.3 mW of workload power, and 0.065% on a trial
+layout of revision B, so the chip's grid can take nearly all of the 3%.
 
 9. Standby
 ==========
@@ -211,7 +217,7 @@ contains the files below.
    File                                  Content
    ===================================== ==============================================
    ``mersing_exc.gds``                   layout with the SRAM layouts merged
-   ``mersing_exc.v``                     final netlist, without fill cells
+   ``mersing_exc.v``                     final netlist with antenna diodes, without fill
    ``mersing_exc.lef``                   abstract with pins, obstructions, supply pins
    ``mersing_exc_pins.csv``              pin table
    ``mersing_exc_slow_1p08V_125C.lib``   timing model of mode ``func``, slow corner
@@ -296,7 +302,7 @@ at that port. The table below gives the largest difference in each port
 group, as the model's slack less the flat slack, so a positive figure means
 that the model is optimistic.
 
-.. table:: Largest difference of the model against flat timing (ns)
+.. table:: Largest difference of the model against flat timing, run r19 (ns)
 
    ========== =========== ======== ======== ======== ========
    Group      Clock       Input    Input    Output   Output
@@ -304,29 +310,30 @@ that the model is optimistic.
    ========== =========== ======== ======== ======== ========
    slow corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.256   +0.201   +0.030   -0.027
-   ``s_axi_`` ``clk_axi`` +0.273   +0.186   +0.017   -0.015
-   ``dac_``   ``clk``     +0.272   +0.184   +0.033   -0.029
-   ``fb_``    ``clk``     +0.174   +0.182
-   ``bist_``  ``clk``     +0.342   +0.234   +0.029   -0.027
-   ``scan_``  ``clk``     +0.193   +0.201   +0.030   -0.027
-   ``rst_``               +2.879
+   ``sym_``   ``clk``     +0.255   +0.199   +0.030   -0.027
+   ``s_axi_`` ``clk_axi`` +0.268   +0.184   +0.017   -0.015
+   ``dac_``   ``clk``     +0.247   +0.194   +0.032   -0.029
+   ``fb_``    ``clk``     +0.225   +0.196
+   ``bist_``  ``clk``     +0.420   +0.245   +0.035   -0.030
+   ``scan_``  ``clk``     +0.303   +0.298   +0.028   -0.025
+   ``rst_``               +3.010
    fast corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.108   +0.080   +0.003   -0.003
-   ``s_axi_`` ``clk_axi`` +0.103   +0.077   +0.007   -0.006
-   ``dac_``   ``clk``     +0.119   +0.076   +0.007   -0.006
-   ``fb_``    ``clk``     +0.082   +0.083
-   ``bist_``  ``clk``     +0.131   +0.100   +0.004   -0.004
-   ``scan_``  ``clk``     +0.097   +0.089   +0.005   -0.004
-   ``rst_``               +1.274
+   ``sym_``   ``clk``     +0.111   +0.081   +0.002   -0.002
+   ``s_axi_`` ``clk_axi`` +0.104   +0.078   +0.007   -0.006
+   ``dac_``   ``clk``     +0.111   +0.081   +0.005   -0.004
+   ``fb_``    ``clk``     +0.095   +0.080
+   ``bist_``  ``clk``     +0.159   +0.095   +0.008   -0.008
+   ``scan_``  ``clk``     +0.128   +0.112   +0.005   -0.005
+   ``rst_``               +1.324
    ========== =========== ======== ======== ======== ========
 
-The models are optimistic at the inputs by up to 0.34 ns at the slow corner
-and 0.13 ns at the fast corner. This is the 5% derate of the flat timing on
+The models are optimistic at the inputs by up to 0.42 ns at the slow corner
+and 0.16 ns at the fast corner. This is the 5% derate of the flat timing on
 the data path and on the clock tree up to the capturing register, which the
 model's setup and hold arcs do not carry. With the derates removed from both
-sessions, the inputs agree within 0.05 ns at the slow corner. The chip must
+sessions, the inputs agreed within 0.05 ns at the slow corner on an earlier
+trial database of revision B; that comparison was not repeated on r19. The chip must
 therefore either time the paths into the block's inputs flat or keep this
 margin on them. The outputs agree within 0.04 ns, because each output leaves
 a register through one buffer and the chip's derate applies to the
@@ -377,35 +384,41 @@ folder that was written before, without writing it again.
    ===================== ============= ==================================================
 
 Drivers that reach no other pin, such as the dummy loads of the clock tree,
-have no wire to annotate and are counted apart (213 on the database of
+have no wire to annotate and are counted apart (238 on the database of
 section 11.6).
 
 11.6 Run record
 ---------------
 
-The figures of sections 11.3 and 11.6 were measured on revision B's routed
-database ahead of its repair rounds, with a GDS streamed from that database,
-because revision A's final database was not available when the views were
-checked. They must be measured again on each revision's final database. Each
-step runs with at most four threads, and the whole target took 293 s.
+The figures of sections 11.3 and 11.6 were measured on the final database
+of revision A's run r19. Its sign-off has open items (the project's
+README), so the views are those of a design that is not signed off.
+Revision B's views have not been built on the current RTL. Each step runs
+with at most four threads, and the whole target took 289 s.
+
+The first build on r19 failed its SPEF read-back with 4,085 messages,
+because the flow's netlist leaves out the antenna diodes as physical-only
+cells while the SPEF holds them as loads. The views' netlist is now written
+from the final database with only the cells that have no signal pin (fill
+and taps) left out, and the SPEF then reads back with no message.
 
 .. table:: Run time of ``make views``
 
    ============================== ======== ==========
    Step                           Time (s) Result
    ============================== ======== ==========
-   Copies of GDS, netlist, SDC           0 pass
-   Abstract and pin table               11 pass
-   Extraction and SPEF                  51 pass
-   Model, slow corner                   40 pass
-   Model, fast corner                   36 pass
-   Flat timing, slow corner             61 pass
-   Flat timing, fast corner             61 pass
-   SPEF read-back, typical corner       24 pass
+   Copies of GDS and SDC                 1 pass
+   Netlist, abstract and pin table      18 pass
+   Extraction and SPEF                  46 pass
+   Model, slow corner                   36 pass
+   Model, fast corner                   47 pass
+   Flat timing, slow corner             58 pass
+   Flat timing, fast corner             50 pass
+   SPEF read-back, typical corner       25 pass
    Model in wrapper, slow corner         1 pass
-   Model in wrapper, fast corner         1 pass
-   LEF read-back                         2 pass
-   GDS read-back                         5 pass
+   Model in wrapper, fast corner         2 pass
+   LEF read-back                         1 pass
+   GDS read-back                         4 pass
    ============================== ======== ==========
 
 A LEF cut off after 30,000 bytes was rejected by the reader (``LEFPARS-1643``

@@ -14,14 +14,12 @@ fail() {
 }
 
 # ============================================================================
-# Layout and netlist
+# Layout
 # ============================================================================
-for name in 6_final.gds 6_final.v 6_final.odb; do
+for name in 6_final.gds 6_final.odb; do
   [[ -s $results/$name ]] || fail "no $results/$name"
 done
 cp "$results/6_final.gds" "$views/mersing_exc.gds" || fail "GDS not copied"
-cp "$results/6_final.v" "$views/mersing_exc.v" || fail "netlist not copied"
-grep -q '^module mersing_exc ' "$views/mersing_exc.v" || fail "netlist has no module mersing_exc"
 
 # ============================================================================
 # Constraints by mode
@@ -32,7 +30,7 @@ cat flow/mersing_exc_func.sdc flow/mersing_exc_func_static.sdc > "$views/mersing
   || fail "func constraints not copied"
 cp flow/mersing_exc_shift.sdc "$views/mersing_exc_shift.sdc" || fail "shift constraints not copied"
 
-for name in mersing_exc.gds mersing_exc.v mersing_exc_func.sdc mersing_exc_shift.sdc; do
+for name in mersing_exc.gds mersing_exc_func.sdc mersing_exc_shift.sdc; do
   echo "VIEW wrote $name, $(du -k "$views/$name" | cut -f1) kB"
 done
 echo "VIEW STEP DONE"

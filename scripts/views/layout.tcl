@@ -14,6 +14,22 @@ set failures 0
 # ============================================================================
 # Occupied layers are covered whole, so the chip routes over the block on
 # TopMetal2 only.
+# The netlist keeps the antenna diodes, which the SPEF of the extract step
+# holds as loads. Only cells without a signal pin (fill and taps) are left
+# out, where the flow's own netlist also leaves out the diodes.
+set pinless {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} { set signal 1; break }
+    }
+    if {!$signal} { lappend pinless [$master getName] }
+  }
+}
+write_verilog -remove_cells $pinless $views/mersing_exc.v
+puts "VIEW wrote mersing_exc.v, [expr {[file size $views/mersing_exc.v] / 1024}] kB, [llength $pinless] cell types left out"
+
 write_abstract_lef -bloat_occupied_layers $views/mersing_exc.lef
 puts "VIEW wrote mersing_exc.lef, [expr {[file size $views/mersing_exc.lef] / 1024}] kB"
 
