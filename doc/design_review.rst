@@ -121,7 +121,7 @@ The findings and their cover are given in the following table.
      - minor
      - The delay cell on each macro clock makes the macro's input hold harder, since data launched early must stay 0.9 ns longer
      - Hold repair meets the macro input hold; the specification (section 11.2) gives the fast corner's figures
-     - Open: sign-off hold at the fast corner on a routed database of this RTL
+     - Sign-off of r19 at the fast corner: functional macro inputs +0.050 ns; one BIST byte-mask pin of fb_ram0 at -0.039 ns, still open (signoff/pending)
 
 2. Floorplan review
 ===================
@@ -172,3 +172,52 @@ BIST path. The findings and their cover are given in the following table.
      - Revision B before the clock tree reaches 54.9% with r16's cell area, 0.13 points under the floorplan check's 55%
      - No change; revision B's placed utilization is measured by its own floorplan check
      - revision B placement
+
+3. Review of the middle row passage
+===================================
+
+The placement blockage over the passage between the middle row's tables
+and the regions of the BIST read registers (specification, sections 12.1
+and 12.3) were reviewed by a reviewer who had only the requirements and
+the specification. The reviewer worked the track capacity of each passage
+in both revisions, the longest crossing with repeaters outside the
+passage, both legs of a BIST read, revision B's narrower east end, pin
+access at the passage and hold. Capacity passed in both revisions (5.0
+tracks a crossing signal in revision A and 3.8 in revision B), as did the
+longest crossing (at most 1.9 ns of 7.8 ns) and both BIST read legs. The
+findings are given in the following table.
+
+.. list-table:: Passage review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - minor
+     - The read budget of section 11.2 derates the macro's access but not the 0.9 ns delay cell on its clock, leaves out the second register on every read data pin and the variation on the unshared clock path; the 1P macro's 0.48 ns shrinks to about 0.44 ns before the unshared path
+     - Open: the budget is to be derived again with the derated delay cell, the loaded access time and the unshared clock path
+     - Sign-off setup of the capture read registers on each run
+   * - P2
+     - minor
+     - The channel region is 480 um tall, so a read register of the north row may lie anywhere between its table and the middle row. In r20's placement the gain tables' read registers lie on average 40 to 416 um from their pin edges (at most 591 um), and those of the capture memories 53 to 578 um (at most 834 um), against r19's 113 to 898 um
+     - Open: narrow regions of about 20 um at each macro's pin edge, or placement by script
+     - ``scripts/detours.py`` and the read registers' positions on the next run
+   * - P3
+     - minor
+     - The crossing table of section 12.2 leaves out the BIST clock, ``rst_core``, ``core_clear``, ``scan_en`` and the clock branches, which now also cross the row
+     - Open: the table is to be completed; capacity still passes with 100 more nets (2.4 Metal4 tracks a net in revision B)
+     - Global routing overflow of each run (none in r20)
+   * - P4
+     - minor
+     - Section 8.1 names the synchronizers and the synchronously cleared flip-flops as the only ones with tied reset pins, while ``bist_if`` is in no reset either (section 9.2)
+     - Section 8.1 names ``bist_if``
+     - Text only
+   * - P5
+     - minor
+     - The specification does not give the capture row's extent or its gaps, so the paths of the ``bist_`` bus from the south pins past the capture row cannot be checked from it
+     - Section 12.3 states the capture row's extent and its blocked 40 um gap
+     - ``make check-floorplan`` (macro positions, pin sides)

@@ -162,9 +162,11 @@ leave standby: the first symbol offered wakes the datapath, and a host
 command wakes the capture and update engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
-standby-power`` and ``make revb-standby-power``. The last measurement, on
-run r14 of revision A with the previous RTL, gave 6.72 mW in standby against
-65.75 mW at full load (10.22%). Neither revision of the current RTL has been
+standby-power`` and ``make revb-standby-power``. On the final netlist of
+run r19 of revision A, with its extracted parasitics at the typical corner,
+the standard cells drew 8.05 mW in standby against 67.34 mW at full load
+(11.95%). The 721 antenna diodes of that SPEF are not in the flow's netlist,
+so their pin loads are left out. Revision B of the current RTL has not been
 measured yet.
 
 The requirement is at most 15%.

@@ -378,8 +378,9 @@ sampled high. A flip-flop is cleared as its reset rises.
 
 Pipeline, operand and buffer registers, whose reset value does not
 matter, are cleared to zero as well, so that the only reset pins tied off are
-those of the synchronizers and of the flip-flops with a synchronous clear. Each
-is loaded before its value reaches an output. A clear that belongs to the function,
+those of the synchronizers, of the flip-flops with a synchronous clear and of
+``bist_if``, which is in no reset (section 9.2). Each is loaded before its
+value reaches an output. A clear that belongs to the function,
 such as the restart of the reference taps at a new block, stays in the logic
 ahead of the flip-flop.
 
@@ -799,6 +800,13 @@ its tracks serve only the crossing nets, and their repeaters stand at its
 mouths and in the rows next to it. Without the blockage the placer filled
 the passage with logic, and crossing nets whose ends lay on either side of
 it were routed around the row's east end (the project's run records).
+
+The capture row spans x = 20.1 to 1,746.7 um and y = 51.3 to 242.7 um, with
+10 um between the memories of each pair and 40.3 um between the reference
+pair and the feedback pair (x = 863.5 to 903.8 um). A placement blockage
+keeps that gap free, so that the ``bist_`` bus climbs from the south pins
+through it and past the row's east end, where 248.7 um lie clear of
+revision B's east core edge.
 
 12.4 Revision B
 ---------------

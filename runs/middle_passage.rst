@@ -103,6 +103,30 @@ through the ``rst_core`` buffer tree to ``dpd`` registers, whose chain of
 ``sg13g2_buf_1`` stages gained five length buffers in the first ECO round.
 The hold miss is one BIST byte-mask pin of ``fb_ram0`` at the fast corner.
 
+The clock trees and the own scripts of r19 compare with r14 as follows
+(``make report-clocks``, ``make standby-power``, ``make scan-sim``, ``make
+xcheck`` and ``make views`` on r19's final database):
+
+.. table:: Clock trees, standby and own scripts, r14 against r19
+
+   ============================================ ================ ================
+   Figure                                       r14              r19
+   ============================================ ================ ================
+   ``clk`` mean insertion at slow               3.05 ns          2.995 ns
+   ``clk`` skew at slow, macros included        1.97 ns          0.713 ns
+   ``clk`` skew at fast                                          0.555 ns
+   Standby ratio (typical, extracted)           10.22%           11.95%
+   Scan shift, full and half ``clk_axi`` rate   SCAN PASS        SCAN PASS
+   Four-state check, RTL and final netlist      XCHECK PASS      XCHECK PASS
+   Clear arcs, final database                   not run          FAIL, -0.062 ns
+   Views and read-back                          not run          VIEWS PASS
+   ============================================ ================ ================
+
+The standby ratio rose by 1.7 points. The flip-flops that the synchronous
+clear moved onto the free clock (the memory enables and the output buffer's
+head) are a likely part of it, but the rise has not been traced. The clear
+arcs fail in the same slow reset tree stages as the recovery misses.
+
 4. Fix in r20
 =============
 

@@ -14,12 +14,14 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver. It
 is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r14)](runs/layout.png)
+![Routed revision A (r19)](runs/layout.png)
 
-The picture is the routed revision A of run r14: the two rows of gain
-tables to the north and in the middle with the 160 um passage between their
-halves, the capture memories along the south edge, the Metal5 straps over
-the macros, and the standard cells between them.
+The picture is the routed revision A of run r19: the two rows of gain
+tables to the north and in the middle, the capture memories along the
+south edge, the predistorter and update engine in the channel between the
+gain rows, and the front end, host port and capture control in the south
+band. Cells still fill the passage between the middle row's tables, which
+run r20 keeps free (runs/placement_r20.png).
 
 ## RTL freeze
 
@@ -39,79 +41,67 @@ specification (section 11.4) explains.
 
 ## Targets and measured results
 
-The figures below come from the bench on the RTL of this commit and from the
-flow and sign-off runs listed in runs/runs.rst. The routed and signed-off
-figures are still those of run r14 (runs/first_full_pass.rst), built with
-the flow of commit f0e4441 on the RTL of 0c66a75 and the previous
-floorplan. The current RTL and floorplan reached the first ECO round of
-revision A in run r19 (runs/synchronous_clear.rst), whose stage figures
-follow the table.
+The figures below come from the bench on the RTL of this commit and from
+the whole `signoff run` of revision A's run r19 (runs/middle_passage.rst),
+built on the RTL of 35ad4b0 with the flow of commit 8f8b6e9. The flow of
+this commit differs from r19's by the middle row passage, the BIST read
+registers' regions and the ECO's reset tree sizing, which run r20 builds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.33 MS/s | `+test=workload` |
+| Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS −0.555 ns, 64 endpoints, TNS −14.4 ns (func, slow) | r14 sign-off |
-| Hold at slow and fast | not negative | +0.030 ns, both modes, every corner | r14 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | r14 sign-off |
-| Scan | eight chains at 25 MHz | 7 chains of 764 or 765 `clk` flip-flops, 1 of 103 `clk_axi`; flushed at full and at half `clk_axi` rate | r14, `make scan-sim` |
-| Utilization, revision A | 48.6% at freeze | 48.5% placed, 51.7% routed | r14 |
-| Static IR drop | within 3% per rail | 0.074% (0.88 mV), fed over every TopMetal1 strap | r14 sign-off |
-| Standby power | at most 15% of full load | 10.22% (6.72 of 65.75 mW of standard cells, typical) | r14, `make standby-power` |
-| Workload power | | 42.95 mW | r14 sign-off |
-
-Run r19 (revision A, RTL 35ad4b0, flow of this commit up to the ECO
-length buffering) gave the figures below at the slow corner. They are flow
-figures, not sign-off figures.
-
-| Stage | Setup WNS | Hold WNS | Other |
-|---|---|---|---|
-| Clock tree, placement parasitics | −0.110 ns | +0.050 ns | no register clock pin over 150 ps at typical; CLEAR ARCS PASS (`scripts/clear_arcs.sh --estimate`) |
-| Routed, extracted (max RC), before the ECO | −5.92 ns, TNS −1,024 ns | −0.129 ns | 0 routing violations, 254 slew and 269 capacitance misses |
-| First ECO round, after repair, before rerouting | −1.42 ns, 17 endpoints | +0.051 ns | 2,556 buffers on 1,430 long wires |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS −1.420 ns, 142 endpoints, TNS −37.3 ns (func, slow); recovery −0.518 ns, 116 endpoints | r19 sign-off |
+| Hold at slow and fast | not negative | −0.039 ns on one BIST pin at fast, both modes; every other endpoint at least +0.005 ns | r19 sign-off |
+| Slew and capacitance | Liberty's limits | 161 slew and 105 capacitance misses at slow, on nets routed around the middle row | r19 sign-off |
+| Clock port skew, clock-pin slew | 0.5 ns, 150 ps | pass (port skew 0.423 ns) | r19 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | r19 sign-off |
+| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | r19, `make scan-sim` |
+| Utilization, revision A | 48.6% at freeze | 49.0% placed (r20), 52.5% routed (r19) | r19, r20 |
+| Static IR drop | within 3% per rail | 0.072% (0.86 mV), fed over every TopMetal1 strap | r19 sign-off |
+| Standby power | at most 15% of full load | 11.95% (8.05 of 67.34 mW of standard cells, typical) | r19, `make standby-power` |
+| Workload power | | 44.30 mW | r19 sign-off |
+| `clk` tree at slow | | insertion 2.61 to 3.32 ns, skew 0.713 ns with the macros' delay cells (r14: 1.97 ns) | r19, `make report-clocks` |
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` was on r14
-(SIGNOFF OPEN, 27 checks passed) with the previous RTL and floorplan. The
-checks that fail or could not be run are listed in signoff/pending with
-their figures.
+The design is not signed off. The last whole `signoff run` (r19, revision
+A) gave SIGNOFF FAIL with 27 checks passed and slack and electrical
+failed. Every open item stands in signoff/pending with its figure.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs and a second bench with enable probes bound to the macro and clock
   gate cells (bench and coverage pass on this RTL, 99.72% of lines and
   99.22% of branches; the mutation bars pass with one survivor, which is
-  equivalent: `cap_ack` is already low at every phase-0 edge), scan
-  insertion and stitching with buffered scan ports, and on r14: clock
-  trees, routing, antenna repair, fill, GDS, LVS, gate-level simulation,
-  equivalence, crossings, netlist structure, the scan shift simulation, the
-  four-state check and the standby ratio.
-- Closed in the flow, not yet signed off: the channel region floorplan now
-  routes (global routing without overflow, r17 and r19), after the
-  timing-driven placement buffers that had been pushed out of the channel
-  were dropped (runs/placement_buffers.rst). Reset assertion through the
-  clear arcs (design review R18) passes the own check
-  (`scripts/clear_arcs.sh`) on r19's clock-tree database with placement
-  parasitics, after the synchronous clear of the DAC port,
-  memory-enable and gate-enable flip-flops. Rebuffer chains are removed
-  after every setup repair, and distant clock leaf sinks get local buffers.
-- Open: revision A of the current RTL has no final database. Run r19 was in
-  its first ECO round when this commit was made; its routed design read
-  −5.92 ns before the ECO because global routing no longer repairs, and the
-  ECO now buffers long wires (−1.42 ns after its repair, before rerouting).
-  The worst remaining paths run from the `bist_select` inputs to the BIST
-  enable registers beside the gain tables and from `lms` control registers
-  to the update write data. Setup, slew, capacitance, clock port skew and
-  clock-pin slew stand at their r14 sign-off figures until a new sign-off
-  run. R19 (macro input hold at the fast corner) waits for that run.
-- Open: revision B was built to the clock tree on the current netlist
-  (setup −0.536 ns after repair, placement parasitics) and was in routing
-  when this commit was made. Its sign-off, the pin comparison
-  (`make compare-pins`) and the hand-off views of both revisions
-  (`make views`, `make revb-views`) are written and wired into `make
-  signoff` but have not run on databases of the current RTL. Release 1.0 is
-  not marked.
+  equivalent: `cap_ack` is already low at every phase-0 edge). On r19:
+  scan stitching with buffered scan ports, clock trees, routing, antennas,
+  fill, GDS, DRC, LVS, IR drop, gate-level simulation, equivalence, RTL
+  match, crossings, netlist structure, clock port skew and clock-pin slew
+  (both open since r14), the scan shift simulation and the four-state check.
+- Open: setup, recovery, slew and capacitance on r19. The nets between the
+  channel and the south band were routed around the middle gain row's east
+  end, because the passage between its tables was filled by cells and then
+  by ECO repeaters (465 detoured nets in the final database). The BIST read
+  registers of the gain tables lay 500 um from their tables. Run r20 keeps
+  the passage free by a placement blockage and places each BIST read
+  register with its row; at global routing it reads −1.61 ns against r19's
+  −2.28 ns (no repair in either) and was in its first ECO round when this
+  commit was made. The recovery misses lie on `sg13g2_buf_1` stages of the
+  core reset tree, which the ECO now raises to `sg13g2_buf_4`.
+- Open: hold at the fast corner misses by 39 ps on one BIST byte-mask pin
+  of `fb_ram0`; every functional macro input meets it with at least
+  +0.050 ns (design review R19).
+- Open: `make clear-arcs` on r19's final database fails by 62 ps at the slow
+  corner, through the same slow reset tree stages, into a host read-data
+  register. Macro pins, ports and gate enables pass at both corners.
+- Open: revision B of the current netlist has no final database; its
+  first ECO round was stopped when the floorplan changed, so its sign-off
+  and the pin comparison (`make compare-pins`) have not run. The hand-off views of revision A (`make views`) were
+  built on r19's final database and read back (VIEWS PASS); the Liberty
+  models are up to 0.42 ns optimistic at the inputs at the slow corner,
+  since they carry no derate (doc/integration.rst, section 11.3). Release
+  1.0 is not marked.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
