@@ -158,9 +158,55 @@ repair, the routed-guide timing of the two runs compares as follows:
    ======================================== ============ ============
 
 At global routing r20's worst paths are the ``dpd`` table address
-registers (-1.61 ns) inside the channel, no longer the BIST reads.
-r20 was in detailed routing when this record was written. Its ECO rounds,
-its detour count and its sign-off are still to come.
+registers (-1.61 ns) inside the channel, no longer the BIST reads. Routed
+and extracted at max RC before the ECO, r20 read -3.760 ns (TNS -646 ns)
+against r19's -5.915 ns (TNS -1,024 ns).
+
+5. First ECO round of r20
+=========================
+
+The first ECO round of r20 buffered 1,512 nets (2,497 buffers, 12 reset
+tree stages raised to ``sg13g2_buf_4``) and read -0.024 ns before
+rerouting. Rerouted and extracted, it read far worse again::
+
+   [INFO FLW-0953] slack after the repair
+   worst slack max -5.331
+   worst slack min -0.213
+   tns max -6902.944
+
+   3.757 ^ fanout29870/X (sg13g2_buf_2)        0.219 pF
+   ...
+   7.558 ^ max_length32820/X (sg13g2_buf_1)
+  10.334 ^ wire32819/X (sg13g2_buf_1)          0.665 pF, 4.19 ns slew
+  16.386 v u_dac_out.ring[10]$_DFFE_PP0P_/D   -5.331 slack (VIOLATED)
+
+The length buffer ``wire32819`` stands at (805, 684) um under the middle
+row's west table and drives one load at (995, 843) um, just north of the
+passage. Its net is 3,488 um long. The incremental global route already
+sent it around the row's east end, so the detour is the global router's
+choice, not the detailed router's. ``scripts/detours.py`` on this database:
+
+.. table:: Detours after the first ECO round
+
+   ================================ ========= =========
+   Figure                           r19       r20
+   ================================ ========= =========
+   Cells in the passage             495       0
+   Nets across the middle row       552       666
+   Detoured nets                    524       575
+   ================================ ========= =========
+
+An empty passage therefore did not cure the detours. r20's placement has
+643 nets with pins on both sides of the row, against about 400 crossing
+signals in the specification (section 12.2), and the passage offers about
+400 vertical tracks to the global router, because the Metal2 adjustment of
+0.65 keeps only 35% of that layer for pin access that the passage does not
+need. The other nets go round the row's ends, and the ECO's length buffers,
+placed on straight lines through the passage, add more. The next steps are
+a lower Metal2 adjustment inside the passage, the crossing nets brought
+down toward the specification's count, and length buffering in the ECO
+that follows the global route rather than a straight line. r20's second ECO
+round was running when this record was written.
 
 The placement of r20 is shown below (``make picture``, from its placed
 database). The passage between the middle row's tables is empty, and the
