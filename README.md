@@ -142,6 +142,7 @@ targets:
 | `make faults` | the planted faults of the project's own checks |
 | `make picture-routed` | the layout picture |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
+| `DETOURS_ODB=FILE openroad -python -exit scripts/detours.py` | counts the nets of a routed database that are routed around the middle gain row |
 
 ## Layout of the repository
 
