@@ -202,8 +202,13 @@ signals in the specification (section 12.2), and the passage offers about
 400 vertical tracks to the global router, because the Metal2 adjustment of
 0.65 keeps only 35% of that layer for pin access that the passage does not
 need. The other nets go round the row's ends, and the ECO's length buffers,
-placed on straight lines through the passage, add more. The next steps are
-a lower Metal2 adjustment inside the passage, the crossing nets brought
+placed on straight lines through the passage, add more. A trial global route of r20's clock-tree
+database with ``set_global_routing_region_adjustment`` of 0.1 on Metal2 over
+the passage took 564 resources away rather than adding them, and sent 233
+of the 661 crossing nets through the passage against 277 without it, with
+276 detoured nets against 267 (routed guides over twice the half-perimeter
+plus 200 um), so the setting was not kept. The next steps are
+more Metal2 capacity inside the passage by another means, the crossing nets brought
 down toward the specification's count, and length buffering in the ECO
 that follows the global route rather than a straight line. r20's second ECO
 round was running when this record was written.
