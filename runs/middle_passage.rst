@@ -210,8 +210,10 @@ of the 661 crossing nets through the passage against 277 without it, with
 plus 200 um), so the setting was not kept. The next steps are
 more Metal2 capacity inside the passage by another means, the crossing nets brought
 down toward the specification's count, and length buffering in the ECO
-that follows the global route rather than a straight line. r20's second ECO
-round was running when this record was written.
+that follows the global route rather than a straight line. r20's second ECO round read -0.203 ns after its repair and, once its 1,852
+nets were routed again and extracted, -1.037 ns (TNS -161.2 ns, hold
+-0.007 ns), against r19's -1.420 ns (TNS -80.4 ns, hold -0.039 ns) after
+the same round.
 
 The placement of r20 is shown below (``make picture``, from its placed
 database). The passage between the middle row's tables is empty, and the

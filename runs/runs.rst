@@ -43,4 +43,5 @@ trial outline of 2,000 by 1,333.36 um, and r12 on the frozen outline of
    r19 35ad4b0 4       GDS   54,593                   990,918         52.5% −1.420         −37.3          −0.039         0        0   middle_passage.rst
    r20 35ad4b0 4       grt   54,593                                         −1.607         −88.1          −0.208         0            middle_passage.rst
    r20 35ad4b0 4       eco   54,593                                         −5.331 (ECO 1) −6,903         −0.213                0   middle_passage.rst
+   r20 35ad4b0 4       eco   54,593                                         −1.037 (ECO 2) −161.2         −0.007                0   middle_passage.rst
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

@@ -89,8 +89,10 @@ failed. Every open item stands in signoff/pending with its figure.
   −2.28 ns (no repair in either), but after its first ECO round −5.33 ns,
   because the global router still sends the crossing nets around the row:
   643 nets cross where the specification counts about 400, and the
-  passage's Metal2 keeps only 35% of its tracks. Its second ECO round was
-  running when this commit was made. The recovery misses lie on `sg13g2_buf_1` stages of the
+  passage's Metal2 keeps only 35% of its tracks. Its second ECO round
+  ended at −1.037 ns (TNS −161 ns, hold −0.007 ns, flow figures at max
+  RC), against r19's −1.420 ns after the same round; r20 has no sign-off
+  run yet. The recovery misses lie on `sg13g2_buf_1` stages of the
   core reset tree, which the ECO now raises to `sg13g2_buf_4`.
 - Open: hold at the fast corner misses by 39 ps on one BIST byte-mask pin
   of `fb_ram0`; every functional macro input meets it with at least
