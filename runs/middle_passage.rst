@@ -215,6 +215,32 @@ nets were routed again and extracted, -1.037 ns (TNS -161.2 ns, hold
 -0.007 ns), against r19's -1.420 ns (TNS -80.4 ns, hold -0.039 ns) after
 the same round.
 
+6. Timing sign-off of r20
+=========================
+
+``signoff run signoff/mersing_exc.toml --only slack,electrical,clocks`` on
+r20's final database (its own output folder, not recorded) gave:
+
+.. table:: Timing checks, r19's whole run against r20
+
+   ================================== ============================== ==============================
+   Item                               r19                            r20
+   ================================== ============================== ==============================
+   Setup, func, slow                  -1.420 ns, 142 endpoints       -1.037 ns, 243 endpoints
+   Setup TNS                          -37.3 ns                       -107 ns
+   Recovery, func, slow               -0.518 ns, 116 endpoints       pass
+   Hold, fast                         -0.039 ns, 1 endpoint          -0.007 ns, 2 endpoints
+   Slew, slow                         161 pins, worst 3.86 ns        120 pins, worst 2.46 ns
+   Capacitance, slow                  105 pins, worst 460 fF         49 pins, worst 413 fF
+   Clocks                             pass                           pass
+   ================================== ============================== ==============================
+
+The reset tree sizing of the ECO closed recovery. The worst setup path now
+runs from ``u_lms.phase2`` to the output buffer's ring through the length
+buffer of section 5, and the slew, capacitance and hold misses lie on BIST
+nets into the gain and capture memories. The other checks of a whole run
+were not run on r20.
+
 The placement of r20 is shown below (``make picture``, from its placed
 database). The passage between the middle row's tables is empty, and the
 cells of the south band lie on both sides of it.

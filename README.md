@@ -91,9 +91,13 @@ failed. Every open item stands in signoff/pending with its figure.
   643 nets cross where the specification counts about 400, and the
   passage's Metal2 keeps only 35% of its tracks. Its second ECO round
   ended at −1.037 ns (TNS −161 ns, hold −0.007 ns, flow figures at max
-  RC), against r19's −1.420 ns after the same round; r20 has no sign-off
-  run yet. The recovery misses lie on `sg13g2_buf_1` stages of the
-  core reset tree, which the ECO now raises to `sg13g2_buf_4`.
+  RC), against r19's −1.420 ns after the same round. The timing checks of
+  the sign-off command on r20 (slack, electrical and clocks only, not a
+  whole run) read setup −1.037 ns on 243 endpoints, hold −0.007 ns on two
+  BIST pins at the fast corner, 120 slew and 49 capacitance misses, and
+  recovery and clocks pass. The recovery misses lie on `sg13g2_buf_1` stages of the
+  core reset tree, which the ECO now raises to `sg13g2_buf_4`; recovery
+  passes on r20.
 - Open: hold at the fast corner misses by 39 ps on one BIST byte-mask pin
   of `fb_ram0`; every functional macro input meets it with at least
   +0.050 ns (design review R19).
