@@ -238,8 +238,9 @@ r20's final database (its own output folder, not recorded) gave:
 The reset tree sizing of the ECO closed recovery. The worst setup path now
 runs from ``u_lms.phase2`` to the output buffer's ring through the length
 buffer of section 5, and the slew, capacitance and hold misses lie on BIST
-nets into the gain and capture memories. The other checks of a whole run
-were not run on r20.
+nets into the gain and capture memories. ``make clear-arcs`` on r20's final database
+gave CLEAR ARCS PASS, worst +0.960 ns at the slow corner, against -0.062 ns
+on r19. The other checks of a whole run were not run on r20.
 
 The placement of r20 is shown below (``make picture``, from its placed
 database). The passage between the middle row's tables is empty, and the

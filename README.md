@@ -101,9 +101,10 @@ failed. Every open item stands in signoff/pending with its figure.
 - Open: hold at the fast corner misses by 39 ps on one BIST byte-mask pin
   of `fb_ram0`; every functional macro input meets it with at least
   +0.050 ns (design review R19).
-- Open: `make clear-arcs` on r19's final database fails by 62 ps at the slow
-  corner, through the same slow reset tree stages, into a host read-data
-  register. Macro pins, ports and gate enables pass at both corners.
+- Reset clear arcs: `make clear-arcs` failed by 62 ps at the slow corner on
+  r19's final database, through the same slow reset tree stages, and passes
+  on r20's (worst +0.960 ns at the slow corner); it stays in
+  signoff/pending until a whole `make signoff` passes it.
 - Open: revision B of the current netlist has no final database; its
   first ECO round was stopped when the floorplan changed, so its sign-off
   and the pin comparison (`make compare-pins`) have not run. The hand-off views of revision A (`make views`) were
