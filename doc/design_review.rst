@@ -221,3 +221,63 @@ findings are given in the following table.
      - The specification does not give the capture row's extent or its gaps, so the paths of the ``bist_`` bus from the south pins past the capture row cannot be checked from it
      - Section 12.3 states the capture row's extent and its blocked 40 um gap
      - ``make check-floorplan`` (macro positions, pin sides)
+
+The passage was then widened to 300 um and the crossing table given the
+nets measured at placement (run r21). The changed floorplan (sections 12.1
+to 12.5 and 11.5) was reviewed once more by a reviewer who had only the
+requirements and the specification, while run r21 was being built. The
+reviewer recomputed the track shares of each passage, the longest crossing
+and the wider spacing of the channel's multipliers (about 0.11 ns), revision
+B's clearance of 49.25 um and its east end, the north pin window, the read
+budgets and the outline, and found these sound. The findings are given in
+the following table.
+
+.. list-table:: Findings on the widened passage
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P6
+     - serious
+     - Section 12 placed only the east pins and gave no row heights. North pins spread evenly along the north edge would put two of them in revision B's strip (x = 2,076 and 2,178 um) and 17 above the north row
+     - Section 12.5 gives every edge's pin window and layer, and section 12.1 the rows' coordinates
+     - ``make check-floorplan`` (pin sides, strip) on each run
+   * - P7
+     - minor
+     - The crossing table did not build (text in the column margin of the slot control row)
+     - Row rewritten; the document builds with warnings treated as errors
+     - ``rst2html.py --halt=warning``
+   * - P8
+     - minor
+     - The crossing table left out the enables from the register bank to ``dpd`` and the capture mark, and its clock and scan row (11 nets) lies below what the chains and resets need once the trees are built
+     - Both buses named in their rows; the text states that the clocks count one net for each clock and gate before the trees are built
+     - The crossing count of each run's placement
+   * - P9
+     - minor
+     - The total of tracks across the row is the core width less two tables, whatever the gap, so it was the same in run r20 and shows nothing. In the passage between the tables 678 nets would fill 90% of its 750 tracks
+     - Open: the routed use of each passage is to be measured (``scripts/detours.py`` counts the crossing nets by passage) and stated against its tracks
+     - ``scripts/detours.py`` on r21's routed database
+   * - P10
+     - minor
+     - The regions' utilization could not be checked, and the capture band's width in revision B was not stated
+     - The utilization row was dropped and section 12.4 states that both regions end at the core's east edge
+     - Text only
+   * - P11
+     - minor
+     - Section 12.1 gave the capture macro 6.6 ns of access against 6.38 to 6.52 ns in section 11.2
+     - Section 12.1 says about 6.5 ns
+     - Text only
+   * - P12
+     - minor
+     - The capture row's gaps did not close over its stated span
+     - Section 12.3 gives the measured gaps (10.08 and 9.60 um within the pairs)
+     - ``make check-floorplan`` (macro positions)
+   * - P13
+     - minor
+     - Section 11.5 gave an east core margin of 10.08 um, which is 10.22 um in revision A and 10.11 um in revision B
+     - Section 11.5 states both
+     - Text only

@@ -669,9 +669,10 @@ standard cells and macros over the core. The areas are listed below.
    ============================== ============
 
 Revision B is 1.35:1 and revision A, the same height, 1.5:1. The core keeps
-margins of 10.08 um on the west and east and 11.34 um on the south and north,
-so that its edges fall on the site grid (0.48 by 3.78 um). The core height is
-rounded to 387 rows and the core width down to whole sites. The resulting
+margins of 10.08 um on the west and 11.34 um on the south and north, so that
+its edges fall on the site grid (0.48 by 3.78 um). The core height is
+rounded to 387 rows and the core width down to whole sites, which leaves
+east margins of 10.22 um in revision A and 10.11 um in revision B. The resulting
 outlines are listed below.
 
 .. table:: Frozen outline
@@ -702,7 +703,9 @@ in phase 2, with the adder driving the macro's write data directly
 tables face one channel and both units lie wholly inside it. The two gain
 rows stand 500 um apart, the north row flush with the core's north edge
 with its pins facing south and the middle row below it with its pins facing
-north. Each row holds two tables 160 um apart. The capture memories form a
+north. Each row holds two tables 300 um apart, at x = 240.1 to 942.9 um and
+1,243.3 to 1,946.1 um. The north row lies at y = 1,337.2 to 1,474.2 um and
+the middle row at y = 700.3 to 837.2 um. The capture memories form a
 row 40 um above the south core edge with their pins facing north, and the
 band between the capture row and the middle gain row holds the rest of the
 datapath, the host interface, the capture control and the BIST interface.
@@ -730,12 +733,11 @@ The regions' content is listed below from the global placement of run r16.
    Registers                               2,950            346
    Combinational cells                     32,055           1,216
    Cell area (um2)                         539,892          33,611
-   Utilization of the free area            51.4%            20.1%
    ======================================= ================ ================
 
 The cells outside both regions take 315,942 um2. The capture band holds the
 capture unit's registers beside the capture row, because the capture read
-data has the macro's 6.6 ns access behind it (section 11.2). Run r16 showed
+data has the macro's access of about 6.5 ns behind it (section 11.2). Run r16 showed
 the floorplan placed as planned but did not route (the project's run
 records), so this section is not yet closed.
 
@@ -749,25 +751,32 @@ Every signal between the channel and the south band crosses the middle gain
 row. Metal1 to Metal4 are blocked over the macros and Metal5 runs east to
 west, so a crossing net passes between the row's two tables or around one of
 its ends. Every bus that crosses is launched and captured by flip-flops, so
-its wire has nearly a whole cycle. The crossing buses are listed below.
+its wire has nearly a whole cycle. The crossing buses are listed below with
+the nets that cross the row in the placement of run r21, where fanout
+buffers and splits add nets to a bus.
 
 .. table:: Crossing buses
 
-   ============================================ ===== ======================= ======================
-   Bus                                          Width From                    To
-   ============================================ ===== ======================= ======================
-   Equalized sample (``x_*``)                   34    ``pre_eq`` register     ``dpd`` bin and taps
-   Reference sample (``ref_*``)                 34    ``dpd`` register        capture write register
-   Walk samples (``walk_ref``, ``walk_fb``)     64    capture read register   ``lms`` operand registers
-   Walk control (``walk_rd``, ``walk_n``, arm)  13    ``lms`` registers       capture registers
-   Host requests, step size, gain (to ``lms``)  87    register bank           ``lms`` registers
-   Host answers and status (from ``lms``)       51    ``lms`` registers       register bank
-   BIST bus to the gain tables                  76    ``bist_if`` registers   macro BIST pins
-   BIST read-back                               32    read registers by rows  ``bist_dout`` register
-   Slot and stall control                       10    ``slot_seq``, ``dac_out`` registers
-   ============================================ ===== ======================= ======================
+   ============================================ ===== ======================= ====================== ========
+   Bus                                          Width From                    To                     Nets
+   ============================================ ===== ======================= ====================== ========
+   Equalized sample (``x_*``)                   34    ``pre_eq`` register     ``dpd`` bin and taps   38
+   Reference sample (``ref_*``)                 34    ``dpd`` register        capture write register 34
+   Walk samples (``walk_ref``, ``walk_fb``)     64    capture read register   ``lms`` operand regs   66
+   Walk control, arm and capture mark           13    ``lms``, capture regs   capture, ``dpd`` regs  25
+   Host requests, enables, step size, gain      87    register bank           ``lms``, ``dpd`` regs  130
+   Host answers and status (from ``lms``)       51    ``lms`` registers       register bank          64
+   BIST bus to the gain tables                  76    ``bist_if`` registers   macro BIST pins        170
+   BIST read-back                               32    read registers by rows  ``bist_dout`` register 128
+   Slot and stall control                       10    sequencer, buffer regs  unit registers         13
+   Clocks, reset, ``scan_en``, chain links      n/a   ports, chains           every unit             10
+   ============================================ ===== ======================= ====================== ========
 
-About 400 signals cross in all. The longest crossing runs from a register
+The buses carry about 400 signals, and 678 nets cross the row after
+placement. The clocks count one net for each clock and gate there, since
+the trees are built later. The BIST bus fans out to all eight macros, so placement buffers
+it on both sides of the row, and the read-back multiplexer combines the
+four gain words after they cross. The longest crossing runs from a register
 just above the capture row to a register near the north row, about 1.1 mm
 upward and up to 0.8 mm along the row, 1.9 mm of wire. With an
 ``sg13g2_buf_4`` every 400 to 500 um, a buffered wire takes 0.65 to 0.7 ns a
@@ -779,30 +788,34 @@ therefore takes about 1.5 ns of the 8.695 ns period, which leaves about
 12.3 Passages
 -------------
 
-Metal2 and Metal4 run north to south on a 0.48 um pitch. The passages across
-the middle row are listed below with their Metal4 tracks. Metal2 adds the
-same number again, less what pin access in the cell rows takes.
+Metal2 and Metal4 run north to south on a 0.48 um pitch. The global router
+keeps 35% of Metal2 and 85% of Metal4 for the crossing nets, so a micrometre of
+passage gives it about 2.5 vertical tracks. The passages across the middle
+row are listed below with their Metal4 tracks and the tracks that the
+global router sees on both layers.
 
 .. table:: Passages across the middle gain row
 
-   ================================ ================= ============ ============== =============
-   Passage                          x (um)            Width (um)   Metal4 tracks  Revision
-   ================================ ================= ============ ============== =============
-   West end                         10.1 to 250.2     240.1        500            A and B
-   Between the tables               953.0 to 1113.2   160.2        333            A and B
-   East end                         1816.0 to 2218.1  402.1        837            A
-   East end                         1816.0 to 1995.4  179.3        373            B
-   ================================ ================= ============ ============== =============
+   ================================ ================= ============ ============== ============== =============
+   Passage                          x (um)            Width (um)   Metal4 tracks  Routing tracks Revision
+   ================================ ================= ============ ============== ============== =============
+   West end                         10.1 to 240.1     230.0        479            575            A and B
+   Between the tables               942.9 to 1243.3   300.4        625            750            A and B
+   East end                         1946.1 to 2218.1  272.0        566            680            A
+   East end                         1946.1 to 1995.4  49.3         102            123            B
+   ================================ ================= ============ ============== ============== =============
 
-Revision B has 1,206 Metal4 tracks across the row, three for each crossing
-signal. The passage between the tables carries a placement blockage, so
-its tracks serve only the crossing nets, and their repeaters stand at its
-mouths and in the rows next to it. Without the blockage the placer filled
-the passage with logic, and crossing nets whose ends lay on either side of
-it were routed around the row's east end (the project's run records).
+Revision B offers 1,448 routing tracks across the row, 2.1 for each
+crossing net, and the passage between the tables alone 1.1. With tables
+160 um apart (run r20) that passage gave 400 routing tracks, and the global
+router sent the other crossing nets around the row's east end, up to 2.6 mm
+for a 310 um net (the project's run records). The passage carries a
+placement blockage, so its tracks serve only the crossing nets, and their
+repeaters stand at its mouths and in the rows next to it. Without the
+blockage the placer filled the passage with logic.
 
 The capture row spans x = 20.1 to 1,746.7 um and y = 51.3 to 242.7 um, with
-10 um between the memories of each pair and 40.3 um between the reference
+about 10 um between the memories of each pair (10.08 and 9.60 um) and 40.3 um between the reference
 pair and the feedback pair (x = 863.5 to 903.8 um). A placement blockage
 keeps that gap free, so that the ``bist_`` bus climbs from the south pins
 through it and past the row's east end, where 248.7 um lie clear of
@@ -812,9 +825,35 @@ revision B's east core edge.
 ---------------
 
 The macros lie at the same coordinates in both revisions. The gain rows end
-at x = 1,816.03 um, 179.3 um from revision B's east core edge, and the capture
-row ends at 1,746.66 um. The channel region ends at the core's east edge,
-so revision B's region is 1,985.3 um wide and its utilization rises to about
-57%. The ``dac_*`` pins take their heights from the channel and the ``fb_*``
+at x = 1,946.11 um, 49.3 um from revision B's east core edge, and the capture
+row ends at 1,746.66 um. The channel region and the capture band end at the
+core's east edge, so in revision B both are 1,985.3 um wide and the
+channel's utilization rises to about 57%. The ``dac_*`` pins take their heights from the channel and the ``fb_*``
 pins from the south band, so both keep their heights and order when the east
 edge moves.
+
+12.5 Pins
+---------
+
+The pins are placed by edge from the macro rows, spread evenly over the
+windows listed below, so that every pin outside the east edge keeps its
+position in revision B. Positions run south to north on the west and east
+edges and west to east on the north and south edges.
+
+.. table:: Pin windows
+
+   ======== ========================================= ======== ==========================
+   Edge     Ports                                     Layer    Window (um)
+   ======== ========================================= ======== ==========================
+   West     ``sym_*``                                 Metal3   y = 683.3 to 727.9
+   West     ``s_axi_*``                               Metal3   y = 297.1 to 653.6
+   East     ``dac_*``                                 Metal3   y = 877.2 to 1,297.2
+   East     ``fb_*``                                  Metal3   y = 302.7 to 640.3
+   North    clocks, resets, ``scan_*``, ``test_mode`` Metal4   x = 40.0 to 200.1
+   South    ``bist_*``                                Metal4   x = 40.1 to 1,726.7
+   ======== ========================================= ======== ==========================
+
+The ``dac_*`` window lies 40 um inside the channel, the ``fb_*`` window 60 um
+inside the band above the capture row, and the north window 40 um clear of
+the die corner and of the gain rows' west end. Every north and south pin
+lies west of x = 1,995.36 um, revision B's east core edge.

@@ -57,9 +57,13 @@ proc place_sram {inst x y orient} {
 
 # The channel between the rows holds the predistorter and the update engine
 # (regions.tcl). The gap between the two tables of the middle row is a
-# passage for the register-to-register buses to the south band.
-set gain_x0      250.0
-set gain_gap     160.0
+# passage for the register-to-register buses to the south band. About 660
+# nets cross the row after placement, and a 160 um gap gave the global
+# router about 400 vertical tracks, so the rest went round the row's ends.
+# The gap is 300 um, and the rows end 50 um short of revision B's east core
+# edge.
+set gain_x0      240.0
+set gain_gap     300.0
 set gain_channel 500.0
 set gain_x1      [expr {$gain_x0 + $gain_width + $gain_gap}]
 set north_y      [expr {$core_uy - $gain_height}]

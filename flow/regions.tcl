@@ -101,6 +101,52 @@ proc cone_members {units} {
   return $members
 }
 
+# The read-back multiplexer picks one of the eight read registers for
+# bist_dout. Its cells that select among the gain tables' words alone stay
+# with those registers in the channel, so one word rather than four crosses
+# the middle row. They are found by walking forward from the read registers.
+array set ::fed_by {}
+set queue {}
+foreach inst [$block getInsts] {
+  set unit [unit_of [$inst getName]]
+  if {$unit ni {bist_gain_read bist_capture_read} || ![is_register [$inst getMaster]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend queue [list [$iterm getNet] $unit]
+  }
+}
+while {[llength $queue] > 0} {
+  set next {}
+  foreach item $queue {
+    lassign $item net unit
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst   [$load getInst]
+      set master [$inst getMaster]
+      if {[is_register $master] || [$master isBlock]} continue
+      set name [$inst getName]
+      if {[info exists ::fed_by($name)] && $unit in $::fed_by($name)} continue
+      lappend ::fed_by($name) $unit
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [list [$output getNet] $unit]
+        }
+      }
+    }
+  }
+  set queue $next
+}
+
+proc gain_read_mux {} {
+  set members {}
+  foreach name [array names ::fed_by] {
+    if {$::fed_by($name) ne "bist_gain_read"} continue
+    if {![info exists ::reaches($name)] || $::reaches($name) ne "u_bist_if"} continue
+    lappend members $name
+  }
+  return $members
+}
+
 # ============================================================================
 # Regions
 # ============================================================================
@@ -108,7 +154,7 @@ proc cone_members {units} {
 # cells that feed nothing else. Regions steer global placement only and are
 # released before legalization (release_regions.tcl), so repair and clock
 # buffers are placed freely.
-proc unit_region {name units x1 y1 x2 y2} {
+proc unit_region {name units x1 y1 x2 y2 {extra {}}} {
   set block  [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -122,7 +168,7 @@ proc unit_region {name units x1 y1 x2 y2} {
       incr registers
     }
   }
-  foreach inst_name [cone_members $units] {
+  foreach inst_name [concat [cone_members $units] $extra] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
     set master [$inst getMaster]
@@ -158,7 +204,8 @@ if {$middle_top >= $north_low} {
   utl::error FLW 951 "no channel between the gain rows"
 }
 unit_region channel $channel_units \
-  [$core xMin] [expr {$middle_top + $halo}] [$core xMax] [expr {$north_low - $halo}]
+  [$core xMin] [expr {$middle_top + $halo}] [$core xMax] [expr {$north_low - $halo}] \
+  [gain_read_mux]
 
 # Capture band: a strip along the capture row's pin edge. The capture read
 # data has the macro's 6.6 ns access and a late macro clock behind it, so
