@@ -38,10 +38,13 @@ trial outline of 2,000 by 1,333.36 um, and r12 on the frozen outline of
    r13 0c66a75 4       GDS   54,543      64,906                             −4.19          −235.9         −0.34         0        0   first_full_pass.rst
    r14 0c66a75 4       GDS   54,543      65,644       965,704         51.7% −0.555         −14.4          +0.030         0        0   first_full_pass.rst
    r16 9239b38 4       grt   54,601      62,947       880,407         49.1% −1.44                         +0.046         stopped      channel_region.rst
-   r17 9239b38 4       cts   54,601      62,580       877,576         49.0% −0.290                        +0.049         0 (placed)   placement_buffers.rst
+   r17 9239b38 4       cts   54,601      62,580       877,576         49.0% −0.290                        +0.049        0 placed     placement_buffers.rst
    r18 35ad4b0 4       grt   54,593                                         −0.640                        +0.050         stopped      synchronous_clear.rst
    r19 35ad4b0 4       GDS   54,593                   990,918         52.5% −1.420         −37.3          −0.039         0        0   middle_passage.rst
    r20 35ad4b0 4       grt   54,593                                         −1.607         −88.1          −0.208         0            middle_passage.rst
-   r20 35ad4b0 4       eco   54,593                                         −5.331 (ECO 1) −6,903         −0.213                0   middle_passage.rst
-   r20 35ad4b0 4       eco   54,593                                         −1.037 (ECO 2) −161.2         −0.007                0   middle_passage.rst
+   r20 35ad4b0 4       eco   54,593                                         −5.331 (ECO 1) −6,903         −0.213                 0   middle_passage.rst
+   r20 35ad4b0 4       eco   54,593                                         −1.037 (ECO 2) −161.2         −0.007                 0   middle_passage.rst
+   r21 35ad4b0 4       grt   54,588                   879,511         49.0% −1.79          −128.0                        0            passage_r21.rst
+   r21 35ad4b0 4       eco   54,588                                         −7.329 (ECO 1) −11,806        −0.219                 0   passage_r21.rst
+   r21 35ad4b0 4       GDS   54,588      68,986       988,717         52.4% −1.178         −94.1          +0.032         0        0   passage_r21.rst
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

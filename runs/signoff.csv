@@ -12,17 +12,17 @@ mersing_exc,bench_standby_end_ns,48810.6
 mersing_exc,bench_standby_start_ns,14009.3
 mersing_exc,bench_workload_end_ns,351962
 mersing_exc,bench_workload_start_ns,163485
-mersing_exc,cell_area_um2,990918
+mersing_exc,cell_area_um2,988717
 mersing_exc,core_area_um2,3.22999e+06
 mersing_exc,die_area_um2,3.31023e+06
-mersing_exc,excepted_endpoints,12
+mersing_exc,excepted_endpoints,8
 mersing_exc,exceptions,10
-mersing_exc,hold_slack_ns,-0.03857
+mersing_exc,hold_slack_ns,0.03233
 mersing_exc,max_delays_ns,26.085
 mersing_exc,output_msps,38.3362
 mersing_exc,period_ns,8.695
-mersing_exc,power_mw,44.2992
-mersing_exc,setup_slack_ns,-1.42023
+mersing_exc,power_mw,44.3661
+mersing_exc,setup_slack_ns,-1.17807
 mersing_exc,synth_cells,114729
-mersing_exc,timed_endpoints,29930
-mersing_exc,wire_length_um,4.55691e+06
+mersing_exc,timed_endpoints,29928
+mersing_exc,wire_length_um,4.53644e+06
