@@ -42,22 +42,22 @@ block and no synchronizer lies between them. The chip must balance its two
 clock feeds to the insertion delays of the block's trees, given as the mean
 arrival at the registers' clock pins from the port. They are read on each
 revision's final database with extracted parasitics by ``make
-report-clocks`` and ``make revb-report-clocks``. The figures of revision A
-below come from the final database of run r19. Revision B of the current
-RTL has no final database yet, so its figures are those of its clock-tree
-stage with placement parasitics. They are estimates, and the chip must not
-balance its feeds to them.
+report-clocks`` and ``make revb-report-clocks``. The figures below come from the final databases of run
+r21 of both revisions.
 
 .. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
-   =========== ======== ============================ ============================ ====================
-   Clock       Corner   Revision A (r19), mean       Revision A (r19), min to max Revision B, mean
-   =========== ======== ============================ ============================ ====================
-   ``clk``     slow     2.995                        2.607 to 3.320               2.871 (estimate)
-   ``clk``     fast     1.522                        1.213 to 1.768
-   ``clk_axi`` slow     2.931                        2.902 to 3.145               2.862 (estimate)
-   ``clk_axi`` fast     1.275                        1.260 to 1.395
-   =========== ======== ============================ ============================ ====================
+   =========== ======== ====================== ====================== ====================== ======================
+   Clock       Corner   Revision A, mean       Revision A, min to max Revision B, mean       Revision B, min to max
+   =========== ======== ====================== ====================== ====================== ======================
+   ``clk``     slow     2.638                  2.369 to 3.050         3.119                  2.578 to 3.928
+   ``clk``     fast     1.259                  1.122 to 1.517         1.606                  1.226 to 2.187
+   ``clk_axi`` slow     2.789                  2.742 to 2.917         2.751                  2.727 to 2.866
+   ``clk_axi`` fast     1.214                  1.192 to 1.280         1.198                  1.184 to 1.253
+   =========== ======== ====================== ====================== ====================== ======================
+
+Revision B's ``clk`` tree spreads by 1.35 ns at the slow corner and misses
+the port skew limit (the project's README), so its figures may change.
 
 The latest ``clk`` sinks are the macro clock pins, which carry a delay cell
 (the specification, section 11.2).
@@ -146,9 +146,9 @@ wide, one strap of each net every 75.6 um across the full height of the
 core. TopMetal2 is free for the chip over the whole block, and the block
 uses nothing above TopMetal1. The requirements allow 3% of static drop on
 each rail from the chip's supply to the cells. With ideal supplies on every
-TopMetal1 strap the block's own drop was 0.072% (0.86 mV) in the sign-off
-of run r19 (revision A) at 44.3 mW of workload power, and 0.065% on a trial
-layout of revision B, so the chip's grid can take nearly all of the 3%.
+TopMetal1 strap the block's own drop was 0.060% (0.72 mV) in the sign-off
+of run r21 (revision A) at 44.4 mW of workload power, so the chip's grid can
+take nearly all of the 3%.
 
 9. Standby
 ==========
@@ -162,12 +162,20 @@ leave standby: the first symbol offered wakes the datapath, and a host
 command wakes the capture and update engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
-standby-power`` and ``make revb-standby-power``. On the final netlist of
-run r19 of revision A, with its extracted parasitics at the typical corner,
-the standard cells drew 8.05 mW in standby against 67.34 mW at full load
-(11.95%). The 721 antenna diodes of that SPEF are not in the flow's netlist,
-so their pin loads are left out. Revision B of the current RTL has not been
-measured yet.
+standby-power`` and ``make revb-standby-power``. On the final netlists
+of run r21, with their extracted parasitics at the typical corner, the
+standard cells drew the power listed below. The antenna diodes of each SPEF
+are not in the flow's netlist, so their pin loads are left out.
+
+.. table:: Standby ratio of run r21
+
+   ========== ============== ============== ==========
+   Revision   Standby (mW)   Full load (mW) Ratio
+   ========== ============== ============== ==========
+   A          8.16           67.39          12.10%
+   B          7.88           67.67          11.64%
+   ========== ============== ============== ==========
+
 
 The requirement is at most 15%.
 
@@ -304,7 +312,7 @@ at that port. The table below gives the largest difference in each port
 group, as the model's slack less the flat slack, so a positive figure means
 that the model is optimistic.
 
-.. table:: Largest difference of the model against flat timing, run r19 (ns)
+.. table:: Largest difference of the model against flat timing, run r21 (ns)
 
    ========== =========== ======== ======== ======== ========
    Group      Clock       Input    Input    Output   Output
@@ -312,30 +320,30 @@ that the model is optimistic.
    ========== =========== ======== ======== ======== ========
    slow corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.255   +0.199   +0.030   -0.027
-   ``s_axi_`` ``clk_axi`` +0.268   +0.184   +0.017   -0.015
-   ``dac_``   ``clk``     +0.247   +0.194   +0.032   -0.029
-   ``fb_``    ``clk``     +0.225   +0.196
-   ``bist_``  ``clk``     +0.420   +0.245   +0.035   -0.030
-   ``scan_``  ``clk``     +0.303   +0.298   +0.028   -0.025
-   ``rst_``               +3.010
+   ``sym_``   ``clk``     +0.309   +0.276   +0.035   -0.032
+   ``s_axi_`` ``clk_axi`` +0.250   +0.183   +0.017   -0.015
+   ``dac_``   ``clk``     +0.276   +0.182   +0.039   -0.034
+   ``fb_``    ``clk``     +0.216   +0.203
+   ``bist_``  ``clk``     +0.356   +0.217   +0.035   -0.031
+   ``scan_``  ``clk``     +0.289   +0.294   +0.034   -0.031
+   ``rst_``               +2.840
    fast corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.111   +0.081   +0.002   -0.002
-   ``s_axi_`` ``clk_axi`` +0.104   +0.078   +0.007   -0.006
-   ``dac_``   ``clk``     +0.111   +0.081   +0.005   -0.004
-   ``fb_``    ``clk``     +0.095   +0.080
-   ``bist_``  ``clk``     +0.159   +0.095   +0.008   -0.008
-   ``scan_``  ``clk``     +0.128   +0.112   +0.005   -0.005
-   ``rst_``               +1.324
+   ``sym_``   ``clk``     +0.124   +0.111   +0.003   -0.002
+   ``s_axi_`` ``clk_axi`` +0.100   +0.077   +0.007   -0.006
+   ``dac_``   ``clk``     +0.115   +0.072   +0.007   -0.005
+   ``fb_``    ``clk``     +0.091   +0.078
+   ``bist_``  ``clk``     +0.140   +0.082   +0.005   -0.004
+   ``scan_``  ``clk``     +0.122   +0.109   +0.005   -0.005
+   ``rst_``               +1.201
    ========== =========== ======== ======== ======== ========
 
-The models are optimistic at the inputs by up to 0.42 ns at the slow corner
-and 0.16 ns at the fast corner. This is the 5% derate of the flat timing on
+The models are optimistic at the inputs by up to 0.36 ns at the slow corner
+and 0.14 ns at the fast corner. This is the 5% derate of the flat timing on
 the data path and on the clock tree up to the capturing register, which the
 model's setup and hold arcs do not carry. With the derates removed from both
 sessions, the inputs agreed within 0.05 ns at the slow corner on an earlier
-trial database of revision B; that comparison was not repeated on r19. The chip must
+trial database of revision B; that comparison was not repeated on r21. The chip must
 therefore either time the paths into the block's inputs flat or keep this
 margin on them. The outputs agree within 0.04 ns, because each output leaves
 a register through one buffer and the chip's derate applies to the
@@ -386,17 +394,17 @@ folder that was written before, without writing it again.
    ===================== ============= ==================================================
 
 Drivers that reach no other pin, such as the dummy loads of the clock tree,
-have no wire to annotate and are counted apart (238 on the database of
+have no wire to annotate and are counted apart (270 on the database of
 section 11.6).
 
 11.6 Run record
 ---------------
 
 The figures of sections 11.3 and 11.6 were measured on the final database
-of revision A's run r19. Its sign-off has open items (the project's
-README), so the views are those of a design that is not signed off.
-Revision B's views have not been built on the current RTL. Each step runs
-with at most four threads, and the whole target took 289 s.
+of revision A's run r21 (flow of commit e6ce409). Its sign-off has open
+items (the project's README), so the views are those of a design that is
+not signed off. Each step runs with at most four threads, and the whole
+target took 335 s.
 
 The first build on r19 failed its SPEF read-back with 4,085 messages,
 because the flow's netlist leaves out the antenna diodes as physical-only
@@ -404,24 +412,24 @@ cells while the SPEF holds them as loads. The views' netlist is now written
 from the final database with only the cells that have no signal pin (fill
 and taps) left out, and the SPEF then reads back with no message.
 
-.. table:: Run time of ``make views``
+.. table:: Run time of ``make views`` on r21
 
-   ============================== ======== ==========
-   Step                           Time (s) Result
-   ============================== ======== ==========
-   Copies of GDS and SDC                 1 pass
-   Netlist, abstract and pin table      18 pass
-   Extraction and SPEF                  46 pass
-   Model, slow corner                   36 pass
-   Model, fast corner                   47 pass
-   Flat timing, slow corner             58 pass
-   Flat timing, fast corner             50 pass
-   SPEF read-back, typical corner       25 pass
-   Model in wrapper, slow corner         1 pass
-   Model in wrapper, fast corner         2 pass
-   LEF read-back                         1 pass
-   GDS read-back                         4 pass
-   ============================== ======== ==========
+   =============================== ======== ==========
+   Step                            Time (s) Result
+   =============================== ======== ==========
+   Copies of GDS and SDC                  0 pass
+   Netlist, abstract and pin table       17 pass
+   Extraction and SPEF                   88 pass
+   Model, slow corner                    36 pass
+   Model, fast corner                    44 pass
+   Flat timing, slow corner              63 pass
+   Flat timing, fast corner              57 pass
+   SPEF read-back, typical corner        18 pass
+   Model in wrapper, slow corner          2 pass
+   Model in wrapper, fast corner          1 pass
+   LEF read-back                          1 pass
+   GDS read-back                          7 pass
+   =============================== ======== ==========
 
 A LEF cut off after 30,000 bytes was rejected by the reader (``LEFPARS-1643``
 and ``ODB-0292``), and ``make views-check`` ended with ``VIEWS FAIL``. A LEF

@@ -103,8 +103,9 @@ proc cone_members {units} {
 
 # The read-back multiplexer picks one of the eight read registers for
 # bist_dout. Its cells that select among the gain tables' words alone stay
-# with those registers in the channel, so one word rather than four crosses
-# the middle row. They are found by walking forward from the read registers.
+# with those registers in the channel. They are found by walking forward
+# from the read registers. Synthesis gives them three outputs a bit into
+# the last stage, so 128 read-back nets still cross the middle row (r21).
 array set ::fed_by {}
 set queue {}
 foreach inst [$block getInsts] {

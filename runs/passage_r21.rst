@@ -129,7 +129,83 @@ slot phase registers::
    -1.086   32 u_lms.phase0 -> u_capture.walk_ref[*]
    -0.991    1 u_lms.phase2 -> u_slot_seq.dac_clk_en
 
-4. Next fix
+4. Sign-off of r21
+==================
+
+``signoff run signoff/mersing_exc.toml --record`` on r21's final database
+(its own output folder) gave SIGNOFF FAIL with 27 checks passed, slack and
+clocks failed and electrical open. The project's own scripts ran on the
+same database (``make scan-sim xcheck clear-arcs report-clocks views`` and
+``make standby-power``).
+
+.. table:: Sign-off of r19 and r21
+
+   ============================================ ============================ ============================
+   Item                                         r19                          r21
+   ============================================ ============================ ============================
+   Setup, func, slow                            -1.420 ns, 142 endpoints     -1.178 ns, 206 endpoints
+   Setup TNS                                    -37.3 ns                     -94.1 ns
+   Recovery, func, slow                         -0.518 ns                    met
+   Hold, fast                                   -0.039 ns                    +0.032 ns
+   Slew, slow                                   161 pins                     175 pins, worst 6.42 ns
+   Capacitance, slow                            105 pins                     66 pins, worst 536 fF
+   Clock-pin slew, typical                      met                          310.8 ps on 2 pins
+   Clock port skew                              0.423 ns                     0.396 ns
+   IR drop                                      0.072%                       0.060%
+   Workload power                               44.30 mW                     44.37 mW
+   Cell area, utilization                       990,918 um2, 52.5%           988,717 um2, 52.4%
+   ``clk`` insertion at slow, mean and skew     2.995 ns, 0.713 ns           2.638 ns, 0.681 ns
+   ``clk`` insertion at fast, mean and skew     1.522 ns, 0.555 ns           1.259 ns, 0.395 ns
+   Standby ratio (typical, extracted)           11.95%                       12.10% (8.16 of 67.39 mW)
+   Scan shift, four-state check                 pass                         pass
+   Clear arcs                                   -0.062 ns                    pass, worst +0.768 ns
+   Views and read-back                          pass                         pass
+   ============================================ ============================ ============================
+
+The two clock pins over 150 ps at typical belong to ``u_dac_out.dac_valid``,
+placed at (2,029, 852) um on a leaf net whose buffer stands at (876, 958)
+um. The tree script gives distant sinks a local buffer at the clock tree
+stage, and this register was not among them. The slew and capacitance
+misses lie on the detoured nets.
+
+5. Revision B
+=============
+
+Revision B of r21 was built beside revision A on A's synthesized netlist
+and scan order (``make revb-gds``, 7 threads) and signed off with its own
+configuration (its own output folder, not recorded).
+
+.. table:: Revision B of r21
+
+   ============================================ ============================
+   Figure                                       Revision B
+   ============================================ ============================
+   Setup WNS at global routing (flow)           -0.93 ns, TNS -65.7 ns
+   Routed, before the ECO                       -3.894 ns, TNS -477 ns
+   First ECO round, rerouted                    -8.552 ns, TNS -3,320 ns
+   Second ECO round, rerouted                   -2.594 ns, TNS -376 ns
+   Crossing nets, west, between, east           285, 359, 47
+   Detoured nets, final                         350
+   Utilization, placed and routed               55%, 59%
+   Setup, func, slow (sign-off)                 -2.594 ns, 402 endpoints
+   Hold (sign-off)                              -0.062 ns slow, -0.056 ns fast
+   Slew and capacitance, slow                   203 and 81 pins
+   Clock port skew, slow                        0.827 ns, 17 port registers
+   Clock-pin slew, typical                      1,006 ps on 8 pins
+   ``clk`` insertion at slow, min to max        2.578 to 3.928 ns
+   Pins against revision A                      PINS PASS
+   Scan shift, four-state check, views          pass
+   Standby ratio                                11.64% (7.88 of 67.67 mW)
+   ============================================ ============================
+
+The pin comparison was seen to fail once: with ``s_axi_wdata[3]`` moved
+4.2 um north in a copy of revision B's floorplan database, ``make
+compare-pins`` reported the pin and ended with ``PINS FAIL``. Revision B
+shows the same loss in the first ECO round as revision A. Its ``clk`` tree
+spreads by 1.35 ns in the narrowed outline, which breaks the port skew and
+clock-pin slew limits that revision A meets, and has not been traced.
+
+6. Next fix
 ===========
 
 The wider passage routes the crossing nets when they are routed together,

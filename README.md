@@ -14,14 +14,13 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver. It
 is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r19)](runs/layout.png)
+![Routed revision A (r21)](runs/layout.png)
 
-The picture is the routed revision A of run r19: the two rows of gain
-tables to the north and in the middle, the capture memories along the
-south edge, the predistorter and update engine in the channel between the
-gain rows, and the front end, host port and capture control in the south
-band. Cells still fill the passage between the middle row's tables, which
-run r20 keeps free (runs/placement_r20.png).
+The picture shows the cells of the routed revision A of run r21: the two
+rows of gain tables to the north and in the middle, with a 300 um passage
+between the tables of each row, the capture memories along the south edge,
+the predistorter and update engine in the channel between the gain rows,
+and the front end, host port and capture control in the south band.
 
 ## RTL freeze
 
@@ -42,76 +41,74 @@ specification (section 11.4) explains.
 ## Targets and measured results
 
 The figures below come from the bench on the RTL of this commit and from
-the whole `signoff run` of revision A's run r19 (runs/middle_passage.rst),
-built on the RTL of 35ad4b0 with the flow of commit 8f8b6e9. The flow of
-this commit differs from r19's by the middle row passage, the BIST read
-registers' regions and the ECO's reset tree sizing, which run r20 builds.
+the whole `signoff run` of revision A's run r21 (runs/passage_r21.rst),
+built on the RTL of 35ad4b0 with the flow of commit e6ce409, and from the
+project's own scripts on r21's final database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS −1.420 ns, 142 endpoints, TNS −37.3 ns (func, slow); recovery −0.518 ns, 116 endpoints | r19 sign-off |
-| Hold at slow and fast | not negative | −0.039 ns on one BIST pin at fast, both modes; every other endpoint at least +0.005 ns | r19 sign-off |
-| Slew and capacitance | Liberty's limits | 161 slew and 105 capacitance misses at slow, on nets routed around the middle row | r19 sign-off |
-| Clock port skew, clock-pin slew | 0.5 ns, 150 ps | pass (port skew 0.423 ns) | r19 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | r19 sign-off |
-| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | r19, `make scan-sim` |
-| Utilization, revision A | 48.6% at freeze | 49.0% placed (r20), 52.5% routed (r19) | r19, r20 |
-| Static IR drop | within 3% per rail | 0.072% (0.86 mV), fed over every TopMetal1 strap | r19 sign-off |
-| Standby power | at most 15% of full load | 11.95% (8.05 of 67.34 mW of standard cells, typical) | r19, `make standby-power` |
-| Workload power | | 44.30 mW | r19 sign-off |
-| `clk` tree at slow | | insertion 2.61 to 3.32 ns, skew 0.713 ns with the macros' delay cells (r14: 1.97 ns) | r19, `make report-clocks` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS −1.178 ns, 206 endpoints, TNS −94.1 ns (func, slow); recovery met | r21 sign-off |
+| Hold at slow and fast | not negative | +0.032 ns at fast, both modes | r21 sign-off |
+| Slew and capacitance | Liberty's limits | 175 slew and 66 capacitance misses at slow, on nets routed around the middle row | r21 sign-off |
+| Clock port skew, clock-pin slew | 0.5 ns, 150 ps | port skew 0.396 ns; 310.8 ps on 2 clock pins at typical | r21 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | r21 sign-off |
+| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | r21, `make scan-sim` |
+| Utilization, revision A | 48.6% at freeze | 49.0% placed, 52.4% routed | r21 |
+| Static IR drop | within 3% per rail | 0.060% (0.72 mV), fed over every TopMetal1 strap | r21 sign-off |
+| Standby power | at most 15% of full load | revision A 12.10% (8.16 of 67.39 mW of standard cells, typical), revision B 11.64% (7.88 of 67.67 mW) | r21, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.37 mW | r21 sign-off |
+| `clk` tree at slow | | insertion 2.37 to 3.05 ns, skew 0.681 ns with the macros' delay cells (r14: 1.97 ns) | r21, `make report-clocks` |
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` (r19, revision
-A) gave SIGNOFF FAIL with 27 checks passed and slack and electrical
-failed. Every open item stands in signoff/pending with its figure.
+The design is not signed off. The last whole `signoff run` of revision A
+(r21) gave SIGNOFF FAIL with 27 checks passed, slack and clocks failed and
+electrical open. Every open item stands in signoff/pending with its figure.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs and a second bench with enable probes bound to the macro and clock
-  gate cells (bench and coverage pass on this RTL, 99.72% of lines and
-  99.22% of branches; the mutation bars pass with one survivor, which is
-  equivalent: `cap_ack` is already low at every phase-0 edge). On r19:
+  gate cells (bench and coverage pass on this RTL, 99.73% of lines and
+  99.08% of branches; the mutation bars pass with one survivor, which is
+  equivalent: `cap_ack` is already low at every phase-0 edge). On r21:
   scan stitching with buffered scan ports, clock trees, routing, antennas,
   fill, GDS, DRC, LVS, IR drop, gate-level simulation, equivalence, RTL
-  match, crossings, netlist structure, clock port skew and clock-pin slew
-  (both open since r14), the scan shift simulation and the four-state check.
-- Open: setup, recovery, slew and capacitance on r19. The nets between the
-  channel and the south band were routed around the middle gain row's east
-  end, because the passage between its tables was filled by cells and then
-  by ECO repeaters (465 detoured nets in the final database). The BIST read
-  registers of the gain tables lay 500 um from their tables. Run r20 keeps
-  the passage free by a placement blockage and places each BIST read
-  register with its row; at global routing it reads −1.61 ns against r19's
-  −2.28 ns (no repair in either), but after its first ECO round −5.33 ns,
-  because the global router still sends the crossing nets around the row:
-  643 nets cross where the specification counts about 400, and the
-  passage's Metal2 keeps only 35% of its tracks. Its second ECO round
-  ended at −1.037 ns (TNS −161 ns, hold −0.007 ns, flow figures at max
-  RC), against r19's −1.420 ns after the same round. The timing checks of
-  the sign-off command on r20 (slack, electrical and clocks only, not a
-  whole run) read setup −1.037 ns on 243 endpoints, hold −0.007 ns on two
-  BIST pins at the fast corner, 120 slew and 49 capacitance misses, and
-  recovery and clocks pass. The recovery misses lie on `sg13g2_buf_1` stages of the
-  core reset tree, which the ECO now raises to `sg13g2_buf_4`; recovery
-  passes on r20.
-- Open: hold at the fast corner misses by 39 ps on one BIST byte-mask pin
-  of `fb_ram0`; every functional macro input meets it with at least
-  +0.050 ns (design review R19).
-- Reset clear arcs: `make clear-arcs` failed by 62 ps at the slow corner on
-  r19's final database, through the same slow reset tree stages, and passes
-  on r20's (worst +0.960 ns at the slow corner); it stays in
-  signoff/pending until a whole `make signoff` passes it.
-- Open: revision B of the current netlist has no final database; its
-  first ECO round was stopped when the floorplan changed, so its sign-off
-  and the pin comparison (`make compare-pins`) have not run. The hand-off views of revision A (`make views`) were
-  built on r19's final database and read back (VIEWS PASS); the Liberty
-  models are up to 0.42 ns optimistic at the inputs at the slow corner,
-  since they carry no derate (doc/integration.rst, section 11.3). Release
-  1.0 is not marked.
+  match, crossings, netlist structure, recovery, hold, clock port skew, the
+  scan shift simulation, the four-state check, the clear arcs and the
+  views.
+- Open: setup (−1.178 ns), slew and capacitance on r21. r21 widened the
+  passage between the middle row's tables from 160 to 300 um, and after
+  detailed routing 419 crossing nets used it against r20's 290. The first
+  ECO round buffered long nets on the routed database, and the incremental
+  global route sent the rerouted crossing nets round the row's ends again
+  (512 detoured nets, −7.33 ns). The second round ended at −1.178 ns. The
+  worst paths start at the update engine's slot phase registers, whose
+  fan-out crosses the row. The next run moves length and fan-out buffering
+  to global routing, ahead of detailed routing.
+- Open: two clock pins of `u_dac_out.dac_valid` reach 310.8 ps at typical
+  against 150 ps, because that register hangs on a leaf net whose buffer
+  stands 1,150 um away.
+- Reset clear arcs: `make clear-arcs` passes on r21's final database (worst
+  +0.768 ns); the row stays in signoff/pending until a whole `make signoff`
+  from a clean checkout passes it.
+- Revision B (r21, built beside A on A's netlist and scan order, 7
+  threads): its whole `signoff run` gave SIGNOFF FAIL, with setup −2.594 ns
+  (402 endpoints), hold −0.062 ns, 203 slew and 81 capacitance misses,
+  clock port skew 0.827 ns and 1,006 ps of clock-pin slew failing, and
+  equivalence, the frozen logic and pin order, DRC, LVS, IR drop and the
+  rest passing. Its `clk` tree spreads 2.58 to 3.93 ns at slow in the
+  narrowed outline (skew 1.35 ns). `make compare-pins` passes (PINS PASS;
+  it was seen to fail on a west pin moved by 4.2 um), as do its scan shift
+  simulation, four-state check, standby ratio (11.64%) and views.
+- Views: both revisions' views were built on r21 and read back (VIEWS
+  PASS). Revision A's Liberty models are up to 0.36 ns optimistic at the
+  inputs at the slow corner, since they carry no derate
+  (doc/integration.rst, section 11.3).
+- Release 1.0 is not marked: neither revision is signed off.
+- The flow of this commit differs from r21's (commit e6ce409) only in a
+  comment of flow/regions.tcl.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
