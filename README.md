@@ -98,7 +98,8 @@ electrical open. Every open item stands in signoff/pending with its figure.
   (402 endpoints), hold −0.062 ns, 203 slew and 81 capacitance misses,
   clock port skew 0.827 ns and 1,006 ps of clock-pin slew failing, and
   equivalence, the frozen logic and pin order, DRC, LVS, IR drop and the
-  rest passing. Its `clk` tree spreads 2.58 to 3.93 ns at slow in the
+  rest passing. That run was not recorded, so its record check failed too
+  (runs/signoff.csv has no row of revision B). Its `clk` tree spreads 2.58 to 3.93 ns at slow in the
   narrowed outline (skew 1.35 ns). `make compare-pins` passes (PINS PASS;
   it was seen to fail on a west pin moved by 4.2 um), as do its scan shift
   simulation, four-state check, standby ratio (11.64%) and views.
