@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=$(REVISION) $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS))
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power clear-arcs report-clocks signoff picture-routed checks check-placed check-floorplan report-placed picture \
+.PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power clear-arcs report-clocks signoff signoff-reva signoff-revb-all picture-routed checks check-placed check-floorplan report-placed picture \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -183,13 +183,21 @@ report-clocks: | build
 	$(call CLOCKS,fast) | tee $(BUILD)/clocks_fast.txt
 
 # The whole sign-off: every stage to GDS, the sign-off command and the
-# project's own scripts. It takes hours and runs outside CI. Revision B is
-# built on revision A's netlist and final database and signed off beside
-# it, and both revisions' views are built and read back.
-signoff: gds | build
+# project's own scripts, for both revisions. It takes hours and runs outside
+# CI. Revision B is built on revision A's netlist and placed database, so
+# with make -j2 it is built and signed off beside revision A. Both runs
+# record their figures in runs/signoff.csv, and both revisions' views are
+# built and read back.
+signoff: signoff-reva signoff-revb-all
+
+signoff-reva: gds | build
 	status=0; \
-	signoff run signoff/mersing_exc.toml || status=1; \
+	signoff run signoff/mersing_exc.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim xcheck standby-power clear-arcs report-clocks views || status=1; \
+	exit $$status
+
+signoff-revb-all: revb-gds | build
+	status=0; \
 	$(MAKE) --no-print-directory -k signoff-revb || status=1; \
 	$(MAKE) --no-print-directory -k revb-scan-sim revb-xcheck revb-standby-power revb-report-clocks revb-views || status=1; \
 	exit $$status

@@ -10,6 +10,10 @@
 # more than leaf_reach from its leaf driver is moved, with the other distant
 # sinks within leaf_group of it, to a buffer of its own placed at their
 # centre. The buffer adds about 0.1 ns of latency to those sinks only.
+# Registers and unit gates also hang on branch nets above the leaves, where
+# every register sink can lie far from the driver (r21: u_dac_out.dac_valid
+# 1,150 um from its branch buffer, 310.8 ps at its clock pin), so such nets
+# are split too.
 set leaf_reach 120.0
 set leaf_group 60.0
 set leaf_cell  sg13g2_buf_8
@@ -36,7 +40,7 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2} continue
+  if {$driver eq "" || ![llength $sinks]} continue
 
   # distant sinks
   lassign [clock_leaf_centre $driver] driver_x driver_y
@@ -47,7 +51,7 @@ foreach net [$block getNets] {
       lappend far [list $sink $x $y]
     }
   }
-  if {![llength $far] || [llength $far] == [llength $sinks]} continue
+  if {![llength $far]} continue
 
   # groups around each remaining distant sink
   while {[llength $far]} {

@@ -68,6 +68,18 @@ utl::info FLW 947 [format "mean insertion at slow: clk %.3f ns, clk_axi %.3f ns"
   [mean_clock_arrival clk slow] [mean_clock_arrival clk_axi slow]]
 
 # ============================================================================
+# Long wires
+# ============================================================================
+# Long nets are buffered here, before global routing, so that the router
+# places every repeater's wires in one pass with the rest. Buffered on the
+# routed design, about 4,400 nets were routed again incrementally and the
+# crossing nets among them went round the ends of the middle gain row
+# (r21, first ECO round: 512 detoured nets, -7.33 ns). The length is the
+# ECO's, 400 um, about 0.27 ns buffered at the slow corner.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
+estimate_parasitics -placement
+
+# ============================================================================
 # Repair
 # ============================================================================
 # Setup first, then the chains that it strung are removed and setup is

@@ -20,10 +20,14 @@ REVB_CHAINS  := $(REVB_BUILD)/scan_chains.txt
 # will not match revision A's.
 REVB_FLOW ?= flow
 
+# Seven threads, so that it runs beside revision A's eight on the build
+# machine's 15 cores.
+REVB_CORES ?= 7
+
 # After the first global placement, eco/revb/scan_order.tcl runs revision
 # A's scan_stitch.tcl and then restitches the chains in A's order.
 REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(REVB_FLOW))/config.mk WORK_HOME=$(REVB_BUILD) \
+  DESIGN_CONFIG=$(abspath $(REVB_FLOW))/config.mk WORK_HOME=$(REVB_BUILD) NUM_CORES=$(REVB_CORES) \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=B $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS)) \
   POST_GLOBAL_PLACE_TCL=$(CURDIR)/eco/revb/scan_order.tcl \
   SCAN_STITCH_TCL=$(abspath $(REVB_FLOW))/scan_stitch.tcl \
@@ -57,16 +61,16 @@ REVB_FINISH_INPUTS    = $(call revb_inputs,$(FINISH_INPUTS))
 # ============================================================================
 # Stamps
 # ============================================================================
-# Revision A's netlist and placed database are read as they stand and never
-# rebuilt from here: run make place first.
-$(REVB_BUILD)/synth.stamp: FORCE | $(REVB_BUILD)
+# Revision A's netlist and placed database are built first, and read as
+# revision A's flow left them.
+$(REVB_BUILD)/synth.stamp: FORCE | $(REVB_BUILD) $(RESULTS)/1_2_yosys.v
 	@test -f $(RESULTS)/1_2_yosys.v || { echo "no revision A netlist in $(RESULTS)"; exit 1; }
 	@scripts/stamp.sh $@ $(REVB_SYNTH_INPUTS)
 
 $(REVB_BUILD)/floorplan.stamp: $(REVB_BUILD)/synth.stamp FORCE
 	@scripts/stamp.sh $@ $(REVB_FLOORPLAN_INPUTS)
 
-$(REVB_BUILD)/chains.stamp: FORCE | $(REVB_BUILD)
+$(REVB_BUILD)/chains.stamp: FORCE | $(REVB_BUILD) $(RESULTS)/3_place.odb
 	@test -f $(RESULTS)/3_place.odb || { echo "no revision A placed database in $(RESULTS)"; exit 1; }
 	@scripts/stamp.sh $@ $(REVB_CHAIN_INPUTS)
 
@@ -160,7 +164,7 @@ revb-standby-power: | $(REVB_BUILD)
 # the comparison of its pins with revision A's.
 signoff-revb: revb-gds | build
 	status=0; \
-	signoff run signoff/mersing_exc_revb.toml --out build/signoff_revb || status=1; \
+	signoff run signoff/mersing_exc_revb.toml --record --out build/signoff_revb || status=1; \
 	PINS_A=$(PINS_A) PINS_B=$(PINS_B) openroad -no_init -no_splash -exit scripts/compare_pins.tcl || status=1; \
 	exit $$status
 
