@@ -26,7 +26,7 @@ REVB_CORES ?= 7
 
 # After the first global placement, eco/revb/scan_order.tcl runs revision
 # A's scan_stitch.tcl and then restitches the chains in A's order.
-REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+REVB_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(REVB_FLOW))/config.mk WORK_HOME=$(REVB_BUILD) NUM_CORES=$(REVB_CORES) \
   VERILOG_FILES="$(VERILOG_FILES)" REVISION=B $(if $(EQ_TAPS),EQ_TAPS=$(EQ_TAPS)) \
   POST_GLOBAL_PLACE_TCL=$(CURDIR)/eco/revb/scan_order.tcl \
