@@ -209,8 +209,8 @@ findings are given in the following table.
    * - P3
      - minor
      - The crossing table of section 12.2 leaves out the BIST clock, ``rst_core``, ``core_clear``, ``scan_en`` and the clock branches, which now also cross the row
-     - Open: the table is to be completed; capacity still passes with 100 more nets (2.4 Metal4 tracks a net in revision B)
-     - Global routing overflow of each run (none in r20)
+     - The table's last row holds the clocks, ``rst_core``, ``scan_en`` and the chain links, counted at placement (10 nets in r21). The clock branches that the tree builder adds are not counted in it
+     - Global routing overflow of each run (none in r20 and r21)
    * - P4
      - minor
      - Section 8.1 names the synchronizers and the synchronously cleared flip-flops as the only ones with tied reset pins, while ``bist_if`` is in no reset either (section 9.2)
@@ -259,8 +259,8 @@ the following table.
    * - P9
      - minor
      - The total of tracks across the row is the core width less two tables, whatever the gap, so it was the same in run r20 and shows nothing. In the passage between the tables 678 nets would fill 90% of its 750 tracks
-     - Open: the routed use of each passage is to be measured (``scripts/detours.py`` counts the crossing nets by passage) and stated against its tracks
-     - ``scripts/detours.py`` on r21's routed database
+     - Measured on r21. After detailed routing 419 crossing nets took the passage between the tables (56% of its 750 routing tracks), 179 the west end (575 tracks) and 58 the east end (680 tracks). The ECO rounds moved rerouted nets to the ends (final 288, 230 and 154), so length buffering now comes before global routing
+     - ``scripts/detours.py`` on r21's routed and final databases (run record of r21)
    * - P10
      - minor
      - The regions' utilization could not be checked, and the capture band's width in revision B was not stated
