@@ -52,11 +52,12 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.stamp flow/config.mk\#Floorplan flow/config.mk
 PLACE_INPUTS = $(BUILD)/floorplan.stamp flow/config.mk\#Placement flow/place.tcl \
                flow/scan_stitch.tcl flow/release_regions.tcl
 
-CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/cts_repair.tcl flow/clock_leaves.tcl flow/buffer_chains.tcl
+CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/cts_repair.tcl flow/clock_leaves.tcl flow/buffer_chains.tcl \
+             flow/gate_balance.tcl
 
 ROUTE_INPUTS = $(BUILD)/cts.stamp flow/config.mk\#Global\ routing\ repair
 
-ECO_INPUTS = $(BUILD)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/buffer_chains.tcl
+ECO_INPUTS = $(BUILD)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/buffer_chains.tcl flow/gate_balance.tcl
 
 FINISH_INPUTS = $(BUILD)/eco.stamp flow/config.mk\#Finishing
 

@@ -44,6 +44,14 @@ source $::env(MERSING_SDC)
 estimate_parasitics -placement
 
 # ============================================================================
+# Unit gate balance
+# ============================================================================
+source [file join [file dirname [info script]] gate_balance.tcl]
+estimate_parasitics -placement
+source $::env(MERSING_SDC)
+estimate_parasitics -placement
+
+# ============================================================================
 # clk_axi insertion delay
 # ============================================================================
 # The clk_axi tree holds about 100 flip-flops and comes out over 2 ns

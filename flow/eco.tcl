@@ -43,6 +43,11 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The routed clock nets move the gated trees apart again, so the unit gates
+# are balanced once more on the extracted parasitics.
+source [file join [file dirname [info script]] gate_balance.tcl]
+source $::env(MERSING_SDC)
+
 # Long wires are buffered by length as well as by slew and capacitance,
 # because setup repair on the routed design only resizes (RSZ-0075), and
 # the wires across the die would otherwise stay unbuffered (r19, first
