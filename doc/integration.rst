@@ -59,8 +59,9 @@ r21 of both revisions.
 Revision B's ``clk`` tree spreads by 1.35 ns at the slow corner and misses
 the port skew limit (the project's README), so its figures may change.
 
-The latest ``clk`` sinks are the macro clock pins, which carry a delay cell
-(the specification, section 11.2).
+Each macro clock pin is driven by a buffer of its own after the tree, and
+the macros' input hold is met by hold repair (the specification, section
+11.2).
 
 The ``clk_axi`` tree carries delay cells at its root, so that both means
 agree within 0.2 ns at the slow corner. The spread of ``clk`` is the skew

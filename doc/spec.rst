@@ -306,8 +306,16 @@ The tree builder runs with the unit gates as sinks of ``clk``. It gives the
 gates a trunk of their own from the root, grows the always-on registers'
 tree beside that trunk, and grows a tree below each gate. The branches are
 balanced by chains of delay buffers ahead of the shorter ones, and the
-always-on branch, which holds few registers, gets the longest chain. Liberty's fanout limit of 8 binds every tree net. The macro
-clock pins are clocked late by a delay cell each (section 11.2). The
+always-on branch, which holds few registers, gets the longest chain. Liberty's fanout limit of 8 binds every tree net.
+The builder balances each gated tree on its own, from placement estimates,
+and routing lengthens some trees more than others. The mean latency of each
+gate's registers is therefore measured once the tree is built and again on
+the routed and extracted design, and a gate whose registers arrive early is
+clocked later by one to three delay cells ahead of its clock pin, chosen to
+bring its mean nearest that of the latest group at the slow corner. A later
+gate clock also leaves its enable path more time. The always-on registers
+are never delayed. The macro
+clock pins are driven by a buffer each (section 11.2). The
 ``clk_axi`` tree holds about 100 flip-flops and gets delay cells between its
 port and its tree, so that its mean insertion delay matches that of ``clk``
 at the slow corner and paths between the clocks see little skew. The
@@ -573,46 +581,62 @@ the buffer empty.
 11.2 Memory read budgets
 ------------------------
 
-Read data is registered at the macro pins with no logic in between. The
-budget of that register at the slow corner is given below (clock to output
-at the macro's smallest load and fastest clock slew, 0.26 ns uncertainty, 5%
-late derate on the macro's delay and 0.2 ns for the register's setup).
+Read data is registered near the macro, with no logic ahead of the register
+except the select between the even and odd capture memories and, for the
+update engine's port B read, the select among the four tables. Each macro
+clock pin is driven by a buffer of its own after the tree. The budget of the
+read register at the slow corner is given below (access at the macro's
+smallest load and fastest clock slew, 5% late derate on it, 0.26 ns
+uncertainty and 0.35 ns setup, with macro and register clocked alike).
 
 .. table:: Read budgets at the slow corner
 
    ==================================== ============ =========== ============
    Macro                                Access (ns)  Derate (ns) Left (ns)
    ==================================== ============ =========== ============
-   RM_IHPSG13_2P_256x32_c2_bm_bist      5.25 to 5.39 0.27        2.58
-   RM_IHPSG13_1P_512x32_c2_bm_bist      6.38 to 6.52 0.33        1.38
+   RM_IHPSG13_2P_256x32_c2_bm_bist      5.25 to 5.39 0.27        2.43
+   RM_IHPSG13_1P_512x32_c2_bm_bist      6.38 to 6.52 0.33        1.23
    ==================================== ============ =========== ============
 
-What is left covers the wire from the macro's pin to the register and the
-skew between the macro's clock pin and the register's. The read register
-must sit next to the macro's pin edge. The macros ask for up to 1.0 ns of
-hold on their inputs at the slow corner, against about 0.4 ns from a
-flip-flop's clock to its output. Each macro clock pin is therefore driven
-through a delay cell (sg13g2_dlygate4sd3_1) and a buffer after the tree,
-which clocks the macro about 0.9 ns late at the slow corner and covers most
-of that hold on every input at once. The read registers lose the same 0.9 ns
-of the budget above, which leaves about 1.7 ns for the 2P macro and 0.5 ns
-for the 1P macro, and setup into the macros gains it.
+What is left covers the wire from the macro's pin to the register, the
+select, and the skew between the macro's clock pin and the register's. The
+read registers must sit near the macro's pin edge. The worst read paths of
+run r21's final database, timed at the slow corner with the sign-off's
+derates and extracted parasitics, are given below.
 
-A later macro clock makes the macro's input hold harder, so hold repair must
-cover what the delay cell leaves. Sign-off of run r19 at the fast corner
-gave the hold slack below on the macro inputs, worst pin of each group.
+.. table:: Worst read paths of r21 at the slow corner (mode func)
 
-.. table:: Macro input hold at the fast corner (r19 sign-off, mode func)
+   ================================ ============= ======== ======== ================ =========
+   Path                             Access (ns)   Clock    Wire     Select (ns)      Slack
+                                                  skew     (ns)                      (ns)
+                                                  (ns)
+   ================================ ============= ======== ======== ================ =========
+   ``ref_ram0`` to ``walk_ref[15]`` 6.84         0.26     0.55     0.44             0.000
+   ``gain_ram2`` to ``gain_rdata``  5.45          0.30     1.58     0.80             -0.051
+   ================================ ============= ======== ======== ================ =========
+
+The clock skew column is the macro's clock arrival less the register's,
+after the common path's pessimism is removed. Both paths use their whole
+budget on the wire and the select. The update engine's read register takes
+the words of all four tables, so it cannot stand at any one table's pins,
+and in r21 its wire from ``gain_ram2`` was driven by two ``sg13g2_buf_1``
+length buffers (1.58 ns).
+
+The macros ask for up to 1.0 ns of hold on their inputs at the slow corner,
+against about 0.4 ns from a flip-flop's clock to its output. A later macro
+clock would cover that hold on every input at once, but would take the same
+time from the read paths above, so the hold is met by hold repair on the
+macro inputs. After hold repair, run r21's final database gave the hold
+slack below at the fast corner, worst pin of each group.
+
+.. table:: Macro input hold at the fast corner (r21, mode func)
 
    ====================================== ============ ==========================================
    Input group                            Hold slack   Worst pin
    ====================================== ============ ==========================================
-   Functional data, address and enables   +0.050 ns    ``fb_ram0.u_macro/A_DIN[19]``
-   BIST data, mask, address and enables   -0.039 ns    ``fb_ram0.u_macro/A_BIST_BM[1]``
+   Functional data, address and enables   +0.023 ns    ``gain_ram0.u_macro/B_DIN[13]``
+   BIST data, mask, address and enables   +0.009 ns    ``gain_ram2.u_macro/B_BIST_DIN[5]``
    ====================================== ============ ==========================================
-
-The BIST miss is one pin whose net the last ECO round routed again after
-its hold repair. It stays open until a routed database meets it.
 
 11.3 Reset length
 -----------------

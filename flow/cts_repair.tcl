@@ -1,18 +1,18 @@
 # ============================================================================
 # cts_repair.tcl
-# SRAM clock delay and timing repair after the tree
+# SRAM clock buffers and timing repair after the tree
 # ============================================================================
 
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# The macros' hold times reach 1.0 ns at the slow corner, against about
-# 0.4 ns from a flip-flop's clock to its output. A delay cell ahead of each
-# macro clock pin clocks the macro later, which covers most of that hold on
-# every address, data and enable pin at once. The read path keeps about
-# 1.5 ns of its slack, and setup into the macro gains the same delay.
+# Each macro clock pin gets a buffer of its own after the tree. The macros'
+# input hold, up to 1.0 ns at the slow corner, is met by hold repair on
+# their input pins. A later macro clock would cover it at once, but would
+# take the same time from the 1P macro's read path, which has about 1 ns
+# for its wire and the even and odd select (r21).
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
-set delayed 0
+set buffered 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
   foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
@@ -20,14 +20,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set name [$inst getName]
     set base "[string map {/ _ . _ \\ {} \[ _ \] _} $name]_$pin"
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "$name/$pin"] \
-      -buffer_name ${base}_drive -net_name ${base}_late
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins ${base}_drive/A] \
-      -buffer_name ${base}_delay -net_name ${base}_delayed
-    incr delayed
+    set inserted [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "$name/$pin"] \
+      -buffer_name ${base}_drive -net_name ${base}_late]
+    if {$inserted eq ""} {
+      utl::error FLW 944 "no clock buffer inserted at $name/$pin"
+    }
+    incr buffered
   }
 }
-utl::info FLW 945 "delayed $delayed SRAM clock pins"
+utl::info FLW 945 "buffered $buffered SRAM clock pins"
 
 # ============================================================================
 # Distant leaf sinks
