@@ -42,29 +42,34 @@ block and no synchronizer lies between them. The chip must balance its two
 clock feeds to the insertion delays of the block's trees, given as the mean
 arrival at the registers' clock pins from the port. They are read on each
 revision's final database with extracted parasitics by ``make
-report-clocks`` and ``make revb-report-clocks``. The figures below come from the final databases of run
-r21 of both revisions.
+report-clocks`` and ``make revb-report-clocks``. The figures below come
+from the final databases of run r22 (release 1.0) of both revisions.
 
 .. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
    =========== ======== ====================== ====================== ====================== ======================
    Clock       Corner   Revision A, mean       Revision A, min to max Revision B, mean       Revision B, min to max
    =========== ======== ====================== ====================== ====================== ======================
-   ``clk``     slow     2.638                  2.369 to 3.050         3.119                  2.578 to 3.928
-   ``clk``     fast     1.259                  1.122 to 1.517         1.606                  1.226 to 2.187
-   ``clk_axi`` slow     2.789                  2.742 to 2.917         2.751                  2.727 to 2.866
-   ``clk_axi`` fast     1.214                  1.192 to 1.280         1.198                  1.184 to 1.253
+   ``clk``     slow     3.123                  2.545 to 3.351         3.538                  2.807 to 3.873
+   ``clk``     fast     1.468                  1.188 to 1.678         1.647                  1.315 to 1.923
+   ``clk_axi`` slow     3.048                  3.002 to 3.186         2.968                  2.933 to 3.125
+   ``clk_axi`` fast     1.323                  1.302 to 1.393         1.289                  1.270 to 1.369
    =========== ======== ====================== ====================== ====================== ======================
 
-Revision B's ``clk`` tree spreads by 1.35 ns at the slow corner and misses
-the port skew limit (the project's README), so its figures may change.
+Revision B's ``clk`` tree spreads by 1.07 ns at the slow corner and misses
+the port skew limit on 39 port registers (the project's README), so its
+figures may change. Its ``clk_axi`` mean lies 0.57 ns below that of
+``clk``, because the delay cells that balance the unit gates on the routed
+design came after those of ``clk_axi``, which are set when the tree is
+built.
 
 Each macro clock pin is driven by a buffer of its own after the tree, and
 the macros' input hold is met by hold repair (the specification, section
 11.2).
 
 The ``clk_axi`` tree carries delay cells at its root, so that both means
-agree within 0.2 ns at the slow corner. The spread of ``clk`` is the skew
+agree within 0.2 ns at the slow corner when the tree is built (0.08 ns in
+revision A's final database). The spread of ``clk`` is the skew
 between its gated branches, which the block's own timing covers.
 
 In test mode the chip drives its test clock on both clock ports at 25 MHz.
@@ -147,8 +152,8 @@ wide, one strap of each net every 75.6 um across the full height of the
 core. TopMetal2 is free for the chip over the whole block, and the block
 uses nothing above TopMetal1. The requirements allow 3% of static drop on
 each rail from the chip's supply to the cells. With ideal supplies on every
-TopMetal1 strap the block's own drop was 0.060% (0.72 mV) in the sign-off
-of run r21 (revision A) at 44.4 mW of workload power, so the chip's grid can
+TopMetal1 strap the block's own drop was 0.050% in the sign-off of run r22
+(revision A, 0.058% in revision B) at 44.6 mW of workload power, so the chip's grid can
 take nearly all of the 3%.
 
 9. Standby
@@ -313,7 +318,7 @@ at that port. The table below gives the largest difference in each port
 group, as the model's slack less the flat slack, so a positive figure means
 that the model is optimistic.
 
-.. table:: Largest difference of the model against flat timing, run r21 (ns)
+.. table:: Largest difference of revision A's model against flat timing, run r22 (ns)
 
    ========== =========== ======== ======== ======== ========
    Group      Clock       Input    Input    Output   Output
@@ -321,30 +326,31 @@ that the model is optimistic.
    ========== =========== ======== ======== ======== ========
    slow corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.309   +0.276   +0.035   -0.032
-   ``s_axi_`` ``clk_axi`` +0.250   +0.183   +0.017   -0.015
-   ``dac_``   ``clk``     +0.276   +0.182   +0.039   -0.034
-   ``fb_``    ``clk``     +0.216   +0.203
-   ``bist_``  ``clk``     +0.356   +0.217   +0.035   -0.031
-   ``scan_``  ``clk``     +0.289   +0.294   +0.034   -0.031
-   ``rst_``               +2.840
+   ``sym_``   ``clk``     +0.278   +0.283   +0.032   -0.028
+   ``s_axi_`` ``clk_axi`` +0.272   +0.195   +0.016   -0.014
+   ``dac_``   ``clk``     +0.251   +0.191   +0.036   -0.031
+   ``fb_``    ``clk``     +0.211   +0.213
+   ``bist_``  ``clk``     +0.383   +0.239   +0.032   -0.028
+   ``scan_``  ``clk``     +0.237   +0.241   +0.031   -0.028
+   ``rst_``               +3.083
    fast corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.124   +0.111   +0.003   -0.002
-   ``s_axi_`` ``clk_axi`` +0.100   +0.077   +0.007   -0.006
-   ``dac_``   ``clk``     +0.115   +0.072   +0.007   -0.005
-   ``fb_``    ``clk``     +0.091   +0.078
-   ``bist_``  ``clk``     +0.140   +0.082   +0.005   -0.004
-   ``scan_``  ``clk``     +0.122   +0.109   +0.005   -0.005
-   ``rst_``               +1.201
+   ``sym_``   ``clk``     +0.128   +0.117   +0.002   -0.002
+   ``s_axi_`` ``clk_axi`` +0.107   +0.081   +0.006   -0.005
+   ``dac_``   ``clk``     +0.112   +0.076   +0.006   -0.005
+   ``fb_``    ``clk``     +0.096   +0.083
+   ``bist_``  ``clk``     +0.150   +0.099   +0.003   -0.003
+   ``scan_``  ``clk``     +0.109   +0.095   +0.004   -0.004
+   ``rst_``               +1.298
    ========== =========== ======== ======== ======== ========
 
-The models are optimistic at the inputs by up to 0.36 ns at the slow corner
-and 0.14 ns at the fast corner. This is the 5% derate of the flat timing on
+The models are optimistic at the inputs by up to 0.38 ns at the slow corner
+and 0.15 ns at the fast corner in revision A, and by up to 0.43 and 0.17 ns
+in revision B. This is the 5% derate of the flat timing on
 the data path and on the clock tree up to the capturing register, which the
 model's setup and hold arcs do not carry. With the derates removed from both
 sessions, the inputs agreed within 0.05 ns at the slow corner on an earlier
-trial database of revision B; that comparison was not repeated on r21. The chip must
+trial database of revision B; that comparison was not repeated on r22. The chip must
 therefore either time the paths into the block's inputs flat or keep this
 margin on them. The outputs agree within 0.04 ns, because each output leaves
 a register through one buffer and the chip's derate applies to the
@@ -402,10 +408,11 @@ section 11.6).
 ---------------
 
 The figures of sections 11.3 and 11.6 were measured on the final database
-of revision A's run r21 (flow of commit e6ce409). Its sign-off has open
-items (the project's README), so the views are those of a design that is
-not signed off. Each step runs with at most four threads, and the whole
-target took 335 s.
+of revision A's run r22 (release 1.0), by ``make views`` run on that
+database beside the release run. Its sign-off has open items (the
+project's README), so the views are those of a design that is not signed
+off. Each step runs with at most four threads, and the whole target took
+218 s.
 
 The first build on r19 failed its SPEF read-back with 4,085 messages,
 because the flow's netlist leaves out the antenna diodes as physical-only
@@ -413,23 +420,23 @@ cells while the SPEF holds them as loads. The views' netlist is now written
 from the final database with only the cells that have no signal pin (fill
 and taps) left out, and the SPEF then reads back with no message.
 
-.. table:: Run time of ``make views`` on r21
+.. table:: Run time of ``make views`` on r22
 
    =============================== ======== ==========
    Step                            Time (s) Result
    =============================== ======== ==========
    Copies of GDS and SDC                  0 pass
-   Netlist, abstract and pin table       17 pass
-   Extraction and SPEF                   88 pass
-   Model, slow corner                    36 pass
-   Model, fast corner                    44 pass
-   Flat timing, slow corner              63 pass
-   Flat timing, fast corner              57 pass
-   SPEF read-back, typical corner        18 pass
-   Model in wrapper, slow corner          2 pass
+   Netlist, abstract and pin table       11 pass
+   Extraction and SPEF                   38 pass
+   Model, slow corner                    31 pass
+   Model, fast corner                    29 pass
+   Flat timing, slow corner              45 pass
+   Flat timing, fast corner              42 pass
+   SPEF read-back, typical corner        15 pass
+   Model in wrapper, slow corner          1 pass
    Model in wrapper, fast corner          1 pass
-   LEF read-back                          1 pass
-   GDS read-back                          7 pass
+   LEF read-back                          0 pass
+   GDS read-back                          5 pass
    =============================== ======== ==========
 
 A LEF cut off after 30,000 bytes was rejected by the reader (``LEFPARS-1643``

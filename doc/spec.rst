@@ -606,16 +606,14 @@ derates and extracted parasitics, are given below.
 
 .. table:: Worst read paths of r21 at the slow corner (mode func)
 
-   ================================ ============= ======== ======== ================ =========
-   Path                             Access (ns)   Clock    Wire     Select (ns)      Slack
-                                                  skew     (ns)                      (ns)
-                                                  (ns)
-   ================================ ============= ======== ======== ================ =========
-   ``ref_ram0`` to ``walk_ref[15]`` 6.84         0.26     0.55     0.44             0.000
-   ``gain_ram2`` to ``gain_rdata``  5.45          0.30     1.58     0.80             -0.051
-   ================================ ============= ======== ======== ================ =========
+   ================================= ============ ========== ========== ============ ===========
+   Path                              Access (ns)  Skew (ns)  Wire (ns)  Select (ns)  Slack (ns)
+   ================================= ============ ========== ========== ============ ===========
+   ``ref_ram0`` to ``walk_ref[15]``  6.84         0.26       0.55       0.44         0.000
+   ``gain_ram2`` to ``gain_rdata``   5.45         0.30       1.58       0.80         -0.051
+   ================================= ============ ========== ========== ============ ===========
 
-The clock skew column is the macro's clock arrival less the register's,
+The skew column is the macro's clock arrival less the register's,
 after the common path's pessimism is removed. Both paths use their whole
 budget on the wire and the select. The update engine's read register takes
 the words of all four tables, so it cannot stand at any one table's pins,
