@@ -169,17 +169,17 @@ command wakes the capture and update engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
 standby-power`` and ``make revb-standby-power``. On the final netlists
-of run r21, with their extracted parasitics at the typical corner, the
-standard cells drew the power listed below. The antenna diodes of each SPEF
-are not in the flow's netlist, so their pin loads are left out.
+of run r22 (release 1.0), with their extracted parasitics at the typical
+corner, the standard cells drew the power listed below. The antenna diodes
+of each SPEF are not in the flow's netlist, so their pin loads are left out.
 
-.. table:: Standby ratio of run r21
+.. table:: Standby ratio of run r22
 
    ========== ============== ============== ==========
    Revision   Standby (mW)   Full load (mW) Ratio
    ========== ============== ============== ==========
-   A          8.16           67.39          12.10%
-   B          7.88           67.67          11.64%
+   A          8.40           67.63          12.42%
+   B          7.98           67.79          11.78%
    ========== ============== ============== ==========
 
 
@@ -408,11 +408,10 @@ section 11.6).
 ---------------
 
 The figures of sections 11.3 and 11.6 were measured on the final database
-of revision A's run r22 (release 1.0), by ``make views`` run on that
-database beside the release run. Its sign-off has open items (the
+of revision A's run r22 (release 1.0). Its sign-off has open items (the
 project's README), so the views are those of a design that is not signed
 off. Each step runs with at most four threads, and the whole target took
-218 s.
+219 s.
 
 The first build on r19 failed its SPEF read-back with 4,085 messages,
 because the flow's netlist leaves out the antenna diodes as physical-only
@@ -427,11 +426,11 @@ and taps) left out, and the SPEF then reads back with no message.
    =============================== ======== ==========
    Copies of GDS and SDC                  0 pass
    Netlist, abstract and pin table       11 pass
-   Extraction and SPEF                   38 pass
-   Model, slow corner                    31 pass
-   Model, fast corner                    29 pass
-   Flat timing, slow corner              45 pass
-   Flat timing, fast corner              42 pass
+   Extraction and SPEF                   41 pass
+   Model, slow corner                    33 pass
+   Model, fast corner                    32 pass
+   Flat timing, slow corner              42 pass
+   Flat timing, fast corner              38 pass
    SPEF read-back, typical corner        15 pass
    Model in wrapper, slow corner          1 pass
    Model in wrapper, fast corner          1 pass

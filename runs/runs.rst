@@ -16,7 +16,8 @@ and the DRC count that of the router's checker. Rows at stage grt from r18
 on give global-routing parasitics without repair, since repair at global
 routing is off. Runs r01 to r11 used the
 trial outline of 2,000 by 1,333.36 um, and r12 on the frozen outline of
-2,228.30 by 1,485.54 um.
+2,228.30 by 1,485.54 um. Rows are of revision A unless the record names
+revision B.
 
 .. table:: Runs
 
@@ -47,4 +48,8 @@ trial outline of 2,000 by 1,333.36 um, and r12 on the frozen outline of
    r21 35ad4b0 4       grt   54,588                   879,511         49.0% −1.79          −128.0                        0            passage_r21.rst
    r21 35ad4b0 4       eco   54,588                                         −7.329 (ECO 1) −11,806        −0.219                 0   passage_r21.rst
    r21 35ad4b0 4       GDS   54,588      68,986       988,717         52.4% −1.178         −94.1          +0.032         0        0   passage_r21.rst
+   r22 35ad4b0 4       grt   54,588                                         −1.29          −101.9                        0            release_r22.rst
+   r22 35ad4b0 4       eco   54,588                                         −1.109 (ECO 1) −12.8          −0.020                 0   release_r22.rst
+   r22 35ad4b0 4       GDS   54,588      68,324       1,006,903       53.0% −0.039         −0.039         +0.047         0        0   release_r22.rst
+   r22 35ad4b0 4       GDS   54,588      68,453       1,008,064       58.9% −1.110         −41.9          +0.035         0        0   release_r22.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

@@ -14,9 +14,9 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver. It
 is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r21)](runs/layout.png)
+![Routed revision A (r22)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r21: the two
+The picture shows the cells of the routed revision A of run r22: the two
 rows of gain tables to the north and in the middle, with a 300 um passage
 between the tables of each row, the capture memories along the south edge,
 the predistorter and update engine in the channel between the gain rows,
@@ -40,76 +40,87 @@ specification (section 11.4) explains.
 
 ## Targets and measured results
 
-The figures below come from the bench on the RTL of this commit and from
-the whole `signoff run` of revision A's run r21 (runs/passage_r21.rst),
-built on the RTL of 35ad4b0 with the flow of commit e6ce409, and from the
-project's own scripts on r21's final database.
+Release 1.0 is commit c061312. Its figures come from run r22, one
+`make -j2 signoff` of that commit from a clean clone with an empty build
+folder (runs/release_r22.rst): the whole `signoff run` of each revision and
+the project's own scripts on each final database. Later commits change
+only documents, run records and the list of open items.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | `+test=workload` |
-| Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS −1.178 ns, 206 endpoints, TNS −94.1 ns (func, slow); recovery met | r21 sign-off |
-| Hold at slow and fast | not negative | +0.032 ns at fast, both modes | r21 sign-off |
-| Slew and capacitance | Liberty's limits | 175 slew and 66 capacitance misses at slow, on nets routed around the middle row | r21 sign-off |
-| Clock port skew, clock-pin slew | 0.5 ns, 150 ps | port skew 0.396 ns; 310.8 ps on 2 clock pins at typical | r21 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | r21 sign-off |
-| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | r21, `make scan-sim` |
-| Utilization, revision A | 48.6% at freeze | 49.0% placed, 52.4% routed | r21 |
-| Static IR drop | within 3% per rail | 0.060% (0.72 mV), fed over every TopMetal1 strap | r21 sign-off |
-| Standby power | at most 15% of full load | revision A 12.10% (8.16 of 67.39 mW of standard cells, typical), revision B 11.64% (7.88 of 67.67 mW) | r21, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.37 mW | r21 sign-off |
-| `clk` tree at slow | | insertion 2.37 to 3.05 ns, skew 0.681 ns with the macros' delay cells (r14: 1.97 ns) | r21, `make report-clocks` |
+| Target | Specification | Revision A | Revision B | Source |
+|---|---|---|---|---|
+| Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
+| Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS −0.039 ns on 1 endpoint (func, slow); recovery met | setup WNS −1.110 ns on 102 endpoints, TNS −41.9 ns | r22 sign-off |
+| Hold at slow and fast | not negative | +0.047 ns (fast) | +0.035 ns (fast) | r22 sign-off |
+| Slew and capacitance | Liberty's limits | 34 slew and 8 capacitance misses at slow, 2 BIST enable pins of `gain_ram3` at typical | 59 slew and 37 capacitance misses at slow | r22 sign-off |
+| Clock port skew | 0.5 ns | 0.367 ns | 0.673 ns on 39 of 223 port registers | r22 sign-off |
+| Clock-pin slew | 150 ps at typical | 78.2 ps | 69.3 ps | r22 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r22 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r22, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r22, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r22 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 49% placed, 53.0% routed | 58.9% routed | r22 |
+| Static IR drop | within 3% per rail | 0.050% | 0.058% | r22 sign-off |
+| Standby power | at most 15% of full load | 12.42% (8.40 of 67.63 mW of standard cells, typical) | 11.78% (7.98 of 67.79 mW) | r22, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.61 mW | 44.50 mW | r22 sign-off |
+| `clk` tree at slow | | insertion 2.55 to 3.35 ns (mean 3.12), skew 0.806 ns; `clk_axi` mean 3.05 ns | insertion 2.81 to 3.87 ns (mean 3.54), skew 1.066 ns; `clk_axi` mean 2.97 ns | r22, `make report-clocks` |
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` of revision A
-(r21) gave SIGNOFF FAIL with 27 checks passed, slack and clocks failed and
-electrical open. Every open item stands in signoff/pending with its figure.
+Release 1.0 is marked at commit c061312, and neither revision is signed
+off. Revision A's whole `signoff run` in r22 gave SIGNOFF FAIL with 26
+checks passed, slack and electrical open, and clocks failed only because
+a pending row of r21 (clock-pin slew) no longer matched a miss. Revision
+B's gave SIGNOFF FAIL with 26 passed, slack and clocks failed (clock port
+skew, and two stale pending rows, hold and clock-pin slew) and electrical
+open. Every open item stands in signoff/pending with its figure and cause;
+the stale rows were removed after the run. The own scripts all passed in
+the release run: scan shift, four-state check, standby ratio, clear arcs,
+clock reports, views and the pin comparison.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs and a second bench with enable probes bound to the macro and clock
-  gate cells (bench and coverage pass on this RTL, 99.73% of lines and
-  99.08% of branches; the mutation bars pass with one survivor, which is
-  equivalent: `cap_ack` is already low at every phase-0 edge). On r21:
-  scan stitching with buffered scan ports, clock trees, routing, antennas,
-  fill, GDS, DRC, LVS, IR drop, gate-level simulation, equivalence, RTL
-  match, crossings, netlist structure, recovery, hold, clock port skew, the
-  scan shift simulation, the four-state check, the clear arcs and the
-  views.
-- Open: setup (−1.178 ns), slew and capacitance on r21. r21 widened the
-  passage between the middle row's tables from 160 to 300 um, and after
-  detailed routing 419 crossing nets used it against r20's 290. The first
-  ECO round buffered long nets on the routed database, and the incremental
-  global route sent the rerouted crossing nets round the row's ends again
-  (512 detoured nets, −7.33 ns). The second round ended at −1.178 ns. The
-  worst paths start at the update engine's slot phase registers, whose
-  fan-out crosses the row. The next run moves length and fan-out buffering
-  to global routing, ahead of detailed routing.
-- Open: two clock pins of `u_dac_out.dac_valid` reach 310.8 ps at typical
-  against 150 ps, because that register hangs on a leaf net whose buffer
-  stands 1,150 um away.
-- Reset clear arcs: `make clear-arcs` passes on r21's final database (worst
-  +0.768 ns); the row stays in signoff/pending until a whole `make signoff`
-  from a clean checkout passes it.
-- Revision B (r21, built beside A on A's netlist and scan order, 7
-  threads): its whole `signoff run` gave SIGNOFF FAIL, with setup −2.594 ns
-  (402 endpoints), hold −0.062 ns, 203 slew and 81 capacitance misses,
-  clock port skew 0.827 ns and 1,006 ps of clock-pin slew failing, and
-  equivalence, the frozen logic and pin order, DRC, LVS, IR drop and the
-  rest passing. That run was not recorded, so its record check failed too
-  (runs/signoff.csv has no row of revision B). Its `clk` tree spreads 2.58 to 3.93 ns at slow in the
-  narrowed outline (skew 1.35 ns). `make compare-pins` passes (PINS PASS;
-  it was seen to fail on a west pin moved by 4.2 um), as do its scan shift
-  simulation, four-state check, standby ratio (11.64%) and views.
-- Views: both revisions' views were built on r21 and read back (VIEWS
-  PASS). Revision A's Liberty models are up to 0.36 ns optimistic at the
-  inputs at the slow corner, since they carry no derate
+  gate cells (bench and coverage pass, 99.73% of lines and 99.08% of
+  branches; the mutation bars pass). On r22, in both revisions: scan
+  stitching with buffered scan ports, clock trees, routing, antennas, fill,
+  GDS, DRC, LVS, IR drop, gate-level simulation, equivalence, RTL match,
+  crossings, netlist structure, recovery, hold, clock-pin slew, the scan
+  shift simulation and the four-state check; in revision A also the clock
+  port skew; in revision B the frozen logic and pin order against revision
+  A and the pin comparison.
+- Open, revision A: setup −0.039 ns on one endpoint (`u_lms.entry_i[33]`
+  to `gain_ram2` B_DIN[1], the read-modify-write adder's write data), 34
+  slew and 8 capacitance misses at slow. Seven of the capacitance misses
+  are read data pins of the middle row's gain tables (up to 79.2 fF against
+  the macro's 64 fF), which the ECO left unbuffered; the cause is not
+  traced yet.
+- Open, revision B: setup −1.110 ns on 102 endpoints (the BIST select
+  input to the macro enable registers, and the update engine's slot phase
+  into the capture unit's walk registers across the middle row), 59 slew
+  and 37 capacitance misses, and clock port skew 0.673 ns on 39 port
+  registers, worst `u_bist_if.enable_seen[0]`.
+- r22 moved length buffering from the routed ECO to the clock tree stage.
+  The first ECO round now changes 359 cells instead of 2,773 and no longer
+  sends crossing nets round the middle row (revision A after that round
+  −1.109 ns, r21 −7.329 ns). Delay cells ahead of early unit clock gates
+  balance the gated trees, and the tree script now splits branch nets
+  whose register sinks all lie far from their driver.
+- The delay cell ahead of each macro clock pin that the specification's
+  read budget assumed was never inserted by this OpenROAD version (design
+  review P14). It was dropped, the specification (section 11.2) now gives
+  the budgets and the measured read paths without it, and hold repair
+  meets the macros' input hold.
+- Reset clear arcs: `make clear-arcs` passed in the release run (worst
+  +0.616 ns, macro pins at the fast corner; +1.526 ns at slow), so its
+  pending row was removed.
+- Views: both revisions' views were built and read back in the release run
+  (VIEWS PASS). The Liberty models are up to 0.38 ns (A) and 0.43 ns (B)
+  optimistic at the inputs at the slow corner, since they carry no derate
   (doc/integration.rst, section 11.3).
-- Release 1.0 is not marked: neither revision is signed off.
-- The flow of this commit differs from r21's (commit e6ce409) only in a
-  comment of flow/regions.tcl.
+- The sign-off command's lock check read N/A in r22, because the clean
+  clone had no lock folder beside it. `signoff lock` passes in the
+  project's checkout.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
@@ -134,7 +145,7 @@ targets:
 | Target | Does |
 |---|---|
 | `make synth floorplan place cts route eco gds` | the flow stages, each rebuilt only when its inputs' content changes |
-| `make signoff` | every stage of both revisions to GDS, the whole `signoff run` of each, the own scripts below on each, and the views |
+| `make -j2 signoff` | every stage of both revisions to GDS, side by side, the whole `signoff run` of each (recorded in runs/signoff.csv), the own scripts below on each, and the views |
 | `make revb-gds` | revision B's stages, on revision A's netlist and scan order, in build/revb |
 | `make signoff-revb` | revision B's `signoff run` and the comparison of its pins with revision A's |
 | `make views`, `make revb-views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC and pin table of a revision, each read back |
