@@ -250,9 +250,14 @@ revision B's flow starting after revision A's placement.
   by 0.039 ns and has 34 slew and 8 capacitance misses at slow. Revision B
   misses setup on 102 endpoints (-1.110 ns), clock port skew on 39 port
   registers (0.673 ns) and has 59 slew and 37 capacitance misses.
-- Four pending rows (A's clock-pin slew, B's hold and clock-pin slew) no
+- Three pending rows (A's clock-pin slew, B's hold and clock-pin slew) no
   longer matched a miss and failed their checks. They were removed after
-  the run, and the other rows were given r22's figures.
+  the run, with the row of the clear arcs, which passed, and the other rows
+  were given r22's figures. A partial run of slack, electrical and clocks
+  on r22's databases against the new list then read slack and electrical
+  open and clocks passed for revision A, and all three open for revision B.
+  ``make checks`` and ``make early`` passed on r22's placed database of
+  revision A.
 - The read data pins of the gain and capture macros miss their 64 fF
   capacitance limit, which the ECO's ``repair_design`` did not repair. Why
   it left them is not traced.
