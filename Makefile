@@ -57,7 +57,8 @@ CTS_INPUTS = $(BUILD)/place.stamp flow/config.mk\#Clock\ tree flow/cts_repair.tc
 
 ROUTE_INPUTS = $(BUILD)/cts.stamp flow/config.mk\#Global\ routing\ repair
 
-ECO_INPUTS = $(BUILD)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/buffer_chains.tcl flow/gate_balance.tcl
+ECO_INPUTS = $(BUILD)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/buffer_chains.tcl flow/gate_balance.tcl \
+             flow/drive_repair.tcl flow/always_on_balance.tcl
 
 FINISH_INPUTS = $(BUILD)/eco.stamp flow/config.mk\#Finishing
 
@@ -99,9 +100,9 @@ $(RESULTS)/4_cts.odb: $(BUILD)/cts.stamp | $(RESULTS)/3_place.odb
 $(RESULTS)/5_3_fillcell.odb: $(BUILD)/route.stamp | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-# The routed design is repaired twice by flow/eco.tcl against its own
+# The routed design is repaired three times by flow/eco.tcl against its own
 # extracted parasitics, since rerouting the touched nets moves the slack
-# again. The second round writes 5_route.odb.
+# again. The third round writes 5_route.odb.
 ECO_ROUND = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(2) \
               ECO_INPUT=$(1) && \
             $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2) \
@@ -109,7 +110,8 @@ ECO_ROUND = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_S
 
 $(RESULTS)/5_route.odb: $(BUILD)/eco.stamp | $(RESULTS)/5_3_fillcell.odb
 	$(call ECO_ROUND,5_3_fillcell,1,5_4_eco1)
-	$(call ECO_ROUND,5_4_eco1,2,5_route)
+	$(call ECO_ROUND,5_4_eco1,2,5_4_eco2)
+	$(call ECO_ROUND,5_4_eco2,3,5_route)
 
 $(RESULTS)/6_final.gds: $(BUILD)/finish.stamp | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds

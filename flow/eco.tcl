@@ -42,11 +42,13 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] drive_repair.tcl]
 
 # The routed clock nets move the gated trees apart again, so the unit gates
 # are balanced once more on the extracted parasitics.
 source [file join [file dirname [info script]] gate_balance.tcl]
 source $::env(MERSING_SDC)
+source [file join [file dirname [info script]] always_on_balance.tcl]
 
 # Long wires are buffered by length as well as by slew and capacitance,
 # because setup repair on the routed design only resizes (RSZ-0075), and
@@ -158,3 +160,4 @@ utl::info FLW 953 "slack after the repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+utl::info FLW 958 "[llength [drive_repair_violators]] pins over a slew or capacitance limit"

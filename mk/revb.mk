@@ -124,7 +124,8 @@ REVB_ECO_ROUND = $(REVB_ORFS) run RUN_SCRIPT=$(abspath $(REVB_FLOW))/eco_extract
 
 $(REVB_RESULTS)/5_route.odb: $(REVB_BUILD)/eco.stamp | $(REVB_RESULTS)/5_3_fillcell.odb
 	$(call REVB_ECO_ROUND,5_3_fillcell,1,5_4_eco1)
-	$(call REVB_ECO_ROUND,5_4_eco1,2,5_route)
+	$(call REVB_ECO_ROUND,5_4_eco1,2,5_4_eco2)
+	$(call REVB_ECO_ROUND,5_4_eco2,3,5_route)
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_BUILD)/finish.stamp | $(REVB_RESULTS)/5_route.odb
 	$(REVB_ORFS) do-finish do-gds

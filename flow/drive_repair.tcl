@@ -1,0 +1,93 @@
+# ============================================================================
+# drive_repair.tcl
+# Stronger drivers for nets overloaded by their routed wires
+# ============================================================================
+
+# repair_design estimates each net along its Steiner tree, so a net routed
+# round a macro row keeps the driver that its straight line needs (r22
+# revision A: sg13g2_o21ai_1 at 241 fF and 3.56 ns, SRAM read data pins at
+# 79 fF against 64 fF; revision B: sg13g2_nand3b_1 at 303 fF and 3.13 ns
+# on the BIST select path). These drivers are found on the extracted
+# parasitics instead. A buffer or inverter is raised to drive strength 8,
+# and any other driver gets a buffer beside its output pin that takes over
+# all its loads. The new and resized cells are kept from later repair,
+# which would size them back on its estimate.
+set drive_slew_limit 1.0
+
+# pins over a slew or capacitance limit, as the timer lists them
+proc ::drive_repair_violators {} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set pins {}
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^max (slew|capacitance)$} $line] || [regexp {^-+$} $line]
+        || [regexp {^Pin\s+Limit} $line]} continue
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      utl::error FLW 960 "unread line in the slew and capacitance report: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc ::drive_repair_driver {pin} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} { return $other }
+  }
+  return ""
+}
+
+# drivers of the violating pins and every output over the slew bound
+set block [ord::get_db_block]
+set drivers [dict create]
+foreach name [drive_repair_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set driver [drive_repair_driver $pin]
+  if {$driver ne ""} { dict set drivers [get_full_name $driver] $driver }
+}
+set violators [dict size $drivers]
+foreach inst [get_cells *] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[get_property $pin slew_max] > $drive_slew_limit} {
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+}
+
+set resized 0
+set strongest 0
+set buffered 0
+set serial 0
+dict for {name pin} $drivers {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set cell [[$inst getMaster] getName]
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [regexp {^sg13g2_(slgcp|dlygate)} $cell]} continue
+
+  if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $cell -> kind strength] && $strength < 8} {
+    replace_cell [get_full_name [$pin instance]] sg13g2_${kind}_8
+    set_dont_touch [$pin instance]
+    incr resized
+    continue
+  }
+  if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+    incr strongest
+    continue
+  }
+
+  # the buffer starts at the driver pin and is legalized with the ECO's cells
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set buffer_cell [expr {[[$inst getMaster] isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+  set id [incr serial]
+  set inserted [insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name drive_$id -net_name drive_${id}_net]
+  if {$inserted eq ""} {
+    utl::error FLW 961 "no buffer inserted after $name"
+  }
+  set buffer [$block findInst [get_full_name $inserted]]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch $inserted
+  incr buffered
+}
+utl::info FLW 962 "[dict size $drivers] overloaded drivers ($violators at a limit): $resized resized, $buffered buffered, $strongest already strongest"
