@@ -10,8 +10,8 @@
 # on the BIST select path). These drivers are found on the extracted
 # parasitics instead. A buffer or inverter is raised to drive strength 8,
 # and any other driver gets a buffer beside its output pin that takes over
-# all its loads. The new and resized cells are kept from later repair,
-# which would size them back on its estimate.
+# all its loads. Setup repair then runs without buffer removal, since it
+# sees the new nets without wires and would take these buffers out again.
 set drive_slew_limit 1.0
 
 # pins over a slew or capacitance limit, as the timer lists them
@@ -67,7 +67,6 @@ dict for {name pin} $drivers {
 
   if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $cell -> kind strength] && $strength < 8} {
     replace_cell [get_full_name [$pin instance]] sg13g2_${kind}_8
-    set_dont_touch [$pin instance]
     incr resized
     continue
   }
@@ -87,7 +86,6 @@ dict for {name pin} $drivers {
   set buffer [$block findInst [get_full_name $inserted]]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  set_dont_touch $inserted
   incr buffered
 }
 utl::info FLW 962 "[dict size $drivers] overloaded drivers ($violators at a limit): $resized resized, $buffered buffered, $strongest already strongest"

@@ -78,10 +78,12 @@ foreach name [dict keys $reset_stages] {
   replace_cell $name sg13g2_buf_4
 }
 utl::info FLW 954 "[dict size $reset_stages] reset tree stages raised to sg13g2_buf_4"
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+# The repair sees the nets that it changes without wires (EST-0027), so it
+# would remove the drive buffers above as free. Buffer removal is skipped.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 source [file join [file dirname [info script]] buffer_chains.tcl]
 if {[remove_buffer_chains $before]} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
   remove_buffer_chains $before
 }
 repair_timing -hold -hold_margin 0.05
