@@ -313,13 +313,18 @@ gate's registers is therefore measured once the tree is built and again on
 the routed and extracted design, and a gate whose registers arrive early is
 clocked later by one to three delay cells ahead of its clock pin, chosen to
 bring its mean nearest that of the latest group at the slow corner. A later
-gate clock also leaves its enable path more time. The always-on registers
-are never delayed. The macro
+gate clock also leaves its enable path more time. On the routed design the
+always-on registers would then arrive early, and with them the symbol
+register, the output buffer's head and the BIST enable copies, which are
+port registers. After each routed balance, delay cells ahead of the
+always-on branch (the highest clock net below the root that reaches no
+gate) bring its registers' mean to the mean of the gated groups. The macro
 clock pins are driven by a buffer each (section 11.2). The
 ``clk_axi`` tree holds about 100 flip-flops and gets delay cells between its
 port and its tree, so that its mean insertion delay matches that of ``clk``
-at the slow corner and paths between the clocks see little skew. The
-insertion delays are given in the integration notes.
+at the slow corner and paths between the clocks see little skew. The gap is
+closed again after each routed balance. The insertion delays are given in
+the integration notes.
 
 The unit gates are not opened for the core reset. Every flip-flop behind them
 is cleared through its reset pin without a clock edge, and their enables are
@@ -835,6 +840,19 @@ for a 310 um net (the project's run records). The passage carries a
 placement blockage, so its tracks serve only the crossing nets, and their
 repeaters stand at its mouths and in the rows next to it. Without the
 blockage the placer filled the passage with logic.
+
+A crossing net that the router takes round a row's end is several times
+longer than the straight line that placement and the repair commands
+estimate, so its driver was sized for a fraction of its load (run r22: an
+``sg13g2_o21ai_1`` at 241 fF with a 3.56 ns slew, and memory read data pins
+at up to 98 fF against their 64 fF limit). The ECO therefore reads the
+extracted wires of every net and raises each buffer or inverter whose
+output slew exceeds 1.0 ns at the slow corner, or whose net breaks a slew
+or capacitance limit, to drive strength 8. Any other such driver gets an
+``sg13g2_buf_8`` at its output pin, or an ``sg13g2_buf_4`` at a memory
+pin, which takes over all its loads. The ECO's own repair commands see the nets
+that they change without wires, so they may use no buffer or inverter
+below drive strength 4, except for hold.
 
 The capture row spans x = 20.1 to 1,746.7 um and y = 51.3 to 242.7 um, with
 about 10 um between the memories of each pair (10.08 and 9.60 um) and 40.3 um between the reference

@@ -56,6 +56,13 @@ source [file join [file dirname [info script]] always_on_balance.tcl]
 # round: -5.9 ns on the clear register's net, 48 loads across the die).
 # 400 um of buffered Metal3 to Metal5 takes about 0.27 ns at the slow
 # corner (the specification, section 12.2).
+#
+# The repair sees the nets that it changes without wires (EST-0027) and
+# picks the weakest buffer for them, which then drives a routed crossing
+# net (r23 first round: sg13g2_buf_1 at 0.43 pF and 2.7 ns). Buffers and
+# inverters below drive strength 4 are left out until hold repair.
+set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+set_dont_use $weak_cells
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
 
 # The core reset reaches about 5,000 RESET_B pins through a tree that
@@ -78,14 +85,15 @@ foreach name [dict keys $reset_stages] {
   replace_cell $name sg13g2_buf_4
 }
 utl::info FLW 954 "[dict size $reset_stages] reset tree stages raised to sg13g2_buf_4"
-# The repair sees the nets that it changes without wires (EST-0027), so it
-# would remove the drive buffers above as free. Buffer removal is skipped.
+# For the same reason setup repair would remove the drive buffers above as
+# free, so buffer removal is skipped.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 source [file join [file dirname [info script]] buffer_chains.tcl]
 if {[remove_buffer_chains $before]} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
   remove_buffer_chains $before
 }
+unset_dont_use $weak_cells
 repair_timing -hold -hold_margin 0.05
 
 # ============================================================================
