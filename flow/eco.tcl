@@ -60,8 +60,12 @@ source [file join [file dirname [info script]] always_on_balance.tcl]
 # The repair sees the nets that it changes without wires (EST-0027) and
 # picks the weakest buffer for them, which then drives a routed crossing
 # net (r23 first round: sg13g2_buf_1 at 0.43 pF and 2.7 ns). Buffers and
-# inverters below drive strength 4 are left out until hold repair.
-set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+# inverters below drive strength 4 are left out until hold repair, and so
+# are the delay cells, which it took as fan-out buffers once the weak
+# buffers were out (r23 second round: two sg13g2_dlygate4sd3_1 in series,
+# 2.9 ns).
+set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2
+                sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_cells
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
 
