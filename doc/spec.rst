@@ -850,9 +850,23 @@ extracted wires of every net and raises each buffer or inverter whose
 output slew exceeds 1.0 ns at the slow corner, or whose net breaks a slew
 or capacitance limit, to drive strength 8. Any other such driver gets an
 ``sg13g2_buf_8`` at its output pin, or an ``sg13g2_buf_4`` at a memory
-pin, which takes over all its loads. The ECO's own repair commands see the nets
-that they change without wires, so they may use no buffer or inverter
-below drive strength 4, except for hold.
+pin, which takes over all its loads. Where the driver is already an
+``sg13g2_buf_8`` or ``sg13g2_inv_8`` and a load still misses its limit, the
+route's own resistance is the cause, so the missing loads get an
+``sg13g2_buf_4`` of their own at their centre (run r23, revision B:
+``gain_ram2`` BIST_BM pins at 0.70 ns against 0.595 ns).
+
+A memory input's slew limit falls from 0.595 ns at slow to 0.476 ns at
+typical, while the slew of a long wire falls only with its resistance and
+capacitance, so such a pin misses first at typical (run r22: two BIST_EN
+pins of ``gain_ram3``). The ECO does not time the typical corner and holds
+memory inputs to 0.476 ns at slow instead.
+
+Nets that the ECO's repair commands change lose their extracted wires and
+are estimated from placement, which misses a detour round a row. The
+repair commands therefore may use no buffer or inverter below drive
+strength 4, except for hold, and repair setup with a margin of 0.1 ns,
+twice the flow's.
 
 The capture row spans x = 20.1 to 1,746.7 um and y = 51.3 to 242.7 um, with
 about 10 um between the memories of each pair (10.08 and 9.60 um) and 40.3 um between the reference

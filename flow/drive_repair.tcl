@@ -40,7 +40,22 @@ proc ::drive_repair_driver {pin} {
 # drivers of the violating pins and every output over the slew bound
 set block [ord::get_db_block]
 set drivers [dict create]
-foreach name [drive_repair_violators] {
+set violating_pins [drive_repair_violators]
+
+# A macro input's slew limit falls from 0.595 ns at slow to 0.476 ns at
+# typical, while the slew of a long wire falls only with its RC, so such a
+# pin misses first at typical, which the ECO does not time (r22: two
+# BIST_EN pins of gain_ram3). Macro inputs are held to the typical limit.
+set macro_slew_limit 0.476
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $macro_slew_limit} {
+      lappend violating_pins [get_full_name $pin]
+    }
+  }
+}
+set violating_pins [lsort -unique $violating_pins]
+foreach name $violating_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   set driver [drive_repair_driver $pin]
@@ -56,7 +71,7 @@ foreach inst [get_cells *] {
 }
 
 set resized 0
-set strongest 0
+set strongest_drivers [dict create]
 set buffered 0
 set serial 0
 dict for {name pin} $drivers {
@@ -71,7 +86,7 @@ dict for {name pin} $drivers {
     continue
   }
   if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
-    incr strongest
+    dict set strongest_drivers $name 1
     continue
   }
 
@@ -88,4 +103,37 @@ dict for {name pin} $drivers {
   $buffer setPlacementStatus PLACED
   incr buffered
 }
-utl::info FLW 962 "[dict size $drivers] overloaded drivers ($violators at a limit): $resized resized, $buffered buffered, $strongest already strongest"
+utl::info FLW 962 "[dict size $drivers] overloaded drivers ($violators at a limit): $resized resized, $buffered buffered,\
+  [dict size $strongest_drivers] already strongest"
+
+# Behind a driver that is already strongest, the resistance of a long route
+# still slows the edge at its far pins (r23 revision B: gain_ram2 BIST_BM
+# bits 13 and 14 at 0.70 ns behind an sg13g2_buf_8). Those pins get a
+# buffer of their own at their centre.
+set far_loads [dict create]
+foreach name $violating_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set driver [drive_repair_driver $pin]
+  if {$driver ne "" && [dict exists $strongest_drivers [get_full_name $driver]]} {
+    dict lappend far_loads [get_full_name $driver] $pin
+  }
+}
+dict for {name loads} $far_loads {
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [[sta::sta_to_db_pin $load] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set id [incr serial]
+  set inserted [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name drive_$id -net_name drive_${id}_net]
+  if {$inserted eq ""} {
+    utl::error FLW 966 "no buffer inserted before the far loads of $name"
+  }
+  set buffer [$block findInst [get_full_name $inserted]]
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 967 "[llength $loads] far loads of $name buffered by drive_$id"
+}
