@@ -860,13 +860,19 @@ A memory input's slew limit falls from 0.595 ns at slow to 0.476 ns at
 typical, while the slew of a long wire falls only with its resistance and
 capacitance, so such a pin misses first at typical (run r22: two BIST_EN
 pins of ``gain_ram3``). The ECO does not time the typical corner and holds
-memory inputs to 0.476 ns at slow instead.
+memory inputs to 0.476 ns at slow instead. The timer lists no pin less than
+about 1 fF over its capacitance limit as a violator, while sign-off does
+(run r24: ``gain_ram3`` B_DOUT[12] at 64.77 fF against 64 fF), so memory
+outputs are held to 90% of their limit.
 
 Nets that the ECO's repair commands change lose their extracted wires and
 are estimated from placement, which misses a detour round a row. The
 repair commands therefore may use no buffer or inverter below drive
 strength 4, except for hold, and repair setup with a margin of 0.1 ns,
-twice the flow's.
+twice the flow's. Hold repair keeps the same setup margin, because the
+memories' data input hold otherwise filled the read-modify-write paths with
+delay cells down to zero setup slack (run r24: six ``sg13g2_dlygate4sd3_1``
+on the path into ``gain_ram2`` B_DIN[1], -0.051 ns after rerouting).
 
 The capture row spans x = 20.1 to 1,746.7 um and y = 51.3 to 242.7 um, with
 about 10 um between the memories of each pair (10.08 and 9.60 um) and 40.3 um between the reference

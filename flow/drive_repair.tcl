@@ -54,6 +54,19 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     }
   }
 }
+
+# The timer does not list a pin less than about 1 fF over its capacitance
+# limit as a violator, while sign-off does (r24: gain_ram3 B_DOUT[12] at
+# 64.77 fF against 64 fF). Memory outputs are held to 90% of that limit.
+set macro_cap_limit 57.6e-15
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [$net capacitance [sta::cmd_scene] max] > $macro_cap_limit} {
+      lappend violating_pins [get_full_name $pin]
+    }
+  }
+}
 set violating_pins [lsort -unique $violating_pins]
 foreach name $violating_pins {
   set pin [get_pins -quiet $name]

@@ -106,7 +106,12 @@ if {[remove_buffer_chains $before]} {
   remove_buffer_chains $before
 }
 unset_dont_use $weak_cells
-repair_timing -hold -hold_margin 0.05
+
+# Hold repair at the memory data inputs put delay cells on the long
+# read-modify-write paths as well, down to zero setup slack, which the
+# rerouted wires then took (r24: -0.051 ns into gain_ram2 B_DIN[1] through
+# six sg13g2_dlygate4sd3_1). It keeps the setup margin instead.
+repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin
 
 # ============================================================================
 # Legalization of the changed cells
