@@ -54,4 +54,6 @@ revision B.
    r22 35ad4b0 4       GDS   54,588      68,453       1,008,064       58.9% −1.110         −41.9          +0.035         0        0   release_r22.rst (revision B)
    r23 35ad4b0 4       eco   54,588      68,769       1,019,497       53.4% −0.052 (ECO 3) −0.956         +0.033                     eco_r23.rst
    r23 35ad4b0 4       eco   54,588                                         −0.013 (ECO 3) −0.013         +0.039                     eco_r23.rst (revision B)
+   r24 35ad4b0 4       GDS   54,588      68,769       1,019,497       53.4% −0.051         −0.096         +0.032        0        0   eco_r24.rst
+   r24 35ad4b0 4       GDS   54,588      68,892       1,021,239       59.4% −0.013         −0.013         +0.039        0        0   eco_r24.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================
