@@ -866,8 +866,8 @@ about 1 fF over its capacitance limit as a violator, while sign-off does
 outputs are held to 90% of their limit.
 
 Nets that the ECO's repair commands change lose their extracted wires and
-are estimated from placement, which misses a detour round a row. The
-repair commands therefore may use no buffer or inverter below drive
+are taken as wires of no length until they are routed and extracted again.
+The repair commands therefore may use no buffer or inverter below drive
 strength 4, except for hold, and repair setup with a margin of 0.1 ns,
 twice the flow's. Hold repair keeps the same setup margin, because the
 memories' data input hold otherwise filled the read-modify-write paths with

@@ -20,11 +20,11 @@ set results $::env(RESULTS_DIR)
 # ============================================================================
 # eco_extract.tcl wrote them in a session of its own, scaled for each
 # corner as sign-off reads them. A net that the repair changes loses its
-# extracted parasitics and is estimated again from the source set here.
-# With no source set the repair took such nets as wires of no length
-# (EST-0027) and left tens of picoseconds on every round (r23), so the
-# placement estimate is made first and the SPEF read over it.
-estimate_parasitics -placement
+# extracted parasitics and is taken as a wire of no length (EST-0027). A
+# placement estimate made before the SPEF is read would cover such nets,
+# but the second round then stopped in the drive repair with EST-0104
+# (inconsistent parasitics state, r25), so the repair keeps a setup margin
+# instead.
 read_spef -corner slow $results/$::env(ECO_INPUT)_slow.spef
 read_spef -corner fast $results/$::env(ECO_INPUT)_fast.spef
 source $::env(MERSING_SDC)
@@ -95,9 +95,9 @@ foreach name [dict keys $reset_stages] {
 }
 utl::info FLW 954 "[dict size $reset_stages] reset tree stages raised to sg13g2_buf_4"
 # For the same reason setup repair would remove the drive buffers above as
-# free, so buffer removal is skipped. The placement estimate of a rerouted
-# net misses its detour round a macro row, so the margin is twice the
-# flow's (r23 third round: -0.052 ns left with 0.05 ns).
+# free, so buffer removal is skipped. The margin is twice the flow's, for
+# the changed nets that the repair sees without wires (r23 third round:
+# -0.052 ns left with 0.05 ns).
 set setup_margin [expr {2 * $::env(SETUP_SLACK_MARGIN)}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 source [file join [file dirname [info script]] buffer_chains.tcl]
