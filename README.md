@@ -14,9 +14,9 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver. It
 is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r22)](runs/layout.png)
+![Routed revision A (r24)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r22: the two
+The picture shows the cells of the routed revision A of run r24: the two
 rows of gain tables to the north and in the middle, with a 300 um passage
 between the tables of each row, the capture memories along the south edge,
 the predistorter and update engine in the channel between the gain rows,
@@ -40,87 +40,72 @@ specification (section 11.4) explains.
 
 ## Targets and measured results
 
-Release 1.0 is commit c061312. Its figures come from run r22, one
-`make -j2 signoff` of that commit from a clean clone with an empty build
-folder (runs/release_r22.rst): the whole `signoff run` of each revision and
-the project's own scripts on each final database. Later commits change
-only documents, run records and the list of open items.
+The figures below come from run r24, one `make -j2 signoff` of commit
+6175ecd from a clean clone with an empty build folder (runs/eco_r24.rst):
+the whole `signoff run` of each revision and the project's own scripts on
+each final database. Release 1.0 is commit c061312, run r22
+(runs/release_r22.rst). Neither revision is signed off.
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS −0.039 ns on 1 endpoint (func, slow); recovery met | setup WNS −1.110 ns on 102 endpoints, TNS −41.9 ns | r22 sign-off |
-| Hold at slow and fast | not negative | +0.047 ns (fast) | +0.035 ns (fast) | r22 sign-off |
-| Slew and capacitance | Liberty's limits | 34 slew and 8 capacitance misses at slow, 2 BIST enable pins of `gain_ram3` at typical | 59 slew and 37 capacitance misses at slow | r22 sign-off |
-| Clock port skew | 0.5 ns | 0.367 ns | 0.673 ns on 39 of 223 port registers | r22 sign-off |
-| Clock-pin slew | 150 ps at typical | 78.2 ps | 69.3 ps | r22 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r22 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r22, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r22, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r22 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 49% placed, 53.0% routed | 58.9% routed | r22 |
-| Static IR drop | within 3% per rail | 0.050% | 0.058% | r22 sign-off |
-| Standby power | at most 15% of full load | 12.42% (8.40 of 67.63 mW of standard cells, typical) | 11.78% (7.98 of 67.79 mW) | r22, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.61 mW | 44.50 mW | r22 sign-off |
-| `clk` tree at slow | | insertion 2.55 to 3.35 ns (mean 3.12), skew 0.806 ns; `clk_axi` mean 3.05 ns | insertion 2.81 to 3.87 ns (mean 3.54), skew 1.066 ns; `clk_axi` mean 2.97 ns | r22, `make report-clocks` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS −0.051 ns on 2 endpoints (func, slow), TNS −0.096 ns; recovery met | setup WNS −0.013 ns on 1 endpoint | r24 sign-off |
+| Hold at slow and fast | not negative | +0.032 ns | +0.039 ns | r24 sign-off |
+| Slew and capacitance | Liberty's limits | 1 capacitance miss, `gain_ram3` B_DOUT[12] at 64.77 fF against 64 fF | 1 capacitance miss (`ref_ram1` A_DOUT[11], 64.44 fF); 4 slew misses at `gain_ram2` BIST_BM bits 13 and 14 (0.698 ns against 0.595 ns at slow) | r24 sign-off |
+| Clock port skew | 0.5 ns | 0.337 ns | 0.276 ns | r24 sign-off |
+| Clock-pin slew | 150 ps at typical | 76.4 ps | 70.7 ps | r24 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r24 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r24, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r24, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r24 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,769 cells) | 59.4% routed (68,892 cells) | r24, `make report-clocks` |
+| Static IR drop | within 3% per rail | 0.050% | 0.058% | r24 sign-off |
+| Standby power | at most 15% of full load | 12.57% (8.53 of 67.91 mW of standard cells, typical) | 11.93% (8.13 of 68.13 mW) | r24, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.83 mW | 44.76 mW | r24 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.24), skew 0.690 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.94 ns (mean 3.65), skew 0.540 ns; `clk_axi` mean 3.58 ns | r24, `make report-clocks` |
 
 ## Status
 
-Release 1.0 is marked at commit c061312, and neither revision is signed
-off. Revision A's whole `signoff run` in r22 gave SIGNOFF FAIL with 26
-checks passed, slack and electrical open, and clocks failed only because
-a pending row of r21 (clock-pin slew) no longer matched a miss. Revision
-B's gave SIGNOFF FAIL with 26 passed, slack and clocks failed (clock port
-skew, and two stale pending rows, hold and clock-pin slew) and electrical
-open. Every open item stands in signoff/pending with its figure and cause;
-the stale rows were removed after the run. The own scripts all passed in
-the release run: scan shift, four-state check, standby ratio, clear arcs,
-clock reports, views and the pin comparison.
+Neither revision is signed off. In r24 each revision's whole `signoff
+run` gave SIGNOFF FAIL with 28 checks passed, electrical failed and slack
+open. Every other check passed in both, among them clocks, hold,
+recovery, antennas, routing, DRC, LVS and IR drop, and so did every own
+script: scan shift, four-state check, standby ratio, clear arcs, clock
+reports, views and the pin comparison. Every open item stands in
+signoff/pending with its figure and cause.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs and a second bench with enable probes bound to the macro and clock
-  gate cells (bench and coverage pass, 99.73% of lines and 99.08% of
-  branches; the mutation bars pass). On r22, in both revisions: scan
-  stitching with buffered scan ports, clock trees, routing, antennas, fill,
-  GDS, DRC, LVS, IR drop, gate-level simulation, equivalence, RTL match,
-  crossings, netlist structure, recovery, hold, clock-pin slew, the scan
-  shift simulation and the four-state check; in revision A also the clock
-  port skew; in revision B the frozen logic and pin order against revision
-  A and the pin comparison.
-- Open, revision A: setup −0.039 ns on one endpoint (`u_lms.entry_i[33]`
-  to `gain_ram2` B_DIN[1], the read-modify-write adder's write data), 34
-  slew and 8 capacitance misses at slow. Seven of the capacitance misses
-  are read data pins of the middle row's gain tables (up to 79.2 fF against
-  the macro's 64 fF), which the ECO left unbuffered; the cause is not
-  traced yet.
-- Open, revision B: setup −1.110 ns on 102 endpoints (the BIST select
-  input to the macro enable registers, and the update engine's slot phase
-  into the capture unit's walk registers across the middle row), 59 slew
-  and 37 capacitance misses, and clock port skew 0.673 ns on 39 port
-  registers, worst `u_bist_if.enable_seen[0]`.
-- r22 moved length buffering from the routed ECO to the clock tree stage.
-  The first ECO round now changes 359 cells instead of 2,773 and no longer
-  sends crossing nets round the middle row (revision A after that round
-  −1.109 ns, r21 −7.329 ns). Delay cells ahead of early unit clock gates
-  balance the gated trees, and the tree script now splits branch nets
-  whose register sinks all lie far from their driver.
+  gate cells (bench and coverage pass, the mutation bars pass). On r24, in
+  both revisions: scan stitching with buffered scan ports, clock trees with
+  clock port skew and clock-pin slew met, routing, antennas, fill, GDS,
+  DRC, LVS, IR drop, gate-level simulation, equivalence, RTL match,
+  crossings, netlist structure, recovery, hold, the scan shift simulation,
+  the four-state check and the standby ratio; in revision B also the frozen
+  logic and pin order against revision A and the pin comparison.
+- Open, revision A: setup −0.051 ns on 2 endpoints, the read-modify-write
+  adder's data into `gain_ram2` and `gain_ram1` B_DIN, where hold repair
+  left six delay cells on the path; one memory read data pin 0.77 fF over
+  its 64 fF limit.
+- Open, revision B: setup −0.013 ns on one endpoint (`ref_ram0` read data
+  into the capture walk register), one memory read data pin 0.44 fF over
+  its limit, and four BIST bit-mask pins of `gain_ram2` at 0.698 ns against
+  0.595 ns, behind an `sg13g2_buf_8`.
+- The ECO now holds memory outputs to 90% of their capacitance limit,
+  since the timer's violator list leaves out misses under about 1 fF,
+  holds memory inputs to the typical corner's slew limit, buffers far loads
+  behind a strongest driver, and keeps a 0.1 ns setup margin in setup and
+  hold repair. These changes are not yet signed off (runs/eco_r26.rst).
 - The delay cell ahead of each macro clock pin that the specification's
   read budget assumed was never inserted by this OpenROAD version (design
-  review P14). It was dropped, the specification (section 11.2) now gives
-  the budgets and the measured read paths without it, and hold repair
-  meets the macros' input hold.
-- Reset clear arcs: `make clear-arcs` passed in the release run (worst
-  +0.616 ns, macro pins at the fast corner; +1.526 ns at slow), so its
-  pending row was removed.
-- Views: both revisions' views were built and read back in the release run
-  (VIEWS PASS). The Liberty models are up to 0.38 ns (A) and 0.43 ns (B)
-  optimistic at the inputs at the slow corner, since they carry no derate
-  (doc/integration.rst, section 11.3).
-- The sign-off command's lock check read N/A in r22, because the clean
-  clone had no lock folder beside it. `signoff lock` passes in the
-  project's checkout.
+  review P14). It was dropped, the specification (section 11.2) gives the
+  budgets and the measured read paths without it, and hold repair meets the
+  macros' input hold.
+- Views: both revisions' views were built and read back in r24 (VIEWS
+  PASS). The Liberty models are optimistic at the inputs at the slow
+  corner, since they carry no derate (doc/integration.rst, section 11.3).
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
