@@ -56,4 +56,7 @@ revision B.
    r23 35ad4b0 4       eco   54,588                                         −0.013 (ECO 3) −0.013         +0.039                     eco_r23.rst (revision B)
    r24 35ad4b0 4       GDS   54,588      68,769       1,019,497       53.4% −0.051         −0.096         +0.032        0        0   eco_r24.rst
    r24 35ad4b0 4       GDS   54,588      68,892       1,021,239       59.4% −0.013         −0.013         +0.039        0        0   eco_r24.rst (revision B)
+   r25 35ad4b0 4       eco   54,588                                         −0.265 (ECO 1) −0.861         +0.014                     eco_r26.rst
+   r26 35ad4b0 4       GDS   54,588      68,740       1,019,647       53.4% −0.046         −0.076         +0.032        0        0   eco_r26.rst
+   r26 35ad4b0 4       GDS   54,588      68,923       1,022,242       59.4% +0.049         0              +0.034        0        0   eco_r26.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

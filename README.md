@@ -14,9 +14,9 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver. It
 is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r24)](runs/layout.png)
+![Routed revision A (r26)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r24: the two
+The picture shows the cells of the routed revision A of run r26: the two
 rows of gain tables to the north and in the middle, with a 300 um passage
 between the tables of each row, the capture memories along the south edge,
 the predistorter and update engine in the channel between the gain rows,
@@ -40,72 +40,72 @@ specification (section 11.4) explains.
 
 ## Targets and measured results
 
-The figures below come from run r24, one `make -j2 signoff` of commit
-6175ecd from a clean clone with an empty build folder (runs/eco_r24.rst):
-the whole `signoff run` of each revision and the project's own scripts on
-each final database. Release 1.0 is commit c061312, run r22
-(runs/release_r22.rst). Neither revision is signed off.
+The figures below come from runs r24 and r26 (runs/eco_r24.rst and
+runs/eco_r26.rst). r26 is commit 8fe4603 built from a clean clone: the
+stages up to routing were built at commit 298b6b2, whose inputs to them are
+the same, and the ECO, GDS, the whole `signoff run` of each revision and
+the project's own scripts at 8fe4603. Revision B is signed off in r26
+(SIGNOFF PASS). Revision A is not: its setup misses by 0.046 ns on two
+endpoints. Release 1.0 is commit c061312, run r22 (runs/release_r22.rst).
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS −0.051 ns on 2 endpoints (func, slow), TNS −0.096 ns; recovery met | setup WNS −0.013 ns on 1 endpoint | r24 sign-off |
-| Hold at slow and fast | not negative | +0.032 ns | +0.039 ns | r24 sign-off |
-| Slew and capacitance | Liberty's limits | 1 capacitance miss, `gain_ram3` B_DOUT[12] at 64.77 fF against 64 fF | 1 capacitance miss (`ref_ram1` A_DOUT[11], 64.44 fF); 4 slew misses at `gain_ram2` BIST_BM bits 13 and 14 (0.698 ns against 0.595 ns at slow) | r24 sign-off |
-| Clock port skew | 0.5 ns | 0.337 ns | 0.276 ns | r24 sign-off |
-| Clock-pin slew | 150 ps at typical | 76.4 ps | 70.7 ps | r24 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r24 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r24, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r24, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r24 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,769 cells) | 59.4% routed (68,892 cells) | r24, `make report-clocks` |
-| Static IR drop | within 3% per rail | 0.050% | 0.058% | r24 sign-off |
-| Standby power | at most 15% of full load | 12.57% (8.53 of 67.91 mW of standard cells, typical) | 11.93% (8.13 of 68.13 mW) | r24, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.83 mW | 44.76 mW | r24 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.24), skew 0.690 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.94 ns (mean 3.65), skew 0.540 ns; `clk_axi` mean 3.58 ns | r24, `make report-clocks` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS −0.046 ns on 2 endpoints (func, slow), TNS −0.076 ns; recovery met | setup WNS +0.049 ns | r26 sign-off |
+| Hold at slow and fast | not negative | +0.032 ns | +0.034 ns | r26 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r26 sign-off |
+| Clock port skew | 0.5 ns | 0.339 ns | 0.310 ns | r26 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.5 ps | 67.9 ps | r26 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r26 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r26, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r26, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r26 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,740 cells) | 59.4% routed (68,923 cells) | r26 sign-off |
+| Static IR drop | within 3% per rail | 0.049% | 0.060% | r26 sign-off |
+| Standby power | at most 15% of full load | 12.50% (8.49 of 67.87 mW of standard cells, typical) | 11.96% (8.15 of 68.14 mW) | r26, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.79 mW | 44.78 mW | r26 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.55 ns (mean 3.22), skew 0.683 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.480 ns; `clk_axi` mean 3.58 ns | r26, `make report-clocks` |
 
 ## Status
 
-Neither revision is signed off. In r24 each revision's whole `signoff
-run` gave SIGNOFF FAIL with 28 checks passed, electrical failed and slack
-open. Every other check passed in both, among them clocks, hold,
-recovery, antennas, routing, DRC, LVS and IR drop, and so did every own
-script: scan shift, four-state check, standby ratio, clear arcs, clock
-reports, views and the pin comparison. Every open item stands in
-signoff/pending with its figure and cause.
+Revision B is signed off: its whole `signoff run` in r26 gave SIGNOFF PASS
+with 30 checks passed, and its own scripts passed. Revision A is not signed
+off: its `signoff run` in r26 gave SIGNOFF OPEN with 29 checks passed and
+slack open, on two endpoints at −0.046 ns, which signoff/pending lists with
+its cause. Every other check of revision A passed, among them electrical,
+clocks, hold, recovery, DRC, LVS and IR drop, and so did its own scripts.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs and a second bench with enable probes bound to the macro and clock
-  gate cells (bench and coverage pass, the mutation bars pass). On r24, in
+  gate cells (bench and coverage pass, the mutation bars pass). On r26, in
   both revisions: scan stitching with buffered scan ports, clock trees with
   clock port skew and clock-pin slew met, routing, antennas, fill, GDS,
-  DRC, LVS, IR drop, gate-level simulation, equivalence, RTL match,
-  crossings, netlist structure, recovery, hold, the scan shift simulation,
-  the four-state check and the standby ratio; in revision B also the frozen
-  logic and pin order against revision A and the pin comparison.
-- Open, revision A: setup −0.051 ns on 2 endpoints, the read-modify-write
-  adder's data into `gain_ram2` and `gain_ram1` B_DIN, where hold repair
-  left six delay cells on the path; one memory read data pin 0.77 fF over
-  its 64 fF limit.
-- Open, revision B: setup −0.013 ns on one endpoint (`ref_ram0` read data
-  into the capture walk register), one memory read data pin 0.44 fF over
-  its limit, and four BIST bit-mask pins of `gain_ram2` at 0.698 ns against
-  0.595 ns, behind an `sg13g2_buf_8`.
-- The ECO now holds memory outputs to 90% of their capacitance limit,
-  since the timer's violator list leaves out misses under about 1 fF,
-  holds memory inputs to the typical corner's slew limit, buffers far loads
+  DRC, LVS, IR drop, slew and capacitance, gate-level simulation,
+  equivalence, RTL match, crossings, netlist structure, recovery, hold, the
+  scan shift simulation, the four-state check and the standby ratio; in
+  revision B also setup, the frozen logic and pin order against revision A
+  and the pin comparison.
+- Open, revision A: setup −0.046 ns on 2 endpoints, the read-modify-write
+  adder's data into `gain_ram1` and `gain_ram3` B_DIN[4]. Six delay cells
+  that the clock tree stage's hold repair put in for the memory's data
+  input hold lie on the path (4.1 ns), and the ECO's setup repair, which
+  removes no buffer, leaves them there.
+- The ECO holds memory outputs to 90% of their capacitance limit, since
+  the timer's violator list leaves out misses under about 1 fF, holds
+  memory inputs to the typical corner's slew limit, buffers far loads
   behind a strongest driver, and keeps a 0.1 ns setup margin in setup and
-  hold repair. These changes are not yet signed off (runs/eco_r26.rst).
+  hold repair. These changes cleared every electrical miss of r24 in both
+  revisions and revision B's setup.
 - The delay cell ahead of each macro clock pin that the specification's
   read budget assumed was never inserted by this OpenROAD version (design
   review P14). It was dropped, the specification (section 11.2) gives the
   budgets and the measured read paths without it, and hold repair meets the
   macros' input hold.
-- Views: both revisions' views were built and read back in r24 (VIEWS
-  PASS). The Liberty models are optimistic at the inputs at the slow
-  corner, since they carry no derate (doc/integration.rst, section 11.3).
+- Views: both revisions' views were built and read back in r26. The
+  Liberty models are optimistic at the inputs at the slow corner, since
+  they carry no derate (doc/integration.rst, section 11.3).
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
