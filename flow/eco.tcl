@@ -94,11 +94,68 @@ foreach name [dict keys $reset_stages] {
   replace_cell $name sg13g2_buf_4
 }
 utl::info FLW 954 "[dict size $reset_stages] reset tree stages raised to sg13g2_buf_4"
-# For the same reason setup repair would remove the drive buffers above as
-# free, so buffer removal is skipped. The margin is twice the flow's, for
-# the changed nets that the repair sees without wires (r23 third round:
-# -0.052 ns left with 0.05 ns).
+
+# ============================================================================
+# Hold delay cells on setup paths
+# ============================================================================
+# Hold repair before routing put sg13g2_dlygate4sd3_1 cells on the shared
+# segments of the read-modify-write adders, and the routed wires then took
+# the setup slack that was left (r26: -0.046 ns into gain_ram1 B_DIN[4]
+# through six of them, each with 0.35 to 0.64 ns of hold slack at the fast
+# corner). Each delay cell on the data part of a path within the setup
+# margin is stepped down to a shorter delay cell in place, as long as the
+# hold slack through it stays at twice the hold margin. The margin is twice
+# the flow's, for the changed nets that the repair sees without wires (r23
+# third round: -0.052 ns left with 0.05 ns).
 set setup_margin [expr {2 * $::env(SETUP_SLACK_MARGIN)}]
+set hold_floor   [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
+set delay_order  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set delay_cells  [dict create]
+foreach end [find_timing_paths -path_delay max -slack_max $setup_margin \
+               -group_path_count 1000 -endpoint_path_count 1] {
+  # The path's pins run from the endpoint back through the startpoint into
+  # the clock tree, whose delay cells stay.
+  set pins  [[$end path] pins]
+  set names [lmap pin $pins {get_full_name $pin}]
+  set start [lsearch -exact $names [get_full_name [get_property $end startpoint]]]
+  if {$start < 0 || [lsearch -exact $names [get_full_name [get_property $end endpoint]]] != 0} {
+    utl::error FLW 968 "path to [get_full_name [get_property $end endpoint]] does not run from its endpoint to its startpoint"
+  }
+  foreach pin [lrange $pins 0 $start] {
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    if {[lsearch -exact $delay_order [get_property $inst ref_name]] >= 0} {
+      dict set delay_cells [get_full_name $inst] 1
+    }
+  }
+}
+
+set steps 0
+foreach name [dict keys $delay_cells] {
+  set output [get_pins $name/X]
+  set cell [get_property [get_cells $name] ref_name]
+  foreach shorter [lrange $delay_order [expr {[lsearch -exact $delay_order $cell] + 1}] end] {
+    replace_cell $name $shorter
+    if {[get_property $output slack_min] < $hold_floor} {
+      replace_cell $name $cell
+      break
+    }
+    set cell $shorter
+    incr steps
+  }
+}
+utl::info FLW 959 "[dict size $delay_cells] delay cells on setup paths within $setup_margin ns, $steps steps down"
+
+# After the swaps the timer's worst slack went stale (-3.742 ns with no
+# path below zero, in a probe on r26's database), so timing is updated in
+# full before the repair reads it.
+sta::find_timing -full_update
+
+# ============================================================================
+# Setup and hold
+# ============================================================================
+# Setup repair sees the changed nets without wires, so it would remove the
+# drive buffers above as free. Buffer removal is skipped.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 source [file join [file dirname [info script]] buffer_chains.tcl]
 if {[remove_buffer_chains $before]} {
