@@ -43,33 +43,30 @@ clock feeds to the insertion delays of the block's trees, given as the mean
 arrival at the registers' clock pins from the port. They are read on each
 revision's final database with extracted parasitics by ``make
 report-clocks`` and ``make revb-report-clocks``. The figures below come
-from the final databases of run r22 (release 1.0) of both revisions.
+from the final databases of run r27 (release 1.0) of both revisions.
 
 .. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
    =========== ======== ====================== ====================== ====================== ======================
    Clock       Corner   Revision A, mean       Revision A, min to max Revision B, mean       Revision B, min to max
    =========== ======== ====================== ====================== ====================== ======================
-   ``clk``     slow     3.123                  2.545 to 3.351         3.538                  2.807 to 3.873
-   ``clk``     fast     1.468                  1.188 to 1.678         1.647                  1.315 to 1.923
-   ``clk_axi`` slow     3.048                  3.002 to 3.186         2.968                  2.933 to 3.125
-   ``clk_axi`` fast     1.323                  1.302 to 1.393         1.289                  1.270 to 1.369
+   ``clk``     slow     3.230                  2.869 to 3.551         3.603                  3.403 to 3.882
+   ``clk``     fast     1.505                  1.320 to 1.787         1.686                  1.561 to 1.941
+   ``clk_axi`` slow     3.051                  3.004 to 3.209         3.581                  3.544 to 3.746
+   ``clk_axi`` fast     1.324                  1.303 to 1.409         1.542                  1.522 to 1.628
    =========== ======== ====================== ====================== ====================== ======================
 
-Revision B's ``clk`` tree spreads by 1.07 ns at the slow corner and misses
-the port skew limit on 39 port registers (the project's README), so its
-figures may change. Its ``clk_axi`` mean lies 0.57 ns below that of
-``clk``, because the delay cells that balance the unit gates on the routed
-design came after those of ``clk_axi``, which are set when the tree is
-built.
+The ``clk`` tree spreads by 0.68 ns at the slow corner in revision A and by
+0.48 ns in revision B. The clock port skew at the port registers is
+0.334 ns in revision A and 0.307 ns in revision B, against 0.5 ns.
 
 Each macro clock pin is driven by a buffer of its own after the tree, and
 the macros' input hold is met by hold repair (the specification, section
 11.2).
 
 The ``clk_axi`` tree carries delay cells at its root, so that both means
-agree within 0.2 ns at the slow corner when the tree is built (0.08 ns in
-revision A's final database). The spread of ``clk`` is the skew
+agree within 0.2 ns at the slow corner when the tree is built (0.18 ns in
+revision A's final database and 0.02 ns in revision B's). The spread of ``clk`` is the skew
 between its gated branches, which the block's own timing covers.
 
 In test mode the chip drives its test clock on both clock ports at 25 MHz.
@@ -152,9 +149,9 @@ wide, one strap of each net every 75.6 um across the full height of the
 core. TopMetal2 is free for the chip over the whole block, and the block
 uses nothing above TopMetal1. The requirements allow 3% of static drop on
 each rail from the chip's supply to the cells. With ideal supplies on every
-TopMetal1 strap the block's own drop was 0.050% in the sign-off of run r22
-(revision A, 0.058% in revision B) at 44.6 mW of workload power, so the chip's grid can
-take nearly all of the 3%.
+TopMetal1 strap the block's own drop was 0.050% in the sign-off of run r27
+(revision A, 0.058% in revision B) at 44.8 mW of workload power, so the
+chip's grid can take nearly all of the 3%.
 
 9. Standby
 ==========
@@ -169,17 +166,17 @@ command wakes the capture and update engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
 standby-power`` and ``make revb-standby-power``. On the final netlists
-of run r22 (release 1.0), with their extracted parasitics at the typical
+of run r27 (release 1.0), with their extracted parasitics at the typical
 corner, the standard cells drew the power listed below. The antenna diodes
 of each SPEF are not in the flow's netlist, so their pin loads are left out.
 
-.. table:: Standby ratio of run r22
+.. table:: Standby ratio of run r27
 
    ========== ============== ============== ==========
    Revision   Standby (mW)   Full load (mW) Ratio
    ========== ============== ============== ==========
-   A          8.40           67.63          12.42%
-   B          7.98           67.79          11.78%
+   A          8.49           67.88          12.51%
+   B          8.15           68.15          11.96%
    ========== ============== ============== ==========
 
 
@@ -318,7 +315,7 @@ at that port. The table below gives the largest difference in each port
 group, as the model's slack less the flat slack, so a positive figure means
 that the model is optimistic.
 
-.. table:: Largest difference of revision A's model against flat timing, run r22 (ns)
+.. table:: Largest difference of revision A's model against flat timing, run r27 (ns)
 
    ========== =========== ======== ======== ======== ========
    Group      Clock       Input    Input    Output   Output
@@ -326,31 +323,31 @@ that the model is optimistic.
    ========== =========== ======== ======== ======== ========
    slow corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.278   +0.283   +0.032   -0.028
+   ``sym_``   ``clk``     +0.288   +0.299   +0.032   -0.028
    ``s_axi_`` ``clk_axi`` +0.272   +0.195   +0.016   -0.014
-   ``dac_``   ``clk``     +0.251   +0.191   +0.036   -0.031
-   ``fb_``    ``clk``     +0.211   +0.213
-   ``bist_``  ``clk``     +0.383   +0.239   +0.032   -0.028
-   ``scan_``  ``clk``     +0.237   +0.241   +0.031   -0.028
-   ``rst_``               +3.083
+   ``dac_``   ``clk``     +0.275   +0.189   +0.036   -0.032
+   ``fb_``    ``clk``     +0.210   +0.212
+   ``bist_``  ``clk``     +0.357   +0.233   +0.032   -0.028
+   ``scan_``  ``clk``     +0.240   +0.247   +0.031   -0.028
+   ``rst_``               +3.095
    fast corner
    ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.128   +0.117   +0.002   -0.002
+   ``sym_``   ``clk``     +0.134   +0.123   +0.002   -0.002
    ``s_axi_`` ``clk_axi`` +0.107   +0.081   +0.006   -0.005
-   ``dac_``   ``clk``     +0.112   +0.076   +0.006   -0.005
-   ``fb_``    ``clk``     +0.096   +0.083
-   ``bist_``  ``clk``     +0.150   +0.099   +0.003   -0.003
-   ``scan_``  ``clk``     +0.109   +0.095   +0.004   -0.004
-   ``rst_``               +1.298
+   ``dac_``   ``clk``     +0.120   +0.075   +0.006   -0.005
+   ``fb_``    ``clk``     +0.095   +0.082
+   ``bist_``  ``clk``     +0.145   +0.092   +0.003   -0.003
+   ``scan_``  ``clk``     +0.111   +0.097   +0.004   -0.004
+   ``rst_``               +1.310
    ========== =========== ======== ======== ======== ========
 
-The models are optimistic at the inputs by up to 0.38 ns at the slow corner
-and 0.15 ns at the fast corner in revision A, and by up to 0.43 and 0.17 ns
+The models are optimistic at the inputs by up to 0.36 ns at the slow corner
+and 0.15 ns at the fast corner in revision A, and by up to 0.40 and 0.16 ns
 in revision B. This is the 5% derate of the flat timing on
 the data path and on the clock tree up to the capturing register, which the
 model's setup and hold arcs do not carry. With the derates removed from both
 sessions, the inputs agreed within 0.05 ns at the slow corner on an earlier
-trial database of revision B; that comparison was not repeated on r22. The chip must
+trial database of revision B. That comparison was not repeated on r27. The chip must
 therefore either time the paths into the block's inputs flat or keep this
 margin on them. The outputs agree within 0.04 ns, because each output leaves
 a register through one buffer and the chip's derate applies to the
@@ -408,10 +405,8 @@ section 11.6).
 ---------------
 
 The figures of sections 11.3 and 11.6 were measured on the final database
-of revision A's run r22 (release 1.0). Its sign-off has open items (the
-project's README), so the views are those of a design that is not signed
-off. Each step runs with at most four threads, and the whole target took
-219 s.
+of revision A's run r27 (release 1.0), which is signed off. Each step runs
+with at most four threads, and the whole target took 160 s.
 
 The first build on r19 failed its SPEF read-back with 4,085 messages,
 because the flow's netlist leaves out the antenna diodes as physical-only
@@ -419,22 +414,22 @@ cells while the SPEF holds them as loads. The views' netlist is now written
 from the final database with only the cells that have no signal pin (fill
 and taps) left out, and the SPEF then reads back with no message.
 
-.. table:: Run time of ``make views`` on r22
+.. table:: Run time of ``make views`` on r27
 
    =============================== ======== ==========
    Step                            Time (s) Result
    =============================== ======== ==========
    Copies of GDS and SDC                  0 pass
-   Netlist, abstract and pin table       11 pass
-   Extraction and SPEF                   41 pass
-   Model, slow corner                    33 pass
-   Model, fast corner                    32 pass
-   Flat timing, slow corner              42 pass
-   Flat timing, fast corner              38 pass
-   SPEF read-back, typical corner        15 pass
+   Netlist, abstract and pin table        9 pass
+   Extraction and SPEF                   33 pass
+   Model, slow corner                    21 pass
+   Model, fast corner                    22 pass
+   Flat timing, slow corner              30 pass
+   Flat timing, fast corner              28 pass
+   SPEF read-back, typical corner        10 pass
    Model in wrapper, slow corner          1 pass
-   Model in wrapper, fast corner          1 pass
-   LEF read-back                          0 pass
+   Model in wrapper, fast corner          0 pass
+   LEF read-back                          1 pass
    GDS read-back                          5 pass
    =============================== ======== ==========
 

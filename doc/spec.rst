@@ -874,6 +874,16 @@ memories' data input hold otherwise filled the read-modify-write paths with
 delay cells down to zero setup slack (run r24: six ``sg13g2_dlygate4sd3_1``
 on the path into ``gain_ram2`` B_DIN[1], -0.051 ns after rerouting).
 
+The delay cells that the clock tree stage's hold repair put on the
+read-modify-write adders came with more hold slack than the memories need,
+0.24 to 0.64 ns at the fast corner, because each one serves several data
+bits (run r26: -0.046 ns into ``gain_ram1`` B_DIN[4]). Before its setup
+repair the ECO steps every delay cell on a path within the 0.1 ns margin
+down to a shorter one, ``sg13g2_dlygate4sd3_1`` to ``sd2`` to ``sd1``, as
+long as the hold slack through it stays at 0.1 ns. In run r27 this
+stepped down 83 cells in revision A's first round, and setup closed at
++0.104 ns.
+
 The capture row spans x = 20.1 to 1,746.7 um and y = 51.3 to 242.7 um, with
 about 10 um between the memories of each pair (10.08 and 9.60 um) and 40.3 um between the reference
 pair and the feedback pair (x = 863.5 to 903.8 um). A placement blockage

@@ -14,9 +14,9 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver. It
 is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r26)](runs/layout.png)
+![Routed revision A (r27)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r26: the two
+The picture shows the cells of the routed revision A of run r27: the two
 rows of gain tables to the north and in the middle, with a 300 um passage
 between the tables of each row, the capture memories along the south edge,
 the predistorter and update engine in the channel between the gain rows,
@@ -40,70 +40,69 @@ specification (section 11.4) explains.
 
 ## Targets and measured results
 
-The figures below come from runs r24 and r26 (runs/eco_r24.rst and
-runs/eco_r26.rst). r26 is commit 8fe4603 built from a clean clone: the
-stages up to routing were built at commit 298b6b2, whose inputs to them are
-the same, and the ECO, GDS, the whole `signoff run` of each revision and
-the project's own scripts at 8fe4603. Revision B is signed off in r26
-(SIGNOFF PASS). Revision A is not: its setup misses by 0.046 ns on two
-endpoints. Release 1.0 is commit c061312, run r22 (runs/release_r22.rst).
+The figures below come from run r27 (runs/eco_r27.rst), one `make -j2
+signoff` of commit dc13f6f from a clean clone with an empty build folder.
+Both revisions are signed off in it (SIGNOFF PASS), every own script
+passed, and `signoff run --release` on the same build also gave SIGNOFF
+PASS for both. Release 1.0 is commit dc13f6f, run r27. It replaces the
+first mark of release 1.0 at commit c061312 (run r22, runs/release_r22.rst),
+at which neither revision was signed off.
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS −0.046 ns on 2 endpoints (func, slow), TNS −0.076 ns; recovery met | setup WNS +0.049 ns | r26 sign-off |
-| Hold at slow and fast | not negative | +0.032 ns | +0.034 ns | r26 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r26 sign-off |
-| Clock port skew | 0.5 ns | 0.339 ns | 0.310 ns | r26 sign-off |
-| Clock-pin slew | 150 ps at typical | 75.5 ps | 67.9 ps | r26 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r26 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r26, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r26, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r26 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,740 cells) | 59.4% routed (68,923 cells) | r26 sign-off |
-| Static IR drop | within 3% per rail | 0.049% | 0.060% | r26 sign-off |
-| Standby power | at most 15% of full load | 12.50% (8.49 of 67.87 mW of standard cells, typical) | 11.96% (8.15 of 68.14 mW) | r26, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.79 mW | 44.78 mW | r26 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.55 ns (mean 3.22), skew 0.683 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.480 ns; `clk_axi` mean 3.58 ns | r26, `make report-clocks` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.104 ns (func, slow); recovery met | setup WNS +0.049 ns | r27 sign-off |
+| Hold at slow and fast | not negative | +0.025 ns | +0.035 ns | r27 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r27 sign-off |
+| Clock port skew | 0.5 ns | 0.334 ns | 0.307 ns | r27 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r27 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r27 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r27, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r27, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r27 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,767 cells) | 59.4% routed (68,948 cells) | r27 sign-off |
+| Static IR drop | within 3% per rail | 0.050% | 0.058% | r27 sign-off |
+| Standby power | at most 15% of full load | 12.51% (8.49 of 67.88 mW of standard cells, typical) | 11.96% (8.15 of 68.15 mW) | r27, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.80 mW | 44.78 mW | r27 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.55 ns (mean 3.23), skew 0.681 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.479 ns; `clk_axi` mean 3.58 ns | r27, `make report-clocks` |
 
 ## Status
 
-Revision B is signed off: its whole `signoff run` in r26 gave SIGNOFF PASS
-with 30 checks passed, and its own scripts passed. Revision A is not signed
-off: its `signoff run` in r26 gave SIGNOFF OPEN with 29 checks passed and
-slack open, on two endpoints at −0.046 ns, which signoff/pending lists with
-its cause. Every other check of revision A passed, among them electrical,
-clocks, hold, recovery, DRC, LVS and IR drop, and so did its own scripts.
+Both revisions are signed off. In run r27 each revision's whole `signoff
+run` gave SIGNOFF PASS with 30 checks passed, and their own scripts passed:
+the scan shift simulation, the four-state check, the standby ratio, the
+clear-arc timing (revision A), the clock report, the views and the pin
+comparison (revision B). signoff/pending holds no sign-off miss.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs and a second bench with enable probes bound to the macro and clock
-  gate cells (bench and coverage pass, the mutation bars pass). On r26, in
-  both revisions: scan stitching with buffered scan ports, clock trees with
+  gate cells (bench and coverage pass, the mutation bars pass, also at
+  `--release`, where the second bench does not count). On r27, in both
+  revisions: setup, scan stitching with buffered scan ports, clock trees with
   clock port skew and clock-pin slew met, routing, antennas, fill, GDS,
   DRC, LVS, IR drop, slew and capacitance, gate-level simulation,
   equivalence, RTL match, crossings, netlist structure, recovery, hold, the
   scan shift simulation, the four-state check and the standby ratio; in
-  revision B also setup, the frozen logic and pin order against revision A
-  and the pin comparison.
-- Open, revision A: setup −0.046 ns on 2 endpoints, the read-modify-write
-  adder's data into `gain_ram1` and `gain_ram3` B_DIN[4]. Six delay cells
-  that the clock tree stage's hold repair put in for the memory's data
-  input hold lie on the path (4.1 ns), and the ECO's setup repair, which
-  removes no buffer, leaves them there.
+  revision B also the frozen logic and pin order against revision A and the
+  pin comparison.
 - The ECO holds memory outputs to 90% of their capacitance limit, since
   the timer's violator list leaves out misses under about 1 fF, holds
   memory inputs to the typical corner's slew limit, buffers far loads
   behind a strongest driver, and keeps a 0.1 ns setup margin in setup and
   hold repair. These changes cleared every electrical miss of r24 in both
-  revisions and revision B's setup.
+  revisions and revision B's setup. Revision A's last setup miss (r26,
+  -0.046 ns) lay behind delay cells that the clock tree stage's hold repair
+  had put on the read-modify-write adder. The ECO now steps each delay cell
+  on a path within the setup margin down to a shorter one while its hold
+  slack stays at 0.1 ns.
 - The delay cell ahead of each macro clock pin that the specification's
   read budget assumed was never inserted by this OpenROAD version (design
   review P14). It was dropped, the specification (section 11.2) gives the
   budgets and the measured read paths without it, and hold repair meets the
   macros' input hold.
-- Views: both revisions' views were built and read back in r26. The
+- Views: both revisions' views were built and read back in r27. The
   Liberty models are optimistic at the inputs at the slow corner, since
   they carry no derate (doc/integration.rst, section 11.3).
 
