@@ -73,7 +73,8 @@ Both revisions are signed off. In run r27 each revision's whole `signoff
 run` gave SIGNOFF PASS with 30 checks passed, and their own scripts passed:
 the scan shift simulation, the four-state check, the standby ratio, the
 clear-arc timing (revision A), the clock report, the views and the pin
-comparison (revision B). signoff/pending holds no sign-off miss.
+comparison (revision B). signoff/pending holds no sign-off miss. Its one
+open item is the optimism of the views' Liberty models at the inputs (below).
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
