@@ -46,7 +46,7 @@ The findings and their cover are given in the following table.
      - serious
      - Asynchronous reset edges reached SRAM pins and the other clock domain
      - Resets synchronized on both edges (R12), crossings from flip-flops, each domain ignores the other's crossing during its reset
-     - ``+test=resets``, sign-off crossings. Open: the timing of reset assertion through flip-flops to the memory pins and into the other domain
+     - ``+test=resets``, sign-off crossings, and for reset assertion through the flip-flops to the memory pins and into the other domain the synchronous clear and ``make clear-arcs`` of R18
    * - R5
      - serious
      - A chain mixing clk_axi and clk flip-flops drops every second bit when clk_axi is divided in test mode
