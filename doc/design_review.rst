@@ -121,7 +121,7 @@ The findings and their cover are given in the following table.
      - minor
      - The delay cell on each macro clock makes the macro's input hold harder, since data launched early must stay 0.9 ns longer
      - Hold repair meets the macro input hold; the specification (section 11.2) gives the fast corner's figures. The delay cell itself was never inserted (see P14), so no macro clock is late
-     - Fast corner on r21's final database: functional macro inputs +0.023 ns, BIST inputs +0.009 ns (specification, section 11.2); hold of the whole sign-off run +0.032 ns
+     - Fast corner on r28's final databases, paths from registers: functional macro inputs +0.052 ns (A) and +0.053 ns (B), BIST inputs +0.064 ns (A) and +0.057 ns (B) (specification, section 11.2); hold of the whole sign-off run +0.025 ns (A) and +0.035 ns (B)
 
 2. Floorplan review
 ===================
@@ -199,13 +199,13 @@ findings are given in the following table.
    * - P1
      - minor
      - The read budget of section 11.2 derates the macro's access but not the 0.9 ns delay cell on its clock, leaves out the second register on every read data pin and the variation on the unshared clock path; the 1P macro's 0.48 ns shrinks to about 0.44 ns before the unshared path
-     - Section 11.2 derives the budget again without the delay cell, which was never built (P14), with 0.35 ns of setup, and gives the worst read paths of r21 with their loaded access, clock skew after pessimism removal, wire and select. Both path kinds use their whole budget (0.000 and -0.051 ns)
-     - Sign-off setup of the read registers on each run; the r21 figures in section 11.2
+     - Section 11.2 derives the budget again without the delay cell, which was never built (P14), with 0.35 ns of setup, and gives the worst read path of each macro type with its loaded access, clock skew after pessimism removal, wire and select. In r21 both path kinds used their whole budget (0.000 and -0.051 ns). In r28 they meet it with +0.347 and +0.120 ns (A) and +0.309 and +0.062 ns (B)
+     - Sign-off setup of the read registers on each run; the r28 figures in section 11.2
    * - P2
      - minor
      - The channel region is 480 um tall, so a read register of the north row may lie anywhere between its table and the middle row. In r20's placement the gain tables' read registers lie on average 40 to 416 um from their pin edges (at most 591 um), and those of the capture memories 53 to 578 um (at most 834 um), against r19's 113 to 898 um
-     - Open: narrow regions of about 20 um at each macro's pin edge, or placement by script
-     - ``scripts/detours.py`` and the read registers' positions on the next run
+     - No region or placement script was added. The read registers stay where timing-driven placement puts them, and every read path meets setup at sign-off (r28, worst +0.120 ns in A and +0.062 ns in B, specification, section 11.2)
+     - Sign-off setup of the read registers on each run. The registers' distances from their pin edges were not measured after r20
    * - P3
      - minor
      - The crossing table of section 12.2 leaves out the BIST clock, ``rst_core``, ``core_clear``, ``scan_en`` and the clock branches, which now also cross the row
@@ -285,4 +285,4 @@ the following table.
      - serious
      - Section 11.2 relied on a delay cell of about 0.9 ns ahead of each macro clock pin. The clock tree script named the buffer after which it inserted that cell, but OpenROAD appends a number to inserted cells' names, so the cell found no load pin and was never inserted (RSZ-3015 in every clock tree log; r20 and r21 have no such cell). The script still reported 24 delayed pins
      - The delay cell is dropped, since the read paths have no 0.9 ns to give (section 11.2 now gives the measured budgets), and the script fails if a macro clock buffer is not inserted. Hold repair meets the macro input hold
-     - r21's final database at the slow corner (read paths, section 11.2) and the fast corner (macro input hold)
+     - r21's and r28's final databases at the slow corner (read paths, section 11.2) and the fast corner (macro input hold)

@@ -605,41 +605,49 @@ uncertainty and 0.35 ns setup, with macro and register clocked alike).
 
 What is left covers the wire from the macro's pin to the register, the
 select, and the skew between the macro's clock pin and the register's. The
-read registers must sit near the macro's pin edge. The worst read paths of
-run r21's final database, timed at the slow corner with the sign-off's
-derates and extracted parasitics, are given below.
+read registers must sit near the macro's pin edge. The worst read path of
+each macro type in the final databases of run r28, timed at the slow
+corner with the sign-off's derates and extracted parasitics, is given below.
 
-.. table:: Worst read paths of r21 at the slow corner (mode func)
+.. table:: Worst read paths of r28 at the slow corner (mode func, ns)
 
-   ================================= ============ ========== ========== ============ ===========
-   Path                              Access (ns)  Skew (ns)  Wire (ns)  Select (ns)  Slack (ns)
-   ================================= ============ ========== ========== ============ ===========
-   ``ref_ram0`` to ``walk_ref[15]``  6.84         0.26       0.55       0.44         0.000
-   ``gain_ram2`` to ``gain_rdata``   5.45         0.30       1.58       0.80         -0.051
-   ================================= ============ ========== ========== ============ ===========
+   ===== ============================================ ======= ====== ====== ======= ========
+   Rev.  Path                                         Access  Skew   Wire   Select  Slack
+   ===== ============================================ ======= ====== ====== ======= ========
+   A     ``gain_ram2`` to ``u_lms.gain_rdata[5]``     5.57    0.25   0.55   1.39    +0.347
+   A     ``ref_ram0`` to ``u_capture.walk_ref[10]``   6.82    0.22   0.55   0.38    +0.120
+   B     ``gain_ram1`` to ``u_lms.gain_rdata[30]``    5.62    0.25   0.74   1.19    +0.309
+   B     ``ref_ram0`` to ``u_capture.host_reference`` 6.76    0.31   0.67   0.28    +0.062
+   ===== ============================================ ======= ====== ====== ======= ========
 
 The skew column is the macro's clock arrival less the register's,
-after the common path's pessimism is removed. Both paths use their whole
-budget on the wire and the select. The update engine's read register takes
-the words of all four tables, so it cannot stand at any one table's pins,
-and in r21 its wire from ``gain_ram2`` was driven by two ``sg13g2_buf_1``
-length buffers (1.58 ns).
+after the common path's pessimism is removed. The update engine's read
+register takes the words of all four tables, so it cannot stand at any one
+table's pins, and its select is the largest part of the path after the
+access. In revision A its wire from ``gain_ram2`` is driven by two
+``sg13g2_buf_4`` length buffers (0.55 ns). In run r21 two ``sg13g2_buf_1``
+drove it, the wire took 1.58 ns and the path missed by 0.051 ns.
 
 The macros ask for up to 1.0 ns of hold on their inputs at the slow corner,
 against about 0.4 ns from a flip-flop's clock to its output. A later macro
 clock would cover that hold on every input at once, but would take the same
 time from the read paths above, so the hold is met by hold repair on the
-macro inputs. After hold repair, run r21's final database gave the hold
-slack below at the fast corner, worst pin of each group.
+macro inputs. After hold repair, the final databases of run r28 gave the
+hold slack below at the fast corner on the paths from registers, worst pin
+of each group. The paths from the BIST ports are timed with the port
+budgets in the sign-off, whose hold slack over the whole design was
++0.025 ns (A) and +0.035 ns (B).
 
-.. table:: Macro input hold at the fast corner (r21, mode func)
+.. table:: Macro input hold at the fast corner (r28, mode func)
 
-   ====================================== ============ ==========================================
-   Input group                            Hold slack   Worst pin
-   ====================================== ============ ==========================================
-   Functional data, address and enables   +0.023 ns    ``gain_ram0.u_macro/B_DIN[13]``
-   BIST data, mask, address and enables   +0.009 ns    ``gain_ram2.u_macro/B_BIST_DIN[5]``
-   ====================================== ============ ==========================================
+   ===== ====================================== ============ ==========================================
+   Rev.  Input group                            Hold slack   Worst pin
+   ===== ====================================== ============ ==========================================
+   A     Functional data, address and enables   +0.052 ns    ``gain_ram0.u_macro/B_DIN[15]``
+   A     BIST data, mask, address and enables   +0.064 ns    ``fb_ram1.u_macro/A_BIST_MEN``
+   B     Functional data, address and enables   +0.053 ns    ``ref_ram0.u_macro/A_ADDR[6]``
+   B     BIST data, mask, address and enables   +0.057 ns    ``fb_ram0.u_macro/A_BIST_BM[12]``
+   ===== ====================================== ============ ==========================================
 
 11.3 Reset length
 -----------------

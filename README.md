@@ -46,7 +46,11 @@ Both revisions are signed off in it (SIGNOFF PASS), every own script
 passed, and `signoff run --release` on the same build also gave SIGNOFF
 PASS for both. Release 1.0 is commit dc13f6f, run r27. It replaces the
 first mark of release 1.0 at commit c061312 (run r22, runs/release_r22.rst),
-at which neither revision was signed off.
+at which neither revision was signed off. Run r28 (runs/repeat_r28.rst)
+repeated the same build from a clean clone of commit 915a5ce, which
+differs from dc13f6f only in documents and records, on a replaced build
+machine. It gave the same figures in every row below, and `signoff run
+--release` again passed for both revisions.
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
@@ -103,9 +107,11 @@ open item is the optimism of the views' Liberty models at the inputs (below).
   review P14). It was dropped, the specification (section 11.2) gives the
   budgets and the measured read paths without it, and hold repair meets the
   macros' input hold.
-- Views: both revisions' views were built and read back in r27. The
-  Liberty models are optimistic at the inputs at the slow corner, since
-  they carry no derate (doc/integration.rst, section 11.3).
+- Views: both revisions' views were built and read back in r27 and r28.
+  The Liberty models are optimistic at the inputs by up to 0.40 ns at the
+  slow corner, since they carry no derate. With the derates removed from
+  both sides, model and flat timing agree within 0.057 ns at every port
+  (r28, doc/integration.rst, section 11.3).
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
