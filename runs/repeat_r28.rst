@@ -24,11 +24,11 @@ Both revisions gave SIGNOFF PASS, with the same summary lines as r27::
    SIGNOFF PASS mersing_exc: 30 passed; not applicable: frozen, rebuilt, levels, record
    SIGNOFF PASS mersing_exc_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Every stage gave the same figures as r27. The first ECO round of revision
-A stepped down the same 83 delay cells in 134 steps, and the recorded
-sign-off figures of runs/signoff.csv were written again with the same
-values (the file in the clone was unchanged after ``--record``). The table
-below compares the main figures.
+Every figure that was compared came out as in r27. The first ECO round of
+revision A stepped down the same 83 delay cells in 134 steps, and
+``--record`` wrote runs/signoff.csv of the clone with the same values, so
+the file was unchanged. The stages before the ECO were not compared one by
+one. The table below compares the main figures.
 
 .. table:: Sign-off figures of r27 and r28
 
