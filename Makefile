@@ -162,8 +162,9 @@ picture-routed:
 # ============================================================================
 # These cover what the sign-off command does not measure, on the final
 # netlist and parasitics.
+# The chains come from the views' chain table, which make views writes.
 scan-sim: | build
-	scripts/scan_shift.sh $(RESULTS)/6_final.v
+	scripts/scan_shift.sh $(RESULTS)/6_final.v build/views/revA/mersing_exc_scan_chains.csv
 
 xcheck: | build
 	scripts/xcheck.sh rtl
@@ -191,20 +192,23 @@ report-clocks: | build
 # project's own scripts, for both revisions. It takes hours and runs outside
 # CI. Revision B is built on revision A's netlist and placed database, so
 # with make -j2 it is built and signed off beside revision A. Both runs
-# record their figures in runs/signoff.csv, and both revisions' views are
-# built and read back.
+# record their figures in runs/signoff.csv. Each revision's views are built
+# and read back first, since the scan shift simulation and the planted
+# faults of the sign-off run read them.
 signoff: signoff-reva signoff-revb-all
 
 signoff-reva: gds | build
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/mersing_exc.toml --record || status=1; \
-	$(MAKE) --no-print-directory -k scan-sim xcheck standby-power clear-arcs report-clocks views || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim xcheck standby-power clear-arcs report-clocks || status=1; \
 	exit $$status
 
 signoff-revb-all: revb-gds | build
 	status=0; \
+	$(MAKE) --no-print-directory revb-views || status=1; \
 	$(MAKE) --no-print-directory -k signoff-revb || status=1; \
-	$(MAKE) --no-print-directory -k revb-scan-sim revb-xcheck revb-standby-power revb-report-clocks revb-views || status=1; \
+	$(MAKE) --no-print-directory -k revb-scan-sim revb-xcheck revb-standby-power revb-report-clocks || status=1; \
 	exit $$status
 
 # ============================================================================

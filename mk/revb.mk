@@ -156,7 +156,7 @@ compare-pins:
 # netlist is linked under a name of its own.
 revb-scan-sim: | $(REVB_BUILD)
 	ln -sfn $(CURDIR)/$(REVB_RESULTS)/6_final.v $(REVB_BUILD)/mersing_exc_revb.v
-	scripts/scan_shift.sh $(REVB_BUILD)/mersing_exc_revb.v
+	scripts/scan_shift.sh $(REVB_BUILD)/mersing_exc_revb.v build/views/revB/mersing_exc_scan_chains.csv
 
 revb-standby-power: | $(REVB_BUILD)
 	scripts/standby_power.sh --out $(REVB_BUILD)/standby $(REVB_RESULTS)/6_final.v $(REVB_RESULTS)/6_final.spef

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict
@@ -252,30 +253,37 @@ def follow(netlist, net, parity):
     return reached
 
 
-def clock_port(netlist, name):
+# The kit's flip-flops all take data on the rising clock edge, so an odd
+# number of inverters on the clock path makes a falling-edge flip-flop.
+def clock_source(netlist, name):
+    """Clock port and active edge of a flip-flop, '?' where unknown."""
     net = netlist.find(netlist.pins[name].get("CLK", ""))
+    inverted = 0
     for _ in range(64):
         if net in netlist.inputs and not netlist.drivers[net]:
-            return netlist.input_of[net]
+            return netlist.input_of[net], "falling" if inverted else "rising"
         if len(netlist.drivers[net]) != 1:
-            return "?"
+            return "?", "?"
         driver = netlist.drivers[net][0]
         cell = netlist.cells[driver]
-        if BUFFERS.match(cell) or INVERTERS.match(cell):
+        if BUFFERS.match(cell):
             net = netlist.find(netlist.pins[driver].get("A", ""))
+        elif INVERTERS.match(cell):
+            net = netlist.find(netlist.pins[driver].get("A", ""))
+            inverted ^= 1
         elif CLOCK_GATES.match(cell):
             net = netlist.find(netlist.pins[driver].get("CLK", ""))
         else:
-            return "?"
-    return "?"
+            return "?", "?"
+    return "?", "?"
 
 
 def trace(netlist, chain):
     start = f"scan_in[{chain}]"
-    end = f"scan_out[{chain}]"
-    if netlist.find(start) not in netlist.inputs or end not in netlist.outputs:
-        return None, f"no port {start if netlist.find(start) not in netlist.inputs else end}"
+    if netlist.find(start) not in netlist.inputs:
+        return None, f"no port {start}"
     flops = []
+    parities = []
     on_chain = set()
     shorts = []
     net, parity, after = start, 0, start
@@ -291,15 +299,15 @@ def trace(netlist, chain):
             names = ", ".join(item[1] for item in reached) or "no SCD pin and no scan_out"
             return None, f"{after} reaches {names} after {len(flops)} flip-flops"
         if ports_reached:
-            if ports_reached[0][1] != end:
-                return None, f"{after} reaches {ports_reached[0][1]} after {len(flops)} flip-flops"
-            result = {"flops": flops, "parity": ports_reached[0][2]}
+            result = {"flops": flops, "parities": parities, "end": ports_reached[0][1],
+                      "parity": ports_reached[0][2]}
             return result, "; ".join(shorts) or None
         _kind, name, parity = flops_reached[0]
         if name in on_chain:
             return None, f"loop at {name} after {len(flops)} flip-flops"
         on_chain.add(name)
         flops.append(name)
+        parities.append(parity)
         pins = netlist.pins[name]
         if "Q" in pins:
             net = pins["Q"]
@@ -308,6 +316,82 @@ def trace(netlist, chain):
         else:
             return None, f"{name} drives nothing after {len(flops)} flip-flops"
         after = name
+
+
+# ============================================================================
+# Chain table
+# ============================================================================
+# The views write one row per flip-flop in shift order, position 1 next to
+# scan_in. Every row repeats its chain's ports, clock, edge and length.
+COLUMNS = ["chain", "scan_in", "scan_out", "clock", "edge", "length", "position", "instance"]
+CHAIN_FIELDS = ["scan_in", "scan_out", "clock", "edge", "length"]
+
+
+class TableError(Exception):
+    pass
+
+
+def read_table(path):
+    chains = {}
+    lines = {}
+    with open(path, newline="") as source:
+        rows = csv.reader(source, strict=True)
+        header = next(rows, None)
+        if header != COLUMNS:
+            raise TableError(f"the first line is {','.join(header or [])!r}, not {','.join(COLUMNS)!r}")
+        for row in rows:
+            line = rows.line_num
+            if len(row) != len(COLUMNS):
+                raise TableError(f"line {line} has {len(row)} fields, not {len(COLUMNS)}")
+            fields = dict(zip(COLUMNS, row))
+            if not all(re.fullmatch(r"\d+", fields[key]) for key in ("chain", "length", "position")):
+                raise TableError(f"line {line}: chain, length and position must be whole numbers")
+            chain = int(fields["chain"])
+            fields["length"] = int(fields["length"])
+            entry = chains.setdefault(chain, {key: fields[key] for key in CHAIN_FIELDS} | {"flops": []})
+            changed = [key for key in CHAIN_FIELDS if fields[key] != entry[key]]
+            if changed:
+                raise TableError(f"line {line}: {changed[0]} of chain {chain} differs from its first row")
+            if int(fields["position"]) != len(entry["flops"]) + 1:
+                raise TableError(f"line {line}: position {fields['position']} of chain {chain} "
+                                 f"follows position {len(entry['flops'])}")
+            name = fields["instance"]
+            if name in lines:
+                raise TableError(f"line {line}: {name} is on line {lines[name]} as well")
+            lines[name] = line
+            entry["flops"].append(name)
+    if sorted(chains) != list(range(CHAINS)):
+        raise TableError(f"it holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    for chain, entry in sorted(chains.items()):
+        if len(entry["flops"]) != entry["length"]:
+            raise TableError(f"chain {chain} has {len(entry['flops'])} rows and length {entry['length']}")
+    return chains
+
+
+def difference(netlist, chain, entry, result, problem):
+    """First difference between a chain of the table and the netlist's."""
+    start = f"scan_in[{chain}]"
+    if entry["scan_in"] != start:
+        return f"scan_in is {entry['scan_in']} in the table and {start} in the netlist"
+    if result is None or problem:
+        return f"the netlist's chain fails the trace ({problem}), the table lists {entry['length']} flip-flops"
+    if entry["scan_out"] != result["end"]:
+        return f"scan_out is {entry['scan_out']} in the table and {result['end']} in the netlist"
+    rows = zip(entry["flops"], result["flops"], result["parities"])
+    for position, (listed, name, parity) in enumerate(rows, 1):
+        if listed != name:
+            return f"position {position} is {listed} in the table and {name} in the netlist"
+        if parity:
+            return f"the netlist inverts the scan data ahead of position {position} ({name}), the table has no inversion"
+        clock, edge = clock_source(netlist, name)
+        if (clock, edge) != (entry["clock"], entry["edge"]):
+            return (f"{name} at position {position} shifts on the {edge} edge of {clock} in the netlist, "
+                    f"the table's chain on the {entry['edge']} edge of {entry['clock']}")
+    if entry["length"] != len(result["flops"]):
+        return f"length is {entry['length']} in the table and {len(result['flops'])} in the netlist"
+    if result["parity"]:
+        return f"the netlist inverts the scan data ahead of {result['end']}, the table has no inversion"
+    return None
 
 
 # ============================================================================
@@ -352,41 +436,67 @@ def write_netlist(source, target, flop_cells):
 # Main
 # ============================================================================
 def main():
-    parser = argparse.ArgumentParser(description="Traces the scan chains of a netlist")
+    parser = argparse.ArgumentParser(description="Checks the scan chains of a netlist against the views' table")
     parser.add_argument("netlist")
+    parser.add_argument("--table", required=True)
     parser.add_argument("--kit", required=True)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
     kit_ports, kit_outputs = read_kit(args.kit)
     netlist = Netlist(args.netlist, kit_outputs)
+    try:
+        table = read_table(args.table)
+    except (TableError, OSError, UnicodeDecodeError, csv.Error) as error:
+        print(f"SCAN FAIL  table {args.table}: {error}")
+        return 3
 
-    failed = False
-    plusargs = []
+    differences = []
     on_chains = set()
     for chain in range(CHAINS):
         result, problem = trace(netlist, chain)
         if result is None or not result["flops"]:
-            failed = True
-            print(f"trace chain {chain}  FAIL  {problem or 'no flip-flop between the ports'}")
-            plusargs.append(f"+length{chain}=0 +invert{chain}=0")
-            continue
-        flops = result["flops"]
-        clocks = sorted({clock_port(netlist, name) for name in flops})
-        on_chains.update(flops)
-        print(f"trace chain {chain}  length {len(flops):4d}  clock {'/'.join(clocks):8s}  "
-              f"inverting {'yes' if result['parity'] else 'no '}  {flops[0]} to {flops[-1]}")
-        if problem:
-            failed = True
+            problem = problem or "no flip-flop between the ports"
+            result = None
             print(f"trace chain {chain}  FAIL  {problem}")
-        plusargs.append(f"+length{chain}={len(flops)} +invert{chain}={result['parity']}")
+        else:
+            flops = result["flops"]
+            clocks = sorted({" ".join(clock_source(netlist, name)) for name in flops})
+            on_chains.update(flops)
+            print(f"trace chain {chain}  length {len(flops):4d}  clock {', '.join(clocks):15s}  "
+                  f"inverting {'yes' if result['parity'] else 'no '}  {flops[0]} to {flops[-1]}")
+            if problem:
+                print(f"trace chain {chain}  FAIL  {problem}")
+        found = difference(netlist, chain, table[chain], result, problem)
+        if found:
+            differences.append(f"chain {chain}: {found}")
 
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOPS.match(cell)]
     missing = [name for name in scan_flops if name not in on_chains]
     print(f"trace scan flip-flops {len(scan_flops)}, on traced chains {len(on_chains)}")
-    if missing and not failed:
-        failed = True
-        print(f"trace FAIL  {len(missing)} scan flip-flops on no chain, first {missing[0]}")
+    if missing and not differences:
+        differences.append(f"{len(missing)} scan flip-flops of the netlist lie on no chain, first {missing[0]}")
+    if differences:
+        print(f"SCAN FAIL  table {args.table} and netlist differ, {differences[0]}")
+        return 3
+    print(f"table {args.table} matches the netlist's chains")
+
+    # The bench drives each chain on its own clock and samples on the
+    # falling edge, so it needs rising-edge chains on clk or clk_axi.
+    plusargs = []
+    for chain, entry in sorted(table.items()):
+        if entry["clock"] not in ("clk", "clk_axi") or entry["edge"] != "rising":
+            print(f"SCAN FAIL  chain {chain} shifts on the {entry['edge']} edge of {entry['clock']}, "
+                  f"which the bench does not drive")
+            return 3
+        scan_in = re.fullmatch(r"scan_in\[([0-7])\]", entry["scan_in"])
+        scan_out = re.fullmatch(r"scan_out\[([0-7])\]", entry["scan_out"])
+        if not scan_in or not scan_out:
+            print(f"SCAN FAIL  chain {chain} runs from {entry['scan_in']} to {entry['scan_out']}, "
+                  f"which the bench does not connect")
+            return 3
+        plusargs.append(f"+length{chain}={entry['length']} +axi{chain}={int(entry['clock'] == 'clk_axi')} "
+                        f"+in{chain}={scan_in[1]} +out{chain}={scan_out[1]}")
 
     flop_cells = {cell for cell in netlist.cells.values() if FLOPS.match(cell)}
     write_wrappers(f"{args.work}/flops.v", flop_cells, kit_ports, kit_outputs)
@@ -396,7 +506,7 @@ def main():
         raise NetlistError(f"renamed {renamed} flip-flops of {flop_count}")
     with open(f"{args.work}/chains.args", "w") as out:
         out.write(" ".join(plusargs) + "\n")
-    return 3 if failed else 0
+    return 0
 
 
 if __name__ == "__main__":

@@ -6,7 +6,8 @@
 
 set -uo pipefail
 
-netlist=${1:-build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v}
+netlist=${1:-}
+table=${2:-}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,7 +20,9 @@ fail() {
 # ============================================================================
 # Inputs and tools
 # ============================================================================
+[[ -n $netlist && -n $table ]] || fail "usage: scripts/scan_shift.sh NETLIST CHAIN_TABLE"
 [[ -f $netlist ]] || fail "no netlist $netlist"
+[[ -f $table && -r $table ]] || fail "no readable chain table $table"
 for tool in python3 iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "no $tool on the path"
 done
@@ -34,22 +37,25 @@ for file in $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v tb/scan_shift_tb.sv scri
 done
 
 work=build/scan/$(basename "$netlist" .v)
-case $(realpath "$netlist") in
-  $(realpath -m "$work")/*) fail "the netlist lies in the work folder $work" ;;
-esac
+for file in "$netlist" "$table"; do
+  case $(realpath "$file") in
+    $(realpath -m "$work")/*) fail "$file lies in the work folder $work" ;;
+  esac
+done
 rm -rf "$work"
 mkdir -p "$work" || fail "can't create $work"
 
 # ============================================================================
 # Chains
 # ============================================================================
-python3 scripts/scan_shift.py "$netlist" --kit $cells/sg13g2_stdcell.v --work "$work" \
+# The netlist's chains must equal the table's, which are then shifted.
+python3 scripts/scan_shift.py "$netlist" --table "$table" --kit $cells/sg13g2_stdcell.v --work "$work" \
   > "$work/trace.log" 2>&1
 traced=$?
 cat "$work/trace.log"
 case $traced in
   0) ;;
-  3) echo "some chains failed the trace, the others are simulated" ;;
+  3) echo "SCAN FAIL  $netlist"; exit 1 ;;
   *) fail "tracing stopped on $netlist" ;;
 esac
 
@@ -91,7 +97,6 @@ wait
 # Verdict
 # ============================================================================
 verdict=PASS
-[[ $traced -eq 0 ]] || verdict=FAIL
 for mode in full half; do
   status=$(cat "$work/$mode.status" 2>/dev/null || echo missing)
   grep -E '^chain [0-7] ' "$work/$mode.log"

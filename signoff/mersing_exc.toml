@@ -215,7 +215,36 @@ name    = "scan_chain_cut"
 build   = "sed -i \"0,/[.]SCD(/s/[.]SCD([^)]*)/.SCD(1'b0)/\" build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v"
 command = "make scan-sim"
 says    = "reaches no SCD pin and no scan_out"
-needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v"]
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v",
+           "build/views/revA/mersing_exc_scan_chains.csv"]
+
+# Two flip-flops of chain 2 swapped in the views' chain table.
+[[fault]]
+name    = "scan_table_swap"
+build   = "sed -i -E '/^2,([^,]*,){5}10,/{N;s/^(([^,]*,){7})([^,]*)\\n(([^,]*,){7})([^,]*)$/\\1\\6\\n\\4\\3/}' build/views/revA/mersing_exc_scan_chains.csv"
+command = "make scan-sim"
+says    = "chain 2: position 10 is"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v",
+           "build/views/revA/mersing_exc_scan_chains.csv"]
+
+# The slow timing model as write_timing_model leaves it, without derates.
+[[fault]]
+name    = "model_no_derate"
+build   = "cp build/views/revA/work/raw_slow_1p08V_125C.lib build/views/revA/mersing_exc_slow_1p08V_125C.lib"
+command = "make views-compare"
+says    = "differences beyond the bounds"
+needs   = ["build/views/revA/mersing_exc.v"]
+
+# The functional constraints delivered as the flow's files, which source
+# the sign-off installation's helper.
+[[fault]]
+name    = "sdc_sourced"
+build   = "cat flow/mersing_exc_func.sdc flow/mersing_exc_func_static.sdc > build/views/revA/mersing_exc_func.sdc"
+command = "make views-readback"
+says    = "sources a file"
+needs   = ["build/views/revA/mersing_exc.v",
+           "build/views/revA/mersing_exc_slow_1p08V_125C.spef",
+           "build/views/revA/mersing_exc_fast_1p32V_m40C.spef"]
 
 [[fault]]
 name    = "lost_gate"

@@ -8,7 +8,6 @@
 module scan_shift_tb;
 
   localparam int CHAINS     = 8;
-  localparam int AXI_CHAIN  = 7;
   localparam int RUN_BITS   = 16;
   localparam int MARGIN     = 32;
   localparam int MAX_SHIFTS = 8192;
@@ -90,11 +89,22 @@ module scan_shift_tb;
   // Settings
   // ==========================================================================
   int    length [CHAINS];
-  int    invert [CHAINS];
+  int    on_axi [CHAINS];
+  int    in_bit [CHAINS];
+  int    out_bit [CHAINS];
   bit    half_rate;
   string mode;
   int    cycles;
   bit    ready = 1'b0;
+
+  function automatic int setting(string name, int chain);
+    int value;
+    if (!$value$plusargs($sformatf("%s%0d=%%d", name, chain), value)) begin
+      $display("SHIFT ERROR  +%s%0d is missing", name, chain);
+      $finish;
+    end
+    return value;
+  endfunction
 
   initial begin
     if (!$value$plusargs("mode=%s", mode) || !(mode == "full" || mode == "half")) begin
@@ -103,26 +113,25 @@ module scan_shift_tb;
     end
     half_rate = (mode == "half");
 
+    // Chain settings from the chain table
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int value;
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), value)) begin
-        $display("SHIFT ERROR  +length%0d is missing", chain);
+      length[chain]  = setting("length", chain);
+      on_axi[chain]  = setting("axi", chain);
+      in_bit[chain]  = setting("in", chain);
+      out_bit[chain] = setting("out", chain);
+      if (length[chain] < 1 || in_bit[chain] < 0 || in_bit[chain] > 7 || out_bit[chain] < 0 || out_bit[chain] > 7) begin
+        $display("SHIFT ERROR  chain %0d: length %0d, scan_in[%0d] or scan_out[%0d] is out of range",
+                 chain, length[chain], in_bit[chain], out_bit[chain]);
         $finish;
       end
-      length[chain] = value;
-      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), value)) begin
-        $display("SHIFT ERROR  +invert%0d is missing", chain);
-        $finish;
-      end
-      invert[chain] = value;
     end
 
-    // The run is as long as the longest clk chain needs for its own
-    // pattern. The clk_axi chain must fit into it, at half rate too.
+    // The run is as long as the longest chain needs for its own pattern,
+    // counting clk_axi chains at half rate in both modes.
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++)
-      if (chain != AXI_CHAIN && 2 * length[chain] + RUN_BITS + MARGIN > cycles)
-        cycles = 2 * length[chain] + RUN_BITS + MARGIN;
+      if ((on_axi[chain] ? 2 : 1) * (2 * length[chain] + RUN_BITS + MARGIN) > cycles)
+        cycles = (on_axi[chain] ? 2 : 1) * (2 * length[chain] + RUN_BITS + MARGIN);
     if (cycles > MAX_SHIFTS) begin
       $display("SHIFT ERROR  %0d cycles exceed the bench's %0d", cycles, MAX_SHIFTS);
       $finish;
@@ -159,14 +168,14 @@ module scan_shift_tb;
   // ==========================================================================
   // Each chain gets four 0011 runs and then an LFSR sequence. Every bit is
   // driven and strobed at the falling edge of the chain's own clock, and is
-  // expected at scan_out exactly its length of shifts later.
+  // expected at the chain's scan_out bit exactly its length of shifts later.
   int shifts  [CHAINS];
   int checked [CHAINS];
   int errors  [CHAINS];
   int first   [CHAINS];
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : lane
-    wire    shift_clock = (chain == AXI_CHAIN) ? clk_axi : clk;
+    wire    shift_clock = on_axi[chain] ? clk_axi : clk;
     logic   sent [MAX_SHIFTS];
     logic   [15:0] lfsr;
     logic   expected;
@@ -187,26 +196,26 @@ module scan_shift_tb;
       errors[chain] = 0;
       wait (ready);
       sent[0] = next_bit(0);
-      scan_in[chain] = sent[0];
+      scan_in[in_bit[chain]] = sent[0];
       forever begin
         @(negedge shift_clock);
         count = count + 1;
         shifts[chain] = count;
-        if (length[chain] > 0 && count >= length[chain]) begin
-          expected = sent[count - length[chain]] ^ (invert[chain] != 0);
+        if (count >= length[chain]) begin
+          expected = sent[count - length[chain]];
           checked[chain] = checked[chain] + 1;
-          if (scan_out[chain] !== expected) begin
+          if (scan_out[out_bit[chain]] !== expected) begin
             errors[chain] = errors[chain] + 1;
             if (errors[chain] == 1)
               first[chain] = count - length[chain];
             if (errors[chain] <= SHOWN)
-              $display("mismatch  chain %0d  bit %0d at shift %0d: scan_out %b, expected %b",
-                       chain, count - length[chain], count, scan_out[chain], expected);
+              $display("mismatch  chain %0d  bit %0d at shift %0d: scan_out[%0d] %b, expected %b",
+                       chain, count - length[chain], count, out_bit[chain], scan_out[out_bit[chain]], expected);
           end
         end
         if (count < MAX_SHIFTS) begin
           sent[count] = next_bit(count);
-          scan_in[chain] = sent[count];
+          scan_in[in_bit[chain]] = sent[count];
         end
       end
     end
@@ -220,27 +229,23 @@ module scan_shift_tb;
     int    needed;
     bit    pass;
     string clock;
-    string inverting;
     string verdict;
 
     wait (done);
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       needed = length[chain] + RUN_BITS + MARGIN;
-      pass = length[chain] > 0 && errors[chain] == 0 && checked[chain] >= needed;
+      pass = errors[chain] == 0 && checked[chain] >= needed;
       if (!pass)
         failed++;
-      clock = chain == AXI_CHAIN ? "clk_axi" : "clk    ";
-      inverting = invert[chain] ? "yes" : "no ";
-      if (length[chain] == 0)
-        verdict = "not traced  FAIL";
-      else if (errors[chain] > 0)
+      clock = on_axi[chain] ? "clk_axi" : "clk    ";
+      if (errors[chain] > 0)
         verdict = $sformatf("FAIL from bit %0d", first[chain]);
       else
         verdict = pass ? "PASS" : "FAIL";
-      $display("chain %0d  %s  %s  length %4d  inverting %s  shifts %4d  checked %4d of %4d  errors %0d  %s",
-               chain, clock, mode, length[chain], inverting, shifts[chain], checked[chain], needed,
-               errors[chain], verdict);
+      $display("chain %0d  %s  %s  scan_in[%0d] to scan_out[%0d]  length %4d  shifts %4d  checked %4d of %4d  errors %0d  %s",
+               chain, clock, mode, in_bit[chain], out_bit[chain], length[chain], shifts[chain], checked[chain],
+               needed, errors[chain], verdict);
     end
     $display("SHIFT %s  %s  %0d cycles of clk", failed ? "FAIL" : "PASS", mode, cycles);
     $finish;

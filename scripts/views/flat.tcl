@@ -34,11 +34,12 @@ if {$corner eq "slow"} {
 # ============================================================================
 # Constraints
 # ============================================================================
-# Port delays are set before the clocks propagate, so that they count from
-# the clock ports, as the timing model's arcs do.
+# Port delays count from the clock ports here, as the timing model's arcs
+# do.
 if {$corner ne "typ"} {
-  read_sdc $views/mersing_exc_func.sdc
-  set_propagated_clock [all_clocks]
+  read_sdc $views/work/func_ports.sdc
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 }
 
 # ============================================================================

@@ -20,13 +20,13 @@ read_db $::env(VIEWS_RESULTS)/6_final.odb
 # ============================================================================
 # write_timing_model adds the clock port's driving cell to every arc, and
 # the chip applies its own driver again, so the drivers are left out.
-set input  [open $views/mersing_exc_func.sdc]
+set input  [open $views/work/func_ports.sdc]
 set lines  [split [read $input] "\n"]
 close $input
 set kept   [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 set left_out [expr {[llength $lines] - [llength $kept]}]
 if {$left_out == 0} {
-  puts "VIEW FAIL no set_driving_cell found in mersing_exc_func.sdc"
+  puts "VIEW FAIL no set_driving_cell found in func_ports.sdc"
   exit 1
 }
 set sdc $views/work/func_${corner}_undriven.sdc
@@ -35,20 +35,20 @@ puts $output [join $kept "\n"]
 close $output
 puts "VIEW constraints of mode func less $left_out set_driving_cell lines"
 
-# Port delays, loads and derates are set aside by write_timing_model, so the
-# port delays may stay relative to the clock ports.
+# Port delays, loads and derates are set aside by write_timing_model, so
+# its arcs carry no derate. derate_model.py sets them to the derated flat
+# timing afterwards.
 read_sdc $sdc
-set_propagated_clock [all_clocks]
 read_spef $views/mersing_exc_$name.spef
 
 # ============================================================================
-# Model
+# Model without derates
 # ============================================================================
 write_timing_model -scene $corner -library_name mersing_exc_$name -cell_name mersing_exc \
-  $views/mersing_exc_$name.lib
-set file [open $views/mersing_exc_$name.lib]
+  $views/work/raw_$name.lib
+set file [open $views/work/raw_$name.lib]
 set text [read $file]
 close $file
-puts "VIEW wrote mersing_exc_$name.lib, [regexp -all {timing_type : setup_rising} $text] setup arcs,\
+puts "VIEW wrote work/raw_$name.lib, [regexp -all {timing_type : setup_rising} $text] setup arcs,\
   [regexp -all {timing_type : rising_edge} $text] clock-to-output arcs"
 puts "VIEW STEP DONE"

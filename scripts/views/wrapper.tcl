@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] port_timing.tcl]
 set views  $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 set name   [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set model_lib [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$views/mersing_exc_$name.lib"}]
+set slacks    [expr {[info exists ::env(MODEL_SLACKS)] ? $::env(MODEL_SLACKS) : "$views/work/model_$corner.txt"}]
 source $views/work/libraries.tcl
 
 # ============================================================================
@@ -44,84 +46,133 @@ close $file
 foreach lib $libraries($corner) {
   read_liberty $lib
 }
-read_liberty $views/mersing_exc_$name.lib
+read_liberty $model_lib
 read_verilog $wrapper
 link_design mersing_exc_wrapper
-puts "VIEW read mersing_exc_$name.lib in a wrapper of [llength $ports] ports"
+puts "VIEW read [file tail $model_lib] in a wrapper of [llength $ports] ports"
 
-read_sdc $views/mersing_exc_func.sdc
-set_propagated_clock [all_clocks]
-write_port_slacks $views/work/model_$corner.txt
+read_sdc $views/work/func_ports.sdc
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+write_port_slacks $slacks
+if {![info exists ::env(COMPARE)]} {
+  puts "VIEW STEP DONE"
+  exit 0
+}
 
 # ============================================================================
 # Comparison by port group
 # ============================================================================
 # The difference is the model's slack less the flat slack, so a positive
-# figure is a model that is optimistic at that port.
-set flat  [read_port_slacks $views/work/flat_$corner.txt]
-set model [read_port_slacks $views/work/model_$corner.txt]
-set groups {sym_ clk s_axi_ clk_axi dac_ clk fb_ clk bist_ clk scan_ clk rst_ both}
+# figure is a model that is optimistic at that port. The model may give
+# away up to the allowance, never more than the tolerance.
+set tolerance 0.010
+set allowance 0.100
+lassign [read_port_slacks $views/work/flat_$corner.txt] flat directions
+lassign [read_port_slacks $slacks] model model_directions
+set groups {sym_ s_axi_ dac_ fb_ bist_ scan_ rst_}
 set failures 0
-set worst {}
+set optimistic {}
+set pessimistic {}
 
-# An untimed port reads INF.
-proc timed {slack} {
-  return [expr {[string is double -strict $slack] && abs($slack) < 1e9}]
+# The asynchronous resets carry no arc in the model. Their bound stands
+# in the integration notes. In the wrapper, the bound ends at the model's
+# pin, with no clock.
+proc async {port} {
+  return [expr {$port in {rst_n rst_axi_n}}]
 }
 
-dict for {port values} $flat {
-  lassign $values direction flat_setup flat_hold
-  if {![dict exists $model $port]} {
-    puts "VIEW FAIL $port is not a port of the model"
+dict for {port direction} $directions {
+  if {![dict exists $model_directions $port] && ![async $port]} {
+    puts "VIEW FAIL $port has no timed path in the model"
     incr failures
     continue
   }
-  lassign [dict get $model $port] model_direction model_setup model_hold
-  if {$model_direction ne $direction} {
-    puts "VIEW FAIL $port is $direction in the netlist and $model_direction in the model"
+  if {[dict exists $model_directions $port] && [dict get $model_directions $port] ne $direction} {
+    puts "VIEW FAIL $port is $direction in the netlist and [dict get $model_directions $port] in the model"
     incr failures
   }
+}
+
+set group_of {}
+dict for {port timings} $flat {
   set group other
-  foreach {prefix clock} $groups {
+  foreach prefix $groups {
     if {[string match $prefix* $port]} { set group $prefix }
   }
-  foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] model_slack [list $model_setup $model_hold] {
-    set timed_flat  [timed $flat_slack]
-    set timed_model [timed $model_slack]
-    if {$timed_flat != $timed_model} {
-      puts "VIEW FAIL $port $check: flat slack $flat_slack, model slack $model_slack"
+  if {[async $port]} {
+    if {[dict exists $model $port]} {
+      dict for {key slack} [dict get $model $port] {
+        if {[lindex $key 2] ne "none"} {
+          puts "VIEW FAIL $port has an arc to [lindex $key 2] in the model"
+          incr failures
+        }
+      }
+    }
+    dict for {key slack} $timings {
+      lassign $key check edge clock
+      puts [format "VIEW   %-9s %-5s %-4s %-7s flat slack %8.3f, no arc in the model" $port $check $edge $clock $slack]
+    }
+    continue
+  }
+  dict for {key flat_slack} $timings {
+    lassign $key check edge clock
+    if {![dict exists $model $port $key]} {
+      puts "VIEW FAIL $port $check $edge $clock: flat slack $flat_slack, untimed in the model"
       incr failures
       continue
     }
-    if {!$timed_flat} continue
+    set model_slack [dict get $model $port $key]
     set difference [expr {$model_slack - $flat_slack}]
-    set key $group,$direction,$check
-    if {![dict exists $worst $key] || abs($difference) > abs([lindex [dict get $worst $key] 0])} {
-      dict set worst $key [list $difference $port $flat_slack $model_slack]
+    set label [expr {[dict get $directions $port] eq "input" ? "input $check" : \
+      ($check eq "setup" ? "output latest" : "output earliest")}]
+    set entry [list $difference $port $edge $clock $flat_slack $model_slack]
+    set slot $group,$label
+    if {![dict exists $optimistic $slot] || $difference > [lindex [dict get $optimistic $slot] 0]} {
+      dict set optimistic $slot $entry
+    }
+    if {![dict exists $pessimistic $slot] || $difference < [lindex [dict get $pessimistic $slot] 0]} {
+      dict set pessimistic $slot $entry
+    }
+    if {$difference > $tolerance || $difference < -$allowance} {
+      puts [format "VIEW FAIL %s %s %s %s: model slack %.3f, flat slack %.3f, difference %+.3f ns" \
+        $port $label $edge $clock $model_slack $flat_slack $difference]
+      incr failures
+    }
+  }
+}
+dict for {port timings} $model {
+  dict for {key slack} $timings {
+    if {![dict exists $flat $port $key] && ![async $port]} {
+      puts "VIEW FAIL $port [join $key]: model slack $slack, untimed in the flat timing"
+      incr failures
     }
   }
 }
 
-# Setup and hold at an output are its latest and earliest clock-to-output.
-puts "VIEW model against flat at $name, model slack less flat slack (ns):"
-puts [format "VIEW   %-7s %-8s %-15s %8s  %-20s %8s %8s" group clock check diff port flat model]
-foreach {prefix clock} [concat $groups {other -}] {
-  foreach {direction check label} {input setup "input setup" input hold "input hold"
-                                   output setup "output latest" output hold "output earliest"} {
-    if {![dict exists $worst $prefix,$direction,$check]} continue
-    lassign [dict get $worst $prefix,$direction,$check] difference port flat_slack model_slack
-    puts [format "VIEW   %-7s %-8s %-15s %+8.3f  %-20s %8.3f %8.3f" \
-      $prefix $clock $label $difference $port $flat_slack $model_slack]
+puts "VIEW model against flat at $name, model slack less flat slack (ns),"
+puts "VIEW at most +$tolerance (optimistic) and at least -$allowance (pessimistic):"
+puts [format "VIEW   %-7s %-15s %8s  %-16s %8s  %-16s" group check most port least port]
+foreach prefix [concat $groups other] {
+  foreach label {"input setup" "input hold" "output latest" "output earliest"} {
+    if {![dict exists $optimistic $prefix,$label]} continue
+    set high [dict get $optimistic $prefix,$label]
+    set low  [dict get $pessimistic $prefix,$label]
+    puts [format "VIEW   %-7s %-15s %+8.3f  %-16s %+8.3f  %-16s" $prefix $label \
+      [lindex $high 0] [lindex $high 1] [lindex $low 0] [lindex $low 1]]
   }
 }
 
 # The block's own interfaces must be timed in both.
 foreach prefix {sym_ s_axi_ dac_ fb_ bist_} {
-  if {![llength [dict keys $worst $prefix,*]]} {
+  if {![llength [dict keys $optimistic $prefix,*]]} {
     puts "VIEW FAIL no port of $prefix is timed"
     incr failures
   }
 }
 
-if {$failures} { exit 1 }
+if {$failures} {
+  puts "VIEW FAIL [file tail $model_lib]: $failures differences beyond the bounds"
+  exit 1
+}
 puts "VIEW STEP DONE"
