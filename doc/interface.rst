@@ -127,8 +127,11 @@ extended to 16 bits. Gain entries and pre-equalizer taps are in a format with
 
 ``sym_ready`` is high while the symbol register is free. A symbol is stored
 in the handshake cycle, and the register is freed when the symbol's third
-slot starts, so a source that holds ``sym_valid`` high sees the same latency
-as one that offers each symbol just in time. The symbol register and ``sym_ready`` are clocked by
+slot starts. A source that holds ``sym_valid`` high therefore hands over each
+later symbol in the cycle after the register is freed, and that symbol's
+latency (section 5.1) is 22 cycles, while a source at the line rate sees 20
+to 22 cycles. The output timing is the same in both cases, because the
+symbol waits in the register for the same slot boundary. The symbol register and ``sym_ready`` are clocked by
 the ungated part of ``clk``, so every symbol that completes a handshake is
 kept and produces exactly three output samples. ``sym_ready`` is low from just after
 assertion edge 6 of a core reset until the core is released (section 9).
@@ -195,10 +198,32 @@ only during a capture (section 8.3).
 The host port is an AXI4-Lite slave with a 16-bit byte address and 32-bit
 data. Address bits ``[1:0]`` are ignored. One transfer is served at a time. A
 write needs both its address and its data, which may arrive in either order or
-together. When a write and a read are both presented to an idle port, the
-write is served first. ``s_axi_awready`` and ``s_axi_wready`` are high for one
-cycle with the handshake of each. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay
-high until their handshake. Byte strobes apply to every writable location.
+together. ``s_axi_awready`` and ``s_axi_wready`` are high for one cycle with
+the handshake of each. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until
+their handshake. Byte strobes apply to every writable location.
+
+The port is idle from the ``clk_axi`` edge after a response handshake. At
+each edge at which it is idle, it chooses a write if either half of one is
+offered, else a read if one is offered. It then serves that transfer alone
+until its response handshake. The order is given in the following table.
+
+.. table:: Write and read at an idle port
+
+   ============================================ ========= ======================================================
+   Offered at the edge                          Served    Other transfer
+   ============================================ ========= ======================================================
+   either half of a write, and any read address the write read address taken after the write response
+                                                          handshake
+   a read address and no half of a write        the read  neither half of a write taken before the read data
+                                                          handshake
+   ============================================ ========= ======================================================
+
+Write data offered without its address is taken without waiting for the
+address, and an address offered alone is taken in the same way, so the
+port also serves a master that offers one half only after the other's
+handshake. A read that waits behind a write returns the written value. A master must not
+hold back the missing half of a write until a read is answered, because the
+read then waits for the write and both transfers stall.
 
 The responses are listed in the following table.
 

@@ -113,62 +113,6 @@ always @(posedge clk)
   cycle <= cycle + 1;
 
 // ============================================================================
-// Core reset timing
-// ============================================================================
-
-// Edges are numbered by the cycle that they end. The core is in reset at
-// edge e exactly when rst_n was sampled low at edge e - 6, so one sample of
-// rst_n per edge gives the state at every later edge.
-localparam int EDGE_HISTORY = 1024;
-
-localparam int CORE_ACTIVE   = 0;
-localparam int CORE_IN_RESET = 1;
-localparam int CORE_UNKNOWN  = 2;
-
-bit     rst_low_at [EDGE_HISTORY];
-int     rst_run_at [EDGE_HISTORY];
-longint first_edge = -1;
-
-always @(posedge clk) begin : core_reset_edges
-  int here;
-  int previous;
-  here     = int'(cycle % EDGE_HISTORY);
-  previous = int'((cycle + EDGE_HISTORY - 1) % EDGE_HISTORY);
-  if (first_edge < 0)
-    first_edge = cycle;
-  rst_run_at[here] = (cycle > first_edge && rst_low_at[previous] == !rst_n) ? rst_run_at[previous] + 1 : 1;
-  rst_low_at[here] = !rst_n;
-end
-
-// Edges before the first six have no known state and are not judged.
-function automatic int core_state(longint at_edge);
-  if (first_edge < 0 || at_edge - CORE_RESET_EDGES < first_edge || at_edge > cycle)
-    return CORE_UNKNOWN;
-  return rst_low_at[(at_edge - CORE_RESET_EDGES) % EDGE_HISTORY] ? CORE_IN_RESET : CORE_ACTIVE;
-endfunction
-
-// The edge as counted from the last rst_n change before it. The current
-// edge's own sample may not be stored yet, so it is rebuilt from the port.
-function automatic string edge_name(longint at_edge);
-  bit low;
-  int run;
-  int previous;
-  if (first_edge < 0 || at_edge <= first_edge || at_edge > cycle || cycle - at_edge >= EDGE_HISTORY - 1)
-    return $sformatf("edge %0d", at_edge);
-  previous = int'((at_edge - 1) % EDGE_HISTORY);
-  if (at_edge == cycle) begin
-    low = !rst_n;
-    run = (rst_low_at[previous] == low) ? rst_run_at[previous] + 1 : 1;
-  end else begin
-    low = rst_low_at[at_edge % EDGE_HISTORY];
-    run = rst_run_at[at_edge % EDGE_HISTORY];
-  end
-  if (low)
-    return $sformatf("assertion edge %0d (cycle %0d)", run, at_edge);
-  return $sformatf("release edge %0d (cycle %0d)", run, at_edge);
-endfunction
-
-// ============================================================================
 // Design under test
 // ============================================================================
 
@@ -261,6 +205,62 @@ mersing_exc dut (
   .bist_bm       (bist_bm),
   .bist_dout     (bist_dout)
 );
+
+// ============================================================================
+// Core reset timing
+// ============================================================================
+
+// Edges are numbered by the cycle that they end. The core is in reset at
+// edge e exactly when rst_n was sampled low at edge e - 6, so one sample of
+// rst_n per edge gives the state at every later edge.
+localparam int EDGE_HISTORY = 1024;
+
+localparam int CORE_ACTIVE   = 0;
+localparam int CORE_IN_RESET = 1;
+localparam int CORE_UNKNOWN  = 2;
+
+bit     rst_low_at [EDGE_HISTORY];
+int     rst_run_at [EDGE_HISTORY];
+longint first_edge = -1;
+
+always @(posedge clk) begin : core_reset_edges
+  int here;
+  int previous;
+  here     = int'(cycle % EDGE_HISTORY);
+  previous = int'((cycle + EDGE_HISTORY - 1) % EDGE_HISTORY);
+  if (first_edge < 0)
+    first_edge = cycle;
+  rst_run_at[here] = (cycle > first_edge && rst_low_at[previous] == !rst_n) ? rst_run_at[previous] + 1 : 1;
+  rst_low_at[here] = !rst_n;
+end
+
+// Edges before the first six have no known state and are not judged.
+function automatic int core_state(longint at_edge);
+  if (first_edge < 0 || at_edge - CORE_RESET_EDGES < first_edge || at_edge > cycle)
+    return CORE_UNKNOWN;
+  return rst_low_at[(at_edge - CORE_RESET_EDGES) % EDGE_HISTORY] ? CORE_IN_RESET : CORE_ACTIVE;
+endfunction
+
+// The edge as counted from the last rst_n change before it. The current
+// edge's own sample may not be stored yet, so it is rebuilt from the port.
+function automatic string edge_name(longint at_edge);
+  bit low;
+  int run;
+  int previous;
+  if (first_edge < 0 || at_edge <= first_edge || at_edge > cycle || cycle - at_edge >= EDGE_HISTORY - 1)
+    return $sformatf("edge %0d", at_edge);
+  previous = int'((at_edge - 1) % EDGE_HISTORY);
+  if (at_edge == cycle) begin
+    low = !rst_n;
+    run = (rst_low_at[previous] == low) ? rst_run_at[previous] + 1 : 1;
+  end else begin
+    low = rst_low_at[at_edge % EDGE_HISTORY];
+    run = rst_run_at[at_edge % EDGE_HISTORY];
+  end
+  if (low)
+    return $sformatf("assertion edge %0d (cycle %0d)", run, at_edge);
+  return $sformatf("release edge %0d (cycle %0d)", run, at_edge);
+endfunction
 
 // ============================================================================
 // Verdict
@@ -2863,6 +2863,12 @@ logic [31:0] stream_word      [$];
 int          stream_transfers = 0;
 int          stream_required [3];
 
+// Icarus 13 crashes on the size of a queue declared in a task, so the
+// requests awaiting a response are kept here.
+longint      pending_first [$];
+longint      pending_half  [$];
+logic [31:0] pending_word  [$];
+
 // Requests are offered back to back until the given cycle: each read
 // address, or each write's address and data together, is presented in the
 // cycle after the one before was taken. The response readies stay high, so
@@ -2876,9 +2882,6 @@ task automatic offer_stream(input int kind, input logic [15:0] addr, input longi
   int          issued;
   longint      aw_edge;
   longint      w_edge;
-  longint      first_queue [$];
-  longint      half_queue  [$];
-  logic [31:0] word_queue  [$];
   logic [31:0] written;
 
   stream_first.delete();
@@ -2886,6 +2889,9 @@ task automatic offer_stream(input int kind, input logic [15:0] addr, input longi
   stream_presented.delete();
   stream_resp.delete();
   stream_word.delete();
+  pending_first.delete();
+  pending_half.delete();
+  pending_word.delete();
   hung    = 1'b0;
   idle    = 0;
   issued  = 0;
@@ -2911,7 +2917,7 @@ task automatic offer_stream(input int kind, input logic [15:0] addr, input longi
   open = 1'b1;
   axi_transfers++;
 
-  while (open || first_queue.size() > 0) begin
+  while (open || pending_first.size() > 0) begin
     @(posedge clk_axi);
     progress = 1'b0;
 
@@ -2919,23 +2925,23 @@ task automatic offer_stream(input int kind, input logic [15:0] addr, input longi
     // monitor fails, is not paired with this response
     if ((kind == STREAM_READ) ? (s_axi_rvalid && s_axi_rready) : (s_axi_bvalid && s_axi_bready)) begin
       progress = 1'b1;
-      if (first_queue.size() == 0) begin
+      if (pending_first.size() == 0) begin
         fail($sformatf("%s response with no %s request taken", stream_label[kind], stream_label[kind]), "stream order");
       end else begin
-        stream_first.push_back(first_queue.pop_front());
-        stream_last_half.push_back(half_queue.pop_front());
+        stream_first.push_back(pending_first.pop_front());
+        stream_last_half.push_back(pending_half.pop_front());
         stream_presented.push_back(cycle - 2);
         stream_resp.push_back((kind == STREAM_READ) ? s_axi_rresp : s_axi_bresp);
-        written = word_queue.pop_front();
+        written = pending_word.pop_front();
         stream_word.push_back((kind == STREAM_READ) ? s_axi_rdata : written);
       end
     end
 
     if (kind == STREAM_READ) begin
       if (s_axi_arvalid && s_axi_arready && open) begin
-        first_queue.push_back(cycle);
-        half_queue.push_back(cycle);
-        word_queue.push_back(32'h0);
+        pending_first.push_back(cycle);
+        pending_half.push_back(cycle);
+        pending_word.push_back(32'h0);
         open     = 1'b0;
         progress = 1'b1;
       end
@@ -2951,9 +2957,9 @@ task automatic offer_stream(input int kind, input logic [15:0] addr, input longi
         progress = 1'b1;
       end
       if (open && aw_done && w_done) begin
-        first_queue.push_back((aw_edge < w_edge) ? aw_edge : w_edge);
-        half_queue.push_back((aw_edge > w_edge) ? aw_edge : w_edge);
-        word_queue.push_back(s_axi_wdata);
+        pending_first.push_back((aw_edge < w_edge) ? aw_edge : w_edge);
+        pending_half.push_back((aw_edge > w_edge) ? aw_edge : w_edge);
+        pending_word.push_back(s_axi_wdata);
         open = 1'b0;
       end
     end
@@ -2961,7 +2967,7 @@ task automatic offer_stream(input int kind, input logic [15:0] addr, input longi
     idle = progress ? 0 : idle + 1;
     if (idle > AXI_TIMEOUT) begin
       fail($sformatf("%s stream to %h: no handshake or response for %0d clk_axi cycles, %0d transfers awaiting a response",
-                     stream_label[kind], addr, AXI_TIMEOUT, first_queue.size()), "stream hang");
+                     stream_label[kind], addr, AXI_TIMEOUT, pending_first.size()), "stream hang");
       hung = 1'b1;
       break;
     end
@@ -3499,6 +3505,7 @@ task automatic check_address_map();
   walk_tap_bits();
   transfers_behind_response(1'b0);
   transfers_behind_response(1'b1);
+  writes_around_reads();
   $display("collisions: address map, fields, strobes and ordering done");
 endtask
 
@@ -3658,6 +3665,151 @@ task automatic transfers_behind_response(input bit read_first);
     fail($sformatf("write and read %s answered %b and %b with %h, expected OKAY, OKAY and MU = 2", what, bresp, rresp, rdata));
   expect_reg(REG_NORM_GAIN, read_first ? 32'h1111_2222 : 32'h3333_4444, {"NORM_GAIN after transfers ", what});
   expect_reg(REG_LOOP_DELAY, 32'h0000_0777, {"LOOP_DELAY written ", what});
+endtask
+
+// Each half of the write is offered at the given clk_axi edge of the case,
+// counted from 0, or with AFTER_OTHER_HALF in the cycle after the other
+// half's handshake. The port is idle from edge 0 on, so a write whose first
+// half is offered no later than the read is served first, and its data is
+// taken ahead of a later address. Otherwise the read is answered before
+// either half is taken.
+localparam int AFTER_OTHER_HALF = -1;
+
+int writes_around_read = 0;
+
+function automatic string offer_name(int at);
+  if (at == AFTER_OTHER_HALF)
+    return "after the other half";
+  return $sformatf("at edge %0d", at);
+endfunction
+
+task automatic write_around_read(input logic [15:0] addr, input int data_at, input int address_at, input int read_at);
+  logic [31:0] earlier;
+  logic [31:0] value;
+  logic [1:0]  bresp;
+  logic [1:0]  rresp;
+  logic [31:0] rdata;
+  longint      aw_cycle;
+  longint      w_cycle;
+  longint      ar_cycle;
+  longint      b_cycle;
+  longint      r_cycle;
+  int          first_half;
+  int          edges;
+  bit          write_first;
+  string       what;
+
+  what = $sformatf("write to %h with data %s and address %s, read %s", addr, offer_name(data_at),
+                   offer_name(address_at), offer_name(read_at));
+  earlier = $urandom;
+  value   = ~earlier;
+  write_reg(addr, earlier);
+
+  first_half = (data_at == AFTER_OTHER_HALF) ? address_at
+             : (address_at == AFTER_OTHER_HALF) ? data_at
+             : (data_at < address_at) ? data_at : address_at;
+  write_first = first_half <= read_at;
+
+  // offer the channels edge by edge
+  axi_sync();
+  s_axi_awaddr = addr;
+  s_axi_wdata  = value;
+  s_axi_wstrb  = 4'hF;
+  s_axi_araddr = addr;
+  write_open   = 1'b1;
+  read_open    = 1'b1;
+  aw_cycle = -1;
+  w_cycle  = -1;
+  ar_cycle = -1;
+  b_cycle  = -1;
+  r_cycle  = -1;
+  bresp    = 2'b11;
+  rresp    = 2'b11;
+  rdata    = 32'h0;
+  edges    = 0;
+  axi_transfers += 2;
+  while (b_cycle < 0 || r_cycle < 0) begin
+    s_axi_wvalid  = w_cycle < 0 && ((data_at == AFTER_OTHER_HALF) ? aw_cycle >= 0 : edges >= data_at);
+    s_axi_awvalid = aw_cycle < 0 && ((address_at == AFTER_OTHER_HALF) ? w_cycle >= 0 : edges >= address_at);
+    s_axi_arvalid = ar_cycle < 0 && edges >= read_at;
+    s_axi_bready  = b_cycle < 0;
+    s_axi_rready  = r_cycle < 0;
+    write_open    = b_cycle < 0;
+    read_open     = r_cycle < 0;
+    @(posedge clk_axi);
+    if (s_axi_awvalid && s_axi_awready)
+      aw_cycle = cycle;
+    if (s_axi_wvalid && s_axi_wready)
+      w_cycle = cycle;
+    if (s_axi_arvalid && s_axi_arready)
+      ar_cycle = cycle;
+    if (s_axi_bvalid && s_axi_bready) begin
+      b_cycle = cycle;
+      bresp   = s_axi_bresp;
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      r_cycle = cycle;
+      rresp   = s_axi_rresp;
+      rdata   = s_axi_rdata;
+    end
+    edges++;
+    @(negedge clk);
+    if (edges > AXI_TIMEOUT)
+      abort_run($sformatf("%s: no write response or read data after %0d clk_axi cycles (W %0d, AW %0d, AR %0d)",
+                          what, AXI_TIMEOUT, w_cycle, aw_cycle, ar_cycle));
+  end
+  axi_drop();
+  writes_around_read++;
+
+  // order
+  if (write_first && ar_cycle <= b_cycle)
+    fail($sformatf("%s: read address taken in cycle %0d, not after the write response in cycle %0d",
+                   what, ar_cycle, b_cycle), "write around read order");
+  if (!write_first && (w_cycle <= r_cycle || aw_cycle <= r_cycle))
+    fail($sformatf("%s: write data taken in cycle %0d and address in cycle %0d, not after the read data in cycle %0d",
+                   what, w_cycle, aw_cycle, r_cycle), "write around read order");
+  if (write_first && data_at != AFTER_OTHER_HALF && (address_at == AFTER_OTHER_HALF || data_at < address_at)
+      && w_cycle >= aw_cycle)
+    fail($sformatf("%s: write data taken in cycle %0d, not before its address in cycle %0d", what, w_cycle, aw_cycle),
+         "write data ahead of address");
+
+  // responses and data
+  if (bresp !== OKAY || rresp !== OKAY)
+    fail($sformatf("%s: answered %b and %b, expected OKAY for both", what, bresp, rresp), "write around read response");
+  else if (rdata !== (write_first ? value : earlier))
+    fail($sformatf("%s: read returned %h, expected %h from %s the write", what, rdata, write_first ? value : earlier,
+                   write_first ? "after" : "before"), "write around read data");
+  expect_reg(addr, value, "word written around a read");
+endtask
+
+task automatic writes_around_reads();
+  // data and read at one edge, the address up to 16 edges later
+  for (int lag = 0; lag <= 6; lag++)
+    write_around_read(REG_NORM_GAIN, 0, lag, 0);
+  write_around_read(REG_NORM_GAIN, 0, 16, 0);
+
+  // data first, the read 1 to 3 edges later, the address with the read or after it
+  for (int lag = 1; lag <= 3; lag++) begin
+    write_around_read(REG_NORM_GAIN, 0, lag, lag);
+    write_around_read(REG_NORM_GAIN, 0, lag + 3, lag);
+  end
+
+  // read first, the data 1 to 3 edges later, the address 0 to 4 edges after the data
+  for (int lag = 1; lag <= 3; lag++)
+    for (int address_lag = 0; address_lag <= 4; address_lag += 2)
+      write_around_read(REG_NORM_GAIN, lag, lag + address_lag, 0);
+  write_around_read(REG_NORM_GAIN, 8, 12, 0);
+
+  // address first, and one half held until the other is taken
+  write_around_read(REG_NORM_GAIN, 4, 0, 1);
+  write_around_read(REG_NORM_GAIN, AFTER_OTHER_HALF, 0, 0);
+  write_around_read(REG_NORM_GAIN, 0, AFTER_OTHER_HALF, 0);
+  write_around_read(REG_NORM_GAIN, 2, AFTER_OTHER_HALF, 0);
+
+  // a gain table word
+  write_around_read(GAIN_TABLES + 16'h0234, 0, 3, 0);
+  write_around_read(GAIN_TABLES + 16'h0234, 2, 5, 0);
+  $display("collisions: %0d writes with their data and address apart around a read", writes_around_read);
 endtask
 
 logic [31:0] ref_previous [CAPTURE_WORDS];

@@ -34,7 +34,13 @@ memory enable and most unit gate enables synchronously, one edge after a
 new clear register of the core synchronizer, so that their clear at reset
 is an ordinary timed path rather than a clear arc through the 5 ns reset
 tree. The reset behaviour at the ports is unchanged. Synthesis of this RTL
-gives 54,593 logic cells and 5,461 flip-flops. The design is about twice its
+gives 54,588 logic cells by the sign-off command's count (`logic_cells`,
+run r28) and 5,461 flip-flops. Runs r18 to r20 gave 54,593 for the same
+netlist, which was the project's own count from the synthesis statistics
+(`scripts/count_cells.sh`, logic cells without buffers and macros, 54,593
+in r28 as well). The two counts differ by five cells, as many as the three
+delay cells and two tie cells that the project's count takes in. From r21
+on, the runs table gives the sign-off command's figure. The design is about twice its
 planned 31,000 cells at the smallest accepted `EQ_TAPS`, which the
 specification (section 11.4) explains.
 
