@@ -286,3 +286,45 @@ the following table.
      - Section 11.2 relied on a delay cell of about 0.9 ns ahead of each macro clock pin. The clock tree script named the buffer after which it inserted that cell, but OpenROAD appends a number to inserted cells' names, so the cell found no load pin and was never inserted (RSZ-3015 in every clock tree log; r20 and r21 have no such cell). The script still reported 24 delayed pins
      - The delay cell is dropped, since the read paths have no 0.9 ns to give (section 11.2 now gives the measured budgets), and the script fails if a macro clock buffer is not inserted. Hold repair meets the macro input hold
      - r21's and r28's final databases at the slow corner (read paths, section 11.2) and the fast corner (macro input hold)
+
+4. Review of release 1.0
+========================
+
+Release 1.0 was read as chip integration reads a hand-off, and the released
+RTL was read against the interface document with directed runs of the
+project's bench (streams with concurrent host traffic, a tap commit
+mid-stream, adaptation and capture commands while busy, feedback loop delays
+0 and 1, and about 5,000 mixed AXI transfers with 60 resets of each kind).
+No functional fault was found. ``EQ_TAPS`` other than 4, gate-level behaviour
+and scan were not covered by that reading. The findings are given in the
+following table.
+
+.. list-table:: Release 1.0 review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - serious
+     - The chip times a path into ``bist_select[3]`` through revision A's slow model, whose setup slack is 0.357 ns above flat timing of the block, because the model carries no derate (revision B 0.40 ns). The reset pins' arcs differed from the block's bound by 3.1 ns, and the views' comparison printed these differences and passed
+     - Every arc of the models is set to the block's derated flat timing, the reset pins carry no arc and their bound is a figure of the integration notes (section 11.3), and the comparison fails beyond 0.010 ns optimistic or 0.100 ns pessimistic
+     - ``make views`` (model against flat at slow and fast, both revisions) and the planted fault ``model_no_derate``
+   * - V2
+     - serious
+     - The chip reads the views' SDC of mode ``func``, whose ``source`` of the sign-off installation's helper by an absolute path fails, and with it every port delay
+     - Each mode's SDC is written on the final database with a named reference register for each clock, sources no file and names no path
+     - ``make views`` (read-back on the views alone, port slacks within 5 ps of the flow's files) and the planted fault ``sdc_sourced``
+   * - V3
+     - minor
+     - The chip's test tools need each chain's ports, clock, length and order, which the views gave only in prose
+     - A chain table for each revision, traced from the final database
+     - ``make scan-sim`` and ``make revb-scan-sim``, which read the table, and the planted fault ``scan_table_swap``
+   * - V4
+     - minor
+     - A source holding ``sym_valid`` high sees 22 cycles of latency for each later symbol against 20 to 22 at the line rate, where the interface document said the latency was the same. The document did not say what the host port does with write data offered without its address while a read waits
+     - The interface document (sections 4 and 7.1) gives the latency of each case with the same output timing, and the host port's order rule
+     - ``+test=collisions`` (30 cases of a write half offered around a read)

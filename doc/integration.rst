@@ -79,10 +79,11 @@ sits next to the west edge and has 3.5 ns of each ``clk`` cycle outside the
 block. The DAC interface runs across the die to the east edge with 4.7 ns
 outside. The feedback receiver is east of the block with 3.9 ns outside.
 The host port is an AXI4-Lite slave on ``clk_axi`` with 7.0 ns outside, in
-and out. Each budget counts from the mean clock arrival at the block's
-registers, so the chip sees its share of the cycle at the block's pins once
-its clock feed is balanced to section 2. The timing models give the same
-budgets as arcs (section 11.3).
+and out. Each budget counts from the clock arrival at a register near the
+mean arrival at the block's registers (section 11.4 names it), so the chip
+sees its share of the cycle at the block's pins once its clock feed is
+balanced to section 2. The timing models give the same budgets as arcs
+(section 11.3).
 
 4. DAC rate
 ===========
@@ -131,6 +132,33 @@ flip-flops, so chain 7 still shifts every bit if the chip keeps dividing
 while it shifts. Both revisions have the same chains in the same order, so
 one set of scan patterns serves both. The unit clock gates pass the clock
 while ``scan_en`` is high.
+
+The views of each revision hold the chains as a table
+(``mersing_exc_scan_chains.csv``, section 11), traced from the final database.
+It has one row for each scan flip-flop in shift order, with the columns
+below. Position 1 is the flip-flop next to ``scan_in`` and the last position,
+equal to the length, drives ``scan_out``. No chain holds an inverter, so every
+bit arrives at ``scan_out`` as it was shifted in. The scan shift simulation
+(``make scan-sim``) shifts the chains as the table gives them and fails on any
+difference between the table and the scan connections of the final netlist.
+OpenROAD writes a scan DEF only for chains that its own scan insertion
+recorded, and the installed version cannot record these, so no scan DEF is
+delivered.
+
+.. table:: Chain table columns
+
+   ============ =============================================================
+   Column       Content
+   ============ =============================================================
+   ``chain``    chain number, 0 to 7, in the order of the ``scan_in`` ports
+   ``scan_in``  scan input port of the chain
+   ``scan_out`` scan output port of the chain
+   ``clock``    clock port that reaches the chain's clock pins
+   ``edge``     active edge, ``rising`` for every chain
+   ``length``   number of flip-flops in the chain
+   ``position`` place of the flip-flop in the chain
+   ``instance`` instance name as in the views' netlist, without the escape
+   ============ =============================================================
 
 7. Memory BIST
 ==============
@@ -226,13 +254,14 @@ contains the files below.
 
 .. table:: Views of one revision
 
-   ===================================== ==============================================
+   ===================================== ==================================================
    File                                  Content
-   ===================================== ==============================================
+   ===================================== ==================================================
    ``mersing_exc.gds``                   layout with the SRAM layouts merged
    ``mersing_exc.v``                     final netlist with antenna diodes, without fill
    ``mersing_exc.lef``                   abstract with pins, obstructions, supply pins
    ``mersing_exc_pins.csv``              pin table
+   ``mersing_exc_scan_chains.csv``       scan chain table (section 6)
    ``mersing_exc_slow_1p08V_125C.lib``   timing model of mode ``func``, slow corner
    ``mersing_exc_fast_1p32V_m40C.lib``   timing model of mode ``func``, fast corner
    ``mersing_exc_slow_1p08V_125C.spef``  parasitics, slow corner
@@ -240,7 +269,7 @@ contains the files below.
    ``mersing_exc_fast_1p32V_m40C.spef``  parasitics, fast corner
    ``mersing_exc_func.sdc``              constraints of mode ``func`` as signed off
    ``mersing_exc_shift.sdc``             constraints of mode ``shift`` as signed off
-   ===================================== ==============================================
+   ===================================== ==================================================
 
 The block's timing is signed off at the slow and fast corners, so no timing
 model is written at the typical corner.
@@ -291,85 +320,143 @@ its own factor.
 11.3 Timing models
 ------------------
 
-Each model is written by OpenSTA's ``write_timing_model`` in an OpenROAD
-session that loads only its own corner, because with several corners loaded
-the fast model takes the slow corner's delays. The session reads the final
-database, the constraints of mode ``func``, and the corner's SPEF, and
-propagates the clocks. The ``set_driving_cell`` commands are left out of the
-constraints, because the tool would otherwise add the driver of the clock
-port to every arc, and the chip adds its own driver again.
-
-A model contains setup and hold arcs from each input to its clock, one
+A model contains setup and hold checks from each input to its clock, one
 clock-to-output arc for each output as a table against load, and the
-earliest and latest insertion delay of each clock. The tool sets aside port
-delays, loads and derates while it writes, so the model contains no on-chip
-variation.
+earliest and latest insertion delay of each clock. It carries the block's
+5% derates, and its timing at every port equals the block's flat timing
+under the signed-off constraints of mode ``func``.
 
-Each model was compared with flat timing of the final netlist at the same
-corner, with that corner's SPEF and the constraints of mode ``func``. The
-model was placed in a wrapper netlist with the block's ports, under the same
-constraints. In both sessions the port delays count from the clock ports,
-because the model's arcs are referred to them. The difference between a
-port's worst slack in the two sessions is therefore the error of the model
-at that port. The table below gives the largest difference in each port
-group, as the model's slack less the flat slack, so a positive figure means
-that the model is optimistic.
+Each model is first written by OpenSTA's ``write_timing_model`` in an
+OpenROAD session that loads only its own corner, because with several
+corners loaded the fast model takes the slow corner's delays. The session
+reads the final database, the corner's SPEF and the constraints of mode
+``func`` without their ``set_driving_cell`` commands, since the tool would
+otherwise add the clock port's driver to every arc and the chip adds its own
+driver again. The tool sets aside port delays, loads and derates while it
+writes, so this first model carries no derate.
 
-.. table:: Largest difference of revision A's model against flat timing, run r27 (ns)
+``scripts/views/derate_model.py`` then sets every arc to the block's flat
+timing at the same corner, with the final netlist, the corner's SPEF and the
+constraints of mode ``func`` with their derates. The first model, placed in
+a wrapper netlist with the block's ports, and the flat netlist are both
+timed under these constraints with the port delays counted from the clock
+ports, for each port, each transition at the port and each clock of the
+register at the far end. A setup or hold value moves the model's slack one
+for one, so it is moved by the model's slack less the flat slack. A
+clock-to-output table is shifted as a whole, by the amount that makes its
+latest arrival equal to the flat one once the chip has derated it by 1.05.
+The derates are carried as follows.
 
-   ========== =========== ======== ======== ======== ========
-   Group      Clock       Input    Input    Output   Output
-                          setup    hold     latest   earliest
-   ========== =========== ======== ======== ======== ========
-   slow corner
-   ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.288   +0.299   +0.032   -0.028
-   ``s_axi_`` ``clk_axi`` +0.272   +0.195   +0.016   -0.014
-   ``dac_``   ``clk``     +0.275   +0.189   +0.036   -0.032
-   ``fb_``    ``clk``     +0.210   +0.212
-   ``bist_``  ``clk``     +0.357   +0.233   +0.032   -0.028
-   ``scan_``  ``clk``     +0.240   +0.247   +0.031   -0.028
-   ``rst_``               +3.095
-   fast corner
-   ----------------------------------------------------------
-   ``sym_``   ``clk``     +0.134   +0.123   +0.002   -0.002
-   ``s_axi_`` ``clk_axi`` +0.107   +0.081   +0.006   -0.005
-   ``dac_``   ``clk``     +0.120   +0.075   +0.006   -0.005
-   ``fb_``    ``clk``     +0.095   +0.082
-   ``bist_``  ``clk``     +0.145   +0.092   +0.003   -0.003
-   ``scan_``  ``clk``     +0.111   +0.097   +0.004   -0.004
-   ``rst_``               +1.310
-   ========== =========== ======== ======== ======== ========
+.. table:: Derates in the model's arcs
 
-The models are optimistic at the inputs by up to 0.36 ns at the slow corner
-and 0.15 ns at the fast corner in revision A, and by up to 0.40 and 0.16 ns
-in revision B. This is the 5% derate of the flat timing on
-the data path and on the clock tree up to the capturing register, which the
-model's setup and hold arcs do not carry. With the derates removed from both
-sessions, the model agreed with flat timing within 0.057 ns at every port
-of both revisions at the slow corner and within 0.017 ns at the fast corner
-(run r28, which repeated r27 with the same figures). The chip must
-therefore either time the paths into the block's inputs flat or keep this
-margin on them. The outputs agree within 0.04 ns, because each output leaves
-a register through one buffer and the chip's derate applies to the
-clock-to-output arcs as it does inside the block.
+   ================ ============================== ============================== ==============================
+   Arc              Data path in the block         Clock path in the block        Reason
+   ================ ============================== ============================== ==============================
+   Input setup      1.05, in the check value       0.95, in the check value       the chip's cell and net derates
+                                                                                  do not reach check arcs
+   Input hold       0.95, in the check value       1.05, in the check value       as for setup
+   Clock to output  applied by the chip, 1.05 for  applied by the chip, 1.05 for  the chip's cell delay derate
+                    latest, 0.95 for earliest      latest, 0.95 for earliest      scales the arc as it scales
+                                                                                  the block's own cells
+   ================ ============================== ============================== ==============================
 
-The reset inputs differ by the insertion delay of their clock. The block
-bounds the wire from ``rst_n`` and ``rst_axi_n`` to the first synchronizer
-stage with ``set_max_delay -ignore_clock_latency``, while the model's arc
-counts the clock latency as usual. The bound is therefore checked by the
-block's own sign-off only, and the models should not be used for it.
+The models therefore expect the chip to time with the same derates of 0.95
+and 1.05 on cell and net delays, as the specification requires. A check is
+one value for any input slew, and it is set for the slew of the constraints'
+input driver (``sg13g2_buf_4``).
+
+``make views`` times each delivered model in the wrapper against flat timing
+and fails where the model's slack exceeds the flat slack by more than
+0.010 ns at any timed port, transition and clock, or falls short of it by
+more than 0.100 ns. The table below gives the largest difference of the
+first model, as release 1.0 delivered it, and of the delivered model, as the
+model's slack less the flat slack, so a positive figure means that the model
+is optimistic.
+
+.. table:: Model against flat timing, run r29, largest difference (ns)
+
+   ======== ====== ======================== ======================== ======================== ========================
+   Revision Corner Input setup              Input hold               Output latest            Output earliest
+                   (first, delivered)       (first, delivered)       (first, delivered)       (first, delivered)
+   ======== ====== ======================== ======================== ======================== ========================
+   A        slow   +0.357, 0.000            +0.299, 0.000            +0.036, 0.000            -0.032, 0.000
+   A        fast   +0.145, 0.000            +0.124, 0.000            +0.006, 0.000            -0.006, 0.000
+   B        slow   +0.398, 0.000            +0.270, 0.000            +0.033, 0.000            -0.030, 0.000
+   B        fast   +0.158, 0.000            +0.113, 0.000            +0.006, 0.000            -0.006, 0.000
+   ======== ====== ======================== ======================== ======================== ========================
+
+Every difference of the delivered models is below 0.5 ps. With revision A's
+first slow model put in place of the delivered one, ``make views-compare``
+ended with ``VIEWS FAIL`` and 1,002 differences beyond the bounds (planted
+fault ``model_no_derate`` of the sign-off configuration).
+
+The models have no arc at ``rst_n`` and ``rst_axi_n``. The block bounds the
+path from each reset pin to the first stage of its synchronizer to one period
+of its clock with the clock latency ignored (``set_max_delay
+-ignore_clock_latency``), and the chip must keep the path from its reset
+source to the pin within the part of the period that the block leaves. The
+block's part, including the setup time of the first stage, is given below
+from flat timing of run r29.
+
+.. table:: Reset pin to first synchronizer stage (ns)
+
+   ============= ====== ========== ========== ==========
+   Pin           Bound  Corner     Revision A Revision B
+   ============= ====== ========== ========== ==========
+   ``rst_n``     8.695  slow       0.622      0.630
+   ``rst_n``     8.695  fast       0.235      0.237
+   ``rst_axi_n`` 17.39  slow       0.525      0.525
+   ``rst_axi_n`` 17.39  fast       0.207      0.207
+   ============= ====== ========== ========== ==========
 
 11.4 Constraints
 ----------------
 
-The file of mode ``func`` is the functional constraints followed by the
-static ones, which hold ``scan_en`` low. The file of mode ``shift`` is copied
-as it stands. Both files source the SDC helper of the sign-off installation
-(``/opt/signoff/sdc.tcl``), which the chip needs in order to read them. The
-port delays in these files count from a register clock pin near the mean
-insertion delay of each clock, so they apply to the flat block. The chip
-times the block through the models with its own constraints.
+``scripts/views/sdc.tcl`` writes the file of each mode on the final database.
+The flow's files (``mersing_exc_func.sdc`` followed by
+``mersing_exc_func_static.sdc`` for mode ``func``, ``mersing_exc_shift.sdc``
+for mode ``shift``) take their port delays' reference from the sign-off
+installation's SDC helper when they are read. The helper picks, at each
+corner, the register whose clock arrival lies nearest the mean arrival of
+that clock at the registers, leaving out the macros. The delivered files keep
+the text of the flow's files with their comments, and name for each clock one
+register in place of the helper. It is the register whose clock arrival lies
+nearest the helper's choices at both the slow and the fast corner. The files
+also set the clocks propagated, source no file and name no path. They are
+timed with on-chip variation and with recovery, removal and clock gating
+checks enabled, as the block is signed off.
+
+The port budgets of section 3 count from the clock arrival at these
+registers, which is given below. An input delay of 3.5 ns on ``clk``, for
+example, means that the data is stable at the pin 3.5 ns after the clock
+edge reaches the reference register, which is the insertion delay below
+after the edge reaches the block's ``clk`` pin.
+
+.. table:: Reference registers of the port budgets, run r29 (ns)
+
+   ======== =========== ===================================================== ===== ===== ============ ============
+   Revision Clock       Register                                              Slow  Fast  Mean at slow Mean at fast
+   ======== =========== ===================================================== ===== ===== ============ ============
+   A        ``clk``     ``u_host_if.u_host_regs.taps[10]$_DFFE_PP0P_``        3.150 1.395 3.148        1.396
+   A        ``clk_axi`` ``u_host_if.u_host_axi.s_axi_rdata[9]$_DFFE_PP0P_``   2.935 1.230 2.955        1.241
+   B        ``clk``     ``u_lms.entry_q[36]$_DFFE_PP0P_``                     3.509 1.564 3.509        1.564
+   B        ``clk_axi`` ``u_host_if.u_host_axi.request_data[16]$_DFFE_PP0P_`` 3.438 1.443 3.455        1.450
+   ======== =========== ===================================================== ===== ===== ============ ============
+
+The mean here leaves out the macro clock pins, which section 2 counts, so it
+lies below section 2's mean. The ``clk_axi`` tree has 104 registers and no
+register near its mean, so its reference lies 11 to 20 ps below the mean.
+
+In a fresh OpenSTA session that loads only the views' netlist and SPEF and
+the kit's Liberty files, each delivered file gives the port slacks that the
+flow's files give when read as sign-off reads them, one corner per session
+on the final database. The largest difference over every port, transition
+and clock of both modes at both corners was 2.0 ps in revision A and 0.4 ps
+in revision B, against 5 ps allowed. ``make views`` fails on a ``source``
+command, an absolute path or an environment variable in a delivered file.
+With release 1.0's file of mode ``func``, which is the flow's two files joined,
+it failed at line 37 (``source /opt/signoff/sdc.tcl``), planted fault
+``sdc_sourced`` of the sign-off configuration.
 
 11.5 Read-back
 --------------
@@ -378,7 +465,9 @@ Every view is read back by the tool that consumes it, in the same make
 target, as listed below. A failed check, a message from a reader, a tool
 error or a script that stops before its end fails the target, which ends
 with ``VIEWS PASS`` or ``VIEWS FAIL``. ``make views-check`` reads back a
-folder that was written before, without writing it again.
+folder that was written before, without writing it again. ``make
+views-compare`` and ``make views-readback`` run the model comparison and the
+constraint read-back alone.
 
 .. table:: Read-back of the views
 
@@ -386,11 +475,17 @@ folder that was written before, without writing it again.
    View                  Reader        Check
    ===================== ============= ==================================================
    netlist               OpenSTA       links with the corner's libraries
-   SDC of mode ``func``  OpenSTA       is read in the flat and the wrapper sessions
+   SDC, each mode        OpenSTA       no ``source``, path or environment variable,
+                                       read on the views alone at slow and fast, port
+                                       slacks within 5 ps of the flow's files
    SPEF, each corner     OpenSTA       read on the final netlist with no message, every
                                        driver that has a load is annotated
    Liberty, each corner  OpenSTA       links in the wrapper, times every port that flat
-                                       timing times and no other, in the same direction
+                                       timing times in the same direction, model slack
+                                       within 0.010 ns above and 0.100 ns below flat
+                                       slack, no arc at the reset pins
+   scan chain table      scan shift    equals the final netlist's scan connections,
+                         simulation    every chain shifts at full and half ``clk_axi``
    LEF                   OpenROAD      every netlist port has a pin with its direction,
                                        there is no other signal pin, ``VDD`` and ``VSS``
                                        are on TopMetal1 alone, TopMetal2 is not obstructed
@@ -400,39 +495,23 @@ folder that was written before, without writing it again.
 
 Drivers that reach no other pin, such as the dummy loads of the clock tree,
 have no wire to annotate and are counted apart (270 on the database of
-section 11.6).
+section 11.6). A chain table with two flip-flops of chain 2 swapped made the
+scan shift simulation fail before simulating, naming position 10 of chain 2
+(planted fault ``scan_table_swap``).
 
 11.6 Run record
 ---------------
 
-The figures of sections 11.3 and 11.6 were measured on the final database
-of revision A's run r27 (release 1.0), which is signed off. Each step runs
-with at most four threads, and the whole target took 160 s.
+The figures of sections 11.3 to 11.6 were measured on the final databases of
+run r29 (release 1.1). Each step runs with at most four threads, and the
+sessions that only read run four at a time. The whole target took 355 s for
+revision A and 390 s for revision B.
 
 The first build on r19 failed its SPEF read-back with 4,085 messages,
 because the flow's netlist leaves out the antenna diodes as physical-only
 cells while the SPEF holds them as loads. The views' netlist is now written
 from the final database with only the cells that have no signal pin (fill
 and taps) left out, and the SPEF then reads back with no message.
-
-.. table:: Run time of ``make views`` on r27
-
-   =============================== ======== ==========
-   Step                            Time (s) Result
-   =============================== ======== ==========
-   Copies of GDS and SDC                  0 pass
-   Netlist, abstract and pin table        9 pass
-   Extraction and SPEF                   33 pass
-   Model, slow corner                    21 pass
-   Model, fast corner                    22 pass
-   Flat timing, slow corner              30 pass
-   Flat timing, fast corner              28 pass
-   SPEF read-back, typical corner        10 pass
-   Model in wrapper, slow corner          1 pass
-   Model in wrapper, fast corner          0 pass
-   LEF read-back                          1 pass
-   GDS read-back                          5 pass
-   =============================== ======== ==========
 
 A LEF cut off after 30,000 bytes was rejected by the reader (``LEFPARS-1643``
 and ``ODB-0292``), and ``make views-check`` ended with ``VIEWS FAIL``. A LEF

@@ -63,4 +63,6 @@ revision B.
    r27 35ad4b0 4       GDS   54,588      68,948       1,022,302       59.4% +0.049         0              +0.035        0        0   eco_r27.rst (revision B)
    r28 35ad4b0 4       GDS   54,588      68,767       1,019,593       53.4% +0.104         0              +0.025        0        0   repeat_r28.rst
    r28 35ad4b0 4       GDS   54,588      68,948       1,022,302       59.4% +0.049         0              +0.035        0        0   repeat_r28.rst (revision B)
+   r29 35ad4b0 4       GDS   54,588      68,767       1,019,593       53.4% +0.104         0              +0.025        0        0   release_r29.rst
+   r29 35ad4b0 4       GDS   54,588      68,948       1,022,302       59.4% +0.049         0              +0.035        0        0   release_r29.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

@@ -46,51 +46,51 @@ specification (section 11.4) explains.
 
 ## Targets and measured results
 
-The figures below come from run r27 (runs/eco_r27.rst), one `make -j2
-signoff` of commit dc13f6f from a clean clone with an empty build folder.
+The figures below come from run r29 (runs/release_r29.rst), one `make -j2
+signoff` of commit 336d11c from a clean clone with an empty build folder.
 Both revisions are signed off in it (SIGNOFF PASS), every own script
-passed, and `signoff run --release` on the same build also gave SIGNOFF
-PASS for both. Release 1.0 is commit dc13f6f, run r27. It replaces the
-first mark of release 1.0 at commit c061312 (run r22, runs/release_r22.rst),
-at which neither revision was signed off. Run r28 (runs/repeat_r28.rst)
-repeated the same build from a clean clone of commit 915a5ce, which
-differs from dc13f6f only in documents and records, on a replaced build
-machine. It gave the same figures in every row below, and `signoff run
---release` again passed for both revisions.
+passed, both revisions' views were built and read back, and `signoff run
+--release` on the same build also gave SIGNOFF PASS for both. Runs r27 and
+r28 gave the same figure in every row. Releases are marked at the commits
+below.
+
+| Release | Commit | Run | Content |
+|---|---|---|---|
+| 1.0 | dc13f6f | r27, repeated in r28 | both revisions signed off, views built and read back |
+| 1.1 | 336d11c | r29 | same layout and figures as 1.0; timing models with the block's derates, stand-alone SDC of each mode, scan chain tables |
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.104 ns (func, slow); recovery met | setup WNS +0.049 ns | r27 sign-off |
-| Hold at slow and fast | not negative | +0.025 ns | +0.035 ns | r27 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r27 sign-off |
-| Clock port skew | 0.5 ns | 0.334 ns | 0.307 ns | r27 sign-off |
-| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r27 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r27 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r27, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r27, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r27 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,767 cells) | 59.4% routed (68,948 cells) | r27 sign-off |
-| Static IR drop | within 3% per rail | 0.050% | 0.058% | r27 sign-off |
-| Standby power | at most 15% of full load | 12.51% (8.49 of 67.88 mW of standard cells, typical) | 11.96% (8.15 of 68.15 mW) | r27, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.80 mW | 44.78 mW | r27 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.55 ns (mean 3.23), skew 0.681 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.479 ns; `clk_axi` mean 3.58 ns | r27, `make report-clocks` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.104 ns (func, slow); recovery met | setup WNS +0.049 ns | r29 sign-off |
+| Hold at slow and fast | not negative | +0.025 ns | +0.035 ns | r29 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r29 sign-off |
+| Clock port skew | 0.5 ns | 0.334 ns | 0.307 ns | r29 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r29 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r29 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r29, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r29, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r29 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,767 cells) | 59.4% routed (68,948 cells) | r29 sign-off |
+| Static IR drop | within 3% per rail | 0.050% | 0.058% | r29 sign-off |
+| Standby power | at most 15% of full load | 12.51% (8.49 of 67.88 mW of standard cells, typical) | 11.96% (8.15 of 68.15 mW) | r29, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.80 mW | 44.78 mW | r29 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.55 ns (mean 3.23), skew 0.681 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.479 ns; `clk_axi` mean 3.58 ns | r29, `make report-clocks` |
 
 ## Status
 
-Both revisions are signed off. In run r27 each revision's whole `signoff
+Both revisions are signed off. In run r29 each revision's whole `signoff
 run` gave SIGNOFF PASS with 30 checks passed, and their own scripts passed:
 the scan shift simulation, the four-state check, the standby ratio, the
 clear-arc timing (revision A), the clock report, the views and the pin
-comparison (revision B). signoff/pending holds no sign-off miss. Its one
-open item is the optimism of the views' Liberty models at the inputs (below).
+comparison (revision B). signoff/pending holds no open item.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs and a second bench with enable probes bound to the macro and clock
   gate cells (bench and coverage pass, the mutation bars pass, also at
-  `--release`, where the second bench does not count). On r27, in both
+  `--release`, where the second bench does not count). On r29, in both
   revisions: setup, scan stitching with buffered scan ports, clock trees with
   clock port skew and clock-pin slew met, routing, antennas, fill, GDS,
   DRC, LVS, IR drop, slew and capacitance, gate-level simulation,
@@ -113,11 +113,14 @@ open item is the optimism of the views' Liberty models at the inputs (below).
   review P14). It was dropped, the specification (section 11.2) gives the
   budgets and the measured read paths without it, and hold repair meets the
   macros' input hold.
-- Views: both revisions' views were built and read back in r27 and r28.
-  The Liberty models are optimistic at the inputs by up to 0.40 ns at the
-  slow corner, since they carry no derate. With the derates removed from
-  both sides, model and flat timing agree within 0.057 ns at every port
-  (r28, doc/integration.rst, section 11.3).
+- Views: both revisions' views are built and read back before the
+  sign-off run (doc/integration.rst, section 11). The Liberty models carry
+  the block's derates and agree with its flat timing within 0.5 ps at
+  every port, transition and clock (r29), where release 1.0's models were
+  optimistic at the inputs by up to 0.40 ns. Each mode's SDC stands alone,
+  with a named reference register for each clock, and gives the port
+  slacks of the flow's files within 2 ps on the views alone. A chain table
+  gives the eight scan chains, and the scan shift simulation reads it.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The SDC sets no clock-path slew limit (`set_max_transition
@@ -145,9 +148,10 @@ targets:
 | `make -j2 signoff` | every stage of both revisions to GDS, side by side, the whole `signoff run` of each (recorded in runs/signoff.csv), the own scripts below on each, and the views |
 | `make revb-gds` | revision B's stages, on revision A's netlist and scan order, in build/revb |
 | `make signoff-revb` | revision B's `signoff run` and the comparison of its pins with revision A's |
-| `make views`, `make revb-views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC and pin table of a revision, each read back |
+| `make views`, `make revb-views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC of both modes, pin table and scan chain table of a revision, each read back |
+| `make views-compare`, `make views-readback` | the models against flat timing, and the SDC read back on the views alone, on views already written |
 | `make clear-arcs` | reset assertion through the flip-flops' clear arcs at the slow and fast corners |
-| `make scan-sim` | scan shift simulation of every chain on the final netlist, `clk_axi` at full and at half rate |
+| `make scan-sim` | scan shift simulation of every chain of the views' chain table on the final netlist, `clk_axi` at full and at half rate |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, RTL and final netlist |
 | `make standby-power` | standard-cell power of the standby and workload runs on the final netlist with extracted parasitics |
 | `make report-clocks` | insertion delay, skew and utilization at the slow and fast corners |
