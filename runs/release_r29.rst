@@ -103,5 +103,17 @@ shown.
 ==============
 
 The stages before the ECO were not compared file by file with r28's, only
-through the ECO logs and the final figures. ``signoff run --release`` on
-this build is recorded in section 5.
+through the ECO logs and the final figures.
+
+5. Release bars
+===============
+
+``signoff run --release`` on the same build, with its own output folder for
+each revision, gave SIGNOFF PASS for both::
+
+   SIGNOFF PASS mersing_exc: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS mersing_exc_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``.ci/run`` in a clean clone of commit 9f3e163, with
+an empty home folder) passed with 7 steps in 18 minutes, while the release
+runs shared the machine.
