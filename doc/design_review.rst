@@ -328,3 +328,84 @@ following table.
      - A source holding ``sym_valid`` high sees 22 cycles of latency for each later symbol against 20 to 22 at the line rate, where the interface document said the latency was the same. The document did not say what the host port does with write data offered without its address while a read waits
      - The interface document (sections 4 and 7.1) gives the latency of each case with the same output timing, and the host port's order rule
      - ``+test=collisions`` (30 cases of a write half offered around a read)
+
+5. Review of the delay-event change
+===================================
+
+Release 1.2 adds the delay-event flags of the interface document (sections
+5.3 and 7.5) to both revisions as an ECO. The change was reviewed twice by
+reviewers who had no part in it. Its plan was read with the requirements and
+the released design, and cases were worked through it before design work (E1
+to E6). The RTL and the documents of the change were then read before the
+RTL landed (D1 to D5). For that reading a cycle model of the three flags was
+written from the interface text alone and compared with the RTL in every
+cycle, over sweeps of DAC and symbol phase, random traffic, clears and each
+kind of reset, and ``dac_out`` was synthesized alone with the kit's slow
+library. Nominal streams, clears, resets, standby, the clock gating and the
+crossings were found sound. Gate-level behaviour, scan and the ECO scripts
+were not run. The findings and their cover are given in the following table.
+
+.. list-table:: Delay-event review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - With symbols at the line rate and a rate-locked DAC, one missed instant left every later sample one DAC period late. The buffer peaked at 3 of 4 entries, so the sequencer never stalled and the stall flag of the first plan stayed clear
+     - OUT_LATE is also set when a sample waits at the port for four cycles in a row, which a rate-locked DAC never causes. D1 gives the case that this cannot flag
+     - ``+test=events`` (run after ``+test=standby``), with a missed instant at DAC phases 0 to 3 and a DAC that starts late. The nominal streams must leave OUT_LATE clear
+   * - E2
+     - serious
+     - With ``rtl/`` at the new RTL the released flow would synthesize the new RTL, so the ECO had no base. A shallow clone holds no release commit at all
+     - The base stages take release 1.1's RTL from commit 336d11c into ``build/`` and fail with a message without it. The README asks for a full clone
+     - The release 1.2 run (runs/), from a clean full clone
+   * - E3
+     - serious
+     - A flag flip-flop by the DAC pins, read and cleared from the south band, added nets of 1.5 to 2 mm across the middle row. Setup repair on a routed design only resizes, so such a net would stay unbuffered (0.3 to 0.4 pF against a 0.3 pF limit)
+     - The flags sit in the south band beside the STATUS multiplexer, and only ``late_wait`` and ``empty_ask`` cross. The ECO runs design repair on the new nets before setup and hold repair
+     - Sign-off slew, capacitance and setup of both revisions after the ECO
+   * - E4
+     - minor
+     - A stall flag taken from ``advance`` fires after every reset, because ``advance`` is low until the first phase-2 edge
+     - The stall source is the sequencer's stall decision
+     - ``+test=events`` reset cases, which read STATUS after each reset
+   * - E5
+     - minor
+     - CMD bits acted only while no capture or adaptation was busy, so a clear during continuous adaptation answered OKAY and left the flag set
+     - CMD bits 5 to 7 act in every state
+     - ``+test=events``, which clears each flag with ADAPT_EN set
+   * - E6
+     - minor
+     - Revision A's patch names repair cells that revision B's base lacks, and with B's ``[frozen]`` table against its own base nothing compared the two revisions' registers or chains
+     - Revision B's patch is computed on B's base with A's chain positions for the new flip-flops, and a script compares both revisions' register lists and chain tables
+     - ``make compare-revisions`` (``scripts/compare_revisions.py``), seen failing on a chain table with a flip-flop moved (fault ``revision_chain_moved`` of revision B's configuration)
+   * - D1
+     - serious
+     - A DAC misses the instant in the first cycle in which a stream's first sample is valid, and its next instant follows 3 cycles later. Every later sample leaves one DAC period late, but the sample waits 3 cycles and the buffer peaks at 3 samples, as in a nominal stream at another DAC phase, so no flag is set. The documents claimed that one missed instant always sets OUT_LATE
+     - The interface document (section 5.3) states the exact OUT_LATE condition and that this case cannot be told from nominal operation and is not flagged. No RTL change can flag it and keep nominal streams clear. A STATUS field for the first sample's wait is not added in this release, because it would change the register map beyond the three flags
+     - ``+test=events``, with the reviewer's failing case, which must leave OUT_LATE clear as the interface document says
+   * - D2
+     - minor
+     - A bench written from the interface text could not place the due cycle of a sample, and so could not predict a stall, because no document said which cycles are slot phase 0
+     - The slot grid and the due-cycle rule are added to the interface document (section 5.3)
+     - The bench's flag monitor, which judges every STATUS read in every run. It allows a stall from each sample's earliest due cycle and does not place the slot grid
+   * - D3
+     - minor
+     - ``dac_ready`` gains two gate loads in ``dac_out``, for the wait count and ``empty_ask``, where the documents said one. Its path to ``u_dac_out.head[5]`` is revision A's worst (+0.104 ns in r29)
+     - The specification (sections 3.3, 12.2 and 13.3) says two gate loads beside the existing ones
+     - The ECO run record, with the slack of ``dac_ready`` to ``u_dac_out.head[5]`` before and after the ECO in both revisions
+   * - D4
+     - minor
+     - A CMD clear whose request has passed to the core side when ``rst_axi_n`` falls is still carried out, with no write response, while the interface document said the flags are kept under a host reset
+     - The ``rst_axi_n`` row of the interface document (section 7.5) is reworded, and software reads STATUS again after a host reset
+     - None. The bench allows either outcome of a clear that meets a host reset, so no test pins it down
+   * - D5
+     - minor
+     - The ECO script took any net with a CLK input pin as a clock leaf. A clock gate's CLK pin qualifies, so a new ``dac_ready`` port register could land on the trunk ahead of the always-on delay cells, against a 0.5 ns port skew limit
+     - The script takes only nets that drive flip-flop clock pins as clock leaves
+     - Sign-off clock port skew of both revisions after the ECO

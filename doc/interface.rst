@@ -181,6 +181,91 @@ gaps, the steady-state output is one sample every three cycles. While
 ``dac_ready`` is low the output buffer fills and the datapath then stops. No
 sample is lost or repeated under any ``dac_ready`` pattern.
 
+5.3 Delay events
+----------------
+
+A single-frequency network aligns its transmitters on the delay of each
+exciter, so the host must learn of anything that moves the block's delay.
+With symbols at the line rate and a DAC locked to them, the delay is set by
+the first sample of a stream (section 5.1) and does not move. It can move in
+three ways. A DAC that misses one sample instant leaves every later sample
+one DAC period late, while the output buffer takes up the slip. A DAC that
+asks for samples faster than they come finds none. A gap in the symbols long
+enough to empty the datapath ends the stream, and the next symbol starts a
+new one, whose first sample is anchored again at 24 cycles. Each of these
+events sets a sticky flag in STATUS (section 7.5), apart from the one kind of
+missed instant given at the end of this section.
+
+The events are defined with the counts below, which start at the release of
+the last core reset. A handshake is before cycle t if it completed at a clock
+edge before cycle t.
+
+- S(t) is the number of symbol handshakes before cycle t.
+- D(t) is the number of DAC handshakes before cycle t.
+- P(t) = 3·S(t) − D(t) is the number of pending samples.
+- R(t) is the number of samples that reached the output buffer before cycle
+  t, and R(t) − D(t) the number that it holds in cycle t.
+
+A symbol handshake in a cycle t0 with P(t0) = 0 starts a stream. The
+first-sample hold of that stream is the cycles from t0 + 1 up to the cycle
+before ``dac_valid`` is next high.
+
+The output buffer holds up to four samples that have left the datapath and
+have not been taken. A sample reaches the buffer in the cycle before the first
+cycle in which ``dac_valid`` could be high with it, and that is always a
+phase-0 cycle of the slot grid. Phase 0 is the cycle that ends at release
+edge 7 of the last core reset (section 9.1), and every third cycle after it.
+
+A symbol's first sample is due in the first phase-0 cycle that lies at least
+19 cycles after the symbol's handshake and at least 3 cycles after the due
+cycle of the previous sample. This holds for the first symbol of a stream as
+well. Its second and third samples are due 3 and 6 cycles after the first. A
+sample reaches the buffer in its due cycle unless the datapath stalls. The
+datapath stalls when a sample is due in cycle d while R(d − 1) − D(d − 1) = 4.
+Every sample of a symbol already taken that has not reached the buffer is
+then due 3 cycles later than before. This stall decision is an event in
+cycle d − 1, and it sets OUT_LATE because it delays every later sample.
+
+The events are listed below with the first cycle in which the flag reads 1.
+
+.. table:: Delay events
+
+   ============== ================================================================ =========
+   Flag           Event in cycle t                                                 Flag set
+   ============== ================================================================ =========
+   STREAM_START   a symbol handshake that starts a stream                          t + 2
+   OUT_LATE       ``dac_valid`` high and ``dac_ready`` low in each of the cycles   t + 2
+                  t − 3 to t, and not both in cycle t − 4
+   OUT_LATE       a stall decision                                                 t + 2
+   OUT_EMPTY      ``dac_ready`` high and ``dac_valid`` low, with P(t) > 0 and t    t + 3
+                  outside the first-sample hold
+   ============== ================================================================ =========
+
+A sample that waits at the port therefore raises one OUT_LATE event in its
+fourth cycle of waiting, however long it waits.
+
+A rate-locked DAC raises ``dac_ready`` at its sample instants, which lie 3 or
+4 cycles apart, so no sample waits more than three cycles. Nominal operation,
+with symbols at the line rate and such a DAC, sets only STREAM_START, once a
+stream. A DAC that takes exactly one sample every fourth cycle, with symbols
+at the line rate, fills the buffer and stalls the datapath, although no
+sample waits more than three cycles. A DAC that holds ``dac_ready`` high
+between its samples asks faster than the line rate and sets OUT_EMPTY during
+a stream.
+
+A DAC that misses an instant leaves its sample at the port until its next
+instant, and every later sample leaves one DAC period late. The sample then
+waits four cycles or more and sets OUT_LATE, except in one case. If the
+missed instant falls in the first cycle in which the sample is valid at the
+port and the next instant follows three cycles later, the sample waits only
+three cycles, as in nominal operation, and no flag is set. A nominal stream
+at another DAC phase shows the same waits and buffer occupancy at the ports,
+so no rule on either can flag this case without also flagging nominal
+operation. With symbols at the line rate the case arises only at the first
+sample of a stream, because the hold of section 5.1 keeps every later sample
+at the port ahead of its instant. Later in a stream it needs a symbol that
+came two cycles late or more.
+
 6. Feedback input
 =================
 
@@ -276,7 +361,7 @@ The register page holds the following registers.
    ====== ============ ====== ============================================================
    Offset Name         Access Reset
    ====== ============ ====== ============================================================
-   0x00   ID           RO     0x4D58_01nn, nn = ``EQ_TAPS`` in hexadecimal
+   0x00   ID           RO     0x4D58_02nn, nn = ``EQ_TAPS`` in hexadecimal
    0x04   CTRL         RW     0x0000_0000
    0x08   CMD          WO     reads as zero
    0x0C   STATUS       RO     0x0000_0000
@@ -299,11 +384,18 @@ The fields are listed below. Bits not listed read as zero and ignore writes.
    CMD          0        COMMIT        copy the shadow taps to the active taps
    CMD          1        CAPTURE       arm one capture, with no update
    CMD          2        ADAPT         run one adaptation block (capture and update)
+   CMD          5        STREAM_START  1: clear STATUS.STREAM_START; 0: no effect
+   CMD          6        OUT_LATE      1: clear STATUS.OUT_LATE; 0: no effect
+   CMD          7        OUT_EMPTY     1: clear STATUS.OUT_EMPTY; 0: no effect
    STATUS       0        CAPTURE_BUSY  a capture is armed or storing
    STATUS       1        LMS_BUSY      the update engine walks a capture
    STATUS       2        ADAPT_ACTIVE  ADAPT_EN is set or a block is in progress
    STATUS       3        CAPTURE_DONE  a complete capture is in the capture memories
    STATUS       4        DP_BUSY       a sample is in the datapath or the output buffer
+   STATUS       5        STREAM_START  a stream has started (sticky, section 7.5)
+   STATUS       6        OUT_LATE      a sample was late at the DAC port (sticky, section 7.5)
+   STATUS       7        OUT_EMPTY     the DAC asked during a stream and found no sample
+                                       (sticky, section 7.5)
    STATUS       31:16    BLOCKS        adaptation blocks completed, modulo 65,536
    MU           3:0      MU_SHIFT      step size μ = 2^−MU_SHIFT
    NORM_GAIN    15:0     G_I           normalization gain g, real part (14 fractional bits)
@@ -313,7 +405,9 @@ The fields are listed below. Bits not listed read as zero and ignore writes.
    ============ ======== ============= =========================================================
 
 CAPTURE_DONE is cleared when a capture is armed and set when both captures of
-it are complete.
+it are complete. ID bits ``[15:8]`` read 0x02 from release 1.2 on (0x01
+before), so that software can tell that STATUS holds the delay-event flags of
+section 7.5.
 
 7.4 Pre-equalizer taps
 ----------------------
@@ -324,6 +418,59 @@ so the pre-equalizer passes samples unchanged after reset. CMD.COMMIT copies
 all shadow taps to the active set at the next slot boundary, between two
 samples. The write response to the command is returned after the copy, so a
 tap write issued after that response always goes to the next commit.
+
+7.5 Delay-event flags
+---------------------
+
+STATUS bits 5 to 7 hold the flags of the delay events of section 5.3. A flag
+is set by its event and stays set until the host clears it or the core is
+reset. Writing 1 to a CMD bit 5 to 7 clears the matching flag, and writing 0
+leaves it. These bits act in every state of the block, also while a capture
+or an adaptation block is in progress, when CMD.CAPTURE and CMD.ADAPT are
+ignored (section 8.3). A CMD write clears its flags at one ``clk`` edge, the
+clearing edge, after the ``clk_axi`` edge of its last address or data
+handshake and before ``s_axi_bvalid`` rises. A read of STATUS returns the
+flags as they stand in one cycle after the ``clk_axi`` edge of its read
+address handshake and before ``s_axi_rvalid`` rises, and it never clears
+them.
+
+The outcome wherever a flag meets another request, a reset or a change of
+mode is given below.
+
+.. table:: Delay-event flags against other requests
+
+   ======================================= ==============================================================
+   Case                                    Outcome
+   ======================================= ==============================================================
+   event at the clearing edge              the flag stays set
+   event before or after the clearing edge cleared if the event set it before the clearing edge, and
+                                           set if after. For an event between the write's last address
+                                           or data handshake and its response the order is free.
+   clear of one flag, event of another     the other flag is set, because each CMD bit acts on its own
+                                           flag only
+   STATUS read while an event arrives      a flag set at or before the ``clk_axi`` edge of the read
+                                           address handshake is read as 1, and one set after
+                                           ``s_axi_rvalid`` rises shows at the next read. In between the
+                                           order is free.
+   STATUS read                             no flag changes
+   ``rst_n`` alone                         the flags are cleared just after assertion edge 6 (section
+                                           9.1) and stay clear until an event after the release. The
+                                           counts of section 5.3 restart, so the first stream after the
+                                           release sets STREAM_START.
+   ``rst_axi_n`` alone                     the flags are kept, and events set them during the reset. A
+                                           CMD clear that has already passed to the core side is carried
+                                           out without a write response (section 9.1). For a clear whose
+                                           handshakes completed just before the host reset either outcome
+                                           can occur, so software reads STATUS again after a host reset.
+   both resets                             as ``rst_n`` alone
+   standby entry and exit                  the flags are kept through standby (no symbols, adaptation
+                                           halted). The events are detected and the flags clocked outside
+                                           the unit clock gates, so the first event after standby sets
+                                           its flag.
+   test mode                               scan shift loads the flags like every other flip-flop. After
+                                           test mode the host must clear them through CMD or reset the
+                                           core before it reads them.
+   ======================================= ==============================================================
 
 8. Adaptation
 =============

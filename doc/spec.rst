@@ -81,6 +81,54 @@ while a stall decision is in flight. The buffer's read side and occupancy
 count are clocked by the ungated ``clk`` whenever the buffer is not empty, so
 the DAC drains it during a stall.
 
+3.3 Delay events
+----------------
+
+The delay events of the Mersing-EXC ports and host interface (section 5.3)
+are detected in the units that hold the signals they need. Each source sends
+a one-cycle pulse from a flip-flop to the flags, which sit beside the STATUS
+read multiplexer in ``host_regs`` in the south band. The flags run on the
+ungated ``clk`` of the host bridge with ``rst_core``, so they see every
+event, also the first one after standby. The sources are listed below.
+
+.. table:: Delay-event sources
+
+   ================ ============ ==================================================================
+   Pulse            Unit         High in the cycle after a cycle with
+   ================ ============ ==================================================================
+   ``late_wait``    ``dac_out``  ``dac_valid`` high and ``dac_ready`` low for the fourth cycle in
+                                 a row
+   ``empty_ask``    ``dac_out``  ``dac_ready`` high, ``dac_valid`` low and the hold count at zero
+   ``stream_start`` ``slot_seq`` a symbol handshake with nothing in flight or buffered, the
+                                 condition that loads ``first_hold``
+   ``stall``        ``slot_seq`` the stall decision, a phase-2 cycle after which the next slot
+                                 does not advance
+   ``out_empty``    ``slot_seq`` ``empty_ask`` high, with a sample in flight, buffered or held in
+                                 ``sym_in`` and ``first_hold`` at zero in the cycle that
+                                 ``empty_ask`` describes
+   ================ ============ ==================================================================
+
+``dac_out`` counts the cycles of a wait in ``wait_count``, which stops at 4
+and clears when the wait ends, so a wait of any length gives one
+``late_wait``. Its detection flip-flops run on the free ``clk`` with
+``rst_core``, because the ``dac_out`` gate is off while the buffer is empty,
+which is exactly when OUT_EMPTY happens. ``dac_ready`` gains two gate loads
+there, one for the wait count and one for ``empty_ask``, beside its existing
+loads.
+
+``slot_seq`` takes ``stall`` from its decision (``next_advance`` low in
+phase 2) and not from ``advance``, which is also low after a reset with
+nothing in flight. It qualifies ``empty_ask`` with ``in_stream_seen`` and
+``hold_seen``, copies of its own state registered one cycle, so that all
+three describe the same cycle. A held symbol is one that ``sym_in`` took in
+an earlier cycle and has not released.
+``dp_busy`` is not used, because it includes the symbol handshake of the
+same cycle and would raise OUT_EMPTY at the handshake that starts a stream.
+
+``host_regs`` sets OUT_LATE from ``late_wait`` or ``stall``. A CMD write
+registers its bits 5 to 7 in the decode cycle in every state, and they clear
+their flags at the next edge unless the flag's event arrives at that edge.
+
 4. Arithmetic
 =============
 
@@ -333,7 +381,8 @@ the core reset is asserted and no gated clock edge falls near its release.
 The gate of ``bist_if`` is in no reset. The always-on part of ``clk`` holds
 the slot sequencer, the symbol register and ``sym_ready``, the gate-enable
 flip-flops, the memory enables, the output buffer's head and ``dac_valid``,
-and the core side of the host bridge. The memory enables, the head and
+the delay-event detection of ``dac_out``, and the core side of the host
+bridge with the delay-event flags. The memory enables, the head and
 ``dac_valid`` take their unit's gate enable as a register enable, so they
 change exactly when their unit's clock runs.
 
@@ -546,6 +595,11 @@ source unless marked as combinational, and all are on ``clk``.
    ``dac_mark_hs``           ``dac_out``    ``capture``      the DAC handshake of a marked sample (one pulse)
    ``dp_busy``               ``slot_seq``   ``host_if``      a sample is in the datapath or the output buffer
    ``sym_accept``            ``sym_in``     ``host_if``      a symbol handshake (one pulse)
+   ``late_wait``             ``dac_out``    ``host_if``      a sample has waited at the port for four cycles in a row (one pulse)
+   ``empty_ask``             ``dac_out``    ``slot_seq``     ``dac_ready`` high with no sample at the port, outside the hold count (one pulse)
+   ``stream_start``          ``slot_seq``   ``host_if``      a symbol handshake starts a stream (one pulse)
+   ``stall``                 ``slot_seq``   ``host_if``      the next slot is held (one pulse)
+   ``out_empty``             ``slot_seq``   ``host_if``      ``empty_ask`` during a stream, outside the first-sample hold (one pulse)
    ``dpd_en``                ``host_if``    ``dpd``          CTRL.DPD_EN
    ``mu_load``               ``host_if``    ``lms``          MU written: the update engine's own copy of MU_SHIFT loads at the same edge
    ``mu_value``              ``host_if``    ``lms``          the value written to MU_SHIFT
@@ -560,6 +614,9 @@ source unless marked as combinational, and all are on ``clk``.
    ``rst_host_core``         ``clk_rst``    ``host_if``      host reset seen on ``clk``
    ``rst_core_host``         ``clk_rst``    ``host_if``      early copy of the core reset on ``clk_axi``
    ========================= ============== ================ ==========================================================================
+
+``host_if`` passes the four delay-event pulses to the flags in ``host_regs``
+without registering them again.
 
 11. Sizes and margins
 =====================
@@ -820,6 +877,26 @@ wire resistance adds about 0.1 ns a millimetre. The longest crossing
 therefore takes about 1.5 ns of the 8.695 ns period, which leaves about
 6 ns for the flip-flops and the logic at either end.
 
+The delay events of release 1.2 (section 3.3) add exactly two crossing nets,
+both from flip-flops of ``dac_out`` at the channel's east end to the south
+band. The signals between ``dac_out`` and the south band are listed below.
+
+.. table:: Crossings between ``dac_out`` and the south band
+
+   ================== ===== ====================== ============================== ============
+   Signal             Width From                   To                             Release 1.2
+   ================== ===== ====================== ============================== ============
+   ``buffer_count``   3     ``dac_out`` occupancy  ``slot_seq`` stall decision    kept
+   ``first_hold``     2     ``slot_seq``           ``dac_out`` hold count         kept
+   ``late_wait``      1     ``dac_out`` flip-flop  ``host_regs`` OUT_LATE         added
+   ``empty_ask``      1     ``dac_out`` flip-flop  ``slot_seq`` OUT_EMPTY         added
+   ================== ===== ====================== ============================== ============
+
+Revision B has about two tracks for each crossing net (section 12.3), so no
+other signal of the change crosses. The flags and the clear bits stay in the
+south band, and the two gate loads that ``dac_ready`` gains lie in
+``dac_out`` beside its existing loads, so it does not cross.
+
 12.3 Passages
 -------------
 
@@ -935,3 +1012,70 @@ The ``dac_*`` window lies 40 um inside the channel, the ``fb_*`` window 60 um
 inside the band above the capture row, and the north window 40 um clear of
 the die corner and of the gain rows' west end. Every north and south pin
 lies west of x = 1,995.36 um, revision B's east core edge.
+
+13. Delay-event change as an ECO
+================================
+
+Release 1.2 adds the delay events (section 3.3) to the signed-off layouts of
+both revisions of release 1.1 as a functional ECO. The RTL in ``rtl/`` is
+release 1.2 and is the delivered design. No run of the change is recorded
+yet, so this section gives the method, and the figures will come from the
+project's run records.
+
+13.1 Base
+---------
+
+The base of each revision is release 1.1's layout of that revision, rebuilt
+by the released flow from release 1.1's RTL. The build takes that RTL from
+the repository's history at the release commit (336d11c) into ``build/``, so
+the base does not depend on ``rtl/``. In a checkout without that commit, such
+as a shallow clone, the base stages stop with a message, and a full clone is
+needed. The run record compares the main figures of the rebuilt base with
+those of run r29.
+
+13.2 Patch
+----------
+
+A project script computes the patch on each revision's own base, because
+revision B's base holds other repair and hold cells than revision A's. It
+synthesizes the new RTL with the base's settings, compares the registers and
+their fan-in cones with the base's synthesis, copies only the changed cones
+into the base database and sweeps the gates left without loads. The cells
+added, removed and reconnected are listed.
+
+13.3 Placement and routing
+--------------------------
+
+New cells are placed in free sites next to their drivers and loads, and no
+cell of the base moves. Only nets whose pins changed lose their wires, and
+global routing is incremental. Design repair (slew, capacitance and wire
+length, with the base's limits) then runs on the new nets, because setup
+repair on a routed design only resizes and would leave a long net from a
+flip-flop unbuffered. Setup and hold repair follow, restricted to new and
+resized cells. Detailed routing routes the changed nets, and antenna repair
+and fill close the layout.
+
+In revision A the worst setup path of release 1.1 runs from ``dac_ready`` to
+``u_dac_out.head[5]`` (+0.104 ns in run r29), so the two new gates on
+``dac_ready`` must be placed beside that net's existing loads. The run record
+of the ECO gives the slack of that path in both revisions before and after
+the change.
+
+13.4 Scan
+---------
+
+The new flip-flops are scan flip-flops, stitched into a ``clk`` chain near
+them, with the same names and chain positions in both revisions. The chain
+lengths of section 9.1 are those of release 1.1. The chain table, the scan
+shift simulation and revision B's scan order take the new order, and a
+project script compares the register lists and chain tables of both
+revisions.
+
+13.5 Sign-off
+-------------
+
+Each revision is signed off with a ``[frozen]`` table against its own
+release 1.1 database, which keeps placement, pins, pin order and outline and
+lists the removed and resized cells. The final netlist must be equivalent to
+the synthesis of the new RTL, the RTL match is made against the new RTL, and
+every target of release 1.1 holds.
