@@ -40,7 +40,7 @@
       "+test=lms",
       "+test=cases +seed=3",
       "+test=fbrate +seed=4",
-      "+test=standby",
+      "+test=standby +next=events",
       "+test=resets +seed=5",
       "+test=collisions +seed=6",
       "+test=bist",

@@ -388,7 +388,7 @@ were not run. The findings and their cover are given in the following table.
      - serious
      - A DAC misses the instant in the first cycle in which a stream's first sample is valid, and its next instant follows 3 cycles later. Every later sample leaves one DAC period late, but the sample waits 3 cycles and the buffer peaks at 3 samples, as in a nominal stream at another DAC phase, so no flag is set. The documents claimed that one missed instant always sets OUT_LATE
      - The interface document (section 5.3) states the exact OUT_LATE condition and that this case cannot be told from nominal operation and is not flagged. No RTL change can flag it and keep nominal streams clear. A STATUS field for the first sample's wait is not added in this release, because it would change the register map beyond the three flags
-     - ``+test=events``, with the reviewer's failing case, which must leave OUT_LATE clear as the interface document says
+     - ``+test=events``, with the reviewer's failing case and a mid-stream variant after a symbol 2 or 3 cycles late, which must leave OUT_LATE clear and move every later sample by one DAC period, as the interface document says. A late symbol whose sample reaches the port one cycle after a missed instant is also unflagged and documented, but has no case of its own
    * - D2
      - minor
      - A bench written from the interface text could not place the due cycle of a sample, and so could not predict a stall, because no document said which cycles are slot phase 0

@@ -264,7 +264,10 @@ so no rule on either can flag this case without also flagging nominal
 operation. With symbols at the line rate the case arises only at the first
 sample of a stream, because the hold of section 5.1 keeps every later sample
 at the port ahead of its instant. Later in a stream it needs a symbol that
-came two cycles late or more.
+came two cycles late or more. A missed instant in a cycle in which no sample
+is at the port is no event either, because the DAC did not ask, so a symbol
+that comes late enough to bring its sample one cycle after such an instant
+also moves the delay by one DAC period without a flag.
 
 6. Feedback input
 =================

@@ -21,7 +21,9 @@ module dac_out (
   output logic [15:0]        dac_q,
   input  logic               dac_ready,
   output logic               dac_mark_hs,
-  output logic [2:0]         buffer_count
+  output logic [2:0]         buffer_count,
+  output logic               late_wait,
+  output logic               empty_ask
 );
 
   localparam logic [1:0] PHASE0 = 2'd0;
@@ -48,6 +50,8 @@ module dac_out (
   logic [2:0]  count_next;
   logic        write;
   logic        read;
+  logic        waiting;
+  logic [2:0]  wait_count;
 
   assign write = v_valid && advance && slot_phase == PHASE0;
   assign read  = dac_valid && dac_ready;
@@ -157,6 +161,31 @@ module dac_out (
       dac_valid <= 1'b0;
     end else if (dac_clk_en) begin
       dac_valid <= (read ? count_pop != 3'd0 : count_stay != 3'd0) && hold_next == 3'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Delay events
+  // ==========================================================================
+
+  // These run on the free clock, because the gate is closed while the
+  // buffer is empty, which is when empty_ask is raised. The wait count stops
+  // at 4, so a wait of any length gives one late_wait pulse.
+  assign waiting = dac_valid && !dac_ready;
+
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      wait_count <= 3'd0;
+      late_wait  <= 1'b0;
+      empty_ask  <= 1'b0;
+    end else begin
+      if (!waiting) begin
+        wait_count <= 3'd0;
+      end else if (wait_count != 3'd4) begin
+        wait_count <= wait_count + 3'd1;
+      end
+      late_wait <= waiting && wait_count == 3'd3;
+      empty_ask <= dac_ready && !dac_valid && hold == 3'd0;
     end
   end
 

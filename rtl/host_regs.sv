@@ -38,6 +38,10 @@ module host_regs #(
   input  logic                  lms_busy,
   input  logic                  adapt_active,
   input  logic [15:0]           blocks,
+  input  logic                  stream_start,
+  input  logic                  late_wait,
+  input  logic                  stall,
+  input  logic                  out_empty,
   output logic                  gain_req,
   output logic                  gain_we,
   output logic [9:0]            gain_addr,
@@ -51,7 +55,7 @@ module host_regs #(
   input  logic [31:0]           cap_rdata
 );
 
-  localparam logic [31:0] IDENTITY   = {24'h4D5801, 8'(EQ_TAPS)};
+  localparam logic [31:0] IDENTITY   = {24'h4D5802, 8'(EQ_TAPS)};
   localparam logic [31:0] UNITY_TAP  = 32'h0000_4000;
 
   localparam logic [2:0] ID         = 3'd0;
@@ -154,11 +158,12 @@ module host_regs #(
   logic [2:0]               control;
   logic [3:0]               mu_shift;
   logic [31:0]              symbol_count;
+  logic [2:0]               flags;
   logic [31:0]              status;
   logic [31:0]              register_data;
   logic [31:0]              tap_data;
 
-  assign status = {blocks, 11'd0, dp_busy, capture_done, adapt_active, lms_busy, capture_busy};
+  assign status = {blocks, 8'd0, flags, dp_busy, capture_done, adapt_active, lms_busy, capture_busy};
 
   always_comb begin
     register_data = 32'd0;
@@ -463,5 +468,27 @@ module host_regs #(
   assign dpd_en   = control[0];
   assign adapt_en = control[1];
   assign trig_seg = control[2];
+
+  // ==========================================================================
+  // Delay event flags
+  // ==========================================================================
+
+  // CMD bits 7 to 5 clear the flags in every state, also while a capture or
+  // adaptation holds off the other command bits. An event in the cycle of its
+  // clear leaves the flag set, to avoid losing it.
+  logic [2:0] events;
+  logic [2:0] flag_clear;
+
+  assign events = {out_empty, late_wait || stall, stream_start};
+
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      flag_clear <= 3'd0;
+      flags      <= 3'd0;
+    end else begin
+      flag_clear <= state == DECODE && command_write ? data[7:5] : 3'd0;
+      flags      <= events | (flags & ~flag_clear);
+    end
+  end
 
 endmodule

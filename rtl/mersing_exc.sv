@@ -126,6 +126,10 @@ module mersing_exc #(
   logic [2:0] buffer_count;
   logic [1:0] first_hold;
   logic       dp_busy;
+  logic       empty_ask;
+  logic       stream_start;
+  logic       stall;
+  logic       out_empty;
 
   slot_seq u_slot_seq (
     .clk           (clk),
@@ -145,7 +149,11 @@ module mersing_exc #(
     .eq_clk_en     (eq_clk_en),
     .dpd_clk_en    (dpd_clk_en),
     .dac_clk_en    (dac_clk_en),
-    .dp_busy       (dp_busy)
+    .dp_busy       (dp_busy),
+    .empty_ask     (empty_ask),
+    .stream_start  (stream_start),
+    .stall         (stall),
+    .out_empty     (out_empty)
   );
 
   // ==========================================================================
@@ -178,6 +186,7 @@ module mersing_exc #(
   logic signed [15:0]        v_i;
   logic signed [15:0]        v_q;
   logic                      dac_mark_hs;
+  logic                      late_wait;
 
   sym_in u_sym_in (
     .clk           (clk),
@@ -270,7 +279,9 @@ module mersing_exc #(
     .dac_q        (dac_q),
     .dac_ready    (dac_ready),
     .dac_mark_hs  (dac_mark_hs),
-    .buffer_count (buffer_count)
+    .buffer_count (buffer_count),
+    .late_wait    (late_wait),
+    .empty_ask    (empty_ask)
   );
 
   // ==========================================================================
@@ -348,6 +359,10 @@ module mersing_exc #(
     .lms_busy      (lms_busy),
     .adapt_active  (adapt_active),
     .blocks        (blocks),
+    .stream_start  (stream_start),
+    .late_wait     (late_wait),
+    .stall         (stall),
+    .out_empty     (out_empty),
     .gain_req      (gain_req),
     .gain_we       (gain_we),
     .gain_addr     (gain_addr),

@@ -21,7 +21,11 @@ module slot_seq (
   output logic       eq_clk_en,
   output logic       dpd_clk_en,
   output logic       dac_clk_en,
-  output logic       dp_busy
+  output logic       dp_busy,
+  input  logic       empty_ask,
+  output logic       stream_start,
+  output logic       stall,
+  output logic       out_empty
 );
 
   localparam logic [1:0] PHASE0 = 2'd0;
@@ -44,6 +48,8 @@ module slot_seq (
   logic            writing;
   logic            writing_soon;
   logic            busy_now;
+  logic            in_stream_seen;
+  logic            hold_seen;
 
   // ==========================================================================
   // Slot phase
@@ -171,6 +177,31 @@ module slot_seq (
       first_hold <= slot_phase + 2'd1;
     end else if (writing) begin
       first_hold <= 2'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Delay events
+  // ==========================================================================
+
+  // The stream and hold state are registered once to line up with
+  // empty_ask, which describes the cycle before it. A symbol held in sym_in
+  // counts as in flight. busy_now is used rather than age, because a sample
+  // keeps its write age for two cycles after the write, when the DAC may
+  // already have taken the last sample of a stream.
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      stream_start   <= 1'b0;
+      stall          <= 1'b0;
+      in_stream_seen <= 1'b0;
+      hold_seen      <= 1'b0;
+      out_empty      <= 1'b0;
+    end else begin
+      stream_start   <= sym_handshake && !busy_now;
+      stall          <= slot_phase == PHASE2 && !next_advance;
+      in_stream_seen <= busy_now || (sym_avail && !sym_handshake);
+      hold_seen      <= first_hold != 2'd0;
+      out_empty      <= empty_ask && in_stream_seen && !hold_seen;
     end
   end
 

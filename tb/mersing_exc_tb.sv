@@ -37,14 +37,22 @@ localparam logic [31:0] CTRL_TRIG_SEG   = 32'h0000_0004;
 localparam logic [31:0] CMD_COMMIT      = 32'h0000_0001;
 localparam logic [31:0] CMD_CAPTURE     = 32'h0000_0002;
 localparam logic [31:0] CMD_ADAPT       = 32'h0000_0004;
+localparam logic [31:0] CMD_CLEAR_START = 32'h0000_0020;
+localparam logic [31:0] CMD_CLEAR_LATE  = 32'h0000_0040;
+localparam logic [31:0] CMD_CLEAR_EMPTY = 32'h0000_0080;
+localparam logic [31:0] CMD_CLEAR_ALL   = 32'h0000_00E0;
 localparam logic [31:0] ST_CAPTURE_BUSY = 32'h0000_0001;
 localparam logic [31:0] ST_LMS_BUSY     = 32'h0000_0002;
 localparam logic [31:0] ST_ADAPT_ACTIVE = 32'h0000_0004;
 localparam logic [31:0] ST_CAPTURE_DONE = 32'h0000_0008;
 localparam logic [31:0] ST_DP_BUSY      = 32'h0000_0010;
+localparam logic [31:0] ST_STREAM_START = 32'h0000_0020;
+localparam logic [31:0] ST_OUT_LATE     = 32'h0000_0040;
+localparam logic [31:0] ST_OUT_EMPTY    = 32'h0000_0080;
+localparam logic [31:0] ST_FLAGS        = 32'h0000_00E0;
 localparam logic [31:0] ST_BLOCKS       = 32'hFFFF_0000;
 
-localparam logic [31:0] ID_PREFIX       = 32'h4D58_0100;
+localparam logic [31:0] ID_PREFIX       = 32'h4D58_0200;
 localparam logic [31:0] RESET_MU        = 32'h0000_0008;
 localparam logic [31:0] RESET_NORM_GAIN = 32'h0000_4000;
 localparam logic [31:0] UNITY_TAP       = 32'h0000_4000;
@@ -527,6 +535,10 @@ int dac_step   = 3229;
 int dac_period = 11500;
 int dac_run  = 0;
 int dac_hold = 0;
+int dac_skip = 0;
+
+// instants of the paced DAC, missed ones included
+longint dac_instants = 0;
 
 // bookkeeping since the last core reset
 int          accepted  = 0;
@@ -756,7 +768,10 @@ task automatic drive_dac(bit handshake);
       ready = 1'b0;
       if (dac_acc >= dac_period) begin
         dac_acc -= dac_period;
-        ready = 1'b1;
+        dac_instants++;
+        ready = (dac_skip == 0);
+        if (dac_skip > 0)
+          dac_skip--;
       end
     end
     DAC_THIRD: begin
@@ -976,6 +991,362 @@ always @(posedge clk) begin : datapath
   drive_source(symbol_handshake);
   drive_dac(sample_handshake);
   drive_feedback();
+end
+
+// ============================================================================
+// Delay-event flags
+// ============================================================================
+
+// Each event is taken from the ports as the interface defines it, with the
+// first cycle from which its flag reads 1. A stall decision does not show at
+// the ports, so the cycles in which one can occur are kept as possible
+// events, from the earliest cycle at which each sample can reach the buffer.
+localparam int FLAG_COUNT       = 3;
+localparam int FLAG_START       = 0;
+localparam int FLAG_LATE        = 1;
+localparam int FLAG_EMPTY       = 2;
+localparam int EVENT_DEPTH      = 64;
+localparam int CLEAR_DEPTH      = 16;
+localparam int STATUS_LOG_DEPTH = 512;
+localparam int EARLIEST_ARRIVAL = 19;
+localparam int BUFFER_ENTRIES   = 4;
+
+localparam int EVENT_NONE    = -1;
+localparam int EVENT_UNKNOWN = -2;
+
+string flag_names [FLAG_COUNT] = '{"STREAM_START", "OUT_LATE", "OUT_EMPTY"};
+
+// Runs of consecutive cycles from which a flag reads 1, row 2f for events
+// that took place and row 2f + 1 for possible stall decisions.
+longint event_first  [2 * FLAG_COUNT][EVENT_DEPTH];
+longint event_last   [2 * FLAG_COUNT][EVENT_DEPTH];
+int     event_head   [2 * FLAG_COUNT];
+int     event_count  [2 * FLAG_COUNT];
+bit     event_lost   [2 * FLAG_COUNT];
+longint event_total  [2 * FLAG_COUNT];
+
+// CMD clears, each with the first and last cycle from which its flags may
+// read 0. A clear is not sure when a host reset discarded its response.
+longint     clear_first     [CLEAR_DEPTH];
+longint     clear_last      [CLEAR_DEPTH];
+logic [2:0] clear_mask      [CLEAR_DEPTH];
+bit         clear_sure      [CLEAR_DEPTH];
+int         clear_head      = 0;
+int         clear_count     = 0;
+longint     clear_lost_last [FLAG_COUNT];
+
+// port counts since the release of the last core reset
+longint flag_symbols       = 0;
+longint flag_samples       = 0;
+longint flag_symbol_at     [MAX_SYMBOLS];
+bit     flag_hold          = 1'b0;
+int     flag_wait_run      = 0;
+int     flag_wait_longest  = 0;
+longint flag_inactive_last = -1;
+longint flag_stream_cycle  = -1;
+longint flag_first_valid   = -1;
+
+// judged STATUS reads, for the runs' own checks
+longint      status_log_first   [$];
+longint      status_log_last    [$];
+logic [31:0] status_log_value   [$];
+longint      status_logged      = 0;
+longint      status_decided     [FLAG_COUNT];
+
+function automatic void forget_flag_events();
+  for (int row = 0; row < 2 * FLAG_COUNT; row++) begin
+    event_head[row]  = 0;
+    event_count[row] = 0;
+    event_lost[row]  = 1'b0;
+  end
+  clear_count = 0;
+  for (int f = 0; f < FLAG_COUNT; f++)
+    clear_lost_last[f] = -1;
+endfunction
+
+function automatic void log_event(int row, longint from);
+  int head;
+  head = event_head[row];
+  event_total[row]++;
+  if (event_count[row] > 0 && from <= event_last[row][head] + 1) begin
+    if (from > event_last[row][head])
+      event_last[row][head] = from;
+    return;
+  end
+  head = (head + 1) % EVENT_DEPTH;
+  if (event_count[row] == EVENT_DEPTH)
+    event_lost[row] = 1'b1;
+  else
+    event_count[row]++;
+  event_head[row]        = head;
+  event_first[row][head] = from;
+  event_last[row][head]  = from;
+endfunction
+
+// The latest cycle up to the given one from which an event of the row
+// makes its flag read 1.
+function automatic longint latest_event(int row, longint at);
+  int slot;
+  for (int k = 0; k < event_count[row]; k++) begin
+    slot = (event_head[row] - k + EVENT_DEPTH) % EVENT_DEPTH;
+    if (event_first[row][slot] <= at)
+      return (event_last[row][slot] < at) ? event_last[row][slot] : at;
+  end
+  return event_lost[row] ? EVENT_UNKNOWN : EVENT_NONE;
+endfunction
+
+function automatic void log_clear(logic [2:0] mask, longint first, longint last, bit sure);
+  int slot;
+  if (clear_count == CLEAR_DEPTH) begin
+    slot = (clear_head + 1) % CLEAR_DEPTH;
+    for (int f = 0; f < FLAG_COUNT; f++)
+      if (clear_mask[slot][f] && clear_last[slot] > clear_lost_last[f])
+        clear_lost_last[f] = clear_last[slot];
+  end else begin
+    clear_count++;
+  end
+  clear_head = (clear_head + 1) % CLEAR_DEPTH;
+  clear_first[clear_head] = first;
+  clear_last[clear_head]  = last;
+  clear_mask[clear_head]  = mask;
+  clear_sure[clear_head]  = sure;
+endfunction
+
+// An event that sets a flag at the edge of its clear leaves it set, so a
+// clear acts against an event only from a later cycle.
+function automatic bit flag_must(int f, longint at);
+  longint from;
+  int     slot;
+  from = latest_event(2 * f, at);
+  if (from < 0 || clear_lost_last[f] > from)
+    return 1'b0;
+  for (int k = 0; k < clear_count; k++) begin
+    slot = (clear_head - k + CLEAR_DEPTH) % CLEAR_DEPTH;
+    if (clear_mask[slot][f] && clear_last[slot] > from && clear_first[slot] <= at)
+      return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+function automatic bit flag_may(int f, longint at);
+  longint from;
+  longint possible;
+  int     slot;
+  from     = latest_event(2 * f, at);
+  possible = latest_event(2 * f + 1, at);
+  if (from == EVENT_UNKNOWN || possible == EVENT_UNKNOWN)
+    return 1'b1;
+  if (possible > from)
+    from = possible;
+  if (from < 0)
+    return 1'b0;
+  for (int k = 0; k < clear_count; k++) begin
+    slot = (clear_head - k + CLEAR_DEPTH) % CLEAR_DEPTH;
+    if (clear_sure[slot] && clear_mask[slot][f] && clear_first[slot] > from && clear_last[slot] <= at)
+      return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+function automatic string flag_word(int f, longint at);
+  if (flag_must(f, at))
+    return "1";
+  if (!flag_may(f, at))
+    return "0";
+  return "0 or 1";
+endfunction
+
+// A STATUS read returns the flags of one cycle from the cycle after its
+// address handshake to the last before s_axi_rvalid is high. Some cycle of
+// that window must explain all three flags at once.
+function automatic void judge_status_flags(longint address_cycle, longint first, longint last, logic [31:0] value);
+  bit    consistent;
+  bit    fits;
+  string expected;
+  if (last < first)
+    last = first;
+  if (unknown(value[7:5])) begin
+    fail($sformatf("STATUS read %h (address handshake in cycle %0d) has unknown flags", value, address_cycle), "flags");
+    return;
+  end
+
+  consistent = 1'b0;
+  for (longint at = first; at <= last && !consistent; at++) begin
+    fits = 1'b1;
+    for (int f = 0; f < FLAG_COUNT; f++)
+      if (value[5 + f] ? !flag_may(f, at) : flag_must(f, at))
+        fits = 1'b0;
+    consistent = fits;
+  end
+
+  for (int f = 0; f < FLAG_COUNT; f++)
+    if ((flag_must(f, first) && flag_must(f, last)) || (!flag_may(f, first) && !flag_may(f, last)))
+      status_decided[f]++;
+  if (!consistent) begin
+    expected = "";
+    for (int f = 0; f < FLAG_COUNT; f++) begin
+      if (f > 0)
+        expected = {expected, "; "};
+      expected = {expected, $sformatf("%s reads %b, expected %s in cycle %0d and %s in cycle %0d", flag_names[f],
+                                      value[5 + f], flag_word(f, first), first, flag_word(f, last), last)};
+    end
+    fail($sformatf("STATUS read %h with its address handshake in cycle %0d: %s", value, address_cycle, expected), "flags");
+  end
+
+  status_log_first.push_back(first);
+  status_log_last.push_back(last);
+  status_log_value.push_back(value);
+  status_logged++;
+  if (status_log_value.size() > STATUS_LOG_DEPTH) begin
+    void'(status_log_first.pop_front());
+    void'(status_log_last.pop_front());
+    void'(status_log_value.pop_front());
+  end
+endfunction
+
+function automatic longint earliest_arrival(longint sample);
+  return flag_symbol_at[(sample / 3) % MAX_SYMBOLS] + EARLIEST_ARRIVAL + 3 * (sample % 3);
+endfunction
+
+always @(posedge clk) begin : flag_events
+  longint pending;
+  bit     symbol_handshake;
+  bit     sample_handshake;
+  bit     stream_start;
+  int     reached;
+  if (core_state(cycle) != CORE_ACTIVE) begin
+    forget_flag_events();
+    flag_symbols       = 0;
+    flag_samples       = 0;
+    flag_hold          = 1'b0;
+    flag_wait_run      = 0;
+    flag_inactive_last = cycle;
+  end else if (!unknown({sym_valid, sym_ready, dac_valid, dac_ready})) begin
+    symbol_handshake = sym_valid && sym_ready;
+    sample_handshake = dac_valid && dac_ready;
+    pending          = 3 * flag_symbols - flag_samples;
+    stream_start     = symbol_handshake && pending == 0;
+    if (dac_valid) begin
+      if (flag_hold)
+        flag_first_valid = cycle;
+      flag_hold = 1'b0;
+    end
+
+    if (stream_start) begin
+      log_event(2 * FLAG_START, cycle + 2);
+      flag_stream_cycle = cycle;
+    end
+
+    // a sample waiting at the port for its fourth cycle
+    flag_wait_run = (dac_valid && !dac_ready) ? flag_wait_run + 1 : 0;
+    if (flag_wait_run == 4)
+      log_event(2 * FLAG_LATE, cycle + 2);
+    if (flag_wait_run > flag_wait_longest)
+      flag_wait_longest = flag_wait_run;
+
+    // a stall decision needs four samples in the buffer and a fifth due
+    if (pending > BUFFER_ENTRIES) begin
+      reached = 0;
+      for (longint sample = flag_samples; sample < flag_samples + BUFFER_ENTRIES; sample++)
+        if (earliest_arrival(sample) < cycle)
+          reached++;
+      if (reached == BUFFER_ENTRIES && earliest_arrival(flag_samples + BUFFER_ENTRIES) <= cycle + 1)
+        log_event(2 * FLAG_LATE + 1, cycle + 2);
+    end
+
+    if (dac_ready && !dac_valid && pending > 0 && !flag_hold)
+      log_event(2 * FLAG_EMPTY, cycle + 3);
+
+    if (stream_start)
+      flag_hold = 1'b1;
+    if (symbol_handshake) begin
+      flag_symbol_at[flag_symbols % MAX_SYMBOLS] = cycle;
+      flag_symbols++;
+    end
+    if (sample_handshake)
+      flag_samples++;
+  end
+end
+
+// Host side, from the AXI ports. A CMD write makes its flags read 0 from a
+// cycle between the second after its last address or data handshake and
+// the first in which s_axi_bvalid is high.
+logic [15:0] flag_write_address = 16'h0;
+logic [31:0] flag_write_data    = 32'h0;
+logic [3:0]  flag_write_strobe  = 4'h0;
+longint      flag_aw_cycle      = 0;
+longint      flag_w_cycle       = 0;
+longint      flag_b_first       = 0;
+bit          flag_aw_seen       = 1'b0;
+bit          flag_w_seen        = 1'b0;
+bit          flag_b_seen        = 1'b0;
+logic [15:0] flag_read_address  = 16'h0;
+longint      flag_ar_cycle      = 0;
+longint      flag_r_first       = 0;
+bit          flag_ar_seen       = 1'b0;
+bit          flag_r_seen        = 1'b0;
+
+function automatic bit clears_flags();
+  return flag_aw_seen && flag_w_seen && flag_write_address[15:2] == REG_CMD[15:2] && flag_write_strobe[0] &&
+         flag_write_data[7:5] != 3'b000;
+endfunction
+
+function automatic longint write_taken();
+  return (flag_aw_cycle > flag_w_cycle) ? flag_aw_cycle : flag_w_cycle;
+endfunction
+
+always @(posedge clk_axi) begin : flag_host
+  if (!rst_axi_n) begin
+    // The core side completes a write that it has taken, but its response is
+    // lost, so the clear may act in the next 64 cycles or not at all.
+    if (clears_flags())
+      log_clear(flag_write_data[7:5], write_taken() + 2, cycle + 64, 1'b0);
+    flag_aw_seen = 1'b0;
+    flag_w_seen  = 1'b0;
+    flag_b_seen  = 1'b0;
+    flag_ar_seen = 1'b0;
+    flag_r_seen  = 1'b0;
+  end else begin
+    if (s_axi_awvalid && s_axi_awready) begin
+      flag_write_address = s_axi_awaddr;
+      flag_aw_cycle      = cycle;
+      flag_aw_seen       = 1'b1;
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
+      flag_write_data   = s_axi_wdata;
+      flag_write_strobe = s_axi_wstrb;
+      flag_w_cycle      = cycle;
+      flag_w_seen       = 1'b1;
+    end
+    if (s_axi_bvalid === 1'b1 && !flag_b_seen) begin
+      flag_b_first = cycle;
+      flag_b_seen  = 1'b1;
+    end
+    if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+      if (s_axi_bresp === OKAY && clears_flags())
+        log_clear(flag_write_data[7:5], write_taken() + 2, flag_b_first - 1, 1'b1);
+      flag_aw_seen = 1'b0;
+      flag_w_seen  = 1'b0;
+      flag_b_seen  = 1'b0;
+    end
+
+    if (s_axi_arvalid && s_axi_arready) begin
+      flag_read_address = s_axi_araddr;
+      flag_ar_cycle     = cycle;
+      flag_ar_seen      = 1'b1;
+    end
+    if (s_axi_rvalid === 1'b1 && !flag_r_seen) begin
+      flag_r_first = cycle;
+      flag_r_seen  = 1'b1;
+    end
+    if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+      if (flag_ar_seen && flag_read_address[15:2] == REG_STATUS[15:2] && s_axi_rresp === OKAY &&
+          flag_inactive_last < flag_ar_cycle)
+        judge_status_flags(flag_ar_cycle, flag_ar_cycle + 1, flag_r_first - 2, s_axi_rdata);
+      flag_ar_seen = 1'b0;
+      flag_r_seen  = 1'b0;
+    end
+  end
 end
 
 // ============================================================================
@@ -1498,7 +1869,7 @@ task automatic check_identity();
   read_reg(REG_ID, id);
   design_taps = int'(id[7:0]);
   if ((id & 32'hFFFF_FF00) !== ID_PREFIX || design_taps < 4 || design_taps > MAX_TAPS)
-    fail($sformatf("ID reads %h, expected 4D5801nn with nn = EQ_TAPS from 4 to 12", id));
+    fail($sformatf("ID reads %h, expected 4D5802nn with nn = EQ_TAPS from 4 to 12", id));
   else if (case_name != "" && design_taps != cfg_taps)
     abort_run($sformatf("the design has EQ_TAPS = %0d, case %s was made for %0d", design_taps, case_name, cfg_taps));
 endtask
@@ -1511,7 +1882,7 @@ task automatic check_reset_values(input bit traffic);
   expect_reg(REG_NORM_GAIN, RESET_NORM_GAIN, "NORM_GAIN");
   expect_reg(REG_LOOP_DELAY, 32'h0, "LOOP_DELAY");
   read_status(status);
-  if ((status & ~(traffic ? ST_DP_BUSY : 32'h0)) !== 32'h0)
+  if ((status & ~(traffic ? (ST_DP_BUSY | ST_FLAGS) : 32'h0)) !== 32'h0)
     fail($sformatf("STATUS reads %h after a core reset", status), "STATUS");
   if (!traffic)
     expect_reg(REG_SYM_COUNT, 32'h0, "SYM_COUNT");
@@ -2414,8 +2785,9 @@ task automatic test_standby();
   standby_end = cycle + 4000;
   while (cycle < standby_end) begin
     read_status(status);
-    if (status !== 32'h0)
-      fail($sformatf("STATUS reads %h in standby, expected zero", status), "standby status");
+    if ((status & ~ST_FLAGS) !== 32'h0)
+      fail($sformatf("STATUS reads %h in standby, expected zero apart from the delay-event flags", status),
+           "standby status");
   end
   $display("FIGURE standby_end_ns %0.1f", $realtime);
 
@@ -3990,7 +4362,9 @@ task automatic collisions_in_update();
 
   // a second CMD.ADAPT was ignored, and writes are served again
   wait_cycles(200);
-  expect_reg(REG_STATUS, 32'h0001_0008, "STATUS after one block");
+  read_status(status);
+  if ((status & ~ST_FLAGS) !== 32'h0001_0008)
+    fail($sformatf("STATUS reads %h after one block, expected 00010008 apart from the delay-event flags", status));
   write_reg(GAIN_TABLES + 16'h0200, 32'h0BAD_F00D);
   expect_reg(GAIN_TABLES + 16'h0200, 32'h0BAD_F00D, "gain entry written after the block");
   expect_reg(REG_SYM_COUNT, 32'(cfg_symbols), "SYM_COUNT");
@@ -4384,22 +4758,705 @@ task automatic test_lms0();
 endtask
 
 // ============================================================================
+// Run 13: delay-event flags
+// ============================================================================
+
+bit          flag_polling    = 1'b0;
+logic [31:0] flag_clear_word = 32'h0;
+longint      flag_clear_done = -1;
+
+// The host reads STATUS back to back and writes a requested clear between
+// two reads. Answers that meet a reset are left to the monitors.
+task automatic poll_flags();
+  logic [31:0] data;
+  logic [1:0]  resp;
+  int          status;
+  while (flag_polling) begin
+    if (!rst_axi_n) begin
+      @(negedge clk);
+      continue;
+    end
+    if (flag_clear_word != 32'h0) begin
+      axi_write_ordered(REG_CMD, flag_clear_word, 4'hF, AXI_TOGETHER, 0, resp, status);
+      flag_clear_word = 32'h0;
+      flag_clear_done = cycle;
+    end
+    axi_read(REG_STATUS, data, resp, status);
+  end
+endtask
+
+task automatic expect_flags(input logic [31:0] expected, input string what);
+  logic [31:0] status;
+  read_status(status);
+  if ((status & ST_FLAGS) !== expected)
+    fail($sformatf("%s: STATUS reads %h, expected the flags %h", what, status, expected), "flags expected");
+endtask
+
+task automatic clear_flags(input string what);
+  write_reg(REG_CMD, CMD_CLEAR_ALL);
+  expect_flags(32'h0, what);
+endtask
+
+// Flags that any read logged from the given count on showed
+function automatic logic [31:0] flags_seen_since(longint from);
+  logic [31:0] seen;
+  longint      index;
+  seen = 32'h0;
+  for (int k = 0; k < status_log_value.size(); k++) begin
+    index = status_logged - status_log_value.size() + k;
+    if (index >= from)
+      seen |= status_log_value[k];
+  end
+  return seen & ST_FLAGS;
+endfunction
+
+function automatic longint reads_since(longint from);
+  return status_logged - from;
+endfunction
+
+// A stream at the line rate. With a lead of 0 or more, the paced DAC's first
+// instant falls that many cycles after the stream's first sample appears.
+task automatic start_line_stream(input int length, input int lead);
+  @(negedge clk);
+  start_pace_stream(3 * sym_next, 3 * (sym_next + length));
+  pace_lead       = lead;
+  sym_rate_acc    = $urandom_range(114999);
+  sym_credit      = 0;
+  sym_gap         = 0;
+  sym_gap_percent = 0;
+  sym_mode        = SYM_RATE;
+  sym_stop        = sym_next + length;
+
+  // With a small remainder the instant before falls three cycles earlier,
+  // which takes the first sample at once when the lead is 3.
+  pace_remainder = (lead == 3) ? $urandom_range(3228, 1415) : $urandom_range(3228);
+endtask
+
+task automatic lock_dac();
+  set_dac(DAC_PACED);
+  dac_step    = 3 * 10762;
+  dac_period  = 115000;
+  pace_locked = 1'b1;
+endtask
+
+// Poll through one stream, with an optional clear or missed DAC instant
+// after the given number of the stream's samples.
+task automatic poll_stream(input int length, input int lead, input int at_sample, input logic [31:0] clear,
+                           input int skip);
+  int first;
+  first = sym_next;
+  flag_wait_longest = 0;
+  start_line_stream(length, lead);
+  flag_polling = 1'b1;
+  fork
+    poll_flags();
+    begin
+      if (at_sample >= 0) begin
+        wait_delivered(3 * first + at_sample, 20000);
+        dac_skip        = skip;
+        flag_clear_word = clear;
+      end
+      wait_drained(20 * length + 2000);
+      wait_cycles(30);
+      flag_polling = 1'b0;
+    end
+  join
+endtask
+
+// ----------------------------------------------------------------------------
+// Line-rate streams into a locked DAC
+// ----------------------------------------------------------------------------
+
+task automatic events_nominal();
+  longint from;
+  lock_dac();
+  pace_check = 1'b1;
+
+  // two streams, each setting STREAM_START and nothing else; the second is
+  // cleared in mid-stream and must stay clear
+  for (int stream = 0; stream < 2; stream++) begin
+    clear_flags("before a nominal stream");
+    from = status_logged;
+    poll_stream(40, 3 * stream, (stream == 1) ? 60 : -1, (stream == 1) ? CMD_CLEAR_START : 32'h0, 0);
+    if (first_wait != 3 * stream)
+      fail($sformatf("nominal stream %0d: first sample taken %0d cycles after it appeared, the DAC was set to %0d",
+                     stream, first_wait, 3 * stream));
+    if (flag_wait_longest > 3)
+      fail($sformatf("nominal stream %0d: a sample waited %0d cycles for a DAC locked to the line rate", stream,
+                     flag_wait_longest), "locked wait");
+    if (flags_seen_since(from) !== ST_STREAM_START)
+      fail($sformatf("nominal stream %0d: STATUS reads during the stream showed the flags %h, expected STREAM_START alone",
+                     stream, flags_seen_since(from)), "nominal");
+    expect_flags((stream == 1) ? 32'h0 : ST_STREAM_START, $sformatf("after nominal stream %0d", stream));
+    $display("events: nominal stream %0d, DAC instant %0d cycles after the first sample, longest wait %0d cycles, %0d reads",
+             stream, first_wait, flag_wait_longest, reads_since(from));
+  end
+
+  // one missed instant at each DAC phase against the first sample
+  for (int lead = 0; lead < 4; lead++) begin
+    clear_flags("before a stream with a missed DAC instant");
+    from = status_logged;
+    poll_stream(36, lead, 40 + 7 * lead, 32'h0, 1);
+    if (first_wait != lead)
+      fail($sformatf("missed instant: first sample taken %0d cycles after it appeared, the DAC was set to %0d", first_wait, lead));
+    if (flag_wait_longest < 4)
+      fail($sformatf("missed instant at DAC phase %0d: no sample waited four cycles", lead));
+    expect_flags(ST_STREAM_START | ST_OUT_LATE, $sformatf("after one missed DAC instant at DAC phase %0d", lead));
+    $display("events: one missed DAC instant, DAC phase %0d, longest wait %0d cycles, %0d reads", lead,
+             flag_wait_longest, reads_since(from));
+  end
+  pace_check  = 1'b0;
+  pace_locked = 1'b0;
+endtask
+
+// ----------------------------------------------------------------------------
+// A missed instant that sets no flag
+// ----------------------------------------------------------------------------
+
+localparam int UNFLAGGED_SYMBOLS    = 12;
+localparam int UNFLAGGED_SLOT_PHASE = 1;
+
+// The DAC misses the instant in which a sample of a line-rate stream first
+// shows at the port, and its next instant comes three cycles later. The
+// sample waits three cycles, as in nominal operation, so only STREAM_START
+// is set, although it and every later sample leave one DAC period late.
+// Each handshake is counted in DAC instants, missed ones included, from the
+// instant in which the stream's first sample appears 24 cycles after its
+// symbol. A symbol offered late_by cycles after its time brings a sample of
+// mid-stream to the port in the cycle of its instant.
+task automatic unflagged_miss(input int missed, input int late_by, input int dac_phase, input string what);
+  longint from;
+  int     first;
+  int     late_symbol;
+  int     sample;
+  int     head;
+  longint head_at;
+  longint anchor;
+  longint missed_at;
+  longint appeared_at;
+  longint taken_at;
+  int     off_delay;
+  string  off_text;
+  clear_flags({"before ", what});
+  from        = status_logged;
+  first       = sym_next;
+  late_symbol = first + missed / 3;
+  head        = -1;
+  head_at     = -1;
+  anchor      = -1;
+  missed_at   = -1;
+  appeared_at = -1;
+  taken_at    = -1;
+  off_delay   = 0;
+  off_text    = "";
+  flag_wait_longest = 0;
+
+  // Samples after the first follow the slot grid, which runs from the
+  // release of the core reset, so the first symbol is taken at a fixed
+  // slot phase. It is offered at the second edge from here.
+  while ((cycle + 2 - flag_inactive_last) % 3 != UNFLAGGED_SLOT_PHASE)
+    @(negedge clk);
+  start_line_stream(UNFLAGGED_SYMBOLS, 0);
+  sym_rate_acc   = 115000 - 10762 + $urandom_range(10761);
+  pace_remainder = dac_phase;
+  if (late_by > 0)
+    sym_stop = late_symbol;
+  flag_polling = 1'b1;
+  fork
+    poll_flags();
+
+    // first instant, late symbol and miss
+    begin
+      while (accepted == first)
+        @(negedge clk);
+      while (cycle < symbol_cycle[first] + FIRST_LATENCY - 1)
+        @(negedge clk);
+      anchor = dac_instants + 1;
+      if (late_by > 0) begin
+        while (sym_next < late_symbol || sym_credit == 0)
+          @(negedge clk);
+        wait_cycles(late_by - 1);
+        sym_stop = first + UNFLAGGED_SYMBOLS;
+      end
+      while (dac_instants < anchor + missed - 1)
+        @(negedge clk);
+      dac_skip = 1;
+    end
+
+    // instants at each handshake
+    begin
+      while (anchor < 0)
+        @(negedge clk);
+      while (delivered < 3 * (first + UNFLAGGED_SYMBOLS)) begin
+        sample = delivered - 3 * first;
+        if (dac_instants == anchor + missed && missed_at < 0)
+          missed_at = cycle;
+        if (dac_valid && head != sample) begin
+          head    = sample;
+          head_at = cycle;
+        end
+        if (dac_valid && dac_ready) begin
+          if (sample == missed) begin
+            appeared_at = head_at;
+            taken_at    = cycle;
+          end
+          if (dac_instants - anchor != sample + int'(sample >= missed)) begin
+            if (off_delay == 0)
+              off_text = $sformatf("sample %0d left %0d instants after the first", sample, dac_instants - anchor);
+            off_delay++;
+          end
+        end
+        @(negedge clk);
+      end
+      wait_cycles(30);
+      flag_polling = 1'b0;
+    end
+  join
+
+  if (appeared_at != missed_at || taken_at != missed_at + 3)
+    fail($sformatf("%s: sample %0d shown from cycle %0d and taken in cycle %0d, instant missed in cycle %0d",
+                   what, missed, appeared_at, taken_at, missed_at), "unflagged setup");
+  if (flag_wait_longest != 3)
+    fail($sformatf("%s: the longest wait at the port was %0d cycles, expected 3", what, flag_wait_longest));
+  if (off_delay > 0)
+    fail($sformatf("%s: %0d samples off the delay of the first instant and one missed instant, first %s", what,
+                   off_delay, off_text), "unflagged delay");
+  if (flags_seen_since(from) !== ST_STREAM_START)
+    fail($sformatf("%s: STATUS reads during the stream showed the flags %h, expected STREAM_START alone", what,
+                   flags_seen_since(from)), "unflagged");
+  expect_flags(ST_STREAM_START, {"after ", what});
+  $display("events: %s, instant missed in cycle %0d, sample %0d shown from cycle %0d and taken in cycle %0d, longest wait %0d cycles, %0d samples off the delay, %0d reads",
+           what, missed_at, missed, appeared_at, taken_at, flag_wait_longest, off_delay, reads_since(from));
+endtask
+
+// From a DAC phase of 1815, the instant after a stream's first follows it
+// by three cycles. At the slot phase above, DAC phases from about 2400 also
+// bring the first sample of a symbol 2 or 3 cycles late to the port in the
+// cycle of its instant.
+task automatic events_unflagged_miss();
+  lock_dac();
+  pace_check = 1'b1;
+  unflagged_miss(0, 0, 2500, "missed first instant");
+  for (int late = 2; late <= 3; late++)
+    unflagged_miss(18, late, 2800, $sformatf("symbol 6 late by %0d cycles and its first instant missed", late));
+  pace_check  = 1'b0;
+  pace_locked = 1'b0;
+endtask
+
+// The DAC starts well after the first sample is at the port.
+task automatic events_late_dac();
+  longint from;
+  int     first;
+  clear_flags("before a stream with a late DAC");
+  from  = status_logged;
+  first = sym_next;
+  set_dac(DAC_LOW);
+  flag_wait_longest = 0;
+  start_line_stream(30, -1);
+  flag_polling = 1'b1;
+  fork
+    poll_flags();
+    begin
+      while (delivered == 3 * first && !dac_valid)
+        @(negedge clk);
+      wait_cycles(9);
+      lock_dac();
+      wait_drained(3000);
+      wait_cycles(30);
+      flag_polling = 1'b0;
+    end
+  join
+  if (flag_wait_longest < 9)
+    fail($sformatf("late DAC: the first sample waited %0d cycles", flag_wait_longest));
+  expect_flags(ST_STREAM_START | ST_OUT_LATE, "after a stream whose DAC started late");
+  $display("events: DAC started after the first sample waited %0d cycles, %0d reads", flag_wait_longest,
+           reads_since(from));
+endtask
+
+// A DAC that takes one sample every fourth cycle fills the buffer and
+// stalls the datapath, while no sample waits four cycles.
+task automatic events_stall();
+  longint from;
+  longint waits;
+  clear_flags("before the stall stream");
+  from = status_logged;
+  set_dac(DAC_PACED);
+  dac_step   = 1;
+  dac_period = 4;
+  waits      = event_total[2 * FLAG_LATE];
+  poll_stream(80, -1, -1, 32'h0, 0);
+  if (flag_wait_longest > 3)
+    fail($sformatf("stall stream: a sample waited %0d cycles for a DAC taking one every fourth cycle", flag_wait_longest));
+  if (event_total[2 * FLAG_LATE] != waits)
+    fail("stall stream: the bench saw a sample wait four cycles");
+  if ((flags_seen_since(from) & ST_OUT_LATE) === 32'h0)
+    fail("stall stream: no STATUS read showed OUT_LATE while the buffer was full");
+  expect_flags(ST_STREAM_START | ST_OUT_LATE, "after the stall stream");
+  $display("events: DAC every fourth cycle, longest wait %0d cycles, stall possible in %0d cycles, %0d reads",
+           flag_wait_longest, event_total[2 * FLAG_LATE + 1], reads_since(from));
+  dac_step   = 3229;
+  dac_period = 11500;
+endtask
+
+// A DAC with dac_ready held high asks between samples during a stream.
+task automatic events_empty();
+  longint from;
+  clear_flags("before a stream into a DAC that is always ready");
+  from = status_logged;
+  set_dac(DAC_HIGH);
+  poll_stream(20, -1, -1, 32'h0, 0);
+  expect_flags(ST_STREAM_START | ST_OUT_EMPTY, "after a stream into a DAC with dac_ready high");
+  $display("events: dac_ready held high, %0d reads", reads_since(from));
+endtask
+
+// dac_ready high for exactly the given number of cycles from the next one,
+// called at a falling edge
+task automatic ready_for(input int count);
+  dac_mode = DAC_HIGH;
+  repeat (count)
+    @(negedge clk);
+  dac_mode = DAC_LOW;
+endtask
+
+// A symbol taken in the cycle in which the last sample of the stream before
+// it leaves is pending while it waits for its slot, with nothing in the
+// datapath or the buffer. The DAC asks only then, and once more in each
+// later trial.
+task automatic events_held_symbol();
+  int first;
+  for (int trial = 0; trial < 3; trial++) begin
+    clear_flags("before a symbol held behind the last sample");
+    set_dac(DAC_LOW);
+    first = sym_next;
+    offer_at(cycle, 1);
+    while (!dac_valid)
+      @(negedge clk);
+    wait_cycles(10);
+    ready_for(2);
+    wait_cycles(3);
+
+    // symbol and last sample in the next cycle, then the DAC asks
+    sym_mode = SYM_FULL;
+    sym_stop = sym_next + 1;
+    ready_for(2 + trial);
+    while (delivered < 3 * first + 3 || !dac_valid)
+      @(negedge clk);
+    wait_cycles(10);
+    set_dac(DAC_HIGH);
+    wait_drained(2000);
+    wait_cycles(10);
+    if (symbol_cycle[first + 1] != sample_cycle[3 * first + 2])
+      fail($sformatf("held symbol, trial %0d: taken in cycle %0d, the last sample before it left in cycle %0d", trial,
+                     symbol_cycle[first + 1], sample_cycle[3 * first + 2]));
+    expect_flags(ST_FLAGS, $sformatf("after the DAC asked while only a held symbol was pending (trial %0d)", trial));
+  end
+  $display("events: the DAC asked while only a held symbol was pending");
+endtask
+
+// ----------------------------------------------------------------------------
+// Clears
+// ----------------------------------------------------------------------------
+
+// A few symbols into a stopped DAC, then a DAC that is always ready: each
+// flag is set.
+task automatic set_all_flags();
+  set_dac(DAC_LOW);
+  set_source(SYM_FULL, sym_next + 6);
+  wait_cycles(80);
+  set_dac(DAC_HIGH);
+  wait_drained(2000);
+  wait_cycles(10);
+  expect_flags(ST_FLAGS, "after a stream into a stopped DAC");
+endtask
+
+task automatic events_clears();
+  logic [31:0] status;
+  logic [1:0]  resp;
+  longint      from;
+  logic [31:0] masks [3];
+  masks = '{CMD_CLEAR_START, CMD_CLEAR_LATE, CMD_CLEAR_EMPTY};
+
+  // each flag alone, a zero write, reads that leave the flags
+  for (int f = 0; f < FLAG_COUNT; f++) begin
+    set_all_flags();
+    write_reg(REG_CMD, masks[f]);
+    expect_flags(ST_FLAGS & ~masks[f], $sformatf("after a clear of %s alone", flag_names[f]));
+    write_reg(REG_CMD, 32'h0);
+    expect_flags(ST_FLAGS & ~masks[f], "after a CMD write of 0");
+    expect_flags(ST_FLAGS & ~masks[f], "after a second STATUS read");
+  end
+
+  // byte strobes apply to CMD, and a clear goes with a command
+  set_all_flags();
+  write_word(REG_CMD, CMD_CLEAR_ALL, 4'b1110, resp);
+  expect_flags(ST_FLAGS, "after a clear without the strobe of byte 0");
+  write_word(REG_CMD, CMD_CLEAR_LATE | CMD_COMMIT, 4'b0001, resp);
+  expect_flags(ST_STREAM_START | ST_OUT_EMPTY, "after a clear of OUT_LATE with CMD.COMMIT");
+  write_reg(REG_CMD, CMD_CLEAR_ALL);
+  expect_flags(32'h0, "after a clear of all flags");
+
+  // OUT_EMPTY cleared while a DAC that is always ready keeps asking
+  set_dac(DAC_HIGH);
+  from = status_logged;
+  flag_clear_done = -1;
+  poll_stream(40, -1, 45, CMD_CLEAR_EMPTY, 0);
+  if (flag_clear_done < 0)
+    fail("the clear of OUT_EMPTY during the stream was not made");
+  if ((flags_seen_since(from) & ST_OUT_EMPTY) === 32'h0)
+    fail("OUT_EMPTY never read 1 during a stream into a DAC with dac_ready high");
+  expect_flags(ST_STREAM_START | ST_OUT_EMPTY, "after OUT_EMPTY was cleared while its events went on");
+
+  // OUT_LATE cleared while the buffer is full and the datapath stalls
+  clear_flags("before a stall held by a stopped DAC");
+  set_dac(DAC_LOW);
+  set_source(SYM_FULL, sym_next + 12);
+  wait_cycles(150);
+  expect_flags(ST_STREAM_START | ST_OUT_LATE, "with the DAC stopped behind a full buffer");
+  write_reg(REG_CMD, CMD_CLEAR_LATE);
+  expect_flags(ST_STREAM_START | ST_OUT_LATE, "after OUT_LATE was cleared while the datapath stalls");
+  set_dac(DAC_HIGH);
+  wait_drained(2000);
+
+  // An unbroken wait is one OUT_LATE event however long it lasts. One
+  // symbol gives three samples, too few for a stall.
+  clear_flags("before one symbol into a stopped DAC");
+  set_dac(DAC_LOW);
+  flag_wait_longest = 0;
+  flag_polling = 1'b1;
+  fork
+    poll_flags();
+    begin
+      offer_at(cycle, 1);
+      while (!dac_valid)
+        @(negedge clk);
+      wait_cycles(12);
+      flag_clear_word = CMD_CLEAR_LATE;
+      wait_cycles(60);
+      set_dac(DAC_HIGH);
+      wait_drained(2000);
+      wait_cycles(20);
+      flag_polling = 1'b0;
+    end
+  join
+  if (flag_wait_longest < 60)
+    fail($sformatf("the first sample waited %0d cycles for a stopped DAC", flag_wait_longest));
+  expect_flags(ST_STREAM_START, "after OUT_LATE was cleared during an unbroken wait");
+
+  // clears while continuous adaptation runs and a capture is armed
+  set_all_flags();
+  write_reg(REG_CTRL, CTRL_ADAPT_EN);
+  for (int f = 0; f < FLAG_COUNT; f++) begin
+    write_reg(REG_CMD, masks[f]);
+    read_status(status);
+    if ((status & (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY)) !== (ST_ADAPT_ACTIVE | ST_CAPTURE_BUSY))
+      fail($sformatf("STATUS %h with ADAPT_EN set and no symbols, expected ADAPT_ACTIVE and CAPTURE_BUSY", status));
+    if ((status & ST_FLAGS) !== (ST_FLAGS & ~(masks[0] | (f > 0 ? masks[1] : 32'h0) | (f > 1 ? masks[2] : 32'h0))))
+      fail($sformatf("STATUS %h after a clear of %s while adaptation runs", status, flag_names[f]), "adaptation clear");
+  end
+  write_reg(REG_CTRL, 32'h0);
+  $display("events: clears of each flag, with strobes, during events and during adaptation");
+endtask
+
+// ----------------------------------------------------------------------------
+// Resets
+// ----------------------------------------------------------------------------
+
+// A stream into a DAC that is always ready, stopped for a few cycles just
+// before the reset so that a sample waits at the port.
+task automatic reset_in_stream(input int kind);
+  int first;
+  first = sym_next;
+  set_dac(DAC_HIGH);
+  start_line_stream(60, -1);
+  flag_polling = 1'b1;
+  fork
+    poll_flags();
+    begin
+      wait_delivered(3 * first + 40 + 10 * kind, 5000);
+      set_dac(DAC_LOW);
+      wait_cycles(1 + kind);
+      flag_polling = 1'b0;
+      pulse_reset(kind);
+    end
+  join
+endtask
+
+task automatic events_resets();
+  string  what;
+  longint start;
+  for (int kind = 0; kind < 3; kind++) begin
+    what = $sformatf("STATUS after %s in traffic", reset_label[kind]);
+    clear_flags("before a reset in traffic");
+    reset_in_stream(kind);
+    if (kind == RESET_HOST) begin
+      // the stream goes on, and the flags of its start are kept
+      first_access(REG_STATUS, 32'h0, 1'b0, what);
+      expect_flags(ST_STREAM_START | ST_OUT_LATE | ST_OUT_EMPTY, "after a host reset in traffic");
+      set_dac(DAC_HIGH);
+      wait_drained(5000);
+    end else begin
+      first_access(REG_STATUS, 32'h0, 1'b1, what);
+      prepare_case(32'h0, 1'b0);
+      set_dac(DAC_PACED);
+      wait_cycles(200);
+      expect_flags(32'h0, {"quiet port after ", reset_label[kind]});
+      lock_dac();
+      pace_check = 1'b1;
+      poll_stream(20, 0, -1, 32'h0, 0);
+      pace_check = 1'b0;
+      expect_flags(ST_STREAM_START, {"first stream after ", reset_label[kind]});
+    end
+  end
+
+  // a stream that starts during a host reset sets its flag
+  clear_flags("before a stream started during a host reset");
+  set_dac(DAC_HIGH);
+  start = cycle;
+  fork
+    host_reset(HOST_RESET_CYCLES);
+    offer_at(cycle + 2, 4);
+  join
+  first_access(REG_STATUS, 32'h0, 1'b0, "STATUS after a host reset with a stream starting");
+  if (flag_stream_cycle < start || flag_stream_cycle > start + 2 * HOST_RESET_CYCLES)
+    fail($sformatf("the stream meant to start during the host reset started in cycle %0d", flag_stream_cycle));
+  if ((flags_seen_since(status_logged - 1) & ST_STREAM_START) === 32'h0)
+    fail($sformatf("the first STATUS read after a host reset misses the STREAM_START of cycle %0d", flag_stream_cycle));
+  wait_drained(3000);
+  expect_flags(ST_STREAM_START | ST_OUT_EMPTY, "after a stream that started during a host reset");
+  $display("events: each reset in traffic, the first STATUS access after each, and a stream during a host reset");
+endtask
+
+// ----------------------------------------------------------------------------
+// Standby
+// ----------------------------------------------------------------------------
+
+// Symbols stopped, adaptation halted and the host polling, then one symbol.
+// The first-sample hold is watched by reads that start in a different cycle
+// each time. Into a stopped DAC the first event after standby is OUT_LATE.
+task automatic events_standby();
+  longint from;
+  int     hold_reads;
+  int     episode_reads;
+  longint start;
+  longint empty_events;
+  hold_reads = 0;
+  for (int episode = 0; episode < 10; episode++) begin
+    clear_flags("before standby");
+    set_dac((episode == 9) ? DAC_LOW : DAC_HIGH);
+    flag_polling = 1'b1;
+    from = status_logged;
+    empty_events = event_total[2 * FLAG_EMPTY];
+    fork
+      poll_flags();
+      begin
+        wait_cycles(400 + episode);
+        offer_at(cycle, (episode == 8) ? 3 : 1);
+        start = cycle;
+        while (flag_stream_cycle < start)
+          @(negedge clk);
+        if (episode == 9) begin
+          wait_cycles(40);
+          set_dac(DAC_HIGH);
+        end
+        wait_drained(2000);
+        wait_cycles(20);
+        flag_polling = 1'b0;
+      end
+    join
+
+    // reads whose window lies inside the hold, after STREAM_START shows
+    episode_reads = 0;
+    for (int k = 0; k < status_log_value.size(); k++)
+      if (status_log_first[k] >= flag_stream_cycle + 2 && status_log_last[k] < flag_first_valid + 3) begin
+        episode_reads++;
+        if ((status_log_value[k] & (ST_STREAM_START | ST_OUT_EMPTY)) !== ST_STREAM_START)
+          fail($sformatf("STATUS read %h in the first-sample hold of a stream started in cycle %0d", status_log_value[k],
+                         flag_stream_cycle), "hold");
+      end
+    hold_reads += episode_reads;
+    if ((flags_seen_since(from) & ST_STREAM_START) === 32'h0)
+      fail($sformatf("standby episode %0d: no read showed STREAM_START after the stream started", episode));
+    if (episode == 9)
+      expect_flags(ST_STREAM_START | ST_OUT_LATE, "after standby and a symbol into a stopped DAC");
+    $display("events: standby %0d, stream from cycle %0d, first sample at %0d, %0d reads inside the hold, %0d cycles of OUT_EMPTY events, flags %h",
+             episode, flag_stream_cycle, flag_first_valid, episode_reads, event_total[2 * FLAG_EMPTY] - empty_events,
+             flags_seen_since(status_logged - 1));
+  end
+  if (hold_reads < 5)
+    fail($sformatf("only %0d STATUS reads fell inside a first-sample hold", hold_reads));
+endtask
+
+task automatic test_events();
+  watchdog_cycles = cycle + 80000;
+  for (int row = 0; row < 2 * FLAG_COUNT; row++)
+    event_total[row] = 0;
+  for (int f = 0; f < FLAG_COUNT; f++)
+    status_decided[f] = 0;
+  status_logged = 0;
+  status_log_first.delete();
+  status_log_last.delete();
+  status_log_value.delete();
+  sym_resume = 1'b0;
+  pace_check = 1'b0;
+  set_source(SYM_OFF, 0);
+  set_feedback(FB_OFF, 0, 0);
+  set_dac(DAC_HIGH);
+  load_case("workload", 1'b0);
+  if ((cfg_ctrl & CTRL_DPD_EN) != 0)
+    abort_run("case workload must leave the predistorter in bypass for the flag runs");
+  if (cycle < CORE_RESET_CYCLES) begin
+    initial_reset();
+  end else begin
+    both_reset();
+    first_access(REG_ID, 32'h0, 1'b0, "ID after both resets");
+  end
+  check_identity();
+  prepare_case(32'h0, 1'b0);
+  start_checks(1'b1);
+
+  events_nominal();
+  events_unflagged_miss();
+  events_late_dac();
+  events_stall();
+  events_empty();
+  events_held_symbol();
+  events_clears();
+  events_resets();
+  events_standby();
+
+  $display("events: %0d STATUS reads judged, decided for STREAM_START %0d, OUT_LATE %0d, OUT_EMPTY %0d",
+           status_logged, status_decided[FLAG_START], status_decided[FLAG_LATE], status_decided[FLAG_EMPTY]);
+  $display("events: event cycles STREAM_START %0d, OUT_LATE %0d (stall possible in %0d), OUT_EMPTY %0d",
+           event_total[2 * FLAG_START], event_total[2 * FLAG_LATE], event_total[2 * FLAG_LATE + 1],
+           event_total[2 * FLAG_EMPTY]);
+endtask
+
+// ============================================================================
 // Main
 // ============================================================================
 
-bit started = 1'b0;
+bit    started     = 1'b0;
+bit    first_ended = 1'b0;
+string next_name   = "";
 
+// A second run may follow the first in the same simulation (+next=NAME),
+// which keeps the bench within its count of runs.
 initial begin : main
   read_period();
   if (!$value$plusargs("test=%s", test_name))
     test_name = "workload";
+  if (!$value$plusargs("next=%s", next_name))
+    next_name = "";
   if (!$value$plusargs("seed=%d", seed))
     seed = 1;
   seed_state = seed;
   void'($urandom(seed_state));
   for (int p = 0; p < 3; p++)
     latency_phase[p] = -1;
-  $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+  if (next_name == "")
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+  else
+    $display("run %s then %s, seed %0d, clk period %0.3f ns", test_name, next_name, seed, period_ns);
 
   started = 1'b1;
 end
@@ -4410,10 +5467,15 @@ end
 `define RUN(name, body) \
   initial begin \
     wait (started); \
-    if (test_name == name) begin \
+    if (test_name == name || (next_name == name && test_name != name)) begin \
+      if (test_name != name) \
+        wait (first_ended); \
       body; \
       wait_cycles(20); \
-      run_ended = 1'b1; \
+      if (test_name == name && next_name != "" && next_name != name) \
+        first_ended = 1'b1; \
+      else \
+        run_ended = 1'b1; \
     end \
   end
 
@@ -4429,13 +5491,20 @@ end
 `RUN("bist",       test_bist())
 `RUN("gates",      test_gates())
 `RUN("lms0",       test_lms0())
+`RUN("events",     test_events())
+
+function automatic bit known_test(string name);
+  return name == "workload" || name == "linerate" || name == "randready" || name == "lms" || name == "cases" ||
+         name == "fbrate" || name == "standby" || name == "resets" || name == "collisions" || name == "bist" ||
+         name == "gates" || name == "lms0" || name == "events";
+endfunction
 
 initial begin
   wait (started);
-  if (test_name != "workload" && test_name != "linerate" && test_name != "randready" && test_name != "lms" &&
-      test_name != "cases" && test_name != "fbrate" && test_name != "standby" && test_name != "resets" &&
-      test_name != "collisions" && test_name != "bist" && test_name != "gates" && test_name != "lms0")
+  if (!known_test(test_name))
     abort_run({"unknown test ", test_name});
+  if (next_name != "" && !known_test(next_name))
+    abort_run({"unknown test ", next_name});
 end
 
 endmodule

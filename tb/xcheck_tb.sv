@@ -412,7 +412,7 @@ module xcheck_tb;
       $display("xcheck: watchdog after %0d clk edges", WATCHDOG_CYCLES);
       $display("xcheck: fail");
     end else if (unknown > 0 || axi_stalled > 0 || axi_errors != 1 || samples_seen != 3 * SYMBOLS
-                 || identity[31:8] !== 24'h4D5801 || symbol_count !== SYMBOLS) begin
+                 || identity[31:8] !== 24'h4D5802 || symbol_count !== SYMBOLS) begin
       $display("xcheck: fail");
     end else begin
       $display("xcheck: pass");
