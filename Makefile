@@ -15,9 +15,17 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/mersing_exc/base
 REPORTS := $(BUILD)/reports/ihp-sg13g2/mersing_exc/base
 
 RTL_FILES     := $(shell jq -r '.files | join(" ")' design.json)
-VERILOG_FILES ?= $(RTL_FILES)
 EQ_TAPS       ?=
 REVISION      ?= A
+
+# The layouts of release 1.1 are the base of the delay-event ECO. They are
+# built by the stages below from release 1.1's RTL, which is taken from the
+# release commit, so the checkout must be a full clone. The new RTL in rtl/
+# enters only through mk/eco.mk.
+BASE_COMMIT   := 336d11cff3604343cfa36e3b4d616a0191f83847
+BASE_RTL      := build/base_rtl
+BASE_FILES    := $(addprefix $(BASE_RTL)/,$(shell git show $(BASE_COMMIT):design.json 2>/dev/null | jq -r '.files | join(" ")'))
+VERILOG_FILES ?= $(BASE_FILES)
 
 # The flow's stage targets depend on each other only by order on the
 # command line, so its make runs one job even under make -j.
@@ -27,6 +35,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 FORCE:
 .PHONY: FORCE synth floorplan place cts route eco gds scan-sim xcheck standby-power clear-arcs report-clocks signoff signoff-reva signoff-revb-all picture-routed checks check-placed check-floorplan report-placed picture \
+        views-reva compare-revisions \
         signoff-ci early ci faults clean
 
 # build/ is a link to a cache on the team's machines and absent in a clone.
@@ -63,7 +72,13 @@ ECO_INPUTS = $(BUILD)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/buffer_
 FINISH_INPUTS = $(BUILD)/eco.stamp flow/config.mk\#Finishing
 
 $(BUILD)/synth.stamp: FORCE | $(BUILD)
-	@test -n "$(VERILOG_FILES)" || { echo "no RTL files in design.json"; exit 1; }
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "release 1.1 ($(BASE_COMMIT)) is not in this checkout's history."; \
+	  echo "The base layouts are built from its RTL: use a full clone, not a shallow one."; exit 1; }
+	@git diff --quiet $(BASE_COMMIT) -- flow eco/revb || { \
+	  echo "flow/ or eco/revb/ differ from release 1.1, whose flow builds the base layouts"; exit 1; }
+	@rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL) && git archive $(BASE_COMMIT) rtl design.json | tar -x -C $(BASE_RTL)
+	@test -n "$(VERILOG_FILES)" || { echo "no RTL files in the release's design.json"; exit 1; }
 	@scripts/stamp.sh $@ $(SYNTH_INPUTS)
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp FORCE
@@ -155,7 +170,7 @@ picture:
 
 picture-routed:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
-	  CHECK_DB=$(RESULTS)/6_final.odb PICTURE=$(CURDIR)/$(BUILD)/layout.png
+	  CHECK_DB=$(ECO_RESULTS)/6_final.odb PICTURE=$(CURDIR)/$(BUILD)/layout.png
 
 # ============================================================================
 # Own sign-off scripts
@@ -164,52 +179,62 @@ picture-routed:
 # netlist and parasitics.
 # The chains come from the views' chain table, which make views writes.
 scan-sim: | build
-	scripts/scan_shift.sh $(RESULTS)/6_final.v build/views/revA/mersing_exc_scan_chains.csv
+	scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v build/views/revA/mersing_exc_scan_chains.csv
 
 xcheck: | build
 	scripts/xcheck.sh rtl
-	scripts/xcheck.sh $(RESULTS)/6_final.v
+	scripts/xcheck.sh $(ECO_RESULTS)/6_final.v
 
 standby-power: | build
-	scripts/standby_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+	scripts/standby_power.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
 
 # Reset assertion through the flip-flops' clear arcs, one corner per session.
 clear-arcs: | build
 	mkdir -p build/clear_arcs
-	scripts/clear_arcs.sh --out build/clear_arcs/final $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
+	scripts/clear_arcs.sh --out build/clear_arcs/final $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 	  | tee build/clear_arcs/final.txt
 
 # Insertion delay, skew and utilization, one corner per session.
 CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$(1) \
-         CORNER=$(1) CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+         CORNER=$(1) CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
          CHECK_SDC=$(CURDIR)/flow/mersing_exc_func.sdc
 
 report-clocks: | build
 	$(call CLOCKS,slow) | tee $(BUILD)/clocks_slow.txt
 	$(call CLOCKS,fast) | tee $(BUILD)/clocks_fast.txt
 
-# The whole sign-off: every stage to GDS, the sign-off command and the
-# project's own scripts, for both revisions. It takes hours and runs outside
-# CI. Revision B is built on revision A's netlist and placed database, so
-# with make -j2 it is built and signed off beside revision A. Both runs
-# record their figures in runs/signoff.csv. Each revision's views are built
-# and read back first, since the scan shift simulation and the planted
-# faults of the sign-off run read them.
+# The whole sign-off: release 1.1's layouts of both revisions, the
+# delay-event ECO on each, the sign-off command and the project's own
+# scripts. It takes hours and runs outside CI. Revision B is built on
+# revision A's netlist and placed database, so with make -j2 it is built and
+# signed off beside revision A. Both runs record their figures in
+# runs/signoff.csv. Each revision's views are built and read back first,
+# since the scan shift simulation and the planted faults of the sign-off
+# runs read them. Revision B's comparison with revision A reads A's views.
 signoff: signoff-reva signoff-revb-all
 
-signoff-reva: gds | build
+views-reva: eco-gds | build
+	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS)
+
+signoff-reva: views-reva | build
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/mersing_exc.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim xcheck standby-power clear-arcs report-clocks || status=1; \
 	exit $$status
 
-signoff-revb-all: revb-gds | build
+signoff-revb-all: eco-b-gds views-reva | build
 	status=0; \
 	$(MAKE) --no-print-directory revb-views || status=1; \
 	$(MAKE) --no-print-directory -k signoff-revb || status=1; \
-	$(MAKE) --no-print-directory -k revb-scan-sim revb-xcheck revb-standby-power revb-report-clocks || status=1; \
+	$(MAKE) --no-print-directory -k revb-scan-sim revb-xcheck revb-standby-power revb-report-clocks \
+	  compare-revisions || status=1; \
 	exit $$status
+
+# Registers and chain tables of both revisions, from their final netlists
+# and views.
+compare-revisions: | build
+	python3 scripts/compare_revisions.py $(ECO_RESULTS)/6_final.v $(ECO_B_RESULTS)/6_final.v \
+	  build/views/revA/mersing_exc_scan_chains.csv build/views/revB/mersing_exc_scan_chains.csv
 
 # ============================================================================
 # Sign-off
@@ -231,6 +256,6 @@ ci: | build
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD) build/revb build/views build/signoff_ci build/signoff_early build/signoff_faults build/ci
+	rm -rf $(BUILD) build/revb build/views build/eco build/base_rtl build/signoff_ci build/signoff_early build/signoff_faults build/ci
 
-include mk/revb.mk mk/views.mk
+include mk/revb.mk mk/views.mk mk/eco.mk

@@ -146,8 +146,8 @@ revb-check-floorplan:
 	$(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_func \
 	  CHECK_DB=$(REVB_RESULTS)/3_place.odb CHECK_SDC=$(abspath $(REVB_FLOW))/mersing_exc_func.sdc
 
-PINS_A ?= $(RESULTS)/6_final.odb
-PINS_B ?= $(REVB_RESULTS)/6_final.odb
+PINS_A ?= $(ECO_RESULTS)/6_final.odb
+PINS_B ?= $(ECO_B_RESULTS)/6_final.odb
 
 compare-pins:
 	PINS_A=$(PINS_A) PINS_B=$(PINS_B) openroad -no_init -no_splash -exit scripts/compare_pins.tcl
@@ -155,26 +155,26 @@ compare-pins:
 # scan_shift.sh works in a folder named after the netlist, so revision B's
 # netlist is linked under a name of its own.
 revb-scan-sim: | $(REVB_BUILD)
-	ln -sfn $(CURDIR)/$(REVB_RESULTS)/6_final.v $(REVB_BUILD)/mersing_exc_revb.v
+	ln -sfn $(CURDIR)/$(ECO_B_RESULTS)/6_final.v $(REVB_BUILD)/mersing_exc_revb.v
 	scripts/scan_shift.sh $(REVB_BUILD)/mersing_exc_revb.v build/views/revB/mersing_exc_scan_chains.csv
 
 revb-standby-power: | $(REVB_BUILD)
-	scripts/standby_power.sh --out $(REVB_BUILD)/standby $(REVB_RESULTS)/6_final.v $(REVB_RESULTS)/6_final.spef
+	scripts/standby_power.sh --out $(REVB_BUILD)/standby $(ECO_B_RESULTS)/6_final.v $(ECO_B_RESULTS)/6_final.spef
 
 # Revision B's sign-off, with its [frozen] table against revision A, and
 # the comparison of its pins with revision A's.
-signoff-revb: revb-gds | build
+signoff-revb: eco-b-gds | build
 	status=0; \
 	signoff run signoff/mersing_exc_revb.toml --record --out build/signoff_revb || status=1; \
 	PINS_A=$(PINS_A) PINS_B=$(PINS_B) openroad -no_init -no_splash -exit scripts/compare_pins.tcl || status=1; \
 	exit $$status
 
 revb-xcheck: | $(REVB_BUILD)
-	ln -sfn $(CURDIR)/$(REVB_RESULTS)/6_final.v $(REVB_BUILD)/mersing_exc_revb.v
+	ln -sfn $(CURDIR)/$(ECO_B_RESULTS)/6_final.v $(REVB_BUILD)/mersing_exc_revb.v
 	scripts/xcheck.sh $(REVB_BUILD)/mersing_exc_revb.v
 
 REVB_CLOCKS = $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$(1) \
-              CORNER=$(1) CHECK_DB=$(REVB_RESULTS)/6_final.odb CHECK_SPEF=$(REVB_RESULTS)/6_final.spef \
+              CORNER=$(1) CHECK_DB=$(ECO_B_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_B_RESULTS)/6_final.spef \
               CHECK_SDC=$(abspath $(REVB_FLOW))/mersing_exc_func.sdc
 
 revb-report-clocks: | $(REVB_BUILD)
@@ -182,4 +182,4 @@ revb-report-clocks: | $(REVB_BUILD)
 	$(call REVB_CLOCKS,fast) | tee $(REVB_BUILD)/clocks_fast.txt
 
 revb-views: | build
-	$(MAKE) --no-print-directory views REV_NAME=revB RESULTS=$(REVB_RESULTS)
+	$(MAKE) --no-print-directory views REV_NAME=revB RESULTS=$(ECO_B_RESULTS)

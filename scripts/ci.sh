@@ -34,7 +34,11 @@ signoff_start=$SECONDS
 make --no-print-directory signoff-ci >build/ci/signoff_ci.log 2>&1 &
 signoff=$!
 
+# The flow steps build the base, release 1.1's RTL from its commit, and
+# fail in a checkout without that commit. The new RTL is synthesized on its
+# own, as the delay-event ECO takes it.
 step synth           make --no-print-directory synth
+step eco_synth       make --no-print-directory eco-synth
 step floorplan       make --no-print-directory floorplan
 step place           make --no-print-directory place
 step check_placed    make --no-print-directory check-placed

@@ -13,10 +13,22 @@ patience = 3
 # clk_axi is clk divided by two in the chip, with rising edges aligned.
 related_clocks = [["clk", "clk_axi"]]
 
+# Release 1.2 is the delay-event ECO on release 1.1's layout, so the final
+# database is the ECO's and equivalence is proved against the synthesis of
+# the new RTL.
 [files]
-synth = "build/flow/results/ihp-sg13g2/mersing_exc/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/mersing_exc/eco/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/mersing_exc/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/mersing_exc/eco/6_final.gds"
+
+# ============================================================================
+# Release 1.1
+# ============================================================================
+# The ECO keeps release 1.1's placement, pins and outline. The patch
+# removes the gates of the cones that it replaces.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.odb"
+keep  = ["placement", "pins", "pin_order", "outline"]
 
 # ============================================================================
 # Modes
@@ -212,10 +224,10 @@ says    = "first unknown control output s_axi_bvalid"
 
 [[fault]]
 name    = "scan_chain_cut"
-build   = "sed -i \"0,/[.]SCD(/s/[.]SCD([^)]*)/.SCD(1'b0)/\" build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v"
+build   = "sed -i \"0,/[.]SCD(/s/[.]SCD([^)]*)/.SCD(1'b0)/\" build/flow/results/ihp-sg13g2/mersing_exc/eco/6_final.v"
 command = "make scan-sim"
 says    = "reaches no SCD pin and no scan_out"
-needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v",
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/eco/6_final.v",
            "build/views/revA/mersing_exc_scan_chains.csv"]
 
 # Two flip-flops of chain 2 swapped in the views' chain table.
@@ -224,7 +236,7 @@ name    = "scan_table_swap"
 build   = "sed -i -E '/^2,([^,]*,){5}10,/{N;s/^(([^,]*,){7})([^,]*)\\n(([^,]*,){7})([^,]*)$/\\1\\6\\n\\4\\3/}' build/views/revA/mersing_exc_scan_chains.csv"
 command = "make scan-sim"
 says    = "chain 2: position 10 is"
-needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.v",
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/eco/6_final.v",
            "build/views/revA/mersing_exc_scan_chains.csv"]
 
 # The slow timing model as write_timing_model leaves it, without derates.

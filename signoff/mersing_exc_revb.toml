@@ -13,22 +13,23 @@ patience = 3
 # clk_axi is clk divided by two in the chip, with rising edges aligned.
 related_clocks = [["clk", "clk_axi"]]
 
-# Revision B is laid out again from revision A's synthesized netlist, so
-# equivalence is proved against that netlist.
+# Release 1.2 is the delay-event ECO on revision B's release 1.1 layout,
+# which was laid out again from revision A's synthesized netlist. The new
+# RTL is synthesized once, for both revisions.
 [files]
-synth = "build/flow/results/ihp-sg13g2/mersing_exc/base/1_2_yosys.v"
-odb   = "build/revb/results/ihp-sg13g2/mersing_exc/base/6_final.odb"
-gds   = "build/revb/results/ihp-sg13g2/mersing_exc/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/mersing_exc/eco/1_2_yosys.v"
+odb   = "build/revb/results/ihp-sg13g2/mersing_exc/eco/6_final.odb"
+gds   = "build/revb/results/ihp-sg13g2/mersing_exc/eco/6_final.gds"
 
 # ============================================================================
-# Revision A
+# Release 1.1
 # ============================================================================
-# Placement, clock tree, repair and routing are redone in the narrowed
-# outline, so only the logic and the pin order stay as in revision A. The
-# east pins move with the east edge, which the pin shapes cannot follow.
+# The ECO keeps revision B's release 1.1 placement, pins and outline. Its
+# registers and chains are compared with revision A's by
+# scripts/compare_revisions.py, and its pins by scripts/compare_pins.tcl.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/mersing_exc/base/6_final.odb"
-keep  = ["logic", "pin_order"]
+start = "build/revb/results/ihp-sg13g2/mersing_exc/base/6_final.odb"
+keep  = ["placement", "pins", "pin_order", "outline"]
 
 # ============================================================================
 # Modes
@@ -152,3 +153,17 @@ max = 2979300.0
 top      = "mersing_exc_tb"
 files    = ["tb/mersing_exc_tb.sv", "tb/enable_probes.sv"]
 plusargs = ["+test=standby", "+test=bist"]
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+# Two flip-flops of chain 3 swapped in revision B's chain table.
+[[fault]]
+name    = "revision_chain_moved"
+build   = "sed -i -E '/^3,([^,]*,){5}20,/{N;s/^(([^,]*,){7})([^,]*)\\n(([^,]*,){7})([^,]*)$/\\1\\6\\n\\4\\3/}' build/views/revB/mersing_exc_scan_chains.csv"
+command = "make compare-revisions"
+says    = "chain 3: position 20 is"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/eco/6_final.v",
+           "build/revb/results/ihp-sg13g2/mersing_exc/eco/6_final.v",
+           "build/views/revA/mersing_exc_scan_chains.csv",
+           "build/views/revB/mersing_exc_scan_chains.csv"]

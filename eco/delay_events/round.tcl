@@ -1,0 +1,135 @@
+# ============================================================================
+# round.tcl
+# Setup and hold repair of the delay-event patch
+# ============================================================================
+
+# The patched database is repaired against its own extracted parasitics,
+# from ECO_INPUT to ECO_OUTPUT. Only cells that the patch or an earlier
+# round added may change, so no base cell moves or changes size.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
+set ::clock_tree_built 1
+source $::env(MERSING_SDC)
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+
+read_spef -corner slow $results/$::env(ECO_INPUT)_slow.spef
+read_spef -corner fast $results/$::env(ECO_INPUT)_fast.spef
+source $::env(MERSING_SDC)
+
+utl::info FLW 985 "slack before the round"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ============================================================================
+# Cells that may change
+# ============================================================================
+set base [dict create]
+set file [open $results/eco_base_cells.txt]
+while {[gets $file name] >= 0} { dict set base $name 1 }
+close $file
+
+set before [dict create]
+set free_nets [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[dict exists $base [$inst getName]]} {
+    $inst setDoNotTouch 1
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set free_nets [$net getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]] && ![$net isSpecial]} { $net setDoNotTouch 1 }
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ============================================================================
+# Setup and hold
+# ============================================================================
+# The margins are twice the flow's, because the nets that a repair changes
+# are seen without wires until the next extraction.
+set setup_margin [expr {2 * $::env(SETUP_SLACK_MARGIN)}]
+set hold_margin  [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# ============================================================================
+# Legalization and routing
+# ============================================================================
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 986 "[llength $changed] new or resized cells, [dict size $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+for {set round 0} {$round < 3} {incr round} {
+  set antennas [check_antennas]
+  if {[string is integer -strict $antennas] && $antennas == 0} break
+  repair_antennas
+  detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# ============================================================================
+# Result
+# ============================================================================
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $results/$::env(ECO_OUTPUT).odb
+write_sdc $results/$::env(ECO_OUTPUT).sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $results/$::env(ECO_OUTPUT)_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $results/$::env(ECO_OUTPUT)_fast.spef
+read_spef -corner slow $results/$::env(ECO_OUTPUT)_slow.spef
+read_spef -corner fast $results/$::env(ECO_OUTPUT)_fast.spef
+source $::env(MERSING_SDC)
+
+utl::info FLW 987 "slack after the round"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
