@@ -80,11 +80,12 @@ proc new_output {inst pin} {
   return [dict get $::outputs $key]
 }
 
-# Registers become scan flip-flops of the same function.
+# Registers become scan flip-flops of the same function. Their names keep
+# the escaped bus brackets that the base's names have in the database.
 proc patch_register {name type} {
   set master [$::db findMaster [regsub {^sg13g2_} $type sg13g2_s]]
   if {$master eq "NULL"} { fail "no scan flip-flop for $type" }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [regsub -all {([][])} $name {\\\1}]]
   lappend ::new_insts $inst
   lappend ::new_regs $inst
 }
@@ -97,6 +98,11 @@ proc patch_cell {name type pin} {
   new_output $inst $pin
 }
 
+set near [dict create]
+proc patch_near {name args} {
+  dict set ::near [[find_inst $name] getName] [lmap peer $args { find_inst $peer }]
+}
+
 proc patch_connect {name pin ref} {
   lappend ::requests [list [find_inst $name] $pin $ref]
 }
@@ -107,19 +113,102 @@ foreach inst $new_insts { dict set new_names [$inst getName] 1 }
 utl::info FLW 981 "[llength $new_insts] cells added, [llength $new_regs] of them registers, [llength $requests] connections"
 
 # ============================================================================
+# Buffer trees
+# ============================================================================
+# The nets of one signal below its driver, through repair and clock buffers
+proc tree_nets {root {pattern ""}} {
+  if {$pattern eq ""} { set pattern $::buffers }
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp $pattern [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+# The net at the top of a buffer tree: a port's net or a gate's output
+proc tree_root {net {pattern ""}} {
+  if {$pattern eq ""} { set pattern $::buffers }
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![regexp $pattern [[$inst getMaster] getName]]} { return $net }
+    set net [[find_iterm $inst A] getNet]
+  }
+  fail "buffer tree above [$net getName] is deeper than 64"
+}
+
+# ============================================================================
 # Placement of the new cells
 # ============================================================================
-# Each new cell starts at the mean of the cells and ports that it connects
-# to and moves to the mean of its neighbours, new ones included, until the
-# cone settles.
+# Each new cell starts at the mean of the points that it connects to and
+# moves to the mean of its neighbours, new ones included, until the cone
+# settles. A base signal stands at the mean of its existing loads, which is
+# where the base flow put the logic that reads it. A new cell that reads an
+# input port directly is held beside that port's first load, so that the
+# port's net, such as dac_ready on revision A's worst path, stays short.
+proc tree_loads {root} {
+  set loads {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp $::buffers [[$inst getMaster] getName]] || [regexp $::keepers [[$inst getMaster] getName]]} continue
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+proc mean_point {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [center $inst] px py
+    set x [expr {$x + $px / [llength $insts]}]
+    set y [expr {$y + $py / [llength $insts]}]
+  }
+  return [list $x $y]
+}
+
+set held [dict create]
 proc anchor {ref} {
   lassign $ref kind name pin
   switch $kind {
-    port  { return [list fixed [[port_term $name $pin] getBBox]] }
-    pin   {
+    port {
+      set bterm [port_term $name $pin]
+      set box [$bterm getBBox]
+      set loads [tree_loads [$bterm getNet]]
+      if {![llength $loads]} { return [list fixed [list [$box xMin] [$box yMin]]] }
+      set best [lindex $loads 0]
+      set best_distance 1e18
+      foreach inst $loads {
+        lassign [center $inst] px py
+        set distance [expr {abs($px - [$box xMin]) + abs($py - [$box yMin])}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      return [list port [center $best]]
+    }
+    pin {
       set inst [find_inst $name]
-      if {[dict exists $::new_names $name]} { return [list new $inst] }
-      return [list fixed [$inst getBBox]]
+      if {[dict exists $::new_names [$inst getName]]} { return [list new $inst] }
+      set iterm [find_iterm $inst $pin]
+      set loads [expr {[$iterm getNet] eq "NULL" ? {} : [tree_loads [$iterm getNet]]}]
+      if {![llength $loads]} { return [list fixed [center $inst]] }
+      return [list fixed [mean_point $loads]]
     }
     default { return {none {}} }
   }
@@ -132,29 +221,44 @@ foreach request $requests {
   lassign $request inst pin ref
   if {$pin in {CLK RESET_B SCE SCD}} continue
   lassign [anchor $ref] kind other
-  set here [expr {[dict exists $new_names [$inst getName]] ? "new" : "fixed"}]
+  set name [$inst getName]
+  set here [expr {[dict exists $new_names $name] ? "new" : "fixed"}]
   if {$kind eq "none"} continue
+  if {$kind eq "port"} {
+    if {$here eq "new"} { dict set held $name $other }
+    set kind fixed
+  }
   if {$here eq "new"} {
-    dict lappend neighbours [$inst getName] [list $kind $other]
+    dict lappend neighbours $name [list $kind $other]
   }
   if {$kind eq "new"} {
-    dict lappend neighbours [$other getName] [list $here [expr {$here eq "new" ? $inst : [$inst getBBox]}]]
+    dict lappend neighbours [$other getName] [list $here [expr {$here eq "new" ? $inst : [center $inst]}]]
   }
 }
 
 set position [dict create]
 foreach inst $new_insts {
-  set x 0.0
-  set y 0.0
-  set count 0
+  set points {}
   foreach item [expr {[dict exists $neighbours [$inst getName]] ? [dict get $neighbours [$inst getName]] : {}}] {
     lassign $item kind object
-    if {$kind ne "fixed"} continue
-    set x [expr {$x + ([$object xMin] + [$object xMax]) / 2.0}]
-    set y [expr {$y + ([$object yMin] + [$object yMax]) / 2.0}]
-    incr count
+    if {$kind eq "fixed"} { lappend points $object }
   }
-  dict set position [$inst getName] [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : {}}]
+  if {[llength $points]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    dict set position [$inst getName] [list $x $y]
+  } else {
+    dict set position [$inst getName] {}
+  }
+}
+
+# A register with peers in the base sits at their mean, and a cell that
+# reads a port beside the port's first load. Neither moves afterwards.
+dict for {name insts} $near {
+  dict set position $name [mean_point $insts]
+}
+dict for {name point} $held {
+  dict set position $name $point
 }
 
 # Cells with no fixed neighbour start at the mean of those that have one.
@@ -171,7 +275,7 @@ for {set step 0} {$step < 30} {incr step} {
   foreach inst $new_insts {
     set name [$inst getName]
     set items [expr {[dict exists $neighbours $name] ? [dict get $neighbours $name] : {}}]
-    if {![llength $items]} {
+    if {![llength $items] || [dict exists $near $name] || [dict exists $held $name]} {
       dict set next $name [dict get $position $name]
       continue
     }
@@ -180,13 +284,12 @@ for {set step 0} {$step < 30} {incr step} {
     foreach item $items {
       lassign $item kind object
       if {$kind eq "fixed"} {
-        set x [expr {$x + ([$object xMin] + [$object xMax]) / 2.0}]
-        set y [expr {$y + ([$object yMin] + [$object yMax]) / 2.0}]
+        lassign $object ox oy
       } else {
         lassign [dict get $position [$object getName]] ox oy
-        set x [expr {$x + $ox}]
-        set y [expr {$y + $oy}]
       }
+      set x [expr {$x + $ox}]
+      set y [expr {$y + $oy}]
     }
     dict set next $name [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
   }
@@ -229,38 +332,6 @@ foreach inst $new_insts {
 # load joins the net of that tree that passes nearest to it, so that it
 # lengthens no wire across the die. Clock pins join only leaf nets with
 # room under the fanout limit of 8.
-proc tree_nets {root {pattern ""}} {
-  if {$pattern eq ""} { set pattern $::buffers }
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      if {![regexp $pattern [[$inst getMaster] getName]]} continue
-      foreach out [$inst getITerms] {
-        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-      }
-    }
-  }
-  return $nets
-}
-
-# The net at the top of a buffer tree: a port's net or a gate's output
-proc tree_root {net {pattern ""}} {
-  if {$pattern eq ""} { set pattern $::buffers }
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
-    }
-    if {$driver eq ""} { return $net }
-    set inst [$driver getInst]
-    if {![regexp $pattern [[$inst getMaster] getName]]} { return $net }
-    set net [[find_iterm $inst A] getNet]
-  }
-  fail "buffer tree above [$net getName] is deeper than 64"
-}
-
 proc net_distance {net x y} {
   set best 1e18
   foreach iterm [$net getITerms] {
@@ -308,7 +379,7 @@ proc signal_net {inst pin ref} {
     $tie setPlacementStatus PLACED
     return [new_output $tie [expr {$name eq "1" ? "L_HI" : "L_LO"}]]
   }
-  if {$kind eq "pin" && [dict exists $::new_names $name]} {
+  if {$kind eq "pin" && [dict exists $::new_names [[find_inst $name] getName]]} {
     return [new_output [find_inst $name] $index]
   }
   if {$kind eq "port"} {
@@ -522,6 +593,10 @@ unset_dont_use $weak_cells
 # ============================================================================
 # Legalization and routing
 # ============================================================================
+# The repair is done. Antenna repair and routing may touch any net.
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -540,6 +615,11 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
+}
+
+foreach inst $new_regs {
+  lassign [$inst getLocation] x y
+  utl::info FLW 991 [format "%s at %.1f %.1f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
 foreach inst $added {
@@ -566,8 +646,6 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach net $empty_nets { odb::dbNet_destroy $net }
 utl::info FLW 989 "[llength $empty_nets] nets without pins removed"
 

@@ -72,6 +72,31 @@ class Netlist:
         cell = self.cells[name]
         return sorted(pin for pin, direction in cell["port_directions"].items() if direction == "input")
 
+    def leaves(self, bit, skip=()):
+        """Registers, macros and ports in the fan-in cone of a bit."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            top = stack.pop()
+            if top in seen or top in ("0", "1", "x", "z"):
+                continue
+            seen.add(top)
+            driver = self.driver.get(top)
+            if driver is None:
+                continue
+            if driver[0] == "port":
+                found.add(("port", driver[1]))
+                continue
+            name = driver[1]
+            if self.is_box(name):
+                if name not in skip:
+                    found.add(("cell", name))
+                continue
+            for pin in self.inputs(name):
+                stack.extend(self.cells[name]["connections"][pin])
+        return found
+
     def endpoints(self):
         for name, cell in self.cells.items():
             if self.is_box(name):
@@ -290,6 +315,34 @@ def main():
         rewired.append((name, pin, signal(bit)))
 
     # ========================================================================
+    # Placement peers
+    # ========================================================================
+    # A new register is placed among the base registers of its own unit that
+    # read the most of the same signals, so that it sits where the flow put
+    # the logic most like it.
+    def unit(name):
+        return name.rsplit(".", 1)[0] if "." in name else ""
+
+    peers = {}
+    for name in new_boxes:
+        wanted = new.leaves(new.cells[name]["connections"]["D"][0], skip=set(new_boxes))
+        best = 0
+        chosen = []
+        for other in base.cells:
+            if not base.is_box(other) or unit(other) != unit(name) or other not in placed:
+                continue
+            if "D" not in base.cells[other]["connections"]:
+                continue
+            shared = len(wanted & base.leaves(base.cells[other]["connections"]["D"][0]))
+            if shared > best:
+                best = shared
+                chosen = [other]
+            elif shared == best and shared > 0:
+                chosen.append(other)
+        if chosen:
+            peers[name] = sorted(chosen)
+
+    # ========================================================================
     # Tcl for the database
     # ========================================================================
     def text(ref):
@@ -300,6 +353,9 @@ def main():
         for name in new_boxes:
             cell = new.cells[name]
             out.write(f"patch_register {{{name}}} {cell['type']}\n")
+        for name in new_boxes:
+            if name in peers:
+                out.write(f"patch_near {{{name}}} {' '.join('{' + peer + '}' for peer in peers[name])}\n")
         for name in order:
             copy, master, pin, inputs = copies[name]
             out.write(f"patch_cell {copy} {master} {pin}\n")
@@ -324,6 +380,9 @@ def main():
         out.write("\nregisters added\n")
         for name in new_boxes:
             out.write(f"  {name} {new.cells[name]['type']}\n")
+        out.write("\nplacement peers\n")
+        for name in new_boxes:
+            out.write(f"  {name}: {', '.join(peers.get(name, ['none']))}\n")
         out.write("\nendpoints rewired\n")
         for name, pin, ref in rewired:
             out.write(f"  {name}/{pin} <- {' '.join(str(item) for item in ref)}\n")

@@ -67,6 +67,10 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # ============================================================================
 # Legalization and routing
 # ============================================================================
+# The repair is done. Antenna repair and routing may touch any net.
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -108,8 +112,6 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 # ============================================================================
 # Result
