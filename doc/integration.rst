@@ -125,9 +125,10 @@ must be asserted for their minimum length with both clocks running.
 
 ``test_mode`` must be held low outside test. With it high the reset ports
 drive the internal resets directly, bypassing the synchronizers. The block
-has eight scan chains, shifted at 25 MHz with ``scan_en`` high. Seven chains
-hold 765 or 766 ``clk`` flip-flops and chain 7 holds the 104 ``clk_axi``
-flip-flops, so chain 7 still shifts every bit if the chip keeps dividing
+has eight scan chains, shifted at 25 MHz with ``scan_en`` high. Chains 0 to
+6 hold the ``clk`` flip-flops, 765 or 766 each except chain 2 with 776 and
+chain 4 with 770 (section 12). Chain 7 holds the 104 ``clk_axi``
+flip-flops, so it still shifts every bit if the chip keeps dividing
 ``clk_axi`` in test mode. The chip must hold ``rst_n`` and ``rst_axi_n`` high
 while it shifts. Both revisions have the same chains in the same order, so
 one set of scan patterns serves both. The unit clock gates pass the clock
@@ -185,12 +186,17 @@ chip's grid can take nearly all of the 3%.
 ==========
 
 Standby is the state in which the trellis coder sends no symbols, adaptation
-is halted (CTRL.ADAPT_EN low, the last block ended and no capture armed, so
-STATUS reads zero) and the host only polls the STATUS register. The unit clock gates then close behind the last
-sample, and only the slot sequencer, the symbol register and the core side
-of the host bridge stay clocked. No register write is needed to enter or
-leave standby: the first symbol offered wakes the datapath, and a host
-command wakes the capture and update engines. The standard-cell power in
+is halted (CTRL.ADAPT_EN low, the last block ended and no capture armed) and
+the host only polls the STATUS register. STATUS bits 0 to 2 and 4 then read
+zero. The delay-event flags keep their state, so STREAM_START stays set
+after a stream until the host clears it. The unit clock gates close behind
+the last sample, and only the slot sequencer, the symbol register, the core
+side of the host bridge and the 16 delay-event flip-flops stay clocked. These
+are the detection flip-flops of ``dac_out`` and ``slot_seq`` and the flags
+and their clear pulses in the register bank, all on the free ``clk``. No
+register write is needed to enter or leave standby: the first symbol offered
+wakes the datapath, and a host command wakes the capture and update
+engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
 standby-power`` and ``make revb-standby-power``. On the final netlists
@@ -213,8 +219,10 @@ The requirement is at most 15%.
 10. Revision B
 ==============
 
-Revision B holds revision A's synthesized netlist, the netlist that is
-proved equivalent to the RTL, and its scan chains hold the same flip-flops
+Revision B is laid out from revision A's synthesized netlist. The
+delay-event change of release 1.2 is patched into each revision from one
+synthesis of the new RTL, and the final netlists of both revisions are
+proved equivalent to it. Revision B's scan chains hold the same flip-flops
 in the same order as revision A's. Placement, clock tree, repair and routing
 are done again in the narrowed outline, and the macros lie at the same
 coordinates in both revisions. Its clock trees are its own, so its
@@ -518,3 +526,36 @@ and ``ODB-0292``), and ``make views-check`` ended with ``VIEWS FAIL``. A LEF
 without the pin ``dac_valid`` and the supply pin ``VDD``, a Liberty file cut
 off after 100,000 bytes and a SPEF with one net renamed were each rejected
 in the same way.
+
+12. Release 1.2
+===============
+
+Release 1.2 adds three sticky flags to STATUS, which tell the host that the
+block's delay from a symbol to its DAC samples may have moved. It is made as
+an ECO on the layouts of release 1.1, so the block's ports, pins, outline,
+macros and supply pins are those of release 1.1 in both revisions, and the
+views keep their files and formats (section 11). The changes that the chip
+sees are listed below.
+
+.. table:: Changes from release 1.1
+
+   ==================== ========================= ==========================================
+   Item                 Release 1.1               Release 1.2
+   ==================== ========================= ==========================================
+   ID                   0x4D58_01nn               0x4D58_02nn
+   STATUS bits 5 to 7   read as zero              STREAM_START, OUT_LATE and OUT_EMPTY,
+                                                  sticky
+   CMD bits 5 to 7      ignored                   1 clears the matching STATUS flag
+   Scan chain 2         765 flip-flops            776 flip-flops
+   Scan chain 4         765 flip-flops            770 flip-flops
+   ==================== ========================= ==========================================
+
+The events that set the flags and the outcome of clears, reads, resets and
+standby are defined in the Mersing-EXC ports and host interface, sections
+5.3 and 7.5. With symbols at the line rate and a DAC clocked as section 4
+requires, only STREAM_START is set, once a stream. Chains 0, 1, 3, 5 and 6
+keep 765 or 766 flip-flops and chain 7 its 104 ``clk_axi`` flip-flops, but
+the scan patterns of release 1.1 do not fit the longer chains.
+
+The figures of sections 2, 8, 9 and 11 were measured on the databases of
+releases 1.0 and 1.1, as each section states.

@@ -548,18 +548,24 @@ Every flip-flop is swapped for ``sg13g2_sdfrbpq_1`` before the power grid.
 After the first global placement the ``clk`` flip-flops are ordered along
 horizontal bands 40 um tall, west to east and east to west in turn, and the
 order is cut into seven chains of equal length, so that each chain covers a
-few adjacent bands. The chains are listed below.
+few adjacent bands. Release 1.2 inserts its 16 new flip-flops into chains 2
+and 4 (section 13.4). In release 1.1 every ``clk`` chain held 765 or 766
+flip-flops. The chains of release 1.2 are listed below.
 
 .. table:: Scan chains
 
-   ======= ==================== ============ ===========
-   Chain   Ports                Clock        Flip-flops
-   ======= ==================== ============ ===========
-   0 to 6  ``scan_in[k]``,      ``clk``      765 or 766
-           ``scan_out[k]``
-   7       ``scan_in[7]``,      ``clk_axi``  104
-           ``scan_out[7]``
-   ======= ==================== ============ ===========
+   ============== ==================== ============ ===========
+   Chain          Ports                Clock        Flip-flops
+   ============== ==================== ============ ===========
+   0, 1, 3, 5, 6  ``scan_in[k]``,      ``clk``      765 or 766
+                  ``scan_out[k]``
+   2              ``scan_in[2]``,      ``clk``      776
+                  ``scan_out[2]``
+   4              ``scan_in[4]``,      ``clk``      770
+                  ``scan_out[4]``
+   7              ``scan_in[7]``,      ``clk_axi``  104
+                  ``scan_out[7]``
+   ============== ==================== ============ ===========
 
 The chains are flushed in the project's scan shift simulation on the final
 netlist, once with both clocks at 25 MHz and once with ``clk_axi`` at half
@@ -1016,66 +1022,178 @@ lies west of x = 1,995.36 um, revision B's east core edge.
 13. Delay-event change as an ECO
 ================================
 
-Release 1.2 adds the delay events (section 3.3) to the signed-off layouts of
-both revisions of release 1.1 as a functional ECO. The RTL in ``rtl/`` is
-release 1.2 and is the delivered design. No run of the change is recorded
-yet, so this section gives the method, and the figures will come from the
-project's run records.
+Release 1.2 adds the delay events of section 3.3 to the signed-off layouts
+of both revisions of release 1.1 as a functional ECO. The RTL in ``rtl/`` is
+release 1.2 and is the delivered design. ``mk/eco.mk`` synthesizes it once,
+computes a patch for each revision with ``eco/delay_events/patch.py``, and
+applies and routes that patch on a copy of the revision's final database.
+The run record of release 1.2 gives the timing, cell and routing figures of
+both revisions.
 
 13.1 Base
 ---------
 
 The base of each revision is release 1.1's layout of that revision, rebuilt
-by the released flow from release 1.1's RTL. The build takes that RTL from
-the repository's history at the release commit (336d11c) into ``build/``, so
-the base does not depend on ``rtl/``. In a checkout without that commit, such
-as a shallow clone, the base stages stop with a message, and a full clone is
-needed. The run record compares the main figures of the rebuilt base with
-those of run r29.
+by the released flow from release 1.1's RTL. The synthesis stage extracts
+that RTL and its file list from the release commit (``BASE_COMMIT``, 336d11c)
+into ``build/base_rtl``, so the base does not depend on ``rtl/``. The stage
+stops with a message when the commit is missing from the checkout's history,
+as in a shallow clone, and when ``flow/`` or ``eco/revb/`` differ from the
+release. A full clone is therefore needed. The run record compares the main
+figures of the rebuilt base with those of run r29.
 
 13.2 Patch
 ----------
 
-A project script computes the patch on each revision's own base, because
-revision B's base holds other repair and hold cells than revision A's. It
-synthesizes the new RTL with the base's settings, compares the registers and
-their fan-in cones with the base's synthesis, copies only the changed cones
-into the base database and sweeps the gates left without loads. The cells
-added, removed and reconnected are listed.
+The changed endpoints are found on generic gates, read from both versions of
+the RTL after flattening and mapping to generic cells, ahead of any
+optimization that reaches across the design. ABC maps the flat design as
+one network, so a small change reshapes mapped logic far from it. A trial
+with one added flag bit changed 3,220 register inputs in the mapped netlist
+against 7 in the generic one.
+
+Each signal is given a structural signature over the same leaves in both
+netlists: ports, register and macro outputs, and constants. Buffers are
+transparent, and one numbering serves both netlists, so equal numbers mean
+equal logic. An endpoint (a register or macro input, or an output port) is
+changed when it is new or its signature differs from the base's. The script
+stops when a base register is missing from the new RTL, an output port
+changes, or a pin other than the data input or enable of a base register
+changes, because the patch rewires register data inputs only.
+
+The changed cones are copied from the new mapped netlist, which is
+synthesized with the base's settings. From each changed endpoint back
+towards its leaves, a signal whose mapped signature matches a base signal
+that the layout still carries is taken from the layout. Such a signal is a
+port, a register output, or the output of a gate that kept its name through
+the base's layout. Every other gate is copied under a new name
+(``eco_N``), and its inputs are resolved in the same way. A constant input
+is tied by a new tie cell.
+
+Each revision's patch is computed against its own layout netlist, because
+revision B's base holds other repair and hold cells than revision A's. The
+patch of this change is listed below.
+
+.. table:: Patch of the delay-event change
+
+   ========================================= =========== ===========
+   Item                                      Revision A  Revision B
+   ========================================= =========== ===========
+   Registers added                           16          16
+   Gates copied                              126         126
+   Register data inputs rewired              5           5
+   Dead cells removed                        81          88
+   ========================================= =========== ===========
+
+The rewired inputs are ``u_host_if.u_host_regs.response_data[5]`` to
+``[9]``, the read data bits of the three STATUS flags and of the two ID bits
+that change. The dead cells are the part of the base's read multiplexer that
+served only those five bits, 76 gates in both revisions, with the buffers
+and delay cells that repair had put on it. Revision B's base carries more
+repair buffers there (12, against 4 buffers and one delay cell in revision
+A).
 
 13.3 Placement and routing
 --------------------------
 
-New cells are placed in free sites next to their drivers and loads, and no
-cell of the base moves. Only nets whose pins changed lose their wires, and
-global routing is incremental. Design repair (slew, capacitance and wire
-length, with the base's limits) then runs on the new nets, because setup
-repair on a routed design only resizes and would leave a long net from a
-flip-flop unbuffered. Setup and hold repair follow, restricted to new and
-resized cells. Detailed routing routes the changed nets, and antenna repair
-and fill close the layout.
+New cells are placed by the rules below, in free sites beside their drivers
+and loads. Every base cell is locked while the new cells are legalized.
 
-In revision A the worst setup path of release 1.1 runs from ``dac_ready`` to
-``u_dac_out.head[5]`` (+0.104 ns in run r29), so the two new gates on
-``dac_ready`` must be placed beside that net's existing loads. The run record
-of the ECO gives the slack of that path in both revisions before and after
-the change.
+.. table:: Placement of new cells
+
+   ================================== =====================================================
+   Cell                               Position
+   ================================== =====================================================
+   Register with placement peers      mean of the peers, the base registers of its own
+                                      unit whose data inputs read the most of the same
+                                      registers, macros and ports
+   Cell that reads an input port      beside the load of that port nearest its pin
+                                      (``dac_ready``)
+   Other cell                         mean of its neighbours, where a base signal stands
+                                      at the mean of its existing loads
+   Cell that falls on a macro         moved 12 um past the nearest edge of the macro
+   ================================== =====================================================
+
+The worst setup path of release 1.1 in revision A runs from ``dac_ready``
+to ``u_dac_out.head[5]``, so the two new gates on ``dac_ready`` must sit
+beside that net's existing loads. The run record gives that path's slack in
+both revisions before and after the change.
+
+A base signal may reach its loads through repair and clock buffers. A new
+load joins the net of that buffer tree that passes nearest to it. A clock
+pin joins only a leaf net that drives flip-flop clock pins and has fewer
+than 8 loads. Gates of the base whose outputs no longer reach any load are
+then removed, from the rewired pins back towards the registers, with the
+antenna diodes on their nets. Registers, latches, clock gates and macros are
+never removed.
+
+Design repair then runs on the nets whose pins changed, with the limits of
+the base flow's own ECO stage: 10% margins on slew and capacitance, wires of
+at most 400 um, and the buffers and inverters of sizes 1 and 2 and the delay
+cells left out. Only new cells and base cells on those nets may change. A
+base cell that a repair resizes is put back at its own origin and locked
+there. Where the larger cell would overlap a macro, a locked cell or another
+base cell, it gets its base cell again, and the next round's timing shows
+the cost. Only the changed nets lose their wires, and global routing is
+incremental. Detailed routing then routes them, with up to three rounds of
+antenna repair, and fill is placed again.
+
+Two rounds of setup and hold repair follow on parasitics extracted from the
+routed database at the slow and fast corners. Each round may change the
+cells added by the patch or an earlier round and the base cells on their
+nets, under the same rule for resized base cells, and routes the changed
+nets again. Its margins are twice the flow's, because the nets that a round
+changes are seen without wires until the next extraction. The second round
+writes ``6_1_fill``, from which the base flow's report and GDS stages take
+over.
 
 13.4 Scan
 ---------
 
-The new flip-flops are scan flip-flops, stitched into a ``clk`` chain near
-them, with the same names and chain positions in both revisions. The chain
-lengths of section 9.1 are those of release 1.1. The chain table, the scan
-shift simulation and revision B's scan order take the new order, and a
-project script compares the register lists and chain tables of both
-revisions.
+The new flip-flops are scan flip-flops of the same function
+(``sg13g2_sdfrbpq_1``). The flip-flops of each unit are stitched, in name
+order, into the ``clk`` chain just ahead of the nearest base flip-flop of the
+same unit on the same clock tree. A reset synchronizer is never taken, so
+that no chain runs through one. Revision A writes its insertion points to
+``eco_scan.txt``, and revision B inserts at the same points, so both keep
+the same names and chain order. The insertion points of this change are
+listed below.
+
+.. table:: Scan insertion of the new flip-flops
+
+   ========================= =========== ========================================= ====== ============
+   Unit                      Flip-flops  Inserted ahead of                         Chain  Length
+   ========================= =========== ========================================= ====== ============
+   ``dac_out``               5           ``u_dac_out.head[6]``                     4      765 to 770
+   ``host_regs``             6           ``u_host_if.u_host_regs.address[3]``      2      765 to 776
+   ``slot_seq``              5           ``u_slot_seq.age[6]``                     2
+   ========================= =========== ========================================= ====== ============
+
+Chain 2 takes the flip-flops of both ``host_regs`` and ``slot_seq``, 11 in
+all.
+
+The chain table of the views is traced from the final database, so it and
+the scan shift simulation take the new order.
 
 13.5 Sign-off
 -------------
 
-Each revision is signed off with a ``[frozen]`` table against its own
-release 1.1 database, which keeps placement, pins, pin order and outline and
-lists the removed and resized cells. The final netlist must be equivalent to
-the synthesis of the new RTL, the RTL match is made against the new RTL, and
-every target of release 1.1 holds.
+Each revision is signed off with its own configuration, which holds the
+limits of release 1.1. The checks that concern the change are listed below.
+
+.. table:: Sign-off checks of the change
+
+   ============================= ======================================== ================================================
+   Check                         Reference                                Compared
+   ============================= ======================================== ================================================
+   ``[frozen]``                  release 1.1's final database of the      placement, pins, pin order and outline, with
+                                 same revision                            the removed cells listed by name from the patch
+                                                                          record and resized base cells in place
+   Equivalence                   synthesis of the new RTL                 final netlist, register by register, with
+                                                                          ``scan_en`` low
+   RTL match                     new RTL                                  final netlist, register by register
+   ``compare_revisions.py``      revision A's final netlist and chain     register names, scan and plain flip-flops,
+                                 table                                    chain tables row by row, and every scan
+                                                                          flip-flop of revision A in a chain
+   ``compare_pins.tcl``          revision A's pins                        revision B's pins (section 12.5)
+   ============================= ======================================== ================================================

@@ -62,6 +62,12 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+set places [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+
 # ============================================================================
 # Patch
 # ============================================================================
@@ -490,6 +496,7 @@ foreach unit [lsort [dict keys $groups]] {
 
   set data [find_iterm $successor SCD]
   set previous [$data getNet]
+  set first_net [$previous getName]
   $data disconnect
   dict set touched [$previous getName] $previous
   foreach inst $members {
@@ -500,6 +507,7 @@ foreach unit [lsort [dict keys $groups]] {
   }
   $data connect $previous
   dict set touched [$previous getName] $previous
+  lappend rewired "[$successor getName]/SCD $first_net -> [$previous getName]"
   utl::info FLW 982 "[llength $members] flip-flops of $unit inserted ahead of [$successor getName]"
 }
 close $scan_file
@@ -598,18 +606,19 @@ foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 set added {}
-set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $base $name]} {
     lappend added $inst
   } elseif {[dict get $base $name] ne [[$inst getMaster] getName]} {
     lappend added $inst
-    lappend resized "$name [dict get $base $name] [[$inst getMaster] getName]"
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+source [file join [file dirname [info script]] resized.tcl]
+lassign [settle_resized $places] resized reverted
+utl::info FLW 992 "[llength $resized] base cells resized in place, [llength $reverted] given their base cell again"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {

@@ -4,8 +4,9 @@
 # ============================================================================
 
 # The patched database is repaired against its own extracted parasitics,
-# from ECO_INPUT to ECO_OUTPUT. Only cells that the patch or an earlier
-# round added may change, so no base cell moves or changes size.
+# from ECO_INPUT to ECO_OUTPUT. Only the cells that the patch or an earlier
+# round added, and base cells on their nets, may change, and no base cell
+# moves (resized.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set ::clock_tree_built 1
@@ -27,31 +28,45 @@ report_tns -digits 3
 # ============================================================================
 # Cells that may change
 # ============================================================================
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 set base [dict create]
 set file [open $results/eco_base_cells.txt]
 while {[gets $file name] >= 0} { dict set base $name 1 }
 close $file
 
+# The nets of new cells are free. A base cell on such a net stays free too,
+# since a buffer that takes some of the net's loads reconnects their pins.
 set before [dict create]
+set places [dict create]
 set free_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
   if {[dict exists $base [$inst getName]]} {
-    $inst setDoNotTouch 1
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL"} { dict set free_nets [$net getName] 1 }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set free_nets [$net getName] 1 }
   }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $base [$inst getName]]} continue
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $free_nets [$net getName]]} { set free 1 }
+  }
+  if {!$free} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
   if {![dict exists $free_nets [$net getName]] && ![$net isSpecial]} { $net setDoNotTouch 1 }
 }
 
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ============================================================================
@@ -80,6 +95,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+source [file join [file dirname [info script]] resized.tcl]
+lassign [settle_resized $places] kept reverted
+utl::info FLW 992 "[llength $kept] base cells resized in place, [llength $reverted] given their base cell again"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -99,6 +117,16 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 986 "[llength $changed] new or resized cells, [dict size $nets] nets routed again"
+set file [open $reports/$::env(ECO_OUTPUT)_cells.txt w]
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    puts $file "resized $name [dict get $before $name] [[$inst getMaster] getName]"
+  } else {
+    puts $file "added $name [[$inst getMaster] getName]"
+  }
+}
+close $file
 
 global_route -end_incremental
 detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
