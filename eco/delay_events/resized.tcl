@@ -5,8 +5,8 @@
 
 # No base cell may move. A base cell that a repair resized goes back to its
 # own origin and orientation and is locked there if the larger cell fits
-# beside its neighbours. Otherwise it gets its base cell again, and the next
-# round's timing shows the cost.
+# inside its row and beside its neighbours. Otherwise it gets its base cell
+# again, and the next round's timing shows the cost.
 proc settle_resized {places} {
   set block [ord::get_db_block]
   set kept {}
@@ -18,13 +18,20 @@ proc settle_resized {places} {
     $inst setOrient $orient
     $inst setLocation $x $y
     set box [$inst getBBox]
-    set clash 0
+    set clash 1
+    foreach row [$block getRows] {
+      set edge [$row getBBox]
+      if {[$edge yMin] == [$box yMin] && [$edge xMin] <= [$box xMin] && [$edge xMax] >= [$box xMax]} {
+        set clash 0
+      }
+    }
     foreach other [$block getInsts] {
+      if {$clash} break
       if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
       set edge [$other getBBox]
       if {[$edge xMin] < [$box xMax] && [$edge xMax] > [$box xMin] &&
           [$edge yMin] < [$box yMax] && [$edge yMax] > [$box yMin]} {
-        if {[[$other getMaster] isBlock] || [$other getPlacementStatus] in {LOCKED FIRM}} {
+        if {[[$other getMaster] isBlock] || [$other getPlacementStatus] in {LOCKED FIRM COVER}} {
           set clash 1
           break
         }

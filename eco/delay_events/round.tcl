@@ -70,6 +70,19 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ============================================================================
+# Design repair
+# ============================================================================
+# The patch's design repair saw placement estimates. On the extracted
+# parasitics a long branch of a base net can still miss its slew limit
+# (revision B, first try: eco_101/B2 2.71 ns against 2.51 ns), so design
+# repair runs again on the free nets, with the limits of the patch stage.
+set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2
+                sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $weak_cells
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
+unset_dont_use $weak_cells
+
+# ============================================================================
 # Setup and hold
 # ============================================================================
 # The margins are twice the flow's, because the nets that a repair changes
@@ -98,6 +111,10 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] resized.tcl]
 lassign [settle_resized $places] kept reverted
 utl::info FLW 992 "[llength $kept] base cells resized in place, [llength $reverted] given their base cell again"
+set changed [lmap inst $changed {
+  if {[lsearch -exact $reverted [$inst getName]] >= 0} continue
+  set inst
+}]
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
