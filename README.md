@@ -11,16 +11,19 @@ interpolates them by three with a complex root-raised-cosine VSB filter,
 corrects the channel with a programmable complex pre-equalizer and the power
 amplifier with an adaptive memory-polynomial predistorter, and hands complex
 baseband to the DAC. An LMS engine updates the predistorter's four gain
-tables from aligned captures of the reference and the feedback receiver. It
-is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
+tables from aligned captures of the reference and the feedback receiver.
+Three sticky flags in STATUS report every event that can move the block's
+delay, which transmitters of a single-frequency network align on. It is one
+flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r27)](runs/layout.png)
+![Routed revision A (r30)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r27: the two
-rows of gain tables to the north and in the middle, with a 300 um passage
-between the tables of each row, the capture memories along the south edge,
-the predistorter and update engine in the channel between the gain rows,
-and the front end, host port and capture control in the south band.
+The picture shows the cells of the routed revision A of run r30, release
+1.1's layout with the delay-event ECO: the two rows of gain tables to the
+north and in the middle, with a 300 um passage between the tables of each
+row, the capture memories along the south edge, the predistorter and
+update engine in the channel between the gain rows, and the front end, host
+port and capture control in the south band.
 
 ## RTL freeze
 
@@ -44,60 +47,81 @@ on, the runs table gives the sign-off command's figure. The design is about twic
 planned 31,000 cells at the smallest accepted `EQ_TAPS`, which the
 specification (section 11.4) explains.
 
+The freeze moved a third time, to commit deacdb8, for the delay-event flags
+of release 1.2 (interface document, sections 5.3 and 7.5; design review,
+section 5), which a single-frequency network needs and which release 1.1
+lacked. The change adds 16 flip-flops and 66 logic cells by the
+sign-off count (54,654 in all), and it is made as an ECO on release 1.1's
+layouts, so the RTL of release 1.1 stays in the history at commit 336d11c,
+from which the base layouts are built.
+
 ## Targets and measured results
 
-The figures below come from run r29 (runs/release_r29.rst), one `make -j2
-signoff` of commit 336d11c from a clean clone with an empty build folder.
-Both revisions are signed off in it (SIGNOFF PASS), every own script
-passed, both revisions' views were built and read back, and `signoff run
---release` on the same build also gave SIGNOFF PASS for both. Runs r27 and
-r28 gave the same figure in every row. Releases are marked at the commits
-below.
+The figures below come from run r30 (runs/eco_r30.rst), the delay-event ECO
+of commit 5cafebf applied to the final databases of release 1.1 from run r29,
+which the released flow built from release 1.1's RTL in a clean clone. Both
+revisions give SIGNOFF PASS in r30 and every own script passed, but r30 is
+not one `make signoff` from a clean full clone: the base stages were not run
+again, and the ECO stages and sign-off ran in a development build. That
+single run, which makes release 1.2, is still to be made. Releases are
+marked at the commits below.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | dc13f6f | r27, repeated in r28 | both revisions signed off, views built and read back |
 | 1.1 | 336d11c | r29 | same layout and figures as 1.0; timing models with the block's derates, stand-alone SDC of each mode, scan chain tables |
+| 1.2 | not yet marked | r30 (ECO on r29's databases) | delay-event flags in STATUS as a functional ECO on both revisions; the release run from a clean full clone is open |
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.104 ns (func, slow); recovery met | setup WNS +0.049 ns | r29 sign-off |
-| Hold at slow and fast | not negative | +0.025 ns | +0.035 ns | r29 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r29 sign-off |
-| Clock port skew | 0.5 ns | 0.334 ns | 0.307 ns | r29 sign-off |
-| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r29 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r29 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r29, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 7 chains of 765 or 766 `clk` flip-flops, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r29, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r29 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,767 cells) | 59.4% routed (68,948 cells) | r29 sign-off |
-| Static IR drop | within 3% per rail | 0.050% | 0.058% | r29 sign-off |
-| Standby power | at most 15% of full load | 12.51% (8.49 of 67.88 mW of standard cells, typical) | 11.96% (8.15 of 68.15 mW) | r29, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.80 mW | 44.78 mW | r29 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.55 ns (mean 3.23), skew 0.681 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.479 ns; `clk_axi` mean 3.58 ns | r29, `make report-clocks` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.035 ns (func, slow); recovery met | setup WNS +0.048 ns | r30 sign-off |
+| Hold at slow and fast | not negative | +0.022 ns | +0.037 ns | r30 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r30 sign-off |
+| Clock port skew | 0.5 ns | 0.342 ns | 0.307 ns | r30 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.3 ps | 70.0 ps | r30 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r30 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r30, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 5 chains of 765 or 766 `clk` flip-flops, chain 2 of 776, chain 4 of 770, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r30, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r30 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,861 cells) | 59.5% routed (69,046 cells) | r30 sign-off |
+| Static IR drop | within 3% per rail | 0.048% | 0.058% | r30 sign-off |
+| Standby power | at most 15% of full load | 12.65% (8.61 of 68.05 mW of standard cells, typical) | 12.09% (8.26 of 68.30 mW) | r30, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.94 mW | 44.91 mW | r30 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.691 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.481 ns; `clk_axi` mean 3.58 ns | r30, `make report-clocks` |
+| ECO against release 1.1 | placement, pins, pin order and outline kept | 173 cells added, 81 removed, 0 resized, 0 moved | 183 cells added, 88 removed, 1 resized, 0 moved | r30 sign-off, `[frozen]` |
 
 ## Status
 
-Both revisions are signed off. In run r29 each revision's whole `signoff
-run` gave SIGNOFF PASS with 30 checks passed, and their own scripts passed:
-the scan shift simulation, the four-state check, the standby ratio, the
-clear-arc timing (revision A), the clock report, the views and the pin
-comparison (revision B). signoff/pending holds no open item.
+Release 1.1 is signed off (run r29). Release 1.2, the delay-event ECO, is
+signed off on release 1.1's databases in run r30: each revision's whole
+`signoff run` gave SIGNOFF PASS (31 and 31 checks passed), with
+its `[frozen]` table against its release 1.1 database, equivalence with the
+synthesis of the new RTL and the RTL match against the new RTL, and every
+own script passed: the scan shift simulation on the new chain tables, the
+four-state check, the standby ratio, the clear-arc timing (revision A), the
+clock report, the views, the pin comparison and the comparison of both
+revisions' registers and chains. signoff/pending holds no open item.
 
+- Open: the release run of 1.2, one `make signoff` from a clean full clone
+  that rebuilds release 1.1's layouts and applies the ECO to both, and the
+  release commit that it marks. r30 did not rebuild the bases.
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
-  runs and a second bench with enable probes bound to the macro and clock
-  gate cells (bench and coverage pass, the mutation bars pass, also at
-  `--release`, where the second bench does not count). On r29, in both
-  revisions: setup, scan stitching with buffered scan ports, clock trees with
-  clock port skew and clock-pin slew met, routing, antennas, fill, GDS,
-  DRC, LVS, IR drop, slew and capacitance, gate-level simulation,
-  equivalence, RTL match, crossings, netlist structure, recovery, hold, the
-  scan shift simulation, the four-state check and the standby ratio; in
-  revision B also the frozen logic and pin order against revision A and the
-  pin comparison.
+  runs (the delay events run after the standby run, since the sign-off
+  command takes at most 12) and a second bench with enable probes bound to
+  the macro and clock gate cells (bench and coverage pass, the mutation bars
+  pass). On r30, in both revisions: setup, hold, recovery, clock port skew
+  and clock-pin slew, routing, antennas, fill, GDS, DRC, LVS, IR drop, slew
+  and capacitance, gate-level simulation, equivalence, RTL match,
+  crossings, netlist structure, the frozen placement, pins, pin order and
+  outline, the scan shift simulation, the four-state check and the standby
+  ratio.
+- Delay events: one missed DAC instant whose sample waits exactly three
+  cycles cannot be told from nominal operation and sets no flag (design
+  review D1, interface section 5.3). It is documented and covered by the
+  bench, not flagged.
 - The ECO holds memory outputs to 90% of their capacitance limit, since
   the timer's violator list leaves out misses under about 1 fF, holds
   memory inputs to the typical corner's slew limit, buffers far loads
@@ -122,10 +146,22 @@ comparison (revision B). signoff/pending holds no open item.
   slacks of the flow's files within 2 ps on the views alone. A chain table
   gives the eight scan chains, and the scan shift simulation reads it.
 
-The design is one flat level, so flat timing across a hierarchy does not
-apply. The SDC sets no clock-path slew limit (`set_max_transition
--clock_path`), so no own clock-pin slew check is needed; the sign-off
-command's own clock slew limit applies.
+## Delay-event ECO
+
+The base of each revision is release 1.1's layout, built by the released
+flow from release 1.1's RTL, which `make` takes from commit 336d11c into
+build/base_rtl. A checkout without that commit fails the base stages with a
+message, so a full clone is needed. eco/delay_events/patch.py compares the
+registers' fan-in cones of both RTL versions on generic gates and copies only
+the changed cones of the new synthesis into each revision's own base: 16
+registers, 126 gates and 5 rewired register inputs, with 81 (A) and
+88 (B) dead cells swept. apply.tcl places the new cells beside the
+logic that reads the same signals, joins them to the nearest branch of each
+signal's buffer tree, inserts the new flip-flops into chains 2 and 4 at the
+same positions in both revisions, and repairs and routes only the changed
+nets; round.tcl then repairs them twice on extracted parasitics. No base
+cell moves (`cells_moved` 0 in both revisions); the record gives the cells
+added, removed and resized and the nets routed again.
 
 ## Tools
 
@@ -136,18 +172,25 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
-The test command is `make ci`. It runs `signoff run signoff/mersing_exc.toml
---only lock,design,bench,mutants,coverage`, synthesis, floorplan and
-placement, the project's placed-design and floorplan checks (including the
-scan chains), and `signoff run --early` on the placed database. Other
-targets:
+The checkout must be a full clone, because the base layouts are built from
+release 1.1's RTL at commit 336d11c. The test command is `make ci`. It runs
+`signoff run signoff/mersing_exc.toml --only
+lock,design,bench,mutants,coverage` on the RTL in rtl/, synthesis,
+floorplan and placement of the base (release 1.1's RTL, as the ECO starts
+from it), synthesis of the new RTL (`make eco-synth`), the project's
+placed-design and floorplan checks (including the scan chains), and
+`signoff run --early` on the placed base. In a checkout without the release
+commit the base steps fail with a message. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth floorplan place cts route eco gds` | the flow stages, each rebuilt only when its inputs' content changes |
-| `make -j2 signoff` | every stage of both revisions to GDS, side by side, the whole `signoff run` of each (recorded in runs/signoff.csv), the own scripts below on each, and the views |
-| `make revb-gds` | revision B's stages, on revision A's netlist and scan order, in build/revb |
+| `make synth floorplan place cts route eco gds` | the base flow stages of revision A, each rebuilt only when its inputs' content changes |
+| `make eco-synth`, `make eco-patch` | synthesis of the new RTL with the base's settings, and the patch of each revision |
+| `make eco-gds`, `make eco-b-gds` | the delay-event ECO on revision A's or B's base database, to GDS; a change of the patch reruns only these |
+| `make -j2 signoff` | every base stage and the ECO of both revisions, side by side, the whole `signoff run` of each (recorded in runs/signoff.csv), the own scripts below on each, and the views |
+| `make revb-gds` | revision B's base stages, on revision A's netlist and scan order, in build/revb |
 | `make signoff-revb` | revision B's `signoff run` and the comparison of its pins with revision A's |
+| `make compare-revisions` | both revisions' register lists and scan chain tables |
 | `make views`, `make revb-views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC of both modes, pin table and scan chain table of a revision, each read back |
 | `make views-compare`, `make views-readback` | the models against flat timing, and the SDC read back on the views alone, on views already written |
 | `make clear-arcs` | reset assertion through the flip-flops' clear arcs at the slow and fast corners |
@@ -171,8 +214,8 @@ targets:
 | tests/cases/ | generated bench inputs and expected data |
 | flow/ | ORFS configuration, SDC of both modes, hook and ECO scripts |
 | scripts/ | the project's own checks and CI steps |
-| mk/ | make rules of revision B and of the hand-off views |
-| eco/ | revision B's scan-order scripts, applied on revision A's netlist |
+| mk/ | make rules of revision B, of the delay-event ECO and of the hand-off views |
+| eco/ | revision B's scan-order scripts, and the delay-event ECO (patch, placement, repair rounds) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, constraints, integration notes, review table, model |
 | runs/ | table and records of flow runs, layout picture |
