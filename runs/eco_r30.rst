@@ -31,6 +31,12 @@ and half ``clk_axi`` rate on the new chain tables, XCHECK PASS on the RTL
 and the final netlists, STANDBY PASS, CLEAR ARCS PASS (A), PINS PASS (B) and
 REVISIONS PASS (registers and chain tables of both revisions).
 
+In a shallow clone (``git clone --depth 1``) of commit b713d66, ``make
+synth`` stops at the base stage with exit status 2::
+
+   release 1.1 (336d11cff3604343cfa36e3b4d616a0191f83847) is not in this checkout's history.
+   The base layouts are built from its RTL: use a full clone, not a shallow one.
+
 2. Patch
 ========
 
