@@ -287,8 +287,8 @@ the following table.
      - The delay cell is dropped, since the read paths have no 0.9 ns to give (section 11.2 now gives the measured budgets), and the script fails if a macro clock buffer is not inserted. Hold repair meets the macro input hold
      - r21's and r28's final databases at the slow corner (read paths, section 11.2) and the fast corner (macro input hold)
 
-4. Review of release 1.0
-========================
+4. Reviews of releases 1.0 and 1.1
+==================================
 
 Release 1.0 was read as chip integration reads a hand-off, and the released
 RTL was read against the interface document with directed runs of the
@@ -296,10 +296,14 @@ project's bench (streams with concurrent host traffic, a tap commit
 mid-stream, adaptation and capture commands while busy, feedback loop delays
 0 and 1, and about 5,000 mixed AXI transfers with 60 resets of each kind).
 No functional fault was found. ``EQ_TAPS`` other than 4, gate-level behaviour
-and scan were not covered by that reading. The findings are given in the
-following table.
+and scan were not covered by that reading. Release 1.1 was read in the same
+way against its views scripts, the integration notes (section 11) and its
+run record, and one ``make signoff`` of it from a clean clone was compared
+with the README. No fault was found in the views. The findings of both
+reviews (V1 to V4 for release 1.0, V5 to V7 for release 1.1) are given in
+the following table.
 
-.. list-table:: Release 1.0 review findings
+.. list-table:: Release review findings
    :header-rows: 1
    :widths: 6 8 30 30 26
 
@@ -328,6 +332,21 @@ following table.
      - A source holding ``sym_valid`` high sees 22 cycles of latency for each later symbol against 20 to 22 at the line rate, where the interface document said the latency was the same. The document did not say what the host port does with write data offered without its address while a read waits
      - The interface document (sections 4 and 7.1) gives the latency of each case with the same output timing, and the host port's order rule
      - ``+test=collisions`` (30 cases of a write half offered around a read)
+   * - V5
+     - serious
+     - A DAC that misses one sample instant leaves every later sample one DAC period late while the output buffer takes up the slip, and a symbol gap that empties the datapath anchors the stream again at 24 cycles. STATUS and SYM_COUNT do not change, so a single-frequency network cannot see its delay move
+     - Three sticky event flags in STATUS, cleared per bit through CMD, made as an ECO on both revisions (section 5 of this table)
+     - ``+test=events`` and the release 1.2 run r31, which signs off both revisions after the ECO
+   * - V6
+     - minor
+     - The record of release 1.1's run says that make's exit status was not recorded, so it cannot show that every step of the run passed
+     - The release run records make's exit status
+     - The record of run r31 (exit status 0)
+   * - V7
+     - minor
+     - Each setup and hold check of the timing models is one value, set for the constraints' input driver, so a chip that drives an input with a much slower edge sees the same check
+     - None in this release. The integration notes (section 11.3) state it
+     - ``make views`` (model against flat timing at the constraints' driver)
 
 5. Review of the delay-event change
 ===================================
@@ -363,7 +382,7 @@ were not run. The findings and their cover are given in the following table.
      - serious
      - With ``rtl/`` at the new RTL the released flow would synthesize the new RTL, so the ECO had no base. A shallow clone holds no release commit at all
      - The base stages take release 1.1's RTL from commit 336d11c into ``build/`` and fail with a message without it. The README asks for a full clone
-     - The release 1.2 run (runs/), from a clean full clone
+     - Run r31, one ``make signoff`` of release 1.2 from a clean full clone, whose rebuilt bases have r29's netlist and DEF byte for byte. A shallow clone stops with the message (run record r30)
    * - E3
      - serious
      - A flag flip-flop by the DAC pins, read and cleared from the south band, added nets of 1.5 to 2 mm across the middle row. Setup repair on a routed design only resizes, so such a net would stay unbuffered (0.3 to 0.4 pF against a 0.3 pF limit)

@@ -812,8 +812,7 @@ The flow places every register of ``dpd``, ``lms`` and ``dac_out`` in a
 region that covers the channel over the whole core width. A combinational
 cell joins the region when every register and macro pin in its fan-out
 belongs to these units, with port A counted to ``dpd`` and port B to
-``lms``. The region is inclusive, so repair and clock buffers may also be
-placed in it. No path of the read-modify-write loop or of the adder tree
+``lms``. No path of the read-modify-write loop or of the adder tree
 then leaves the channel, and the output buffer sits at the channel's east
 end beside the ``dac_*`` pins. The BIST read registers of the gain tables
 join the channel region and those of the capture memories the capture band,
@@ -835,9 +834,12 @@ The regions' content is listed below from the global placement of run r16.
 
 The cells outside both regions take 315,942 um2. The capture band holds the
 capture unit's registers beside the capture row, because the capture read
-data has the macro's access of about 6.5 ns behind it (section 11.2). Run r16 showed
-the floorplan placed as planned but did not route (the project's run
-records), so this section is not yet closed.
+data has the macro's access of about 6.5 ns behind it (section 11.2). Run r16
+placed the floorplan as planned but did not route. The regions now steer
+global placement only and are released before legalization, so that repair
+and clock buffers of the units' nets are placed freely, and with the
+passages of section 12.2 both revisions route and sign off from run r27 on
+(the project's run records).
 
 The region lies 10 um inside the rows' pin edges, which keeps the macro
 keep-outs free for pin access.

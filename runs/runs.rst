@@ -67,4 +67,6 @@ revision B.
    r29 35ad4b0 4       GDS   54,588      68,948       1,022,302       59.4% +0.049         0              +0.035        0        0   release_r29.rst (revision B)
    r30 deacdb8 4       GDS   54,654      68,861       1,021,623       53.4% +0.035         0              +0.022        0        0   eco_r30.rst
    r30 deacdb8 4       GDS   54,654      69,046       1,024,421       59.5% +0.048         0              +0.037        0        0   eco_r30.rst (revision B)
+   r31 deacdb8 4       GDS   54,654      68,861       1,021,623       53.4% +0.035         0              +0.022        0        0   release_r31.rst
+   r31 deacdb8 4       GDS   54,654      69,046       1,024,421       59.5% +0.048         0              +0.037        0        0   release_r31.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

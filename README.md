@@ -16,14 +16,14 @@ Three sticky flags in STATUS report every event that can move the block's
 delay, which transmitters of a single-frequency network align on. It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r30)](runs/layout.png)
+![Routed revision A (r31)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r30, release
-1.1's layout with the delay-event ECO: the two rows of gain tables to the
-north and in the middle, with a 300 um passage between the tables of each
-row, the capture memories along the south edge, the predistorter and
-update engine in the channel between the gain rows, and the front end, host
-port and capture control in the south band.
+The picture shows the cells of the routed revision A of run r31 (release
+1.2, release 1.1's layout with the delay-event ECO): the two rows of gain
+tables to the north and in the middle, with a 300 um passage between the
+tables of each row, the capture memories along the south edge, the
+predistorter and update engine in the channel between the gain rows, and
+the front end, host port and capture control in the south band.
 
 ## RTL freeze
 
@@ -57,67 +57,73 @@ from which the base layouts are built.
 
 ## Targets and measured results
 
-The figures below come from run r30 (runs/eco_r30.rst), the delay-event ECO
-of commit 5cafebf applied to the final databases of release 1.1 from run r29,
-which the released flow built from release 1.1's RTL in a clean clone. Both
-revisions give SIGNOFF PASS in r30 and every own script passed, but r30 is
-not one `make signoff` from a clean full clone: the base stages were not run
-again, and the ECO stages and sign-off ran in a development build. That
-single run, which makes release 1.2, is still to be made. Releases are
-marked at the commits below.
+The figures below come from run r31 (runs/release_r31.rst), one `make -j2
+signoff` of commit 5550d80 in a clean full clone, which rebuilt release
+1.1's layouts of both revisions, applied the delay-event ECO to each and
+signed both off. It ended with exit status 0 after 3 h 11 min. The rebuilt
+bases are r29's layouts (same netlist and DEF), and every sign-off figure
+equals that of run r30 (runs/eco_r30.rst), the development run of the ECO.
+Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | dc13f6f | r27, repeated in r28 | both revisions signed off, views built and read back |
 | 1.1 | 336d11c | r29 | same layout and figures as 1.0; timing models with the block's derates, stand-alone SDC of each mode, scan chain tables |
-| 1.2 | not yet marked | r30 (ECO on r29's databases) | delay-event flags in STATUS as a functional ECO on both revisions; the release run from a clean full clone is open |
+| 1.2 | 5550d80 | r31 | delay-event flags in STATUS as a functional ECO on release 1.1's layouts of both revisions |
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.035 ns (func, slow); recovery met | setup WNS +0.048 ns | r30 sign-off |
-| Hold at slow and fast | not negative | +0.022 ns | +0.037 ns | r30 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r30 sign-off |
-| Clock port skew | 0.5 ns | 0.342 ns | 0.307 ns | r30 sign-off |
-| Clock-pin slew | 150 ps at typical | 75.3 ps | 70.0 ps | r30 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r30 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r30, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 5 chains of 765 or 766 `clk` flip-flops, chain 2 of 776, chain 4 of 770, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r30, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r30 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,861 cells) | 59.5% routed (69,046 cells) | r30 sign-off |
-| Static IR drop | within 3% per rail | 0.048% | 0.058% | r30 sign-off |
-| Standby power | at most 15% of full load | 12.65% (8.61 of 68.05 mW of standard cells, typical) | 12.09% (8.26 of 68.30 mW) | r30, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.94 mW | 44.91 mW | r30 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.691 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.481 ns; `clk_axi` mean 3.58 ns | r30, `make report-clocks` |
-| ECO against release 1.1 | placement, pins, pin order and outline kept | 173 cells added, 81 removed, 0 resized, 0 moved | 183 cells added, 88 removed, 1 resized, 0 moved | r30 sign-off, `[frozen]` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.035 ns (func, slow); recovery met | setup WNS +0.048 ns | r31 sign-off |
+| Hold at slow and fast | not negative | +0.022 ns | +0.037 ns | r31 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r31 sign-off |
+| Clock port skew | 0.5 ns | 0.342 ns | 0.307 ns | r31 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.3 ps | 70.0 ps | r31 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r31 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r31, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 5 chains of 765 or 766 `clk` flip-flops, chain 2 of 776, chain 4 of 770, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r31, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r31 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,861 cells) | 59.5% routed (69,046 cells) | r31 sign-off |
+| Static IR drop | within 3% per rail | 0.048% | 0.058% | r31 sign-off |
+| Standby power | at most 15% of full load | 12.65% (8.61 of 68.05 mW of standard cells, typical) | 12.09% (8.26 of 68.30 mW) | r31, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.94 mW | 44.91 mW | r31 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.691 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.481 ns; `clk_axi` mean 3.58 ns | r31, `make report-clocks` |
+| ECO against release 1.1 | placement, pins, pin order and outline kept | 173 cells added, 81 removed, 0 resized, 0 moved | 183 cells added, 88 removed, 1 resized, 0 moved | r31 sign-off, `[frozen]` |
 
 ## Status
 
-Release 1.1 is signed off (run r29). Release 1.2, the delay-event ECO, is
-signed off on release 1.1's databases in run r30: each revision's whole
-`signoff run` gave SIGNOFF PASS (31 and 31 checks passed), with
-its `[frozen]` table against its release 1.1 database, equivalence with the
-synthesis of the new RTL and the RTL match against the new RTL, and every
-own script passed: the scan shift simulation on the new chain tables, the
-four-state check, the standby ratio, the clear-arc timing (revision A), the
-clock report, the views, the pin comparison and the comparison of both
-revisions' registers and chains. signoff/pending holds no open item.
+Release 1.2 is signed off (run r31). In one `make -j2 signoff` from a
+clean full clone, each revision's whole `signoff run` gave SIGNOFF PASS
+(31 and 31 checks passed), with its `[frozen]` table against its rebuilt
+release 1.1 database, equivalence with the synthesis of the new RTL and the
+RTL match against the new RTL, and every own script passed: the scan shift
+simulation on the new chain tables, the four-state check, the standby
+ratio, the clear-arc timing (revision A), the clock report, the views, the
+pin comparison and the comparison of both revisions' registers and chains.
+`signoff run --release` on the same build passed for both revisions (32
+checks passed each). signoff/pending holds no open item.
 
-- Open: the release run of 1.2, one `make signoff` from a clean full clone
-  that rebuilds release 1.1's layouts and applies the ECO to both, and the
-  release commit that it marks. r30 did not rebuild the bases.
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs (the delay events run after the standby run, since the sign-off
   command takes at most 12) and a second bench with enable probes bound to
   the macro and clock gate cells (bench and coverage pass, the mutation bars
-  pass). On r30, in both revisions: setup, hold, recovery, clock port skew
+  pass). On r31, in both revisions: setup, hold, recovery, clock port skew
   and clock-pin slew, routing, antennas, fill, GDS, DRC, LVS, IR drop, slew
   and capacitance, gate-level simulation, equivalence, RTL match,
   crossings, netlist structure, the frozen placement, pins, pin order and
   outline, the scan shift simulation, the four-state check and the standby
   ratio.
+- Open, known and left as they are: the outcome of a CMD clear that meets a
+  host reset is not pinned down by a test, since the interface document
+  allows either (design review D4). The bench's flag monitor allows a stall
+  from each sample's earliest due cycle and does not place the slot grid
+  (D2). A late symbol whose sample reaches the port one cycle after a
+  missed DAC instant sets no flag, which the interface document states,
+  and no bench case runs it. The ECO put 11 of its 16 flip-flops into
+  chain 2 (776 against 765 to 770 for the other `clk` chains). Release 1.1's
+  scan patterns no longer fit chains 2 and 4.
 - Delay events: one missed DAC instant whose sample waits exactly three
   cycles cannot be told from nominal operation and sets no flag (design
   review D1, interface section 5.3). It is documented and covered by the
