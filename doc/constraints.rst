@@ -179,27 +179,27 @@ The macro positions are listed below as placed on the routing tracks.
    =========== ================ ====== ===========================
    Instance    Lower left (um)  Orient Row
    =========== ================ ====== ===========================
-   gain_ram0   250.16, 1337.23  R0     north, flush with the core
-   gain_ram1   1113.20, 1337.23 R0     north, flush with the core
-   gain_ram2   250.16, 700.26   MX     500 um below the north row
-   gain_ram3   1113.20, 700.26  MX     500 um below the north row
+   gain_ram0   240.08, 1337.23  R0     north, flush with the core
+   gain_ram1   1243.28, 1337.23 R0     north, flush with the core
+   gain_ram2   240.08, 700.26   MX     500 um below the north row
+   gain_ram3   1243.28, 700.26  MX     500 um below the north row
    ref_ram0    20.10, 51.34     MX     capture row
    ref_ram1    446.82, 51.34    MX     capture row
    fb_ram0     903.78, 51.34    MX     capture row
    fb_ram1     1330.02, 51.34   MX     capture row
    =========== ================ ====== ===========================
 
-The two tables of a gain row stand 160 um apart. The predistorter, the
+The two tables of a gain row stand 300.4 um apart. The predistorter, the
 update engine and the output buffer are held to a region over the channel
 between the rows, derived in the Mersing-EXC specification, section 12, so
 only register-to-register buses cross the middle row, through the gap
 between its tables or around its ends. In run r13, with a 24 um gap and the
 update engine spread on both sides of the row, the router took detours of up
 to 1 mm around the row, which cost 3.1 ns of setup. The gain rows
-end at x = 1816.03 um, 179.3 um from revision B's east core edge. The
+end at x = 1946.11 um, 49.3 um from revision B's east core edge. The
 capture row ends at 1746.66 um. The capture row lies 40 um above
-the south core edge, with 10 um between the two macros of a pair and 40 um
-between the pairs, where the BIST bus climbs from the south pins.
+the south core edge, with 9.6 to 10.1 um between the two macros of a pair
+and 40.3 um between the pairs, where the BIST bus climbs from the south pins.
 
 Rows are cut 10 um around every macro, and no row narrower than 20 um is
 kept in a gap. The gap between the capture pairs carries a placement

@@ -126,20 +126,23 @@ extended to 16 bits. Gain entries and pre-equalizer taps are in a format with
 ===============
 
 ``sym_ready`` is high while the symbol register is free. A symbol is stored
-in the handshake cycle, and the register is freed when the symbol's third
-slot starts. A source that holds ``sym_valid`` high therefore hands over each
+in the handshake cycle, and the register is freed at the end of the slot in
+which the symbol's second sample enters the datapath, also when the next slot
+stalls. A source that holds ``sym_valid`` high therefore hands over each
 later symbol in the cycle after the register is freed, and that symbol's
 latency (section 5.1) is 22 cycles, while a source at the line rate sees 20
 to 22 cycles. The output timing is the same in both cases, because the
 symbol waits in the register for the same slot boundary. The symbol register and ``sym_ready`` are clocked by
 the ungated part of ``clk``, so every symbol that completes a handshake is
 kept and produces exactly three output samples. ``sym_ready`` is low from just after
-assertion edge 6 of a core reset until the core is released (section 9).
+assertion edge 6 of a core reset (section 9.1) up to and including the cycle
+that ends at release edge 7, so the first symbol handshake is at release edge
+8 at the earliest.
 
 The input accepts at most one symbol per three slots on average (12.78
 Msym/s), against the 10.762 Msym/s line rate. Because the register is freed
-when the held symbol's third slot starts, two handshakes can lie as close as
-7 cycles. ``sym_valid`` may be held high, and the symbol is then taken as
+at the end of the held symbol's second slot, two handshakes can lie as close
+as 7 cycles. ``sym_valid`` may be held high, and the symbol is then taken as
 soon as the register is free.
 
 5. DAC output
@@ -193,8 +196,8 @@ one DAC period late, while the output buffer takes up the slip. A DAC that
 asks for samples faster than they come finds none. A gap in the symbols long
 enough to empty the datapath ends the stream, and the next symbol starts a
 new one, whose first sample is anchored again at 24 cycles. Each of these
-events sets a sticky flag in STATUS (section 7.5), apart from the one kind of
-missed instant given at the end of this section.
+events sets a sticky flag in STATUS (section 7.5), apart from the two cases
+given at the end of this section.
 
 The events are defined with the counts below, which start at the release of
 the last core reset. A handshake is before cycle t if it completed at a clock
@@ -293,7 +296,10 @@ their handshake. Byte strobes apply to every writable location.
 The port is idle from the ``clk_axi`` edge after a response handshake. At
 each edge at which it is idle, it chooses a write if either half of one is
 offered, else a read if one is offered. It then serves that transfer alone
-until its response handshake. The order is given in the following table.
+until its response handshake. It chooses nothing at the ``clk_axi`` edges
+from assertion edge 5 or 6 of a core reset up to release edge 3 or 4
+(section 9.1), and at its next edge it chooses by the rule above. The order
+is given in the following table.
 
 .. table:: Write and read at an idle port
 
@@ -394,7 +400,8 @@ The fields are listed below. Bits not listed read as zero and ignore writes.
    STATUS       1        LMS_BUSY      the update engine walks a capture
    STATUS       2        ADAPT_ACTIVE  ADAPT_EN is set or a block is in progress
    STATUS       3        CAPTURE_DONE  a complete capture is in the capture memories
-   STATUS       4        DP_BUSY       a sample is in the datapath or the output buffer
+   STATUS       4        DP_BUSY       a symbol is held in the symbol register, or a sample is
+                                       in the datapath or the output buffer
    STATUS       5        STREAM_START  a stream has started (sticky, section 7.5)
    STATUS       6        OUT_LATE      a sample was late at the DAC port (sticky, section 7.5)
    STATUS       7        OUT_EMPTY     the DAC asked during a stream and found no sample
@@ -432,10 +439,11 @@ leaves it. These bits act in every state of the block, also while a capture
 or an adaptation block is in progress, when CMD.CAPTURE and CMD.ADAPT are
 ignored (section 8.3). A CMD write clears its flags at one ``clk`` edge, the
 clearing edge, after the ``clk_axi`` edge of its last address or data
-handshake and before ``s_axi_bvalid`` rises. A read of STATUS returns the
-flags as they stand in one cycle after the ``clk_axi`` edge of its read
-address handshake and before ``s_axi_rvalid`` rises, and it never clears
-them.
+handshake and before the ``clk_axi`` edge at which ``s_axi_bvalid`` rises. A
+read of STATUS returns the flags as they stand in one cycle after the
+``clk_axi`` edge of its read address handshake and before ``s_axi_rvalid``
+rises, and it never clears them. STATUS bits 0 to 4, BLOCKS and SYM_COUNT are
+read in the same cycle and show the state of up to two cycles before it.
 
 The outcome wherever a flag meets another request, a reset or a change of
 mode is given below.
@@ -484,10 +492,10 @@ mode is given below.
 CMD.CAPTURE or CMD.ADAPT arms a capture before the command's write response
 is returned. With TRIG_SEG = 0 the first sample that reaches the predistorter
 input after the capture is armed is marked. With
-TRIG_SEG = 1 the marked sample is the first sample of the next symbol that
-has the segment-start flag. The reference capture stores the marked sample
-and the next 1,023 samples at the predistorter input (reference sample
-n = 0 to 1,023).
+TRIG_SEG = 1 the marked sample is the first sample of a segment-start symbol
+that reaches the predistorter input after the capture is armed. The reference
+capture stores the marked sample and the next 1,023 samples at the
+predistorter input (reference sample n = 0 to 1,023).
 
 The mark travels with the sample to its DAC handshake. The feedback capture
 then stores the first feedback sample that arrives at least T cycles after
@@ -497,6 +505,9 @@ handshake cycle, is stored. Program T between the arrival of the marked
 sample's feedback and that of the sample before it, so the alignment does not
 depend on the output-buffer occupancy or on the DAC phase.
 
+A capture is complete only when all its reference and feedback samples have
+arrived. Only ``rst_n`` ends a capture or block that waits for them.
+
 8.2 Update
 ----------
 
@@ -505,6 +516,10 @@ walks them, one sample per slot, and updates the four gain tables (section
 4.5 of the specification gives the arithmetic). A block ends when the walk
 ends. With ADAPT_EN set, blocks repeat, each with a capture armed as by
 CMD.ADAPT. Clearing ADAPT_EN stops after the current block.
+
+The first update of a block is written within 30 cycles after both captures
+are complete. With ADAPT_EN set, the next capture is armed within three cycles
+after the block ends.
 
 8.3 Access during adaptation
 ----------------------------
@@ -520,6 +535,8 @@ The outcome when requests meet on one address or resource is given below.
    ADAPT_ACTIVE is set
    Host gain-table read of an entry that   returns the entry either before or after that
    an update is changing                   update, never a mix; the order is free
+   Host gain-table write and predistorter  the read returns the entry before or after the
+   read of the same entry                  write, never a mix. The order is free.
    Host capture read during a capture      returns the word stored at that index at the time
                                            of the read, from the current capture if it has
                                            reached the index, else from the previous one;
@@ -527,6 +544,13 @@ The outcome when requests meet on one address or resource is given below.
    Host tap write during a commit          cannot occur: the commit's response follows the copy
    CMD.CAPTURE or CMD.ADAPT while a        ignored (OKAY); the running capture or block
    capture or block is in progress         continues
+   ADAPT_EN set while a capture armed by   ADAPT_ACTIVE is set at once, and the block arms
+   CMD.CAPTURE is in progress              its own capture when that capture is complete
+   MU, LOOP_DELAY or TRIG_SEG write        MU acts between two updates. LOOP_DELAY acts from
+   during a capture or block               the next marked DAC handshake. TRIG_SEG acts from
+                                           the next arming.
+   NORM_GAIN write while LMS_BUSY is set   not allowed, because one update can then take a
+                                           mix of the old and new gain
    Predistorter table read and update      the read at a sample sees every update written
    write on the same entry                 before it; an update's read sees the previous
                                            update, even for consecutive samples in one bin

@@ -209,8 +209,9 @@ With DPD_EN set, the output is
 in I and Q, where G_m is gain table m and x[n − m] = 0, with bin 0, before the
 first sample after reset. With DPD_EN clear, v[n] = x[n]. The delay line and
 the bins shift with every valid sample in both cases. DPD_EN is changed only
-while the datapath is idle (STATUS.DP_BUSY clear); a change while samples
-flow takes effect at a sample boundary that is not specified.
+while the datapath is idle (STATUS.DP_BUSY clear). A change while samples
+flow takes effect at a sample boundary that is not specified, and every sample
+that reaches the predistorter after the write response has the new setting.
 
 4.5 Update
 ----------
@@ -599,7 +600,7 @@ source unless marked as combinational, and all are on ``clk``.
    ``ref_seg``               ``dpd``        ``capture``      that sample is the first of a segment-start symbol
    ``ref_mark``              ``capture``    ``dpd``          combinational: mark that sample
    ``dac_mark_hs``           ``dac_out``    ``capture``      the DAC handshake of a marked sample (one pulse)
-   ``dp_busy``               ``slot_seq``   ``host_if``      a sample is in the datapath or the output buffer
+   ``dp_busy``               ``slot_seq``   ``host_if``      a symbol is held in ``sym_in``, or a sample is in the datapath or the output buffer
    ``sym_accept``            ``sym_in``     ``host_if``      a symbol handshake (one pulse)
    ``late_wait``             ``dac_out``    ``host_if``      a sample has waited at the port for four cycles in a row (one pulse)
    ``empty_ask``             ``dac_out``    ``slot_seq``     ``dac_ready`` high with no sample at the port, outside the hold count (one pulse)

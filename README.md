@@ -12,8 +12,9 @@ corrects the channel with a programmable complex pre-equalizer and the power
 amplifier with an adaptive memory-polynomial predistorter, and hands complex
 baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver.
-Three sticky flags in STATUS report every event that can move the block's
-delay, which transmitters of a single-frequency network align on. It is one
+Three sticky flags in STATUS report the events that can move the block's
+delay, which transmitters of a single-frequency network align on, apart from
+two unflagged cases (interface document, section 5.3). It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ![Routed revision A (r31)](runs/layout.png)
