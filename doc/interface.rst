@@ -193,11 +193,13 @@ With symbols at the line rate and a DAC locked to them, the delay is set by
 the first sample of a stream (section 5.1) and does not move. It can move in
 three ways. A DAC that misses one sample instant leaves every later sample
 one DAC period late, while the output buffer takes up the slip. A DAC that
-asks for samples faster than they come finds none. A gap in the symbols long
-enough to empty the datapath ends the stream, and the next symbol starts a
-new one, whose first sample is anchored again at 24 cycles. Each of these
-events sets a sticky flag in STATUS (section 7.5), apart from the two cases
-given at the end of this section.
+asks for samples faster than they come finds none, or it takes the sample
+that the first-sample hold keeps in reserve, and every later sample leaves
+one DAC period early. A gap in the symbols long enough to empty the datapath
+ends the stream, and the next symbol starts a new one, whose first sample is
+anchored again at 24 cycles. Each of these events sets a sticky flag in
+STATUS (section 7.5), apart from the two cases given at the end of this
+section.
 
 The events are defined with the counts below, which start at the release of
 the last core reset. A handshake is before cycle t if it completed at a clock
@@ -242,19 +244,24 @@ The events are listed below with the first cycle in which the flag reads 1.
    OUT_LATE       a stall decision                                                 t + 2
    OUT_EMPTY      ``dac_ready`` high and ``dac_valid`` low, with P(t) > 0 and t    t + 3
                   outside the first-sample hold
+   OUT_EMPTY      a DAC handshake, with another DAC handshake in cycle t − 1 or    t + 3
+                  t − 2
    ============== ================================================================ =========
 
 A sample that waits at the port therefore raises one OUT_LATE event in its
 fourth cycle of waiting, however long it waits.
 
 A rate-locked DAC raises ``dac_ready`` at its sample instants, which lie 3 or
-4 cycles apart, so no sample waits more than three cycles. Nominal operation,
-with symbols at the line rate and such a DAC, sets only STREAM_START, once a
-stream. A DAC that takes exactly one sample every fourth cycle, with symbols
-at the line rate, fills the buffer and stalls the datapath, although no
-sample waits more than three cycles. A DAC that holds ``dac_ready`` high
-between its samples asks faster than the line rate and sets OUT_EMPTY during
-a stream.
+4 cycles apart, so no sample waits more than three cycles and no two of its
+handshakes are less than three cycles apart. An extra ask between two
+instants gives a handshake at most two cycles from one of theirs, or one of
+them finds the port empty. Nominal operation, with symbols at the line rate
+and such a DAC, sets only STREAM_START, once a stream. A DAC that takes
+exactly one sample every fourth cycle, with symbols at the line rate, fills
+the buffer and stalls the datapath, although no sample waits more than three
+cycles. A DAC that holds ``dac_ready`` high between its samples asks faster
+than the line rate and sets OUT_EMPTY during a stream. So does a DAC that
+takes buffered samples in consecutive cycles after a pause.
 
 A DAC that misses an instant leaves its sample at the port until its next
 instant, and every later sample leaves one DAC period late. The sample then
@@ -404,8 +411,8 @@ The fields are listed below. Bits not listed read as zero and ignore writes.
                                        in the datapath or the output buffer
    STATUS       5        STREAM_START  a stream has started (sticky, section 7.5)
    STATUS       6        OUT_LATE      a sample was late at the DAC port (sticky, section 7.5)
-   STATUS       7        OUT_EMPTY     the DAC asked during a stream and found no sample
-                                       (sticky, section 7.5)
+   STATUS       7        OUT_EMPTY     the DAC asked faster than samples came (sticky,
+                                       section 7.5)
    STATUS       31:16    BLOCKS        adaptation blocks completed, modulo 65,536
    MU           3:0      MU_SHIFT      step size μ = 2^−MU_SHIFT
    NORM_GAIN    15:0     G_I           normalization gain g, real part (14 fractional bits)

@@ -98,27 +98,32 @@ event, also the first one after standby. The sources are listed below.
    ================ ============ ==================================================================
    ``late_wait``    ``dac_out``  ``dac_valid`` high and ``dac_ready`` low for the fourth cycle in
                                  a row
-   ``empty_ask``    ``dac_out``  ``dac_ready`` high, ``dac_valid`` low and the hold count at zero
+   ``ask_ahead``    ``dac_out``  ``dac_ready`` high, ``dac_valid`` low and the hold count at zero,
+                                 or a DAC handshake one or two cycles after the one before
    ``stream_start`` ``slot_seq`` a symbol handshake with nothing in flight or buffered, the
                                  condition that loads ``first_hold``
    ``stall``        ``slot_seq`` the stall decision, a phase-2 cycle after which the next slot
                                  does not advance
-   ``out_empty``    ``slot_seq`` ``empty_ask`` high, with a sample in flight, buffered or held in
+   ``out_empty``    ``slot_seq`` ``ask_ahead`` high, with a sample in flight, buffered or held in
                                  ``sym_in`` and ``first_hold`` at zero in the cycle that
-                                 ``empty_ask`` describes
+                                 ``ask_ahead`` describes
    ================ ============ ==================================================================
 
 ``dac_out`` counts the cycles of a wait in ``wait_count``, which stops at 4
 and clears when the wait ends, so a wait of any length gives one
-``late_wait``. Its detection flip-flops run on the free ``clk`` with
-``rst_core``, because the ``dac_out`` gate is off while the buffer is empty,
-which is exactly when OUT_EMPTY happens. ``dac_ready`` gains two gate loads
+``late_wait``. The last two handshakes are kept in ``read_seen``, so that
+a handshake one or two cycles after another raises ``ask_ahead``. A
+rate-locked DAC never does this, and an extra ask between its instants
+always does unless one of them finds the port empty. Its detection
+flip-flops run on the free ``clk`` with ``rst_core``, because the
+``dac_out`` gate is off while the buffer is empty, which is exactly when an
+empty ask happens. ``dac_ready`` gains two gate loads
 there, one for the wait count and one for ``empty_ask``, beside its existing
 loads.
 
 ``slot_seq`` takes ``stall`` from its decision (``next_advance`` low in
 phase 2) and not from ``advance``, which is also low after a reset with
-nothing in flight. It qualifies ``empty_ask`` with ``in_stream_seen`` and
+nothing in flight. It qualifies ``ask_ahead`` with ``in_stream_seen`` and
 ``hold_seen``, copies of its own state registered one cycle, so that all
 three describe the same cycle. A held symbol is one that ``sym_in`` took in
 an earlier cycle and has not released.
@@ -603,10 +608,10 @@ source unless marked as combinational, and all are on ``clk``.
    ``dp_busy``               ``slot_seq``   ``host_if``      a symbol is held in ``sym_in``, or a sample is in the datapath or the output buffer
    ``sym_accept``            ``sym_in``     ``host_if``      a symbol handshake (one pulse)
    ``late_wait``             ``dac_out``    ``host_if``      a sample has waited at the port for four cycles in a row (one pulse)
-   ``empty_ask``             ``dac_out``    ``slot_seq``     ``dac_ready`` high with no sample at the port, outside the hold count (one pulse)
+   ``ask_ahead``             ``dac_out``    ``slot_seq``     ``dac_ready`` high with no sample at the port, outside the hold count, or a handshake one or two cycles after the one before (one pulse)
    ``stream_start``          ``slot_seq``   ``host_if``      a symbol handshake starts a stream (one pulse)
    ``stall``                 ``slot_seq``   ``host_if``      the next slot is held (one pulse)
-   ``out_empty``             ``slot_seq``   ``host_if``      ``empty_ask`` during a stream, outside the first-sample hold (one pulse)
+   ``out_empty``             ``slot_seq``   ``host_if``      ``ask_ahead`` during a stream, outside the first-sample hold (one pulse)
    ``dpd_en``                ``host_if``    ``dpd``          CTRL.DPD_EN
    ``mu_load``               ``host_if``    ``lms``          MU written: the update engine's own copy of MU_SHIFT loads at the same edge
    ``mu_value``              ``host_if``    ``lms``          the value written to MU_SHIFT
@@ -898,7 +903,7 @@ band. The signals between ``dac_out`` and the south band are listed below.
    ``buffer_count``   3     ``dac_out`` occupancy  ``slot_seq`` stall decision    kept
    ``first_hold``     2     ``slot_seq``           ``dac_out`` hold count         kept
    ``late_wait``      1     ``dac_out`` flip-flop  ``host_regs`` OUT_LATE         added
-   ``empty_ask``      1     ``dac_out`` flip-flop  ``slot_seq`` OUT_EMPTY         added
+   ``ask_ahead``      1     ``dac_out`` flip-flop  ``slot_seq`` OUT_EMPTY         added
    ================== ===== ====================== ============================== ============
 
 Revision B has about two tracks for each crossing net (section 12.3), so no

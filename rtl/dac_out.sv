@@ -23,7 +23,7 @@ module dac_out (
   output logic               dac_mark_hs,
   output logic [2:0]         buffer_count,
   output logic               late_wait,
-  output logic               empty_ask
+  output logic               ask_ahead
 );
 
   localparam logic [1:0] PHASE0 = 2'd0;
@@ -52,6 +52,7 @@ module dac_out (
   logic        read;
   logic        waiting;
   logic [2:0]  wait_count;
+  logic [1:0]  read_seen;
 
   assign write = v_valid && advance && slot_phase == PHASE0;
   assign read  = dac_valid && dac_ready;
@@ -169,15 +170,20 @@ module dac_out (
   // ==========================================================================
 
   // These run on the free clock, because the gate is closed while the
-  // buffer is empty, which is when empty_ask is raised. The wait count stops
+  // buffer is empty, which is when an empty ask comes. The wait count stops
   // at 4, so a wait of any length gives one late_wait pulse.
+  //
+  // A rate-locked DAC asks every 3 or 4 cycles. An ask between two of its
+  // instants finds the sample that the first-sample hold keeps in reserve,
+  // so it is seen as a handshake one or two cycles after the one before.
   assign waiting = dac_valid && !dac_ready;
 
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       wait_count <= 3'd0;
       late_wait  <= 1'b0;
-      empty_ask  <= 1'b0;
+      read_seen  <= 2'b00;
+      ask_ahead  <= 1'b0;
     end else begin
       if (!waiting) begin
         wait_count <= 3'd0;
@@ -185,7 +191,8 @@ module dac_out (
         wait_count <= wait_count + 3'd1;
       end
       late_wait <= waiting && wait_count == 3'd3;
-      empty_ask <= dac_ready && !dac_valid && hold == 3'd0;
+      read_seen <= {read_seen[0], read};
+      ask_ahead <= (dac_ready && !dac_valid && hold == 3'd0) || (read && read_seen != 2'b00);
     end
   end
 

@@ -126,7 +126,7 @@ module mersing_exc #(
   logic [2:0] buffer_count;
   logic [1:0] first_hold;
   logic       dp_busy;
-  logic       empty_ask;
+  logic       ask_ahead;
   logic       stream_start;
   logic       stall;
   logic       out_empty;
@@ -150,7 +150,7 @@ module mersing_exc #(
     .dpd_clk_en    (dpd_clk_en),
     .dac_clk_en    (dac_clk_en),
     .dp_busy       (dp_busy),
-    .empty_ask     (empty_ask),
+    .ask_ahead     (ask_ahead),
     .stream_start  (stream_start),
     .stall         (stall),
     .out_empty     (out_empty)
@@ -281,7 +281,7 @@ module mersing_exc #(
     .dac_mark_hs  (dac_mark_hs),
     .buffer_count (buffer_count),
     .late_wait    (late_wait),
-    .empty_ask    (empty_ask)
+    .ask_ahead    (ask_ahead)
   );
 
   // ==========================================================================

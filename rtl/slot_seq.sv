@@ -22,7 +22,7 @@ module slot_seq (
   output logic       dpd_clk_en,
   output logic       dac_clk_en,
   output logic       dp_busy,
-  input  logic       empty_ask,
+  input  logic       ask_ahead,
   output logic       stream_start,
   output logic       stall,
   output logic       out_empty
@@ -185,7 +185,7 @@ module slot_seq (
   // ==========================================================================
 
   // The stream and hold state are registered once to line up with
-  // empty_ask, which describes the cycle before it. A symbol held in sym_in
+  // ask_ahead, which describes the cycle before it. A symbol held in sym_in
   // counts as in flight. busy_now is used rather than age, because a sample
   // keeps its write age for two cycles after the write, when the DAC may
   // already have taken the last sample of a stream.
@@ -201,7 +201,7 @@ module slot_seq (
       stall          <= slot_phase == PHASE2 && !next_advance;
       in_stream_seen <= busy_now || (sym_avail && !sym_handshake);
       hold_seen      <= first_hold != 2'd0;
-      out_empty      <= empty_ask && in_stream_seen && !hold_seen;
+      out_empty      <= ask_ahead && in_stream_seen && !hold_seen;
     end
   end
 

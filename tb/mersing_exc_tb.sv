@@ -1036,15 +1036,20 @@ int         clear_count     = 0;
 longint     clear_lost_last [FLAG_COUNT];
 
 // port counts since the release of the last core reset
-longint flag_symbols       = 0;
-longint flag_samples       = 0;
-longint flag_symbol_at     [MAX_SYMBOLS];
-bit     flag_hold          = 1'b0;
-int     flag_wait_run      = 0;
-int     flag_wait_longest  = 0;
-longint flag_inactive_last = -1;
-longint flag_stream_cycle  = -1;
-longint flag_first_valid   = -1;
+longint flag_symbols        = 0;
+longint flag_samples        = 0;
+longint flag_symbol_at      [MAX_SYMBOLS];
+bit     flag_hold           = 1'b0;
+int     flag_wait_run       = 0;
+int     flag_wait_longest   = 0;
+longint flag_inactive_last  = -1;
+longint flag_stream_cycle   = -1;
+longint flag_first_valid    = -1;
+longint flag_handshake_last = -1;
+
+// OUT_EMPTY events of each kind, for the runs' own checks
+longint flag_empty_asks       = 0;
+longint flag_close_handshakes = 0;
 
 // judged STATUS reads, for the runs' own checks
 longint      status_log_first   [$];
@@ -1216,11 +1221,12 @@ always @(posedge clk) begin : flag_events
   int     reached;
   if (core_state(cycle) != CORE_ACTIVE) begin
     forget_flag_events();
-    flag_symbols       = 0;
-    flag_samples       = 0;
-    flag_hold          = 1'b0;
-    flag_wait_run      = 0;
-    flag_inactive_last = cycle;
+    flag_symbols        = 0;
+    flag_samples        = 0;
+    flag_hold           = 1'b0;
+    flag_wait_run       = 0;
+    flag_inactive_last  = cycle;
+    flag_handshake_last = -1;
   end else if (!unknown({sym_valid, sym_ready, dac_valid, dac_ready})) begin
     symbol_handshake = sym_valid && sym_ready;
     sample_handshake = dac_valid && dac_ready;
@@ -1254,8 +1260,16 @@ always @(posedge clk) begin : flag_events
         log_event(2 * FLAG_LATE + 1, cycle + 2);
     end
 
-    if (dac_ready && !dac_valid && pending > 0 && !flag_hold)
+    if (dac_ready && !dac_valid && pending > 0 && !flag_hold) begin
       log_event(2 * FLAG_EMPTY, cycle + 3);
+      flag_empty_asks++;
+    end
+
+    // a handshake one or two cycles after the one before
+    if (sample_handshake && flag_handshake_last >= 0 && cycle - flag_handshake_last <= 2) begin
+      log_event(2 * FLAG_EMPTY, cycle + 3);
+      flag_close_handshakes++;
+    end
 
     if (stream_start)
       flag_hold = 1'b1;
@@ -1263,8 +1277,10 @@ always @(posedge clk) begin : flag_events
       flag_symbol_at[flag_symbols % MAX_SYMBOLS] = cycle;
       flag_symbols++;
     end
-    if (sample_handshake)
+    if (sample_handshake) begin
       flag_samples++;
+      flag_handshake_last = cycle;
+    end
   end
 end
 
@@ -5043,6 +5059,182 @@ task automatic events_unflagged_miss();
   pace_locked = 1'b0;
 endtask
 
+// ----------------------------------------------------------------------------
+// An extra ask between two instants
+// ----------------------------------------------------------------------------
+
+localparam int ASK_SYMBOLS      = 32;
+localparam int ASK_CLEAR_SAMPLE = 30;
+localparam int ASK_FROM_SAMPLE  = 54;
+localparam int ASK_LAST_SAMPLE  = 78;
+localparam int ASK_READ_AFTER   = 1000;
+
+// Cycles from the paced DAC's instant in this cycle to its next one
+function automatic int instant_gap();
+  int gap;
+  gap = 1;
+  while (dac_acc + gap * dac_step < dac_period)
+    gap++;
+  return gap;
+endfunction
+
+// A line-rate stream into the locked DAC, with the flags cleared once it is
+// settled. The DAC then raises dac_ready for one more cycle, distance cycles
+// after an instant whose next instant is gap cycles later, and the sample
+// that waits at the port leaves at once. Distance 0 makes no extra ask.
+// alone gives the distance, 1 or 2, of every close handshake when the ask
+// set OUT_EMPTY through handshakes at that distance only, and 0 otherwise.
+task automatic extra_ask(input int lead, input int distance, input int gap, output int alone);
+  string       what;
+  longint      from;
+  longint      quiet_from;
+  int          first;
+  int          taken;
+  longint      instant_at;
+  longint      asked_at;
+  longint      next_at;
+  longint      empty_asks;
+  longint      close_handshakes;
+  logic [31:0] before_clear;
+  logic [31:0] before_ask;
+  int          close_before;
+  int          close_after;
+  alone = 0;
+  if (distance == 0)
+    what = $sformatf("locked DAC at lead %0d without an extra ask", lead);
+  else
+    what = $sformatf("extra ask in cycle %0d of %0d between two instants, lead %0d", distance, gap, lead);
+  clear_flags({"before ", what});
+  from             = status_logged;
+  first            = sym_next;
+  taken            = -1;
+  instant_at       = -1;
+  asked_at         = -1;
+  empty_asks       = flag_empty_asks;
+  close_handshakes = flag_close_handshakes;
+  flag_clear_done  = -1;
+  pace_check       = 1'b1;
+  start_line_stream(ASK_SYMBOLS, lead);
+  flag_polling = 1'b1;
+  fork
+    poll_flags();
+    begin
+      wait_delivered(3 * first + ASK_CLEAR_SAMPLE, 2000);
+      before_clear    = flags_seen_since(from);
+      flag_clear_word = CMD_CLEAR_ALL;
+      while (flag_clear_done < 0)
+        @(negedge clk);
+      quiet_from = status_logged;
+      wait_delivered(3 * first + ASK_FROM_SAMPLE, 2000);
+
+      // The ask is made at the falling edge, once dac_valid shows that the
+      // sample waits, because a sample need not be at the port in the cycle
+      // after an instant. drive_dac sets dac_ready again at the next edge.
+      if (distance > 0) begin
+        pace_check = 1'b0;
+        while (asked_at < 0) begin
+          @(negedge clk);
+          if (delivered >= 3 * first + ASK_LAST_SAMPLE)
+            abort_run($sformatf("%s: no instant found with a sample waiting %0d cycles after it", what, distance));
+          if (!(dac_valid && dac_ready) || instant_gap() != gap)
+            continue;
+          instant_at = cycle;
+          wait_cycles(distance);
+          if (dac_valid && !dac_ready) begin
+            before_ask = flags_seen_since(quiet_from);
+            taken      = delivered;
+            asked_at   = cycle;
+            dac_ready  = 1'b1;
+          end
+        end
+      end else begin
+        asked_at = cycle;
+      end
+
+      wait_drained(2000);
+      while (cycle < asked_at + ASK_READ_AFTER)
+        @(negedge clk);
+      flag_polling = 1'b0;
+    end
+  join
+
+  if (first_wait != lead)
+    fail($sformatf("%s: first sample taken %0d cycles after it appeared", what, first_wait), "extra ask setup");
+  if (before_clear !== ST_STREAM_START)
+    fail($sformatf("%s: STATUS reads before the clear showed the flags %h, expected STREAM_START alone", what,
+                   before_clear), "extra ask");
+  if (distance == 0) begin
+    pace_check       = 1'b0;
+    empty_asks       = flag_empty_asks - empty_asks;
+    close_handshakes = flag_close_handshakes - close_handshakes;
+    if (flags_seen_since(quiet_from) !== 32'h0)
+      fail($sformatf("%s: STATUS reads after the clear showed the flags %h", what, flags_seen_since(quiet_from)),
+           "extra ask");
+    if (empty_asks != 0 || close_handshakes != 0)
+      fail($sformatf("%s: %0d asks found the port empty and %0d handshakes followed another within two cycles",
+                     what, empty_asks, close_handshakes), "extra ask setup");
+    expect_flags(32'h0, {"after a ", what});
+    $display("events: %s, first instant %0d cycles after the first sample, %0d reads", what, first_wait,
+             reads_since(from));
+    return;
+  end
+
+  // handshakes around the ask, as seen at the port
+  next_at          = (taken + 1 < delivered) ? sample_cycle[taken + 1] : -1;
+  empty_asks       = flag_empty_asks - empty_asks;
+  close_handshakes = flag_close_handshakes - close_handshakes;
+  if (before_ask !== 32'h0)
+    fail($sformatf("%s: STATUS reads between the clear and the ask showed the flags %h", what, before_ask),
+         "extra ask");
+  if (sample_cycle[taken] != asked_at || sample_cycle[taken - 1] != instant_at)
+    fail($sformatf("%s: samples %0d and %0d left in cycles %0d and %0d, the instant was in cycle %0d and the ask in %0d",
+                   what, taken - 1, taken, sample_cycle[taken - 1], sample_cycle[taken], instant_at, asked_at),
+         "extra ask setup");
+  if (close_handshakes == 0)
+    fail($sformatf("%s: no handshake followed another within two cycles", what), "extra ask setup");
+  expect_flags(ST_OUT_EMPTY, {"after an ", what});
+
+  // close handshakes at one distance only, and no ask on an empty port
+  close_before = int'(asked_at - instant_at);
+  close_after  = (next_at < 0) ? 3 : int'(next_at - asked_at);
+  if (empty_asks == 0 && close_handshakes == int'(close_before <= 2) + int'(close_after <= 2)) begin
+    if (close_after > 2 || close_after == close_before)
+      alone = close_before;
+    else if (close_before > 2)
+      alone = close_after;
+  end
+  $display("events: %s, handshakes in cycles %0d, %0d and %0d, %0d close handshakes, %0d asks on an empty port, %0d reads",
+           what, instant_at, asked_at, next_at, close_handshakes, empty_asks, reads_since(from));
+endtask
+
+// At every lead, the extra ask comes 1 or 2 cycles after an instant that
+// the next follows by 3 or 4 cycles, and 3 cycles after one that the next
+// follows by 4. At some leads a later instant also finds the port empty, so
+// some stream must set OUT_EMPTY through handshakes 1 cycle apart alone,
+// and some through handshakes 2 cycles apart alone.
+task automatic events_extra_ask();
+  int alone;
+  int alone_streams [3];
+  alone_streams = '{0, 0, 0};
+  lock_dac();
+  extra_ask(1, 0, 0, alone);
+  for (int lead = 0; lead < 4; lead++)
+    for (int distance = 1; distance <= 3; distance++)
+      for (int gap = 3; gap <= 4; gap++)
+        if (distance < gap) begin
+          extra_ask(lead, distance, gap, alone);
+          alone_streams[alone]++;
+        end
+  for (int distance = 1; distance <= 2; distance++)
+    if (alone_streams[distance] == 0)
+      fail($sformatf("no extra ask set OUT_EMPTY through handshakes %0d cycles apart alone", distance),
+           "extra ask setup");
+  $display("events: extra asks, %0d streams with close handshakes 1 cycle apart alone, %0d with 2 cycles apart alone",
+           alone_streams[1], alone_streams[2]);
+  pace_check  = 1'b0;
+  pace_locked = 1'b0;
+endtask
+
 // The DAC starts well after the first sample is at the port.
 task automatic events_late_dac();
   longint from;
@@ -5240,7 +5432,10 @@ task automatic events_clears();
   join
   if (flag_wait_longest < 60)
     fail($sformatf("the first sample waited %0d cycles for a stopped DAC", flag_wait_longest));
-  expect_flags(ST_STREAM_START, "after OUT_LATE was cleared during an unbroken wait");
+
+  // The DAC then takes the three samples in consecutive cycles, which sets
+  // OUT_EMPTY.
+  expect_flags(ST_STREAM_START | ST_OUT_EMPTY, "after OUT_LATE was cleared during an unbroken wait");
 
   // clears while continuous adaptation runs and a capture is armed
   set_all_flags();
@@ -5332,7 +5527,8 @@ endtask
 
 // Symbols stopped, adaptation halted and the host polling, then one symbol.
 // The first-sample hold is watched by reads that start in a different cycle
-// each time. Into a stopped DAC the first event after standby is OUT_LATE.
+// each time. Into a stopped DAC the first event after standby is OUT_LATE,
+// and the DAC then takes the three samples in consecutive cycles.
 task automatic events_standby();
   longint from;
   int     hold_reads;
@@ -5377,7 +5573,7 @@ task automatic events_standby();
     if ((flags_seen_since(from) & ST_STREAM_START) === 32'h0)
       fail($sformatf("standby episode %0d: no read showed STREAM_START after the stream started", episode));
     if (episode == 9)
-      expect_flags(ST_STREAM_START | ST_OUT_LATE, "after standby and a symbol into a stopped DAC");
+      expect_flags(ST_FLAGS, "after standby and a symbol into a stopped DAC");
     $display("events: standby %0d, stream from cycle %0d, first sample at %0d, %0d reads inside the hold, %0d cycles of OUT_EMPTY events, flags %h",
              episode, flag_stream_cycle, flag_first_valid, episode_reads, event_total[2 * FLAG_EMPTY] - empty_events,
              flags_seen_since(status_logged - 1));
@@ -5416,6 +5612,7 @@ task automatic test_events();
 
   events_nominal();
   events_unflagged_miss();
+  events_extra_ask();
   events_late_dac();
   events_stall();
   events_empty();
