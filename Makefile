@@ -211,6 +211,7 @@ report-clocks: | build
 # runs/signoff.csv. Each revision's views are built and read back first,
 # since the scan shift simulation and the planted faults of the sign-off
 # runs read them. Revision B's comparison with revision A reads A's views.
+# Its floorplan check reads its placed base, whose placement the ECO keeps.
 signoff: signoff-reva signoff-revb-all
 
 views-reva: eco-gds | build
@@ -226,8 +227,8 @@ signoff-revb-all: eco-b-gds views-reva | build
 	status=0; \
 	$(MAKE) --no-print-directory revb-views || status=1; \
 	$(MAKE) --no-print-directory -k signoff-revb || status=1; \
-	$(MAKE) --no-print-directory -k revb-scan-sim revb-xcheck revb-standby-power revb-report-clocks \
-	  compare-revisions || status=1; \
+	$(MAKE) --no-print-directory -k revb-check-floorplan revb-scan-sim revb-xcheck revb-standby-power \
+	  revb-clear-arcs revb-report-clocks compare-revisions || status=1; \
 	exit $$status
 
 # Registers and chain tables of both revisions, from their final netlists

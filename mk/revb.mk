@@ -34,7 +34,8 @@ REVB_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   SCAN_CHAIN_FILE=$(CURDIR)/$(REVB_CHAINS)
 
 .PHONY: revb-floorplan revb-place revb-cts revb-route revb-eco revb-gds revb-check-floorplan \
-        revb-scan-sim revb-standby-power revb-xcheck revb-report-clocks revb-views compare-pins signoff-revb
+        revb-scan-sim revb-standby-power revb-xcheck revb-clear-arcs revb-report-clocks revb-views compare-pins \
+        signoff-revb
 
 $(REVB_BUILD): | build
 	mkdir -p $(REVB_BUILD)
@@ -172,6 +173,13 @@ signoff-revb: eco-b-gds | build
 revb-xcheck: | $(REVB_BUILD)
 	ln -sfn $(CURDIR)/$(ECO_B_RESULTS)/6_final.v $(REVB_BUILD)/mersing_exc_revb.v
 	scripts/xcheck.sh $(REVB_BUILD)/mersing_exc_revb.v
+
+# Reset assertion through the clear arcs on revision B's own clock tree,
+# reset buffering and routing.
+revb-clear-arcs: | $(REVB_BUILD)
+	mkdir -p $(REVB_BUILD)/clear_arcs
+	scripts/clear_arcs.sh --out $(REVB_BUILD)/clear_arcs/final $(ECO_B_RESULTS)/6_final.odb $(ECO_B_RESULTS)/6_final.spef \
+	  | tee $(REVB_BUILD)/clear_arcs/final.txt
 
 REVB_CLOCKS = $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$(1) \
               CORNER=$(1) CHECK_DB=$(ECO_B_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_B_RESULTS)/6_final.spef \

@@ -91,4 +91,39 @@ foreach pin $gates {
   puts [format "gate     %-36s clock arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
+# ============================================================================
+# Paths between the clocks
+# ============================================================================
+# Register paths from one clock to the other, as the chip sees none of them
+# in the timing models. A clk_axi edge that reaches its pin later than the
+# clk edge takes the lag from the hold slack of clk to clk_axi and from the
+# setup slack of clk_axi to clk, and a lead takes it from the other two.
+proc worst_between {from to check} {
+  set paths [find_timing_paths -from [all_registers -clock $from -clock_pins] \
+    -to [all_registers -clock $to -data_pins] -path_delay $check -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+foreach {from to} {clk clk_axi clk_axi clk} {
+  foreach check {max min} name {setup hold} {
+    set worst [worst_between $from $to $check]
+    if {![llength $worst]} {
+      puts "FAIL no $name path from $from to $to"
+      incr failures
+      continue
+    }
+    set slack($from,$to,$name) [lindex $worst 0]
+    puts [format "between  %-7s to %-7s %-5s worst slack %7.3f ns at %s" $from $to $name {*}$worst]
+  }
+}
+if {[array size slack] == 4} {
+  set lag  [expr {min($slack(clk,clk_axi,hold), $slack(clk_axi,clk,setup))}]
+  set lead [expr {min($slack(clk,clk_axi,setup), $slack(clk_axi,clk,hold))}]
+  puts [format "pins     clk_axi may lag clk by %.3f ns and lead it by %.3f ns" $lag $lead]
+}
+
 if {$failures} { exit 1 }
