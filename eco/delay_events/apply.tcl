@@ -267,6 +267,17 @@ dict for {name point} $held {
   dict set position $name $point
 }
 
+# A register whose D pin reads a base signal sits beside that signal's loads
+# instead, so that the signal's net gains no long branch. In run r32 the
+# peers' mean put read_seen[0] 130 um from the handshake gate that drives
+# it, and setup repair upsized that gate onto dac_ready's first gate.
+foreach request $requests {
+  lassign $request inst pin ref
+  if {$pin ne "D" || [lindex $ref 0] ne "pin" || ![dict exists $near [$inst getName]]} continue
+  lassign [anchor $ref] kind point
+  if {$kind eq "fixed"} { dict set position [$inst getName] $point }
+}
+
 # Cells with no fixed neighbour start at the mean of those that have one.
 set known [lmap {name point} $position { if {$point eq ""} continue; set point }]
 if {![llength $known]} { fail "no new cell has a fixed neighbour" }
@@ -427,6 +438,42 @@ foreach request $requests {
   }
   $iterm connect $net
   dict set touched [$net getName] $net
+}
+
+# ============================================================================
+# Input ports
+# ============================================================================
+# The new gates that read an input port on one net share a buffer placed
+# among them, so that the port's net gains a single pin. In run r32 four new
+# gate inputs on dac_ready's net slowed its first gate, on revision A's
+# worst path, by 0.17 ns.
+set port_loads [dict create]
+foreach request $requests {
+  lassign $request inst pin ref
+  if {[lindex $ref 0] ne "port" || $pin in {CLK RESET_B SCE SCD}} continue
+  set iterm [find_iterm $inst $pin]
+  dict lappend port_loads [[$iterm getNet] getName] $iterm
+}
+set port_buffer [$db findMaster sg13g2_buf_1]
+set port_buffers 0
+dict for {name iterms} $port_loads {
+  if {[llength $iterms] < 2} continue
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_$port_buffers"]
+  incr port_buffers
+  lassign [mean_point [lmap iterm $iterms {$iterm getInst}]] x y
+  $buffer setLocation [expr {int($x - [$port_buffer getWidth] / 2)}] [expr {int($y - [$port_buffer getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  dict set new_names [$buffer getName] 1
+  [find_iterm $buffer A] connect $net
+  set out [new_output $buffer X]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  dict set touched [$out getName] $out
+  utl::info FLW 993 "[llength $iterms] new loads of $name behind [$buffer getName]"
 }
 
 # ============================================================================
