@@ -171,7 +171,7 @@ BIST path. The findings and their cover are given in the following table.
      - minor
      - Revision B before the clock tree reaches 54.9% with r16's cell area, 0.13 points under the floorplan check's 55%
      - No change; revision B's placed utilization is measured by its own floorplan check
-     - revision B placement
+     - ``make revb-check-floorplan`` in ``make signoff`` (run r33: 54.5% placed, every check passed)
 
 3. Review of the middle row passage
 ===================================
@@ -386,7 +386,7 @@ were not run. The findings and their cover are given in the following table.
    * - E3
      - serious
      - A flag flip-flop by the DAC pins, read and cleared from the south band, added nets of 1.5 to 2 mm across the middle row. Setup repair on a routed design only resizes, so such a net would stay unbuffered (0.3 to 0.4 pF against a 0.3 pF limit)
-     - The flags sit in the south band beside the STATUS multiplexer, and only ``late_wait`` and ``empty_ask`` cross. The ECO runs design repair on the new nets before setup and hold repair
+     - The flags sit in the south band beside the STATUS multiplexer, and only ``late_wait`` and ``ask_ahead`` cross. The ECO runs design repair on the new nets before setup and hold repair
      - Sign-off slew, capacitance and setup of both revisions after the ECO
    * - E4
      - minor
@@ -416,8 +416,8 @@ were not run. The findings and their cover are given in the following table.
    * - D3
      - minor
      - ``dac_ready`` gains two gate loads in ``dac_out``, for the wait count and ``empty_ask``, where the documents said one. Its path to ``u_dac_out.head[5]`` is revision A's worst (+0.104 ns in r29)
-     - The specification (sections 3.3, 12.2 and 13.3) says two gate loads beside the existing ones
-     - The ECO run record, with the slack of ``dac_ready`` to ``u_dac_out.head[5]`` before and after the ECO in both revisions
+     - The new gates read ``dac_ready`` through one buffer of their own beside its first gate, so its net gains one pin (specification, sections 3.3, 12.2 and 13.3)
+     - The ECO run records, with the slack of ``dac_ready`` to ``u_dac_out.head[5]`` before and after the ECO in both revisions (run r33: +0.026 ns in A, +0.051 ns to ``head[4]`` in B)
    * - D4
      - minor
      - A CMD clear whose request has passed to the core side when ``rst_axi_n`` falls is still carried out, with no write response, while the interface document said the flags are kept under a host reset
@@ -428,3 +428,41 @@ were not run. The findings and their cover are given in the following table.
      - The ECO script took any net with a CLK input pin as a clock leaf. A clock gate's CLK pin qualifies, so a new ``dac_ready`` port register could land on the trunk ahead of the always-on delay cells, against a 0.5 ns port skew limit
      - The script takes only nets that drive flip-flop clock pins as clock leaves
      - Sign-off clock port skew of both revisions after the ECO
+
+6. Review of release 1.2
+========================
+
+Release 1.2 at commit 5550d80 was read against the interface document, the
+specification, the integration notes and its own sign-off configuration,
+with directed runs of 28 extra DAC asks at random symbol and DAC phases. The
+findings and their cover are given in the following table.
+
+.. list-table:: Release 1.2 review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V8
+     - serious
+     - Symbols at the line rate, a rate-locked DAC, and one extra one-cycle ask between two instants while a sample waits at the port. The ask takes the sample that the first-sample hold keeps in reserve, so every later sample leaves one DAC period early, and no instant finds the port empty. 10 of 28 such asks moved the delay and set no flag
+     - OUT_EMPTY is also set by a DAC handshake one or two cycles after the one before (``ask_ahead`` in ``dac_out``). A rate-locked DAC never gives such handshakes, and an extra ask between its instants always does unless an instant finds the port empty
+     - ``+test=events`` (run after ``+test=standby``), with an extra ask 1, 2 or 3 cycles after an instant at four DAC phases, which must set OUT_EMPTY, and a control stream that must not. The case fails on the RTL of 5550d80. Run r33 signs off both revisions with the change
+   * - V9
+     - serious
+     - ``make signoff`` timed reset assertion through the clear arcs (R18) on revision A only. Revision B has its own clock tree, reset buffering and routing, so none of its clear-arc paths, such as ``rst_core`` clearing the host bridge response into ``clk_axi`` or the gain table port B controls at the macro, was timed
+     - ``make signoff`` runs ``make revb-clear-arcs`` on revision B's final database at the slow and fast corners
+     - Run r33: CLEAR ARCS PASS on revision B, 1,212 paths timed at each corner, worst 0.670 ns (setup, slow)
+   * - V10
+     - minor
+     - F6 answered revision B's small margin to the floorplan check's 55% with revision B's own floorplan check, but neither ``make signoff`` nor CI ran it
+     - ``make signoff`` runs ``make revb-check-floorplan`` on revision B's placed database
+     - Run r33: every rule passed, 54.5% placed utilization against 55%
+   * - V11
+     - minor
+     - The integration notes required ``clk_axi`` edges to coincide with ``clk`` edges at the pins with no tolerance. The timing models hold only boundary arcs, so the chip cannot see the margin of the block's register paths between the two clocks (hold +0.022 ns in revision A)
+     - ``make report-clocks`` reports the worst setup and hold slack of the register paths in each direction at each corner and the lag and lead of ``clk_axi`` that they allow. The integration notes (section 2) give the tolerated skew of each revision
+     - Run r33, report of the clocks at the slow and fast corners of both revisions: ``clk_axi`` may lag ``clk`` by 0.356 ns (A) and 0.235 ns (B) and lead it by 0.039 ns (A) and 0.084 ns (B)

@@ -37,28 +37,57 @@ below.
 
 The chip must derive ``clk_axi`` from ``clk`` by a synchronous divide by two, so
 that every rising edge of ``clk_axi`` coincides with a rising edge of ``clk``
-at the block's pins. Every path between the two clocks is timed inside the
-block and no synchronizer lies between them. The chip must balance its two
-clock feeds to the insertion delays of the block's trees, given as the mean
-arrival at the registers' clock pins from the port. They are read on each
-revision's final database with extracted parasitics by ``make
-report-clocks`` and ``make revb-report-clocks``. The figures below come
-from the final databases of run r27 (release 1.0) of both revisions.
+at the block's pins, within the skew given below. Every path between the two
+clocks is timed inside the block and no synchronizer lies between them. The
+chip must balance its two clock feeds to the insertion delays of the block's
+trees, given as the mean arrival at the registers' clock pins from the port.
+They are read on each revision's final database with extracted parasitics by
+``make report-clocks`` and ``make revb-report-clocks``. The figures below
+come from the final databases of run r33 (release 1.2) of both revisions.
 
 .. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
    =========== ======== ====================== ====================== ====================== ======================
    Clock       Corner   Revision A, mean       Revision A, min to max Revision B, mean       Revision B, min to max
    =========== ======== ====================== ====================== ====================== ======================
-   ``clk``     slow     3.230                  2.869 to 3.551         3.603                  3.403 to 3.882
-   ``clk``     fast     1.505                  1.320 to 1.787         1.686                  1.561 to 1.941
-   ``clk_axi`` slow     3.051                  3.004 to 3.209         3.581                  3.544 to 3.746
+   ``clk``     slow     3.232                  2.869 to 3.564         3.603                  3.401 to 3.889
+   ``clk``     fast     1.506                  1.320 to 1.798         1.687                  1.560 to 1.944
+   ``clk_axi`` slow     3.051                  3.004 to 3.209         3.581                  3.544 to 3.745
    ``clk_axi`` fast     1.324                  1.303 to 1.409         1.542                  1.522 to 1.628
    =========== ======== ====================== ====================== ====================== ======================
 
-The ``clk`` tree spreads by 0.68 ns at the slow corner in revision A and by
-0.48 ns in revision B. The clock port skew at the port registers is
-0.334 ns in revision A and 0.307 ns in revision B, against 0.5 ns.
+The ``clk`` tree spreads by 0.70 ns at the slow corner in revision A and by
+0.49 ns in revision B. The clock port skew at the port registers is
+0.346 ns in revision A and 0.314 ns in revision B, against 0.5 ns.
+
+The timing models hold only the block's boundary arcs, so the chip's timing
+does not see the register paths between the two clocks. Their worst setup
+and hold slack, read by the same reports, sets the skew between the two
+clock pins that each revision tolerates. A ``clk_axi`` edge that reaches its
+pin later than the ``clk`` edge takes the lag from the hold slack of the
+paths from ``clk`` to ``clk_axi`` and from the setup slack of those from
+``clk_axi`` to ``clk``. An earlier edge takes the lead from the other two.
+The tolerated skew is listed below.
+
+.. table:: Skew of ``clk_axi`` against ``clk`` at the block's pins tolerated by the register paths between them (ns, run r33)
+
+   ========== ========== ========== ========== ==========
+   Revision   Lag, slow  Lag, fast  Lead, slow Lead, fast
+   ========== ========== ========== ========== ==========
+   A          0.737      0.356      0.502      0.039
+   B          0.441      0.235      0.680      0.084
+   ========== ========== ========== ========== ==========
+
+Both limits are set at the fast corner by hold slack. In revision A the lag
+is limited at ``u_clk_rst.rst_core_host``, the host domain's copy of the
+core reset, and the lead at ``u_host_if.u_host_regs.armed``. In revision B
+they are limited at ``u_host_if.u_host_axi.s_axi_rdata[3]`` and
+``u_host_if.u_host_regs.gain_wdata[21]``.
+
+At every corner the ``clk_axi`` edge at the pin must therefore follow the
+``clk`` edge by at most 0.356 ns (A) or 0.235 ns (B), and precede it by at
+most 0.039 ns (A) or 0.084 ns (B). These figures already include the
+specification's setup and hold uncertainty.
 
 Each macro clock pin is driven by a buffer of its own after the tree, and
 the macros' input hold is met by hold repair (the specification, section
@@ -127,7 +156,7 @@ must be asserted for their minimum length with both clocks running.
 drive the internal resets directly, bypassing the synchronizers. The block
 has eight scan chains, shifted at 25 MHz with ``scan_en`` high. Chains 0 to
 6 hold the ``clk`` flip-flops, 765 or 766 each except chain 2 with 776 and
-chain 4 with 770 (section 12). Chain 7 holds the 104 ``clk_axi``
+chain 3 with 773 (section 12). Chain 7 holds the 104 ``clk_axi``
 flip-flops, so it still shifts every bit if the chip keeps dividing
 ``clk_axi`` in test mode. The chip must hold ``rst_n`` and ``rst_axi_n`` high
 while it shifts. Both revisions have the same chains in the same order, so
@@ -191,7 +220,7 @@ the host only polls the STATUS register. STATUS bits 0 to 2 and 4 then read
 zero. The delay-event flags keep their state, so STREAM_START stays set
 after a stream until the host clears it. The unit clock gates close behind
 the last sample, and only the slot sequencer, the symbol register, the core
-side of the host bridge and the 16 delay-event flip-flops stay clocked. These
+side of the host bridge and the 18 delay-event flip-flops stay clocked. These
 are the detection flip-flops of ``dac_out`` and ``slot_seq`` and the flags
 and their clear pulses in the register bank, all on the free ``clk``. No
 register write is needed to enter or leave standby: the first symbol offered
@@ -200,17 +229,17 @@ engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
 standby-power`` and ``make revb-standby-power``. On the final netlists
-of run r27 (release 1.0), with their extracted parasitics at the typical
+of run r33 (release 1.2), with their extracted parasitics at the typical
 corner, the standard cells drew the power listed below. The antenna diodes
 of each SPEF are not in the flow's netlist, so their pin loads are left out.
 
-.. table:: Standby ratio of run r27
+.. table:: Standby ratio of run r33
 
    ========== ============== ============== ==========
    Revision   Standby (mW)   Full load (mW) Ratio
    ========== ============== ============== ==========
-   A          8.49           67.88          12.51%
-   B          8.15           68.15          11.96%
+   A          8.62           68.08          12.66%
+   B          8.28           68.34          12.12%
    ========== ============== ============== ==========
 
 
@@ -547,15 +576,17 @@ sees are listed below.
                                                   sticky
    CMD bits 5 to 7      ignored                   1 clears the matching STATUS flag
    Scan chain 2         765 flip-flops            776 flip-flops
-   Scan chain 4         765 flip-flops            770 flip-flops
+   Scan chain 3         766 flip-flops            773 flip-flops
    ==================== ========================= ==========================================
 
 The events that set the flags and the outcome of clears, reads, resets and
 standby are defined in the Mersing-EXC ports and host interface, sections
 5.3 and 7.5. With symbols at the line rate and a DAC clocked as section 4
-requires, only STREAM_START is set, once a stream. Chains 0, 1, 3, 5 and 6
-keep 765 or 766 flip-flops and chain 7 its 104 ``clk_axi`` flip-flops, but
-the scan patterns of release 1.1 do not fit the longer chains.
+requires, only STREAM_START is set, once a stream. A DAC that asks between
+its instants sets OUT_EMPTY. Chains 0, 1, 4, 5 and 6 keep 765 or 766
+flip-flops and chain 7 its 104 ``clk_axi`` flip-flops, but the scan
+patterns of release 1.1 do not fit the longer chains.
 
-The figures of sections 2, 8, 9 and 11 were measured on the databases of
-releases 1.0 and 1.1, as each section states.
+The figures of sections 8 and 11 were measured on the databases of releases
+1.0 and 1.1, as each section states, and those of sections 2 and 9 on the
+databases of release 1.2 (run r33).

@@ -117,9 +117,10 @@ rate-locked DAC never does this, and an extra ask between its instants
 always does unless one of them finds the port empty. Its detection
 flip-flops run on the free ``clk`` with ``rst_core``, because the
 ``dac_out`` gate is off while the buffer is empty, which is exactly when an
-empty ask happens. ``dac_ready`` gains two gate loads
-there, one for the wait count and one for ``empty_ask``, beside its existing
-loads.
+empty ask happens. The new gates of the wait count and of ``ask_ahead``
+read ``dac_ready`` through one buffer beside its existing loads (section
+13.3), and ``read_seen[0]`` reads the handshake signal that the head
+register already uses.
 
 ``slot_seq`` takes ``stall`` from its decision (``next_advance`` low in
 phase 2) and not from ``advance``, which is also low after a reset with
@@ -554,8 +555,8 @@ Every flip-flop is swapped for ``sg13g2_sdfrbpq_1`` before the power grid.
 After the first global placement the ``clk`` flip-flops are ordered along
 horizontal bands 40 um tall, west to east and east to west in turn, and the
 order is cut into seven chains of equal length, so that each chain covers a
-few adjacent bands. Release 1.2 inserts its 16 new flip-flops into chains 2
-and 4 (section 13.4). In release 1.1 every ``clk`` chain held 765 or 766
+few adjacent bands. Release 1.2 inserts its 18 new flip-flops into chains 2
+and 3 (section 13.4). In release 1.1 every ``clk`` chain held 765 or 766
 flip-flops. The chains of release 1.2 are listed below.
 
 .. table:: Scan chains
@@ -563,12 +564,12 @@ flip-flops. The chains of release 1.2 are listed below.
    ============== ==================== ============ ===========
    Chain          Ports                Clock        Flip-flops
    ============== ==================== ============ ===========
-   0, 1, 3, 5, 6  ``scan_in[k]``,      ``clk``      765 or 766
+   0, 1, 4, 5, 6  ``scan_in[k]``,      ``clk``      765 or 766
                   ``scan_out[k]``
    2              ``scan_in[2]``,      ``clk``      776
                   ``scan_out[2]``
-   4              ``scan_in[4]``,      ``clk``      770
-                  ``scan_out[4]``
+   3              ``scan_in[3]``,      ``clk``      773
+                  ``scan_out[3]``
    7              ``scan_in[7]``,      ``clk_axi``  104
                   ``scan_out[7]``
    ============== ==================== ============ ===========
@@ -908,8 +909,8 @@ band. The signals between ``dac_out`` and the south band are listed below.
 
 Revision B has about two tracks for each crossing net (section 12.3), so no
 other signal of the change crosses. The flags and the clear bits stay in the
-south band, and the two gate loads that ``dac_ready`` gains lie in
-``dac_out`` beside its existing loads, so it does not cross.
+south band, and the buffer through which the new gates read ``dac_ready``
+lies in ``dac_out`` beside its existing loads, so it does not cross.
 
 12.3 Passages
 -------------
@@ -1115,6 +1116,8 @@ and loads. Every base cell is locked while the new cells are legalized.
    Register with placement peers      mean of the peers, the base registers of its own
                                       unit whose data inputs read the most of the same
                                       registers, macros and ports
+   Register whose D reads a base      mean of that signal's existing loads
+   signal directly
    Cell that reads an input port      beside the load of that port nearest its pin
                                       (``dac_ready``)
    Other cell                         mean of its neighbours, where a base signal stands
@@ -1123,9 +1126,10 @@ and loads. Every base cell is locked while the new cells are legalized.
    ================================== =====================================================
 
 The worst setup path of release 1.1 in revision A runs from ``dac_ready``
-to ``u_dac_out.head[5]``, so the two new gates on ``dac_ready`` must sit
-beside that net's existing loads. The run record gives that path's slack in
-both revisions before and after the change.
+to ``u_dac_out.head[5]``. The new gates that read an input port on one net
+therefore share one ``sg13g2_buf_1``, placed among them beside the port's
+nearest load, so that ``dac_ready``'s net gains a single pin. The run record
+gives that path's slack in both revisions before and after the change.
 
 A base signal may reach its loads through repair and clock buffers. A new
 load joins the net of that buffer tree that passes nearest to it. A clock
@@ -1169,13 +1173,13 @@ listed below.
 
 .. table:: Scan insertion of the new flip-flops
 
-   ========================= =========== ========================================= ====== ============
-   Unit                      Flip-flops  Inserted ahead of                         Chain  Length
-   ========================= =========== ========================================= ====== ============
-   ``dac_out``               5           ``u_dac_out.head[6]``                     4      765 to 770
-   ``host_regs``             6           ``u_host_if.u_host_regs.address[3]``      2      765 to 776
-   ``slot_seq``              5           ``u_slot_seq.age[6]``                     2
-   ========================= =========== ========================================= ====== ============
+   ========================= =========== ============================================ ====== ============
+   Unit                      Flip-flops  Inserted ahead of                            Chain  Length
+   ========================= =========== ============================================ ====== ============
+   ``dac_out``               7           ``u_dac_out.head[12]``                       3      766 to 773
+   ``host_regs``             6           ``u_host_if.u_host_regs.response_data[23]``  2      765 to 776
+   ``slot_seq``              5           ``u_slot_seq.age[6]``                        2
+   ========================= =========== ============================================ ====== ============
 
 Chain 2 takes the flip-flops of both ``host_regs`` and ``slot_seq``, 11 in
 all.

@@ -69,4 +69,8 @@ revision B.
    r30 deacdb8 4       GDS   54,654      69,046       1,024,421       59.5% +0.048         0              +0.037        0        0   eco_r30.rst (revision B)
    r31 deacdb8 4       GDS   54,654      68,861       1,021,623       53.4% +0.035         0              +0.022        0        0   release_r31.rst
    r31 deacdb8 4       GDS   54,654      69,046       1,024,421       59.5% +0.048         0              +0.037        0        0   release_r31.rst (revision B)
+   r32 4838a6c 4       GDS   54,730                                         −0.134         −0.783         +0.019                     eco_r33.rst
+   r32 4838a6c 4       GDS   54,730                                         −0.104         −0.680         +0.035                     eco_r33.rst (revision B)
+   r33 4838a6c 4       GDS   54,730      68,860       1,021,651       53.4% +0.026         0              +0.019        0        0   eco_r33.rst
+   r33 4838a6c 4       GDS   54,730      69,041       1,024,327       59.5% +0.049         0              +0.035        0        0   eco_r33.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

@@ -12,20 +12,20 @@ mersing_exc,bench_standby_end_ns,48810.6
 mersing_exc,bench_standby_start_ns,14009.3
 mersing_exc,bench_workload_end_ns,351962
 mersing_exc,bench_workload_start_ns,163485
-mersing_exc,cell_area_um2,1.02162e+06
+mersing_exc,cell_area_um2,1.02165e+06
 mersing_exc,core_area_um2,3.22999e+06
 mersing_exc,die_area_um2,3.31023e+06
 mersing_exc,excepted_endpoints,8
 mersing_exc,exceptions,10
-mersing_exc,hold_slack_ns,0.02201
+mersing_exc,hold_slack_ns,0.019473
 mersing_exc,max_delays_ns,26.085
 mersing_exc,output_msps,38.3362
 mersing_exc,period_ns,8.695
-mersing_exc,power_mw,44.9407
-mersing_exc,setup_slack_ns,0.034511
-mersing_exc,synth_cells,114836
-mersing_exc,timed_endpoints,30008
-mersing_exc,wire_length_um,4.27975e+06
+mersing_exc,power_mw,44.959
+mersing_exc,setup_slack_ns,0.026012
+mersing_exc,synth_cells,115079
+mersing_exc,timed_endpoints,30018
+mersing_exc,wire_length_um,4.27588e+06
 mersing_exc_revb,bench_cycles_per_sample,3
 mersing_exc_revb,bench_latency_cycles,24
 mersing_exc_revb,bench_paced_delay_strobes_max,8
@@ -39,17 +39,17 @@ mersing_exc_revb,bench_standby_end_ns,48810.6
 mersing_exc_revb,bench_standby_start_ns,14009.3
 mersing_exc_revb,bench_workload_end_ns,351962
 mersing_exc_revb,bench_workload_start_ns,163485
-mersing_exc_revb,cell_area_um2,1.02442e+06
+mersing_exc_revb,cell_area_um2,1.02433e+06
 mersing_exc_revb,core_area_um2,2.90419e+06
 mersing_exc_revb,die_area_um2,2.97921e+06
 mersing_exc_revb,excepted_endpoints,8
 mersing_exc_revb,exceptions,10
-mersing_exc_revb,hold_slack_ns,0.036902
+mersing_exc_revb,hold_slack_ns,0.035259
 mersing_exc_revb,max_delays_ns,26.085
 mersing_exc_revb,output_msps,38.3362
 mersing_exc_revb,period_ns,8.695
-mersing_exc_revb,power_mw,44.9058
-mersing_exc_revb,setup_slack_ns,0.048099
-mersing_exc_revb,synth_cells,114836
-mersing_exc_revb,timed_endpoints,30008
-mersing_exc_revb,wire_length_um,4.60049e+06
+mersing_exc_revb,power_mw,44.9356
+mersing_exc_revb,setup_slack_ns,0.049118
+mersing_exc_revb,synth_cells,115079
+mersing_exc_revb,timed_endpoints,30018
+mersing_exc_revb,wire_length_um,4.59793e+06

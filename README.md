@@ -17,9 +17,9 @@ delay, which transmitters of a single-frequency network align on, apart from
 two unflagged cases (interface document, section 5.3). It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r31)](runs/layout.png)
+![Routed revision A (r33)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r31 (release
+The picture shows the cells of the routed revision A of run r33 (release
 1.2, release 1.1's layout with the delay-event ECO): the two rows of gain
 tables to the north and in the middle, with a 300 um passage between the
 tables of each row, the capture memories along the south edge, the
@@ -48,83 +48,95 @@ on, the runs table gives the sign-off command's figure. The design is about twic
 planned 31,000 cells at the smallest accepted `EQ_TAPS`, which the
 specification (section 11.4) explains.
 
-The freeze moved a third time, to commit deacdb8, for the delay-event flags
+The freeze moved a third time, to commit 4838a6c, for the delay-event flags
 of release 1.2 (interface document, sections 5.3 and 7.5; design review,
-section 5), which a single-frequency network needs and which release 1.1
-lacked. The change adds 16 flip-flops and 66 logic cells by the
-sign-off count (54,654 in all), and it is made as an ECO on release 1.1's
+sections 5 and 6), which a single-frequency network needs and which release
+1.1 lacked. The change adds 18 flip-flops and 142 logic cells by the
+sign-off count (54,730 in all), and it is made as an ECO on release 1.1's
 layouts, so the RTL of release 1.1 stays in the history at commit 336d11c,
 from which the base layouts are built.
 
 ## Targets and measured results
 
-The figures below come from run r31 (runs/release_r31.rst), one `make -j2
-signoff` of commit 5550d80 in a clean full clone, which rebuilt release
-1.1's layouts of both revisions, applied the delay-event ECO to each and
-signed both off. It ended with exit status 0 after 3 h 11 min. The rebuilt
-bases are r29's layouts (same netlist and DEF), and every sign-off figure
-equals that of run r30 (runs/eco_r30.rst), the development run of the ECO.
-Releases are marked at the commits below.
+The figures below come from run r33 (runs/eco_r33.rst), one `make -j2
+signoff` of commit b43449c in a clean full clone, which applied the
+delay-event ECO to release 1.1's layouts of both revisions and signed both
+off. It ended with exit status 0 after 1 h 20 min. Its build folder held
+the base layouts that `make gds revb-gds` had built from an empty folder
+earlier on the same machine, at commit 370756d, from inputs that no later
+commit changed, so only the stages from the patch on ran again. The commits after b43449c change
+documents and run records only. Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | dc13f6f | r27, repeated in r28 | both revisions signed off, views built and read back |
 | 1.1 | 336d11c | r29 | same layout and figures as 1.0; timing models with the block's derates, stand-alone SDC of each mode, scan chain tables |
-| 1.2 | 5550d80 | r31 | delay-event flags in STATUS as a functional ECO on release 1.1's layouts of both revisions |
+| 1.2 | b43449c | r33 | delay-event flags in STATUS as a functional ECO on release 1.1's layouts of both revisions |
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.035 ns (func, slow); recovery met | setup WNS +0.048 ns | r31 sign-off |
-| Hold at slow and fast | not negative | +0.022 ns | +0.037 ns | r31 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r31 sign-off |
-| Clock port skew | 0.5 ns | 0.342 ns | 0.307 ns | r31 sign-off |
-| Clock-pin slew | 150 ps at typical | 75.3 ps | 70.0 ps | r31 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r31 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r31, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 5 chains of 765 or 766 `clk` flip-flops, chain 2 of 776, chain 4 of 770, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r31, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r31 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,861 cells) | 59.5% routed (69,046 cells) | r31 sign-off |
-| Static IR drop | within 3% per rail | 0.048% | 0.058% | r31 sign-off |
-| Standby power | at most 15% of full load | 12.65% (8.61 of 68.05 mW of standard cells, typical) | 12.09% (8.26 of 68.30 mW) | r31, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.94 mW | 44.91 mW | r31 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.691 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.88 ns (mean 3.60), skew 0.481 ns; `clk_axi` mean 3.58 ns | r31, `make report-clocks` |
-| ECO against release 1.1 | placement, pins, pin order and outline kept | 173 cells added, 81 removed, 0 resized, 0 moved | 183 cells added, 88 removed, 1 resized, 0 moved | r31 sign-off, `[frozen]` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.026 ns (func, slow); recovery met | setup WNS +0.049 ns | r33 sign-off |
+| Hold at slow and fast | not negative | +0.019 ns | +0.035 ns | r33 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r33 sign-off |
+| Clock port skew | 0.5 ns | 0.346 ns | 0.314 ns | r33 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r33 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r33 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r33, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | 5 chains of 765 or 766 `clk` flip-flops, chain 2 of 776, chain 3 of 773, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r33, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r33 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,860 cells) | 54.5% placed (floorplan check), 59.5% routed (69,041 cells) | r33 sign-off, `make revb-check-floorplan` |
+| Static IR drop | within 3% per rail | 0.050% | 0.058% | r33 sign-off |
+| Standby power | at most 15% of full load | 12.66% (8.62 of 68.08 mW of standard cells, typical) | 12.12% (8.28 of 68.34 mW) | r33, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 44.96 mW | 44.94 mW | r33 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.696 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.89 ns (mean 3.60), skew 0.488 ns; `clk_axi` mean 3.58 ns | r33, `make report-clocks` |
+| ECO against release 1.1 | placement, pins, pin order and outline kept | 158 cells added, 69 removed, 0 resized, 0 moved | 161 cells added, 71 removed, 1 resized, 0 moved | r33 sign-off, `[frozen]` |
+| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.642 ns (hold, fast) | met, worst 0.670 ns (setup, slow) | r33, `make clear-arcs`, `make revb-clear-arcs` |
+| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.356 ns lag, 0.039 ns lead | tolerates 0.235 ns lag, 0.084 ns lead | r33, `make report-clocks` (integration notes, section 2) |
 
 ## Status
 
-Release 1.2 is signed off (run r31). In one `make -j2 signoff` from a
-clean full clone, each revision's whole `signoff run` gave SIGNOFF PASS
-(31 and 31 checks passed), with its `[frozen]` table against its rebuilt
-release 1.1 database, equivalence with the synthesis of the new RTL and the
-RTL match against the new RTL, and every own script passed: the scan shift
-simulation on the new chain tables, the four-state check, the standby
-ratio, the clear-arc timing (revision A), the clock report, the views, the
-pin comparison and the comparison of both revisions' registers and chains.
-`signoff run --release` on the same build passed for both revisions (32
-checks passed each). signoff/pending holds no open item.
+Release 1.2 is signed off (run r33). In one `make -j2 signoff` in a clean
+full clone, each revision's whole `signoff run` gave SIGNOFF PASS (31 and
+31 checks passed), with its `[frozen]` table against its release 1.1
+database, equivalence with the synthesis of the new RTL and the RTL match
+against the new RTL, and every own script passed: the scan shift simulation
+on the new chain tables, the four-state check, the standby ratio, the
+clear-arc timing and the clock report of both revisions, revision B's
+floorplan check, the views, the pin comparison and the comparison of both
+revisions' registers and chains. signoff/pending holds no open item.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs (the delay events run after the standby run, since the sign-off
   command takes at most 12) and a second bench with enable probes bound to
   the macro and clock gate cells (bench and coverage pass, the mutation bars
-  pass). On r31, in both revisions: setup, hold, recovery, clock port skew
+  pass). On r33, in both revisions: setup, hold, recovery, clock port skew
   and clock-pin slew, routing, antennas, fill, GDS, DRC, LVS, IR drop, slew
   and capacitance, gate-level simulation, equivalence, RTL match,
   crossings, netlist structure, the frozen placement, pins, pin order and
-  outline, the scan shift simulation, the four-state check and the standby
-  ratio.
+  outline, the scan shift simulation, the four-state check, the standby
+  ratio and reset assertion through the clear arcs.
 - Open, known and left as they are: the outcome of a CMD clear that meets a
   host reset is not pinned down by a test, since the interface document
   allows either (design review D4). The bench's flag monitor allows a stall
   from each sample's earliest due cycle and does not place the slot grid
   (D2). A late symbol whose sample reaches the port one cycle after a
   missed DAC instant sets no flag, which the interface document states,
-  and no bench case runs it. The ECO put 11 of its 16 flip-flops into
-  chain 2 (776 against 765 to 770 for the other `clk` chains). Release 1.1's
-  scan patterns no longer fit chains 2 and 4.
+  and no bench case runs it. The ECO put 11 of its 18 flip-flops into
+  chain 2 and 7 into chain 3 (776 and 773 against 765 or 766 for the other
+  `clk` chains), so the final chains lie further apart than the 8 that the
+  floorplan check allows on the placed design. Release 1.1's scan patterns
+  no longer fit chains 2 and 3.
+- Mutant 94 of the sign-off's draw (`u_capture.cap_ack` stuck at 0 in the
+  phase-0 branch) survives. It is equivalent, since `cap_ack` is cleared in
+  every phase 2 and the capture clock stays on while it is high, so no test
+  can kill it (runs/eco_r33.rst).
+- The clock pins tolerate little skew: `clk_axi` may lead `clk` by at most
+  0.039 ns in revision A and 0.084 ns in revision B at the fast corner, set
+  by hold slack of register paths from `clk_axi` into the register bank
+  (integration notes, section 2).
 - Delay events: one missed DAC instant whose sample waits exactly three
   cycles cannot be told from nominal operation and sets no flag (design
   review D1, interface section 5.3). It is documented and covered by the
@@ -160,13 +172,14 @@ flow from release 1.1's RTL, which `make` takes from commit 336d11c into
 build/base_rtl. A checkout without that commit fails the base stages with a
 message, so a full clone is needed. eco/delay_events/patch.py compares the
 registers' fan-in cones of both RTL versions on generic gates and copies only
-the changed cones of the new synthesis into each revision's own base: 16
-registers, 126 gates and 5 rewired register inputs, with 81 (A) and
-88 (B) dead cells swept. apply.tcl places the new cells beside the
+the changed cones of the new synthesis into each revision's own base: 18
+registers, 115 gates and 5 rewired register inputs, with 69 (A) and
+71 (B) dead cells swept. apply.tcl places the new cells beside the
 logic that reads the same signals, joins them to the nearest branch of each
-signal's buffer tree, inserts the new flip-flops into chains 2 and 4 at the
+signal's buffer tree, drives the new gates on `dac_ready` through one
+buffer of their own, inserts the new flip-flops into chains 2 and 3 at the
 same positions in both revisions, and repairs and routes only the changed
-nets; round.tcl then repairs them twice on extracted parasitics. No base
+nets. round.tcl then repairs them twice on extracted parasitics. No base
 cell moves (`cells_moved` 0 in both revisions); the record gives the cells
 added, removed and resized and the nets routed again.
 
@@ -200,12 +213,12 @@ commit the base steps fail with a message. Other targets:
 | `make compare-revisions` | both revisions' register lists and scan chain tables |
 | `make views`, `make revb-views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC of both modes, pin table and scan chain table of a revision, each read back |
 | `make views-compare`, `make views-readback` | the models against flat timing, and the SDC read back on the views alone, on views already written |
-| `make clear-arcs` | reset assertion through the flip-flops' clear arcs at the slow and fast corners |
+| `make clear-arcs`, `make revb-clear-arcs` | reset assertion through the flip-flops' clear arcs at the slow and fast corners, on revision A's or B's final database |
 | `make scan-sim` | scan shift simulation of every chain of the views' chain table on the final netlist, `clk_axi` at full and at half rate |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, RTL and final netlist |
 | `make standby-power` | standard-cell power of the standby and workload runs on the final netlist with extracted parasitics |
-| `make report-clocks` | insertion delay, skew and utilization at the slow and fast corners |
-| `make checks` | the placed-design and floorplan checks |
+| `make report-clocks`, `make revb-report-clocks` | insertion delay, skew, utilization, and the worst slack of the register paths between `clk` and `clk_axi` with the pin-to-pin skew that they allow, at the slow and fast corners |
+| `make checks`, `make revb-check-floorplan` | the placed-design and floorplan checks of revision A, and the floorplan check of revision B's placed database |
 | `make faults` | the planted faults of the project's own checks |
 | `make picture-routed` | the layout picture |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
