@@ -1088,19 +1088,18 @@ patch of this change is listed below.
    ========================================= =========== ===========
    Item                                      Revision A  Revision B
    ========================================= =========== ===========
-   Registers added                           16          16
-   Gates copied                              126         126
+   Registers added                           18          18
+   Gates copied                              115         115
    Register data inputs rewired              5           5
-   Dead cells removed                        81          88
+   Dead cells removed                        69          71
    ========================================= =========== ===========
 
 The rewired inputs are ``u_host_if.u_host_regs.response_data[5]`` to
 ``[9]``, the read data bits of the three STATUS flags and of the two ID bits
 that change. The dead cells are the part of the base's read multiplexer that
-served only those five bits, 76 gates in both revisions, with the buffers
-and delay cells that repair had put on it. Revision B's base carries more
-repair buffers there (12, against 4 buffers and one delay cell in revision
-A).
+served only those five bits, 67 gates in both revisions, with the buffers
+and delay cells that repair had put on it (2 in revision A and 4 in
+revision B).
 
 13.3 Placement and routing
 --------------------------

@@ -52,6 +52,13 @@ PINS PASS and REVISIONS PASS::
    REVISIONS PASS
 
 r33 wrote its sign-off figures to runs/signoff.csv with ``--record``.
+``signoff run --release`` on the same build, with its own output folder for
+each revision, gave::
+
+   SIGNOFF PASS mersing_exc: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS mersing_exc_revb: 32 passed; not applicable: rebuilt, levels
+
+Both exited with status 0.
 
 2. Run r32: setup misses on ``dac_ready``
 =========================================

@@ -268,9 +268,9 @@ dict for {name point} $held {
 }
 
 # A register whose D pin reads a base signal sits beside that signal's loads
-# instead, so that the signal's net gains no long branch. In run r32 the
-# peers' mean put read_seen[0] 130 um from the handshake gate that drives
-# it, and setup repair upsized that gate onto dac_ready's first gate.
+# instead, so that the signal's net gains no long branch. A long branch
+# there gets its driver upsized, which loads the gate ahead of it, such as
+# dac_ready's first gate ahead of the handshake gate.
 foreach request $requests {
   lassign $request inst pin ref
   if {$pin ne "D" || [lindex $ref 0] ne "pin" || ![dict exists $near [$inst getName]]} continue
@@ -444,9 +444,9 @@ foreach request $requests {
 # Input ports
 # ============================================================================
 # The new gates that read an input port on one net share a buffer placed
-# among them, so that the port's net gains a single pin. In run r32 four new
-# gate inputs on dac_ready's net slowed its first gate, on revision A's
-# worst path, by 0.17 ns.
+# among them, so that the port's net gains a single pin. dac_ready's first
+# gate lies on revision A's worst path, and every gate input on its net
+# slows it.
 set port_loads [dict create]
 foreach request $requests {
   lassign $request inst pin ref

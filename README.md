@@ -64,8 +64,9 @@ delay-event ECO to release 1.1's layouts of both revisions and signed both
 off. It ended with exit status 0 after 1 h 20 min. Its build folder held
 the base layouts that `make gds revb-gds` had built from an empty folder
 earlier on the same machine, at commit 370756d, from inputs that no later
-commit changed, so only the stages from the patch on ran again. The commits after b43449c change
-documents and run records only. Releases are marked at the commits below.
+commit changed, so only the stages from the patch on ran again. The commits
+after b43449c change documents, run records and two comments of the ECO's
+patch script only. Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
@@ -105,7 +106,9 @@ against the new RTL, and every own script passed: the scan shift simulation
 on the new chain tables, the four-state check, the standby ratio, the
 clear-arc timing and the clock report of both revisions, revision B's
 floorplan check, the views, the pin comparison and the comparison of both
-revisions' registers and chains. signoff/pending holds no open item.
+revisions' registers and chains. `signoff run --release` on the same
+build passed for both revisions (32 checks passed each). signoff/pending
+holds no open item.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
