@@ -99,7 +99,8 @@ patch script only. Releases are marked at the commits below.
 ## Status
 
 Release 1.2 is signed off (run r33). In one `make -j2 signoff` in a clean
-full clone, each revision's whole `signoff run` gave SIGNOFF PASS (31 and
+full clone, on base layouts that `make` had built earlier from an empty
+folder, each revision's whole `signoff run` gave SIGNOFF PASS (31 and
 31 checks passed), with its `[frozen]` table against its release 1.1
 database, equivalence with the synthesis of the new RTL and the RTL match
 against the new RTL, and every own script passed: the scan shift simulation
@@ -132,6 +133,10 @@ holds no open item.
   `clk` chains), so the final chains lie further apart than the 8 that the
   floorplan check allows on the placed design. Release 1.1's scan patterns
   no longer fit chains 2 and 3.
+- No single `make signoff` of the release commit ran from an empty build
+  folder: r33 took its bases from the build of commit 370756d, whose base
+  inputs are the release's, and they were not compared file by file with
+  r29's, whose build folder was lost with the build machine.
 - Mutant 94 of the sign-off's draw (`u_capture.cap_ack` stuck at 0 in the
   phase-0 branch) survives. It is equivalent, since `cap_ack` is cleared in
   every phase 2 and the capture clock stays on while it is high, so no test
