@@ -26,9 +26,11 @@ module dac_out (
   output logic               ask_ahead
 );
 
-  localparam logic [1:0] PHASE0 = 2'd0;
-  localparam int         DEPTH  = 4;
-  localparam int         RING   = DEPTH - 1;
+  localparam logic [1:0]  PHASE0 = 2'd0;
+  localparam int          DEPTH  = 4;
+  localparam int          RING   = DEPTH - 1;
+  localparam logic [11:0] CYCLE  = 12'd1024;
+  localparam logic [11:0] PERIOD = 12'd3647;
 
   // The head drives the port. The samples behind it wait in a ring and
   // never move, so dac_ready, which arrives late across the die, selects
@@ -52,7 +54,10 @@ module dac_out (
   logic        read;
   logic        waiting;
   logic [2:0]  wait_count;
-  logic [1:0]  read_seen;
+  logic [11:0] lead;
+  logic [12:0] lead_sum;
+  logic [11:0] lead_taken;
+  logic [11:0] lead_idle;
 
   assign write = v_valid && advance && slot_phase == PHASE0;
   assign read  = dac_valid && dac_ready;
@@ -172,17 +177,23 @@ module dac_out (
   // These run on the free clock, because the gate is closed while the
   // buffer is empty, which is when an empty ask comes. The wait count stops
   // at 4, so a wait of any length gives one late_wait pulse.
-  //
-  // A rate-locked DAC asks every 3 or 4 cycles. An ask between two of its
-  // instants finds the sample that the first-sample hold keeps in reserve,
-  // so it is seen as a handshake one or two cycles after the one before.
   assign waiting = dac_valid && !dac_ready;
+
+  // lead is how far the handshakes run ahead of one per PERIOD, in 1/1024
+  // of a cycle. PERIOD is 3.5615 cycles, 110 ppm under the DAC period of a
+  // rate-locked DAC, so such a DAC never reaches a lead of one cycle at a
+  // handshake. A DAC that takes one sample more than its instants within
+  // 3,900 handshakes does, and that is how it takes the sample that the
+  // first-sample hold keeps in reserve without finding the port empty.
+  assign lead_sum   = {1'b0, lead} + 13'(PERIOD - CYCLE);
+  assign lead_taken = lead_sum[12] ? 12'hFFF : lead_sum[11:0];
+  assign lead_idle  = (lead >= CYCLE) ? lead - CYCLE : 12'd0;
 
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       wait_count <= 3'd0;
       late_wait  <= 1'b0;
-      read_seen  <= 2'b00;
+      lead       <= 12'd0;
       ask_ahead  <= 1'b0;
     end else begin
       if (!waiting) begin
@@ -191,8 +202,8 @@ module dac_out (
         wait_count <= wait_count + 3'd1;
       end
       late_wait <= waiting && wait_count == 3'd3;
-      read_seen <= {read_seen[0], read};
-      ask_ahead <= (dac_ready && !dac_valid && hold == 3'd0) || (read && read_seen != 2'b00);
+      lead      <= read ? lead_taken : lead_idle;
+      ask_ahead <= (dac_ready && !dac_valid && hold == 3'd0) || (read && lead >= CYCLE);
     end
   end
 
