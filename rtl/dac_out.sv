@@ -30,7 +30,7 @@ module dac_out (
   localparam int          DEPTH  = 4;
   localparam int          RING   = DEPTH - 1;
   localparam logic [11:0] CYCLE  = 12'd1024;
-  localparam logic [11:0] PERIOD = 12'd3647;
+  localparam logic [11:0] PERIOD = 12'd3646;
 
   // The head drives the port. The samples behind it wait in a ring and
   // never move, so dac_ready, which arrives late across the die, selects
@@ -54,10 +54,12 @@ module dac_out (
   logic        read;
   logic        waiting;
   logic [2:0]  wait_count;
-  logic [11:0] lead;
+  logic        ask_seen;
+  logic        read_seen;
+  logic [11:0] lead_seen;
+  logic        lead_add;
   logic [12:0] lead_sum;
-  logic [11:0] lead_taken;
-  logic [11:0] lead_idle;
+  logic [11:0] lead;
 
   assign write = v_valid && advance && slot_phase == PHASE0;
   assign read  = dac_valid && dac_ready;
@@ -179,21 +181,36 @@ module dac_out (
   // at 4, so a wait of any length gives one late_wait pulse.
   assign waiting = dac_valid && !dac_ready;
 
-  // lead is how far the handshakes run ahead of one per PERIOD, in 1/1024
-  // of a cycle. PERIOD is 3.5615 cycles, 110 ppm under the DAC period of a
-  // rate-locked DAC, so such a DAC never reaches a lead of one cycle at a
-  // handshake. A DAC that takes one sample more than its instants within
-  // 3,900 handshakes does, and that is how it takes the sample that the
-  // first-sample hold keeps in reserve without finding the port empty.
-  assign lead_sum   = {1'b0, lead} + 13'(PERIOD - CYCLE);
-  assign lead_taken = lead_sum[12] ? 12'hFFF : lead_sum[11:0];
-  assign lead_idle  = (lead >= CYCLE) ? lead - CYCLE : 12'd0;
+  // lead is how far the asks run ahead of one per PERIOD, in 1/1024 of a
+  // cycle. PERIOD is 3.5605 cycles, 384 ppm under the period of a
+  // rate-locked DAC, so such a DAC never has a lead of one cycle at an ask.
+  // A DAC that takes one sample more than its instants does, also when it
+  // never finds the port empty. An ask that raises ask_ahead adds nothing,
+  // so that one early sample gives a short run of pulses.
+  //
+  // The count is kept one cycle late and brought up to date from the
+  // registered ask, so that dac_ready, which arrives late across the die,
+  // drives only flip-flop inputs and the last gate of ask_ahead.
+  assign lead_add = ask_seen && !(read_seen && lead_seen >= CYCLE);
+  assign lead_sum = {1'b0, lead_seen} + 13'(PERIOD - CYCLE);
+
+  always_comb begin
+    if (lead_add) begin
+      lead = lead_sum[12] ? 12'hFFF : lead_sum[11:0];
+    end else if (lead_seen >= CYCLE) begin
+      lead = lead_seen - CYCLE;
+    end else begin
+      lead = 12'd0;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       wait_count <= 3'd0;
       late_wait  <= 1'b0;
-      lead       <= 12'd0;
+      ask_seen   <= 1'b0;
+      read_seen  <= 1'b0;
+      lead_seen  <= 12'd0;
       ask_ahead  <= 1'b0;
     end else begin
       if (!waiting) begin
@@ -202,7 +219,9 @@ module dac_out (
         wait_count <= wait_count + 3'd1;
       end
       late_wait <= waiting && wait_count == 3'd3;
-      lead      <= read ? lead_taken : lead_idle;
+      ask_seen  <= dac_ready;
+      read_seen <= read;
+      lead_seen <= lead;
       ask_ahead <= (dac_ready && !dac_valid && hold == 3'd0) || (read && lead >= CYCLE);
     end
   end
