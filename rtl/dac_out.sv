@@ -29,8 +29,8 @@ module dac_out (
   localparam logic [1:0]  PHASE0 = 2'd0;
   localparam int          DEPTH  = 4;
   localparam int          RING   = DEPTH - 1;
-  localparam logic [11:0] CYCLE  = 12'd1024;
-  localparam logic [11:0] PERIOD = 12'd3646;
+  localparam logic [10:0] CYCLE  = 11'd512;
+  localparam logic [10:0] PERIOD = 11'd1823;
 
   // The head drives the port. The samples behind it wait in a ring and
   // never move, so dac_ready, which arrives late across the die, selects
@@ -56,10 +56,10 @@ module dac_out (
   logic [2:0]  wait_count;
   logic        ask_seen;
   logic        read_seen;
-  logic [11:0] lead_seen;
+  logic [10:0] lead_seen;
   logic        lead_add;
-  logic [12:0] lead_sum;
-  logic [11:0] lead;
+  logic [11:0] lead_sum;
+  logic [10:0] lead;
 
   assign write = v_valid && advance && slot_phase == PHASE0;
   assign read  = dac_valid && dac_ready;
@@ -181,26 +181,26 @@ module dac_out (
   // at 4, so a wait of any length gives one late_wait pulse.
   assign waiting = dac_valid && !dac_ready;
 
-  // lead is how far the asks run ahead of one per PERIOD, in 1/1024 of a
+  // lead is how far the asks run ahead of one per PERIOD, in 1/512 of a
   // cycle. PERIOD is 3.5605 cycles, 384 ppm under the period of a
   // rate-locked DAC, so such a DAC never has a lead of one cycle at an ask.
   // A DAC that takes one sample more than its instants does, also when it
-  // never finds the port empty. An ask that raises ask_ahead adds nothing,
-  // so that one early sample gives a short run of pulses.
+  // never finds the port empty. A handshake that raises ask_ahead adds
+  // nothing, so that one early sample gives a short run of pulses.
   //
   // The count is kept one cycle late and brought up to date from the
   // registered ask, so that dac_ready, which arrives late across the die,
   // drives only flip-flop inputs and the last gate of ask_ahead.
   assign lead_add = ask_seen && !(read_seen && lead_seen >= CYCLE);
-  assign lead_sum = {1'b0, lead_seen} + 13'(PERIOD - CYCLE);
+  assign lead_sum = {1'b0, lead_seen} + 12'(PERIOD - CYCLE);
 
   always_comb begin
     if (lead_add) begin
-      lead = lead_sum[12] ? 12'hFFF : lead_sum[11:0];
+      lead = lead_sum[11] ? 11'h7FF : lead_sum[10:0];
     end else if (lead_seen >= CYCLE) begin
       lead = lead_seen - CYCLE;
     end else begin
-      lead = 12'd0;
+      lead = 11'd0;
     end
   end
 
@@ -210,7 +210,7 @@ module dac_out (
       late_wait  <= 1'b0;
       ask_seen   <= 1'b0;
       read_seen  <= 1'b0;
-      lead_seen  <= 12'd0;
+      lead_seen  <= 11'd0;
       ask_ahead  <= 1'b0;
     end else begin
       if (!waiting) begin

@@ -214,12 +214,29 @@ def main():
         if new.is_box(name) and "$" in name:
             mapped_flops.setdefault(name.split("$")[0], []).append(name)
 
-    new_boxes = sorted(name for name in new.cells if new.is_box(name) and name not in base.cells)
+    # Synthesis merges registers that it proves equal, and which one of them
+    # survives can differ between the two syntheses. A register that the
+    # RTL keeps unchanged and that only one mapped netlist holds is such a
+    # survivor, and the layout keeps the base's.
+    generic_base_leaves = {end[0] for end in generic_base_ends}
+    changed_leaves = {end[0] for end in generic_changed}
+    generic_leaf = {}
+    for leaf, labels in generic_new.aliases.items():
+        for label in labels:
+            generic_leaf[label] = leaf
+
+    def unchanged_register(name):
+        leaf = generic_leaf.get(name.split("$")[0])
+        return leaf is not None and leaf in generic_base_leaves and leaf not in changed_leaves
+
+    added_boxes = sorted(name for name in new.cells if new.is_box(name) and name not in base.cells)
     lost_boxes = sorted(name for name in base.cells if base.is_box(name) and name not in new.cells)
+    remerged = sorted(name for name in added_boxes + lost_boxes if unchanged_register(name))
+    new_boxes = [name for name in added_boxes if name not in remerged]
+    lost_boxes = [name for name in lost_boxes if name not in remerged]
     if lost_boxes:
         fail("registers of the base missing from the new synthesis: " + ", ".join(lost_boxes[:10]))
 
-    generic_base_leaves = {end[0] for end in generic_base_ends}
     new_ends = dict(new.endpoints())
     changed = []
     unmapped = []
@@ -292,6 +309,8 @@ def main():
             return ("port", driver[1], driver[2])
         _, name, pin = driver
         if new.is_box(name):
+            if name in remerged:
+                fail(f"register {name} survives a merge in the new synthesis only, and a changed cone reads it")
             if name not in new_boxes:
                 fail(f"register {name} is in both syntheses but not in the layout")
             return ("pin", name, pin)
@@ -377,6 +396,9 @@ def main():
         out.write("\ngeneric registers without a mapped one\n")
         for item in unmapped:
             out.write(f"  {item}\n")
+        out.write("\nunchanged registers merged otherwise by the new synthesis\n")
+        for name in remerged:
+            out.write(f"  {name} {'base' if name in base.cells else 'new'}\n")
         out.write("\nregisters added\n")
         for name in new_boxes:
             out.write(f"  {name} {new.cells[name]['type']}\n")
