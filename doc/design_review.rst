@@ -449,7 +449,7 @@ findings and their cover are given in the following table.
    * - V8
      - serious
      - Symbols at the line rate, a rate-locked DAC, and one extra one-cycle ask between two instants while a sample waits at the port. The ask takes the sample that the first-sample hold keeps in reserve, so every later sample leaves one DAC period early, and no instant finds the port empty. 10 of 28 such asks moved the delay and set no flag
-     - OUT_EMPTY is also set by a DAC handshake one or two cycles after the one before (``ask_ahead`` in ``dac_out``). A rate-locked DAC never gives such handshakes, and an extra ask between its instants always does unless an instant finds the port empty
+     - OUT_EMPTY is also set by a DAC handshake one or two cycles after the one before (``ask_ahead`` in ``dac_out``). The lead count of V12 replaced this rule and covers it
      - ``+test=events`` (run after ``+test=standby``), with an extra ask 1, 2 or 3 cycles after an instant at four DAC phases, which must set OUT_EMPTY, and a control stream that must not. The case fails on the RTL of 5550d80. Run r33 signs off both revisions with the change
    * - V9
      - serious
@@ -466,3 +466,62 @@ findings and their cover are given in the following table.
      - The integration notes required ``clk_axi`` edges to coincide with ``clk`` edges at the pins with no tolerance. The timing models hold only boundary arcs, so the chip cannot see the margin of the block's register paths between the two clocks (hold +0.022 ns in revision A)
      - ``make report-clocks`` reports the worst setup and hold slack of the register paths in each direction at each corner and the lag and lead of ``clk_axi`` that they allow. The integration notes (section 2) give the tolerated skew of each revision
      - Run r33, report of the clocks at the slow and fast corners of both revisions: ``clk_axi`` may lag ``clk`` by 0.356 ns (A) and 0.235 ns (B) and lead it by 0.039 ns (A) and 0.084 ns (B)
+   * - V12
+     - serious
+     - Symbols at the line rate and a rate-locked DAC that runs fast for one stretch (asks every 3 to 3.5 cycles) and takes one sample more than the instants that it replaces, then keeps its instants again (for example asks in cycles 287 to 308 every 3 cycles in place of 7 instants). It takes the first-sample reserve, so every later sample leaves one DAC period early, while no ask finds the port empty and no two handshakes lie less than three cycles apart, so no flag is set. 8 to 15 of 24 random stretches moved the delay unflagged
+     - ``dac_out`` keeps the lead L of the DAC's asks over a period of 3.5605 cycles, 384 ppm under the rate-locked DAC's, and a handshake with a lead of one cycle or more sets OUT_EMPTY (interface document, section 5.3). A cycle model of section 5.3 and the RTL agree on 480 random DAC patterns
+     - ``+test=events``, with fast stretches at several periods and DAC phases, each checked for a flag where the delay moved, and control streams without a stretch. The case fails on the RTL of 9884ca8
+
+7. Review of the lead count
+===========================
+
+The lead count of V12 was read against the requirements, the plan and the
+interface document, and worked through a cycle model of section 5.3 of the
+interface document and the RTL, with nominal streams at 384 pairs of symbol
+and DAC phases, about 13,000 fast stretches in mid-stream and 300 at a
+stream's start, long streams with the DAC's clock off by up to 400 ppm, and
+600 random DAC patterns compared cycle by cycle with the RTL. The findings
+on the first form of the count (handshakes only, a period of 3.5615 cycles,
+the count on ``dac_ready``'s handshake gate) are given in the following
+table.
+
+.. list-table:: Lead count review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - The DAC runs fast through the first-sample hold and takes the stream's first sample in the first cycle in which it is valid (asks 50 to 75 every 3.23 cycles, then its instants 78, 82 and 85). Every sample leaves one DAC period early, and only STREAM_START is set, because the count saw no handshake before the first sample. 17 of 300 such cases were missed
+     - L counts every ask, not only handshakes, so the asks during the hold build the lead that the first handshake then shows
+     - The cycle model, 300 of 300 such cases flagged; ``+test=events``
+   * - L2
+     - serious
+     - Six of the twelve bench runs failed on the new RTL. Their flag monitor still predicted the old rule, and the bench's DAC paced at 32.29 MS/s (3.56147 cycles) ran faster than the period of 3.5615 cycles
+     - The bench's flag monitor follows L exactly. The period of 3.5605 cycles lies under the 32.29 MS/s DAC's
+     - Every bench run of the sign-off configuration
+   * - L3
+     - serious
+     - Symbols and DAC locked together but ``clk`` 115 ppm slow against them: a rate-locked DAC set OUT_EMPTY after 2,334 cycles. At the ATSC symbol rate of 10.762238 Msym/s the margin of the first period was 88 ppm, less than two crystals' tolerance
+     - The period is 1,823/512 = 3.5605 cycles, 384 ppm under the DAC's. The integration notes (section 4) require ``clk`` within 380 ppm slow of the symbol clock
+     - The cycle model: no event with the ratio 370 ppm low, events from 400 ppm
+   * - L4
+     - minor
+     - One sample taken early kept L above one cycle for about 4,000 cycles, so a flag cleared after the event was set again 3 cycles later and 254 events followed
+     - A handshake that raises the event adds nothing to L, so the lead falls back within a few asks (3 events in 19 cycles in every case of the model)
+     - The cycle model; ``+test=events`` clears OUT_EMPTY after a stretch and reads it again
+   * - L5
+     - minor
+     - All 12 bits of the count depended on the handshake, so ``dac_ready`` reached 11 more flip-flops through the handshake gate on revision A's worst path (plan section 10.3 allows one load). The first ECO of this form ended revision A at -0.013 ns setup
+     - The count is registered one cycle late with the ask and the handshake, so ``dac_ready`` and the handshake drive two flip-flops and the last gate of ``ask_ahead`` (specification, section 3.3)
+     - The ECO run records, with the slack of ``dac_ready`` to ``u_dac_out.head[5]`` in both revisions
+   * - L6
+     - minor
+     - A single ask one cycle after its instant, with every gap of three cycles or more, sets OUT_EMPTY although the delay does not move (176 of 184 cases). A DAC request that passes a synchronizer has such a cycle of uncertainty
+     - None in the RTL, since a lead threshold of two cycles would miss a handshake two cycles after the one before. The interface document (section 5.3) and the integration notes (section 4) require ``dac_ready`` exactly at the instants
+     - Not covered by a test
+

@@ -122,7 +122,13 @@ The output stream leaves one sample every three ``clk`` cycles at most
 clocked at exactly three times the symbol rate, locked to the trellis
 coder's symbol clock. A DAC that runs free at 32.29 MS/s is 124 ppm fast
 against the symbol stream and drains the block's output buffer, which holds
-four samples. ``fb_valid`` must be high at most once in any three cycles.
+four samples. The block measures the DAC's asks against a period of
+3.5605 ``clk`` cycles (interface document, section 5.3), 384 ppm under the
+3.5619 cycles of a locked DAC. ``clk`` must therefore not run more than
+380 ppm slow against the symbol clock, or a locked DAC sets OUT_EMPTY. The
+DAC's ``dac_ready`` must rise exactly at its sample instants, since one
+cycle of uncertainty, as from a synchronizer, also sets OUT_EMPTY.
+``fb_valid`` must be high at most once in any three cycles.
 
 5. Resets
 =========
@@ -583,7 +589,8 @@ The events that set the flags and the outcome of clears, reads, resets and
 standby are defined in the Mersing-EXC ports and host interface, sections
 5.3 and 7.5. With symbols at the line rate and a DAC clocked as section 4
 requires, only STREAM_START is set, once a stream. A DAC that asks between
-its instants sets OUT_EMPTY. Chains 0, 1, 4, 5 and 6 keep 765 or 766
+its instants, or runs ahead of its rate long enough to gain one sample on
+its instants, sets OUT_EMPTY. Chains 0, 1, 4, 5 and 6 keep 765 or 766
 flip-flops and chain 7 its 104 ``clk_axi`` flip-flops, but the scan
 patterns of release 1.1 do not fit the longer chains.
 

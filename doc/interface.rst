@@ -210,6 +210,11 @@ edge before cycle t.
 - P(t) = 3·S(t) − D(t) is the number of pending samples.
 - R(t) is the number of samples that reached the output buffer before cycle
   t, and R(t) − D(t) the number that it holds in cycle t.
+- L(t) is the lead of the DAC's asks over its rate, in units of 1/512
+  cycle. L is 0 at the release of the core reset. A cycle t in which
+  ``dac_ready`` is high gives L(t + 1) = min(L(t) + 1,311, 2,047), unless
+  it holds a DAC handshake with L(t) ≥ 512. That cycle, and every cycle in
+  which ``dac_ready`` is low, gives L(t + 1) = max(L(t) − 512, 0).
 
 A symbol handshake in a cycle t0 with P(t0) = 0 starts a stream. The
 first-sample hold of that stream is the cycles from t0 + 1 up to the cycle
@@ -244,24 +249,41 @@ The events are listed below with the first cycle in which the flag reads 1.
    OUT_LATE       a stall decision                                                 t + 2
    OUT_EMPTY      ``dac_ready`` high and ``dac_valid`` low, with P(t) > 0 and t    t + 3
                   outside the first-sample hold
-   OUT_EMPTY      a DAC handshake, with another DAC handshake in cycle t − 1 or    t + 3
-                  t − 2
+   OUT_EMPTY      a DAC handshake with L(t) ≥ 512                                  t + 3
    ============== ================================================================ =========
 
 A sample that waits at the port therefore raises one OUT_LATE event in its
 fourth cycle of waiting, however long it waits.
 
 A rate-locked DAC raises ``dac_ready`` at its sample instants, which lie 3 or
-4 cycles apart, so no sample waits more than three cycles and no two of its
-handshakes are less than three cycles apart. An extra ask between two
-instants gives a handshake at most two cycles from one of theirs, or one of
-them finds the port empty. Nominal operation, with symbols at the line rate
-and such a DAC, sets only STREAM_START, once a stream. A DAC that takes
-exactly one sample every fourth cycle, with symbols at the line rate, fills
-the buffer and stalls the datapath, although no sample waits more than three
-cycles. A DAC that holds ``dac_ready`` high between its samples asks faster
-than the line rate and sets OUT_EMPTY during a stream. So does a DAC that
-takes buffered samples in consecutive cycles after a pause.
+4 cycles apart, so no sample waits more than three cycles. L(t) measures its
+asks against a period of 1,823/512 = 3.5605 cycles, 384 ppm under the
+DAC's period of 3.5619 cycles (115 MHz against 32.286 MS/s). Up to the
+first ask with L(t) ≥ 512, an ask has L(t) ≥ 512 exactly when it lies
+fewer than ⌊1,823·k/512⌋ cycles after the ask k before it, for some k.
+Asks k apart at the instants of a rate-locked DAC lie at least ⌊3.5619·k⌋
+cycles apart, so such a DAC never raises this event. A DAC that takes one
+sample more than its instants within 1,000 asks always raises it, also when
+every ask finds a sample at the port and no two lie less than three cycles
+apart, and also when the DAC runs ahead through the first-sample hold. A
+handshake one or two cycles after an ask that added to L raises it as well.
+A handshake that raises it adds nothing to L, so one sample taken early
+gives only a few events. L counts asks also while no stream is in progress,
+so a DAC that holds ``dac_ready`` high while the block is idle, or moves its
+instants forward between streams, can set OUT_EMPTY at the next stream's
+first handshakes. Four cycles with ``dac_ready`` low before the stream bring
+L to zero. The DAC must raise ``dac_ready`` exactly at its
+instants, because a request that reaches the port with a cycle of
+uncertainty, as through a synchronizer, sets OUT_EMPTY. Nominal operation,
+with symbols at the line rate and a rate-locked DAC, sets only STREAM_START,
+once a stream.
+
+A DAC that takes exactly one sample every fourth cycle, with symbols at the
+line rate, fills the buffer and stalls the datapath, although no sample
+waits more than three cycles. A DAC that holds ``dac_ready`` high between
+its samples asks faster than the line rate and sets OUT_EMPTY during a
+stream. So does a DAC that takes buffered samples in consecutive cycles
+after a pause.
 
 A DAC that misses an instant leaves its sample at the port until its next
 instant, and every later sample leaves one DAC period late. The sample then

@@ -99,7 +99,7 @@ event, also the first one after standby. The sources are listed below.
    ``late_wait``    ``dac_out``  ``dac_valid`` high and ``dac_ready`` low for the fourth cycle in
                                  a row
    ``ask_ahead``    ``dac_out``  ``dac_ready`` high, ``dac_valid`` low and the hold count at zero,
-                                 or a DAC handshake one or two cycles after the one before
+                                 or a DAC handshake with ``lead`` at one cycle or more
    ``stream_start`` ``slot_seq`` a symbol handshake with nothing in flight or buffered, the
                                  condition that loads ``first_hold``
    ``stall``        ``slot_seq`` the stall decision, a phase-2 cycle after which the next slot
@@ -111,16 +111,23 @@ event, also the first one after standby. The sources are listed below.
 
 ``dac_out`` counts the cycles of a wait in ``wait_count``, which stops at 4
 and clears when the wait ends, so a wait of any length gives one
-``late_wait``. The last two handshakes are kept in ``read_seen``, so that
-a handshake one or two cycles after another raises ``ask_ahead``. A
-rate-locked DAC never does this, and an extra ask between its instants
-always does unless one of them finds the port empty. Its detection
-flip-flops run on the free ``clk`` with ``rst_core``, because the
-``dac_out`` gate is off while the buffer is empty, which is exactly when an
-empty ask happens. The new gates of the wait count and of ``ask_ahead``
-read ``dac_ready`` through one buffer beside its existing loads (section
-13.3), and ``read_seen[0]`` reads the handshake signal that the head
-register already uses.
+``late_wait``. The count L of section 5.3 of the interface document is
+kept in 1/512 cycle, one cycle late, in the 11-bit ``lead_seen``, with the
+ask and the handshake of that cycle in ``ask_seen`` and ``read_seen``. The
+combinational ``lead`` brings it up to date. An ask adds 1,311 (the period
+of 1,823, 3.5605 cycles, less the cycle that passes), up to 2,047, unless it
+is a handshake with a lead of 512 or more, and every other cycle takes 512
+away, down to zero. A handshake with ``lead`` at 512 or more raises
+``ask_ahead``. The period lies 384 ppm under the 3.5619 cycles of a
+rate-locked DAC, so such a DAC never reaches one cycle of lead at an ask,
+while a DAC that gains one sample on its instants does, also when it never
+finds the port empty. Because the count is registered, ``dac_ready`` and
+the handshake signal drive only the two flip-flops and the last gate of
+``ask_ahead``. The detection flip-flops run on the free ``clk`` with
+``rst_core``, because the ``dac_out`` gate is off while the buffer is empty,
+which is exactly when an empty ask happens. The new gates of the wait count
+and of ``ask_ahead`` and the ``ask_seen`` flip-flop read ``dac_ready``
+through one buffer beside its existing loads (section 13.3).
 
 ``slot_seq`` takes ``stall`` from its decision (``next_advance`` low in
 phase 2) and not from ``advance``, which is also low after a reset with
@@ -609,7 +616,7 @@ source unless marked as combinational, and all are on ``clk``.
    ``dp_busy``               ``slot_seq``   ``host_if``      a symbol is held in ``sym_in``, or a sample is in the datapath or the output buffer
    ``sym_accept``            ``sym_in``     ``host_if``      a symbol handshake (one pulse)
    ``late_wait``             ``dac_out``    ``host_if``      a sample has waited at the port for four cycles in a row (one pulse)
-   ``ask_ahead``             ``dac_out``    ``slot_seq``     ``dac_ready`` high with no sample at the port, outside the hold count, or a handshake one or two cycles after the one before (one pulse)
+   ``ask_ahead``             ``dac_out``    ``slot_seq``     ``dac_ready`` high with no sample at the port, outside the hold count, or a handshake ahead of the DAC's rate (one pulse)
    ``stream_start``          ``slot_seq``   ``host_if``      a symbol handshake starts a stream (one pulse)
    ``stall``                 ``slot_seq``   ``host_if``      the next slot is held (one pulse)
    ``out_empty``             ``slot_seq``   ``host_if``      ``ask_ahead`` during a stream, outside the first-sample hold (one pulse)

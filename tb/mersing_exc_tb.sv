@@ -540,6 +540,31 @@ int dac_skip = 0;
 // instants of the paced DAC, missed ones included
 longint dac_instants = 0;
 
+// A paced DAC that takes a new phase makes no ask within DAC_SETTLE cycles
+// of its last one, so that the lead count of the delay events falls back to
+// zero. A jump of the phase would otherwise count as asks ahead of its rate.
+localparam int DAC_SETTLE = 5;
+
+longint dac_ask_last = -DAC_SETTLE;
+bit     dac_settle   = 1'b0;
+
+// A fast stretch of the paced DAC starts at its first instant from
+// fast_from and asks every fast_period (in 1/1000 cycle), while the instants
+// go on counting. With fast_asks at 0 it stops at the first ask that makes
+// the asks one more than the instants since the start and whose next
+// instant is four cycles later. That ask falls on an instant, so no
+// handshakes at the end of the stretch lie closer than its period, and only
+// the count over the whole stretch shows the extra sample.
+longint fast_from     = -1;
+int     fast_period   = 3000;
+int     fast_asks     = 0;
+bit     fast_on       = 1'b0;
+int     fast_acc      = 0;
+int     fast_count    = 0;
+int     fast_instants = 0;
+longint fast_first    = -1;
+longint fast_last     = -1;
+
 // bookkeeping since the last core reset
 int          accepted  = 0;
 int          delivered = 0;
@@ -755,8 +780,12 @@ endtask
 
 task automatic drive_dac(bit handshake);
   bit ready;
+  bit instant;
+  bit ask;
   int draw;
   ready = dac_ready;
+  if (dac_ready)
+    dac_ask_last = cycle;
   case (dac_mode)
     DAC_HIGH:
       ready = 1'b1;
@@ -765,13 +794,45 @@ task automatic drive_dac(bit handshake);
     DAC_PACED: begin
       // 32.29 MS/s against 115 MHz, or three times the symbol rate
       dac_acc += dac_step;
-      ready = 1'b0;
+      ready   = 1'b0;
+      instant = 1'b0;
       if (dac_acc >= dac_period) begin
         dac_acc -= dac_period;
         dac_instants++;
-        ready = (dac_skip == 0);
+        instant = 1'b1;
+        ready   = (dac_skip == 0);
         if (dac_skip > 0)
           dac_skip--;
+        if (dac_settle && cycle + 1 - dac_ask_last < DAC_SETTLE)
+          ready = 1'b0;
+        else
+          dac_settle = 1'b0;
+      end
+
+      // fast stretch
+      if (fast_from >= 0 && instant && cycle + 1 >= fast_from) begin
+        fast_from     = -1;
+        fast_on       = 1'b1;
+        fast_acc      = 0;
+        fast_count    = 0;
+        fast_instants = 0;
+        fast_first    = cycle + 1;
+      end
+      if (fast_on) begin
+        fast_instants += int'(instant);
+        ask = (fast_acc >= 0);
+        if (ask) begin
+          fast_acc -= fast_period;
+          fast_count++;
+        end
+        fast_acc += 1000;
+        ready = ask;
+        if (ask && fast_asks > 0)
+          fast_on = (fast_count < fast_asks);
+        else if (ask)
+          fast_on = (fast_count != fast_instants + 1 || dac_acc + 3 * dac_step >= dac_period);
+        if (!fast_on)
+          fast_last = cycle + 1;
       end
     end
     DAC_THIRD: begin
@@ -927,9 +988,11 @@ function automatic void judge_pace(bit symbol_handshake, bit sample_handshake);
   // Place the DAC's strobe pace_lead cycles after the stream's first sample
   // appears, with a random remainder in the accumulator: the additions of
   // this and the next pace_lead + 23 edges then carry it over.
-  if (symbol_handshake && delivered == 3 * accepted && pace_lead >= 0)
-    dac_acc = int'((longint'(dac_period) * 40 - (FIRST_LATENCY + pace_lead) * dac_step
-                    + longint'(pace_remainder) * dac_period / 11500) % dac_period);
+  if (symbol_handshake && delivered == 3 * accepted && pace_lead >= 0) begin
+    dac_acc    = int'((longint'(dac_period) * 40 - (FIRST_LATENCY + pace_lead) * dac_step
+                      + longint'(pace_remainder) * dac_period / 11500) % dac_period);
+    dac_settle = 1'b1;
+  end
   if (!sample_handshake || delivered < pace_first || delivered >= pace_end)
     return;
 
@@ -1010,6 +1073,9 @@ localparam int CLEAR_DEPTH      = 16;
 localparam int STATUS_LOG_DEPTH = 512;
 localparam int EARLIEST_ARRIVAL = 19;
 localparam int BUFFER_ENTRIES   = 4;
+localparam int LEAD_CYCLE       = 512;
+localparam int LEAD_ASK         = 1311;
+localparam int LEAD_LIMIT       = 2047;
 
 localparam int EVENT_NONE    = -1;
 localparam int EVENT_UNKNOWN = -2;
@@ -1045,11 +1111,11 @@ int     flag_wait_longest   = 0;
 longint flag_inactive_last  = -1;
 longint flag_stream_cycle   = -1;
 longint flag_first_valid    = -1;
-longint flag_handshake_last = -1;
+int     flag_lead           = 0;
 
 // OUT_EMPTY events of each kind, for the runs' own checks
-longint flag_empty_asks       = 0;
-longint flag_close_handshakes = 0;
+longint flag_empty_asks      = 0;
+longint flag_lead_handshakes = 0;
 
 // judged STATUS reads, for the runs' own checks
 longint      status_log_first   [$];
@@ -1226,7 +1292,7 @@ always @(posedge clk) begin : flag_events
     flag_hold           = 1'b0;
     flag_wait_run       = 0;
     flag_inactive_last  = cycle;
-    flag_handshake_last = -1;
+    flag_lead           = 0;
   end else if (!unknown({sym_valid, sym_ready, dac_valid, dac_ready})) begin
     symbol_handshake = sym_valid && sym_ready;
     sample_handshake = dac_valid && dac_ready;
@@ -1265,10 +1331,10 @@ always @(posedge clk) begin : flag_events
       flag_empty_asks++;
     end
 
-    // a handshake one or two cycles after the one before
-    if (sample_handshake && flag_handshake_last >= 0 && cycle - flag_handshake_last <= 2) begin
+    // a handshake with a lead of one cycle or more
+    if (sample_handshake && flag_lead >= LEAD_CYCLE) begin
       log_event(2 * FLAG_EMPTY, cycle + 3);
-      flag_close_handshakes++;
+      flag_lead_handshakes++;
     end
 
     if (stream_start)
@@ -1277,10 +1343,14 @@ always @(posedge clk) begin : flag_events
       flag_symbol_at[flag_symbols % MAX_SYMBOLS] = cycle;
       flag_symbols++;
     end
-    if (sample_handshake) begin
+    if (sample_handshake)
       flag_samples++;
-      flag_handshake_last = cycle;
-    end
+
+    // an ask adds to the lead, unless its handshake had a lead
+    if (dac_ready && !(sample_handshake && flag_lead >= LEAD_CYCLE))
+      flag_lead = (flag_lead + LEAD_ASK < LEAD_LIMIT) ? flag_lead + LEAD_ASK : LEAD_LIMIT;
+    else
+      flag_lead = (flag_lead > LEAD_CYCLE) ? flag_lead - LEAD_CYCLE : 0;
   end
 end
 
@@ -1963,10 +2033,11 @@ endtask
 
 task automatic set_dac(input int mode);
   @(negedge clk);
-  dac_mode = mode;
-  dac_run  = 0;
-  dac_hold = 0;
-  dac_acc  = 0;
+  dac_mode   = mode;
+  dac_run    = 0;
+  dac_hold   = 0;
+  dac_acc    = 0;
+  dac_settle = 1'b1;
 endtask
 
 task automatic set_feedback(input int mode, input int delay, input int phase);
@@ -5082,8 +5153,9 @@ endfunction
 // settled. The DAC then raises dac_ready for one more cycle, distance cycles
 // after an instant whose next instant is gap cycles later, and the sample
 // that waits at the port leaves at once. Distance 0 makes no extra ask.
-// alone gives the distance, 1 or 2, of every close handshake when the ask
-// set OUT_EMPTY through handshakes at that distance only, and 0 otherwise.
+// When no ask found the port empty, alone gives the distance from the
+// handshake before to the first handshake with a lead of one cycle or more,
+// and it is 0 otherwise.
 task automatic extra_ask(input int lead, input int distance, input int gap, output int alone);
   string       what;
   longint      from;
@@ -5094,11 +5166,13 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   longint      asked_at;
   longint      next_at;
   longint      empty_asks;
-  longint      close_handshakes;
+  longint      lead_handshakes;
+  longint      leads_before_ask;
+  bit          ask_leads;
   logic [31:0] before_clear;
   logic [31:0] before_ask;
-  int          close_before;
-  int          close_after;
+  int          distance_before;
+  int          distance_after;
   alone = 0;
   if (distance == 0)
     what = $sformatf("locked DAC at lead %0d without an extra ask", lead);
@@ -5111,7 +5185,9 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   instant_at       = -1;
   asked_at         = -1;
   empty_asks       = flag_empty_asks;
-  close_handshakes = flag_close_handshakes;
+  lead_handshakes  = flag_lead_handshakes;
+  leads_before_ask = 0;
+  ask_leads        = 1'b0;
   flag_clear_done  = -1;
   pace_check       = 1'b1;
   start_line_stream(ASK_SYMBOLS, lead);
@@ -5141,12 +5217,15 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
           instant_at = cycle;
           wait_cycles(distance);
           if (dac_valid && !dac_ready) begin
-            before_ask = flags_seen_since(quiet_from);
-            taken      = delivered;
-            asked_at   = cycle;
-            dac_ready  = 1'b1;
+            before_ask       = flags_seen_since(quiet_from);
+            leads_before_ask = flag_lead_handshakes;
+            taken            = delivered;
+            asked_at         = cycle;
+            dac_ready        = 1'b1;
           end
         end
+        @(negedge clk);
+        ask_leads = (flag_lead_handshakes != leads_before_ask);
       end else begin
         asked_at = cycle;
       end
@@ -5164,15 +5243,15 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
     fail($sformatf("%s: STATUS reads before the clear showed the flags %h, expected STREAM_START alone", what,
                    before_clear), "extra ask");
   if (distance == 0) begin
-    pace_check       = 1'b0;
-    empty_asks       = flag_empty_asks - empty_asks;
-    close_handshakes = flag_close_handshakes - close_handshakes;
+    pace_check      = 1'b0;
+    empty_asks      = flag_empty_asks - empty_asks;
+    lead_handshakes = flag_lead_handshakes - lead_handshakes;
     if (flags_seen_since(quiet_from) !== 32'h0)
       fail($sformatf("%s: STATUS reads after the clear showed the flags %h", what, flags_seen_since(quiet_from)),
            "extra ask");
-    if (empty_asks != 0 || close_handshakes != 0)
-      fail($sformatf("%s: %0d asks found the port empty and %0d handshakes followed another within two cycles",
-                     what, empty_asks, close_handshakes), "extra ask setup");
+    if (empty_asks != 0 || lead_handshakes != 0)
+      fail($sformatf("%s: %0d asks found the port empty and %0d handshakes had a lead of one cycle or more",
+                     what, empty_asks, lead_handshakes), "extra ask setup");
     expect_flags(32'h0, {"after a ", what});
     $display("events: %s, first instant %0d cycles after the first sample, %0d reads", what, first_wait,
              reads_since(from));
@@ -5180,9 +5259,9 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   end
 
   // handshakes around the ask, as seen at the port
-  next_at          = (taken + 1 < delivered) ? sample_cycle[taken + 1] : -1;
-  empty_asks       = flag_empty_asks - empty_asks;
-  close_handshakes = flag_close_handshakes - close_handshakes;
+  next_at         = (taken + 1 < delivered) ? sample_cycle[taken + 1] : -1;
+  empty_asks      = flag_empty_asks - empty_asks;
+  lead_handshakes = flag_lead_handshakes - lead_handshakes;
   if (before_ask !== 32'h0)
     fail($sformatf("%s: STATUS reads between the clear and the ask showed the flags %h", what, before_ask),
          "extra ask");
@@ -5190,32 +5269,35 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
     fail($sformatf("%s: samples %0d and %0d left in cycles %0d and %0d, the instant was in cycle %0d and the ask in %0d",
                    what, taken - 1, taken, sample_cycle[taken - 1], sample_cycle[taken], instant_at, asked_at),
          "extra ask setup");
-  if (close_handshakes == 0)
-    fail($sformatf("%s: no handshake followed another within two cycles", what), "extra ask setup");
+  if (lead_handshakes == 0)
+    fail($sformatf("%s: no handshake had a lead of one cycle or more", what), "extra ask setup");
+  if (distance <= 2 && !ask_leads)
+    fail($sformatf("%s: the ask %0d cycles after the handshake before it had a lead under one cycle", what, distance),
+         "extra ask setup");
   expect_flags(ST_OUT_EMPTY, {"after an ", what});
 
-  // close handshakes at one distance only, and no ask on an empty port
-  close_before = int'(asked_at - instant_at);
-  close_after  = (next_at < 0) ? 3 : int'(next_at - asked_at);
-  if (empty_asks == 0 && close_handshakes == int'(close_before <= 2) + int'(close_after <= 2)) begin
-    if (close_after > 2 || close_after == close_before)
-      alone = close_before;
-    else if (close_before > 2)
-      alone = close_after;
-  end
-  $display("events: %s, handshakes in cycles %0d, %0d and %0d, %0d close handshakes, %0d asks on an empty port, %0d reads",
-           what, instant_at, asked_at, next_at, close_handshakes, empty_asks, reads_since(from));
+  // first handshake with a lead, and no ask on an empty port
+  distance_before = int'(asked_at - instant_at);
+  distance_after  = (next_at < 0) ? 0 : int'(next_at - asked_at);
+  if (empty_asks == 0)
+    alone = ask_leads ? distance_before : distance_after;
+  $display("events: %s, handshakes in cycles %0d, %0d and %0d, %0d handshakes with a lead (the ask %0s), %0d asks on an empty port, %0d reads",
+           what, instant_at, asked_at, next_at, lead_handshakes, ask_leads ? "among them" : "not among them", empty_asks,
+           reads_since(from));
 endtask
 
 // At every lead, the extra ask comes 1 or 2 cycles after an instant that
 // the next follows by 3 or 4 cycles, and 3 cycles after one that the next
 // follows by 4. At some leads a later instant also finds the port empty, so
-// some stream must set OUT_EMPTY through handshakes 1 cycle apart alone,
-// and some through handshakes 2 cycles apart alone.
+// some stream must set OUT_EMPTY through handshakes with a lead alone, the
+// first of them 1 cycle after the handshake before, and some with the first
+// 2 cycles after. An ask 3 cycles after an instant has a lead of one cycle
+// only when the lead at the instant was 225/512 cycle or more, which
+// depends on the DAC phase.
 task automatic events_extra_ask();
   int alone;
-  int alone_streams [3];
-  alone_streams = '{0, 0, 0};
+  int alone_streams [4];
+  alone_streams = '{0, 0, 0, 0};
   lock_dac();
   extra_ask(1, 0, 0, alone);
   for (int lead = 0; lead < 4; lead++)
@@ -5227,10 +5309,299 @@ task automatic events_extra_ask();
         end
   for (int distance = 1; distance <= 2; distance++)
     if (alone_streams[distance] == 0)
-      fail($sformatf("no extra ask set OUT_EMPTY through handshakes %0d cycles apart alone", distance),
-           "extra ask setup");
-  $display("events: extra asks, %0d streams with close handshakes 1 cycle apart alone, %0d with 2 cycles apart alone",
-           alone_streams[1], alone_streams[2]);
+      fail($sformatf("no extra ask set OUT_EMPTY through handshakes with a lead alone, the first %0d cycles after the one before",
+                     distance), "extra ask setup");
+  $display("events: extra asks set OUT_EMPTY through handshakes with a lead alone, the first 1 cycle after the one before in %0d streams, 2 cycles in %0d, 3 cycles in %0d",
+           alone_streams[1], alone_streams[2], alone_streams[3]);
+  pace_check  = 1'b0;
+  pace_locked = 1'b0;
+endtask
+
+// ----------------------------------------------------------------------------
+// Fast stretches of the DAC
+// ----------------------------------------------------------------------------
+
+localparam int FAST_SYMBOLS      = 56;
+localparam int FAST_SLOT_PHASE   = 0;
+localparam int FAST_READ_AT      = 200;
+localparam int FAST_CLEAR_AT     = 250;
+localparam int FAST_FROM         = 284;
+localparam int FAST_HOLD_FROM    = 8;
+localparam int FAST_HOLD_ASKS    = 5;
+localparam int FAST_SECOND_CLEAR = 60;
+localparam int FAST_AFTER_MIN    = 24;
+localparam int FAST_PHASES       = 5;
+localparam int FAST_PERIODS      = 4;
+
+// Symbol k of every stream is taken in cycle ceil(k * 10.68575 - 0.364)
+// from the first.
+localparam int FAST_SOURCE_REMAINDER = 3917;
+
+int     fast_leads      [FAST_PHASES]  = '{1, 2, 2, 3, 3};
+int     fast_remainders [FAST_PHASES]  = '{1700, 400, 2000, 2400, 3200};
+int     fast_periods    [FAST_PERIODS] = '{3000, 3200, 3400, 3500};
+int     fast_stretches  = 0;
+int     fast_moved      = 0;
+int     fast_flagged    = 0;
+longint fast_nominal    = 0;
+
+// example stream
+localparam int EXAMPLE_ASKS      = 8;
+localparam int EXAMPLE_FIRST_ASK = 287;
+localparam int EXAMPLE_LAST_ASK  = 308;
+
+// Instant j of the example stream, in cycles from its first symbol
+function automatic longint example_instant(int j);
+  return longint'($ceil(4.6364 + j * 3.56192));
+endfunction
+
+// A line-rate stream into the locked DAC, which makes one fast stretch at
+// the given period (period 0 makes none) from the first instant at or after
+// cycle from of the stream, with the given number of asks (0 for the rule of
+// fast_asks). A stretch from FAST_FROM follows a STATUS read that must show
+// STREAM_START alone and a clear. A stretch from earlier runs through the
+// first-sample hold. With second_clear the flags are read and cleared again
+// once the stretch is over.
+//
+// Each handshake is counted in DAC instants from the stream's first symbol.
+// A stream without a stretch gives the count of every sample less its
+// index, and the samples of the same DAC phase that leave before a stretch
+// must keep it. The delay moved when every sample after the stretch leaves
+// one instant earlier.
+task automatic fast_stretch(input int lead, input int remainder, input int period, input int asks, input int from,
+                            input bit second_clear, input bit example, input string what);
+  int          first;
+  longint      start;
+  longint      start_instants;
+  longint      relative;
+  longint      cleared_at;
+  int          sample;
+  longint      offset;
+  int          prior;
+  int          prior_off;
+  int          during;
+  int          empty_asks;
+  int          later;
+  int          later_early;
+  int          later_off;
+  int          instant;
+  int          example_off;
+  string       example_text;
+  bit          moved;
+  bit          flagged;
+  logic [31:0] status;
+  logic [31:0] status_before;
+  wait_drained(2000);
+  clear_flags({"before ", what});
+  first          = sym_next;
+  start          = -1;
+  start_instants = 0;
+  cleared_at     = -1;
+  prior          = 0;
+  prior_off      = 0;
+  during         = 0;
+  empty_asks     = 0;
+  later          = 0;
+  later_early    = 0;
+  later_off      = 0;
+  instant        = 0;
+  example_off    = 0;
+  example_text   = "";
+  status_before  = 32'h0;
+  fast_first     = -1;
+  fast_last      = -1;
+  fast_period    = period;
+  fast_asks      = asks;
+  pace_check     = 1'b1;
+
+  // first symbol at a fixed slot phase, offered at the second edge from here
+  while ((cycle + 2 - flag_inactive_last) % 3 != FAST_SLOT_PHASE)
+    @(negedge clk);
+  start_line_stream(FAST_SYMBOLS, lead);
+  sym_rate_acc   = 115000 - 10762 + FAST_SOURCE_REMAINDER;
+  pace_remainder = remainder;
+  fork
+    // host
+    begin
+      while (accepted == first)
+        @(negedge clk);
+      start          = symbol_cycle[first];
+      start_instants = dac_instants;
+      if (from > FAST_CLEAR_AT) begin
+        while (cycle < start + FAST_READ_AT)
+          @(negedge clk);
+        expect_flags(ST_STREAM_START, {what, ", before the clear"});
+        while (cycle < start + FAST_CLEAR_AT)
+          @(negedge clk);
+        write_reg(REG_CMD, CMD_CLEAR_ALL);
+        cleared_at = write_taken() - start;
+        if (fast_first >= 0)
+          fail($sformatf("%s: the clear was answered after the stretch started in cycle %0d", what, fast_first - start),
+               "fast stretch setup");
+      end
+      if (second_clear) begin
+        while (fast_last < 0 || cycle < fast_last + FAST_SECOND_CLEAR)
+          @(negedge clk);
+        read_status(status_before);
+        write_reg(REG_CMD, CMD_CLEAR_ALL);
+        cleared_at = write_taken() - start;
+      end
+    end
+
+    // stretch
+    begin
+      while (accepted == first)
+        @(negedge clk);
+      if (period > 0) begin
+        fast_from = symbol_cycle[first] + from;
+        while (cycle < fast_from - 1)
+          @(negedge clk);
+        pace_check = 1'b0;
+      end
+    end
+
+    // handshakes against the instants
+    begin
+      while (delivered < 3 * (first + FAST_SYMBOLS)) begin
+        if (dac_ready && !dac_valid && fast_first >= 0 && (fast_last < 0 || cycle <= fast_last))
+          empty_asks++;
+        if (dac_valid && dac_ready) begin
+          sample = delivered - 3 * first;
+          offset = dac_instants - start_instants - sample;
+          if (period == 0 && prior == 0)
+            fast_nominal = offset;
+          if (fast_first < 0 || cycle < fast_first) begin
+            if (offset != fast_nominal)
+              prior_off++;
+            prior++;
+          end else if (fast_last < 0 || cycle <= fast_last) begin
+            during++;
+          end else begin
+            later++;
+            if (offset == fast_nominal - 1)
+              later_early++;
+            else if (offset != fast_nominal)
+              later_off++;
+          end
+        end
+
+        // dac_ready of the example in each cycle from its first symbol
+        if (example && start >= 0) begin
+          relative = cycle - start;
+          while (example_instant(instant) < relative)
+            instant++;
+          if (fast_first >= 0 && cycle >= fast_first && (fast_last < 0 || cycle <= fast_last)) begin
+            if (dac_ready != (relative >= EXAMPLE_FIRST_ASK && relative <= EXAMPLE_LAST_ASK &&
+                              (relative - EXAMPLE_FIRST_ASK) % 3 == 0))
+              example_off++;
+          end else if (dac_ready != (example_instant(instant) == relative)) begin
+            example_off++;
+          end
+          if (example_off == 1 && example_text == "")
+            example_text = $sformatf("dac_ready is %b in cycle %0d", dac_ready, relative);
+        end
+        @(negedge clk);
+      end
+    end
+  join
+
+  wait_drained(2000);
+  wait_cycles(30);
+  read_status(status);
+  moved   = (later > 0 && later_early == later);
+  flagged = (((second_clear ? status_before : status) & (ST_OUT_LATE | ST_OUT_EMPTY)) != 32'h0);
+
+  // setup
+  if (prior_off > 0)
+    fail($sformatf("%s: %0d samples before the stretch left off the delay of the stream without one", what, prior_off),
+         "fast stretch setup");
+  if (later_off > 0)
+    fail($sformatf("%s: %0d samples after the stretch left neither at the delay of the stream without one nor one instant earlier",
+                   what, later_off), "fast stretch setup");
+  if (period > 0 && (fast_first < 0 || fast_last < 0 || fast_count != fast_instants + 1 || during + empty_asks != fast_count))
+    fail($sformatf("%s: the stretch from cycle %0d to %0d made %0d asks in %0d instants, %0d of them handshakes",
+                   what, fast_first - start, fast_last - start, fast_count, fast_instants, during), "fast stretch setup");
+  if (period > 0 && later < FAST_AFTER_MIN)
+    fail($sformatf("%s: %0d samples after the stretch", what, later), "fast stretch setup");
+  if (example) begin
+    for (int k = 0; k < FAST_SYMBOLS; k++)
+      if (symbol_cycle[first + k] - start != longint'($ceil(k * 10.68575 - 0.364)))
+        example_off++;
+    if (example_off > 0)
+      fail($sformatf("%s: %0d cycles off the example, first %s", what, example_off, example_text), "fast stretch setup");
+    if (!moved)
+      fail($sformatf("%s: %0d of %0d samples after the stretch left one DAC period early", what, later_early, later),
+           "fast stretch setup");
+  end
+
+  // verdict
+  if (period == 0) begin
+    if (prior != 3 * FAST_SYMBOLS || (status & ST_FLAGS) !== 32'h0)
+      fail($sformatf("%s: %0d samples, STATUS reads %h after the clear, expected no flag", what, prior, status),
+           "fast stretch control");
+  end else begin
+    fast_stretches++;
+    fast_moved   += int'(moved);
+    fast_flagged += int'(flagged);
+    if (moved && !flagged)
+      fail($sformatf("%s: every sample after the stretch (%0d) left one DAC period early and STATUS reads %h, no delay-event flag set",
+                     what, later, second_clear ? status_before : status), "fast stretch");
+  end
+  if (period == 0)
+    $display("events: %s, clear in cycle %0d, %0d samples %0d instants after the first symbol less their index, flags %h",
+             what, cleared_at, prior, fast_nominal, status & ST_FLAGS);
+  else if (second_clear)
+    $display("events: %s, asks in cycles %0d to %0d (%0d asks, %0d instants, %0d on an empty port), %0d of %0d later samples one DAC period early, flags %h, cleared in cycle %0d, flags %h at the end",
+             what, fast_first - start, fast_last - start, fast_count, fast_instants, empty_asks, later_early, later,
+             status_before & ST_FLAGS, cleared_at, status & ST_FLAGS);
+  else if (cleared_at >= 0)
+    $display("events: %s, clear in cycle %0d, asks in cycles %0d to %0d (%0d asks, %0d instants, %0d on an empty port), %0d of %0d later samples one DAC period early, flags %h",
+             what, cleared_at, fast_first - start, fast_last - start, fast_count, fast_instants, empty_asks, later_early,
+             later, status & ST_FLAGS);
+  else
+    $display("events: %s, asks in cycles %0d to %0d (%0d asks, %0d instants, %0d on an empty port), %0d of %0d later samples one DAC period early, flags %h",
+             what, fast_first - start, fast_last - start, fast_count, fast_instants, empty_asks, later_early, later,
+             status & ST_FLAGS);
+endtask
+
+// Each DAC phase with no stretch, then with one stretch at each period. At
+// two phases the DAC also runs fast in the first-sample hold. Five asks
+// there replace four instants and end before the first sample, which then
+// leaves at its instant, so the delay stays. Two longer stretches through
+// the hold move it, and the flags are cleared again after them. The last
+// stream, at the last DAC phase, has eight asks three cycles apart from
+// cycle 287, in place of the seven instants from 287 to 308, and the DAC's
+// next instant is 311.
+task automatic events_fast_stretch();
+  int    lead;
+  int    remainder;
+  string phase_text;
+  fast_stretches = 0;
+  fast_moved     = 0;
+  fast_flagged   = 0;
+  lock_dac();
+  for (int phase = 0; phase < FAST_PHASES; phase++) begin
+    lead       = fast_leads[phase];
+    remainder  = fast_remainders[phase];
+    phase_text = $sformatf("DAC phase %0d (remainder %0d)", lead, remainder);
+    fast_stretch(lead, remainder, 0, 0, FAST_FROM, 1'b0, 1'b0, {phase_text, " without a stretch"});
+    for (int k = 0; k < FAST_PERIODS; k++)
+      fast_stretch(lead, remainder, fast_periods[k], 0, FAST_FROM, 1'b0, 1'b0,
+                   $sformatf("fast stretch every %0d.%03d cycles at %s", fast_periods[k] / 1000, fast_periods[k] % 1000,
+                             phase_text));
+    if (phase >= FAST_PHASES - 2) begin
+      fast_stretch(lead, remainder, 3000, FAST_HOLD_ASKS, FAST_HOLD_FROM, 1'b0, 1'b0,
+                   {"fast stretch of five asks in the first-sample hold at ", phase_text});
+      fast_stretch(lead, remainder, 3000, 0, FAST_HOLD_FROM, 1'b1, 1'b0,
+                   {"fast stretch every 3.000 cycles through the first-sample hold at ", phase_text});
+      fast_stretch(lead, remainder, 3500, 0, FAST_HOLD_FROM, 1'b1, 1'b0,
+                   {"fast stretch every 3.500 cycles through the first-sample hold at ", phase_text});
+    end
+  end
+  fast_stretch(3, 3200, 3000, EXAMPLE_ASKS, FAST_FROM, 1'b0, 1'b1, "fast stretch of eight asks from cycle 287");
+  if (fast_moved == 0)
+    fail("no fast stretch moved the delay", "fast stretch setup");
+  $display("events: %0d fast stretches, %0d moved the delay, %0d flagged", fast_stretches, fast_moved, fast_flagged);
   pace_check  = 1'b0;
   pace_locked = 1'b0;
 endtask
@@ -5613,6 +5984,7 @@ task automatic test_events();
   events_nominal();
   events_unflagged_miss();
   events_extra_ask();
+  events_fast_stretch();
   events_late_dac();
   events_stall();
   events_empty();
