@@ -278,7 +278,32 @@ foreach request $requests {
   if {$kind eq "fixed"} { dict set position [$inst getName] $point }
 }
 
-# Cells with no fixed neighbour start at the mean of those that have one.
+# Cells with no fixed neighbour start at the mean of their neighbours that
+# have a position, which spreads out from the fixed ones, so that a cone of
+# new cells starts beside the logic that it connects to. The mean of all
+# new cells is taken only for a cone that reaches no fixed neighbour.
+set open [lmap {name point} $position { if {$point ne ""} continue; set name }]
+while {[llength $open]} {
+  set found [dict create]
+  foreach name $open {
+    set points {}
+    foreach item [expr {[dict exists $neighbours $name] ? [dict get $neighbours $name] : {}}] {
+      lassign $item kind object
+      if {$kind ne "new"} continue
+      set point [dict get $position [$object getName]]
+      if {$point ne ""} { lappend points $point }
+    }
+    if {[llength $points]} {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+      dict set found $name [list $x $y]
+    }
+  }
+  if {![dict size $found]} break
+  dict for {name point} $found { dict set position $name $point }
+  set open [lmap name $open { if {[dict exists $found $name]} continue; set name }]
+}
+
 set known [lmap {name point} $position { if {$point eq ""} continue; set point }]
 if {![llength $known]} { fail "no new cell has a fixed neighbour" }
 set mean_x [expr {[tcl::mathop::+ {*}[lmap point $known {lindex $point 0}]] / [llength $known]}]
