@@ -698,6 +698,88 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ============================================================================
+# Keep-out of the port paths
+# ============================================================================
+# The worst setup paths from an input port whose net gains new loads run
+# through base cells and wires that must stay as they are, such as dac_ready
+# to u_dac_out.head[5], revision A's worst path. New cells legalized on
+# such a path take its wires' room, and detailed routing takes its nets
+# round them. A new cell with no pin on the path's nets that lies within
+# 10 um of a straight line between two of the path's cells is therefore
+# moved just outside that band and legalized again.
+set ports [dict create]
+foreach request $requests {
+  lassign $request inst pin ref
+  if {[lindex $ref 0] eq "port" && $pin ni {CLK RESET_B SCE SCD}} { dict set ports [lindex $ref 1] 1 }
+}
+estimate_parasitics -placement
+set bands {}
+set path_nets [dict create]
+set band [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach port [dict keys $ports] {
+  foreach path [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 4 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      foreach net [get_nets -quiet -of_objects $pin] { dict set path_nets [[sta::sta_to_db_net $net] getName] 1 }
+      set cells [get_cells -quiet -of_objects $pin]
+      if {![llength $cells]} continue
+      set here [center [sta::sta_to_db_inst [lindex $cells 0]]]
+      if {$previous ne "" && $previous ne $here} {
+        lassign $previous x1 y1
+        lassign $here x2 y2
+        lappend bands [list [expr {min($x1, $x2) - $band}] [expr {min($y1, $y2) - $band}] \
+                            [expr {max($x1, $x2) + $band}] [expr {max($y1, $y2) + $band}]]
+      }
+      set previous $here
+    }
+  }
+}
+
+set free_of_path {}
+set movable [dict create]
+foreach inst $added {
+  if {[dict exists $base [$inst getName]]} continue
+  dict set movable [$inst getName] 1
+  set on_path 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $path_nets [$net getName]]} { set on_path 1 }
+  }
+  if {!$on_path} { lappend free_of_path $inst }
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved 0
+  foreach inst $free_of_path {
+    lassign [center $inst] x y
+    foreach box $bands {
+      lassign $box x1 y1 x2 y2
+      if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+      set width  [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set moves [list [list [expr {$x - $x1}] [expr {$x1 - $width}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $width}] $y] \
+                      [list [expr {$y - $y1}] $x [expr {$y1 - $height}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $height}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    lassign [center $inst] old_x old_y
+    if {$x != $old_x || $y != $old_y} {
+      $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - [[$inst getMaster] getHeight] / 2)}]
+      incr moved
+    }
+  }
+  utl::info FLW 994 "pass $pass: $moved new cells moved out of [llength $bands] bands of the port paths"
+  if {!$moved} break
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  }
+}
+
 foreach inst $new_regs {
   lassign [$inst getLocation] x y
   utl::info FLW 991 [format "%s at %.1f %.1f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
