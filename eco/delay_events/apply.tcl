@@ -722,10 +722,16 @@ foreach port [dict keys $ports] {
     set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      foreach net [get_nets -quiet -of_objects $pin] { dict set path_nets [[sta::sta_to_db_net $net] getName] 1 }
+      if {$pin eq "NULL" || $pin eq ""} continue
+      foreach net [get_nets -quiet -of_objects $pin] {
+        set net [sta::sta_to_db_net $net]
+        if {$net ne "NULL"} { dict set path_nets [$net getName] 1 }
+      }
       set cells [get_cells -quiet -of_objects $pin]
       if {![llength $cells]} continue
-      set here [center [sta::sta_to_db_inst [lindex $cells 0]]]
+      set inst [sta::sta_to_db_inst [lindex $cells 0]]
+      if {$inst eq "NULL"} continue
+      set here [center $inst]
       if {$previous ne "" && $previous ne $here} {
         lassign $previous x1 y1
         lassign $here x2 y2
