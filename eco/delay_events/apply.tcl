@@ -705,9 +705,9 @@ foreach inst [$block getInsts] {
 # through base cells and wires that must stay as they are, such as dac_ready
 # to u_dac_out.head[5], revision A's worst path. New cells legalized on
 # such a path take its wires' room, and detailed routing takes its nets
-# round them. A new cell with no pin on the path's nets that lies within
-# 10 um of a straight line between two of the path's cells is therefore
-# moved just outside that band and legalized again.
+# round them. New cells with no pin on the path's nets therefore keep out
+# of the band of 10 um around each straight line between two of the path's
+# cells.
 set ports [dict create]
 foreach request $requests {
   lassign $request inst pin ref
@@ -744,10 +744,8 @@ foreach port [dict keys $ports] {
 }
 
 set free_of_path {}
-set movable [dict create]
 foreach inst $added {
   if {[dict exists $base [$inst getName]]} continue
-  dict set movable [$inst getName] 1
   set on_path 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -756,35 +754,34 @@ foreach inst $added {
   if {!$on_path} { lappend free_of_path $inst }
 }
 
-for {set pass 0} {$pass < 3} {incr pass} {
-  set moved 0
-  foreach inst $free_of_path {
-    lassign [center $inst] x y
-    foreach box $bands {
-      lassign $box x1 y1 x2 y2
-      if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
-      set width  [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      set moves [list [list [expr {$x - $x1}] [expr {$x1 - $width}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $width}] $y] \
-                      [list [expr {$y - $y1}] $x [expr {$y1 - $height}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $height}]]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    lassign [center $inst] old_x old_y
-    if {$x != $old_x || $y != $old_y} {
-      $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - [[$inst getMaster] getHeight] / 2)}]
-      incr moved
-    }
-  }
-  utl::info FLW 994 "pass $pass: $moved new cells moved out of [llength $bands] bands of the port paths"
-  if {!$moved} break
-  foreach inst [$block getInsts] {
-    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-  }
+# The bands are placement blockages while the new cells off the path are
+# legalized again, with every other cell locked, and are then removed.
+set free_names [dict create]
+foreach inst $free_of_path { dict set free_names [$inst getName] 1 }
+set blockages {}
+foreach box $bands {
+  lassign $box x1 y1 x2 y2
+  lappend blockages [odb::dbBlockage_create $block [expr {int($x1)}] [expr {int($y1)}] [expr {int($x2)}] [expr {int($y2)}]]
 }
+proc in_bands {inst} {
+  lassign [center $inst] x y
+  foreach box $::bands {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { return 1 }
+  }
+  return 0
+}
+set inside [llength [lmap inst $free_of_path { if {![in_bands $inst]} continue; set inst }]]
+foreach inst [$block getInsts] {
+  if {![dict exists $free_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+set left [llength [lmap inst $free_of_path { if {![in_bands $inst]} continue; set inst }]]
+utl::info FLW 994 "$inside new cells off the port paths lay in [llength $bands] bands around them, $left after legalization"
 
 foreach inst $new_regs {
   lassign [$inst getLocation] x y
