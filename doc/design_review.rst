@@ -470,7 +470,7 @@ findings and their cover are given in the following table.
      - serious
      - Symbols at the line rate and a rate-locked DAC that runs fast for one stretch (asks every 3 to 3.5 cycles) and takes one sample more than the instants that it replaces, then keeps its instants again (for example asks in cycles 287 to 308 every 3 cycles in place of 7 instants). It takes the first-sample reserve, so every later sample leaves one DAC period early, while no ask finds the port empty and no two handshakes lie less than three cycles apart, so no flag is set. 8 to 15 of 24 random stretches moved the delay unflagged
      - ``dac_out`` keeps the lead L of the DAC's asks over a period of 3.5605 cycles, 384 ppm under the rate-locked DAC's, and a handshake with a lead of one cycle or more sets OUT_EMPTY (interface document, section 5.3). A cycle model of section 5.3 and the RTL agree on 480 random DAC patterns
-     - ``+test=events``, with fast stretches at several periods and DAC phases, each checked for a flag where the delay moved, and control streams without a stretch. The case fails on the RTL of 9884ca8
+     - ``+test=events``, with fast stretches at several periods and DAC phases, each checked for a flag where the delay moved, and control streams without a stretch. The case fails on the RTL of 9884ca8. Run r39 signs off revision A with the change; revision B misses setup by 0.031 ns (signoff/pending)
 
 7. Review of the lead count
 ===========================
@@ -518,7 +518,7 @@ table.
      - minor
      - All 12 bits of the count depended on the handshake, so ``dac_ready`` reached 11 more flip-flops through the handshake gate on revision A's worst path (plan section 10.3 allows one load). The first ECO of this form ended revision A at -0.013 ns setup
      - The count is registered one cycle late with the ask and the handshake, so ``dac_ready`` and the handshake drive two flip-flops and the last gate of ``ask_ahead`` (specification, section 3.3)
-     - The ECO run records, with the slack of ``dac_ready`` to ``u_dac_out.head[5]`` in both revisions
+     - The ECO run records, with the slack of ``dac_ready`` to ``u_dac_out.head[5]`` in both revisions. Run r39: revision A +0.003 ns; revision B −0.031 ns to ``head[4]``, open (signoff/pending)
    * - L6
      - minor
      - A single ask one cycle after its instant, with every gap of three cycles or more, sets OUT_EMPTY although the delay does not move (176 of 184 cases). A DAC request that passes a synchronizer has such a cycle of uncertainty

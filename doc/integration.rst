@@ -581,8 +581,9 @@ sees are listed below.
    STATUS bits 5 to 7   read as zero              STREAM_START, OUT_LATE and OUT_EMPTY,
                                                   sticky
    CMD bits 5 to 7      ignored                   1 clears the matching STATUS flag
-   Scan chain 2         765 flip-flops            776 flip-flops
-   Scan chain 3         766 flip-flops            773 flip-flops
+   Scan chain 1         765 flip-flops            771 flip-flops
+   Scan chain 2         765 flip-flops            770 flip-flops
+   Scan chain 3         766 flip-flops            784 flip-flops
    ==================== ========================= ==========================================
 
 The events that set the flags and the outcome of clears, reads, resets and
@@ -590,7 +591,7 @@ standby are defined in the Mersing-EXC ports and host interface, sections
 5.3 and 7.5. With symbols at the line rate and a DAC clocked as section 4
 requires, only STREAM_START is set, once a stream. A DAC that asks between
 its instants, or runs ahead of its rate long enough to gain one sample on
-its instants, sets OUT_EMPTY. Chains 0, 1, 4, 5 and 6 keep 765 or 766
+its instants, sets OUT_EMPTY. Chains 0, 4, 5 and 6 keep 765 or 766
 flip-flops and chain 7 its 104 ``clk_axi`` flip-flops, but the scan
 patterns of release 1.1 do not fit the longer chains.
 

@@ -1077,6 +1077,14 @@ stops when a base register is missing from the new RTL, an output port
 changes, or a pin other than the data input or enable of a base register
 changes, because the patch rewires register data inputs only.
 
+Synthesis merges registers that it proves equal, and which of them survives
+can differ between the base and the new synthesis (this change:
+``u_lms.table_update[2].partial_low[24]`` in the base and ``[25]`` in the
+new synthesis). A register that is unchanged on generic gates and present
+in only one mapped netlist is taken as such a survivor. The layout keeps the
+base's, the patch record lists both, and the script stops if a changed cone
+reads the new survivor.
+
 The changed cones are copied from the new mapped netlist, which is
 synthesized with the base's settings. From each changed endpoint back
 towards its leaves, a signal whose mapped signature matches a base signal
@@ -1095,17 +1103,17 @@ patch of this change is listed below.
    ========================================= =========== ===========
    Item                                      Revision A  Revision B
    ========================================= =========== ===========
-   Registers added                           18          18
-   Gates copied                              115         115
+   Registers added                           29          29
+   Gates copied                              193         193
    Register data inputs rewired              5           5
-   Dead cells removed                        69          71
+   Dead cells removed                        72          79
    ========================================= =========== ===========
 
 The rewired inputs are ``u_host_if.u_host_regs.response_data[5]`` to
 ``[9]``, the read data bits of the three STATUS flags and of the two ID bits
 that change. The dead cells are the part of the base's read multiplexer that
 served only those five bits, 67 gates in both revisions, with the buffers
-and delay cells that repair had put on it (2 in revision A and 4 in
+and delay cells that repair had put on it (5 in revision A and 12 in
 revision B).
 
 13.3 Placement and routing
@@ -1128,14 +1136,22 @@ and loads. Every base cell is locked while the new cells are legalized.
                                       (``dac_ready``)
    Other cell                         mean of its neighbours, where a base signal stands
                                       at the mean of its existing loads
+   Cell of a cone with no fixed       starts at the mean of its neighbours that have a
+   neighbour                          position, spreading out from the fixed cells
    Cell that falls on a macro         moved 12 um past the nearest edge of the macro
+   Cell within 10 um of the worst     legalized again with that band as a placement
+   paths from a changed input port    blockage, unless it has a pin on one of their nets
    ================================== =====================================================
 
 The worst setup path of release 1.1 in revision A runs from ``dac_ready``
 to ``u_dac_out.head[5]``. The new gates that read an input port on one net
 therefore share one ``sg13g2_buf_1``, placed among them beside the port's
-nearest load, so that ``dac_ready``'s net gains a single pin. The run record
-gives that path's slack in both revisions before and after the change.
+nearest load, so that ``dac_ready``'s net gains a single pin. The four worst
+setup paths from such a port keep their cells and wires as in the base, so
+new cells that are not connected to them keep 10 um clear of the lines
+between their cells, where legalization would take their wires' room and
+detailed routing would take their nets another way. The run record gives
+that path's slack in both revisions before and after the change.
 
 A base signal may reach its loads through repair and clock buffers. A new
 load joins the net of that buffer tree that passes nearest to it. A clock
@@ -1182,13 +1198,10 @@ listed below.
    ========================= =========== ============================================ ====== ============
    Unit                      Flip-flops  Inserted ahead of                            Chain  Length
    ========================= =========== ============================================ ====== ============
-   ``dac_out``               7           ``u_dac_out.head[12]``                       3      766 to 773
-   ``host_regs``             6           ``u_host_if.u_host_regs.response_data[23]``  2      765 to 776
-   ``slot_seq``              5           ``u_slot_seq.age[6]``                        2
+   ``dac_out``               18          ``u_dac_out.head[4]``                        3      766 to 784
+   ``host_regs``             6           ``u_host_if.u_host_regs.address[2]``         1      765 to 771
+   ``slot_seq``              5           ``u_slot_seq.age[6]``                        2      765 to 770
    ========================= =========== ============================================ ====== ============
-
-Chain 2 takes the flip-flops of both ``host_regs`` and ``slot_seq``, 11 in
-all.
 
 The chain table of the views is traced from the final database, so it and
 the scan shift simulation take the new order.

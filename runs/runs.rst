@@ -73,4 +73,13 @@ revision B.
    r32 4838a6c 4       GDS   54,730                                         −0.104         −0.680         +0.035                     eco_r33.rst (revision B)
    r33 4838a6c 4       GDS   54,730      68,860       1,021,651       53.4% +0.026         0              +0.019        0        0   eco_r33.rst
    r33 4838a6c 4       GDS   54,730      69,041       1,024,327       59.5% +0.049         0              +0.035        0        0   eco_r33.rst (revision B)
+   r34 1901efd 4       GDS                                                  −0.013                        +0.022                     eco_r39.rst
+   r35 d3e73d5 4       patch                                                                                                         eco_r39.rst
+   r36 09f59f0 4       GDS                                                  −0.281         −4.310         +0.020                     eco_r39.rst
+   r37 1960e5b 4       GDS                                                  −0.010         −0.010         +0.022                     eco_r39.rst
+   r37 1960e5b 4       GDS                                                  −0.035         −0.035         +0.037                     eco_r39.rst (revision B)
+   r38 3041fd4 4       GDS   54,609      68,960       1,023,124       53.5% +0.030         0              +0.022        0        0   eco_r39.rst
+   r38 3041fd4 4       GDS                                                  −0.054         −0.061         +0.037                     eco_r39.rst (revision B)
+   r39 9068960 4       GDS   54,609      68,960       1,023,124       53.5% +0.003         0              +0.022        0        0   eco_r39.rst
+   r39 9068960 4       GDS   54,609      69,140       1,025,755       59.6% −0.031         −0.031         +0.037        0        0   eco_r39.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

@@ -17,9 +17,9 @@ delay, which transmitters of a single-frequency network align on, apart from
 two unflagged cases (interface document, section 5.3). It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r33)](runs/layout.png)
+![Routed revision A (r39)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r33 (release
+The picture shows the cells of the routed revision A of run r39 (release
 1.2, release 1.1's layout with the delay-event ECO): the two rows of gain
 tables to the north and in the middle, with a 300 um passage between the
 tables of each row, the capture memories along the south edge, the
@@ -51,28 +51,33 @@ specification (section 11.4) explains.
 The freeze moved a third time, to commit 4838a6c, for the delay-event flags
 of release 1.2 (interface document, sections 5.3 and 7.5; design review,
 sections 5 and 6), which a single-frequency network needs and which release
-1.1 lacked. The change adds 18 flip-flops and 142 logic cells by the
-sign-off count (54,730 in all), and it is made as an ECO on release 1.1's
-layouts, so the RTL of release 1.1 stays in the history at commit 336d11c,
-from which the base layouts are built.
+1.1 lacked. It moved a fourth time, to commit 09f59f0, for the lead count of
+the DAC's asks (design review V12 and section 7), which flags a DAC that
+runs ahead of its rate for a stretch and takes the first-sample reserve
+without finding the port empty. Against release 1.1 the change adds 29
+flip-flops (5,490 in all), and synthesis gives 54,609 logic cells by the
+sign-off count, 21 more than release 1.1. It is made as an ECO on release
+1.1's layouts, so the RTL of release 1.1 stays in the history at commit
+336d11c, from which the base layouts are built.
 
 ## Targets and measured results
 
-The figures below come from run r33 (runs/eco_r33.rst), one `make -j2
-signoff` of commit b43449c in a clean full clone, which applied the
-delay-event ECO to release 1.1's layouts of both revisions and signed both
-off. It ended with exit status 0 after 1 h 20 min. Its build folder held
-the base layouts that `make gds revb-gds` had built from an empty folder
-earlier on the same machine, at commit 370756d, from inputs that no later
+The figures below come from run r39 (runs/eco_r39.rst), one `make -j2
+signoff` of commit 9068960 in a clean full clone, which applied the
+delay-event ECO to release 1.1's layouts of both revisions. Revision A gave
+SIGNOFF PASS. Revision B missed setup by 0.031 ns, so the run ended with
+exit status REPLACE_RC and release 1.2 is not signed off in revision B (see
+Status). Its build folder held the base layouts that `make gds revb-gds`
+had built from an empty folder at commit 370756d, from inputs that no later
 commit changed, so only the stages from the patch on ran again. The commits
-after b43449c change documents, run records and two comments of the ECO's
-patch script only. Releases are marked at the commits below.
+after 9068960 change documents, run records and the pending list only.
+Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | dc13f6f | r27, repeated in r28 | both revisions signed off, views built and read back |
 | 1.1 | 336d11c | r29 | same layout and figures as 1.0; timing models with the block's derates, stand-alone SDC of each mode, scan chain tables |
-| 1.2 | b43449c | r33 | delay-event flags in STATUS as a functional ECO on release 1.1's layouts of both revisions |
+| 1.2 | 9068960 | r39 | delay-event flags in STATUS, with the lead count of the DAC's asks, as a functional ECO on release 1.1's layouts; revision A signed off, revision B open on setup (first marked at b43449c with run r33, before the lead count) |
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
@@ -98,49 +103,64 @@ patch script only. Releases are marked at the commits below.
 
 ## Status
 
-Release 1.2 is signed off (run r33). In one `make -j2 signoff` in a clean
-full clone, on base layouts that `make` had built earlier from an empty
-folder, each revision's whole `signoff run` gave SIGNOFF PASS (31 and
-31 checks passed), with its `[frozen]` table against its release 1.1
-database, equivalence with the synthesis of the new RTL and the RTL match
-against the new RTL, and every own script passed: the scan shift simulation
-on the new chain tables, the four-state check, the standby ratio, the
-clear-arc timing and the clock report of both revisions, revision B's
-floorplan check, the views, the pin comparison and the comparison of both
-revisions' registers and chains. `signoff run --release` on the same
-build passed for both revisions (32 checks passed each). signoff/pending
-holds no open item.
+Release 1.2 is signed off in revision A and open in revision B (run r39).
+In one `make -j2 signoff` in a clean full clone, on base layouts that
+`make` had built earlier from an empty folder, revision A's whole `signoff
+run` gave SIGNOFF PASS (31 checks passed), with its `[frozen]` table
+against its release 1.1 database, equivalence with the synthesis of the
+new RTL and the RTL match against the new RTL, and REPLACE_A_SCRIPTS.
+Revision B's sign-off REPLACE_B_VERDICT, with setup at −0.031 ns on
+`dac_ready` to `u_dac_out.head[4]`, which signoff/pending lists.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs (the delay events run after the standby run, since the sign-off
   command takes at most 12) and a second bench with enable probes bound to
   the macro and clock gate cells (bench and coverage pass, the mutation bars
-  pass). On r33, in both revisions: setup, hold, recovery, clock port skew
-  and clock-pin slew, routing, antennas, fill, GDS, DRC, LVS, IR drop, slew
-  and capacitance, gate-level simulation, equivalence, RTL match,
-  crossings, netlist structure, the frozen placement, pins, pin order and
-  outline, the scan shift simulation, the four-state check, the standby
-  ratio and reset assertion through the clear arcs.
+  pass). On r39, in revision A: setup, hold, recovery, clock port skew and
+  clock-pin slew, routing, antennas, fill, GDS, DRC, LVS, IR drop, slew and
+  capacitance, gate-level simulation, equivalence, RTL match, crossings,
+  netlist structure, the frozen placement, pins, pin order and outline, the
+  scan shift simulation, the four-state check, the standby ratio and reset
+  assertion through the clear arcs.
+- Open: revision B's setup at the slow corner (−0.031 ns after the ECO's
+  second repair round, r39), on `dac_ready` to `u_dac_out.head[4]`, whose
+  slack was +0.049 ns after r33's smaller patch. Revision A's same path
+  closed once the new cells were kept out of a band around the worst paths
+  from `dac_ready` (runs/eco_r39.rst). In revision B the band left the
+  slack after the patch at −0.148 ns. B's path passes `_119106_`, whose
+  output the new `read_seen` flip-flop reads through a hold delay cell
+  placed 50 um away, which is the likely cause and was not measured.
+  Release 1.2 is therefore not signed off in revision B, and the hand-off
+  views of revision B come from a database that misses setup.
 - Open, known and left as they are: the outcome of a CMD clear that meets a
   host reset is not pinned down by a test, since the interface document
   allows either (design review D4). The bench's flag monitor allows a stall
   from each sample's earliest due cycle and does not place the slot grid
   (D2). A late symbol whose sample reaches the port one cycle after a
   missed DAC instant sets no flag, which the interface document states,
-  and no bench case runs it. The ECO put 11 of its 18 flip-flops into
-  chain 2 and 7 into chain 3 (776 and 773 against 765 or 766 for the other
-  `clk` chains), so the final chains lie further apart than the 8 that the
-  floorplan check allows on the placed design. Release 1.1's scan patterns
-  no longer fit chains 2 and 3.
+  and no bench case runs it. The ECO puts the 29 new flip-flops into chain
+  1 (6), chain 2 (5) and chain 3 (18), which then hold 771, 770 and 784
+  against 765 or 766 for the other `clk` chains, so the final chains lie
+  further apart than the 8 that the floorplan check allows on the placed
+  design. Release 1.1's scan patterns no longer fit chains 1 to 3.
+- Delay events, lead count: a DAC that gains one sample on its instants
+  over more than about 1,000 asks (less than 384 ppm fast) takes the
+  first-sample reserve without a flag, and the bench runs no such stretch.
+  A single ask one cycle late sets OUT_EMPTY although the delay does not
+  move, so a DAC request that passes a synchronizer sets it (design review
+  L6, interface section 5.3); no test covers this. The count also counts
+  asks between streams, so a DAC that holds `dac_ready` high while the
+  block is idle can set OUT_EMPTY at the next stream's first handshakes.
 - No single `make signoff` of the release commit ran from an empty build
-  folder: r33 took its bases from the build of commit 370756d, whose base
+  folder: r39 took its bases from the build of commit 370756d, whose base
   inputs are the release's, and they were not compared file by file with
   r29's, whose build folder was lost with the build machine.
+- `signoff run --release` was not run on r39's build.
 - Mutant 94 of the sign-off's draw (`u_capture.cap_ack` stuck at 0 in the
   phase-0 branch) survives. It is equivalent, since `cap_ack` is cleared in
   every phase 2 and the capture clock stays on while it is high, so no test
-  can kill it (runs/eco_r33.rst).
+  can kill it (runs/eco_r33.rst). REPLACE_MUTANT
 - The clock pins tolerate little skew: `clk_axi` may lead `clk` by at most
   0.039 ns in revision A and 0.084 ns in revision B at the fast corner, set
   by hold slack of register paths from `clk_axi` into the register bank
@@ -180,16 +200,21 @@ flow from release 1.1's RTL, which `make` takes from commit 336d11c into
 build/base_rtl. A checkout without that commit fails the base stages with a
 message, so a full clone is needed. eco/delay_events/patch.py compares the
 registers' fan-in cones of both RTL versions on generic gates and copies only
-the changed cones of the new synthesis into each revision's own base: 18
-registers, 115 gates and 5 rewired register inputs, with 69 (A) and
-71 (B) dead cells swept. apply.tcl places the new cells beside the
-logic that reads the same signals, joins them to the nearest branch of each
-signal's buffer tree, drives the new gates on `dac_ready` through one
-buffer of their own, inserts the new flip-flops into chains 2 and 3 at the
-same positions in both revisions, and repairs and routes only the changed
-nets. round.tcl then repairs them twice on extracted parasitics. No base
-cell moves (`cells_moved` 0 in both revisions); the record gives the cells
-added, removed and resized and the nets routed again.
+the changed cones of the new synthesis into each revision's own base: 29
+registers, 193 gates and 5 rewired register inputs, with 72 (A) and 79 (B)
+dead cells swept. A register that synthesis merged into an equal one
+differently in the two syntheses keeps the base's survivor. apply.tcl
+places the new cells beside the logic that reads the same signals, starts a
+cone with no fixed neighbour beside the cells that it connects to, joins
+them to the nearest branch of each signal's buffer tree, drives the new
+gates on `dac_ready` through one buffer of their own, keeps new cells off
+a band of 10 um around the worst paths from `dac_ready`, inserts the new
+flip-flops into chains 1, 2 and 3 at the same positions in both revisions,
+and repairs and routes only the changed nets. round.tcl then repairs them
+twice on extracted parasitics. No base cell moves (`cells_moved` 0); the
+record gives the cells added, removed and resized and the nets routed
+again. Every ECO script of the tree is used by the build; none became
+unneeded with the lead count.
 
 ## Tools
 
