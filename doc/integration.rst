@@ -43,22 +43,25 @@ chip must balance its two clock feeds to the insertion delays of the block's
 trees, given as the mean arrival at the registers' clock pins from the port.
 They are read on each revision's final database with extracted parasitics by
 ``make report-clocks`` and ``make revb-report-clocks``. The figures below
-come from the final databases of run r33 (release 1.2) of both revisions.
+come from revision A's final database of run r39 (release 1.2). Revision
+B's report of r39 did not finish, so its columns give the figures of run
+r33, whose database held the first form of the change.
 
 .. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
    =========== ======== ====================== ====================== ====================== ======================
    Clock       Corner   Revision A, mean       Revision A, min to max Revision B, mean       Revision B, min to max
    =========== ======== ====================== ====================== ====================== ======================
-   ``clk``     slow     3.232                  2.869 to 3.564         3.603                  3.401 to 3.889
-   ``clk``     fast     1.506                  1.320 to 1.798         1.687                  1.560 to 1.944
+   ``clk``     slow     3.232                  2.869 to 3.559         3.603                  3.401 to 3.889
+   ``clk``     fast     1.506                  1.320 to 1.795         1.687                  1.560 to 1.944
    ``clk_axi`` slow     3.051                  3.004 to 3.209         3.581                  3.544 to 3.745
    ``clk_axi`` fast     1.324                  1.303 to 1.409         1.542                  1.522 to 1.628
    =========== ======== ====================== ====================== ====================== ======================
 
-The ``clk`` tree spreads by 0.70 ns at the slow corner in revision A and by
+The ``clk`` tree spreads by 0.69 ns at the slow corner in revision A and by
 0.49 ns in revision B. The clock port skew at the port registers is
-0.346 ns in revision A and 0.314 ns in revision B, against 0.5 ns.
+0.341 ns in revision A and 0.315 ns in revision B (r39 sign-off), against
+0.5 ns.
 
 The timing models hold only the block's boundary arcs, so the chip's timing
 does not see the register paths between the two clocks. Their worst setup
@@ -69,12 +72,12 @@ paths from ``clk`` to ``clk_axi`` and from the setup slack of those from
 ``clk_axi`` to ``clk``. An earlier edge takes the lead from the other two.
 The tolerated skew is listed below.
 
-.. table:: Skew of ``clk_axi`` against ``clk`` at the block's pins tolerated by the register paths between them (ns, run r33)
+.. table:: Skew of ``clk_axi`` against ``clk`` at the block's pins tolerated by the register paths between them (ns, revision A from run r39, revision B from run r33)
 
    ========== ========== ========== ========== ==========
    Revision   Lag, slow  Lag, fast  Lead, slow Lead, fast
    ========== ========== ========== ========== ==========
-   A          0.737      0.356      0.502      0.039
+   A          0.738      0.357      0.503      0.043
    B          0.441      0.235      0.680      0.084
    ========== ========== ========== ========== ==========
 
@@ -85,8 +88,8 @@ they are limited at ``u_host_if.u_host_axi.s_axi_rdata[3]`` and
 ``u_host_if.u_host_regs.gain_wdata[21]``.
 
 At every corner the ``clk_axi`` edge at the pin must therefore follow the
-``clk`` edge by at most 0.356 ns (A) or 0.235 ns (B), and precede it by at
-most 0.039 ns (A) or 0.084 ns (B). These figures already include the
+``clk`` edge by at most 0.357 ns (A) or 0.235 ns (B), and precede it by at
+most 0.043 ns (A) or 0.084 ns (B). These figures already include the
 specification's setup and hold uncertainty.
 
 Each macro clock pin is driven by a buffer of its own after the tree, and
@@ -235,16 +238,17 @@ engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
 standby-power`` and ``make revb-standby-power``. On the final netlists
-of run r33 (release 1.2), with their extracted parasitics at the typical
+of runs r39 (revision A) and r33 (revision B, whose r39 measurement did not
+finish), with their extracted parasitics at the typical
 corner, the standard cells drew the power listed below. The antenna diodes
 of each SPEF are not in the flow's netlist, so their pin loads are left out.
 
-.. table:: Standby ratio of run r33
+.. table:: Standby ratio of runs r39 (A) and r33 (B)
 
    ========== ============== ============== ==========
    Revision   Standby (mW)   Full load (mW) Ratio
    ========== ============== ============== ==========
-   A          8.62           68.08          12.66%
+   A          8.69           68.13          12.76%
    B          8.28           68.34          12.12%
    ========== ============== ============== ==========
 
@@ -597,4 +601,5 @@ patterns of release 1.1 do not fit the longer chains.
 
 The figures of sections 8 and 11 were measured on the databases of releases
 1.0 and 1.1, as each section states, and those of sections 2 and 9 on the
-databases of release 1.2 (run r33).
+databases of release 1.2 (run r39 for revision A, r33 for the figures of
+revision B that r39 did not measure).

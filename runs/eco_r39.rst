@@ -21,7 +21,9 @@ a copy of r33's build folder, whose stamps found every base stage up to
 date. Runs r38 and r39 are ``make -j2 signoff`` in a clean full clone on a
 copy of the previous run's build folder, which rebuilt both revisions from
 the patch stage on. r39, of commit 9068960, started at 00:59:00 and ended
-at REPLACE_END with exit status REPLACE_RC.
+without an exit status: it was stopped at 02:55 at the end of the
+working session, while revision B's standby, clear-arc and clock scripts
+ran, after both sign-off runs had ended.
 
 1. Runs r34 to r38
 ==================
@@ -124,7 +126,8 @@ Revision A gave SIGNOFF PASS with the ``[frozen]`` table against its
 release 1.1 database. Revision B missed setup on the same path family::
 
    SIGNOFF PASS mersing_exc: 31 passed; not applicable: rebuilt, levels, record
-   REPLACE_B_LINE
+   SIGNOFF FAIL mersing_exc_revb (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, record
+   fail setup/func/slow_1p08V_125C -0.031231 ns (at least 0), dac_ready to u_dac_out.head[4]$_SDFFE_PP0P_/D; 1 of 12406 endpoints miss, by 0.03123 ns in all
 
 Revision A's worst setup path after each stage is listed below with r33's
 and r37's, as the ECO rounds report it (revision B's in the second table).
@@ -148,7 +151,7 @@ and r37's, as the ECO rounds report it (revision B's in the second table).
    after the patch     −0.071   −0.120   −0.149   −0.148
    after round 1       +0.049   −0.036   −0.052   −0.030
    after round 2       +0.049   −0.035   −0.054   −0.031
-   sign-off            +0.049                     REPLACE_B_SETUP
+   sign-off            +0.049                     −0.031  
    =================== ======== ======== ======== ========
 
 In revision B the band took the new cells off the path (62 cells moved,
@@ -169,7 +172,33 @@ cause of B's miss, and it was not measured in this run.
 The sign-off figures of r33 (release 1.2 before the lead count) and r39 are
 listed below.
 
-REPLACE_FIG_TABLE
+.. table:: Sign-off figures of r33 (first form of the change) and r39
+
+   ============================ ============ ============ ============ ============
+   Figure                       A, r33       A, r39       B, r33       B, r39
+   ============================ ============ ============ ============ ============
+   setup slack (ns)             +0.026       +0.003       +0.049       −0.031
+   hold slack (ns)              +0.019       +0.022       +0.035       +0.037
+   clock port skew (ns)         0.346        0.341        0.314        0.315
+   clock-pin slew (ps)          75.3         75.3         69.9         69.9
+   placed cells                 68,860       68,960       69,041       69,140
+   utilization                  53.4%        53.5%        59.5%        59.6%
+   static IR drop               0.050%       0.049%       0.058%       0.058%
+   logic cells (sign-off)       54,730       54,609       54,730       54,609
+   registers                    5,479        5,490        5,479        5,490
+   cells added                  158          263          161          267
+   cells removed                69           72           71           79
+   cells resized                0            0            1            0
+   cells moved                  0            0            0            0
+   nets routed again            577          716          601          793
+   standby ratio                12.66%       12.76%       12.12%       not run
+   ============================ ============ ============ ============ ============
+
+Revision A's clear-arc timing passed (worst 0.643 ns, hold, fast), and its
+clock report gives a tolerated lag of 0.357 ns and lead of 0.043 ns of
+``clk_axi`` at the fast corner::
+
+   pins     clk_axi may lag clk by 0.357 ns and lead it by 0.043 ns
 
 The logic cell count falls by 121 from r33, although the patch adds 11
 flip-flops and 78 gates more, because ABC maps the flat design as one
@@ -197,10 +226,14 @@ the mutation bars at 100% (30 of 30) and 95% (control).
 5. Not run or not checked
 =========================
 
-- Revision B is not signed off (setup −0.031 ns, signoff/pending).
+- Revision B is not signed off (setup −0.031 ns, signoff/pending). Its
+  standby ratio, clear-arc timing, clock report and the comparison of both
+  revisions' registers and chains did not finish in r39.
 - ``signoff run --release`` was not run on r39's build.
 - The bases were reused from the build of commit 370756d and were not
   compared file by file with r29's.
 - The floorplan check's chain rule fails on the final databases, since the
   new flip-flops lengthen chains 1 to 3 to 771, 770 and 784.
-- REPLACE_MUTANT_NOTE
+- Mutant 94 of the draw (``u_capture.cap_ack`` stuck at 0 in the phase-0
+  branch) survives again in both revisions. It is equivalent (run r33's
+  record), so it has no test.

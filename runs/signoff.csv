@@ -2,7 +2,7 @@ name,figure,value
 mersing_exc,bench_cycles_per_sample,3
 mersing_exc,bench_latency_cycles,24
 mersing_exc,bench_paced_delay_strobes_max,8
-mersing_exc,bench_paced_delay_strobes_min,7
+mersing_exc,bench_paced_delay_strobes_min,6
 mersing_exc,bench_paced_line_wait_cycles_min,1
 mersing_exc,bench_paced_streams,8
 mersing_exc,bench_paced_symbols,1499
@@ -12,24 +12,24 @@ mersing_exc,bench_standby_end_ns,48810.6
 mersing_exc,bench_standby_start_ns,14009.3
 mersing_exc,bench_workload_end_ns,351962
 mersing_exc,bench_workload_start_ns,163485
-mersing_exc,cell_area_um2,1.02165e+06
+mersing_exc,cell_area_um2,1.02312e+06
 mersing_exc,core_area_um2,3.22999e+06
 mersing_exc,die_area_um2,3.31023e+06
 mersing_exc,excepted_endpoints,8
 mersing_exc,exceptions,10
-mersing_exc,hold_slack_ns,0.019473
+mersing_exc,hold_slack_ns,0.021949
 mersing_exc,max_delays_ns,26.085
 mersing_exc,output_msps,38.3362
 mersing_exc,period_ns,8.695
-mersing_exc,power_mw,44.959
-mersing_exc,setup_slack_ns,0.026012
-mersing_exc,synth_cells,115079
-mersing_exc,timed_endpoints,30018
-mersing_exc,wire_length_um,4.27588e+06
+mersing_exc,power_mw,45.0168
+mersing_exc,setup_slack_ns,0.003304
+mersing_exc,synth_cells,114853
+mersing_exc,timed_endpoints,30073
+mersing_exc,wire_length_um,4.28764e+06
 mersing_exc_revb,bench_cycles_per_sample,3
 mersing_exc_revb,bench_latency_cycles,24
 mersing_exc_revb,bench_paced_delay_strobes_max,8
-mersing_exc_revb,bench_paced_delay_strobes_min,7
+mersing_exc_revb,bench_paced_delay_strobes_min,6
 mersing_exc_revb,bench_paced_line_wait_cycles_min,1
 mersing_exc_revb,bench_paced_streams,8
 mersing_exc_revb,bench_paced_symbols,1499
@@ -39,17 +39,17 @@ mersing_exc_revb,bench_standby_end_ns,48810.6
 mersing_exc_revb,bench_standby_start_ns,14009.3
 mersing_exc_revb,bench_workload_end_ns,351962
 mersing_exc_revb,bench_workload_start_ns,163485
-mersing_exc_revb,cell_area_um2,1.02433e+06
+mersing_exc_revb,cell_area_um2,1.02575e+06
 mersing_exc_revb,core_area_um2,2.90419e+06
 mersing_exc_revb,die_area_um2,2.97921e+06
 mersing_exc_revb,excepted_endpoints,8
 mersing_exc_revb,exceptions,10
-mersing_exc_revb,hold_slack_ns,0.035259
+mersing_exc_revb,hold_slack_ns,0.037215
 mersing_exc_revb,max_delays_ns,26.085
 mersing_exc_revb,output_msps,38.3362
 mersing_exc_revb,period_ns,8.695
-mersing_exc_revb,power_mw,44.9356
-mersing_exc_revb,setup_slack_ns,0.049118
-mersing_exc_revb,synth_cells,115079
-mersing_exc_revb,timed_endpoints,30018
-mersing_exc_revb,wire_length_um,4.59793e+06
+mersing_exc_revb,power_mw,45.0164
+mersing_exc_revb,setup_slack_ns,-0.031231
+mersing_exc_revb,synth_cells,114853
+mersing_exc_revb,timed_endpoints,30073
+mersing_exc_revb,wire_length_um,4.61544e+06

@@ -65,8 +65,9 @@ sign-off count, 21 more than release 1.1. It is made as an ECO on release
 The figures below come from run r39 (runs/eco_r39.rst), one `make -j2
 signoff` of commit 9068960 in a clean full clone, which applied the
 delay-event ECO to release 1.1's layouts of both revisions. Revision A gave
-SIGNOFF PASS. Revision B missed setup by 0.031 ns, so the run ended with
-exit status REPLACE_RC and release 1.2 is not signed off in revision B (see
+SIGNOFF PASS. Revision B missed setup by 0.031 ns. The run was stopped at
+the end of the working session while revision B's own scripts ran, so it
+has no exit status, and release 1.2 is not signed off in revision B (see
 Status). Its build folder held the base layouts that `make gds revb-gds`
 had built from an empty folder at commit 370756d, from inputs that no later
 commit changed, so only the stages from the patch on ran again. The commits
@@ -83,23 +84,23 @@ Releases are marked at the commits below.
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.026 ns (func, slow); recovery met | setup WNS +0.049 ns | r33 sign-off |
-| Hold at slow and fast | not negative | +0.019 ns | +0.035 ns | r33 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r33 sign-off |
-| Clock port skew | 0.5 ns | 0.346 ns | 0.314 ns | r33 sign-off |
-| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r33 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r33 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r33, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | 5 chains of 765 or 766 `clk` flip-flops, chain 2 of 776, chain 3 of 773, 1 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r33, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r33 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.4% routed (68,860 cells) | 54.5% placed (floorplan check), 59.5% routed (69,041 cells) | r33 sign-off, `make revb-check-floorplan` |
-| Static IR drop | within 3% per rail | 0.050% | 0.058% | r33 sign-off |
-| Standby power | at most 15% of full load | 12.66% (8.62 of 68.08 mW of standard cells, typical) | 12.12% (8.28 of 68.34 mW) | r33, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 44.96 mW | 44.94 mW | r33 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.696 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.89 ns (mean 3.60), skew 0.488 ns; `clk_axi` mean 3.58 ns | r33, `make report-clocks` |
-| ECO against release 1.1 | placement, pins, pin order and outline kept | 158 cells added, 69 removed, 0 resized, 0 moved | 161 cells added, 71 removed, 1 resized, 0 moved | r33 sign-off, `[frozen]` |
-| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.642 ns (hold, fast) | met, worst 0.670 ns (setup, slow) | r33, `make clear-arcs`, `make revb-clear-arcs` |
-| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.356 ns lag, 0.039 ns lead | tolerates 0.235 ns lag, 0.084 ns lead | r33, `make report-clocks` (integration notes, section 2) |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.003 ns (func, slow); recovery met | setup WNS −0.031 ns (1 endpoint, `dac_ready` to `u_dac_out.head[4]`), open | r39 sign-off |
+| Hold at slow and fast | not negative | +0.022 ns | +0.037 ns | r39 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r39 sign-off |
+| Clock port skew | 0.5 ns | 0.341 ns | 0.315 ns | r39 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r39 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r39 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r39, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | chains 0, 4, 5 of 765 and chain 6 of 766 `clk` flip-flops, chain 1 of 771, chain 2 of 770, chain 3 of 784, chain 7 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r39, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r39 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.5% routed (68,960 cells) | 54.5% placed (floorplan check), 59.6% routed (69,140 cells) | r39 sign-off, `make revb-check-floorplan` |
+| Static IR drop | within 3% per rail | 0.049% | 0.058% | r39 sign-off |
+| Standby power | at most 15% of full load | 12.76% (8.69 of 68.13 mW of standard cells, typical) | not measured on r39 (the run was stopped before) | r39, `make standby-power` |
+| Workload power | | 45.02 mW | 45.02 mW | r39 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.690 ns; `clk_axi` mean 3.05 ns | not measured on r39 | r39, `make report-clocks` |
+| ECO against release 1.1 | placement, pins, pin order and outline kept | 263 cells added, 72 removed, 0 resized, 0 moved | 267 cells added, 79 removed, 0 resized, 0 moved | r39 sign-off, `[frozen]` |
+| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.643 ns (hold, fast) | not run on r39 | r39, `make clear-arcs` |
+| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.357 ns lag, 0.043 ns lead | not measured on r39 | r39, `make report-clocks` (integration notes, section 2) |
 
 ## Status
 
@@ -108,9 +109,15 @@ In one `make -j2 signoff` in a clean full clone, on base layouts that
 `make` had built earlier from an empty folder, revision A's whole `signoff
 run` gave SIGNOFF PASS (31 checks passed), with its `[frozen]` table
 against its release 1.1 database, equivalence with the synthesis of the
-new RTL and the RTL match against the new RTL, and REPLACE_A_SCRIPTS.
-Revision B's sign-off REPLACE_B_VERDICT, with setup at −0.031 ns on
-`dac_ready` to `u_dac_out.head[4]`, which signoff/pending lists.
+new RTL and the RTL match against the new RTL, and every own script of
+revision A passed: the scan shift simulation, the four-state check, the
+standby ratio, the clear-arc timing and the clock report, and the views.
+Revision B's sign-off gave SIGNOFF FAIL (30 checks passed) on setup alone,
+at −0.031 ns on `dac_ready` to `u_dac_out.head[4]`, which signoff/pending
+lists. Its views, pin comparison, floorplan check, scan shift simulation
+and four-state check passed. Its standby ratio, clear-arc timing, clock
+report and the comparison of both revisions' registers and chains had not
+finished when the run was stopped, so r39 gives no figure for them.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
@@ -160,7 +167,8 @@ Revision B's sign-off REPLACE_B_VERDICT, with setup at −0.031 ns on
 - Mutant 94 of the sign-off's draw (`u_capture.cap_ack` stuck at 0 in the
   phase-0 branch) survives. It is equivalent, since `cap_ack` is cleared in
   every phase 2 and the capture clock stays on while it is high, so no test
-  can kill it (runs/eco_r33.rst). REPLACE_MUTANT
+  can kill it (runs/eco_r33.rst).
+  It survives in r39's draw of both revisions as well.
 - The clock pins tolerate little skew: `clk_axi` may lead `clk` by at most
   0.039 ns in revision A and 0.084 ns in revision B at the fast corner, set
   by hold slack of register paths from `clk_axi` into the register bank
