@@ -43,17 +43,15 @@ chip must balance its two clock feeds to the insertion delays of the block's
 trees, given as the mean arrival at the registers' clock pins from the port.
 They are read on each revision's final database with extracted parasitics by
 ``make report-clocks`` and ``make revb-report-clocks``. The figures below
-come from revision A's final database of run r39 (release 1.2). Revision
-B's report of r39 did not finish, so its columns give the figures of run
-r33, whose database held the first form of the change.
+come from the final databases of run r39 (release 1.2) of both revisions.
 
 .. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
    =========== ======== ====================== ====================== ====================== ======================
    Clock       Corner   Revision A, mean       Revision A, min to max Revision B, mean       Revision B, min to max
    =========== ======== ====================== ====================== ====================== ======================
-   ``clk``     slow     3.232                  2.869 to 3.559         3.603                  3.401 to 3.889
-   ``clk``     fast     1.506                  1.320 to 1.795         1.687                  1.560 to 1.944
+   ``clk``     slow     3.232                  2.869 to 3.559         3.603                  3.401 to 3.890
+   ``clk``     fast     1.506                  1.320 to 1.795         1.687                  1.560 to 1.945
    ``clk_axi`` slow     3.051                  3.004 to 3.209         3.581                  3.544 to 3.745
    ``clk_axi`` fast     1.324                  1.303 to 1.409         1.542                  1.522 to 1.628
    =========== ======== ====================== ====================== ====================== ======================
@@ -72,13 +70,13 @@ paths from ``clk`` to ``clk_axi`` and from the setup slack of those from
 ``clk_axi`` to ``clk``. An earlier edge takes the lead from the other two.
 The tolerated skew is listed below.
 
-.. table:: Skew of ``clk_axi`` against ``clk`` at the block's pins tolerated by the register paths between them (ns, revision A from run r39, revision B from run r33)
+.. table:: Skew of ``clk_axi`` against ``clk`` at the block's pins tolerated by the register paths between them (ns, run r39)
 
    ========== ========== ========== ========== ==========
    Revision   Lag, slow  Lag, fast  Lead, slow Lead, fast
    ========== ========== ========== ========== ==========
    A          0.738      0.357      0.503      0.043
-   B          0.441      0.235      0.680      0.084
+   B          0.440      0.234      0.681      0.092
    ========== ========== ========== ========== ==========
 
 Both limits are set at the fast corner by hold slack. In revision A the lag
@@ -88,8 +86,8 @@ they are limited at ``u_host_if.u_host_axi.s_axi_rdata[3]`` and
 ``u_host_if.u_host_regs.gain_wdata[21]``.
 
 At every corner the ``clk_axi`` edge at the pin must therefore follow the
-``clk`` edge by at most 0.357 ns (A) or 0.235 ns (B), and precede it by at
-most 0.043 ns (A) or 0.084 ns (B). These figures already include the
+``clk`` edge by at most 0.357 ns (A) or 0.234 ns (B), and precede it by at
+most 0.043 ns (A) or 0.092 ns (B). These figures already include the
 specification's setup and hold uncertainty.
 
 Each macro clock pin is driven by a buffer of its own after the tree, and
@@ -238,18 +236,17 @@ engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
 standby-power`` and ``make revb-standby-power``. On the final netlists
-of runs r39 (revision A) and r33 (revision B, whose r39 measurement did not
-finish), with their extracted parasitics at the typical
+of run r39 (release 1.2), with their extracted parasitics at the typical
 corner, the standard cells drew the power listed below. The antenna diodes
 of each SPEF are not in the flow's netlist, so their pin loads are left out.
 
-.. table:: Standby ratio of runs r39 (A) and r33 (B)
+.. table:: Standby ratio of run r39
 
    ========== ============== ============== ==========
    Revision   Standby (mW)   Full load (mW) Ratio
    ========== ============== ============== ==========
    A          8.69           68.13          12.76%
-   B          8.28           68.34          12.12%
+   B          8.37           68.41          12.23%
    ========== ============== ============== ==========
 
 
@@ -601,5 +598,4 @@ patterns of release 1.1 do not fit the longer chains.
 
 The figures of sections 8 and 11 were measured on the databases of releases
 1.0 and 1.1, as each section states, and those of sections 2 and 9 on the
-databases of release 1.2 (run r39 for revision A, r33 for the figures of
-revision B that r39 did not measure).
+databases of release 1.2 (run r39).

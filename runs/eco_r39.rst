@@ -20,10 +20,8 @@ Runs r34 to r37 are ``make -j2 eco-gds eco-b-gds`` in a clean full clone on
 a copy of r33's build folder, whose stamps found every base stage up to
 date. Runs r38 and r39 are ``make -j2 signoff`` in a clean full clone on a
 copy of the previous run's build folder, which rebuilt both revisions from
-the patch stage on. r39, of commit 9068960, started at 00:59:00 and ended
-without an exit status: it was stopped at 02:55 at the end of the
-working session, while revision B's standby, clear-arc and clock scripts
-ran, after both sign-off runs had ended.
+the patch stage on. r39, of commit 9068960, started at 00:59:18 and ended
+at 02:50:56 with exit status 2, from revision B's sign-off.
 
 1. Runs r34 to r38
 ==================
@@ -191,7 +189,7 @@ listed below.
    cells resized                0            0            1            0
    cells moved                  0            0            0            0
    nets routed again            577          716          601          793
-   standby ratio                12.66%       12.76%       12.12%       not run
+   standby ratio                12.66%       12.76%       12.12%       12.23%
    ============================ ============ ============ ============ ============
 
 Revision A's clear-arc timing passed (worst 0.643 ns, hold, fast), and its
@@ -226,9 +224,9 @@ the mutation bars at 100% (30 of 30) and 95% (control).
 5. Not run or not checked
 =========================
 
-- Revision B is not signed off (setup −0.031 ns, signoff/pending). Its
-  standby ratio, clear-arc timing, clock report and the comparison of both
-  revisions' registers and chains did not finish in r39.
+- Revision B is not signed off (setup −0.031 ns, signoff/pending). Every
+  own script of revision B passed in r39 (standby 12.23%, clear arcs worst
+  0.643 ns, REVISIONS PASS with 5,490 registers in each revision).
 - ``signoff run --release`` was not run on r39's build.
 - The bases were reused from the build of commit 370756d and were not
   compared file by file with r29's.

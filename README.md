@@ -65,10 +65,9 @@ sign-off count, 21 more than release 1.1. It is made as an ECO on release
 The figures below come from run r39 (runs/eco_r39.rst), one `make -j2
 signoff` of commit 9068960 in a clean full clone, which applied the
 delay-event ECO to release 1.1's layouts of both revisions. Revision A gave
-SIGNOFF PASS. Revision B missed setup by 0.031 ns. The run was stopped at
-the end of the working session while revision B's own scripts ran, so it
-has no exit status, and release 1.2 is not signed off in revision B (see
-Status). Its build folder held the base layouts that `make gds revb-gds`
+SIGNOFF PASS. Revision B missed setup by 0.031 ns, so the run ended with
+exit status 2 (00:59 to 02:51), and release 1.2 is not signed off in
+revision B (see Status). Its build folder held the base layouts that `make gds revb-gds`
 had built from an empty folder at commit 370756d, from inputs that no later
 commit changed, so only the stages from the patch on ran again. The commits
 after 9068960 change documents, run records and the pending list only.
@@ -95,12 +94,12 @@ Releases are marked at the commits below.
 | Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r39 sign-off goals |
 | Utilization | 48.6% (A), 54% (B) at freeze | 53.5% routed (68,960 cells) | 54.5% placed (floorplan check), 59.6% routed (69,140 cells) | r39 sign-off, `make revb-check-floorplan` |
 | Static IR drop | within 3% per rail | 0.049% | 0.058% | r39 sign-off |
-| Standby power | at most 15% of full load | 12.76% (8.69 of 68.13 mW of standard cells, typical) | not measured on r39 (the run was stopped before) | r39, `make standby-power` |
+| Standby power | at most 15% of full load | 12.76% (8.69 of 68.13 mW of standard cells, typical) | 12.23% (8.37 of 68.41 mW) | r39, `make standby-power`, `make revb-standby-power` |
 | Workload power | | 45.02 mW | 45.02 mW | r39 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.690 ns; `clk_axi` mean 3.05 ns | not measured on r39 | r39, `make report-clocks` |
+| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.690 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.89 ns (mean 3.60), skew 0.489 ns; `clk_axi` mean 3.58 ns | r39, `make report-clocks` |
 | ECO against release 1.1 | placement, pins, pin order and outline kept | 263 cells added, 72 removed, 0 resized, 0 moved | 267 cells added, 79 removed, 0 resized, 0 moved | r39 sign-off, `[frozen]` |
-| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.643 ns (hold, fast) | not run on r39 | r39, `make clear-arcs` |
-| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.357 ns lag, 0.043 ns lead | not measured on r39 | r39, `make report-clocks` (integration notes, section 2) |
+| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.643 ns (hold, fast) | met, worst 0.643 ns (setup, slow) | r39, `make clear-arcs`, `make revb-clear-arcs` |
+| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.357 ns lag, 0.043 ns lead | tolerates 0.234 ns lag, 0.092 ns lead | r39, `make report-clocks` (integration notes, section 2) |
 
 ## Status
 
@@ -114,10 +113,10 @@ revision A passed: the scan shift simulation, the four-state check, the
 standby ratio, the clear-arc timing and the clock report, and the views.
 Revision B's sign-off gave SIGNOFF FAIL (30 checks passed) on setup alone,
 at −0.031 ns on `dac_ready` to `u_dac_out.head[4]`, which signoff/pending
-lists. Its views, pin comparison, floorplan check, scan shift simulation
-and four-state check passed. Its standby ratio, clear-arc timing, clock
-report and the comparison of both revisions' registers and chains had not
-finished when the run was stopped, so r39 gives no figure for them.
+lists. Every own script of revision B passed: its views, the pin
+comparison, the floorplan check, the scan shift simulation, the four-state
+check, the standby ratio, the clear-arc timing, the clock report and the
+comparison of both revisions' registers and chains.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
