@@ -215,6 +215,19 @@ edge before cycle t.
   ``dac_ready`` is high gives L(t + 1) = min(L(t) + 1,311, 2,047), unless
   it holds a DAC handshake with L(t) ≥ 512. That cycle, and every cycle in
   which ``dac_ready`` is low, gives L(t + 1) = max(L(t) − 512, 0).
+- The first sample of symbol k (k = 0 for the first symbol taken after the
+  core reset) is taken by DAC handshake 3k, counting from 0. The offer of a
+  symbol is the first cycle after the handshake of the symbol before it in
+  which ``sym_valid`` is high. The span of a symbol is the number of cycles
+  from its offer to the DAC handshake that takes its first sample, or 63 if
+  that is more.
+- A symbol is measured if it starts a stream, or if its handshake is in or
+  after the cycle of the DAC handshake that takes the first sample of the
+  measured symbol before it. A measured symbol's span is short if it is
+  F − 3 or less, where F is the longest span among the measured symbols of
+  the stream whose first samples were taken before it and not before the
+  last short span of the stream. The stream's first measured symbol is
+  never short.
 
 A symbol handshake in a cycle t0 with P(t0) = 0 starts a stream. The
 first-sample hold of that stream is the cycles from t0 + 1 up to the cycle
@@ -250,6 +263,8 @@ The events are listed below with the first cycle in which the flag reads 1.
    OUT_EMPTY      ``dac_ready`` high and ``dac_valid`` low, with P(t) > 0 and t    t + 3
                   outside the first-sample hold
    OUT_EMPTY      a DAC handshake with L(t) ≥ 512                                  t + 3
+   OUT_EMPTY      a DAC handshake that takes the first sample of a measured symbol t + 3
+                  with a short span
    ============== ================================================================ =========
 
 A sample that waits at the port therefore raises one OUT_LATE event in its
@@ -274,9 +289,27 @@ instants forward between streams, can set OUT_EMPTY at the next stream's
 first handshakes. Four cycles with ``dac_ready`` low before the stream bring
 L to zero. The DAC must raise ``dac_ready`` exactly at its
 instants, because a request that reaches the port with a cycle of
-uncertainty, as through a synchronizer, sets OUT_EMPTY. Nominal operation,
-with symbols at the line rate and a rate-locked DAC, sets only STREAM_START,
-once a stream.
+uncertainty, as through a synchronizer, sets OUT_EMPTY.
+
+The spans measure the DAC against the symbol stream rather than against
+``clk``, so they need no margin for the tolerance of ``clk``. With symbols
+at the line rate and a rate-locked DAC at any phase, the symbol handshakes
+and the DAC's instants each fall in the first cycle after an instant of a
+fixed grid, so the spans of a stream differ by at most one cycle and none
+is short. A DAC that has taken one sample more than its instants takes
+every later first sample one DAC period (3.56 cycles) sooner after its
+symbol's offer, and each such span is F − 3 or less until a short span has
+raised the event. This holds at any rate of gain, also for a DAC that runs
+a few ppm fast and never asks faster than 3.5605 cycles apart. At the line
+rate every third symbol is measured, so the event follows within a few
+measured symbols, and while a DAC drifts ahead slowly it comes once its
+phase has moved one to three cycles ahead. The short span becomes the
+reference, so one move gives one event, and a DAC that keeps drifting
+raises one about every three cycles of drift. A symbol held back by a full
+buffer keeps its offer, so a stall does not shorten the spans. A symbol
+offered two cycles or more after its place at the line rate can have a
+short span and raise the event. Nominal operation, with symbols at the line
+rate and a rate-locked DAC, sets only STREAM_START, once a stream.
 
 A DAC that takes exactly one sample every fourth cycle, with symbols at the
 line rate, fills the buffer and stalls the datapath, although no sample

@@ -20,6 +20,7 @@ module dac_out (
   output logic [15:0]        dac_i,
   output logic [15:0]        dac_q,
   input  logic               dac_ready,
+  output logic               read_seen,
   output logic               dac_mark_hs,
   output logic [2:0]         buffer_count,
   output logic               late_wait,
@@ -55,7 +56,7 @@ module dac_out (
   logic        waiting;
   logic [2:0]  wait_count;
   logic        ask_seen;
-  logic        read_seen;
+  logic        valid_seen;
   logic [10:0] lead_seen;
   logic        lead_add;
   logic [11:0] lead_sum;
@@ -189,8 +190,11 @@ module dac_out (
   // nothing, so that one early sample gives a short run of pulses.
   //
   // The count is kept one cycle late and brought up to date from the
-  // registered ask, so that dac_ready, which arrives late across the die,
-  // drives only flip-flop inputs and the last gate of ask_ahead.
+  // registered ask and dac_valid, so that dac_ready, which arrives late
+  // across the die, drives only ask_seen and the last gate of ask_ahead,
+  // apart from the head and the buffer. read_seen is the handshake of the
+  // cycle before.
+  assign read_seen = ask_seen && valid_seen;
   assign lead_add = ask_seen && !(read_seen && lead_seen >= CYCLE);
   assign lead_sum = {1'b0, lead_seen} + 12'(PERIOD - CYCLE);
 
@@ -209,7 +213,7 @@ module dac_out (
       wait_count <= 3'd0;
       late_wait  <= 1'b0;
       ask_seen   <= 1'b0;
-      read_seen  <= 1'b0;
+      valid_seen <= 1'b0;
       lead_seen  <= 11'd0;
       ask_ahead  <= 1'b0;
     end else begin
@@ -219,10 +223,10 @@ module dac_out (
         wait_count <= wait_count + 3'd1;
       end
       late_wait <= waiting && wait_count == 3'd3;
-      ask_seen  <= dac_ready;
-      read_seen <= read;
-      lead_seen <= lead;
-      ask_ahead <= (dac_ready && !dac_valid && hold == 3'd0) || (read && lead >= CYCLE);
+      ask_seen   <= dac_ready;
+      valid_seen <= dac_valid;
+      lead_seen  <= lead;
+      ask_ahead  <= dac_ready && (dac_valid ? lead >= CYCLE : hold == 3'd0);
     end
   end
 

@@ -119,6 +119,7 @@ module mersing_exc #(
   logic       advance;
   logic       sym_avail;
   logic       sym_handshake;
+  logic       sym_accept;
   logic       sym_take;
   logic       sym_release;
   logic       sample_valid;
@@ -127,6 +128,7 @@ module mersing_exc #(
   logic [1:0] first_hold;
   logic       dp_busy;
   logic       ask_ahead;
+  logic       read_seen;
   logic       stream_start;
   logic       stall;
   logic       out_empty;
@@ -139,6 +141,8 @@ module mersing_exc #(
     .advance       (advance),
     .sym_avail     (sym_avail),
     .sym_handshake (sym_handshake),
+    .sym_accept    (sym_accept),
+    .sym_valid     (sym_valid),
     .sym_take      (sym_take),
     .sym_release   (sym_release),
     .sample_valid  (sample_valid),
@@ -151,6 +155,7 @@ module mersing_exc #(
     .dac_clk_en    (dac_clk_en),
     .dp_busy       (dp_busy),
     .ask_ahead     (ask_ahead),
+    .read_seen     (read_seen),
     .stream_start  (stream_start),
     .stall         (stall),
     .out_empty     (out_empty)
@@ -160,7 +165,6 @@ module mersing_exc #(
   // Datapath
   // ==========================================================================
 
-  logic                      sym_accept;
   logic [2:0]                sym_code;
   logic signed [6:0]         map_s;
   logic                      map_seg;
@@ -278,6 +282,7 @@ module mersing_exc #(
     .dac_i        (dac_i),
     .dac_q        (dac_q),
     .dac_ready    (dac_ready),
+    .read_seen    (read_seen),
     .dac_mark_hs  (dac_mark_hs),
     .buffer_count (buffer_count),
     .late_wait    (late_wait),

@@ -11,6 +11,8 @@ module slot_seq (
   output logic       advance,
   input  logic       sym_avail,
   input  logic       sym_handshake,
+  input  logic       sym_accept,
+  input  logic       sym_valid,
   output logic       sym_take,
   output logic       sym_release,
   output logic       sample_valid,
@@ -23,6 +25,7 @@ module slot_seq (
   output logic       dac_clk_en,
   output logic       dp_busy,
   input  logic       ask_ahead,
+  input  logic       read_seen,
   output logic       stream_start,
   output logic       stall,
   output logic       out_empty
@@ -37,6 +40,8 @@ module slot_seq (
   localparam int AGES      = 7;
   localparam int WRITE_AGE = 6;
   localparam int DEPTH     = 4;
+  localparam logic [5:0] SPAN_MAX = 6'd63;
+  localparam logic [6:0] SPAN_GAP = 7'd3;
 
   logic [AGES-1:0] age;
   logic [1:0]      index;
@@ -50,6 +55,18 @@ module slot_seq (
   logic            busy_now;
   logic            in_stream_seen;
   logic            hold_seen;
+  logic            valid_seen;
+  logic            offer_held;
+  logic [5:0]      offer_age;
+  logic [5:0]      offer_span;
+  logic [4:0]      pending;
+  logic            measuring;
+  logic            anchored;
+  logic [4:0]      ahead;
+  logic [5:0]      span;
+  logic [5:0]      span_ref;
+  logic            departs;
+  logic            departs_short;
 
   // ==========================================================================
   // Slot phase
@@ -201,7 +218,71 @@ module slot_seq (
       stall          <= slot_phase == PHASE2 && !next_advance;
       in_stream_seen <= busy_now || (sym_avail && !sym_handshake);
       hold_seen      <= first_hold != 2'd0;
-      out_empty      <= ask_ahead && in_stream_seen && !hold_seen;
+      out_empty      <= (ask_ahead && in_stream_seen && !hold_seen) || departs_short;
+    end
+  end
+
+  // The offer of a symbol is the first cycle after the handshake of the
+  // symbol before it in which sym_valid is high, and its span is the number
+  // of cycles from its offer to the DAC handshake that takes its first
+  // sample, up to SPAN_MAX. The first symbol of a stream is measured, and so
+  // is the first symbol taken after the measured one's first sample has
+  // left. span_ref is the longest span measured in the stream since its
+  // start or since the last short span, which it includes. With symbols at
+  // the line rate and a rate-locked DAC, every span lies within one cycle of
+  // it. A DAC that has gained one sample on the symbol stream, at any rate,
+  // takes each first sample one DAC period (3.56 cycles) sooner, so a span
+  // SPAN_GAP cycles or more under span_ref is short and an OUT_EMPTY event.
+  // One move of the delay gives one event, since the short span becomes the
+  // reference. Spans count from the offer, so symbols held back by a full
+  // buffer do not shorten them.
+  //
+  // It all runs one cycle late, from registered handshakes and sym_valid.
+  // offer_span is the span that a symbol taken in the cycle before starts
+  // with. pending is the number of samples of the symbols taken that the DAC
+  // has not taken, and ahead counts down the samples in front of the
+  // measured symbol's first sample.
+  assign offer_span    = (offer_held && offer_age != SPAN_MAX) ? offer_age + 6'd1 :
+                         offer_held ? SPAN_MAX : 6'd1;
+  assign departs       = measuring && read_seen && ahead == 5'd0;
+  assign departs_short = departs && anchored && {1'b0, span} + SPAN_GAP <= {1'b0, span_ref};
+
+  always_ff @(posedge clk or posedge rst_core) begin
+    if (rst_core) begin
+      valid_seen <= 1'b0;
+      offer_held <= 1'b0;
+      offer_age  <= 6'd0;
+      pending    <= 5'd0;
+      measuring  <= 1'b0;
+      anchored   <= 1'b0;
+      ahead      <= 5'd0;
+      span       <= 6'd0;
+      span_ref   <= 6'd0;
+    end else begin
+      valid_seen <= sym_valid;
+      offer_held <= (valid_seen || offer_held) && !sym_accept;
+      offer_age  <= offer_span;
+      pending    <= pending + (sym_accept ? 5'd3 : 5'd0) - 5'(read_seen);
+      if (measuring && span != SPAN_MAX) begin
+        span <= span + 6'd1;
+      end
+      if (departs) begin
+        measuring <= 1'b0;
+        anchored  <= 1'b1;
+        if (!anchored || departs_short || span > span_ref) begin
+          span_ref <= span;
+        end
+      end else if (measuring && read_seen) begin
+        ahead <= ahead - 5'd1;
+      end
+      if (sym_accept && (!measuring || departs)) begin
+        measuring <= 1'b1;
+        ahead     <= pending - 5'(read_seen);
+        span      <= offer_span;
+      end
+      if (stream_start) begin
+        anchored <= 1'b0;
+      end
     end
   end
 
