@@ -124,11 +124,15 @@ clocked at exactly three times the symbol rate, locked to the trellis
 coder's symbol clock. A DAC that runs free at 32.29 MS/s is 124 ppm fast
 against the symbol stream and drains the block's output buffer, which holds
 four samples. The block measures the DAC's asks against a period of
-3.5605 ``clk`` cycles (interface document, section 5.3), 384 ppm under the
-3.5619 cycles of a locked DAC. ``clk`` must therefore not run more than
-380 ppm slow against the symbol clock, or a locked DAC sets OUT_EMPTY. The
+3.5605 ``clk`` cycles (interface document, section 5.3), 362 ppm under the
+3.56184 cycles of a DAC locked to the ATSC symbol rate of 10.762238 Msym/s.
+``clk`` must therefore not run more than 350 ppm slow against the symbol
+clock, or a locked DAC sets OUT_EMPTY. The
 DAC's ``dac_ready`` must rise exactly at its sample instants, since one
-cycle of uncertainty, as from a synchronizer, also sets OUT_EMPTY.
+cycle of uncertainty, as from a synchronizer, also sets OUT_EMPTY. A DAC
+that gains a sample on the symbol stream more slowly than the lead count
+sees, as a free-running one does, is found by the spans of section 5.3,
+which compare the DAC with the symbol stream and need no clock accuracy.
 ``fb_valid`` must be high at most once in any three cycles.
 
 5. Resets

@@ -217,17 +217,18 @@ edge before cycle t.
   which ``dac_ready`` is low, gives L(t + 1) = max(L(t) − 512, 0).
 - The first sample of symbol k (k = 0 for the first symbol taken after the
   core reset) is taken by DAC handshake 3k, counting from 0. The offer of a
-  symbol is the first cycle after the handshake of the symbol before it in
-  which ``sym_valid`` is high. The span of a symbol is the number of cycles
-  from its offer to the DAC handshake that takes its first sample, or 63 if
-  that is more.
-- A symbol is measured if it starts a stream, or if its handshake is in or
-  after the cycle of the DAC handshake that takes the first sample of the
-  measured symbol before it. A measured symbol's span is short if it is
-  F − 3 or less, where F is the longest span among the measured symbols of
-  the stream whose first samples were taken before it and not before the
-  last short span of the stream. The stream's first measured symbol is
-  never short.
+  symbol is the first cycle of the run of cycles with ``sym_valid`` high
+  that ends in its handshake and lies after the handshake of the symbol
+  before it. ``sym_valid`` counts as low before the release of the core
+  reset. The span of a symbol is the number of cycles from its offer to the
+  DAC handshake that takes its first sample, or 63 if that is more.
+- A symbol is measured if ``sym_valid`` was low in the cycle before its
+  offer, and its handshake is in or after the cycle of the DAC handshake
+  that takes the first sample of the measured symbol before it. A measured
+  symbol's span is short if it is F − 4 or less, where F is the longest
+  span among the measured symbols of the same stream whose first samples
+  were taken before it and not before the last short span of the stream. A
+  measured symbol with no such symbol before it is never short.
 
 A symbol handshake in a cycle t0 with P(t0) = 0 starts a stream. The
 first-sample hold of that stream is the cycles from t0 + 1 up to the cycle
@@ -273,7 +274,8 @@ fourth cycle of waiting, however long it waits.
 A rate-locked DAC raises ``dac_ready`` at its sample instants, which lie 3 or
 4 cycles apart, so no sample waits more than three cycles. L(t) measures its
 asks against a period of 1,823/512 = 3.5605 cycles, 384 ppm under the
-DAC's period of 3.5619 cycles (115 MHz against 32.286 MS/s). Up to the
+DAC's period of 3.5619 cycles (115 MHz against 32.286 MS/s) and 362 ppm
+under its period at the exact ATSC symbol rate of 10.762238 Msym/s. Up to the
 first ask with L(t) ≥ 512, an ask has L(t) ≥ 512 exactly when it lies
 fewer than ⌊1,823·k/512⌋ cycles after the ask k before it, for some k.
 Asks k apart at the instants of a rate-locked DAC lie at least ⌊3.5619·k⌋
@@ -295,21 +297,22 @@ The spans measure the DAC against the symbol stream rather than against
 ``clk``, so they need no margin for the tolerance of ``clk``. With symbols
 at the line rate and a rate-locked DAC at any phase, the symbol handshakes
 and the DAC's instants each fall in the first cycle after an instant of a
-fixed grid, so the spans of a stream differ by at most one cycle and none
-is short. A DAC that has taken one sample more than its instants takes
-every later first sample one DAC period (3.56 cycles) sooner after its
-symbol's offer, and each such span is F − 3 or less until a short span has
-raised the event. This holds at any rate of gain, also for a DAC that runs
-a few ppm fast and never asks faster than 3.5605 cycles apart. At the line
-rate every third symbol is measured, so the event follows within a few
-measured symbols, and while a DAC drifts ahead slowly it comes once its
-phase has moved one to three cycles ahead. The short span becomes the
-reference, so one move gives one event, and a DAC that keeps drifting
-raises one about every three cycles of drift. A symbol held back by a full
-buffer keeps its offer, so a stall does not shorten the spans. A symbol
-offered two cycles or more after its place at the line rate can have a
-short span and raise the event. Nominal operation, with symbols at the line
-rate and a rate-locked DAC, sets only STREAM_START, once a stream.
+fixed grid, so the spans of a stream differ by at most one cycle, or by
+three with a source that is one cycle early or late, and none is short. A
+DAC that has taken one sample more than its instants takes every later
+first sample one DAC period (3.56 cycles) sooner after its symbol's offer,
+so the span falls by 3 or 4 cycles. This holds at any rate of gain, also
+for a DAC that runs a few ppm fast and never asks faster than 3.5605 cycles
+apart. At the line rate every third symbol is measured. A DAC that drifts
+ahead slowly raises the event, or finds the port empty, before it has
+gained the whole sample. One move can give up to three events, far apart
+at a slow drift, because a short span becomes the reference. A symbol
+offered in the cycle after the handshake before it is not measured, since
+it may have waited at a source that holds symbols back while the buffer is
+full. The measurement restarts at each stream start, also after test mode.
+A symbol offered two cycles or more after its place at the line rate can
+have a short span and raise the event. Nominal operation, with symbols at
+the line rate and a rate-locked DAC, sets only STREAM_START, once a stream.
 
 A DAC that takes exactly one sample every fourth cycle, with symbols at the
 line rate, fills the buffer and stalls the datapath, although no sample

@@ -106,24 +106,26 @@ event, also the first one after standby. The sources are listed below.
                                  does not advance
    ``out_empty``    ``slot_seq`` ``ask_ahead`` high, with a sample in flight, buffered or held in
                                  ``sym_in`` and ``first_hold`` at zero in the cycle that
-                                 ``ask_ahead`` describes
+                                 ``ask_ahead`` describes, or a short span
    ================ ============ ==================================================================
 
 ``dac_out`` counts the cycles of a wait in ``wait_count``, which stops at 4
 and clears when the wait ends, so a wait of any length gives one
 ``late_wait``. The count L of section 5.3 of the interface document is
 kept in 1/512 cycle, one cycle late, in the 11-bit ``lead_seen``, with the
-ask and the handshake of that cycle in ``ask_seen`` and ``read_seen``. The
-combinational ``lead`` brings it up to date. An ask adds 1,311 (the period
+ask and ``dac_valid`` of that cycle in ``ask_seen`` and ``valid_seen``,
+whose AND is the handshake ``read_seen``. The combinational ``lead`` brings
+it up to date. An ask adds 1,311 (the period
 of 1,823, 3.5605 cycles, less the cycle that passes), up to 2,047, unless it
 is a handshake with a lead of 512 or more, and every other cycle takes 512
 away, down to zero. A handshake with ``lead`` at 512 or more raises
 ``ask_ahead``. The period lies 384 ppm under the 3.5619 cycles of a
 rate-locked DAC, so such a DAC never reaches one cycle of lead at an ask,
 while a DAC that gains one sample on its instants does, also when it never
-finds the port empty. Because the count is registered, ``dac_ready`` and
-the handshake signal drive only the two flip-flops and the last gate of
-``ask_ahead``. The detection flip-flops run on the free ``clk`` with
+finds the port empty. Because the count is registered, ``dac_ready``
+drives only ``ask_seen`` and the last gate of ``ask_ahead`` besides the
+head and the buffer, and no flip-flop reads the handshake net that selects
+the head's next value. The detection flip-flops run on the free ``clk`` with
 ``rst_core``, because the ``dac_out`` gate is off while the buffer is empty,
 which is exactly when an empty ask happens. The new gates of the wait count
 and of ``ask_ahead`` and the ``ask_seen`` flip-flop read ``dac_ready``
@@ -137,6 +139,23 @@ three describe the same cycle. A held symbol is one that ``sym_in`` took in
 an earlier cycle and has not released.
 ``dp_busy`` is not used, because it includes the symbol handshake of the
 same cycle and would raise OUT_EMPTY at the handshake that starts a stream.
+
+``slot_seq`` also measures the spans of section 5.3, one cycle late, from
+``sym_accept`` (the registered symbol handshake of ``sym_in``), a registered
+copy of ``sym_valid`` and ``read_seen``. ``offer_age`` counts the cycles of
+the symbol on offer, ``pending`` counts the samples of the symbols taken
+that the DAC has not taken (3 per symbol handshake, less 1 per DAC
+handshake), and one measurement runs at a time. A symbol handshake with no
+measurement running loads ``ahead`` with the pending samples in front of the
+symbol's first sample and ``span`` with its age since the offer. Each DAC
+handshake counts ``ahead`` down, and the one that finds it at zero takes the
+symbol's first sample. ``span_ref`` holds F, and ``anchored`` is low from a
+stream start until the stream's first measured symbol has left. The span
+registers saturate at 63. ``pending`` and ``ahead`` have five bits, more
+than the samples that the symbol register, the seven ages and the buffer
+can hold. The measurement needs no clock accuracy, because it compares the
+DAC with the symbol stream. The 32 flip-flops run on the free ``clk`` with
+``rst_core``, and at the line rate every third symbol is measured.
 
 ``host_regs`` sets OUT_LATE from ``late_wait`` or ``stall``. A CMD write
 registers its bits 5 to 7 in the decode cycle in every state, and they clear

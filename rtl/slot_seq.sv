@@ -41,7 +41,7 @@ module slot_seq (
   localparam int WRITE_AGE = 6;
   localparam int DEPTH     = 4;
   localparam logic [5:0] SPAN_MAX = 6'd63;
-  localparam logic [6:0] SPAN_GAP = 7'd3;
+  localparam logic [6:0] SPAN_GAP = 7'd4;
 
   logic [AGES-1:0] age;
   logic [1:0]      index;
@@ -56,7 +56,10 @@ module slot_seq (
   logic            in_stream_seen;
   logic            hold_seen;
   logic            valid_seen;
+  logic            accept_seen;
   logic            offer_held;
+  logic            offer_clean;
+  logic            offer_fresh;
   logic [5:0]      offer_age;
   logic [5:0]      offer_span;
   logic [4:0]      pending;
@@ -222,47 +225,59 @@ module slot_seq (
     end
   end
 
-  // The offer of a symbol is the first cycle after the handshake of the
-  // symbol before it in which sym_valid is high, and its span is the number
-  // of cycles from its offer to the DAC handshake that takes its first
-  // sample, up to SPAN_MAX. The first symbol of a stream is measured, and so
-  // is the first symbol taken after the measured one's first sample has
-  // left. span_ref is the longest span measured in the stream since its
-  // start or since the last short span, which it includes. With symbols at
-  // the line rate and a rate-locked DAC, every span lies within one cycle of
-  // it. A DAC that has gained one sample on the symbol stream, at any rate,
-  // takes each first sample one DAC period (3.56 cycles) sooner, so a span
-  // SPAN_GAP cycles or more under span_ref is short and an OUT_EMPTY event.
-  // One move of the delay gives one event, since the short span becomes the
-  // reference. Spans count from the offer, so symbols held back by a full
-  // buffer do not shorten them.
+  // The offer of a symbol is the first cycle of the run of sym_valid high
+  // that ends in its handshake, and its span is the number of cycles from
+  // its offer to the DAC handshake that takes its first sample, up to
+  // SPAN_MAX. A symbol is measured if sym_valid was low in the cycle before
+  // its offer and no measured symbol's first sample is still to leave. A
+  // symbol offered in the cycle after the handshake before it is left out,
+  // because it may have waited at a source that holds symbols back. span_ref
+  // is the longest span measured in the stream since its start or since the
+  // last short span, which it includes. With symbols at the line rate and a
+  // rate-locked DAC, every span lies within one cycle of it. A DAC that has
+  // gained one sample on the symbol stream, at any rate, takes each first
+  // sample one DAC period (3.56 cycles) sooner, so a span SPAN_GAP cycles or
+  // more under span_ref is short and an OUT_EMPTY event. SPAN_GAP leaves
+  // room for a source that is one cycle off its place at the line rate.
   //
   // It all runs one cycle late, from registered handshakes and sym_valid.
-  // offer_span is the span that a symbol taken in the cycle before starts
-  // with. pending is the number of samples of the symbols taken that the DAC
-  // has not taken, and ahead counts down the samples in front of the
-  // measured symbol's first sample.
-  assign offer_span    = (offer_held && offer_age != SPAN_MAX) ? offer_age + 6'd1 :
-                         offer_held ? SPAN_MAX : 6'd1;
+  // offer_span and offer_fresh describe the run of a symbol taken in the
+  // cycle before. pending is the number of samples of the symbols taken
+  // that the DAC has not taken, and ahead counts down the samples in front
+  // of the measured symbol's first sample. Both restart at a stream start,
+  // so that no state left by scan shifting outlives a stream.
+  assign offer_span    = !offer_held              ? 6'd1 :
+                         offer_age != SPAN_MAX    ? offer_age + 6'd1 : SPAN_MAX;
+  assign offer_fresh   = offer_held ? offer_clean : !accept_seen;
   assign departs       = measuring && read_seen && ahead == 5'd0;
   assign departs_short = departs && anchored && {1'b0, span} + SPAN_GAP <= {1'b0, span_ref};
 
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
-      valid_seen <= 1'b0;
-      offer_held <= 1'b0;
-      offer_age  <= 6'd0;
-      pending    <= 5'd0;
-      measuring  <= 1'b0;
-      anchored   <= 1'b0;
-      ahead      <= 5'd0;
-      span       <= 6'd0;
-      span_ref   <= 6'd0;
+      valid_seen  <= 1'b0;
+      accept_seen <= 1'b0;
+      offer_held  <= 1'b0;
+      offer_clean <= 1'b0;
+      offer_age   <= 6'd0;
+      pending     <= 5'd0;
+      measuring   <= 1'b0;
+      anchored    <= 1'b0;
+      ahead       <= 5'd0;
+      span        <= 6'd0;
+      span_ref    <= 6'd0;
     end else begin
-      valid_seen <= sym_valid;
-      offer_held <= (valid_seen || offer_held) && !sym_accept;
-      offer_age  <= offer_span;
-      pending    <= pending + (sym_accept ? 5'd3 : 5'd0) - 5'(read_seen);
+      valid_seen  <= sym_valid;
+      accept_seen <= sym_accept;
+      offer_held  <= valid_seen && !sym_accept;
+      offer_clean <= offer_fresh;
+      offer_age   <= offer_span;
+
+      if (stream_start) begin
+        pending <= 5'd3;
+      end else begin
+        pending <= pending + (sym_accept ? 5'd3 : 5'd0) - 5'(read_seen);
+      end
+
       if (measuring && span != SPAN_MAX) begin
         span <= span + 6'd1;
       end
@@ -275,9 +290,9 @@ module slot_seq (
       end else if (measuring && read_seen) begin
         ahead <= ahead - 5'd1;
       end
-      if (sym_accept && (!measuring || departs)) begin
+      if (sym_accept && offer_fresh && (!measuring || departs)) begin
         measuring <= 1'b1;
-        ahead     <= pending - 5'(read_seen);
+        ahead     <= stream_start ? 5'd0 : pending - 5'(read_seen);
         span      <= offer_span;
       end
       if (stream_start) begin

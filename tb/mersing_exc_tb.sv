@@ -509,6 +509,7 @@ localparam int SYM_OFF    = 0;
 localparam int SYM_FULL   = 1;
 localparam int SYM_RATE   = 2;
 localparam int SYM_RANDOM = 3;
+localparam int SYM_TIMED  = 4;
 
 localparam int DAC_HIGH   = 0;
 localparam int DAC_LOW    = 1;
@@ -516,6 +517,7 @@ localparam int DAC_PACED  = 2;
 localparam int DAC_RANDOM = 3;
 localparam int DAC_GAPPED = 4;
 localparam int DAC_THIRD  = 5;
+localparam int DAC_TIMED  = 6;
 
 // source
 int sym_mode        = SYM_OFF;
@@ -564,6 +566,37 @@ int     fast_count    = 0;
 int     fast_instants = 0;
 longint fast_first    = -1;
 longint fast_last     = -1;
+
+// A timed stream offers symbol k from cycle ceil(k * timed_symbol_period -
+// timed_symbol_phase) and the DAC's instant j falls in cycle ceil(timed_phase
+// + j * timed_period), both counted from timed_origin. A drift replaces the
+// instants after timed_drift_after by timed_drift_asks asks, ask m in cycle
+// ceil(timed_drift_start + m * timed_drift_period), one more than the
+// instants that they replace.
+longint timed_origin        = -1;
+int     timed_first         = 0;
+real    timed_symbol_period = 1.0;
+real    timed_symbol_phase  = 0.0;
+real    timed_period        = 1.0;
+real    timed_phase         = 0.0;
+int     timed_drift_after   = -1;
+int     timed_drift_asks    = 0;
+real    timed_drift_start   = 0.0;
+real    timed_drift_period  = 1.0;
+int     timed_instant       = 0;
+int     timed_ask           = 1;
+
+function automatic longint timed_symbol_at(int k);
+  return timed_origin + longint'($ceil(k * timed_symbol_period - timed_symbol_phase));
+endfunction
+
+function automatic longint timed_instant_at(int j);
+  return timed_origin + longint'($ceil(timed_phase + j * timed_period));
+endfunction
+
+function automatic longint timed_ask_at(int m);
+  return timed_origin + longint'($ceil(timed_drift_start + m * timed_drift_period));
+endfunction
 
 // bookkeeping since the last core reset
 int          accepted  = 0;
@@ -764,6 +797,8 @@ task automatic drive_source(bit taken);
     end
     SYM_RANDOM:
       offer = ($urandom_range(3) != 0);
+    SYM_TIMED:
+      offer = (timed_origin >= 0 && cycle + 1 >= timed_symbol_at(sym_next - timed_first));
     default:
       offer = 1'b0;
   endcase
@@ -833,6 +868,17 @@ task automatic drive_dac(bit handshake);
           fast_on = (fast_count != fast_instants + 1 || dac_acc + 3 * dac_step >= dac_period);
         if (!fast_on)
           fast_last = cycle + 1;
+      end
+    end
+    DAC_TIMED: begin
+      ready = 1'b0;
+      if (timed_origin >= 0 && cycle + 1 == timed_instant_at(timed_instant)) begin
+        ready = (timed_instant <= timed_drift_after || timed_instant >= timed_drift_after + timed_drift_asks);
+        timed_instant++;
+      end
+      if (timed_origin >= 0 && timed_ask <= timed_drift_asks && cycle + 1 == timed_ask_at(timed_ask)) begin
+        ready = 1'b1;
+        timed_ask++;
       end
     end
     DAC_THIRD: begin
@@ -1076,6 +1122,8 @@ localparam int BUFFER_ENTRIES   = 4;
 localparam int LEAD_CYCLE       = 512;
 localparam int LEAD_ASK         = 1311;
 localparam int LEAD_LIMIT       = 2047;
+localparam int SPAN_LIMIT       = 63;
+localparam int SPAN_GAP         = 3;
 
 localparam int EVENT_NONE    = -1;
 localparam int EVENT_UNKNOWN = -2;
@@ -1113,9 +1161,20 @@ longint flag_stream_cycle   = -1;
 longint flag_first_valid    = -1;
 int     flag_lead           = 0;
 
+// spans of measured symbols since the release of the last core reset
+longint flag_offer          = -1;
+longint flag_measured       = -1;
+longint flag_measured_offer = -1;
+bit     flag_span_anchored  = 1'b0;
+int     flag_span_longest   = 0;
+
 // OUT_EMPTY events of each kind, for the runs' own checks
 longint flag_empty_asks      = 0;
 longint flag_lead_handshakes = 0;
+longint flag_short_spans     = 0;
+
+// first cycle of the flag of the first short span after a run sets -1
+longint flag_short_span_from = -1;
 
 // judged STATUS reads, for the runs' own checks
 longint      status_log_first   [$];
@@ -1285,6 +1344,7 @@ always @(posedge clk) begin : flag_events
   bit     sample_handshake;
   bit     stream_start;
   int     reached;
+  int     span;
   if (core_state(cycle) != CORE_ACTIVE) begin
     forget_flag_events();
     flag_symbols        = 0;
@@ -1293,6 +1353,10 @@ always @(posedge clk) begin : flag_events
     flag_wait_run       = 0;
     flag_inactive_last  = cycle;
     flag_lead           = 0;
+    flag_offer          = -1;
+    flag_measured       = -1;
+    flag_span_anchored  = 1'b0;
+    flag_span_longest   = 0;
   end else if (!unknown({sym_valid, sym_ready, dac_valid, dac_ready})) begin
     symbol_handshake = sym_valid && sym_ready;
     sample_handshake = dac_valid && dac_ready;
@@ -1335,6 +1399,37 @@ always @(posedge clk) begin : flag_events
     if (sample_handshake && flag_lead >= LEAD_CYCLE) begin
       log_event(2 * FLAG_EMPTY, cycle + 3);
       flag_lead_handshakes++;
+    end
+
+    // first sample of the measured symbol against the stream's longest span
+    if (sample_handshake && flag_measured >= 0 && flag_samples == 3 * flag_measured) begin
+      span = (cycle - flag_measured_offer < SPAN_LIMIT) ? int'(cycle - flag_measured_offer) : SPAN_LIMIT;
+      if (flag_span_anchored && span <= flag_span_longest - SPAN_GAP) begin
+        log_event(2 * FLAG_EMPTY, cycle + 3);
+        flag_short_spans++;
+        if (flag_short_span_from < 0)
+          flag_short_span_from = cycle + 3;
+        flag_span_longest = span;
+      end else if (!flag_span_anchored || span > flag_span_longest) begin
+        flag_span_longest = span;
+      end
+      flag_span_anchored = 1'b1;
+      flag_measured      = -1;
+    end
+
+    // offers and measured symbols
+    if (symbol_handshake) begin
+      if (flag_offer < 0)
+        flag_offer = cycle;
+      if (stream_start)
+        flag_span_anchored = 1'b0;
+      if (stream_start || flag_measured < 0) begin
+        flag_measured       = flag_symbols;
+        flag_measured_offer = flag_offer;
+      end
+      flag_offer = -1;
+    end else if (sym_valid && flag_offer < 0) begin
+      flag_offer = cycle;
     end
 
     if (stream_start)
@@ -4901,6 +4996,19 @@ function automatic longint reads_since(longint from);
   return status_logged - from;
 endfunction
 
+// Whether a read logged from the given count on showed every flag of the
+// mask, with its whole window before the given cycle (a negative one sets
+// no bound)
+function automatic bit flags_read_before(longint from, logic [31:0] mask, longint limit);
+  longint index;
+  for (int k = 0; k < status_log_value.size(); k++) begin
+    index = status_logged - status_log_value.size() + k;
+    if (index >= from && (status_log_value[k] & mask) === mask && (limit < 0 || status_log_last[k] < limit))
+      return 1'b1;
+  end
+  return 1'b0;
+endfunction
+
 // A stream at the line rate. With a lead of 0 or more, the paced DAC's first
 // instant falls that many cycles after the stream's first sample appears.
 task automatic start_line_stream(input int length, input int lead);
@@ -5153,9 +5261,10 @@ endfunction
 // settled. The DAC then raises dac_ready for one more cycle, distance cycles
 // after an instant whose next instant is gap cycles later, and the sample
 // that waits at the port leaves at once. Distance 0 makes no extra ask.
-// When no ask found the port empty, alone gives the distance from the
-// handshake before to the first handshake with a lead of one cycle or more,
-// and it is 0 otherwise.
+// When no ask found the port empty and a STATUS read showed OUT_EMPTY before
+// a short span could set it, alone gives the distance from the handshake
+// before to the first handshake with a lead of one cycle or more, and it is
+// 0 otherwise.
 task automatic extra_ask(input int lead, input int distance, input int gap, output int alone);
   string       what;
   longint      from;
@@ -5168,6 +5277,9 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   longint      empty_asks;
   longint      lead_handshakes;
   longint      leads_before_ask;
+  longint      reads_before_ask;
+  longint      short_spans;
+  longint      span_from;
   bit          ask_leads;
   logic [31:0] before_clear;
   logic [31:0] before_ask;
@@ -5186,7 +5298,9 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   asked_at         = -1;
   empty_asks       = flag_empty_asks;
   lead_handshakes  = flag_lead_handshakes;
+  short_spans      = flag_short_spans;
   leads_before_ask = 0;
+  reads_before_ask = 0;
   ask_leads        = 1'b0;
   flag_clear_done  = -1;
   pace_check       = 1'b1;
@@ -5219,9 +5333,11 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
           if (dac_valid && !dac_ready) begin
             before_ask       = flags_seen_since(quiet_from);
             leads_before_ask = flag_lead_handshakes;
+            reads_before_ask = status_logged;
             taken            = delivered;
             asked_at         = cycle;
             dac_ready        = 1'b1;
+            flag_short_span_from = -1;
           end
         end
         @(negedge clk);
@@ -5246,12 +5362,13 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
     pace_check      = 1'b0;
     empty_asks      = flag_empty_asks - empty_asks;
     lead_handshakes = flag_lead_handshakes - lead_handshakes;
+    short_spans     = flag_short_spans - short_spans;
     if (flags_seen_since(quiet_from) !== 32'h0)
       fail($sformatf("%s: STATUS reads after the clear showed the flags %h", what, flags_seen_since(quiet_from)),
            "extra ask");
-    if (empty_asks != 0 || lead_handshakes != 0)
-      fail($sformatf("%s: %0d asks found the port empty and %0d handshakes had a lead of one cycle or more",
-                     what, empty_asks, lead_handshakes), "extra ask setup");
+    if (empty_asks != 0 || lead_handshakes != 0 || short_spans != 0)
+      fail($sformatf("%s: %0d asks found the port empty, %0d handshakes had a lead of one cycle or more and %0d spans were short",
+                     what, empty_asks, lead_handshakes, short_spans), "extra ask setup");
     expect_flags(32'h0, {"after a ", what});
     $display("events: %s, first instant %0d cycles after the first sample, %0d reads", what, first_wait,
              reads_since(from));
@@ -5276,14 +5393,16 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
          "extra ask setup");
   expect_flags(ST_OUT_EMPTY, {"after an ", what});
 
-  // first handshake with a lead, and no ask on an empty port
+  // First handshake with a lead, no ask on an empty port, and OUT_EMPTY
+  // read before the short span that follows the move of the delay.
+  span_from       = flag_short_span_from;
   distance_before = int'(asked_at - instant_at);
   distance_after  = (next_at < 0) ? 0 : int'(next_at - asked_at);
-  if (empty_asks == 0)
+  if (empty_asks == 0 && flags_read_before(reads_before_ask, ST_OUT_EMPTY, span_from))
     alone = ask_leads ? distance_before : distance_after;
-  $display("events: %s, handshakes in cycles %0d, %0d and %0d, %0d handshakes with a lead (the ask %0s), %0d asks on an empty port, %0d reads",
+  $display("events: %s, handshakes in cycles %0d, %0d and %0d, %0d handshakes with a lead (the ask %0s), %0d asks on an empty port, short span flagged from cycle %0d, %0d reads",
            what, instant_at, asked_at, next_at, lead_handshakes, ask_leads ? "among them" : "not among them", empty_asks,
-           reads_since(from));
+           span_from, reads_since(from));
 endtask
 
 // At every lead, the extra ask comes 1 or 2 cycles after an instant that
@@ -5604,6 +5723,294 @@ task automatic events_fast_stretch();
   $display("events: %0d fast stretches, %0d moved the delay, %0d flagged", fast_stretches, fast_moved, fast_flagged);
   pace_check  = 1'b0;
   pace_locked = 1'b0;
+endtask
+
+// ----------------------------------------------------------------------------
+// Slow drifts of the DAC
+// ----------------------------------------------------------------------------
+
+localparam real LINE_DAC_PERIOD      = 115.0 / 32.286;
+localparam real CLOCK_OFFSET         = 380.0e-6;
+localparam int  DRIFT_AFTER_INSTANT  = 84;
+localparam int  DRIFT_READ_AT        = 200;
+localparam int  DRIFT_CLEAR_AT       = 255;
+localparam int  DRIFT_READ_AFTER     = 950;
+localparam int  DRIFT_TAIL           = 60;
+localparam int  DRIFT_CONTROL_READ   = 2000;
+localparam int  DRIFT_OFFSET_READ    = 5000;
+
+// example stream
+localparam real DRIFT_EXAMPLE_SYMBOL_PERIOD = 10.685746;
+localparam real DRIFT_EXAMPLE_SYMBOL_PHASE  = 0.599;
+localparam real DRIFT_EXAMPLE_PERIOD        = 3.561915;
+localparam real DRIFT_EXAMPLE_PHASE         = 4.5282;
+localparam real DRIFT_EXAMPLE_START         = 303.7291;
+localparam real DRIFT_EXAMPLE_ASK_PERIOD    = 3.560660;
+localparam int  DRIFT_EXAMPLE_ASKS          = 2836;
+localparam int  DRIFT_EXAMPLE_RESUME        = 2920;
+
+int drift_streams = 0;
+int drift_moved   = 0;
+int drift_flagged = 0;
+
+function automatic longint drift_example_instant(int j);
+  return longint'($ceil(DRIFT_EXAMPLE_PHASE + j * DRIFT_EXAMPLE_PERIOD));
+endfunction
+
+function automatic longint drift_example_ask(int m);
+  return longint'($ceil(DRIFT_EXAMPLE_START + m * DRIFT_EXAMPLE_ASK_PERIOD));
+endfunction
+
+// A timed stream from both resets at the line rate, scaled in clk cycles,
+// into a rate-locked DAC. The flags are read and cleared before the DAC
+// drifts ahead from its instant 84 with the given number of asks, which
+// take the place of one instant fewer, so that its last ask falls on the
+// instant that it replaces and the DAC then keeps its grid one instant
+// ahead. STATUS is read DRIFT_READ_AFTER cycles after the last ask of the
+// drift, or at read_at without one. The first symbol is taken in the given
+// slot phase.
+//
+// Each handshake is counted in instants of the grid, those replaced by the
+// drift included. Every sample before the drift must leave at the count of
+// the first sample less its index, and the delay moved when every sample
+// after it leaves one instant earlier.
+task automatic drift_stream(input int slot, input real symbol_phase, input real dac_phase, input real scale,
+                            input int asks, input int read_at, input bit example);
+  string       what;
+  int          first;
+  int          length;
+  real         period;
+  longint      origin;
+  longint      first_ask;
+  longint      last_ask;
+  longint      read_cycle;
+  longint      read_made;
+  longint      cleared_at;
+  longint      relative;
+  int          sample;
+  int          offset;
+  int          nominal;
+  int          prior;
+  int          prior_off;
+  int          empty_asks;
+  int          later;
+  int          later_early;
+  int          later_off;
+  int          departure;
+  int          instant;
+  int          ask;
+  int          example_off;
+  string       example_text;
+  bit          expected_ready;
+  bit          moved;
+  bit          flagged;
+  logic [31:0] status;
+
+  if (example)
+    what = "example drift";
+  else if (asks > 0)
+    what = $sformatf("drift of %0d asks (%0.1f ppm)", asks, 1.0e6 / asks);
+  else
+    what = "locked DAC";
+  if (scale != 1.0)
+    what = $sformatf("%s with both periods %0s by %0.0f ppm", what, (scale < 1.0) ? "shorter" : "longer",
+                     ((scale < 1.0) ? 1.0 - scale : scale - 1.0) * 1.0e6);
+  what = $sformatf("%s at DAC phase %0.4f, symbol phase %0.3f, slot phase %0d", what, dac_phase, symbol_phase, slot);
+
+  both_reset();
+  first_access(REG_ID, 32'h0, 1'b0, "ID after both resets");
+  prepare_case(32'h0, 1'b0);
+
+  // schedule of the stream and the DAC
+  timed_origin = -1;
+  set_dac(DAC_TIMED);
+  period              = LINE_DAC_PERIOD * scale;
+  timed_symbol_period = 3.0 * period;
+  timed_symbol_phase  = symbol_phase;
+  timed_period        = period;
+  timed_phase         = dac_phase;
+  timed_drift_after   = (asks > 0) ? DRIFT_AFTER_INSTANT : -1;
+  timed_drift_asks    = asks;
+  timed_drift_start   = dac_phase + DRIFT_AFTER_INSTANT * period;
+  timed_drift_period  = (asks > 0) ? period * (asks - 1) / asks : period;
+  if (example) begin
+    timed_symbol_period = DRIFT_EXAMPLE_SYMBOL_PERIOD;
+    timed_period        = DRIFT_EXAMPLE_PERIOD;
+    timed_drift_start   = DRIFT_EXAMPLE_START;
+    timed_drift_period  = DRIFT_EXAMPLE_ASK_PERIOD;
+  end
+  timed_instant = 0;
+  timed_ask     = 1;
+  first_ask     = (asks > 0) ? longint'($ceil(timed_drift_start + timed_drift_period)) : -1;
+  last_ask      = (asks > 0) ? longint'($ceil(timed_drift_start + asks * timed_drift_period)) : -1;
+  read_cycle    = (asks > 0) ? last_ask + DRIFT_READ_AFTER : read_at;
+  length        = int'($ceil((read_cycle + DRIFT_TAIL) / timed_symbol_period));
+  if (sym_next + length > MAX_SYMBOLS)
+    abort_run($sformatf("%s: %0d symbols from symbol %0d, the bench holds %0d", what, length, sym_next, MAX_SYMBOLS));
+
+  // first offer in the slot phase, counted from the release edge 7
+  origin = cycle + 8;
+  while ((origin - flag_inactive_last - 1) % 3 != slot)
+    origin++;
+  first        = sym_next;
+  timed_first  = first;
+  timed_origin = origin;
+  sym_mode     = SYM_TIMED;
+  sym_stop     = first + length;
+
+  cleared_at   = -1;
+  read_made    = -1;
+  nominal      = 0;
+  prior        = 0;
+  prior_off    = 0;
+  empty_asks   = 0;
+  later        = 0;
+  later_early  = 0;
+  later_off    = 0;
+  instant      = 0;
+  ask          = 1;
+  example_off  = 0;
+  example_text = "";
+  status       = 32'h0;
+  fork
+    // host
+    begin
+      while (cycle < origin + DRIFT_READ_AT)
+        @(negedge clk);
+      expect_flags(ST_STREAM_START, {what, ", before the clear"});
+      while (cycle < origin + DRIFT_CLEAR_AT)
+        @(negedge clk);
+      write_reg(REG_CMD, CMD_CLEAR_ALL);
+      cleared_at = write_taken() - origin;
+      if (asks > 0 && cycle >= origin + first_ask)
+        fail($sformatf("%s: the clear was answered after the drift started in cycle %0d", what, first_ask),
+             "drift setup");
+      while (cycle < origin + read_cycle)
+        @(negedge clk);
+      read_made = cycle - origin;
+      read_status(status);
+    end
+
+    // handshakes against the instants
+    begin
+      while (delivered < 3 * (first + length)) begin
+        relative = cycle - origin;
+        if (dac_ready && !dac_valid && delivered > 3 * first)
+          empty_asks++;
+        if (dac_valid && dac_ready) begin
+          sample = delivered - 3 * first;
+          offset = timed_instant - sample;
+          if (sample == 0)
+            nominal = offset;
+          if (asks == 0 || relative < first_ask) begin
+            prior++;
+            if (offset != nominal)
+              prior_off++;
+          end else if (relative > last_ask) begin
+            later++;
+            if (offset == nominal - 1)
+              later_early++;
+            else if (offset != nominal)
+              later_off++;
+          end
+        end
+
+        // dac_ready of the example in each cycle from its first symbol
+        if (example && relative >= 0) begin
+          while (drift_example_instant(instant) < relative)
+            instant++;
+          while (ask <= DRIFT_EXAMPLE_ASKS && drift_example_ask(ask) < relative)
+            ask++;
+          expected_ready = (drift_example_instant(instant) == relative &&
+                            (instant <= DRIFT_AFTER_INSTANT || instant >= DRIFT_EXAMPLE_RESUME)) ||
+                           (ask <= DRIFT_EXAMPLE_ASKS && drift_example_ask(ask) == relative);
+          if (dac_ready !== expected_ready) begin
+            if (example_off == 0)
+              example_text = $sformatf("dac_ready is %b in cycle %0d", dac_ready, relative);
+            example_off++;
+          end
+        end
+        @(negedge clk);
+      end
+    end
+  join
+  moved   = (later > 0 && later_early == later);
+  flagged = ((status & (ST_OUT_LATE | ST_OUT_EMPTY)) != 32'h0);
+
+  // setup
+  if (prior_off > 0)
+    fail($sformatf("%s: %0d of %0d samples before the drift left off the delay of the first sample", what, prior_off,
+                   prior), "drift setup");
+  if (later_off > 0)
+    fail($sformatf("%s: %0d samples after the drift left neither at the delay of the first sample nor one instant earlier",
+                   what, later_off), "drift setup");
+  if (asks > 0 && (timed_ask != asks + 1 || later == 0 || read_made >= sample_cycle[3 * (first + length) - 1] - origin))
+    fail($sformatf("%s: %0d of %0d asks made, %0d samples after the drift, STATUS read in cycle %0d", what,
+                   timed_ask - 1, asks, later, read_made), "drift setup");
+  if (example) begin
+    for (int k = 0; k < length; k++) begin
+      if (symbol_cycle[first + k] - origin != longint'($ceil(k * DRIFT_EXAMPLE_SYMBOL_PERIOD - DRIFT_EXAMPLE_SYMBOL_PHASE)))
+        example_off++;
+      departure = int'(sample_cycle[3 * (first + k)] - symbol_cycle[first + k]);
+      if (sample_cycle[3 * (first + k)] - origin < first_ask && (departure < 26 || departure > 27))
+        example_off++;
+      if (sample_cycle[3 * (first + k)] - origin > last_ask && (departure < 22 || departure > 23))
+        example_off++;
+    end
+    if (example_off > 0 || empty_asks > 0 || !moved)
+      fail($sformatf("%s: %0d cycles off the example, first %s, %0d asks on an empty port, %0d of %0d later samples one DAC period early",
+                     what, example_off, example_text, empty_asks, later_early, later), "drift setup");
+  end
+
+  // verdict
+  if (asks == 0) begin
+    if ((status & ST_FLAGS) !== 32'h0)
+      fail($sformatf("%s: STATUS reads %h after the clear, expected no flag", what, status), "drift control");
+    $display("events: %s, clear in cycle %0d, %0d samples at instant %0d less their index, %0d asks on an empty port, STATUS %h in cycle %0d",
+             what, cleared_at, prior, nominal - 1, empty_asks, status, read_made);
+  end else begin
+    drift_streams++;
+    drift_moved   += int'(moved);
+    drift_flagged += int'(flagged);
+    if (moved && !flagged)
+      fail($sformatf("%s: every sample after the drift (%0d) left one DAC period early and STATUS reads %h, no delay-event flag set",
+                     what, later, status), "drift");
+    $display("events: %s, clear in cycle %0d, asks in cycles %0d to %0d, %0d asks on an empty port, %0d of %0d later samples one DAC period early, STATUS %h in cycle %0d",
+             what, cleared_at, first_ask, last_ask, empty_asks, later_early, later, status, read_made);
+  end
+  sym_mode = SYM_OFF;
+  set_dac(DAC_LOW);
+  timed_origin = -1;
+endtask
+
+// Drifts from 100 to 380 ppm, one of them the 32.29 MS/s DAC. Five start
+// at DAC phases at which the first sample waits 2 or 3 cycles for its
+// instant, and every ask of the drift finds a sample. The drift at 380 ppm
+// leaves it no wait, and one of its asks finds the port empty. Each stream
+// is repeated without the drift, and one more runs with clk 380 ppm off the
+// symbol clock in each direction.
+task automatic events_drift();
+  drift_streams = 0;
+  drift_moved   = 0;
+  drift_flagged = 0;
+  drift_stream(0, DRIFT_EXAMPLE_SYMBOL_PHASE, DRIFT_EXAMPLE_PHASE, 1.0, DRIFT_EXAMPLE_ASKS, 0, 1'b1);
+  drift_stream(1, 0.60, 0.30, 1.0, 10000, 0, 1'b0);
+  drift_stream(2, 0.60, 1.25, 1.0, 8072, 0, 1'b0);
+  drift_stream(0, 0.10, 0.90, 1.0, 5000, 0, 1'b0);
+  drift_stream(0, 0.60, 0.60, 1.0, 3333, 0, 1'b0);
+  drift_stream(1, 0.10, 2.40, 1.0, 2632, 0, 1'b0);
+  if (drift_moved == 0)
+    fail("no drift moved the delay", "drift setup");
+  $display("events: %0d drifts, %0d moved the delay, %0d flagged", drift_streams, drift_moved, drift_flagged);
+
+  drift_stream(0, DRIFT_EXAMPLE_SYMBOL_PHASE, DRIFT_EXAMPLE_PHASE, 1.0, 0, DRIFT_CONTROL_READ, 1'b0);
+  drift_stream(1, 0.60, 0.30, 1.0, 0, DRIFT_CONTROL_READ, 1'b0);
+  drift_stream(2, 0.60, 1.25, 1.0, 0, DRIFT_CONTROL_READ, 1'b0);
+  drift_stream(0, 0.10, 0.90, 1.0, 0, DRIFT_CONTROL_READ, 1'b0);
+  drift_stream(0, 0.60, 0.60, 1.0, 0, DRIFT_CONTROL_READ, 1'b0);
+  drift_stream(1, 0.10, 2.40, 1.0, 0, DRIFT_CONTROL_READ, 1'b0);
+  drift_stream(1, 0.30, 1.20, 1.0 - CLOCK_OFFSET, 0, DRIFT_OFFSET_READ, 1'b0);
+  drift_stream(2, 0.65, 2.90, 1.0 + CLOCK_OFFSET, 0, DRIFT_OFFSET_READ, 1'b0);
 endtask
 
 // The DAC starts well after the first sample is at the port.
@@ -5954,9 +6361,10 @@ task automatic events_standby();
 endtask
 
 task automatic test_events();
-  watchdog_cycles = cycle + 80000;
+  watchdog_cycles = cycle + 260000;
   for (int row = 0; row < 2 * FLAG_COUNT; row++)
     event_total[row] = 0;
+  flag_short_spans = 0;
   for (int f = 0; f < FLAG_COUNT; f++)
     status_decided[f] = 0;
   status_logged = 0;
@@ -5992,12 +6400,13 @@ task automatic test_events();
   events_clears();
   events_resets();
   events_standby();
+  events_drift();
 
   $display("events: %0d STATUS reads judged, decided for STREAM_START %0d, OUT_LATE %0d, OUT_EMPTY %0d",
            status_logged, status_decided[FLAG_START], status_decided[FLAG_LATE], status_decided[FLAG_EMPTY]);
-  $display("events: event cycles STREAM_START %0d, OUT_LATE %0d (stall possible in %0d), OUT_EMPTY %0d",
+  $display("events: event cycles STREAM_START %0d, OUT_LATE %0d (stall possible in %0d), OUT_EMPTY %0d, short spans %0d",
            event_total[2 * FLAG_START], event_total[2 * FLAG_LATE], event_total[2 * FLAG_LATE + 1],
-           event_total[2 * FLAG_EMPTY]);
+           event_total[2 * FLAG_EMPTY], flag_short_spans);
 endtask
 
 // ============================================================================
