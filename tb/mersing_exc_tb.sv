@@ -1123,7 +1123,7 @@ localparam int LEAD_CYCLE       = 512;
 localparam int LEAD_ASK         = 1311;
 localparam int LEAD_LIMIT       = 2047;
 localparam int SPAN_LIMIT       = 63;
-localparam int SPAN_GAP         = 3;
+localparam int SPAN_GAP         = 4;
 
 localparam int EVENT_NONE    = -1;
 localparam int EVENT_UNKNOWN = -2;
@@ -1162,7 +1162,9 @@ longint flag_first_valid    = -1;
 int     flag_lead           = 0;
 
 // spans of measured symbols since the release of the last core reset
+bit     flag_valid_before   = 1'b0;
 longint flag_offer          = -1;
+bit     flag_offer_fresh    = 1'b0;
 longint flag_measured       = -1;
 longint flag_measured_offer = -1;
 bit     flag_span_anchored  = 1'b0;
@@ -1353,7 +1355,9 @@ always @(posedge clk) begin : flag_events
     flag_wait_run       = 0;
     flag_inactive_last  = cycle;
     flag_lead           = 0;
+    flag_valid_before   = 1'b0;
     flag_offer          = -1;
+    flag_offer_fresh    = 1'b0;
     flag_measured       = -1;
     flag_span_anchored  = 1'b0;
     flag_span_longest   = 0;
@@ -1418,19 +1422,20 @@ always @(posedge clk) begin : flag_events
     end
 
     // offers and measured symbols
+    if (sym_valid && (flag_offer < 0 || !flag_valid_before)) begin
+      flag_offer       = cycle;
+      flag_offer_fresh = !flag_valid_before;
+    end
     if (symbol_handshake) begin
-      if (flag_offer < 0)
-        flag_offer = cycle;
       if (stream_start)
         flag_span_anchored = 1'b0;
-      if (stream_start || flag_measured < 0) begin
+      if (flag_offer_fresh && flag_measured < 0) begin
         flag_measured       = flag_symbols;
         flag_measured_offer = flag_offer;
       end
       flag_offer = -1;
-    end else if (sym_valid && flag_offer < 0) begin
-      flag_offer = cycle;
     end
+    flag_valid_before = sym_valid;
 
     if (stream_start)
       flag_hold = 1'b1;
@@ -5761,14 +5766,14 @@ function automatic longint drift_example_ask(int m);
   return longint'($ceil(DRIFT_EXAMPLE_START + m * DRIFT_EXAMPLE_ASK_PERIOD));
 endfunction
 
-// A timed stream from both resets at the line rate, scaled in clk cycles,
-// into a rate-locked DAC. The flags are read and cleared before the DAC
-// drifts ahead from its instant 84 with the given number of asks, which
-// take the place of one instant fewer, so that its last ask falls on the
-// instant that it replaces and the DAC then keeps its grid one instant
-// ahead. STATUS is read DRIFT_READ_AFTER cycles after the last ask of the
-// drift, or at read_at without one. The first symbol is taken in the given
-// slot phase.
+// A line-rate stream from both resets into a rate-locked DAC, with the
+// symbol and DAC periods scaled by scale. The flags are read and cleared
+// before the DAC drifts ahead from its instant 84 with the given number of
+// asks, which take the place of one instant fewer, so that the last ask
+// falls on the instant that it replaces and the DAC then keeps its grid one
+// instant ahead. STATUS is polled, except in the example, and read
+// DRIFT_READ_AFTER cycles after the last ask of the drift, or at read_at
+// without one. The first symbol is taken in the given slot phase.
 //
 // Each handshake is counted in instants of the grid, those replaced by the
 // drift included. Every sample before the drift must leave at the count of
@@ -5786,6 +5791,7 @@ task automatic drift_stream(input int slot, input real symbol_phase, input real 
   longint      read_cycle;
   longint      read_made;
   longint      cleared_at;
+  longint      from;
   longint      relative;
   int          sample;
   int          offset;
@@ -5860,6 +5866,7 @@ task automatic drift_stream(input int slot, input real symbol_phase, input real 
 
   cleared_at   = -1;
   read_made    = -1;
+  from         = 0;
   nominal      = 0;
   prior        = 0;
   prior_off    = 0;
@@ -5885,8 +5892,21 @@ task automatic drift_stream(input int slot, input real symbol_phase, input real 
       if (asks > 0 && cycle >= origin + first_ask)
         fail($sformatf("%s: the clear was answered after the drift started in cycle %0d", what, first_ask),
              "drift setup");
-      while (cycle < origin + read_cycle)
-        @(negedge clk);
+      from = status_logged;
+      if (example) begin
+        while (cycle < origin + read_cycle)
+          @(negedge clk);
+      end else begin
+        flag_polling = 1'b1;
+        fork
+          poll_flags();
+          begin
+            while (cycle < origin + read_cycle)
+              @(negedge clk);
+            flag_polling = 1'b0;
+          end
+        join
+      end
       read_made = cycle - origin;
       read_status(status);
     end
@@ -5966,8 +5986,8 @@ task automatic drift_stream(input int slot, input real symbol_phase, input real 
   if (asks == 0) begin
     if ((status & ST_FLAGS) !== 32'h0)
       fail($sformatf("%s: STATUS reads %h after the clear, expected no flag", what, status), "drift control");
-    $display("events: %s, clear in cycle %0d, %0d samples at instant %0d less their index, %0d asks on an empty port, STATUS %h in cycle %0d",
-             what, cleared_at, prior, nominal - 1, empty_asks, status, read_made);
+    $display("events: %s, clear in cycle %0d, %0d samples at instant %0d less their index, %0d asks on an empty port, STATUS %h in cycle %0d, %0d reads",
+             what, cleared_at, prior, nominal - 1, empty_asks, status, read_made, reads_since(from));
   end else begin
     drift_streams++;
     drift_moved   += int'(moved);
@@ -5975,8 +5995,8 @@ task automatic drift_stream(input int slot, input real symbol_phase, input real 
     if (moved && !flagged)
       fail($sformatf("%s: every sample after the drift (%0d) left one DAC period early and STATUS reads %h, no delay-event flag set",
                      what, later, status), "drift");
-    $display("events: %s, clear in cycle %0d, asks in cycles %0d to %0d, %0d asks on an empty port, %0d of %0d later samples one DAC period early, STATUS %h in cycle %0d",
-             what, cleared_at, first_ask, last_ask, empty_asks, later_early, later, status, read_made);
+    $display("events: %s, clear in cycle %0d, asks in cycles %0d to %0d, %0d asks on an empty port, %0d of %0d later samples one DAC period early, STATUS %h in cycle %0d, %0d reads",
+             what, cleared_at, first_ask, last_ask, empty_asks, later_early, later, status, read_made, reads_since(from));
   end
   sym_mode = SYM_OFF;
   set_dac(DAC_LOW);

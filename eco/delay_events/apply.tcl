@@ -526,6 +526,62 @@ if {[info exists ::env(ECO_SCAN_IN)] && $::env(ECO_SCAN_IN) ne ""} {
   close $file
 }
 
+# The new flip-flops of a unit take scan_en from one new buffer among them,
+# so that the base's scan-enable tree gains one load per unit rather than
+# one per flip-flop. scan_en arrives late in the func mode, and a few new
+# loads on each of its weak leaf buffers made the base's scan enables miss
+# setup. The buffer reads the tree's net that reaches it first, counting
+# 1 ns a millimetre of distance and 0.3 ns, about one more buffer, for a
+# net at the fanout limit of 8.
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      foreach point [get_property $end points] {
+        if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+          return [get_property $point arrival]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set scan_buffer  [$db findMaster sg13g2_buf_4]
+set scan_buffers 0
+set micron       [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+proc scan_enable {members} {
+  lassign [mean_point $members] x y
+  set best ""
+  set best_score 1e18
+  foreach net [tree_nets [[port_term scan_en 0] getNet]] {
+    if {[llength [$net getBTerms]]} continue
+    set distance [expr {[net_distance $net $x $y] / double($::micron)}]
+    if {$distance > 600} continue
+    set arrival [driver_arrival $net]
+    if {$arrival eq ""} continue
+    set score [expr {$arrival + $distance / 1000.0 + ([load_count $net] >= 8 ? 0.3 : 0.0)}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  if {$best eq ""} { fail "no scan_en net within 600 um of [llength $members] new flip-flops" }
+
+  set buffer [odb::dbInst_create $::block $::scan_buffer "eco_scan_buffer_$::scan_buffers"]
+  incr ::scan_buffers
+  $buffer setLocation [expr {int($x - [$::scan_buffer getWidth] / 2)}] [expr {int($y - [$::scan_buffer getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::new_insts $buffer
+  dict set ::new_names [$buffer getName] 1
+  [find_iterm $buffer A] connect $best
+  dict set ::touched [$best getName] $best
+  utl::info FLW 995 "[$buffer getName] reads [$best getName] for [llength $members] flip-flops, score [format %.3f $best_score] ns"
+  return [new_output $buffer X]
+}
+
 set successors [dict create]
 set scan_file [open $results/eco_scan.txt w]
 foreach unit [lsort [dict keys $groups]] {
@@ -571,11 +627,12 @@ foreach unit [lsort [dict keys $groups]] {
   set first_net [$previous getName]
   $data disconnect
   dict set touched [$previous getName] $previous
+  set enable [scan_enable $members]
+  dict set touched [$enable getName] $enable
   foreach inst $members {
     [find_iterm $inst SCD] connect $previous
     set previous [new_output $inst Q]
-    [find_iterm $inst SCE] connect [signal_net $inst SCE {port scan_en 0}]
-    dict set touched [[[find_iterm $inst SCE] getNet] getName] [[find_iterm $inst SCE] getNet]
+    [find_iterm $inst SCE] connect $enable
   }
   $data connect $previous
   dict set touched [$previous getName] $previous
