@@ -198,7 +198,7 @@ that the first-sample hold keeps in reserve, and every later sample leaves
 one DAC period early. A gap in the symbols long enough to empty the datapath
 ends the stream, and the next symbol starts a new one, whose first sample is
 anchored again at 24 cycles. Each of these events sets a sticky flag in
-STATUS (section 7.5), apart from the two cases given at the end of this
+STATUS (section 7.5), apart from the three cases given at the end of this
 section.
 
 The events are defined with the counts below, which start at the release of
@@ -303,16 +303,21 @@ DAC that has taken one sample more than its instants takes every later
 first sample one DAC period (3.56 cycles) sooner after its symbol's offer,
 so the span falls by 3 or 4 cycles. This holds at any rate of gain, also
 for a DAC that runs a few ppm fast and never asks faster than 3.5605 cycles
-apart. At the line rate every third symbol is measured. A DAC that drifts
-ahead slowly raises the event, or finds the port empty, before it has
-gained the whole sample. One move can give up to three events, far apart
-at a slow drift, because a short span becomes the reference. A symbol
-offered in the cycle after the handshake before it is not measured, since
-it may have waited at a source that holds symbols back while the buffer is
-full. The measurement restarts at each stream start, also after test mode.
-A symbol offered two cycles or more after its place at the line rate can
-have a short span and raise the event. Nominal operation, with symbols at
-the line rate and a rate-locked DAC, sets only STREAM_START, once a stream.
+apart. At the line rate every third symbol is measured. While the source
+offers its symbols at the line rate, a DAC that drifts ahead slowly raises
+the event, or finds the port empty, before it has gained the whole sample.
+A short span becomes the reference, so a move gives one or two events from
+the spans and the empty ask, far apart at a slow drift, and up to five with
+a source that is one cycle off its place, besides the events of the lead
+count. A symbol offered in the cycle after the handshake before it is not
+measured, since it may have waited at a source that holds symbols back
+while the buffer is full. While a source holds its symbols back, as after
+a stall, no symbol is measured and the spans flag no drift, and the stalls
+set OUT_LATE. The measurement restarts at each stream start, also after
+test mode. A symbol offered two cycles or more after its place at the line
+rate, or three cycles or more before it, can raise the event. Nominal
+operation, with symbols at the line rate and a rate-locked DAC, sets only
+STREAM_START, once a stream.
 
 A DAC that takes exactly one sample every fourth cycle, with symbols at the
 line rate, fills the buffer and stalls the datapath, although no sample
@@ -336,6 +341,13 @@ came two cycles late or more. A missed instant in a cycle in which no sample
 is at the port is no event either, because the DAC did not ask, so a symbol
 that comes late enough to bring its sample one cycle after such an instant
 also moves the delay by one DAC period without a flag.
+
+A DAC that runs slow against the symbol stream, at any rate, and loses one
+sample on its instants also leaves every later sample one DAC period late.
+Its asks stay three or four cycles apart, so no sample waits four cycles,
+and the output buffer takes up the slip. No flag is set unless the buffer
+fills and the datapath stalls, which sets OUT_LATE. The spans grow by one
+DAC period, and no row of the table reads a longer span.
 
 6. Feedback input
 =================

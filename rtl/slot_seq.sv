@@ -244,8 +244,8 @@ module slot_seq (
   // offer_span and offer_fresh describe the run of a symbol taken in the
   // cycle before. pending is the number of samples of the symbols taken
   // that the DAC has not taken, and ahead counts down the samples in front
-  // of the measured symbol's first sample. Both restart at a stream start,
-  // so that no state left by scan shifting outlives a stream.
+  // of the measured symbol's first sample. The measurement restarts at a
+  // stream start, so that no state left by scan shifting outlives a stream.
   assign offer_span    = !offer_held              ? 6'd1 :
                          offer_age != SPAN_MAX    ? offer_age + 6'd1 : SPAN_MAX;
   assign offer_fresh   = offer_held ? offer_clean : !accept_seen;
@@ -290,10 +290,12 @@ module slot_seq (
       end else if (measuring && read_seen) begin
         ahead <= ahead - 5'd1;
       end
-      if (sym_accept && offer_fresh && (!measuring || departs)) begin
+      if (sym_accept && offer_fresh && (stream_start || !measuring || departs)) begin
         measuring <= 1'b1;
         ahead     <= stream_start ? 5'd0 : pending - 5'(read_seen);
         span      <= offer_span;
+      end else if (stream_start) begin
+        measuring <= 1'b0;
       end
       if (stream_start) begin
         anchored <= 1'b0;

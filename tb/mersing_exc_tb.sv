@@ -1175,6 +1175,9 @@ longint flag_empty_asks      = 0;
 longint flag_lead_handshakes = 0;
 longint flag_short_spans     = 0;
 
+// symbols offered in the cycle after the handshake before them
+longint flag_back_to_back    = 0;
+
 // first cycle of the flag of the first short span after a run sets -1
 longint flag_short_span_from = -1;
 
@@ -1427,6 +1430,8 @@ always @(posedge clk) begin : flag_events
       flag_offer_fresh = !flag_valid_before;
     end
     if (symbol_handshake) begin
+      if (!flag_offer_fresh)
+        flag_back_to_back++;
       if (stream_start)
         flag_span_anchored = 1'b0;
       if (flag_offer_fresh && flag_measured < 0) begin
@@ -5067,8 +5072,11 @@ endtask
 // Line-rate streams into a locked DAC
 // ----------------------------------------------------------------------------
 
+localparam int PAUSE_INSTANTS = 7;
+
 task automatic events_nominal();
   longint from;
+  longint back_to_back;
   lock_dac();
   pace_check = 1'b1;
 
@@ -5104,6 +5112,23 @@ task automatic events_nominal();
     expect_flags(ST_STREAM_START | ST_OUT_LATE, $sformatf("after one missed DAC instant at DAC phase %0d", lead));
     $display("events: one missed DAC instant, DAC phase %0d, longest wait %0d cycles, %0d reads", lead,
              flag_wait_longest, reads_since(from));
+  end
+
+  // A run of missed instants stalls the datapath, and the source then
+  // offers held symbols in the cycle after the handshake before them.
+  for (int lead = 0; lead < 4; lead++) begin
+    clear_flags("before a stream with a run of missed DAC instants");
+    from         = status_logged;
+    back_to_back = flag_back_to_back;
+    poll_stream(60, lead, 45, 32'h0, PAUSE_INSTANTS);
+    back_to_back = flag_back_to_back - back_to_back;
+    if (back_to_back == 0)
+      fail($sformatf("%0d missed instants at DAC phase %0d: no symbol offered in the cycle after the handshake before it",
+                     PAUSE_INSTANTS, lead), "pause setup");
+    expect_flags(ST_STREAM_START | ST_OUT_LATE, $sformatf("after %0d missed DAC instants at DAC phase %0d",
+                                                          PAUSE_INSTANTS, lead));
+    $display("events: %0d missed DAC instants, DAC phase %0d, longest wait %0d cycles, %0d symbols offered back to back, %0d reads",
+             PAUSE_INSTANTS, lead, flag_wait_longest, back_to_back, reads_since(from));
   end
   pace_check  = 1'b0;
   pace_locked = 1'b0;

@@ -14,7 +14,7 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver.
 Three sticky flags in STATUS report the events that can move the block's
 delay, which transmitters of a single-frequency network align on, apart from
-two unflagged cases (interface document, section 5.3). It is one
+three unflagged cases (interface document, section 5.3). It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ![Routed revision A (r39)](runs/layout.png)
