@@ -471,6 +471,11 @@ findings and their cover are given in the following table.
      - Symbols at the line rate and a rate-locked DAC that runs fast for one stretch (asks every 3 to 3.5 cycles) and takes one sample more than the instants that it replaces, then keeps its instants again (for example asks in cycles 287 to 308 every 3 cycles in place of 7 instants). It takes the first-sample reserve, so every later sample leaves one DAC period early, while no ask finds the port empty and no two handshakes lie less than three cycles apart, so no flag is set. 8 to 15 of 24 random stretches moved the delay unflagged
      - ``dac_out`` keeps the lead L of the DAC's asks over a period of 3.5605 cycles, 384 ppm under the rate-locked DAC's, and a handshake with a lead of one cycle or more sets OUT_EMPTY (interface document, section 5.3). A cycle model of section 5.3 and the RTL agree on 480 random DAC patterns
      - ``+test=events``, with fast stretches at several periods and DAC phases, each checked for a flag where the delay moved, and control streams without a stretch. The case fails on the RTL of 9884ca8. Run r39 signs off revision A with the change; revision B misses setup by 0.031 ns (signoff/pending)
+   * - V13
+     - serious
+     - Symbols at the line rate and a rate-locked DAC that runs 352.6 ppm fast after instant 84 until it has gained one sample, then keeps its instants (2,836 asks in place of 2,835 instants, none less than three cycles apart and none on an empty port). Every later sample leaves one DAC period early, and STATUS reads 0x0000_0010. The lead count measures the asks against 3.5605 cycles, so a DAC less than 384 ppm fast is never seen. 11 to 17 of 32 drifts at 110 to 370 ppm moved the delay unflagged
+     - ``slot_seq`` measures the span from a symbol's offer to the DAC handshake that takes its first sample and sets OUT_EMPTY at a span four cycles or more under the stream's longest (interface document, section 5.3; review of the spans, section 8)
+     - ``+test=events`` (``events_drift``): the example at its exact cycles and drifts at 100, 123.9, 200, 300 and 379.9 ppm at six DAC phases, each checked from the port handshakes for a move and then for a flag, with control streams at the same phases and with ``clk`` 380 ppm off in both directions. On the RTL of f931cf9 the run fails, since five drifts move the delay and none of them sets a flag
 
 7. Review of the lead count
 ===========================
@@ -507,7 +512,7 @@ table.
    * - L3
      - serious
      - Symbols and DAC locked together but ``clk`` 115 ppm slow against them: a rate-locked DAC set OUT_EMPTY after 2,334 cycles. At the ATSC symbol rate of 10.762238 Msym/s the margin of the first period was 88 ppm, less than two crystals' tolerance
-     - The period is 1,823/512 = 3.5605 cycles, 384 ppm under the DAC's. The integration notes (section 4) require ``clk`` within 380 ppm slow of the symbol clock
+     - The period is 1,823/512 = 3.5605 cycles, 384 ppm under the DAC's. The integration notes (section 4) require ``clk`` within 350 ppm slow of the symbol clock, which leaves room for the 362 ppm margin at the exact ATSC symbol rate (S3)
      - The cycle model: no event with the ratio 370 ppm low, events from 400 ppm
    * - L4
      - minor
@@ -525,3 +530,70 @@ table.
      - None in the RTL, since a lead threshold of two cycles would miss a handshake two cycles after the one before. The interface document (section 5.3) and the integration notes (section 4) require ``dac_ready`` exactly at the instants
      - Not covered by a test
 
+8. Review of the spans
+======================
+
+The span row of OUT_EMPTY was read against the requirements and the
+interface document, and worked through a cycle model of section 5.3 and
+the RTL twice. The first reading ran 1,200 random schedules (nominal
+streams with ``clk`` up to 380 ppm off, slow drifts, fast stretches, extra
+and missed asks, pauses, late symbols, a source that holds ``sym_valid``
+high, CMD clears and core resets) and about 2,600 directed runs, with no
+mismatch between model and RTL. The second reading, after the fixes, ran
+2,800 random schedules and 4,872 directed runs, again with no mismatch.
+The findings are given in the following table.
+
+.. list-table:: Span review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A DAC that runs 172.5 ppm slow until it has lost one sample leaves every later sample one DAC period late. Its spans grow from 25 or 26 to 28 or 29 cycles, and only STREAM_START is set. 85 of 100 such cases set no flag, and the rest only through a stall
+     - None in the RTL, since the change adds no event. The interface document (section 5.3) lists a DAC that runs slow and loses a sample as the third unflagged case
+     - Not covered by a test
+   * - S2
+     - serious
+     - A source offered each symbol one cycle early, on time or one cycle late at random, with the DAC's handshakes unchanged. An early symbol raised F to 28 cycles, and a late one had a span of 25, which was short at F − 3, so OUT_EMPTY was set in 40 of 40 such streams
+     - A span is short at F − 4 or less. No short span in 400 such streams of the second reading, and every slow drift ahead still flagged before the DAC had gained the whole sample
+     - The cycle model; ``+test=events``
+   * - S3
+     - serious
+     - At the ATSC symbol rate of 10.762238 Msym/s the lead count's margin is 362 ppm, not 384 ppm, and a nominal stream with ``clk`` 364 ppm slow set OUT_EMPTY at cycle 1,981
+     - The integration notes (section 4) require ``clk`` within 350 ppm slow of the symbol clock, and the interface document gives both margins
+     - The cycle model: no event in 200 runs with ``clk`` 350 ppm slow at that rate, largest lead 510 of 512
+   * - S4
+     - minor
+     - After a pause of the DAC, a source that holds its symbols back offers each one in the cycle after the handshake before it. The spans of those symbols were short against a span of 63, and OUT_EMPTY was set every 171 cycles
+     - A symbol is measured only if ``sym_valid`` was low in the cycle before its offer. A drift while the source holds its symbols back is then not seen by the spans, which the interface document states, and the stalls set OUT_LATE
+     - The cycle model: no short span in 200 pauses and 200 streams with ``sym_valid`` held high
+   * - S5
+     - minor
+     - One move gave two or three events where the text said one, and up to five with a source one cycle off its place
+     - The interface document gives the count by cause
+     - The cycle model
+   * - S6
+     - minor
+     - The text's figures for the drift at the first event and between events were off (1.09 to 3.52 cycles against "one to three")
+     - The figures are left out. Every drift ahead, at 10 to 380 ppm, raised the event or found the port empty before the DAC had gained the whole sample, at most 3.16 cycles of drift
+     - The cycle model, 360 drifts
+   * - S7
+     - minor
+     - A ``pending`` count or a ``measuring`` flag left by scan shifting outlived every later stream and made the spans one sample off or set one false OUT_EMPTY (149 of 300 random scan states)
+     - A stream start restarts ``pending``, ``ahead`` and the measurement
+     - The cycle model with forced registers, 0 of 300 scan states
+   * - S8
+     - minor
+     - The offer of the first symbol after a core reset was not defined when ``sym_valid`` was high through the reset
+     - ``sym_valid`` counts as low before the release of the core reset
+     - The cycle model, 498 schedules with ``sym_valid`` high through a reset
+   * - S9
+     - minor
+     - A symbol offered three cycles early raised F, and a later span on time was then short (26 of 200 streams)
+     - None in the RTL. The interface document names early symbols as well as late ones
+     - The cycle model

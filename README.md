@@ -150,14 +150,22 @@ comparison of both revisions' registers and chains.
   against 765 or 766 for the other `clk` chains, so the final chains lie
   further apart than the 8 that the floorplan check allows on the placed
   design. Release 1.1's scan patterns no longer fit chains 1 to 3.
-- Delay events, lead count: a DAC that gains one sample on its instants
-  over more than about 1,000 asks (less than 384 ppm fast) takes the
-  first-sample reserve without a flag, and the bench runs no such stretch.
-  A single ask one cycle late sets OUT_EMPTY although the delay does not
-  move, so a DAC request that passes a synchronizer sets it (design review
-  L6, interface section 5.3); no test covers this. The count also counts
-  asks between streams, so a DAC that holds `dac_ready` high while the
-  block is idle can set OUT_EMPTY at the next stream's first handshakes.
+- Delay events: a DAC that runs slow against the symbol stream and loses
+  one sample moves the delay late with no flag unless the buffer fills and
+  the datapath stalls (design review S1, interface section 5.3); the bench
+  has no case of it. While a source holds its symbols back, as after a
+  stall, no symbol is measured and the spans flag no drift, although the
+  stalls set OUT_LATE. A symbol offered two cycles late or three cycles
+  early can set OUT_EMPTY. A single ask one cycle late sets OUT_EMPTY
+  although the delay does not move, so a DAC request that passes a
+  synchronizer sets it (design review L6); no test covers this. The lead
+  count also counts asks between streams, so a DAC that holds `dac_ready`
+  high while the block is idle can set OUT_EMPTY at the next stream's
+  first handshakes.
+- The bench's `+test=linerate` fails at seeds 11 and 12 ("paced stream 2:
+  symbol delays of 6 to 8 strobes") on this RTL and on that of f931cf9, and
+  passes at the seed of the sign-off configuration. The cause was not
+  traced.
 - No single `make signoff` of the release commit ran from an empty build
   folder: r39 took its bases from the build of commit 370756d, whose base
   inputs are the release's, and they were not compared file by file with
@@ -168,10 +176,6 @@ comparison of both revisions' registers and chains.
   every phase 2 and the capture clock stays on while it is high, so no test
   can kill it (runs/eco_r33.rst).
   It survives in r39's draw of both revisions as well.
-- The clock pins tolerate little skew: `clk_axi` may lead `clk` by at most
-  0.039 ns in revision A and 0.084 ns in revision B at the fast corner, set
-  by hold slack of register paths from `clk_axi` into the register bank
-  (integration notes, section 2).
 - Delay events: one missed DAC instant whose sample waits exactly three
   cycles cannot be told from nominal operation and sets no flag (design
   review D1, interface section 5.3). It is documented and covered by the
