@@ -47,6 +47,9 @@ $(ECO_BUILD)/a.stamp: $(ECO_BUILD)/patch.stamp $(BUILD)/finish.stamp FORCE
 $(ECO_BUILD)/b.stamp: $(ECO_BUILD)/a.stamp $(REVB_BUILD)/finish.stamp FORCE
 	@scripts/stamp.sh $@ $(ECO_B_INPUTS)
 
+$(ECO_BUILD)/clock.stamp: FORCE | $(ECO_BUILD)
+	@scripts/stamp.sh $@ eco/delay_events/clock.tcl eco/delay_events/round.tcl
+
 # ============================================================================
 # New synthesis and netlists
 # ============================================================================
@@ -92,8 +95,9 @@ $(ECO_B_RESULTS)/patch.tcl: $(ECO_BUILD)/patch.stamp $(ECO_NETLISTS) | $(REVB_RE
 # ============================================================================
 # The patch is applied to a copy of the base's final database. Two rounds
 # of setup and hold repair on extracted parasitics follow, as in the base
-# flow's own ECO stage, and the last writes 6_1_fill, from which the flow's
-# report and GDS stages take over.
+# flow's own ECO stage. New flip-flops far from their clock leaf then get
+# leaves of their own, and a third round writes 6_1_fill, from which the
+# flow's report and GDS stages take over.
 eco_apply = cp $(1)/6_final.odb $(2)/6_0_base.odb && cp $(1)/6_final.sdc $(2)/6_0_base.sdc && \
   $(3) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/apply.tcl RUN_LOG_NAME_STEM=6_0_patch \
     ECO_PATCH=$(CURDIR)/$(2)/patch.tcl ECO_OUTPUT=6_0_patch ECO_SCAN_IN=$(4)
@@ -101,7 +105,12 @@ eco_apply = cp $(1)/6_final.odb $(2)/6_0_base.odb && cp $(1)/6_final.sdc $(2)/6_
 eco_rounds = $(1) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/round.tcl RUN_LOG_NAME_STEM=6_0_round1 \
     ECO_INPUT=6_0_patch ECO_OUTPUT=6_0_round1 && \
   $(1) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/round.tcl RUN_LOG_NAME_STEM=6_0_round2 \
-    ECO_INPUT=6_0_round1 ECO_OUTPUT=6_1_fill && \
+    ECO_INPUT=6_0_round1 ECO_OUTPUT=6_0_round2
+
+eco_clock = $(1) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/clock.tcl RUN_LOG_NAME_STEM=6_0_clock \
+    ECO_INPUT=6_0_round2 ECO_OUTPUT=6_0_clock && \
+  $(1) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/round.tcl RUN_LOG_NAME_STEM=6_0_round3 \
+    ECO_INPUT=6_0_clock ECO_OUTPUT=6_1_fill && \
   cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 
 $(ECO_RESULTS)/6_0_patch.odb: $(ECO_BUILD)/a.stamp $(ECO_RESULTS)/patch.tcl
@@ -112,11 +121,17 @@ $(ECO_RESULTS)/6_0_patch.odb: $(ECO_BUILD)/a.stamp $(ECO_RESULTS)/patch.tcl
 $(ECO_B_RESULTS)/6_0_patch.odb: $(ECO_BUILD)/b.stamp $(ECO_B_RESULTS)/patch.tcl $(ECO_RESULTS)/6_0_patch.odb
 	$(call eco_apply,$(REVB_RESULTS),$(ECO_B_RESULTS),$(ECO_B_ORFS),$(CURDIR)/$(ECO_RESULTS)/eco_scan.txt)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_patch.odb
+$(ECO_RESULTS)/6_0_round2.odb: $(ECO_RESULTS)/6_0_patch.odb
 	$(call eco_rounds,$(ECO_ORFS),$(ECO_RESULTS))
 
-$(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_0_patch.odb
+$(ECO_B_RESULTS)/6_0_round2.odb: $(ECO_B_RESULTS)/6_0_patch.odb
 	$(call eco_rounds,$(ECO_B_ORFS),$(ECO_B_RESULTS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round2.odb $(ECO_BUILD)/clock.stamp
+	$(call eco_clock,$(ECO_ORFS),$(ECO_RESULTS))
+
+$(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_0_round2.odb $(ECO_BUILD)/clock.stamp
+	$(call eco_clock,$(ECO_B_ORFS),$(ECO_B_RESULTS))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
