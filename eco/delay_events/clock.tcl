@@ -6,10 +6,12 @@
 # The patch joins each new flip-flop to the nearest clock leaf with room
 # under the fanout limit of 8. Where every leaf near a unit is full, that
 # leaf lies far away, and its long branch missed the clock-pin slew limit
-# (u_slot_seq.span_ref[4], 334 ps at typical against 150 ps). Such
-# flip-flops get a new leaf buffer of the old leaf's cell among them, on a
-# trunk net with room at the old leaf's depth, so that their clock arrives
-# as through a sibling leaf. No base cell moves or changes.
+# (u_slot_seq.span_ref[4], 369 um from its leaf buffer, 334 ps at typical
+# against 150 ps; branches of up to 274 um passed). New flip-flops more
+# than 250 um from their leaf buffer get a new leaf buffer of the old
+# leaf's cell among them, on a trunk net with room at the old leaf's depth,
+# so that their clock arrives as through a sibling leaf. No base cell moves
+# or changes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set ::clock_tree_built 1
@@ -19,6 +21,7 @@ set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 set micron  [$block getDbUnitsPerMicron]
+set limit   [expr {250 * $micron}]
 set reach   [expr {60 * $micron}]
 set fanout  8
 set clock_buffers {^sg13g2_(buf|clkbuf)_\d+$}
@@ -74,9 +77,9 @@ foreach inst [$block getInsts] {
   set leaf [[$inst findITerm CLK] getNet]
   set source [driver $leaf]
   if {$source eq "" || ![is_clock_buffer $source]} continue
-  if {[distance [center $inst] [center $source]] > $reach} { lappend far $inst }
+  if {[distance [center $inst] [center $source]] > $limit} { lappend far $inst }
 }
-utl::info FLW 996 "[llength $far] new flip-flops lie more than 60 um from their clock leaf buffer"
+utl::info FLW 996 "[llength $far] new flip-flops lie more than 250 um from their clock leaf buffer"
 
 # ============================================================================
 # Clusters and new leaves
@@ -128,8 +131,6 @@ foreach seed $far {
   foreach other $far {
     if {[llength $cluster] >= $fanout} break
     if {[dict exists $assigned [$other getName]]} continue
-    if {[$other findITerm CLK] eq "NULL"} continue
-    if {[[[$other findITerm CLK] getNet] getName] ne [[[$seed findITerm CLK] getNet] getName]} continue
     if {[distance [center $other] [center $seed]] > $reach} continue
     lappend cluster $other
     dict set assigned [$other getName] 1
