@@ -1196,9 +1196,21 @@ routed database at the slow and fast corners. Each round may change the
 cells added by the patch or an earlier round and the base cells on their
 nets, under the same rule for resized base cells, and routes the changed
 nets again. Its margins are twice the flow's, because the nets that a round
-changes are seen without wires until the next extraction. The second round
-writes ``6_1_fill``, from which the base flow's report and GDS stages take
-over.
+changes are seen without wires until the next extraction. The flow's SDC
+leaves ``scan_en`` free in these rounds, so their slack includes the
+scan-enable paths, which the sign-off of the functional mode holds at 0.
+
+Where every clock leaf near a unit is full, a new flip-flop joins a leaf
+whose buffer lies far away. A branch of 369 um to ``u_slot_seq.span_ref[4]``
+gave 334 ps of clock-pin slew at the typical corner, against 150 ps, while
+branches of up to 274 um stayed within it. After the second round, new
+flip-flops more than 250 um from their leaf buffer therefore get a new leaf
+buffer of the old leaf's cell, placed among up to 8 of them within 60 um of
+each other and driven from a trunk net with room at the old leaf's depth,
+so that their clock arrives as through a sibling leaf. Every other cell is
+locked while the new buffers are legalized, and only the changed nets are
+routed again. A third round of repair then writes ``6_1_fill``, from which
+the base flow's report and GDS stages take over.
 
 13.4 Scan
 ---------
@@ -1206,7 +1218,11 @@ over.
 The new flip-flops are scan flip-flops of the same function
 (``sg13g2_sdfrbpq_1``). The flip-flops of each unit are stitched, in name
 order, into the ``clk`` chain just ahead of the nearest base flip-flop of the
-same unit on the same clock tree. A reset synchronizer is never taken, so
+same unit on the same clock tree. Their scan enables hang on one new
+``sg13g2_buf_4`` per unit, placed among them, which reads the net of the
+``scan_en`` tree with the least arrival plus 1 ns a millimetre of distance
+(plus 0.3 ns for a net at the fanout limit), so that the tree gains one
+load per unit. A reset synchronizer is never taken, so
 that no chain runs through one. Revision A writes its insertion points to
 ``eco_scan.txt``, and revision B inserts at the same points, so both keep
 the same names and chain order. The insertion points of this change are

@@ -54,11 +54,13 @@ sections 5 and 6), which a single-frequency network needs and which release
 1.1 lacked. It moved a fourth time, to commit 09f59f0, for the lead count of
 the DAC's asks (design review V12 and section 7), which flags a DAC that
 runs ahead of its rate for a stretch and takes the first-sample reserve
-without finding the port empty. Against release 1.1 the change adds 29
-flip-flops (5,490 in all), and synthesis gives 54,609 logic cells by the
-sign-off count, 21 more than release 1.1. It is made as an ECO on release
-1.1's layouts, so the RTL of release 1.1 stays in the history at commit
-336d11c, from which the base layouts are built.
+without finding the port empty. It moved a fifth time, to commit a8754b7,
+for the spans of measured symbols (design review V13 and section 8), which
+flag a DAC that gains a sample on the symbol stream at any rate, also one
+too slow for the lead count to see. Against release 1.1 the change adds 62
+flip-flops (5,523 in all, by the project's count of the synthesis). It is
+made as an ECO on release 1.1's layouts, so the RTL of release 1.1 stays in
+the history at commit 336d11c, from which the base layouts are built.
 
 ## Targets and measured results
 
