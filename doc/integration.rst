@@ -586,8 +586,7 @@ sees are listed below.
    STATUS bits 5 to 7   read as zero              STREAM_START, OUT_LATE and OUT_EMPTY,
                                                   sticky
    CMD bits 5 to 7      ignored                   1 clears the matching STATUS flag
-   Scan chain 1         765 flip-flops            771 flip-flops
-   Scan chain 2         765 flip-flops            770 flip-flops
+   Scan chain 2         765 flip-flops            809 flip-flops
    Scan chain 3         766 flip-flops            784 flip-flops
    ==================== ========================= ==========================================
 
@@ -595,11 +594,11 @@ The events that set the flags and the outcome of clears, reads, resets and
 standby are defined in the Mersing-EXC ports and host interface, sections
 5.3 and 7.5. With symbols at the line rate and a DAC clocked as section 4
 requires, only STREAM_START is set, once a stream. A DAC that asks between
-its instants, or runs ahead of its rate long enough to gain one sample on
-its instants, sets OUT_EMPTY. Chains 0, 4, 5 and 6 keep 765 or 766
-flip-flops and chain 7 its 104 ``clk_axi`` flip-flops, but the scan
-patterns of release 1.1 do not fit the longer chains.
+its instants, or gains one sample on the symbol stream at any rate, sets
+OUT_EMPTY. Chains 0, 1, 4, 5 and 6 keep 765 or 766 flip-flops and chain 7
+its 104 ``clk_axi`` flip-flops, but the scan patterns of release 1.1 do not
+fit the longer chains.
 
 The figures of sections 8 and 11 were measured on the databases of releases
 1.0 and 1.1, as each section states, and those of sections 2 and 9 on the
-databases of release 1.2 (run r39).
+databases of release 1.2 (run r42).

@@ -1234,8 +1234,8 @@ listed below.
    Unit                      Flip-flops  Inserted ahead of                            Chain  Length
    ========================= =========== ============================================ ====== ============
    ``dac_out``               18          ``u_dac_out.head[4]``                        3      766 to 784
-   ``host_regs``             6           ``u_host_if.u_host_regs.address[2]``         1      765 to 771
-   ``slot_seq``              5           ``u_slot_seq.age[6]``                        2      765 to 770
+   ``host_regs``             6           ``u_host_if.u_host_regs.response_data[21]``  2      765 to 809
+   ``slot_seq``              38          ``u_slot_seq.age[2]``                        2      (with ``host_regs``)
    ========================= =========== ============================================ ====== ============
 
 The chain table of the views is traced from the final database, so it and

@@ -82,4 +82,5 @@ revision B.
    r38 3041fd4 4       GDS                                                  −0.054         −0.061         +0.037                     eco_r39.rst (revision B)
    r39 9068960 4       GDS   54,609      68,960       1,023,124       53.5% +0.003         0              +0.022        0        0   eco_r39.rst
    r39 9068960 4       GDS   54,609      69,140       1,025,755       59.6% −0.031         −0.031         +0.037        0        0   eco_r39.rst (revision B)
+   r42 d63fc52 4       GDS   54,798      69,243       1,028,097       53.6% +0.017         0              +0.020        0        0   eco_r42.rst
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

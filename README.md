@@ -17,9 +17,9 @@ delay, which transmitters of a single-frequency network align on, apart from
 three unflagged cases (interface document, section 5.3). It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r39)](runs/layout.png)
+![Routed revision A (r42)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r39 (release
+The picture shows the cells of the routed revision A of run r42 (release
 1.2, release 1.1's layout with the delay-event ECO): the two rows of gain
 tables to the north and in the middle, with a 300 um passage between the
 tables of each row, the capture memories along the south edge, the
@@ -64,94 +64,89 @@ the history at commit 336d11c, from which the base layouts are built.
 
 ## Targets and measured results
 
-The figures below come from run r39 (runs/eco_r39.rst), one `make -j2
-signoff` of commit 9068960 in a clean full clone, which applied the
-delay-event ECO to release 1.1's layouts of both revisions. Revision A gave
-SIGNOFF PASS. Revision B missed setup by 0.031 ns, so the run ended with
-exit status 2 (00:59 to 02:51), and release 1.2 is not signed off in
-revision B (see Status). Its build folder held the base layouts that `make gds revb-gds`
-had built from an empty folder at commit 370756d, from inputs that no later
-commit changed, so only the stages from the patch on ran again. The commits
-after 9068960 change documents, run records and the pending list only.
+The figures of revision A below come from run r42 (runs/eco_r42.rst):
+`make -j2 eco-gds eco-b-gds` of commit a8754b7, the clock stage of commit
+b51d21d by `make eco-gds` and `make eco-b-gds`, and `make signoff-reva` of
+commit d63fc52, in one clean full clone whose base layouts were up to date
+by their stamps. Revision A gave SIGNOFF PASS and every own script of
+revision A passed. Revision B's layout of r42 was finished, but its
+`make signoff-revb-all` was still running at this commit, so the column of
+revision B gives r39's figures of the earlier form of the change, and
+release 1.2 is not signed off in revision B (see Status). The commits after
+d63fc52 change documents, run records and the picture only.
 Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | dc13f6f | r27, repeated in r28 | both revisions signed off, views built and read back |
 | 1.1 | 336d11c | r29 | same layout and figures as 1.0; timing models with the block's derates, stand-alone SDC of each mode, scan chain tables |
-| 1.2 | 9068960 | r39 | delay-event flags in STATUS, with the lead count of the DAC's asks, as a functional ECO on release 1.1's layouts; revision A signed off, revision B open on setup (first marked at b43449c with run r33, before the lead count) |
+| 1.2 | d63fc52 | r42 | delay-event flags in STATUS, with the lead count of the DAC's asks and the spans of measured symbols, as a functional ECO on release 1.1's layouts; revision A signed off, revision B's sign-off not finished (earlier forms marked at b43449c with r33 and at 9068960 with r39) |
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.003 ns (func, slow); recovery met | setup WNS −0.031 ns (1 endpoint, `dac_ready` to `u_dac_out.head[4]`), open | r39 sign-off |
-| Hold at slow and fast | not negative | +0.022 ns | +0.037 ns | r39 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r39 sign-off |
-| Clock port skew | 0.5 ns | 0.341 ns | 0.315 ns | r39 sign-off |
-| Clock-pin slew | 150 ps at typical | 75.3 ps | 69.9 ps | r39 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r39 sign-off |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.017 ns (func, slow); recovery met | r39: setup WNS −0.031 ns (1 endpoint, `dac_ready` to `u_dac_out.head[4]`); r42 not read | A: r42 sign-off; B: r39 |
+| Hold at slow and fast | not negative | +0.020 ns | r39: +0.037 ns | A: r42 sign-off; B: r39 |
+| Slew and capacitance | Liberty's limits | met at every corner | r39: met at every corner | A: r42 sign-off; B: r39 |
+| Clock port skew | 0.5 ns | 0.357 ns | r39: 0.315 ns | A: r42 sign-off; B: r39 |
+| Clock-pin slew | 150 ps at typical | 81.3 ps | r39: 69.9 ps | A: r42 sign-off; B: r39 |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | r39: clean | A: r42 sign-off; B: r39 |
 | Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r39, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | chains 0, 4, 5 of 765 and chain 6 of 766 `clk` flip-flops, chain 1 of 771, chain 2 of 770, chain 3 of 784, chain 7 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | same chains, flushed | r39, `make scan-sim`, `make revb-scan-sim` |
+| Scan | eight chains at 25 MHz | chains 0, 1, 4, 5 of 765 and chain 6 of 766 `clk` flip-flops, chain 2 of 809, chain 3 of 784, chain 7 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | r39: chains 1 to 3 of 771, 770 and 784, flushed | A: r42, `make scan-sim`; B: r39 |
 | Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r39 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.5% routed (68,960 cells) | 54.5% placed (floorplan check), 59.6% routed (69,140 cells) | r39 sign-off, `make revb-check-floorplan` |
-| Static IR drop | within 3% per rail | 0.049% | 0.058% | r39 sign-off |
-| Standby power | at most 15% of full load | 12.76% (8.69 of 68.13 mW of standard cells, typical) | 12.23% (8.37 of 68.41 mW) | r39, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 45.02 mW | 45.02 mW | r39 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.56 ns (mean 3.23), skew 0.690 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.89 ns (mean 3.60), skew 0.489 ns; `clk_axi` mean 3.58 ns | r39, `make report-clocks` |
-| ECO against release 1.1 | placement, pins, pin order and outline kept | 263 cells added, 72 removed, 0 resized, 0 moved | 267 cells added, 79 removed, 0 resized, 0 moved | r39 sign-off, `[frozen]` |
-| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.643 ns (hold, fast) | met, worst 0.643 ns (setup, slow) | r39, `make clear-arcs`, `make revb-clear-arcs` |
-| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.357 ns lag, 0.043 ns lead | tolerates 0.234 ns lag, 0.092 ns lead | r39, `make report-clocks` (integration notes, section 2) |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.6% routed (69,243 cells) | r39: 54.5% placed (floorplan check), 59.6% routed (69,140 cells) | A: r42 sign-off; B: r39 |
+| Static IR drop | within 3% per rail | 0.050% | r39: 0.058% | A: r42 sign-off; B: r39 |
+| Standby power | at most 15% of full load | 13.18% (9.05 of 68.64 mW of standard cells, typical) | r39: 12.23% (8.37 of 68.41 mW) | A: r42, `make standby-power`; B: r39 |
+| Workload power | | 45.44 mW | r39: 45.02 mW | A: r42 sign-off; B: r39 |
+| `clk` tree at slow | | insertion 2.87 to 3.58 ns (mean 3.23), skew 0.708 ns; `clk_axi` mean 3.05 ns | r39: insertion 3.40 to 3.89 ns (mean 3.60), skew 0.489 ns; `clk_axi` mean 3.58 ns | A: r42, `make report-clocks`; B: r39 |
+| ECO against release 1.1 | placement, pins, pin order and outline kept | 550 cells added, 80 removed, 1 resized, 0 moved | r39: 267 cells added, 79 removed, 0 resized, 0 moved | A: r42 sign-off, `[frozen]`; B: r39 |
+| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met (CLEAR ARCS PASS) | r39: met, worst 0.643 ns (setup, slow) | A: r42, `make clear-arcs`; B: r39 |
+| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.356 ns lag, 0.038 ns lead | r39: tolerates 0.234 ns lag, 0.092 ns lead | A: r42, `make report-clocks`; B: r39 |
 
 ## Status
 
-Release 1.2 is signed off in revision A and open in revision B (run r39).
-In one `make -j2 signoff` in a clean full clone, on base layouts that
-`make` had built earlier from an empty folder, revision A's whole `signoff
-run` gave SIGNOFF PASS (31 checks passed), with its `[frozen]` table
-against its release 1.1 database, equivalence with the synthesis of the
-new RTL and the RTL match against the new RTL, and every own script of
-revision A passed: the scan shift simulation, the four-state check, the
-standby ratio, the clear-arc timing and the clock report, and the views.
-Revision B's sign-off gave SIGNOFF FAIL (30 checks passed) on setup alone,
-at −0.031 ns on `dac_ready` to `u_dac_out.head[4]`, which signoff/pending
-lists. Every own script of revision B passed: its views, the pin
-comparison, the floorplan check, the scan shift simulation, the four-state
-check, the standby ratio, the clear-arc timing, the clock report and the
-comparison of both revisions' registers and chains.
+Release 1.2 is signed off in revision A and open in revision B (run r42).
+Revision A's whole `signoff run` gave SIGNOFF PASS (31 checks passed),
+with its `[frozen]` table against its release 1.1 database, equivalence
+with the synthesis of the new RTL and the RTL match against the new RTL,
+and every own script of revision A passed: the views, the scan shift
+simulation, the four-state check, the standby ratio (13.18%), the
+clear-arc timing and the clock report. Revision B's layout was finished by
+the same ECO stages (its third repair round reported −0.285 ns setup and
+−0.048 ns hold in the ECO's own view, which leaves `scan_en` free), but its
+sign-off had not finished at this commit, so nothing of revision B's r42
+layout is signed off here. It then ended with SIGNOFF FAIL (27 checks
+passed; routing, LVS, parasitics and slack failed), whose reports were not
+yet read.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs (the delay events run after the standby run, since the sign-off
   command takes at most 12) and a second bench with enable probes bound to
   the macro and clock gate cells (bench and coverage pass, the mutation bars
-  pass). On r39, in revision A: setup, hold, recovery, clock port skew and
+  pass). On r42, in revision A: setup, hold, recovery, clock port skew and
   clock-pin slew, routing, antennas, fill, GDS, DRC, LVS, IR drop, slew and
   capacitance, gate-level simulation, equivalence, RTL match, crossings,
   netlist structure, the frozen placement, pins, pin order and outline, the
   scan shift simulation, the four-state check, the standby ratio and reset
   assertion through the clear arcs.
-- Open: revision B's setup at the slow corner (−0.031 ns after the ECO's
-  second repair round, r39), on `dac_ready` to `u_dac_out.head[4]`, whose
-  slack was +0.049 ns after r33's smaller patch. Revision A's same path
-  closed once the new cells were kept out of a band around the worst paths
-  from `dac_ready` (runs/eco_r39.rst). In revision B the band left the
-  slack after the patch at −0.148 ns. B's path passes `_119106_`, whose
-  output the new `read_seen` flip-flop reads through a hold delay cell
-  placed 50 um away, which is the likely cause and was not measured.
-  Release 1.2 is therefore not signed off in revision B, and the hand-off
-  views of revision B come from a database that misses setup.
+- Open: revision B. Its r39 layout missed setup by 0.031 ns on
+  `dac_ready` to `u_dac_out.head[4]`. The r42 layout reads `read_seen`
+  from registered signals, which left +0.002 ns on that path after the
+  patch by an own timing run with `scan_en` held. Its r42 sign-off failed
+  routing, LVS, parasitics and slack after the clock stage (signoff/pending).
 - Open, known and left as they are: the outcome of a CMD clear that meets a
   host reset is not pinned down by a test, since the interface document
   allows either (design review D4). The bench's flag monitor allows a stall
   from each sample's earliest due cycle and does not place the slot grid
   (D2). A late symbol whose sample reaches the port one cycle after a
   missed DAC instant sets no flag, which the interface document states,
-  and no bench case runs it. The ECO puts the 29 new flip-flops into chain
-  1 (6), chain 2 (5) and chain 3 (18), which then hold 771, 770 and 784
-  against 765 or 766 for the other `clk` chains, so the final chains lie
-  further apart than the 8 that the floorplan check allows on the placed
-  design. Release 1.1's scan patterns no longer fit chains 1 to 3.
+  and no bench case runs it. The ECO puts the 62 new flip-flops into chain
+  2 (44) and chain 3 (18), which then hold 809 and 784 against 765 or 766
+  for the other `clk` chains, so the final chains lie further apart than
+  the 8 that the floorplan check allows on the placed design. Release
+  1.1's scan patterns no longer fit chains 2 and 3.
 - Delay events: a DAC that runs slow against the symbol stream and loses
   one sample moves the delay late with no flag unless the buffer fills and
   the datapath stalls (design review S1, interface section 5.3); the bench
