@@ -186,7 +186,7 @@ xcheck: | build
 	scripts/xcheck.sh $(ECO_RESULTS)/6_final.v
 
 standby-power: | build
-	scripts/standby_power.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
+	scripts/standby_power.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
 
 # Reset assertion through the flip-flops' clear arcs, one corner per session.
 clear-arcs: | build

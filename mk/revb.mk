@@ -160,7 +160,7 @@ revb-scan-sim: | $(REVB_BUILD)
 	scripts/scan_shift.sh $(REVB_BUILD)/mersing_exc_revb.v build/views/revB/mersing_exc_scan_chains.csv
 
 revb-standby-power: | $(REVB_BUILD)
-	scripts/standby_power.sh --out $(REVB_BUILD)/standby $(ECO_B_RESULTS)/6_final.v $(ECO_B_RESULTS)/6_final.spef
+	scripts/standby_power.sh --out $(REVB_BUILD)/standby $(ECO_B_RESULTS)/6_final.odb $(ECO_B_RESULTS)/6_final.spef
 
 # Revision B's sign-off, with its [frozen] table against revision A, and
 # the comparison of its pins with revision A's.

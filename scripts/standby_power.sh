@@ -231,15 +231,17 @@ wait $workload_job || power_status=1
 wait $standby_job || power_status=1
 [[ $power_status -eq 0 ]] || fail "a power step failed"
 
-# The routed SPEF names the antenna diodes, which the final netlist leaves
-# out. Their pins (1.08 fF each) are the only parasitics let go unread.
+# The flow's Verilog netlist leaves out the antenna diodes that the routed
+# SPEF names (a netlist written from a database holds them). The pins of
+# repair_antennas' diodes (ANTENNA_*, 1.08 fF each) are the only parasitics
+# let go unread.
 diodes=0
 if [[ -n $spef ]]; then
   for test in workload standby; do
     unread=$(grep -h '\.spef line' "$out/${test}_power.log" | grep -vc 'ANTENNA_' || true)
     [[ $unread -eq 0 ]] || fail "$unread SPEF entries of run $test match nothing in the netlist, see $out/${test}_power.log"
   done
-  diodes=$(grep -h '\.spef line' "$out/standby_power.log" | grep -o 'ANTENNA_[0-9]*' | sort -u | wc -l)
+  diodes=$({ grep -h '\.spef line' "$out/standby_power.log" || true; } | { grep -o 'ANTENNA_[0-9]*' || true; } | sort -u | wc -l)
 fi
 
 # ============================================================================
