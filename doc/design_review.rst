@@ -597,3 +597,33 @@ The findings are given in the following table.
      - A symbol offered three cycles early raised F, and a later span on time was then short (26 of 200 streams)
      - None in the RTL. The interface document names early symbols as well as late ones
      - The cycle model
+
+9. Review of release 1.2's layouts
+==================================
+
+Release 1.2's layouts were rebuilt from a clean checkout of commit c3fc105
+by ``make signoff`` on two machines and read against their sign-off
+reports. Revision A's GDS was also checked with a copy of the kit's antenna
+deck in which a diode or driver counts only from the metal that joins it,
+with the metal and gates inside the SRAMs. The findings and their cover are
+given in the following table.
+
+.. list-table:: Layout review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Revision B's layout has two open clock nets, ``eco_clock_leaf_0_X`` and ``eco_clock_leaf_4_X``, whose leaf buffer output lies in a piece of its own, so sign-off fails routing, LVS and parasitics
+     - The clock stage of the ECO starts incremental global routing before it adds a cell or changes a pin, as the other ECO stages do, so the global router gives the new and changed nets fresh routes
+     - Revision B's sign-off (routing, LVS and parasitics) of runs r43 and r46
+   * - G2
+     - serious
+     - Revision A's GDS breaks the kit's antenna ratio on three SRAM inputs (``gain_ram1.u_macro`` ``B_BIST_ADDR[5]`` 259, ``A_ADDR[0]`` 246 and ``A_ADDR[5]`` 245 on Metal4, against 200). The router's antenna check sees only the gate area of an SRAM pin, while the macro's own wire takes up to 41% of the limit, and the kit's deck counts a driver that only a higher metal joins
+     - Open. A diode beside every SRAM input and every gate that an SRAM output drives cleared every SRAM pin in run r43, but broke the slew, capacitance and setup limits of both revisions, and a repair round after it (r44) did not restore them, so the diodes are not part of the build (specification, section 13.3)
+     - ``make antenna-strict`` and ``make revb-antenna-strict`` on the final GDS of run r46 fail, with the nets and ratios listed in the README's open items. Revision A's markers are those of release 1.1's base GDS

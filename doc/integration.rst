@@ -241,8 +241,9 @@ standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
 standby-power`` and ``make revb-standby-power``. On the final netlists
 of run r39 (release 1.2), with their extracted parasitics at the typical
-corner, the standard cells drew the power listed below. The antenna diodes
-of each SPEF are not in the flow's netlist, so their pin loads are left out.
+corner, the standard cells drew the power listed below. From run r46 on,
+the targets write the netlist from the final database, so it holds the
+antenna diodes that each SPEF names.
 
 .. table:: Standby ratio of run r39
 

@@ -1210,18 +1210,25 @@ so that their clock arrives as through a sibling leaf. Every other cell is
 locked while the new buffers are legalized, and only the changed nets are
 routed again.
 
+A third round of repair follows. A base path that ends on the scan input of
+a new flip-flop can still miss hold after routing, since the rounds repair
+hold only on the nets of new cells. A last stage (``hold.tcl``) therefore
+takes each endpoint with negative hold slack, frees only the nets of its
+worst hold path, inserts hold buffers there with the flow's hold margin of
+0.05 ns and routes the changed nets; with no such endpoint it passes the
+database through. It writes ``6_1_fill``, from which the base flow's report
+and GDS stages take over.
+
 The antenna check of the router sees an SRAM input as the gate area of its
 pin alone, while the macro's own wire behind the pin takes up to 41% of the
-kit's ratio limit. Every SRAM input therefore gets an antenna diode
-(``sg13g2_antennanp``) of its own at the first free site outside the
-macro's 10 um keep-out beside the pin, and every gate that an SRAM output
-drives gets one beside its cell. The diodes change no logic, so they free
-no net for the third round. Their number is given in the run record. A
-third round of repair then writes ``6_1_fill``, from which the base flow's
-report and GDS stages take over. ``make antenna-strict`` checks each final
-GDS with a copy of the kit's antenna deck in which a diode or driver counts
-only from the metal that joins it, with the metal and gates inside the
-SRAMs.
+kit's ratio limit. ``make antenna-strict`` checks each final GDS with a copy
+of the kit's antenna deck in which a diode or driver counts only from the
+metal that joins it, with the metal and gates inside the SRAMs. The ECO
+puts no antenna diodes in: a diode beside every SRAM input and every gate
+that an SRAM output drives (``diodes.tcl``, with the repair round
+``settle.tcl``) cleared every SRAM pin of this check, but broke the slew,
+capacitance and setup limits of both revisions, and is not part of the
+build. The nets that break the ratio are open items of the README.
 
 13.4 Scan
 ---------

@@ -83,4 +83,12 @@ revision B.
    r39 9068960 4       GDS   54,609      68,960       1,023,124       53.5% +0.003         0              +0.022        0        0   eco_r39.rst
    r39 9068960 4       GDS   54,609      69,140       1,025,755       59.6% −0.031         −0.031         +0.037        0        0   eco_r39.rst (revision B)
    r42 d63fc52 4       GDS   54,798      69,243       1,028,097       53.6% +0.017         0              +0.020        0        0   eco_r42.rst
+   r43 d5d6329 4       GDS   54,798      71,642       1,041,173       54.0% −0.186         −0.256         +0.014        0        0   eco_r43.rst
+   r43 d5d6329 4       GDS   54,798      71,854       1,044,095       60.2% −0.130         −0.219         −0.044        0        0   eco_r43.rst (revision B)
+   r44 0eaa28d 4       eco                                                  −0.193 (ECO)                  +0.051                     eco_r43.rst
+   r44 0eaa28d 4       eco                                                  −0.175 (ECO)                  +0.045                     eco_r43.rst (revision B)
+   r45 d5d6329 4       GDS   54,798      69,243       1,028,097       53.6% +0.014         0              +0.020        0        0   eco_r43.rst
+   r45 d5d6329 4       GDS   54,798                                         +0.005         0              −0.049        0        0   eco_r43.rst (revision B)
+   r46 0eaa28d 4       GDS   54,798      69,243       1,028,097       53.6% +0.014         0              +0.020        0        0   eco_r43.rst
+   r46 0eaa28d 4       GDS   54,798      69,452       1,031,044       59.7% +0.005         0              +0.003        0        0   eco_r43.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

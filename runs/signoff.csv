@@ -12,20 +12,20 @@ mersing_exc,bench_standby_end_ns,48810.6
 mersing_exc,bench_standby_start_ns,14009.3
 mersing_exc,bench_workload_end_ns,351962
 mersing_exc,bench_workload_start_ns,163485
-mersing_exc,cell_area_um2,1.02312e+06
+mersing_exc,cell_area_um2,1.0281e+06
 mersing_exc,core_area_um2,3.22999e+06
 mersing_exc,die_area_um2,3.31023e+06
 mersing_exc,excepted_endpoints,8
 mersing_exc,exceptions,10
-mersing_exc,hold_slack_ns,0.021949
+mersing_exc,hold_slack_ns,0.019901
 mersing_exc,max_delays_ns,26.085
 mersing_exc,output_msps,38.3362
 mersing_exc,period_ns,8.695
-mersing_exc,power_mw,45.0168
-mersing_exc,setup_slack_ns,0.003304
-mersing_exc,synth_cells,114853
-mersing_exc,timed_endpoints,30073
-mersing_exc,wire_length_um,4.28764e+06
+mersing_exc,power_mw,45.4458
+mersing_exc,setup_slack_ns,0.014498
+mersing_exc,synth_cells,115203
+mersing_exc,timed_endpoints,30238
+mersing_exc,wire_length_um,4.34404e+06
 mersing_exc_revb,bench_cycles_per_sample,3
 mersing_exc_revb,bench_latency_cycles,24
 mersing_exc_revb,bench_paced_delay_strobes_max,8
@@ -39,17 +39,17 @@ mersing_exc_revb,bench_standby_end_ns,48810.6
 mersing_exc_revb,bench_standby_start_ns,14009.3
 mersing_exc_revb,bench_workload_end_ns,351962
 mersing_exc_revb,bench_workload_start_ns,163485
-mersing_exc_revb,cell_area_um2,1.02575e+06
+mersing_exc_revb,cell_area_um2,1.03104e+06
 mersing_exc_revb,core_area_um2,2.90419e+06
 mersing_exc_revb,die_area_um2,2.97921e+06
 mersing_exc_revb,excepted_endpoints,8
 mersing_exc_revb,exceptions,10
-mersing_exc_revb,hold_slack_ns,0.037215
+mersing_exc_revb,hold_slack_ns,0.002589
 mersing_exc_revb,max_delays_ns,26.085
 mersing_exc_revb,output_msps,38.3362
 mersing_exc_revb,period_ns,8.695
-mersing_exc_revb,power_mw,45.0164
-mersing_exc_revb,setup_slack_ns,-0.031231
-mersing_exc_revb,synth_cells,114853
-mersing_exc_revb,timed_endpoints,30073
-mersing_exc_revb,wire_length_um,4.61544e+06
+mersing_exc_revb,power_mw,45.4171
+mersing_exc_revb,setup_slack_ns,0.005381
+mersing_exc_revb,synth_cells,115203
+mersing_exc_revb,timed_endpoints,30238
+mersing_exc_revb,wire_length_um,4.6393e+06

@@ -3,6 +3,10 @@
 # Antenna diodes at the SRAM pins
 # ============================================================================
 
+# This stage and settle.tcl are not part of the build (mk/eco.mk): with
+# them both revisions broke their slew, capacitance and setup limits
+# (runs/eco_r43.rst).
+#
 # check_antennas sees an SRAM input as its pin's gate area alone. The
 # macro's own wire behind the pin takes up to 41% of the kit's ratio limit,
 # so a long route to the pin can break the limit on the GDS while

@@ -3,6 +3,10 @@
 # Repair round after the antenna diodes
 # ============================================================================
 
+# This stage and diodes.tcl are not part of the build (mk/eco.mk): with
+# them both revisions broke their slew, capacitance and setup limits
+# (runs/eco_r43.rst).
+#
 # The diodes (diodes.tcl) lengthen the SRAM nets, and routing them again
 # shifts the wires beside them. This round repairs the slew, capacitance and
 # timing that this breaks, from ECO_INPUT to ECO_OUTPUT: the release 1.1

@@ -17,9 +17,9 @@ delay, which transmitters of a single-frequency network align on, apart from
 three unflagged cases (interface document, section 5.3). It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed revision A (r42)](runs/layout.png)
+![Routed revision A (r46)](runs/layout.png)
 
-The picture shows the cells of the routed revision A of run r42 (release
+The picture shows the cells of the routed revision A of run r46 (release
 1.2, release 1.1's layout with the delay-event ECO): the two rows of gain
 tables to the north and in the middle, with a 300 um passage between the
 tables of each row, the capture memories along the south edge, the
@@ -64,78 +64,103 @@ the history at commit 336d11c, from which the base layouts are built.
 
 ## Targets and measured results
 
-The figures of revision A below come from run r42 (runs/eco_r42.rst):
-`make -j2 eco-gds eco-b-gds` of commit a8754b7, the clock stage of commit
-b51d21d by `make eco-gds` and `make eco-b-gds`, and `make signoff-reva` of
-commit d63fc52, in one clean full clone whose base layouts were up to date
-by their stamps. Revision A gave SIGNOFF PASS and every own script of
-revision A passed. Revision B's layout of r42 was finished, but its
-`make signoff-revb-all` was still running at this commit, so the column of
-revision B gives r39's figures of the earlier form of the change, and
-release 1.2 is not signed off in revision B (see Status). The commits after
-d63fc52 change documents, run records and the picture only.
+The figures below come from run r46 (runs/eco_r43.rst): `make -j2 signoff`
+of commit 0eaa28d on a build whose base layouts came from run r43 (`make -j2
+gds revb-gds` in a clean full clone, up to date by their stamps) and whose
+ECO stages up to the third round came from run r45 (the same stages without
+the antenna diodes), renamed to the names that 0eaa28d expects. Revision A
+gave SIGNOFF PASS and every own script of revision A passed except the
+strict antenna check (see Status). Revision B's make run failed only on the
+pending row of its slack, which no longer failed; with the row removed,
+`signoff run signoff/mersing_exc_revb.toml` on the same build, as at
+39fe1ea, gave SIGNOFF PASS. The commits after 0eaa28d change
+signoff/pending, documents, run records and the picture only.
 Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | dc13f6f | r27, repeated in r28 | both revisions signed off, views built and read back |
 | 1.1 | 336d11c | r29 | same layout and figures as 1.0; timing models with the block's derates, stand-alone SDC of each mode, scan chain tables |
-| 1.2 | d63fc52 | r42 | delay-event flags in STATUS, with the lead count of the DAC's asks and the spans of measured symbols, as a functional ECO on release 1.1's layouts; revision A signed off, revision B's sign-off not finished (earlier forms marked at b43449c with r33 and at 9068960 with r39) |
+| 1.2 | 39fe1ea | r46 | delay-event flags in STATUS, with the lead count of the DAC's asks and the spans of measured symbols, as a functional ECO on release 1.1's layouts; both revisions signed off, with revision B's clock opens of d63fc52 removed and its hold closed (earlier forms marked at d63fc52 with r42, revision A only, at b43449c with r33 and at 9068960 with r39) |
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.017 ns (func, slow); recovery met | r39: setup WNS −0.031 ns (1 endpoint, `dac_ready` to `u_dac_out.head[4]`); r42 not read | A: r42 sign-off; B: r39 |
-| Hold at slow and fast | not negative | +0.020 ns | r39: +0.037 ns | A: r42 sign-off; B: r39 |
-| Slew and capacitance | Liberty's limits | met at every corner | r39: met at every corner | A: r42 sign-off; B: r39 |
-| Clock port skew | 0.5 ns | 0.357 ns | r39: 0.315 ns | A: r42 sign-off; B: r39 |
-| Clock-pin slew | 150 ps at typical | 81.3 ps | r39: 69.9 ps | A: r42 sign-off; B: r39 |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | r39: clean | A: r42 sign-off; B: r39 |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r39, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | chains 0, 1, 4, 5 of 765 and chain 6 of 766 `clk` flip-flops, chain 2 of 809, chain 3 of 784, chain 7 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | r39: chains 1 to 3 of 771, 770 and 784, flushed | A: r42, `make scan-sim`; B: r39 |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r39 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.6% routed (69,243 cells) | r39: 54.5% placed (floorplan check), 59.6% routed (69,140 cells) | A: r42 sign-off; B: r39 |
-| Static IR drop | within 3% per rail | 0.050% | r39: 0.058% | A: r42 sign-off; B: r39 |
-| Standby power | at most 15% of full load | 13.18% (9.05 of 68.64 mW of standard cells, typical) | r39: 12.23% (8.37 of 68.41 mW) | A: r42, `make standby-power`; B: r39 |
-| Workload power | | 45.44 mW | r39: 45.02 mW | A: r42 sign-off; B: r39 |
-| `clk` tree at slow | | insertion 2.87 to 3.58 ns (mean 3.23), skew 0.708 ns; `clk_axi` mean 3.05 ns | r39: insertion 3.40 to 3.89 ns (mean 3.60), skew 0.489 ns; `clk_axi` mean 3.58 ns | A: r42, `make report-clocks`; B: r39 |
-| ECO against release 1.1 | placement, pins, pin order and outline kept | 550 cells added, 80 removed, 1 resized, 0 moved | r39: 267 cells added, 79 removed, 0 resized, 0 moved | A: r42 sign-off, `[frozen]`; B: r39 |
-| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met (CLEAR ARCS PASS) | r39: met, worst 0.643 ns (setup, slow) | A: r42, `make clear-arcs`; B: r39 |
-| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.356 ns lag, 0.038 ns lead | r39: tolerates 0.234 ns lag, 0.092 ns lead | A: r42, `make report-clocks`; B: r39 |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.014 ns (func, slow, `dac_ready` to `u_dac_out.head[5]`); recovery met | setup WNS +0.005 ns (`dac_ready` to `u_dac_out.head[2]`); recovery met | r46 sign-off |
+| Hold at slow and fast | not negative | +0.020 ns | +0.003 ns | r46 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r46 sign-off |
+| Clock port skew | 0.5 ns | 0.357 ns | 0.336 ns | r46 sign-off |
+| Clock-pin slew | 150 ps at typical | 81.5 ps | 70.0 ps | r46 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r46 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r46, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | chains 0, 1, 4, 5 of 765 and chain 6 of 766 `clk` flip-flops, chain 2 of 809, chain 3 of 784, chain 7 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | the same chain lengths, flushed | r46, `make scan-sim`, `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r46 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.6% routed (69,243 cells) | 59.7% routed (69,452 cells); 54.5% placed (floorplan check) | r46 sign-off, `make revb-check-floorplan` |
+| Static IR drop | within 3% per rail | 0.050% | 0.058% | r46 sign-off |
+| Standby power | at most 15% of full load | 13.18% (9.05 of 68.65 mW of standard cells, typical) | 12.66% (8.72 of 68.88 mW) | r46, `make standby-power`, `make revb-standby-power` |
+| Workload power | | 45.45 mW | 45.42 mW | r46 sign-off |
+| `clk` tree at slow | | insertion 2.87 to 3.58 ns (mean 3.23), skew 0.708 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.96 ns (mean 3.61), skew 0.557 ns; `clk_axi` mean 3.58 ns | r46, `make report-clocks`, `make revb-report-clocks` |
+| ECO against release 1.1 | placement, pins, pin order and outline kept | 550 cells added, 80 removed, 1 resized, 0 moved | 569 cells added, 87 removed, 3 resized, 0 moved | r46 sign-off, `[frozen]` |
+| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.642 ns (hold, fast) | met, worst 0.650 ns (setup, slow) | r46, `make clear-arcs`, `make revb-clear-arcs` |
+| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.356 ns lag, 0.038 ns lead | tolerates 0.260 ns lag and no lead: the clock report times `clk_axi` to `clk` hold at −0.026 ns at the fast corner (see Status) | r46, `make report-clocks`, `make revb-report-clocks` |
 
 ## Status
 
-Release 1.2 is signed off in revision A and open in revision B (run r42).
-Revision A's whole `signoff run` gave SIGNOFF PASS (31 checks passed),
-with its `[frozen]` table against its release 1.1 database, equivalence
-with the synthesis of the new RTL and the RTL match against the new RTL,
-and every own script of revision A passed: the views, the scan shift
-simulation, the four-state check, the standby ratio (13.18%), the
-clear-arc timing and the clock report. Revision B's layout was finished by
-the same ECO stages (its third repair round reported −0.285 ns setup and
-−0.048 ns hold in the ECO's own view, which leaves `scan_en` free), but its
-sign-off had not finished at this commit, so nothing of revision B's r42
-layout is signed off here. It then ended with SIGNOFF FAIL (27 checks
-passed; routing, LVS, parasitics and slack failed), whose reports were not
-yet read.
+Release 1.2 is signed off in both revisions (run r46). Revision A's whole
+`signoff run` gave SIGNOFF PASS (31 checks passed) and revision B's SIGNOFF
+PASS (32 checks passed), each with its `[frozen]` table against its release
+1.1 database, equivalence with the synthesis of the new RTL and the RTL
+match against the new RTL. Revision B's two open clock nets of release 1.2's
+first layout are gone (the clock stage now starts incremental global
+routing before its changes), and its last hold miss (−0.049 ns on two scan
+inputs of new flip-flops, run r45) is closed by the hold stage. The own
+scripts passed in both revisions (views, scan shift simulation, four-state
+check, standby ratio, clear-arc timing, clock report, floorplan and pins of
+B, comparison of the revisions), except the strict antenna check, which
+fails in both (below).
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
   runs (the delay events run after the standby run, since the sign-off
   command takes at most 12) and a second bench with enable probes bound to
   the macro and clock gate cells (bench and coverage pass, the mutation bars
-  pass). On r42, in revision A: setup, hold, recovery, clock port skew and
-  clock-pin slew, routing, antennas, fill, GDS, DRC, LVS, IR drop, slew and
-  capacitance, gate-level simulation, equivalence, RTL match, crossings,
-  netlist structure, the frozen placement, pins, pin order and outline, the
-  scan shift simulation, the four-state check, the standby ratio and reset
-  assertion through the clear arcs.
-- Open: revision B. Its r39 layout missed setup by 0.031 ns on
-  `dac_ready` to `u_dac_out.head[4]`. The r42 layout reads `read_seen`
-  from registered signals, which left +0.002 ns on that path after the
-  patch by an own timing run with `scan_en` held. Its r42 sign-off failed
-  routing, LVS, parasitics and slack after the clock stage (signoff/pending).
+  pass). On r46, in both revisions: setup, hold, recovery, clock port skew
+  and clock-pin slew, routing, the router's antenna check, fill, GDS, DRC,
+  LVS, IR drop, slew and capacitance, gate-level simulation, equivalence,
+  RTL match, crossings, netlist structure, the frozen placement, pins, pin
+  order and outline, the scan shift simulation, the four-state check, the
+  standby ratio and reset assertion through the clear arcs.
+- Open: antenna ratios with the SRAMs' own metal. `make antenna-strict` and
+  `make revb-antenna-strict` check the final GDS with a copy of the kit's
+  antenna deck in which a diode or driver counts only from the metal that
+  joins it, with the metal and gates inside the SRAMs, against the
+  technology's limit of 200. Both fail on r46 (a ratio up to 220 was named
+  acceptable in the fault report on release 1.2's first layout; the check
+  keeps the limit of 200):
+  - Revision A, 52 markers on 6 gates, the same as on release 1.1's base
+    GDS: `gain_ram1.u_macro` three inputs at 257.8, 244.3 and 243.6
+    (Metal4 to TopMetal2), `gain_ram3.u_macro` one input at 217.1,
+    `gain_ram0.u_macro` one input at 207.1, and the D input of
+    `u_pre_eq.part_lo[56]` at 200.4 (Metal3 to TopMetal2).
+  - Revision B, 44 markers on 6 gates, all SRAM inputs: `gain_ram3.u_macro`
+    one input at 231.0 (Metal3 to TopMetal2), `ref_ram0.u_macro` one input
+    at 224.0 (212.1 on Metal3) and one at 204.0, `gain_ram1.u_macro` one at
+    203.5 and `gain_ram2.u_macro` one at 201.9 (Metal4 to TopMetal2).
+  An antenna diode beside every SRAM input and every gate that an SRAM
+  output drives (diodes.tcl) cleared every SRAM pin in run r43, but broke
+  both revisions' setup (A −0.186 ns, B −0.130 ns), slew (32 and 63 SRAM
+  pins) and capacitance (8 and 11 SRAM outputs), since the rows next to the
+  SRAM keep-outs are full and the diodes landed 36 um from their pins on
+  average; a repair round after it (settle.tcl, r44) left setup at −0.193
+  and −0.175 ns. It is not part of the build.
+- Open: revision B's clock report (`make revb-report-clocks`, r46) times
+  the hold of `clk_axi` to `clk` at −0.026 ns at the fast corner, at
+  `u_host_if.u_host_regs.address[9]`, so that with coincident clock edges
+  at the pins it leaves no lead of `clk_axi` over `clk`, while the
+  sign-off's hold of the same database passes at +0.003 ns. The cause of
+  the difference was not read. Run r45's layout, before the hold stage,
+  gave the same −0.026 ns.
 - Open, known and left as they are: the outcome of a CMD clear that meets a
   host reset is not pinned down by a test, since the interface document
   allows either (design review D4). The bench's flag monitor allows a stall
@@ -164,15 +189,18 @@ yet read.
   passes at the seed of the sign-off configuration. The cause was not
   traced.
 - No single `make signoff` of the release commit ran from an empty build
-  folder: r39 took its bases from the build of commit 370756d, whose base
-  inputs are the release's, and they were not compared file by file with
-  r29's, whose build folder was lost with the build machine.
-- `signoff run --release` was not run on r39's build.
-- Mutant 94 of the sign-off's draw (`u_capture.cap_ack` stuck at 0 in the
-  phase-0 branch) survives. It is equivalent, since `cap_ack` is cleared in
+  folder: r46 took its bases from r43's build of d5d6329 (a clean full
+  clone, base inputs equal to release 1.1's by the stamps) and its ECO
+  stages up to the third round from r45, and the rebuilt bases were not
+  compared file by file with r29's, whose build folder was lost with the
+  build machine. Revision B's passing sign-off is a `signoff run` on the
+  build after the make run, with the stale pending row removed.
+- `signoff run --release` was not run on r46's build.
+- The mutant `u_capture.cap_ack` stuck at 0 in the phase-0 branch (94 in
+  r33's draw, 95 in r46's) survives. It is equivalent, since `cap_ack` is cleared in
   every phase 2 and the capture clock stays on while it is high, so no test
   can kill it (runs/eco_r33.rst).
-  It survives in r39's draw of both revisions as well.
+  It survives in both revisions.
 - Delay events: one missed DAC instant whose sample waits exactly three
   cycles cannot be told from nominal operation and sets no flag (design
   review D1, interface section 5.3). It is documented and covered by the
@@ -219,10 +247,18 @@ gates on `dac_ready` through one buffer of their own, keeps new cells off
 a band of 10 um around the worst paths from `dac_ready`, inserts the new
 flip-flops into chains 1, 2 and 3 at the same positions in both revisions,
 and repairs and routes only the changed nets. round.tcl then repairs them
-twice on extracted parasitics. No base cell moves (`cells_moved` 0); the
+twice on extracted parasitics. clock.tcl gives new flip-flops far from
+their clock leaf a leaf buffer of their own, a third round of round.tcl
+follows, and hold.tcl puts hold buffers on the worst hold path of each
+endpoint that still misses hold. No base cell moves (`cells_moved` 0); the
 record gives the cells added, removed and resized and the nets routed
-again. Every ECO script of the tree is used by the build; none became
-unneeded with the lead count.
+again. diodes.tcl (an antenna diode beside every SRAM input and every gate
+that an SRAM output drives) and settle.tcl (a repair round after it) are
+not part of the build: with them both revisions broke their slew,
+capacitance and setup limits in runs r43 and r44 (runs/eco_r43.rst).
+diodes.tcl runs in the build of commit d5d6329, with round.tcl as the last
+round; settle.tcl ran on r43's diode databases by hand (r44). Neither is
+run by the build or CI at later commits.
 
 ## Tools
 
@@ -258,6 +294,8 @@ commit the base steps fail with a message. Other targets:
 | `make scan-sim` | scan shift simulation of every chain of the views' chain table on the final netlist, `clk_axi` at full and at half rate |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, RTL and final netlist |
 | `make standby-power` | standard-cell power of the standby and workload runs on the final netlist with extracted parasitics |
+| `make antenna-strict`, `make revb-antenna-strict` | antenna ratios of revision A's or B's final GDS with the SRAMs' own metal and gates, a diode or driver counting only from the metal that joins it (a copy of the kit's deck, written under build/; over half an hour) |
+| `make antenna-strict-test` | the same run on a gate with a bare Metal1 plate, which must fail, and with a diode, which must pass |
 | `make report-clocks`, `make revb-report-clocks` | insertion delay, skew, utilization, and the worst slack of the register paths between `clk` and `clk_axi` with the pin-to-pin skew that they allow, at the slow and fast corners |
 | `make checks`, `make revb-check-floorplan` | the placed-design and floorplan checks of revision A, and the floorplan check of revision B's placed database |
 | `make faults` | the planted faults of the project's own checks |
