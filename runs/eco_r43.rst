@@ -108,7 +108,8 @@ none of these nets.
 negative hold slack and inserts hold buffers there with the flow's margin.
 The third round's outputs of r45 were renamed ``6_0_round3``, the name
 under which ``mk/eco.mk`` of 0eaa28d expects them, and r46 was ``make -j2
-signoff`` of commit 0eaa28d on that build (16:53 onwards)::
+signoff`` of commit 0eaa28d on that build (16:53 to 18:39, exit status 2,
+from revision B's stale pending row and the strict antenna checks)::
 
    revision A  [INFO FLW-0995] 0 endpoints miss hold, 0 nets free
    revision B  [INFO FLW-0995] 2 endpoints miss hold, 47 nets free
@@ -136,9 +137,8 @@ comparison of the revisions. Revision B's clock report times the hold of
 ``clk_axi`` to ``clk`` at −0.026 ns at the fast corner
 (``u_host_if.u_host_regs.address[9]``), as in r45, while its sign-off
 passes hold at +0.003 ns; the cause was not read. The strict antenna check
-failed in both revisions, in a run of its own on each final GDS (the make
-run's own strict checks were still running when this record was
-written)::
+failed in both revisions, in the make run and in a run of its own on each
+final GDS, with the same markers::
 
    antenna_strict: 31 rules, 52 markers    (revision A)
    antenna_strict: 31 rules, 44 markers    (revision B)

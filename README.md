@@ -65,7 +65,7 @@ the history at commit 336d11c, from which the base layouts are built.
 ## Targets and measured results
 
 The figures below come from run r46 (runs/eco_r43.rst): `make -j2 signoff`
-of commit 0eaa28d on a build whose base layouts came from run r43 (`make -j2
+of commit 0eaa28d (exit status 2, from the two causes below) on a build whose base layouts came from run r43 (`make -j2
 gds revb-gds` in a clean full clone, up to date by their stamps) and whose
 ECO stages up to the third round came from run r45 (the same stages without
 the antenna diodes), renamed to the names that 0eaa28d expects. Revision A
