@@ -44,7 +44,7 @@
       "+test=resets +seed=5",
       "+test=collisions +seed=6",
       "+test=bist",
-      "+test=gates +seed=7",
+      "+test=gates +seed=7 +next=slowdac",
       "+test=lms0"
     ]
   },

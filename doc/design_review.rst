@@ -555,8 +555,8 @@ The findings are given in the following table.
    * - S1
      - serious
      - A DAC that runs 172.5 ppm slow until it has lost one sample leaves every later sample one DAC period late. Its spans grow from 25 or 26 to 28 or 29 cycles, and only STREAM_START is set. 85 of 100 such cases set no flag, and the rest only through a stall
-     - None in the RTL, since the change adds no event. The interface document (section 5.3) lists a DAC that runs slow and loses a sample as the third unflagged case
-     - Not covered by a test
+     - A span G + 4 or more, where G is the shortest span since the stream start or the last short or long span, is long and sets OUT_LATE (interface document, section 5.3). A DAC that drifts behind then raises an event, as one that drifts ahead does
+     - ``+test=slowdac``, the example case and five random stretches at 100 to 380 ppm, each with the flag and the later samples checked at the ports, and four nominal streams with only STREAM_START. Over seeds 1 to 60, 360 of 360 stretches set OUT_LATE by a long span. The test fails on the RTL without the rule
    * - S2
      - serious
      - A source offered each symbol one cycle early, on time or one cycle late at random, with the DAC's handshakes unchanged. An early symbol raised F to 28 cycles, and a late one had a span of 25, which was short at F − 3, so OUT_EMPTY was set in 40 of 40 such streams

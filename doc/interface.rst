@@ -192,13 +192,15 @@ exciter, so the host must learn of anything that moves the block's delay.
 With symbols at the line rate and a DAC locked to them, the delay is set by
 the first sample of a stream (section 5.1) and does not move. It can move in
 three ways. A DAC that misses one sample instant leaves every later sample
-one DAC period late, while the output buffer takes up the slip. A DAC that
+one DAC period late, while the output buffer takes up the slip, and so does
+a DAC that runs slow against the symbol stream and loses one sample on its
+instants. A DAC that
 asks for samples faster than they come finds none, or it takes the sample
 that the first-sample hold keeps in reserve, and every later sample leaves
 one DAC period early. A gap in the symbols long enough to empty the datapath
 ends the stream, and the next symbol starts a new one, whose first sample is
 anchored again at 24 cycles. Each of these events sets a sticky flag in
-STATUS (section 7.5), apart from the three cases given at the end of this
+STATUS (section 7.5), apart from the two cases given at the end of this
 section.
 
 The events are defined with the counts below, which start at the release of
@@ -225,10 +227,11 @@ edge before cycle t.
 - A symbol is measured if ``sym_valid`` was low in the cycle before its
   offer, and its handshake is in or after the cycle of the DAC handshake
   that takes the first sample of the measured symbol before it. A measured
-  symbol's span is short if it is F − 4 or less, where F is the longest
-  span among the measured symbols of the same stream whose first samples
-  were taken before it and not before the last short span of the stream. A
-  measured symbol with no such symbol before it is never short.
+  symbol's span is short if it is F − 4 or less, and long if it is G + 4 or
+  more, where F is the longest and G the shortest span among the measured
+  symbols of the same stream whose first samples were taken before it and
+  not before the last short or long span of the stream. A measured symbol
+  with no such symbol before it is neither short nor long.
 
 A symbol handshake in a cycle t0 with P(t0) = 0 starts a stream. The
 first-sample hold of that stream is the cycles from t0 + 1 up to the cycle
@@ -261,6 +264,8 @@ The events are listed below with the first cycle in which the flag reads 1.
    OUT_LATE       ``dac_valid`` high and ``dac_ready`` low in each of the cycles   t + 2
                   t − 3 to t, and not both in cycle t − 4
    OUT_LATE       a stall decision                                                 t + 2
+   OUT_LATE       a DAC handshake that takes the first sample of a measured symbol t + 3
+                  with a long span
    OUT_EMPTY      ``dac_ready`` high and ``dac_valid`` low, with P(t) > 0 and t    t + 3
                   outside the first-sample hold
    OUT_EMPTY      a DAC handshake with L(t) ≥ 512                                  t + 3
@@ -298,15 +303,23 @@ The spans measure the DAC against the symbol stream rather than against
 at the line rate and a rate-locked DAC at any phase, the symbol handshakes
 and the DAC's instants each fall in the first cycle after an instant of a
 fixed grid, so the spans of a stream differ by at most one cycle, or by
-three with a source that is one cycle early or late, and none is short. A
-DAC that has taken one sample more than its instants takes every later
-first sample one DAC period (3.56 cycles) sooner after its symbol's offer,
-so the span falls by 3 or 4 cycles. This holds at any rate of gain, also
+three with a source that is one cycle early or late, and none is short or
+long. A DAC that has taken one sample more than its instants takes every
+later first sample one DAC period (3.56 cycles) sooner after its symbol's
+offer, so the span falls by 3 or 4 cycles. A DAC that has lost one sample
+on its instants takes every later first sample one DAC period later, so the
+span grows by 3 or 4 cycles. This holds at any rate of gain or loss, also
 for a DAC that runs a few ppm fast and never asks faster than 3.5605 cycles
-apart. At the line rate every third symbol is measured. While the source
-offers its symbols at the line rate, a DAC that drifts ahead slowly raises
-the event, or finds the port empty, before it has gained the whole sample.
-A short span becomes the reference, so a move gives one or two events from
+apart, and for one that runs slow and keeps its asks three or four cycles
+apart, so that no sample waits four cycles. At the line rate every third
+symbol is measured, and the place of the measured symbols on the DAC's grid
+moves by 0.057 cycles from one to the next, so that their spans pass
+through all their values within 560 cycles. While the source offers its
+symbols at the line rate, a DAC that drifts ahead slowly raises the event,
+or finds the port empty, before it has gained the whole sample. A DAC that
+drifts behind raises the long-span event once a span is four cycles longer
+than the shortest before it, or fills the buffer and stalls. A short or long
+span becomes the reference, so a move gives one or two events from
 the spans and the empty ask, far apart at a slow drift, and up to five with
 a source that is one cycle off its place, besides the events of the lead
 count. A symbol offered in the cycle after the handshake before it is not
@@ -315,7 +328,8 @@ while the buffer is full. While a source holds its symbols back, as after
 a stall, no symbol is measured and the spans flag no drift, and the stalls
 set OUT_LATE. The measurement restarts at each stream start, also after
 test mode. A symbol offered two cycles or more after its place at the line
-rate, or three cycles or more before it, can raise the event. Nominal
+rate, or three cycles or more before it, can raise the events of the
+spans. Nominal
 operation, with symbols at the line rate and a rate-locked DAC, sets only
 STREAM_START, once a stream.
 
@@ -331,23 +345,22 @@ instant, and every later sample leaves one DAC period late. The sample then
 waits four cycles or more and sets OUT_LATE, except in one case. If the
 missed instant falls in the first cycle in which the sample is valid at the
 port and the next instant follows three cycles later, the sample waits only
-three cycles, as in nominal operation, and no flag is set. A nominal stream
-at another DAC phase shows the same waits and buffer occupancy at the ports,
-so no rule on either can flag this case without also flagging nominal
-operation. With symbols at the line rate the case arises only at the first
-sample of a stream, because the hold of section 5.1 keeps every later sample
-at the port ahead of its instant. Later in a stream it needs a symbol that
-came two cycles late or more. A missed instant in a cycle in which no sample
-is at the port is no event either, because the DAC did not ask, so a symbol
-that comes late enough to bring its sample one cycle after such an instant
-also moves the delay by one DAC period without a flag.
-
-A DAC that runs slow against the symbol stream, at any rate, and loses one
-sample on its instants also leaves every later sample one DAC period late.
-Its asks stay three or four cycles apart, so no sample waits four cycles,
-and the output buffer takes up the slip. No flag is set unless the buffer
-fills and the datapath stalls, which sets OUT_LATE. The spans grow by one
-DAC period, and no row of the table reads a longer span.
+three cycles, as in nominal operation. A nominal stream at another DAC
+phase shows the same waits and buffer occupancy at the ports, so no rule on
+either can flag this case without also flagging nominal operation. With
+symbols at the line rate the case arises only at the first sample of a
+stream, because the hold of section 5.1 keeps every later sample at the port
+ahead of its instant, and no flag is set, since no span was measured before
+the move. Later in a stream it needs a symbol that came two cycles late or
+more. A missed instant in a cycle in which no sample is at the port is no
+event either, because the DAC did not ask, so a symbol that comes late
+enough to bring its sample one cycle after such an instant also moves the
+delay by one DAC period. In both cases in mid-stream the spans of the later
+measured symbols grow by 3 or 4 cycles, and the first long one sets
+OUT_LATE. A stream that ends before a span is long sets no flag for the
+move. That can happen when the spans before the move never took their
+shorter value and those after it never take their longer one, or when the
+stream is short.
 
 6. Feedback input
 =================

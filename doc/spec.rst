@@ -103,7 +103,7 @@ event, also the first one after standby. The sources are listed below.
    ``stream_start`` ``slot_seq`` a symbol handshake with nothing in flight or buffered, the
                                  condition that loads ``first_hold``
    ``stall``        ``slot_seq`` the stall decision, a phase-2 cycle after which the next slot
-                                 does not advance
+                                 does not advance, or a long span
    ``out_empty``    ``slot_seq`` ``ask_ahead`` high, with a sample in flight, buffered or held in
                                  ``sym_in`` and ``first_hold`` at zero in the cycle that
                                  ``ask_ahead`` describes, or a short span
@@ -149,12 +149,14 @@ handshake), and one measurement runs at a time. A symbol handshake with no
 measurement running loads ``ahead`` with the pending samples in front of the
 symbol's first sample and ``span`` with its age since the offer. Each DAC
 handshake counts ``ahead`` down, and the one that finds it at zero takes the
-symbol's first sample. ``span_ref`` holds F, and ``anchored`` is low from a
-stream start until the stream's first measured symbol has left. The span
+symbol's first sample. ``span_ref`` holds F and ``span_min`` holds G, and
+``anchored`` is low from a stream start until the stream's first measured
+symbol has left. A short span raises ``out_empty`` and a long one ``stall``.
+The span
 registers saturate at 63. ``pending`` and ``ahead`` have five bits, more
 than the samples that the symbol register, the seven ages and the buffer
 can hold. The measurement needs no clock accuracy, because it compares the
-DAC with the symbol stream. The 32 flip-flops run on the free ``clk`` with
+DAC with the symbol stream. The 38 flip-flops run on the free ``clk`` with
 ``rst_core``, and at the line rate every third symbol is measured.
 
 ``host_regs`` sets OUT_LATE from ``late_wait`` or ``stall``. A CMD write

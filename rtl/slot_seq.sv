@@ -68,8 +68,10 @@ module slot_seq (
   logic [4:0]      ahead;
   logic [5:0]      span;
   logic [5:0]      span_ref;
+  logic [5:0]      span_min;
   logic            departs;
   logic            departs_short;
+  logic            departs_long;
 
   // ==========================================================================
   // Slot phase
@@ -208,7 +210,8 @@ module slot_seq (
   // ask_ahead, which describes the cycle before it. A symbol held in sym_in
   // counts as in flight. busy_now is used rather than age, because a sample
   // keeps its write age for two cycles after the write, when the DAC may
-  // already have taken the last sample of a stream.
+  // already have taken the last sample of a stream. stall carries both
+  // OUT_LATE events that are decided here: a stall decision and a long span.
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
       stream_start   <= 1'b0;
@@ -218,7 +221,7 @@ module slot_seq (
       out_empty      <= 1'b0;
     end else begin
       stream_start   <= sym_handshake && !busy_now;
-      stall          <= slot_phase == PHASE2 && !next_advance;
+      stall          <= (slot_phase == PHASE2 && !next_advance) || departs_long;
       in_stream_seen <= busy_now || (sym_avail && !sym_handshake);
       hold_seen      <= first_hold != 2'd0;
       out_empty      <= (ask_ahead && in_stream_seen && !hold_seen) || departs_short;
@@ -232,13 +235,16 @@ module slot_seq (
   // its offer and no measured symbol's first sample is still to leave. A
   // symbol offered in the cycle after the handshake before it is left out,
   // because it may have waited at a source that holds symbols back. span_ref
-  // is the longest span measured in the stream since its start or since the
-  // last short span, which it includes. With symbols at the line rate and a
-  // rate-locked DAC, every span lies within one cycle of it. A DAC that has
-  // gained one sample on the symbol stream, at any rate, takes each first
-  // sample one DAC period (3.56 cycles) sooner, so a span SPAN_GAP cycles or
-  // more under span_ref is short and an OUT_EMPTY event. SPAN_GAP leaves
-  // room for a source that is one cycle off its place at the line rate.
+  // and span_min are the longest and the shortest span measured in the
+  // stream since its start or since the last short or long span, which they
+  // include. With symbols at the line rate and a rate-locked DAC, every span
+  // lies within one cycle of both. A DAC that has gained one sample on the
+  // symbol stream, at any rate, takes each first sample one DAC period (3.56
+  // cycles) sooner, so a span SPAN_GAP cycles or more under span_ref is
+  // short and an OUT_EMPTY event. A DAC that has lost one sample takes each
+  // first sample one DAC period later, so a span SPAN_GAP cycles or more
+  // over span_min is long and an OUT_LATE event. SPAN_GAP leaves room for a
+  // source that is one cycle off its place at the line rate.
   //
   // It all runs one cycle late, from registered handshakes and sym_valid.
   // offer_span and offer_fresh describe the run of a symbol taken in the
@@ -251,6 +257,7 @@ module slot_seq (
   assign offer_fresh   = offer_held ? offer_clean : !accept_seen;
   assign departs       = measuring && read_seen && ahead == 5'd0;
   assign departs_short = departs && anchored && {1'b0, span} + SPAN_GAP <= {1'b0, span_ref};
+  assign departs_long  = departs && anchored && {1'b0, span} >= {1'b0, span_min} + SPAN_GAP;
 
   always_ff @(posedge clk or posedge rst_core) begin
     if (rst_core) begin
@@ -265,6 +272,7 @@ module slot_seq (
       ahead       <= 5'd0;
       span        <= 6'd0;
       span_ref    <= 6'd0;
+      span_min    <= 6'd0;
     end else begin
       valid_seen  <= sym_valid;
       accept_seen <= sym_accept;
@@ -286,6 +294,9 @@ module slot_seq (
         anchored  <= 1'b1;
         if (!anchored || departs_short || span > span_ref) begin
           span_ref <= span;
+        end
+        if (!anchored || departs_short || departs_long || span < span_min) begin
+          span_min <= span;
         end
       end else if (measuring && read_seen) begin
         ahead <= ahead - 5'd1;

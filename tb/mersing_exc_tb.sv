@@ -570,9 +570,10 @@ longint fast_last     = -1;
 // A timed stream offers symbol k from cycle ceil(k * timed_symbol_period -
 // timed_symbol_phase) and the DAC's instant j falls in cycle ceil(timed_phase
 // + j * timed_period), both counted from timed_origin. A drift replaces the
-// instants after timed_drift_after by timed_drift_asks asks, ask m in cycle
-// ceil(timed_drift_start + m * timed_drift_period), one more than the
-// instants that they replace.
+// instants after timed_drift_after and before timed_drift_resume by
+// timed_drift_asks asks, ask m in cycle ceil(timed_drift_start + m *
+// timed_drift_period). A drift ahead makes one ask more than the instants
+// that it replaces, and a slow one makes one ask fewer.
 longint timed_origin        = -1;
 int     timed_first         = 0;
 real    timed_symbol_period = 1.0;
@@ -581,6 +582,7 @@ real    timed_period        = 1.0;
 real    timed_phase         = 0.0;
 int     timed_drift_after   = -1;
 int     timed_drift_asks    = 0;
+int     timed_drift_resume  = 0;
 real    timed_drift_start   = 0.0;
 real    timed_drift_period  = 1.0;
 int     timed_instant       = 0;
@@ -873,7 +875,7 @@ task automatic drive_dac(bit handshake);
     DAC_TIMED: begin
       ready = 1'b0;
       if (timed_origin >= 0 && cycle + 1 == timed_instant_at(timed_instant)) begin
-        ready = (timed_instant <= timed_drift_after || timed_instant >= timed_drift_after + timed_drift_asks);
+        ready = (timed_instant <= timed_drift_after || timed_instant >= timed_drift_resume);
         timed_instant++;
       end
       if (timed_origin >= 0 && timed_ask <= timed_drift_asks && cycle + 1 == timed_ask_at(timed_ask)) begin
@@ -1169,17 +1171,21 @@ longint flag_measured       = -1;
 longint flag_measured_offer = -1;
 bit     flag_span_anchored  = 1'b0;
 int     flag_span_longest   = 0;
+int     flag_span_shortest  = 0;
 
-// OUT_EMPTY events of each kind, for the runs' own checks
+// OUT_EMPTY events of each kind and long spans, for the runs' own checks
 longint flag_empty_asks      = 0;
 longint flag_lead_handshakes = 0;
 longint flag_short_spans     = 0;
+longint flag_long_spans      = 0;
 
 // symbols offered in the cycle after the handshake before them
 longint flag_back_to_back    = 0;
 
-// first cycle of the flag of the first short span after a run sets -1
+// first cycle of the flag of the first short or long span after a run
+// sets -1
 longint flag_short_span_from = -1;
+longint flag_long_span_from  = -1;
 
 // judged STATUS reads, for the runs' own checks
 longint      status_log_first   [$];
@@ -1350,6 +1356,8 @@ always @(posedge clk) begin : flag_events
   bit     stream_start;
   int     reached;
   int     span;
+  bit     short_span;
+  bit     long_span;
   if (core_state(cycle) != CORE_ACTIVE) begin
     forget_flag_events();
     flag_symbols        = 0;
@@ -1364,6 +1372,7 @@ always @(posedge clk) begin : flag_events
     flag_measured       = -1;
     flag_span_anchored  = 1'b0;
     flag_span_longest   = 0;
+    flag_span_shortest  = 0;
   end else if (!unknown({sym_valid, sym_ready, dac_valid, dac_ready})) begin
     symbol_handshake = sym_valid && sym_ready;
     sample_handshake = dac_valid && dac_ready;
@@ -1408,17 +1417,34 @@ always @(posedge clk) begin : flag_events
       flag_lead_handshakes++;
     end
 
-    // first sample of the measured symbol against the stream's longest span
+    // first sample of the measured symbol against the longest and the
+    // shortest span of the stream's window
     if (sample_handshake && flag_measured >= 0 && flag_samples == 3 * flag_measured) begin
-      span = (cycle - flag_measured_offer < SPAN_LIMIT) ? int'(cycle - flag_measured_offer) : SPAN_LIMIT;
-      if (flag_span_anchored && span <= flag_span_longest - SPAN_GAP) begin
+      span       = (cycle - flag_measured_offer < SPAN_LIMIT) ? int'(cycle - flag_measured_offer) : SPAN_LIMIT;
+      short_span = flag_span_anchored && span <= flag_span_longest - SPAN_GAP;
+      long_span  = flag_span_anchored && span >= flag_span_shortest + SPAN_GAP;
+      if (short_span) begin
         log_event(2 * FLAG_EMPTY, cycle + 3);
         flag_short_spans++;
         if (flag_short_span_from < 0)
           flag_short_span_from = cycle + 3;
-        flag_span_longest = span;
-      end else if (!flag_span_anchored || span > flag_span_longest) begin
-        flag_span_longest = span;
+      end
+      if (long_span) begin
+        log_event(2 * FLAG_LATE, cycle + 3);
+        flag_long_spans++;
+        if (flag_long_span_from < 0)
+          flag_long_span_from = cycle + 3;
+      end
+
+      // a short or long span starts the window again, from itself
+      if (!flag_span_anchored || short_span || long_span) begin
+        flag_span_longest  = span;
+        flag_span_shortest = span;
+      end else begin
+        if (span > flag_span_longest)
+          flag_span_longest = span;
+        if (span < flag_span_shortest)
+          flag_span_shortest = span;
       end
       flag_span_anchored = 1'b1;
       flag_measured      = -1;
@@ -5309,7 +5335,9 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   longint      leads_before_ask;
   longint      reads_before_ask;
   longint      short_spans;
+  longint      long_spans;
   longint      span_from;
+  longint      long_from;
   bit          ask_leads;
   logic [31:0] before_clear;
   logic [31:0] before_ask;
@@ -5329,6 +5357,7 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   empty_asks       = flag_empty_asks;
   lead_handshakes  = flag_lead_handshakes;
   short_spans      = flag_short_spans;
+  long_spans       = flag_long_spans;
   leads_before_ask = 0;
   reads_before_ask = 0;
   ask_leads        = 1'b0;
@@ -5368,6 +5397,7 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
             asked_at         = cycle;
             dac_ready        = 1'b1;
             flag_short_span_from = -1;
+            flag_long_span_from  = -1;
           end
         end
         @(negedge clk);
@@ -5393,12 +5423,13 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
     empty_asks      = flag_empty_asks - empty_asks;
     lead_handshakes = flag_lead_handshakes - lead_handshakes;
     short_spans     = flag_short_spans - short_spans;
+    long_spans      = flag_long_spans - long_spans;
     if (flags_seen_since(quiet_from) !== 32'h0)
       fail($sformatf("%s: STATUS reads after the clear showed the flags %h", what, flags_seen_since(quiet_from)),
            "extra ask");
-    if (empty_asks != 0 || lead_handshakes != 0 || short_spans != 0)
-      fail($sformatf("%s: %0d asks found the port empty, %0d handshakes had a lead of one cycle or more and %0d spans were short",
-                     what, empty_asks, lead_handshakes, short_spans), "extra ask setup");
+    if (empty_asks != 0 || lead_handshakes != 0 || short_spans != 0 || long_spans != 0)
+      fail($sformatf("%s: %0d asks found the port empty, %0d handshakes had a lead of one cycle or more, %0d spans were short and %0d long",
+                     what, empty_asks, lead_handshakes, short_spans, long_spans), "extra ask setup");
     expect_flags(32'h0, {"after a ", what});
     $display("events: %s, first instant %0d cycles after the first sample, %0d reads", what, first_wait,
              reads_since(from));
@@ -5421,7 +5452,13 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   if (distance <= 2 && !ask_leads)
     fail($sformatf("%s: the ask %0d cycles after the handshake before it had a lead under one cycle", what, distance),
          "extra ask setup");
-  expect_flags(ST_OUT_EMPTY, {"after an ", what});
+  // A later ask that finds the port empty takes the delay back, and the
+  // span that shows it is long and sets OUT_LATE.
+  long_from = flag_long_span_from;
+  expect_flags(ST_OUT_EMPTY | ((long_from >= 0) ? ST_OUT_LATE : 32'h0), {"after an ", what});
+  if (long_from >= 0 && empty_asks == 0)
+    fail($sformatf("%s: a long span flagged from cycle %0d, and no ask found the port empty", what, long_from),
+         "extra ask");
 
   // First handshake with a lead, no ask on an empty port, and OUT_EMPTY
   // read before the short span that follows the move of the delay.
@@ -5430,9 +5467,9 @@ task automatic extra_ask(input int lead, input int distance, input int gap, outp
   distance_after  = (next_at < 0) ? 0 : int'(next_at - asked_at);
   if (empty_asks == 0 && flags_read_before(reads_before_ask, ST_OUT_EMPTY, span_from))
     alone = ask_leads ? distance_before : distance_after;
-  $display("events: %s, handshakes in cycles %0d, %0d and %0d, %0d handshakes with a lead (the ask %0s), %0d asks on an empty port, short span flagged from cycle %0d, %0d reads",
+  $display("events: %s, handshakes in cycles %0d, %0d and %0d, %0d handshakes with a lead (the ask %0s), %0d asks on an empty port, short span flagged from cycle %0d, long span from cycle %0d, %0d reads",
            what, instant_at, asked_at, next_at, lead_handshakes, ask_leads ? "among them" : "not among them", empty_asks,
-           span_from, reads_since(from));
+           span_from, long_from, reads_since(from));
 endtask
 
 // At every lead, the extra ask comes 1 or 2 cycles after an instant that
@@ -5862,6 +5899,7 @@ task automatic drift_stream(input int slot, input real symbol_phase, input real 
   timed_phase         = dac_phase;
   timed_drift_after   = (asks > 0) ? DRIFT_AFTER_INSTANT : -1;
   timed_drift_asks    = asks;
+  timed_drift_resume  = timed_drift_after + asks;
   timed_drift_start   = dac_phase + DRIFT_AFTER_INSTANT * period;
   timed_drift_period  = (asks > 0) ? period * (asks - 1) / asks : period;
   if (example) begin
@@ -6093,22 +6131,24 @@ endtask
 task automatic events_stall();
   longint from;
   longint waits;
+  longint long_spans;
   clear_flags("before the stall stream");
   from = status_logged;
   set_dac(DAC_PACED);
   dac_step   = 1;
   dac_period = 4;
-  waits      = event_total[2 * FLAG_LATE];
+  waits      = event_total[2 * FLAG_LATE] - flag_long_spans;
+  long_spans = flag_long_spans;
   poll_stream(80, -1, -1, 32'h0, 0);
   if (flag_wait_longest > 3)
     fail($sformatf("stall stream: a sample waited %0d cycles for a DAC taking one every fourth cycle", flag_wait_longest));
-  if (event_total[2 * FLAG_LATE] != waits)
+  if (event_total[2 * FLAG_LATE] - flag_long_spans != waits)
     fail("stall stream: the bench saw a sample wait four cycles");
   if ((flags_seen_since(from) & ST_OUT_LATE) === 32'h0)
     fail("stall stream: no STATUS read showed OUT_LATE while the buffer was full");
   expect_flags(ST_STREAM_START | ST_OUT_LATE, "after the stall stream");
-  $display("events: DAC every fourth cycle, longest wait %0d cycles, stall possible in %0d cycles, %0d reads",
-           flag_wait_longest, event_total[2 * FLAG_LATE + 1], reads_since(from));
+  $display("events: DAC every fourth cycle, longest wait %0d cycles, stall possible in %0d cycles, %0d long spans, %0d reads",
+           flag_wait_longest, event_total[2 * FLAG_LATE + 1], flag_long_spans - long_spans, reads_since(from));
   dac_step   = 3229;
   dac_period = 11500;
 endtask
@@ -6410,6 +6450,7 @@ task automatic test_events();
   for (int row = 0; row < 2 * FLAG_COUNT; row++)
     event_total[row] = 0;
   flag_short_spans = 0;
+  flag_long_spans  = 0;
   for (int f = 0; f < FLAG_COUNT; f++)
     status_decided[f] = 0;
   status_logged = 0;
@@ -6449,9 +6490,402 @@ task automatic test_events();
 
   $display("events: %0d STATUS reads judged, decided for STREAM_START %0d, OUT_LATE %0d, OUT_EMPTY %0d",
            status_logged, status_decided[FLAG_START], status_decided[FLAG_LATE], status_decided[FLAG_EMPTY]);
-  $display("events: event cycles STREAM_START %0d, OUT_LATE %0d (stall possible in %0d), OUT_EMPTY %0d, short spans %0d",
+  $display("events: event cycles STREAM_START %0d, OUT_LATE %0d (stall possible in %0d), OUT_EMPTY %0d, short spans %0d, long spans %0d",
            event_total[2 * FLAG_START], event_total[2 * FLAG_LATE], event_total[2 * FLAG_LATE + 1],
-           event_total[2 * FLAG_EMPTY], flag_short_spans);
+           event_total[2 * FLAG_EMPTY], flag_short_spans, flag_long_spans);
+endtask
+
+// ============================================================================
+// Run 14: slow stretches of the DAC
+// ============================================================================
+
+localparam int  SLOW_AFTER_INSTANT   = 87;
+localparam int  SLOW_READ_AFTER      = 1128;
+localparam int  SLOW_QUIET           = 1000;
+localparam int  SLOW_NOMINAL_READ    = 2500;
+localparam int  SLOW_STRETCHES       = 5;
+localparam int  SLOW_NOMINAL_STREAMS = 4;
+localparam int  SLOW_PPM_LOW         = 100;
+localparam int  SLOW_PPM_HIGH        = 380;
+
+// example stream
+localparam real SLOW_EXAMPLE_SYMBOL_PERIOD = 10.685746;
+localparam real SLOW_EXAMPLE_SYMBOL_PHASE  = 0.291;
+localparam real SLOW_EXAMPLE_PERIOD        = 3.561915;
+localparam real SLOW_EXAMPLE_PHASE         = 4.8308;
+localparam real SLOW_EXAMPLE_START         = 314.7175;
+localparam real SLOW_EXAMPLE_ASK_PERIOD    = 3.563189;
+localparam int  SLOW_EXAMPLE_ASKS          = 2798;
+localparam int  SLOW_EXAMPLE_SLOT          = 0;
+localparam int  SLOW_EXAMPLE_FIRST_AT      = 315;
+localparam int  SLOW_EXAMPLE_LAST_ASK      = 10285;
+localparam int  SLOW_EXAMPLE_RESUME_AT     = 10289;
+
+int slow_stretches = 0;
+int slow_moved     = 0;
+int slow_long      = 0;
+int slow_stalled   = 0;
+
+function automatic longint slow_example_instant(int j);
+  return longint'($ceil(SLOW_EXAMPLE_PHASE + j * SLOW_EXAMPLE_PERIOD));
+endfunction
+
+function automatic longint slow_example_ask(int m);
+  return longint'($ceil(SLOW_EXAMPLE_START + m * SLOW_EXAMPLE_ASK_PERIOD));
+endfunction
+
+// A line-rate stream from both resets into a rate-locked DAC. The flags are
+// read and cleared before the DAC runs slow from its instant 87: the given
+// number of asks takes the place of one instant more, so that the last ask
+// falls on the last instant that it replaces and the DAC then keeps its
+// grid one instant behind. STATUS is polled, except in the example, and read
+// SLOW_READ_AFTER cycles after the last ask, or at SLOW_NOMINAL_READ
+// without a stretch. After a stretch the flags are cleared again and must
+// stay clear for SLOW_QUIET cycles, because the window of spans starts
+// again at the long span and the delay no longer moves. The buffer then
+// holds one sample more, though, and at some phases it fills and the
+// datapath stalls, which may set OUT_LATE again.
+//
+// Each handshake is counted in instants of the grid, those replaced by the
+// stretch included. Every sample before the stretch must leave at the count
+// of the first sample less its index, and the delay moved when every sample
+// after it leaves one instant later.
+task automatic slow_stream(input int slot, input real symbol_phase, input real dac_phase, input int asks,
+                           input bit example);
+  string       what;
+  int          first;
+  int          length;
+  real         period;
+  longint      origin;
+  longint      first_ask;
+  longint      last_ask;
+  longint      read_cycle;
+  longint      read_made;
+  longint      quiet_made;
+  longint      cleared_at;
+  longint      from;
+  longint      quiet_from;
+  longint      relative;
+  longint      ready_last;
+  longint      starts;
+  longint      long_spans;
+  longint      waits;
+  longint      stalls;
+  longint      quiet_stalls;
+  longint      long_at;
+  int          sample;
+  int          offset;
+  int          nominal;
+  int          prior;
+  int          prior_off;
+  int          later;
+  int          later_late;
+  int          later_off;
+  int          gaps_off;
+  int          instant;
+  int          ask;
+  int          example_off;
+  string       gap_text;
+  string       example_text;
+  string       cause;
+  bit          expected_ready;
+  bit          moved;
+  logic [31:0] expected;
+  logic [31:0] status;
+  logic [31:0] quiet_status;
+  logic [31:0] quiet_allowed;
+
+  if (example)
+    what = "example slow stretch";
+  else if (asks > 0)
+    what = $sformatf("slow stretch of %0d asks (%0.1f ppm)", asks, 1.0e6 / asks);
+  else
+    what = "locked DAC";
+  what = $sformatf("%s at DAC phase %0.4f, symbol phase %0.3f, slot phase %0d", what, dac_phase, symbol_phase, slot);
+
+  both_reset();
+  first_access(REG_ID, 32'h0, 1'b0, "ID after both resets");
+  prepare_case(32'h0, 1'b0);
+
+  // schedule of the stream and the DAC
+  timed_origin = -1;
+  set_dac(DAC_TIMED);
+  period              = LINE_DAC_PERIOD;
+  timed_symbol_period = 3.0 * period;
+  timed_symbol_phase  = symbol_phase;
+  timed_period        = period;
+  timed_phase         = dac_phase;
+  timed_drift_after   = (asks > 0) ? SLOW_AFTER_INSTANT : -1;
+  timed_drift_asks    = asks;
+  timed_drift_resume  = (asks > 0) ? SLOW_AFTER_INSTANT + asks + 2 : -1;
+  timed_drift_start   = dac_phase + SLOW_AFTER_INSTANT * period;
+  timed_drift_period  = (asks > 0) ? period * (asks + 1) / asks : period;
+  if (example) begin
+    timed_symbol_period = SLOW_EXAMPLE_SYMBOL_PERIOD;
+    timed_period        = SLOW_EXAMPLE_PERIOD;
+    timed_drift_start   = SLOW_EXAMPLE_START;
+    timed_drift_period  = SLOW_EXAMPLE_ASK_PERIOD;
+  end
+  timed_instant = 0;
+  timed_ask     = 1;
+  first_ask     = (asks > 0) ? longint'($ceil(timed_drift_start + timed_drift_period)) : -1;
+  last_ask      = (asks > 0) ? longint'($ceil(timed_drift_start + asks * timed_drift_period)) : -1;
+  read_cycle    = (asks > 0) ? last_ask + SLOW_READ_AFTER : SLOW_NOMINAL_READ;
+  length        = int'($ceil((read_cycle + ((asks > 0) ? SLOW_QUIET : 0) + DRIFT_TAIL) / timed_symbol_period));
+  if (sym_next + length > MAX_SYMBOLS)
+    abort_run($sformatf("%s: %0d symbols from symbol %0d, the bench holds %0d", what, length, sym_next, MAX_SYMBOLS));
+
+  // first offer in the slot phase, counted from the release edge 7
+  origin = cycle + 8;
+  while ((origin - flag_inactive_last - 1) % 3 != slot)
+    origin++;
+  starts            = event_total[2 * FLAG_START];
+  flag_wait_longest = 0;
+  first             = sym_next;
+  timed_first       = first;
+  timed_origin      = origin;
+  sym_mode          = SYM_TIMED;
+  sym_stop          = first + length;
+
+  cleared_at   = -1;
+  read_made    = -1;
+  quiet_made   = -1;
+  from         = 0;
+  quiet_from   = 0;
+  quiet_status = 32'h0;
+  quiet_stalls = 0;
+  long_spans   = 0;
+  waits        = 0;
+  stalls       = 0;
+  long_at      = -1;
+  nominal      = 0;
+  prior        = 0;
+  prior_off    = 0;
+  later        = 0;
+  later_late   = 0;
+  later_off    = 0;
+  gaps_off     = 0;
+  ready_last   = -1;
+  instant      = 0;
+  ask          = 1;
+  example_off  = 0;
+  gap_text     = "";
+  example_text = "";
+  status       = 32'h0;
+  fork
+    // host
+    begin
+      while (cycle < origin + DRIFT_READ_AT)
+        @(negedge clk);
+      expect_flags(ST_STREAM_START, {what, ", before the clear"});
+      while (cycle < origin + DRIFT_CLEAR_AT)
+        @(negedge clk);
+      write_reg(REG_CMD, CMD_CLEAR_ALL);
+      cleared_at = write_taken() - origin;
+      if (asks > 0 && cycle >= origin + first_ask)
+        fail($sformatf("%s: the clear was answered after the stretch started in cycle %0d", what, first_ask),
+             "slow stretch setup");
+      from                = status_logged;
+      long_spans          = flag_long_spans;
+      waits               = event_total[2 * FLAG_LATE] - flag_long_spans;
+      stalls              = event_total[2 * FLAG_LATE + 1];
+      flag_long_span_from = -1;
+      if (example) begin
+        while (cycle < origin + read_cycle)
+          @(negedge clk);
+      end else begin
+        flag_polling = 1'b1;
+        fork
+          poll_flags();
+          begin
+            while (cycle < origin + read_cycle)
+              @(negedge clk);
+            flag_polling = 1'b0;
+          end
+        join
+      end
+      read_made = cycle - origin;
+      read_status(status);
+      long_spans = flag_long_spans - long_spans;
+      waits      = event_total[2 * FLAG_LATE] - flag_long_spans - waits;
+      stalls     = event_total[2 * FLAG_LATE + 1] - stalls;
+      long_at    = (flag_long_span_from >= 0) ? flag_long_span_from - 3 - origin : -1;
+
+      // second clear
+      if (asks > 0) begin
+        write_reg(REG_CMD, CMD_CLEAR_ALL);
+        quiet_from   = status_logged;
+        quiet_stalls = event_total[2 * FLAG_LATE + 1];
+        flag_polling = 1'b1;
+        fork
+          poll_flags();
+          begin
+            while (cycle < origin + read_cycle + SLOW_QUIET)
+              @(negedge clk);
+            flag_polling = 1'b0;
+          end
+        join
+        quiet_made = cycle - origin;
+        read_status(quiet_status);
+        quiet_stalls = event_total[2 * FLAG_LATE + 1] - quiet_stalls;
+      end
+    end
+
+    // handshakes against the instants, and the gaps between asks
+    begin
+      while (delivered < 3 * (first + length)) begin
+        relative = cycle - origin;
+        if (dac_ready && relative >= 0) begin
+          if (ready_last >= 0 && (cycle - ready_last < 3 || cycle - ready_last > 4)) begin
+            if (gaps_off == 0)
+              gap_text = $sformatf("asks in cycles %0d and %0d", ready_last - origin, relative);
+            gaps_off++;
+          end
+          ready_last = cycle;
+        end
+        if (dac_valid && dac_ready) begin
+          sample = delivered - 3 * first;
+          offset = timed_instant - sample;
+          if (sample == 0)
+            nominal = offset;
+          if (asks == 0 || relative < first_ask) begin
+            prior++;
+            if (offset != nominal)
+              prior_off++;
+          end else if (relative > last_ask) begin
+            later++;
+            if (offset == nominal + 1)
+              later_late++;
+            else if (offset != nominal)
+              later_off++;
+          end
+        end
+
+        // dac_ready of the example in each cycle from its first symbol
+        if (example && relative >= 0) begin
+          while (slow_example_instant(instant) < relative)
+            instant++;
+          while (ask <= SLOW_EXAMPLE_ASKS && slow_example_ask(ask) < relative)
+            ask++;
+          expected_ready = (slow_example_instant(instant) == relative &&
+                            (instant <= SLOW_AFTER_INSTANT || instant >= SLOW_AFTER_INSTANT + SLOW_EXAMPLE_ASKS + 2)) ||
+                           (ask <= SLOW_EXAMPLE_ASKS && slow_example_ask(ask) == relative);
+          if (dac_ready !== expected_ready) begin
+            if (example_off == 0)
+              example_text = $sformatf("dac_ready is %b in cycle %0d", dac_ready, relative);
+            example_off++;
+          end
+        end
+        @(negedge clk);
+      end
+    end
+  join
+  moved = (later > 0 && later_late == later);
+
+  // setup
+  if (prior_off > 0)
+    fail($sformatf("%s: %0d of %0d samples before the stretch left off the delay of the first sample", what, prior_off,
+                   prior), "slow stretch setup");
+  if (gaps_off > 0)
+    fail($sformatf("%s: %0d asks not 3 or 4 cycles after the ask before, first %s", what, gaps_off, gap_text),
+         "slow stretch setup");
+  if (flag_wait_longest > 3)
+    fail($sformatf("%s: a sample waited %0d cycles at the port", what, flag_wait_longest), "slow stretch setup");
+  if (event_total[2 * FLAG_START] - starts != 1)
+    fail($sformatf("%s: %0d stream starts, expected 1", what, event_total[2 * FLAG_START] - starts),
+         "slow stretch setup");
+  if (asks > 0 && (timed_ask != asks + 1 || !moved || later_off > 0 || quiet_made >= sample_cycle[3 * (first + length) - 1] - origin))
+    fail($sformatf("%s: %0d of %0d asks made, %0d of %0d samples after the stretch one DAC period late and %0d off, STATUS read in cycle %0d",
+                   what, timed_ask - 1, asks, later_late, later, later_off, read_made), "slow stretch setup");
+  if (example) begin
+    for (int k = 0; k < length; k++)
+      if (symbol_cycle[first + k] - origin != longint'($ceil(k * SLOW_EXAMPLE_SYMBOL_PERIOD - SLOW_EXAMPLE_SYMBOL_PHASE)))
+        example_off++;
+    if (slow_example_instant(SLOW_AFTER_INSTANT) != SLOW_EXAMPLE_FIRST_AT || last_ask != SLOW_EXAMPLE_LAST_ASK ||
+        slow_example_instant(SLOW_AFTER_INSTANT + SLOW_EXAMPLE_ASKS + 2) != SLOW_EXAMPLE_RESUME_AT)
+      example_off++;
+    if (example_off > 0)
+      fail($sformatf("%s: %0d cycles off the example, first %s", what, example_off, example_text), "slow stretch setup");
+  end
+
+  // verdict
+  expected = (asks > 0) ? ST_OUT_LATE : 32'h0;
+  if ((status & ST_FLAGS) !== expected || (flags_seen_since(from) & ~expected) !== 32'h0)
+    fail($sformatf("%s: STATUS reads %h in cycle %0d, reads after the clear showed the flags %h, expected %h",
+                   what, status, read_made, flags_seen_since(from), expected), (asks > 0) ? "slow stretch" : "slow control");
+  quiet_allowed = (quiet_stalls > 0) ? ST_OUT_LATE : 32'h0;
+  if (asks > 0 && ((quiet_status & ST_FLAGS & ~quiet_allowed) !== 32'h0 ||
+                   (flags_seen_since(quiet_from) & ~quiet_allowed) !== 32'h0))
+    fail($sformatf("%s: STATUS reads %h in cycle %0d, reads after the second clear showed the flags %h, stall possible in %0d cycles",
+                   what, quiet_status, quiet_made, flags_seen_since(quiet_from), quiet_stalls), "slow stretch quiet");
+  if (asks == 0) begin
+    $display("slowdac: %s, clear in cycle %0d, %0d samples at instant %0d less their index, longest wait %0d cycles, STATUS %h in cycle %0d, %0d reads",
+             what, cleared_at, prior, nominal - 1, flag_wait_longest, status, read_made, reads_since(from));
+  end else begin
+    if (long_spans > 0)
+      cause = "a long span";
+    else if (stalls > 0)
+      cause = "a stall";
+    else if (waits > 0)
+      cause = "a wait";
+    else
+      cause = "no event";
+    slow_stretches++;
+    slow_moved   += int'(moved);
+    slow_long    += int'(long_spans > 0);
+    slow_stalled += int'(stalls > 0);
+    $display("slowdac: %s, clear in cycle %0d, asks in cycles %0d to %0d, %0d of %0d later samples one DAC period late, longest wait %0d cycles, STATUS %h in cycle %0d, %0d reads",
+             what, cleared_at, first_ask, last_ask, later_late, later, flag_wait_longest, status, read_made,
+             reads_since(from));
+    $display("slowdac: %s, OUT_LATE from %s, %0d long spans, first in cycle %0d (%0d after the last ask), stall possible in %0d cycles, %0d waits, STATUS %h in cycle %0d after a second clear, stall possible in %0d cycles since",
+             what, cause, long_spans, long_at, long_at - last_ask, stalls, waits, quiet_status, quiet_made, quiet_stalls);
+  end
+  sym_mode = SYM_OFF;
+  set_dac(DAC_LOW);
+  timed_origin = -1;
+endtask
+
+// The example, then stretches from 100 to 380 ppm slow in five bands and
+// nominal streams, each at a DAC phase, symbol phase and slot phase drawn
+// from the seed.
+task automatic test_slowdac();
+  int low;
+  int high;
+  int ppm;
+  watchdog_cycles = cycle + 200000;
+  sym_resume = 1'b0;
+  pace_check = 1'b0;
+  set_source(SYM_OFF, 0);
+  set_feedback(FB_OFF, 0, 0);
+  set_dac(DAC_HIGH);
+  load_case("workload", 1'b0);
+  if ((cfg_ctrl & CTRL_DPD_EN) != 0)
+    abort_run("case workload must leave the predistorter in bypass for the flag runs");
+  if (cycle < CORE_RESET_CYCLES) begin
+    initial_reset();
+  end else begin
+    both_reset();
+    first_access(REG_ID, 32'h0, 1'b0, "ID after both resets");
+  end
+  check_identity();
+  prepare_case(32'h0, 1'b0);
+  start_checks(1'b1);
+
+  slow_stream(SLOW_EXAMPLE_SLOT, SLOW_EXAMPLE_SYMBOL_PHASE, SLOW_EXAMPLE_PHASE, SLOW_EXAMPLE_ASKS, 1'b1);
+  for (int band = 0; band < SLOW_STRETCHES; band++) begin
+    low  = SLOW_PPM_LOW + band * (SLOW_PPM_HIGH - SLOW_PPM_LOW) / SLOW_STRETCHES;
+    high = SLOW_PPM_LOW + (band + 1) * (SLOW_PPM_HIGH - SLOW_PPM_LOW) / SLOW_STRETCHES;
+    ppm  = $urandom_range(high, low);
+    slow_stream($urandom_range(2), $urandom_range(999) / 1000.0, $urandom_range(3561) / 1000.0,
+                int'(1.0e6 / ppm), 1'b0);
+  end
+  if (slow_moved != slow_stretches)
+    fail($sformatf("%0d of %0d slow stretches moved the delay", slow_moved, slow_stretches), "slow stretch setup");
+  $display("slowdac: %0d slow stretches, %0d moved the delay, %0d set a long span, %0d a possible stall",
+           slow_stretches, slow_moved, slow_long, slow_stalled);
+
+  for (int stream = 0; stream < SLOW_NOMINAL_STREAMS; stream++)
+    slow_stream($urandom_range(2), $urandom_range(999) / 1000.0, $urandom_range(3561) / 1000.0, 0, 1'b0);
 endtask
 
 // ============================================================================
@@ -6515,11 +6949,12 @@ end
 `RUN("gates",      test_gates())
 `RUN("lms0",       test_lms0())
 `RUN("events",     test_events())
+`RUN("slowdac",    test_slowdac())
 
 function automatic bit known_test(string name);
   return name == "workload" || name == "linerate" || name == "randready" || name == "lms" || name == "cases" ||
          name == "fbrate" || name == "standby" || name == "resets" || name == "collisions" || name == "bist" ||
-         name == "gates" || name == "lms0" || name == "events";
+         name == "gates" || name == "lms0" || name == "events" || name == "slowdac";
 endfunction
 
 initial begin
