@@ -194,14 +194,20 @@ clear-arcs: | build
 	scripts/clear_arcs.sh --out build/clear_arcs/final $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 	  | tee build/clear_arcs/final.txt
 
-# Insertion delay, skew and utilization, one corner per session.
+# Insertion delay, skew, utilization and the paths between the clocks, one
+# corner per session, timed as sign-off times the functional mode: both of
+# its constraint files and the views' SPEF of the corner, whose capacitance
+# is scaled as sign-off scales it. The views must be built first.
+CLOCKS_SDC = $(CURDIR)/flow/mersing_exc_func.sdc $(CURDIR)/flow/mersing_exc_func_static.sdc
 CLOCKS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$(1) \
-         CORNER=$(1) CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
-         CHECK_SDC=$(CURDIR)/flow/mersing_exc_func.sdc
+         CORNER=$(1) CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+         CHECK_SPEF=$(CURDIR)/build/views/revA/mersing_exc_$(CORNER_$(1)).spef CHECK_SDC="$(CLOCKS_SDC)"
 
 report-clocks: | build
-	$(call CLOCKS,slow) | tee $(BUILD)/clocks_slow.txt
-	$(call CLOCKS,fast) | tee $(BUILD)/clocks_fast.txt
+	status=0; \
+	$(call CLOCKS,slow) | tee $(BUILD)/clocks_slow.txt || status=1; \
+	$(call CLOCKS,fast) | tee $(BUILD)/clocks_fast.txt || status=1; \
+	exit $$status
 
 # The whole sign-off: release 1.1's layouts of both revisions, the
 # delay-event ECO on each, the sign-off command and the project's own

@@ -182,12 +182,14 @@ revb-clear-arcs: | $(REVB_BUILD)
 	  | tee $(REVB_BUILD)/clear_arcs/final.txt
 
 REVB_CLOCKS = $(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$(1) \
-              CORNER=$(1) CHECK_DB=$(ECO_B_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_B_RESULTS)/6_final.spef \
-              CHECK_SDC=$(abspath $(REVB_FLOW))/mersing_exc_func.sdc
+              CORNER=$(1) CHECK_DB=$(ECO_B_RESULTS)/6_final.odb \
+              CHECK_SPEF=$(CURDIR)/build/views/revB/mersing_exc_$(CORNER_$(1)).spef CHECK_SDC="$(CLOCKS_SDC)"
 
 revb-report-clocks: | $(REVB_BUILD)
-	$(call REVB_CLOCKS,slow) | tee $(REVB_BUILD)/clocks_slow.txt
-	$(call REVB_CLOCKS,fast) | tee $(REVB_BUILD)/clocks_fast.txt
+	status=0; \
+	$(call REVB_CLOCKS,slow) | tee $(REVB_BUILD)/clocks_slow.txt || status=1; \
+	$(call REVB_CLOCKS,fast) | tee $(REVB_BUILD)/clocks_fast.txt || status=1; \
+	exit $$status
 
 revb-views: | build
 	$(MAKE) --no-print-directory views REV_NAME=revB RESULTS=$(ECO_B_RESULTS)

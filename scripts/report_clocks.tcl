@@ -6,24 +6,38 @@
 # One corner is loaded per run (CORNER), so that no latency mixes corners.
 # Latencies are read at every register and macro clock pin with the clocks
 # propagated, on the parasitics in CHECK_SPEF, or estimated from placement
-# where none is given.
+# where none is given. CHECK_SDC lists the constraint files in the order
+# they are read. The SPEF is read again after them, because a load set by
+# the constraints is timed wrongly until it is.
 set corner $::env(CORNER)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(CHECK_DB)
+set spef ""
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set spef $::env(CHECK_SPEF)
+  if {![file readable $spef]} {
+    puts "FAIL parasitics $spef not found"
+    exit 1
+  }
+  read_spef $spef
+}
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+foreach file $::env(CHECK_SDC) {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted"
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "extracted, [file tail $spef]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+puts "Constraints [join [lmap file $::env(CHECK_SDC) {file tail $file}] {, }]"
 
 set block [ord::get_db_block]
 proc um2 {master} {
@@ -98,6 +112,7 @@ foreach pin $gates {
 # in the timing models. A clk_axi edge that reaches its pin later than the
 # clk edge takes the lag from the hold slack of clk to clk_axi and from the
 # setup slack of clk_axi to clk, and a lead takes it from the other two.
+# With the edges coinciding at the pins, every one of the four must be met.
 proc worst_between {from to check} {
   set paths [find_timing_paths -from [all_registers -clock $from -clock_pins] \
     -to [all_registers -clock $to -data_pins] -path_delay $check -group_path_count 1 -sort_by_slack]
@@ -118,12 +133,22 @@ foreach {from to} {clk clk_axi clk_axi clk} {
     }
     set slack($from,$to,$name) [lindex $worst 0]
     puts [format "between  %-7s to %-7s %-5s worst slack %7.3f ns at %s" $from $to $name {*}$worst]
+    if {[lindex $worst 0] < 0.0} {
+      puts [format "FAIL %s from %s to %s missed by %.3f ns at coinciding edges" $name $from $to [lindex $worst 0]]
+      incr failures
+    }
   }
 }
 if {[array size slack] == 4} {
   set lag  [expr {min($slack(clk,clk_axi,hold), $slack(clk_axi,clk,setup))}]
   set lead [expr {min($slack(clk,clk_axi,setup), $slack(clk_axi,clk,hold))}]
   puts [format "pins     clk_axi may lag clk by %.3f ns and lead it by %.3f ns" $lag $lead]
+}
+
+if {$failures} {
+  puts "CLOCKS FAIL $corner"
+} else {
+  puts "CLOCKS PASS $corner"
 }
 
 if {$failures} { exit 1 }

@@ -288,6 +288,18 @@ command = "make check-floorplan"
 says    = "7 clock gates"
 needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/base/3_place.odb"]
 
+# clk_axi arriving 0.5 ns after clk at the pins, more than the lag that the
+# layout tolerates, so the clock report's check of the paths between the
+# clocks fails on hold from clk to clk_axi.
+[[fault]]
+name    = "clk_axi_late"
+build   = "echo 'set_clock_latency -source 0.5 [get_clocks clk_axi]' >> flow/mersing_exc_func_static.sdc"
+command = "make report-clocks"
+says    = "FAIL hold from clk to clk_axi"
+needs   = ["build/flow/results/ihp-sg13g2/mersing_exc/eco/6_final.odb",
+           "build/views/revA/mersing_exc_slow_1p08V_125C.spef",
+           "build/views/revA/mersing_exc_fast_1p32V_m40C.spef"]
+
 # ============================================================================
 # Enable probes
 # ============================================================================
