@@ -53,6 +53,9 @@ $(ECO_BUILD)/clock.stamp: FORCE | $(ECO_BUILD)
 $(ECO_BUILD)/hold.stamp: FORCE | $(ECO_BUILD)
 	@scripts/stamp.sh $@ eco/delay_events/hold.tcl
 
+$(ECO_BUILD)/drive.stamp: FORCE | $(ECO_BUILD)
+	@scripts/stamp.sh $@ eco/delay_events/drive.tcl
+
 # ============================================================================
 # New synthesis and netlists
 # ============================================================================
@@ -99,9 +102,11 @@ $(ECO_B_RESULTS)/patch.tcl: $(ECO_BUILD)/patch.stamp $(ECO_NETLISTS) | $(REVB_RE
 # The patch is applied to a copy of the base's final database. Two rounds
 # of setup and hold repair on extracted parasitics follow, as in the base
 # flow's own ECO stage. New flip-flops far from their clock leaf then get
-# leaves of their own and a third round repairs them. Last, endpoints that
-# still miss hold get hold buffers (hold.tcl), which writes 6_1_fill, from
-# which the flow's report and GDS stages take over. The antenna diodes of
+# leaves of their own and a third round repairs them. Endpoints that still
+# miss hold then get hold buffers (hold.tcl), and drivers over their
+# capacitance limit on the routed wire get a buffer for their far loads
+# (drive.tcl), which writes 6_1_fill, from which the flow's report and GDS
+# stages take over. The antenna diodes of
 # diodes.tcl and settle.tcl are not part of the build: with them both
 # revisions broke their slew, capacitance and setup limits (runs/eco_r43.rst).
 eco_apply = cp $(1)/6_final.odb $(2)/6_0_base.odb && cp $(1)/6_final.sdc $(2)/6_0_base.sdc && \
@@ -119,7 +124,10 @@ eco_clock = $(1) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/clock.tcl RUN_LOG_NAM
     ECO_INPUT=6_0_clock ECO_OUTPUT=6_0_round3
 
 eco_hold = $(1) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
-    ECO_INPUT=6_0_round3 ECO_OUTPUT=6_1_fill && \
+    ECO_INPUT=6_0_round3 ECO_OUTPUT=6_0_hold
+
+eco_drive = $(1) run RUN_SCRIPT=$(CURDIR)/eco/delay_events/drive.tcl RUN_LOG_NAME_STEM=6_0_drive \
+    ECO_INPUT=6_0_hold ECO_OUTPUT=6_1_fill && \
   cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 
 $(ECO_RESULTS)/6_0_patch.odb: $(ECO_BUILD)/a.stamp $(ECO_RESULTS)/patch.tcl
@@ -139,14 +147,20 @@ $(ECO_B_RESULTS)/6_0_round2.odb: $(ECO_B_RESULTS)/6_0_patch.odb
 $(ECO_RESULTS)/6_0_round3.odb: $(ECO_RESULTS)/6_0_round2.odb $(ECO_BUILD)/clock.stamp
 	$(call eco_clock,$(ECO_ORFS),$(ECO_RESULTS))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round3.odb $(ECO_BUILD)/hold.stamp
+$(ECO_RESULTS)/6_0_hold.odb: $(ECO_RESULTS)/6_0_round3.odb $(ECO_BUILD)/hold.stamp
 	$(call eco_hold,$(ECO_ORFS),$(ECO_RESULTS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_hold.odb $(ECO_BUILD)/drive.stamp
+	$(call eco_drive,$(ECO_ORFS),$(ECO_RESULTS))
 
 $(ECO_B_RESULTS)/6_0_round3.odb: $(ECO_B_RESULTS)/6_0_round2.odb $(ECO_BUILD)/clock.stamp
 	$(call eco_clock,$(ECO_B_ORFS),$(ECO_B_RESULTS))
 
-$(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_0_round3.odb $(ECO_BUILD)/hold.stamp
+$(ECO_B_RESULTS)/6_0_hold.odb: $(ECO_B_RESULTS)/6_0_round3.odb $(ECO_BUILD)/hold.stamp
 	$(call eco_hold,$(ECO_B_ORFS),$(ECO_B_RESULTS))
+
+$(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_0_hold.odb $(ECO_BUILD)/drive.stamp
+	$(call eco_drive,$(ECO_B_ORFS),$(ECO_B_RESULTS))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds

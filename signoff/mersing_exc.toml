@@ -33,23 +33,23 @@ keep  = ["placement", "pins", "pin_order", "outline"]
 # of revision A's ECO. A base cell that a repair resizes stays in place.
 except = [
   # gates of the replaced STATUS read cones of response_data[5] to [9]
-  "_215194_", "_215192_", "_215190_", "_215184_", "_215189_",
-  "_215187_", "_215181_", "_215169_", "_215167_", "_215162_",
-  "_215161_", "_215179_", "_215177_", "_215172_", "_215158_",
-  "_215154_", "_215152_", "_215150_", "_215149_", "_215147_",
-  "_215145_", "_215143_", "_215140_", "_215127_", "_215126_",
-  "_215117_", "_215123_", "_215138_", "_215130_", "_215137_",
-  "_215134_", "_215113_", "_215108_", "_215106_", "_215105_",
-  "_215103_", "_215083_", "_215082_", "_215080_", "_215101_",
-  "_215091_", "_215090_", "_215087_", "_215089_", "_215099_",
-  "_215093_", "_215098_", "_215095_", "_215078_", "_215076_",
-  "_215065_", "_215052_", "_215051_", "_215055_", "_215063_",
-  "_215061_", "_215060_", "_215075_", "_215072_", "_215071_",
-  "_215069_", "_215049_", "_215045_", "_215043_", "_215041_",
-  "_215025_", "_215023_", "_215022_", "_215039_", "_215031_",
-  "_215030_", "_215026_", "_215037_", "_215033_", "_215021_",
+  "_215021_", "_215023_", "_215025_", "_215026_", "_215028_",
+  "_215030_", "_215031_", "_215033_", "_215035_", "_215036_",
+  "_215037_", "_215039_", "_215041_", "_215043_", "_215045_",
+  "_215049_", "_215051_", "_215052_", "_215055_", "_215060_",
+  "_215061_", "_215063_", "_215065_", "_215069_", "_215071_",
+  "_215072_", "_215075_", "_215076_", "_215078_", "_215082_",
+  "_215083_", "_215091_", "_215101_", "_215103_", "_215105_",
+  "_215106_", "_215108_", "_215113_", "_215117_", "_215121_",
+  "_215126_", "_215127_", "_215130_", "_215134_", "_215137_",
+  "_215138_", "_215140_", "_215143_", "_215145_", "_215147_",
+  "_215149_", "_215150_", "_215152_", "_215154_", "_215158_",
+  "_215162_", "_215166_", "_215167_", "_215169_", "_215171_",
+  "_215172_", "_215176_", "_215177_", "_215179_", "_215181_",
+  "_215184_", "_215187_", "_215189_", "_215190_", "_215192_",
+  "_215194_",
   # repair buffers and hold cells that only those cones used
-  "drive_15435486", "wire31834", "drive_15335485", "hold35933", "drive_15235484"
+  "drive_15235484", "drive_15335485", "drive_15435486", "hold35933", "wire31834"
 ]
 reason = "the patch replaces the read cones of the five STATUS and ID bits that change and removes the gates and repair cells left without loads"
 
