@@ -41,25 +41,27 @@ at the block's pins, within the skew given below. Every path between the two
 clocks is timed inside the block and no synchronizer lies between them. The
 chip must balance its two clock feeds to the insertion delays of the block's
 trees, given as the mean arrival at the registers' clock pins from the port.
-They are read on each revision's final database with extracted parasitics by
-``make report-clocks`` and ``make revb-report-clocks``. The figures below
-come from the final databases of run r39 (release 1.2) of both revisions.
+They are read on each revision's final database by ``make report-clocks``
+and ``make revb-report-clocks``, which time the functional mode as sign-off
+does, with both of its constraint files and each corner's SPEF of the views
+(section 11.2). The figures of revision A come from run r47 and those of
+revision B from run r46, whose clock report still read the nominal SPEF and
+recorded only the figures given below.
 
 .. table:: Clock insertion delay from the port to the register and macro clock pins (ns)
 
    =========== ======== ====================== ====================== ====================== ======================
    Clock       Corner   Revision A, mean       Revision A, min to max Revision B, mean       Revision B, min to max
    =========== ======== ====================== ====================== ====================== ======================
-   ``clk``     slow     3.232                  2.869 to 3.559         3.603                  3.401 to 3.890
-   ``clk``     fast     1.506                  1.320 to 1.795         1.687                  1.560 to 1.945
-   ``clk_axi`` slow     3.051                  3.004 to 3.209         3.581                  3.544 to 3.745
-   ``clk_axi`` fast     1.324                  1.303 to 1.409         1.542                  1.522 to 1.628
+   ``clk``     slow     3.312                  2.925 to 3.678         3.61                   3.40 to 3.96
+   ``clk``     fast     1.469                  1.294 to 1.733         not recorded           not recorded
+   ``clk_axi`` slow     3.103                  3.054 to 3.271         3.58                   not recorded
+   ``clk_axi`` fast     1.303                  1.283 to 1.381         not recorded           not recorded
    =========== ======== ====================== ====================== ====================== ======================
 
-The ``clk`` tree spreads by 0.69 ns at the slow corner in revision A and by
-0.49 ns in revision B. The clock port skew at the port registers is
-0.341 ns in revision A and 0.315 ns in revision B (r39 sign-off), against
-0.5 ns.
+The ``clk`` tree spreads by 0.75 ns at the slow corner in revision A and by
+0.56 ns in revision B. The clock port skew at the port registers is
+0.346 ns in revision A and 0.336 ns in revision B, against 0.5 ns.
 
 The timing models hold only the block's boundary arcs, so the chip's timing
 does not see the register paths between the two clocks. Their worst setup
@@ -68,36 +70,41 @@ clock pins that each revision tolerates. A ``clk_axi`` edge that reaches its
 pin later than the ``clk`` edge takes the lag from the hold slack of the
 paths from ``clk`` to ``clk_axi`` and from the setup slack of those from
 ``clk_axi`` to ``clk``. An earlier edge takes the lead from the other two.
+The reports fail when any of the four is missed with the edges coinciding.
 The tolerated skew is listed below.
 
-.. table:: Skew of ``clk_axi`` against ``clk`` at the block's pins tolerated by the register paths between them (ns, run r39)
+.. table:: Skew of ``clk_axi`` against ``clk`` at the block's pins tolerated by the register paths between them (ns)
 
-   ========== ========== ========== ========== ==========
-   Revision   Lag, slow  Lag, fast  Lead, slow Lead, fast
-   ========== ========== ========== ========== ==========
-   A          0.738      0.357      0.503      0.043
-   B          0.440      0.234      0.681      0.092
-   ========== ========== ========== ========== ==========
+   ========== ============ ========== ============ ==========
+   Revision   Lag, slow    Lag, fast  Lead, slow   Lead, fast
+   ========== ============ ========== ============ ==========
+   A          0.773        0.336      0.492        0.058
+   B          not recorded 0.260      not recorded none
+   ========== ============ ========== ============ ==========
 
-Both limits are set at the fast corner by hold slack. In revision A the lag
-is limited at ``u_clk_rst.rst_core_host``, the host domain's copy of the
-core reset, and the lead at ``u_host_if.u_host_regs.armed``. In revision B
-they are limited at ``u_host_if.u_host_axi.s_axi_rdata[3]`` and
-``u_host_if.u_host_regs.gain_wdata[21]``.
+In revision A both limits are set at the fast corner by hold slack, the lag
+at ``u_clk_rst.rst_core_host``, the host domain's copy of the core reset,
+and the lead at ``u_host_if.u_host_regs.gain_wdata[15]``. Revision B's
+report of run r46 timed the hold of ``clk_axi`` to ``clk`` at −0.026 ns at
+the fast corner, at ``u_host_if.u_host_regs.address[9]``, on the nominal
+SPEF, while its sign-off passed hold at +0.003 ns on the fast corner's
+parasitics.
 
 At every corner the ``clk_axi`` edge at the pin must therefore follow the
-``clk`` edge by at most 0.357 ns (A) or 0.234 ns (B), and precede it by at
-most 0.043 ns (A) or 0.092 ns (B). These figures already include the
-specification's setup and hold uncertainty.
+``clk`` edge by at most 0.336 ns (A) or 0.260 ns (B). It may precede it by
+at most 0.058 ns in revision A and must not precede it in revision B.
+These figures already include the specification's setup and hold
+uncertainty.
 
 Each macro clock pin is driven by a buffer of its own after the tree, and
 the macros' input hold is met by hold repair (the specification, section
 11.2).
 
 The ``clk_axi`` tree carries delay cells at its root, so that both means
-agree within 0.2 ns at the slow corner when the tree is built (0.18 ns in
-revision A's final database and 0.02 ns in revision B's). The spread of ``clk`` is the skew
-between its gated branches, which the block's own timing covers.
+agree within 0.2 ns at the slow corner when the tree is built. In the
+final databases they differ by 0.21 ns in revision A and by 0.03 ns in
+revision B. The spread of ``clk`` is the skew between its gated branches,
+which the block's own timing covers.
 
 In test mode the chip drives its test clock on both clock ports at 25 MHz.
 
@@ -131,8 +138,9 @@ clock, or a locked DAC sets OUT_EMPTY. The
 DAC's ``dac_ready`` must rise exactly at its sample instants, since one
 cycle of uncertainty, as from a synchronizer, also sets OUT_EMPTY. A DAC
 that gains a sample on the symbol stream more slowly than the lead count
-sees, as a free-running one does, is found by the spans of section 5.3,
-which compare the DAC with the symbol stream and need no clock accuracy.
+sees, as a free-running one does, or loses one at any rate, is found by the
+spans of section 5.3, which compare the DAC with the symbol stream and need
+no clock accuracy.
 ``fb_valid`` must be high at most once in any three cycles.
 
 5. Resets
@@ -239,19 +247,18 @@ wakes the datapath, and a host command wakes the capture and update
 engines. The standard-cell power in
 standby, against full load with adaptation running, is measured on each
 revision's final netlist with its extracted parasitics by ``make
-standby-power`` and ``make revb-standby-power``. On the final netlists
-of run r39 (release 1.2), with their extracted parasitics at the typical
-corner, the standard cells drew the power listed below. From run r46 on,
-the targets write the netlist from the final database, so it holds the
-antenna diodes that each SPEF names.
+standby-power`` and ``make revb-standby-power``, which write the netlist
+from the final database. On the final databases of run r47 (revision A)
+and run r46 (revision B), with their extracted parasitics at the typical
+corner, the standard cells drew the power listed below.
 
-.. table:: Standby ratio of run r39
+.. table:: Standby ratio
 
    ========== ============== ============== ==========
    Revision   Standby (mW)   Full load (mW) Ratio
    ========== ============== ============== ==========
-   A          8.69           68.13          12.76%
-   B          8.37           68.41          12.23%
+   A          9.07           68.65          13.21%
+   B          8.72           68.88          12.66%
    ========== ============== ============== ==========
 
 
@@ -587,7 +594,7 @@ sees are listed below.
    STATUS bits 5 to 7   read as zero              STREAM_START, OUT_LATE and OUT_EMPTY,
                                                   sticky
    CMD bits 5 to 7      ignored                   1 clears the matching STATUS flag
-   Scan chain 2         765 flip-flops            809 flip-flops
+   Scan chain 2         765 flip-flops            815 flip-flops (A, r47), 809 (B, r46)
    Scan chain 3         766 flip-flops            784 flip-flops
    ==================== ========================= ==========================================
 
@@ -596,10 +603,10 @@ standby are defined in the Mersing-EXC ports and host interface, sections
 5.3 and 7.5. With symbols at the line rate and a DAC clocked as section 4
 requires, only STREAM_START is set, once a stream. A DAC that asks between
 its instants, or gains one sample on the symbol stream at any rate, sets
-OUT_EMPTY. Chains 0, 1, 4, 5 and 6 keep 765 or 766 flip-flops and chain 7
+OUT_EMPTY, and one that loses a sample at any rate sets OUT_LATE. Chains 0, 1, 4, 5 and 6 keep 765 or 766 flip-flops and chain 7
 its 104 ``clk_axi`` flip-flops, but the scan patterns of release 1.1 do not
 fit the longer chains.
 
 The figures of sections 8 and 11 were measured on the databases of releases
 1.0 and 1.1, as each section states, and those of sections 2 and 9 on the
-databases of release 1.2 (run r42).
+databases of run r47 (revision A) and run r46 (revision B).

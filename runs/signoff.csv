@@ -12,20 +12,20 @@ mersing_exc,bench_standby_end_ns,48810.6
 mersing_exc,bench_standby_start_ns,14009.3
 mersing_exc,bench_workload_end_ns,351962
 mersing_exc,bench_workload_start_ns,163485
-mersing_exc,cell_area_um2,1.0281e+06
+mersing_exc,cell_area_um2,1.02898e+06
 mersing_exc,core_area_um2,3.22999e+06
 mersing_exc,die_area_um2,3.31023e+06
 mersing_exc,excepted_endpoints,8
 mersing_exc,exceptions,10
-mersing_exc,hold_slack_ns,0.019901
+mersing_exc,hold_slack_ns,0.015851
 mersing_exc,max_delays_ns,26.085
 mersing_exc,output_msps,38.3362
 mersing_exc,period_ns,8.695
-mersing_exc,power_mw,45.4458
-mersing_exc,setup_slack_ns,0.014498
-mersing_exc,synth_cells,115203
-mersing_exc,timed_endpoints,30238
-mersing_exc,wire_length_um,4.34404e+06
+mersing_exc,power_mw,45.4555
+mersing_exc,setup_slack_ns,0.027778
+mersing_exc,synth_cells,115479
+mersing_exc,timed_endpoints,30268
+mersing_exc,wire_length_um,4.34607e+06
 mersing_exc_revb,bench_cycles_per_sample,3
 mersing_exc_revb,bench_latency_cycles,24
 mersing_exc_revb,bench_paced_delay_strobes_max,8

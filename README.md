@@ -14,7 +14,7 @@ baseband to the DAC. An LMS engine updates the predistorter's four gain
 tables from aligned captures of the reference and the feedback receiver.
 Three sticky flags in STATUS report the events that can move the block's
 delay, which transmitters of a single-frequency network align on, apart from
-three unflagged cases (interface document, section 5.3). It is one
+two unflagged cases (interface document, section 5.3). It is one
 flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ![Routed revision A (r46)](runs/layout.png)
@@ -57,24 +57,24 @@ runs ahead of its rate for a stretch and takes the first-sample reserve
 without finding the port empty. It moved a fifth time, to commit a8754b7,
 for the spans of measured symbols (design review V13 and section 8), which
 flag a DAC that gains a sample on the symbol stream at any rate, also one
-too slow for the lead count to see. Against release 1.1 the change adds 62
-flip-flops (5,523 in all, by the project's count of the synthesis). It is
+too slow for the lead count to see. It moved a sixth time, to commit
+b3e735b, for the long spans (design review S1), which flag a DAC that runs
+slow against the symbol stream and loses a sample at any rate. Against
+release 1.1 the change adds 68 flip-flops (5,529 in all, by the project's
+count of the synthesis). It is
 made as an ECO on release 1.1's layouts, so the RTL of release 1.1 stays in
 the history at commit 336d11c, from which the base layouts are built.
 
 ## Targets and measured results
 
-The figures below come from run r46 (runs/eco_r43.rst): `make -j2 signoff`
-of commit 0eaa28d (exit status 2, from the two causes below) on a build whose base layouts came from run r43 (`make -j2
-gds revb-gds` in a clean full clone, up to date by their stamps) and whose
-ECO stages up to the third round came from run r45 (the same stages without
-the antenna diodes), renamed to the names that 0eaa28d expects. Revision A
-gave SIGNOFF PASS and every own script of revision A passed except the
-strict antenna check (see Status). Revision B's make run failed only on the
-pending row of its slack, which no longer failed; with the row removed,
-`signoff run signoff/mersing_exc_revb.toml` on the same build, as at
-39fe1ea, gave SIGNOFF PASS. The commits after 0eaa28d change
-signoff/pending, documents, run records and the picture only.
+Revision A's figures below come from run r47 (runs/eco_r47.rst), the ECO
+of the RTL with the long spans on bases rebuilt from an empty build folder
+(commit d88a52f): `make eco-gds`, then the sign-off command and the own
+scripts as the targets that `make signoff` calls, run one by one, with
+SIGNOFF PASS. Revision B's figures come from run r46 (runs/eco_r43.rst,
+commit 39fe1ea), whose RTL lacks the long spans and whose clock report
+still timed the fast corner on the nominal SPEF with `scan_en` free;
+revision B's ECO of r47 was stopped in its patch stage's detailed routing.
 Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
@@ -87,45 +87,48 @@ Releases are marked at the commits below.
 |---|---|---|---|---|
 | Output rate | 38.3 MS/s (3 cycles a sample) | 3.000 cycles a sample, 38.34 MS/s | same netlist | `+test=workload` |
 | Latency, symbol to first sample | at most 24 cycles, fixed in samples | 24 at a stream start, 20 to 22 later | same netlist | `+test=workload`, `+test=linerate` |
-| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.014 ns (func, slow, `dac_ready` to `u_dac_out.head[5]`); recovery met | setup WNS +0.005 ns (`dac_ready` to `u_dac_out.head[2]`); recovery met | r46 sign-off |
-| Hold at slow and fast | not negative | +0.020 ns | +0.003 ns | r46 sign-off |
-| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | r46 sign-off |
-| Clock port skew | 0.5 ns | 0.357 ns | 0.336 ns | r46 sign-off |
-| Clock-pin slew | 150 ps at typical | 81.5 ps | 70.0 ps | r46 sign-off |
-| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | r46 sign-off |
-| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | r46, `make signoff-revb` |
-| Scan | eight chains at 25 MHz | chains 0, 1, 4, 5 of 765 and chain 6 of 766 `clk` flip-flops, chain 2 of 809, chain 3 of 784, chain 7 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | the same chain lengths, flushed | r46, `make scan-sim`, `make revb-scan-sim` |
-| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | r46 sign-off goals |
-| Utilization | 48.6% (A), 54% (B) at freeze | 53.6% routed (69,243 cells) | 59.7% routed (69,452 cells); 54.5% placed (floorplan check) | r46 sign-off, `make revb-check-floorplan` |
-| Static IR drop | within 3% per rail | 0.050% | 0.058% | r46 sign-off |
-| Standby power | at most 15% of full load | 13.18% (9.05 of 68.65 mW of standard cells, typical) | 12.66% (8.72 of 68.88 mW) | r46, `make standby-power`, `make revb-standby-power` |
-| Workload power | | 45.45 mW | 45.42 mW | r46 sign-off |
-| `clk` tree at slow | | insertion 2.87 to 3.58 ns (mean 3.23), skew 0.708 ns; `clk_axi` mean 3.05 ns | insertion 3.40 to 3.96 ns (mean 3.61), skew 0.557 ns; `clk_axi` mean 3.58 ns | r46, `make report-clocks`, `make revb-report-clocks` |
-| ECO against release 1.1 | placement, pins, pin order and outline kept | 550 cells added, 80 removed, 1 resized, 0 moved | 569 cells added, 87 removed, 3 resized, 0 moved | r46 sign-off, `[frozen]` |
-| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.642 ns (hold, fast) | met, worst 0.650 ns (setup, slow) | r46, `make clear-arcs`, `make revb-clear-arcs` |
-| `clk_axi` against `clk` at the pins | edges coincide | tolerates 0.356 ns lag, 0.038 ns lead | tolerates 0.260 ns lag and no lead: the clock report times `clk_axi` to `clk` hold at −0.026 ns at the fast corner (see Status) | r46, `make report-clocks`, `make revb-report-clocks` |
+| Core clock at slow corner with OCV | 8.695 ns | setup WNS +0.028 ns (func, slow, `dac_ready` to `u_dac_out.head[5]`); recovery met | setup WNS +0.005 ns (`dac_ready` to `u_dac_out.head[2]`); recovery met | A r47, B r46 sign-off |
+| Hold at slow and fast | not negative | +0.016 ns | +0.003 ns | A r47, B r46 sign-off |
+| Slew and capacitance | Liberty's limits | met at every corner | met at every corner | A r47, B r46 sign-off |
+| Clock port skew | 0.5 ns | 0.346 ns | 0.336 ns | A r47, B r46 sign-off |
+| Clock-pin slew | 150 ps at typical | 75.3 ps | 70.0 ps | A r47, B r46 sign-off |
+| DRC, LVS | clean | clean (main rules of the kit; extra rules left out, as at a release) | clean | A r47, B r46 sign-off |
+| Kept-edge pins of B | A's coordinates | | 318 signal pins compared, PINS PASS | B r46, `make signoff-revb` |
+| Scan | eight chains at 25 MHz | chains 0, 1, 4, 5 of 765 and chain 6 of 766 `clk` flip-flops, chain 2 of 815, chain 3 of 784, chain 7 of 104 `clk_axi`; flushed at full and at half `clk_axi` rate | chain 2 of 809, the others as in A, flushed | A r47 `make scan-sim`, B r46 `make revb-scan-sim` |
+| Outline | 1.5:1 (A), 1.35:1 (B) | 2,228.30 x 1,485.54 um | 2,005.47 x 1,485.54 um | A r47, B r46 sign-off goals |
+| Utilization | 48.6% (A), 54% (B) at freeze | 53.7% routed (69,307 cells) | 59.7% routed (69,452 cells); 54.5% placed (floorplan check) | A r47, B r46 sign-off, `make revb-check-floorplan` |
+| Static IR drop | within 3% per rail | 0.053% | 0.058% | A r47, B r46 sign-off |
+| Standby power | at most 15% of full load | 13.21% (9.07 of 68.65 mW of standard cells, typical) | 12.66% (8.72 of 68.88 mW) | A r47 `make standby-power`, B r46 `make revb-standby-power` |
+| Workload power | | 45.46 mW | 45.42 mW | A r47, B r46 sign-off |
+| `clk` tree at slow | | insertion 2.93 to 3.68 ns (mean 3.31), skew 0.753 ns; `clk_axi` mean 3.10 ns (sign-off parasitics) | insertion 3.40 to 3.96 ns (mean 3.61), skew 0.557 ns; `clk_axi` mean 3.58 ns (nominal SPEF) | A r47 `make report-clocks`, B r46 `make revb-report-clocks` |
+| ECO against release 1.1 | placement, pins, pin order and outline kept | 603 cells added, 76 removed, 2 resized, 0 moved | 569 cells added, 87 removed, 3 resized, 0 moved | A r47, B r46 sign-off, `[frozen]` |
+| Reset assertion through clear arcs | timed at slow and fast (specification 8.1) | met, worst 0.643 ns (hold, fast) | met, worst 0.650 ns (setup, slow) | A r47 `make clear-arcs`, B r46 `make revb-clear-arcs` |
+| `clk_axi` against `clk` at the pins | edges coincide | met; tolerates 0.336 ns lag and 0.058 ns lead (fast) | tolerates 0.260 ns lag and no lead: the report of r46 times `clk_axi` to `clk` hold at −0.026 ns at the fast corner on the nominal SPEF (see Status) | A r47 `make report-clocks`, B r46 `make revb-report-clocks` |
 
 ## Status
 
-Release 1.2 is signed off in both revisions (run r46). Revision A's whole
-`signoff run` gave SIGNOFF PASS (31 checks passed) and revision B's SIGNOFF
-PASS (32 checks passed), each with its `[frozen]` table against its release
-1.1 database, equivalence with the synthesis of the new RTL and the RTL
-match against the new RTL. Revision B's two open clock nets of release 1.2's
-first layout are gone (the clock stage now starts incremental global
-routing before its changes), and its last hold miss (−0.049 ns on two scan
-inputs of new flip-flops, run r45) is closed by the hold stage. The own
-scripts passed in both revisions (views, scan shift simulation, four-state
-check, standby ratio, clear-arc timing, clock report, floorplan and pins of
-B, comparison of the revisions), except the strict antenna check, which
-fails in both (below).
+The RTL now flags a DAC that runs slow against the symbol stream and loses
+a sample (long spans, OUT_LATE), and the clock report times the paths
+between `clk` and `clk_axi` as sign-off does and fails on a miss. Revision A
+of this RTL is signed off (run r47, commit d88a52f): its `signoff run` gave
+SIGNOFF PASS (31 checks passed) with its `[frozen]` table against its
+release 1.1 database, equivalence with the synthesis of the new RTL and the
+RTL match against the new RTL, and its own scripts passed (views, scan
+shift simulation, four-state check, standby ratio, clear-arc timing, clock
+report), except the strict antenna check (below). Revision B is not laid
+out on this RTL: its ECO of r47 was stopped in the patch stage. Its last
+finished layout is release 1.2 of run r46 (39fe1ea), signed off there, which
+lacks the long spans, the drive stage, a `[frozen]` list for the new patch
+and a clock report timed as sign-off times it. The marked release 1.2
+below stays at 39fe1ea until both revisions are laid out again.
 
 - Closed: specification and interface (doc/), bit-exact reference model and
   cases, RTL of every unit at full size, the self-checking bench with its 12
-  runs (the delay events run after the standby run, since the sign-off
-  command takes at most 12) and a second bench with enable probes bound to
+  runs (the delay events run after the standby run and the slow DAC
+  stretches after the gate run, since the sign-off command takes at most
+  12) and a second bench with enable probes bound to
   the macro and clock gate cells (bench and coverage pass, the mutation bars
-  pass). On r46, in both revisions: setup, hold, recovery, clock port skew
+  pass). On r47 in revision A and on r46 in revision B: setup, hold, recovery, clock port skew
   and clock-pin slew, routing, the router's antenna check, fill, GDS, DRC,
   LVS, IR drop, slew and capacitance, gate-level simulation, equivalence,
   RTL match, crossings, netlist structure, the frozen placement, pins, pin
@@ -135,11 +138,11 @@ fails in both (below).
   `make revb-antenna-strict` check the final GDS with a copy of the kit's
   antenna deck in which a diode or driver counts only from the metal that
   joins it, with the metal and gates inside the SRAMs, against the
-  technology's limit of 200. Both fail on r46 (a ratio up to 220 was named
+  technology's limit of 200. Both fail, revision A on r47 and revision B on r46 (a ratio up to 220 was named
   acceptable in the fault report on release 1.2's first layout; the check
   keeps the limit of 200):
-  - Revision A, 52 markers on 6 gates, the same as on release 1.1's base
-    GDS: `gain_ram1.u_macro` three inputs at 257.8, 244.3 and 243.6
+  - Revision A, 52 markers on 6 gates in r47, the same as in r46 and on
+    release 1.1's base GDS: `gain_ram1.u_macro` three inputs at 257.8, 244.3 and 243.6
     (Metal4 to TopMetal2), `gain_ram3.u_macro` one input at 217.1,
     `gain_ram0.u_macro` one input at 207.1, and the D input of
     `u_pre_eq.part_lo[56]` at 200.4 (Metal3 to TopMetal2).
@@ -154,31 +157,42 @@ fails in both (below).
   SRAM keep-outs are full and the diodes landed 36 um from their pins on
   average; a repair round after it (settle.tcl, r44) left setup at −0.193
   and −0.175 ns. It is not part of the build.
-- Open: revision B's clock report (`make revb-report-clocks`, r46) times
-  the hold of `clk_axi` to `clk` at −0.026 ns at the fast corner, at
-  `u_host_if.u_host_regs.address[9]`, so that with coincident clock edges
-  at the pins it leaves no lead of `clk_axi` over `clk`, while the
-  sign-off's hold of the same database passes at +0.003 ns. The cause of
-  the difference was not read. Run r45's layout, before the hold stage,
-  gave the same −0.026 ns.
+- Open: revision B's clock report of r46 timed the hold of `clk_axi` to
+  `clk` at −0.026 ns at the fast corner, at
+  `u_host_if.u_host_regs.address[9]`, on the nominal SPEF with `scan_en`
+  free, while the sign-off's hold of the same database passed at +0.003 ns.
+  In revision A of r47 holding `scan_en` changes none of the four slacks
+  between the clocks, and the views' fast SPEF (0.88 times the nominal
+  capacitance, as sign-off times it) moves the lead from 0.044 to 0.058 ns,
+  so the difference comes from the parasitics. The report now reads the
+  sign-off's constraints and parasitics and fails on a miss; it has not run
+  on revision B, whose r46 database is not at hand, so B's path was not
+  read and B's figures stay those of the old report.
+- Open: revision B's ECO of the long spans. Its patch stage's detailed
+  routing went from 7,680 violations to 11 in 17 passes before the run was
+  stopped; revision A's took 11 passes from 3,763.
 - Open, known and left as they are: the outcome of a CMD clear that meets a
   host reset is not pinned down by a test, since the interface document
   allows either (design review D4). The bench's flag monitor allows a stall
   from each sample's earliest due cycle and does not place the slot grid
   (D2). A late symbol whose sample reaches the port one cycle after a
-  missed DAC instant sets no flag, which the interface document states,
-  and no bench case runs it. The ECO puts the 62 new flip-flops into chain
-  2 (44) and chain 3 (18), which then hold 809 and 784 against 765 or 766
-  for the other `clk` chains, so the final chains lie further apart than
+  missed DAC instant moves the delay, and only a later long span flags it,
+  so a stream that ends first sets no flag (interface document, section
+  5.3). No bench case runs it. A slow DAC that has lost its sample can
+  fill the buffer and stall again at some phases (about 12% of the bench's
+  stretches), so OUT_LATE is set again after a clear although the delay
+  does not move further. A hand mutant of the span logic that does not
+  restart G at a short span survives the bench; it is equivalent, since a
+  short span always lies under G and reloads it. The ECO puts the 68 new flip-flops into chain
+  2 (50) and chain 3 (18) of revision A (r47), which then hold 815 and 784
+  against 765 or 766 for the other `clk` chains (revision B, r46: 62 new,
+  809 and 784), so the final chains lie further apart than
   the 8 that the floorplan check allows on the placed design. Release
   1.1's scan patterns no longer fit chains 2 and 3.
-- Delay events: a DAC that runs slow against the symbol stream and loses
-  one sample moves the delay late with no flag unless the buffer fills and
-  the datapath stalls (design review S1, interface section 5.3); the bench
-  has no case of it. While a source holds its symbols back, as after a
+- Delay events: while a source holds its symbols back, as after a
   stall, no symbol is measured and the spans flag no drift, although the
   stalls set OUT_LATE. A symbol offered two cycles late or three cycles
-  early can set OUT_EMPTY. A single ask one cycle late sets OUT_EMPTY
+  early can set OUT_EMPTY or OUT_LATE through the spans. A single ask one cycle late sets OUT_EMPTY
   although the delay does not move, so a DAC request that passes a
   synchronizer sets it (design review L6); no test covers this. The lead
   count also counts asks between streams, so a DAC that holds `dac_ready`
@@ -195,7 +209,10 @@ fails in both (below).
   compared file by file with r29's, whose build folder was lost with the
   build machine. Revision B's passing sign-off is a `signoff run` on the
   build after the make run, with the stale pending row removed.
-- `signoff run --release` was not run on r46's build.
+- `signoff run --release` was not run on r46's or r47's build. Revision
+  A's r47 ran as separate targets, not as one `make signoff`, and its
+  hold stage's outputs were renamed to `6_0_hold` when the drive stage was
+  added after them.
 - The mutant `u_capture.cap_ack` stuck at 0 in the phase-0 branch (94 in
   r33's draw, 95 in r46's) survives. It is equivalent, since `cap_ack` is cleared in
   every phase 2 and the capture clock stays on while it is high, so no test
@@ -236,9 +253,8 @@ flow from release 1.1's RTL, which `make` takes from commit 336d11c into
 build/base_rtl. A checkout without that commit fails the base stages with a
 message, so a full clone is needed. eco/delay_events/patch.py compares the
 registers' fan-in cones of both RTL versions on generic gates and copies only
-the changed cones of the new synthesis into each revision's own base: 29
-registers, 193 gates and 5 rewired register inputs, with 72 (A) and 79 (B)
-dead cells swept. A register that synthesis merged into an equal one
+the changed cones of the new synthesis into each revision's own base (68
+registers and 430 gates in revision A, run r47). A register that synthesis merged into an equal one
 differently in the two syntheses keeps the base's survivor. apply.tcl
 places the new cells beside the logic that reads the same signals, starts a
 cone with no fixed neighbour beside the cells that it connects to, joins
@@ -249,8 +265,10 @@ flip-flops into chains 1, 2 and 3 at the same positions in both revisions,
 and repairs and routes only the changed nets. round.tcl then repairs them
 twice on extracted parasitics. clock.tcl gives new flip-flops far from
 their clock leaf a leaf buffer of their own, a third round of round.tcl
-follows, and hold.tcl puts hold buffers on the worst hold path of each
-endpoint that still misses hold. No base cell moves (`cells_moved` 0); the
+follows, hold.tcl puts hold buffers on the worst hold path of each
+endpoint that still misses hold, and drive.tcl puts a buffer beside each
+driver over its capacitance limit on the extracted parasitics and moves its
+loads farther than 50 um onto it. No base cell moves (`cells_moved` 0); the
 record gives the cells added, removed and resized and the nets routed
 again. diodes.tcl (an antenna diode beside every SRAM input and every gate
 that an SRAM output drives) and settle.tcl (a repair round after it) are
@@ -296,7 +314,7 @@ commit the base steps fail with a message. Other targets:
 | `make standby-power` | standard-cell power of the standby and workload runs on the final netlist with extracted parasitics |
 | `make antenna-strict`, `make revb-antenna-strict` | antenna ratios of revision A's or B's final GDS with the SRAMs' own metal and gates, a diode or driver counting only from the metal that joins it (a copy of the kit's deck, written under build/; over half an hour) |
 | `make antenna-strict-test` | the same run on a gate with a bare Metal1 plate, which must fail, and with a diode, which must pass |
-| `make report-clocks`, `make revb-report-clocks` | insertion delay, skew, utilization, and the worst slack of the register paths between `clk` and `clk_axi` with the pin-to-pin skew that they allow, at the slow and fast corners |
+| `make report-clocks`, `make revb-report-clocks` | insertion delay, skew, utilization, and the worst slack of the register paths between `clk` and `clk_axi` with the pin-to-pin skew that they allow, at the slow and fast corners, timed as sign-off times the functional mode (both constraint files, the views' SPEF of each corner); fails when one of those paths misses setup or hold at coinciding edges |
 | `make checks`, `make revb-check-floorplan` | the placed-design and floorplan checks of revision A, and the floorplan check of revision B's placed database |
 | `make faults` | the planted faults of the project's own checks |
 | `make picture-routed` | the layout picture |
