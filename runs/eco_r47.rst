@@ -131,12 +131,16 @@ sign-off's planted fault ``clk_axi_late`` (0.5 ns source latency on
 4. Revision B
 =============
 
-Revision B's patch stage had not finished its detailed routing when the
-run was stopped, ahead of the landing::
+Revision B's patch stage took 28 passes of detailed routing to clear its
+violations, and the run was stopped in the first repair round, ahead of the
+landing::
 
    Start 0th optimization iteration ... Completing 100% with 7680 violations.
-   Start 7th optimization iteration ... Completing 100% with 457 violations.
    Start 9th optimization iteration ... Completing 100% with 327 violations.
+   Completing 100% with 0 violations.
+   [INFO FLW-0988] slack after the patch
+   worst slack max -0.272
+   worst slack min -0.309
 
 Revision A's patch stage went from 3,763 violations to none in 11 passes. Revision B keeps the layout of run r46, without the long-span rule,
 and its ``[frozen]`` list is r46's, which the new patch will change.

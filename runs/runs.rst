@@ -92,5 +92,5 @@ revision B.
    r46 0eaa28d 4       GDS   54,798      69,243       1,028,097       53.6% +0.014         0              +0.020        0        0   eco_r43.rst
    r46 0eaa28d 4       GDS   54,798      69,452       1,031,044       59.7% +0.005         0              +0.003        0        0   eco_r43.rst (revision B)
    r47 d88a52f 4       GDS   54,960      69,307       1,028,979       53.7% +0.028         0              +0.016        0        0   eco_r47.rst
-   r47 b3e735b 4       patch                                                stopped                                                  eco_r47.rst (revision B)
+   r47 b3e735b 4       eco                                                  stopped                                                  eco_r47.rst (revision B)
    === ======= ======= ===== =========== ============ =============== ===== ============== ============== ============= ======== === ===================

@@ -74,7 +74,7 @@ scripts as the targets that `make signoff` calls, run one by one, with
 SIGNOFF PASS. Revision B's figures come from run r46 (runs/eco_r43.rst,
 commit 39fe1ea), whose RTL lacks the long spans and whose clock report
 still timed the fast corner on the nominal SPEF with `scan_en` free;
-revision B's ECO of r47 was stopped in its patch stage's detailed routing.
+revision B's ECO of r47 was stopped in its first repair round.
 Releases are marked at the commits below.
 
 | Release | Commit | Run | Content |
@@ -116,7 +116,7 @@ release 1.1 database, equivalence with the synthesis of the new RTL and the
 RTL match against the new RTL, and its own scripts passed (views, scan
 shift simulation, four-state check, standby ratio, clear-arc timing, clock
 report), except the strict antenna check (below). Revision B is not laid
-out on this RTL: its ECO of r47 was stopped in the patch stage. Its last
+out on this RTL: its ECO of r47 was stopped in the first repair round. Its last
 finished layout is release 1.2 of run r46 (39fe1ea), signed off there, which
 lacks the long spans, the drive stage, a `[frozen]` list for the new patch
 and a clock report timed as sign-off times it. The marked release 1.2
@@ -169,8 +169,9 @@ below stays at 39fe1ea until both revisions are laid out again.
   on revision B, whose r46 database is not at hand, so B's path was not
   read and B's figures stay those of the old report.
 - Open: revision B's ECO of the long spans. Its patch stage's detailed
-  routing went from 7,680 violations to 11 in 17 passes before the run was
-  stopped; revision A's took 11 passes from 3,763.
+  routing took 28 passes from 7,680 violations to none (revision A's 11
+  from 3,763), and the run was stopped in the first repair round, before
+  landing.
 - Open, known and left as they are: the outcome of a CMD clear that meets a
   host reset is not pinned down by a test, since the interface document
   allows either (design review D4). The bench's flag monitor allows a stall
