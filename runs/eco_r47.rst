@@ -132,8 +132,7 @@ sign-off's planted fault ``clk_axi_late`` (0.5 ns source latency on
 =============
 
 Revision B's patch stage took 28 passes of detailed routing to clear its
-violations, and the run was stopped in the first repair round, ahead of the
-landing::
+violations, and the run was stopped in the first repair round::
 
    Start 0th optimization iteration ... Completing 100% with 7680 violations.
    Start 9th optimization iteration ... Completing 100% with 327 violations.
@@ -142,5 +141,6 @@ landing::
    worst slack max -0.272
    worst slack min -0.309
 
-Revision A's patch stage went from 3,763 violations to none in 11 passes. Revision B keeps the layout of run r46, without the long-span rule,
-and its ``[frozen]`` list is r46's, which the new patch will change.
+Revision A's patch stage went from 3,763 violations to none in 11 passes.
+Revision B keeps the layout of run r46, without the long-span rule, and its
+``[frozen]`` list is r46's, which the new patch will change.

@@ -170,8 +170,7 @@ below stays at 39fe1ea until both revisions are laid out again.
   read and B's figures stay those of the old report.
 - Open: revision B's ECO of the long spans. Its patch stage's detailed
   routing took 28 passes from 7,680 violations to none (revision A's 11
-  from 3,763), and the run was stopped in the first repair round, before
-  landing.
+  from 3,763), and the run was stopped in the first repair round.
 - Open, known and left as they are: the outcome of a CMD clear that meets a
   host reset is not pinned down by a test, since the interface document
   allows either (design review D4). The bench's flag monitor allows a stall
